@@ -1,0 +1,161 @@
+HMB access engine interface
+===========================
+
+The engine has four client ports for the FTL lookup engines, one AXI4 master
+toward the host, an AXI4-Lite register slave with an interrupt, and the
+clock, reset and scan pins. Behaviour behind the ports is given in the
+specification.
+
+Clocks, resets and scan
+-----------------------
+
+==============  =====  =========  ============================================
+Port            Dir    Width      Function
+==============  =====  =========  ============================================
+``clk``         in     1          core clock, 1.0 GHz
+``clk_reg``     in     1          register clock, 500 MHz, edges aligned with
+                                  every other ``clk`` edge
+``core_rst_n``  in     1          core reset, active low, ``clk`` domain
+``reg_rst_n``   in     1          register reset, active low, ``clk_reg``
+                                  domain
+``scan_en``     in     1          scan shift enable, also the clock gates'
+                                  test enable
+``test_mode``   in     1          bypasses the reset synchronizers
+``scan_in``     in     8          scan chain inputs
+``scan_out``    out    8          scan chain outputs (low in functional mode)
+==============  =====  =========  ============================================
+
+Client ports
+------------
+
+Each of ``client0`` to ``client3`` has these signals, in the ``clk``
+domain. A request is transferred when ``req_valid`` and ``req_ready`` are
+high at a rising edge, a response when ``rsp_valid`` and ``rsp_ready`` are.
+
+===================  =====  =====  =============================================
+Signal               Dir    Width  Function
+===================  =====  =====  =============================================
+``req_valid``        in     1      request present
+``req_ready``        out    1      a slot is free and the engine is active
+``req_write``        in     1      1 for a write, 0 for a read
+``req_addr``         in     17     entry index ``{line[12:0], entry[3:0]}``
+``req_wdata``        in     64     write data
+``req_wmask``        in     8      byte enables of a write, bit ``i`` for
+                                   ``req_wdata[8i+7:8i]``
+``rsp_valid``        out    1      response present
+``rsp_ready``        in     1      response taken
+``rsp_rdata``        out    64     read data; zero for a write or an error
+``rsp_error``        out    1      the line failed its check three times (poison)
+===================  =====  =====  =============================================
+
+* Every request, read or write, gets exactly one response, and responses of a
+  port leave in request order.
+* ``req_ready`` is low while the engine is not active (disabled, draining,
+  initializing or in core reset) and while every slot of the port is in use.
+  It does not depend on ``req_valid`` in the same cycle.
+* A write with ``req_wmask`` zero is a legal write that changes nothing but
+  still fetches the line.
+* Outcome where requests meet:
+
+  - One port, one line: the accesses take effect in request order.
+  - Several ports, one entry: in the order in which the engine looks them
+    up. Requests accepted in the same cycle are looked up in round-robin
+    order, which is free. Requests that wait on one fill take effect in a
+    free order.
+  - A read of an entry that a write of another port changes returns either
+    the old or the new value, in the order above, never a mix of bytes.
+
+Host AXI4 master
+----------------
+
+AXI4, 128-bit data, 64-bit addresses, 3-bit IDs, in the ``clk`` domain.
+Every channel has a register slice at the boundary. Signals not listed
+(``LOCK``, ``CACHE``, ``PROT``, ``QOS``, ``REGION``, ``USER``) are not
+provided and take the interconnect's defaults.
+
+=======================  =====  =====  =========================================
+Signal                   Dir    Width  Value or use
+=======================  =====  =====  =========================================
+``m_axi_awid``           out    3      write-back tracker index
+``m_axi_awaddr``         out    64     ``base + line * 128``
+``m_axi_awlen``          out    8      7 (8 beats)
+``m_axi_awsize``         out    3      4 (16 bytes)
+``m_axi_awburst``        out    2      1 (INCR)
+``m_axi_awvalid``        out    1
+``m_axi_awready``        in     1
+``m_axi_wdata``          out    128    line data, beat ``k`` = bytes 16k to
+                                       16k + 15
+``m_axi_wstrb``          out    16     all ones; all zeros only when a burst
+                                       cut off by a core reset is finished
+``m_axi_wlast``          out    1      on beat 7
+``m_axi_wvalid``         out    1
+``m_axi_wready``         in     1
+``m_axi_bid``            in     3
+``m_axi_bresp``          in     2      OKAY, or an error that is counted
+``m_axi_bvalid``         in     1
+``m_axi_bready``         out    1
+``m_axi_arid``           out    3      fill-table index
+``m_axi_araddr``         out    64     ``base + line * 128``
+``m_axi_arlen``          out    8      7
+``m_axi_arsize``         out    3      4
+``m_axi_arburst``        out    2      1 (INCR)
+``m_axi_arvalid``        out    1
+``m_axi_arready``        in     1
+``m_axi_rid``            in     3
+``m_axi_rdata``          in     128
+``m_axi_rresp``          in     2      OKAY, or an error that fails the check
+``m_axi_rlast``          in     1      expected on beat 7
+``m_axi_rvalid``         in     1
+``m_axi_rready``         out    1      low while the beat's data macro is busy
+=======================  =====  =====  =========================================
+
+* At most 8 reads and 8 writes are outstanding. IDs are not reused before
+  their response. Read beats of different IDs may interleave, and responses
+  of different IDs may return in any order.
+* W beats follow their AW in AW order; ``AWVALID`` for a burst is raised no
+  later than its first W beat.
+
+AXI4-Lite register slave
+------------------------
+
+AXI4-Lite, 12-bit addresses, 32-bit data, in the ``clk_reg`` domain. One
+write and one read are handled at a time. ``s_axil_wstrb`` selects the bytes
+written. Every access gets an OKAY response. An address that is not listed
+reads zero and ignores writes. ``irq`` is a level, high while any bit of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set.
+
+======  ====================  ======  ========  ===============================
+Offset  Register              Access  Reset     Fields
+======  ====================  ======  ========  ===============================
+0x000   ``CTRL``              RW      0         [0] ``ENABLE``; [1] ``INIT``,
+                                                write 1 to start window
+                                                initialization, reads 0
+0x004   ``STATUS``            RO      0         [0] ``ACTIVE``; [1]
+                                                ``DRAINING``; [2]
+                                                ``INIT_BUSY``; [3]
+                                                ``INIT_DONE``
+0x008   ``BASE_LO``           RW      0         [31:20] ``base[31:20]``;
+                                                [19:0] read 0
+0x00C   ``BASE_HI``           RW      0         [31:0] ``base[63:32]``
+0x010   ``IRQ_STATUS``        RW1C    0         [0] ``POISON``; [1]
+                                                ``WB_ERROR``; [2]
+                                                ``INIT_DONE``
+0x014   ``IRQ_ENABLE``        RW      0         [2:0], as ``IRQ_STATUS``
+0x018   ``POISON_COUNT``      RO/C    0         [15:0] lines poisoned
+0x01C   ``CHECK_FAIL_COUNT``  RO/C    0         [15:0] failed fill checks
+0x020   ``WB_ERROR_COUNT``    RO/C    0         [15:0] write-back error
+                                                responses
+0x028   ``FIRST_FAIL``        RO      0         reserved for first-failure
+                                                capture; reads 0
+======  ====================  ======  ========  ===============================
+
+* ``BASE_LO`` and ``BASE_HI`` ignore writes while ``CTRL.ENABLE`` is set.
+* ``CTRL.INIT`` is taken only while ``CTRL.ENABLE`` is clear and the core is
+  idle, otherwise ignored.
+* A counter (RO/C) saturates at 0xFFFF. A write of any value to its address
+  clears it. An event at the same edge as the clear is counted after it.
+* ``STATUS.INIT_DONE`` is set when an initialization ends and cleared when
+  the next one starts or the core is reset. ``STATUS`` fields follow the
+  core with a delay of up to two ``clk_reg`` cycles.
+* A write to ``IRQ_STATUS`` clears the bits written as 1. An event at the
+  same edge sets its bit.

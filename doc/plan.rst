@@ -1,0 +1,352 @@
+HMB access engine specification
+===============================
+
+The HMB access engine (``hmb_engine``) caches the SSD controller's mapping
+table, which lives in a 1 MB window of host DRAM, for four FTL lookup engines.
+Clients read and write 64-bit mapping entries. Lines of 128 bytes move between
+the cache and the host over one AXI4 master, and every line that arrives from
+the host is checked against an on-chip integrity entry (CRC-32 and a sequence
+tag) before any client sees it. The block is flat, in ASAP7 at 1.0 GHz, with
+14 SRAM macros.
+
+The ports and registers are specified in the interface specification. This
+document gives the behaviour behind them and every rule and number that
+verification needs.
+
+Address map
+-----------
+
+A client address is a 17-bit index of a 64-bit entry.
+
+============  ==================  ==========================================
+Field         Bits of the address  Use
+============  ==================  ==========================================
+line          ``addr[16:4]``      one of 8192 lines of the window
+set           ``addr[9:4]``       ``line[5:0]``, one of 64 sets
+tag           ``addr[16:10]``     ``line[12:6]``, 7 bits
+row           ``addr[3:2]``       256-bit row of the line
+half          ``addr[1]``         128-bit half of the row (one data macro)
+word          ``addr[0]``         64-bit word of the half
+============  ==================  ==========================================
+
+The host address of a line is ``base + line * 128``, where ``base`` is the
+window base (aligned to 1 MB). Entry ``e`` of a line occupies host bytes
+``8e`` to ``8e + 7`` of the line, least significant byte first. On the AXI
+data bus, beat ``k`` of a line carries bytes ``16k`` to ``16k + 15``, byte
+``j`` of the beat on ``data[8j+7:8j]``. Beat ``k`` is therefore row
+``k[2:1]``, half ``k[0]``, and entry ``2k`` sits in ``data[63:0]``.
+
+Cache organisation
+------------------
+
+The cache is 4-way set associative, with 64 sets of 128-byte lines (32 KB).
+
+* Tags are held in two ``fakeram7_64x21`` macros, addressed by set. Macro 0
+  holds ways 0 and 1, macro 1 ways 2 and 3. A tag word is
+  ``{5'b0, parity[1], tag[1], parity[0], tag[0]}``, each field belonging to
+  the even and odd way of the macro, with ``parity`` the even parity of the
+  7-bit tag. A lookup compares all 8 bits, so a tag whose parity is wrong
+  never hits.
+* Valid, dirty and pseudo-LRU state (3-bit tree per set) are flops.
+* Data are held in eight ``fakeram_256x128`` macros. Pair ``p`` is macros
+  ``2p`` (half 0) and ``2p + 1`` (half 1). Row ``r`` of way ``w`` is held in
+  pair ``(w + r) mod 4`` at address ``{set, w}``. A line uses every data macro
+  exactly once, and a 64-bit access touches one macro.
+* Integrity entries are held in four ``fakeram7_2048x39`` macros. The entry
+  of line ``L`` is in macro ``L[12:11]`` at address ``L[10:0]``, as
+  ``{seq[6:0], crc[31:0]}``.
+
+The macros have one port and no write mask. Read data are valid in the cycle
+after the address edge and undefined after a cycle with the chip enable low,
+so every read is registered in the cycle after its address edge.
+
+Victim choice
+~~~~~~~~~~~~~
+
+A way is reserved while a fill-table entry holds it. On a miss the victim is
+the lowest invalid way that is not reserved; otherwise the pseudo-LRU way if
+it is not reserved; otherwise the lowest way that is not reserved. With all
+four ways reserved the request parks. The pseudo-LRU tree is updated on every
+hit to point away from the way that hit. A fill completion does not update it.
+
+Hit pipeline
+------------
+
+Edge n is the n-th rising edge of ``clk`` after the request handshake.
+
+=====  =====  ==============================================================
+Stage  Edge   Work
+=====  =====  ==============================================================
+Q      0      request registered into a free slot of its port
+A      1      arbitration; set index captured by both tag macros
+T      2      tag compare, fill-table and write-back match, allocation on a
+              miss, pseudo-LRU and dirty update; result registered
+D      3      address and chip enable captured by the one data macro
+R      4      read data selected (half, word, 4:1 pair mux) and registered;
+              a write merges its masked bytes and the macro captures the
+              merged half at this edge
+O      5      entry written into the slot's response storage, and into the
+              port's output register when the slot is the oldest
+=====  =====  ==============================================================
+
+A read hit without contention completes its response handshake at edge 6.
+The latency is measured as the response handshake edge minus the request
+handshake edge, and is 6 cycles.
+
+The arbiter grants one operation per cycle, in this order of priority:
+
+1. a fill-table entry that is ready to complete (tag update);
+2. a slot waiting for replay, round-robin over ports, oldest slot first;
+3. a new request, round-robin over ports, oldest slot first.
+
+The cycle after a write grant or a tag update grant is left empty. A write
+hit reads its macro at edge 3 and writes the merged half at edge 4, so with
+the empty slot no later read of that macro is captured at edge 4, and no
+bypass is needed. This gives one write hit every two cycles and one read hit
+every cycle.
+
+A tag update reads the tag word in A and writes the merged word at its T
+edge, so the empty slot also keeps the next tag read off that edge.
+
+Data macro ownership
+~~~~~~~~~~~~~~~~~~~~
+
+Each data macro has one access per edge. The pipeline owns a macro at the D
+edge of any operation that targets it and at the R edge of a write. Fill beats
+and victim row copies use only edges that the pipeline does not own.
+
+* A fill beat is held in the read-channel register slice with ``RREADY`` low
+  until its macro is free. Only the beat at the head of the slice is
+  considered.
+* A victim copy reads every macro whose half of the victim has not yet been
+  copied and which is free of both the pipeline and the fill beat at that
+  edge. Several macros can be read at one edge.
+* While the head fill beat, or a victim copy, has waited 4 cycles or more,
+  the arbiter grants nothing but tag updates. The pipeline then empties
+  within 3 cycles and the waiting access proceeds, so neither can starve.
+
+Misses and parking
+~~~~~~~~~~~~~~~~~~
+
+The miss check is one cycle. In T a request whose line is not valid in the
+set does one of these, and the next operation in T sees the result:
+
+* joins the fill-table entry that holds its line, and waits for the fill;
+* parks if its line matches a write-back in flight (``line under
+  write-back``), if the table is full, if no way can be reserved, or if the
+  victim is dirty and no write-back tracker entry is free;
+* otherwise takes the lowest free fill-table entry, reserves the victim way,
+  clears the victim's valid bit, and, if the victim is dirty, takes a
+  write-back tracker entry for the victim's line. The request waits for the
+  fill.
+
+A parked slot waits until a fill-table entry or a write-back tracker entry is
+freed, and then asks for replay. A waiting slot asks for replay when its fill
+completes.
+
+Ordering
+--------
+
+* Responses leave each port in request order. A request is accepted only when
+  its port has a free slot, so the pipeline never waits on a response buffer.
+* A slot is not granted while an older slot of the same port with the same
+  line is unfinished. A slot is finished once it has passed T with a hit, or
+  has been given an error. Accesses from one port to one line therefore take
+  effect in request order, whether they hit, wait on a fill, park or replay.
+* Accesses from different ports to one entry take effect in the order in
+  which they pass T. While several wait on one fill, the order in which they
+  replay is free.
+* A fill is issued only after its victim has been copied into the write-back
+  buffer. A miss to a line whose write-back has not yet been acknowledged and
+  entered into the integrity macro parks, because AXI4 does not order a read
+  after a write.
+
+Fill and check
+--------------
+
+A fill is one 8-beat INCR burst of 16-byte beats (``ARLEN`` 7, ``ARSIZE`` 4)
+at ``base + line * 128``, with ``ARID`` equal to the fill-table index. Beats
+of different IDs may interleave. Beat ``k`` of a fill for way ``w`` is
+written into macro ``2 * ((w + k[2:1]) mod 4) + k[0]`` at address
+``{set, w}`` at the first edge at which that macro is free, and at that edge
+the beat also enters the fill CRC tree, whose state is kept per entry.
+
+When the entry is allocated, its expected integrity entry (CRC and sequence
+tag) is read from the integrity macro. After the last beat the computed CRC
+is compared with the expected one. The check fails if they differ or if any
+beat had ``RRESP`` other than OKAY.
+
+* On a pass the entry asks the arbiter for its tag update. The tag update
+  writes the tag, sets the valid bit, clears the dirty bit, frees the entry
+  and wakes the slots that wait on it, all at its T edge.
+* On a fail the line is read again, at most twice. After the third fail every
+  slot that waits on the entry completes with an error (``rsp_error`` high,
+  ``rsp_rdata`` zero), a write among them is dropped, the line stays
+  invalid, the way is released, the entry is freed, the poison counter
+  counts one and the poison interrupt is raised. Every failed check,
+  including a fail that is read again, counts one in the check-fail counter.
+
+CRC
+~~~
+
+The CRC is CRC-32 as in IEEE 802.3: polynomial ``0x04C11DB7``, processed
+least significant bit first (reflected, ``0xEDB88320``), initial value
+``0xFFFFFFFF``, final value inverted. The message is 132 bytes: the 128 bytes
+of the line in host address order, then the 32-bit word
+``{12'b0, line[12:0], seq[6:0]}`` least significant byte first. In bus terms,
+the CRC consumes bit 0 of beat 0 first and bit 127 of beat 7 last, then bit 0
+of that word. For an all-zero line with sequence tag 0 the entry is
+``{7'd0, crc32(zero line, line, 0)}``.
+
+Write-back
+----------
+
+A dirty victim is copied into the one-line write-back buffer, one 128-bit
+half per data macro, and the buffer drains as one 8-beat INCR write burst
+(``AWLEN`` 7, ``AWSIZE`` 4, all strobes set) with ``AWID`` equal to its
+write-back tracker index. Beat ``k`` of the buffer is freed when it is sent,
+and the next victim's half ``k`` may be copied into it from then on, so a
+copy overlaps the drain of the line before it.
+
+The write-back tracker has 8 entries. An entry holds its line from the
+allocation of the victim until the integrity macro has been rewritten after
+the write response; that line parks any miss to it. The sequence tag of the
+victim is read from its integrity entry, and the write-back CRC tree computes
+the CRC over the beats as they are sent, with the sequence tag incremented
+(modulo 128). When the write response returns, the integrity entry is
+rewritten with the new CRC and tag, whatever the response. An error response
+(``BRESP`` other than OKAY) counts one in the write-back error counter and
+raises the write-back error interrupt: the host may still hold the old line,
+which then fails its next check instead of being returned stale.
+
+Enable, drain and window initialization
+---------------------------------------
+
+The core is in one of four states: idle, active, draining and initializing.
+``STATUS`` shows them.
+
+* Idle to active: when ``CTRL.ENABLE`` is set and the core is idle, the core
+  copies the window base, and clients are accepted from then on. The core
+  works only from this copy.
+* Active to draining: when ``CTRL.ENABLE`` is cleared, clients are no longer
+  accepted. Every accepted request completes, then every dirty line is
+  written back to the copied base, then every write response is awaited,
+  then every valid bit is cleared and the core is idle. If ``CTRL.ENABLE``
+  is set again meanwhile, the drain still completes and the core then goes
+  active with a fresh copy of the base.
+* Window initialization is started by writing 1 to ``CTRL.INIT``. It is
+  taken only while the core is idle and ``CTRL.ENABLE`` is clear; otherwise
+  the command is ignored. It copies the base, writes every line of the window
+  to zero over the AXI master and writes each line's integrity entry with
+  sequence tag 0 when its write response returns. It ends when every write
+  response has returned (65,536 beats, about 66 us at one beat per cycle).
+  While it runs, a set ``CTRL.ENABLE`` takes effect only when it ends.
+* ``BASE_LO`` and ``BASE_HI`` ignore writes while ``CTRL.ENABLE`` is set.
+  Writes during a drain are accepted and take effect at the next enable.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz. ``clk_reg`` runs at 500 MHz, divided from ``clk`` by
+the chip's clock generator, with every rising edge of ``clk_reg`` aligned
+with a rising edge of ``clk`` at the block boundary. The SDC creates both on
+their ports with aligned waveforms, so every path between them is timed as a
+synchronous path, and the two trees are balanced to one insertion delay. No
+synchronizer sits between the two domains.
+
+A ``clk_reg`` edge is shared with every other ``clk`` edge. A toggle flop on
+``clk_reg`` is sampled on ``clk``; when the sampled copy equals the toggle,
+the next ``clk`` edge is shared.
+
+* Core to registers: events (poison, check fail, write-back error, init done)
+  are counted in the core and presented in the cycle before a shared edge,
+  and the register block counts them at that edge. Status levels are handed
+  over the same way. No event is lost or counted twice.
+* Registers to core: commands and levels (``ENABLE``, the init command, the
+  base) are registered on ``clk_reg`` and taken by the core only at shared
+  edges, so a one-cycle ``clk_reg`` strobe is seen exactly once.
+
+The ``clk_reg`` ports (AXI4-Lite and ``irq``) are timed against ``clk_reg``.
+
+Resets
+------
+
+Each reset port is active low and is synchronized in its own domain by two
+flops, assertion as well as release, so every other flop sees the internal
+reset as synchronous data on one edge. All other flops have a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one. In ``test_mode``
+the synchronizers are bypassed and the ports drive the internal resets.
+
+=========================  ======================================================
+Reset                      Effect
+=========================  ======================================================
+``core_rst_n`` alone       Clients, pipeline, fill table, write-back buffer and
+                           tracker, valid bits and core state are cleared.
+                           Dirty data is lost. Registers and integrity macros
+                           are left intact. The AXI burst tracker survives: it
+                           finishes an open write burst with zero strobes,
+                           drops read data and write responses of transactions
+                           issued before the reset, and holds new transactions
+                           until those have drained. A line whose burst was cut
+                           off fails its next check and is poisoned. After the
+                           reset the core follows ``CTRL.ENABLE`` again.
+``reg_rst_n`` alone        Registers return to their defaults. The core sees
+                           ``CTRL.ENABLE`` clear and drains to its copied base.
+                           Events that the core presents during the reset are
+                           lost.
+both together              Chip reset. Everything above, and the AXI burst
+                           tracker is cleared.
+=========================  ======================================================
+
+Minimum lengths, counted as rising edges with the port low:
+
+* ``core_rst_n``: 4 edges of ``clk`` (two synchronizer stages and two edges
+  of internal reset, so the pipeline and every handshake register see one).
+* ``reg_rst_n``: 4 edges of ``clk_reg``.
+* Both together: both low over the same 4 edges of ``clk_reg``, so that the
+  two internal resets overlap at one ``clk`` edge or more and clear the
+  tracker.
+
+No port accepts a transfer while the logic behind it is in reset: the client
+ports' ``req_ready`` is low during a core reset, the AXI4-Lite ready signals
+are low during a register reset, and the AXI master issues and accepts
+nothing during a chip reset.
+
+Scan
+----
+
+Full scan uses 8 chains stitched by placement, with the ``clk_reg`` flops on
+a chain of their own. Clock gates are ``hmb_clock_gate`` instances (ASAP7
+ICG) with the test enable on ``scan_en``, used on the write-back buffer, the
+response storage and the fill-table storage. In the RTL ``scan_out`` is tied
+low, and the chains are added in the layout.
+
+Sizing and throughput
+---------------------
+
+``QUEUE_DEPTH`` is the number of slots per client port. Throughput holds at
+any depth from 2 to 8 within the host latency bound below.
+
+Host latency bound
+~~~~~~~~~~~~~~~~~~
+
+With every access a miss and every victim dirty, the fill rate of 125 lines
+per 1000 cycles needs a new fill every 8 cycles. A fill-table entry is held
+from allocation to its tag update, about ``L + 14`` cycles for a host read
+latency of ``L`` cycles (copy, address slice, 8 beats, check and tag
+update), so 8 entries hold the rate while ``L + 14 <= 64``, that is
+``L <= 50``. A client slot is held about 10 cycles longer (acceptance to
+allocation, replay and response), so ``4 * QUEUE_DEPTH`` slots hold the rate
+while ``L + 24 <= 32 * QUEUE_DEPTH``. At ``QUEUE_DEPTH`` 4 the fill table
+binds and the bound is 50 cycles; at 2 the slots bind at 40 cycles. The
+workload uses 24 cycles.
+
+Design decisions
+----------------
+
+* A read hit owns only its D edge. The R edge of a read is free for fill
+  beats and copies, because the macro's output is registered at that edge
+  before a write can change it.
+* A parked slot replays on any freed fill-table or tracker entry, not on the
+  one it needs. A replay that still cannot proceed parks again.
+* Error counters are 16 bits and saturate.
