@@ -7,3 +7,10 @@ all: test
 -include model/model.mk
 -include model/model_check.mk
 -include flow/flow.mk
+
+# CI
+.PHONY: test-function
+test: test-function model-check ci-place
+
+test-function:
+	signoff run signoff/hmb_engine.toml --only lock,design,bench --out build/signoff/function
