@@ -53,8 +53,8 @@ Signal               Dir    Width  Function
 * ``req_ready`` is low while the engine is not active (disabled, draining,
   initializing or in core reset) and while every slot of the port is in use.
   It does not depend on ``req_valid`` in the same cycle.
-* A write with ``req_wmask`` zero is a legal write that changes nothing but
-  still fetches the line.
+* A write with ``req_wmask`` zero is a legal write that changes no data but
+  still fetches the line and marks it dirty.
 * Outcome where requests meet:
 
   - One port, one line: the accesses take effect in request order.
@@ -112,8 +112,9 @@ Signal                   Dir    Width  Value or use
 * At most 8 reads and 8 writes are outstanding. IDs are not reused before
   their response. Read beats of different IDs may interleave, and responses
   of different IDs may return in any order.
-* W beats follow their AW in AW order; ``AWVALID`` for a burst is raised no
-  later than its first W beat.
+* W bursts follow their AWs in AW order. ``AWVALID`` for a burst is raised
+  no later than ``WVALID`` of its first beat, but, as AXI4 allows, W beats
+  can be transferred before the host accepts the AW.
 
 AXI4-Lite register slave
 ------------------------
@@ -149,13 +150,17 @@ Offset  Register              Access  Reset     Fields
                                                 capture; reads 0
 ======  ====================  ======  ========  ===============================
 
+* Address bits [1:0] are ignored. Writes honour ``s_axil_wstrb``, except
+  that a write to a counter clears it whatever the strobes.
 * ``BASE_LO`` and ``BASE_HI`` ignore writes while ``CTRL.ENABLE`` is set.
+* A ``CTRL`` write is judged on the new ``ENABLE`` value: a write that sets
+  ``ENABLE`` and ``INIT`` together enables and ignores ``INIT``.
 * ``CTRL.INIT`` is taken only while ``CTRL.ENABLE`` is clear and the core is
   idle, otherwise ignored.
 * A counter (RO/C) saturates at 0xFFFF. A write of any value to its address
   clears it. An event at the same edge as the clear is counted after it.
 * ``STATUS.INIT_DONE`` is set when an initialization ends and cleared when
-  the next one starts or the core is reset. ``STATUS`` fields follow the
+  the next one starts or the core is reset. A register reset alone keeps it. ``STATUS`` fields follow the
   core with a delay of up to two ``clk_reg`` cycles.
 * A write to ``IRQ_STATUS`` clears the bits written as 1. An event at the
   same edge sets its bit.

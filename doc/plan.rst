@@ -95,9 +95,16 @@ handshake edge, and is 6 cycles.
 
 The arbiter grants one operation per cycle, in this order of priority:
 
-1. a fill-table entry that is ready to complete (tag update);
+1. a fill-table entry that is ready to complete (tag update, or poison
+   completion, which takes a grant but writes no tag);
 2. a slot waiting for replay, round-robin over ports, oldest slot first;
-3. a new request, round-robin over ports, oldest slot first.
+3. a new request, round-robin over ports, oldest slot first;
+4. during a drain, a walk operation that looks up one set and way.
+
+Replays and new requests have round-robin pointers of their own. The new
+request pointer moves to the port after the one granted. The replay pointer
+moves one port on every wake, so that replays released together do not
+always start at the same port.
 
 The cycle after a write grant or a tag update grant is left empty. A write
 hit reads its macro at edge 3 and writes the merged half at edge 4, so with
@@ -115,14 +122,18 @@ Each data macro has one access per edge. The pipeline owns a macro at the D
 edge of any operation that targets it and at the R edge of a write. Fill beats
 and victim row copies use only edges that the pipeline does not own.
 
-* A fill beat is held in the read-channel register slice with ``RREADY`` low
-  until its macro is free. Only the beat at the head of the slice is
-  considered.
+* A fill beat whose macro is busy moves from the head of the read-channel
+  slice into a one-beat holding register. At each edge one fill beat is
+  written, the held one first. ``RREADY`` falls only while both the held
+  beat and the head beat are blocked. Without the holding register about 3%
+  of read-channel cycles were lost to pipeline conflicts, which left the fill
+  rate at 120 lines per 1000 cycles.
 * A victim copy reads every macro whose half of the victim has not yet been
   copied and which is free of both the pipeline and the fill beat at that
   edge. Several macros can be read at one edge.
-* While the head fill beat, or a victim copy, has waited 4 cycles or more,
-  the arbiter grants nothing but tag updates. The pipeline then empties
+* While a fill beat (held or at the head), or a victim copy, has waited 4
+  consecutive cycles or more, the arbiter grants nothing but tag updates. A
+  copy waits in a cycle in which it has halves left to copy but reads none. The pipeline then empties
   within 3 cycles and the waiting access proceeds, so neither can starve.
 
 Misses and parking
@@ -140,9 +151,14 @@ set does one of these, and the next operation in T sees the result:
   write-back tracker entry for the victim's line. The request waits for the
   fill.
 
-A parked slot waits until a fill-table entry or a write-back tracker entry is
-freed, and then asks for replay. A waiting slot asks for replay when its fill
-completes.
+A waiting slot asks for replay when its fill completes. A parked slot asks
+for replay on a wake, which is raised when a tag update or poison completion
+is granted, when an integrity rewrite after a write response is started, and
+when a tracker entry is freed. Waking parked slots at the grant, together with
+the slots that wait on the fill, gives them the same chance at the freed
+entry as new requests. Waking them only at the free let new requests of other
+ports take every freed entry, and one parked request waited 6,894 cycles in
+the workload.
 
 Ordering
 --------
@@ -170,10 +186,13 @@ of different IDs may interleave. Beat ``k`` of a fill for way ``w`` is
 written into macro ``2 * ((w + k[2:1]) mod 4) + k[0]`` at address
 ``{set, w}`` at the first edge at which that macro is free, and at that edge
 the beat also enters the fill CRC tree, whose state is kept per entry.
+Beats are counted and enter the CRC when they leave the slice, and the tag
+update waits until a held beat has been stored.
 
 When the entry is allocated, its expected integrity entry (CRC and sequence
 tag) is read from the integrity macro. After the last beat the computed CRC
-is compared with the expected one. The check fails if they differ or if any
+is folded with the line and tag and compared with the expected one, over two
+registered cycles. The check fails if they differ or if any
 beat had ``RRESP`` other than OKAY.
 
 * On a pass the entry asks the arbiter for its tag update. The tag update
@@ -185,6 +204,9 @@ beat had ``RRESP`` other than OKAY.
   invalid, the way is released, the entry is freed, the poison counter
   counts one and the poison interrupt is raised. Every failed check,
   including a fail that is read again, counts one in the check-fail counter.
+  A fail that is followed by a passing re-read raises no interrupt.
+* The victim of a fill is evicted when the entry is allocated, and written
+  back if dirty, whatever the outcome of the fill.
 
 CRC
 ~~~
@@ -208,6 +230,10 @@ write-back tracker index. Beat ``k`` of the buffer is freed when it is sent,
 and the next victim's half ``k`` may be copied into it from then on, so a
 copy overlaps the drain of the line before it.
 
+Lines go through copy, address and data phases in allocation order. The
+copy runs at most one line ahead of the data phase, and a line's W beats are
+sent only after its AW has entered the address slice.
+
 The write-back tracker has 8 entries. An entry holds its line from the
 allocation of the victim until the integrity macro has been rewritten after
 the write response; that line parks any miss to it. The sequence tag of the
@@ -230,7 +256,9 @@ The core is in one of four states: idle, active, draining and initializing.
   works only from this copy.
 * Active to draining: when ``CTRL.ENABLE`` is cleared, clients are no longer
   accepted. Every accepted request completes, then every dirty line is
-  written back to the copied base, then every write response is awaited,
+  written back to the copied base by a walk of all 256 ways through the
+  pipeline (one walk operation about every 2 cycles, retried while the tracker
+  is full), then every write response is awaited,
   then every valid bit is cleared and the core is idle. If ``CTRL.ENABLE``
   is set again meanwhile, the drain still completes and the core then goes
   active with a fresh copy of the base.
@@ -238,11 +266,19 @@ The core is in one of four states: idle, active, draining and initializing.
   taken only while the core is idle and ``CTRL.ENABLE`` is clear; otherwise
   the command is ignored. It copies the base, writes every line of the window
   to zero over the AXI master and writes each line's integrity entry with
-  sequence tag 0 when its write response returns. It ends when every write
-  response has returned (65,536 beats, about 66 us at one beat per cycle).
+  sequence tag 0 when its write response returns. Each line is an ordinary
+  write-back of zero beats through the tracker and the write-back CRC tree.
+  It ends when every write response has returned (65,536 beats, about 66 us
+  at one beat per cycle).
   While it runs, a set ``CTRL.ENABLE`` takes effect only when it ends.
 * ``BASE_LO`` and ``BASE_HI`` ignore writes while ``CTRL.ENABLE`` is set.
   Writes during a drain are accepted and take effect at the next enable.
+* The integrity macros have no reset, so their contents are undefined until
+  the first initialization, and firmware must initialize the window before
+  the first enable. Entries survive every reset. A window moved to a new base
+  needs a new initialization, or its lines fail their checks.
+* A write response with an error during initialization counts as a
+  write-back error, and the entry is written with sequence tag 0 as usual.
 
 Clocks
 ------
@@ -350,3 +386,14 @@ Design decisions
 * A parked slot replays on any freed fill-table or tracker entry, not on the
   one it needs. A replay that still cannot proceed parks again.
 * Error counters are 16 bits and saturate.
+* The integrity macros are reached by one access per cycle over all four.
+  The priority is a rewrite after a write response, then a sequence-tag read
+  for a write-back, then an expected-entry read for a fill, lowest entry
+  first.
+* Clock gates sit on every write-back buffer slot, every fill-table entry,
+  and each entry's CRC accumulator and expected entry, as well as on each
+  client port's response storage.
+* Parked requests are retried on any freed resource, so with more than four
+  contended lines in one set across ports a set can thrash for a while. The
+  wake rule above makes this unlikely, and no run has shown it, but nothing
+  bounds it.

@@ -1,0 +1,134 @@
+// Picks the one operation that enters the tag pipeline each cycle.
+module hmb_arbiter (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // CLIENT CANDIDATES
+  input  logic [3:0]       cand_valid,
+  input  logic [3:0]       cand_replay,
+  input  logic [3:0][2:0]  cand_slot,
+  input  logic [3:0]       cand_write,
+  input  logic [3:0][16:0] cand_addr,
+  input  logic [3:0][63:0] cand_wdata,
+  input  logic [3:0][7:0]  cand_wmask,
+  output logic [3:0]       grant,
+
+  // FILL COMPLETION
+  input  logic             complete_valid,
+  input  logic [2:0]       complete_entry,
+  input  logic [12:0]      complete_line,
+  input  logic [1:0]       complete_way,
+  input  logic             complete_error,
+  output logic             complete_grant,
+
+  // DRAIN WALK
+  input  logic             walk_valid,
+  input  logic [5:0]       walk_set,
+  input  logic [1:0]       walk_way,
+  output logic             walk_grant,
+
+  input  logic             hold,            // a fill beat or victim copy has waited too long
+  input  logic             wake,
+
+  // OPERATION INTO STAGE A
+  output logic             op_valid,
+  output logic [1:0]       op_kind,
+  output logic [1:0]       op_port,
+  output logic [2:0]       op_slot,
+  output logic             op_write,
+  output logic [16:0]      op_addr,
+  output logic [63:0]      op_wdata,
+  output logic [7:0]       op_wmask,
+  output logic [2:0]       op_entry,
+  output logic [1:0]       op_way,
+  output logic             op_error
+);
+
+  localparam logic [1:0] KIND_CLIENT   = 2'd0;
+  localparam logic [1:0] KIND_COMPLETE = 2'd1;
+  localparam logic [1:0] KIND_WALK     = 2'd2;
+
+  logic       empty_slot;                   // slot after a write or tag update
+  logic [1:0] new_pointer;
+  logic [1:0] replay_pointer;
+  logic [1:0] pointer;
+  logic       replay_round;
+  logic [3:0] replay_request;
+  logic [3:0] new_request;
+  logic [3:0] request;
+  logic [3:0] port_grant;
+  logic       port_granted;
+  logic [1:0] granted_port;
+  logic [1:0] index;
+
+  // REQUEST VECTOR
+  // Every parked slot replays after a wake and the first one through takes
+  // the freed entry. The replay pointer moves one port per wake, so a round
+  // that grants all four ports still starts elsewhere next time.
+  assign replay_request = cand_valid & cand_replay;
+  assign new_request    = cand_valid & ~cand_replay;
+  assign replay_round   = |replay_request;
+  assign request        = replay_round ? replay_request : new_request;
+  assign pointer        = replay_round ? replay_pointer : new_pointer;
+
+  // ROUND ROBIN FROM THE POINTER
+  always_comb begin
+    port_grant   = 4'b0;
+    port_granted = 1'b0;
+    granted_port = pointer;
+    for (int i = 0; i < 4; i++) begin
+      index = pointer + 2'(i);
+      if (request[index] && !port_granted) begin
+        port_grant[index] = 1'b1;
+        port_granted      = 1'b1;
+        granted_port      = index;
+      end
+    end
+  end
+
+  // PRIORITY AND EMPTY SLOT
+  assign complete_grant = complete_valid && !empty_slot;
+  assign grant          = (complete_valid || empty_slot || hold) ? 4'b0 : port_grant;
+  assign walk_grant     = walk_valid && !complete_valid && !empty_slot && !hold && !port_granted;
+
+  // OPERATION MUX
+  always_comb begin
+    op_valid = complete_grant || walk_grant || (|grant);
+    op_kind  = KIND_CLIENT;
+    op_port  = granted_port;
+    op_slot  = cand_slot[granted_port];
+    op_write = cand_write[granted_port];
+    op_addr  = cand_addr[granted_port];
+    op_wdata = cand_wdata[granted_port];
+    op_wmask = cand_wmask[granted_port];
+    op_entry = complete_entry;
+    op_way   = walk_way;
+    op_error = complete_error;
+    if (complete_valid) begin
+      op_kind  = KIND_COMPLETE;
+      op_write = 1'b0;
+      op_addr  = {complete_line, 4'b0};
+      op_way   = complete_way;
+    end else if (!port_granted) begin
+      op_kind  = KIND_WALK;
+      op_write = 1'b0;
+      op_addr  = {7'b0, walk_set, 4'b0};
+    end
+  end
+
+  // POINTERS AND EMPTY SLOT STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      new_pointer    <= 2'd0;
+      replay_pointer <= 2'd0;
+      empty_slot     <= 1'b0;
+    end else begin
+      if ((|grant) && !replay_round)
+        new_pointer <= granted_port + 2'd1;
+      if (wake)
+        replay_pointer <= replay_pointer + 2'd1;
+      empty_slot <= complete_grant || (|grant && op_write);
+    end
+  end
+
+endmodule

@@ -1,0 +1,575 @@
+// Fill table, write-back tracker and buffer, AXI sequencing and core state.
+module hmb_miss_ctrl (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // REGISTER BLOCK
+  input  logic              core_enable,
+  input  logic              core_init_start,
+  input  logic [63:20]      core_base,
+  output logic              ev_poison,
+  output logic              ev_check_fail,
+  output logic              ev_wb_error,
+  output logic              ev_init_done,
+  output logic              st_active,
+  output logic              st_draining,
+  output logic              st_init_busy,
+
+  // CLIENT PORTS
+  input  logic [3:0]        port_idle,
+  output logic              accept_en,
+  output logic              wake,
+
+  // TABLES
+  output logic [7:0]        fill_valid,
+  output logic [7:0][12:0]  fill_line,
+  output logic [7:0][1:0]   fill_way,
+  output logic [7:0][2:0]   fill_beat,
+  output logic [7:0]        wb_valid,
+  output logic [7:0][12:0]  wb_line,
+  output logic              clear_valid,
+
+  // T EDGE UPDATES
+  input  logic              fill_alloc_valid,
+  input  logic [2:0]        fill_alloc_entry,
+  input  logic [12:0]       fill_alloc_line,
+  input  logic [1:0]        fill_alloc_way,
+  input  logic              fill_alloc_victim,
+  input  logic              wb_alloc_valid,
+  input  logic [2:0]        wb_alloc_entry,
+  input  logic [12:0]       wb_alloc_line,
+  input  logic [1:0]        wb_alloc_way,
+  input  logic              fill_free_valid,
+  input  logic [2:0]        fill_free_entry,
+  input  logic              fill_free_error,
+  input  logic              walk_ack,
+  input  logic              walk_retry,
+
+  // ARBITER
+  output logic              complete_valid,
+  output logic [2:0]        complete_entry,
+  output logic [12:0]       complete_line,
+  output logic [1:0]        complete_way,
+  output logic              complete_error,
+  input  logic              complete_grant,
+  output logic              walk_valid,
+  output logic [5:0]        walk_set,
+  output logic [1:0]        walk_way,
+  input  logic              walk_grant,
+
+  // AXI MASTER CHANNELS
+  output logic              ar_valid,
+  input  logic              ar_ready,
+  output logic [2:0]        ar_id,
+  output logic [63:0]       ar_addr,
+  input  logic [2:0]        r_id,
+  input  logic [1:0]        r_resp,
+  input  logic              beat_take,
+  input  logic              held_valid,
+  input  logic [2:0]        held_entry,
+  output logic              aw_valid,
+  input  logic              aw_ready,
+  output logic [2:0]        aw_id,
+  output logic [63:0]       aw_addr,
+  output logic              w_valid,
+  input  logic              w_ready,
+  output logic [127:0]      w_data,
+  output logic              w_last,
+  input  logic              b_valid,
+  output logic              b_ready,
+  input  logic [2:0]        b_id,
+  input  logic [1:0]        b_resp,
+
+  // VICTIM COPY
+  output logic [7:0]        copy_eligible,
+  output logic [5:0]        copy_set,
+  output logic [1:0]        copy_way,
+  input  logic [7:0]        copy_read,
+  input  logic [7:0][127:0] bank_rdata,
+
+  // INTEGRITY UNIT
+  output logic              expect_request,
+  output logic [2:0]        expect_entry,
+  input  logic [7:0]        expect_valid,
+  output logic              beat_first,
+  output logic              check_valid,
+  output logic [2:0]        check_entry,
+  input  logic              check_done,
+  input  logic [2:0]        check_done_entry,
+  input  logic              check_pass,
+  output logic              wb_request,
+  output logic [2:0]        wb_request_entry,
+  output logic              wb_request_init,
+  output logic              w_send,
+  output logic [2:0]        w_entry,
+  output logic              w_first,
+  output logic              b_done,
+  output logic [2:0]        b_done_entry,
+  input  logic              rewrite_start,
+  input  logic              rewrite_done,
+  input  logic [2:0]        rewrite_done_entry
+);
+
+  localparam logic [1:0] STATE_IDLE     = 2'd0;
+  localparam logic [1:0] STATE_ACTIVE   = 2'd1;
+  localparam logic [1:0] STATE_DRAINING = 2'd2;
+  localparam logic [1:0] STATE_INIT     = 2'd3;
+
+  localparam logic [2:0] FILL_VICTIM  = 3'd0;
+  localparam logic [2:0] FILL_ADDRESS = 3'd1;
+  localparam logic [2:0] FILL_DATA    = 3'd2;
+  localparam logic [2:0] FILL_CHECK   = 3'd3;
+  localparam logic [2:0] FILL_RESULT  = 3'd4;
+  localparam logic [2:0] FILL_DONE    = 3'd5;
+  localparam logic [2:0] FILL_FREE    = 3'd6;
+
+  // CORE STATE
+  logic [1:0]   state;
+  logic [63:20] base_copy;
+  logic         drain_armed;            // one cycle for a late acceptance to show in idle
+  logic         walking;
+  logic         walk_busy;
+  logic         walked;
+  logic [7:0]   walk_index;
+  logic [13:0]  init_line;
+  logic         init_issue;
+  logic         drain_quiet;
+  logic         drain_finished;
+  logic         init_finished;
+
+  assign drain_quiet    = drain_armed && (&port_idle) && !(|fill_valid) && !walking && !walked;
+  assign drain_finished = walked && !(|wb_valid);
+  assign init_finished  = init_line[13] && !(|wb_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= STATE_IDLE;
+      drain_armed <= 1'b0;
+      walking     <= 1'b0;
+      walk_busy   <= 1'b0;
+      walked      <= 1'b0;
+      walk_index  <= 8'd0;
+      init_line   <= 14'd0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (core_enable)
+            state <= STATE_ACTIVE;
+          else if (core_init_start)
+            state <= STATE_INIT;
+          init_line <= 14'd0;
+        end
+        STATE_ACTIVE: begin
+          if (!core_enable)
+            state <= STATE_DRAINING;
+          drain_armed <= 1'b0;
+          walked      <= 1'b0;
+          walk_index  <= 8'd0;
+        end
+        STATE_DRAINING: begin
+          drain_armed <= 1'b1;
+          if (drain_quiet)
+            walking <= 1'b1;
+          if (walk_grant)
+            walk_busy <= 1'b1;
+          if (walk_retry)
+            walk_busy <= 1'b0;
+          if (walk_ack) begin
+            walk_busy  <= 1'b0;
+            walk_index <= walk_index + 8'd1;
+            if (&walk_index) begin
+              walking <= 1'b0;
+              walked  <= 1'b1;
+            end
+          end
+          if (drain_finished)
+            state <= STATE_IDLE;
+        end
+        default: begin
+          if (init_issue)
+            init_line <= init_line + 14'd1;
+          if (init_finished)
+            state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE)
+      base_copy <= core_base;
+  end
+
+  assign accept_en    = (state == STATE_ACTIVE);
+  assign st_active    = (state == STATE_ACTIVE);
+  assign st_draining  = (state == STATE_DRAINING);
+  assign st_init_busy = (state == STATE_INIT);
+  assign clear_valid  = (state == STATE_DRAINING) && drain_finished;
+  assign walk_valid   = walking && !walk_busy;
+  assign walk_set     = walk_index[7:2];
+  assign walk_way     = walk_index[1:0];
+
+  // WRITE-BACK TRACKER ALLOCATION
+  logic [2:0]  wb_free;
+  logic        wb_take;
+  logic [2:0]  wb_take_entry;
+  logic [12:0] wb_take_line;
+
+  always_comb begin
+    wb_free = 3'd0;
+    for (int t = 7; t >= 0; t--) begin
+      if (!wb_valid[t])
+        wb_free = 3'(t);
+    end
+  end
+
+  assign init_issue    = (state == STATE_INIT) && !init_line[13] && !(&wb_valid);
+  assign wb_take       = wb_alloc_valid || init_issue;
+  assign wb_take_entry = init_issue ? wb_free : wb_alloc_entry;
+  assign wb_take_line  = init_issue ? init_line[12:0] : wb_alloc_line;
+
+  assign wb_request       = wb_take;
+  assign wb_request_entry = wb_take_entry;
+  assign wb_request_init  = init_issue;
+
+  // WRITE-BACK QUEUE
+  // Lines pass the copy, the address and the data phase in allocation
+  // order. The copy runs at most one line ahead of the data phase.
+  logic [7:0][2:0] queue;
+  logic [3:0]      tail;
+  logic [3:0]      copy_position;
+  logic [3:0]      address_position;
+  logic [3:0]      data_position;
+
+  // TRACKER ENTRIES
+  logic [7:0][1:0] wb_way;
+  logic [7:0]      wb_init;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 8'b0;
+    end else begin
+      if (rewrite_done)
+        wb_valid[rewrite_done_entry] <= 1'b0;
+      if (wb_take)
+        wb_valid[wb_take_entry] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_take) begin
+      wb_line[wb_take_entry] <= wb_take_line;
+      wb_way[wb_take_entry]  <= wb_alloc_way;
+      wb_init[wb_take_entry] <= init_issue;
+      queue[tail[2:0]]       <= wb_take_entry;
+    end
+  end
+
+  // VICTIM COPY
+  logic [2:0]  copy_line_entry;
+  logic        copy_present;
+  logic        copy_active;
+  logic [7:0]  copy_pending;
+  logic [7:0]  copy_capture;
+  logic        copy_complete;
+  logic        copy_notified;
+  logic        copy_advance;
+  logic        victim_ready;
+  logic [7:0]  slot_valid;               // by beat
+  logic [7:0]  slot_free;                // by data macro
+  logic [7:0]  slot_capture;
+
+  assign copy_line_entry = queue[copy_position[2:0]];
+  assign copy_present    = (copy_position != tail);
+  assign copy_active     = copy_present && !wb_init[copy_line_entry];
+  assign copy_eligible   = copy_active ? (copy_pending & slot_free) : 8'b0;
+  assign copy_set        = wb_line[copy_line_entry][5:0];
+  assign copy_way        = wb_way[copy_line_entry];
+  assign copy_complete   = copy_present && (wb_init[copy_line_entry] || (copy_pending == 8'b0 && copy_capture == 8'b0));
+  assign victim_ready    = copy_complete && !copy_notified;
+  assign copy_advance    = copy_complete && (copy_position == data_position);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_pending  <= 8'hFF;
+      copy_capture  <= 8'b0;
+      copy_notified <= 1'b0;
+    end else begin
+      copy_capture <= copy_read;
+      if (copy_advance) begin
+        copy_pending  <= 8'hFF;
+        copy_notified <= 1'b0;
+      end else begin
+        copy_pending <= copy_pending & ~copy_read;
+        if (victim_ready)
+          copy_notified <= 1'b1;
+      end
+    end
+  end
+
+  // WRITE-BACK BUFFER
+  // Slot k holds beat k. Beat k of the next victim may be copied in as soon
+  // as beat k of the line ahead has been sent.
+  logic [7:0][127:0] buffer;
+
+  always_comb begin
+    for (int m = 0; m < 8; m++)
+      slot_free[m] = !slot_valid[{2'(m / 2) - copy_way, 1'(m % 2)}];
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_buffer_slot
+    logic         slot_clk;
+    logic [1:0]   source_pair;
+    logic [127:0] slot_data;
+
+    assign source_pair     = copy_way + 2'(k / 2);
+    assign slot_capture[k] = copy_capture[{source_pair, 1'(k % 2)}];
+
+    hmb_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (slot_capture[k]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      slot_data <= bank_rdata[{source_pair, 1'(k % 2)}];
+
+    assign buffer[k] = slot_data;
+  end
+
+  // ADDRESS PHASE
+  logic [2:0] address_entry;
+
+  assign address_entry = queue[address_position[2:0]];
+  assign aw_valid      = (address_position != tail) &&
+                         ((address_position == data_position) || (address_position == data_position + 4'd1));
+  assign aw_id         = address_entry;
+  assign aw_addr       = {base_copy, wb_line[address_entry], 7'b0};
+
+  // DATA PHASE
+  logic [2:0] data_entry;
+  logic [2:0] data_beat;
+  logic       data_zero;
+
+  assign data_entry = queue[data_position[2:0]];
+  assign data_zero  = wb_init[data_entry];
+  assign w_valid    = (data_position != tail) && (address_position != data_position) &&
+                      (data_zero || slot_valid[data_beat]);
+  assign w_data     = data_zero ? 128'b0 : buffer[data_beat];
+  assign w_last     = (data_beat == 3'd7);
+  assign w_send     = w_valid && w_ready;
+  assign w_entry    = data_entry;
+  assign w_first    = (data_beat == 3'd0);
+
+  // RESPONSE PHASE
+  assign b_ready      = 1'b1;
+  assign b_done       = b_valid;
+  assign b_done_entry = b_id;
+
+  // QUEUE POINTERS AND SLOTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail             <= 4'd0;
+      copy_position    <= 4'd0;
+      address_position <= 4'd0;
+      data_position    <= 4'd0;
+      data_beat        <= 3'd0;
+      slot_valid       <= 8'b0;
+    end else begin
+      if (wb_take)
+        tail <= tail + 4'd1;
+      if (copy_advance)
+        copy_position <= copy_position + 4'd1;
+      if (aw_valid && aw_ready)
+        address_position <= address_position + 4'd1;
+      if (w_send) begin
+        data_beat <= data_beat + 3'd1;
+        if (w_last)
+          data_position <= data_position + 4'd1;
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (slot_capture[k])
+          slot_valid[k] <= 1'b1;
+        else if (w_send && !data_zero && (data_beat == 3'(k)))
+          slot_valid[k] <= 1'b0;
+      end
+    end
+  end
+
+  // FILL TABLE STORAGE
+  logic [7:0][2:0] fill_victim_entry;
+
+  for (genvar e = 0; e < 8; e++) begin : g_fill_entry
+    logic        entry_clk;
+    logic [12:0] entry_line;
+    logic [1:0]  entry_way;
+    logic [2:0]  entry_victim;
+
+    hmb_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (fill_alloc_valid && (fill_alloc_entry == 3'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_line   <= fill_alloc_line;
+      entry_way    <= fill_alloc_way;
+      entry_victim <= wb_alloc_entry;
+    end
+
+    assign fill_line[e]         = entry_line;
+    assign fill_way[e]          = entry_way;
+    assign fill_victim_entry[e] = entry_victim;
+  end
+
+  assign expect_request = fill_alloc_valid;
+  assign expect_entry   = fill_alloc_entry;
+
+  // FILL SELECTS
+  logic [7:0][2:0] fill_status;
+  logic [7:0]      fill_response_error;
+  logic [7:0][1:0] fill_retry;
+  logic [7:0]      fill_error;
+  logic [2:0]      address_pick;
+  logic [2:0]      check_pick;
+  logic [2:0]      complete_pick;
+  logic            address_any;
+  logic            check_any;
+  logic            complete_any;
+
+  always_comb begin
+    address_pick  = 3'd0;
+    check_pick    = 3'd0;
+    complete_pick = 3'd0;
+    address_any   = 1'b0;
+    check_any     = 1'b0;
+    complete_any  = 1'b0;
+    for (int e = 7; e >= 0; e--) begin
+      if (fill_valid[e] && fill_status[e] == FILL_ADDRESS) begin
+        address_pick = 3'(e);
+        address_any  = 1'b1;
+      end
+      if (fill_valid[e] && fill_status[e] == FILL_CHECK && expect_valid[e]) begin
+        check_pick = 3'(e);
+        check_any  = 1'b1;
+      end
+      if (fill_valid[e] && fill_status[e] == FILL_DONE && !(held_valid && held_entry == 3'(e))) begin
+        complete_pick = 3'(e);
+        complete_any  = 1'b1;
+      end
+    end
+  end
+
+  // READ ADDRESS REGISTER
+  logic address_load;
+
+  assign address_load = address_any && (!ar_valid || ar_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ar_valid <= 1'b0;
+    else if (address_load)
+      ar_valid <= 1'b1;
+    else if (ar_ready)
+      ar_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_load) begin
+      ar_id   <= address_pick;
+      ar_addr <= {base_copy, fill_line[address_pick], 7'b0};
+    end
+  end
+
+  // CHECK AND COMPLETION REQUESTS
+  assign beat_first     = (fill_beat[r_id] == 3'd0);
+  assign check_valid    = check_any;
+  assign check_entry    = check_pick;
+  assign complete_valid = complete_any;
+  assign complete_entry = complete_pick;
+  assign complete_line  = fill_line[complete_pick];
+  assign complete_way   = fill_way[complete_pick];
+  assign complete_error = fill_error[complete_pick];
+
+  logic check_failed;
+
+  assign check_failed = check_done && !(check_pass && !fill_response_error[check_done_entry]);
+
+  // FILL ENTRY STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 8'b0;
+    end else begin
+      if (fill_free_valid)
+        fill_valid[fill_free_entry] <= 1'b0;
+      if (fill_alloc_valid)
+        fill_valid[fill_alloc_entry] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (fill_alloc_valid && (fill_alloc_entry == 3'(e))) begin
+        fill_status[e] <= fill_alloc_victim ? FILL_VICTIM : FILL_ADDRESS;
+        fill_retry[e]  <= 2'd0;
+        fill_error[e]  <= 1'b0;
+      end else begin
+        if (victim_ready && fill_status[e] == FILL_VICTIM && fill_victim_entry[e] == copy_line_entry)
+          fill_status[e] <= FILL_ADDRESS;
+        if (address_load && (address_pick == 3'(e))) begin
+          fill_status[e]         <= FILL_DATA;
+          fill_beat[e]           <= 3'd0;
+          fill_response_error[e] <= 1'b0;
+        end
+        if (beat_take && (r_id == 3'(e))) begin
+          fill_beat[e] <= fill_beat[e] + 3'd1;
+          if (r_resp != 2'b00)
+            fill_response_error[e] <= 1'b1;
+          if (fill_beat[e] == 3'd7)
+            fill_status[e] <= FILL_CHECK;
+        end
+        if (check_any && (check_pick == 3'(e)))
+          fill_status[e] <= FILL_RESULT;
+        if (check_done && (check_done_entry == 3'(e))) begin
+          if (!check_failed) begin
+            fill_status[e] <= FILL_DONE;
+          end else if (fill_retry[e] != 2'd2) begin
+            fill_status[e] <= FILL_ADDRESS;
+            fill_retry[e]  <= fill_retry[e] + 2'd1;
+          end else begin
+            fill_status[e] <= FILL_DONE;
+            fill_error[e]  <= 1'b1;
+          end
+        end
+        if (complete_grant && (complete_pick == 3'(e)))
+          fill_status[e] <= FILL_FREE;
+      end
+    end
+  end
+
+  // EVENTS AND WAKE
+  // Parked slots are woken early enough to reach the arbiter before any new
+  // request can take the freed entry. A completion wakes them at its grant,
+  // and the empty slot after it keeps new requests back. A tracker entry
+  // wakes them when its rewrite is picked and again when it is freed, for
+  // slots that parked in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_poison     <= 1'b0;
+      ev_check_fail <= 1'b0;
+      ev_wb_error   <= 1'b0;
+      ev_init_done  <= 1'b0;
+      wake          <= 1'b0;
+    end else begin
+      ev_poison     <= fill_free_valid && fill_free_error;
+      ev_check_fail <= check_failed;
+      ev_wb_error   <= b_valid && (b_resp != 2'b00);
+      ev_init_done  <= (state == STATE_INIT) && init_finished;
+      wake          <= complete_grant || rewrite_start || rewrite_done;
+    end
+  end
+
+endmodule
