@@ -50,6 +50,8 @@ Signal               Dir    Width  Function
 
 * Every request, read or write, gets exactly one response, and responses of a
   port leave in request order.
+* ``rsp_valid``, ``rsp_rdata`` and ``rsp_error`` stay stable until
+  ``rsp_ready`` is high.
 * ``req_ready`` is low while the engine is not active (disabled, draining,
   initializing or in core reset) and while every slot of the port is in use.
   It does not depend on ``req_valid`` in the same cycle.

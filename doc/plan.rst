@@ -205,6 +205,9 @@ beat had ``RRESP`` other than OKAY.
   counts one and the poison interrupt is raised. Every failed check,
   including a fail that is read again, counts one in the check-fail counter.
   A fail that is followed by a passing re-read raises no interrupt.
+* A request joins a fill until the entry is freed, so a request accepted up
+  to about 16 cycles after the last beat of a third failing read can still be
+  poisoned.
 * The victim of a fill is evicted when the entry is allocated, and written
   back if dirty, whatever the outcome of the fill.
 
@@ -322,8 +325,11 @@ Reset                      Effect
                            are left intact. The AXI burst tracker survives: it
                            finishes an open write burst with zero strobes,
                            drops read data and write responses of transactions
-                           issued before the reset, and holds new transactions
-                           until those have drained. A line whose burst was cut
+                           issued before the reset, and holds new reads and
+                           writes until every read and write issued before it
+                           has completed. Up to 3 beats already in the
+                           boundary slice keep their data; every later beat of
+                           the cut burst has zero strobes. A line whose burst was cut
                            off fails its next check and is poisoned. After the
                            reset the core follows ``CTRL.ENABLE`` again.
 ``reg_rst_n`` alone        Registers return to their defaults. The core sees
@@ -344,8 +350,9 @@ Minimum lengths, counted as rising edges with the port low:
   tracker.
 
 No port accepts a transfer while the logic behind it is in reset: the client
-ports' ``req_ready`` is low during a core reset, the AXI4-Lite ready signals
-are low during a register reset, and the AXI master issues and accepts
+ports' ``req_ready`` and ``rsp_valid`` are low from the third ``clk`` edge
+with ``core_rst_n`` low through the second edge after its release, the AXI4-Lite ready and valid signals
+follow the same rule in ``clk_reg`` edges, and the AXI master issues and accepts
 nothing during a chip reset.
 
 Scan
@@ -393,6 +400,9 @@ Design decisions
 * Clock gates sit on every write-back buffer slot, every fill-table entry,
   and each entry's CRC accumulator and expected entry, as well as on each
   client port's response storage.
+* No bound on a request's wait is guaranteed. The testbench fails any
+  request that waits more than 4,000 cycles, and the longest wait seen in
+  the runs is 165 cycles.
 * Parked requests are retried on any freed resource, so with more than four
   contended lines in one set across ports a set can thrash for a while. The
   wake rule above makes this unlikely, and no run has shown it, but nothing

@@ -51,7 +51,6 @@ module hmb_axi_checker (
   open_t reads_open [int];                              // by ARID, handshake to last beat
   open_t writes_open [int];                             // by AWID, handshake to write response
   w_burst_t w_bursts [$];                               // AWs presented, in order, until their last W beat
-  int bursts_started = 0;                               // W bursts whose first beat was presented
 
   // previous edge
   bit held_aw = 0;
@@ -136,7 +135,6 @@ module hmb_axi_checker (
       reads_open.delete();
       writes_open.delete();
       w_bursts.delete();
-      bursts_started = 0;
       held_aw = 0;
       held_w = 0;
       held_ar = 0;
@@ -155,6 +153,7 @@ module hmb_axi_checker (
                       || arsize != last_arsize || arburst != last_arburst))
         fail($sformatf("AR at 0x%016h changed or dropped before ARREADY", last_araddr));
 
+      // TRACE
       if (trace) begin
         if (awvalid && awready)
           $display("%0d AW id %0d addr %h", cycle, awid, awaddr);

@@ -51,7 +51,6 @@ module hmb_client_driver #(
           response_events.push_back(response);
           if (trace)
             $display("%0d response %s: %s %016h", cycle, access_text(response.access), rsp_error ? "error" : "data", rsp_rdata);
-          responses_seen[PORT]++;
           last_response_cycle[PORT] = cycle;
           last_latency[PORT] = cycle - response.access.accepted;
           if (last_latency[PORT] > longest_wait) begin

@@ -106,6 +106,17 @@ module hmb_engine_tb;
   logic [63:0] client3_rsp_rdata;
   logic        client3_rsp_error;
 
+  // AXI4-LITE AND INTERRUPT OUTPUTS
+  logic        s_axil_awready;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        irq;
+
   // DESIGN
   hmb_engine dut (
     .clk               (bus.clk),
@@ -187,22 +198,22 @@ module hmb_engine_tb;
     .client3_rsp_error (client3_rsp_error),
     .s_axil_awaddr     (bus.s_axil_awaddr),
     .s_axil_awvalid    (bus.s_axil_awvalid),
-    .s_axil_awready    (bus.s_axil_awready),
+    .s_axil_awready    (s_axil_awready),
     .s_axil_wdata      (bus.s_axil_wdata),
     .s_axil_wstrb      (bus.s_axil_wstrb),
     .s_axil_wvalid     (bus.s_axil_wvalid),
-    .s_axil_wready     (bus.s_axil_wready),
-    .s_axil_bresp      (bus.s_axil_bresp),
-    .s_axil_bvalid     (bus.s_axil_bvalid),
+    .s_axil_wready     (s_axil_wready),
+    .s_axil_bresp      (s_axil_bresp),
+    .s_axil_bvalid     (s_axil_bvalid),
     .s_axil_bready     (bus.s_axil_bready),
     .s_axil_araddr     (bus.s_axil_araddr),
     .s_axil_arvalid    (bus.s_axil_arvalid),
-    .s_axil_arready    (bus.s_axil_arready),
-    .s_axil_rdata      (bus.s_axil_rdata),
-    .s_axil_rresp      (bus.s_axil_rresp),
-    .s_axil_rvalid     (bus.s_axil_rvalid),
+    .s_axil_arready    (s_axil_arready),
+    .s_axil_rdata      (s_axil_rdata),
+    .s_axil_rresp      (s_axil_rresp),
+    .s_axil_rvalid     (s_axil_rvalid),
     .s_axil_rready     (bus.s_axil_rready),
-    .irq               (bus.irq)
+    .irq               (irq)
   );
 
   // HOST, CHECKER AND CLIENTS
@@ -319,12 +330,24 @@ module hmb_engine_tb;
     .rsp_error (client3_rsp_error)
   );
 
-  assign bus.awvalid = m_axi_awvalid;
-  assign bus.awready = m_axi_awready;
-  assign bus.wvalid = m_axi_wvalid;
-  assign bus.wready = m_axi_wready;
-  assign bus.bvalid = m_axi_bvalid;
-  assign bus.bready = m_axi_bready;
+  // OUTPUTS FOR THE TESTS
+  always @(negedge bus.clk) begin
+    seen.lite_awready = s_axil_awready;
+    seen.lite_wready = s_axil_wready;
+    seen.lite_bresp = s_axil_bresp;
+    seen.lite_bvalid = s_axil_bvalid;
+    seen.lite_arready = s_axil_arready;
+    seen.lite_rdata = s_axil_rdata;
+    seen.lite_rresp = s_axil_rresp;
+    seen.lite_rvalid = s_axil_rvalid;
+    seen.irq = irq;
+    seen.awvalid = m_axi_awvalid;
+    seen.awready = m_axi_awready;
+    seen.wvalid = m_axi_wvalid;
+    seen.wready = m_axi_wready;
+    seen.bvalid = m_axi_bvalid;
+    seen.bready = m_axi_bready;
+  end
 
   // RESET MONITORS
   always @(posedge bus.clk) begin
@@ -354,7 +377,7 @@ module hmb_engine_tb;
 
   // AXI4-Lite ports are closed while the register reset holds.
   always @(posedge bus.clk_reg) begin
-    if (checks_on && reg_reset_holds() && (bus.s_axil_awready || bus.s_axil_wready || bus.s_axil_arready || bus.s_axil_bvalid || bus.s_axil_rvalid))
+    if (checks_on && reg_reset_holds() && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
       fail("AXI4-Lite slave active during a register reset");
   end
 
@@ -380,12 +403,12 @@ module hmb_engine_tb;
   end
 
   // WATCHDOG
-  longint unsigned watchdog_limit = 400000;
+  localparam longint unsigned WATCHDOG_LIMIT = 400000;
 
   always @(posedge bus.clk) begin
     if (checks_on) begin
-      if (cycle > watchdog_limit)
-        fail($sformatf("watchdog: the run passed %0d cycles", watchdog_limit));
+      if (cycle > WATCHDOG_LIMIT)
+        fail($sformatf("watchdog: the run passed %0d cycles", WATCHDOG_LIMIT));
       for (int port = 0; port < PORTS; port++)
         if (outstanding[port].size() != 0 && cycle > 20000 + outstanding[port][0].accepted && cycle > 20000 + last_response_cycle[port])
           fail($sformatf("watchdog: %s has had no response for 20000 cycles", access_text(outstanding[port][0])));

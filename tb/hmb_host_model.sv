@@ -141,7 +141,6 @@ module hmb_host_model (
         done.ready_at = cycle + random_range(host_write_latency_min, host_write_latency_max);
         answers.push_back(done);
         wlast_count++;
-        wlast_cycles.push_back(cycle);
       end
     end
   endfunction
@@ -217,7 +216,6 @@ module hmb_host_model (
         if (rlast) begin
           fill_finished(reads[index].line, reads[index].sent, reads[index].response_error, reads[index].epoch);
           fill_count++;
-          fill_cycles.push_back(cycle);
           reads.delete(index);
         end
       end
@@ -300,7 +298,6 @@ module hmb_host_model (
         foreach (answers[i]) begin
           if (answers[i].id == bid) begin
             writeback_finished(answers[i].line, answers[i].sent, answers[i].response, answers[i].epoch);
-            b_count++;
             answers.delete(i);
             break;
           end

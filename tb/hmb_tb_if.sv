@@ -10,29 +10,12 @@ interface hmb_tb_if;
   // AXI4-LITE MASTER
   logic [11:0] s_axil_awaddr = '0;
   logic        s_axil_awvalid = 0;
-  logic        s_axil_awready;
   logic [31:0] s_axil_wdata = '0;
   logic [3:0]  s_axil_wstrb = '0;
   logic        s_axil_wvalid = 0;
-  logic        s_axil_wready;
-  logic [1:0]  s_axil_bresp;
-  logic        s_axil_bvalid;
   logic        s_axil_bready = 0;
   logic [11:0] s_axil_araddr = '0;
   logic        s_axil_arvalid = 0;
-  logic        s_axil_arready;
-  logic [31:0] s_axil_rdata;
-  logic [1:0]  s_axil_rresp;
-  logic        s_axil_rvalid;
   logic        s_axil_rready = 0;
-  logic        irq;
-
-  // HOST WRITE HANDSHAKES
-  logic        awvalid;
-  logic        awready;
-  logic        wvalid;
-  logic        wready;
-  logic        bvalid;
-  logic        bready;
 
 endinterface

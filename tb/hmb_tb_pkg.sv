@@ -33,6 +33,29 @@ package hmb_tb_pkg;
     end
   endfunction
 
+  // DESIGN OUTPUTS FOR THE TESTS
+  // Sampled at each falling edge of clk, so a test that wakes on a rising edge reads the values from
+  // before it. Verilator cannot take these through the interface: with coverage on, interface members
+  // driven by the design retrigger each other without end.
+  typedef struct {
+    bit lite_awready;
+    bit lite_wready;
+    bit [1:0] lite_bresp;
+    bit lite_bvalid;
+    bit lite_arready;
+    bit [31:0] lite_rdata;
+    bit [1:0] lite_rresp;
+    bit lite_rvalid;
+    bit irq;
+    bit awvalid;
+    bit awready;
+    bit wvalid;
+    bit wready;
+    bit bvalid;
+    bit bready;
+  } outputs_t;
+  outputs_t seen = '{default: 0};
+
   // RANDOM NUMBERS
   // A private generator keeps every run identical on RTL and netlists, whatever $urandom is seeded with.
   int unsigned random_state = 32'h2545_F491;
@@ -102,14 +125,11 @@ package hmb_tb_pkg;
   longint unsigned aw_count = 0;
   longint unsigned fill_count = 0;                      // last beats of read bursts
   longint unsigned wlast_count = 0;                     // last beats of write bursts
-  longint unsigned b_count = 0;
   longint unsigned aw_count_in_base = 0;
   longint unsigned aw_count_in_other = 0;
   int unsigned ar_count_of_line [int];
   int unsigned aw_count_of_line [int];
-  longint unsigned fill_cycles [$];
   int unsigned cut_bursts [$];                          // beats with data in each burst a core reset cut
-  longint unsigned wlast_cycles [$];
 
   // HOST MEMORY
   bit [127:0] host_memory [longint unsigned];           // 16-byte beats by address / 16
@@ -262,9 +282,7 @@ package hmb_tb_pkg;
   poison_t poison_events [int][$];
   int unsigned fail_streak [LINES];
   bit line_unsure [LINES];                              // its fills cannot be predicted, so errors are allowed
-  int unsigned fills_checked = 0;
   int unsigned fills_failed = 0;
-  int unsigned poisons_seen = 0;
 
   // Recent events that a core reset asserted soon after may undo.
   typedef enum int {EVENT_CHECK_FAIL, EVENT_POISON, EVENT_WB_ERROR, EVENT_SHADOW} event_kind_t;
@@ -281,14 +299,6 @@ package hmb_tb_pkg;
       void'(recent.pop_front());
   endfunction
 
-  function automatic void init_shadow();
-    for (int line = 0; line < LINES; line++) begin
-      shadow_known[line] = 0;
-      shadow_unsure[line] = 0;
-      fail_streak[line] = 0;
-      line_unsure[line] = 0;
-    end
-  endfunction
 
   // Every line now holds zeros with sequence tag 0.
   function automatic void window_initialized();
@@ -309,7 +319,6 @@ package hmb_tb_pkg;
     if (reach == DROPPED || line < 0)
       return;
     verdict = predict_fill(line, data, response_error);
-    fills_checked++;
     if (trace)
       $display("%0d fill of line 0x%04h %s%s", cycle, line, verdict.name(), reach == UNSURE ? ", undecided" : "");
 
@@ -346,7 +355,6 @@ package hmb_tb_pkg;
     if (fail_streak[line] == 3) begin
       poison_t event_record;
       fail_streak[line] = 0;
-      poisons_seen++;
       count(expect_poison, register_reach(COUNTED, cycle));
       event_record.at = cycle;
       event_record.claimed = 0;
@@ -459,9 +467,8 @@ package hmb_tb_pkg;
   response_t response_events [$];
   int unsigned next_access_id = 1;
   int unsigned client_valid_percent = 100;
-  bit ports_closed = 1;                                 // the engine must not accept requests
   int unsigned client_ready_percent = 100;
-  longint unsigned responses_seen [PORTS];
+  bit ports_closed = 1;                                 // the engine must not accept requests
   longint unsigned read_responses = 0;
   longint unsigned write_responses = 0;
   longint unsigned error_responses = 0;
@@ -499,6 +506,20 @@ package hmb_tb_pkg;
     for (int port = 0; port < PORTS; port++)
       total += request_queue[port].size() + outstanding[port].size();
     return total;
+  endfunction
+
+  // Netlist runs start every variable without an initializer at random.
+  function automatic void init_bench_state();
+    for (int line = 0; line < LINES; line++) begin
+      shadow_known[line] = 0;
+      shadow_unsure[line] = 0;
+      fail_streak[line] = 0;
+      line_unsure[line] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      last_response_cycle[port] = 0;
+      last_latency[port] = 0;
+    end
   endfunction
 
   // REFERENCE MODEL OF ONE ENTRY
@@ -723,9 +744,11 @@ package hmb_tb_pkg;
   endfunction
 
   function automatic string access_text(access_t access);
-    return $sformatf("port %0d %s 0x%05h (line 0x%04h entry %0d) accepted at cycle %0d",
-                     access.port, access.request.write ? "write" : "read", access.request.address,
-                     access.request.address[16:4], access.request.address[3:0], access.accepted);
+    string kind = "read";
+    if (access.request.write)
+      kind = "write";
+    return $sformatf("port %0d %s 0x%05h (line 0x%04h entry %0d) accepted at cycle %0d", access.port, kind,
+                     access.request.address, access.request.address[16:4], access.request.address[3:0], access.accepted);
   endfunction
 
   function automatic void retire(bit [16:0] address);

@@ -20,28 +20,31 @@ package hmb_tests_pkg;
       bus.s_axil_wdata <= data;
       bus.s_axil_wstrb <= strobe;
       bus.s_axil_wvalid <= 1;
-      bus.s_axil_bready <= 1;
       while (!(address_done && data_done)) begin
         @(posedge bus.clk_reg);
-        if (bus.s_axil_awvalid && bus.s_axil_awready) begin
+        if (bus.s_axil_awvalid && seen.lite_awready) begin
           address_done = 1;
           bus.s_axil_awvalid <= 0;
         end
-        if (bus.s_axil_wvalid && bus.s_axil_wready) begin
+        if (bus.s_axil_wvalid && seen.lite_wready) begin
           data_done = 1;
           bus.s_axil_wvalid <= 0;
         end
         if (++waited > 1000)
           fail($sformatf("AXI4-Lite write to 0x%03h not accepted", address));
       end
-      while (!(bus.s_axil_bvalid && bus.s_axil_bready)) begin
+      repeat (random_below(3))
+        @(posedge bus.clk_reg);
+      bus.s_axil_bready <= 1;
+      @(posedge bus.clk_reg);
+      while (!(seen.lite_bvalid && bus.s_axil_bready)) begin
         @(posedge bus.clk_reg);
         if (++waited > 1000)
           fail($sformatf("AXI4-Lite write to 0x%03h got no response", address));
       end
       bus.s_axil_bready <= 0;
-      if (bus.s_axil_bresp != 2'b00)
-        fail($sformatf("AXI4-Lite write to 0x%03h answered %0d, expected OKAY", address, bus.s_axil_bresp));
+      if (seen.lite_bresp != 2'b00)
+        fail($sformatf("AXI4-Lite write to 0x%03h answered %0d, expected OKAY", address, seen.lite_bresp));
       bus.s_axil_awaddr <= 12'(random32());
       bus.s_axil_wdata <= random32();
     endtask
@@ -51,22 +54,25 @@ package hmb_tests_pkg;
       @(posedge bus.clk_reg);
       bus.s_axil_araddr <= address;
       bus.s_axil_arvalid <= 1;
-      bus.s_axil_rready <= 1;
       do begin
         @(posedge bus.clk_reg);
         if (++waited > 1000)
           fail($sformatf("AXI4-Lite read of 0x%03h not accepted", address));
-      end while (!(bus.s_axil_arvalid && bus.s_axil_arready));
+      end while (!(bus.s_axil_arvalid && seen.lite_arready));
       bus.s_axil_arvalid <= 0;
-      while (!(bus.s_axil_rvalid && bus.s_axil_rready)) begin
+      repeat (random_below(3))
+        @(posedge bus.clk_reg);
+      bus.s_axil_rready <= 1;
+      @(posedge bus.clk_reg);
+      while (!(seen.lite_rvalid && bus.s_axil_rready)) begin
         @(posedge bus.clk_reg);
         if (++waited > 1000)
           fail($sformatf("AXI4-Lite read of 0x%03h got no data", address));
       end
       bus.s_axil_rready <= 0;
-      data = bus.s_axil_rdata;
-      if (bus.s_axil_rresp != 2'b00)
-        fail($sformatf("AXI4-Lite read of 0x%03h answered %0d, expected OKAY", address, bus.s_axil_rresp));
+      data = seen.lite_rdata;
+      if (seen.lite_rresp != 2'b00)
+        fail($sformatf("AXI4-Lite read of 0x%03h answered %0d, expected OKAY", address, seen.lite_rresp));
       bus.s_axil_araddr <= 12'(random32());
     endtask
 
@@ -137,7 +143,7 @@ package hmb_tests_pkg;
       base_register = {base[63:20], 20'h0};
     endtask
 
-    task host_fast();
+    function void host_fast();
       host_read_latency_min = 4;
       host_read_latency_max = 4;
       host_write_latency_min = 2;
@@ -152,7 +158,7 @@ package hmb_tests_pkg;
       host_w_before_aw = 1;
       host_read_fault_percent = 0;
       host_write_error_percent = 0;
-    endtask
+    endfunction
 
     task window_init(longint unsigned base);
       longint unsigned bursts = aw_count;
@@ -172,9 +178,9 @@ package hmb_tests_pkg;
     endtask
 
     task enable_engine(string what = "enable");
-      reg_write(CTRL, 32'h1);
       engine_base = base_register;
       ports_closed = 0;
+      reg_write(CTRL, 32'h1);
       wait_status(32'h7, 32'h1, what);
     endtask
 
@@ -236,16 +242,16 @@ package hmb_tests_pkg;
     // TRAFFIC
     bit feeding = 0;
     int hot_lines [$];
-    int unsigned hot_percent = 70;
-    int unsigned write_percent = 40;
-    int unsigned entry_limit = 4;                         // accesses in flight to one entry
+    localparam int unsigned HOT_PERCENT = 70;
+    localparam int unsigned WRITE_PERCENT = 40;
+    localparam int unsigned ENTRY_LIMIT = 4;              // accesses in flight to one entry
 
     function bit [16:0] pick_address();
       for (int attempt = 0; attempt < 32; attempt++) begin
-        int line = hot_lines.size() != 0 && chance(hot_percent) ? hot_lines[random_below(hot_lines.size())] : random_below(LINES);
+        int line = hot_lines.size() != 0 && chance(HOT_PERCENT) ? hot_lines[random_below(hot_lines.size())] : random_below(LINES);
         int entry = chance(50) ? 5 * random_below(4) : random_below(16);
         bit [16:0] address = entry_address(line, entry);
-        if (!in_flight.exists(int'(address)) || in_flight[int'(address)] < entry_limit)
+        if (!in_flight.exists(int'(address)) || in_flight[int'(address)] < ENTRY_LIMIT)
           return address;
       end
       return entry_address(random_below(LINES), random_below(16));
@@ -253,7 +259,7 @@ package hmb_tests_pkg;
 
     task feed(int port, int count);
       for (int i = 0; i < count && feeding; i++) begin
-        bit write = chance(write_percent);
+        bit write = chance(WRITE_PERCENT);
         send(port, write, pick_address(), random64(), write ? random_mask() : 8'hFF);
         while (feeding && request_queue[port].size() >= 2)
           @(posedge bus.clk);
@@ -569,8 +575,8 @@ package hmb_tests_pkg;
       if (data != status)
         fail($sformatf("%s: IRQ_STATUS reads 0x%08h, expected 0x%08h", what, data, status));
       @(posedge bus.clk_reg);
-      if (bus.irq !== (status != 0))
-        fail($sformatf("%s: irq is %0d with IRQ_STATUS 0x%08h and every source enabled", what, bus.irq, status));
+      if (seen.irq !== (status != 0))
+        fail($sformatf("%s: irq is %0d with IRQ_STATUS 0x%08h and every source enabled", what, seen.irq, status));
     endtask
 
     task test_errors();
@@ -732,30 +738,38 @@ package hmb_tests_pkg;
       wait_clients("masked poison interrupt");
       reg_expect(IRQ_STATUS, 32'h1, "masked poison interrupt");
       @(posedge bus.clk_reg);
-      if (bus.irq !== 1'b0)
+      if (seen.irq !== 1'b0)
         fail("irq high for a poison event while only WB_ERROR is enabled");
       reg_write(IRQ_ENABLE, 32'h1);
       wait_cycles(8);
-      if (bus.irq !== 1'b1)
+      if (seen.irq !== 1'b1)
         fail("irq low after enabling a pending poison event");
       reg_write(IRQ_STATUS, 32'h1);
       reg_write(IRQ_ENABLE, 32'h7);
 
       // the sequence tag wraps after 128 write-backs of one line, and every fill still passes
-      line = line_in_set(20, 3);
-      for (int round = 0; round < 130; round++) begin
-        send(round % PORTS, 1, entry_address(line, round % 16), random64(), random_mask());
-        wait_clients("write before a write-back");
-        reg_write(CTRL, 32'h0);
-        wait_status(32'h7, 32'h0, "drain in the sequence tag wrap");
-        reg_write(CTRL, 32'h1);
-        wait_status(32'h7, 32'h1, "enable in the sequence tag wrap");
+      // Misses to new lines of the set turn the pseudo-LRU through every way, so the written line leaves
+      // within a few of them.
+      begin
+        int unsigned written_back = aws_of(line_in_set(20, 3));
+        int other = 0;
+        line = line_in_set(20, 3);
+        for (int round = 0; round < 130; round++) begin
+          send(round % PORTS, 1, entry_address(line, round % 16), random64(), random_mask());
+          wait_clients("write before a write-back");
+          for (int miss = 0; miss < 8 && aws_of(line) < written_back + round + 1; miss++) begin
+            send(miss % PORTS, 0, entry_address(line_in_set(20, 4 + other % 120), round % 16));
+            other++;
+            wait_clients("miss that evicts the written line");
+            wait_host("write-back of the written line");
+          end
+        end
+        if (aws_of(line) < written_back + 130)
+          fail($sformatf("sequence tag wrap: line 0x%04h was written back %0d times, expected 130", line, aws_of(line) - written_back));
+        read_line(1, line);
+        wait_clients("line read after the sequence tag wrap");
+        check_counters("sequence tag wrap");
       end
-      if (aws_of(line) < 130)
-        fail($sformatf("sequence tag wrap: line 0x%04h was written back %0d times, expected 130", line, aws_of(line)));
-      read_line(1, line);
-      wait_clients("line read after the sequence tag wrap");
-      check_counters("sequence tag wrap");
 
       // counters clear on any write
       reg_write(POISON_COUNT, 32'h0);
@@ -790,7 +804,7 @@ package hmb_tests_pkg;
       reg_expect(FIRST_FAIL, 32'h0, "reset value of FIRST_FAIL");
       reg_expect(12'h024, 32'h0, "unlisted address");
       reg_expect(12'hFFC, 32'h0, "unlisted address");
-      if (bus.irq !== 1'b0)
+      if (seen.irq !== 1'b0)
         fail("irq high after reset");
 
       // fields, byte strobes and read-only bits
@@ -810,6 +824,14 @@ package hmb_tests_pkg;
       reg_expect(STATUS, 32'h0, "write to STATUS");
       reg_expect(CTRL, 32'h0, "CTRL after writes elsewhere");
       reg_expect(BASE_HI, 32'h12BB_56DD, "BASE_HI after writes elsewhere");
+
+      // a read and a write at once
+      fork
+        reg_write(IRQ_ENABLE, 32'h5);
+        reg_expect(BASE_HI, 32'h12BB_56DD, "BASE_HI read during a write");
+      join
+      reg_expect(IRQ_ENABLE, 32'h5, "IRQ_ENABLE written during a read");
+      reg_write(IRQ_ENABLE, 32'h0);
 
       // a request waits while the engine is idle
       ports_closed = 1;
@@ -846,7 +868,7 @@ package hmb_tests_pkg;
       if (aw_count - bursts != LINES)
         fail($sformatf("initialization wrote %0d lines, expected %0d", aw_count - bursts, LINES));
       window_initialized();
-      if (bus.irq !== 1'b1)
+      if (seen.irq !== 1'b1)
         fail("irq low after initialization with INIT_DONE enabled");
       reg_expect(IRQ_STATUS, 32'h4, "INIT_DONE interrupt");
       reg_write(IRQ_STATUS, 32'h4);
@@ -1027,15 +1049,15 @@ package hmb_tests_pkg;
     // Let the next write burst through to the chosen beat, hold the W channel there and reset the core.
     // A negative beat resets that many cycles less one after the AW handshake, with no W beat taken.
     task reset_at_write_beat(int beat);
-      int seen = 0;
+      int taken = 0;
       bit started = 0;
       longint unsigned start = cycle;
-      while (!started || seen < beat) begin
+      while (!started || taken < beat) begin
         @(posedge bus.clk);
-        if (bus.awvalid && bus.awready)
+        if (seen.awvalid && seen.awready)
           started = 1;
-        if (started && bus.wvalid && bus.wready)
-          seen++;
+        if (started && seen.wvalid && seen.wready)
+          taken++;
         if (cycle > start + 5000)
           fail($sformatf("core reset sweep: no write burst reached beat %0d", beat));
       end
@@ -1050,7 +1072,7 @@ package hmb_tests_pkg;
         @(posedge bus.clk);
         if (cycle > start + 5000)
           fail("core reset sweep: no write response");
-      end while (!(bus.bvalid && bus.bready));
+      end while (!(seen.bvalid && seen.bready));
       wait_cycles(delay);
       pulse_core_reset(4);
     endtask
@@ -1454,7 +1476,7 @@ package hmb_tests_pkg;
       void'($value$plusargs("seed=%d", seed));
       trace = $test$plusargs("trace");
       seed_random(seed);
-      init_shadow();
+      init_bench_state();
 
       // power-up chip reset, both ports low over exactly four clk_reg edges
       bus.core_rst_n = 0;
