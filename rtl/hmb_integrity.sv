@@ -219,18 +219,23 @@ module hmb_integrity (
   logic [31:0] fill_state_in;
   logic [31:0] fill_state_next;
   logic [7:0][31:0] fill_state;
-  logic [7:0][38:0] expected;
+  logic [7:0][6:0]  expected_seq;
+  logic [7:0][31:0] expected_crc;
 
   assign fill_state_in   = beat_first ? 32'hFFFFFFFF : fill_state[r_id];
   assign fill_state_next = crc_beat(fill_state_in, r_data);
 
   // Accumulator and expected entry of each fill-table entry are written from
   // one shared bus, so each sits behind its own clock gate with no enable mux.
+  // The expected tag and CRC are held as two registers, not one 39-bit word,
+  // because on the Yosys-written netlist Verilator 5.046 widens the fold over
+  // a bit select of that word to 64 bits and every check then fails.
   for (genvar e = 0; e < 8; e++) begin : g_fill_entry
     logic        state_clk;
     logic        expect_clk;
     logic [31:0] entry_state;
-    logic [38:0] entry_expected;
+    logic [6:0]  entry_seq;
+    logic [31:0] entry_crc;
 
     hmb_clock_gate u_state_gate (
       .clk     (clk),
@@ -249,11 +254,14 @@ module hmb_integrity (
     always_ff @(posedge state_clk)
       entry_state <= fill_state_next;
 
-    always_ff @(posedge expect_clk)
-      entry_expected <= response_data;
+    always_ff @(posedge expect_clk) begin
+      entry_seq <= response_data[38:32];
+      entry_crc <= response_data[31:0];
+    end
 
-    assign fill_state[e] = entry_state;
-    assign expected[e]   = entry_expected;
+    assign fill_state[e]   = entry_state;
+    assign expected_seq[e] = entry_seq;
+    assign expected_crc[e] = entry_crc;
   end
 
   // FILL CHECK
@@ -275,11 +283,11 @@ module hmb_integrity (
     check_request_entry <= check_entry;
 
   assign check_crc = crc_fold(fill_state[check_request_entry], fill_line[check_request_entry],
-                              expected[check_request_entry][38:32]);
+                              expected_seq[check_request_entry]);
 
   always_ff @(posedge clk) begin
     check_done_entry <= check_request_entry;
-    check_pass       <= (check_crc == expected[check_request_entry][31:0]);
+    check_pass       <= (check_crc == expected_crc[check_request_entry]);
   end
 
   // WRITE-BACK CRC TREE
