@@ -133,7 +133,9 @@ and victim row copies use only edges that the pipeline does not own.
   edge. Several macros can be read at one edge.
 * While a fill beat (held or at the head), or a victim copy, has waited 4
   consecutive cycles or more, the arbiter grants nothing but tag updates. A
-  copy waits in a cycle in which it has halves left to copy but reads none. The pipeline then empties
+  copy waits in a cycle in which it has halves left to copy, with free buffer
+  beats, but reads none. A fill beat or a victim copy therefore waits at most
+  7 cycles. The pipeline then empties
   within 3 cycles and the waiting access proceeds, so neither can starve.
 
 Misses and parking
@@ -151,14 +153,18 @@ set does one of these, and the next operation in T sees the result:
   write-back tracker entry for the victim's line. The request waits for the
   fill.
 
-A waiting slot asks for replay when its fill completes. A parked slot asks
-for replay on a wake, which is raised when a tag update or poison completion
+A waiting slot asks for replay when its fill completes. A miss uses no data
+macro edge. A parked slot asks for replay on a wake, which is raised when a tag update or poison completion
 is granted, when an integrity rewrite after a write response is started, and
 when a tracker entry is freed. Waking parked slots at the grant, together with
 the slots that wait on the fill, gives them the same chance at the freed
 entry as new requests. Waking them only at the free let new requests of other
 ports take every freed entry, and one parked request waited 6,894 cycles in
-the workload.
+the workload. A request that parks at the very edge at which an entry is
+freed has looked at the tables before that edge, so a park result in the
+same cycle as a wake counts as woken. Without this rule the pipeline model
+finds a read that parks on a line under write-back as its write response is
+taken, and then waits for ever.
 
 Ordering
 --------
@@ -205,6 +211,12 @@ beat had ``RRESP`` other than OKAY.
   counts one and the poison interrupt is raised. Every failed check,
   including a fail that is read again, counts one in the check-fail counter.
   A fail that is followed by a passing re-read raises no interrupt.
+* A poisoned line stays poisoned for as long as the host returns bad data. A
+  client write cannot repair it, because the write fetches the line first and
+  is then dropped with an error. Window initialization repairs it.
+* A line whose write burst had completed but had no write response at a core
+  reset keeps its old integrity entry, and so fails its next check like a line
+  whose burst was cut off.
 * A request joins a fill until the entry is freed, so a request accepted up
   to about 16 cycles after the last beat of a third failing read can still be
   poisoned.
@@ -393,6 +405,11 @@ Design decisions
 * A parked slot replays on any freed fill-table or tracker entry, not on the
   one it needs. A replay that still cannot proceed parks again.
 * Error counters are 16 bits and saturate.
+* One port streaming hits to one line gets at most one every two cycles,
+  because a slot counts as finished only once it has passed T.
+* The AR and AW register slices survive a core reset. A transaction already
+  presented to them counts as issued before the reset, and the hold after the
+  reset covers re-reads too.
 * The integrity macros are reached by one access per cycle over all four.
   The priority is a rewrite after a write response, then a sequence-tag read
   for a write-back, then an expected-entry read for a fill, lowest entry
@@ -407,3 +424,21 @@ Design decisions
   contended lines in one set across ports a set can thrash for a while. The
   wake rule above makes this unlikely, and no run has shown it, but nothing
   bounds it.
+
+ECO provisions
+--------------
+
+The starvation cap (ECO1) adds a loss counter and a pending-win flop per port
+in the arbiter. A loss is a cycle in which the port has a slot that the
+same-line rule allows and another operation is granted. A cycle in which the
+port has no such slot clears the count, and a cycle with no grant leaves it
+unchanged. After exactly eight losses in a row the port wins the next grant
+that is not a tag update, the empty slot after a write or tag update, or a
+hold-back. The forced grant picks the slot by the normal rule (replays first,
+oldest first, same-line rule), because a forced grant of the oldest new
+request lets a read overtake the older write of its port in the pipeline
+model.
+
+The first-failure capture (ECO2) adds a 13-bit line register and a sticky
+overflow bit, read at ``FIRST_FAIL`` (0x028), which A0 already decodes and
+reads as zero.

@@ -1,0 +1,93 @@
+# MURPHI MODELS
+
+MODEL_BUILD := build/model
+MODEL_THREADS ?= 4
+MODEL_CFLAGS := -O2 -mcx16
+
+.PHONY: model model-mutants
+
+MODEL_LOGS := $(MODEL_BUILD)/host_protocol.log $(MODEL_BUILD)/pipeline_a0.log $(MODEL_BUILD)/pipeline_b0.log
+
+model: $(MODEL_LOGS)
+	@grep -H -E "states, .* rules fired" $^
+
+$(MODEL_BUILD)/host_protocol.m: model/host_protocol.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+$(MODEL_BUILD)/pipeline_a0.m: model/pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+# B0 carries the starvation cap of ECO1
+$(MODEL_BUILD)/pipeline_b0.m: model/pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  ECO1: false; /  ECO1: true;  /' $< > $@
+	grep -q "^  ECO1: true;" $@
+
+# A verifier exits non-zero on any error, an uncovered cover included.
+$(MODEL_LOGS): $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.m
+	rumur --threads $(MODEL_THREADS) $< --output $(MODEL_BUILD)/$*.c
+	cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
+	/usr/bin/time -f "wall %e s, peak %M KB" -o $(MODEL_BUILD)/$*.time $(MODEL_BUILD)/$* > $@.tmp
+	cat $(MODEL_BUILD)/$*.time >> $@.tmp
+	mv $@.tmp $@
+
+# MUTANTS
+# Each edit must make its model fail with the message given. These are the
+# counterexamples that the bench replays.
+
+mutant_pipe_write_slot_model := pipeline
+mutant_pipe_write_slot_edit := s/^  if a_reg.kind = TagUpdate | (a_reg.kind = Lookup \& slots\[a_reg.port\]\[a_reg.slot\].write) then$$/  if a_reg.kind = TagUpdate then/
+mutant_pipe_write_slot_error := two accesses to one data macro
+
+mutant_pipe_copy_hold_model := pipeline
+mutant_pipe_copy_hold_edit := s/^  hold := beat_wait >= HOLD | copy_wait >= HOLD;/  hold := beat_wait >= HOLD;/
+mutant_pipe_copy_hold_error := victim copy starves
+
+mutant_pipe_eco1_order_model := pipeline
+mutant_pipe_eco1_order_edit := s/^  ECO1: false; /  ECO1: true;  /; s/^    requested\[i\] := port_requests(i);/    requested[i] := exists s: slot_t do slots[i][s].busy \& slots[i][s].state = New endexists;/; s/^    found := false;/    found := false; if forced then for s: slot_t do if !found \& slots[grant_port][s].busy \& slots[grant_port][s].state = New then grant_slot := s; found := true; end; end; end;/
+mutant_pipe_eco1_order_error := same-port access to one line out of order
+
+mutant_pipe_tag_merge_model := pipeline
+mutant_pipe_tag_merge_edit := s/^  tag_word := word;/  undefine tag_word;/
+mutant_pipe_tag_merge_error := tag
+
+mutant_pipe_wakeup_model := pipeline
+mutant_pipe_wakeup_edit := /^      wake_parked();$$/d; /^  -- T EDGE$$/a if exists t: track_t do tracks[t].state = WaitB \& tracks[t].b_arrived endexists then wake_parked(); end;
+mutant_pipe_wakeup_error := parked slot has a reason to wait
+
+mutant_host_wb_park_model := host_protocol
+mutant_host_wb_park_edit := s/^    if exists i: track_t do wbs\[i\].state != TrackFree \& wbs\[i\].line = l endexists then/    if false then/
+mutant_host_wb_park_error := one owner per line
+
+mutant_host_wb_error_model := host_protocol
+mutant_host_wb_error_edit := s/^    integrity\[wbs\[t\].line\] := wbs\[t\].value;/    if resp = Okay then integrity[wbs[t].line] := wbs[t].value; end;/
+mutant_host_wb_error_error := latest
+
+mutant_host_reset_hold_model := host_protocol
+mutant_host_reset_hold_edit := s/^  return forall f: fill_t do !stale_rd\[f\] endforall/  return true | forall f: fill_t do !stale_rd[f] endforall/
+mutant_host_reset_hold_error := reused\|no fill outstanding\|no write-back outstanding
+
+mutant_host_reset_burst_model := host_protocol
+mutant_host_reset_burst_edit := s/^    if buf_busy \& buf_aw_sent then/    if false then/
+mutant_host_reset_burst_error := deadlock
+
+MUTANTS := pipe_write_slot pipe_copy_hold pipe_eco1_order pipe_tag_merge pipe_wakeup \
+           host_wb_park host_wb_error host_reset_hold host_reset_burst
+
+MUTANT_LOGS := $(foreach m,$(MUTANTS),$(MODEL_BUILD)/mutant_$(m).log)
+
+model-mutants: $(MUTANT_LOGS)
+
+# The edit must change the model, and the verifier must then fail for the stated reason.
+$(MUTANT_LOGS): $(MODEL_BUILD)/mutant_%.log: model/host_protocol.m model/pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e '$(mutant_$*_edit)' model/$(mutant_$*_model).m > $(MODEL_BUILD)/mutant_$*.m
+	! cmp -s model/$(mutant_$*_model).m $(MODEL_BUILD)/mutant_$*.m
+	rumur --threads $(MODEL_THREADS) $(MODEL_BUILD)/mutant_$*.m --output $(MODEL_BUILD)/mutant_$*.c
+	cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/mutant_$* $(MODEL_BUILD)/mutant_$*.c -lpthread
+	! $(MODEL_BUILD)/mutant_$* > $@.tmp
+	grep -q "$(mutant_$*_error)" $@.tmp
+	mv $@.tmp $@
+	@echo "mutant $* fails: $$(grep -m1 -A2 'error trace for the error' $@ | tail -1 | sed 's/^[[:space:]]*//')"

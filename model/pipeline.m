@@ -1,0 +1,763 @@
+-- SIZES
+
+const
+  PORTS: 2;
+  SLOTS: 2;                -- slots per client port
+  REQUESTS: 2;             -- outstanding requests over all ports
+  LINES: 3;                -- all in one set
+  WAYS: 2;
+  HALVES: 2;               -- data macros, also the beats of a line
+  FILLS: 2;
+  TRACKERS: 1;
+  HOLD: 4;                 -- waits before the arbiter holds back client grants
+  WAIT_BOUND: 7;           -- HOLD, then three cycles for the pipeline to empty
+  ECO1: false;             -- starvation cap
+  ECO1_LOSSES: 1;          -- eight in the design
+
+type
+  port_t: 0..PORTS-1;
+  slot_t: 0..SLOTS-1;
+  line_t: scalarset(LINES);
+  way_t: 0..WAYS-1;
+  half_t: 0..HALVES-1;     -- entry of a line, beat of a fill, data macro
+  fill_t: 0..FILLS-1;
+  track_t: 0..TRACKERS-1;
+  data_t: 0..1;
+  wait_t: 0..WAIT_BOUND;
+  loss_t: 0..ECO1_LOSSES;
+
+  slot_state_t: enum { New, InPipe, Waiting, Parked, Replay };
+  slot_rec: record
+    busy: boolean;
+    state: slot_state_t;
+    write: boolean;
+    line: line_t;
+    entry: half_t;
+    fill: fill_t;          -- Waiting only
+    rank: slot_t;          -- number of older busy slots in the port
+  end;
+
+  tag_word_t: array [way_t] of line_t;
+
+  a_kind_t: enum { Empty, Lookup, TagUpdate };
+  a_rec: record            -- granted, in T during this cycle
+    kind: a_kind_t;
+    port: port_t;
+    slot: slot_t;
+    fill: fill_t;
+    word: tag_word_t;      -- tag word read at the grant edge of a tag update
+  end;
+
+  hit_rec: record          -- a hit on its way to D or R
+    valid: boolean;
+    write: boolean;
+    way: way_t;
+    entry: half_t;
+    expected: data_t;      -- latest value when the hit passed T, observed entry only
+    read: data_t;          -- value read at the D edge
+  end;
+
+  fill_state_t: enum { FillFree, WaitCopy, Issued, TagGranted };
+  fill_rec: record
+    state: fill_state_t;
+    line: line_t;
+    way: way_t;
+    arrived: 0..HALVES;    -- beats taken into the read-channel slice
+  end;
+
+  track_state_t: enum { TrackFree, Copying, WaitB };
+  track_rec: record
+    state: track_state_t;
+    line: line_t;
+    way: way_t;
+    copied: array [half_t] of boolean;
+    b_arrived: boolean;    -- write response taken at the next edge
+  end;
+
+var
+  -- CLIENT SLOTS
+  slots: array [port_t] of array [slot_t] of slot_rec;
+
+  -- PIPELINE
+  a_reg: a_rec;
+  t_reg: hit_rec;
+  d_reg: hit_rec;
+  rr: port_t;              -- round-robin pointer over ports
+  losses: array [port_t] of loss_t;
+
+  -- TAGS AND DATA
+  tag_word: tag_word_t;    -- the one tag macro word
+  valid: array [way_t] of boolean;
+  dirty: array [way_t] of boolean;
+  plru: way_t;             -- way to evict next
+  data: array [way_t] of array [half_t] of data_t;
+
+  -- MISS CONTROL
+  fills: array [fill_t] of fill_rec;
+  tracks: array [track_t] of track_rec;
+  copy_owner: track_t;     -- victim being copied
+  slice_busy: boolean;     -- head beat waits in the read-channel slice
+  slice_fill: fill_t;
+  beat_wait: wait_t;
+  copy_wait: wait_t;
+
+  -- REFERENCE
+  obs_line: line_t;        -- entry 0 of this line is the one whose data is followed
+  latest: data_t;
+  resident: array [way_t] of line_t;
+
+
+-- HELPERS
+
+function observed(l: line_t; h: half_t): boolean;
+begin
+  return l = obs_line & h = 0;
+end;
+
+function busy_slots(): 0..PORTS*SLOTS;
+var
+  count: 0..PORTS*SLOTS;
+begin
+  count := 0;
+  for p: port_t do
+    for s: slot_t do
+      if slots[p][s].busy then count := count + 1; end;
+    end;
+  end;
+  return count;
+end;
+
+function macro_of(w: way_t; h: half_t): half_t;
+begin
+  return (w + h) % HALVES;
+end;
+
+function older_unfinished(p: port_t; s: slot_t): boolean;
+begin
+  return exists o: slot_t do
+           o != s & slots[p][o].busy & slots[p][o].line = slots[p][s].line
+           & slots[p][o].rank < slots[p][s].rank
+         endexists;
+end;
+
+function wants_grant(p: port_t; s: slot_t; st: slot_state_t): boolean;
+begin
+  return slots[p][s].busy & slots[p][s].state = st & !older_unfinished(p, s);
+end;
+
+function port_requests(p: port_t): boolean;
+begin
+  return exists s: slot_t do wants_grant(p, s, Replay) | wants_grant(p, s, New) endexists;
+end;
+
+function reserved(w: way_t): boolean;
+begin
+  return exists f: fill_t do fills[f].state != FillFree & fills[f].way = w endexists;
+end;
+
+function under_write_back(l: line_t): boolean;
+begin
+  return exists t: track_t do tracks[t].state != TrackFree & tracks[t].line = l endexists;
+end;
+
+function pick_victim(): 0..WAYS;
+begin
+  for w: way_t do
+    if !valid[w] & !reserved(w) then return w; end;
+  end;
+  if !reserved(plru) then return plru; end;
+  for w: way_t do
+    if !reserved(w) then return w; end;
+  end;
+  return WAYS;
+end;
+
+function free_fill_entry(): 0..FILLS;
+begin
+  for f: fill_t do
+    if fills[f].state = FillFree then return f; end;
+  end;
+  return FILLS;
+end;
+
+function free_track_entry(): 0..TRACKERS;
+begin
+  for t: track_t do
+    if tracks[t].state = TrackFree then return t; end;
+  end;
+  return TRACKERS;
+end;
+
+-- The reasons a miss parks, as T sees them.
+function must_park(l: line_t): boolean;
+var
+  v: 0..WAYS;
+begin
+  if under_write_back(l) | free_fill_entry() = FILLS then
+    return true;
+  end;
+  v := pick_victim();
+  if v = WAYS then
+    return true;
+  end;
+  return valid[v] & dirty[v] & free_track_entry() = TRACKERS;
+end;
+
+function fill_ready(f: fill_t): boolean;
+begin
+  return fills[f].state = Issued & fills[f].arrived = HALVES
+       & !(slice_busy & slice_fill = f);
+end;
+
+procedure free_slot(p: port_t; s: slot_t);
+begin
+  assert !older_unfinished(p, s) "same-port access to one line out of order";
+  for o: slot_t do
+    if slots[p][o].busy & slots[p][o].rank > slots[p][s].rank then
+      slots[p][o].rank := slots[p][o].rank - 1;
+    end;
+  end;
+  undefine slots[p][s];
+  slots[p][s].busy := false;
+end;
+
+procedure wake_parked();
+begin
+  for p: port_t do
+    for s: slot_t do
+      if slots[p][s].busy & slots[p][s].state = Parked then
+        slots[p][s].state := Replay;
+      end;
+    end;
+  end;
+end;
+
+-- A fill goes to the host only once its victim is in the write-back buffer.
+procedure issue_fill(f: fill_t);
+begin
+  assert !under_write_back(fills[f].line) "fill issued while its line is under write-back";
+  fills[f].state := Issued;
+  fills[f].arrived := 0;
+end;
+
+
+-- T STAGE
+
+procedure tag_update(f: fill_t; word: tag_word_t);
+var
+  w: way_t;
+begin
+  w := fills[f].way;
+  cover "tag update beside a valid way" valid[WAYS - 1 - w];
+  tag_word := word;
+  tag_word[w] := fills[f].line;
+  valid[w] := true;
+  dirty[w] := false;
+  resident[w] := fills[f].line;
+  for p: port_t do
+    for s: slot_t do
+      if slots[p][s].busy & slots[p][s].state = Waiting & slots[p][s].fill = f then
+        slots[p][s].state := Replay;
+        undefine slots[p][s].fill;
+      end;
+    end;
+  end;
+  undefine fills[f];
+  fills[f].state := FillFree;
+  wake_parked();
+end;
+
+procedure lookup(p: port_t; s: slot_t);
+var
+  l: line_t;
+  e: half_t;
+  hit: 0..WAYS;
+  join: 0..FILLS;
+  f: 0..FILLS;
+  t: 0..TRACKERS;
+  v: 0..WAYS;
+begin
+  l := slots[p][s].line;
+  e := slots[p][s].entry;
+
+  hit := WAYS;
+  for w: way_t do
+    if valid[w] then
+      if isundefined(tag_word[w]) then
+        error "valid way without a tag";
+      elsif tag_word[w] = l then
+        hit := w;
+      end;
+    end;
+  end;
+
+  -- hit. A write stores the complement of the value it reads at D, so a stale
+  -- read always shows.
+  if hit != WAYS then
+    plru := WAYS - 1 - hit;
+    t_reg.valid := true;
+    t_reg.write := slots[p][s].write;
+    t_reg.way := hit;
+    t_reg.entry := e;
+    if observed(l, e) then
+      t_reg.expected := latest;
+      if slots[p][s].write then
+        latest := 1 - latest;
+      end;
+    end;
+    if slots[p][s].write then
+      dirty[hit] := true;
+    end;
+    free_slot(p, s);
+    return;
+  end;
+
+  -- join a fill of the same line
+  join := FILLS;
+  for i: fill_t do
+    if fills[i].state != FillFree & fills[i].line = l then
+      join := i;
+    end;
+  end;
+  if join != FILLS then
+    slots[p][s].state := Waiting;
+    slots[p][s].fill := join;
+    return;
+  end;
+
+  if must_park(l) then
+    cover "miss parks on a line under write-back" under_write_back(l);
+    slots[p][s].state := Parked;
+    return;
+  end;
+
+  -- allocate
+  f := free_fill_entry();
+  v := pick_victim();
+  fills[f].line := l;
+  fills[f].way := v;
+  slots[p][s].state := Waiting;
+  slots[p][s].fill := f;
+  if valid[v] & dirty[v] then
+    t := free_track_entry();
+    tracks[t].state := Copying;
+    tracks[t].line := resident[v];
+    tracks[t].way := v;
+    for h: half_t do
+      tracks[t].copied[h] := false;
+    end;
+    tracks[t].b_arrived := false;
+    fills[f].state := WaitCopy;
+  else
+    undefine data[v];
+    issue_fill(f);
+  end;
+  valid[v] := false;
+  dirty[v] := false;
+  undefine resident[v];
+  undefine tag_word[v];
+end;
+
+
+-- START
+
+-- Entries hold no data except the observed one. Lines are symmetric, so one start
+-- state covers every line.
+ruleset l: line_t do
+startstate "empty cache"
+begin
+  obs_line := l;
+  latest := 0;
+  for p: port_t do
+    for s: slot_t do
+      undefine slots[p][s];
+      slots[p][s].busy := false;
+    end;
+    losses[p] := 0;
+  end;
+  undefine a_reg;
+  a_reg.kind := Empty;
+  undefine t_reg;
+  t_reg.valid := false;
+  undefine d_reg;
+  d_reg.valid := false;
+  rr := 0;
+  undefine tag_word;
+  for w: way_t do
+    valid[w] := false;
+    dirty[w] := false;
+  end;
+  plru := 0;
+  for f: fill_t do
+    undefine fills[f];
+    fills[f].state := FillFree;
+  end;
+  for t: track_t do
+    undefine tracks[t];
+    tracks[t].state := TrackFree;
+  end;
+  undefine copy_owner;
+  slice_busy := false;
+  undefine slice_fill;
+  beat_wait := 0;
+  copy_wait := 0;
+  undefine data;
+  undefine resident;
+end;
+end;
+
+
+-- CLIENTS
+
+-- A request taken here is registered at the next edge. Clients use entry 0 of a
+-- line only, and the way still decides which macro that is.
+ruleset p: port_t; l: line_t; wr: boolean do
+  rule "client request"
+    busy_slots() < REQUESTS & exists s: slot_t do !slots[p][s].busy endexists
+  ==>
+  var
+    s: slot_t;
+    older: 0..SLOTS;
+  begin
+    older := 0;
+    for i: slot_t do
+      if slots[p][i].busy then
+        older := older + 1;
+      else
+        s := i;
+      end;
+    end;
+    slots[p][s].busy := true;
+    slots[p][s].state := New;
+    slots[p][s].write := wr;
+    slots[p][s].line := l;
+    slots[p][s].entry := 0;
+    slots[p][s].rank := older;
+  end;
+end;
+
+
+-- HOST
+
+ruleset f: fill_t do
+  rule "R beat into the slice"
+    !slice_busy & fills[f].state = Issued & fills[f].arrived < HALVES
+  ==>
+  begin
+    slice_busy := true;
+    slice_fill := f;
+    fills[f].arrived := fills[f].arrived + 1;
+  end;
+end;
+
+-- The copy starts once the write channel has drained the buffer, which takes as
+-- long as the host wants.
+ruleset t: track_t do
+  rule "buffer free for the next victim"
+    isundefined(copy_owner) & tracks[t].state = Copying
+  ==>
+  begin
+    copy_owner := t;
+  end;
+
+  rule "B"
+    tracks[t].state = WaitB & !tracks[t].b_arrived
+  ==>
+  begin
+    tracks[t].b_arrived := true;
+  end;
+end;
+
+
+-- CLOCK EDGE
+
+rule "edge"
+  true
+==>
+var
+  -- decisions made in the cycle before the edge
+  grant: a_kind_t;
+  grant_port: port_t;
+  grant_slot: slot_t;
+  grant_fill: fill_t;
+  forced: boolean;
+  hold: boolean;
+  d_macro: 0..HALVES;      -- HALVES when unused
+  r_macro: 0..HALVES;
+  beat_macro: 0..HALVES;
+  beat_half: half_t;
+  beat_stored: boolean;
+  copy_read: array [half_t] of boolean;
+  copy_blocked: boolean;
+  accesses: array [half_t] of 0..4;
+  tag_accesses: 0..2;
+  requested: array [port_t] of boolean;
+  c: track_t;
+  p: port_t;
+  found: boolean;
+begin
+  -- ARBITRATION
+  grant := Empty;
+  hold := beat_wait >= HOLD | copy_wait >= HOLD;
+  forced := false;
+  -- An ECO1 loss needs a slot that the same-line rule lets through.
+  for i: port_t do
+    requested[i] := port_requests(i);
+  end;
+  if a_reg.kind = TagUpdate | (a_reg.kind = Lookup & slots[a_reg.port][a_reg.slot].write) then
+    -- empty slot after a write or a tag update
+  else
+    for f: fill_t do
+      if grant = Empty & fill_ready(f) then
+        grant := TagUpdate;
+        grant_fill := f;
+      end;
+    end;
+    if grant = Empty & !hold then
+      if ECO1 then
+        for k: 0..PORTS-1 do
+          p := (rr + k) % PORTS;
+          if grant = Empty & requested[p] & losses[p] = ECO1_LOSSES then
+            grant := Lookup;
+            grant_port := p;
+            forced := true;
+          end;
+        end;
+      end;
+      for k: 0..PORTS-1 do
+        p := (rr + k) % PORTS;
+        if grant = Empty & exists s: slot_t do wants_grant(p, s, Replay) endexists then
+          grant := Lookup;
+          grant_port := p;
+        end;
+      end;
+      for k: 0..PORTS-1 do
+        p := (rr + k) % PORTS;
+        if grant = Empty & exists s: slot_t do wants_grant(p, s, New) endexists then
+          grant := Lookup;
+          grant_port := p;
+        end;
+      end;
+    end;
+  end;
+
+  -- oldest slot of the port, replays first
+  if grant = Lookup then
+    found := false;
+    for r: slot_t do
+      for s: slot_t do
+        if !found & wants_grant(grant_port, s, Replay) & slots[grant_port][s].rank = r then
+          grant_slot := s;
+          found := true;
+        end;
+      end;
+    end;
+    for r: slot_t do
+      for s: slot_t do
+        if !found & wants_grant(grant_port, s, New) & slots[grant_port][s].rank = r then
+          grant_slot := s;
+          found := true;
+        end;
+      end;
+    end;
+    cover "forced win" forced | !ECO1;
+  end;
+
+  -- MACRO OWNERSHIP
+  d_macro := HALVES;
+  if t_reg.valid then
+    d_macro := macro_of(t_reg.way, t_reg.entry);
+  end;
+  r_macro := HALVES;
+  if d_reg.valid & d_reg.write then
+    r_macro := macro_of(d_reg.way, d_reg.entry);
+  end;
+
+  beat_macro := HALVES;
+  beat_stored := false;
+  if slice_busy then
+    beat_half := fills[slice_fill].arrived - 1;
+    beat_macro := macro_of(fills[slice_fill].way, beat_half);
+    beat_stored := beat_macro != d_macro & beat_macro != r_macro;
+  end;
+
+  copy_blocked := false;
+  for h: half_t do
+    copy_read[h] := false;
+  end;
+  if !isundefined(copy_owner) then
+    c := copy_owner;
+    for h: half_t do
+      if !tracks[c].copied[h] then
+        if macro_of(tracks[c].way, h) != d_macro & macro_of(tracks[c].way, h) != r_macro
+           & !(beat_stored & macro_of(tracks[c].way, h) = beat_macro) then
+          copy_read[h] := true;
+        else
+          copy_blocked := true;
+        end;
+      end;
+    end;
+  end;
+
+  for m: half_t do
+    accesses[m] := 0;
+  end;
+  if d_macro != HALVES then
+    accesses[d_macro] := accesses[d_macro] + 1;
+  end;
+  if r_macro != HALVES then
+    accesses[r_macro] := accesses[r_macro] + 1;
+  end;
+  if beat_stored then
+    accesses[beat_macro] := accesses[beat_macro] + 1;
+  end;
+  for h: half_t do
+    if copy_read[h] then
+      accesses[macro_of(tracks[c].way, h)] := accesses[macro_of(tracks[c].way, h)] + 1;
+    end;
+  end;
+  for m: half_t do
+    assert accesses[m] <= 1 "two accesses to one data macro at one edge";
+  end;
+  tag_accesses := 0;
+  if grant != Empty then
+    tag_accesses := tag_accesses + 1;
+  end;
+  if a_reg.kind = TagUpdate then
+    tag_accesses := tag_accesses + 1;
+  end;
+  assert tag_accesses <= 1 "two accesses to the tag macro at one edge";
+
+  -- R EDGE
+  if d_reg.valid then
+    if !isundefined(d_reg.expected) then
+      assert d_reg.read = d_reg.expected "hit reads a value other than the latest in T order";
+      if d_reg.write then
+        data[d_reg.way][d_reg.entry] := 1 - d_reg.read;
+      end;
+    end;
+  end;
+
+  -- D EDGE
+  d_reg := t_reg;
+  if t_reg.valid & !isundefined(t_reg.expected) then
+    if isundefined(data[t_reg.way][t_reg.entry]) then
+      error "observed entry missing from its way";
+    end;
+    d_reg.read := data[t_reg.way][t_reg.entry];
+  end;
+  undefine t_reg;
+  t_reg.valid := false;
+
+  -- T EDGE
+  switch a_reg.kind
+    case TagUpdate:
+      tag_update(a_reg.fill, a_reg.word);
+    case Lookup:
+      lookup(a_reg.port, a_reg.slot);
+  end;
+
+  -- A write response frees its tracker at this edge, after T has seen it busy. A slot
+  -- that T parks at this edge is woken with the others, or it could wait for good.
+  for t: track_t do
+    if tracks[t].state = WaitB & tracks[t].b_arrived then
+      undefine tracks[t];
+      tracks[t].state := TrackFree;
+      wake_parked();
+    end;
+  end;
+
+  -- FILL BEAT AND VICTIM COPY
+  if slice_busy then
+    if beat_stored then
+      if observed(fills[slice_fill].line, beat_half) then
+        data[fills[slice_fill].way][beat_half] := latest;
+      end;
+      slice_busy := false;
+      undefine slice_fill;
+      beat_wait := 0;
+    elsif beat_wait < WAIT_BOUND then
+      beat_wait := beat_wait + 1;
+      cover "fill beat held back" beat_wait = HOLD;
+    else
+      error "fill beat starves";
+    end;
+  end;
+
+  if !isundefined(copy_owner) then
+    for h: half_t do
+      if copy_read[h] then
+        if observed(tracks[c].line, h) then
+          assert !isundefined(data[tracks[c].way][h]) & data[tracks[c].way][h] = latest
+            "victim copy misses a write";
+        end;
+        tracks[c].copied[h] := true;
+      end;
+    end;
+    if copy_blocked then
+      if copy_wait < WAIT_BOUND then
+        copy_wait := copy_wait + 1;
+        cover "victim copy held back" copy_wait = HOLD;
+      else
+        error "victim copy starves";
+      end;
+    else
+      copy_wait := 0;
+    end;
+    if forall h: half_t do tracks[c].copied[h] endforall then
+      for f: fill_t do
+        if fills[f].state = WaitCopy & fills[f].way = tracks[c].way then
+          issue_fill(f);
+        end;
+      end;
+      tracks[c].state := WaitB;
+      undefine data[tracks[c].way];
+      undefine tracks[c].copied;
+      undefine tracks[c].way;
+      undefine copy_owner;
+    end;
+  end;
+
+  -- A EDGE
+  undefine a_reg;
+  a_reg.kind := grant;
+  if grant = TagUpdate then
+    fills[grant_fill].state := TagGranted;
+    a_reg.fill := grant_fill;
+    a_reg.word := tag_word;
+  elsif grant = Lookup then
+    slots[grant_port][grant_slot].state := InPipe;
+    a_reg.port := grant_port;
+    a_reg.slot := grant_slot;
+    rr := (grant_port + 1) % PORTS;
+  end;
+
+  -- ECO1 loss counters
+  if ECO1 then
+    for i: port_t do
+      if grant = Lookup & grant_port = i | !requested[i] then
+        losses[i] := 0;
+      elsif grant != Empty & losses[i] < ECO1_LOSSES then
+        losses[i] := losses[i] + 1;
+      end;
+    end;
+  end;
+end;
+
+
+-- CHECKS
+
+invariant "tag word holds every valid way"
+  forall w: way_t do
+    !valid[w] | (!isundefined(tag_word[w]) & tag_word[w] = resident[w])
+  endforall;
+
+invariant "parked slot has a reason to wait"
+  forall p: port_t do forall s: slot_t do
+    !slots[p][s].busy | slots[p][s].state != Parked
+    | must_park(slots[p][s].line)
+    | exists f: fill_t do fills[f].state != FillFree & fills[f].line = slots[p][s].line endexists
+  endforall endforall;
+
+liveness "every request completes"
+  forall p: port_t do forall s: slot_t do !slots[p][s].busy endforall endforall;

@@ -1,0 +1,114 @@
+Protocol models
+===============
+
+We checked the two Murphi models of the miss and eviction protocol with Rumur
+2025.02.02 (Debian package), verifiers generated with ``--threads 4`` and
+compiled with ``cc -O2 -mcx16``. All figures come from ``make model`` and
+``make model-mutants`` on the development machine, with one model running at
+a time.
+
+Results
+-------
+
+=====================  ==========  ===========  ========  ========  ===========
+Model                  States      Rules fired  Wall      Peak RSS  Result
+=====================  ==========  ===========  ========  ========  ===========
+host_protocol          11,274,644  42,521,263   178 s     454 MB    no error
+pipeline (A0)          2,566,891   5,727,823    142 s     134 MB    no error
+pipeline (B0, ECO1)    2,700,767   5,916,393    163 s     140 MB    no error
+=====================  ==========  ===========  ========  ========  ===========
+
+About 35 s of the pipeline runs is the state search. The rest is the
+liveness proof. Every cover was hit, among them ``reset after 3 of 8 W
+beats``, ``cut-off line poisoned``, ``stale host line poisoned``, ``error
+write response``, ``beats of two fills interleave``, ``victim copy held
+back``, ``fill beat held back`` and ``tag update beside a valid way``.
+
+The longest wait of a fill beat and of a victim copy is 7 cycles each. With
+the bound at 6 the pipeline model fails (``fill beat starves``, and with the
+beat's bound left at 7, ``victim copy starves``), and at 7 it passes. That is
+the hold-back threshold of 4 plus the 3 cycles the pipeline needs to empty.
+In the B0 run the cover ``forced win`` was hit, so ECO1's forced grant was
+exercised, and same-port order held.
+
+Cutting the models down
+-----------------------
+
+The first host model had 2 ports of 2 slots with no limit on outstanding
+requests, 8 beats per burst, 2 tracker entries and a liveness property. It
+had explored 35 million states after 600 s with 3 million still queued, so
+we stopped it. We then moved the tag update into the passing check, sent the
+W burst as one step (the reset still cuts it after any beat), cut the R burst
+to its first and last beat, allowed 2 requests outstanding, one tracker entry
+and one error response per run. The liveness proof alone on the cut model
+ran for more than ten minutes, so it was replaced by three invariants (a
+waiting slot has its fill, a parked slot has a reason to wait, a stale
+transaction is still outstanding) and Rumur's deadlock check.
+
+The first pipeline model followed the data of every entry. One request at a
+time gave 243,000 states against 192 with reads only, and 2 ports of 2 slots
+passed 44 million states in 300 s. We now follow the data of one entry of one
+line (lines are a scalarset), let clients use entry 0 of a line, and allow 2
+requests outstanding. Three requests still gave more than 100 million states.
+
+==================  ===============================  ==================
+Model               Before                           After
+==================  ===============================  ==================
+host_protocol       over 35 M states, stopped 600 s  11.3 M, 178 s
+pipeline            over 44 M states, stopped 300 s  2.6 M, 142 s
+==================  ===============================  ==================
+
+Counterexample against the specification
+----------------------------------------
+
+The first complete pipeline run failed the invariant ``parked slot has a
+reason to wait``. The specification says a parked slot waits until a
+fill-table or tracker entry is freed. A write response frees its tracker
+entry at an edge, and T decides on the state before that edge, so a miss to
+the line under write-back can park at the very edge at which the line is
+released. Nothing wakes it. In the trace, port 0 writes line A (miss, fill,
+hit, A dirty in way 1), reads line B into way 0, then reads line C, which
+evicts A. It then reads A, and its lookup passes T at the edge at which A's
+write response is taken::
+
+    Rule "B", t: 0 fired.
+    tracks[0].b_arrived:true
+    Rule "edge" fired.
+    slots[0][1].state:Parked
+    tracks[0].state:TrackFree
+
+Here C's fill is still outstanding, and its tag update would wake the slot.
+If C's fill completes before the write response, the read of A never
+completes. The model now wakes a slot that parks at the edge of a freed entry
+(the mutant ``pipe_wakeup`` restores the old behaviour). The specification
+needs the same sentence.
+
+Mutants
+-------
+
+Each mutant takes out one rule of the specification. All nine fail with the
+expected message. The slowest, ``pipe_copy_hold``, took 12 s.
+
+===================  ==========================================================
+Mutant               Failure
+===================  ==========================================================
+pipe_write_slot      two accesses to one data macro at one edge
+pipe_copy_hold       victim copy starves
+pipe_eco1_order      same-port access to one line out of order
+pipe_tag_merge       invariant "tag word holds every valid way" failed
+pipe_wakeup          invariant "parked slot has a reason to wait" failed
+host_wb_park         invariant "one owner per line" failed
+host_wb_error        invariant "cached line holds the latest data" failed
+host_reset_hold      ARID reused before its last beat
+host_reset_burst     deadlock
+===================  ==========================================================
+
+What was not checked
+--------------------
+
+* Anything beyond the sizes in the models' notes: three or more outstanding
+  requests, more than one tracker entry, the write-back buffer overlap and
+  the real ECO1 threshold of 8.
+* A liveness search in the host model. It rests on the deadlock check and the
+  invariants above.
+* Register reset, enable, drain and window initialization.
