@@ -26,7 +26,6 @@ module hmb_engine_tb;
 
   // SCAN
   logic scan_en = 0;
-  logic test_mode = 0;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
@@ -124,7 +123,7 @@ module hmb_engine_tb;
     .core_rst_n        (bus.core_rst_n),
     .reg_rst_n         (bus.reg_rst_n),
     .scan_en           (scan_en),
-    .test_mode         (test_mode),
+    .test_mode         (bus.test_mode),
     .scan_in           (scan_in),
     .scan_out          (scan_out),
     .m_axi_awid        (m_axi_awid),
@@ -341,6 +340,7 @@ module hmb_engine_tb;
     seen.lite_rresp = s_axil_rresp;
     seen.lite_rvalid = s_axil_rvalid;
     seen.irq = irq;
+    seen.req_ready = {client3_req_ready, client2_req_ready, client1_req_ready, client0_req_ready};
     seen.awvalid = m_axi_awvalid;
     seen.awready = m_axi_awready;
     seen.wvalid = m_axi_wvalid;
@@ -379,6 +379,32 @@ module hmb_engine_tb;
   always @(posedge bus.clk_reg) begin
     if (checks_on && reg_reset_holds() && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
       fail("AXI4-Lite slave active during a register reset");
+  end
+
+  // AXI4-Lite responses stay unchanged until they are taken.
+  bit lite_r_held = 0;
+  bit lite_b_held = 0;
+  bit [31:0] lite_r_data;
+  bit [1:0] lite_r_resp;
+  bit [1:0] lite_b_resp;
+  int lite_reset_edges = 0;
+
+  always @(posedge bus.clk_reg) begin
+    if (!bus.reg_rst_n)
+      lite_reset_edges = 4;
+    else if (lite_reset_edges > 0)
+      lite_reset_edges--;
+    if (checks_on && lite_reset_edges == 0) begin
+      if (lite_r_held && (!s_axil_rvalid || s_axil_rdata != lite_r_data || s_axil_rresp != lite_r_resp))
+        fail($sformatf("AXI4-Lite read data changed from 0x%08h to 0x%08h before RREADY", lite_r_data, s_axil_rdata));
+      if (lite_b_held && (!s_axil_bvalid || s_axil_bresp != lite_b_resp))
+        fail("AXI4-Lite write response changed or dropped before BREADY");
+    end
+    lite_r_held = lite_reset_edges == 0 && s_axil_rvalid && !bus.s_axil_rready;
+    lite_b_held = lite_reset_edges == 0 && s_axil_bvalid && !bus.s_axil_bready;
+    lite_r_data = s_axil_rdata;
+    lite_r_resp = s_axil_rresp;
+    lite_b_resp = s_axil_bresp;
   end
 
   // SCOREBOARD

@@ -6,6 +6,7 @@ interface hmb_tb_if;
   logic        clk_reg = 0;
   logic        core_rst_n = 0;
   logic        reg_rst_n = 0;
+  logic        test_mode = 0;
 
   // AXI4-LITE MASTER
   logic [11:0] s_axil_awaddr = '0;

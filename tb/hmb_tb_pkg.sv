@@ -47,6 +47,7 @@ package hmb_tb_pkg;
     bit [1:0] lite_rresp;
     bit lite_rvalid;
     bit irq;
+    bit [3:0] req_ready;
     bit awvalid;
     bit awready;
     bit wvalid;
@@ -188,8 +189,12 @@ package hmb_tb_pkg;
   longint unsigned reg_release_edge = 0;
   bit reg_reset_seen = 0;
 
+  bit reset_bypass = 0;                                 // test_mode high: the ports drive the internal resets
+
   // Edges at which the outputs behind a reset must show it: two synchronizer stages, then the flops.
   function automatic bit core_reset_holds();
+    if (reset_bypass)
+      return core_in_reset;
     if (core_in_reset)
       return cycle >= core_reset_edge + 3;
     return core_epoch != 0 && cycle <= core_release_edge + 2;
@@ -200,6 +205,8 @@ package hmb_tb_pkg;
   endfunction
 
   function automatic bit reg_reset_holds();
+    if (reset_bypass)
+      return reg_in_reset;
     if (reg_in_reset)
       return cycle >= reg_reset_edge + 6;
     return reg_reset_seen && cycle <= reg_release_edge + 4;

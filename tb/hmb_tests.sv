@@ -10,6 +10,8 @@ package hmb_tests_pkg;
     endfunction
 
     // REGISTER ACCESS
+    bit hold_rready = 0;                                  // reg_read keeps RREADY low while set
+
     task reg_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
       bit address_done = 0;
       bit data_done = 0;
@@ -61,6 +63,8 @@ package hmb_tests_pkg;
       end while (!(bus.s_axil_arvalid && seen.lite_arready));
       bus.s_axil_arvalid <= 0;
       repeat (random_below(3))
+        @(posedge bus.clk_reg);
+      while (hold_rready)
         @(posedge bus.clk_reg);
       bus.s_axil_rready <= 1;
       @(posedge bus.clk_reg);
@@ -239,6 +243,11 @@ package hmb_tests_pkg;
         $display("FIGURE %s %.2f", name, value);
     endfunction
 
+    function void expect_at_least(string name, real value, real goal);
+      if (value < goal)
+        fail($sformatf("%s is %.2f, below the goal of %.0f", name, value, goal));
+    endfunction
+
     // TRAFFIC
     bit feeding = 0;
     int hot_lines [$];
@@ -400,6 +409,8 @@ package hmb_tests_pkg;
       end
       $display("uncontended read hits took %0d to %0d cycles", best, worst);
       print_figure("read_hit_latency_cycles", worst);
+      if (worst > 6)
+        fail($sformatf("an uncontended read hit took %0d cycles, the limit is 6", worst));
 
       // a write with no byte enabled still fetches its line
       begin
@@ -469,6 +480,7 @@ package hmb_tests_pkg;
       if (fill_count != fills)
         fail("workload: a line was filled during the read-hit window");
       print_figure("read_hits_per_kcycle", responses / 4.0);
+      expect_at_least("read_hits_per_kcycle", responses / 4.0, 1000);
       feeding = 0;
       wait_clients("workload, read hits");
 
@@ -489,6 +501,7 @@ package hmb_tests_pkg;
       if (fill_count != fills || wlast_count != bursts)
         fail("workload: the host was accessed during the write-hit window");
       print_figure("write_hits_per_kcycle", responses / 4.0);
+      expect_at_least("write_hits_per_kcycle", responses / 4.0, 500);
       feeding = 0;
       wait_clients("workload, write hits");
 
@@ -515,6 +528,8 @@ package hmb_tests_pkg;
       bursts = wlast_count - bursts;
       print_figure("fill_lines_per_kcycle", fills / 4.0);
       print_figure("writeback_lines_per_kcycle", bursts / 4.0);
+      expect_at_least("fill_lines_per_kcycle", fills / 4.0, 125);
+      expect_at_least("writeback_lines_per_kcycle", bursts / 4.0, 125);
       feeding = 0;
       wait_clients("workload, sweep");
       finish_run("workload");
@@ -833,6 +848,27 @@ package hmb_tests_pkg;
       reg_expect(IRQ_ENABLE, 32'h5, "IRQ_ENABLE written during a read");
       reg_write(IRQ_ENABLE, 32'h0);
 
+      // read data held while RREADY stays low and the register changes
+      hold_rready = 1;
+      fork
+        reg_read(IRQ_ENABLE, data);
+        begin
+          int waited = 0;
+          do begin
+            @(posedge bus.clk_reg);
+            if (++waited > 1000)
+              fail("AXI4-Lite read of IRQ_ENABLE never raised RVALID");
+          end while (!seen.lite_rvalid);
+          reg_write(IRQ_ENABLE, 32'h6);
+          repeat (8) @(posedge bus.clk_reg);
+          hold_rready = 0;
+        end
+      join
+      if (data != 32'h0)
+        fail($sformatf("IRQ_ENABLE read before a write returned 0x%08h, expected 0x00000000", data));
+      reg_expect(IRQ_ENABLE, 32'h6, "IRQ_ENABLE written while a read waited for RREADY");
+      reg_write(IRQ_ENABLE, 32'h0);
+
       // a request waits while the engine is idle
       ports_closed = 1;
       line = line_in_set(5, 9);
@@ -1043,6 +1079,55 @@ package hmb_tests_pkg;
       wait_clients("lines read after the register reset");
       finish_run("registers");
       disable_engine("final drain");
+      test_mode_resets();
+    endtask
+
+    // TEST MODE
+    // The synchronizers are bypassed, so each reset port acts at the first edge and one clk_reg edge
+    // is enough for the registers.
+    task test_mode_resets();
+      @(negedge bus.clk);
+      bus.test_mode = 1;
+      reset_bypass = 1;
+      reg_write(IRQ_ENABLE, 32'h5);
+      reg_expect(IRQ_ENABLE, 32'h5, "IRQ_ENABLE written in test mode");
+
+      // register reset over one clk_reg edge
+      do @(negedge bus.clk); while (bus.clk_reg != 1'b0);
+      bus.reg_rst_n = 0;
+      @(posedge bus.clk);
+      @(posedge bus.clk);
+      if (seen.lite_arready || seen.lite_awready)
+        fail("AXI4-Lite slave still ready one edge into a register reset in test mode");
+      @(negedge bus.clk);
+      bus.reg_rst_n = 1;
+      reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a one-edge register reset in test mode");
+      reg_expect(CTRL, 32'h0, "CTRL after a one-edge register reset in test mode");
+
+      // core reset with the ports open
+      program_base(engine_base);
+      enable_engine("enable in test mode");
+      wait_cycles(4);
+      @(negedge bus.clk);
+      if (seen.req_ready != 4'hF)
+        fail($sformatf("req_ready is 0x%h with the engine active and every slot free", seen.req_ready));
+      bus.core_rst_n = 0;
+      @(posedge bus.clk);
+      @(posedge bus.clk);
+      if (seen.req_ready != 4'h0)
+        fail($sformatf("req_ready is 0x%h one edge into a core reset in test mode", seen.req_ready));
+      repeat (2) @(posedge bus.clk);
+      @(negedge bus.clk);
+      bus.core_rst_n = 1;
+      wait_status(32'h7, 32'h1, "active after a core reset in test mode");
+      for (int port = 0; port < PORTS; port++)
+        send(port, port % 2, entry_address(line_in_set(port + 5, 30), port), random64(), 8'hFF);
+      wait_clients("accesses after a core reset in test mode");
+      disable_engine("drain in test mode");
+
+      @(negedge bus.clk);
+      bus.test_mode = 0;
+      reset_bypass = 0;
     endtask
 
     // CORE RESETS
