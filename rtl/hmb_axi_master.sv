@@ -74,6 +74,8 @@ module hmb_axi_master (
   logic [3:0] reads_open;     // AR taken minus RLAST delivered
   logic [3:0] writes_open;    // AW taken minus B delivered
   logic [6:0] beats_owed;     // 8 per AW taken minus W beats taken
+  logic [6:0] beats_owed_next;
+  logic       owed_any;       // beats_owed is not zero
   logic [2:0] beat_index;
 
   // SLICE HANDSHAKES
@@ -106,8 +108,11 @@ module hmb_axi_master (
   assign m_axi_awsize = 3'd4;
   assign m_axi_awburst = 2'd1;
 
-  // The core side is held off from the first cycle of a core reset until the flush ends
-  assign hold = ~core_rst_n | flushing;
+  // The core side is held from the second cycle of a core reset until the flush ends. The
+  // core still holds its old state in the first cycle, and what it hands over then is
+  // tracked and flushed like any other transaction. The registered hold keeps the late,
+  // high-fanout core reset out of the slice enables.
+  assign hold = flushing;
 
   // READ ADDRESS
   assign ar_in_valid = ar_valid & ~hold;
@@ -160,8 +165,8 @@ module hmb_axi_master (
   // WRITE DATA
   // A W beat is taken only once its AW is in, so WVALID never leads AWVALID at the host.
   // While held, the tracker itself pays the owed beats with zero data and strobes.
-  assign w_open = (beats_owed != '0) | aw_take;
-  assign w_in_valid = hold ? (beats_owed != '0) : (w_valid & w_open);
+  assign w_open = owed_any | aw_take;
+  assign w_in_valid = hold ? owed_any : (w_valid & w_open);
   assign w_ready = w_in_ready & w_open & ~hold;
   assign w_take = w_in_valid & w_in_ready;
   assign w_in_data = hold ? '0 : w_data;
@@ -198,16 +203,28 @@ module hmb_axi_master (
   );
 
   // BURST TRACKER
+  assign beats_owed_next = beats_owed + (aw_take ? 7'd8 : 7'd0) - 7'(w_take);
+
   always_ff @(posedge clk) begin
     if (!chip_rst_n) begin
       reads_open <= '0;
       writes_open <= '0;
       beats_owed <= '0;
+      owed_any <= 1'b0;
       beat_index <= '0;
     end else begin
-      reads_open <= reads_open + 4'(ar_take) - 4'(r_delivered);
-      writes_open <= writes_open + 4'(aw_take) - 4'(b_delivered);
-      beats_owed <= beats_owed + (aw_take ? 7'd8 : 7'd0) - 7'(w_take);
+      if (ar_take && !r_delivered) begin
+        reads_open <= reads_open + 4'd1;
+      end else if (!ar_take && r_delivered) begin
+        reads_open <= reads_open - 4'd1;
+      end
+      if (aw_take && !b_delivered) begin
+        writes_open <= writes_open + 4'd1;
+      end else if (!aw_take && b_delivered) begin
+        writes_open <= writes_open - 4'd1;
+      end
+      beats_owed <= beats_owed_next;
+      owed_any <= beats_owed_next != '0;
       if (w_take) begin
         beat_index <= beat_index + 3'd1;
       end

@@ -21,10 +21,12 @@ module hmb_axi_slice #(
   logic             in_take;
   logic             out_open;
 
-  // Both handshakes are cut in the first reset cycle, when their flops still hold old values
+  // Both handshakes are cut in the first reset cycle, when their flops still hold old values.
+  // The data enables leave the reset out because it arrives late, and the control flops are
+  // cleared at that edge anyway.
   assign in_ready = in_open & rst_n;
   assign out_valid = out_full & rst_n;
-  assign in_take = in_valid & in_ready;
+  assign in_take = in_valid & in_open;
   assign out_open = out_ready | ~out_full;
 
   // CONTROL

@@ -3,7 +3,7 @@ module hmb_client_port #(
   parameter int QUEUE_DEPTH = 4,
   parameter int PORT_INDEX
 ) (
-  // PORT_INDEX has no default: it is matched against res_port and o_port
+  // PORT_INDEX is the res_port and o_port value of this port, without a default so that a missing override fails
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -62,6 +62,11 @@ module hmb_client_port #(
   localparam logic [1:0] KIND_HIT = 2'd0;
   localparam logic [1:0] KIND_WAIT = 2'd1;
 
+  // The slot number on the arbiter interface has 3 bits
+  if ((QUEUE_DEPTH < 2) || (QUEUE_DEPTH > 8)) begin : g_depth_check
+    $error("QUEUE_DEPTH must be 2 to 8");
+  end
+
   typedef enum logic [2:0] {
     SLOT_FREE,
     SLOT_NEW,
@@ -75,9 +80,18 @@ module hmb_client_port #(
 
   // SLOT STATE
   slot_state_t            state [QUEUE_DEPTH];
+  slot_state_t            state_next [QUEUE_DEPTH];
   logic [2:0]             wait_entry [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] depend [QUEUE_DEPTH];  // older unfinished slots on the same line
+  logic [QUEUE_DEPTH-1:0] depend [QUEUE_DEPTH];       // older unfinished slots on the same line
+  logic [QUEUE_DEPTH-1:0] depend_next [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] older [QUEUE_DEPTH];        // slots in use that were allocated earlier
   logic [QUEUE_DEPTH-1:0] slot_error;
+  logic [QUEUE_DEPTH-1:0] slot_error_next;
+  logic [QUEUE_DEPTH-1:0] in_use;
+  logic [QUEUE_DEPTH-1:0] new_depend;
+  logic [QUEUE_DEPTH-1:0] kept_depend [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] becomes_new;
+  logic [QUEUE_DEPTH-1:0] becomes_replay;
 
   // REQUEST AND RESPONSE STORAGE
   logic [QUEUE_DEPTH-1:0] slot_write;
@@ -109,11 +123,9 @@ module hmb_client_port #(
   // CANDIDATE SELECT
   logic [QUEUE_DEPTH-1:0] eligible_new;
   logic [QUEUE_DEPTH-1:0] eligible_replay;
-  logic                   found_new;
-  logic                   found_replay;
-  logic [SLOT_BITS-1:0]   new_slot;
-  logic [SLOT_BITS-1:0]   replay_slot;
-  logic [SLOT_BITS-1:0]   cand_index;
+  logic [QUEUE_DEPTH-1:0] select_new;
+  logic [QUEUE_DEPTH-1:0] select_replay;
+  logic [QUEUE_DEPTH-1:0] select;
 
   // OUTPUT REGISTER
   logic output_valid;
@@ -132,9 +144,10 @@ module hmb_client_port #(
   endfunction
 
   // EVENT DECODE
-  assign accept = req_valid & req_ready;
-
-  // Both handshakes are cut in the first reset cycle, when their flops still hold old values
+  // Both handshakes are cut in the first reset cycle, when their flops still hold old values.
+  // Internally the reset is left out of accept, because it arrives late and the slot state is
+  // cleared at that edge anyway.
+  assign accept = req_valid & accept_ready;
   assign req_ready = accept_ready & rst_n;
   assign rsp_valid = output_valid & rst_n;
   assign rsp_error = output_error;
@@ -142,16 +155,19 @@ module hmb_client_port #(
   always_comb begin
     for (int s = 0; s < QUEUE_DEPTH; s++) begin
       allocate[s] = accept & (int'(tail) == s);
-      granted[s] = grant & cand_valid & (int'(cand_index) == s);
+      granted[s] = grant & select[s];
       result[s] = res_valid & (res_port == PORT_ID) & (int'(res_slot) == s);
       fill_match[s] = fill_done_valid & (state[s] == SLOT_WAIT) & (wait_entry[s] == fill_done_entry);
       result_fill_match[s] = fill_done_valid & (res_kind == KIND_WAIT) & (res_entry == fill_done_entry);
       response_write[s] = o_valid & (o_port == PORT_ID) & (int'(o_slot) == s);
+      in_use[s] = state[s] != SLOT_FREE;
       unfinished[s] = (state[s] == SLOT_NEW) | (state[s] == SLOT_FLIGHT) | (state[s] == SLOT_WAIT) | (state[s] == SLOT_PARK) | (state[s] == SLOT_REPLAY);
       same_line[s] = slot_addr[s][16:4] == req_addr[16:4];
       release_slot[s] = output_load & (int'(head) == s);
     end
   end
+
+  assign new_depend = unfinished & same_line & ~finishing;
 
   // A slot finishes on a HIT result or on an error completion
   always_comb begin
@@ -167,80 +183,128 @@ module hmb_client_port #(
   end
 
   // SLOT STATE
+  always_comb begin
+    for (int s = 0; s < QUEUE_DEPTH; s++) begin
+      state_next[s] = state[s];
+      slot_error_next[s] = slot_error[s];
+      depend_next[s] = kept_depend[s];
+
+      case (state[s])
+        SLOT_FREE: begin
+          if (allocate[s]) begin
+            state_next[s] = SLOT_NEW;
+            slot_error_next[s] = 1'b0;
+            depend_next[s] = new_depend;
+          end
+        end
+
+        SLOT_NEW, SLOT_REPLAY: begin
+          if (granted[s]) begin
+            state_next[s] = SLOT_FLIGHT;
+          end
+        end
+
+        SLOT_FLIGHT: begin
+          if (result[s]) begin
+            case (res_kind)
+              KIND_HIT: begin
+                state_next[s] = SLOT_HIT;
+              end
+              KIND_WAIT: begin
+                if (result_fill_match[s] && fill_done_error) begin
+                  state_next[s] = SLOT_DONE;
+                  slot_error_next[s] = 1'b1;
+                end else if (result_fill_match[s]) begin
+                  state_next[s] = SLOT_REPLAY;
+                end else begin
+                  state_next[s] = SLOT_WAIT;
+                end
+              end
+              default: begin
+                if (wake) begin
+                  state_next[s] = SLOT_REPLAY;
+                end else begin
+                  state_next[s] = SLOT_PARK;
+                end
+              end
+            endcase
+          end
+        end
+
+        SLOT_WAIT: begin
+          if (fill_match[s] && fill_done_error) begin
+            state_next[s] = SLOT_DONE;
+            slot_error_next[s] = 1'b1;
+          end else if (fill_match[s]) begin
+            state_next[s] = SLOT_REPLAY;
+          end
+        end
+
+        SLOT_PARK: begin
+          if (wake) begin
+            state_next[s] = SLOT_REPLAY;
+          end
+        end
+
+        SLOT_HIT: begin
+          if (response_write[s] && release_slot[s]) begin
+            state_next[s] = SLOT_FREE;
+          end else if (response_write[s]) begin
+            state_next[s] = SLOT_DONE;
+          end
+        end
+
+        SLOT_DONE: begin
+          if (release_slot[s]) begin
+            state_next[s] = SLOT_FREE;
+          end
+        end
+
+        default: begin
+          state_next[s] = SLOT_FREE;
+        end
+      endcase
+    end
+  end
+
+  // Eligibility is registered so that the candidate select starts from flops. It is decoded
+  // apart from state_next to keep the late rsp_ready and req_valid out of its cone.
+  always_comb begin
+    for (int s = 0; s < QUEUE_DEPTH; s++) begin
+      kept_depend[s] = depend[s] & ~finishing;
+      if (allocate[s]) begin
+        becomes_new[s] = new_depend == '0;
+      end else begin
+        becomes_new[s] = (state[s] == SLOT_NEW) & ~granted[s] & (kept_depend[s] == '0);
+      end
+      becomes_replay[s] = ((state[s] == SLOT_REPLAY) & ~granted[s])
+                        | ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind == KIND_WAIT) & result_fill_match[s] & ~fill_done_error)
+                        | ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind[1] == 1'b1) & wake)
+                        | (fill_match[s] & ~fill_done_error)
+                        | ((state[s] == SLOT_PARK) & wake);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < QUEUE_DEPTH; s++) begin
       if (!rst_n) begin
         state[s] <= SLOT_FREE;
         slot_error[s] <= 1'b0;
         depend[s] <= '0;
+        older[s] <= '0;
+        eligible_new[s] <= 1'b0;
+        eligible_replay[s] <= 1'b0;
       end else begin
-        depend[s] <= depend[s] & ~finishing;
-
-        case (state[s])
-          SLOT_FREE: begin
-            if (allocate[s]) begin
-              state[s] <= SLOT_NEW;
-              slot_error[s] <= 1'b0;
-              depend[s] <= unfinished & same_line & ~finishing;
-            end
-          end
-
-          SLOT_NEW, SLOT_REPLAY: begin
-            if (granted[s]) begin
-              state[s] <= SLOT_FLIGHT;
-            end
-          end
-
-          SLOT_FLIGHT: begin
-            if (result[s]) begin
-              case (res_kind)
-                KIND_HIT: begin
-                  state[s] <= SLOT_HIT;
-                end
-                KIND_WAIT: begin
-                  if (result_fill_match[s]) begin
-                    state[s] <= fill_done_error ? SLOT_DONE : SLOT_REPLAY;
-                    slot_error[s] <= fill_done_error;
-                  end else begin
-                    state[s] <= SLOT_WAIT;
-                  end
-                end
-                default: begin
-                  state[s] <= wake ? SLOT_REPLAY : SLOT_PARK;
-                end
-              endcase
-            end
-          end
-
-          SLOT_WAIT: begin
-            if (fill_match[s]) begin
-              state[s] <= fill_done_error ? SLOT_DONE : SLOT_REPLAY;
-              slot_error[s] <= fill_done_error;
-            end
-          end
-
-          SLOT_PARK: begin
-            if (wake) begin
-              state[s] <= SLOT_REPLAY;
-            end
-          end
-
-          SLOT_HIT: begin
-            if (response_write[s]) begin
-              state[s] <= release_slot[s] ? SLOT_FREE : SLOT_DONE;
-            end
-          end
-
-          SLOT_DONE: begin
-            if (release_slot[s]) begin
-              state[s] <= SLOT_FREE;
-            end
-          end
-
-          default: begin
-            state[s] <= SLOT_FREE;
-          end
-        endcase
+        state[s] <= state_next[s];
+        slot_error[s] <= slot_error_next[s];
+        depend[s] <= depend_next[s];
+        if (allocate[s]) begin
+          older[s] <= in_use & ~release_slot;
+        end else begin
+          older[s] <= older[s] & ~release_slot;
+        end
+        eligible_new[s] <= becomes_new[s];
+        eligible_replay[s] <= becomes_replay[s] & (kept_depend[s] == '0);
       end
     end
   end
@@ -285,42 +349,32 @@ module hmb_client_port #(
   end
 
   // CANDIDATE SELECT
+  // A slot is selected when no older slot of its kind is eligible; replays go first
   always_comb begin
     for (int s = 0; s < QUEUE_DEPTH; s++) begin
-      eligible_new[s] = (state[s] == SLOT_NEW) & (depend[s] == '0);
-      eligible_replay[s] = (state[s] == SLOT_REPLAY) & (depend[s] == '0);
+      select_replay[s] = eligible_replay[s] & ((eligible_replay & older[s]) == '0);
+      select_new[s] = eligible_new[s] & ((eligible_new & older[s]) == '0);
     end
   end
 
-  // Walk from the head so the first hit is the oldest slot
+  assign select = (eligible_replay != '0) ? select_replay : select_new;
+  assign cand_valid = (eligible_replay != '0) | (eligible_new != '0);
+  assign cand_replay = eligible_replay != '0;
+
   always_comb begin
-    logic [SLOT_BITS-1:0] slot;
-    found_new = 1'b0;
-    found_replay = 1'b0;
-    new_slot = '0;
-    replay_slot = '0;
-    slot = head;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (!found_replay && eligible_replay[slot]) begin
-        found_replay = 1'b1;
-        replay_slot = slot;
-      end
-      if (!found_new && eligible_new[slot]) begin
-        found_new = 1'b1;
-        new_slot = slot;
-      end
-      slot = next_slot(slot);
+    cand_slot = '0;
+    cand_write = 1'b0;
+    cand_addr = '0;
+    cand_wdata = '0;
+    cand_wmask = '0;
+    for (int s = 0; s < QUEUE_DEPTH; s++) begin
+      cand_slot = cand_slot | ({3{select[s]}} & 3'(s));
+      cand_write = cand_write | (select[s] & slot_write[s]);
+      cand_addr = cand_addr | ({17{select[s]}} & slot_addr[s]);
+      cand_wdata = cand_wdata | ({64{select[s]}} & slot_wdata[s]);
+      cand_wmask = cand_wmask | ({8{select[s]}} & slot_wmask[s]);
     end
   end
-
-  assign cand_index = found_replay ? replay_slot : new_slot;
-  assign cand_valid = found_replay | found_new;
-  assign cand_replay = found_replay;
-  assign cand_slot = 3'(cand_index);
-  assign cand_write = slot_write[cand_index];
-  assign cand_addr = slot_addr[cand_index];
-  assign cand_wdata = slot_wdata[cand_index];
-  assign cand_wmask = slot_wmask[cand_index];
 
   // OUTPUT REGISTER
   assign output_free = ~output_valid | rsp_ready;

@@ -111,6 +111,12 @@ module hmb_regs (
   logic        toggle_sample;
   logic        shared_next;            // the coming clk edge is also a clk_reg edge
 
+  // EVENT HAND-OVER
+  logic [1:0]  poison_handed;
+  logic [1:0]  check_fail_handed;
+  logic [1:0]  wb_error_handed;
+  logic        init_done_handed;
+
   // CORE SIDE
   logic [1:0]  poison_pending;
   logic [1:0]  check_fail_pending;
@@ -262,9 +268,9 @@ module hmb_regs (
     if (write_irq_status && write_strobe[0]) begin
       irq_status_next = irq_status & ~write_data[2:0];
     end
-    irq_status_next[0] = irq_status_next[0] | (poison_pending != 2'd0);
-    irq_status_next[1] = irq_status_next[1] | (wb_error_pending != 2'd0);
-    irq_status_next[2] = irq_status_next[2] | init_done_pending;
+    irq_status_next[0] = irq_status_next[0] | (poison_handed != 2'd0);
+    irq_status_next[1] = irq_status_next[1] | (wb_error_handed != 2'd0);
+    irq_status_next[2] = irq_status_next[2] | init_done_handed;
 
     irq_enable_next = irq_enable;
     if (write_irq_enable && write_strobe[0]) begin
@@ -285,15 +291,31 @@ module hmb_regs (
   end
 
   // ERROR COUNTERS
+  // The pending counts change at the clk edge between two clk_reg edges, which would leave
+  // the adders 1 ns, so they are staged on clk_reg first.
+  always_ff @(posedge clk_reg) begin
+    if (!reg_rst_n) begin
+      poison_handed <= '0;
+      check_fail_handed <= '0;
+      wb_error_handed <= '0;
+      init_done_handed <= 1'b0;
+    end else begin
+      poison_handed <= poison_pending;
+      check_fail_handed <= check_fail_pending;
+      wb_error_handed <= wb_error_pending;
+      init_done_handed <= init_done_pending;
+    end
+  end
+
   always_ff @(posedge clk_reg) begin
     if (!reg_rst_n) begin
       poison_count <= '0;
       check_fail_count <= '0;
       wb_error_count <= '0;
     end else begin
-      poison_count <= saturating_add(clear_poison ? 16'd0 : poison_count, poison_pending);
-      check_fail_count <= saturating_add(clear_check_fail ? 16'd0 : check_fail_count, check_fail_pending);
-      wb_error_count <= saturating_add(clear_wb_error ? 16'd0 : wb_error_count, wb_error_pending);
+      poison_count <= saturating_add(clear_poison ? 16'd0 : poison_count, poison_handed);
+      check_fail_count <= saturating_add(clear_check_fail ? 16'd0 : check_fail_count, check_fail_handed);
+      wb_error_count <= saturating_add(clear_wb_error ? 16'd0 : wb_error_count, wb_error_handed);
     end
   end
 
