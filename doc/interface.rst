@@ -152,8 +152,9 @@ Offset  Register              Access  Reset     Fields
                                                 capture; reads 0
 ======  ====================  ======  ========  ===============================
 
-* Address bits [1:0] are ignored. Writes honour ``s_axil_wstrb``, except
-  that a write to a counter clears it whatever the strobes.
+* Address bits [1:0] are ignored. Writes honour ``s_axil_wstrb``. A write
+  with any strobe set clears a counter, and a write with no strobe set
+  changes nothing.
 * ``BASE_LO`` and ``BASE_HI`` ignore writes while ``CTRL.ENABLE`` is set.
 * A ``CTRL`` write is judged on the new ``ENABLE`` value: a write that sets
   ``ENABLE`` and ``INIT`` together enables and ignores ``INIT``.

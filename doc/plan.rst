@@ -170,7 +170,11 @@ Ordering
 --------
 
 * Responses leave each port in request order. A request is accepted only when
-  its port has a free slot, so the pipeline never waits on a response buffer.
+  its port has a free slot, so the pipeline never waits on a response buffer. A slot is freed when its
+  response moves into the port's output register, so a port holds up to
+  ``QUEUE_DEPTH`` + 1 requests, one of them as a response waiting for
+  ``rsp_ready``. An error response waits one cycle in its slot before it
+  reaches the output register.
 * A slot is not granted while an older slot of the same port with the same
   line is unfinished. A slot is finished once it has passed T with a hit, or
   has been given an error. Accesses from one port to one line therefore take
@@ -405,6 +409,10 @@ Design decisions
 * A parked slot replays on any freed fill-table or tracker entry, not on the
   one it needs. A replay that still cannot proceed parks again.
 * Error counters are 16 bits and saturate.
+* In test mode the reset ports drive the internal resets directly, so one
+  edge of a reset port low is enough to reset its domain.
+* In the first cycle of a reset every ready and valid at the ports is forced
+  low, before the reset has reached the rest of the logic.
 * One port streaming hits to one line gets at most one every two cycles,
   because a slot counts as finished only once it has passed T.
 * The AR and AW register slices survive a core reset. A transaction already

@@ -493,7 +493,7 @@ class HmbModel:
         elif offset == IRQ_ENABLE:
             keep = bits & 7
             self.irq_enable = (self.irq_enable & ~keep) | (value & keep)
-        elif offset in self.counters:
+        elif offset in self.counters and strobe:
             self.counters[offset] = 0
 
     def reg_read(self, offset):
