@@ -13,4 +13,4 @@ all: test
 test: test-function model-check ci-place
 
 test-function:
-	signoff run signoff/hmb_engine.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
