@@ -1,0 +1,49 @@
+# PHYSICAL FLOW
+# ORFS does the work. Every stage writes its database under build/flow, and
+# flow/stages.py first drops the results of the first stage whose inputs changed.
+
+FLOW_SOURCE   := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
+FLOW_ROOT     := $(abspath $(FLOW_SOURCE)/..)
+FLOW_VARIANT  ?= base
+FLOW_CORES    ?= 8
+FLOW_RESULTS   = $(FLOW_ROOT)/build/flow/results/asap7/hmb_engine/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS with '=', so the list must come from the command
+# line. DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk FLOW_VARIANT=$(FLOW_VARIANT) \
+                 NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_STAGES    = python3 $(FLOW_SOURCE)/stages.py --results $(FLOW_RESULTS) \
+                 --extra '$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place cts route final north-pins place-report ci-place
+
+synth floorplan place cts route:
+	$(FLOW_STAGES) $@
+	$(FLOW_ORFS) $@
+
+final:
+	$(FLOW_STAGES) final
+	$(FLOW_ORFS) finish
+
+north-pins:
+	python3 $(FLOW_SOURCE)/north_pins.py
+
+# A global route estimate of the placed design, with its pictures, in reports/.
+place-report: place
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/congestion.tcl \
+	    RUN_LOG_NAME_STEM=3_congestion OR_ARGS=-gui
+
+# CI THROUGH GLOBAL PLACEMENT
+ci-place:
+	python3 $(FLOW_SOURCE)/north_pins.py --check
+	$(FLOW_STAGES) place
+	$(FLOW_ORFS) 3_3_place_gp
+	for mode in func shift; do \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
+	        CI_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CI_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc || exit 1; \
+	done
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb
+	cd $(FLOW_ROOT) && signoff run signoff/hmb_engine.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
