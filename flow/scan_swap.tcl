@@ -2,8 +2,8 @@ source $::env(FLOW_DIR)/setup.tcl
 
 # SCAN FLOPS
 # OpenROAD has no scan_replace for ASAP7, so each DFFHQN is rebuilt as the SDFH of
-# the same drive and Vt under the same name. SE joins scan_en here; SI is left open
-# until the chains are stitched after global placement.
+# the same drive and Vt under the same name. SE joins scan_en here, and SI stays
+# open until the chains are stitched after global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]
