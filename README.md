@@ -15,7 +15,7 @@ The RTL behind every figure is that of commit 13a8f5b, unchanged since. Bench,
 coverage and mutant figures were measured by `.ci/run` on a fresh clone of
 commit 5f6060f (`signoff run signoff/hmb_engine.toml --only
 lock,design,bench,coverage,mutants`). Layout figures come from the placement
-run R6 of `runs/README.rst` on the flow of commit 23d228a (`make place` and
+run R6 of the run table (Runs) on the flow of commit 23d228a (`make place` and
 `make place-report`). Timing at placement uses ideal clocks and the
 typical-only SRAM views, so it is an estimate.
 
@@ -34,7 +34,7 @@ typical-only SRAM views, so it is an estimate.
 | SLVT share | at most 25% of cells | 14.0% after placement and repair | met at placement; no script holds it yet |
 | static IR drop | 2.5% per rail | not run | open |
 | bench coverage | 90% of lines and branches | 100% lines, 99.5% branches | met |
-| mutants | 85% of 30, 70% of 20 | 25 of 30 (83%), 17 of 20 (85%) | open: pending row, survivors in `runs/mutants.rst` |
+| mutants | 85% of 30, 70% of 20 | 25 of 30 (83%), 17 of 20 (85%) | open: pending row, survivors in the run record Mutants |
 
 
 ## State
@@ -45,7 +45,7 @@ command signs it off, and no full run has been made yet.
 Closed:
 
 * RTL of every unit at full size, with `QUEUE_DEPTH` 4 chosen from counted
-  cells (`runs/02_queue_depth.rst`).
+  cells (run record Choice of QUEUE_DEPTH).
 * The testbench passes its eleven runs, with coverage above its bar; every
   throughput and latency goal is met.
 * Specification, interface, review table, reference model and both Murphi
@@ -59,7 +59,7 @@ Open:
 * Clock trees, routing, GDS and a full sign-off run in both modes.
 * The write-back CRC path has 0.7 ps of slack at placement, with 352
   endpoints within 50 ps; it needs a register before RTL freeze
-  (`runs/03_placement.rst`).
+  (run record Placement at 1.0 GHz).
 * The all-modules mutant draw is one short of its bar (`signoff/pending`).
 * Hold is not yet repaired, power and IR drop are not run, and the Icarus
   four-state reset check and the scan shift simulation are not written.
