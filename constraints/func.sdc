@@ -8,7 +8,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Functional operation: scan shift is off and the reset synchronizers are in use.
+# In functional operation scan shift is off and the reset synchronizers are in use.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

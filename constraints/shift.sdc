@@ -9,7 +9,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Scan shift: every flop takes SI and every clock gate is open.
+# In scan shift every flop takes SI and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 # test_mode stays high through the whole scan test, so the resets reach the flops
 # straight from their ports and no synchronizer stage holds them.

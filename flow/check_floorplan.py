@@ -1,4 +1,3 @@
-"""Hold the placed design and the flow settings to the floorplan and scan targets."""
 import os
 import re
 import sys
@@ -211,6 +210,40 @@ def clock_port(iterm):
     return None
 
 
+# The SI pins and ports that a net reaches, past buffers and inverters that the
+# resizer puts on the chain.
+def forward(net, flops):
+    pins, ports = [], set()
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        ports.update(bterm.getName() for bterm in current.getBTerms())
+        for term in current.getITerms():
+            inst = term.getInst()
+            name = inst.getMaster().getName()
+            if term.getMTerm().getName() == "SI" and inst.getName() in flops:
+                pins.append(term)
+            elif re.match(r"(BUF|INV|HB)", name) and term.isInputSignal():
+                output = inst.findITerm("Y")
+                if output is not None and output.getNet() is not None:
+                    pending.append(output.getNet())
+    return pins, ports
+
+
+def samples_port(flop):
+    net = flop.findITerm("D").getNet()
+    for _ in range(4):
+        if net is None:
+            return False
+        if net.getBTerms():
+            return True
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
 def check_scan(block):
     flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     plain = [inst.getName() for inst in block.getInsts()
@@ -229,9 +262,10 @@ def check_scan(block):
         length = 0
         clocks = set()
         last = None
-        while True:
-            following = [term for term in net.getITerms()
-                         if term.getMTerm().getName() == "SI" and term.getInst().getName() in flops]
+        reaches = False
+        while net is not None:
+            following, ports = forward(net, flops)
+            reaches = end.getName() in ports
             if len(following) != 1:
                 break
             flop = following[0].getInst()
@@ -243,20 +277,13 @@ def check_scan(block):
             length += 1
             last = flop
             net = flop.findITerm("QN").getNet()
-            if net is None:
-                break
-        reaches = end.getNet() is not None and net is not None and any(
-            term.getInst().getMaster().getName().startswith("BUF")
-            and term.getInst().findITerm("Y").getNet() == end.getNet()
-            for term in net.getITerms()) or (net is not None and net == end.getNet())
         if not length or not reaches:
             fail(f"scan chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
             continue
         expected = {"clk_reg"} if chain == CHAINS - 1 else {"clk"}
         if clocks != expected:
             fail(f"scan chain {chain} holds flops of {sorted(map(str, clocks))}, expected {sorted(expected)}")
-        sampled = last.findITerm("D").getNet()
-        if sampled is not None and sampled.getBTerms():
+        if samples_port(last):
             fail(f"scan chain {chain} ends on {last.getName()}, which samples a port")
         chains += 1
         print(f"scan: chain {chain} has {length} flops")

@@ -64,6 +64,8 @@ export TNS_END_PERCENT  = 100
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_DIR)/post_cts.tcl
+# ORFS unsets SDC_FILE after synthesis, so the hook reads the SDC under this name.
+export FUNC_SDC         = $(HMB_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 20
 export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the north pin order, west to east, from the top-level port list."""
 import re
 import sys
 from pathlib import Path

@@ -58,6 +58,27 @@ proc u_order {flops} {
     return $order
 }
 
+# A flop whose D comes straight from a port, past the port buffers.
+proc samples_port {flop} {
+    set net [[$flop findITerm D] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set net [$bterm getNet]
@@ -134,9 +155,8 @@ foreach order $chains {
     # A chain must not end on a flop that samples a port directly, such as the first
     # stage of a reset synchronizer, so such a flop moves to the chain head.
     set last [lindex $order end]
-    foreach bterm [[[$last findITerm D] getNet] getBTerms] {
+    if {[samples_port $last]} {
         set order [linsert [lrange $order 0 end-1] 0 $last]
-        break
     }
     set previous [port_net scan_in\[$chain\]]
     foreach flop $order {

@@ -2,7 +2,7 @@
 # The port delays count from the mean clock arrival, which exists only once the tree
 # is built. The SDC is sourced again, then setup and hold are repaired.
 set ::clock_tree_built 1
-source $::env(SDC_FILE)
+source $::env(FUNC_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Restart the flow from the first stage whose inputs changed in content."""
 import argparse
 import hashlib
 import json
@@ -61,11 +60,19 @@ def config_sections():
     return sections
 
 
+def content(path):
+    # Comment lines of scripts and constraints change no result.
+    text = path.read_bytes()
+    if path.suffix in (".tcl", ".sdc", ".py"):
+        text = b"\n".join(line for line in text.splitlines() if not line.lstrip().startswith(b"#"))
+    return text
+
+
 def digest(files, sections, extra):
     hasher = hashlib.sha256()
     for name in files:
         path = Path(name) if os.path.isabs(name) else ROOT / name
-        hasher.update(name.encode() + b"\0" + path.read_bytes() + b"\0")
+        hasher.update(name.encode() + b"\0" + content(path) + b"\0")
     for line in sections:
         hasher.update(line.encode() + b"\n")
     hasher.update(extra.encode())

@@ -7,7 +7,8 @@ route estimate). Slacks are read at SS (0.63 V, 100 C) in mode ``func`` with
 ideal clocks, 30 ps of setup uncertainty, 8 ps of hold uncertainty and the 5%
 and 10% derates. They rest on the typical-only SRAM views, so every slack is
 an estimate. Hold is repaired only after the clock tree, so the hold column
-shows what the tree stage starts from.
+shows what the tree stage starts from. R7 is a trial of the tree stage, whose
+hold repair was stopped unfinished.
 
 Cell area counts standard cells and taps, not macros. Overflow is that of a
 global route of the placed database. No run reached detailed routing, so there
@@ -16,19 +17,20 @@ is no DRC count yet.
 ===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 Run  What changed                          Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
 ===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
-R1   first full synthesis                  synthesis        n/a       n/a       n/a        n/a       n/a    6,470
+R1   synthesis at ``QUEUE_DEPTH`` 4        synthesis        n/a       n/a       n/a        n/a       n/a    6,558
 R2   first placement, 331.3 x 207.1 um     placement        -0.6      -3.5      -7.4       not run   n/a    7,400
 R3   ``scan_en`` tree, spare supplies      placement        +4.2      0         -7.5       not run   n/a    not kept
 R4   RTL update                            placement        +1.5      0         -6.7       0         n/a    7,508
 R5   outline 334.8 x 209.25 um (46%)       placement        +0.7      0         -7.7       0         n/a    7,742
-R6   electrical repair after setup repair  placement        +0.7      0         -7.7       0         n/a    7,742 
+R6   electrical repair after setup repair  placement        +0.7      0         -7.7       0         n/a    7,742
+R7   trial clock tree on R6                clock tree       +0.1      0         -305       not run   n/a    not kept
 ===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
 
 * First full synthesis and the outline (R1, R5).
 * First placement: scan enable and spare supplies (R2, R3).
-* Placement at 1.0 GHz (R4 to R6).
+* Placement at 1.0 GHz (R4 to R7).
 
 ``place.png`` is the placement density of R6, with the macros, the
 channel-mouth blockages and the tag pair at the centre. ``congestion.png`` is

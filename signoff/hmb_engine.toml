@@ -18,6 +18,9 @@ model = ["tb/models/fakeram7_2048x39.v"]
 name = "fakeram7_64x21"
 model = ["tb/models/fakeram7_64x21.v"]
 
+# PORT BUDGETS OF SCAN AND SHIFT
+# The scan ports keep half a clk period in func. In shift the functional ports keep
+# their func budgets and the scan ports get a fifth of the 10 ns shift period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -48,6 +51,7 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# DRIVERS AND LOADS
 [[timing.port]]
 name = ["clk", "clk_reg"]
 driver = "BUFx4_ASAP7_75t_L"
