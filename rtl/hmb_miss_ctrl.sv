@@ -353,15 +353,45 @@ module hmb_miss_ctrl (
   logic [2:0] data_beat;
   logic       data_zero;
 
-  assign data_entry = queue[data_position[2:0]];
-  assign data_zero  = wb_init[data_entry];
-  assign w_valid    = (data_position != tail) && (address_position != data_position) &&
-                      (data_zero || slot_valid[data_beat]);
-  assign w_data     = data_zero ? 128'b0 : buffer[data_beat];
-  assign w_last     = (data_beat == 3'd7);
-  assign w_send     = w_valid && w_ready;
-  assign w_entry    = data_entry;
-  assign w_first    = (data_beat == 3'd0);
+  logic       beat_ready;
+  logic       beat_take_next;
+  logic       beat_last;
+
+  assign data_entry     = queue[data_position[2:0]];
+  assign data_zero      = wb_init[data_entry];
+  assign beat_ready     = (data_position != tail) && (address_position != data_position) &&
+                          (data_zero || slot_valid[data_beat]);
+  assign beat_last      = (data_beat == 3'd7);
+  assign beat_take_next = beat_ready && (!w_valid || w_ready);
+  assign w_send         = w_valid && w_ready;
+
+  // W OUTPUT REGISTER
+  // The beat is registered ahead of the CRC step and the W slice, because the 8:1
+  // buffer select and the CRC tree together do not fit in one cycle.
+  logic beat_clk;
+
+  hmb_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (beat_take_next),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      w_valid <= 1'b0;
+    else if (beat_take_next)
+      w_valid <= 1'b1;
+    else if (w_ready)
+      w_valid <= 1'b0;
+  end
+
+  always_ff @(posedge beat_clk) begin
+    w_data  <= data_zero ? 128'b0 : buffer[data_beat];
+    w_last  <= beat_last;
+    w_entry <= data_entry;
+    w_first <= (data_beat == 3'd0);
+  end
 
   // RESPONSE PHASE
   assign b_ready      = 1'b1;
@@ -384,15 +414,15 @@ module hmb_miss_ctrl (
         copy_position <= copy_position + 4'd1;
       if (aw_valid && aw_ready)
         address_position <= address_position + 4'd1;
-      if (w_send) begin
+      if (beat_take_next) begin
         data_beat <= data_beat + 3'd1;
-        if (w_last)
+        if (beat_last)
           data_position <= data_position + 4'd1;
       end
       for (int k = 0; k < 8; k++) begin
         if (slot_capture[k])
           slot_valid[k] <= 1'b1;
-        else if (w_send && !data_zero && (data_beat == 3'(k)))
+        else if (beat_take_next && !data_zero && (data_beat == 3'(k)))
           slot_valid[k] <= 1'b0;
       end
     end
