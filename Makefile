@@ -7,6 +7,8 @@ all: test
 -include model/model.mk
 -include model/model_check.mk
 -include flow/flow.mk
+-include verif/verif.mk
+-include flow/signoff_checks.mk
 
 # CI
 .PHONY: test-function
@@ -14,3 +16,19 @@ test: test-function model-check ci-place
 
 test-function:
 	signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+# SIGN-OFF
+# From an empty build folder to GDS, then the sign-off run and the project's own
+# checks on the final layout. Every check runs, and the target fails if any failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_OUT  ?= build/signoff/hmb_engine
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/hmb_engine.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) verif || status=1; \
+	$(MAKE) layout-checks CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/CORNER.spef || status=1; \
+	exit $$status

@@ -18,16 +18,16 @@ Address map
 
 A client address is a 17-bit index of a 64-bit entry.
 
-============  ==================  ==========================================
+============  ===================  ==========================================
 Field         Bits of the address  Use
-============  ==================  ==========================================
-line          ``addr[16:4]``      one of 8192 lines of the window
-set           ``addr[9:4]``       ``line[5:0]``, one of 64 sets
-tag           ``addr[16:10]``     ``line[12:6]``, 7 bits
-row           ``addr[3:2]``       256-bit row of the line
-half          ``addr[1]``         128-bit half of the row (one data macro)
-word          ``addr[0]``         64-bit word of the half
-============  ==================  ==========================================
+============  ===================  ==========================================
+line          ``addr[16:4]``       one of 8192 lines of the window
+set           ``addr[9:4]``        ``line[5:0]``, one of 64 sets
+tag           ``addr[16:10]``      ``line[12:6]``, 7 bits
+row           ``addr[3:2]``        256-bit row of the line
+half          ``addr[1]``          128-bit half of the row (one data macro)
+word          ``addr[0]``          64-bit word of the half
+============  ===================  ==========================================
 
 The host address of a line is ``base + line * 128``, where ``base`` is the
 window base (aligned to 1 MB). Entry ``e`` of a line occupies host bytes
@@ -377,8 +377,44 @@ Scan
 Full scan uses 8 chains stitched by placement, with the ``clk_reg`` flops on
 a chain of their own. Clock gates are ``hmb_clock_gate`` instances (ASAP7
 ICG) with the test enable on ``scan_en``, used on the write-back buffer, the
-response storage and the fill-table storage. In the RTL ``scan_out`` is tied
-low, and the chains are added in the layout.
+response storage and the fill-table storage. In the RTL ``scan_in`` is
+unread and ``scan_out`` is tied low, and the chains are added in the layout.
+
+The block has two modes. In shift the tester drives both clock ports with its
+100 MHz shift clock and holds the resets inactive. ``test_mode`` stays high
+for the whole scan test, so the reset ports reach the flops directly and no
+synchronizer stage holds them.
+
+=======  ===========  =============  ===========================  ==================================
+Mode     ``scan_en``  ``test_mode``  Resets                       Clock periods
+=======  ===========  =============  ===========================  ==================================
+func     0            0              free                         ``clk`` 1.0 ns, ``clk_reg`` 2.0 ns
+shift    1            1              held at 1                    both 10 ns
+=======  ===========  =============  ===========================  ==================================
+
+The chains are built in the layout as follows:
+
+* At the floorplan every flop is replaced by the scan flop of the same drive
+  and Vt under the same name (``DFFHQNx1`` becomes ``SDFHx1``), with SE on
+  ``scan_en``. ``DFFHQx4`` is kept out of synthesis because it has no scan
+  twin.
+* After global placement the chains are stitched by location. Chains 0 to 6
+  take the ``clk`` flops in seven horizontal bands of equal count, chain 0
+  the northmost. Chain 7 takes the ``clk_reg`` flops, so no chain crosses
+  between the two clock trees and no lockup latch is needed.
+* Each chain runs as a U from the west edge, east along the upper half of its
+  band and back west along the lower half, so both of its ends lie near the
+  scan pins.
+* A chain never ends on a flop whose D comes straight from a port (the first
+  stage of a reset synchronizer). Such a flop is moved to the head of its
+  chain.
+* The scan flop has only a QN output, so the chain inverts at every stage,
+  and the patterns must allow for it. The last QN of each chain drives its
+  ``scan_out`` bit through a ``BUFx2_ASAP7_75t_L``.
+
+``scan_en`` has a load on every flop. The functional SDC holds it at 0, and
+the resizer leaves a constant net alone, so the case analysis is released
+just before ``repair_design``, which then buffers the net like any other.
 
 Sizing and throughput
 ---------------------
@@ -399,6 +435,154 @@ allocation, replay and response), so ``4 * QUEUE_DEPTH`` slots hold the rate
 while ``L + 24 <= 32 * QUEUE_DEPTH``. At ``QUEUE_DEPTH`` 4 the fill table
 binds and the bound is 50 cycles; at 2 the slots bind at 40 cycles. The
 workload uses 24 cycles.
+
+Port timing
+-----------
+
+A port budget is the part of the clock period spent outside the block, and
+counts from the mean clock arrival at the registers. Every budget applies to
+both directions, with a minimum of 0.
+
+=====================================  ===========  ========  ========
+Ports                                  Clock        func      shift
+=====================================  ===========  ========  ========
+``m_axi_*``                            ``clk``      450 ps    450 ps
+``client*``                            ``clk``      400 ps    400 ps
+``s_axil_*``, ``irq``                  ``clk_reg``  1.0 ns    1.0 ns
+``scan_in[6:0]``, ``scan_out[6:0]``    ``clk``      0.5 ns    2.0 ns
+``scan_in[7]``, ``scan_out[7]``        ``clk_reg``  0.5 ns    2.0 ns
+=====================================  ===========  ========  ========
+
+* The functional ports keep their func budgets in shift.
+* A flop's SI input is timed whatever ``scan_en`` holds, so in func the chain
+  ends keep half a ``clk`` period. In shift the tester's scan channels get a
+  fifth of the 10 ns period.
+* The resets have no budget. Each is bounded to 0.5 ns from its port to the
+  first synchronizer stage, and hold is not checked on them, because a
+  synchronizer samples them.
+* Every input is driven by a ``BUFx2_ASAP7_75t_L``, the two clock ports by a
+  ``BUFx4_ASAP7_75t_L``, and every output drives 4 fF.
+
+Floorplan
+---------
+
+The die is 336.96 x 211.41 um and the core 334.8 x 209.25 um (1.6:1), inset
+by 1.08 um (four rows) on every side so that the pins stay off the rows. The
+scan netlist, the taps and the macros fill 46% of the core.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The macros carry their pins on one edge in M4, so each faces its channel
+with R0 or MY only. The first macro of every pair is mirrored (MY) and the
+second is not (R0), which puts both pin edges in the pair's channel.
+
+==================================  =============  ==========================================
+Macros                              Size (um)      Place
+==================================  =============  ==========================================
+data, ``fakeram_256x128``           16.72 x 84.0   flush south from the west corner, pairs
+                                                   0 to 3 in order
+integrity, ``fakeram7_2048x39``     20.33 x 166.6  flush south, east of the data row, as two
+                                                   pairs
+tag, ``fakeram7_64x21``             5.51 x 11.2    one pair centred on the core, 40 um above
+                                                   the data row
+==================================  =============  ==========================================
+
+=========================================  ==============  =====================================
+Gap                                        Size (um)       Use
+=========================================  ==============  =====================================
+data channel, inside a pair                15.0            the pair's row logic
+integrity channel, inside a pair           8.0             check and rewrite logic
+tag channel                                10.0            tag compare
+between pairs, back to back                1.0             absorbs the snap of each macro to
+                                                           the routing tracks
+row halo around every macro                2.0             keeps the macro pins reachable
+soft blockage at a data channel's mouth    15.0 x 6.0      kept free at global placement
+=========================================  ==============  =====================================
+
+The macro row is 296.1 um wide (four data pairs of 2 x 16.72 + 15 um, two
+integrity pairs of 2 x 20.33 + 8 um, and 1 um after each pair but the last).
+That leaves 38.7 um east of the integrity macros and 42.6 um above them.
+
+Every wide bus leaves a data channel at its north end, where the row logic
+meets the pair mux. The soft blockage keeps global placement from filling
+the mouth, so the wires can fan out. It must stay soft, because the
+legalizer counts the taps under a hard or partial blockage as off row.
+
+Pins
+~~~~
+
+North and west carry every pin. South and east have none, because the flash
+channel controllers abut there. A port that belongs to neither edge stops the
+flow.
+
+* North: the wide interfaces in the order of the north pin file
+  (``flow/north_pins.txt``), host AXI first, then clients 0 to 3, west to
+  east. The pins are spread evenly between 2 um inside the core corners and
+  alternate between M5 and M7. The pitch must be at least 0.25 um, and the
+  1,090 pins get 0.30 um.
+* West: from north to south the groups ``s_axil_*``, ``irq``, the resets,
+  the clocks and the scan pins (``scan_en``, ``test_mode``, ``scan_in``,
+  ``scan_out``), each group in dictionary order. They are spread from 2 um
+  below the core top down to 15 um above the data row, and alternate
+  between M4 and M6.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+One VDD and one VSS net cover the core and the macros. The M8 and M9 straps
+are the block's supply pins. Signal and clock routing stop at M7.
+
+=======  ===============  ==============  ==========  ========================================
+Layer    Width (um)       Pitch (um)      Direction   Use
+=======  ===============  ==============  ==========  ========================================
+M1, M2   0.018            0.54            rows        cell rails
+M5       0.12             5.4             vertical    core straps, VDD and VSS 0.072 um apart
+M6       0.288            5.4             horizontal  core straps, 0.096 um apart
+M7       0.544            21.6            vertical    vias from M6 to M8, 0.512 um apart
+M8       1.6              21.6            horizontal  supply pins, 1.6 um apart
+M9       1.6              21.6            vertical    supply pins and feed points, 1.6 um
+                                                      apart
+M5       0.12             4.0             vertical    over each macro, tying its M4 rails
+                                                      to M6
+=======  ===============  ==============  ==========  ========================================
+
+* pdngen cannot stack vias from M6 straight to M8, so the sparse M7 straps
+  carry them. They take about 5% of the M7 width.
+* The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
+  0.114 um, because the default via arrays break the V6 and V8 spacing rules.
+* The M5 straps over a macro stay 1 um clear of its edges, where its M4 rails
+  end.
+* The platform gives M8 and M9 no resistance, which stops the flow's grid
+  analysis (PSM-0021), so the flow sets one. Sign-off uses the kit's own
+  values.
+
+Static IR drop is judged on the power of the workload run in func at the
+typical corner (TT, 0.7 V), where the SRAM views and the macro powers of the
+requirements apply. The limit of 2.5% per rail is 17.5 mV. It covers the
+block's own grid from its feed points to the cell rails. The bumps, the
+package and the chip's wiring above the block are not part of it.
+
+A grid fed over every top strap would show almost no drop, so we feed it
+where the chip's bumps would. The chip's bump pitch is not given yet, and we
+assume the following, which chip integration must confirm:
+
+* Each rail has a bump every 43.2 um (two strap pitches) along every other
+  one of its M9 straps, so 8 of its 16 straps carry bumps.
+* The VSS columns lie on the VSS straps between the VDD columns, and the
+  VSS rows lie 21.6 um above the VDD rows. The two rails then form a
+  staggered array with about 30 um between the nearest bumps of opposite
+  rails.
+* The first VDD column is the westmost VDD strap, and the first VDD row lies
+  a quarter pitch (10.8 um) above the core's south edge. A feed point is the
+  middle of the strap's width at the bump's height.
+
+The straps without bumps draw from the M8 straps, which cross them every
+21.6 um. This gives 40 feed points per rail, 8 columns of 5, one for every
+1,750 um2 of core. The macros alone draw 21.8 mW (31 mA at 0.7 V), and the
+workload run gives the rest. The points stand in the sign-off
+configuration, and ``flow/power_sources.py`` writes them from the floorplan
+database. It must be run again after a change of the outline or the grid.
 
 Design decisions
 ----------------

@@ -83,6 +83,17 @@ def check_outline(block):
         fail(f"aspect {width / height:.3f} is not {ASPECT[0]}")
 
 
+# The later database keeps the die and core of the floorplan, so the outline checked
+# there holds for it too.
+def check_same_outline(floorplan, later):
+    for name, before, after in (("die", floorplan.getDieArea(), later.getDieArea()),
+                                ("core", floorplan.getCoreArea(), later.getCoreArea())):
+        corners = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in (before, after)]
+        if corners[0] != corners[1]:
+            fail(f"{name} of the checked database is {microns(later, after.dx()):.2f} x "
+                 f"{microns(later, after.dy()):.2f} um, not that of the floorplan")
+
+
 # MACROS
 def check_macros(block):
     core = block.getCoreArea()
@@ -331,6 +342,7 @@ def main():
     _, floorplan = load(os.environ.get("CHECK_FLOORPLAN_ODB"))
     check_outline(floorplan)
     _, placed = load(os.environ.get("CHECK_ODB"))
+    check_same_outline(floorplan, placed)
     check_macros(placed)
     check_keepouts(placed, config)
     check_pins(placed)

@@ -1,6 +1,10 @@
 include = "signoff/hmb_engine.limits.toml"
 design = "design.json"
 
+# clk_reg is divided from clk outside the block, with its rising edges on every other
+# clk edge, so paths between the two are synchronous and timed by the SDC.
+related_clocks = [["clk", "clk_reg"]]
+
 [files]
 synth = "build/flow/results/asap7/hmb_engine/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/hmb_engine/base/6_final.odb"
@@ -68,3 +72,134 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# SCAN
+# The chains are stitched after placement. In the RTL scan_in is unread and scan_out
+# is tied low, and scan_en reaches only the clock gates.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan enable tree are added in the layout, and func holds scan_en and test_mode low"
+
+# RESETS
+# The entry is limited to func. Shift holds both resets high and only shifts the
+# chains, so it is not searched, and an entry for shift would match nothing and fail.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset port enters a two-flop synchronizer in its own domain (u_core_reset_sync, u_reg_reset_sync), which times assertion and release"
+
+# FIXED PORTS
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst",
+         "m_axi_awlen", "m_axi_awsize", "m_axi_awburst",
+         "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+         "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+         "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]",
+         "s_axil_bresp", "s_axil_rresp"]
+reason = "every host burst is 8 INCR beats of 16 bytes at a 128-byte line address, and every register access is answered OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is not decoded"
+
+# POWER AND IR DROP
+# Power is that of the workload run in func at the typical corner, which is also the
+# only corner of the SRAM views.
+[power]
+mode = "func"
+corner = "TT"
+
+# FEED POINTS
+# Written by flow/power_sources.py from 2_floorplan.odb, for bumps at
+# 43.2 um per rail. Run it again after a change to the outline or the grid.
+[power.sources]
+VDD = [
+    ["M9", 6.280, 11.880],
+    ["M9", 6.280, 55.080],
+    ["M9", 6.280, 98.280],
+    ["M9", 6.280, 141.480],
+    ["M9", 6.280, 184.680],
+    ["M9", 49.480, 11.880],
+    ["M9", 49.480, 55.080],
+    ["M9", 49.480, 98.280],
+    ["M9", 49.480, 141.480],
+    ["M9", 49.480, 184.680],
+    ["M9", 92.680, 11.880],
+    ["M9", 92.680, 55.080],
+    ["M9", 92.680, 98.280],
+    ["M9", 92.680, 141.480],
+    ["M9", 92.680, 184.680],
+    ["M9", 135.880, 11.880],
+    ["M9", 135.880, 55.080],
+    ["M9", 135.880, 98.280],
+    ["M9", 135.880, 141.480],
+    ["M9", 135.880, 184.680],
+    ["M9", 179.080, 11.880],
+    ["M9", 179.080, 55.080],
+    ["M9", 179.080, 98.280],
+    ["M9", 179.080, 141.480],
+    ["M9", 179.080, 184.680],
+    ["M9", 222.280, 11.880],
+    ["M9", 222.280, 55.080],
+    ["M9", 222.280, 98.280],
+    ["M9", 222.280, 141.480],
+    ["M9", 222.280, 184.680],
+    ["M9", 265.480, 11.880],
+    ["M9", 265.480, 55.080],
+    ["M9", 265.480, 98.280],
+    ["M9", 265.480, 141.480],
+    ["M9", 265.480, 184.680],
+    ["M9", 308.680, 11.880],
+    ["M9", 308.680, 55.080],
+    ["M9", 308.680, 98.280],
+    ["M9", 308.680, 141.480],
+    ["M9", 308.680, 184.680],
+]
+VSS = [
+    ["M9", 24.680, 33.480],
+    ["M9", 24.680, 76.680],
+    ["M9", 24.680, 119.880],
+    ["M9", 24.680, 163.080],
+    ["M9", 24.680, 206.280],
+    ["M9", 67.880, 33.480],
+    ["M9", 67.880, 76.680],
+    ["M9", 67.880, 119.880],
+    ["M9", 67.880, 163.080],
+    ["M9", 67.880, 206.280],
+    ["M9", 111.080, 33.480],
+    ["M9", 111.080, 76.680],
+    ["M9", 111.080, 119.880],
+    ["M9", 111.080, 163.080],
+    ["M9", 111.080, 206.280],
+    ["M9", 154.280, 33.480],
+    ["M9", 154.280, 76.680],
+    ["M9", 154.280, 119.880],
+    ["M9", 154.280, 163.080],
+    ["M9", 154.280, 206.280],
+    ["M9", 197.480, 33.480],
+    ["M9", 197.480, 76.680],
+    ["M9", 197.480, 119.880],
+    ["M9", 197.480, 163.080],
+    ["M9", 197.480, 206.280],
+    ["M9", 240.680, 33.480],
+    ["M9", 240.680, 76.680],
+    ["M9", 240.680, 119.880],
+    ["M9", 240.680, 163.080],
+    ["M9", 240.680, 206.280],
+    ["M9", 283.880, 33.480],
+    ["M9", 283.880, 76.680],
+    ["M9", 283.880, 119.880],
+    ["M9", 283.880, 163.080],
+    ["M9", 283.880, 206.280],
+    ["M9", 327.080, 33.480],
+    ["M9", 327.080, 76.680],
+    ["M9", 327.080, 119.880],
+    ["M9", 327.080, 163.080],
+    ["M9", 327.080, 206.280],
+]

@@ -1,0 +1,59 @@
+# SCAN SHIFT AND RESET SIMULATION
+# The chain list comes from the database right after stitching, and the netlist under
+# test from the end of the flow, so a later stage that breaks or reorders a chain shows.
+
+VERIF_SOURCE   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+VERIF_ROOT     := $(abspath $(VERIF_SOURCE)/..)
+VERIF_DIR      := $(VERIF_ROOT)/build/verif
+VERIF_RESULTS  ?= $(VERIF_ROOT)/build/flow/results/asap7/hmb_engine/base
+SCAN_ODB       ?= $(VERIF_RESULTS)/3_place.odb
+SCAN_NETLIST   ?= $(VERIF_RESULTS)/6_final.v
+
+.PHONY: verif scan-shift scan-shift-cut scan-shift-swap reset-x reset-x-unreset
+
+verif: scan-shift reset-x
+
+# scan-shift-cut and scan-shift-swap must fail: one ties an SI pin low, the other
+# exchanges two flops on a chain.
+scan-shift scan-shift-cut scan-shift-swap:
+	mkdir -p $(VERIF_DIR)/scan
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(VERIF_DIR)/scan/chains.txt SCAN_NETLIST=$(VERIF_DIR)/scan/placed.v \
+	    timeout 600 openroad -exit -no_splash -threads 4 $(VERIF_SOURCE)/scan_chains.tcl \
+	    > $(VERIF_DIR)/scan/chains.log 2>&1 \
+	    || (tail -5 $(VERIF_DIR)/scan/chains.log; echo "SCAN SHIFT FAIL: no chain list from $(SCAN_ODB)"; exit 1)
+	test -s $(VERIF_DIR)/scan/chains.txt || (echo "SCAN SHIFT FAIL: no chain list from $(SCAN_ODB)"; exit 1)
+	python3 $(VERIF_SOURCE)/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(VERIF_DIR)/scan/chains.txt \
+	    --work $(VERIF_DIR)/scan/$@ \
+	    $(if $(filter scan-shift-cut,$@),--fault cut) $(if $(filter scan-shift-swap,$@),--fault swap)
+
+# Icarus 13 cannot read the packed two-dimensional parameters and the variable index
+# into packed arrays that the RTL uses, so by default it simulates the RTL as the
+# synthesis front end elaborates it (proc, no optimisation). An unknown select there
+# merges both branches, which makes the check stricter on X than the RTL itself.
+# RESET_X_ELABORATE=icarus reads the RTL as written.
+RESET_X_RTL       = $(addprefix $(VERIF_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(VERIF_ROOT)/design.json'))['files']))"))
+RESET_X_MODELS    = $(wildcard $(VERIF_ROOT)/tb/models/*.v)
+RESET_X_ELABORATE ?= yosys
+ifeq ($(RESET_X_ELABORATE),yosys)
+RESET_X_SOURCES   = $(VERIF_DIR)/reset/hmb_engine_elaborated.v
+else
+RESET_X_SOURCES   = $(RESET_X_RTL)
+endif
+
+reset-x reset-x-unreset:
+	mkdir -p $(VERIF_DIR)/reset
+ifeq ($(RESET_X_ELABORATE),yosys)
+	timeout 600 yosys -q -p "read_verilog -lib $(RESET_X_MODELS); read_slang $(RESET_X_RTL) --top hmb_engine; \
+	    hierarchy -top hmb_engine; proc; memory -nomap; simplemap t:\$$bwmux; \
+	    write_verilog -noattr $(VERIF_DIR)/reset/hmb_engine_elaborated.v" > $(VERIF_DIR)/reset/elaborate.log 2>&1 \
+	    || (tail -5 $(VERIF_DIR)/reset/elaborate.log; echo "RESET X FAIL: Yosys cannot elaborate the RTL"; exit 1)
+endif
+	timeout 600 iverilog -g2012 -s reset_x_tb -o $(VERIF_DIR)/reset/reset_x.vvp \
+	    $(RESET_X_MODELS) $(RESET_X_SOURCES) $(VERIF_SOURCE)/reset_x_tb.sv > $(VERIF_DIR)/reset/build.log 2>&1 \
+	    || (grep -v "sorry: constant selects" $(VERIF_DIR)/reset/build.log | sort -u | head -20; \
+	        echo "RESET X FAIL: Icarus cannot build the testbench, see $(VERIF_DIR)/reset/build.log"; exit 1)
+	timeout 600 vvp -n $(VERIF_DIR)/reset/reset_x.vvp $(if $(filter reset-x-unreset,$@),+skip_core_reset) \
+	    > $(VERIF_DIR)/reset/$@.log 2>&1; \
+	    status=$$?; grep "^RESET X" $(VERIF_DIR)/reset/$@.log; \
+	    test $$status -eq 0 && tail -2 $(VERIF_DIR)/reset/$@.log | grep -q "^RESET X PASS" \
+	    || (echo "RESET X FAIL: see $(VERIF_DIR)/reset/$@.log"; exit 1)
