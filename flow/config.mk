@@ -62,6 +62,7 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT  = 100
 
 # CLOCK TREE
+export PRE_CTS_TCL      = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(FLOW_DIR)/post_cts.tcl
 # ORFS unsets SDC_FILE after synthesis, so the hook reads the SDC under this name.
@@ -72,6 +73,13 @@ export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets take M4 to M7. M4 and M5 differ by about 5% in resistance, so the tree
+# stage estimates clock wires with M5 alone.
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

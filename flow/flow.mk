@@ -17,11 +17,16 @@ FLOW_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAGES    = python3 $(FLOW_SOURCE)/stages.py --results $(FLOW_RESULTS) \
                  --extra '$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final north-pins place-report ci-place
+.PHONY: synth floorplan place cts grt route final north-pins place-report ci-place
 
 synth floorplan place cts route:
 	$(FLOW_STAGES) $@
 	$(FLOW_ORFS) $@
+
+# Global route alone, where changes to the tree and the repair are judged.
+grt:
+	$(FLOW_STAGES) route
+	$(FLOW_ORFS) grt
 
 final:
 	$(FLOW_STAGES) final

@@ -33,17 +33,18 @@ STAGES = [
      ["3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_3_place_gp.odb", "3_4_place_resized.odb",
       "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"]),
     ("cts",
-     ["flow/post_cts.tcl"],
+     ["flow/cts_prepare.tcl", "flow/post_cts.tcl"],
      ["CLOCK TREE"],
      ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"]),
     ("route",
-     [],
+     ["flow/route_global.tcl", "flow/route_fill.tcl", "flow/route_check.tcl"],
      ["ROUTING"],
      ["5_1_grt.odb", "5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
     ("final",
-     [],
+     ["flow/final_timing.tcl"],
      ["REPORTS"],
-     ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.v", "6_final.gds"]),
+     ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.v", "6_final.def",
+      "6_final.spef", "6_final.gds"]),
 ]
 
 
