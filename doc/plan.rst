@@ -467,8 +467,29 @@ Floorplan
 ---------
 
 The die is 336.96 x 211.41 um and the core 334.8 x 209.25 um (1.6:1), inset
-by 1.08 um (four rows) on every side so that the pins stay off the rows. The
-scan netlist, the taps and the macros fill 46% of the core.
+by 1.08 um (four rows) on every side so that the pins stay off the rows.
+
+The core is derived from the freeze netlist so that the standard cells of the
+scan netlist, the taps and the macros fill 46% of it at an aspect of 1.6:1.
+The areas are read from the floorplan database after the scan swap and tap
+insertion.
+
+==================================  ========  ============
+Item                                Count     Area (um2)
+==================================  ========  ============
+Logic and ties                      42,786    4,091
+Scan flops (``SDFHx1``)             8,052     2,935
+Taps and end caps                   9,800     286
+Macros                              14        24,907
+Total                                         32,219
+==================================  ========  ============
+
+At 46% the total needs 70,041 um2, which at 1.6:1 is 334.76 x 209.22 um. The
+width is rounded to 6,200 sites of 0.054 um and the height to 775 rows of
+0.27 um, which gives 334.8 x 209.25 um (70,057 um2) and a utilization of
+45.99%. The die adds the 1.08 um inset on every side. A later change of the
+netlist that moves the total by more than about 1,400 um2 takes the
+utilization out of 46 +/- 2% and calls for a new outline.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~

@@ -2,17 +2,19 @@ Runs
 ====
 
 Every run below is the full design at ``QUEUE_DEPTH`` 4 on the ASAP7 flow of
-this repository (``make place``, then ``make place-report`` for the global
-route estimate). Slacks are read at SS (0.63 V, 100 C) in mode ``func`` with
-ideal clocks, 30 ps of setup uncertainty, 8 ps of hold uncertainty and the 5%
-and 10% derates. They rest on the typical-only SRAM views, so every slack is
-an estimate. Hold is repaired only after the clock tree, so the hold column
-shows what the tree stage starts from. R7 is a trial of the tree stage, whose
-hold repair was stopped unfinished.
+this repository (``make place``, ``make place-report`` for the global route
+estimate, then ``make cts``, ``make grt``, ``make route`` and ``make final``).
+Slacks are read at SS (0.63 V, 100 C) in mode ``func`` with 30 ps of setup
+uncertainty, 8 ps of hold uncertainty and the 5% and 10% derates, with ideal
+clocks up to placement and propagated clocks after the tree. They rest on
+the typical-only SRAM views, so every slack is an estimate. Up to placement
+the hold column shows what the tree stage starts from. From the tree on, hold
+is the worst of SS and FF. R7 is a trial of the stock tree stage, whose hold
+repair was stopped unfinished, and R8 a trial of the project's tree stage on
+the R6 placement.
 
 Cell area counts standard cells and taps, not macros. Overflow is that of a
-global route of the placed database. No run reached detailed routing, so there
-is no DRC count yet.
+global route, of the placed database up to R7.
 
 ===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 Run  What changed                          Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -24,6 +26,8 @@ R4   RTL update                            placement        +1.5      0         
 R5   outline 334.8 x 209.25 um (46%)       placement        +0.7      0         -7.7       0         n/a    7,742
 R6   electrical repair after setup repair  placement        +0.7      0         -7.7       0         n/a    7,742
 R7   trial clock tree on R6                clock tree       +0.1      0         -305       not run   n/a    not kept
+R8   balanced trees, SRAMs on ``clk``      global route     -37.1     -2,024    +19.0      0         n/a    not kept
+R9   freeze netlist (write-back register)  global route     -13.4     -104.5    +18.6      0         n/a    see below
 ===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -31,6 +35,7 @@ The records are:
 * First full synthesis and the outline (R1, R5).
 * First placement: scan enable and spare supplies (R2, R3).
 * Placement at 1.0 GHz (R4 to R7).
+* Clock trees and routing (R8, R9).
 
 ``place.png`` is the placement density of R6, with the macros, the
 channel-mouth blockages and the tag pair at the centre. ``congestion.png`` is
