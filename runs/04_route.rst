@@ -100,3 +100,53 @@ The repair resized 207 cells and added 45 buffers, and the last reroute left
 
 Layer usage was 20.6% on M2, 23.6% on M3, 14.2% on M4, 11.1% on M5, 13.2% on
 M6 and 4.0% on M7.
+
+Detailed routing and the final database
+---------------------------------------
+
+Fill and decap cells (162,508) were placed before detailed routing, and the
+router reached 0 violations in its 7th iteration (a stubborn-tiles pass).
+Detailed routing took 98 minutes on 12 threads. The first two iterations took
+38 and 27 minutes and left 18,755 and 2,301 markers.
+
+=====================================  ===================
+Item (R9, final database)              Value
+=====================================  ===================
+Router violations                      0
+Wire length                            666,949 um
+Vias                                   687,694
+Standard cells without taps and fill   65,264
+SLVT share (``make check-vt``)         6.5%
+Setup at SS (extracted)                -52.3 ps, TNS -2,149 ps
+Hold, worst of SS and FF               -6.7 ps (FF), TNS -9.2 ps
+Slew violations                        217
+=====================================  ===================
+
+Setup lost 39 ps from global route to the extracted layout, against the gain
+that an earlier block of this size showed. The failing paths are the write
+merge in ``hmb_data_banks``, from the data macros' read data through the
+byte merge under ``sel_wmask`` and ``sel_word`` to ``wd_in`` of the same
+macro, and the R-stage select to ``o_rdata``::
+
+    u_data_banks.g_data_ram[7].u_data_ram.u_macro/wd_in[60]   1285.35  1337.65  -52.29 (VIOLATED)
+    u_data_banks.g_data_ram[0].u_data_ram.u_macro/wd_in[58]   1278.17  1325.55  -47.38 (VIOLATED)
+    u_data_banks.o_rdata[62]$_SDFF_PP0_/D                     1297.14  1340.16  -43.02 (VIOLATED)
+
+Both start at the SRAM clock-to-output, which the typical-only view gives at
+every corner, and both carry the single ``sel_word`` register. The hold miss
+is one SI pin at FF (``g_buffer_slot[0].slot_data[75]``, -5.8 ps). The slew
+misses lie between 320.05 and 465 ps against the 320 ps limit.
+
+The fixes for the next pass are an ECO stage on the routed database (hold
+delay cells at the SI pins and resizing on the merge path), a ``sel_word``
+copy for each pair that Yosys cannot merge, and ordering the chains by clock
+gate so that fewer SI paths cross between gated subtrees.
+
+Not checked here
+----------------
+
+* Shift-mode timing in the flow. The flow repairs with ``scan_en`` free in
+  the functional SDC, and only sign-off times shift.
+* The ORFS final report's IR estimate (11.3% worst) uses the flow's own feed
+  points, not the bump points of the specification, and is not the sign-off
+  figure.

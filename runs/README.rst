@@ -13,8 +13,9 @@ is the worst of SS and FF. R7 is a trial of the stock tree stage, whose hold
 repair was stopped unfinished, and R8 a trial of the project's tree stage on
 the R6 placement.
 
-Cell area counts standard cells and taps, not macros. Overflow is that of a
-global route, of the placed database up to R7.
+Cell area counts standard cells and taps, not macros or fill. Overflow is
+that of a global route, of the placed database up to R7. DRC is the count of
+markers that the detailed router leaves.
 
 ===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 Run  What changed                          Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -27,7 +28,8 @@ R5   outline 334.8 x 209.25 um (46%)       placement        +0.7      0         
 R6   electrical repair after setup repair  placement        +0.7      0         -7.7       0         n/a    7,742
 R7   trial clock tree on R6                clock tree       +0.1      0         -305       not run   n/a    not kept
 R8   balanced trees, SRAMs on ``clk``      global route     -37.1     -2,024    +19.0      0         n/a    not kept
-R9   freeze netlist (write-back register)  global route     -13.4     -104.5    +18.6      0         n/a    see below
+R9   freeze netlist (write-back register)  global route     -13.4     -104.5    +18.6      0         n/a    8,824
+R9   (same run, extracted)                 final            -52.3     -2,149    -6.7       0         0      see record
 ===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -37,6 +39,7 @@ The records are:
 * Placement at 1.0 GHz (R4 to R7).
 * Clock trees and routing (R8, R9).
 
+``layout.png`` is the final layout of R9, from the flow's final report.
 ``place.png`` is the placement density of R6, with the macros, the
-channel-mouth blockages and the tag pair at the centre. ``congestion.png`` is
-the global route usage of the same run.
+channel-mouth blockages and the tag pair at the centre, and
+``congestion.png`` the global route usage of R6.

@@ -7,65 +7,73 @@ over a 128-bit AXI4 master, and every line from the host is checked against an
 on-chip CRC-32 and sequence tag before a client sees it. The block is flat, in
 ASAP7 at 1.0 GHz, with 14 SRAM macros (2 tag, 8 data, 4 integrity).
 
-![placed layout: data pairs along the south edge from the west, integrity pairs east of them, tag macros at the centre; colour is global-route usage](runs/congestion.png)
+![final layout of run R9: data pairs along the south edge from the west, integrity pairs east of them, tag macros at the centre, M8 and M9 straps over all](runs/layout.png)
 
 ## Targets and results
 
 The RTL behind every figure is that of commit d509d6b, proposed for freeze.
-Bench, coverage and mutant figures come from `signoff run
-signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants` on that
-RTL. Layout figures come from run R9 of the run table (Runs), on the flow of
-commit 5b6eeb1 (`make place`, `make cts`, `make grt`), read at global route.
-The SRAMs have typical views only, so every slack is an estimate.
+Layout and sign-off figures come from run R9 of the run table (Runs), on the
+flow of commit 5b6eeb1, and from the first full `signoff run
+signoff/hmb_engine.toml --record` on its final database (run record
+Sign-off, first full run). The SRAMs have typical views only, so every slack
+is an estimate.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| read hit latency, uncontended | at most 6 cycles | 6 cycles | met (bench) |
-| read hits | 1000 per 1000 cycles | 1000 | met (bench) |
-| write hits | 500 per 1000 cycles | 500 | met (bench) |
-| line fills, host latency 24 cycles | 125 per 1000 cycles | 125 | met (bench) |
-| write-backs, host latency 24 cycles | 125 per 1000 cycles | 125 | met (bench) |
-| clock `clk` | 1.0 ns at SS, 30 ps uncertainty, 5% and 10% derates | setup WNS -13.4 ps, TNS -104.5 ps at global route | open: detailed routing and sign-off timing |
-| hold | SS and FF | +18.6 ps at global route | met at global route; sign-off timing not run |
-| clock trees | `clk` and `clk_reg` at one insertion delay | 407.1 and 403.8 ps mean at SS (249.7 and 234.9 at FF); SRAM clock pins 404 to 422 ps | met at the tree stage |
-| cells | about 50,000 (limit 100,000) | 50,792 after synthesis; 75,064 after the tree and repair, of them 12,201 hold buffers | met |
-| outline | 1.6:1 at 46% | 334.8 x 209.25 um core, 45.99% with the freeze netlist | proposed for freeze |
-| routing | signal on M1 to M7 | global route with 0 overflow on M2 to M7 | detailed routing in progress |
-| SLVT share | at most 25% of cells | 6.5% of the cells without taps at global route | met; `make check-vt` holds it |
-| static IR drop | 2.5% per rail | not run | open |
+| read hit latency, uncontended | at most 6 cycles | 6 cycles | met (bench, goals) |
+| read hits | 1000 per 1000 cycles | 1000 | met |
+| write hits | 500 per 1000 cycles | 500 | met |
+| line fills, host latency 24 cycles | 125 per 1000 cycles | 125 | met |
+| write-backs, host latency 24 cycles | 125 per 1000 cycles | 125 | met |
+| setup, `clk` 1.0 ns | SS, 30 ps uncertainty, 5% and 10% derates | -52.3 ps, 116 endpoints (TNS -2.149 ns) | open |
+| hold | SS, TT and FF | -6.7 ps at SS, -5.8 ps at FF (6 endpoints) | open |
+| clock trees | `clk` and `clk_reg` at one insertion delay | `clk_reg` less `clk` +15.5 ps at SS, -3.2 ps at FF; SRAM pins within 22 ps | met |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 69.6 ps on 7 pins, 79 ps on 1 register | open |
+| slew | Liberty's 320 ps | 190 pins over at SS, worst 446 ps | open |
+| cells | about 50,000 (limit 100,000) | 50,778 after synthesis; 65,264 in the layout, of them 12,201 hold buffers | met |
+| outline | 1.6:1 at 46% | 334.8 x 209.25 um core, 45.99% | proposed for freeze |
+| routing, DRC, LVS | M1 to M7, no marker | 0 router markers; drc and lvs pass | met |
+| SLVT share | at most 25% of cells | 6.5% | met (`make check-vt`) |
+| power, static IR drop | 2.5% per rail | not measured: the workload stops on a testbench check | open |
 | bench coverage | 90% of lines and branches | 100% lines, 99.5% branches | met, in CI |
-| mutants | 85% of 30, 70% of 20 | 25 of 30 (83%), 17 of 20 (85%) | open: pending row, survivors in the run record Mutants |
+| mutants | 85% of 30, 70% of 20 | 25 of 30 (83%), 17 of 20 (85%) | open |
+| gate-level simulation, RTL match | every run passes; netlist matches RTL | fail (see below) | open |
 
 
 ## State
 
-The design is **not signed off**. Only a SIGNOFF PASS of the `signoff`
-command signs it off, and no full run has been made yet.
+The design is **not signed off**. The first full run of the `signoff`
+command ended SIGNOFF FAIL: 20 checks pass, 7 fail and the mutant check is
+open. Every miss is a row of `signoff/pending`.
 
 Closed:
 
 * RTL of every unit at full size, with `QUEUE_DEPTH` 4 chosen from counted
-  cells (run record Choice of QUEUE_DEPTH). The RTL of commit d509d6b is
-  proposed for freeze. Its one change in this pass registers the write-back
-  beat ahead of the CRC step, which the placement report called for.
-* The testbench passes its eleven runs, with coverage above its bar; every
+  cells (run record Choice of QUEUE_DEPTH). Its one change in this pass
+  registers the write-back beat ahead of the CRC step, which the placement
+  report called for.
+* The testbench passes its eleven runs with coverage above its bar, and every
   throughput and latency goal is met.
 * Specification, interface, review table, reference model and both Murphi
   models (`make model`, outside CI).
-* Floorplan, pins, power grid, scan swap and stitching, spare cells and
-  placement on the outline derived from the freeze netlist (specification,
-  section Floorplan).
-* Clock trees with `clk` and `clk_reg` balanced and the SRAM clock pins on
-  the register tree; global route without overflow.
-* The scan shift simulation passes on all 8 chains of the placed netlist,
-  and the four-state reset simulation passes (`make verif`).
+* Floorplan, pins, power grid, scan swap and stitching, spare cells, clock
+  trees with `clk` and `clk_reg` balanced and the SRAMs on the register tree,
+  routing with no marker, fill, GDS, DRC and LVS.
+* The scan shift simulation passes on all 8 chains of the final netlist,
+  the four-state reset simulation passes, and the layout checks pass.
 
 Open:
 
-* Detailed routing, GDS and a full sign-off run in both modes.
-* Setup is 13.4 ps short at global route.
-* The all-modules mutant draw is one short of its bar (`signoff/pending`).
-* Power and IR drop are not run.
+* The testbench's check that `scan_out` is 0 in func fails every gate-level
+  run of the final netlist, where the port carries the chains. It stops the
+  workload, so power and IR drop are not measured.
+* The `rtl` check finds 1,949 registers that differ from the RTL, and the
+  synthesized netlist fails `test=regs`; the cause is not yet found. RTL
+  freeze is proposed for commit d509d6b but must wait for it.
+* Setup -52.3 ps in the write merge of `hmb_data_banks`, small hold, clock
+  slew, port skew and slew misses, to be fixed by an ECO stage on the routed
+  database and, for the merge, by RTL.
+* The all-modules mutant draw is one short of its bar.
 * 12,201 hold buffers, mostly on scan paths between clock gates whose
   subtrees differ by up to 160 ps (run record Clock trees and routing).
 
