@@ -38,6 +38,7 @@ The records are:
 * First placement: scan enable and spare supplies (R2, R3).
 * Placement at 1.0 GHz (R4 to R7).
 * Clock trees and routing (R8, R9).
+* Sign-off, first full run (R9).
 
 ``layout.png`` is the final layout of R9, from the flow's final report.
 ``place.png`` is the placement density of R6, with the macros, the
