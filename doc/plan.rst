@@ -410,7 +410,8 @@ The chains are built in the layout as follows:
   chain.
 * The scan flop has only a QN output, so the chain inverts at every stage,
   and the patterns must allow for it. The last QN of each chain drives its
-  ``scan_out`` bit through a ``BUFx2_ASAP7_75t_L``.
+  ``scan_out`` bit through an ``AND2x2_ASAP7_75t_L`` whose other input is
+  ``test_mode``, so ``scan_out`` is low in functional mode as in the RTL.
 
 ``scan_en`` has a load on every flop. The functional SDC holds it at 0, and
 the resizer leaves a constant net alone, so the case analysis is released

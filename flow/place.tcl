@@ -146,7 +146,10 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [u_order $register_flops]
 
-set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+# Each chain ends on an AND with test_mode, so scan_out stays low in functional mode
+# as the interface states.
+set gate [$db findMaster AND2x2_ASAP7_75t_L]
+set test_mode [port_net test_mode]
 set chain 0
 foreach order $chains {
     if {![llength $order]} {
@@ -174,8 +177,9 @@ foreach order $chains {
     }
     set out [port_net scan_out\[$chain\]]
     free_output $out
-    set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+    set driver [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
     [$driver findITerm A] connect $previous
+    [$driver findITerm B] connect $test_mode
     [$driver findITerm Y] connect $out
     $driver setLocation {*}[centre [lindex $order end]]
     $driver setPlacementStatus PLACED

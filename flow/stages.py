@@ -33,7 +33,7 @@ STAGES = [
      ["3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_3_place_gp.odb", "3_4_place_resized.odb",
       "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"]),
     ("cts",
-     ["flow/cts_prepare.tcl", "flow/post_cts.tcl"],
+     ["flow/cts_prepare.tcl", "flow/post_cts.tcl", "flow/cts_sram.tcl"],
      ["CLOCK TREE"],
      ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"]),
     ("route",

@@ -12,8 +12,9 @@ if {![dict size $flops]} {
     error "scan_chains: no SDFH scan flops in $::env(SCAN_ODB)"
 }
 
-# The SI pins and ports that a net reaches, past buffers and inverters. The number
-# of inverters passed is kept, because the resizer may put an inverter pair on a chain.
+# The SI pins and ports that a net reaches, past buffers, inverters and the scan_out
+# gates. The number of inverters passed is kept, because the resizer may put an
+# inverter pair on a chain.
 proc forward {net flops} {
     set pins {}
     set ports {}
@@ -30,7 +31,8 @@ proc forward {net flops} {
             set master [[$inst getMaster] getName]
             if {[[$term getMTerm] getName] eq "SI" && [dict exists $flops [$inst getName]]} {
                 lappend pins [list $inst $inversions]
-            } elseif {[regexp {^(BUF|HB|INV)} $master -> kind]} {
+            } elseif {[regexp {^(BUF|HB|INV)} $master -> kind]
+                      || ([string match scan_out_gate_* [$inst getName]] && [regexp {^(AND)2} $master -> kind])} {
                 set output [$inst findITerm Y]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                     lappend pending [list [$output getNet] [expr {$inversions + ($kind eq "INV")}]]
