@@ -405,6 +405,12 @@ The chains are built in the layout as follows:
 * Each chain runs as a U from the west edge, east along the upper half of its
   band and back west along the lower half, so both of its ends lie near the
   scan pins.
+* The flops behind one clock gate follow each other in the chain, placed as
+  a group at their mean position along the U. A link between two gated
+  subtrees, whose insertion delays differ by up to 160 ps, would otherwise
+  need hold buffers. On the placement of the freeze netlist this cuts such
+  links in chains 0 to 6 from 2,848 to 134 and lengthens the scan wiring
+  from 33 to 46 mm.
 * A chain never ends on a flop whose D comes straight from a port (the first
   stage of a reset synchronizer). Such a flop is moved to the head of its
   chain.

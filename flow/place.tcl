@@ -58,6 +58,42 @@ proc u_order {flops} {
     return $order
 }
 
+# Flops behind one clock gate are kept together, each group at its mean position in
+# the U, because every link between gated subtrees needs hold buffers after the tree.
+proc group_by_gate {order} {
+    set index 0
+    set gates {}
+    foreach flop $order {
+        set gate ""
+        foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [[$iterm getInst] getName]
+            }
+        }
+        lappend gates $gate
+        if {$gate ne ""} {
+            dict incr sum $gate $index
+            dict incr count $gate
+        }
+        incr index
+    }
+    set keyed {}
+    set index 0
+    foreach flop $order gate $gates {
+        set key $index
+        if {$gate ne ""} {
+            set key [expr {double([dict get $sum $gate]) / [dict get $count $gate]}]
+        }
+        lappend keyed [list $key $flop]
+        incr index
+    }
+    set grouped {}
+    foreach entry [lsort -real -index 0 $keyed] {
+        lappend grouped [lindex $entry 1]
+    }
+    return $grouped
+}
+
 # A flop whose D comes straight from a port, past the port buffers.
 proc samples_port {flop} {
     set net [[$flop findITerm D] getNet]
@@ -142,9 +178,9 @@ for {set chain 0} {$chain < 7} {incr chain} {
     foreach entry [lrange $by_height [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
         lappend band [lindex $entry 1]
     }
-    lappend chains [u_order $band]
+    lappend chains [group_by_gate [u_order $band]]
 }
-lappend chains [u_order $register_flops]
+lappend chains [group_by_gate [u_order $register_flops]]
 
 # Each chain ends on an AND with test_mode, so scan_out stays low in functional mode
 # as the interface states.
