@@ -59,6 +59,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PRE_RESIZE_TCL   = $(FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair.tcl
 export SETUP_SLACK_MARGIN = 0
+# Slew rose by up to 40% from the global-route estimate to extraction, so
+# repair_design aims 20% under the limit, here and at global route.
+export SLEW_MARGIN      = 20
 export TNS_END_PERCENT  = 100
 
 # CLOCK TREE
