@@ -224,6 +224,9 @@ beat had ``RRESP`` other than OKAY.
 * A request joins a fill until the entry is freed, so a request accepted up
   to about 16 cycles after the last beat of a third failing read can still be
   poisoned.
+* A request queued behind an older request of its own port to the same line
+  is looked up only after the older one has finished. It therefore never
+  joins a fill that poisons the older one, and fetches the line again.
 * The victim of a fill is evicted when the entry is allocated, and written
   back if dirty, whatever the outcome of the fill.
 

@@ -1,51 +1,115 @@
 Mutants
 =======
 
-``signoff run signoff/hmb_engine.toml --only lock,design,bench,mutants -j 6``
-on commit cfc8155 drew 30 mutants over all modules and 20 more in control
-logic. The bench caught 25 of 30 (83%, the bar is 85%) and 17 of 20 (85%, the
-bar is 70%).
+``signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j 3``
+on the RTL of commit d509d6b drew 30 mutants over all modules and 20 more in
+control logic. The bench now catches 28 of 30 (93%, the bar is 85%) and 17 of
+20 (85%, the bar is 70%). Lock, design, bench and coverage pass in the same
+run, and the eleven runs take about 16 s of processor time together.
+
+======================  ===============  ===============
+Draw                    Before           After
+======================  ===============  ===============
+all modules             25 of 30 (83%)   28 of 30 (93%)
+control logic           17 of 20 (85%)   17 of 20 (85%)
+======================  ===============  ===============
 
 The first draw, on the RTL before the client port was finished, left seven
 control survivors (65%). The bench then gained the goal checks on every
 figure, the AXI4-Lite response hold check and a test-mode reset sequence,
 which caught the fill hold-back, the register-reset bypass and the read-data
-hold mutants. Each new check was first seen to fail on its mutant, applied by
-hand to a copy of the RTL.
+hold mutants. The same-line and INIT_DONE checks below caught three of the
+five survivors of the all-modules draw.
+
+Same-line order behind a poison
+-------------------------------
+
+Mutants 0 and 19 (``hmb_client_port.sv:274``) break the dependency mask of
+slot 0 in port 3, on slot 1 (stuck at 0) and on slot 2 (inverted). Slot 0 can
+then be looked up while an older request of its port to the same line still
+waits. In most cases that only moves a response by a few cycles, because the
+port offers replays before new requests and the oldest slot first. It shows
+at the ports when the older request is poisoned. The younger request then
+joins the failing fill and gets an error, whereas the same-line rule makes it
+wait for the poison and fetch the line again.
+
+The errors run now sends, on all four ports at once, an older read of a line,
+zero to two reads of another line and a younger read of the first line. The
+host corrupts the first three reads of that line. Reads of the other line ahead
+of the older read move it through every slot, and each round sends a multiple
+of four requests per port, so every slot pair comes round at a depth of four.
+Every round must give exactly one error per port and four reads of the line.
+
+INIT_DONE edge
+--------------
+
+Mutant 28 (``hmb_miss_ctrl.sv:600``) raises the init-done event one ``clk``
+cycle late. The specification gave no edge for it, so we measured one on the
+clean RTL. With ``IRQ_ENABLE.INIT_DONE`` set, ``irq`` rises at the first
+``clk_reg`` edge that is 9 or more ``clk`` edges after the handshake of the
+last write response of the initialization. That is 9 edges when the handshake
+is not on a ``clk_reg`` edge and 10 when it is. The late event moves ``irq``
+one ``clk_reg`` cycle later in the first case only. Every initialization now
+enables the INIT_DONE interrupt alone and checks the edge exactly. The first
+initialization of every run ends off a ``clk_reg`` edge, and the second one
+in ``test=crossing`` ends on one.
+
+Checks seen to fail
+-------------------
+
+Each mutant was applied by hand to a copy of the RTL and the eleven runs were
+made on it. The clean RTL passes every run.
+
+======  ==================  =====================================================
+Mutant  Runs that fail      First failure
+======  ==================  =====================================================
+0       ``test=errors``     ``younger read behind a poisoned read: 5 error
+                            responses, expected 4``
+19      ``test=errors``     as for 0
+28      all eleven          ``window initialization: irq rose at clk edge 65610,
+                            11 edges after the last write response, expected
+                            edge 65608``
+24      none                (no change at the ports)
+29      none                (no change at the ports)
+======  ==================  =====================================================
+
+The sign-off run caught 0 and 19 in ``test=errors`` and 28 in
+``test=workload`` with the same lines.
 
 Survivors
 ---------
 
 We read each survivor against the specification. None changes what the A0
-design does at its ports, so no test at the ports can catch it.
+design does at its ports, so no test at the ports can catch it. We did not
+examine the three control survivors again; their reasons stand from the
+previous draw.
 
 ======  =======  ===============================================  ===============================================
 Number  Draw     Change                                           Why the ports cannot show it
 ======  =======  ===============================================  ===============================================
-0       all      ``hmb_client_port.sv:274``, bit 1 of a           The same-line rule backs up the port's own
-                 dependency mask stuck at 0                       order, which already offers replays before new
-19      all      ``hmb_client_port.sv:274``, one bit of the       requests and the oldest slot first, and the
-                 kept dependency mask inverted                    wake releases parked and waiting slots together.
-24      all      ``hmb_client_port.sv:304``, bit 2 of the age     In A0 no younger same-line request can be
-                 mask stuck at 0                                  granted ahead of an older one even without the
-                                                                  masks. The rule is there for the starvation cap
-                                                                  of ECO1, whose forced grant bypasses that order.
-28      all      ``hmb_miss_ctrl.sv:570``, ``state ==             The init-done event fires one ``clk`` cycle
-                 STATE_INIT`` inverted                            later. The specification gives no cycle bound
-                                                                  from the last write response to
-                                                                  ``INIT_DONE``.
-29      all      ``hmb_tag_pipe.sv:268``, entry field of a hit    The ports ignore the entry number of a hit.
-                 result inverted
-96      control  ``hmb_miss_ctrl.sv:560``, reset of ``wake``     During reset the wake is recomputed from
+24      all      ``hmb_client_port.sv:304``, port 0, bit 2 of     The bit says that slot 2 is older than itself,
+                 slot 2's age mask stuck at 0                     and it is never set: a slot is allocated only
+                                                                  when it is free, so ``in_use`` leaves it out.
+                                                                  A PDR proof of the client port alone with free
+                                                                  inputs (``abc pdr``) shows ``older[s][s]``
+                                                                  stays 0. The same proof fails at step 7 when
+                                                                  the port may accept while full.
+29      all      ``hmb_tag_pipe.sv:268``, entry field of a hit    The port stores the entry of every result but
+                 result inverted                                  reads it only in the wait state, which is
+                                                                  entered only on a wait result, and that result
+                                                                  stores its own entry.
+95      control  ``hmb_miss_ctrl.sv:590``, reset of ``wake``      During reset the wake is recomputed from
                  stuck                                            registers that the same reset clears, and the
                                                                   slots it would wake are cleared too.
-97      control  ``hmb_axi_slice.sv:44``, R-slice skid entry      The skid entry is lost only when the slice
+96      control  ``hmb_axi_slice.sv:44``, R-slice skid entry      The skid entry is lost only when the slice
                  open stuck                                       output stalls in a cycle with no incoming beat,
                                                                   which costs at most one ``RREADY`` cycle. No
                                                                   stated figure covers the R channel with gaps.
-103     control  ``hmb_tag_pipe.sv:142``, tag macro chip enable   It only saves power: read data are used only
+102     control  ``hmb_tag_pipe.sv:142``, tag macro chip enable   It only saves power: read data are used only
                  stuck on                                         after an edge with the enable on.
 ======  =======  ===============================================  ===============================================
 
-The all-modules draw therefore stays one mutant short of its bar, and
-``hmb_engine:mutants:all`` stands in the pending list with this reason.
+The proof for mutant 24 was run by hand from a build folder and is not kept
+in the repository. The all-modules draw now clears its bar, so the
+``hmb_engine:mutants:all`` row of the pending list is obsolete, and the
+sign-off run fails on that row alone until it is removed.

@@ -349,6 +349,20 @@ module hmb_engine_tb;
     seen.bready = m_axi_bready;
   end
 
+  // INTERRUPT EDGES
+  // At the falling edge cycle already counts the rising edge just passed, which is edge cycle - 1.
+  bit irq_before = 0;
+
+  always @(negedge bus.clk) begin
+    if (bus.clk_reg)
+      register_edge_parity = int'((cycle - 1) % 2);
+    if (irq && !irq_before) begin
+      irq_rise_edge = cycle - 1;
+      irq_rise_seen = 1;
+    end
+    irq_before = irq;
+  end
+
   // RESET MONITORS
   always @(posedge bus.clk) begin
     host_in_reset = !bus.core_rst_n && !bus.reg_rst_n;

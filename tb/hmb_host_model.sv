@@ -295,6 +295,7 @@ module hmb_host_model (
 
       // WRITE RESPONSE
       if (bvalid && bready) begin
+        write_response_edge = cycle;
         foreach (answers[i]) begin
           if (answers[i].id == bid) begin
             writeback_finished(answers[i].line, answers[i].sent, answers[i].response, answers[i].epoch);

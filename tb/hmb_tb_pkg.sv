@@ -130,6 +130,7 @@ package hmb_tb_pkg;
   longint unsigned aw_count_in_other = 0;
   int unsigned ar_count_of_line [int];
   int unsigned aw_count_of_line [int];
+  longint unsigned write_response_edge = 0;             // clk edge of the latest B handshake
   int unsigned cut_bursts [$];                          // beats with data in each burst a core reset cut
 
   // HOST MEMORY
@@ -190,6 +191,12 @@ package hmb_tb_pkg;
   bit reg_reset_seen = 0;
 
   bit reset_bypass = 0;                                 // test_mode high: the ports drive the internal resets
+
+  // INTERRUPT EDGES
+  localparam int INIT_DONE_EDGES = 9;                   // last write response of an initialization to irq
+  longint unsigned irq_rise_edge = 0;                   // clk edge at which irq last rose
+  bit irq_rise_seen = 0;
+  int register_edge_parity = -1;                        // clk edges with cycle % 2 equal to this are clk_reg edges
 
   // Edges at which the outputs behind a reset must show it: two synchronizer stages, then the flops.
   function automatic bit core_reset_holds();

@@ -166,11 +166,17 @@ package hmb_tests_pkg;
 
     task window_init(longint unsigned base);
       longint unsigned bursts = aw_count;
+      bit [31:0] enabled;
       program_base(base);
       engine_base = base_register;
       ports_closed = 1;
+      reg_read(IRQ_ENABLE, enabled);
+      reg_write(IRQ_ENABLE, 32'h4);
+      irq_rise_seen = 0;
       reg_write(CTRL, 32'h2);
       wait_status(32'hF, 32'h8, "window initialization", 100000, 2048);
+      check_init_done_edge("window initialization");
+      reg_write(IRQ_ENABLE, enabled);
       if (aw_count - bursts != LINES)
         fail($sformatf("window initialization wrote %0d lines, expected %0d", aw_count - bursts, LINES));
       for (int line = 0; line < LINES; line++)
@@ -179,6 +185,18 @@ package hmb_tests_pkg;
       window_initialized();
       forget_model();
       reg_write(IRQ_STATUS, 32'h4);
+    endtask
+
+    // irq rises at the first clk_reg edge at least INIT_DONE_EDGES clk edges after the last write response.
+    task check_init_done_edge(string what);
+      longint unsigned expected = write_response_edge + INIT_DONE_EDGES;
+      if (int'(expected % 2) != register_edge_parity)
+        expected++;
+      if (!irq_rise_seen)
+        fail($sformatf("%s: irq never rose for INIT_DONE", what));
+      else if (irq_rise_edge != expected)
+        fail($sformatf("%s: irq rose at clk edge %0d, %0d edges after the last write response, expected edge %0d",
+                       what, irq_rise_edge, irq_rise_edge - write_response_edge, expected));
     endtask
 
     task enable_engine(string what = "enable");
@@ -660,6 +678,42 @@ package hmb_tests_pkg;
       expect_fills(line, reads, 4, "after the poison");
       expect_errors(errors, 0, "after the poison");
 
+      // a younger read of one line waits for the older read's poison, then fetches the line again
+      // Reads of another line move the older read through every slot and put zero to two requests
+      // between the two. Each round sends a multiple of four requests per port, so with four slots
+      // every position comes round.
+      for (int port = 0; port < PORTS; port++)
+        fill_line(port, line_in_set(36 + port, 1));
+      wait_clients("lines for the reads in between");
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int shift = 0; shift < 4; shift++) begin
+          int targets [PORTS];
+          int unsigned target_reads [PORTS];
+          errors = error_responses;
+          for (int port = 0; port < PORTS; port++) begin
+            int other = line_in_set(36 + port, 1);
+            targets[port] = line_in_set(32 + port, 40 + 4 * gap + shift);
+            read_fault_plan[targets[port]] = 3;
+            read_fault_kind[targets[port]] = 1;
+            target_reads[port] = ars_of(targets[port]);
+            repeat (shift)
+              send(port, 0, entry_address(other, random_below(16)));
+            send(port, 0, entry_address(targets[port], 2));
+            repeat (gap)
+              send(port, 0, entry_address(other, random_below(16)));
+            send(port, 0, entry_address(targets[port], 9));
+            repeat ((10 - shift - gap) % 4)
+              send(port, 0, entry_address(other, random_below(16)));
+          end
+          wait_clients("younger read behind a poisoned read");
+          expect_errors(errors, PORTS, "younger read behind a poisoned read");
+          for (int port = 0; port < PORTS; port++)
+            expect_fills(targets[port], target_reads[port], 4, "younger read behind a poisoned read");
+        end
+      end
+      check_counters("younger reads behind poisoned reads");
+      reg_write(IRQ_STATUS, 32'h1);
+
       // writes alone to a line that is poisoned
       line = line_in_set(13, 1);
       read_fault_plan[line] = 3;
@@ -885,6 +939,7 @@ package hmb_tests_pkg;
       program_base(first_base);
       engine_base = base_register;
       bursts = aw_count;
+      irq_rise_seen = 0;
       reg_write(CTRL, 32'h2);
       reg_expect(CTRL, 32'h0, "CTRL.INIT reads zero");
       wait_status(32'h4, 32'h4, "INIT_BUSY while initializing", 2000, 1);
@@ -906,6 +961,7 @@ package hmb_tests_pkg;
       window_initialized();
       if (seen.irq !== 1'b1)
         fail("irq low after initialization with INIT_DONE enabled");
+      check_init_done_edge("initialization with ENABLE set");
       reg_expect(IRQ_STATUS, 32'h4, "INIT_DONE interrupt");
       reg_write(IRQ_STATUS, 32'h4);
       reg_expect(IRQ_STATUS, 32'h0, "INIT_DONE interrupt cleared");

@@ -36,7 +36,7 @@ is an estimate.
 | SLVT share | at most 25% of cells | 6.5% | met (`make check-vt`) |
 | power, static IR drop | 2.5% per rail | not measured: the workload stops on a testbench check | open |
 | bench coverage | 90% of lines and branches | 100% lines, 99.5% branches | met, in CI |
-| mutants | 85% of 30, 70% of 20 | 25 of 30 (83%), 17 of 20 (85%) | open |
+| mutants | 85% of 30, 70% of 20 | 28 of 30 (93%), 17 of 20 (85%) | met (lock, design, bench, coverage and mutants run) |
 | gate-level simulation, RTL match | every run passes; netlist matches RTL | fail (see below) | open |
 
 
