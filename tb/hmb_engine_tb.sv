@@ -116,14 +116,29 @@ module hmb_engine_tb;
   logic        s_axil_rvalid;
   logic        irq;
 
+  // RESET AND MODE PINS
+  // The tests write these through the virtual interface at falling edges of clk. Verilator does
+  // not wake the netlist's continuous assignments on such a write, so the pins are copied 10 ps
+  // after every clk edge by a plain module process instead.
+  logic core_rst_n_pin = 0;
+  logic reg_rst_n_pin = 0;
+  logic test_mode_pin = 0;
+
+  always @(bus.clk) begin
+    #0.01;
+    core_rst_n_pin = bus.core_rst_n;
+    reg_rst_n_pin = bus.reg_rst_n;
+    test_mode_pin = bus.test_mode;
+  end
+
   // DESIGN
   hmb_engine dut (
     .clk               (bus.clk),
     .clk_reg           (bus.clk_reg),
-    .core_rst_n        (bus.core_rst_n),
-    .reg_rst_n         (bus.reg_rst_n),
+    .core_rst_n        (core_rst_n_pin),
+    .reg_rst_n         (reg_rst_n_pin),
     .scan_en           (scan_en),
-    .test_mode         (bus.test_mode),
+    .test_mode         (test_mode_pin),
     .scan_in           (scan_in),
     .scan_out          (scan_out),
     .m_axi_awid        (m_axi_awid),
