@@ -1,0 +1,339 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+suppress_message STA 1212
+suppress_message STA 1111
+
+# SESSION
+# Both corners are loaded, and every net keeps the parasitics that were extracted
+# from the routed database. The placement estimate is set first, so that the
+# nets which the repairs create or change are estimated from their placement,
+# while the SPEF read after it holds for every other net.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# NETLIST BEFORE THE ECO
+# Each instance keeps its master and place, and each net its pins. Whatever differs
+# at the end has moved or changed, and its wires are routed again.
+set block [ord::get_db_block]
+set old_places {}
+foreach inst [$block getInsts] {
+    dict set old_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set names {}
+    foreach term [$net getITerms] {
+        lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    lsort $names
+}
+set old_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set old_nets [$net getName] [net_pins $net]
+    }
+}
+
+remove_fillers
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+global_route -start_incremental
+
+# The functional SDC holds scan_en at 0. It is released, as after the tree, so that
+# hold is also repaired on the shift paths.
+unset_case_analysis [get_ports scan_en]
+
+set reports $::env(REPORTS_DIR)
+set start [clock seconds]
+
+proc report_state {file} {
+    report_worst_slack -max -digits 1 > $file
+    report_tns -max -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    report_tns -min -digits 1 >> $file
+    foreach corner {slow fast} {
+        report_checks -path_delay min_max -scenes $corner -format end -group_path_count 10 >> $file
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    utl::info FLW 930 "[file tail $file]: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps,\
+        slew violations [sta::max_slew_violation_count]."
+}
+
+# Pin names as the timer prints them in the first column of a report.
+proc reported_pins {file pattern} {
+    set channel [open $file]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp $pattern $line -> name]} {
+            lappend pins [get_pins $name]
+        }
+    }
+    close $channel
+    return $pins
+}
+
+proc location_of {pin} {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {pin} {
+    get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"
+}
+
+# Moves the given loads of one net onto a new buffer, placed at the given fraction of
+# the way from the driver to the centre of the loads. The database is edited
+# directly, because insert_buffer refuses a session with extracted parasitics
+# (EST-0104).
+proc split_loads {loads cell name fraction} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $loads {
+        lassign [location_of $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    lassign [location_of [driver_of [lindex $loads 0]]] driver_x driver_y
+    set x [expr {round($driver_x + $fraction * ($sum_x / $count - $driver_x))}]
+    set y [expr {round($driver_y + $fraction * ($sum_y / $count - $driver_y))}]
+
+    set block [ord::get_db_block]
+    set old_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType [$old_net getSigType]
+    foreach pin $loads {
+        set term [sta::sta_to_db_pin $pin]
+        $term disconnect
+        $term connect $new_net
+    }
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $new_net
+}
+
+report_state $reports/6_eco_before.rpt
+
+# SLEW
+repair_design_helper
+
+# SETUP
+# Sizing goes first, so that buffers are added only where sizing is not enough.
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# HOLD
+# The session times with the sign-off parasitics, so the margin covers only the nets
+# that are routed again.
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# CLOCK PIN SLEW
+# The limit applies at TT, where slews run about 8% below SS. Holding 60 ps at SS
+# therefore leaves about 5 ps below the limit. A driver is upsized within its family,
+# and loads that the largest size still leaves over the target go to a new buffer
+# beside them. The RVT clock gates move to LVT, which is unrestricted. Masters are
+# swapped in the database, since replace_cell leaves the session unable to buffer.
+set clock_slew_target 60.0
+set clock_families {
+    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+}
+
+proc clock_loads_over {driver target} {
+    set over {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        if {[get_property $pin slew_max] > $target} {
+            lappend over $pin
+        }
+    }
+    return $over
+}
+
+proc upsize_clock_driver {driver target families} {
+    set cell [$driver instance]
+    set master [get_property $cell ref_name]
+    foreach family $families {
+        set position [lsearch -exact $family $master]
+        if {$position < 0} continue
+        foreach larger [lrange $family [expr {$position + 1}] end] {
+            [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $larger]
+            if {![llength [clock_loads_over $driver $target]]} {
+                return 1
+            }
+        }
+        return 0
+    }
+    utl::warn FLW 931 "Clock driver [get_full_name $cell] ($master) has no size list."
+    return 0
+}
+
+set clock_drivers {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_target} {
+        dict set clock_drivers [get_full_name [driver_of $pin]] 1
+    }
+}
+foreach gate [get_cells * -filter "ref_name =~ ICG*"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    if {[llength [clock_loads_over $output $clock_slew_target]]} {
+        dict set clock_drivers [get_full_name $output] 1
+    }
+}
+
+set clock_splits 0
+foreach name [dict keys $clock_drivers] {
+    set driver [get_pins $name]
+    set original [get_property [$driver instance] ref_name]
+    if {[upsize_clock_driver $driver $clock_slew_target $clock_families]} {
+        utl::info FLW 932 "Clock driver $name: $original to [get_property [$driver instance] ref_name]."
+        continue
+    }
+    set far [clock_loads_over $driver $clock_slew_target]
+    [sta::sta_to_db_inst [$driver instance]] swapMaster [[ord::get_db] findMaster $original]
+    if {![llength $far]} continue
+    split_loads $far BUFx8_ASAP7_75t_L eco_clock_split_$clock_splits 1.0
+    incr clock_splits
+    upsize_clock_driver $driver $clock_slew_target $clock_families
+    utl::info FLW 933 "Clock driver $name: [llength $far] far loads moved to a new buffer,\
+        driver now [get_property [$driver instance] ref_name]."
+}
+
+# SLEW ON LONG NETS
+# The routed wires of a few long nets are far more resistive than the estimate that
+# repair_design buffers against, so it leaves them over the limit. Their far loads
+# are moved to a new buffer halfway along.
+set slew_report $reports/6_eco_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set slew_nets {}
+foreach pin [reported_pins $slew_report {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)}] {
+    if {[sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    dict lappend slew_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set slew_splits 0
+dict for {net loads} $slew_nets {
+    split_loads [lsort -unique $loads] BUFx6f_ASAP7_75t_L eco_slew_split_$slew_splits 0.5
+    incr slew_splits
+}
+utl::info FLW 934 "Moved the far loads of $slew_splits nets to new buffers."
+
+# HOLD LEFTOVERS
+# Endpoints that repair_timing leaves (RSZ-0064), and those that the clock changes
+# open, get a delay cell in front of the pin, up to three rounds.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_report $reports/6_eco_hold.rpt
+set hold_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+        -format end > $hold_report
+    set endpoints [reported_pins $hold_report {^(\S+/\S+) \([^)]+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)}]
+    if {![llength $endpoints]} break
+    foreach pin [lsort -unique $endpoints] {
+        if {[get_property $pin direction] ne "input"} continue
+        split_loads [list $pin] $hold_cell eco_hold_$hold_buffers 1.0
+        incr hold_buffers
+    }
+}
+utl::info FLW 935 "Added $hold_buffers delay cells at hold endpoints."
+report_state $reports/6_eco_repaired.rpt
+
+# PLACEMENT
+# Only new and resized cells may move. Every other cell is LOCKED while the placer
+# legalizes, and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $old_places $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed {}
+set moved_cells 0
+set new_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_places $name]} {
+        if {[dict get $old_places $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        incr moved_cells
+    } else {
+        incr new_cells
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 936 "$new_cells new and $moved_cells changed or moved cells, [dict size $changed] nets to route again."
+
+# FILL AHEAD OF THE ROUTER
+# As in the main flow, the decap cells go in before detailed routing.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ROUTING
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+set drc_report $reports/6_eco_drc.rpt
+set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+# Long nets that were routed again can break the antenna rules, so one repair and
+# route follow when they do.
+if {[check_antennas -report_file $reports/6_eco_antennas.log]} {
+    repair_antennas
+    detailed_route {*}$route_args
+    if {[check_antennas -report_file $reports/6_eco_antennas.log]} {
+        error "antenna violations remain after the repair, see $reports/6_eco_antennas.log"
+    }
+}
+
+set ::env(DRC_REPORT) $drc_report
+source $::env(FLOW_DIR)/route_check.tcl
+
+if {![design_is_routed]} {
+    error "the ECO left unrouted nets"
+}
+
+# RESULTS
+set_case_analysis 0 [get_ports scan_en]
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 937 "ECO stage took [expr {[clock seconds] - $start}] s after loading."
