@@ -222,7 +222,7 @@ def clock_port(iterm):
 
 
 # The SI pins and ports that a net reaches, past buffers and inverters that the
-# resizer puts on the chain.
+# resizer puts on the chain, and past the scan_out gates.
 def forward(net, flops):
     pins, ports = [], set()
     pending = [net]
@@ -234,7 +234,8 @@ def forward(net, flops):
             name = inst.getMaster().getName()
             if term.getMTerm().getName() == "SI" and inst.getName() in flops:
                 pins.append(term)
-            elif re.match(r"(BUF|INV|HB)", name) and term.isInputSignal():
+            elif term.isInputSignal() and (re.match(r"(BUF|INV|HB)", name) or (
+                    inst.getName().startswith("scan_out_gate_") and term.getMTerm().getName() == "A")):
                 output = inst.findITerm("Y")
                 if output is not None and output.getNet() is not None:
                     pending.append(output.getNet())
