@@ -31,7 +31,10 @@ export VERILOG_TOP_PARAMS = QUEUE_DEPTH 4
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 # The stock adder map gives ripple chains of FAx1 that are too slow at 1 GHz.
 export ADDER_MAP_FILE   =
-export SYNTH_ARGS       = -noabc
+# -nordff keeps index registers out of memory read ports. Without it Yosys folds
+# each client port's head register into the read of its slot states and rebuilds
+# it as unnamed flops, and the sign-off rtl check cannot pair them.
+export SYNTH_ARGS       = -noabc -nordff
 export ABC_AREA         = 0
 export SYNTH_HIERARCHICAL = 0
 
