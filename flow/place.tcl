@@ -183,8 +183,9 @@ for {set chain 0} {$chain < 7} {incr chain} {
 lappend chains [group_by_gate [u_order $register_flops]]
 
 # Each chain ends on an AND with test_mode, so scan_out stays low in functional mode
-# as the interface states.
+# as the interface states, and a buffer drives the port.
 set gate [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set test_mode [port_net test_mode]
 set chain 0
 foreach order $chains {
@@ -213,12 +214,18 @@ foreach order $chains {
     }
     set out [port_net scan_out\[$chain\]]
     free_output $out
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     set driver [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
     [$driver findITerm A] connect $previous
     [$driver findITerm B] connect $test_mode
-    [$driver findITerm Y] connect $out
+    [$driver findITerm Y] connect $gated
     $driver setLocation {*}[centre [lindex $order end]]
     $driver setPlacementStatus PLACED
+    set port_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $gated
+    [$port_buffer findITerm Y] connect $out
+    $port_buffer setLocation {*}[centre [lindex $order end]]
+    $port_buffer setPlacementStatus PLACED
     puts "scan: chain $chain has [llength $order] flops"
     incr chain
 }
