@@ -469,7 +469,7 @@ module hmb_engine_tb;
           fail($sformatf("watchdog: %s has had no response for 20000 cycles", access_text(outstanding[port][0])));
       if (host.oldest_waiting() + 20000 < cycle)
         fail("watchdog: the host has held a response for 20000 cycles that the engine does not take");
-      if (scan_out != '0)
+      if (scan_out != '0 && !bus.test_mode)
         fail($sformatf("scan_out is 0x%02h in functional mode", scan_out));
     end
   end
