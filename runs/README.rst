@@ -11,7 +11,7 @@ the typical-only SRAM views, so every slack is an estimate. Up to placement
 the hold column shows what the tree stage starts from. From the tree on, hold
 is the worst of SS and FF. R7 is a trial of the stock tree stage, whose hold
 repair was stopped unfinished, and R8 a trial of the project's tree stage on
-the R6 placement.
+the R6 placement. R10 is one ``make signoff`` from an empty build folder.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -30,6 +30,9 @@ R7   trial clock tree on R6                clock tree       +0.1      0         
 R8   balanced trees, SRAMs on ``clk``      global route     -37.1     -2,024    +19.0      0         n/a    not kept
 R9   freeze netlist (write-back register)  global route     -13.4     -104.5    +18.6      0         n/a    8,824
 R9   (same run, extracted)                 final            -52.3     -2,149    -6.7       0         0      see record
+R10  chains by clock gate, gated           global route     -2.7      -2.7      +20.0      0         n/a    8,632
+     ``scan_out``, 20% slew margin
+R10  (same run, extracted)                 final            -47.8     -2,709    -7.5       0         0      8,632
 ===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -39,8 +42,10 @@ The records are:
 * Placement at 1.0 GHz (R4 to R7).
 * Clock trees and routing (R8, R9).
 * Sign-off, first full run (R9).
+* Sign-off, clean run (R10), with the trials of the ECO stage on R9 and of
+  synthesis with ``-nordff``.
 
-``layout.png`` is the final layout of R9, from the flow's final report.
+``layout.png`` is the final layout of R10, from the flow's final report.
 ``place.png`` is the placement density of R6, with the macros, the
 channel-mouth blockages and the tag pair at the centre, and
 ``congestion.png`` the global route usage of R6.
