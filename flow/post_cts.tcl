@@ -4,15 +4,28 @@ set reports $::env(REPORTS_DIR)
 
 source $::env(FLOW_DIR)/cts_sram.tcl
 
+# LONG CLOCK WIRES
+# In run R10 a leaf buffer of write-back slot gate 0 drove five flops about 50 um
+# away, and the extracted clock-pin slew there was 128.5 ps at TT against the 60 ps
+# limit, where the placement estimate had 64 ps. Clock wires longer than 40 um get
+# a buffer; on the R10 tree this inserted 105 buffers in 81 nets and took the
+# estimated worst clock-pin slew at TT from 64 ps to 33 ps.
+repair_clock_nets -max_wire_length 40
+
 # CLK_REG ROOT DELAY
 # clk_reg has about 200 flops and gets a shallower tree than clk, while the two must
 # share one insertion delay. Buffers are added at the clk_reg root until the mean
-# register latencies at SS differ by less than half a buffer delay.
+# register latencies at SS differ from the aim by less than half a buffer delay.
+# The aim is not zero. The placement estimate puts the wide clk tree later than the
+# routed layout does, while the clk_reg delay chain is mostly cell delay: from this
+# estimate to the extracted final layout, clk less clk_reg fell by 18.8 ps in run R9
+# and by 25.7 ps in run R10. clk is therefore left 20 ps later than clk_reg here.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set ::balance_aim 20.0
 proc ::clock_offset {} {
-    expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_reg slow]}
+    expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_reg slow] - $::balance_aim}
 }
 
 set delay_cell BUFx4_ASAP7_75t_L
@@ -23,7 +36,7 @@ set location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
 
 set offset [::clock_offset]
 set start_offset $offset
-utl::info FLW 912 "Mean latency of clk less clk_reg at SS before balancing: [format %.1f $offset] ps."
+utl::info FLW 912 "Mean latency of clk less clk_reg at SS before balancing: [format %.1f [expr {$offset + $::balance_aim}]] ps, aim [format %.1f $::balance_aim] ps."
 set stage_delay 0
 set stages 0
 while {$offset > $stage_delay / 2 && $stages < 40} {
@@ -43,7 +56,7 @@ while {$offset > $stage_delay / 2 && $stages < 40} {
         error "buffers at the clk_reg root add no latency"
     }
 }
-utl::info FLW 913 "Added $stages buffers at the clk_reg root ([format %.1f $stage_delay] ps each), residual [format %.1f $offset] ps at SS."
+utl::info FLW 913 "Added $stages buffers at the clk_reg root ([format %.1f $stage_delay] ps each), clk less clk_reg [format %.1f [expr {$offset + $::balance_aim}]] ps at SS (aim [format %.1f $::balance_aim])."
 detailed_placement
 estimate_parasitics -placement
 
