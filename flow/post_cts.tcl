@@ -10,6 +10,9 @@ source $::env(FLOW_DIR)/cts_sram.tcl
 # limit, where the placement estimate had 64 ps. Clock wires longer than 40 um get
 # a buffer; on the R10 tree this inserted 105 buffers in 81 nets and took the
 # estimated worst clock-pin slew at TT from 64 ps to 33 ps.
+# The SRAM leaf buffers above were made in the database, so the estimate is redone
+# first (EST-0104 otherwise).
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 40
 
 # CLK_REG ROOT DELAY
