@@ -570,16 +570,28 @@ Layer    Width (um)       Pitch (um)      Direction   Use
 M1, M2   0.018            0.54            rows        cell rails
 M5       0.12             5.4             vertical    core straps, VDD and VSS 0.072 um apart
 M6       0.288            5.4             horizontal  core straps, 0.096 um apart
-M7       0.544            21.6            vertical    vias from M6 to M8, 0.512 um apart
-M8       1.6              21.6            horizontal  supply pins, 1.6 um apart
-M9       1.6              21.6            vertical    supply pins and feed points, 1.6 um
+M7       0.544            10.8            vertical    vias from M6 to M8, 0.512 um apart
+M8       1.6              7.2             horizontal  supply pins, 1.6 um apart
+M9       1.6              7.2             vertical    supply pins and feed points, 1.6 um
                                                       apart
-M5       0.12             4.0             vertical    over each macro, tying its M4 rails
-                                                      to M6
+M5       0.12             4.0             vertical    over each data and integrity macro,
+                                                      tying its M4 rails to M6
+M5       0.12             0.768           vertical    over each tag macro, tying its M4
+                                                      rails to M6
 =======  ===============  ==============  ==========  ========================================
 
-* pdngen cannot stack vias from M6 straight to M8, so the sparse M7 straps
-  carry them. They take about 5% of the M7 width.
+* pdngen cannot stack vias from M6 straight to M8, so the M7 straps carry
+  them. They take about 10% of the M7 width; signal routing used 4.4% of M7
+  at global route in run R10.
+* M8 and M9 carry no signals, so their straps are dense. With M7, M8 and M9
+  all at 21.6 um, run R10 measured 5.66% drop on VDD and 5.43% on VSS. On
+  the same layout with only the grid redrawn as in the table, sign-off's IR
+  check gives 1.61% on VDD and 2.08% on VSS (run record Grid and ECO trials
+  on R10; a trial, not a layout run).
+* The tag macros are 5.5 um wide. Sign-off puts a macro's current on one
+  node of its rails, and with the 4 um pitch each tag macro had one strap
+  per rail; its node was the worst point of the grid. The tag macros have
+  their own grid with M5 straps every 0.768 um.
 * The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
   0.114 um, because the default via arrays break the V6 and V8 spacing rules.
 * The M5 straps over a macro stay 1 um clear of its edges, where its M4 rails
@@ -598,8 +610,8 @@ A grid fed over every top strap would show almost no drop, so we feed it
 where the chip's bumps would. The chip's bump pitch is not given yet, and we
 assume the following, which chip integration must confirm:
 
-* Each rail has a bump every 43.2 um (two strap pitches) along every other
-  one of its M9 straps, so 8 of its 16 straps carry bumps.
+* Each rail has a bump every 43.2 um along every sixth one of its M9
+  straps (every 43.2 um across), so 8 of its 46 or 47 straps carry bumps.
 * The VSS columns lie on the VSS straps between the VDD columns, and the
   VSS rows lie 21.6 um above the VDD rows. The two rails then form a
   staggered array with about 30 um between the nearest bumps of opposite
@@ -609,7 +621,7 @@ assume the following, which chip integration must confirm:
   middle of the strap's width at the bump's height.
 
 The straps without bumps draw from the M8 straps, which cross them every
-21.6 um. This gives 40 feed points per rail, 8 columns of 5, one for every
+7.2 um. This gives 40 feed points per rail, 8 columns of 5, one for every
 1,750 um2 of core. The macros alone draw 21.8 mW (31 mA at 0.7 V), and the
 workload run gives the rest. The points stand in the sign-off
 configuration, and ``flow/power_sources.py`` writes them from the floorplan

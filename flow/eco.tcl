@@ -51,14 +51,9 @@ unset_case_analysis [get_ports scan_en]
 set reports $::env(REPORTS_DIR)
 set start [clock seconds]
 
+source $::env(FLOW_DIR)/slack_summary.tcl
 proc report_state {file} {
-    report_worst_slack -max -digits 1 > $file
-    report_tns -max -digits 1 >> $file
-    report_worst_slack -min -digits 1 >> $file
-    report_tns -min -digits 1 >> $file
-    foreach corner {slow fast} {
-        report_checks -path_delay min_max -scenes $corner -format end -group_path_count 10 >> $file
-    }
+    write_slack_summary $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -88,6 +83,25 @@ proc driver_of {pin} {
     get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"
 }
 
+# Where the net of a load pin is driven from: the middle of the driving cell, or of
+# the block's input pin where a port drives the net.
+proc driver_location {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set box [[$term getInst] getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "INPUT"} {
+            set box [$port getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    error "no driver of net [$net getName]"
+}
+
 # Moves the given loads of one net onto a new buffer, placed at the given fraction of
 # the way from the driver to the centre of the loads. The database is edited
 # directly, because insert_buffer refuses a session with extracted parasitics
@@ -101,7 +115,7 @@ proc split_loads {loads cell name fraction} {
         set sum_y [expr {$sum_y + $y}]
     }
     set count [llength $loads]
-    lassign [location_of [driver_of [lindex $loads 0]]] driver_x driver_y
+    lassign [driver_location [lindex $loads 0]] driver_x driver_y
     set x [expr {round($driver_x + $fraction * ($sum_x / $count - $driver_x))}]
     set y [expr {round($driver_y + $fraction * ($sum_y / $count - $driver_y))}]
 

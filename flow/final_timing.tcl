@@ -9,12 +9,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
+source $::env(FLOW_DIR)/slack_summary.tcl
 set summary $::env(REPORTS_DIR)/6_final_slack.rpt
-report_worst_slack -max -digits 1 > $summary
-report_tns -max -digits 1 >> $summary
-report_worst_slack -min -digits 1 >> $summary
-report_tns -min -digits 1 >> $summary
-foreach corner {slow fast} {
-    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 10 >> $summary
-}
+write_slack_summary $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary

@@ -44,6 +44,8 @@ The records are:
 * Sign-off, first full run (R9).
 * Sign-off, clean run (R10), with the trials of the ECO stage on R9 and of
   synthesis with ``-nordff``.
+* Grid and ECO trials on R10: the denser supply grid and the ECO stage's
+  incremental route.
 
 ``layout.png`` is the final layout of R10, from the flow's final report.
 ``place.png`` is the placement density of R6, with the macros, the
