@@ -82,6 +82,7 @@ export MAX_ROUTING_LAYER = M7
 # Clock nets take M4 to M7. M4 and M5 differ by about 5% in resistance, so the tree
 # stage estimates clock wires with M5 alone.
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_margin.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
