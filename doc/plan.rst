@@ -586,7 +586,7 @@ M5       0.12             0.768           vertical    over each tag macro, tying
 * M8 and M9 carry no signals, so their straps are dense. With M7, M8 and M9
   all at 21.6 um, run R10 measured 5.66% drop on VDD and 5.43% on VSS. On
   the same layout with only the grid redrawn as in the table, sign-off's IR
-  check gives 1.61% on VDD and 2.08% on VSS (run record Grid and ECO trials
+  check gives 1.62% on VDD and 2.12% on VSS (run record Grid and ECO trials
   on R10; a trial, not a layout run).
 * The tag macros are 5.5 um wide. Sign-off puts a macro's current on one
   node of its rails, and with the 4 um pitch each tag macro had one strap
@@ -594,6 +594,11 @@ M5       0.12             0.768           vertical    over each tag macro, tying
   their own grid with M5 straps every 0.768 um.
 * The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
   0.114 um, because the default via arrays break the V6 and V8 spacing rules.
+* The M1 and M2 rails are joined by a via every 1 um. The default array of
+  a via every 0.06 um gave 4.3 million vias, which the detailed router keeps
+  in every region it works on. With the sparse vias its memory at a fifth of
+  the first pass fell from 24 GB to 14 GB on R10's global route, and the
+  sign-off IR drop rose by 0.04% of VSS.
 * The M5 straps over a macro stay 1 um clear of its edges, where its M4 rails
   end.
 * The platform gives M8 and M9 no resistance, which stops the flow's grid

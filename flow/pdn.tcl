@@ -19,7 +19,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 4.6
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
+# The rails of M1 and M2 lie on top of each other, and the default array puts a via
+# about every 0.06 um along them, 4.3 million in all. With one every 1 um the router
+# held 14 GB instead of 24 GB at a fifth of its first pass on R10.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {1.0 1.0}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Default via arrays break the V6 and V8 spacing rules, so their cuts are spread.

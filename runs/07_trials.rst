@@ -27,14 +27,16 @@ The feed points did not move. ``flow/power_sources.py`` on the redrawn
 floorplan database writes the same 40 points per rail, because the old strap
 positions are a subset of the new ones.
 
-=====  ==================  ==================
-Rail   R10 grid            Trial grid
-=====  ==================  ==================
-VDD    5.66% (39.6 mV)     1.61% (11.3 mV)
-VSS    5.43% (38.0 mV)     2.08% (14.5 mV)
-=====  ==================  ==================
+=====  ==================  ==================  =========================
+Rail   R10 grid            Trial grid          Trial grid, M1-M2 vias
+                                               every 1 um
+=====  ==================  ==================  =========================
+VDD    5.66% (39.6 mV)     1.61% (11.3 mV)     1.62% (11.3 mV)
+VSS    5.43% (38.0 mV)     2.08% (14.5 mV)     2.12% (14.8 mV)
+=====  ==================  ==================  =========================
 
-Both worst points of the trial are tag macro nodes. Earlier trials with the
+Both worst points of the second column are tag macro nodes. In the third,
+the VSS worst point moves to the clock leaf buffer ``clkbuf_leaf_11_clk``. Earlier trials with the
 analysis script that the sign-off run writes showed which part of the grid
 matters. Denser M8 and M9 alone took the VDD average from 12.4 to 4.3 mV, and
 the M7 straps at 10.8 um then took the worst point from 3.76% to 2.13%. Denser
@@ -68,3 +70,27 @@ iteration still visits every region of the core, and its memory grew as in a
 full route, to 18 GB at 10% and 25 GB soon after on 3 threads. The trial was
 stopped there to keep memory for the layout run beside it. No routed ECO
 result exists, and the guide clearing is not part of the ECO stage.
+
+Vias between the M1 and M2 rails
+--------------------------------
+
+The router's region query of R10 held 4,320,185 V1 shapes, nearly all of them
+the default via array between the M1 and M2 rails (a via about every 0.06 um).
+We redrew the grid of R10's global-route database with the grid script of
+commit 4d9cd2d and a cut pitch of 1 um on that connection, added the fill as
+the flow does, and started the stock detailed route on 3 threads. The region
+query then held 272,734 V1 shapes. The trial was stopped at 20% of the first
+pass, before the layout run beside it reached its own detailed route.
+
+=========================  ==================  ==================
+First pass                 R10 (10 threads)    Trial (3 threads)
+=========================  ==================  ==================
+Memory at 10%              15.3 GB             8.5 GB
+Memory at 20%              24.2 GB             14.0 GB
+Time to 20%                4 min 49 s          17 min 26 s
+=========================  ==================  ==================
+
+The thread counts differ. The ECO trial above, also on 3 threads with the dense
+vias, held 18 GB at 10%. The sign-off IR figures of the third column of the
+table above include the sparse vias. Their DRC and the router's full run are
+not known until a layout run builds them.
