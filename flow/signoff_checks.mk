@@ -17,7 +17,7 @@ LAYOUT_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_BAD      = $(LAYOUT_OUT)/bad
 
 .PHONY: layout-checks check-clocks check-vt check-eco check-floorplan-final
-.PHONY: check-clocks-bad check-vt-bad check-eco-bad check-floorplan-bad layout-checks-selftest
+.PHONY: check-clocks-bad check-vt-bad check-eco-bad check-floorplan-bad route-check-bad layout-checks-selftest
 
 # Every check runs even when one before it fails.
 layout-checks:
@@ -128,6 +128,14 @@ check-floorplan-bad:
 	    CHECK_ODB=$(LAYOUT_BAD)/pins.odb CHECK_FLOORPLAN_ODB=$(LAYOUT_BAD)/outline.odb \
 	    NORTH_PINS=$(LAYOUT_BAD)/north_pins.txt
 
+# The router's report here holds one marker, which must stop the flow.
+route-check-bad:
+	mkdir -p $(LAYOUT_BAD)
+	printf 'violation type: Short\n    srcs: net_a net_b\n    bbox = ( 1, 1 ) - ( 2, 2 ) on Layer M2\n' \
+	    >$(LAYOUT_BAD)/route_drc.rpt
+	DRC_REPORT=$(LAYOUT_BAD)/route_drc.rpt REPORTS_DIR=$(LAYOUT_BAD) \
+	    openroad -no_init -no_splash -exit $(LAYOUT_SOURCE)/route_check.tcl
+
 # Every -bad target must fail, and with the message of its own fault.
 layout-checks-selftest:
 	mkdir -p $(LAYOUT_BAD)
@@ -146,4 +154,5 @@ layout-checks-selftest:
 	expect check-floorplan-bad "FLOORPLAN FAIL: utilization" "FLOORPLAN FAIL: aspect" \
 	    "FLOORPLAN FAIL: port irq is on neither" "FLOORPLAN FAIL: north pin 1 is m_axi_awid\[1\], the order file has m_axi_awid\[2\]"; \
 	expect check-clocks-bad "over the clock-path transition limit" "mean insertion delays of clk and clk_reg differ"; \
+	expect route-check-bad "detailed routing left 1 violations"; \
 	echo "SELFTEST PASS"
