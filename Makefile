@@ -13,7 +13,7 @@ all: test
 
 # CI
 .PHONY: test-function
-test: test-function model-check ci-place
+test: test-function model-check proofs ci-place
 
 test-function:
 	signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function

@@ -90,14 +90,14 @@ Number  Draw     Change                                           Why the ports 
 24      all      ``hmb_client_port.sv:304``, port 0, bit 2 of     The bit says that slot 2 is older than itself,
                  slot 2's age mask stuck at 0                     and it is never set: a slot is allocated only
                                                                   when it is free, so ``in_use`` leaves it out.
-                                                                  A PDR proof of the client port alone with free
-                                                                  inputs (``abc pdr``) shows ``older[s][s]``
-                                                                  stays 0. The same proof fails at step 7 when
-                                                                  the port may accept while full.
+                                                                  ``make proof-older`` proves that
+                                                                  ``older[s][s]`` stays 0 in every slot.
 29      all      ``hmb_tag_pipe.sv:268``, entry field of a hit    The port stores the entry of every result but
                  result inverted                                  reads it only in the wait state, which is
                                                                   entered only on a wait result, and that result
-                                                                  stores its own entry.
+                                                                  stores its own entry. ``make proof-entry``
+                                                                  proves that the entry of a result other than
+                                                                  wait never reaches the port's outputs.
 95      control  ``hmb_miss_ctrl.sv:590``, reset of ``wake``      During reset the wake is recomputed from
                  stuck                                            registers that the same reset clears, and the
                                                                   slots it would wake are cleared too.
@@ -109,7 +109,33 @@ Number  Draw     Change                                           Why the ports 
                  stuck on                                         after an edge with the enable on.
 ======  =======  ===============================================  ===============================================
 
-The proof for mutant 24 was run by hand from a build folder and is not kept
-in the repository. The all-modules draw now clears its bar, so the
-``hmb_engine:mutants:all`` row of the pending list is obsolete, and the
-sign-off run fails on that row alone until it is removed.
+The proofs for mutants 24 and 29 are kept in ``verif/formal`` and run by
+``make proofs``, which is part of ``make verif``. Each reads a copy of the
+client port RTL with its check added before the last ``endmodule``, for port
+0 at the ``QUEUE_DEPTH`` of the flow (4), and each was seen to fail on a bad
+input:
+
+* ``proof-older`` runs ``abc pdr`` on the port alone with free inputs and no
+  assumption, and proves that no slot counts itself as older from the first
+  reset on (PASS in under 10 s). ``proof-older-bad`` makes the same proof on a
+  copy whose ``accept_ready`` omits the full check. It fails at step 7: four
+  accepts fill the port, and a fifth takes slot 0 while it is in use.
+* ``proof-entry`` is a miter of two ports whose inputs are equal except the
+  entry of results other than wait. Every output must match, ``rsp_rdata``
+  only while ``rsp_valid`` is high. It assumes that a result names only a slot
+  of the port that is in flight, which holds because the tag pipe returns one
+  result for every grant, one cycle after it. The proof is a k-induction
+  (smtbmc with Yices, PASS in 15 s, and by hand with z3 in 8 minutes), with a
+  lemma that every register of the two copies matches except storage that the
+  slot state does not read. The clock gate is the project's wrapper with the
+  cell model of the testbench. ``proof-entry-bad`` lets the entries of wait
+  results differ too and fails at step 9 (steps count both phases of ``clk``,
+  so this is the fifth rising edge). There a wait result matches a failing
+  fill completion in one copy only, which ends that slot with an error while
+  the other copy keeps it waiting.
+
+That the result entry feeds only the four client ports is read from
+``hmb_engine.sv`` and ``hmb_tag_pipe.sv``, not proven. The all-modules draw
+now clears its bar, so the ``hmb_engine:mutants:all`` row of the pending list
+is obsolete, and the sign-off run fails on that row alone until it is
+removed.

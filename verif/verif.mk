@@ -11,7 +11,7 @@ SCAN_NETLIST   ?= $(VERIF_RESULTS)/6_final.v
 
 .PHONY: verif scan-shift scan-shift-cut scan-shift-swap reset-x reset-x-unreset
 
-verif: scan-shift reset-x
+verif: scan-shift reset-x proofs
 
 # scan-shift-cut and scan-shift-swap must fail: one ties an SI pin low, the other
 # exchanges two flops on a chain.
@@ -57,3 +57,63 @@ endif
 	    status=$$?; grep "^RESET X" $(VERIF_DIR)/reset/$@.log; \
 	    test $$status -eq 0 && tail -2 $(VERIF_DIR)/reset/$@.log | grep -q "^RESET X PASS" \
 	    || (echo "RESET X FAIL: see $(VERIF_DIR)/reset/$@.log"; exit 1)
+
+# FORMAL PROOFS
+# Each proof reads a copy of the client port RTL with its check inserted before the last
+# endmodule, so it always follows the RTL, at the QUEUE_DEPTH that the flow builds.
+# proof-older-bad and proof-entry-bad make the same proof on a broken input and succeed
+# only when sby finds the counterexample. A time-out or an error fails every target.
+FORMAL_SOURCE      := $(VERIF_SOURCE)/formal
+FORMAL_DIR         := $(VERIF_DIR)/formal
+FORMAL_PORT        := $(VERIF_ROOT)/rtl/hmb_client_port.sv
+FORMAL_GATE        := $(VERIF_ROOT)/rtl/hmb_clock_gate.sv $(VERIF_ROOT)/tb/models/ICGx1_ASAP7_75t_R.v
+FORMAL_QUEUE_DEPTH := $(shell sed -n 's/^export VERILOG_TOP_PARAMS *=.*QUEUE_DEPTH  *\([0-9][0-9]*\).*/\1/p' $(VERIF_ROOT)/flow/config.mk)
+FORMAL_TASK         = $(if $(filter %-bad,$@),bad,prove)
+
+define formal-setup
+test -n "$(FORMAL_QUEUE_DEPTH)" || (echo "PROOF FAIL: no QUEUE_DEPTH in VERILOG_TOP_PARAMS of flow/config.mk"; exit 1)
+mkdir -p $(FORMAL_DIR)/$@
+echo "-G QUEUE_DEPTH=$(FORMAL_QUEUE_DEPTH)" > $(FORMAL_DIR)/$@/parameters.f
+cp $(FORMAL_GATE) $(FORMAL_DIR)/$@/
+endef
+
+define formal-run
+cd $(FORMAL_DIR)/$@ && timeout 900 sby -f $(FORMAL_PROOF).sby $(FORMAL_TASK) > sby.log 2>&1; \
+    status=$$?; grep "summary\|DONE" $(FORMAL_DIR)/$@/sby.log; \
+    if [ $(FORMAL_TASK) = prove ]; then \
+        test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" $(FORMAL_DIR)/$@/sby.log \
+        && echo "PROOF PASS: $@" \
+        || (echo "PROOF FAIL: $@ is not proven, see $(FORMAL_DIR)/$@/sby.log"; exit 1); \
+    else \
+        test $$status -eq 2 && grep -q "DONE (FAIL, rc=2)" $(FORMAL_DIR)/$@/sby.log \
+        && grep -q "failed assertion" $(FORMAL_DIR)/$@/sby.log \
+        && echo "PROOF PASS: $@ found the counterexample" \
+        || (echo "PROOF FAIL: $@ found no counterexample, see $(FORMAL_DIR)/$@/sby.log"; exit 1); \
+    fi
+endef
+
+.PHONY: proofs proof-older proof-older-bad proof-entry proof-entry-bad
+
+proofs: proof-older proof-entry
+
+# No slot of a port counts itself as older (mutant 24 of the all-modules draw). The bad
+# copy of the port accepts while every slot is in use.
+proof-older proof-older-bad: FORMAL_PROOF = older
+proof-older:                 OLDER_COPY = port.sv
+proof-older-bad:             OLDER_COPY = port_bad.sv --replace "accept_en & (used_next != COUNT_BITS'(QUEUE_DEPTH))" accept_en
+
+proof-older proof-older-bad:
+	$(formal-setup)
+	cp $(FORMAL_SOURCE)/older.sby $(FORMAL_SOURCE)/older_top.sv $(FORMAL_DIR)/$@/
+	python3 $(FORMAL_SOURCE)/insert_check.py $(FORMAL_PORT) $(FORMAL_SOURCE)/older_check.svh $(FORMAL_DIR)/$@/$(OLDER_COPY)
+	$(formal-run)
+
+# The entry of a result other than wait never reaches the outputs of a port (mutant 29).
+# The bad miter lets the entries differ on wait results too.
+proof-entry proof-entry-bad: FORMAL_PROOF = entry
+
+proof-entry proof-entry-bad:
+	$(formal-setup)
+	cp $(FORMAL_SOURCE)/entry.sby $(FORMAL_SOURCE)/entry_miter.sv $(FORMAL_DIR)/$@/
+	python3 $(FORMAL_SOURCE)/insert_check.py $(FORMAL_PORT) $(FORMAL_SOURCE)/entry_check.svh $(FORMAL_DIR)/$@/port.sv
+	$(formal-run)

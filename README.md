@@ -93,7 +93,7 @@ Open:
 | `tests/cases/` | inputs for the reference model, CRC vectors |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree and routing scripts on OpenROAD-flow-scripts, and the layout checks |
-| `verif/` | scan shift simulation of the final netlist, four-state reset simulation |
+| `verif/` | scan shift simulation of the final netlist, four-state reset simulation, formal proofs on the client port |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, design review |
 | `runs/` | run table, run records, layout picture and report excerpts |
@@ -102,7 +102,7 @@ Open:
 
 The project needs the `signoff` command (version 1.6d), which is the
 project's sign-off: only its SIGNOFF PASS signs the design off. It also needs
-Verilator 5, Icarus Verilog 12 or later, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in
+Verilator 5, Icarus Verilog 12 or later, Yosys with read_slang, SymbiYosys with Yices 2, OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME` and its ASAP7 platform, KLayout, Python 3.11, and rumur for the
 Murphi models.
 
@@ -110,13 +110,14 @@ Murphi models.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: all bench runs, signoff's lock, design, bench, coverage and mutant checks, the reference model's cases, synthesis through global placement with its checks, and `signoff run --early` on the placed database (about 45 minutes on 8 cores) |
+| `make test` | the CI test: all bench runs, signoff's lock, design, bench, coverage and mutant checks, the reference model's cases, the two formal proofs, synthesis through global placement with its checks, and `signoff run --early` on the placed database (about 45 minutes on 8 cores) |
 | `make sim TEST=workload` | one testbench run |
 | `make model` | both Murphi models (outside CI) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/flow`, each stage restarting from the first whose inputs changed |
 | `make eco` | the ECO stage on the routed database: repairs, incremental route and a new final database in `build/flow` variant `eco` |
 | `make signoff` | the flow to GDS, the full `signoff run`, then `make verif` and `make layout-checks` (outside CI) |
-| `make verif` | scan shift simulation of the final netlist and the four-state reset simulation |
+| `make verif` | scan shift simulation of the final netlist, the four-state reset simulation and `make proofs` |
+| `make proofs` | the two proofs behind mutant survivors 24 and 29 (about 25 s); `make proof-older-bad` and `make proof-entry-bad` must find their counterexamples |
 | `make layout-checks` | clock insertion and skew per corner, SLVT share, ECO spares, and outline and pins on the final database |
 | `make layout-checks-selftest` | feeds each layout check a damaged input, which must fail |
 
