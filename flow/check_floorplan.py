@@ -204,8 +204,10 @@ def check_pins(block):
 
 
 # SCAN CHAINS
+# The walk is bounded only to stop on a loop. Run R11 had clock paths deeper than
+# 20 cells (tree levels, long-wire buffers and the clk_reg delay chain).
 def clock_port(iterm):
-    for _ in range(20):
+    for _ in range(200):
         net = iterm.getNet()
         if net is None:
             return None
@@ -218,7 +220,7 @@ def clock_port(iterm):
         iterm = inst.findITerm("CLK") or inst.findITerm("A")
         if iterm is None:
             return None
-    return None
+    return "deeper than 200 cells"
 
 
 # The SI pins and ports that a net reaches, past buffers and inverters that the

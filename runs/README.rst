@@ -11,7 +11,8 @@ the typical-only SRAM views, so every slack is an estimate. Up to placement
 the hold column shows what the tree stage starts from. From the tree on, hold
 is the worst of SS and FF. R7 is a trial of the stock tree stage, whose hold
 repair was stopped unfinished, and R8 a trial of the project's tree stage on
-the R6 placement. R10 is one ``make signoff`` from an empty build folder.
+the R6 placement. R10 is one ``make signoff`` from an empty build folder, and R11 one that
+was restarted twice (its record gives the commits).
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -33,6 +34,9 @@ R9   (same run, extracted)                 final            -52.3     -2,149    
 R10  chains by clock gate, gated           global route     -2.7      -2.7      +20.0      0         n/a    8,632
      ``scan_out``, 20% slew margin
 R10  (same run, extracted)                 final            -47.8     -2,709    -7.5       0         0      8,632
+R11  ``-nordff``, buffered ``scan_out``,   global route     -14.0     -27.7     +15.3      0         n/a    8,678
+     long clock wires buffered
+R11  (same run, extracted)                 final            -36.6     -230      +0.4       0         0      8,678
 ===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -46,8 +50,9 @@ The records are:
   synthesis with ``-nordff``.
 * Grid and ECO trials on R10: the denser supply grid and the ECO stage's
   incremental route.
+* Sign-off, run R11 (R11).
 
-``layout.png`` is the final layout of R10, from the flow's final report.
+``layout.png`` is the final layout of R11, from the flow's final report.
 ``place.png`` is the placement density of R6, with the macros, the
 channel-mouth blockages and the tag pair at the centre, and
 ``congestion.png`` the global route usage of R6.
