@@ -68,6 +68,14 @@ min = 125
 figure = "bench_writeback_lines_per_kcycle"
 min = 125
 
+# OUTLINE
+# Fixed at RTL freeze: a die of 336.96 x 211.41 um (1.59:1), whose core holds the
+# freeze netlist, its taps and the macros at 46% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 71230
+max = 71240
+
 # MACRO POWER FOR IR DROP
 [power]
 macro_mw.fakeram_256x128 = 2.0
