@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=chip_reset",
       "+test=crossing",
-      "+test=review"
+      "+test=review",
+      "+test=starve +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reading it against the requirements and
+The plan was reviewed by reading it against the requirements and
 working concrete cases through it. The table below keeps each fault that
 held, its severity, the fix that the specification now carries, and the
 testbench run or model that covers it. Runs are named by their plusargs.
@@ -70,3 +70,152 @@ Second review
      has no defined outcome, and the next fill can             response, the error is counted and the          host keeps the old line, next fill
      return a stale mapping as good.                           interrupt raised.                               fails its check
 ===  =============================================  ========  ==============================================  =====================================
+
+Forward progress
+----------------
+
+The wait of a parked request was reviewed against the wake and replay rules,
+and a directed test was written to starve one request.
+
+===  =============================================  ========  ==============================================  =====================================
+#    Failing case                                   Severity  Fix                                             Covered by
+===  =============================================  ========  ==============================================  =====================================
+1    Five lines of one set from four ports, with a  high      Slots woken by their own fill are granted       ``test=starve``: 5 to 12 lines of one
+     4-cycle host answering newest first. Each                 ahead of parked slots, and a port whose         set from every port, short, long and
+     wake releases the fill's waiters and every                parked replay parks again holds the replay      random host latency, in-order,
+     parked slot in one class; a parked miss takes             priority until one passes T. The wait is        reversed and random response order;
+     the freshly filled way as its victim, and the             bounded in the design decisions.                fails a wait over the bound. Seeds 1
+     waiters miss again. No port gets a response                                                               to 3 failed at 790 cycles before the
+     for 20,000 cycles.                                                                                        fix.
+===  =============================================  ========  ==============================================  =====================================
+
+Review of the B0 changes
+------------------------
+
+The B0 changes of the specification and the ``FIRST_FAIL`` register of the
+interface specification were reviewed by reading. Each case was worked cycle
+by cycle against the A0 arbiter, client ports, register block and fill
+completion, and the requirements' wording of both ECOs was compared with the
+text. The read spacing and the ``POISON_COUNT`` edges were also checked in a
+short simulation of the A0 register block. No B0 RTL exists yet, so nothing
+was simulated on B0, and the models were not run. Rows 1 to 4 and 8 are fixed
+in the specification and the interface specification as they now stand.
+Rows 5 to 7 are recorded with the fix that we propose.
+
+===  =============================================  ========  ==============================================  =====================================
+#    Failing case                                   Severity  Fix                                             Covered by
+===  =============================================  ========  ==============================================  =====================================
+1    At the T edge of a poison completion the       medium    The capture is enabled only while the           B0 directed test 16: core reset first
+     synchronized core reset is first asserted.               synchronized core reset is inactive. The reset  seen at T, in both phases
+     The A-stage register still holds the                     table of the first-failure capture now says
+     completion at that edge, so a capture enabled            so.
+     by the completion's error flag alone records
+     the line, while the slots, the fill table and
+     the poison event are cleared. The text gave
+     the fill-table clear as the reason that
+     nothing is captured, and that clear does not
+     stop it.
+2    Directed test 1 expected port 0's read at      medium    Test 1 runs once with the pointer on each port  B0 directed test 1, and the assertion
+     grant 9 whatever the replay pointer. With                and expects grant 10 with the pointer on        of test 6
+     four replays on each of ports 1 to 3 and the             port 1.
+     pointer on port 1, grants 1 to 8 go to
+     ports 1 and 2, so port 3 has also lost eight
+     times, comes first, and takes grant 9. Port 0
+     takes grant 10. The rules are right, and only
+     the expected result was wrong.
+3    No directed test put a reset inside a          medium    Tests 17 and 18 added: each reset at its        B0 directed tests 17 and 18
+     ``FIRST_FAIL`` clear or read, although the               minimum length, first seen in each cycle of a
+     text says that a core reset lets both                    clear and of a read, then a read at the first
+     complete and a register reset abandons them.             ``ARREADY``.
+     Each reset must be tested at its minimum
+     length in each cycle of a transfer between
+     the clocks, with an access just after it
+     ends.
+4    Directed test 7 asked for reads with           low       The two reads of test 7 are in separate runs,   B0 directed test 7
+     ``RVALID`` at T and at T + 2 in one run. The             and the test gives the spacing.
+     register slave takes one read at a time (AR
+     handshake, ``RVALID``, then ``ARREADY``
+     again), so ``RVALID`` rises at most every 6
+     clk edges, as a short simulation of the A0
+     register block with ``ARVALID`` held high
+     showed.
+5    The capture follows the poison completions,    low       Not changed in the text. Proposed:              Proposed B0 directed test: the two
+     which go lowest fill-table entry first, not              ``FIRST_FAIL`` holds the first poison           failures of the case, expecting the
+     the failed checks. The third check of entry 5            completion, lowest entry first when several     line of entry 2 with ``OVERFLOW`` set
+     fails at cycle c and that of entry 2 at                  are ready, as ``POISON_COUNT``, the interrupt
+     c + 2. A passing completion of entry 0 is                and ``rsp_error`` do, and the text states this
+     granted at c + 1, and at c + 3 both poison               as its reading of the requirement. A capture
+     completions are ready, so the line of entry 2            at the failed check would instead keep lines
+     is captured and entry 5 sets ``OVERFLOW``.               that a core reset then stops from being
+     The requirement asks for the first line to               poisoned.
+     fail its final re-read.
+6    The requirement says that a port which loses   low       Not changed in the text. Proposed: one          B0 directed test 4
+     eight times in a row wins the next grant. The            sentence in the starvation cap that reads the
+     text counts only client grants to other ports            requirement's grant as a client grant, because
+     as losses and forces the next client grant,              tag updates, the empty slot and the hold-back
+     so a tag update or poison completion that is             keep their A0 timing.
+     ready in that cycle still goes first. That
+     narrows the requirement's wording, and the
+     text does not say that it does.
+7    The pipeline model that the text cites for B0  low       Not changed, because the rule is in the model.  ``make model`` (pipeline B0) and
+     counts a loss on any grant, a tag update                 Proposed: the model counts a loss only on a     ``make model-mutants``
+     included, while the text and test 4 count                lookup grant to another port, and the B0 model
+     only a client grant to another port. In the              run and the mutant ``pipe_eco1_order`` are
+     model a tag update alone makes a port                    repeated.
+     pending, so the model checks a loss rule
+     other than the specified one.
+8    The interface left three points to guess. "A   low       The interface now says that every later         B0 directed test 9 (the captured line
+     later poisoned line sets ``OVERFLOW``" reads             poisoning, of the same line or another, sets    fails again) and test 13
+     as another line, though the same line failing            ``OVERFLOW``, that bits [29:13] read 0, and
+     again also sets it, which is the usual case              that ``LINE`` is the line of the waiting
+     because a poisoned line stays poisoned. Bits             requests.
+     [29:13] were not given. ``LINE`` was defined
+     by the requests that get ``rsp_error``, and
+     none do after a core reset first seen at
+     T + 1.
+===  =============================================  ========  ==============================================  =====================================
+
+These cases were worked through as well. Where they hold, no row was made.
+
+==================================================  ============================================================
+Case                                                Outcome
+==================================================  ============================================================
+Capture and clear at one edge: T at a ``clk_reg``   Holds. The capture follows the clear at T, and the clear at
+edge with ``BVALID`` at T, and T between edges      T + 1 removes the capture.
+with ``BVALID`` at T + 1
+A read at the capture edge and the first read that  Holds. ``RVALID`` at T returns the old value, and the first
+returns the capture, in both phases                 return is at T + 2 or T + 1.
+``POISON_COUNT`` and ``IRQ_STATUS.POISON`` edges    Holds at T + 4 and T + 5, also in the simulation of the A0
+for a failure in each phase                         register block.
+Core reset alone first seen at T - 1, T + 1 and     Holds. Only a reset first seen at T fails (row 1).
+T + 2 in both phases, after a capture, and during
+a clear or read
+Register reset alone with failures from four        Holds. ``FIRST_FAIL`` and ``POISON_COUNT`` keep the same
+``clk_reg`` edges before it to one edge after it,   failures.
+including the edge after release at which the core
+side still takes every edge as shared
+Both resets together                                Holds.
+Exactly seven and exactly eight losses, with tag    Holds. Only client grants count.
+updates, empty slots and hold-backs between them
+Forced new request in a replay round, and the       Holds. Only the port changes, and the pointers move as for a
+pointers after it                                   normal grant.
+Two ports pending at once, in a replay round and    Holds. The expected result of test 1 did not (row 2).
+in a new-request round, and the bound of 11 grants
+to other ports (8 before the win is pending, 3
+after)
+Port held back by the same-line rule, and a forced  Holds. The slot choice and the empty slot are those of A0.
+write followed by its empty slot
+Tag update or poison completion ready while a win   Holds.
+is pending, and at most eight completions between
+two client grants
+A port that stops requesting without a grant        Cannot occur in A0, because a candidate stays eligible until
+                                                    it is granted or the core is reset, so the restart only acts
+                                                    at a grant.
+Loss counts through a core reset and a register     Holds.
+reset
+``FIRST_FAIL`` in A0, the reset value, write        Holds. A0 reads 0 and ignores writes, and every access gets
+strobes and the AXI4-Lite response                  OKAY.
+Requirement wording of the first-failure            Holds apart from row 5. ``VALID`` is needed because line 0
+capture: 13-bit line, sticky overflow, about 40     is a legal index, and 15 flops with about 30 gates match the
+gates                                               estimate.
+==================================================  ============================================================

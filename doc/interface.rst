@@ -148,8 +148,9 @@ Offset  Register              Access  Reset     Fields
 0x01C   ``CHECK_FAIL_COUNT``  RO/C    0         [15:0] failed fill checks
 0x020   ``WB_ERROR_COUNT``    RO/C    0         [15:0] write-back error
                                                 responses
-0x028   ``FIRST_FAIL``        RO      0         reserved for first-failure
-                                                capture; reads 0
+0x028   ``FIRST_FAIL``        RO/C    0         B0: [31] ``VALID``; [30]
+                                                ``OVERFLOW``; [12:0]
+                                                ``LINE``. A0: reads 0
 ======  ====================  ======  ========  ===============================
 
 * Address bits [1:0] are ignored. Writes honour ``s_axil_wstrb``. A write
@@ -162,6 +163,17 @@ Offset  Register              Access  Reset     Fields
   idle, otherwise ignored.
 * A counter (RO/C) saturates at 0xFFFF. A write of any value to its address
   clears it. An event at the same edge as the clear is counted after it.
+* ``FIRST_FAIL`` is added in the B0 stepping and reads 0 in A0. It holds
+  the first line poisoned since it was last cleared. ``LINE`` takes the line
+  index (``req_addr[16:4]`` of the requests that wait on the line) and
+  ``VALID`` is set. Every later poisoning, of the same line or another, sets
+  ``OVERFLOW`` and leaves ``LINE`` as it is. Bits [29:13] read 0. A write
+  with any strobe set clears all three fields. A line poisoned at the same
+  edge as the clear is captured after it.
+* A clear of ``FIRST_FAIL`` takes effect at the ``clk_reg`` edge at which
+  ``BVALID`` rises. A read returns the value from before any capture or
+  clear at the edge at which ``RVALID`` rises. A core reset alone leaves the
+  register as it is.
 * ``STATUS.INIT_DONE`` is set when an initialization ends and cleared when
   the next one starts or the core is reset. A register reset alone keeps it. ``STATUS`` fields follow the
   core with a delay of up to two ``clk_reg`` cycles.

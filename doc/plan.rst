@@ -82,9 +82,10 @@ A      1      arbitration; set index captured by both tag macros
 T      2      tag compare, fill-table and write-back match, allocation on a
               miss, pseudo-LRU and dirty update; result registered
 D      3      address and chip enable captured by the one data macro
-R      4      read data selected (half, word, 4:1 pair mux) and registered;
-              a write merges its masked bytes and the macro captures the
-              merged half at this edge
+R      4      read data selected (AND-OR over the eight macros) and
+              registered; a write merges its masked bytes and the macro
+              captures the merged half at this edge. Each macro has its own
+              write-owner and word-select registers, decoded at D
 O      5      entry written into the slot's response storage, and into the
               port's output register when the slot is the oldest
 =====  =====  ==============================================================
@@ -97,14 +98,21 @@ The arbiter grants one operation per cycle, in this order of priority:
 
 1. a fill-table entry that is ready to complete (tag update, or poison
    completion, which takes a grant but writes no tag);
-2. a slot waiting for replay, round-robin over ports, oldest slot first;
-3. a new request, round-robin over ports, oldest slot first;
-4. during a drain, a walk operation that looks up one set and way.
+2. a slot woken by the completion of its own fill, round-robin over ports,
+   oldest slot first;
+3. any other slot waiting for replay, round-robin over ports, oldest slot
+   first;
+4. a new request, round-robin over ports, oldest slot first;
+5. during a drain, a walk operation that looks up one set and way.
 
 Replays and new requests have round-robin pointers of their own. The new
-request pointer moves to the port after the one granted. The replay pointer
-moves one port on every wake, so that replays released together do not
-always start at the same port.
+request pointer moves to the port after the one granted. A slot woken by its
+own fill hits, so it goes ahead of the parked slots, which could otherwise
+take the freshly filled way as their victim. The first port whose parked
+replay parks again holds the replay priority: the replay round starts at
+that port until one of its parked replays passes T without parking, and the
+replay pointer then moves to the next port. With no holder the round starts
+at the replay pointer.
 
 The cycle after a write grant or a tag update grant is left empty. A write
 hit reads its macro at edge 3 and writes the merged half at edge 4, so with
@@ -657,28 +665,260 @@ Design decisions
 * Clock gates sit on every write-back buffer slot, every fill-table entry,
   and each entry's CRC accumulator and expected entry, as well as on each
   client port's response storage.
-* No bound on a request's wait is guaranteed. The testbench fails any
-  request that waits more than 4,000 cycles, and the longest wait seen in
-  the runs is 165 cycles.
-* Parked requests are retried on any freed resource, so with more than four
-  contended lines in one set across ports a set can thrash for a while. The
-  wake rule above makes this unlikely, and no run has shown it, but nothing
-  bounds it.
+* Parked requests are retried on any freed resource. With more than four
+  contended lines in one set across ports, a port's replays could be passed
+  over for good, and five lines of one set with a short host latency once
+  evicted every fill before its own waiters were looked up, so that no
+  response came at all. Slots woken by their own fill now go first, and the
+  replay priority stays with a port whose parked replay parks again (see
+  Hit pipeline).
+* With that rule a request is answered within (4 x ``QUEUE_DEPTH`` + 1)(L +
+  40) + W + 40 cycles when the host returns no errors, where L and W are the
+  longest host read and write latencies. A fill always serves the requests
+  that joined it, every release of a fill entry, way or tracker entry raises
+  a wake before a new request can see it, and a port gets the replay
+  priority after at most three others, so a parked request passes T within
+  4 x ``QUEUE_DEPTH`` releases that it can use. The 40 cycles allow for the
+  pipeline and the write-back of a dirty victim. This is an argument, not a
+  proof. The ``starve`` test of the testbench runs five to twelve lines of one
+  set from every port, with short, long and random host latency and in-order,
+  reversed and random response order, and fails a request that waits longer
+  than this bound.
 
 ECO provisions
 --------------
 
-The starvation cap (ECO1) adds a loss counter and a pending-win flop per port
-in the arbiter. A loss is a cycle in which the port has a slot that the
-same-line rule allows and another operation is granted. A cycle in which the
-port has no such slot clears the count, and a cycle with no grant leaves it
-unchanged. After exactly eight losses in a row the port wins the next grant
-that is not a tag update, the empty slot after a write or tag update, or a
-hold-back. The forced grant picks the slot by the normal rule (replays first,
-oldest first, same-line rule), because a forced grant of the oldest new
-request lets a read overtake the older write of its port in the pipeline
-model.
+The B0 stepping adds two functional ECOs to the routed A0 database, the
+starvation cap (ECO1) and the first-failure capture (ECO2). Each is a script
+on that database. Its RTL and testbench changes are patches that the build
+applies to a copy of the A0 sources, so A0 still builds from its own. An ECO
+adds or moves at most 300 cells, the clock tree and the placement of every
+other cell stay as they are, and new flops join existing clock leaves and
+scan chains.
 
-The first-failure capture (ECO2) adds a 13-bit line register and a sticky
-overflow bit, read at ``FIRST_FAIL`` (0x028), which A0 already decodes and
-reads as zero.
+A0 already has what the two ECOs need at their boundaries:
+
+* Each client port chooses its own candidate slot (replays first, oldest
+  first, same-line rule), and the arbiter only chooses the port, so ECO1
+  stays inside ``hmb_arbiter``.
+* ``FIRST_FAIL`` (0x028) is decoded by ``hmb_regs`` and reads zero.
+* At the T edge of a poison completion the tag pipeline already drives the
+  completion's error flag and line (its A-stage address) to the fill table.
+
+Both ECOs add only ``clk`` flops, which join the ``clk`` chains 0 to 6.
+
+B0 changes
+----------
+
+Starvation cap (ECO1)
+~~~~~~~~~~~~~~~~~~~~~
+
+In A0 a port can lose arbitration for as long as other ports keep replays
+coming, because every replay goes ahead of every new request. ECO1 bounds
+this. A port requests in a cycle in which it presents a candidate slot to
+the arbiter (``cand_valid``), which is a new request or a replay that the
+same-line rule lets through. A client grant is the grant of a port's
+candidate. Each port gets a 3-bit loss counter and a pending-win flop, which
+together hold the nine states from no loss to eight losses.
+
+* A loss is a cycle in which the port requests and another port gets the
+  client grant. A port that presents a new request loses to every replay of
+  another port, and a port that presents a replay loses to the replay that
+  the round-robin picks ahead of it.
+* A cycle without a client grant leaves the count as it is. Such a cycle
+  grants a tag update or poison completion, or nothing (the empty slot after
+  a write or tag update, or a hold-back for a waiting fill beat or victim
+  copy). A walk operation is granted only when no port requests.
+* The count restarts at zero in a cycle in which the port is granted, and in
+  every cycle in which it does not request. A port whose slots all wait on a
+  fill, are parked, or are held back by the same-line rule does not request,
+  so its count starts again when one of them becomes a replay.
+* The eighth loss in a row sets the pending win. The port then takes the
+  next client grant, whatever the replays and round-robin pointers of A0
+  would pick.
+* A core reset clears every count and pending win. A register reset leaves
+  them alone.
+
+The forced grant changes only which port is granted, in a cycle in which A0
+grants some port. The port's own rules still choose the slot, so accesses of
+one port to one line stay in request order while replays compete. A slot is
+not a candidate while an older slot of its port and line is unfinished (see
+Ordering), whichever port wins. The pipeline model checks B0 with a threshold
+of one loss (see Pipeline model in Protocol models), and its mutant that forces
+the port's oldest new request instead finds a read that passes the older
+write of its port.
+
+Passing over the replays of other ports does not disturb ordering, because
+accesses of different ports to one entry take effect in the order in which
+they pass T, and the order of replays is free. A replay that was passed over
+can find its freed entry taken by the forced request. It then parks again
+and is woken at the next free, like any parked slot.
+
+The pending win never takes a cycle in which a tag update or poison
+completion is ready, the empty slot after a write or tag update, or a
+hold-back. The tag word merge, the spacing between a write and the next read
+of its data macro, and the 7-cycle bound on a waiting fill beat or victim
+copy therefore hold as in A0, and no fill-table entry waits longer for its
+completion. Completions cannot hold a port back for long either. Only a
+client lookup allocates a fill-table entry, so at most eight completions
+come between two client grants.
+
+When several ports hold a pending win, they are granted in the round-robin
+order of that cycle, which starts at the port that holds the replay priority
+or at the replay pointer if any port presents a replay, and at the
+new-request pointer otherwise (see Hit pipeline). The pointers and the
+replay priority move as for an ordinary grant to the same port.
+
+A port that wins needs eight new losses before it is pending again, so while
+one port waits with its win pending, every other port takes at most one
+grant. A requesting port therefore sees at most eight client grants to other
+ports before its win is pending, and at most three more before its own. It
+is granted by the twelfth client grant from the first cycle in which it
+requests, or by the ninth when no other port is pending. Cycles without a
+client grant are not counted. A granted request can still park and replay,
+so ECO1 bounds the grants that a port waits for, not the time to its
+response, which the bound of the design decisions covers.
+
+ECO1 adds 16 flops and an estimated 50 gates next to the arbiter.
+
+First-failure capture (ECO2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A final failure is the failed check of a fill's third read, its second
+re-read (see Fill and check), either a CRC or sequence-tag mismatch or a
+beat whose ``RRESP`` was not OKAY. A failed check that is read again is not
+a final failure. The entry then asks for its poison completion, and the
+failure is captured at the completion's T edge. This is a ``clk`` edge, and
+the same edge at which the entry is freed and the poison event for
+``POISON_COUNT`` and ``IRQ_STATUS.POISON`` is raised. For a request that
+waits on the line while its port has no other response outstanding,
+``rsp_valid`` and ``rsp_error`` rise at the next ``clk`` edge, which lets
+the testbench place the T edge in either phase of ``clk_reg``. A core reset
+between the failed check and the completion clears the entry, and nothing
+is captured.
+
+The capture is the ``FIRST_FAIL`` register of the interface specification,
+held in 15 flops on ``clk`` in ``hmb_regs``. At a final failure with
+``VALID`` clear, ``LINE`` takes the line index in the window (``line[12:0]``)
+and ``VALID`` is set. With ``VALID`` already set, ``OVERFLOW`` is set and
+``LINE`` is kept. A poison completion is granted at most every other cycle,
+so two final failures never fall on one edge.
+
+The flops are written at the failure's own edge, so no failure is ever in
+flight between the clocks. ``clk_reg`` is divided from ``clk`` and every
+path between the two is timed (see Clocks), so the AXI4-Lite read data
+register on ``clk_reg`` samples the flops directly, on a path of one ``clk``
+period like the event counts of A0. A clear is a ``clk_reg`` write strobe.
+By the rule for such strobes it is taken on one ``clk`` edge only, the shared
+edge at which the write takes effect, which is the edge at which ``BVALID``
+rises. Holding the line in the core until a shared edge, as the counts are
+held, would cost another 13 flops and gain nothing.
+
+The clear, and what a read or clear at the capture's edge sees, are given
+with the register map of the interface specification. With T the failure's
+T edge, the phase of T then gives these edges:
+
+=========================  ==================================  ======================
+T                          First read that returns it          ``POISON_COUNT`` and
+                                                               ``IRQ_STATUS.POISON``
+=========================  ==================================  ======================
+a ``clk_reg`` edge         ``RVALID`` at T + 2. A read with    T + 4
+                           ``RVALID`` at T returns the old
+                           value, and a clear with ``BVALID``
+                           at T leaves the capture in place.
+between ``clk_reg`` edges  ``RVALID`` at T + 1. A clear with   T + 5
+                           ``BVALID`` at T + 1 removes it.
+=========================  ==================================  ======================
+
+In both phases the capture can be read before the same failure raises the
+interrupt, so an interrupt handler always finds it.
+
+=================  ===========================================================
+Reset              ``FIRST_FAIL``
+=================  ===========================================================
+``core_rst_n``     Kept. No failure is captured at an edge at which the
+alone              synchronized core reset is asserted. At the first such edge
+                   the completion is still in the A-stage register, so the
+                   capture is enabled only while the synchronized core reset
+                   is inactive. A clear or read in progress completes,
+                   since the shared edge comes from flops that no core reset
+                   touches. The core drops an event that it has not
+                   yet handed to the register block, so after a core reset
+                   first seen at T + 1, or at T + 2 when T is not a ``clk_reg``
+                   edge, ``FIRST_FAIL`` holds a failure that ``POISON_COUNT``
+                   never counts and that raises no interrupt.
+``reg_rst_n``      Cleared. The synchronized register reset acts as a clear at
+alone              every ``clk`` edge at which it is asserted, from the ``clk``
+                   edge before the first ``clk_reg`` edge that resets the
+                   register block to the last one. A failure at the last edge
+                   is captured after that clear, as at a write clear, and
+                   stays. ``POISON_COUNT`` keeps the same failures. A read or
+                   clear in progress is abandoned with its AXI4-Lite transfer.
+both together      Cleared. No failure is captured while the core is in reset.
+=================  ===========================================================
+
+ECO2 adds 15 flops and an estimated 30 gates, including the read mux input,
+next to the register block.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+These tests run on the B0 RTL and netlist. Grants are client grants, edges
+are ``clk`` edges, and T is the T edge of a final failure.
+
+==  ============================================  ============================================
+#   Case                                          Expected result
+==  ============================================  ============================================
+1   Port 0 presents one read while ports 1 to 3   Grants 1 to 8 go to replays, so seven losses
+    present four replays each (slots parked on a  do not force a grant. Port 0's read is grant
+    full fill table, then woken), once with the   9, or grant 10 with the pointer on port 1,
+    replay pointer on each port                   where port 3 has also lost eight times and
+                                                  comes first. The replays follow.
+2   As case 1, with port 0 holding a write to     The write is granted by grant 9. The read is
+    line X waiting for replay and a younger read  granted only after the write has passed T,
+    of X                                          and returns the written data.
+3   Ports 0 and 2 start to request in one cycle   Both are pending after grant 8. Grants 9 and
+    while ports 1 and 3 present replays for at    10 go to ports 0 and 2 in round-robin order
+    least 10 grants                               from the replay pointer.
+4   Port 0 pending in a cycle in which a tag      The tag update is granted first and the next
+    update is ready                               cycle is empty, with no loss counted. Port 0
+                                                  takes the following client grant.
+5   Core reset while port 0 is pending            Every count is zero after the reset, and
+                                                  grants follow the round-robin of A0.
+6   Every B0 run (testbench assertion)            No requesting port sees more than 11 client
+                                                  grants to other ports before its own.
+7   T at a ``clk_reg`` edge, no earlier capture,  The first read returns zero, the second
+    a read with ``RVALID`` at T, and in a second  ``VALID`` and ``LINE``. ``POISON_COUNT``
+    run one with ``RVALID`` at T + 2 (one read    counts the failure at T + 4.
+    takes three ``clk_reg`` cycles, so
+    ``RVALID`` rises at most every 6 edges)
+8   T between ``clk_reg`` edges, read with        The read returns ``VALID`` and ``LINE``.
+    ``RVALID`` at T + 1                           ``POISON_COUNT`` counts it at T + 5.
+9   Two more lines fail later, the first of them  ``OVERFLOW`` is set after the first of them,
+    the captured line again                       ``VALID`` and ``LINE`` are unchanged.
+10  After a capture with ``OVERFLOW`` set, a      The register holds ``VALID`` and the new
+    clear with ``BVALID`` at T, T at a            ``LINE`` with ``OVERFLOW`` clear. The read
+    ``clk_reg`` edge, read with ``RVALID`` at T   returns the value from before both.
+11  T between ``clk_reg`` edges, clear with       The register reads zero. ``POISON_COUNT``
+    ``BVALID`` at T + 1                           counts the failure.
+12  Write to ``FIRST_FAIL`` with no strobe set    Nothing changes.
+13  Core reset after a capture, and a core reset  ``FIRST_FAIL`` keeps the line in both. In
+    first seen at T + 1                           the second ``POISON_COUNT`` does not count
+                                                  it.
+14  Register reset alone after a capture, with    ``FIRST_FAIL`` reads zero, or holds the line
+    failures during the reset and at its last     that failed at the last edge with ``VALID``
+    edge                                          set. ``POISON_COUNT`` counts the same
+                                                  failures.
+15  Both resets after a capture                   ``FIRST_FAIL`` reads zero.
+16  Core reset first seen at T, in both phases    Nothing is captured. ``POISON_COUNT`` does
+    of ``clk_reg``                                not count the failure, and no request gets
+                                                  ``rsp_error``.
+17  Core reset of minimum length, first seen at   The clear takes effect at the ``BVALID``
+    each edge from the AW and W handshakes of a   edge, and the read returns the register as
+    ``FIRST_FAIL`` clear to ``BVALID``, and from  at its ``RVALID`` edge. Both transfers
+    the AR handshake to ``RVALID``, with a line   complete.
+    captured
+18  Register reset of minimum length, first seen  The transfer is abandoned. A read accepted
+    at each ``clk_reg`` edge of the transfers of  at the first ``ARREADY`` after the reset
+    case 17                                       returns zero.
+==  ============================================  ============================================

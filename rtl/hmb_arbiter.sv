@@ -6,6 +6,7 @@ module hmb_arbiter (
   // CLIENT CANDIDATES
   input  logic [3:0]       cand_valid,
   input  logic [3:0]       cand_replay,
+  input  logic [3:0]       cand_fill,
   input  logic [3:0][2:0]  cand_slot,
   input  logic [3:0]       cand_write,
   input  logic [3:0][16:0] cand_addr,
@@ -29,6 +30,9 @@ module hmb_arbiter (
 
   input  logic             hold,            // a fill beat or victim copy has waited too long
   input  logic             wake,
+  input  logic             res_valid,
+  input  logic [1:0]       res_port,
+  input  logic [1:0]       res_kind,
 
   // OPERATION INTO STAGE A
   output logic             op_valid,
@@ -60,16 +64,23 @@ module hmb_arbiter (
   logic       port_granted;
   logic [1:0] granted_port;
   logic [1:0] index;
+  logic       holder_valid;
+  logic [1:0] holder_port;
+  logic [1:0] parked_grant;                 // parked replay granted one and two cycles ago
+  logic       fill_round;
 
   // REQUEST VECTOR
-  // Every parked slot replays after a wake and the first one through takes
-  // the freed entry. The replay pointer moves one port per wake, so a round
-  // that grants all four ports still starts elsewhere next time.
+  // Slots woken by their own fill go first, because they hit. Every parked slot
+  // replays after a wake and the first one through takes the freed entry. A port
+  // whose parked replay parks again holds the replay priority until one of its
+  // parked replays passes T, and the priority then moves on round-robin. Without
+  // it five lines of one set could evict each other's fills for good.
   assign replay_request = cand_valid & cand_replay;
   assign new_request    = cand_valid & ~cand_replay;
   assign replay_round   = |replay_request;
-  assign request        = replay_round ? replay_request : new_request;
-  assign pointer        = replay_round ? replay_pointer : new_pointer;
+  assign fill_round     = |(cand_valid & cand_fill);
+  assign request        = fill_round ? (cand_valid & cand_fill) : replay_round ? replay_request : new_request;
+  assign pointer        = replay_round ? (holder_valid ? holder_port : replay_pointer) : new_pointer;
 
   // ROUND ROBIN FROM THE POINTER
   always_comb begin
@@ -121,12 +132,23 @@ module hmb_arbiter (
     if (!rst_n) begin
       new_pointer    <= 2'd0;
       replay_pointer <= 2'd0;
+      holder_valid   <= 1'b0;
+      holder_port    <= 2'd0;
+      parked_grant   <= 2'b0;
       empty_slot     <= 1'b0;
     end else begin
       if ((|grant) && !replay_round)
         new_pointer <= granted_port + 2'd1;
-      if (wake)
-        replay_pointer <= replay_pointer + 2'd1;
+      parked_grant <= {parked_grant[0], (|grant) && replay_round && !fill_round};
+      if (parked_grant[1] && res_valid) begin
+        if (res_kind[1] && !holder_valid) begin
+          holder_valid <= 1'b1;
+          holder_port  <= res_port;
+        end else if (!res_kind[1] && holder_valid && (holder_port == res_port)) begin
+          holder_valid   <= 1'b0;
+          replay_pointer <= holder_port + 2'd1;
+        end
+      end
       empty_slot <= complete_grant || (|grant && op_write);
     end
   end

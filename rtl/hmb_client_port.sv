@@ -29,6 +29,7 @@ module hmb_client_port #(
   // CANDIDATE AND GRANT
   output logic        cand_valid,
   output logic        cand_replay,
+  output logic        cand_fill,
   output logic [2:0]  cand_slot,
   output logic        cand_write,
   output logic [16:0] cand_addr,
@@ -92,6 +93,10 @@ module hmb_client_port #(
   logic [QUEUE_DEPTH-1:0] kept_depend [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] becomes_new;
   logic [QUEUE_DEPTH-1:0] becomes_replay;
+  logic [QUEUE_DEPTH-1:0] fill_to_replay;
+  logic [QUEUE_DEPTH-1:0] from_fill;
+  logic [QUEUE_DEPTH-1:0] eligible_fill;
+  logic [QUEUE_DEPTH-1:0] select_fill;
 
   // REQUEST AND RESPONSE STORAGE
   logic [QUEUE_DEPTH-1:0] slot_write;
@@ -282,6 +287,8 @@ module hmb_client_port #(
                         | ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind[1] == 1'b1) & wake)
                         | (fill_match[s] & ~fill_done_error)
                         | ((state[s] == SLOT_PARK) & wake);
+      fill_to_replay[s] = ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind == KIND_WAIT) & result_fill_match[s] & ~fill_done_error)
+                        | (fill_match[s] & ~fill_done_error);
     end
   end
 
@@ -308,6 +315,17 @@ module hmb_client_port #(
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < QUEUE_DEPTH; s++) begin
+      if (!rst_n || granted[s] || allocate[s])
+        from_fill[s] <= 1'b0;
+      else if (fill_to_replay[s])
+        from_fill[s] <= 1'b1;
+    end
+  end
+
+  assign eligible_fill = eligible_replay & from_fill;
 
   // WAIT ENTRY
   always_ff @(posedge clk) begin
@@ -353,11 +371,13 @@ module hmb_client_port #(
   always_comb begin
     for (int s = 0; s < QUEUE_DEPTH; s++) begin
       select_replay[s] = eligible_replay[s] & ((eligible_replay & older[s]) == '0);
+      select_fill[s] = eligible_fill[s] & ((eligible_fill & older[s]) == '0);
       select_new[s] = eligible_new[s] & ((eligible_new & older[s]) == '0);
     end
   end
 
-  assign select = (eligible_replay != '0) ? select_replay : select_new;
+  assign select = (eligible_fill != '0) ? select_fill : (eligible_replay != '0) ? select_replay : select_new;
+  assign cand_fill = eligible_fill != '0;
   assign cand_valid = (eligible_replay != '0) | (eligible_new != '0);
   assign cand_replay = eligible_replay != '0;
 

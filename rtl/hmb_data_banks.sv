@@ -44,27 +44,40 @@ module hmb_data_banks (
 
   // R STAGE REGISTER
   logic        sel_valid;
-  logic        sel_write;
-  logic [2:0]  sel_macro;
   logic [7:0]  sel_addr;
-  logic        sel_word;
   logic [63:0] sel_wdata;
   logic [7:0]  sel_wmask;
   logic [1:0]  sel_port;
   logic [2:0]  sel_slot;
+  logic [7:0]  write_owner;   // one-hot macro of the write in R
+  logic [7:0]  merge_high;    // per macro, merge into the upper word
+  logic [7:0]  read_low;      // per macro, read of the lower word
+  logic [7:0]  read_high;     // per macro, read of the upper word
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      sel_valid <= 1'b0;
-    else
+    if (!rst_n) begin
+      sel_valid   <= 1'b0;
+      write_owner <= 8'b0;
+    end else begin
       sel_valid <= d_valid;
+      for (int m = 0; m < 8; m++)
+        write_owner[m] <= d_valid && d_write && (d_macro == 3'(m));
+    end
+  end
+
+  // Each macro has its own copy of the write owner and word selects, decoded
+  // one stage early. Shared R-stage registers fanned out to every macro's merge
+  // and read select over the whole data row and missed setup at SS.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      merge_high[m] <= d_word && (d_macro == 3'(m));
+      read_low[m]   <= !d_write && !d_word && (d_macro == 3'(m));
+      read_high[m]  <= !d_write && d_word && (d_macro == 3'(m));
+    end
   end
 
   always_ff @(posedge clk) begin
-    sel_write <= d_write;
-    sel_macro <= d_macro;
     sel_addr  <= d_addr;
-    sel_word  <= d_word;
     sel_wdata <= d_wdata;
     sel_wmask <= d_wmask;
     sel_port  <= d_port;
@@ -79,11 +92,11 @@ module hmb_data_banks (
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       pipe_read[m]  = d_valid && (d_macro == 3'(m));
-      pipe_write[m] = sel_valid && sel_write && (sel_macro == 3'(m));
     end
   end
 
-  assign owned = pipe_read | pipe_write;
+  assign pipe_write = write_owner;
+  assign owned      = pipe_read | pipe_write;
 
   // FILL BEAT AT THE HEAD OF THE SLICE
   // A head beat whose macro is busy moves into the holding register, so a
@@ -167,14 +180,14 @@ module hmb_data_banks (
 
     // Write merge stays next to its macro, so the read data only makes a
     // short trip back to the same macro's data pins.
-    assign old_word = sel_word ? bank_rdata[m][127:64] : bank_rdata[m][63:0];
+    assign old_word = merge_high[m] ? bank_rdata[m][127:64] : bank_rdata[m][63:0];
 
     always_comb begin
       for (int b = 0; b < 8; b++)
         new_word[b * 8 +: 8] = sel_wmask[b] ? sel_wdata[b * 8 +: 8] : old_word[b * 8 +: 8];
     end
 
-    assign merged[m] = sel_word ? {new_word, bank_rdata[m][63:0]} : {bank_rdata[m][127:64], new_word};
+    assign merged[m] = merge_high[m] ? {new_word, bank_rdata[m][63:0]} : {bank_rdata[m][127:64], new_word};
 
     hmb_data_ram u_data_ram (
       .clk   (clk),
@@ -186,20 +199,16 @@ module hmb_data_banks (
     );
   end
 
-  // HALF AND WORD SELECT PER PAIR
-  logic [3:0][63:0] pair_word;
-  logic [63:0]      read_word;
+  // WORD SELECT
+  // An AND-OR over the macros with one-hot selects. A write selects no word, so
+  // the result of a write is zero.
+  logic [63:0] read_word;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      if (sel_macro[0])
-        pair_word[p] = sel_word ? bank_rdata[2 * p + 1][127:64] : bank_rdata[2 * p + 1][63:0];
-      else
-        pair_word[p] = sel_word ? bank_rdata[2 * p][127:64] : bank_rdata[2 * p][63:0];
-    end
+    read_word = 64'b0;
+    for (int m = 0; m < 8; m++)
+      read_word |= ({64{read_low[m]}} & bank_rdata[m][63:0]) | ({64{read_high[m]}} & bank_rdata[m][127:64]);
   end
-
-  assign read_word = pair_word[sel_macro[2:1]];
 
   // O RESULT
   always_ff @(posedge clk) begin
@@ -212,7 +221,7 @@ module hmb_data_banks (
   always_ff @(posedge clk) begin
     o_port  <= sel_port;
     o_slot  <= sel_slot;
-    o_rdata <= sel_write ? 64'b0 : read_word;
+    o_rdata <= read_word;
   end
 
   // HOLD-BACK COUNTERS

@@ -164,6 +164,7 @@ module hmb_engine #(
   logic [3:0]        port_idle;
   logic [3:0]        cand_valid;
   logic [3:0]        cand_replay;
+  logic [3:0]        cand_fill;
   logic [3:0][2:0]   cand_slot;
   logic [3:0]        cand_write;
   logic [3:0][16:0]  cand_addr;
@@ -202,6 +203,7 @@ module hmb_engine #(
     .idle            (port_idle[0]),
     .cand_valid      (cand_valid[0]),
     .cand_replay     (cand_replay[0]),
+    .cand_fill       (cand_fill[0]),
     .cand_slot       (cand_slot[0]),
     .cand_write      (cand_write[0]),
     .cand_addr       (cand_addr[0]),
@@ -241,6 +243,7 @@ module hmb_engine #(
     .idle            (port_idle[1]),
     .cand_valid      (cand_valid[1]),
     .cand_replay     (cand_replay[1]),
+    .cand_fill       (cand_fill[1]),
     .cand_slot       (cand_slot[1]),
     .cand_write      (cand_write[1]),
     .cand_addr       (cand_addr[1]),
@@ -280,6 +283,7 @@ module hmb_engine #(
     .idle            (port_idle[2]),
     .cand_valid      (cand_valid[2]),
     .cand_replay     (cand_replay[2]),
+    .cand_fill       (cand_fill[2]),
     .cand_slot       (cand_slot[2]),
     .cand_write      (cand_write[2]),
     .cand_addr       (cand_addr[2]),
@@ -319,6 +323,7 @@ module hmb_engine #(
     .idle            (port_idle[3]),
     .cand_valid      (cand_valid[3]),
     .cand_replay     (cand_replay[3]),
+    .cand_fill       (cand_fill[3]),
     .cand_slot       (cand_slot[3]),
     .cand_write      (cand_write[3]),
     .cand_addr       (cand_addr[3]),
@@ -369,6 +374,7 @@ module hmb_engine #(
     .rst_n          (core_rst_sync_n),
     .cand_valid     (cand_valid),
     .cand_replay    (cand_replay),
+    .cand_fill      (cand_fill),
     .cand_slot      (cand_slot),
     .cand_write     (cand_write),
     .cand_addr      (cand_addr),
@@ -387,6 +393,9 @@ module hmb_engine #(
     .walk_grant     (walk_grant),
     .hold           (hold),
     .wake           (wake),
+    .res_valid      (res_valid),
+    .res_port       (res_port),
+    .res_kind       (res_kind),
     .op_valid       (op_valid),
     .op_kind        (op_kind),
     .op_port        (op_port),

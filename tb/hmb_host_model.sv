@@ -103,6 +103,8 @@ module hmb_host_model (
         ready.push_back(i);
     if (ready.size() == 0)
       return -1;
+    if (host_reverse)
+      return ready[ready.size() - 1];
     if (!host_reorder)
       return ready[0] == 0 ? 0 : -1;
     return ready[random_below(ready.size())];
@@ -115,6 +117,8 @@ module hmb_host_model (
         ready.push_back(i);
     if (ready.size() == 0)
       return -1;
+    if (host_reverse)
+      return ready[ready.size() - 1];
     if (!host_reorder)
       return ready[0] == 0 ? 0 : -1;
     return ready[random_below(ready.size())];

@@ -102,6 +102,7 @@ package hmb_tb_pkg;
   int unsigned host_r_valid_percent = 100;
   int unsigned host_b_valid_percent = 100;
   bit host_reorder = 0;                                 // bursts of different IDs answered in any order
+  bit host_reverse = 0;                                 // the newest ready burst answered first
   bit host_interleave = 0;                              // read beats of different IDs mixed
   bit host_w_before_aw = 0;                             // WREADY may rise before the AW handshake
   int host_w_budget = -1;                               // W beats still to accept, -1 for no limit

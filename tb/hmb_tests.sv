@@ -1609,6 +1609,160 @@ package hmb_tests_pkg;
       disable_engine("final drain");
     endtask
 
+    // STARVATION
+    // More lines of one set than it has ways are streamed from every port, so every way freed by a fill
+    // is contended by parked requests. In half of the trials one port has a line of its own and must win
+    // a way for it against the other three.
+    localparam int STARVE_TRIALS = 36;
+    localparam int STARVE_TRAFFIC_CYCLES = 5000;
+    localparam int FILL_MARGIN = 40;                      // copy, slices, beats, check and three bursts ahead
+    localparam int TURNS = 17;                            // four replay turns for each of four slots, and its own fill
+    int unsigned starve_bound = WAIT_LIMIT;
+    int starve_lines [PORTS][$];
+    longint unsigned oldest_age [PORTS];
+    bit watching = 0;
+
+    // The oldest outstanding access of each port is watched while it waits, not only at its response.
+    task watch_waits();
+      while (watching) begin
+        @(negedge bus.clk);
+        for (int port = 0; port < PORTS; port++) begin
+          if (outstanding[port].size() != 0) begin
+            longint unsigned age = cycle - outstanding[port][0].accepted;
+            if (age > oldest_age[port])
+              oldest_age[port] = age;
+            if (age >= starve_bound)
+              fail($sformatf("%s has waited %0d cycles, the bound is %0d", access_text(outstanding[port][0]), age, starve_bound));
+          end
+        end
+      end
+    endtask
+
+    task contend(int port);
+      while (feeding) begin
+        if (request_queue[port].size() < 2) begin
+          int line = starve_lines[port][random_below(starve_lines[port].size())];
+          bit [16:0] address = entry_address(line, random_below(16));
+          bit write = chance(50);
+          if (!in_flight.exists(int'(address)) || in_flight[int'(address)] < ENTRY_LIMIT)
+            send(port, write, address, random64(), write ? random_mask() : 8'hFF);
+        end
+        @(posedge bus.clk);
+      end
+    endtask
+
+    // Trial t takes the line count from t / 9, the host latency from (t / 3) % 3 and the response order
+    // from t % 3. +trial=N runs trial N alone.
+    task test_starve(int unsigned seed);
+      int line_counts [4] = '{5, 6, 8, 12};
+      string latency_names [3] = '{"short", "long", "random"};
+      string order_names [3] = '{"in order", "reversed", "random"};
+      longint unsigned run_longest = 0;
+      string run_longest_text = "";
+      int first = 0;
+      int last = STARVE_TRIALS - 1;
+      if ($value$plusargs("trial=%d", first))
+        last = first;
+      start_engine(64'h0000_0003_5500_0000);
+      client_valid_percent = 100;
+      client_ready_percent = 100;
+
+      for (int trial = first; trial <= last; trial++) begin
+        int count = line_counts[trial / 9];
+        int latency = (trial / 3) % 3;
+        int order = trial % 3;
+        int set = (7 * trial + seed) % 64;
+        bit private_line = (trial + seed) % 2;
+        int victim = (trial / 2 + seed) % PORTS;
+        longint unsigned fills = fill_count;
+        longint unsigned responses = read_responses + write_responses + error_responses;
+        string pattern = "every port on every line";
+
+        // host latency and response order
+        host_fast();
+        case (latency)
+          0: begin
+            host_read_latency_min = 4;
+            host_read_latency_max = 4;
+          end
+          1: begin
+            host_read_latency_min = 150;
+            host_read_latency_max = 150;
+            host_write_latency_min = 150;
+            host_write_latency_max = 150;
+          end
+          default: begin
+            host_read_latency_min = 2;
+            host_read_latency_max = 250;
+            host_write_latency_min = 1;
+            host_write_latency_max = 150;
+          end
+        endcase
+        host_reverse = order == 1;
+        host_reorder = order == 2;
+        host_interleave = order == 2;
+
+        // A fill-table entry is held for the read latency plus FILL_MARGIN, and every fill of the set frees
+        // a way. A request may wait for TURNS such fills and one write-back, and never longer than WAIT_LIMIT.
+        starve_bound = TURNS * (host_read_latency_max + FILL_MARGIN) + host_write_latency_max + FILL_MARGIN;
+        if (starve_bound > WAIT_LIMIT)
+          starve_bound = WAIT_LIMIT;
+
+        // lines of the set, the first one private to the victim port
+        for (int port = 0; port < PORTS; port++)
+          starve_lines[port].delete();
+        for (int index = 0; index < count; index++) begin
+          int line = line_in_set(set, (13 * trial + 5 * index + 1) % 128);
+          for (int port = 0; port < PORTS; port++)
+            if (!private_line || (index == 0) == (port == victim))
+              starve_lines[port].push_back(line);
+        end
+        if (private_line)
+          pattern = $sformatf("port %0d alone on one line", victim);
+
+        // traffic, then drain
+        longest_wait = 0;
+        longest_wait_text = "";
+        oldest_age = '{default: 0};
+        feeding = 1;
+        watching = 1;
+        fork
+          watch_waits();
+          contend(0);
+          contend(1);
+          contend(2);
+          contend(3);
+          begin
+            wait_cycles(STARVE_TRAFFIC_CYCLES);
+            feeding = 0;
+          end
+        join_none
+        wait (!feeding);
+        wait_clients("starvation trial");
+        wait_host("starvation trial");
+
+        // Two edges let the watcher see the flag low before the next trial raises it again.
+        watching = 0;
+        repeat (2) @(negedge bus.clk);
+
+        $display("starve trial %0d: %0d lines, %s latency, %s order, %s: longest wait %0d cycles (bound %0d), %0d responses, %0d fills; %s",
+                 trial, count, latency_names[latency], order_names[order], pattern, longest_wait, starve_bound,
+                 read_responses + write_responses + error_responses - responses, fill_count - fills, longest_wait_text);
+        if (private_line)
+          $display("starve trial %0d: port %0d, alone on its line, waited at most %0d cycles", trial, victim, oldest_age[victim] + 1);
+        if (longest_wait > run_longest) begin
+          run_longest = longest_wait;
+          run_longest_text = longest_wait_text;
+        end
+      end
+
+      longest_wait = run_longest;
+      longest_wait_text = run_longest_text;
+      host_fast();
+      finish_run("starve");
+      disable_engine("final drain");
+    endtask
+
     // RUN
     task run();
       string test = "latency";
@@ -1640,6 +1794,7 @@ package hmb_tests_pkg;
         "chip_reset": test_chip_reset();
         "crossing": test_crossing();
         "review": test_review();
+        "starve": test_starve(seed);
         default: fail($sformatf("unknown test %s", test));
       endcase
 

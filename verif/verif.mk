@@ -92,9 +92,9 @@ cd $(FORMAL_DIR)/$@ && timeout 900 sby -f $(FORMAL_PROOF).sby $(FORMAL_TASK) > s
     fi
 endef
 
-.PHONY: proofs proof-older proof-older-bad proof-entry proof-entry-bad
+.PHONY: proofs proof-older proof-older-bad proof-entry proof-entry-bad proof-banks proof-banks-bad
 
-proofs: proof-older proof-entry
+proofs: proof-older proof-entry proof-banks
 
 # No slot of a port counts itself as older (mutant 24 of the all-modules draw). The bad
 # copy of the port accepts while every slot is in use.
@@ -116,4 +116,18 @@ proof-entry proof-entry-bad:
 	$(formal-setup)
 	cp $(FORMAL_SOURCE)/entry.sby $(FORMAL_SOURCE)/entry_miter.sv $(FORMAL_DIR)/$@/
 	python3 $(FORMAL_SOURCE)/insert_check.py $(FORMAL_PORT) $(FORMAL_SOURCE)/entry_check.svh $(FORMAL_DIR)/$@/port.sv
+	$(formal-run)
+
+# The data banks behave at every output as they did at the RTL freeze, with any macro
+# contents. The per-macro select registers replaced shared ones there. The bad copy
+# lets a write select a read word.
+proof-banks proof-banks-bad: FORMAL_PROOF = banks
+proof-banks:                 BANKS_CHANGE =
+proof-banks-bad:             BANKS_CHANGE = --replace "read_low[m]   <= !d_write && !d_word" "read_low[m]   <= !d_word"
+
+proof-banks proof-banks-bad:
+	mkdir -p $(FORMAL_DIR)/$@
+	cp $(FORMAL_SOURCE)/banks.sby $(FORMAL_SOURCE)/banks_miter.sv $(FORMAL_DIR)/$@/
+	python3 $(FORMAL_SOURCE)/expose_rams.py $(FORMAL_SOURCE)/banks_frozen.sv banks_frozen $(FORMAL_DIR)/$@/frozen.sv
+	python3 $(FORMAL_SOURCE)/expose_rams.py $(VERIF_ROOT)/rtl/hmb_data_banks.sv banks_current $(FORMAL_DIR)/$@/current.sv $(BANKS_CHANGE)
 	$(formal-run)

@@ -41,6 +41,7 @@ module entry_miter #(
   logic        idle [2];
   logic        cand_valid [2];
   logic        cand_replay [2];
+  logic        cand_fill [2];
   logic [2:0]  cand_slot [2];
   logic        cand_write [2];
   logic [16:0] cand_addr [2];
@@ -70,6 +71,7 @@ module entry_miter #(
       .idle            (idle[c]),
       .cand_valid      (cand_valid[c]),
       .cand_replay     (cand_replay[c]),
+      .cand_fill       (cand_fill[c]),
       .cand_slot       (cand_slot[c]),
       .cand_write      (cand_write[c]),
       .cand_addr       (cand_addr[c]),
@@ -104,6 +106,7 @@ module entry_miter #(
                   && (idle[0] == idle[1])
                   && (cand_valid[0] == cand_valid[1])
                   && (cand_replay[0] == cand_replay[1])
+                  && (cand_fill[0] == cand_fill[1])
                   && (cand_slot[0] == cand_slot[1])
                   && (cand_write[0] == cand_write[1])
                   && (cand_addr[0] == cand_addr[1])
@@ -126,6 +129,7 @@ module entry_miter #(
                 && (g_copy[0].u_port.slot_error == g_copy[1].u_port.slot_error)
                 && (g_copy[0].u_port.eligible_new == g_copy[1].u_port.eligible_new)
                 && (g_copy[0].u_port.eligible_replay == g_copy[1].u_port.eligible_replay)
+                && (g_copy[0].u_port.from_fill == g_copy[1].u_port.from_fill)
                 && (!g_copy[0].u_port.output_valid || (g_copy[0].u_port.rsp_rdata == g_copy[1].u_port.rsp_rdata));
     for (int s = 0; s < QUEUE_DEPTH; s++) begin
       state_match &= (g_copy[0].u_port.state[s] == g_copy[1].u_port.state[s])
