@@ -12,11 +12,14 @@ all: test
 -include flow/signoff_checks.mk
 
 # CI
+# The steps write to separate folders, and .ci/run starts each as its own make.
+FUNCTION_CORES ?= 6
+
 .PHONY: test-function
 test: test-function model-check proofs ci-place
 
 test-function:
-	signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+	signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function
 
 # SIGN-OFF
 # From an empty build folder to GDS, then the sign-off run and the project's own

@@ -6,8 +6,12 @@ export DESIGN_NICKNAME  = hmb_engine
 export PLATFORM         = asap7
 export WORK_HOME       ?= $(HMB_ROOT)/build/flow
 
-export VERILOG_FILES   ?= $(addprefix $(HMB_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(HMB_ROOT)/design.json'))['files']))"))
-export HMB_TOP_RTL      = $(shell grep -l "module hmb_engine\b" $(VERILOG_FILES))
+# Simply expanded, because ORFS parses this file at every stage and make would run
+# the python call again at every expansion (about a minute a stage).
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES   := $(addprefix $(HMB_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(HMB_ROOT)/design.json'))['files']))"))
+endif
+export HMB_TOP_RTL     := $(shell grep -l "module hmb_engine\b" $(VERILOG_FILES))
 export SDC_FILE         = $(HMB_ROOT)/constraints/func.sdc
 
 MACRO_NAMES             = fakeram_256x128 fakeram7_2048x39 fakeram7_64x21

@@ -41,14 +41,28 @@ place-report: place
 	    RUN_LOG_NAME_STEM=3_congestion OR_ARGS=-gui
 
 # CI THROUGH GLOBAL PLACEMENT
+# report_metrics only writes reports that CI does not read, and the databases are
+# the same without it.
+CI_ODB    = $(FLOW_RESULTS)/3_3_place_gp.odb
+CI_CHECKS = ci-check-func ci-check-shift ci-check-floorplan ci-check-early
+
+.PHONY: $(CI_CHECKS)
+
 ci-place:
 	python3 $(FLOW_SOURCE)/north_pins.py --check
 	$(FLOW_STAGES) place
-	$(FLOW_ORFS) 3_3_place_gp
-	for mode in func shift; do \
-	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
-	        CI_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CI_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc || exit 1; \
-	done
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
-	    CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb
-	cd $(FLOW_ROOT) && signoff run signoff/hmb_engine.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_ORFS) SKIP_REPORT_METRICS=1 3_3_place_gp
+	$(MAKE) --no-print-directory -j 4 -k --output-sync=target $(CI_CHECKS)
+
+# CHECKS OF THE PLACED DATABASE
+# They share FLOW_CORES: one each, and the rest for signoff.
+ci-check-func ci-check-shift:
+	$(FLOW_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_SOURCE)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$(@:ci-check-%=%) \
+	    CI_ODB=$(CI_ODB) CI_SDC=$(FLOW_ROOT)/constraints/$(@:ci-check-%=%).sdc
+
+ci-check-floorplan:
+	$(FLOW_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_SOURCE)/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_ODB=$(CI_ODB) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb
+
+ci-check-early:
+	cd $(FLOW_ROOT) && signoff run signoff/hmb_engine.toml --early $(CI_ODB) -j $$(( $(FLOW_CORES) > 4 ? $(FLOW_CORES) - 3 : 1 ))

@@ -94,7 +94,7 @@ endef
 
 .PHONY: proofs proof-older proof-older-bad proof-entry proof-entry-bad proof-banks proof-banks-bad
 
-proofs: proof-older proof-entry proof-banks
+proofs: proof-older proof-entry proof-banks proof-older-bad proof-entry-bad proof-banks-bad
 
 # No slot of a port counts itself as older (mutant 24 of the all-modules draw). The bad
 # copy of the port accepts while every slot is in use.
