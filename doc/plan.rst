@@ -530,18 +530,26 @@ tag, ``fakeram7_64x21``             5.51 x 11.2    one pair centred on the core,
 =========================================  ==============  =====================================
 Gap                                        Size (um)       Use
 =========================================  ==============  =====================================
-data channel, inside a pair                15.0            the pair's row logic
-integrity channel, inside a pair           8.0             check and rewrite logic
+data channel, inside a pair                22.0            the pair's row logic
+integrity channel, inside a pair           13.338          check and rewrite logic
 tag channel                                10.0            tag compare
 between pairs, back to back                1.0             absorbs the snap of each macro to
                                                            the routing tracks
 row halo around every macro                2.0             keeps the macro pins reachable
-soft blockage at a data channel's mouth    15.0 x 6.0      kept free at global placement
+soft blockage at a data channel's mouth    22.0 x 6.0      kept free at global placement
 =========================================  ==============  =====================================
 
-The macro row is 296.1 um wide (four data pairs of 2 x 16.72 + 15 um, two
-integrity pairs of 2 x 20.33 + 8 um, and 1 um after each pair but the last).
-That leaves 38.7 um east of the integrity macros and 42.6 um above them.
+The macro row spans the core. Four data pairs of 2 x 16.72 + 22 um and
+1 um after each take 225.76 um, and the two integrity pairs take the rest:
+their channels get what is left after 4 x 20.33 um of macros and the 1 um
+between the pairs, rounded down to the 0.054 um site, so the last macro ends
+0.04 um short of the core's east edge. The integrity macros leave 42.6 um
+above them. With 15 um data channels and 8 um integrity channels, the
+global-route map of the placed design showed the congestion in the data
+channels and north of them, while a 37.7 um strip east of the integrity row
+stayed empty; the wider channels took the total global-route wire length
+from 756,705 to 720,633 um and M5 from 10.3% to 8.6% (runs record, closure
+trials).
 
 Every wide bus leaves a data channel at its north end, where the row logic
 meets the pair mux. The soft blockage keeps global placement from filling
@@ -595,7 +603,10 @@ M5       0.12             0.768           vertical    over each tag macro, tying
   all at 21.6 um, run R10 measured 5.66% drop on VDD and 5.43% on VSS. On
   the same layout with only the grid redrawn as in the table, sign-off's IR
   check gives 1.62% on VDD and 2.12% on VSS (run record Grid and ECO trials
-  on R10; a trial, not a layout run).
+  on R10; a trial, not a layout run). On R11's layout with the grid
+  redrawn, feeding at the strap crossings took VSS from 2.08% to 1.59% and
+  VDD from 1.62% to 1.59%, both worst at tag macro 0 (runs record, closure
+  trials).
 * The tag macros are 5.5 um wide. Sign-off puts a macro's current on one
   node of its rails, and with the 4 um pitch each tag macro had one strap
   per rail; its node was the worst point of the grid. The tag macros have
@@ -630,8 +641,14 @@ assume the following, which chip integration must confirm:
   staggered array with about 30 um between the nearest bumps of opposite
   rails.
 * The first VDD column is the westmost VDD strap, and the first VDD row lies
-  a quarter pitch (10.8 um) above the core's south edge. A feed point is the
-  middle of the strap's width at the bump's height.
+  a quarter pitch (10.8 um) above the core's south edge.
+* A bump lands where its M9 strap crosses the nearest M8 strap of its rail,
+  so a feed point is the middle of that crossing's via array, at most 3.6 um
+  from the lattice position. The analysis joins each stretch of M9 between
+  two crossings only to the crossing above it. A point between crossings,
+  as on every VSS row of the unsnapped lattice, then fed the grid through
+  about 1 ohm of M9, and the VSS drop averaged 4.74 mV against 1.40 mV on
+  VDD with symmetric straps and vias.
 
 The straps without bumps draw from the M8 straps, which cross them every
 7.2 um. This gives 40 feed points per rail, 8 columns of 5, one for every
@@ -734,8 +751,8 @@ together hold the nine states from no loss to eight losses.
   fill, are parked, or are held back by the same-line rule does not request,
   so its count starts again when one of them becomes a replay.
 * The eighth loss in a row sets the pending win. The port then takes the
-  next client grant, whatever the replays and round-robin pointers of A0
-  would pick.
+  next client grant, whatever the replays, the fill-woken slots, the replay
+  priority and the round-robin pointers of A0 would pick.
 * A core reset clears every count and pending win. A register reset leaves
   them alone.
 
@@ -772,14 +789,18 @@ replay priority move as for an ordinary grant to the same port.
 A port that wins needs eight new losses before it is pending again, so while
 one port waits with its win pending, every other port takes at most one
 grant. A requesting port therefore sees at most eight client grants to other
-ports before its win is pending, and at most three more before its own. It
-is granted by the twelfth client grant from the first cycle in which it
-requests, or by the ninth when no other port is pending. Cycles without a
+ports before its win is pending. The port that took the eighth of them has
+just restarted its count, so at most two more ports are pending ahead of it.
+It is granted by the eleventh client grant from the first cycle in which it
+requests, or by the ninth when no other port is pending. A proof on the
+arbiter alone, with free inputs, finds no run with more than ten client
+grants to other ports. Cycles without a
 client grant are not counted. A granted request can still park and replay,
 so ECO1 bounds the grants that a port waits for, not the time to its
 response, which the bound of the design decisions covers.
 
-ECO1 adds 16 flops and an estimated 50 gates next to the arbiter.
+ECO1 adds 16 flops and about 56 other cells next to the arbiter (trial
+synthesis of the arbiter alone).
 
 First-failure capture (ECO2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -871,21 +892,21 @@ are ``clk`` edges, and T is the T edge of a final failure.
 ==  ============================================  ============================================
 1   Port 0 presents one read while ports 1 to 3   Grants 1 to 8 go to replays, so seven losses
     present four replays each (slots parked on a  do not force a grant. Port 0's read is grant
-    full fill table, then woken), once with the   9, or grant 10 with the pointer on port 1,
-    replay pointer on each port                   where port 3 has also lost eight times and
+    full fill table, then woken), once with the   9, or grant 10 when the round starts at port
+    replay round starting at each port            1, where port 3 has also lost eight times and
                                                   comes first. The replays follow.
 2   As case 1, with port 0 holding a write to     The write is granted by grant 9. The read is
     line X waiting for replay and a younger read  granted only after the write has passed T,
     of X                                          and returns the written data.
 3   Ports 0 and 2 start to request in one cycle   Both are pending after grant 8. Grants 9 and
     while ports 1 and 3 present replays for at    10 go to ports 0 and 2 in round-robin order
-    least 10 grants                               from the replay pointer.
+    least 10 grants                               from the start of the replay round.
 4   Port 0 pending in a cycle in which a tag      The tag update is granted first and the next
     update is ready                               cycle is empty, with no loss counted. Port 0
                                                   takes the following client grant.
 5   Core reset while port 0 is pending            Every count is zero after the reset, and
                                                   grants follow the round-robin of A0.
-6   Every B0 run (testbench assertion)            No requesting port sees more than 11 client
+6   Every B0 run (testbench assertion)            No requesting port sees more than 10 client
                                                   grants to other ports before its own.
 7   T at a ``clk_reg`` edge, no earlier capture,  The first read returns zero, the second
     a read with ``RVALID`` at T, and in a second  ``VALID`` and ``LINE``. ``POISON_COUNT``

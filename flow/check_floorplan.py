@@ -9,8 +9,8 @@ import odb
 ROOT = Path(__file__).resolve().parent.parent
 UTILIZATION = (46.0, 2.0)        # percent, tolerance
 ASPECT = (1.6, 0.05)
-DATA_CHANNEL = (15.0, 0.5)       # um
-INTEGRITY_CHANNEL = (8.0, 0.5)
+DATA_CHANNEL = (22.0, 0.5)       # um
+INTEGRITY_CHANNEL = (13.34, 0.5)
 FLUSH = 0.1
 NORTH_LAYERS = {"M5", "M7"}
 WEST_LAYERS = {"M4", "M6"}
@@ -124,6 +124,8 @@ def check_macros(block):
         fail("data pair 0 is not in the west corner")
     if integrity[0].getBBox().xMin() < data[-1].getBBox().xMax():
         fail("the integrity macros are not east of the data row")
+    if microns(block, core.xMax() - integrity[-1].getBBox().xMax()) > FLUSH:
+        fail("the last integrity macro is not flush with the east edge")
     data_top = max(inst.getBBox().yMax() for inst in data)
     centre = (core.xMin() + core.xMax()) / 2
     for inst in tag:

@@ -24,7 +24,7 @@ proc height_of {inst} {
 # Pairs 0 to 3 from the west corner, flush south. The first macro of a pair is
 # mirrored, so both pin edges face the pair's channel. Pairs stand back to back with
 # a 1 um gap, which absorbs the snap of each macro to the routing tracks.
-set data_channel 15.0
+set data_channel 22.0
 set pair_gap 1.0
 set data [macros_of fakeram_256x128]
 if {[llength $data] != 8} {
@@ -41,20 +41,25 @@ set data_right $x
 set data_top [expr {$core_y + [height_of [lindex $data 0]]}]
 
 # INTEGRITY ROW
-# East of the data row, flush south, as two facing pairs with narrower channels.
-set integrity_channel 8.0
+# East of the data row, flush south, as two facing pairs. Their channels take the
+# rest of the core width, rounded down to the placement site, so that the last
+# macro ends at the east edge of the core.
 set integrity [macros_of fakeram7_2048x39]
 if {[llength $integrity] != 4} {
     error "expected 4 integrity macros, found [llength $integrity]"
 }
+set site 0.054
+set spare [expr {$core_right - $x - 4 * [width_of [lindex $integrity 0]] - $pair_gap}]
+set integrity_channel [expr {floor($spare / 2 / $site) * $site}]
+utl::info FLW 901 "Integrity channels [format %.3f $integrity_channel] um wide."
 foreach {first second} $integrity {
     place_fixed $first $x $core_y MY
     set x [expr {$x + [width_of $first] + $integrity_channel}]
     place_fixed $second $x $core_y R0
     set x [expr {$x + [width_of $second] + $pair_gap}]
 }
-if {$x > $core_right} {
-    error "macro row is [format %.2f [expr {$x - $core_x}]] um wide, more than the core"
+if {$x - $pair_gap > $core_right + 0.001} {
+    error "macro row is [format %.2f [expr {$x - $pair_gap - $core_x}]] um wide, more than the core"
 }
 
 # TAG MACROS

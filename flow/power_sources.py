@@ -24,29 +24,34 @@ core_bottom = core.yMin() / units
 core_top = core.yMax() / units
 
 
-def straps(net_name):
+def straps(net_name, layer):
     found = []
     for swire in block.findNet(net_name).getSWires():
         for box in swire.getWires():
-            if box.isVia() or box.getTechLayer().getName() != LAYER:
+            if box.isVia() or box.getTechLayer().getName() != layer:
                 continue
             found.append((box.xMin() / units, box.xMax() / units,
                           box.yMin() / units, box.yMax() / units))
     if not found:
-        sys.exit(f"power_sources: {net_name} has no {LAYER} straps in {database}")
+        sys.exit(f"power_sources: {net_name} has no {layer} straps in {database}")
     return sorted(found)
 
 
-def nearest(strap_list, x):
+def nearest_column(strap_list, x):
     return min(strap_list, key=lambda strap: abs((strap[0] + strap[1]) / 2 - x))
 
 
+def nearest_row(strap_list, y):
+    return min(strap_list, key=lambda strap: abs((strap[2] + strap[3]) / 2 - y))
+
+
 # FEED POINTS
-# A bump column lands on the nearest M9 strap of its rail, so with the default pitch
-# every other strap of a rail carries bumps. The point is at the middle of the
-# strap's width and at the bump's own height. A bump beyond the strap's ends feeds
-# nothing and is dropped.
-vdd_straps = straps("VDD")
+# A bump lands on the crossing of its rail's M9 and M8 straps nearest to it, in the
+# middle of the via array. The solver's mesh joins a stretch of M9 between crossings
+# only to the crossing above it, so a point just north of a crossing fed through
+# about 1 ohm of M9, and VSS dropped three times as much as VDD on average. A bump
+# whose crossing does not exist feeds nothing and is dropped.
+vdd_straps = straps("VDD", LAYER)
 first_x = (vdd_straps[0][0] + vdd_straps[0][1]) / 2
 first_y = core_bottom + BUMP_PITCH / 4
 lattice = {"VDD": (first_x, first_y),
@@ -57,16 +62,20 @@ lines = ["# FEED POINTS",
          f"# {BUMP_PITCH:g} um per rail. Run it again after a change to the outline or the grid.",
          "[power.sources]"]
 for net_name, (origin_x, origin_y) in lattice.items():
-    net_straps = straps(net_name)
-    right = max(strap[1] for strap in net_straps)
+    columns = straps(net_name, LAYER)
+    rows = straps(net_name, "M8")
+    right = max(strap[1] for strap in columns)
     points = []
     x = origin_x
     while x <= right + BUMP_PITCH / 4:
-        strap = nearest(net_straps, x)
+        column = nearest_column(columns, x)
+        point_x = (column[0] + column[1]) / 2
         y = origin_y
         while y < core_top:
-            if strap[2] <= y <= strap[3]:
-                points.append((round((strap[0] + strap[1]) / 2, 3), round(y, 3)))
+            row = nearest_row(rows, y)
+            point_y = (row[2] + row[3]) / 2
+            if column[2] <= point_y <= column[3] and row[0] <= point_x <= row[1]:
+                points.append((round(point_x, 3), round(point_y, 3)))
             y += BUMP_PITCH
         x += BUMP_PITCH
     points = sorted(set(points))

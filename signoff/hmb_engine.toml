@@ -120,86 +120,86 @@ corner = "TT"
 # 43.2 um per rail. Run it again after a change to the outline or the grid.
 [power.sources]
 VDD = [
-    ["M9", 6.280, 11.880],
-    ["M9", 6.280, 55.080],
-    ["M9", 6.280, 98.280],
-    ["M9", 6.280, 141.480],
-    ["M9", 6.280, 184.680],
-    ["M9", 49.480, 11.880],
-    ["M9", 49.480, 55.080],
-    ["M9", 49.480, 98.280],
-    ["M9", 49.480, 141.480],
-    ["M9", 49.480, 184.680],
-    ["M9", 92.680, 11.880],
-    ["M9", 92.680, 55.080],
-    ["M9", 92.680, 98.280],
-    ["M9", 92.680, 141.480],
-    ["M9", 92.680, 184.680],
-    ["M9", 135.880, 11.880],
-    ["M9", 135.880, 55.080],
-    ["M9", 135.880, 98.280],
-    ["M9", 135.880, 141.480],
-    ["M9", 135.880, 184.680],
-    ["M9", 179.080, 11.880],
-    ["M9", 179.080, 55.080],
-    ["M9", 179.080, 98.280],
-    ["M9", 179.080, 141.480],
-    ["M9", 179.080, 184.680],
-    ["M9", 222.280, 11.880],
-    ["M9", 222.280, 55.080],
-    ["M9", 222.280, 98.280],
-    ["M9", 222.280, 141.480],
-    ["M9", 222.280, 184.680],
-    ["M9", 265.480, 11.880],
-    ["M9", 265.480, 55.080],
-    ["M9", 265.480, 98.280],
-    ["M9", 265.480, 141.480],
-    ["M9", 265.480, 184.680],
-    ["M9", 308.680, 11.880],
-    ["M9", 308.680, 55.080],
-    ["M9", 308.680, 98.280],
-    ["M9", 308.680, 141.480],
-    ["M9", 308.680, 184.680],
+    ["M9", 6.280, 13.480],
+    ["M9", 6.280, 56.680],
+    ["M9", 6.280, 99.880],
+    ["M9", 6.280, 143.080],
+    ["M9", 6.280, 186.280],
+    ["M9", 49.480, 13.480],
+    ["M9", 49.480, 56.680],
+    ["M9", 49.480, 99.880],
+    ["M9", 49.480, 143.080],
+    ["M9", 49.480, 186.280],
+    ["M9", 92.680, 13.480],
+    ["M9", 92.680, 56.680],
+    ["M9", 92.680, 99.880],
+    ["M9", 92.680, 143.080],
+    ["M9", 92.680, 186.280],
+    ["M9", 135.880, 13.480],
+    ["M9", 135.880, 56.680],
+    ["M9", 135.880, 99.880],
+    ["M9", 135.880, 143.080],
+    ["M9", 135.880, 186.280],
+    ["M9", 179.080, 13.480],
+    ["M9", 179.080, 56.680],
+    ["M9", 179.080, 99.880],
+    ["M9", 179.080, 143.080],
+    ["M9", 179.080, 186.280],
+    ["M9", 222.280, 13.480],
+    ["M9", 222.280, 56.680],
+    ["M9", 222.280, 99.880],
+    ["M9", 222.280, 143.080],
+    ["M9", 222.280, 186.280],
+    ["M9", 265.480, 13.480],
+    ["M9", 265.480, 56.680],
+    ["M9", 265.480, 99.880],
+    ["M9", 265.480, 143.080],
+    ["M9", 265.480, 186.280],
+    ["M9", 308.680, 13.480],
+    ["M9", 308.680, 56.680],
+    ["M9", 308.680, 99.880],
+    ["M9", 308.680, 143.080],
+    ["M9", 308.680, 186.280],
 ]
 VSS = [
-    ["M9", 24.680, 33.480],
-    ["M9", 24.680, 76.680],
-    ["M9", 24.680, 119.880],
-    ["M9", 24.680, 163.080],
-    ["M9", 24.680, 206.280],
-    ["M9", 67.880, 33.480],
-    ["M9", 67.880, 76.680],
-    ["M9", 67.880, 119.880],
-    ["M9", 67.880, 163.080],
-    ["M9", 67.880, 206.280],
-    ["M9", 111.080, 33.480],
-    ["M9", 111.080, 76.680],
-    ["M9", 111.080, 119.880],
-    ["M9", 111.080, 163.080],
-    ["M9", 111.080, 206.280],
-    ["M9", 154.280, 33.480],
-    ["M9", 154.280, 76.680],
-    ["M9", 154.280, 119.880],
-    ["M9", 154.280, 163.080],
-    ["M9", 154.280, 206.280],
-    ["M9", 197.480, 33.480],
-    ["M9", 197.480, 76.680],
-    ["M9", 197.480, 119.880],
-    ["M9", 197.480, 163.080],
-    ["M9", 197.480, 206.280],
-    ["M9", 240.680, 33.480],
-    ["M9", 240.680, 76.680],
-    ["M9", 240.680, 119.880],
-    ["M9", 240.680, 163.080],
-    ["M9", 240.680, 206.280],
-    ["M9", 283.880, 33.480],
-    ["M9", 283.880, 76.680],
-    ["M9", 283.880, 119.880],
-    ["M9", 283.880, 163.080],
-    ["M9", 283.880, 206.280],
-    ["M9", 327.080, 33.480],
-    ["M9", 327.080, 76.680],
-    ["M9", 327.080, 119.880],
-    ["M9", 327.080, 163.080],
-    ["M9", 327.080, 206.280],
+    ["M9", 24.680, 31.880],
+    ["M9", 24.680, 75.080],
+    ["M9", 24.680, 118.280],
+    ["M9", 24.680, 161.480],
+    ["M9", 24.680, 204.680],
+    ["M9", 67.880, 31.880],
+    ["M9", 67.880, 75.080],
+    ["M9", 67.880, 118.280],
+    ["M9", 67.880, 161.480],
+    ["M9", 67.880, 204.680],
+    ["M9", 111.080, 31.880],
+    ["M9", 111.080, 75.080],
+    ["M9", 111.080, 118.280],
+    ["M9", 111.080, 161.480],
+    ["M9", 111.080, 204.680],
+    ["M9", 154.280, 31.880],
+    ["M9", 154.280, 75.080],
+    ["M9", 154.280, 118.280],
+    ["M9", 154.280, 161.480],
+    ["M9", 154.280, 204.680],
+    ["M9", 197.480, 31.880],
+    ["M9", 197.480, 75.080],
+    ["M9", 197.480, 118.280],
+    ["M9", 197.480, 161.480],
+    ["M9", 197.480, 204.680],
+    ["M9", 240.680, 31.880],
+    ["M9", 240.680, 75.080],
+    ["M9", 240.680, 118.280],
+    ["M9", 240.680, 161.480],
+    ["M9", 240.680, 204.680],
+    ["M9", 283.880, 31.880],
+    ["M9", 283.880, 75.080],
+    ["M9", 283.880, 118.280],
+    ["M9", 283.880, 161.480],
+    ["M9", 283.880, 204.680],
+    ["M9", 327.080, 31.880],
+    ["M9", 327.080, 75.080],
+    ["M9", 327.080, 118.280],
+    ["M9", 327.080, 161.480],
+    ["M9", 327.080, 204.680],
 ]
