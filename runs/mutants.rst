@@ -1,18 +1,22 @@
 Mutants
 =======
 
-``signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j 3``
-on the RTL of commit d509d6b drew 30 mutants over all modules and 20 more in
-control logic. The bench now catches 28 of 30 (93%, the bar is 85%) and 17 of
-20 (85%, the bar is 70%). Lock, design, bench and coverage pass in the same
-run, and the eleven runs take about 16 s of processor time together.
+``signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j 4``
+on the RTL of commit 49f7166 (forward-progress fix and per-macro selects of
+the data banks) drew 30 mutants over all modules and 20 more in control
+logic. The bench catches 29 of 30 (97%, the bar is 85%) and 18 of 20 (90%,
+the bar is 70%). Lock, design, bench (16 items) and coverage pass in the same
+run (581 s for the mutants on 4 jobs). The draw follows the RTL, so mutant
+numbers differ from the earlier draw on d509d6b: its survivors 96 and 102 are
+the same changes as survivors 95 and 101 now, and its survivor 29 (entry field
+of a hit result) was not drawn again.
 
-======================  ===============  ===============
-Draw                    Before           After
-======================  ===============  ===============
-all modules             25 of 30 (83%)   28 of 30 (93%)
-control logic           17 of 20 (85%)   17 of 20 (85%)
-======================  ===============  ===============
+======================  ===============  ===============  ===============
+Draw                    First            d509d6b          49f7166
+======================  ===============  ===============  ===============
+all modules             25 of 30 (83%)   28 of 30 (93%)   29 of 30 (97%)
+control logic           17 of 20 (85%)   17 of 20 (85%)   18 of 20 (90%)
+======================  ===============  ===============  ===============
 
 The first draw, on the RTL before the client port was finished, left seven
 control survivors (65%). The bench then gained the goal checks on every
@@ -80,34 +84,36 @@ Survivors
 ---------
 
 We read each survivor against the specification. None changes what the A0
-design does at its ports, so no test at the ports can catch it. We did not
-examine the three control survivors again; their reasons stand from the
-previous draw.
+design does at its ports, so no test at the ports can catch it, except that
+the skid mutant costs R-channel cycles that no stated figure covers. The
+numbers are those of the draw on 49f7166; the rows marked d509d6b survived
+only the earlier draw. The reasons of the control survivors were not
+examined again on 49f7166; they stand from the earlier draw.
 
-======  =======  ===============================================  ===============================================
-Number  Draw     Change                                           Why the ports cannot show it
-======  =======  ===============================================  ===============================================
-24      all      ``hmb_client_port.sv:304``, port 0, bit 2 of     The bit says that slot 2 is older than itself,
-                 slot 2's age mask stuck at 0                     and it is never set: a slot is allocated only
-                                                                  when it is free, so ``in_use`` leaves it out.
-                                                                  ``make proof-older`` proves that
-                                                                  ``older[s][s]`` stays 0 in every slot.
-29      all      ``hmb_tag_pipe.sv:268``, entry field of a hit    The port stores the entry of every result but
-                 result inverted                                  reads it only in the wait state, which is
-                                                                  entered only on a wait result, and that result
-                                                                  stores its own entry. ``make proof-entry``
-                                                                  proves that the entry of a result other than
-                                                                  wait never reaches the port's outputs.
-95      control  ``hmb_miss_ctrl.sv:590``, reset of ``wake``      During reset the wake is recomputed from
-                 stuck                                            registers that the same reset clears, and the
-                                                                  slots it would wake are cleared too.
-96      control  ``hmb_axi_slice.sv:44``, R-slice skid entry      The skid entry is lost only when the slice
-                 open stuck                                       output stalls in a cycle with no incoming beat,
-                                                                  which costs at most one ``RREADY`` cycle. No
-                                                                  stated figure covers the R channel with gaps.
-102     control  ``hmb_tag_pipe.sv:142``, tag macro chip enable   It only saves power: read data are used only
-                 stuck on                                         after an edge with the enable on.
-======  =======  ===============================================  ===============================================
+======  =========  ===============================================  ===============================================
+Number  Draw       Change                                           Why the ports cannot show it
+======  =========  ===============================================  ===============================================
+24      all        ``hmb_client_port.sv:304``, port 0, bit 2 of     The bit says that slot 2 is older than itself,
+                   slot 2's age mask stuck at 0                     and it is never set: a slot is allocated only
+                                                                    when it is free, so ``in_use`` leaves it out.
+                                                                    ``make proof-older`` proves that
+                                                                    ``older[s][s]`` stays 0 in every slot.
+29      all,       ``hmb_tag_pipe.sv:268``, entry field of a hit    The port stores the entry of every result but
+        d509d6b    result inverted                                  reads it only in the wait state, which is
+                                                                    entered only on a wait result, and that result
+                                                                    stores its own entry. ``make proof-entry``
+                                                                    proves that the entry of a result other than
+                                                                    wait never reaches the port's outputs.
+95      control,   ``hmb_miss_ctrl.sv:590``, reset of ``wake``      During reset the wake is recomputed from
+        d509d6b    stuck                                            registers that the same reset clears, and the
+                                                                    slots it would wake are cleared too.
+95      control    ``hmb_axi_slice.sv:44``, R-slice skid entry      The skid entry is lost only when the slice
+                   open stuck                                       output stalls in a cycle with no incoming beat,
+                                                                    which costs at most one ``RREADY`` cycle. No
+                                                                    stated figure covers the R channel with gaps.
+101     control    ``hmb_tag_pipe.sv:142``, tag macro chip enable   It only saves power: read data are used only
+                   stuck on                                         after an edge with the enable on.
+======  =========  ===============================================  ===============================================
 
 The proofs for mutants 24 and 29 are kept in ``verif/formal`` and run by
 ``make proofs``, which is part of ``make verif``. Each reads a copy of the
