@@ -25,3 +25,81 @@ eco-src-eco1 eco-src-eco2: eco-src-%:
 
 eco-sim-eco1 eco-sim-eco2: eco-sim-%: eco-src-%
 	$(MAKE) -C $(ECO_SIM_BUILD)/$*/src -f tb/tb.mk sim-all TB_EXTRA=$(ECO_MONITOR)
+
+# B0 PROOF AND REGISTER TESTBENCH
+# Both read the patched copies that eco-src writes, never the A0 sources. The -bad targets make
+# the same check on a copy with one change and succeed only when it fails there. An error or a
+# time-out fails every target.
+ECO_CHECK_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ECO_CHECK_ROOT   := $(abspath $(ECO_CHECK_SOURCE)/..)
+ECO_CHECK_BUILD   = $(abspath $(ECO_SIM_BUILD))
+
+.PHONY: eco-proof-eco1 eco-proof-eco1-bad eco-regs-eco2 eco-regs-eco2-bad
+
+# The starvation cap against a reference count, A0 in lockstep up to the first pending win, and
+# the bound of ten client grants to other ports. The A0 arbiter is renamed from the A0 sources.
+# The bad copy sets the pending win at the seventh loss, which also leaves the covers of seven
+# losses without a forced grant and of ten losses unreached.
+ECO1_PROOF_DIR   = $(ECO_CHECK_BUILD)/eco1/proof/$@
+ECO1_ARBITER     = $(ECO_CHECK_BUILD)/eco1/src/rtl/hmb_arbiter.sv
+eco-proof-eco1:     ECO1_CHANGE =
+eco-proof-eco1-bad: ECO1_CHANGE = --replace "if (&loss_count[p])" "if (loss_count[p] == 3'd6)"
+
+eco-proof-eco1 eco-proof-eco1-bad: eco-src-eco1
+	test -f $(ECO1_ARBITER) || (echo "PROOF FAIL: no patched arbiter at $(ECO1_ARBITER)"; exit 1)
+	rm -rf $(ECO1_PROOF_DIR)
+	mkdir -p $(ECO1_PROOF_DIR)
+	cp $(ECO_CHECK_SOURCE)/formal/eco1.sby $(ECO1_PROOF_DIR)/
+	python3 $(ECO_CHECK_SOURCE)/formal/replace_once.py $(ECO_CHECK_ROOT)/rtl/hmb_arbiter.sv $(ECO1_PROOF_DIR)/arbiter_a0.sv \
+	    --replace "module hmb_arbiter (" "module hmb_arbiter_a0 ("
+	python3 $(ECO_CHECK_ROOT)/verif/formal/insert_check.py $(ECO1_ARBITER) $(ECO_CHECK_SOURCE)/formal/eco1_check.svh \
+	    $(ECO1_PROOF_DIR)/arbiter.sv $(ECO1_CHANGE)
+	cd $(ECO1_PROOF_DIR) && timeout 900 sby -f eco1.sby prove > prove.log 2>&1; \
+	    status=$$?; grep "summary\|DONE" $(ECO1_PROOF_DIR)/prove.log; \
+	    if [ $@ = eco-proof-eco1 ]; then \
+	        test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" $(ECO1_PROOF_DIR)/prove.log \
+	        || (echo "PROOF FAIL: $@ is not proven, see $(ECO1_PROOF_DIR)/prove.log"; exit 1); \
+	    else \
+	        test $$status -eq 2 && grep -q "DONE (FAIL, rc=2)" $(ECO1_PROOF_DIR)/prove.log \
+	        && grep -q "failed assertion" $(ECO1_PROOF_DIR)/prove.log \
+	        || (echo "PROOF FAIL: $@ found no counterexample, see $(ECO1_PROOF_DIR)/prove.log"; exit 1); \
+	    fi
+	cd $(ECO1_PROOF_DIR) && timeout 900 sby -f eco1.sby cover > cover.log 2>&1; \
+	    status=$$?; grep "summary\|DONE" $(ECO1_PROOF_DIR)/cover.log; \
+	    reached=$$(grep -c "summary: *reached cover statement" $(ECO1_PROOF_DIR)/cover.log); \
+	    if [ $@ = eco-proof-eco1 ]; then \
+	        test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" $(ECO1_PROOF_DIR)/cover.log && test $$reached -eq 3 \
+	        || (echo "PROOF FAIL: $@ reached $$reached of 3 covers, see $(ECO1_PROOF_DIR)/cover.log"; exit 1); \
+	    else \
+	        test $$status -eq 2 && grep -q "DONE (FAIL, rc=2)" $(ECO1_PROOF_DIR)/cover.log \
+	        && grep -q "unreached cover statement" $(ECO1_PROOF_DIR)/cover.log \
+	        || (echo "PROOF FAIL: $@ did not end with an unreached cover, see $(ECO1_PROOF_DIR)/cover.log"; exit 1); \
+	    fi
+	@echo "PROOF PASS: $@"
+
+# Captures, clears, resets and clock phases of FIRST_FAIL on the register block alone. The bad
+# copy takes a clear at every clk edge instead of the shared edge only.
+ECO2_REGS_DIR    = $(ECO_CHECK_BUILD)/eco2/regs/$@
+ECO2_REGS        = $(ECO_CHECK_BUILD)/eco2/src/rtl/hmb_regs.sv
+eco-regs-eco2:     ECO2_CHANGE =
+eco-regs-eco2-bad: ECO2_CHANGE = --replace "(clear_first_fail && shared_next)" "clear_first_fail"
+
+eco-regs-eco2 eco-regs-eco2-bad: eco-src-eco2
+	test -f $(ECO2_REGS) || (echo "REGS TB FAIL: no patched register block at $(ECO2_REGS)"; exit 1)
+	rm -rf $(ECO2_REGS_DIR)
+	mkdir -p $(ECO2_REGS_DIR)
+	python3 $(ECO_CHECK_SOURCE)/formal/replace_once.py $(ECO2_REGS) $(ECO2_REGS_DIR)/hmb_regs.sv $(ECO2_CHANGE)
+	timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 1 \
+	    --top-module regs_tb --Mdir $(ECO2_REGS_DIR)/obj -o regs_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    $(ECO2_REGS_DIR)/hmb_regs.sv $(ECO_CHECK_SOURCE)/regs_tb/regs_tb.sv > $(ECO2_REGS_DIR)/build.log 2>&1 \
+	    || (grep -m 20 "%Error" $(ECO2_REGS_DIR)/build.log; echo "REGS TB FAIL: no testbench build, see $(ECO2_REGS_DIR)/build.log"; exit 1)
+	timeout 60 $(ECO2_REGS_DIR)/obj/regs_tb > $(ECO2_REGS_DIR)/sim.log 2>&1; \
+	    status=$$?; grep "^ERROR\|^REGS TB" $(ECO2_REGS_DIR)/sim.log; \
+	    if [ $@ = eco-regs-eco2 ]; then \
+	        test $$status -eq 0 && grep -q "^REGS TB PASS" $(ECO2_REGS_DIR)/sim.log && ! grep -q "^ERROR" $(ECO2_REGS_DIR)/sim.log \
+	        || (echo "REGS TB FAIL: $@, see $(ECO2_REGS_DIR)/sim.log"; exit 1); \
+	    else \
+	        test $$status -eq 0 && grep -q "^REGS TB FAIL: [0-9]* of" $(ECO2_REGS_DIR)/sim.log \
+	        && echo "REGS TB PASS: $@ fails as it must" \
+	        || (echo "REGS TB FAIL: $@ did not fail its checks, see $(ECO2_REGS_DIR)/sim.log"; exit 1); \
+	    fi
