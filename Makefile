@@ -8,6 +8,7 @@ all: test
 -include model/model_check.mk
 -include flow/flow.mk
 -include flow/eco.mk
+-include flow/views.mk
 -include eco/eco.mk
 -include verif/verif.mk
 -include flow/signoff_checks.mk
