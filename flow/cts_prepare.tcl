@@ -38,3 +38,65 @@ if {[llength $::sram_clock_pins] != 14} {
     error "found [llength $::sram_clock_pins] SRAMs, expected 14"
 }
 utl::info FLW 910 "Detached the clock pins of [llength $::sram_clock_pins] SRAMs before the tree."
+
+# GATED SUBTREES AT THEIR FLOPS
+# A clock gate whose flops spread over much of the core is split before the tree.
+# Copies of the gate, on the same clock, enable and test inputs, each drive the
+# flops of one stretch along the longer side and stand at their centre. In run R11
+# each write-back slot gate drove 128 flops over about 155 x 100 um; those flops
+# were clocked 146 ps after the mean at SS, which left the ungated port registers
+# 58.5 ps before it, and 744 hold buffers sat between slot and other subtrees.
+set split_size 32
+set split_span 60.0
+set split_gates 0
+set split_copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    set count [llength $sinks]
+    if {$count < 2 * $split_size} continue
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    set height [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$width + $height < $split_span} continue
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set parts [expr {($count + $split_size - 1) / $split_size}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set group [lrange $sinks [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+        if {$part == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$part"]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+                [$gate findITerm [[$iterm getMTerm] getName]] connect $net
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_part$part"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr split_copies
+        }
+        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]]] / [llength $group])}]
+        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]] / [llength $group])}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
+    incr split_gates
+}
+utl::info FLW 914 "Split $split_gates clock gates into $split_copies more copies of at most about $split_size flops each."

@@ -110,7 +110,17 @@ report_clock_skew -setup >> $tree_report
 report_clock_skew -hold >> $tree_report
 
 # TIMING REPAIR
+# Hold on the scan links is repaired to 10 ps instead of the 20 ps of every other
+# path. In run R11, 6,454 of the 9,198 hold buffers sat on links into SI pins, and
+# 5,294 of those links kept 10 ps or more at FF without their buffer.
+set scan_inputs [get_pins -quiet */SI]
+if {![llength $scan_inputs]} {
+    error "no SI pins found for the scan-link hold margin"
+}
+set_false_path -hold -to $scan_inputs
 repair_timing_helper
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 estimate_parasitics -placement
 

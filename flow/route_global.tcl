@@ -1,3 +1,14 @@
+# SCAN-LINK HOLD
+# The guides were written before this hook, so they are written again after the
+# repair and the incremental route of the nets that it changed.
+unset_path_exceptions -hold -to $::scan_inputs
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
 # TIMING AT GLOBAL ROUTE
 set reports $::env(REPORTS_DIR)
 source $::env(FLOW_DIR)/slack_summary.tcl

@@ -6,3 +6,12 @@
 # Per-layer RC against the extraction is not the cause; fitted values made the
 # estimate more optimistic still.
 set ::env(SETUP_SLACK_MARGIN) 45
+
+# SCAN-LINK HOLD MARGIN
+# As after the tree, the stage's repair leaves the links into SI pins alone, and the
+# post-route hook repairs them to 10 ps.
+set ::scan_inputs [get_pins -quiet */SI]
+if {![llength $::scan_inputs]} {
+    error "no SI pins found for the scan-link hold margin"
+}
+set_false_path -hold -to $::scan_inputs

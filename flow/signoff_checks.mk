@@ -16,7 +16,7 @@ LAYOUT_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   NUM_CORES=$(LAYOUT_THREADS)
 LAYOUT_BAD      = $(LAYOUT_OUT)/bad
 
-.PHONY: layout-checks check-clocks check-vt check-eco check-floorplan-final
+.PHONY: layout-checks check-clocks check-vt check-eco check-floorplan-final hold-census hold-census-bad
 .PHONY: check-clocks-bad check-vt-bad check-eco-bad check-floorplan-bad route-check-bad layout-checks-selftest
 
 # Every check runs even when one before it fails.
@@ -136,6 +136,26 @@ route-check-bad:
 	DRC_REPORT=$(LAYOUT_BAD)/route_drc.rpt REPORTS_DIR=$(LAYOUT_BAD) \
 	    openroad -no_init -no_splash -exit $(LAYOUT_SOURCE)/route_check.tcl
 
+# HOLD BUFFERS BY CAUSE
+# A census of the hold buffers of a database at one corner, with the sign-off SPEF
+# given as HOLD_SPEF (empty for the placement estimate). It counts, and fails only
+# when it cannot classify every buffer. hold-census-bad runs it on the placed
+# database, which has none.
+HOLD_CORNER ?= FF
+HOLD_SPEF   ?=
+HOLD_REPORT ?= $(LAYOUT_OUT)/hold_census_$(HOLD_CORNER).txt
+HOLD_RUN     = $(LAYOUT_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(LAYOUT_SOURCE)/hold_census.tcl \
+               HOLD_SDC=$(LAYOUT_ROOT)/constraints/func.sdc HOLD_CORNER=$(HOLD_CORNER) HOLD_SPEF='$(HOLD_SPEF)'
+
+hold-census:
+	mkdir -p $(LAYOUT_OUT)
+	$(HOLD_RUN) RUN_LOG_NAME_STEM=hold_census HOLD_ODB=$(LAYOUT_ODB) HOLD_REPORT=$(HOLD_REPORT)
+
+hold-census-bad:
+	mkdir -p $(LAYOUT_BAD)
+	$(HOLD_RUN) RUN_LOG_NAME_STEM=hold_census_bad HOLD_ODB=$(LAYOUT_RESULTS)/3_place.odb \
+	    HOLD_REPORT=$(LAYOUT_BAD)/hold_census.txt
+
 # Every -bad target must fail, and with the message of its own fault.
 layout-checks-selftest:
 	mkdir -p $(LAYOUT_BAD)
@@ -155,4 +175,5 @@ layout-checks-selftest:
 	    "FLOORPLAN FAIL: port irq is on neither" "FLOORPLAN FAIL: north pin 1 is m_axi_awid\[1\], the order file has m_axi_awid\[2\]"; \
 	expect check-clocks-bad "over the clock-path transition limit" "mean insertion delays of clk and clk_reg differ"; \
 	expect route-check-bad "detailed routing left 1 violations"; \
+	expect hold-census-bad "no hold buffers"; \
 	echo "SELFTEST PASS"

@@ -91,7 +91,8 @@ def main():
     results = Path(args.results)
     results.mkdir(parents=True, exist_ok=True)
     sections = config_sections()
-    verilog = [str(ROOT / name) for name in json.loads((ROOT / "design.json").read_text())["files"]]
+    # Paths from the root, so that a checkout elsewhere keeps its results.
+    verilog = json.loads((ROOT / "design.json").read_text())["files"]
     moment = time.time()
     stale = False
     upstream = 0.0
