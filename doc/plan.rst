@@ -334,6 +334,28 @@ the next ``clk`` edge is shared.
 
 The ``clk_reg`` ports (AXI4-Lite and ``irq``) are timed against ``clk_reg``.
 
+SRAM clock latency
+~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins come off the macro tree that the tree builder would make
+and each gets a leaf buffer of its own, fed from the register tree one level
+above the nearest leaves, so every SRAM is clocked with the registers around
+it. We measured the result against the slacks on both sides of each macro at
+the tree stage of run R14 (placement estimate, SS) and keep it as it is:
+
+* The data macros were clocked 13 to 58 ps after the mean register latency.
+  Their inputs are the critical side (10 to 59 ps of setup slack against 54
+  to 286 ps on their read paths), so the lateness helps them.
+* The integrity macros were 22 to 54 ps late, with 527 to 547 ps on their
+  inputs and 70 to 160 ps on their read paths, which keep enough after the
+  lateness.
+* The tag macros were 24 ps early, with 2 to 4 ps on their address inputs
+  after the repair and 47 to 81 ps on their read paths. A later tag clock
+  would move slack to the inputs but costs hold buffers on every address pin,
+  and it is not done.
+* The write merge runs from a data macro's read data back into the same
+  macro, so it does not see its macro's latency.
+
 Resets
 ------
 

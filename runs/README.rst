@@ -12,7 +12,8 @@ the hold column shows what the tree stage starts from. From the tree on, hold
 is the worst of SS and FF. R7 is a trial of the stock tree stage, whose hold
 repair was stopped unfinished, and R8 a trial of the project's tree stage on
 the R6 placement. R10 is one ``make signoff`` from an empty build folder, and R11 one that
-was restarted twice (its record gives the commits).
+was restarted twice (its record gives the commits). R12 to R16 are trials
+run stage by stage (record Closure trials).
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -37,6 +38,17 @@ R10  (same run, extracted)                 final            -47.8     -2,709    
 R11  ``-nordff``, buffered ``scan_out``,   global route     -14.0     -27.7     +15.3      0         n/a    8,678
      long clock wires buffered
 R11  (same run, extracted)                 final            -36.6     -230      +0.4       0         0      8,678
+R12  current grid and vias, 45 ps margin   global route     -89.4     see       +15.9      0         n/a    not kept
+     at global route (R11's RTL and                                   record
+     floorplan, 3 threads)
+R13  macro row across the core, 22 um      placement        +4.4      0         +4.0       0         n/a    not kept
+     data channels (R11's RTL)
+R14  R13 with per-macro selects in the     clock tree       0.0       0         +19.9      n/a       n/a    not kept
+     data banks
+R15  R14 with the forward-progress fix     global route     +35.2     0         +20.0      0         n/a    8,552
+R15  (same run, extracted)                 final            -16.5     -26.4     -1.3       0         0      8,552
+R16  R15's placement, gates split at       global route     +28.2     0         +10.0      0         n/a    8,385
+     their flops, 10 ps scan-link hold
 ===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -51,8 +63,13 @@ The records are:
 * Grid and ECO trials on R10: the denser supply grid and the ECO stage's
   incremental route.
 * Sign-off, run R11 (R11).
+* Closure trials (R12 to R16): the macro row, the data-bank selects, the
+  forward-progress fix, the tree stage, the hold census, port skew, slew and
+  the feed points, with R15 routed and signed off.
 
-``layout.png`` is the final layout of R11, from the flow's final report.
+``layout.png`` is the final layout of R15, from the flow's final report.
+``congestion_floorplan.png`` and ``place_floorplan.png`` set the global-route
+usage and the placement density of R12 (left) beside R13 (right).
 ``place.png`` is the placement density of R6, with the macros, the
 channel-mouth blockages and the tag pair at the centre, and
 ``congestion.png`` the global route usage of R6.
