@@ -214,6 +214,13 @@ simulation), equiv, gatesim (24 of 24), drc, lvs, routing, mutants (29 of
 are small enough for the scripted ECO on the routed database, which has not
 been run on R15.
 
+On R15, ``make verif`` passes: scan shift through all 8 chains of the final
+netlist (8,092 flops, 14,638 cycles), the four-state reset simulation, and
+the three proofs with their must-fail variants. ``make layout-checks`` with
+the sign-off SPEF passes: ``clk_reg`` before ``clk`` by 4.7 ps at SS, 4.6 ps
+at TT and 7.9 ps at FF (bar 30 ps), SLVT 10.1% of 61,193 cells, the ECO
+spares, and the outline, pins and chains of the final database.
+
 Not checked
 -----------
 

@@ -37,7 +37,7 @@ only, so every slack is an estimate.
 | cells | about 50,000 (limit 100,000) | 45,021 counted by sign-off; 61,193 in the layout without taps at global route | met |
 | outline | 336.96 x 211.41 um die | unchanged, core 46.0% | met (`lock` goal) |
 | routing, DRC, LVS | M1 to M7, no marker | 0 router markers (96 min, 26.7 GB on 10 threads); drc and lvs pass | met |
-| SLVT share | at most 25% of cells | 7.6% in R11; not yet measured on R15 | measured on R11 |
+| SLVT share | at most 25% of cells | 10.1% of 61,193 cells | met (`make check-vt`) |
 | power | from the workload at TT | 78.7 mW at TT on the workload | measured |
 | static IR drop | 2.5% per rail | 1.59% on VDD and on VSS (11.2 mV), worst at tag macro 0 | met |
 | bench coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | met, in CI |
@@ -68,7 +68,10 @@ Closed:
 * Specification, interface, review table (with the B0 review and the
   forward-progress row), reference model and both Murphi models.
 * Floorplan with the macro row across the core, 22 um data channels, supply
-  feed points at the strap crossings, routing with no marker, DRC and LVS.
+  feed points at the strap crossings, routing with no marker, DRC and LVS,
+  port skew and IR drop. On R15 the scan shift simulation of all 8 chains,
+  the four-state reset simulation, the proofs and `make layout-checks`
+  pass.
 * The B0 RTL and testbench as patches (`eco/`), their directed tests and
   checks (`make eco-sim-eco1`, `eco-sim-eco2`, `eco-proof-eco1`,
   `eco-regs-eco2`), the hand-off views (`make views`) and the integration
