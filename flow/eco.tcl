@@ -320,34 +320,31 @@ global_connect
 check_placement
 
 # ROUTING
+# Global routing covers the changed nets only. Detailed routing follows in a session
+# of its own (eco_route.py), in which every other net is held as it is, because
+# detailed_route on the whole database visits every region and takes as long and
+# as much memory as the full route.
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-set drc_report $reports/6_eco_drc.rpt
-set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-
-# Long nets that were routed again can break the antenna rules, so one repair and
-# route follow when they do.
-if {[check_antennas -report_file $reports/6_eco_antennas.log]} {
-    repair_antennas
-    detailed_route {*}$route_args
-    if {[check_antennas -report_file $reports/6_eco_antennas.log]} {
-        error "antenna violations remain after the repair, see $reports/6_eco_antennas.log"
+# Incremental global routing also drops the wires of a few nets that are not in the
+# list (a clock leaf net and one data net on the R11 database). Every signal net left
+# without wires joins it.
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $changed [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set changed [$net getName] $net
+        incr dropped
     }
 }
+utl::info FLW 938 "$dropped more nets lost their wires in global routing, [dict size $changed] nets to route again."
 
-set ::env(DRC_REPORT) $drc_report
-source $::env(FLOW_DIR)/route_check.tcl
-
-if {![design_is_routed]} {
-    error "the ECO left unrouted nets"
-}
+set channel [open $::env(ECO_NETS) w]
+puts $channel [join [lsort [dict keys $changed]] \n]
+close $channel
 
 # RESULTS
 set_case_analysis 0 [get_ports scan_en]
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(ECO_PLACED)
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 utl::info FLW 937 "ECO stage took [expr {[clock seconds] - $start}] s after loading."

@@ -221,6 +221,24 @@ the sign-off SPEF passes: ``clk_reg`` before ``clk`` by 4.7 ps at SS, 4.6 ps
 at TT and 7.9 ps at FF (bar 30 ps), SLVT 10.1% of 61,193 cells, the ECO
 spares, and the outline, pins and chains of the final database.
 
+ECO route of the changed nets
+-----------------------------
+
+``make eco`` now routes only the nets that the ECO changed (``flow/eco_route.py``).
+The changed nets are routed in groups of neighbours, each in a session that
+keeps only the cells and supply shapes within 5 um and holds every other net
+as special wiring copied from its wire; the new wires are copied back and
+``eco_route_check.py`` fails on a router marker, an unconnected changed net or
+a held net whose wiring differs (``make eco-route-selftest`` shows each). On
+R11's database the repairs of ``eco.tcl`` changed 603 nets (273 cells added,
+20 changed or moved); they routed in 13 groups, 2 h on 4 threads, 8.4 GB
+peak, with 0 markers, no open and 0 antenna violations, and 63,712 held nets
+kept identical wiring. 16 neighbour nets whose wires blocked a new pin were
+rerouted and are listed in ``6_eco_rerouted.txt``. The flow's final report
+after the ECO gave setup -15.6 ps (TNS -23.9 ps) and hold +6.6 ps against
+R11's -36.6 ps. Sign-off, DRC and LVS were not run on that result, and the
+group limits (200 regions, 120 nets) were set on this design only.
+
 Not checked
 -----------
 
