@@ -114,6 +114,9 @@ Signal                   Dir    Width  Value or use
 * At most 8 reads and 8 writes are outstanding. IDs are not reused before
   their response. Read beats of different IDs may interleave, and responses
   of different IDs may return in any order.
+* Outside a reset, ``m_axi_rready`` falls only at an edge at which an R beat
+  is transferred, because the boundary slice closes only when it holds two
+  beats.
 * W bursts follow their AWs in AW order. ``AWVALID`` for a burst is raised
   no later than ``WVALID`` of its first beat, but, as AXI4 allows, W beats
   can be transferred before the host accepts the AW.

@@ -58,7 +58,9 @@ The cache is 4-way set associative, with 64 sets of 128-byte lines (32 KB).
 
 The macros have one port and no write mask. Read data are valid in the cycle
 after the address edge and undefined after a cycle with the chip enable low,
-so every read is registered in the cycle after its address edge.
+so every read is registered in the cycle after its address edge. Both tag
+macros are enabled only for the A edge of an operation and for the T edge of
+a tag update that writes, so an idle engine leaves them disabled.
 
 Victim choice
 ~~~~~~~~~~~~~

@@ -11,12 +11,20 @@ numbers differ from the earlier draw on d509d6b: its survivors 96 and 102 are
 the same changes as survivors 95 and 101 now, and its survivor 29 (entry field
 of a hit result) was not drawn again.
 
-======================  ===============  ===============  ===============
-Draw                    First            d509d6b          49f7166
-======================  ===============  ===============  ===============
-all modules             25 of 30 (83%)   28 of 30 (93%)   29 of 30 (97%)
-control logic           17 of 20 (85%)   17 of 20 (85%)   18 of 20 (90%)
-======================  ===============  ===============  ===============
+With the RREADY check below added to the bench,
+``signoff run signoff/hmb_engine.toml --only bench,mutants -j 2`` on the same
+RTL (unchanged at a911e6e) drew the same 50 mutants, and only 95 changed its
+verdict. The bench catches 29 of 30 (97%) and 19 of 20 (95%). Bench (16
+items) passes in the same run with the goal figures unchanged: 1000 read hits
+and 500 write hits per 1000 cycles, 125 fill and 125 write-back lines per 1000
+cycles and a read hit latency of 6 cycles. The mutants took 704 s on 2 jobs.
+
+======================  ===============  ===============  ===============  ===============
+Draw                    First            d509d6b          49f7166          RREADY check
+======================  ===============  ===============  ===============  ===============
+all modules             25 of 30 (83%)   28 of 30 (93%)   29 of 30 (97%)   29 of 30 (97%)
+control logic           17 of 20 (85%)   17 of 20 (85%)   18 of 20 (90%)   19 of 20 (95%)
+======================  ===============  ===============  ===============  ===============
 
 The first draw, on the RTL before the client port was finished, left seven
 control survivors (65%). The bench then gained the goal checks on every
@@ -58,42 +66,65 @@ enables the INIT_DONE interrupt alone and checks the edge exactly. The first
 initialization of every run ends off a ``clk_reg`` edge, and the second one
 in ``test=crossing`` ends on one.
 
+RREADY without a beat
+---------------------
+
+Mutant 95 (``hmb_axi_slice.sv:44``, in the R slice only) keeps the skid entry
+of the read-channel slice closed. When the slice output stalls in a cycle in
+which no beat comes in, the slice lowers ``m_axi_rready`` although its skid
+entry is free. No beat is lost. The host waits one cycle more, which only a
+figure for the R channel with gaps could show, and none is stated.
+
+The interface specification now gives the rule of the clean slice (Host AXI4
+master): outside a reset, ``m_axi_rready`` falls only at an edge at which an R
+beat is transferred. The AXI checker of the bench enforces it in every run.
+It samples at the falling edge of ``clk``, and it leaves out the 16 edges
+after a reset port was last low, because a chip reset drops ``m_axi_rready``
+at any edge. The stall without an incoming beat already occurs in five of the
+twelve runs, so no stimulus was added.
+
 Checks seen to fail
 -------------------
 
-Each mutant was applied by hand to a copy of the RTL and the eleven runs were
-made on it. The clean RTL passes every run.
+Each mutant was applied by hand to a copy of the RTL and every run of the
+bench was made on it, eleven runs for 0, 19 and 28 and twelve for 95, which
+was applied to the R slice alone. The clean RTL passes every run, with the
+RREADY check too.
 
-======  ==================  =====================================================
-Mutant  Runs that fail      First failure
-======  ==================  =====================================================
-0       ``test=errors``     ``younger read behind a poisoned read: 5 error
-                            responses, expected 4``
-19      ``test=errors``     as for 0
-28      all eleven          ``window initialization: irq rose at clk edge 65610,
-                            11 edges after the last write response, expected
-                            edge 65608``
-24      none                (no change at the ports)
-29      none                (no change at the ports)
-======  ==================  =====================================================
+======  ========================  =====================================================
+Mutant  Runs that fail            First failure
+======  ========================  =====================================================
+0       ``test=errors``           ``younger read behind a poisoned read: 5 error
+                                  responses, expected 4``
+19      ``test=errors``           as for 0
+28      all eleven                ``window initialization: irq rose at clk edge 65610,
+                                  11 edges after the last write response, expected
+                                  edge 65608``
+95      ``test=random`` (seeds    ``RREADY fell at an edge at which no R beat was
+        1, 2 and 3),              taken (cycle 87056)`` in ``test=random +seed=1``
+        ``test=resets``,
+        ``test=chip_reset``
+24      none                      (no change at the ports)
+29      none                      (no change at the ports)
+======  ========================  =====================================================
 
 The sign-off run caught 0 and 19 in ``test=errors`` and 28 in
-``test=workload`` with the same lines.
+``test=workload`` with the same lines. The run with the RREADY check caught
+95 in ``test=chip_reset`` with the same line at cycle 66251, as the run by
+hand did there.
 
 Survivors
 ---------
 
 We read each survivor against the specification. None changes what the A0
-design does at its ports, so no test at the ports can catch it, except that
-the skid mutant costs R-channel cycles that no stated figure covers. The
-numbers are those of the draw on 49f7166; the rows marked d509d6b survived
-only the earlier draw. The reasons of the control survivors were not
-examined again on 49f7166; they stand from the earlier draw.
+design does at its ports, so no test at the ports can catch it. The numbers
+and lines are those of the run with the RREADY check. The rows marked d509d6b
+survived only the earlier draw, and their reasons stand from it.
 
 ======  =========  ===============================================  ===============================================
 Number  Draw       Change                                           Why the ports cannot show it
 ======  =========  ===============================================  ===============================================
-24      all        ``hmb_client_port.sv:304``, port 0, bit 2 of     The bit says that slot 2 is older than itself,
+24      all        ``hmb_client_port.sv:311``, port 0, bit 2 of     The bit says that slot 2 is older than itself,
                    slot 2's age mask stuck at 0                     and it is never set: a slot is allocated only
                                                                     when it is free, so ``in_use`` leaves it out.
                                                                     ``make proof-older`` proves that
@@ -107,13 +138,19 @@ Number  Draw       Change                                           Why the port
 95      control,   ``hmb_miss_ctrl.sv:590``, reset of ``wake``      During reset the wake is recomputed from
         d509d6b    stuck                                            registers that the same reset clears, and the
                                                                     slots it would wake are cleared too.
-95      control    ``hmb_axi_slice.sv:44``, R-slice skid entry      The skid entry is lost only when the slice
-                   open stuck                                       output stalls in a cycle with no incoming beat,
-                                                                    which costs at most one ``RREADY`` cycle. No
-                                                                    stated figure covers the R channel with gaps.
-101     control    ``hmb_tag_pipe.sv:142``, tag macro chip enable   It only saves power: read data are used only
-                   stuck on                                         after an edge with the enable on.
+101     control    ``hmb_tag_pipe.sv:142``, chip enable of tag      It only saves power. Read data are used only
+                   macro 1 stuck on                                 after an edge with the enable on, and the
+                                                                    enable reaches no output.
 ======  =========  ===============================================  ===============================================
+
+The specification now states when the tag macros are enabled (Cache
+organisation), but the bench cannot check it. A monitor on the chip enable
+has to reach inside the design, and the sign-off design check fails a bench
+that does so, because the same bench runs on netlists. We tried it on a copy
+of the project, once as a bind to the tag macro and once through a
+hierarchical name, and the design check failed both (``bench/inside``).
+Mutant 101 therefore stays a survivor. The control draw clears its bar with
+it (19 of 20, the bar is 14).
 
 The proofs for mutants 24 and 29 are kept in ``verif/formal`` and run by
 ``make proofs``, which is part of ``make verif``. Each reads a copy of the

@@ -285,4 +285,22 @@ module hmb_axi_checker (
     end
   end
 
+  // RREADY FALLS ONLY WITH A BEAT
+  // Judged at the falling edge, which a reset pin written at that edge has not yet reached. A chip
+  // reset drops RREADY at any edge, so the 16 edges after a reset pin was last low are not judged.
+  bit r_ready_before = 0;
+  bit r_taken_next = 0;
+  int r_reset_edges = 0;
+
+  always @(negedge clk) begin
+    if (core_in_reset || reg_in_reset)
+      r_reset_edges = 16;
+    else if (r_reset_edges > 0)
+      r_reset_edges--;
+    if (checks_on && r_reset_edges == 0 && r_ready_before && !r_taken_next && !rready)
+      fail("RREADY fell at an edge at which no R beat was taken");
+    r_ready_before = rready;
+    r_taken_next = rvalid && rready;
+  end
+
 endmodule
