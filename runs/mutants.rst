@@ -177,6 +177,19 @@ input:
   fill completion in one copy only, which ends that slot with an error while
   the other copy keeps it waiting.
 
+Survivor 101 is now covered by ``proof-tag-enable``, also part of ``make
+proofs``. It adds its check to a copy of the tag pipe RTL in the same way and
+runs ``abc pdr`` on the tag pipe alone, with free inputs and no assumption.
+From the first reset on, the chip enable of each tag macro is high only in a
+cycle in which an operation is granted (its A edge) or in the cycle after a
+completion was granted without error (the T edge of a tag update). That is the
+rule of the specification (Cache organisation), which needed no change. The
+check records the granted tag update in a flop of its own, so the proof covers
+the stage A register as well. It passes in 1 s. ``proof-tag-enable-bad``
+holds the enable of tag macro 1 on, which is the change of mutant 101, and
+fails at step 1, the first edge after reset, also in 1 s. Either make target
+takes about 2 s.
+
 That the result entry feeds only the four client ports is read from
 ``hmb_engine.sv`` and ``hmb_tag_pipe.sv``, not proven. The all-modules draw
 now clears its bar, so the ``hmb_engine:mutants:all`` row of the pending list

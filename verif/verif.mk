@@ -92,9 +92,11 @@ cd $(FORMAL_DIR)/$@ && timeout 900 sby -f $(FORMAL_PROOF).sby $(FORMAL_TASK) > s
     fi
 endef
 
-.PHONY: proofs proof-older proof-older-bad proof-entry proof-entry-bad proof-banks proof-banks-bad
+.PHONY: proofs proof-older proof-older-bad proof-entry proof-entry-bad proof-banks proof-banks-bad \
+        proof-tag-enable proof-tag-enable-bad
 
-proofs: proof-older proof-entry proof-banks proof-older-bad proof-entry-bad proof-banks-bad
+proofs: proof-older proof-entry proof-banks proof-tag-enable \
+        proof-older-bad proof-entry-bad proof-banks-bad proof-tag-enable-bad
 
 # No slot of a port counts itself as older (mutant 24 of the all-modules draw). The bad
 # copy of the port accepts while every slot is in use.
@@ -130,4 +132,17 @@ proof-banks proof-banks-bad:
 	cp $(FORMAL_SOURCE)/banks.sby $(FORMAL_SOURCE)/banks_miter.sv $(FORMAL_DIR)/$@/
 	python3 $(FORMAL_SOURCE)/expose_rams.py $(FORMAL_SOURCE)/banks_frozen.sv banks_frozen $(FORMAL_DIR)/$@/frozen.sv
 	python3 $(FORMAL_SOURCE)/expose_rams.py $(VERIF_ROOT)/rtl/hmb_data_banks.sv banks_current $(FORMAL_DIR)/$@/current.sv $(BANKS_CHANGE)
+	$(formal-run)
+
+# The tag macros are enabled only for the A edge of an operation and the T edge of a tag
+# update (mutant 101 of the control draw). The bad copy holds the enable of macro 1 on, as
+# the mutant does.
+proof-tag-enable proof-tag-enable-bad: FORMAL_PROOF = tag_enable
+proof-tag-enable:                      TAG_COPY = tag_pipe.sv
+proof-tag-enable-bad:                  TAG_COPY = tag_pipe_bad.sv --replace ".ce    (op_valid || tag_write)" ".ce    (op_valid || (m == 1) || tag_write)"
+
+proof-tag-enable proof-tag-enable-bad:
+	mkdir -p $(FORMAL_DIR)/$@
+	cp $(FORMAL_SOURCE)/tag_enable.sby $(VERIF_ROOT)/rtl/hmb_tag_ram.sv $(VERIF_ROOT)/tb/models/fakeram7_64x21.v $(FORMAL_DIR)/$@/
+	python3 $(FORMAL_SOURCE)/insert_check.py $(VERIF_ROOT)/rtl/hmb_tag_pipe.sv $(FORMAL_SOURCE)/tag_enable_check.svh $(FORMAL_DIR)/$@/$(TAG_COPY)
 	$(formal-run)
