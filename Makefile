@@ -24,17 +24,21 @@ test-function:
 	signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function
 
 # SIGN-OFF
-# From an empty build folder to GDS, then the sign-off run and the project's own
-# checks on the final layout. Every check runs, and the target fails if any failed.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_OUT  ?= build/signoff/hmb_engine
-SIGNOFF_ARGS ?=
+# From an empty build folder to GDS and the timing ECO on the routed database, then the
+# sign-off run and the project's own checks on the ECO's layout. Every check runs, and
+# the target fails if any failed. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_OUT     ?= build/signoff/hmb_engine
+SIGNOFF_ARGS    ?=
+SIGNOFF_VARIANT ?= eco
+SIGNOFF_RESULTS  = $(CURDIR)/build/flow/results/asap7/hmb_engine/$(SIGNOFF_VARIANT)
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final
+	$(MAKE) eco ECO_FROM=base ECO_VARIANT=$(SIGNOFF_VARIANT) ECO_CORES=$(FLOW_CORES)
 	status=0; \
-	signoff run signoff/hmb_engine.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) verif || status=1; \
-	$(MAKE) layout-checks CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/CORNER.spef || status=1; \
+	signoff run signoff/hmb_engine.toml -D variant=$(SIGNOFF_VARIANT) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) verif SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v || status=1; \
+	$(MAKE) layout-checks LAYOUT_ODB=$(SIGNOFF_RESULTS)/6_final.odb CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/CORNER.spef || status=1; \
 	exit $$status

@@ -1,5 +1,6 @@
 # B0 BENCH
 # The A0 sources are copied to build/eco/REVISION/src, where the revision's patches are applied.
+# Sign-off reads build/eco/REVISION/design.json, whose paths count from the root.
 ECO_SIM_BUILD := build/eco
 ECO_SIM_SOURCES := rtl tb design.json doc
 
@@ -22,6 +23,7 @@ eco-src-eco1 eco-src-eco2: eco-src-%:
 	  echo "applying $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 -d $(ECO_SIM_BUILD)/$*/src -i $(CURDIR)/$$patch || exit 1; \
 	done
+	python3 eco/design_paths.py --sources $(ECO_SIM_BUILD)/$*/src --output $(ECO_SIM_BUILD)/$*/design.json
 
 eco-sim-eco1 eco-sim-eco2: eco-sim-%: eco-src-%
 	$(MAKE) -C $(ECO_SIM_BUILD)/$*/src -f tb/tb.mk sim-all TB_EXTRA=$(ECO_MONITOR)

@@ -10,6 +10,8 @@ ECO_VARIANT ?= eco
 ECO_CORES   ?= 4
 ECO_WORK    ?= $(ECO_ROOT)/build/flow
 ECO_INPUT   ?= $(ECO_WORK)/results/asap7/hmb_engine/$(ECO_FROM)
+# The repairs time with these parasitics: the sign-off extraction where it exists.
+ECO_SPEF    ?= $(ECO_INPUT)/6_final.spef
 ECO_RESULTS  = $(ECO_WORK)/results/asap7/hmb_engine/$(ECO_VARIANT)
 ECO_REPORTS  = $(ECO_WORK)/reports/asap7/hmb_engine/$(ECO_VARIANT)
 ECO_LOGS     = $(ECO_WORK)/logs/asap7/hmb_engine/$(ECO_VARIANT)
@@ -24,12 +26,12 @@ ECO_PYTHON   = $(ECO_OPENROAD) -exit -no_splash -threads $(ECO_CORES) -python
 eco:
 	@test -n '$(FLOW_DONT_USE)' || { echo "eco: FLOW_DONT_USE is empty, include flow/flow.mk"; exit 1; }
 	@test '$(abspath $(ECO_INPUT))' != '$(abspath $(ECO_RESULTS))' || { echo "eco: ECO_FROM and ECO_VARIANT must differ"; exit 1; }
-	@for file in 6_final.odb 6_final.spef; do \
-	    test -f $(ECO_INPUT)/$$file || { echo "eco: no $(ECO_INPUT)/$$file"; exit 1; }; \
+	@for file in $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_SPEF); do \
+	    test -f $$file || { echo "eco: no $$file"; exit 1; }; \
 	done
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.* $(ECO_PLACED)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF=$(ECO_INPUT)/6_final.spef \
+	    ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_SDC=$(ECO_INPUT)/6_final.sdc ECO_SPEF=$(ECO_SPEF) \
 	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED)
 	$(eco_route)
 	$(ECO_ORFS) do-6_report do-gds
@@ -92,3 +94,101 @@ eco-route-selftest:
 	expect open $(ECO_BAD)/open.odb $(ECO_BAD)/clean.rpt "ECO ROUTE FAIL: changed net .* is not connected"; \
 	expect held $(ECO_BAD)/held.odb $(ECO_BAD)/clean.rpt "ECO ROUTE FAIL: held net .*: wiring differs"; \
 	echo "SELFTEST PASS"
+
+# FUNCTIONAL ECOS
+# ECO1 turns the A0 layout (variant base) into variant eco1, and ECO2 turns that into
+# b0. Each synthesizes its patched sources into its own variant, where 1_2_yosys.v is
+# then the netlist that the layout must match. eco_patch.py edits the start database,
+# eco.tcl repairs timing on it with the start's SPEF for every net that the patch left
+# alone, the changed nets are routed as for the timing ECO, and the stock steps write
+# the reports and GDS. The patched sources come from eco-src in eco/eco.mk.
+ECO_LAYOUT_STEPS = eco1 eco2
+eco-layout-eco1: ECO_FROM = base
+eco-layout-eco1: ECO_VARIANT = eco1
+eco-layout-eco2: ECO_FROM = eco1
+eco-layout-eco2: ECO_VARIANT = b0
+
+ECO_PATCH_LIMIT ?= 300
+ECO_PATCH = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch.py ECO_START=$(ECO_INPUT) ECO_NEW=$(ECO_RESULTS) \
+            ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_CELL_LIMIT=$(ECO_PATCH_LIMIT)
+
+.PHONY: $(ECO_LAYOUT_STEPS:%=eco-layout-%) eco-patch eco-patch-selftest
+
+$(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
+	@test -n '$(FLOW_DONT_USE)' || { echo "$@: FLOW_DONT_USE is empty, include flow/flow.mk"; exit 1; }
+	@for file in 6_final.odb 6_final.spef 1_1_yosys_canonicalize.rtlil; do \
+	    test -f $(ECO_INPUT)/$$file || { echo "$@: no $(ECO_INPUT)/$$file"; exit 1; }; \
+	done
+	rm -rf $(ECO_RESULTS)
+	files=$$(python3 -c "import json; print(' '.join('$(abspath $(ECO_SIM_BUILD))/$*/src/' + name \
+	    for name in json.load(open('$(ECO_SIM_BUILD)/$*/src/design.json'))['files']))") && \
+	    $(ECO_ORFS) synth VERILOG_FILES="$$files"
+	$(MAKE) --no-print-directory eco-patch ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT) ECO_PREFIX=$*
+	rm -f $(ECO_RESULTS)/6_1_fill.sdc $(ECO_PLACED) $(ECO_NETS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_ODB=$(ECO_PATCHED) ECO_SPEF=$(ECO_INPUT)/6_final.spef ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED)
+	$(eco_route)
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# The edit alone, on a variant that is already synthesized.
+ECO_PREFIX  ?= $(ECO_VARIANT)
+ECO_PATCHED  = $(ECO_RESULTS)/6_eco_patched.odb
+
+eco-patch:
+	rm -f $(ECO_PATCHED) $(ECO_RESULTS)/6_eco_patched_nets.txt
+	mkdir -p $(ECO_REPORTS)
+	$(ECO_PATCH) RUN_LOG_NAME_STEM=6_eco_patch ECO_PLACED=$(ECO_PATCHED) ECO_NETS=$(ECO_RESULTS)/6_eco_patched_nets.txt \
+	    ECO_PREFIX=$(ECO_PREFIX) ECO_WORK=$(ECO_RESULTS)/6_eco_patch ECO_REPORT=$(ECO_REPORTS)/6_eco_patch.rpt
+	grep "^ECO PATCH PASS" $(ECO_LOGS)/6_eco_patch.log
+
+# BAD PATCH INPUTS
+# Each must stop eco_patch.py with its own message: a limit below the patch's size, a
+# start revision that is not the database's, and a new netlist in which a register of
+# the database has another name. They run on a synthesized variant (ECO_FROM to
+# ECO_VARIANT, eco1 by default).
+ECO_PATCH_BAD = $(ECO_RESULTS)/patch_selftest
+
+eco-patch-selftest:
+	@test -f $(ECO_RESULTS)/1_2_yosys.v || { echo "eco-patch-selftest: no $(ECO_RESULTS)/1_2_yosys.v, synthesize the variant first"; exit 1; }
+	rm -rf $(ECO_PATCH_BAD)
+	mkdir -p $(ECO_PATCH_BAD)/renamed
+	sed 's/\\empty_slot\b/\\empty_spot/g' $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil > $(ECO_PATCH_BAD)/renamed/1_1_yosys_canonicalize.rtlil
+	sed 's/u_arbiter\.empty_slot\b/u_arbiter.empty_spot/g' $(ECO_RESULTS)/1_2_yosys.v > $(ECO_PATCH_BAD)/renamed/1_2_yosys.v
+	! cmp -s $(ECO_RESULTS)/1_2_yosys.v $(ECO_PATCH_BAD)/renamed/1_2_yosys.v
+	set -e; \
+	expect() { \
+	    case=$$1; message=$$2; shift 2; \
+	    if $(ECO_PATCH) RUN_LOG_NAME_STEM=patch_selftest_$$case ECO_PLACED=$(ECO_PATCH_BAD)/$$case.odb \
+	        ECO_NETS=$(ECO_PATCH_BAD)/$$case.nets ECO_PREFIX=bad ECO_WORK=$(ECO_PATCH_BAD)/$$case "$$@" \
+	        >$(ECO_PATCH_BAD)/$$case.log 2>&1; then \
+	        echo "SELFTEST FAIL: the $$case case passed"; exit 1; fi; \
+	    grep -q -- "$$message" $(ECO_PATCH_BAD)/$$case.log || { echo "SELFTEST FAIL: the $$case case lacks '$$message'"; exit 1; }; \
+	    test ! -f $(ECO_PATCH_BAD)/$$case.odb || { echo "SELFTEST FAIL: the $$case case wrote a database"; exit 1; }; \
+	    echo "selftest: the $$case case failed as it should"; \
+	}; \
+	expect limit "ECO PATCH FAIL: the patch adds .* cells, more than the limit of 20" ECO_CELL_LIMIT=20; \
+	expect start "ECO PATCH FAIL: the database differs from the start revision" ECO_START=$(ECO_RESULTS); \
+	expect renamed "ECO PATCH FAIL: 1 registers of the database have no match in the new netlist" \
+	    ECO_NEW=$(ECO_PATCH_BAD)/renamed; \
+	echo "SELFTEST PASS"
+
+# EQUIVALENCE OF THE PATCHED LAYOUT
+# The final database of ECO_VARIANT against its own synthesized netlist, register by
+# register, proven by Yosys. The bad case takes the netlist of ECO_FROM instead and
+# succeeds only when points are left unproven.
+ECO_EQUIV_DIR = $(ECO_RESULTS)/equiv
+ECO_EQUIV     = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch_equiv.py RUN_LOG_NAME_STEM=6_$@ \
+                EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_WORK=$(ECO_EQUIV_DIR)/$@
+
+.PHONY: eco-equiv eco-equiv-bad
+
+eco-equiv:
+	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_RESULTS)/1_2_yosys.v > /dev/null 2>&1 || { tail -3 $(ECO_LOGS)/6_$@.log; exit 1; }
+	grep "^ECO EQUIV PASS" $(ECO_LOGS)/6_$@.log
+
+eco-equiv-bad:
+	if $(ECO_EQUIV) EQUIV_NETLIST=$(ECO_INPUT)/1_2_yosys.v > /dev/null 2>&1; then \
+	    echo "SELFTEST FAIL: the layout of $(ECO_VARIANT) proved equal to the netlist of $(ECO_FROM)"; exit 1; fi
+	grep "ECO EQUIV FAIL: yosys found [0-9]* unproven points" $(ECO_LOGS)/6_$@.log
+	echo "SELFTEST PASS: $@"

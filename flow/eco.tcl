@@ -9,8 +9,10 @@ suppress_message STA 1111
 # while the SPEF read after it holds for every other net.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
-set ::clock_tree_built 1
-source $::env(FUNC_SDC)
+# The final SDC holds the port budgets as the tree stage resolved them. Sourced again
+# here, with both corners loaded, they come out different from sign-off's (R15).
+read_sdc $::env(ECO_SDC)
+set_case_analysis 0 [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -42,11 +44,6 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
-global_route -start_incremental
-
-# The functional SDC holds scan_en at 0. It is released, as after the tree, so that
-# hold is also repaired on the shift paths.
-unset_case_analysis [get_ports scan_en]
 
 set reports $::env(REPORTS_DIR)
 set start [clock seconds]
@@ -142,13 +139,18 @@ repair_design_helper
 
 # SETUP
 # Sizing goes first, so that buffers are added only where sizing is not enough.
+# Pins are not swapped: on R15 incremental global route stopped with GRT-0703 two
+# passes after a swap, which moved a net onto a pin that its global route misses.
 set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -repair_tns 100 -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 -verbose
 
 # HOLD
 # The session times with the sign-off parasitics, so the margin covers only the nets
-# that are routed again.
+# that are routed again. The functional SDC holds scan_en at 0. It is released here,
+# as after the tree, so that hold is also repaired on the shift paths, which setup
+# repair must not see at the functional period.
+unset_case_analysis [get_ports scan_en]
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -324,7 +326,11 @@ check_placement
 # of its own (eco_route.py), in which every other net is held as it is, because
 # detailed_route on the whole database visits every region and takes as long and
 # as much memory as the full route.
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+# Incremental global routing starts from the main flow's guides, which miss the
+# access points of some pins, and stopped with GRT-0703 at the first such net that
+# a repair touched (R15). A global route of every net after the edits gives the
+# changed nets their guides, and the wires of the other nets stay as they are.
+global_route -congestion_report_file $reports/6_eco_congestion.rpt
 
 # Incremental global routing also drops the wires of a few nets that are not in the
 # list (a clock leaf net and one data net on the R11 database). Every signal net left

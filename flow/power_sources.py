@@ -87,7 +87,7 @@ for net_name, (origin_x, origin_y) in lattice.items():
 # CONFIGURATION
 # The feed points close the sign-off configuration, which keeps everything above
 # its own marker line.
-configuration = os.environ.get("POWER_CONFIG", os.path.join(root, "signoff/hmb_engine.toml"))
+configuration = os.environ.get("POWER_CONFIG", os.path.join(root, "signoff/hmb_engine.common.toml"))
 with open(configuration) as handle:
     text = handle.read()
 marker = text.find("# FEED POINTS")
