@@ -116,7 +116,7 @@ ECO_PATCH = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch.py ECO_START=$(EC
 
 $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 	@test -n '$(FLOW_DONT_USE)' || { echo "$@: FLOW_DONT_USE is empty, include flow/flow.mk"; exit 1; }
-	@for file in 6_final.odb 6_final.spef 1_1_yosys_canonicalize.rtlil; do \
+	@for file in 6_final.odb 6_final.sdc 6_final.spef 1_1_yosys_canonicalize.rtlil; do \
 	    test -f $(ECO_INPUT)/$$file || { echo "$@: no $(ECO_INPUT)/$$file"; exit 1; }; \
 	done
 	rm -rf $(ECO_RESULTS)
@@ -126,7 +126,8 @@ $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 	$(MAKE) --no-print-directory eco-patch ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT) ECO_PREFIX=$*
 	rm -f $(ECO_RESULTS)/6_1_fill.sdc $(ECO_PLACED) $(ECO_NETS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_ODB=$(ECO_PATCHED) ECO_SPEF=$(ECO_INPUT)/6_final.spef ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED)
+	    ECO_ODB=$(ECO_PATCHED) ECO_SDC=$(ECO_INPUT)/6_final.sdc ECO_SPEF=$(ECO_INPUT)/6_final.spef \
+	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED)
 	$(eco_route)
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -175,8 +176,8 @@ eco-patch-selftest:
 
 # EQUIVALENCE OF THE PATCHED LAYOUT
 # The final database of ECO_VARIANT against its own synthesized netlist, register by
-# register, proven by Yosys. The bad case takes the netlist of ECO_FROM instead and
-# succeeds only when points are left unproven.
+# register, proven by ABC. The bad case takes the netlist of ECO_FROM instead and
+# succeeds only when a point is found to differ.
 ECO_EQUIV_DIR = $(ECO_RESULTS)/equiv
 ECO_EQUIV     = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch_equiv.py RUN_LOG_NAME_STEM=6_$@ \
                 EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_WORK=$(ECO_EQUIV_DIR)/$@
@@ -190,5 +191,5 @@ eco-equiv:
 eco-equiv-bad:
 	if $(ECO_EQUIV) EQUIV_NETLIST=$(ECO_INPUT)/1_2_yosys.v > /dev/null 2>&1; then \
 	    echo "SELFTEST FAIL: the layout of $(ECO_VARIANT) proved equal to the netlist of $(ECO_FROM)"; exit 1; fi
-	grep "ECO EQUIV FAIL: yosys found [0-9]* unproven points" $(ECO_LOGS)/6_$@.log
+	grep "ECO EQUIV FAIL: ABC finds .* different" $(ECO_LOGS)/6_$@.log
 	echo "SELFTEST PASS: $@"

@@ -8,7 +8,7 @@ from pathlib import Path
 
 import odb
 
-from eco_route_wires import WireError, encode_wire, raw_wire, wire_shapes, wire_signature
+from eco_route_wires import WireError, encode_wire, raw_wire, wire_shapes, wire_signature, wires_over_cells
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--placed", required=True)      # database after the edits, changed nets unrouted
@@ -227,6 +227,19 @@ for name in changed:
     if net is None or net.isSpecial() or net.getWire() is not None:
         fail(f"changed net {name} is missing, special or still routed in {args.placed}")
 signals = {net.getName() for net in full.getNets() if not net.isSpecial()}
+
+# WIRES OVER CHANGED CELLS
+# A resized cell can bring pin shapes above M1 under a held wire (the CLK pin of
+# ICGx2 has M2), and the router never checks a held shape against a pin. Held nets
+# that overlap or touch such a shape are routed again with the changed nets. A
+# wider margin, two M2 spacings, released 1,865 nets on R15, most of them beside
+# the M1 pins of neighbouring cells, so a held net only near a pin stays.
+cells = {term.getInst().getName(): term.getInst() for name in changed for term in full.findNet(name).getITerms()}
+crossing = wires_over_cells(full, cells.values(), set(changed), margin=1)
+for name, (cell, layer) in sorted(crossing.items()):
+    odb.dbWire_destroy(full.findNet(name).getWire())
+    changed.append(name)
+    note(f"held net {name} crosses a pin or obstruction of {cell} on {layer}, routed again")
 
 region = 4 * units
 band = 40 * units

@@ -7,7 +7,7 @@ from pathlib import Path
 import odb
 from openroad import Design, Tech
 
-from eco_route_wires import layer_boxes, wire_shapes, wire_signature
+from eco_route_wires import layer_boxes, wire_shapes, wire_signature, wires_over_cells
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True)      # routed database the ECO started from
@@ -171,6 +171,18 @@ for name in sorted(changed):
              f"terminals apart from {terminals[0][0]}: {' '.join(loose) or 'none'}, loose wire shapes: {pieces}")
         opens += 1
 note(f"changed nets checked for opens: {checked}, open: {opens}")
+
+# WIRES OVER THE CELLS OF CHANGED NETS
+# The router reports no short between a held wire and a pin, so every wire near
+# these cells is compared with their pin and obstruction shapes. Touching counts.
+cells = {term.getInst().getName(): term.getInst() for name in changed if after.findNet(name) is not None
+         for term in after.findNet(name).getITerms()}
+crossing = wires_over_cells(after, cells.values(), margin=1)
+for name, (cell, layer) in sorted(crossing.items())[:20]:
+    fail(f"net {name} overlaps a pin or obstruction of another net in {cell} on {layer}")
+if len(crossing) > 20:
+    fail(f"{len(crossing) - 20} more nets overlap pins or obstructions")
+note(f"cells of changed nets checked for overlapping wires: {len(cells)}, nets over them: {len(crossing)}")
 
 # UNROUTED NETS
 unrouted = [net.getName() for net in after.getNets()

@@ -270,3 +270,60 @@ def layer_rule(rule, block, tech):
     if found is None:
         raise WireError(f"no non-default rule {rules.getName()}")
     return found.getLayerRule(tech.findLayer(rule.getLayer().getName()))
+
+
+def placed_box(transform, box):
+    low = odb.Point(box.xMin(), box.yMin())
+    high = odb.Point(box.xMax(), box.yMax())
+    transform.apply(low)
+    transform.apply(high)
+    return odb.Rect(min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y()))
+
+
+def cell_boxes(inst):
+    """(layer name, rect, net name) of every pin and obstruction box of a placed cell.
+    An obstruction has no net."""
+    transform = inst.getTransform()
+    boxes = []
+    for term in inst.getITerms():
+        net = term.getNet()
+        for pin in term.getMTerm().getMPins():
+            for box in pin.getGeometry():
+                if box.getTechLayer() is not None:
+                    boxes.append((box.getTechLayer().getName(), placed_box(transform, box),
+                                  net.getName() if net is not None else None))
+    for box in inst.getMaster().getObstructions():
+        if box.getTechLayer() is not None:
+            boxes.append((box.getTechLayer().getName(), placed_box(transform, box), None))
+    return boxes
+
+
+def wires_over_cells(block, cells, skip=(), margin=0):
+    """Signal nets, other than those in skip, whose wires overlap a pin box of another
+    net or an obstruction of one of the standard cells, grown by margin, as
+    {net: (cell, layer)}."""
+    tile = block.getDbUnitsPerMicron()
+    grid = {}
+    for inst in cells:
+        if inst.getMaster().isBlock():
+            continue
+        for layer, rect, owner in cell_boxes(inst):
+            rect = odb.Rect(rect.xMin() - margin, rect.yMin() - margin, rect.xMax() + margin, rect.yMax() + margin)
+            for i in range(rect.xMin() // tile, rect.xMax() // tile + 1):
+                for j in range(rect.yMin() // tile, rect.yMax() // tile + 1):
+                    grid.setdefault((layer, i, j), []).append((rect, owner, inst.getName()))
+    columns = {(i, j) for _, i, j in grid}
+    hits = {}
+    for net in block.getNets():
+        name = net.getName()
+        if net.isSpecial() or name in skip or net.getWire() is None:
+            continue
+        for layer, rect in layer_boxes(wire_shapes(net.getWire())):
+            near = [(i, j) for i in range(rect.xMin() // tile, rect.xMax() // tile + 1)
+                    for j in range(rect.yMin() // tile, rect.yMax() // tile + 1) if (i, j) in columns]
+            for i, j in near:
+                for cell_rect, owner, cell in grid.get((layer, i, j), ()):
+                    if owner != name and rect.xMin() < cell_rect.xMax() and cell_rect.xMin() < rect.xMax() \
+                            and rect.yMin() < cell_rect.yMax() and cell_rect.yMin() < rect.yMax():
+                        hits[name] = (cell, layer)
+    return hits
