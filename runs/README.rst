@@ -13,43 +13,53 @@ is the worst of SS and FF. R7 is a trial of the stock tree stage, whose hold
 repair was stopped unfinished, and R8 a trial of the project's tree stage on
 the R6 placement. R10 is one ``make signoff`` from an empty build folder, and R11 one that
 was restarted twice (its record gives the commits). R12 to R16 are trials
-run stage by stage (record Closure trials).
+run stage by stage (record Closure trials). R17 is one ``make signoff`` from
+an empty build folder at one commit, and R15e and R17e are the ECO stage
+run on the routed databases of R15 and R17.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
 markers that the detailed router leaves.
 
-===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
-Run  What changed                          Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
-===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
-R1   synthesis at ``QUEUE_DEPTH`` 4        synthesis        n/a       n/a       n/a        n/a       n/a    6,558
-R2   first placement, 331.3 x 207.1 um     placement        -0.6      -3.5      -7.4       not run   n/a    7,400
-R3   ``scan_en`` tree, spare supplies      placement        +4.2      0         -7.5       not run   n/a    not kept
-R4   RTL update                            placement        +1.5      0         -6.7       0         n/a    7,508
-R5   outline 334.8 x 209.25 um (46%)       placement        +0.7      0         -7.7       0         n/a    7,742
-R6   electrical repair after setup repair  placement        +0.7      0         -7.7       0         n/a    7,742
-R7   trial clock tree on R6                clock tree       +0.1      0         -305       not run   n/a    not kept
-R8   balanced trees, SRAMs on ``clk``      global route     -37.1     -2,024    +19.0      0         n/a    not kept
-R9   freeze netlist (write-back register)  global route     -13.4     -104.5    +18.6      0         n/a    8,824
-R9   (same run, extracted)                 final            -52.3     -2,149    -6.7       0         0      see record
-R10  chains by clock gate, gated           global route     -2.7      -2.7      +20.0      0         n/a    8,632
-     ``scan_out``, 20% slew margin
-R10  (same run, extracted)                 final            -47.8     -2,709    -7.5       0         0      8,632
-R11  ``-nordff``, buffered ``scan_out``,   global route     -14.0     -27.7     +15.3      0         n/a    8,678
-     long clock wires buffered
-R11  (same run, extracted)                 final            -36.6     -230      +0.4       0         0      8,678
-R12  current grid and vias, 45 ps margin   global route     -89.4     see       +15.9      0         n/a    not kept
-     at global route (R11's RTL and                                   record
-     floorplan, 3 threads)
-R13  macro row across the core, 22 um      placement        +4.4      0         +4.0       0         n/a    not kept
-     data channels (R11's RTL)
-R14  R13 with per-macro selects in the     clock tree       0.0       0         +19.9      n/a       n/a    not kept
-     data banks
-R15  R14 with the forward-progress fix     global route     +35.2     0         +20.0      0         n/a    8,552
-R15  (same run, extracted)                 final            -16.5     -26.4     -1.3       0         0      8,552
-R16  R15's placement, gates split at       global route     +28.2     0         +10.0      0         n/a    8,385
-     their flops, 10 ps scan-link hold
-===  ====================================  ===============  ========  ========  =========  ========  =====  ==========
+====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
+Run   What changed                          Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
+R1    synthesis at ``QUEUE_DEPTH`` 4        synthesis        n/a       n/a       n/a        n/a       n/a    6,558
+R2    first placement, 331.3 x 207.1 um     placement        -0.6      -3.5      -7.4       not run   n/a    7,400
+R3    ``scan_en`` tree, spare supplies      placement        +4.2      0         -7.5       not run   n/a    not kept
+R4    RTL update                            placement        +1.5      0         -6.7       0         n/a    7,508
+R5    outline 334.8 x 209.25 um (46%)       placement        +0.7      0         -7.7       0         n/a    7,742
+R6    electrical repair after setup repair  placement        +0.7      0         -7.7       0         n/a    7,742
+R7    trial clock tree on R6                clock tree       +0.1      0         -305       not run   n/a    not kept
+R8    balanced trees, SRAMs on ``clk``      global route     -37.1     -2,024    +19.0      0         n/a    not kept
+R9    freeze netlist (write-back register)  global route     -13.4     -104.5    +18.6      0         n/a    8,824
+R9    (same run, extracted)                 final            -52.3     -2,149    -6.7       0         0      see record
+R10   chains by clock gate, gated           global route     -2.7      -2.7      +20.0      0         n/a    8,632
+      ``scan_out``, 20% slew margin
+R10   (same run, extracted)                 final            -47.8     -2,709    -7.5       0         0      8,632
+R11   ``-nordff``, buffered ``scan_out``,   global route     -14.0     -27.7     +15.3      0         n/a    8,678
+      long clock wires buffered
+R11   (same run, extracted)                 final            -36.6     -230      +0.4       0         0      8,678
+R12   current grid and vias, 45 ps margin   global route     -89.4     see       +15.9      0         n/a    not kept
+      at global route (R11's RTL and                                   record
+      floorplan, 3 threads)
+R13   macro row across the core, 22 um      placement        +4.4      0         +4.0       0         n/a    not kept
+      data channels (R11's RTL)
+R14   R13 with per-macro selects in the     clock tree       0.0       0         +19.9      n/a       n/a    not kept
+      data banks
+R15   R14 with the forward-progress fix     global route     +35.2     0         +20.0      0         n/a    8,552
+R15   (same run, extracted)                 final            -16.5     -26.4     -1.3       0         0      8,552
+R16   R15's placement, gates split at       global route     +28.2     0         +10.0      0         n/a    8,385
+      their flops, 10 ps scan-link hold
+R15e  ECO stage on R15, reading the final   ECO, sign-off    +6.8      0         +6.6       n/a       0      see record
+      SDC; two shorts under upsized gates,
+      fixed and routed again
+R17   ``make signoff`` of a911e6e (tree     global route     +28.2     0         +10.0      0         n/a    8,140
+      stage of 93dc4d1), empty build
+R17   (same run, extracted)                 final            -25.1     -42.5     -3.9       0         0      8,140
+R17e  ECO stage of 4fa9c10 on R17           ECO, sign-off    +6.1      0         +5.5       n/a       0      8,155
+      (SIGNOFF PASS)
+====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
 
@@ -66,8 +76,10 @@ The records are:
 * Closure trials (R12 to R16): the macro row, the data-bank selects, the
   forward-progress fix, the tree stage, the hold census, port skew, slew and
   the feed points, with R15 routed and signed off.
+* Sign-off, run R17, and the ECO stage (R15e, R17, R17e).
 
-``layout.png`` is the final layout of R15, from the flow's final report.
+``layout.png`` is the final layout of R17e and ``congestion_r17.png`` the
+routing density of R17, both from the flow's final report.
 ``congestion_floorplan.png`` and ``place_floorplan.png`` set the global-route
 usage and the placement density of R12 (left) beside R13 (right).
 ``place.png`` is the placement density of R6, with the macros, the
