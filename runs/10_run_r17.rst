@@ -152,9 +152,10 @@ Mutants (all, control)                 29/30, 18/20     29/30, 19/20
 
 drc, lvs, routing, equiv, rtl (548 of 26,291 points by random simulation),
 gatesim (24 of 24) and every other check pass. On the R17e netlist the scan
-shift simulation passes (8 chains, 8,092 flops, 14,638 cycles) once the LVT
-clock gates that the ECO put in have models (4e1dec7; it stopped on
-``ICGx2_ASAP7_75t_L`` before), and the four-state reset simulation passes.
+shift simulation passes (8 chains, 8,092 flops, 14,638 cycles) once the
+clock gates that the ECO put in (``ICGx2_ASAP7_75t_L`` and larger) have a
+model: it stopped on them before, and now wraps the ICGx1 model for every
+size and flavour of the gate. The four-state reset simulation passes.
 ``make layout-checks`` with R17e's sign-off SPEF passes (``clk_reg`` minus
 ``clk`` at most 8.0 ps, SLVT 10.6% of 57,972 cells, ECO spares, outline,
 pins and chains). The proofs did not run again on R17e; they read no layout.

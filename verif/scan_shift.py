@@ -86,12 +86,18 @@ def defined_modules(paths):
 
 
 # Tap, filler and decap cells have no pins and no Liberty function, so each gets an
-# empty module. Any other cell without a model stops the run.
+# empty module. Other sizes and flavours of the clock gate, which the ECO stage puts
+# in for clock-pin slew, wrap the ICGx1 model. Any other cell without a model stops
+# the run.
 def physical_stubs(netlist_text, known, path):
     used = set(re.findall(r"^\s*(\w+)\s+\S+\s*\(", netlist_text, re.M)) - {"module", "input", "output", "wire"}
     missing = sorted(used - known)
     stubs = []
     for name in missing:
+        if re.match(r"ICGx\d+_ASAP7_75t_(R|L|SL)$", name) and "ICGx1_ASAP7_75t_R" in known:
+            stubs.append(f"module {name} (output GCLK, input ENA, input SE, input CLK);\n"
+                         f"  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule\n")
+            continue
         if not re.match(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_", name):
             raise ScanError(f"the netlist uses {name}, which has no model")
         stubs.append(f"module {name};\nendmodule\n")
