@@ -102,32 +102,41 @@ eco-route-selftest:
 # eco.tcl repairs timing on it with the start's SPEF for every net that the patch left
 # alone, the changed nets are routed as for the timing ECO, and the stock steps write
 # the reports and GDS. The patched sources come from eco-src in eco/eco.mk.
+# ECO1 starts from the signed-off A0 layout, the timing ECO's variant (ECO_A0), whose
+# netlist is still the A0 synthesis of variant base. The clock tree is frozen, so
+# eco.tcl resizes and adds no clock cell (ECO_CLOCK_REPAIR = 0).
 ECO_LAYOUT_STEPS = eco1 eco2
-eco-layout-eco1: ECO_FROM = base
+ECO_A0 ?= eco
+eco-layout-eco1: ECO_FROM = $(ECO_A0)
+eco-layout-eco1: ECO_START_SYNTH = $(ECO_WORK)/results/asap7/hmb_engine/base
 eco-layout-eco1: ECO_VARIANT = eco1
 eco-layout-eco2: ECO_FROM = eco1
+eco-layout-eco2: ECO_START_SYNTH = $(ECO_WORK)/results/asap7/hmb_engine/eco1
 eco-layout-eco2: ECO_VARIANT = b0
 
 ECO_PATCH_LIMIT ?= 300
-ECO_PATCH = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch.py ECO_START=$(ECO_INPUT) ECO_NEW=$(ECO_RESULTS) \
+ECO_START_SYNTH ?= $(ECO_INPUT)
+ECO_PATCH = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch.py ECO_START=$(ECO_START_SYNTH) ECO_NEW=$(ECO_RESULTS) \
             ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_CELL_LIMIT=$(ECO_PATCH_LIMIT)
 
 .PHONY: $(ECO_LAYOUT_STEPS:%=eco-layout-%) eco-patch eco-patch-selftest
 
 $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 	@test -n '$(FLOW_DONT_USE)' || { echo "$@: FLOW_DONT_USE is empty, include flow/flow.mk"; exit 1; }
-	@for file in 6_final.odb 6_final.sdc 6_final.spef 1_1_yosys_canonicalize.rtlil; do \
-	    test -f $(ECO_INPUT)/$$file || { echo "$@: no $(ECO_INPUT)/$$file"; exit 1; }; \
+	@for file in $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_INPUT)/6_final.spef \
+	    $(ECO_START_SYNTH)/1_1_yosys_canonicalize.rtlil; do \
+	    test -f $$file || { echo "$@: no $$file"; exit 1; }; \
 	done
 	rm -rf $(ECO_RESULTS)
 	files=$$(python3 -c "import json; print(' '.join('$(abspath $(ECO_SIM_BUILD))/$*/src/' + name \
 	    for name in json.load(open('$(ECO_SIM_BUILD)/$*/src/design.json'))['files']))") && \
 	    $(ECO_ORFS) synth VERILOG_FILES="$$files"
-	$(MAKE) --no-print-directory eco-patch ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT) ECO_PREFIX=$*
+	$(MAKE) --no-print-directory eco-patch ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT) ECO_PREFIX=$* \
+	    ECO_START_SYNTH=$(ECO_START_SYNTH)
 	rm -f $(ECO_RESULTS)/6_1_fill.sdc $(ECO_PLACED) $(ECO_NETS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_ODB=$(ECO_PATCHED) ECO_SDC=$(ECO_INPUT)/6_final.sdc ECO_SPEF=$(ECO_INPUT)/6_final.spef \
-	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED)
+	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED) ECO_CLOCK_REPAIR=0
 	$(eco_route)
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -173,23 +182,3 @@ eco-patch-selftest:
 	expect renamed "ECO PATCH FAIL: 1 registers of the database have no match in the new netlist" \
 	    ECO_NEW=$(ECO_PATCH_BAD)/renamed; \
 	echo "SELFTEST PASS"
-
-# EQUIVALENCE OF THE PATCHED LAYOUT
-# The final database of ECO_VARIANT against its own synthesized netlist, register by
-# register, proven by ABC. The bad case takes the netlist of ECO_FROM instead and
-# succeeds only when a point is found to differ.
-ECO_EQUIV_DIR = $(ECO_RESULTS)/equiv
-ECO_EQUIV     = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch_equiv.py RUN_LOG_NAME_STEM=6_$@ \
-                EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_WORK=$(ECO_EQUIV_DIR)/$@
-
-.PHONY: eco-equiv eco-equiv-bad
-
-eco-equiv:
-	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_RESULTS)/1_2_yosys.v > /dev/null 2>&1 || { tail -3 $(ECO_LOGS)/6_$@.log; exit 1; }
-	grep "^ECO EQUIV PASS" $(ECO_LOGS)/6_$@.log
-
-eco-equiv-bad:
-	if $(ECO_EQUIV) EQUIV_NETLIST=$(ECO_INPUT)/1_2_yosys.v > /dev/null 2>&1; then \
-	    echo "SELFTEST FAIL: the layout of $(ECO_VARIANT) proved equal to the netlist of $(ECO_FROM)"; exit 1; fi
-	grep "ECO EQUIV FAIL: ABC finds .* different" $(ECO_LOGS)/6_$@.log
-	echo "SELFTEST PASS: $@"

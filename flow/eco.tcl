@@ -194,19 +194,32 @@ proc upsize_clock_driver {driver target families} {
     return 0
 }
 
+# A functional ECO keeps the clock tree of its start database (ECO_CLOCK_REPAIR = 0):
+# no clock cell is resized or added there, and a clock pin over the target is left
+# for sign-off to report.
+set clock_repair [expr {![info exists ::env(ECO_CLOCK_REPAIR)] || $::env(ECO_CLOCK_REPAIR)}]
+set clock_pins {}
+set clock_gates {}
+if {$clock_repair} {
+    set clock_pins [all_registers -clock_pins]
+    set clock_gates [get_cells * -filter "ref_name =~ ICG*"]
+}
 set clock_drivers {}
-foreach pin [all_registers -clock_pins] {
+foreach pin $clock_pins {
     if {[get_property $pin slew_max] > $clock_slew_target} {
         dict set clock_drivers [get_full_name [driver_of $pin]] 1
     }
 }
-foreach gate [get_cells * -filter "ref_name =~ ICG*"] {
+foreach gate $clock_gates {
     set output [get_pins -of_objects $gate -filter "direction == output"]
     if {[llength [clock_loads_over $output $clock_slew_target]]} {
         dict set clock_drivers [get_full_name $output] 1
     }
 }
 
+if {!$clock_repair} {
+    utl::info FLW 939 "Clock repair skipped: the clock tree stays as in the start database."
+}
 set clock_splits 0
 foreach name [dict keys $clock_drivers] {
     set driver [get_pins $name]

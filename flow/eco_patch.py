@@ -1350,7 +1350,7 @@ def main():
             note(f"ABC proves the patched database equal to the new netlist at {points} points")
             break
         if output == "":
-            # Not a proof: the layout's own check (eco-equiv) must still prove it.
+            # Not a proof: sign-off's equiv check of the layout against the new netlist must still prove it.
             note(f"ABC found no difference and reached no verdict within its time, attempt {attempt}")
             unproven = True
             break
@@ -1578,7 +1578,7 @@ def main():
         Path(report_file).write_text(text)
     peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024 / 1024
     note(f"wrote {placed}, peak memory {peak:.1f} GB")
-    proof = "not proven by ABC within its time, left to eco-equiv" if unproven else "proven equal by ABC"
+    proof = "not proven by ABC within its time, left to sign-off's equiv check" if unproven else "proven equal by ABC"
     print(f"ECO PATCH PASS: {len(created)} cells added, {len(moved)} moved, {len(removed)} removed, {proof}")
 
 
