@@ -24,21 +24,54 @@ test-function:
 	signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function
 
 # SIGN-OFF
-# From an empty build folder to GDS and the timing ECO on the routed database, then the
-# sign-off run and the project's own checks on the ECO's layout. Every check runs, and
-# the target fails if any failed. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
-SIGNOFF_OUT     ?= build/signoff/hmb_engine
+# From an empty build folder: A0 to GDS and the timing ECO on its routed database
+# (flow variant eco, the A0 layout), then ECO1 on that layout (eco1) and ECO2 on
+# ECO1's (b0, the B0 stepping). The sign-off command runs on all three, and the
+# project's own checks on each layout: scan shift through every chain, four-state reset
+# simulation, the proofs, clock insertion and skew, SLVT share, spares, outline and
+# pins. Every check runs, and the target fails if any failed. SIGNOFF_ARGS=--record
+# writes the runs' figures to runs/signoff.csv.
+SIGNOFF_OUT     ?= build/signoff
 SIGNOFF_ARGS    ?=
-SIGNOFF_VARIANT ?= eco
-SIGNOFF_RESULTS  = $(CURDIR)/build/flow/results/asap7/hmb_engine/$(SIGNOFF_VARIANT)
+SIGNOFF_RESULTS  = $(CURDIR)/build/flow/results/asap7/hmb_engine
 
-.PHONY: signoff
+# One revision: configuration, its -D settings, flow variant, chain list database,
+# design.json, verification targets.
+define signoff_revision
+signoff run signoff/$(1).toml $(2) -j 8 --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) || status=1; \
+$(MAKE) $(6) VERIF_DIR=$(CURDIR)/build/verif/$(1) SCAN_ODB=$(4) SCAN_NETLIST=$(SIGNOFF_RESULTS)/$(3)/6_final.v \
+    RESET_X_DESIGN=$(5) || status=1; \
+$(MAKE) layout-checks LAYOUT_OUT=$(CURDIR)/build/checks/$(1) LAYOUT_ODB=$(SIGNOFF_RESULTS)/$(3)/6_final.odb \
+    LAYOUT_FLOORPLAN_ODB=$(SIGNOFF_RESULTS)/base/2_floorplan.odb \
+    CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/$(1)/parasitics/CORNER.spef || status=1
+endef
+
+.PHONY: signoff signoff-a0 signoff-eco1 signoff-b0
 signoff:
 	$(MAKE) final
-	$(MAKE) eco ECO_FROM=base ECO_VARIANT=$(SIGNOFF_VARIANT) ECO_CORES=$(FLOW_CORES)
+	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco ECO_CORES=$(FLOW_CORES)
+	$(MAKE) eco-layout-eco1 ECO_CORES=$(FLOW_CORES)
+	$(MAKE) eco-layout-eco2 ECO_CORES=$(FLOW_CORES)
 	status=0; \
-	signoff run signoff/hmb_engine.toml -D variant=$(SIGNOFF_VARIANT) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) verif SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v || status=1; \
-	$(MAKE) layout-checks LAYOUT_ODB=$(SIGNOFF_RESULTS)/6_final.odb CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/CORNER.spef || status=1; \
+	$(MAKE) signoff-a0 || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-b0 || status=1; \
+	exit $$status
+
+# The checks of one revision on a layout that is already built. The chain list of A0
+# comes from its placement right after stitching, and that of each ECO from its
+# database right after the patch stitched the new flops in.
+signoff-a0:
+	status=0; \
+	$(call signoff_revision,hmb_engine,-D variant=eco,eco,$(SIGNOFF_RESULTS)/base/3_place.odb,design.json,verif); \
+	exit $$status
+
+signoff-eco1:
+	status=0; \
+	$(call signoff_revision,hmb_engine_eco1,,eco1,$(SIGNOFF_RESULTS)/eco1/6_eco_patched.odb,build/eco/eco1/design.json,verif-layout eco-proof-eco1); \
+	exit $$status
+
+signoff-b0:
+	status=0; \
+	$(call signoff_revision,hmb_engine_eco2,,b0,$(SIGNOFF_RESULTS)/b0/6_eco_patched.odb,build/eco/eco2/design.json,verif-layout eco-proof-eco1 eco-regs-eco2); \
 	exit $$status

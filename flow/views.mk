@@ -5,8 +5,9 @@
 VIEWS_SOURCE   := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
 VIEWS_ROOT     := $(abspath $(VIEWS_SOURCE)/..)
 VIEWS_REVISION ?= a0
-# A0 is the base flow, and B0 the flow variant that its ECOs write.
-VIEWS_VARIANT  ?= $(if $(filter b0,$(VIEWS_REVISION)),b0,base)
+# A0 is the layout of the timing ECO (flow variant eco), and B0 the variant that
+# ECO2 writes on ECO1's layout.
+VIEWS_VARIANT  ?= $(if $(filter b0,$(VIEWS_REVISION)),b0,eco)
 VIEWS_RESULTS  ?= $(VIEWS_ROOT)/build/flow/results/asap7/hmb_engine/$(VIEWS_VARIANT)
 VIEWS_ODB      ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS      ?= $(VIEWS_RESULTS)/6_final.gds
@@ -19,6 +20,14 @@ VIEWS_MODES    ?= func shift
 VIEWS_THREADS  ?= 2
 # The model lumps the load of an output's driver, and the top's driver of an input,
 # where the block times them with their wires. On R11 at SS they differ by up to 7 ps.
+# At an input the check is one-sided. write_timing_model times the wire from the port
+# to the first cells from an ideal ramp at the port, while the top's driver sees the
+# wire as a lumped load, so the model's setup requirement comes out larger by a part of
+# that wire delay. A0 at SS has 13.6 ps on client3_rsp_ready, and the model is 9.1 ps
+# larger there. The check therefore allows an input's setup requirement to be larger by
+# its port wire delay (wires_CORNER.txt) beyond the tolerance, and never smaller. Hold
+# requirements are not compared, and the same wire makes them smaller in the model
+# (8.2 ps at client3_rsp_ready on A0 at SS).
 VIEWS_TOLERANCE_PS ?= 8
 VIEWS_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(VIEWS_ROOT)/flow/config.mk WORK_HOME=$(VIEWS_OUT)/orfs \
@@ -84,7 +93,8 @@ views-selftest:
 	@test -f $(VIEWS_OUT)/block_SS.txt || { echo "views-selftest: run make views first"; exit 1; }
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
-	cp $(VIEWS_OUT)/hmb_engine.lef $(VIEWS_OUT)/harness.v $(VIEWS_OUT)/harness_SS.sdc $(VIEWS_OUT)/block_SS.txt $(VIEWS_BAD)
+	cp $(VIEWS_OUT)/hmb_engine.lef $(VIEWS_OUT)/harness.v $(VIEWS_OUT)/harness_SS.sdc $(VIEWS_OUT)/block_SS.txt \
+	    $(VIEWS_OUT)/wires_SS.txt $(VIEWS_BAD)
 	python3 -c "import re, sys; \
 	    text = open(sys.argv[1]).read(); \
 	    move = lambda m: m.group(1) + '%.5f' % (float(m.group(2)) + 20.0) + m.group(3) + '%.5f' % (float(m.group(4)) + 20.0); \

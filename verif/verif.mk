@@ -9,9 +9,10 @@ VERIF_RESULTS  ?= $(VERIF_ROOT)/build/flow/results/asap7/hmb_engine/base
 SCAN_ODB       ?= $(VERIF_RESULTS)/3_place.odb
 SCAN_NETLIST   ?= $(VERIF_RESULTS)/6_final.v
 
-.PHONY: verif scan-shift scan-shift-cut scan-shift-swap reset-x reset-x-unreset
+.PHONY: verif verif-layout scan-shift scan-shift-cut scan-shift-swap reset-x reset-x-unreset
 
-verif: scan-shift reset-x proofs
+verif: verif-layout proofs
+verif-layout: scan-shift reset-x
 
 # scan-shift-cut and scan-shift-swap must fail: one ties an SI pin low, the other
 # exchanges two flops on a chain.
@@ -31,7 +32,9 @@ scan-shift scan-shift-cut scan-shift-swap:
 # synthesis front end elaborates it (proc, no optimisation). An unknown select there
 # merges both branches, which makes the check stricter on X than the RTL itself.
 # RESET_X_ELABORATE=icarus reads the RTL as written.
-RESET_X_RTL       = $(addprefix $(VERIF_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(VERIF_ROOT)/design.json'))['files']))"))
+# RESET_X_DESIGN names the design.json of an ECO revision, whose paths count from the root.
+RESET_X_DESIGN   ?= design.json
+RESET_X_RTL       = $(addprefix $(VERIF_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(VERIF_ROOT)/$(RESET_X_DESIGN)'))['files']))"))
 RESET_X_MODELS    = $(wildcard $(VERIF_ROOT)/tb/models/*.v)
 RESET_X_ELABORATE ?= yosys
 ifeq ($(RESET_X_ELABORATE),yosys)

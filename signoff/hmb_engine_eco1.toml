@@ -1,0 +1,22 @@
+# A0 with ECO1, the starvation cap of the arbiter: the first functional ECO, made on
+# the routed A0 layout. eco-src-eco1 writes the patched sources and their design.json,
+# and make eco-layout-eco1 the flow variant eco1, whose synthesis is the netlist that
+# the layout must match.
+include = ["signoff/hmb_engine.limits.toml", "signoff/hmb_engine.common.toml"]
+design = "build/eco/eco1/design.json"
+
+[files]
+synth = "build/flow/results/asap7/hmb_engine/eco1/1_2_yosys.v"
+odb = "build/flow/results/asap7/hmb_engine/eco1/6_final.odb"
+gds = "build/flow/results/asap7/hmb_engine/eco1/6_final.gds"
+
+# Only the patch's new cells may stand anywhere; every cell of the A0 layout keeps its
+# place, and the clock tree, pins and outline stay as they are.
+[frozen]
+start = "build/flow/results/asap7/hmb_engine/eco/6_final.odb"
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300

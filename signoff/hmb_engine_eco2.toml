@@ -1,0 +1,22 @@
+# B0: ECO2, the first-failure capture of the register block, made on the routed
+# layout of ECO1. eco-src-eco2 writes the patched sources and their design.json,
+# and make eco-layout-eco2 the flow variant b0, whose synthesis is the netlist that
+# the layout must match.
+include = ["signoff/hmb_engine.limits.toml", "signoff/hmb_engine.common.toml"]
+design = "build/eco/eco2/design.json"
+
+[files]
+synth = "build/flow/results/asap7/hmb_engine/b0/1_2_yosys.v"
+odb = "build/flow/results/asap7/hmb_engine/b0/6_final.odb"
+gds = "build/flow/results/asap7/hmb_engine/b0/6_final.gds"
+
+# Only the patch's new cells may stand anywhere; every cell of the ECO1 layout keeps its
+# place, and the clock tree, pins and outline stay as they are.
+[frozen]
+start = "build/flow/results/asap7/hmb_engine/eco1/6_final.odb"
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
