@@ -45,6 +45,17 @@ if {![dict size $block]} {
     error "block_$corner.txt holds no figures"
 }
 
+# PORT WIRES
+set wires {}
+set file [open $out/wires_$corner.txt]
+foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        error "unreadable line in wires_$corner.txt: $line"
+    }
+    dict set wires [lindex $line 0] [lindex $line 1]
+}
+close $file
+
 # MODEL FIGURES
 set figures {}
 foreach line [port_figures $port_clocks] {
@@ -56,7 +67,9 @@ foreach line [port_figures $port_clocks] {
 }
 
 # COMPARISON
-# Groups by interface, with the largest difference and the port where it is.
+# Groups by interface, with the largest difference and the port where it is. A setup
+# requirement at an input may come out larger in the model by its port wire's delay
+# on top of the tolerance, because the model times that wire from an ideal ramp.
 proc group_of {key} {
     lassign $key kind port clock
     regsub {^(m_axi|s_axil|client\d|scan)_.*} $port {\1} group
@@ -67,6 +80,7 @@ proc group_of {key} {
     return "$group in ($clock)"
 }
 set failures {}
+set wire_limited {}
 set groups {}
 dict for {key values} $block {
     set group [group_of $key]
@@ -77,7 +91,21 @@ dict for {key values} $block {
     set value [lindex $values 0]
     set modelled [dict get $figures $key]
     set difference [expr {$modelled - $value}]
-    if {abs($difference) > $tolerance} {
+    set limit $tolerance
+    if {[lindex $key 0] eq "input"} {
+        set port [lindex $key 1]
+        if {![dict exists $wires $port]} {
+            error "no port wire for input $port in wires_$corner.txt"
+        }
+        set wire [dict get $wires $port]
+        if {$difference > 0} {
+            set limit [expr {$tolerance + $wire}]
+        }
+        if {$difference > $tolerance && $difference <= $limit} {
+            lappend wire_limited "[lrange $key 1 end]: model [format %.2f $modelled] ps, block $value ps, port wire $wire ps"
+        }
+    }
+    if {abs($difference) > $limit} {
         lappend failures "[lrange $key 1 end]: model [format %.2f $modelled] ps, block $value ps"
     }
     if {![dict exists $groups $group]} {
@@ -107,6 +135,7 @@ dict for {key value} $figures {
 set lines {}
 lappend lines "model check at $corner: [file tail $model] against the routed block"
 lappend lines "figures in ps, without derates or uncertainty; difference = model - block, tolerance $tolerance ps"
+lappend lines "an input's setup requirement may be larger in the model by its port wire's delay as well"
 lappend lines [format "%-22s %5s  %-26s %8s  %-26s %8s %8s" group ports "largest figure at" block \
     "largest difference at" diff spread]
 foreach group [lsort [dict keys $groups]] {
@@ -117,6 +146,9 @@ foreach group [lsort [dict keys $groups]] {
     }
 }
 lappend lines "spread: latest minus earliest arrival at an output in the block; the model gives only the latest"
+foreach figure $wire_limited {
+    lappend lines "beyond the tolerance, within the port wire: $figure"
+}
 foreach failure $failures {
     lappend lines "VIEWS FAIL: $failure"
 }

@@ -32,3 +32,19 @@ puts -nonewline $file $text
 close $file
 file delete $model.part
 puts "views: wrote $model"
+
+# PORT WIRES
+# The delay that the model puts on the wire from each data input to its first cells,
+# timed from an ideal ramp at the port as above, for the model check.
+unset_timing_derate
+set file [open $out/wires_$corner.txt w]
+foreach port [names [all_inputs -no_clocks]] {
+    set delay 0.0
+    foreach edge [get_timing_edges -from [get_ports $port]] {
+        foreach property {delay_max_rise delay_max_fall} {
+            set delay [expr {max($delay, [get_property $edge $property])}]
+        }
+    }
+    puts $file "$port [format %.2f $delay]"
+}
+close $file
