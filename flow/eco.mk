@@ -134,8 +134,10 @@ $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 	$(MAKE) --no-print-directory eco-patch ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT) ECO_PREFIX=$* \
 	    ECO_START_SYNTH=$(ECO_START_SYNTH)
 	rm -f $(ECO_RESULTS)/6_1_fill.sdc $(ECO_PLACED) $(ECO_NETS)
+	python3 $(ECO_SOURCE)/spef_drop.py --spef $(ECO_INPUT)/6_final.spef --nets $(ECO_RESULTS)/6_eco_patched_nets.txt \
+	    --output $(ECO_PATCHED_SPEF)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_ODB=$(ECO_PATCHED) ECO_SDC=$(ECO_INPUT)/6_final.sdc ECO_SPEF=$(ECO_INPUT)/6_final.spef \
+	    ECO_ODB=$(ECO_PATCHED) ECO_SDC=$(ECO_INPUT)/6_final.sdc ECO_SPEF=$(ECO_PATCHED_SPEF) \
 	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED) ECO_CLOCK_REPAIR=0
 	$(eco_route)
 	$(ECO_ORFS) do-6_report do-gds
@@ -144,6 +146,10 @@ $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 # The edit alone, on a variant that is already synthesized.
 ECO_PREFIX  ?= $(ECO_VARIANT)
 ECO_PATCHED  = $(ECO_RESULTS)/6_eco_patched.odb
+# The start's SPEF, without the nets whose pins the patch changed. Read with their old
+# parasitics, their new loads had no wire, and the session found ECO1 at +6.1 ps where
+# the routed result missed by 40 ps. Left out, they are estimated from the placement.
+ECO_PATCHED_SPEF = $(ECO_RESULTS)/6_eco_patched.spef
 
 eco-patch:
 	rm -f $(ECO_PATCHED) $(ECO_RESULTS)/6_eco_patched_nets.txt
