@@ -146,15 +146,20 @@ $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 # The edit alone, on a variant that is already synthesized.
 ECO_PREFIX  ?= $(ECO_VARIANT)
 ECO_PATCHED  = $(ECO_RESULTS)/6_eco_patched.odb
+# The ECO netlist: the start layout's netlist with the patch, before any repair. Sign-off's
+# equiv compares the final layout with it. A fresh synthesis of the patched sources maps
+# the unchanged CRC logic differently, and equiv left 546 CRC registers undecided there.
+ECO_PATCHED_NETLIST = $(ECO_RESULTS)/6_eco_patched.v
 # The start's SPEF, without the nets whose pins the patch changed. Read with their old
 # parasitics, their new loads had no wire, and the session found ECO1 at +6.1 ps where
 # the routed result missed by 40 ps. Left out, they are estimated from the placement.
 ECO_PATCHED_SPEF = $(ECO_RESULTS)/6_eco_patched.spef
 
 eco-patch:
-	rm -f $(ECO_PATCHED) $(ECO_RESULTS)/6_eco_patched_nets.txt
+	rm -f $(ECO_PATCHED) $(ECO_PATCHED_NETLIST) $(ECO_RESULTS)/6_eco_patched_nets.txt
 	mkdir -p $(ECO_REPORTS)
 	$(ECO_PATCH) RUN_LOG_NAME_STEM=6_eco_patch ECO_PLACED=$(ECO_PATCHED) ECO_NETS=$(ECO_RESULTS)/6_eco_patched_nets.txt \
+	    ECO_NETLIST=$(ECO_PATCHED_NETLIST) \
 	    ECO_PREFIX=$(ECO_PREFIX) ECO_WORK=$(ECO_RESULTS)/6_eco_patch ECO_REPORT=$(ECO_REPORTS)/6_eco_patch.rpt
 	grep "^ECO PATCH PASS" $(ECO_LOGS)/6_eco_patch.log
 

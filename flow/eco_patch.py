@@ -1555,6 +1555,10 @@ def main():
     note(f"{len(changed)} nets to route again, {dropped} of them lost their wires in global routing")
     Path(nets_file).write_text("\n".join(sorted(changed)) + "\n")
     design.writeDb(placed)
+    netlist_file = setting("ECO_NETLIST", "")
+    if netlist_file:
+        tcl(f"source {setting('SCRIPTS_DIR')}/util.tcl")
+        tcl(f"write_verilog -remove_cells [find_physical_only_masters] {netlist_file}")
 
     # REPORT
     counts = defaultdict(int)

@@ -1,12 +1,14 @@
 # A0 with ECO1, the starvation cap of the arbiter: the first functional ECO, made on
 # the routed A0 layout. eco-src-eco1 writes the patched sources and their design.json,
-# and make eco-layout-eco1 the flow variant eco1, whose synthesis is the netlist that
-# the layout must match.
+# and make eco-layout-eco1 the flow variant eco1. The patch copies the changed
+# registers' cones from a synthesis of those sources into the A0 layout. The netlist
+# right after the patch stands as files.synth, and rtl proves the final netlist
+# against the patched RTL.
 include = ["signoff/hmb_engine.limits.toml", "signoff/hmb_engine.common.toml"]
 design = "build/eco/eco1/design.json"
 
 [files]
-synth = "build/flow/results/asap7/hmb_engine/eco1/1_2_yosys.v"
+synth = "build/flow/results/asap7/hmb_engine/eco1/6_eco_patched.v"
 odb = "build/flow/results/asap7/hmb_engine/eco1/6_final.odb"
 gds = "build/flow/results/asap7/hmb_engine/eco1/6_final.gds"
 

@@ -1,12 +1,14 @@
 # B0: ECO2, the first-failure capture of the register block, made on the routed
-# layout of ECO1. eco-src-eco2 writes the patched sources and their design.json,
-# and make eco-layout-eco2 the flow variant b0, whose synthesis is the netlist that
-# the layout must match.
+# layout of ECO1. eco-src-eco2 writes the patched sources and their design.json, and
+# make eco-layout-eco2 the flow variant b0. The patch copies the changed registers'
+# cones from a synthesis of those sources into the ECO1 layout. The netlist right
+# after the patch stands as files.synth, and rtl proves the final netlist against the
+# patched RTL.
 include = ["signoff/hmb_engine.limits.toml", "signoff/hmb_engine.common.toml"]
 design = "build/eco/eco2/design.json"
 
 [files]
-synth = "build/flow/results/asap7/hmb_engine/b0/1_2_yosys.v"
+synth = "build/flow/results/asap7/hmb_engine/b0/6_eco_patched.v"
 odb = "build/flow/results/asap7/hmb_engine/b0/6_final.odb"
 gds = "build/flow/results/asap7/hmb_engine/b0/6_final.gds"
 
