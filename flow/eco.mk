@@ -103,8 +103,9 @@ eco-route-selftest:
 # alone, the changed nets are routed as for the timing ECO, and the stock steps write
 # the reports and GDS. The patched sources come from eco-src in eco/eco.mk.
 # ECO1 starts from the signed-off A0 layout, the timing ECO's variant (ECO_A0), whose
-# netlist is still the A0 synthesis of variant base. The clock tree is frozen, so
-# eco.tcl resizes and adds no clock cell (ECO_CLOCK_REPAIR = 0).
+# netlist is still the A0 synthesis of variant base. The clock tree and the placement
+# are frozen, so eco.tcl resizes and adds no clock cell and moves no start cell
+# (ECO_FUNCTIONAL = 1).
 ECO_LAYOUT_STEPS = eco1 eco2
 ECO_A0 ?= eco
 eco-layout-eco1: ECO_FROM = $(ECO_A0)
@@ -138,7 +139,7 @@ $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 	    --output $(ECO_PATCHED_SPEF)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_ODB=$(ECO_PATCHED) ECO_SDC=$(ECO_INPUT)/6_final.sdc ECO_SPEF=$(ECO_PATCHED_SPEF) \
-	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED) ECO_CLOCK_REPAIR=0
+	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED) ECO_FUNCTIONAL=1
 	$(eco_route)
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -141,9 +141,14 @@ repair_design_helper
 # Sizing goes first, so that buffers are added only where sizing is not enough.
 # Pins are not swapped: on R15 incremental global route stopped with GRT-0703 two
 # passes after a swap, which moved a net onto a pin that its global route misses.
+# A functional ECO (ECO_FUNCTIONAL = 1) keeps every cell of its start layout, so no
+# buffer is removed there.
+set functional [expr {[info exists ::env(ECO_FUNCTIONAL)] && $::env(ECO_FUNCTIONAL)}]
+set keep_cells [expr {$functional ? "-skip_buffer_removal" : ""}]
 set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 100 -verbose
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 100 \
+    {*}$keep_cells -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 {*}$keep_cells -verbose
 
 # HOLD
 # The session times with the sign-off parasitics, so the margin covers only the nets
@@ -153,6 +158,51 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 
 unset_case_analysis [get_ports scan_en]
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# FROZEN PLACEMENT
+# In a functional ECO no start cell may move. A start cell that was upsized and now
+# overlaps another start cell or leaves the core goes back to its old master, is kept
+# from resizing, and setup is repaired again, up to three rounds.
+proc leaves_its_site {block inst old_places} {
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+        return 1
+    }
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![dict exists $old_places [$other getName]]} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+            && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set reverted_cells 0
+for {set round 0} {$functional && $round < 3} {incr round} {
+    set reverted {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $old_places $name]} continue
+        set old_master [[ord::get_db] findMaster [lindex [dict get $old_places $name] 0]]
+        if {[[$inst getMaster] getWidth] <= [$old_master getWidth]} continue
+        if {[leaves_its_site $block $inst $old_places]} {
+            $inst swapMaster $old_master
+            lappend reverted $name
+        }
+    }
+    if {![llength $reverted]} break
+    incr reverted_cells [llength $reverted]
+    set_dont_touch [get_cells $reverted]
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 {*}$keep_cells -verbose
+    unset_case_analysis [get_ports scan_en]
+}
+if {$functional} {
+    utl::info FLW 940 "$reverted_cells upsized start cells went back to their old size to keep their place."
+}
 
 # CLOCK PIN SLEW
 # The limit applies at TT, where slews run about 8% below SS. Holding 60 ps at SS
@@ -194,10 +244,10 @@ proc upsize_clock_driver {driver target families} {
     return 0
 }
 
-# A functional ECO keeps the clock tree of its start database (ECO_CLOCK_REPAIR = 0):
-# no clock cell is resized or added there, and a clock pin over the target is left
-# for sign-off to report.
-set clock_repair [expr {![info exists ::env(ECO_CLOCK_REPAIR)] || $::env(ECO_CLOCK_REPAIR)}]
+# A functional ECO keeps the clock tree of its start database: no clock cell is
+# resized or added there, and a clock pin over the target is left for sign-off to
+# report.
+set clock_repair [expr {!$functional}]
 set clock_pins {}
 set clock_gates {}
 if {$clock_repair} {
@@ -277,13 +327,13 @@ utl::info FLW 935 "Added $hold_buffers delay cells at hold endpoints."
 report_state $reports/6_eco_repaired.rpt
 
 # PLACEMENT
-# Only new and resized cells may move. Every other cell is LOCKED while the placer
-# legalizes, and placed again afterwards.
+# Only new and resized cells may move, and in a functional ECO only new cells. Every
+# other cell is LOCKED while the placer legalizes, and placed again afterwards.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $old_places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $old_places $name] 0] eq [[$inst getMaster] getName]} {
+    if {$functional || [lindex [dict get $old_places $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -293,6 +343,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {$functional} {
+    foreach inst $locked {
+        if {[lrange [dict get $old_places [$inst getName]] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+            utl::error FLW 941 "Start cell [$inst getName] moved in a functional ECO."
+        }
+    }
+}
 
 # CHANGED NETS
 set changed {}
