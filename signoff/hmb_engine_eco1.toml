@@ -17,6 +17,10 @@ gds = "build/flow/results/asap7/hmb_engine/eco1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/hmb_engine/eco/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
+except = ["u_arbiter.loss_count*", "u_arbiter.win_pending*",
+          "_61676_", "_61677_", "_61679_", "_61681_", "_61684_", "_61686_",
+          "_61687_", "_61689_", "_61693_", "_61704_", "_76407_", "_76408_"]
+reason = "the loss counters and pending-win flops of the starvation cap hang on existing clk leaves, and the twelve gates of the A0 request and parked-grant logic that the patch leaves without loads are removed"
 
 [[goal]]
 figure = "eco_cells"
