@@ -30,7 +30,7 @@ test-function:
 # project's own checks on each layout: scan shift through every chain, four-state reset
 # simulation, the proofs, clock insertion and skew, SLVT share, spares, outline and
 # pins. Every check runs, and the target fails if any failed. SIGNOFF_ARGS=--record
-# writes the runs' figures to runs/signoff.csv.
+# writes the runs' figures to runs/signoff.csv. SIGNOFF_REVISIONS=a0 builds and signs off A0 alone.
 SIGNOFF_OUT     ?= build/signoff
 SIGNOFF_ARGS    ?=
 SIGNOFF_RESULTS  = $(CURDIR)/build/flow/results/asap7/hmb_engine
@@ -47,15 +47,18 @@ $(MAKE) layout-checks LAYOUT_OUT=$(CURDIR)/build/checks/$(1) LAYOUT_ODB=$(SIGNOF
 endef
 
 .PHONY: signoff signoff-a0 signoff-eco1 signoff-b0
+# SIGNOFF_REVISIONS chooses the revisions that make signoff builds and signs off; a
+# later revision needs the earlier ones (b0 is built on eco1, eco1 on a0).
+SIGNOFF_REVISIONS ?= a0 eco1 b0
 signoff:
+	@for rev in $(SIGNOFF_REVISIONS); do case $$rev in a0|eco1|b0) ;; \
+	    *) echo "signoff: unknown revision $$rev"; exit 1;; esac; done
 	$(MAKE) final
 	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco ECO_CORES=$(FLOW_CORES)
-	$(MAKE) eco-layout-eco1 ECO_CORES=$(FLOW_CORES)
-	$(MAKE) eco-layout-eco2 ECO_CORES=$(FLOW_CORES)
+	$(if $(filter eco1 b0,$(SIGNOFF_REVISIONS)),$(MAKE) eco-layout-eco1 ECO_CORES=$(FLOW_CORES))
+	$(if $(filter b0,$(SIGNOFF_REVISIONS)),$(MAKE) eco-layout-eco2 ECO_CORES=$(FLOW_CORES))
 	status=0; \
-	$(MAKE) signoff-a0 || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	$(MAKE) signoff-b0 || status=1; \
+	for rev in $(SIGNOFF_REVISIONS); do $(MAKE) signoff-$$rev || status=1; done; \
 	exit $$status
 
 # The checks of one revision on a layout that is already built. The chain list of A0
