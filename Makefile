@@ -30,7 +30,7 @@ test-function:
 # project's own checks on each layout: scan shift through every chain, four-state reset
 # simulation, the proofs, clock insertion and skew, SLVT share, spares, outline and
 # pins. Every check runs, and the target fails if any failed. SIGNOFF_ARGS=--record
-# writes the runs' figures to runs/signoff.csv. SIGNOFF_REVISIONS=a0 builds and signs off A0 alone.
+# writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT     ?= build/signoff
 SIGNOFF_ARGS    ?=
 SIGNOFF_RESULTS  = $(CURDIR)/build/flow/results/asap7/hmb_engine
@@ -49,16 +49,41 @@ endef
 .PHONY: signoff signoff-a0 signoff-eco1 signoff-b0
 # SIGNOFF_REVISIONS chooses the revisions that make signoff builds and signs off; a
 # later revision needs the earlier ones (b0 is built on eco1, eco1 on a0).
+# After A0's timing ECO, A0's sign-off runs beside the ECO1 layout, and ECO1's beside
+# the B0 layout, each functional ECO on ECO_LAYOUT_CORES threads. Each step's output is
+# printed with its name in front and kept in build/signoff-logs/STEP.log.
 SIGNOFF_REVISIONS ?= a0 eco1 b0
+ECO_LAYOUT_CORES  ?= 6
+SIGNOFF_LOGS       = $(CURDIR)/build/signoff-logs
 signoff:
 	@for rev in $(SIGNOFF_REVISIONS); do case $$rev in a0|eco1|b0) ;; \
 	    *) echo "signoff: unknown revision $$rev"; exit 1;; esac; done
 	$(MAKE) final
 	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco ECO_CORES=$(FLOW_CORES)
-	$(if $(filter eco1 b0,$(SIGNOFF_REVISIONS)),$(MAKE) eco-layout-eco1 ECO_CORES=$(FLOW_CORES))
-	$(if $(filter b0,$(SIGNOFF_REVISIONS)),$(MAKE) eco-layout-eco2 ECO_CORES=$(FLOW_CORES))
+	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	want() { case " $(SIGNOFF_REVISIONS) " in *" $$1 "*) return 0;; esac; return 1; }; \
+	step() { name=$$1; shift; echo "$$name" >> $(SIGNOFF_LOGS)/started; \
+	    { status=0; $(MAKE) --no-print-directory "$$@" 2>&1 || status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$name.rc; } \
+	        | tee $(SIGNOFF_LOGS)/$$name.log | sed -u "s/^/[$$name] /"; \
+	    test "$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null)" = 0; }; \
+	if want a0; then step signoff-a0 signoff-a0 & fi; \
+	if want eco1 || want b0; then \
+	    { step eco-layout-eco1 eco-layout-eco1 ECO_CORES=$(ECO_LAYOUT_CORES) && { \
+	        if want eco1; then step signoff-eco1 signoff-eco1 & fi; \
+	        if want b0; then step eco-layout-eco2 eco-layout-eco2 ECO_CORES=$(ECO_LAYOUT_CORES) && \
+	            step signoff-b0 signoff-b0; fi; \
+	        wait; }; } & \
+	fi; \
+	wait; \
 	status=0; \
-	for rev in $(SIGNOFF_REVISIONS); do $(MAKE) signoff-$$rev || status=1; done; \
+	for rev in $(SIGNOFF_REVISIONS); do \
+	    case $$rev in a0) steps=signoff-a0;; eco1) steps="eco-layout-eco1 signoff-eco1";; \
+	        b0) steps="eco-layout-eco1 eco-layout-eco2 signoff-b0";; esac; \
+	    for name in $$steps; do \
+	        rc=$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null || echo "not run"); \
+	        echo "signoff: $$name: $$rc"; test "$$rc" = 0 || status=1; \
+	    done; \
+	done; \
 	exit $$status
 
 # The checks of one revision on a layout that is already built. The chain list of A0
