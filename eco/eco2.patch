@@ -106,8 +106,8 @@ diff -ruN b1/rtl/hmb_regs.sv b2/rtl/hmb_regs.sv
    always_ff @(posedge clk) begin
      if (!core_rst_n) begin
 diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
---- eco1/tb/hmb_eco_tests.sv	2026-12-25 12:27:30.759030181 +0000
-+++ eco2/tb/hmb_eco_tests.sv	2026-12-25 12:27:30.762862707 +0000
+--- eco1/tb/hmb_eco_tests.sv	2026-12-26 04:23:18.805829595 +0000
++++ eco2/tb/hmb_eco_tests.sv	2026-12-26 04:23:22.334321096 +0000
 @@ -36,6 +36,11 @@
              disable_engine("drain before the B0 tests");
            start_engine(64'h0000_0000_2200_0000);
@@ -120,7 +120,7 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
          end
          default: super.run_more(test);
        endcase
-@@ -629,6 +634,675 @@
+@@ -629,6 +634,695 @@
        finish_run("starvation cap");
      endtask
  
@@ -387,6 +387,24 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +      expect_poison = '{0, 0};
 +    endtask
 +
++    // FILLS THAT PASS
++    // A fill that passes its check, the first time or on the second or third read, is no final
++    // failure: FIRST_FAIL, with or without a line captured, and POISON_COUNT stay as they are.
++    task passing_fills(string what);
++      for (int k = 0; k < 3; k++) begin
++        int line = fresh_line();
++        if (k > 0) begin
++          read_fault_plan[line] = k;
++          read_fault_kind[line] = 1 + random_below(2);
++        end
++        read_line(k % PORTS, line);
++      end
++      wait_clients(what);
++      wait_cycles(8);
++      capture_expect(what);
++      counter_expect(POISON_COUNT, expect_poison, {what, ", poison count"});
++    endtask
++
 +    function string after_t(int offset);
 +      if (offset == 0)
 +        return "T";
@@ -626,6 +644,7 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +      capture_known('0);
 +      capture_expect("FIRST_FAIL before any failure");
 +      clear_poison_count();
++      passing_fills("fills that pass before any failure");
 +
 +      // first failure captured, and the delay to its T edge measured
 +      begin
@@ -643,6 +662,7 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +        reg_expect(FIRST_FAIL, VALID | line, "first failure, bits 29 to 13 read zero");
 +        counter_expect(POISON_COUNT, expect_poison, "first failure, poison count");
 +      end
++      passing_fills("fills that pass after the first failure");
 +
 +      // a read against the capture edge, in both phases
 +      for (int phase = 0; phase < 2; phase++) begin

@@ -195,3 +195,43 @@ That the result entry feeds only the four client ports is read from
 now clears its bar, so the ``hmb_engine:mutants:all`` row of the pending list
 is obsolete, and the sign-off run fails on that row alone until it is
 removed.
+
+Patched designs (ECO1 and B0)
+-----------------------------
+
+``signoff run`` with ``--only lock,design,bench,coverage,mutants -j 3`` on
+the configurations of ECO1 (``hmb_engine_eco1``) and B0 (``hmb_engine_eco2``),
+whose design is the copy of the sources with the patches applied
+(``make eco-src-eco1``, ``eco-src-eco2``), on 2026-12-26. The draw is the
+command's own on each patched design, so its numbers differ from A0's.
+
+======  ================================  ================================
+Draw    ECO1                              B0
+======  ================================  ================================
+all     29 of 30 (survivor 24)            28 of 30 at first (survivors 3
+                                          and 24); 29 of 30 with the test
+                                          below (survivor 24)
+control 19 of 20 (survivor 103)           19 of 20 (survivor 103)
+======  ================================  ================================
+
+Bench 16 of 16 and coverage passed in each run. The ECO1 draw changed the
+new arbiter logic four times (mutants 3 and 98, ``loss`` and the loss-count
+test, caught by ``test=workload``; 91, the loss-count reset, and 97,
+``replay_round``, caught by ``test=latency`` with the B0 runs and by
+``test=workload``), and each was caught.
+
+Survivor 24 is A0's, with its proof. Survivor 103 holds the enable of tag
+macro 1 on, the change of A0's survivor 101, in ``hmb_tag_pipe.sv``, which
+the patches leave unchanged; ``proof-tag-enable`` fails on that change.
+
+Survivor 3 of the first B0 draw was new: ``hmb_engine.sv:731``,
+``fill_free_error`` stuck at 1 in ``final_fail``, so that every fill that
+completes counts as a final failure. The B0 tests presented only failing
+lines after each clear of FIRST_FAIL, so a capture of a passing fill looked
+the same. The ECO2 test now reads FIRST_FAIL and POISON_COUNT after three
+fills that pass (at once, on the second and on the third read), once before
+any failure and once with a line captured (``passing_fills`` in the ECO2
+patch). It passes on B0 and fails on the mutant, by hand on a copy with that
+change (``fills that pass before any failure: register 0x028 reads
+0xc0001900, expected 0x00000000``) and in the second draw, where
+``test=latency`` with the B0 runs catches mutant 3.
