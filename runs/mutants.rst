@@ -215,10 +215,9 @@ control 19 of 20 (survivor 103)           19 of 20 (survivor 103)
 ======  ================================  ================================
 
 Bench 16 of 16 and coverage passed in each run. The ECO1 draw changed the
-new arbiter logic four times (mutants 3 and 98, ``loss`` and the loss-count
-test, caught by ``test=workload``; 91, the loss-count reset, and 97,
-``replay_round``, caught by ``test=latency`` with the B0 runs and by
-``test=workload``), and each was caught.
+new arbiter logic three times, and each was caught: mutants 3 (``loss``)
+and 98 (the test of a full loss count) by ``test=workload``, and 91 (the
+loss-count reset) by ``test=latency`` with the B0 runs.
 
 Survivor 24 is A0's, with its proof. Survivor 103 holds the enable of tag
 macro 1 on, the change of A0's survivor 101, in ``hmb_tag_pipe.sv``, which
