@@ -36,8 +36,11 @@ SIGNOFF_ARGS    ?=
 SIGNOFF_RESULTS  = $(CURDIR)/build/flow/results/asap7/hmb_engine
 
 # One revision: configuration, its -D settings, flow variant, chain list database,
-# design.json, verification targets.
+# design.json, verification targets, and the revision whose hand-off views are built
+# first (A0 and B0), since sign-off compares the committed LEF abstract and Liberty
+# models with them.
 define signoff_revision
+$(if $(7),$(MAKE) views VIEWS_REVISION=$(7) || status=1;) \
 signoff run signoff/$(1).toml $(2) -j 8 --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) || status=1; \
 $(MAKE) $(6) VERIF_DIR=$(CURDIR)/build/verif/$(1) SCAN_ODB=$(4) SCAN_NETLIST=$(SIGNOFF_RESULTS)/$(3)/6_final.v \
     RESET_X_DESIGN=$(5) || status=1; \
@@ -91,7 +94,7 @@ signoff:
 # database right after the patch stitched the new flops in.
 signoff-a0:
 	status=0; \
-	$(call signoff_revision,hmb_engine,-D variant=eco,eco,$(SIGNOFF_RESULTS)/base/3_place.odb,design.json,verif); \
+	$(call signoff_revision,hmb_engine,-D variant=eco,eco,$(SIGNOFF_RESULTS)/base/3_place.odb,design.json,verif,a0); \
 	exit $$status
 
 signoff-eco1:
@@ -99,7 +102,10 @@ signoff-eco1:
 	$(call signoff_revision,hmb_engine_eco1,,eco1,$(SIGNOFF_RESULTS)/eco1/6_eco_patched.odb,build/eco/eco1/design.json,verif-layout eco-proof-eco1); \
 	exit $$status
 
+# The ECO1 proof reads only the arbiter RTL, which ECO2 leaves as it is, so it runs
+# with ECO1 alone; run again here, it would rewrite ECO1's sources while make signoff
+# may still be signing ECO1 off beside it.
 signoff-b0:
 	status=0; \
-	$(call signoff_revision,hmb_engine_eco2,,b0,$(SIGNOFF_RESULTS)/b0/6_eco_patched.odb,build/eco/eco2/design.json,verif-layout eco-proof-eco1 eco-regs-eco2); \
+	$(call signoff_revision,hmb_engine_eco2,,b0,$(SIGNOFF_RESULTS)/b0/6_eco_patched.odb,build/eco/eco2/design.json,verif-layout eco-regs-eco2,b0); \
 	exit $$status
