@@ -139,7 +139,8 @@ $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 	    --output $(ECO_PATCHED_SPEF)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_ODB=$(ECO_PATCHED) ECO_SDC=$(ECO_INPUT)/6_final.sdc ECO_SPEF=$(ECO_PATCHED_SPEF) \
-	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED) ECO_FUNCTIONAL=1
+	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED) ECO_FUNCTIONAL=1 \
+	    ECO_ESTIMATE_NETS=$(ECO_RESULTS)/6_eco_patched_nets.txt
 	$(eco_route)
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -153,7 +154,8 @@ ECO_PATCHED  = $(ECO_RESULTS)/6_eco_patched.odb
 ECO_PATCHED_NETLIST = $(ECO_RESULTS)/6_eco_patched.v
 # The start's SPEF, without the nets whose pins the patch changed. Read with their old
 # parasitics, their new loads had no wire, and the session found ECO1 at +6.1 ps where
-# the routed result missed by 40 ps. Left out, they are estimated from the placement.
+# the routed result missed by 40 ps. Left out, they are estimated from the placement by
+# eco.tcl (ECO_ESTIMATE_NETS), since read_spef clears every estimate.
 ECO_PATCHED_SPEF = $(ECO_RESULTS)/6_eco_patched.spef
 
 eco-patch:

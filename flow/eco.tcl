@@ -45,6 +45,30 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# NETS OF A FUNCTIONAL PATCH
+# read_spef drops the placement estimate of every net, so a net that the SPEF leaves
+# out has no wire at all: the nets that the patch made or changed (ECO_ESTIMATE_NETS,
+# left out of the SPEF by spef_drop.py). On ECO1 the session timed +6.0 ps with them
+# bare and the routed result -41.1 ps, through a start gate whose new loads lie 25 um
+# away. Each is estimated again from its placement here.
+if {[info exists ::env(ECO_ESTIMATE_NETS)] && $::env(ECO_ESTIMATE_NETS) ne ""} {
+    set handle [open $::env(ECO_ESTIMATE_NETS)]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    set estimated 0
+    foreach name $names {
+        set net [get_nets -quiet $name]
+        if {[llength $net] != 1} continue
+        est::estimate_parasitic_net $net
+        incr estimated
+    }
+    if {!$estimated} {
+        utl::error FLW 942 "None of the [llength $names] nets in $::env(ECO_ESTIMATE_NETS) is in the design."
+    }
+    sta::delays_invalid
+    utl::info FLW 943 "$estimated of [llength $names] nets of the patch estimated from their placement."
+}
+
 set reports $::env(REPORTS_DIR)
 set start [clock seconds]
 
