@@ -15,7 +15,9 @@ the R6 placement. R10 is one ``make signoff`` from an empty build folder, and R1
 was restarted twice (its record gives the commits). R12 to R16 are trials
 run stage by stage (record Closure trials). R17 is one ``make signoff`` from
 an empty build folder at one commit, and R15e and R17e are the ECO stage
-run on the routed databases of R15 and R17.
+run on the routed databases of R15 and R17. R19 is one ``make signoff`` of
+A0 from an empty build folder at one commit, ECO stage included, and A0's
+run of record.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -59,6 +61,11 @@ R17   ``make signoff`` of a911e6e (tree     global route     +28.2     0        
 R17   (same run, extracted)                 final            -25.1     -42.5     -3.9       0         0      8,140
 R17e  ECO stage of 4fa9c10 on R17           ECO, sign-off    +6.1      0         +5.5       n/a       0      8,155
       (SIGNOFF PASS)
+R18   ``make signoff`` of ca3f856, empty    ECO route        n/a       n/a       n/a        n/a       n/a    n/a
+      build; machine shut down
+R19   ``make signoff`` of A0 alone at       final            -25.1     -42.5     -3.9       0         0      8,140
+      ce17ec1, empty build
+R19   (same run, ECO stage; SIGNOFF PASS)   ECO, sign-off    +6.1      0         +5.5       n/a       0      8,155
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -77,9 +84,13 @@ The records are:
   forward-progress fix, the tree stage, the hold census, port skew, slew and
   the feed points, with R15 routed and signed off.
 * Sign-off, run R17, and the ECO stage (R15e, R17, R17e).
+* R18 and the B0 trials (R18, and the functional ECOs on copies of R17e).
+* Sign-off, run R19 (R19, A0's run of record).
+* B0 trials on R19 (ECO1 and ECO2 on copies of R19's A0 layout).
 
-``layout.png`` is the final layout of R17e and ``congestion_r17.png`` the
-routing density of R17, both from the flow's final report.
+``layout.png`` is the final layout of R19 after the ECO stage and
+``congestion_r19.png`` the routing density of R19's flow, both from the
+flow's final report.
 ``congestion_floorplan.png`` and ``place_floorplan.png`` set the global-route
 usage and the placement density of R12 (left) beside R13 (right).
 ``place.png`` is the placement density of R6, with the macros, the

@@ -12,8 +12,8 @@ hmb_engine,exceptions,7
 hmb_engine,hold_slack_ns,0.005464
 hmb_engine,max_delays_ns,0.5
 hmb_engine,period_ns,1
-hmb_engine,power_mw,79.0177
-hmb_engine,setup_slack_ns,0.006107
+hmb_engine,power_mw,79.0178
+hmb_engine,setup_slack_ns,0.006114
 hmb_engine,synth_cells,50166
 hmb_engine,timed_endpoints,36417
-hmb_engine,wire_length_um,681259
+hmb_engine,wire_length_um,681257
