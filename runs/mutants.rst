@@ -205,14 +205,14 @@ whose design is the copy of the sources with the patches applied
 (``make eco-src-eco1``, ``eco-src-eco2``), on 2026-12-26. The draw is the
 command's own on each patched design, so its numbers differ from A0's.
 
-======  ================================  ================================
-Draw    ECO1                              B0
-======  ================================  ================================
-all     29 of 30 (survivor 24)            28 of 30 at first (survivors 3
-                                          and 24); 29 of 30 with the test
-                                          below (survivor 24)
-control 19 of 20 (survivor 103)           19 of 20 (survivor 103)
-======  ================================  ================================
+=======  ================================  ================================
+Draw     ECO1                              B0
+=======  ================================  ================================
+all      29 of 30 (survivor 24)            28 of 30 at first (survivors 3
+                                           and 24); 29 of 30 with the test
+                                           below (survivor 24)
+control  19 of 20 (survivor 103)           19 of 20 (survivor 103)
+=======  ================================  ================================
 
 Bench 16 of 16 and coverage passed in each run. The ECO1 draw changed the
 new arbiter logic three times, and each was caught: mutants 3 (``loss``)
