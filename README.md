@@ -7,57 +7,57 @@ over a 128-bit AXI4 master, and every line from the host is checked against an
 on-chip CRC-32 and sequence tag before a client sees it. The block is flat, in
 ASAP7 at 1.0 GHz, with 14 SRAM macros (2 tag, 8 data, 4 integrity).
 
-![final layout of R17e (run R17 after the ECO stage) from the flow's final report: SRAM macros along the south edge, M8 and M9 power straps over the routed core](runs/layout.png)
+![final layout of R19, A0 after the ECO stage, from the flow's final report: SRAM macros along the south edge, M8 and M9 power straps over the routed core](runs/layout.png)
 
 ## Targets and results
 
-Run R17 is one `make signoff` of commit a911e6e from an empty build folder
-(record Sign-off, run R17, and the ECO stage). At that commit `make signoff`
-had no ECO stage. R17e is the ECO stage of commit 4fa9c10 (`make eco`) run
-on R17's routed database, signed off with the configuration of that commit.
-It was run by hand after R17, so no single `make signoff` has produced it
-yet. `signoff` gives R17e SIGNOFF PASS. The SRAMs have typical views only,
-so every slack is an estimate.
+A0 is signed off. Run R19 is one `make signoff SIGNOFF_REVISIONS=a0` of
+commit ce17ec1 from an empty build folder: the flow to GDS, the ECO stage on
+its routed database, `signoff run` on the result and the project's own
+checks (run record Sign-off, run R19). `signoff` gives it **SIGNOFF PASS**
+with 28 checks passing, and the make ended with exit code 0. Later commits
+change the B0 scripts, the B0 test, the hand-off views and the records; the
+A0 flow, ECO stage and configuration are as at ce17ec1, except that the A0
+configuration now also compares the kept views (`rebuilt`). B0 is not signed
+off (see State). The SRAMs have typical views only, so every slack, the power
+and the IR drop are estimates.
 
-| target | specification | R17 (A0 flow, a911e6e) | R17e (ECO stage on R17) | state |
-|---|---|---|---|---|
-| read hit latency, uncontended | at most 6 cycles | 6 cycles | same RTL | met (bench, goals) |
-| read hits | 1000 per 1000 cycles | 1000 | same RTL | met |
-| write hits | 500 per 1000 cycles | 500 | same RTL | met |
-| line fills, host latency 24 cycles | 125 per 1000 cycles | 125 | same RTL | met |
-| write-backs, host latency 24 cycles | 125 per 1000 cycles | 125 | same RTL | met |
-| forward progress | every request answered | `test=starve` passes, longest wait 120 cycles against a stated bound of 790 | same RTL | met (bench) |
-| setup, `clk` 1.0 ns | SS, 30 ps uncertainty, 5% and 10% derates | -25.1 ps on 2 endpoints (TNS -42.5 ps) | +6.1 ps | met in R17e |
-| hold | SS, TT and FF | -3.9 ps at FF on 3 endpoints | +5.5 ps at FF, +16.2 at TT, +27.0 at SS | met in R17e |
-| slew | Liberty's 320 ps | 37 pins over, worst 355.5 ps at SS | no pin over | met in R17e |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 39.5 ps; 33.8 ps | 39.4 ps; 34.9 ps | met |
-| cells | about 50,000 (limit 100,000) | 45,021 counted by sign-off; 57,858 in the layout without taps | 57,972 in the layout without taps | met |
-| outline | 336.96 x 211.41 um die | unchanged, core 46.0% | unchanged | met (`lock` goal) |
-| routing, DRC, LVS | M1 to M7, no marker | 0 router markers (104 min, 28.1 GB on 11 threads); drc, lvs, routing pass | 268 nets routed again, 0 markers; drc, lvs, routing pass | met |
-| SLVT share | at most 25% of cells | 10.6% of 57,858 cells | 10.6% of 57,972 cells | met (`make check-vt`) |
-| power | from the workload at TT | 79.0 mW | 79.0 mW | measured |
-| static IR drop | 2.5% per rail | 1.59% (11.2 mV) | 1.59% | met |
-| bench coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | same RTL | met, in CI |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 with the RREADY check (2ea6558) | met |
-| gate-level simulation | every run passes on both netlists | 24 of 24 | 24 of 24 | met |
-| RTL match | final netlist equals the RTL | `rtl` and `equiv` pass | `rtl` and `equiv` pass | met |
-| CI time | 20 minutes | 725 s for the landing of a911e6e | | met |
-
-Power, IR drop and every slack rest on the SRAMs' typical-only views.
+| target | specification | A0, R19 (ce17ec1) | state |
+|---|---|---|---|
+| read hit latency, uncontended | at most 6 cycles | 6 cycles | met (bench, goals) |
+| read hits | 1000 per 1000 cycles | 1000 | met |
+| write hits | 500 per 1000 cycles | 500 | met |
+| line fills, host latency 24 cycles | 125 per 1000 cycles | 125 | met |
+| write-backs, host latency 24 cycles | 125 per 1000 cycles | 125 | met |
+| forward progress | every request answered | `test=starve` passes: 36 trials of 5 to 12 lines in one set, each wait under its trial's bound (longest 1,826 cycles with random host latency, bound 4,000) | met (bench) |
+| setup, `clk` 1.0 ns | SS, 30 ps uncertainty, 5% and 10% derates | +6.1 ps at SS (flow alone -25.1 ps, fixed by the ECO stage) | met |
+| hold | SS, TT and FF | +27.0 ps at SS, +16.1 at TT, +5.5 at FF | met |
+| slew | Liberty's 320 ps | no pin over, worst 294.7 ps | met |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 39.5 ps; 35.2 ps at SS, 25.0 at TT, 18.6 at FF | met |
+| cells | about 50,000 (sign-off's bar: 1.5 times the 100,000 planned) | 45,021 counted by sign-off; 57,972 placed | met |
+| outline | 336.96 x 211.41 um die | unchanged (`die_area_um2` goal) | met |
+| routing, DRC, LVS | M1 to M7, no marker | 0 router markers; drc (on the deck's window sample), lvs and routing pass | met |
+| SLVT share | at most 25% of cells | 10.6% of 57,972 cells | met (`make layout-checks`) |
+| power | from the workload at TT | 79.0 mW | measured |
+| static IR drop | 2.5% per rail | 1.59% VDD, 1.59% VSS (11.2 mV) | met |
+| bench coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | met, in CI |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | met |
+| gate-level simulation | every run passes on both netlists | 24 of 24 | met |
+| RTL match | final netlist equals the RTL | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,291 points | met |
+| scan, reset | every chain shifts; no X after reset | 8 chains, 8,092 flops; reset-x passes | met (`make verif`) |
+| hand-off views | LEF, Liberty at SS/TT/FF equal a fresh build | kept in `views/a0`; all 1,162 model figures within the check; `rebuilt` 4 of 4 | met for A0 |
+| CI time | 20 minutes | 742 s for the landing of ca3f856 | met |
 
 ## State
 
-A0 is **not yet signed off by a run of record**. R17, the last `make signoff`
-from an empty build folder, ended SIGNOFF FAIL with 26 checks passing: setup
-(-25.1 ps), hold (-3.9 ps) and slew (37 pins) missed by small margins. The
-ECO stage, run by hand on R17's routed database (R17e), closed all three, and
-`signoff` gives R17e SIGNOFF PASS with 28 checks passing and an empty pending
-list; the project's own checks pass on it too. What remains for A0 is one
-`make signoff` of the current commit, which now runs the ECO stage itself.
-B0 is not built.
-
 Closed:
 
+* **A0 is signed off** by R19, one `make signoff` from an empty build folder at
+  one commit. The flow alone ends at setup -25.1 ps, hold -3.9 ps and 38 slew
+  pins (bit for bit as R17); the ECO stage on the routed database repairs all
+  three with 114 cells and routes only the 268 changed nets, with 0 markers
+  and every other wire held. Scan shift, four-state reset simulation, proofs,
+  clock insertion and skew, SLVT share, spares, outline and pins pass on it.
 * RTL of every unit at full size, frozen at 49f7166 with two changes after
   the proposed freeze, each with its reason: a directed starvation test found
   that five lines of one set livelock with a short host latency, so slots
@@ -67,41 +67,33 @@ Closed:
   its own, which `make proof-banks` shows to be output-equivalent.
 * The testbench passes its twelve runs, with coverage and both mutant draws
   above their bars. Survivor 24 of the full draw and survivor 101 of the
-  control draw (a tag macro enable, which only saves power) each have a
-  formal proof with a must-fail copy (`make proofs`, in CI). Survivor 95 is
-  now caught by an always-on RREADY check.
+  control draw each have a formal proof with a must-fail copy (`make proofs`,
+  in CI).
 * Specification, interface, review table (with the B0 review and the
   forward-progress row), reference model and both Murphi models.
-* Floorplan with the macro row across the core, 22 um data channels, supply
-  feed points at the strap crossings, the tree stage with clock gates split
-  at their flops, routing with no marker, DRC, LVS, port skew, clock-pin
-  slew and IR drop. On R17 the scan shift simulation of all 8 chains, the
-  four-state reset simulation, the proofs and `make layout-checks` pass.
-* The ECO stage (`make eco`): its session times the design as sign-off does,
-  it routes only the changed nets with every other wire held, and it routes
-  again any held wire that a resized cell's pin now touches. `make signoff`
-  runs it after the flow and signs off its result.
-* The B0 RTL and testbench as patches (`eco/`), their directed tests and
-  checks (`make eco-sim-eco1`, `eco-sim-eco2`, `eco-proof-eco1`,
-  `eco-regs-eco2`), the hand-off views (`make views`) and the integration
-  notes.
-* CI: 725 s for the landing of a911e6e.
+* A0's hand-off views: LEF abstract and Liberty models at SS, TT and FF, kept
+  in `views/a0` and compared with a fresh build by sign-off.
+* B0 RTL and testbench as patches (`eco/`), with directed tests; the mutant
+  draws on the patched designs clear their bars (ECO1 29 of 30 and 19 of 20,
+  B0 29 of 30 and 19 of 20), after a new B0 test caught a survivor that
+  counted every fill as a failure.
 
 Open:
 
-* One `make signoff` of the current commit, which now includes the ECO stage,
-  from an empty build folder. R17e was assembled from R17 and a later
-  `make eco`.
-* B0 layout: `flow/eco_patch.py` and `make eco-layout-eco1`/`eco2` patch the
-  synthesized cones into the database, hook new flops to leaf clocks and a
-  scan chain, and stay within 300 cells (ECO1 on R15: 106 cells added, 12
-  removed, none moved). No patched layout has been proven equivalent to its
-  netlist or routed through sign-off, and the ECO stage's clock-gate upsizing
-  must be left out where the tree is frozen. The sign-off configurations of
-  ECO1 and B0, the kept views with `[[rebuilt]]` and release 1.0 do not
-  exist yet.
-* Hold on scan links: the tree stage repairs them to 10 ps, and R17 missed
-  by 3.9 ps at FF on one after extraction; the ECO stage repaired it.
+* **B0 is not signed off.** `make signoff` now builds A0, then ECO1 and B0 on
+  it, and signs off all three, but no such run has been made: it takes
+  longer than one working session. On a copy of R19's A0 layout, ECO1's
+  patch added 106 cells and removed 12, with no start cell moved; the first
+  trial timed +6.0 ps in the ECO session and -41.1 ps after routing, because
+  `read_spef` had cleared the estimate of every net of the patch. The session
+  now estimates those nets again (run record B0 trials on R19).
+* B0's views are not kept, and `signoff run --release` has not been run.
+* The integration notes (`doc/integration.rst`) give R19's figures for A0; B0
+  figures wait for a B0 layout.
+* Known weaknesses: the Liberty models' hold requirements are not compared
+  with the block (the model's is 8.2 ps smaller at `client3_rsp_ready` at SS
+  on R17e); `drc` runs its deck on a sample of windows; `rtl` rests on random
+  cycles for 548 points of the integrity write data.
 
 ## Layout of the repository
 
@@ -136,8 +128,8 @@ Murphi models.
 | `make model` | both Murphi models (outside CI) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/flow`, each stage restarting from the first whose inputs changed |
 | `make eco` | the ECO stage on the routed database: repairs timed as sign-off times them, a route of the changed nets with every other wire held, and a new final database in `build/flow` variant `eco` |
-| `make eco-layout-eco1`, `make eco-layout-eco2` | the B0 functional ECOs on the routed database (not yet complete: no patched layout has been signed off) |
-| `make signoff` | the flow to GDS, the ECO stage, the full `signoff run` on the ECO's result, then `make verif` and `make layout-checks` on it (outside CI) |
+| `make eco-layout-eco1`, `make eco-layout-eco2` | the B0 functional ECOs: the patch of each revision's changed cones into the routed database of the one before, the ECO session with every start cell locked, and a route of the changed nets (no patched layout is signed off yet) |
+| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1 and B0 on it; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
 | `make verif` | scan shift simulation of the final netlist, the four-state reset simulation and `make proofs` |
 | `make proofs` | the proofs behind mutant survivors 24 and 101 and the earlier survivor 29, the data-bank change proof, and their four must-fail variants (about 2 minutes) |
 | `make hold-census` | the hold buffers of a database by the cause of their worst path |
