@@ -9,18 +9,19 @@ the same outline, pins, clocks, resets, scan ports and supply pins. Behaviour
 at the ports is given in the interface specification, and the reasons behind
 the numbers below are in the specification.
 
-Figures that come from a layout are those of run R11 (run record Sign-off,
-run R11). R11 is not signed off and has an older power grid than the one in
-the specification, so every such figure will be replaced by the run of record.
+Figures that come from a layout are those of A0's run of record R19 (run
+record Sign-off, run R19), which the sign-off command passes, unless a
+sentence names another run. No B0 layout is signed off yet, so B0 has no
+figures here.
 
 Views
 -----
 
 ``make views`` builds the views of one revision under
 ``build/views/<revision>``. The LEF abstract and the three Liberty models are
-small, and they are to be kept in the repository under ``views/a0`` and
-``views/b0`` from the run of record, for sign-off to compare with a fresh
-build. No revision's copies are kept yet, because no run of record exists.
+small, and they are kept in the repository, A0's under ``views/a0`` from R19,
+for sign-off to compare with a fresh build (``rebuilt``). B0's copies are not
+kept yet.
 
 =================================  ==========================================
 File                               Content
@@ -42,12 +43,12 @@ File                               Content
 =================================  ==========================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
-extraction. They are the flow's own, which on R11 equals the sign-off
+extraction. They are the flow's own, which on R11 equalled the sign-off
 extraction apart from its date line. The SDC copies are written by the timing
 tool from the project's constraints on the extracted layout at SS, so they need
 nothing from the flow to be read. On R11 the netlist, the SS parasitics and the
-func SDC, read together in OpenSTA, give sign-off's slacks at SS (setup
--36.6 ps, hold +13.0 ps).
+func SDC, read together in OpenSTA, gave sign-off's slacks at SS; that
+comparison was not made again on R19.
 
 Outline and pins
 ----------------
@@ -71,7 +72,8 @@ south, east       none
 The north order is the file ``flow/north_pins.txt``, one pin a line, west to
 east. It is generated from the top module's port list and a CI check holds it,
 so the fabric switch can be laid out against it. The pins span the core from
-2 um inside each corner (x = 3.07 to 333.89 um on R11). On the west edge each
+2 um inside each corner (x = 3.07 to 333.89 um, measured on R11; the pins
+have not moved since, which ``make layout-checks`` holds). On the west edge each
 group is in dictionary order, from 2 um below the core top down to 15 um above
 the data macro row (y = 208.32 to 100.08 um).
 
@@ -98,26 +100,28 @@ rising edges of ``clk_reg`` meeting every other rising edge of ``clk``. The
 chip must therefore deliver both clocks from one divider with their edges
 aligned at the pins, and its own timing must include any skew between the two
 pins. Inside the block the two trees are balanced to one insertion delay, with
-``clk_reg`` 9.9 ps after ``clk`` at SS on R11.
+the mean ``clk_reg`` flop 2.6 ps before the mean ``clk`` flop at SS on R19
+(4.1 ps at TT, 8.0 ps at FF).
 
 Every port budget counts from the mean clock arrival at the block's registers
 (specification, Port timing), so the chip's tree should reach the block's pins
 earlier than its own registers by about that mean. The models carry the range
-of the insertion delay as clock tree arcs on the clock pins. On R11, for rising
-edges:
+of the insertion delay as clock tree arcs on the clock pins. On R19, at the
+flops, for rising edges (``make layout-checks`` with the sign-off SPEF):
 
 ========  ============  ============  ================  ================
 Corner    ``clk`` mean  ``clk``       ``clk_reg`` mean  ``clk_reg``
                         range                           range
 ========  ============  ============  ================  ================
-SS        442 ps        378 to 701    450 ps            442 to 458
-TT        330 ps        282 to 522    335 ps            329 to 341
-FF        266 ps        228 to 421    266 ps            261 to 272
+SS        446 ps        402 to 609    444 ps            442 to 447
+TT        332 ps        298 to 465    328 ps            326 to 331
+FF        268 ps        238 to 383    260 ps            257 to 262
 ========  ============  ============  ================  ================
 
 The range of ``clk`` is wide. Its latest registers are those of the
 write-back buffer, behind clock gates, while the port registers lie within
-about 60 ps of the mean (port skew 58.5 ps at SS on R11).
+35.2 ps of the mean at SS (port skew, 25.0 ps at TT and 18.6 ps at FF, limit
+50 ps).
 
 Resets
 ------
@@ -155,7 +159,8 @@ Scan and test
 
 The block has full scan in 8 chains. Chains 0 to 6 hold the ``clk`` flops and
 chain 7 the ``clk_reg`` flops, so no chain crosses between the trees and no
-lockup latch is needed. R11 has 8,044 scan flops. The scan flop has only an
+lockup latch is needed. A0 has 8,092 scan flops (R19: chains 0 to 6 hold
+1,125 or 1,126 each, chain 7 211). The scan flop has only an
 inverted output, so every chain inverts at each stage, and the patterns must
 allow for it.
 
@@ -182,8 +187,6 @@ Power
 The block has one VDD and one VSS net at 0.7 V. Its supply pins are its top
 straps, horizontal on M8 and vertical on M9, 1.6 um wide at a pitch of 7.2 um
 in the specification (Power grid and IR drop). Signal routing stops at M7.
-R11's database has the earlier grid, with M8 and M9 straps at 21.6 um, and its
-abstract shows that grid.
 
 The block's static IR drop limit is 2.5% per rail (17.5 mV). It covers only
 the block's own grid, from its feed points down to the cell rails. The drop in
@@ -202,10 +205,9 @@ confirm:
   rail.
 
 A different bump pitch or position needs the points to be written again
-(``flow/power_sources.py``) and the drop judged again. On R11, with the old
-grid, the drop was 5.66% on VDD and 5.43% on VSS. With the grid of the
-specification redrawn on R11's layout it was 1.59% on both rails
-(specification, Power grid and IR drop), not yet on a built layout.
+(``flow/power_sources.py``) and the drop judged again. On R19 the drop is
+1.59% on both rails (11.2 mV), worst at tag macro 0, with 79.0 mW at TT for
+the workload, of which 61.5 mW are the SRAMs'.
 
 Timing models
 -------------
@@ -227,7 +229,7 @@ the clock tree arcs above and the pin capacitances. They were written as
 follows, and the chip's timing must allow for it:
 
 * The chip must time the models with propagated clocks. With an ideal clock,
-  OpenSTA takes the clock tree delay (up to 701 ps at SS) off every arc.
+  OpenSTA takes the clock tree delay (up to 609 ps at SS) off every arc.
 * No OCV derate and no clock uncertainty are inside. The chip applies its own,
   which for the block are 5% on cells and wires, 10% on the SRAMs, and 30 ps
   (setup) and 8 ps (hold) of uncertainty.
@@ -236,8 +238,8 @@ follows, and the chip's timing must allow for it:
   without that driver's delay. The clock pins were driven ideally. The chip's
   own drivers add their delay in its timing.
 * Each output has one clock-to-output figure, the latest path. The earliest
-  path to an output is up to 250 ps sooner at SS and 190 ps sooner at FF on
-  R11, and a hold check at the chip against the model does not see it. Hold
+  path to an output is up to 253 ps sooner at SS and 169 ps sooner at FF on
+  R19, and a hold check at the chip against the model does not see it. Hold
   on the block's outputs should be checked with the netlist and SPEF, or with
   that margin.
 * The outputs ``scan_out``, held low by ``test_mode``, and the inputs
@@ -251,17 +253,26 @@ Every figure of a model was compared with the same figure of the whole
 netlist with its SPEF at that corner: the latest arrival at each output after
 each launching clock, and the setup margin of each input against each
 capturing clock, 1,162 figures in all. ``make views`` fails if one differs by
-more than 8 ps. The model lumps the load of an output's last driver, and of
-the chip's driver at an input, where the block times them with their wires.
-On R11 (model minus block):
+more than 8 ps, except that an input's setup requirement may be larger in the
+model by its port wire's delay as well: the model times the wire from the pin
+to the first cells from an ideal ramp. The model lumps the load of an
+output's last driver, and of the chip's driver at an input, where the block
+times them with their wires. On R19 (model minus block), all 1,162 figures
+within the check at each corner:
 
-========  =================================  =================================
+========  =================================  ====================================
 Corner    Outputs, largest difference        Inputs, largest difference
-========  =================================  =================================
-SS        -3.5 ps (``m_axi_wdata[72]``)      +6.9 ps (``client3_rsp_ready``)
-TT        -3.9 ps (``m_axi_wdata[72]``)      +5.2 ps (``client3_rsp_ready``)
-FF        -4.4 ps (``m_axi_wdata[72]``)      +4.3 ps (``client3_rsp_ready``)
-========  =================================  =================================
+========  =================================  ====================================
+SS        -3.7 ps (``m_axi_wdata[26]``)      +9.1 ps (``client3_rsp_ready``,
+                                             13.6 ps of port wire)
+TT        -3.9 ps (``m_axi_wdata[26]``)      +7.6 ps (``client3_req_addr[14]``)
+FF        -4.5 ps (``m_axi_wdata[26]``)      +6.3 ps (``client3_req_addr[14]``)
+========  =================================  ====================================
+
+Hold requirements are not compared. The same port wire makes the model's hold
+requirement smaller than the block's: by 8.2 ps at ``client3_rsp_ready`` at SS
+on R17e, whose ECO edits R19 repeats. The chip should keep that much hold margin
+on the client 3 inputs or time them with the netlist.
 
 The SRAMs have one typical view, which the block reads at every corner with
 twice the derate. No path from an input pin or to an output pin passes through
