@@ -46,6 +46,7 @@ foreach corner {slow fast} {
 }
 
 # NETS OF A FUNCTIONAL PATCH
+set patch_nets {}
 # read_spef drops the placement estimate of every net, so a net that the SPEF leaves
 # out has no wire at all: the nets that the patch made or changed (ECO_ESTIMATE_NETS,
 # left out of the SPEF by spef_drop.py). On ECO1 the session timed +6.0 ps with them
@@ -57,6 +58,7 @@ if {[info exists ::env(ECO_ESTIMATE_NETS)] && $::env(ECO_ESTIMATE_NETS) ne ""} {
     close $handle
     set estimated 0
     foreach name $names {
+        dict set patch_nets $name 1
         set net [get_nets -quiet $name]
         if {[llength $net] != 1} continue
         est::estimate_parasitic_net $net
@@ -204,27 +206,34 @@ proc leaves_its_site {block inst old_places} {
     return 0
 }
 
-set reverted_cells 0
-for {set round 0} {$functional && $round < 3} {incr round} {
-    set reverted {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $old_places $name]} continue
-        set old_master [[ord::get_db] findMaster [lindex [dict get $old_places $name] 0]]
-        if {[[$inst getMaster] getWidth] <= [$old_master getWidth]} continue
-        if {[leaves_its_site $block $inst $old_places]} {
-            $inst swapMaster $old_master
-            lappend reverted $name
+proc revert_upsized {} {
+    global block old_places setup_margin keep_cells
+    set count 0
+    for {set round 0} {$round < 3} {incr round} {
+        set reverted {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $old_places $name]} continue
+            set old_master [[ord::get_db] findMaster [lindex [dict get $old_places $name] 0]]
+            if {[[$inst getMaster] getWidth] <= [$old_master getWidth]} continue
+            if {[leaves_its_site $block $inst $old_places]} {
+                $inst swapMaster $old_master
+                lappend reverted $name
+            }
         }
+        if {![llength $reverted]} break
+        incr count [llength $reverted]
+        set_dont_touch [get_cells $reverted]
+        set_case_analysis 0 [get_ports scan_en]
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 {*}$keep_cells -verbose
+        unset_case_analysis [get_ports scan_en]
     }
-    if {![llength $reverted]} break
-    incr reverted_cells [llength $reverted]
-    set_dont_touch [get_cells $reverted]
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 {*}$keep_cells -verbose
-    unset_case_analysis [get_ports scan_en]
+    return $count
 }
+
+set reverted_cells 0
 if {$functional} {
+    set reverted_cells [revert_upsized]
     utl::info FLW 940 "$reverted_cells upsized start cells went back to their old size to keep their place."
 }
 
@@ -353,26 +362,78 @@ report_state $reports/6_eco_repaired.rpt
 # PLACEMENT
 # Only new and resized cells may move, and in a functional ECO only new cells. Every
 # other cell is LOCKED while the placer legalizes, and placed again afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $old_places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {$functional || [lindex [dict get $old_places $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-if {$functional} {
-    foreach inst $locked {
-        if {[lrange [dict get $old_places [$inst getName]] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
-            utl::error FLW 941 "Start cell [$inst getName] moved in a functional ECO."
+proc place_new_cells {} {
+    global block old_places functional
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $old_places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {$functional || [lindex [dict get $old_places $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    if {$functional} {
+        foreach inst $locked {
+            if {[lrange [dict get $old_places [$inst getName]] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+                utl::error FLW 941 "Start cell [$inst getName] moved in a functional ECO."
+            }
+        }
+    }
+}
+place_new_cells
+
+# TIMING OF THE PLACED FUNCTIONAL ECO
+# The repairs time the nets that they change by an estimate which, after read_spef,
+# they do not always keep: on ECO1 of R19 the session timed +6.0 ps after its last
+# repair, and the same database, placed, with every new or changed net and every net
+# of the patch estimated from its placement, -50.1 ps (routed: -41.1 ps). So the
+# placed result is timed that way here, and repaired and placed again while setup or
+# hold is negative, up to three rounds.
+proc estimate_changed_nets {} {
+    global block old_nets patch_nets
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $old_nets $name] && ![dict exists $patch_nets $name]
+            && [dict get $old_nets $name] eq [net_pins $net]} continue
+        set sta_net [sta::find_net $name]
+        if {$sta_net eq "NULL" || $sta_net eq ""} continue
+        est::estimate_parasitic_net $sta_net
+        incr count
+    }
+    sta::delays_invalid
+    return $count
+}
+
+if {$functional} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set estimated [estimate_changed_nets]
+        set_case_analysis 0 [get_ports scan_en]
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        unset_case_analysis [get_ports scan_en]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        utl::info FLW 944 "Placed, round $round: $estimated new or changed nets estimated from their placement,\
+            setup [format %.1f $setup] ps, hold [format %.1f $hold] ps."
+        if {$setup >= 0 && $hold >= 0} break
+        if {$round == 3} {
+            utl::warn FLW 945 "Setup or hold still negative after three rounds; left for sign-off to judge."
+            break
+        }
+        set_case_analysis 0 [get_ports scan_en]
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 {*}$keep_cells -verbose
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -hold -hold_margin $hold_margin -verbose
+        incr reverted_cells [revert_upsized]
+        place_new_cells
+    }
+    report_state $reports/6_eco_placed.rpt
 }
 
 # CHANGED NETS
