@@ -389,12 +389,13 @@ proc place_new_cells {} {
 place_new_cells
 
 # TIMING OF THE PLACED FUNCTIONAL ECO
-# The repairs time the nets that they change by an estimate which, after read_spef,
-# they do not always keep: on ECO1 of R19 the session timed +6.0 ps after its last
-# repair, and the same database, placed, with every new or changed net and every net
-# of the patch estimated from its placement, -50.1 ps (routed: -41.1 ps). So the
-# placed result is timed that way here, and repaired and placed again while setup or
-# hold is negative, up to three rounds.
+# The repairs estimate again every net at a cell that they resize, also the start's
+# nets whose wires stay as they are: on ECO1 of R19 the session timed +6.0 ps after
+# its last repair, and the same database, placed, with the start's SPEF read again
+# and every new or changed net and every net of the patch estimated from its
+# placement, -50.1 ps (routed: -41.1 ps). So the placed result is timed that way
+# here, and repaired and placed again while setup or hold is negative, up to three
+# rounds.
 proc estimate_changed_nets {} {
     global block old_nets patch_nets
     set count 0
@@ -414,6 +415,9 @@ proc estimate_changed_nets {} {
 
 if {$functional} {
     for {set round 1} {$round <= 3} {incr round} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(ECO_SPEF)
+        }
         set estimated [estimate_changed_nets]
         set_case_analysis 0 [get_ports scan_en]
         set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
