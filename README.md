@@ -82,11 +82,13 @@ Open:
 
 * **B0 is not signed off.** `make signoff` now builds A0, then ECO1 and B0 on
   it, and signs off all three, but no such run has been made: it takes
-  longer than one working session. On a copy of R19's A0 layout, ECO1's
-  patch added 106 cells and removed 12, with no start cell moved; the first
-  trial timed +6.0 ps in the ECO session and -41.1 ps after routing, because
-  `read_spef` had cleared the estimate of every net of the patch. The session
-  now estimates those nets again (run record B0 trials on R19).
+  longer than one working session. Trials on a copy of R19's A0 layout (run
+  record B0 trials on R19): ECO1 added 130 cells, moved none and kept the
+  clock tree, pins and outline (`frozen` passes, `eco_cells` 130 of 300);
+  after two fixes to the ECO session's timing of the patched nets it routes
+  to setup +3.1 ps, and `signoff` passes every check on it but `record`, which
+  a trial does not write. ECO2 on that trial was routed in the same session;
+  its sign-off is in the record as far as it ran.
 * B0's views are not kept, and `signoff run --release` has not been run.
 * The integration notes (`doc/integration.rst`) give R19's figures for A0; B0
   figures wait for a B0 layout.
