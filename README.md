@@ -16,9 +16,12 @@ commit ce17ec1 from an empty build folder: the flow to GDS, the ECO stage on
 its routed database, `signoff run` on the result and the project's own
 checks (run record Sign-off, run R19). `signoff` gives it **SIGNOFF PASS**
 with 28 checks passing, and the make ended with exit code 0. Later commits
-change the B0 scripts, the B0 test, the hand-off views and the records; the
-A0 flow, ECO stage and configuration are as at ce17ec1, except that the A0
-configuration now also compares the kept views (`rebuilt`). B0 is not signed
+change the B0 scripts, the B0 test, the hand-off views, the order in which
+`make signoff` runs its steps, and the records. The A0 flow is as at
+ce17ec1; the ECO stage's script changed only in steps that run for the
+functional ECOs of B0, and the A0 configuration now also compares the kept
+views (`rebuilt`), so no run of record has yet been made at the newest
+commit. B0 is not signed
 off (see State). The SRAMs have typical views only, so every slack, the power
 and the IR drop are estimates.
 
