@@ -94,6 +94,12 @@ equiv, rtl                             pass (rtl: 550 of 26,339 compare points
 gatesim, bench, mutants, drc, lvs      pass (drc on its window sample)
 =====================================  ==========================================
 
+The project's checks on the ECO1 trial then passed: ``SCAN SHIFT PASS: 8
+chains, 8108 flops, 14846 cycles`` (the 16 new flops stitched in), ``RESET X
+PASS``, ``PROOF PASS: eco-proof-eco1``, clocks at SS, TT and FF in both
+modes, ``VT PASS: SLVT 10.7% of 58090 cells``, ECO spares and floorplan. The
+make ended with an error because ``signoff`` failed on ``record``.
+
 ``rtl`` also notes that 361 points, among them ``m_axi_wlast`` and
 ``m_axi_awaddr[7]`` and up, are always X in the RTL's random cycles and so
 were not compared there; on A0 that note named only integrity macro write
