@@ -117,3 +117,32 @@ slew pins before repair (the new read select into ``s_axil_rdata``), +6.8 ps
 after it, and +6.6 ps (hold +5.5 ps) when placed and timed with the start's
 SPEF read again (round 1, no further repair); 46 cells added, 2 changed, 1
 upsized start cell put back; 279 nets to route.
+
+The route of 288 changed nets in 3 groups, and 14 held nets that router
+markers named, took 1,131 s at 6 threads with 0 markers; 59,065 held nets
+kept identical wiring and 302 nets were checked for opens (none) (``ECO
+ROUTE PASS``). The flow's final report gave **setup +3.8 ps** (TNS 0).
+
+A partial sign-off of the B0 trial (``signoff run
+signoff/hmb_engine_eco2.toml --only`` lock, placement, grid, structure,
+size, equiv, crossings, parasitics, electrical, slack, corners, macros,
+design, frozen, goals, clocks, sdc, constrained, exceptions and bench,
+``-j 8``) ended **SIGNOFF PARTIAL** with all 20 passing: ``frozen`` against
+the ECO1 trial's final database with 0 changes to clock tree, placement,
+pins, pin order, outline and ports (170 cells added, 21 removed, 1 resized,
+0 moved; goal ``eco_cells`` 170 of 300); setup +3.8 ps at SS, hold +5.5 ps at
+FF; port skew 35.2 ps at SS. ``make verif-layout`` on it passed: ``SCAN SHIFT
+PASS: 8 chains, 8123 flops, 15041 cycles`` and ``RESET X PASS``. Not run on
+B0 for lack of time in the session: coverage, mutants (run on the sources
+alone, see Mutants), gatesim, rtl, routing, power, IR drop, drc, lvs, the
+B0 register testbench, ``make layout-checks`` and ``make views`` for B0.
+
+Not checked
+-----------
+
+* None of these trials is a run of ``make signoff``; each ran on copies of
+  R19's databases, and the ECO1 trial's last session ran its steps after
+  the patch by hand on the second trial's patched database.
+* The session still times the held nets that its global route releases (132
+  on ECO1, 203 on ECO2) with their old parasitics; on ECO1 the routed result
+  came out 3 ps below the session's figure.

@@ -90,8 +90,11 @@ Open:
   clock tree, pins and outline (`frozen` passes, `eco_cells` 130 of 300);
   after two fixes to the ECO session's timing of the patched nets it routes
   to setup +3.1 ps, and `signoff` passes every check on it but `record`, which
-  a trial does not write. ECO2 on that trial was routed in the same session;
-  its sign-off is in the record as far as it ran.
+  a trial does not write; scan shift, reset simulation, the ECO1 proof and
+  the layout checks pass on it. ECO2 on that trial added 170 cells, moved
+  none, routes to setup +3.8 ps and passed the 20 checks of a partial
+  sign-off (frozen, goals, slack, equiv among them), scan shift and reset
+  simulation; rtl, gatesim, drc, lvs, IR drop and B0's views were not run.
 * B0's views are not kept, and `signoff run --release` has not been run.
 * The integration notes (`doc/integration.rst`) give R19's figures for A0; B0
   figures wait for a B0 layout.
