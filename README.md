@@ -98,6 +98,9 @@ Open:
 * B0's views are not kept, and `signoff run --release` has not been run.
 * The integration notes (`doc/integration.rst`) give R19's figures for A0; B0
   figures wait for a B0 layout.
+* Slew before detailed route: the flow's own final database still has 38
+  slew pins (and setup -25.1 ps); the scripted ECO stage on the routed
+  database removes them, not the stages before detailed route.
 * Known weaknesses: the Liberty models' hold requirements are not compared
   with the block (the model's is 8.2 ps smaller at `client3_rsp_ready` at SS
   on R17e); `drc` runs its deck on a sample of windows; `rtl` rests on random
