@@ -11,17 +11,20 @@ the numbers below are in the specification.
 
 Figures that come from a layout are those of A0's run of record R19 (run
 record Sign-off, run R19), which the sign-off command passes, unless a
-sentence names another run. No B0 layout is signed off yet, so B0 has no
-figures here.
+sentence names another run. Run R20 (run record Sign-off, run R20) built A0
+again from an empty build folder with the same netlist, the same sign-off
+figures and the same views, byte for byte, and built B0 on it; B0's figures
+are R20's.
 
 Views
 -----
 
 ``make views`` builds the views of one revision under
 ``build/views/<revision>``. The LEF abstract and the three Liberty models are
-small, and they are kept in the repository, A0's under ``views/a0`` from R19,
-for sign-off to compare with a fresh build (``rebuilt``). B0's copies are not
-kept yet.
+small, and they are kept in the repository, A0's under ``views/a0`` from R19
+and B0's under ``views/b0`` from R20, for sign-off to compare with a fresh
+build (``rebuilt``). B0's LEF abstract equals A0's but for its first comment
+line, which names the revision.
 
 =================================  ==========================================
 File                               Content
@@ -269,6 +272,11 @@ TT        -3.9 ps (``m_axi_wdata[26]``)      +7.6 ps (``client3_req_addr[14]``)
 FF        -4.5 ps (``m_axi_wdata[26]``)      +6.3 ps (``client3_req_addr[14]``)
 ========  =================================  ====================================
 
+B0's models (R20) agreed with B0's netlist in all 1,162 figures at each
+corner too, with the same largest differences at the same ports to 0.1 ps:
+outputs -3.6 / -3.9 / -4.5 ps on ``m_axi_wdata[26]``, inputs +9.1 ps at SS on
+``client3_rsp_ready`` and +7.6 / +6.3 ps at TT / FF on ``client3_req_addr[14]``.
+
 Hold requirements are not compared. The same port wire makes the model's hold
 requirement smaller than the block's: by 8.2 ps at ``client3_rsp_ready`` at SS
 on R17e, whose ECO edits R19 repeats. The chip should keep that much hold margin
@@ -303,13 +311,43 @@ specification (B0 changes).
 * Each revision has its own timing models and SPEF. The ``s_axil_rdata`` paths
   of B0 include the ``FIRST_FAIL`` read.
 
+B0's layout figures (R20, sign-off and ``make layout-checks``), with A0's of
+R19 beside them where they differ:
+
+======================================  ==========================  =================
+Figure                                  B0, R20                     A0, R19
+======================================  ==========================  =================
+cells added / moved against ECO1        124 + 46 / 0 (ECO1 on A0:   n/a
+                                        130 / 0)
+setup at SS, func                       +3.8 ps                     +6.1 ps
+hold at SS / TT / FF                    +27.1 / +16.8 / +5.5 ps     +27.0 / +16.1 /
+                                                                    +5.5 ps
+port skew ``clk`` at SS / TT / FF       35.2 / 25.0 / 18.6 ps       the same
+``clk`` flops at SS: mean, range        447.0 ps, 401.9 to 608.5    446.3 ps, 401.9
+                                                                    to 608.6
+``clk_reg`` minus ``clk`` mean,         -2.9 / -4.2 / -8.1 ps       -2.6 / -4.1 /
+SS / TT / FF                                                        -8.0 ps
+scan flops                              8,123 (chains 0 to 6 take   8,092
+                                        the 31 new flops)
+static IR drop, VDD / VSS               1.59% / 1.59% (11.2 mV)     the same
+power at TT, ``test=workload``          79.1 mW                     79.0 mW
+cells counted by sign-off / placed      45,595 / 58,239             45,021 / 57,972
+======================================  ==========================  =================
+
+ECO1 alone (R20, not a shipped revision) signs off with setup +3.1 ps and
+8,108 scan flops.
+
 Rebuilding the views
 --------------------
 
-A0 is built from a clean checkout with ``make signoff``, which runs the flow to
-GDS and then sign-off. ``make views`` then builds A0's views from the flow's
-final database, GDS and SPEF. For B0, ``make views VIEWS_REVISION=b0`` reads
-the final database of B0's flow variant. ``VIEWS_ODB``, ``VIEWS_GDS`` and
+Both revisions are built from a clean checkout with ``make signoff``: the
+flow to GDS and A0's timing ECO (flow variant ``eco``, the A0 layout), ECO1
+on it (variant ``eco1``) and ECO2 on ECO1 (variant ``b0``, the B0 layout),
+each followed by its sign-off; the views of A0 and B0 are built before their
+sign-off. ``SIGNOFF_REVISIONS=a0`` builds and signs off A0 alone. On its own,
+``make views`` builds A0's views from the final database, GDS and SPEF of
+variant ``eco``, and ``make views VIEWS_REVISION=b0`` those of B0 from
+variant ``b0``. R20 took 4 h 35 min on 15 cores, with 11 threads for the flow. ``VIEWS_ODB``, ``VIEWS_GDS`` and
 ``VIEWS_SPEF`` name other inputs, such as sign-off's own extraction
 (``build/signoff/hmb_engine/parasitics/CORNER.spef``, where ``CORNER`` stands
 for SS, TT or FF).

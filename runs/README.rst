@@ -17,7 +17,9 @@ run stage by stage (record Closure trials). R17 is one ``make signoff`` from
 an empty build folder at one commit, and R15e and R17e are the ECO stage
 run on the routed databases of R15 and R17. R19 is one ``make signoff`` of
 A0 from an empty build folder at one commit, ECO stage included, and A0's
-run of record.
+run of record. R20 is one ``make signoff`` of all three revisions (A0, ECO1,
+B0) from an empty build folder at one commit, the run of record of release
+1.0.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -66,6 +68,13 @@ R18   ``make signoff`` of ca3f856, empty    ECO route        n/a       n/a      
 R19   ``make signoff`` of A0 alone at       final            -25.1     -42.5     -3.9       0         0      8,140
       ce17ec1, empty build
 R19   (same run, ECO stage; SIGNOFF PASS)   ECO, sign-off    +6.1      0         +5.5       n/a       0      8,155
+R20   ``make signoff`` of 5134f74, all      final            -25.1     -42.5     -3.9       0         0      8,140
+      three revisions, empty build
+R20   (same run, A0 ECO stage; SIGNOFF      ECO, sign-off    +6.1      0         +5.5       n/a       0      8,155
+      PASS)
+R20   (same run, ECO1 on A0; SIGNOFF PASS)  ECO1, sign-off   +3.1      0         +5.5       n/a       0      8,171
+R20   (same run, ECO2 on ECO1, B0;          B0, sign-off     +3.8      0         +5.5       n/a       0      8,190
+      SIGNOFF PASS)
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -87,7 +96,11 @@ The records are:
 * R18 and the B0 trials (R18, and the functional ECOs on copies of R17e).
 * Sign-off, run R19 (R19, A0's run of record).
 * B0 trials on R19 (ECO1 and ECO2 on copies of R19's A0 layout).
+* Sign-off, run R20 (R20: A0, ECO1 and B0 from an empty build folder, and
+  the release runs).
 
+``layout_r20_b0.png`` is the final layout of B0 in R20, from the flow's
+final report of variant ``b0``.
 ``layout.png`` is the final layout of R19 after the ECO stage and
 ``congestion_r19.png`` the routing density of R19's flow, both from the
 flow's final report.

@@ -22,9 +22,26 @@ except = ["u_regs.first_fail_line*", "u_regs.first_fail_overflow*", "u_regs.firs
           "_74328_", "_74329_", "_74330_", "_74331_", "_74332_", "_74333_",
           "_74334_", "_74335_", "_74336_", "_74340_", "_74341_", "_74342_",
           "_84175_", "_84176_", "_84177_"]
-reason = "the FIRST_FAIL capture flops hang on existing clk_reg leaves, and the 21 gates of the ECO1 register read select that the patch leaves without loads are removed"
+reason = "the 15 FIRST_FAIL capture flops hang on existing clk leaves (they are clk flops, read at the shared edge), and the 21 gates of the ECO1 register read select that the patch leaves without loads are removed"
 
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
+
+# B0's hand-off views, kept in views/b0 as generated files (make views VIEWS_REVISION=b0).
+[[rebuilt]]
+committed = "views/b0/hmb_engine.lef"
+built = "build/views/b0/hmb_engine.lef"
+
+[[rebuilt]]
+committed = "views/b0/hmb_engine_b0_ss.lib"
+built = "build/views/b0/hmb_engine_b0_ss.lib"
+
+[[rebuilt]]
+committed = "views/b0/hmb_engine_b0_tt.lib"
+built = "build/views/b0/hmb_engine_b0_tt.lib"
+
+[[rebuilt]]
+committed = "views/b0/hmb_engine_b0_ff.lib"
+built = "build/views/b0/hmb_engine_b0_ff.lib"
