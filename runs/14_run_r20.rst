@@ -178,8 +178,50 @@ at 14:08 with exit code 0.
 Release runs
 ------------
 
-The release runs (``signoff run --release`` on each configuration) were still
-running when this part of the record was written.
+``signoff run signoff/NAME.toml --release``, each with its own ``--out``,
+in R20's build folder (and, for A0, also in R19's); excerpt:
+``14_release_excerpt.txt``.
+
+=========================  ===========================  ============================
+Configuration              Layout, threads, time        Verdict
+=========================  ===========================  ============================
+``hmb_engine`` (A0)        R19's, 3 threads,            SIGNOFF PASS, 30 checks
+                           09:36 to 10:24
+``hmb_engine`` (A0)        R20's, 3 threads,            SIGNOFF PASS, 30 checks
+                           13:57 to 14:52
+``hmb_engine_eco1``        R20's, 4 threads,            **SIGNOFF FAIL**: ``rtl``
+                           13:11 to 14:03
+``hmb_engine_eco1``        R20's, 4 threads, again,     **SIGNOFF FAIL**: ``rtl``,
+                           14:08 to 14:56               the same items
+``hmb_engine_eco2`` (B0)   R20's, 8 threads,            SIGNOFF PASS, 31 checks
+                           14:08 to 14:38               (``rebuilt`` 4 of 4)
+=========================  ===========================  ============================
+
+The B0 release ran with the configuration as committed after R20: the four
+``[[rebuilt]]`` entries of ``views/b0`` were added to it, and its
+``frozen.except`` reason was later corrected to name the ``clk`` leaves (a
+comment only).
+
+ECO1's first release run failed ``rtl`` on the database that ECO1's normal
+run had passed an hour before: ``57 registers of the RTL have no partner``
+(``u_data_banks.sel_slot[2]``, ``u_tag_pipe.a_slot[2]``, the AR, AW and B
+skid data of ``u_axi_master``, ``ar_addr[6:0]`` and more, registers that the
+netlist holds constant or merged), and through them ``14 of 620 outputs``
+(``m_axi_araddr[6:0]``, ``m_axi_awaddr[6:0]``) and ``1994 of 8103
+registers`` read as different. Its ABC step got an AIG of 800 kB (117 kB in
+the passing run), ran with a conflict limit of 5,000 instead of 3,000, and
+left an empty log and no ``abc.rest.aig``. The RTL sources had not changed
+since 13:05 and the run started at 13:11. It ran beside B0's layout, views
+and sign-off and took 3,128 s for ``rtl`` (1,896 s in the normal run).
+The second run, beside the release runs of A0 and B0, failed in the same way,
+item for item (``points.txt`` byte for byte the same size, 57 registers only
+in the RTL, 578 undecided). Its folder shows the step: a first ABC pass on
+an AIG of 117 kB with a limit of 3,000 (as in every passing run), then a
+second on the 800 kB AIG with 5,000. B0, whose arbiter is ECO1's, passes
+``rtl`` in its release run, and ECO1 passes it in its normal run. The cause
+was not found; the miss is listed in the README. It cannot stand in
+``signoff/pending``: the normal run passes ``rtl``, and a row under which
+nothing fails fails the run.
 
 Not checked
 -----------

@@ -7,60 +7,79 @@ over a 128-bit AXI4 master, and every line from the host is checked against an
 on-chip CRC-32 and sequence tag before a client sees it. The block is flat, in
 ASAP7 at 1.0 GHz, with 14 SRAM macros (2 tag, 8 data, 4 integrity).
 
-![final layout of R19, A0 after the ECO stage, from the flow's final report: SRAM macros along the south edge, M8 and M9 power straps over the routed core](runs/layout.png)
+Release 1.0 has two revisions on one layout. A0 is the frozen design. B0 is
+A0 with two functional ECOs made as scripts on A0's routed database: ECO1, a
+starvation cap in the arbiter, and ECO2, a first-failure capture read through
+the register block. Both keep A0's outline, pins, clock tree and the place of
+every A0 cell.
+
+![final layout of B0 from run R20, from the flow's final report: SRAM macros along the south edge, M8 and M9 power straps over the routed core](runs/layout_r20_b0.png)
 
 ## Targets and results
 
-A0 is signed off. Run R19 is one `make signoff SIGNOFF_REVISIONS=a0` of
-commit ce17ec1 from an empty build folder: the flow to GDS, the ECO stage on
-its routed database, `signoff run` on the result and the project's own
-checks (run record Sign-off, run R19). `signoff` gives it **SIGNOFF PASS**
-with 28 checks passing, and the make ended with exit code 0. Later commits
-change the B0 scripts, the B0 test, the hand-off views, the order in which
-`make signoff` runs its steps, and the records. The A0 flow is as at
-ce17ec1; the ECO stage's script changed only in steps that run for the
-functional ECOs of B0, and the A0 configuration now also compares the kept
-views (`rebuilt`), so no run of record has yet been made at the newest
-commit. B0 is not signed
-off (see State). The SRAMs have typical views only, so every slack, the power
-and the IR drop are estimates.
+Run R20 is one `make signoff` of commit 5134f74 in a fresh clone with an
+empty build folder: the flow to GDS, A0's timing ECO on its routed database,
+ECO1 on A0 and ECO2 on ECO1, and for each revision the hand-off views (A0
+and B0), `signoff run` and the project's own checks (run record Sign-off,
+run R20). `signoff` gives A0, ECO1 and B0 each **SIGNOFF PASS** with 29
+checks passing, the project's checks pass on each, and the make ended with
+exit code 0 after 4 h 35 min. A0's figures
+equal those of R19 (commit ce17ec1, A0 alone), which also passed. The SRAMs
+have typical views only, so every slack, the power and the IR drop are
+estimates. The figures below come from R20. Later commits add B0's kept views
+with their `[[rebuilt]]` entries to B0's configuration, which the release
+run then compared, and change records and documents.
 
-| target | specification | A0, R19 (ce17ec1) | state |
-|---|---|---|---|
-| read hit latency, uncontended | at most 6 cycles | 6 cycles | met (bench, goals) |
-| read hits | 1000 per 1000 cycles | 1000 | met |
-| write hits | 500 per 1000 cycles | 500 | met |
-| line fills, host latency 24 cycles | 125 per 1000 cycles | 125 | met |
-| write-backs, host latency 24 cycles | 125 per 1000 cycles | 125 | met |
-| forward progress | every request answered | `test=starve` passes: 36 trials of 5 to 12 lines in one set, each wait under its trial's bound (longest 1,826 cycles with random host latency, bound 4,000) | met (bench) |
-| setup, `clk` 1.0 ns | SS, 30 ps uncertainty, 5% and 10% derates | +6.1 ps at SS (flow alone -25.1 ps, fixed by the ECO stage) | met |
-| hold | SS, TT and FF | +27.0 ps at SS, +16.1 at TT, +5.5 at FF | met |
-| slew | Liberty's 320 ps | no pin over, worst 294.7 ps | met |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 39.5 ps; 35.2 ps at SS, 25.0 at TT, 18.6 at FF | met |
-| cells | about 50,000 (sign-off's bar: 1.5 times the 100,000 planned) | 45,021 counted by sign-off; 57,972 placed | met |
-| outline | 336.96 x 211.41 um die | unchanged (`die_area_um2` goal) | met |
-| routing, DRC, LVS | M1 to M7, no marker | 0 router markers; drc (on the deck's window sample), lvs and routing pass | met |
-| SLVT share | at most 25% of cells | 10.6% of 57,972 cells | met (`make layout-checks`) |
-| power | from the workload at TT | 79.0 mW | measured |
-| static IR drop | 2.5% per rail | 1.59% VDD, 1.59% VSS (11.2 mV) | met |
-| bench coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | met, in CI |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | met |
-| gate-level simulation | every run passes on both netlists | 24 of 24 | met |
-| RTL match | final netlist equals the RTL | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,291 points | met |
-| scan, reset | every chain shifts; no X after reset | 8 chains, 8,092 flops; reset-x passes | met (`make verif`) |
-| hand-off views | LEF, Liberty at SS/TT/FF equal a fresh build | kept in `views/a0`; all 1,162 model figures within the check; `rebuilt` 4 of 4 | met for A0 |
-| CI time | 20 minutes | 742 s for the landing of ca3f856 | met |
+| target | specification | A0, R20 (5134f74) | B0, R20 (5134f74) | state |
+|---|---|---|---|---|
+| read hit latency, uncontended | at most 6 cycles | 6 cycles | 6 cycles | met (bench, goals) |
+| read hits | 1000 per 1000 cycles | 1000 | 1000 | met |
+| write hits | 500 per 1000 cycles | 500 | 500 | met |
+| line fills, host latency 24 cycles | 125 per 1000 cycles | 125 | 125 | met |
+| write-backs, host latency 24 cycles | 125 per 1000 cycles | 125 | 125 | met |
+| forward progress | every request answered | `test=starve`: 36 trials, each wait under its bound | ECO1's directed runs: no port waits more than eight losses | met (bench) |
+| setup, `clk` 1.0 ns | SS, 30 ps uncertainty, 5% and 10% derates | +6.1 ps (flow alone -25.1 ps, fixed by the ECO stage) | +3.8 ps (ECO1 alone +3.1 ps) | met |
+| hold | SS, TT and FF | +27.0 / +16.1 / +5.5 ps | +27.1 / +16.8 / +5.5 ps | met |
+| slew | Liberty's 320 ps | no pin over | no pin over | met |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 39.5 ps; 35.2 ps at SS | 39.5 ps; 35.2 ps at SS | met |
+| cells | about 50,000 (sign-off's bar: 1.5 times the 100,000 planned) | 45,021 counted by sign-off; 57,972 placed | 45,595 counted by sign-off; 58,239 placed | met |
+| ECO size | at most 300 cells added or moved per ECO | | ECO1 130 added, 0 moved; ECO2 170 added (124 by the patch, 46 by the ECO session), 0 moved | met (`eco_cells` goals) |
+| frozen | clock tree, placement, pins, pin order, outline | | ECO1 and ECO2 pass `frozen` against the revision before | met |
+| outline | 336.96 x 211.41 um die | unchanged | unchanged; LEF abstract equal to A0's | met |
+| routing, DRC, LVS | M1 to M7, no marker | 0 router markers; drc (on the deck's window sample), lvs and routing pass | 0 router markers; drc (same sample), lvs and routing pass | met |
+| SLVT share | at most 25% of cells | 10.6% of 57,972 cells | 10.6% of 58,239 cells | met (`make layout-checks`) |
+| power | from the workload at TT | 79.0 mW | 79.1 mW | measured |
+| static IR drop | 2.5% per rail | 1.59% VDD, 1.59% VSS (11.2 mV) | 1.59% VDD, 1.59% VSS (11.2 mV) | met |
+| bench coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | 100% of lines, 99.8% of branches | met |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | met |
+| gate-level simulation | every run passes on both netlists | 24 of 24 | 24 of 24 | met |
+| RTL match | final netlist equals the RTL | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,291 points | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,384 points | met |
+| scan, reset | every chain shifts; no X after reset | 8 chains, 8,092 flops; reset-x passes | 8 chains, 8,123 flops; reset-x passes; FIRST_FAIL register testbench passes | met |
+| hand-off views | LEF, Liberty at SS/TT/FF equal a fresh build | `views/a0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | `views/b0`; all 1,162 model figures within the check; `rebuilt` 4 of 4 (release run) | met |
+| release | `signoff run --release` | SIGNOFF PASS, 30 checks, on R20 and on R19 | B0: SIGNOFF PASS, 31 checks. ECO1 (not shipped): SIGNOFF FAIL on `rtl` in both release runs | met for A0 and B0; ECO1 open |
+| CI time | 20 minutes | 477 s for the landing of 5134f74 | | met |
 
 ## State
 
 Closed:
 
-* **A0 is signed off** by R19, one `make signoff` from an empty build folder at
-  one commit. The flow alone ends at setup -25.1 ps, hold -3.9 ps and 38 slew
-  pins (bit for bit as R17); the ECO stage on the routed database repairs all
-  three with 114 cells and routes only the 268 changed nets, with 0 markers
-  and every other wire held. Scan shift, four-state reset simulation, proofs,
-  clock insertion and skew, SLVT share, spares, outline and pins pass on it.
+* **B0 is signed off** by R20. ECO1 was made on A0's routed database and
+  ECO2 on ECO1's, each as a script: the patched RTL is synthesized, the changed
+  registers' cones are copied in beside their unit, new flops hang on existing
+  clock leaves and join the existing scan chains, and only the changed nets
+  are routed. ECO1 added 130 cells and ECO2 170, neither moved a cell, and
+  `frozen` passes on both (clock tree, placement, pins, pin order, outline).
+  `signoff` gives ECO1 and B0 SIGNOFF PASS; scan shift through all 8 chains
+  (8,123 flops in B0), four-state reset simulation, the ECO1 proof, the
+  FIRST_FAIL register testbench and the layout checks pass on them.
+* **Release 1.0**: `signoff run --release` gives SIGNOFF PASS on A0 (30
+  checks) and on B0 (31 checks, `rebuilt` 4 of 4 against `views/b0`).
+* **A0 is signed off** by R20, and before it by R19. The flow alone ends at
+  setup -25.1 ps, hold -3.9 ps and 38 slew pins; the ECO stage on the routed
+  database repairs all three with 114 cells and routes only the 268 changed
+  nets, with 0 markers and every other wire held. Scan shift, four-state
+  reset simulation, proofs, clock insertion and skew, SLVT share, spares,
+  outline and pins pass on it.
 * RTL of every unit at full size, frozen at 49f7166 with two changes after
   the proposed freeze, each with its reason: a directed starvation test found
   that five lines of one set livelock with a short host latency, so slots
@@ -74,8 +93,10 @@ Closed:
   in CI).
 * Specification, interface, review table (with the B0 review and the
   forward-progress row), reference model and both Murphi models.
-* A0's hand-off views: LEF abstract and Liberty models at SS, TT and FF, kept
-  in `views/a0` and compared with a fresh build by sign-off.
+* Hand-off views of A0 and B0: LEF abstract and Liberty models at SS, TT and
+  FF, kept in `views/a0` and `views/b0` and compared with a fresh build by
+  sign-off (`rebuilt`). Integration notes (`doc/integration.rst`) with A0's
+  and B0's figures.
 * B0 RTL and testbench as patches (`eco/`), with directed tests; the mutant
   draws on the patched designs clear their bars (ECO1 29 of 30 and 19 of 20,
   B0 29 of 30 and 19 of 20), after a new B0 test caught a survivor that
@@ -83,28 +104,30 @@ Closed:
 
 Open:
 
-* **B0 is not signed off.** `make signoff` now builds A0, then ECO1 and B0 on
-  it, and signs off all three, but no such run has been made: it takes
-  longer than one working session. Trials on a copy of R19's A0 layout (run
-  record B0 trials on R19): ECO1 added 130 cells, moved none and kept the
-  clock tree, pins and outline (`frozen` passes, `eco_cells` 130 of 300);
-  after two fixes to the ECO session's timing of the patched nets it routes
-  to setup +3.1 ps, and `signoff` passes every check on it but `record`, which
-  a trial does not write; scan shift, reset simulation, the ECO1 proof and
-  the layout checks pass on it. ECO2 on that trial added 170 cells, moved
-  none, routes to setup +3.8 ps and passed the 20 checks of a partial
-  sign-off (frozen, goals, slack, equiv among them), scan shift and reset
-  simulation; rtl, gatesim, drc, lvs, IR drop and B0's views were not run.
-* B0's views are not kept, and `signoff run --release` has not been run.
-* The integration notes (`doc/integration.rst`) give R19's figures for A0; B0
-  figures wait for a B0 layout.
+* **ECO1's release run** (the intermediate layout, which is not shipped)
+  gave SIGNOFF FAIL on `rtl`: 57 registers of the RTL found no partner
+  (`m_axi_araddr[6:0]`, the AR and AW skid data and other constant or
+  merged registers), so 14 outputs and 1,994 registers read as different,
+  while the normal run on the same database passed `rtl` (550 points on
+  random cycles) and B0's release run passed it. A second release run
+  repeated the failure item for item. The cause was not found (run record
+  Sign-off, run R20). The miss stays listed here. No `signoff/pending` row can carry it, since the normal run
+  passes `rtl` and a row under which nothing fails fails the run.
 * Slew before detailed route: the flow's own final database still has 38
   slew pins (and setup -25.1 ps); the scripted ECO stage on the routed
   database removes them, not the stages before detailed route.
+* The ECO patch puts every new cell on free sites beside its unit; the 32
+  spare gates placed beside `u_arbiter` and `u_regs` are used by neither
+  ECO, and stay for a later metal-only change.
 * Known weaknesses: the Liberty models' hold requirements are not compared
   with the block (the model's is 8.2 ps smaller at `client3_rsp_ready` at SS
-  on R17e); `drc` runs its deck on a sample of windows; `rtl` rests on random
-  cycles for 548 points of the integrity write data.
+  on R17e); each output's model has only the latest clock-to-output; `drc`
+  runs its deck on 150 of 748 windows; `rtl` rests on random cycles for about
+  550 points of the integrity write data, and on ECO1 and B0 it notes 361
+  points (`m_axi_wlast`, `m_axi_awaddr` bits) always X in the RTL's random
+  cycles, whose cause was not looked into; the ECO session times the held
+  nets that its global route releases with their old wires (about 3 ps
+  lost after routing on ECO1 and B0).
 
 ## Layout of the repository
 
@@ -139,8 +162,8 @@ Murphi models.
 | `make model` | both Murphi models (outside CI) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/flow`, each stage restarting from the first whose inputs changed |
 | `make eco` | the ECO stage on the routed database: repairs timed as sign-off times them, a route of the changed nets with every other wire held, and a new final database in `build/flow` variant `eco` |
-| `make eco-layout-eco1`, `make eco-layout-eco2` | the B0 functional ECOs: the patch of each revision's changed cones into the routed database of the one before, the ECO session with every start cell locked, and a route of the changed nets (no patched layout is signed off yet) |
-| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1 and B0 on it; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
+| `make eco-layout-eco1`, `make eco-layout-eco2` | the B0 functional ECOs: the patch of each revision's changed cones into the routed database of the one before, the ECO session with every start cell locked, and a route of the changed nets |
+| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1 and B0 on it; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 4 h 35 min in R20); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
 | `make verif` | scan shift simulation of the final netlist, the four-state reset simulation and `make proofs` |
 | `make proofs` | the proofs behind mutant survivors 24 and 101 and the earlier survivor 29, the data-bank change proof, and their four must-fail variants (about 2 minutes) |
 | `make hold-census` | the hold buffers of a database by the cause of their worst path |
