@@ -196,3 +196,85 @@ eco-patch-selftest:
 	expect renamed "ECO PATCH FAIL: 1 registers of the database have no match in the new netlist" \
 	    ECO_NEW=$(ECO_PATCH_BAD)/renamed; \
 	echo "SELFTEST PASS"
+
+# REPEAT TEST
+# One ECO stage is built twice side by side from the same start, each copy in a work
+# folder of its own (one and two), and every file that the stage writes in its results
+# folder must come out equal byte for byte. REPEAT_STAGE is eco (A0's timing ECO on the flow's
+# final database), eco1 or eco2 (B0), and REPEAT_FROM the flow work folder that holds
+# the start. Both copies run on REPEAT_CORES threads each, as make signoff runs the
+# stage.
+REPEAT_STAGE ?= eco1
+REPEAT_FROM  ?= $(ECO_ROOT)/build/flow
+REPEAT_WORK  ?= $(ECO_ROOT)/build/repeat/$(REPEAT_STAGE)
+REPEAT_CORES ?= $(ECO_LAYOUT_CORES)
+REPEAT_START_eco  = base/6_final.odb base/6_final.sdc base/6_final.spef
+REPEAT_START_eco1 = eco/6_final.odb eco/6_final.sdc eco/6_final.spef base/1_1_yosys_canonicalize.rtlil
+REPEAT_START_eco2 = eco1/6_final.odb eco1/6_final.sdc eco1/6_final.spef eco1/1_1_yosys_canonicalize.rtlil
+REPEAT_TARGET_eco  = eco ECO_FROM=base ECO_VARIANT=eco
+REPEAT_TARGET_eco1 = eco-layout-eco1
+REPEAT_TARGET_eco2 = eco-layout-eco2
+REPEAT_VARIANT_eco  = eco
+REPEAT_VARIANT_eco1 = eco1
+REPEAT_VARIANT_eco2 = b0
+REPEAT_RESULTS = flow/results/asap7/hmb_engine
+
+.PHONY: eco-repeat eco-repeat-selftest
+
+eco-repeat:
+	@test -n '$(REPEAT_TARGET_$(REPEAT_STAGE))' || { echo "eco-repeat: REPEAT_STAGE must be eco, eco1 or eco2"; exit 1; }
+	@for file in $(REPEAT_START_$(REPEAT_STAGE)); do \
+	    test -f $(REPEAT_FROM)/results/asap7/hmb_engine/$$file || { echo "eco-repeat: no $(REPEAT_FROM)/results/asap7/hmb_engine/$$file"; exit 1; }; \
+	done
+	rm -rf $(REPEAT_WORK)
+	for copy in one two; do \
+	    for file in $(REPEAT_START_$(REPEAT_STAGE)); do \
+	        mkdir -p $(REPEAT_WORK)/$$copy/$(REPEAT_RESULTS)/$$(dirname $$file); \
+	        cp $(REPEAT_FROM)/results/asap7/hmb_engine/$$file $(REPEAT_WORK)/$$copy/$(REPEAT_RESULTS)/$$file; \
+	    done; \
+	done
+	status=0; \
+	for copy in one two; do \
+	    { $(MAKE) --no-print-directory $(REPEAT_TARGET_$(REPEAT_STAGE)) ECO_CORES=$(REPEAT_CORES) \
+	          ECO_WORK=$(REPEAT_WORK)/$$copy/flow ECO_SIM_BUILD=$(REPEAT_WORK)/$$copy/eco \
+	          >$(REPEAT_WORK)/$$copy.log 2>&1; echo $$? >$(REPEAT_WORK)/$$copy.rc; } & \
+	done; \
+	wait; \
+	for copy in one two; do \
+	    test "$$(cat $(REPEAT_WORK)/$$copy.rc)" = 0 || { tail -20 $(REPEAT_WORK)/$$copy.log; \
+	        echo "REPEAT FAIL: the $$copy copy of $(REPEAT_STAGE) stopped, see $(REPEAT_WORK)/$$copy.log"; status=1; }; \
+	done; \
+	test $$status = 0 || exit 1; \
+	python3 $(ECO_SOURCE)/eco_repeat_compare.py \
+	    --first $(REPEAT_WORK)/one/$(REPEAT_RESULTS)/$(REPEAT_VARIANT_$(REPEAT_STAGE)) \
+	    --second $(REPEAT_WORK)/two/$(REPEAT_RESULTS)/$(REPEAT_VARIANT_$(REPEAT_STAGE)) \
+	    --first-name $(notdir $(REPEAT_WORK))/one/ --second-name $(notdir $(REPEAT_WORK))/two/ \
+	    --report $(REPEAT_WORK)/repeat_report.txt
+
+# The comparison on a copy of the first result whose DEF has one coordinate changed,
+# and on one that lacks the netlist. Both must fail.
+REPEAT_BAD = $(REPEAT_WORK)/selftest
+eco-repeat-selftest:
+	@test -f $(REPEAT_WORK)/one/$(REPEAT_RESULTS)/$(REPEAT_VARIANT_$(REPEAT_STAGE))/6_final.def \
+	    || { echo "eco-repeat-selftest: run make eco-repeat first"; exit 1; }
+	rm -rf $(REPEAT_BAD)
+	mkdir -p $(REPEAT_BAD)/moved $(REPEAT_BAD)/missing
+	cp $(REPEAT_WORK)/one/$(REPEAT_RESULTS)/$(REPEAT_VARIANT_$(REPEAT_STAGE))/6_final.def \
+	    $(REPEAT_WORK)/one/$(REPEAT_RESULTS)/$(REPEAT_VARIANT_$(REPEAT_STAGE))/6_final.v $(REPEAT_BAD)/moved/
+	cp $(REPEAT_BAD)/moved/6_final.def $(REPEAT_BAD)/missing/
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    text = re.sub(r'(\+ PLACED \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+	    open(sys.argv[1], 'w').write(text)" $(REPEAT_BAD)/moved/6_final.def
+	set -e; \
+	expect() { \
+	    case=$$1; message=$$2; \
+	    if python3 $(ECO_SOURCE)/eco_repeat_compare.py --first $(REPEAT_BAD)/$$case \
+	        --second $(REPEAT_WORK)/two/$(REPEAT_RESULTS)/$(REPEAT_VARIANT_$(REPEAT_STAGE)) \
+	        --report $(REPEAT_BAD)/$$case.txt >$(REPEAT_BAD)/$$case.log 2>&1; then \
+	        echo "SELFTEST FAIL: the $$case case passed"; exit 1; fi; \
+	    grep -q -- "$$message" $(REPEAT_BAD)/$$case.log || { echo "SELFTEST FAIL: the $$case case lacks '$$message'"; exit 1; }; \
+	    echo "selftest: the $$case case failed as it should"; \
+	}; \
+	expect moved "6_final.def .* differs"; \
+	expect missing "6_final.v .* only in the second copy"; \
+	echo "SELFTEST PASS"

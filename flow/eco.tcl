@@ -125,11 +125,22 @@ proc driver_location {pin} {
     error "no driver of net [$net getName]"
 }
 
+# Timer objects print as their addresses, so a plain lsort of them gives another
+# order in every session. Pins are sorted by name, and duplicates dropped.
+proc sort_by_name {objects} {
+    set named {}
+    foreach object $objects {
+        dict set named [get_full_name $object] $object
+    }
+    lmap name [lsort [dict keys $named]] { dict get $named $name }
+}
+
 # Moves the given loads of one net onto a new buffer, placed at the given fraction of
 # the way from the driver to the centre of the loads. The database is edited
 # directly, because insert_buffer refuses a session with extracted parasitics
 # (EST-0104).
 proc split_loads {loads cell name fraction} {
+    set loads [sort_by_name $loads]
     set sum_x 0
     set sum_y 0
     foreach pin $loads {
@@ -304,7 +315,7 @@ if {!$clock_repair} {
     utl::info FLW 939 "Clock repair skipped: the clock tree stays as in the start database."
 }
 set clock_splits 0
-foreach name [dict keys $clock_drivers] {
+foreach name [lsort [dict keys $clock_drivers]] {
     set driver [get_pins $name]
     set original [get_property [$driver instance] ref_name]
     if {[upsize_clock_driver $driver $clock_slew_target $clock_families]} {
@@ -333,8 +344,8 @@ foreach pin [reported_pins $slew_report {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.
     dict lappend slew_nets [get_full_name [get_nets -of_objects $pin]] $pin
 }
 set slew_splits 0
-dict for {net loads} $slew_nets {
-    split_loads [lsort -unique $loads] BUFx6f_ASAP7_75t_L eco_slew_split_$slew_splits 0.5
+foreach net [lsort [dict keys $slew_nets]] {
+    split_loads [dict get $slew_nets $net] BUFx6f_ASAP7_75t_L eco_slew_split_$slew_splits 0.5
     incr slew_splits
 }
 utl::info FLW 934 "Moved the far loads of $slew_splits nets to new buffers."
@@ -350,7 +361,7 @@ for {set round 0} {$round < 3} {incr round} {
         -format end > $hold_report
     set endpoints [reported_pins $hold_report {^(\S+/\S+) \([^)]+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)}]
     if {![llength $endpoints]} break
-    foreach pin [lsort -unique $endpoints] {
+    foreach pin [sort_by_name $endpoints] {
         if {[get_property $pin direction] ne "input"} continue
         split_loads [list $pin] $hold_cell eco_hold_$hold_buffers 1.0
         incr hold_buffers
@@ -512,4 +523,25 @@ close $channel
 set_case_analysis 0 [get_ports scan_en]
 write_db $::env(ECO_PLACED)
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# The timer writes the derates of the SRAM cells of both corners' libraries in an
+# order of its own, which changes from session to session. Each run of derate lines
+# is sorted, so that the same constraints give the same file.
+set handle [open $::env(RESULTS_DIR)/6_1_fill.sdc]
+set lines [split [read $handle] \n]
+close $handle
+set sorted {}
+set run {}
+foreach line $lines {
+    if {[string match "set_timing_derate *" $line]} {
+        lappend run $line
+        continue
+    }
+    lappend sorted {*}[lsort $run] $line
+    set run {}
+}
+lappend sorted {*}[lsort $run]
+set handle [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
+puts -nonewline $handle [join $sorted \n]
+close $handle
 utl::info FLW 937 "ECO stage took [expr {[clock seconds] - $start}] s after loading."

@@ -58,7 +58,7 @@ def read_liberty(paths):
 
 def truth_table(expression, inputs):
     python = expression.replace("!", "~").replace("*", "&").replace("+", "|")
-    for token in set(re.findall(r"[A-Za-z_]\w*", python)):
+    for token in sorted(set(re.findall(r"[A-Za-z_]\w*", python))):
         if token not in inputs:
             raise ValueError(f"unknown input {token} in '{expression}'")
     code = compile(python, "function", "eval")
@@ -927,9 +927,9 @@ class Plan:
         best = (self.cost(self.new, new_net, INFINITE), None)
         old = self.available(old_value, INFINITE)
         if old is not None:
-            nets = [(self.new, net) for net in self.cone(self.new, new_net)]
+            nets = [(self.new, net) for net in sorted(self.cone(self.new, new_net))]
             if netlist_net is not None:
-                nets += [(self.netlist, net) for net in self.cone(self.netlist, netlist_net)]
+                nets += [(self.netlist, net) for net in sorted(self.cone(self.netlist, netlist_net))]
             terms = []
             for graph, net in nets:
                 value = self.by_signature[id(graph)][1].get(net)
@@ -953,7 +953,8 @@ class Plan:
                     covering = [(value, graph, net) for value, graph, net in terms if not low & ~value]
                 else:
                     covering = [(value, graph, net) for value, graph, net in terms if not value & ~high]
-                covering = sorted(covering, key=lambda entry: self.cost(entry[1], entry[2], INFINITE))[:200]
+                covering = sorted(covering, key=lambda entry: (self.cost(entry[1], entry[2], INFINITE),
+                                                               entry[1] is self.netlist, entry[2]))[:200]
                 for index, (first, graph, net) in enumerate(covering):
                     for second, other, other_net in covering[index + 1:]:
                         combined = first & second if pair_gate.startswith("AND") else first | second
@@ -1055,7 +1056,7 @@ def cut(graph):
                 for pin in model[1]:
                     if pins.get(pin) and not pin.lower().startswith("clk"):
                         outputs[f"i:{plain(cell)}:{pin}"] = pins[pin]
-    for net in graph.inputs:
+    for net in sorted(graph.inputs):
         source = graph.driver[net]
         assigns.append((net, f"p:{source[1]}"))
         inputs.add(f"p:{source[1]}")
@@ -1468,8 +1469,8 @@ def main():
             if not neighbours:
                 fail(f"no flop of the database shares the clock of {cell}")
             x, y = places[flops[cell][0]]
-            nearest = min(neighbours, key=lambda other: abs(centre(block.findInst(other))[0] - x)
-                          + abs(centre(block.findInst(other))[1] - y))
+            nearest = min(neighbours, key=lambda other: (abs(centre(block.findInst(other))[0] - x)
+                                                         + abs(centre(block.findInst(other))[1] - y), other))
             neighbour = block.findInst(nearest)
             inst = block.findInst(flops[cell][0])
             connect(block, inst, "CLK", neighbour.findITerm("CLK").getNet().getName())
@@ -1483,13 +1484,14 @@ def main():
                    if block.findInst(cell).findITerm("SI").getNet() is not None]
         if not chained:
             fail("no scan chain flop on the clock of the new flops")
-        anchor = block.findInst(min(chained, key=lambda other: abs(centre(block.findInst(other))[0] - x)
-                                    + abs(centre(block.findInst(other))[1] - y)))
+        anchor = block.findInst(min(chained, key=lambda other: (abs(centre(block.findInst(other))[0] - x)
+                                                                + abs(centre(block.findInst(other))[1] - y), other)))
         remaining = [name for name, _, _ in flops.values()]
         order = []
         point = centre(anchor)
         while remaining:
-            nearest = min(remaining, key=lambda name: abs(places[name][0] - point[0]) + abs(places[name][1] - point[1]))
+            nearest = min(remaining, key=lambda name: (abs(places[name][0] - point[0]) + abs(places[name][1] - point[1]),
+                                                       name))
             remaining.remove(nearest)
             order.append(nearest)
             point = places[nearest]
@@ -1535,7 +1537,7 @@ def main():
     for net in block.getNets():
         if not net.isSpecial() and (net.getName() not in old_nets or old_nets[net.getName()] != net_pins(net)):
             changed.add(net.getName())
-    for name in changed:
+    for name in sorted(changed):
         net = block.findNet(name)
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
