@@ -38,12 +38,21 @@ SIGNOFF_RESULTS  = $(CURDIR)/build/flow/results/asap7/hmb_engine
 # One revision: configuration, its -D settings, flow variant, chain list database,
 # design.json, verification targets, and the revision whose hand-off views are built
 # first (A0 and B0), since sign-off compares the committed LEF abstract and Liberty
-# models with them.
+# models with them, and the checks that run after the sign-off run. The verification
+# targets run beside the views and the sign-off run, with their output kept in
+# build/verif/CONFIGURATION.log and printed when they end. The ECO proof and register
+# testbench write the patched sources afresh, and the layout checks read the sign-off
+# run's parasitics, so they come last.
 define signoff_revision
+mkdir -p $(CURDIR)/build/verif; \
+{ $(MAKE) $(6) VERIF_DIR=$(CURDIR)/build/verif/$(1) SCAN_ODB=$(4) SCAN_NETLIST=$(SIGNOFF_RESULTS)/$(3)/6_final.v \
+    RESET_X_DESIGN=$(5) >$(CURDIR)/build/verif/$(1).log 2>&1; echo $$? >$(CURDIR)/build/verif/$(1).rc; } & \
 $(if $(7),$(MAKE) views VIEWS_REVISION=$(7) || status=1;) \
 signoff run signoff/$(1).toml $(2) -j 8 --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) || status=1; \
-$(MAKE) $(6) VERIF_DIR=$(CURDIR)/build/verif/$(1) SCAN_ODB=$(4) SCAN_NETLIST=$(SIGNOFF_RESULTS)/$(3)/6_final.v \
-    RESET_X_DESIGN=$(5) || status=1; \
+wait; \
+cat $(CURDIR)/build/verif/$(1).log; \
+test "$$(cat $(CURDIR)/build/verif/$(1).rc 2>/dev/null)" = 0 || { echo "verification of $(1) failed"; status=1; }; \
+$(if $(8),$(MAKE) $(8) || status=1;) \
 $(MAKE) layout-checks LAYOUT_OUT=$(CURDIR)/build/checks/$(1) LAYOUT_ODB=$(SIGNOFF_RESULTS)/$(3)/6_final.odb \
     LAYOUT_FLOORPLAN_ODB=$(SIGNOFF_RESULTS)/base/2_floorplan.odb \
     CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/$(1)/parasitics/CORNER.spef || status=1
@@ -53,20 +62,24 @@ endef
 # SIGNOFF_REVISIONS chooses the revisions that make signoff builds and signs off; a
 # later revision needs the earlier ones (b0 is built on eco1, eco1 on a0).
 # After A0's timing ECO, A0's sign-off runs beside the ECO1 layout, and ECO1's beside
-# the B0 layout, each functional ECO on ECO_LAYOUT_CORES threads. Each step's output is
-# printed with its name in front and kept in build/signoff-logs/STEP.log.
+# the B0 layout. Those two sign-off steps run at a lower priority, because the layouts
+# are on the way to B0's sign-off and they are not. Each step's output is printed with
+# its name in front and kept in build/signoff-logs/STEP.log.
+# Every ECO stage runs on ECO_LAYOUT_CORES threads whatever FLOW_CORES is, so that it
+# gives the same database as its repeat test (runs/15_eco_repeat.rst).
 SIGNOFF_REVISIONS ?= a0 eco1 b0
-ECO_LAYOUT_CORES  ?= 6
+ECO_LAYOUT_CORES  ?= 7
 SIGNOFF_LOGS       = $(CURDIR)/build/signoff-logs
 signoff:
 	@for rev in $(SIGNOFF_REVISIONS); do case $$rev in a0|eco1|b0) ;; \
 	    *) echo "signoff: unknown revision $$rev"; exit 1;; esac; done
 	$(MAKE) final
-	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco ECO_CORES=$(FLOW_CORES)
+	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco ECO_CORES=$(ECO_LAYOUT_CORES)
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	want() { case " $(SIGNOFF_REVISIONS) " in *" $$1 "*) return 0;; esac; return 1; }; \
 	step() { name=$$1; shift; echo "$$name" >> $(SIGNOFF_LOGS)/started; \
-	    { status=0; $(MAKE) --no-print-directory "$$@" 2>&1 || status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$name.rc; } \
+	    case $$name in signoff-a0|signoff-eco1) priority="nice -n 10";; *) priority="";; esac; \
+	    { status=0; $$priority $(MAKE) --no-print-directory "$$@" 2>&1 || status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$name.rc; } \
 	        | tee $(SIGNOFF_LOGS)/$$name.log | sed -u "s/^/[$$name] /"; \
 	    test "$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null)" = 0; }; \
 	if want a0; then step signoff-a0 signoff-a0 & fi; \
@@ -99,7 +112,7 @@ signoff-a0:
 
 signoff-eco1:
 	status=0; \
-	$(call signoff_revision,hmb_engine_eco1,,eco1,$(SIGNOFF_RESULTS)/eco1/6_eco_patched.odb,build/eco/eco1/design.json,verif-layout eco-proof-eco1); \
+	$(call signoff_revision,hmb_engine_eco1,,eco1,$(SIGNOFF_RESULTS)/eco1/6_eco_patched.odb,build/eco/eco1/design.json,verif-layout,,eco-proof-eco1); \
 	exit $$status
 
 # The ECO1 proof reads only the arbiter RTL, which ECO2 leaves as it is, so it runs
@@ -107,5 +120,5 @@ signoff-eco1:
 # may still be signing ECO1 off beside it.
 signoff-b0:
 	status=0; \
-	$(call signoff_revision,hmb_engine_eco2,,b0,$(SIGNOFF_RESULTS)/b0/6_eco_patched.odb,build/eco/eco2/design.json,verif-layout eco-regs-eco2,b0); \
+	$(call signoff_revision,hmb_engine_eco2,,b0,$(SIGNOFF_RESULTS)/b0/6_eco_patched.odb,build/eco/eco2/design.json,verif-layout,b0,eco-regs-eco2); \
 	exit $$status

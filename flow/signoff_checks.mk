@@ -48,16 +48,20 @@ CLOCK_RUN         = $(LAYOUT_ORFS) run RUN_SCRIPT=$(LAYOUT_SOURCE)/check_clocks.
                     CLOCK_BALANCE_PS=$(CLOCK_BALANCE_PS) CLOCK_ESTIMATE=$(CLOCK_ESTIMATE)
 CLOCK_NEEDS       = $(if $(filter 1,$(CLOCK_ESTIMATE)),,$(filter $(CLOCK_EXTRACTED),$(CLOCK_SPEF)))
 
-# One session for each mode and corner, with arguments: database, SDC folder, modes,
-# corners, output folder, report.
+# One session for each mode and corner, all side by side, with arguments: database,
+# SDC folder, modes, corners, output folder, report.
 define clock_check
 mkdir -p $(5)
 status=0; \
 for mode in $(3); do for corner in $(4); do \
-    rm -f $(5)/$${mode}_$$corner.txt; \
-    $(CLOCK_RUN) RUN_LOG_NAME_STEM=clocks_$${mode}_$$corner CLOCK_ODB=$(1) CLOCK_SDC=$(2)/$$mode.sdc \
+    rm -f $(5)/$${mode}_$$corner.txt $(5)/$${mode}_$$corner.rc; \
+    { $(CLOCK_RUN) RUN_LOG_NAME_STEM=clocks_$${mode}_$$corner CLOCK_ODB=$(1) CLOCK_SDC=$(2)/$$mode.sdc \
         CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$(5)/$${mode}_$$corner.txt \
-        >$(5)/$${mode}_$$corner.log 2>&1 || status=1; \
+        >$(5)/$${mode}_$$corner.log 2>&1; echo $$? >$(5)/$${mode}_$$corner.rc; } & \
+done; done; \
+wait; \
+for mode in $(3); do for corner in $(4); do \
+    test "$$(cat $(5)/$${mode}_$$corner.rc 2>/dev/null)" = 0 || status=1; \
 done; done; \
 for mode in $(3); do for corner in $(4); do \
     if [ -f $(5)/$${mode}_$$corner.txt ]; then cat $(5)/$${mode}_$$corner.txt; \

@@ -38,7 +38,8 @@ VIEWS_LOGS      = $(VIEWS_OUT)/logs
 .PHONY: views views-selftest
 
 # One OpenROAD session for each step and corner. With several corners loaded, the
-# fast model would take the slow clock-to-output.
+# fast model would take the slow clock-to-output. After the abstract, the SDC of each
+# mode and the steps of each corner run side by side, each on VIEWS_THREADS threads.
 views:
 	@test -f $(VIEWS_ODB) || { echo "views: no database $(VIEWS_ODB)"; exit 1; }
 	@test -f $(VIEWS_GDS) || { echo "views: no GDS $(VIEWS_GDS)"; exit 1; }
@@ -68,15 +69,21 @@ views:
 	}; \
 	step abstract RUN_SCRIPT=$(VIEWS_SOURCE)/views_abstract.tcl; \
 	for mode in $(VIEWS_MODES); do \
-	    step sdc_$$mode RUN_SCRIPT=$(VIEWS_SOURCE)/views_sdc.tcl VIEWS_MODE=$$mode; \
+	    { step sdc_$$mode RUN_SCRIPT=$(VIEWS_SOURCE)/views_sdc.tcl VIEWS_MODE=$$mode; \
+	      echo $$status > $(VIEWS_LOGS)/mode_$$mode.status; } & \
 	done; \
 	for corner in $(VIEWS_CORNERS); do \
 	    lower=$$(echo $$corner | tr A-Z a-z); \
-	    step block_$$corner RUN_SCRIPT=$(VIEWS_SOURCE)/views_block.tcl VIEWS_CORNER=$$corner; \
-	    step model_$$corner RUN_SCRIPT=$(VIEWS_SOURCE)/views_model.tcl VIEWS_CORNER=$$corner; \
-	    step check_$$corner RUN_SCRIPT=$(VIEWS_SOURCE)/views_check.tcl VIEWS_CORNER=$$corner \
-	        VIEWS_MODEL=$(VIEWS_OUT)/hmb_engine_$(VIEWS_REVISION)_$$lower.lib \
-	        VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS); \
+	    { step block_$$corner RUN_SCRIPT=$(VIEWS_SOURCE)/views_block.tcl VIEWS_CORNER=$$corner; \
+	      step model_$$corner RUN_SCRIPT=$(VIEWS_SOURCE)/views_model.tcl VIEWS_CORNER=$$corner; \
+	      step check_$$corner RUN_SCRIPT=$(VIEWS_SOURCE)/views_check.tcl VIEWS_CORNER=$$corner \
+	          VIEWS_MODEL=$(VIEWS_OUT)/hmb_engine_$(VIEWS_REVISION)_$$lower.lib \
+	          VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS); \
+	      echo $$status > $(VIEWS_LOGS)/corner_$$corner.status; } & \
+	done; \
+	wait; \
+	for part in $(VIEWS_MODES:%=mode_%) $(VIEWS_CORNERS:%=corner_%); do \
+	    test "$$(cat $(VIEWS_LOGS)/$$part.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	for corner in $(VIEWS_CORNERS); do \
 	    cat $(VIEWS_OUT)/model_check_$$corner.txt 2>/dev/null || { echo "views: no model check at $$corner"; status=1; }; \

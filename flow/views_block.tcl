@@ -35,7 +35,9 @@ foreach term [[ord::get_db_block] getBTerms] {
     regexp {^(.*)\[(\d+)\]$} $name -> name index
     dict lappend buses $name [list [string tolower [$term getIoType]] $index]
 }
-set file [open $out/harness.v w]
+# The corners run side by side and each writes the same harness, so it is written
+# under the corner's name and renamed into place, to avoid a check reading half a file.
+set file [open $out/harness_$corner.v.part w]
 puts $file "module hmb_engine_harness ([join [dict keys $buses] {, }]);"
 dict for {name bits} $buses {
     set direction [lindex $bits 0 0]
@@ -51,6 +53,7 @@ set connections [lmap name [dict keys $buses] { format ".%s(%s)" $name $name }]
 puts $file "  hmb_engine u_block ([join $connections {, }]);"
 puts $file "endmodule"
 close $file
+file rename -force $out/harness_$corner.v.part $out/harness.v
 
 set file [open $out/harness_$corner.sdc w]
 foreach clock [all_clocks] {
