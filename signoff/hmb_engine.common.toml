@@ -1,3 +1,9 @@
+# The rtl check's last ABC call on the ECO1 netlist needs about 187 s of one core, and
+# a limit of about 180 s killed it in runs on a loaded machine, which then reported 57
+# unpaired registers and no time-out (runs/15_eco_repeat.rst). Every tool's time-out is
+# tripled.
+patience = 3
+
 # clk_reg is divided from clk outside the block, with its rising edges on every other
 # clk edge, so paths between the two are synchronous and timed by the SDC.
 related_clocks = [["clk", "clk_reg"]]
