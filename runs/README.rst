@@ -19,7 +19,12 @@ run on the routed databases of R15 and R17. R19 is one ``make signoff`` of
 A0 from an empty build folder at one commit, ECO stage included, and A0's
 run of record. R20 is one ``make signoff`` of all three revisions (A0, ECO1,
 B0) from an empty build folder at one commit, the run of record of release
-1.0.
+1.0. R21 is one ``make signoff`` of cf8dcb6 in a fresh clone, whose build
+folder is not kept here. R22 is the repeat tests of the ECO stages, each
+stage built twice side by side from one start (``make eco-repeat``) with the
+ECO scripts of 42a7801, and the sign-off runs of their results; the sign-off
+runs read a build folder that links R20's flow results and the tests'
+layouts, so R22 is not a run of record.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -75,6 +80,15 @@ R20   (same run, A0 ECO stage; SIGNOFF      ECO, sign-off    +6.1      0        
 R20   (same run, ECO1 on A0; SIGNOFF PASS)  ECO1, sign-off   +3.1      0         +5.5       n/a       0      8,171
 R20   (same run, ECO2 on ECO1, B0;          B0, sign-off     +3.8      0         +5.5       n/a       0      8,190
       SIGNOFF PASS)
+R21   ``make signoff`` of cf8dcb6 in a      B0, sign-off     see       see       see        n/a       n/a    not kept
+      fresh clone; ECO1 and B0 SIGNOFF                       record    record    record
+      FAIL
+R22   repeat test of A0's timing ECO on     ECO, sign-off    +6.1      0         +5.5       n/a       0      8,155
+      R20's flow database (SIGNOFF PASS)
+R22   repeat test of ECO1 on that A0        ECO1, sign-off   +3.1      0         +5.5       n/a       0      8,171
+      (SIGNOFF PASS)
+R22   repeat test of ECO2 on that ECO1      B0, sign-off     B0_SETUP  0         B0_HOLD    n/a       0      B0_AREA
+      (B0_VERDICT)
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -98,6 +112,7 @@ The records are:
 * B0 trials on R19 (ECO1 and ECO2 on copies of R19's A0 layout).
 * Sign-off, run R20 (R20: A0, ECO1 and B0 from an empty build folder, and
   the release runs).
+* Repeat tests of the ECO stages, and ECO1's rtl check (R21, R22).
 
 ``layout_r20_b0.png`` is the final layout of B0 in R20, from the flow's
 final report of variant ``b0``.
