@@ -14,16 +14,19 @@ record Sign-off, run R19), which the sign-off command passes, unless a
 sentence names another run. Run R20 (run record Sign-off, run R20) built A0
 again from an empty build folder with the same netlist, the same sign-off
 figures and the same views, byte for byte, and built B0 on it; B0's figures
-are R20's.
+are R20's. The ECO stages of release 1.0 did not repeat exactly. Those of
+release 1.0.1 do, and their layouts differ from R20's in a few wires. Signed
+off in R22 (run record Repeat tests of the ECO stages), A0's and B0's setup,
+hold, port skew, cell counts, power and IR drop round to the figures below.
 
 Views
 -----
 
 ``make views`` builds the views of one revision under
 ``build/views/<revision>``. The LEF abstract and the three Liberty models are
-small, and they are kept in the repository, A0's under ``views/a0`` from R19
-and B0's under ``views/b0`` from R20, for sign-off to compare with a fresh
-build (``rebuilt``). B0's LEF abstract equals A0's but for its first comment
+small, and they are kept in the repository under ``views/a0`` and
+``views/b0``, built from the repeat-tested layouts of R22, for sign-off to
+compare with a fresh build (``rebuilt``). B0's LEF abstract equals A0's but for its first comment
 line, which names the revision.
 
 =================================  ==========================================
@@ -352,8 +355,10 @@ variant ``b0``. R20 took 4 h 35 min on 15 cores, with 11 threads for the flow. `
 (``build/signoff/hmb_engine/parasitics/CORNER.spef``, where ``CORNER`` stands
 for SS, TT or FF).
 
-Each revision takes about 20 minutes on 2 threads and 1.4 GB of memory. The
-abstract and the SDC copies take a session each, and each corner takes three:
-the block's own figures, the model, and the check of the model against them.
+The abstract and the SDC copies take a session each, and each corner takes
+three: the block's own figures, the model, and the check of the model
+against them. After the abstract, the two SDC sessions and the three
+corners run side by side on 2 threads each, about 7 minutes for a revision
+in R22 (16 minutes one after another in R20).
 ``make views-selftest`` moves one setup figure of the slow model by 20 ps and
 confirms that the check fails on it.

@@ -87,8 +87,8 @@ R22   repeat test of A0's timing ECO on     ECO, sign-off    +6.1      0        
       R20's flow database (SIGNOFF PASS)
 R22   repeat test of ECO1 on that A0        ECO1, sign-off   +3.1      0         +5.5       n/a       0      8,171
       (SIGNOFF PASS)
-R22   repeat test of ECO2 on that ECO1      B0, sign-off     B0_SETUP  0         B0_HOLD    n/a       0      B0_AREA
-      (B0_VERDICT)
+R22   repeat test of ECO2 on that ECO1      B0, sign-off     +3.8      0         +5.5       n/a       0      8,190
+      (SIGNOFF PASS)
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -112,7 +112,8 @@ The records are:
 * B0 trials on R19 (ECO1 and ECO2 on copies of R19's A0 layout).
 * Sign-off, run R20 (R20: A0, ECO1 and B0 from an empty build folder, and
   the release runs).
-* Repeat tests of the ECO stages, and ECO1's rtl check (R21, R22).
+* Repeat tests of the ECO stages, and ECO1's rtl check (R21, R22), with
+  the comparison reports and the rtl runs in ``15_repeat_excerpt.txt``.
 
 ``layout_r20_b0.png`` is the final layout of B0 in R20, from the flow's
 final report of variant ``b0``.

@@ -13,6 +13,15 @@ starvation cap in the arbiter, and ECO2, a first-failure capture read through
 the register block. Both keep A0's outline, pins, clock tree and the place of
 every A0 cell.
 
+A fresh build of release 1.0 (run R21) did not give release 1.0's layouts:
+the flow repeated, but A0's timing ECO, ECO1 and ECO2 each came out slightly
+different, so B0's kept views did not match, and ECO1's `rtl` check failed.
+The commits after cf8dcb6 make every ECO stage repeat exactly, which a
+repeat test of each stage shows, and make that check conclusive. They are to
+become release 1.0.1, whose run of record, one `make signoff` of one commit
+from an empty build folder, has not been made yet. Until it is, the figures
+below are R20's (release 1.0, commit 5134f74).
+
 ![final layout of B0 from run R20, from the flow's final report: SRAM macros along the south edge, M8 and M9 power straps over the routed core](runs/layout_r20_b0.png)
 
 ## Targets and results
@@ -23,12 +32,19 @@ ECO1 on A0 and ECO2 on ECO1, and for each revision the hand-off views (A0
 and B0), `signoff run` and the project's own checks (run record Sign-off,
 run R20). `signoff` gives A0, ECO1 and B0 each **SIGNOFF PASS** with 29
 checks passing, the project's checks pass on each, and the make ended with
-exit code 0 after 4 h 35 min. A0's figures
-equal those of R19 (commit ce17ec1, A0 alone), which also passed. The SRAMs
-have typical views only, so every slack, the power and the IR drop are
-estimates. The figures below come from R20. Later commits add B0's kept views
-with their `[[rebuilt]]` entries to B0's configuration, which the release
-run then compared, and change records and documents.
+exit code 0 after 4 h 35 min. R20's A0 figures equal those of R19 (commit
+ce17ec1, A0 alone), but R21, a fresh build of cf8dcb6, gave A0 other wires
+(port skew 34.9 ps, wire length 681,259 um) because the ECO stage did not
+repeat then. The SRAMs have typical views only, so every slack, the power
+and the IR drop are estimates. The figures below come from R20. The current
+commit builds A0, ECO1 and B0 with the same cells and the same slacks in the
+flow's final reports as R20, but its layouts differ from R20's in a few
+wires and in the names of two buffers. Run R22, the repeat tests of the ECO
+stages with the ECO scripts of 42a7801, signed off those layouts in a build
+folder that links them: A0 and ECO1 pass with 30 checks each, and B0 with
+31, `rebuilt` 4 of 4 (record Repeat tests of the ECO stages). `views/a0` and
+`views/b0` now hold the views of R22's layouts, which differ from release
+1.0's in three entries per model.
 
 | target | specification | A0, R20 (5134f74) | B0, R20 (5134f74) | state |
 |---|---|---|---|---|
@@ -63,6 +79,19 @@ run then compared, and change records and documents.
 
 Closed:
 
+* **The ECO stages repeat.** Each of A0's timing ECO, ECO1 and ECO2 was
+  built twice side by side from one start (`make eco-repeat`), and every
+  database, netlist, DEF, SPEF, SDC and GDS came out equal byte for byte
+  (the GDS and SPEF but for their dates). The differences of R21 came from
+  timer pins sorted by their addresses, SDC derates written in the timer's
+  own order, set iteration in the patch and the order of the Liberty timing
+  groups, each now fixed at its cause (record Repeat tests of the ECO
+  stages).
+* **ECO1's `rtl` check is conclusive.** Its last ABC call needs about 187 s,
+  and a time-out of about 180 s killed it on a loaded machine, which the
+  check then reported as 57 unpaired RTL registers. With `patience = 3` two
+  runs side by side on a loaded machine pass, where one of three passed
+  before.
 * **B0 is signed off** by R20. ECO1 was made on A0's routed database and
   ECO2 on ECO1's, each as a script: the patched RTL is synthesized, the changed
   registers' cones are copied in beside their unit, new flops hang on existing
@@ -104,15 +133,18 @@ Closed:
 
 Open:
 
-* **ECO1's release run** (the intermediate layout, which is not shipped)
-  gave SIGNOFF FAIL on `rtl`: 57 registers of the RTL found no partner
-  (`m_axi_araddr[6:0]`, the AR and AW skid data and other constant or
-  merged registers), so 14 outputs and 1,994 registers read as different,
-  while the normal run on the same database passed `rtl` (550 points on
-  random cycles) and B0's release run passed it. A second release run
-  repeated the failure item for item. The cause was not found (run record
-  Sign-off, run R20). The miss stays listed here. No `signoff/pending` row can carry it, since the normal run
-  passes `rtl` and a row under which nothing fails fails the run.
+* **Release 1.0.1 has no run of record yet.** One `make signoff` of the
+  current commit from an empty build folder, with `--record`, on an idle
+  machine, and the release runs of A0, ECO1 and B0 on it are still to be
+  made. Until then the README's figures and the integration notes are
+  R20's, and the total run time of `make signoff` with the shorter sign-off
+  steps is not measured.
+* **ECO1's release run** failed `rtl` in R20, twice, and R21's normal run
+  failed it too. The cause is the time-out above, but no release run has
+  been made with `patience = 3` yet. The check printed no time-out, only the
+  57 RTL registers without partner (`m_axi_araddr[6:0]`, the AR and AW skid
+  data, slot index bit 2 and other registers that synthesis holds constant
+  or merges).
 * Slew before detailed route: the flow's own final database still has 38
   slew pins (and setup -25.1 ps); the scripted ECO stage on the routed
   database removes them, not the stages before detailed route.
@@ -125,7 +157,11 @@ Open:
   runs its deck on 150 of 748 windows; `rtl` rests on random cycles for about
   550 points of the integrity write data, and on ECO1 and B0 it notes 361
   points (`m_axi_wlast`, `m_axi_awaddr` bits) always X in the RTL's random
-  cycles, whose cause was not looked into; the ECO session times the held
+  cycles, which four-state simulations of A0 and ECO1 did not reproduce (no
+  port shows X after reset while its valid is high), so why the check finds
+  them on ECO1 and B0 and not on A0 is not known; the patch's own ABC proof
+  stops after 300 s of wall clock on both ECOs and leaves the proof to
+  sign-off; the ECO session times the held
   nets that its global route releases with their old wires (about 3 ps
   lost after routing on ECO1 and B0).
 
@@ -163,7 +199,8 @@ Murphi models.
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/flow`, each stage restarting from the first whose inputs changed |
 | `make eco` | the ECO stage on the routed database: repairs timed as sign-off times them, a route of the changed nets with every other wire held, and a new final database in `build/flow` variant `eco` |
 | `make eco-layout-eco1`, `make eco-layout-eco2` | the B0 functional ECOs: the patch of each revision's changed cones into the routed database of the one before, the ECO session with every start cell locked, and a route of the changed nets |
-| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1 and B0 on it; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 4 h 35 min in R20); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
+| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1 and B0 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 4 h 35 min in R20, before the sign-off steps were shortened); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
+| `make eco-repeat REPEAT_STAGE=eco1` | one ECO stage (`eco`, `eco1` or `eco2`) built twice side by side from the start in `build/flow`, and every result file compared (`make eco-repeat-selftest` feeds the comparison two bad copies) |
 | `make verif` | scan shift simulation of the final netlist, the four-state reset simulation and `make proofs` |
 | `make proofs` | the proofs behind mutant survivors 24 and 101 and the earlier survivor 29, the data-bank change proof, and their four must-fail variants (about 2 minutes) |
 | `make hold-census` | the hold buffers of a database by the cause of their worst path |
