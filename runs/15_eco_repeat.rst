@@ -151,9 +151,9 @@ Again the stage did what it did in R20: 124 cells added by the patch, 46 by
 the session, 279 nets to route in 3 groups, +3.8 ps setup and +5.5 ps hold
 in the flow's final report.
 
-``make eco-repeat-selftest REPEAT_STAGE=eco1`` ended with ``selftest: the
-moved case failed as it should``, ``selftest: the missing case failed as it
-should`` and ``SELFTEST PASS``.
+``make eco-repeat-selftest`` on the ECO1 and on the ECO2 test ended with
+``selftest: the moved case failed as it should``, ``selftest: the missing
+case failed as it should`` and ``SELFTEST PASS``.
 
 Sign-off of the repeat-tested layouts (R22)
 -------------------------------------------
@@ -190,6 +190,18 @@ proofs, ECO checks                 A0's four and their   ``eco-proof-eco1``    r
                                    ``-bad`` copies pass  passes                21 checks pass
 layout checks                      pass                  pass                  pass
 =================================  ====================  ====================  ====================
+
+Release runs on the same layouts, ``signoff run signoff/NAME.toml
+--release -j 4``, all three side by side from 00:08 in that build folder,
+with ``patience = 3``:
+
+=========================  ==========  ===============================================
+Configuration              Ended       Verdict
+=========================  ==========  ===============================================
+``hmb_engine`` (A0)        00:55       SIGNOFF PASS, 30 checks (``rebuilt`` 4 of 4)
+``hmb_engine_eco1``        01:07       SIGNOFF PASS, 30 checks (``rtl`` 3,523 s)
+``hmb_engine_eco2`` (B0)   01:02       SIGNOFF PASS, 31 checks (``rebuilt`` 4 of 4)
+=========================  ==========  ===============================================
 
 ECO1's rtl check
 ----------------
@@ -333,7 +345,8 @@ Not run
   release 1.0.1 has no run of record, and no release run of its layouts.
 * No repeat test of the flow before the ECO stages; R20 and R21 gave the
   same final database.
-* ``make eco-repeat-selftest`` was run on the ECO1 test only.
-* No whole ``signoff run --release`` with ``patience = 3``; the ``rtl``
-  check alone was run.
+* ``make eco-repeat-selftest`` was run on the ECO1 and ECO2 tests, not on
+  the A0 test, which was not made by the target.
+* The release runs were made on R22's layouts only, not on a run of
+  record.
 * The design-side cleanup of the 57 RTL registers was not made or tried.

@@ -42,7 +42,8 @@ flow's final reports as R20, but its layouts differ from R20's in a few
 wires and in the names of two buffers. Run R22, the repeat tests of the ECO
 stages with the ECO scripts of 42a7801, signed off those layouts in a build
 folder that links them: A0 and ECO1 pass with 30 checks each, and B0 with
-31, `rebuilt` 4 of 4 (record Repeat tests of the ECO stages). `views/a0` and
+31, `rebuilt` 4 of 4, in normal runs and in `--release` runs, ECO1's
+included (record Repeat tests of the ECO stages). `views/a0` and
 `views/b0` now hold the views of R22's layouts, which differ from release
 1.0's in three entries per model.
 
@@ -91,7 +92,7 @@ Closed:
   and a time-out of about 180 s killed it on a loaded machine, which the
   check then reported as 57 unpaired RTL registers. With `patience = 3` two
   runs side by side on a loaded machine pass, where one of three passed
-  before.
+  before, and ECO1's release run on R22's layout passes.
 * **B0 is signed off** by R20. ECO1 was made on A0's routed database and
   ECO2 on ECO1's, each as a script: the patched RTL is synthesized, the changed
   registers' cones are copied in beside their unit, new flops hang on existing
@@ -139,12 +140,13 @@ Open:
   made. Until then the README's figures and the integration notes are
   R20's, and the total run time of `make signoff` with the shorter sign-off
   steps is not measured.
-* **ECO1's release run** failed `rtl` in R20, twice, and R21's normal run
-  failed it too. The cause is the time-out above, but no release run has
-  been made with `patience = 3` yet. The check printed no time-out, only the
-  57 RTL registers without partner (`m_axi_araddr[6:0]`, the AR and AW skid
-  data, slot index bit 2 and other registers that synthesis holds constant
-  or merges).
+* **ECO1's `rtl` check** failed in R20's release runs and in R21's normal
+  run, from the time-out above. With `patience = 3` it passed in every run
+  since, but a run of record has not shown it yet. When the time-out strikes
+  the check prints no time-out, only the 57 RTL registers without partner
+  (`m_axi_araddr[6:0]`, the AR and AW skid data, slot index bit 2 and other
+  registers that synthesis holds constant or merges), which the RTL still
+  has.
 * Slew before detailed route: the flow's own final database still has 38
   slew pins (and setup -25.1 ps); the scripted ECO stage on the routed
   database removes them, not the stages before detailed route.
