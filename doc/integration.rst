@@ -9,15 +9,14 @@ the same outline, pins, clocks, resets, scan ports and supply pins. Behaviour
 at the ports is given in the interface specification, and the reasons behind
 the numbers below are in the specification.
 
-Figures that come from a layout are those of A0's run of record R19 (run
-record Sign-off, run R19), which the sign-off command passes, unless a
-sentence names another run. Run R20 (run record Sign-off, run R20) built A0
-again from an empty build folder with the same netlist, the same sign-off
-figures and the same views, byte for byte, and built B0 on it; B0's figures
-are R20's. The ECO stages of release 1.0 did not repeat exactly. Those of
-release 1.0.1 do, and their layouts differ from R20's in a few wires. Signed
-off in R22 (run record Repeat tests of the ECO stages), A0's and B0's setup,
-hold, port skew, cell counts, power and IR drop round to the figures below.
+Figures that come from a layout are those of release 1.0.1's run of record
+R23 (run record Sign-off, run R23), which the sign-off command passes on A0,
+ECO1 and B0, unless a sentence names another run. R23 built A0, ECO1 and B0
+from an empty build folder; its ECO1 and B0 netlists and DEF are equal byte
+for byte to those of the repeat tests R22 (run record Repeat tests of the
+ECO stages), and its flow netlist and DEF to those of R20 (run record
+Sign-off, run R20). A sentence that names R19 or R20 gives that run's figure,
+which was not read again in R23 unless R23 is named too.
 
 Views
 -----
@@ -275,7 +274,7 @@ TT        -3.9 ps (``m_axi_wdata[26]``)      +7.6 ps (``client3_req_addr[14]``)
 FF        -4.5 ps (``m_axi_wdata[26]``)      +6.3 ps (``client3_req_addr[14]``)
 ========  =================================  ====================================
 
-B0's models (R20) agreed with B0's netlist in all 1,162 figures at each
+B0's models (R20, and again in R23) agreed with B0's netlist in all 1,162 figures at each
 corner too, with the same largest differences at the same ports to 0.1 ps:
 outputs -3.6 / -3.9 / -4.5 ps on ``m_axi_wdata[26]``, inputs +9.1 ps at SS on
 ``client3_rsp_ready`` and +7.6 / +6.3 ps at TT / FF on ``client3_req_addr[14]``.
@@ -314,11 +313,11 @@ specification (B0 changes).
 * Each revision has its own timing models and SPEF. The ``s_axil_rdata`` paths
   of B0 include the ``FIRST_FAIL`` read.
 
-B0's layout figures (R20, sign-off and ``make layout-checks``), with A0's of
-R19 beside them where they differ:
+B0's layout figures (R23, sign-off and ``make layout-checks``), with A0's of
+R23 beside them where they differ:
 
 ======================================  ==========================  =================
-Figure                                  B0, R20                     A0, R19
+Figure                                  B0, R23                     A0, R23
 ======================================  ==========================  =================
 cells added / moved against ECO1        124 + 46 / 0 (ECO1 on A0:   n/a
                                         130 / 0)
@@ -337,7 +336,7 @@ power at TT, ``test=workload``          79.1 mW                     79.0 mW
 cells counted by sign-off / placed      45,595 / 58,239             45,021 / 57,972
 ======================================  ==========================  =================
 
-ECO1 alone (R20, not a shipped revision) signs off with setup +3.1 ps and
+ECO1 alone (R23, not a shipped revision) signs off with setup +3.1 ps and
 8,108 scan flops.
 
 Rebuilding the views
@@ -350,7 +349,7 @@ each followed by its sign-off; the views of A0 and B0 are built before their
 sign-off. ``SIGNOFF_REVISIONS=a0`` builds and signs off A0 alone. On its own,
 ``make views`` builds A0's views from the final database, GDS and SPEF of
 variant ``eco``, and ``make views VIEWS_REVISION=b0`` those of B0 from
-variant ``b0``. R20 took 4 h 35 min on 15 cores, with 11 threads for the flow. ``VIEWS_ODB``, ``VIEWS_GDS`` and
+variant ``b0``. R23 took 5 h 13 min on 15 cores, with 11 threads for the flow and 7 for each ECO stage. ``VIEWS_ODB``, ``VIEWS_GDS`` and
 ``VIEWS_SPEF`` name other inputs, such as sign-off's own extraction
 (``build/signoff/hmb_engine/parasitics/CORNER.spef``, where ``CORNER`` stands
 for SS, TT or FF).

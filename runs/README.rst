@@ -24,7 +24,9 @@ folder is not kept here. R22 is the repeat tests of the ECO stages, each
 stage built twice side by side from one start (``make eco-repeat``) with the
 ECO scripts of 42a7801, and the sign-off runs of their results; the sign-off
 runs read a build folder that links R20's flow results and the tests'
-layouts, so R22 is not a run of record.
+layouts, so R22 is not a run of record. R23 is one ``make signoff`` of
+2541461 in a fresh clone with an empty build folder and ``--record``, the run
+of record of release 1.0.1.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -89,6 +91,13 @@ R22   repeat test of ECO1 on that A0        ECO1, sign-off   +3.1      0        
       (SIGNOFF PASS)
 R22   repeat test of ECO2 on that ECO1      B0, sign-off     +3.8      0         +5.5       n/a       0      8,190
       (SIGNOFF PASS)
+R23   ``make signoff`` of 2541461 in a      final            -25.1     -42.5     -3.9       0         0      8,140
+      fresh clone, empty build
+R23   (same run, A0 ECO stage; SIGNOFF      ECO, sign-off    +6.1      0         +5.5       n/a       0      8,155
+      PASS)
+R23   (same run, ECO1 on A0; SIGNOFF PASS)  ECO1, sign-off   +3.1      0         +5.5       n/a       0      8,171
+R23   (same run, ECO2 on ECO1, B0;          B0, sign-off     +3.8      0         +5.5       n/a       0      8,190
+      SIGNOFF PASS)
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -114,9 +123,12 @@ The records are:
   the release runs).
 * Repeat tests of the ECO stages, and ECO1's rtl check (R21, R22), with
   the comparison reports and the rtl runs in ``15_repeat_excerpt.txt``.
+* Sign-off, run R23 (R23, the run of record of release 1.0.1, and its
+  release runs), with report lines in ``16_signoff_excerpt.txt``.
 
-``layout_r20_b0.png`` is the final layout of B0 in R20, from the flow's
-final report of variant ``b0``.
+``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
+final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416
+pixels with ImageMagick's ``convert -resize 639x416 -colors 256``).
 ``layout.png`` is the final layout of R19 after the ECO stage and
 ``congestion_r19.png`` the routing density of R19's flow, both from the
 flow's final report.

@@ -16,7 +16,7 @@ hmb_engine,power_mw,79.0178
 hmb_engine,setup_slack_ns,0.006114
 hmb_engine,synth_cells,50166
 hmb_engine,timed_endpoints,36417
-hmb_engine,wire_length_um,681255
+hmb_engine,wire_length_um,681256
 hmb_engine_eco1,bench_fill_lines_per_kcycle,125
 hmb_engine_eco1,bench_read_hit_latency_cycles,6
 hmb_engine_eco1,bench_read_hits_per_kcycle,1000
@@ -54,4 +54,4 @@ hmb_engine_eco2,power_mw,79.0812
 hmb_engine_eco2,setup_slack_ns,0.003838
 hmb_engine_eco2,synth_cells,58193
 hmb_engine_eco2,timed_endpoints,36541
-hmb_engine_eco2,wire_length_um,688074
+hmb_engine_eco2,wire_length_um,688075

@@ -7,47 +7,32 @@ over a 128-bit AXI4 master, and every line from the host is checked against an
 on-chip CRC-32 and sequence tag before a client sees it. The block is flat, in
 ASAP7 at 1.0 GHz, with 14 SRAM macros (2 tag, 8 data, 4 integrity).
 
-Release 1.0 has two revisions on one layout. A0 is the frozen design. B0 is
-A0 with two functional ECOs made as scripts on A0's routed database: ECO1, a
-starvation cap in the arbiter, and ECO2, a first-failure capture read through
-the register block. Both keep A0's outline, pins, clock tree and the place of
-every A0 cell.
+Release 1.0.1 has two revisions on one layout. A0 is the frozen design. B0
+is A0 with two functional ECOs made as scripts on A0's routed database: ECO1,
+a starvation cap in the arbiter, and ECO2, a first-failure capture read
+through the register block. Both keep A0's outline, pins, clock tree and the
+place of every A0 cell. Release 1.0.1 is release 1.0's design with ECO
+stages that repeat exactly; its figures below come from run R23, one `make
+signoff` of commit 2541461 from a fresh clone with an empty build folder.
 
-A fresh build of release 1.0 (run R21) did not give release 1.0's layouts:
-the flow repeated, but A0's timing ECO, ECO1 and ECO2 each came out slightly
-different, so B0's kept views did not match, and ECO1's `rtl` check failed.
-The commits after cf8dcb6 make every ECO stage repeat exactly, which a
-repeat test of each stage shows, and make that check conclusive. They are to
-become release 1.0.1, whose run of record, one `make signoff` of one commit
-from an empty build folder, has not been made yet. Until it is, the figures
-below are R20's (release 1.0, commit 5134f74).
-
-![final layout of B0 from run R20, from the flow's final report: SRAM macros along the south edge, M8 and M9 power straps over the routed core](runs/layout_r20_b0.png)
+![final layout of B0 from run R23, from the flow's final report: SRAM macros along the south edge, M8 and M9 power straps over the routed core](runs/layout_r23_b0.png)
 
 ## Targets and results
 
-Run R20 is one `make signoff` of commit 5134f74 in a fresh clone with an
-empty build folder: the flow to GDS, A0's timing ECO on its routed database,
-ECO1 on A0 and ECO2 on ECO1, and for each revision the hand-off views (A0
-and B0), `signoff run` and the project's own checks (run record Sign-off,
-run R20). `signoff` gives A0, ECO1 and B0 each **SIGNOFF PASS** with 29
-checks passing, the project's checks pass on each, and the make ended with
-exit code 0 after 4 h 35 min. R20's A0 figures equal those of R19 (commit
-ce17ec1, A0 alone), but R21, a fresh build of cf8dcb6, gave A0 other wires
-(port skew 34.9 ps, wire length 681,259 um) because the ECO stage did not
-repeat then. The SRAMs have typical views only, so every slack, the power
-and the IR drop are estimates. The figures below come from R20. The current
-commit builds A0, ECO1 and B0 with the same cells and the same slacks in the
-flow's final reports as R20, but its layouts differ from R20's in a few
-wires and in the names of two buffers. Run R22, the repeat tests of the ECO
-stages with the ECO scripts of 42a7801, signed off those layouts in a build
-folder that links them: A0 and ECO1 pass with 30 checks each, and B0 with
-31, `rebuilt` 4 of 4, in normal runs and in `--release` runs, ECO1's
-included (record Repeat tests of the ECO stages). `views/a0` and
-`views/b0` now hold the views of R22's layouts, which differ from release
-1.0's in three entries per model.
+Run R23 is one `make signoff FLOW_CORES=11` of commit 2541461 in a fresh
+clone with an empty build folder, nothing else running, with `--record`: the
+flow to GDS, A0's timing ECO on its routed database, ECO1 on A0 and ECO2 on
+ECO1, and for each revision the hand-off views (A0 and B0), `signoff run`
+and the project's own checks (run record Sign-off, run R23). `signoff`
+gives A0, ECO1 and B0 each **SIGNOFF PASS** (29, 29 and 30 checks; `record`
+is not applicable in a run that writes the figures), with `rebuilt` 4 of 4
+on A0 and B0 against the committed views, the project's checks pass on
+each, and the make ended with exit code 0 after 5 h 13 min. Its ECO1 and
+B0 netlists and DEF are equal byte for byte to those of the repeat tests
+(R22), and its flow netlist and DEF to R20's. The SRAMs have typical views
+only, so every slack, the power and the IR drop are estimates.
 
-| target | specification | A0, R20 (5134f74) | B0, R20 (5134f74) | state |
+| target | specification | A0, R23 (2541461) | B0, R23 (2541461) | state |
 |---|---|---|---|---|
 | read hit latency, uncontended | at most 6 cycles | 6 cycles | 6 cycles | met (bench, goals) |
 | read hits | 1000 per 1000 cycles | 1000 | 1000 | met |
@@ -72,14 +57,20 @@ included (record Repeat tests of the ECO stages). `views/a0` and
 | gate-level simulation | every run passes on both netlists | 24 of 24 | 24 of 24 | met |
 | RTL match | final netlist equals the RTL | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,291 points | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,384 points | met |
 | scan, reset | every chain shifts; no X after reset | 8 chains, 8,092 flops; reset-x passes | 8 chains, 8,123 flops; reset-x passes; FIRST_FAIL register testbench passes | met |
-| hand-off views | LEF, Liberty at SS/TT/FF equal a fresh build | `views/a0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | `views/b0`; all 1,162 model figures within the check; `rebuilt` 4 of 4 (release run) | met |
-| release | `signoff run --release` | SIGNOFF PASS, 30 checks, on R20 and on R19 | B0: SIGNOFF PASS, 31 checks. ECO1 (not shipped): SIGNOFF FAIL on `rtl` in both release runs | met for A0 and B0; ECO1 open |
-| CI time | 20 minutes | 477 s for the landing of 5134f74 | | met |
+| hand-off views | LEF, Liberty at SS/TT/FF equal a fresh build | `views/a0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | `views/b0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | met |
+| release | `signoff run --release` | on R23: running, no result yet; on R22's layouts: SIGNOFF PASS, 30 checks | on R23: running, no result yet; on R22's layouts: SIGNOFF PASS, 31 checks; ECO1 (not shipped) 30 checks | open on R23 |
+| CI time | 20 minutes | 656 s for the landing of 2541461 | | met |
+| run time | about four hours for `make signoff` of A0, ECO1 and B0 | 5 h 13 min for all three (R23) | | open |
 
 ## State
 
 Closed:
 
+* **Release 1.0.1 has its run of record**, R23: one `make signoff` of
+  2541461 from a fresh clone with an empty build folder and `--record`,
+  nothing else running, gives SIGNOFF PASS on A0, ECO1 and B0, the
+  project's checks pass on each, and B0's `rebuilt` compares the views
+  built in that run with `views/b0`, 4 of 4.
 * **The ECO stages repeat.** Each of A0's timing ECO, ECO1 and ECO2 was
   built twice side by side from one start (`make eco-repeat`), and every
   database, netlist, DEF, SPEF, SDC and GDS came out equal byte for byte
@@ -92,8 +83,9 @@ Closed:
   and a time-out of about 180 s killed it on a loaded machine, which the
   check then reported as 57 unpaired RTL registers. With `patience = 3` two
   runs side by side on a loaded machine pass, where one of three passed
-  before, and ECO1's release run on R22's layout passes.
-* **B0 is signed off** by R20. ECO1 was made on A0's routed database and
+  before, and ECO1's release run on R22's layout passes. In R23 it passed
+  in the normal run (2,217 s).
+* **B0 is signed off** by R23, and before it by R20. ECO1 was made on A0's routed database and
   ECO2 on ECO1's, each as a script: the patched RTL is synthesized, the changed
   registers' cones are copied in beside their unit, new flops hang on existing
   clock leaves and join the existing scan chains, and only the changed nets
@@ -102,11 +94,12 @@ Closed:
   `signoff` gives ECO1 and B0 SIGNOFF PASS; scan shift through all 8 chains
   (8,123 flops in B0), four-state reset simulation, the ECO1 proof, the
   FIRST_FAIL register testbench and the layout checks pass on them.
-* **Release 1.0**: `signoff run --release` gives SIGNOFF PASS on A0 (30
-  checks) and on B0 (31 checks, `rebuilt` 4 of 4 against `views/b0`).
-* **A0 is signed off** by R20, and before it by R19. The flow alone ends at
+* **Release 1.0**: `signoff run --release` gave SIGNOFF PASS on A0 (30
+  checks) and on B0 (31 checks, `rebuilt` 4 of 4 against `views/b0`) on
+  R20's layouts.
+* **A0 is signed off** by R23, and before it by R20 and R19. The flow alone ends at
   setup -25.1 ps, hold -3.9 ps and 38 slew pins; the ECO stage on the routed
-  database repairs all three with 114 cells and routes only the 268 changed
+  database repairs all three with 114 cells and routes only the changed
   nets, with 0 markers and every other wire held. Scan shift, four-state
   reset simulation, proofs, clock insertion and skew, SLVT share, spares,
   outline and pins pass on it.
@@ -134,19 +127,27 @@ Closed:
 
 Open:
 
-* **Release 1.0.1 has no run of record yet.** One `make signoff` of the
-  current commit from an empty build folder, with `--record`, on an idle
-  machine, and the release runs of A0, ECO1 and B0 on it are still to be
-  made. Until then the README's figures and the integration notes are
-  R20's, and the total run time of `make signoff` with the shorter sign-off
-  steps is not measured.
-* **ECO1's `rtl` check** failed in R20's release runs and in R21's normal
-  run, from the time-out above. With `patience = 3` it passed in every run
-  since, but a run of record has not shown it yet. When the time-out strikes
-  the check prints no time-out, only the 57 RTL registers without partner
+* **Release runs on R23.** `signoff run --release` of A0, ECO1 and B0 on
+  R23's build folder had not ended at this commit. The release runs on
+  R22's layouts (SIGNOFF PASS on all three), whose ECO1 and B0 netlists and
+  DEF R23 equals byte for byte, stand until they do.
+* **ECO1's `rtl` under load.** When the time-out above strikes, the check
+  prints no time-out, only the 57 RTL registers without partner
   (`m_axi_araddr[6:0]`, the AR and AW skid data, slot index bit 2 and other
   registers that synthesis holds constant or merges), which the RTL still
-  has.
+  has; `patience = 3` leaves more room, and the registers were left in the
+  RTL.
+* **Run time.** R23 took 5 h 13 min, against a target of about four hours.
+  The flow to its final database took 2 h 12 min and A0's timing ECO 51 min
+  on this machine, which ran the same work slower than in R20 (the
+  synthesis 136 s of user time against 87 s, the detailed route 41,082 s
+  against 33,101 s). The steps after A0's ECO, which are now overlapped,
+  took 2 h 10 min against 2 h 18 min in R20. A0's timing ECO runs on 7
+  threads so that it repeats at one thread count, where R20's ran on 11.
+  The flow itself was left as it is, so that its databases do not change.
+* The 448 bytes by which R23's final databases of the flow and of A0's ECO
+  differ from R20's and R22's (lists of object ids; the netlists, DEF and
+  SPEF written from them are equal) were not traced to their cause.
 * Slew before detailed route: the flow's own final database still has 38
   slew pins (and setup -25.1 ps); the scripted ECO stage on the routed
   database removes them, not the stages before detailed route.
@@ -201,7 +202,7 @@ Murphi models.
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/flow`, each stage restarting from the first whose inputs changed |
 | `make eco` | the ECO stage on the routed database: repairs timed as sign-off times them, a route of the changed nets with every other wire held, and a new final database in `build/flow` variant `eco` |
 | `make eco-layout-eco1`, `make eco-layout-eco2` | the B0 functional ECOs: the patch of each revision's changed cones into the routed database of the one before, the ECO session with every start cell locked, and a route of the changed nets |
-| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1 and B0 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 4 h 35 min in R20, before the sign-off steps were shortened); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
+| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1 and B0 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 5 h 13 min in R23); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
 | `make eco-repeat REPEAT_STAGE=eco1` | one ECO stage (`eco`, `eco1` or `eco2`) built twice side by side from the start in `build/flow`, and every result file compared (`make eco-repeat-selftest` feeds the comparison two bad copies) |
 | `make verif` | scan shift simulation of the final netlist, the four-state reset simulation and `make proofs` |
 | `make proofs` | the proofs behind mutant survivors 24 and 101 and the earlier survivor 29, the data-bank change proof, and their four must-fail variants (about 2 minutes) |
