@@ -102,17 +102,32 @@ Release runs
 ------------
 
 ``signoff run signoff/NAME.toml --release -j 4`` of A0 (``-D
-variant=eco``), ECO1 and B0, each with its own ``--out``, started side by
-side at 06:43 in R23's build folder, after the make had ended. They had not
-ended when this record was written, so release 1.0.1 has no release run on
-R23 yet. On R22's layouts, whose ECO1 and B0 netlists and DEF R23 equals,
-the release runs of the same commit's configuration gave SIGNOFF PASS on
-A0 (30 checks), ECO1 (30) and B0 (31) (record Repeat tests of the ECO
-stages).
+variant=eco``), ECO1 and B0, each with its own ``--out``, side by side in
+R23's build folder after the make had ended. A first start at 06:43 was
+cut off at about 07:20, when every run on the machine was stopped, with mutants, drc
+and rtl still running and every check reported until then passing; it gave
+no verdict. The three were started again at 07:30, with R23's clone
+checked out at 3feb81f, which differs from 2541461 only in its notes and in
+``runs/signoff.csv``, the figures R23 wrote:
+
+=========  ============  =====================  ===========  ====================
+revision   verdict       checks                 time         ``rtl``
+=========  ============  =====================  ===========  ====================
+A0         SIGNOFF PASS  30 (``rebuilt`` 4/4)   47 min       pass, 2,625 s
+ECO1       SIGNOFF PASS  30                     56 min       pass, 3,366 s
+B0         SIGNOFF PASS  31 (``rebuilt`` 4/4)   51 min       pass, 2,847 s
+=========  ============  =====================  ===========  ====================
+
+``record`` passes on each (20, 21 and 21 items): the figures the release
+runs measured agree with those R23 wrote; ``lock`` passes (2, 1 and 1 items).
+Not applicable: ``frozen`` on A0, ``rebuilt`` on ECO1, and ``antenna``,
+``levels`` and ``faults`` on all three. The mutant draws leave the same
+survivors as before (24 in the full draw on all three; 101 in the control
+draw on A0, 103 on ECO1 and B0). The three logs are in
+``16_release_excerpt.txt``.
 
 Not run
 -------
 
 * No second ``make signoff`` of this commit.
-* The release runs on R23, which had not ended (above).
 * The odb difference above was not traced to its cause.

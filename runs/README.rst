@@ -124,7 +124,8 @@ The records are:
 * Repeat tests of the ECO stages, and ECO1's rtl check (R21, R22), with
   the comparison reports and the rtl runs in ``15_repeat_excerpt.txt``.
 * Sign-off, run R23 (R23, the run of record of release 1.0.1, and its
-  release runs), with report lines in ``16_signoff_excerpt.txt``.
+  release runs), with report lines in ``16_signoff_excerpt.txt`` and the
+  release runs' logs in ``16_release_excerpt.txt``.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416

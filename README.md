@@ -58,7 +58,7 @@ only, so every slack, the power and the IR drop are estimates.
 | RTL match | final netlist equals the RTL | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,291 points | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,384 points | met |
 | scan, reset | every chain shifts; no X after reset | 8 chains, 8,092 flops; reset-x passes | 8 chains, 8,123 flops; reset-x passes; FIRST_FAIL register testbench passes | met |
 | hand-off views | LEF, Liberty at SS/TT/FF equal a fresh build | `views/a0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | `views/b0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | met |
-| release | `signoff run --release` | on R23: running, no result yet; on R22's layouts: SIGNOFF PASS, 30 checks | on R23: running, no result yet; on R22's layouts: SIGNOFF PASS, 31 checks; ECO1 (not shipped) 30 checks | open on R23 |
+| release | `signoff run --release` | SIGNOFF PASS, 30 checks, on R23's layout | SIGNOFF PASS, 31 checks, `rebuilt` 4 of 4, on R23's layout; ECO1 (not shipped) 30 checks | met |
 | CI time | 20 minutes | 656 s for the landing of 2541461 | | met |
 | run time | about four hours for `make signoff` of A0, ECO1 and B0 | 5 h 13 min for all three (R23) | | open |
 
@@ -70,7 +70,11 @@ Closed:
   2541461 from a fresh clone with an empty build folder and `--record`,
   nothing else running, gives SIGNOFF PASS on A0, ECO1 and B0, the
   project's checks pass on each, and B0's `rebuilt` compares the views
-  built in that run with `views/b0`, 4 of 4.
+  built in that run with `views/b0`, 4 of 4. `signoff run --release` on
+  R23's build folder, at commit 3feb81f (2541461 with R23's record figures
+  and its notes), gives SIGNOFF PASS on A0 (30 checks), ECO1 (30) and B0
+  (31, `rebuilt` 4 of 4), with `record` comparing R23's figures (run record
+  Sign-off, run R23, Release runs).
 * **The ECO stages repeat.** Each of A0's timing ECO, ECO1 and ECO2 was
   built twice side by side from one start (`make eco-repeat`), and every
   database, netlist, DEF, SPEF, SDC and GDS came out equal byte for byte
@@ -84,7 +88,7 @@ Closed:
   check then reported as 57 unpaired RTL registers. With `patience = 3` two
   runs side by side on a loaded machine pass, where one of three passed
   before, and ECO1's release run on R22's layout passes. In R23 it passed
-  in the normal run (2,217 s).
+  in the normal run (2,217 s) and in the release run (3,366 s).
 * **B0 is signed off** by R23, and before it by R20. ECO1 was made on A0's routed database and
   ECO2 on ECO1's, each as a script: the patched RTL is synthesized, the changed
   registers' cones are copied in beside their unit, new flops hang on existing
@@ -127,10 +131,6 @@ Closed:
 
 Open:
 
-* **Release runs on R23.** `signoff run --release` of A0, ECO1 and B0 on
-  R23's build folder had not ended at this commit. The release runs on
-  R22's layouts (SIGNOFF PASS on all three), whose ECO1 and B0 netlists and
-  DEF R23 equals byte for byte, stand until they do.
 * **ECO1's `rtl` under load.** When the time-out above strikes, the check
   prints no time-out, only the 57 RTL registers without partner
   (`m_axi_araddr[6:0]`, the AR and AW skid data, slot index bit 2 and other
