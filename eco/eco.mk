@@ -11,11 +11,13 @@ ECO_MONITOR ?= tb/hmb_arbiter_monitor.sv
 # Each revision's patch, applied on top of the one before.
 ECO_PATCHES_eco1 = eco/eco1.patch
 ECO_PATCHES_eco2 = $(ECO_PATCHES_eco1) eco/eco2.patch
+# B1, the starvation cap at four losses, on B0.
+ECO_PATCHES_b1   = $(ECO_PATCHES_eco2) eco/b1.patch
 
-.PHONY: eco-src-eco1 eco-src-eco2 eco-sim-eco1 eco-sim-eco2
+.PHONY: eco-src-eco1 eco-src-eco2 eco-src-b1 eco-sim-eco1 eco-sim-eco2 eco-sim-b1
 
 # A patch that is missing or does not apply exactly stops the target.
-eco-src-eco1 eco-src-eco2: eco-src-%:
+eco-src-eco1 eco-src-eco2 eco-src-b1: eco-src-%:
 	rm -rf $(ECO_SIM_BUILD)/$*/src
 	mkdir -p $(ECO_SIM_BUILD)/$*/src
 	cp -r $(ECO_SIM_SOURCES) $(ECO_SIM_BUILD)/$*/src/
@@ -25,7 +27,7 @@ eco-src-eco1 eco-src-eco2: eco-src-%:
 	done
 	python3 eco/design_paths.py --sources $(ECO_SIM_BUILD)/$*/src --output $(ECO_SIM_BUILD)/$*/design.json
 
-eco-sim-eco1 eco-sim-eco2: eco-sim-%: eco-src-%
+eco-sim-eco1 eco-sim-eco2 eco-sim-b1: eco-sim-%: eco-src-%
 	$(MAKE) -C $(ECO_SIM_BUILD)/$*/src -f tb/tb.mk sim-all TB_EXTRA=$(ECO_MONITOR)
 
 # B0 PROOF AND REGISTER TESTBENCH
