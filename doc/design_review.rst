@@ -219,3 +219,103 @@ Requirement wording of the first-failure            Holds apart from row 5. ``VA
 capture: 13-bit line, sticky overflow, about 40     is a legal index, and 15 flops with about 30 gates match the
 gates                                               estimate.
 ==================================================  ============================================================
+
+Review of the B1 change
+-----------------------
+
+The B1 change of the specification (the section B1 change and the B1
+paragraph of ECO provisions) was reviewed by reading, before the B1 RTL was
+written, against the B1 requirement and the B0 ``hmb_arbiter`` and
+``hmb_client_port`` RTL with the loss counter restarting at four. Each case
+was worked cycle by cycle, and a short Python model of the arbiter's grant
+order and counter rules gave the grant numbers of tests 1, 2 and 9 and
+searched 3,000 random runs of 400 cycles for the bound. The B0 netlist and
+timing reports were not read in the review. Test numbers below are those of
+Directed tests (B1). The text now carries every fix in the table.
+
+===  =============================================  ========  ==============================================  =====================================
+#    Failing case                                   Severity  Fix                                             Covered by
+===  =============================================  ========  ==============================================  =====================================
+1    A pending win goes ahead of a fill round and   medium    The text states the case, keeps B0's grant      Test 8, and ``test=starve`` on the
+     can evict the line that the fill has just                order, and rests the response bound for B1 on   B1 RTL against the bound
+     brought in. Set S is full and its pseudo-LRU             the ``starve`` test on the B1 RTL and a
+     tree points at way 0. Port 1's read of L4                directed test of this case.
+     waits on a fill into way 0. The tag update of
+     L4 is granted in cycle c and c + 1 is empty.
+     In c + 2 port 0, pending with a read of L5 in
+     set S, is forced ahead of port 1's woken
+     slot, misses and takes way 0, because a fill
+     does not move the tree. Port 1's read misses
+     again and needs a second fill. B0 has the
+     same order, and B1 makes a port pending after
+     four losses instead of eight.
+2    The text promised one two-input gate per port  medium    The text now gives the gate: bit 2's B0 next    ``equiv`` and ``rtl`` of the B1
+     for bit 2, but the spares have no OR2, and it            state is zero whenever the restart condition    netlist, and setup at SS on the B1
+     did not show that the restart condition                  holds, so the B1 next state is their exclusive  layout
+     survives as a net in B0's netlist, nor the               OR, one spare XOR2 per port on two nets of
+     setup slack at the four bit-2 D pins.                    B0's final netlist. The patch and the slack
+                                                              are recorded with the B1 layout.
+3    The Bound paragraph said that no port can      low       Replaced: the two other ports can be pending    Test 9, test 6 and the cap proof on
+     become pending while another waits with its              already or become pending while the port        the arbiter alone (bound of six)
+     win pending. Ports 0 and 1 present new reads,            waits, and each is granted at most once ahead
+     port 2 one replay then a new request, port 3             of it.
+     three replays, pointers at port 1: grant 1 to
+     port 2, grants 2 to 4 to port 3, grant 5 to
+     port 1 is port 2's fourth loss, so port 2 is
+     pending while port 0 waits. Grant 6 goes to
+     port 2 and grant 7 to port 0. The bound holds.
+4    When two or three ports reach their fourth     low       One paragraph states the reading: a pending     Test 1 with the round from port 1,
+     loss at one grant, only one can take the next            port goes ahead of every port without a         and test 6
+     client grant, so a port can lose two more.               pending win, pending ports go in round-robin
+     The text read the requirement more narrowly              order, and B0's "next client grant" holds
+     than written and did not say so.                         only when no other win is pending.
+5    Tests 1 and 2 gave a range of grants, which    low       Four replays on each of ports 1 to 3, and the   Tests 1 and 2
+     would pass a wrong order among pending                   grant for each starting port: 5, 7, 6, 5 in
+     ports.                                                   test 1 and 1, 7, 6, 5 in test 2.
+6    Test 3 asked for port 0's candidate to drop    low       Test 3 is the granted case, and the text says   Test 3, and the cap proof for the
+     at three losses, which the engine cannot do:             that a candidate that drops mid-count is        dropped candidate
+     a slot stays eligible until it is granted or             covered by the proof on the arbiter alone.
+     the core is reset.
+7    Test 6 was an assertion in every run on RTL    low       Test 6 runs on the RTL only, with a threshold   Test 6
+     and netlist, but the arbiter monitor reads               of four losses and a bound of six, and the
+     inside ``hmb_arbiter`` and stays out of                  netlist runs check tests 1 to 5 at the ports.
+     netlist runs, and its settings were B0's.
+8    After a core reset bit 2 of every counter is   low       The text names the expected hole.               Coverage report of the B1 bench
+     one in every reached state, so its toggle
+     coverage is a hole that no test can fill.
+===  =============================================  ========  ==============================================  =====================================
+
+These cases were worked through as well. Where they hold, no row was made.
+
+==================================================  ============================================================
+Case                                                Outcome
+==================================================  ============================================================
+A grant at three losses                             Holds. The counter goes from seven to four, and the next win
+                                                    needs four new losses.
+A pending win in a replay round                     Holds. The forced new request goes ahead of every replay in
+                                                    the round-robin order of the replay round, the new-request
+                                                    pointer does not move and the replay priority moves as in
+                                                    A0.
+A pending win in a fill round                       Holds for the grant order. What the forced grant can evict
+                                                    is row 1.
+A core reset in mid-count or with a win pending     Holds. The reset takes precedence over a grant or loss in
+                                                    that cycle, every counter reads four and no win is pending.
+                                                    A register reset alone leaves them.
+All four ports at three losses                      Not reachable, because the port granted restarts. Three
+                                                    ports at three losses occur when one port takes three grants
+                                                    in a row; the next grant to it makes all three pending, and
+                                                    they take the next three grants, so the last sees six grants
+                                                    to others.
+Same-line order of one port with a win pending      Holds. The younger slot of a line is held back until the
+                                                    older has passed T, whichever port wins.
+A pending win while ``FIRST_FAIL`` captures         Holds. The poison completion is not a client grant, and the
+                                                    cycle after it is empty, so the pending port is granted two
+                                                    cycles after the completion.
+The bound of seven client grants, five with no      Holds. The random search found at most six grants to others
+other port pending                                  before a port's own, and no port without a pending win
+                                                    granted while a requesting port had one.
+States 0 to 3 of a counter                          Reached only from power-up or a scan shift, and left at the
+                                                    first reset, grant or cycle without a request.
+Throughput figures and the 6-cycle read hit         Hold. A forced grant changes only the port, and four ports
+                                                    streaming new requests lose three grants between their own.
+==================================================  ============================================================
