@@ -54,47 +54,51 @@ cat $(CURDIR)/build/verif/$(1).log; \
 test "$$(cat $(CURDIR)/build/verif/$(1).rc 2>/dev/null)" = 0 || { echo "verification of $(1) failed"; status=1; }; \
 $(if $(8),$(MAKE) $(8) || status=1;) \
 $(MAKE) layout-checks LAYOUT_OUT=$(CURDIR)/build/checks/$(1) LAYOUT_ODB=$(SIGNOFF_RESULTS)/$(3)/6_final.odb \
-    LAYOUT_FLOORPLAN_ODB=$(SIGNOFF_RESULTS)/base/2_floorplan.odb \
+    LAYOUT_FLOORPLAN_ODB=$(SIGNOFF_RESULTS)/base/2_floorplan.odb $(if $(9),LAYOUT_SPARES=$(9)) \
     CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/$(1)/parasitics/CORNER.spef || status=1
 endef
 
-.PHONY: signoff signoff-a0 signoff-eco1 signoff-b0
+.PHONY: signoff signoff-a0 signoff-eco1 signoff-b0 signoff-b1
 # SIGNOFF_REVISIONS chooses the revisions that make signoff builds and signs off; a
-# later revision needs the earlier ones (b0 is built on eco1, eco1 on a0).
-# After A0's timing ECO, A0's sign-off runs beside the ECO1 layout, and ECO1's beside
-# the B0 layout. Those two sign-off steps run at a lower priority, because the layouts
-# are on the way to B0's sign-off and they are not. Each step's output is printed with
+# later revision needs the earlier ones (b1 is built on b0, b0 on eco1, eco1 on a0).
+# After A0's timing ECO, A0's sign-off runs beside the ECO1 layout, ECO1's beside the
+# B0 layout, and B0's beside the B1 layout. Those sign-off steps run at a lower
+# priority, because the layouts are on the way to B1's sign-off and they are not. Each step's output is printed with
 # its name in front and kept in build/signoff-logs/STEP.log.
 # Every ECO stage runs on ECO_LAYOUT_CORES threads whatever FLOW_CORES is, so that it
 # gives the same database as its repeat test (runs/15_eco_repeat.rst).
-SIGNOFF_REVISIONS ?= a0 eco1 b0
+SIGNOFF_REVISIONS ?= a0 eco1 b0 b1
 ECO_LAYOUT_CORES  ?= 7
 SIGNOFF_LOGS       = $(CURDIR)/build/signoff-logs
 signoff:
-	@for rev in $(SIGNOFF_REVISIONS); do case $$rev in a0|eco1|b0) ;; \
+	@for rev in $(SIGNOFF_REVISIONS); do case $$rev in a0|eco1|b0|b1) ;; \
 	    *) echo "signoff: unknown revision $$rev"; exit 1;; esac; done
 	$(MAKE) final
 	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco ECO_CORES=$(ECO_LAYOUT_CORES)
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	want() { case " $(SIGNOFF_REVISIONS) " in *" $$1 "*) return 0;; esac; return 1; }; \
 	step() { name=$$1; shift; echo "$$name" >> $(SIGNOFF_LOGS)/started; \
-	    case $$name in signoff-a0|signoff-eco1) priority="nice -n 10";; *) priority="";; esac; \
+	    case $$name in signoff-a0|signoff-eco1|signoff-b0) priority="nice -n 10";; *) priority="";; esac; \
 	    { status=0; $$priority $(MAKE) --no-print-directory "$$@" 2>&1 || status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$name.rc; } \
 	        | tee $(SIGNOFF_LOGS)/$$name.log | sed -u "s/^/[$$name] /"; \
 	    test "$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null)" = 0; }; \
 	if want a0; then step signoff-a0 signoff-a0 & fi; \
-	if want eco1 || want b0; then \
+	if want eco1 || want b0 || want b1; then \
 	    { step eco-layout-eco1 eco-layout-eco1 ECO_CORES=$(ECO_LAYOUT_CORES) && { \
 	        if want eco1; then step signoff-eco1 signoff-eco1 & fi; \
-	        if want b0; then step eco-layout-eco2 eco-layout-eco2 ECO_CORES=$(ECO_LAYOUT_CORES) && \
-	            step signoff-b0 signoff-b0; fi; \
+	        if want b0 || want b1; then step eco-layout-eco2 eco-layout-eco2 ECO_CORES=$(ECO_LAYOUT_CORES) && { \
+	            if want b0; then step signoff-b0 signoff-b0 & fi; \
+	            if want b1; then step eco-layout-b1 eco-layout-b1 ECO_CORES=$(ECO_LAYOUT_CORES) && \
+	                step signoff-b1 signoff-b1; fi; \
+	            wait; }; fi; \
 	        wait; }; } & \
 	fi; \
 	wait; \
 	status=0; \
 	for rev in $(SIGNOFF_REVISIONS); do \
 	    case $$rev in a0) steps=signoff-a0;; eco1) steps="eco-layout-eco1 signoff-eco1";; \
-	        b0) steps="eco-layout-eco1 eco-layout-eco2 signoff-b0";; esac; \
+	        b0) steps="eco-layout-eco1 eco-layout-eco2 signoff-b0";; \
+	        b1) steps="eco-layout-eco1 eco-layout-eco2 eco-layout-b1 signoff-b1";; esac; \
 	    for name in $$steps; do \
 	        rc=$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null || echo "not run"); \
 	        echo "signoff: $$name: $$rc"; test "$$rc" = 0 || status=1; \
@@ -121,4 +125,11 @@ signoff-eco1:
 signoff-b0:
 	status=0; \
 	$(call signoff_revision,hmb_engine_eco2,,b0,$(SIGNOFF_RESULTS)/b0/6_eco_patched.odb,build/eco/eco2/design.json,verif-layout,b0,eco-regs-eco2); \
+	exit $$status
+
+# B1 adds no flop, so its chains are B0's, read from the database right after its patch.
+# The spare check knows which spares B1 uses (eco/b1_spares.txt).
+signoff-b1:
+	status=0; \
+	$(call signoff_revision,hmb_engine_b1,,b1,$(SIGNOFF_RESULTS)/b1/6_eco_patched.odb,build/eco/b1/design.json,verif-layout,b1,eco-proof-b1,$(CURDIR)/eco/b1_spares.txt); \
 	exit $$status

@@ -49,7 +49,7 @@ def tie_driver(net):
     return None
 
 
-def check_unit(block, module, instance, report):
+def check_unit(block, module, instance, report, used):
     units = block.getDbUnitsPerMicron()
 
     # UNIT POSITION
@@ -73,6 +73,7 @@ def check_unit(block, module, instance, report):
     # EACH SPARE
     farthest = 0.0
     ties = set()
+    in_use = []
     for inst in spares:
         name = inst.getName()
         if not inst.isPlaced():
@@ -88,6 +89,18 @@ def check_unit(block, module, instance, report):
         signals = [term for term in inst.getITerms() if term.getSigType() not in ("POWER", "GROUND")]
         if kind(inst) in TIES:
             ties.add(name)
+            continue
+        # A spare that a metal-only ECO uses drives a net, and its other inputs stay tied.
+        if name in used:
+            output = [term for term in signals if term.isOutputSignal()]
+            if not output or output[0].getNet() is None:
+                fail(f"{name} is listed as used, but its output is open")
+            elif not [load for load in output[0].getNet().getITerms() if load.isInputSignal()]:
+                fail(f"{name} is listed as used, but its output drives nothing")
+            for term in signals:
+                if term.isInputSignal() and term.getNet() is None:
+                    fail(f"{name}/{term.getMTerm().getName()} is open")
+            in_use.append(name)
             continue
         for term in signals:
             pin = term.getMTerm().getName()
@@ -117,7 +130,9 @@ def check_unit(block, module, instance, report):
     gates = sum(1 for inst in spares if kind(inst) in GATES)
     report.append(f"{instance} ({module}): spare gates {gates}, tie cells {len(ties)}, "
                   f"farthest {farthest:.1f} um from the centre of its {len(flops)} flops "
-                  f"at ({x / units:.1f}, {y / units:.1f}) um")
+                  f"at ({x / units:.1f}, {y / units:.1f}) um, in use {len(in_use)}")
+    for name in in_use:
+        report.append(f"    in use: {name}")
     for name in sorted(found):
         report.append(f"    {name:<10}{found[name]:>4}")
 
@@ -127,6 +142,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--used", help="spares that the revision's ECOs use, one name a line")
     args = parser.parse_args()
 
     if not Path(args.odb).is_file():
@@ -134,6 +150,14 @@ def main():
     if not Path(args.rtl).is_file():
         sys.exit(f"check_eco: cannot read top RTL '{args.rtl}'")
     names = instance_names(args.rtl)
+    used = set()
+    if args.used:
+        if not Path(args.used).is_file():
+            sys.exit(f"check_eco: cannot read the list of used spares '{args.used}'")
+        used = {line.split()[0] for line in Path(args.used).read_text().splitlines()
+                if line.strip() and not line.startswith("#")}
+        if not used:
+            sys.exit(f"check_eco: {args.used} names no spare")
     database = odb.dbDatabase.create()
     odb.read_db(database, args.odb)
     chip = database.getChip()
@@ -142,7 +166,10 @@ def main():
 
     report = [f"database {args.odb}", ""]
     for module, instance in names.items():
-        check_unit(chip.getBlock(), module, instance, report)
+        check_unit(chip.getBlock(), module, instance, report, used)
+    found = {inst.getName() for inst in chip.getBlock().getInsts()}
+    for name in sorted(used - found):
+        fail(f"{name} is listed as used, but the database has no such spare")
     report += [f"ECO FAIL: {message}" for message in failures]
     report.append("ECO FAIL" if failures else "ECO PASS")
 

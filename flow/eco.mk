@@ -118,9 +118,9 @@ eco-layout-eco2: ECO_VARIANT = b0
 ECO_PATCH_LIMIT ?= 300
 ECO_START_SYNTH ?= $(ECO_INPUT)
 ECO_PATCH = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch.py ECO_START=$(ECO_START_SYNTH) ECO_NEW=$(ECO_RESULTS) \
-            ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_CELL_LIMIT=$(ECO_PATCH_LIMIT)
+            ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_CELL_LIMIT=$(ECO_PATCH_LIMIT) ECO_METAL=$(ECO_METAL)
 
-.PHONY: $(ECO_LAYOUT_STEPS:%=eco-layout-%) eco-patch eco-patch-selftest
+.PHONY: $(ECO_LAYOUT_STEPS:%=eco-layout-%) eco-patch eco-patch-selftest eco-patch-metal-selftest
 
 $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 	@test -n '$(FLOW_DONT_USE)' || { echo "$@: FLOW_DONT_USE is empty, include flow/flow.mk"; exit 1; }
@@ -144,6 +144,44 @@ $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 	$(eco_route)
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# B1: the starvation cap at four losses on the routed B0 layout, in the wiring layers
+# only. The patch makes the changed logic from free spare gates and rewires pins
+# (ECO_METAL = 1), and stops if any cell would be added, removed, moved or resized, so
+# the fill stays and no repair runs. The start's SDC stands, and only the changed nets
+# are routed, every other wire held. 6_eco_masks.rpt lists the layers whose shapes
+# changed.
+ECO_METAL ?= 0
+eco-layout-b1: ECO_FROM = b0
+eco-layout-b1: ECO_START_SYNTH = $(ECO_WORK)/results/asap7/hmb_engine/b0
+eco-layout-b1: ECO_VARIANT = b1
+
+.PHONY: eco-layout-b1 eco-masks
+eco-layout-b1: eco-src-b1
+	@test -n '$(FLOW_DONT_USE)' || { echo "$@: FLOW_DONT_USE is empty, include flow/flow.mk"; exit 1; }
+	@for file in $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_START_SYNTH)/1_1_yosys_canonicalize.rtlil; do \
+	    test -f $$file || { echo "$@: no $$file"; exit 1; }; \
+	done
+	rm -rf $(ECO_RESULTS)
+	files=$$(python3 -c "import json; print(' '.join('$(abspath $(ECO_SIM_BUILD))/b1/src/' + name \
+	    for name in json.load(open('$(ECO_SIM_BUILD)/b1/src/design.json'))['files']))") && \
+	    $(ECO_ORFS) synth VERILOG_FILES="$$files"
+	$(MAKE) --no-print-directory eco-patch ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT) ECO_PREFIX=b1 \
+	    ECO_START_SYNTH=$(ECO_START_SYNTH) ECO_METAL=1 ECO_PATCH_LIMIT=0
+	cp $(ECO_PATCHED) $(ECO_PLACED)
+	cp $(ECO_RESULTS)/6_eco_patched_nets.txt $(ECO_NETS)
+	cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(eco_route)
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory eco-masks ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT)
+
+# Layers whose shapes differ between the start and the final database: the masks of
+# the change. Instances and fill must be equal, or it fails.
+eco-masks:
+	mkdir -p $(ECO_REPORTS)
+	$(ECO_PYTHON) $(ECO_SOURCE)/eco_masks.py --before $(ECO_INPUT)/6_final.odb --after $(ECO_RESULTS)/6_final.odb \
+	    --report $(ECO_REPORTS)/6_eco_masks.rpt
 
 # The edit alone, on a variant that is already synthesized.
 ECO_PREFIX  ?= $(ECO_VARIANT)
@@ -197,11 +235,42 @@ eco-patch-selftest:
 	    ECO_NEW=$(ECO_PATCH_BAD)/renamed; \
 	echo "SELFTEST PASS"
 
+# BAD METAL-ONLY INPUTS
+# Each must stop the metal-only patch with a shortfall of the spare plan: B1 with a reach
+# of 1 um, and ECO1 on A0, which needs new flops. They run on the synthesized variants
+# b1 and eco1.
+ECO_METAL_BAD = $(ECO_WORK)/results/asap7/hmb_engine/b1/metal_selftest
+ECO_SYNTH_ROOT = $(ECO_WORK)/results/asap7/hmb_engine
+
+eco-patch-metal-selftest:
+	@for file in $(ECO_SYNTH_ROOT)/b1/1_2_yosys.v $(ECO_SYNTH_ROOT)/eco1/1_2_yosys.v $(ECO_SYNTH_ROOT)/b0/6_final.odb \
+	    $(ECO_SYNTH_ROOT)/$(ECO_A0)/6_final.odb; do \
+	    test -f $$file || { echo "eco-patch-metal-selftest: no $$file"; exit 1; }; \
+	done
+	rm -rf $(ECO_METAL_BAD)
+	mkdir -p $(ECO_METAL_BAD)
+	set -e; \
+	expect() { \
+	    case=$$1; message=$$2; shift 2; \
+	    if $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch.py RUN_LOG_NAME_STEM=metal_selftest_$$case ECO_METAL=1 \
+	        ECO_CELL_LIMIT=0 ECO_PLACED=$(ECO_METAL_BAD)/$$case.odb ECO_NETS=$(ECO_METAL_BAD)/$$case.nets \
+	        ECO_PREFIX=bad ECO_WORK=$(ECO_METAL_BAD)/$$case "$$@" >$(ECO_METAL_BAD)/$$case.log 2>&1; then \
+	        echo "SELFTEST FAIL: the $$case case passed"; exit 1; fi; \
+	    grep -q -- "$$message" $(ECO_METAL_BAD)/$$case.log || { echo "SELFTEST FAIL: the $$case case lacks '$$message'"; exit 1; }; \
+	    test ! -f $(ECO_METAL_BAD)/$$case.odb || { echo "SELFTEST FAIL: the $$case case wrote a database"; exit 1; }; \
+	    echo "selftest: the $$case case failed as it should"; \
+	}; \
+	expect reach "ECO PATCH FAIL: shortfall of the spare plan: 4 gates .* beyond the reach of 1 um" \
+	    ECO_START=$(ECO_SYNTH_ROOT)/b0 ECO_NEW=$(ECO_SYNTH_ROOT)/b1 ECO_ODB=$(ECO_SYNTH_ROOT)/b0/6_final.odb ECO_SPARE_REACH=1; \
+	expect flops "ECO PATCH FAIL: shortfall of the spare plan: the patch needs 16 new registers" \
+	    ECO_START=$(ECO_SYNTH_ROOT)/base ECO_NEW=$(ECO_SYNTH_ROOT)/eco1 ECO_ODB=$(ECO_SYNTH_ROOT)/$(ECO_A0)/6_final.odb; \
+	echo "SELFTEST PASS"
+
 # REPEAT TEST
 # One ECO stage is built twice side by side from the same start, each copy in a work
 # folder of its own (one and two), and every file that the stage writes in its results
 # folder must come out equal byte for byte. REPEAT_STAGE is eco (A0's timing ECO on the flow's
-# final database), eco1 or eco2 (B0), and REPEAT_FROM the flow work folder that holds
+# final database), eco1, eco2 (B0) or b1, and REPEAT_FROM the flow work folder that holds
 # the start. Both copies run on REPEAT_CORES threads each, as make signoff runs the
 # stage.
 REPEAT_STAGE ?= eco1
@@ -211,18 +280,21 @@ REPEAT_CORES ?= $(ECO_LAYOUT_CORES)
 REPEAT_START_eco  = base/6_final.odb base/6_final.sdc base/6_final.spef
 REPEAT_START_eco1 = eco/6_final.odb eco/6_final.sdc eco/6_final.spef base/1_1_yosys_canonicalize.rtlil
 REPEAT_START_eco2 = eco1/6_final.odb eco1/6_final.sdc eco1/6_final.spef eco1/1_1_yosys_canonicalize.rtlil
+REPEAT_START_b1   = b0/6_final.odb b0/6_final.sdc b0/6_final.spef b0/1_1_yosys_canonicalize.rtlil
 REPEAT_TARGET_eco  = eco ECO_FROM=base ECO_VARIANT=eco
 REPEAT_TARGET_eco1 = eco-layout-eco1
 REPEAT_TARGET_eco2 = eco-layout-eco2
+REPEAT_TARGET_b1   = eco-layout-b1
 REPEAT_VARIANT_eco  = eco
 REPEAT_VARIANT_eco1 = eco1
 REPEAT_VARIANT_eco2 = b0
+REPEAT_VARIANT_b1   = b1
 REPEAT_RESULTS = flow/results/asap7/hmb_engine
 
 .PHONY: eco-repeat eco-repeat-selftest
 
 eco-repeat:
-	@test -n '$(REPEAT_TARGET_$(REPEAT_STAGE))' || { echo "eco-repeat: REPEAT_STAGE must be eco, eco1 or eco2"; exit 1; }
+	@test -n '$(REPEAT_TARGET_$(REPEAT_STAGE))' || { echo "eco-repeat: REPEAT_STAGE must be eco, eco1, eco2 or b1"; exit 1; }
 	@for file in $(REPEAT_START_$(REPEAT_STAGE)); do \
 	    test -f $(REPEAT_FROM)/results/asap7/hmb_engine/$$file || { echo "eco-repeat: no $(REPEAT_FROM)/results/asap7/hmb_engine/$$file"; exit 1; }; \
 	done

@@ -1,4 +1,5 @@
 import gzip
+import math
 import os
 import re
 import resource
@@ -618,9 +619,10 @@ INFINITE = float("inf")
 
 
 class Plan:
-    def __init__(self, database, start, new, netlist, words, prefix):
+    def __init__(self, database, start, new, netlist, words, prefix, metal=False):
         self.database, self.start, self.new, self.netlist = database, start, new, netlist
         self.prefix = prefix
+        self.metal = metal
         self.values = simulate(database, words)
         start_values = simulate(start, words)
         self.new_values = simulate(new, words)
@@ -942,11 +944,14 @@ class Plan:
                 shapes.append(("AND2x2_ASAP7_75t_L", new_value, (new_value | ~old_value) & MASK, "OR2x2_ASAP7_75t_L"))
             shapes.append(("XOR2x2_ASAP7_75t_L", new_value ^ old_value, new_value ^ old_value, None))
             for gate, low, high, pair_gate in shapes:
+                # From spares an OR2 takes a NOR2 and an inverter.
+                gate_cost = 2 if self.metal and gate.startswith("OR2") else 1
+                pair_cost = 2 if self.metal and pair_gate and pair_gate.startswith("OR2") else 1
                 inside = [(self.cost(graph, net, INFINITE), graph, net, value) for value, graph, net in terms
                           if not low & ~value and not value & ~high]
                 for cost, graph, net, _ in inside:
-                    if 1 + cost < best[0]:
-                        best = (1 + cost, (gate, [(graph, net)], None))
+                    if gate_cost + cost < best[0]:
+                        best = (gate_cost + cost, (gate, [(graph, net)], None))
                 if pair_gate is None:
                     continue
                 if pair_gate.startswith("AND"):
@@ -960,7 +965,8 @@ class Plan:
                         combined = first & second if pair_gate.startswith("AND") else first | second
                         if low & ~combined or combined & ~high:
                             continue
-                        cost = 2 + self.cost(graph, net, INFINITE) + self.cost(other, other_net, INFINITE)
+                        cost = gate_cost + pair_cost + self.cost(graph, net, INFINITE) \
+                            + self.cost(other, other_net, INFINITE)
                         if cost < best[0]:
                             best = (cost, (gate, [(graph, net), (other, other_net)], pair_gate))
         if best[1] is None:
@@ -1070,8 +1076,10 @@ def identifier(name):
     return "\\" + re.sub(r"\s", "_", name) + " "
 
 
-def write_aig(graph, inputs, work, side, libraries, yosys):
+def write_aig(graph, inputs, work, side, libraries, yosys, points=None):
     _, outputs, cells, assigns = cut(graph)
+    if points is not None:
+        outputs = {name: net for name, net in outputs.items() if name in points}
     nets = {net for _, pins in cells for net in pins.values() if net}
     nets |= {net for net, _ in assigns} | set(outputs.values())
     names = sorted(inputs) + [f"out:{name}" for name in sorted(outputs)]
@@ -1106,7 +1114,7 @@ def write_aig(graph, inputs, work, side, libraries, yosys):
     return ports
 
 
-def cec(gold, gate, work, libraries, yosys, seconds=3600):
+def cec(gold, gate, work, libraries, yosys, seconds=3600, points=None):
     # Returns the name of the first output that differs and the input pattern that
     # shows it, or None when ABC proves every output equal. An output named "" means
     # that ABC reached no verdict within the time given.
@@ -1118,8 +1126,12 @@ def cec(gold, gate, work, libraries, yosys, seconds=3600):
     if only:
         fail(f"{len(only)} points are in one netlist only, such as {only[0]}")
     inputs = gold_inputs | gate_inputs
-    gold_ports = write_aig(gold, inputs, work, "gold", libraries, yosys)
-    gate_ports = write_aig(gate, inputs, work, "gate", libraries, yosys)
+    if points is not None:
+        gold_outputs = {name: net for name, net in gold_outputs.items() if name in points}
+        if len(gold_outputs) != len(points):
+            fail(f"{len(points) - len(gold_outputs)} of the {len(points)} points to prove are not in the new netlist")
+    gold_ports = write_aig(gold, inputs, work, "gold", libraries, yosys, points)
+    gate_ports = write_aig(gate, inputs, work, "gate", libraries, yosys, points)
     if gold_ports != gate_ports:
         fail("the two AIGs order their ports differently")
     abc = str(Path(yosys).with_name("yosys-abc")) if Path(yosys).with_name("yosys-abc").is_file() else "yosys-abc"
@@ -1265,6 +1277,189 @@ def make_patch(plan, database, new, netlist, prefix):
     return flops, moves, rewires, flop_inputs
 
 
+# SPARE GATES
+# A metal-only patch (ECO_METAL = 1) adds no cell. Each gate of the patch becomes a free
+# spare of a kind that gives its function, with each spare input on one of the gate's
+# inputs or left on its tie net, or else a spare of the inverse function and a spare
+# inverter. A gate takes the nearest such spare to the cells on its nets. A spare is free
+# while its output is open and every input is on a tie-low net.
+def free_spares(database):
+    spares = {}
+    for cell, (master, pins) in database.cells.items():
+        if not cell.startswith("spare_") or database.kind(cell) != "comb":
+            continue
+        _, inputs, outputs, _ = database.library.model(master)
+        if len(outputs) != 1 or pins.get(outputs[0]) is not None:
+            continue
+        if all(leaf(database, pins.get(pin)) == ("const", 0) for pin in inputs):
+            spares[cell] = master
+    return spares
+
+
+def realizations(library, table, count, masters):
+    # Every way to give the function `table` of `count` inputs from one master. A choice
+    # names, for each input of the master, the gate input that drives it, or count for
+    # the tie net.
+    import itertools
+    found = []
+    for master in sorted(set(masters)):
+        _, inputs, outputs, functions = library.model(master)
+        spare_table = functions[outputs[0]][0][1]
+        for choice in itertools.product(range(count + 1), repeat=len(inputs)):
+            if set(range(count)) - set(choice):
+                continue
+            made = 0
+            for row in range(1 << count):
+                index = 0
+                for position, source in enumerate(choice):
+                    if source < count and (row >> source) & 1:
+                        index |= 1 << position
+                if (spare_table >> index) & 1:
+                    made |= 1 << row
+            if made == table:
+                found.append((master, choice))
+                break
+    return found
+
+
+def spare_kind(master):
+    return re.sub(r"x\w*_ASAP7_75t_\w+$", "", master)
+
+
+def map_to_spares(plan, database, block, reach, rewires, moves):
+    library = database.library
+    units = block.getDbUnitsPerMicron()
+    free = free_spares(database)
+    places = {cell: centre(block.findInst(cell)) for cell in free}
+    tie_of = {}
+    for cell in free:
+        pins = database.cells[cell][1]
+        tie_of[cell] = pins[library.model(database.cells[cell][0])[1][0]]
+    used = {}
+    lines = []
+    shortfall = []
+    renamed = {}
+
+    def loads_of(net):
+        points = [centre(block.findInst(cell)) for cell, _ in database.loads.get(net, [])
+                  if block.findInst(cell) is not None]
+        points += [centre(block.findInst(cell)) for cell, _, built in rewires if built == net]
+        for target, built, _ in moves:
+            if built == net:
+                points += [centre(block.findInst(cell)) for cell, _ in database.loads.get(target, [])]
+        return points
+
+    def driver_point(net):
+        source = database.driver.get(net)
+        if source and source[0] not in ("port", "const") and block.findInst(source[0]) is not None:
+            return [centre(block.findInst(source[0]))]
+        return []
+
+    def nearest(master, point):
+        choices = sorted((math.hypot(places[cell][0] - point[0], places[cell][1] - point[1]) / units, cell)
+                         for cell in free if free[cell] == master and cell not in used)
+        return choices[0] if choices else None
+
+    for name in sorted(plan.new_cells):
+        master, pins = plan.new_cells[name]
+        kind, inputs, outputs, functions = library.model(master)
+        if kind in ("zero", "one"):
+            inputs, outputs = [], list(pins)
+            table = 1 if kind == "one" else 0
+        elif kind == "comb" and len(outputs) == 1:
+            table = functions[outputs[0]][0][1]
+        else:
+            shortfall.append(f"{name} is a {master}, which no spare gives")
+            continue
+        output = pins[outputs[0]]
+        nets = [pins[pin] for pin in inputs]
+        points = [point for net in nets for point in driver_point(net)] + loads_of(output)
+        if not points:
+            points = [centre(block.findInst(next(iter(free))))] if free else [(0, 0)]
+        point = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        if kind == "zero":
+            # A constant zero is the tie net of the nearest free spare.
+            choice = min(((math.hypot(places[cell][0] - point[0], places[cell][1] - point[1]), cell)
+                          for cell in free), default=None)
+            if choice is None:
+                shortfall.append(f"{name} is a constant zero, and no spare tie net is left")
+                continue
+            renamed[output] = tie_of[choice[1]]
+            lines.append(f"{name} constant 0: tie net {tie_of[choice[1]]}")
+            continue
+        options = []
+        for spare_master, choice in realizations(library, table, len(nets), set(free.values())):
+            found = nearest(spare_master, point)
+            if found:
+                options.append((found[0], 1, [(found[1], spare_master, choice, output)]))
+        if not options:
+            inverse = table ^ ((1 << (1 << len(nets))) - 1)
+            inverters = [master for master in set(free.values()) if realizations(library, 0b01, 1, [master])]
+            for spare_master, choice in realizations(library, inverse, len(nets), set(free.values())):
+                found = nearest(spare_master, point)
+                if not found:
+                    continue
+                for inverter in sorted(inverters):
+                    used[found[1]] = True
+                    second = nearest(inverter, point)
+                    del used[found[1]]
+                    if second:
+                        options.append((max(found[0], second[0]), 2,
+                                        [(found[1], spare_master, choice, f"{name}_n"),
+                                         (second[1], inverter, (0,), output, f"{name}_n")]))
+        if not options:
+            kinds = sorted({spare_kind(master) for master in free.values()})
+            shortfall.append(f"{name} ({master}, truth table {table:#x} of {len(nets)} inputs) needs a gate kind "
+                             f"that no free spare has (free kinds: {' '.join(kinds) or 'none'})")
+            continue
+        distance, count, parts = min(options, key=lambda option: (option[1], option[0], option[2][0][0]))
+        if distance > reach:
+            shortfall.append(f"{name} ({master}) has its nearest usable spare {parts[0][0]} at {distance:.1f} um "
+                             f"from its pins, beyond the reach of {reach:.0f} um")
+            continue
+        for part in parts:
+            cell, spare_master, choice, part_output = part[:4]
+            sources = nets if len(part) == 4 else [part[4]]
+            spare_inputs = library.model(spare_master)[1]
+            connections = {}
+            for pin, source in zip(spare_inputs, choice):
+                if source < len(sources):
+                    connections[pin] = sources[source]
+            connections[library.model(spare_master)[2][0]] = part_output
+            used[cell] = (spare_master, connections)
+            distance = math.hypot(places[cell][0] - point[0], places[cell][1] - point[1]) / units
+            lines.append(f"{name} {master} -> {cell} ({spare_master}, {distance:.1f} um from its pins) "
+                         + " ".join(f"{pin}={net}" for pin, net in sorted(connections.items())))
+    if shortfall:
+        for message in shortfall:
+            print(f"eco_patch: shortfall: {message}", flush=True)
+        fail(f"shortfall of the spare plan: {len(shortfall)} gates of the patch cannot be made from free spares, "
+             f"such as {shortfall[0]}")
+    # Constant zeros take the tie net in place of their own.
+    for cell, (spare_master, connections) in used.items():
+        for pin, net in connections.items():
+            connections[pin] = renamed.get(net, net)
+    return used, lines, renamed
+
+
+def touched_points(graph, cells):
+    # Points reached forward from the outputs of the given cells through logic.
+    _, outputs, _, _ = cut(graph)
+    reached, pending = set(), []
+    for cell in cells:
+        for pin in graph.library.model(graph.cells[cell][0])[2]:
+            pending.append(graph.cells[cell][1].get(pin))
+    while pending:
+        net = pending.pop()
+        if net is None or net in reached:
+            continue
+        reached.add(net)
+        for cell, _ in graph.loads.get(net, []):
+            if graph.kind(cell) == "comb":
+                pending += [graph.cells[cell][1].get(pin) for pin in graph.library.model(graph.cells[cell][0])[2]]
+    return {name for name, net in outputs.items() if net in reached}
+
+
 def main():
     sys.setrecursionlimit(200000)
     database_file = setting("ECO_ODB")
@@ -1274,6 +1469,8 @@ def main():
     nets_file = setting("ECO_NETS")
     prefix = setting("ECO_PREFIX")
     limit = int(setting("ECO_CELL_LIMIT", "300"))
+    metal = setting("ECO_METAL", "0") == "1"
+    reach = float(setting("ECO_SPARE_REACH", "40"))
     work = Path(setting("ECO_WORK"))
     report_file = setting("ECO_REPORT", "")
     for path in (Path(database_file), start_folder / "1_1_yosys_canonicalize.rtlil",
@@ -1328,16 +1525,38 @@ def main():
     examples = []
     unproven = False
     for attempt in range(1, 6):
-        plan = Plan(database, start, new, netlist, Words(1, examples), prefix)
+        plan = Plan(database, start, new, netlist, Words(1, examples), prefix, metal)
         flops, moves, rewires, flop_inputs = make_patch(plan, database, new, netlist, prefix)
         added = len(plan.new_cells) + len(flops)
         note(f"{len(flops)} new registers, {len(plan.new_cells)} new gates, {len(moves)} nets moved to new logic, "
              f"{len(rewires)} sink pins rewired")
+        spares, spare_lines = {}, []
+        if metal:
+            if flops:
+                fail(f"shortfall of the spare plan: the patch needs {len(flops)} new registers, such as "
+                     f"{next(iter(flops))}, and no spare is a flop")
+            spares, spare_lines, renamed = map_to_spares(plan, database, block, reach, rewires, moves)
+            moves = [(target, renamed.get(built, built), name) for target, built, name in moves]
+            rewires = [(cell, pin, renamed.get(built, built)) for cell, pin, built in rewires]
+            for line in spare_lines:
+                note(f"spare: {line}")
+            note(f"metal-only: {len(plan.new_cells)} gates of the patch on {len(spares)} spares")
+            added = 0
         if added > limit:
             fail(f"the patch adds {added} cells, more than the limit of {limit}")
         patched = copy_graph(database)
-        for name, (master, pins) in plan.new_cells.items():
-            patched.add_cell(name, master, pins)
+        if metal:
+            for cell, (_, connections) in sorted(spares.items()):
+                outputs = patched.library.model(patched.cells[cell][0])[2]
+                for pin, net in sorted(connections.items()):
+                    if pin in outputs:
+                        patched.cells[cell][1][pin] = net
+                        patched.driver[net] = (cell, pin)
+                    else:
+                        reconnect(patched, cell, pin, net)
+        else:
+            for name, (master, pins) in plan.new_cells.items():
+                patched.add_cell(name, master, pins)
         for cell, (name, master, output) in flops.items():
             patched.add_cell(name, master, {"D": flop_inputs[cell], "QN": output})
         for target, built, _ in moves:
@@ -1345,8 +1564,15 @@ def main():
                 reconnect(patched, cell, pin, built)
         for cell, pin, built in rewires:
             reconnect(patched, cell, pin, built)
+        # A metal-only patch leaves every cone without a used spare as it was, so ABC
+        # proves the points whose cones hold one. The rest rest on sign-off's rtl check.
+        touched = touched_points(patched, set(spares)) if metal else None
+        if touched is not None:
+            note(f"metal-only: {len(touched)} points have a used spare in their cone")
+            if not touched:
+                fail("metal-only: no point has a used spare in its cone")
         output, example, points = cec(netlist, patched, work / f"cec_{attempt}", libraries,
-                                      setting("YOSYS_EXE", "yosys"), int(setting("ECO_PROOF_SECONDS", "300")))
+                                      setting("YOSYS_EXE", "yosys"), int(setting("ECO_PROOF_SECONDS", "300")), touched)
         if output is None:
             note(f"ABC proves the patched database equal to the new netlist at {points} points")
             break
@@ -1361,6 +1587,7 @@ def main():
         fail(f"the patch still differs from the new netlist after {attempt} attempts, at {output}")
     listing = [f"cell {name} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
                for name, (master, pins) in plan.new_cells.items()]
+    listing += [f"spare {line}" for line in spare_lines]
     listing += [f"flop {name} {master} D={flop_inputs[cell]} QN={output}" for cell, (name, master, output) in flops.items()]
     listing += [f"move {target} {built} {name}" for target, built, name in moves]
     listing += [f"rewire {cell} {pin} {built}" for cell, pin, built in rewires]
@@ -1377,11 +1604,19 @@ def main():
 
     old_nets = {net.getName(): net_pins(net) for net in block.getNets() if not net.isSpecial()}
     tcl(f"source {setting('PLATFORM_DIR')}/fastroute.tcl")
-    tcl("remove_fillers")
+    if not metal:
+        tcl("remove_fillers")
 
     # EDITS
     created = []
-    for name, (master_name, pins) in plan.new_cells.items():
+    # Spares are dont_touch, which odb enforces on every pin edit.
+    for cell, (_, connections) in sorted(spares.items()):
+        inst = block.findInst(cell)
+        inst.setDoNotTouch(False)
+        for pin, net in sorted(connections.items()):
+            connect(block, inst, pin, net)
+        inst.setDoNotTouch(True)
+    for name, (master_name, pins) in ([] if metal else plan.new_cells.items()):
         master = db.findMaster(master_name)
         if master is None:
             fail(f"no cell {master_name}")
@@ -1411,7 +1646,8 @@ def main():
         if old is not None:
             lost.add(old.getName())
         connect(block, inst, pin, built)
-    removed = sweep(block, sorted(lost))
+    # A metal-only patch leaves cells without loads where they are.
+    removed = [] if metal else sweep(block, sorted(lost))
     note(f"{len(created)} cells added, {len(removed)} cells without loads removed")
 
     # CHECK OF THE FUNCTION
@@ -1507,14 +1743,15 @@ def main():
     for inst in created:
         inst.setLocation(*places[inst.getName()])
         inst.setPlacementStatus("PLACED")
-    locked = []
-    for inst in block.getInsts():
-        if inst.getName() not in new_names and inst.getPlacementStatus() == "PLACED":
-            inst.setPlacementStatus("LOCKED")
-            locked.append(inst)
-    tcl("detailed_placement")
-    for inst in locked:
-        inst.setPlacementStatus("PLACED")
+    if not metal:
+        locked = []
+        for inst in block.getInsts():
+            if inst.getName() not in new_names and inst.getPlacementStatus() == "PLACED":
+                inst.setPlacementStatus("LOCKED")
+                locked.append(inst)
+        tcl("detailed_placement")
+        for inst in locked:
+            inst.setPlacementStatus("PLACED")
     tcl("check_placement -verbose")
     moved = sorted(inst.getName() for inst in block.getInsts()
                    if inst.getName() in old_places and inst.getName() not in new_names
@@ -1527,6 +1764,18 @@ def main():
     note(f"{len(created)} cells placed, at most {distance / units:.1f} um from their targets, {len(moved)} cells moved")
     if len(created) + len(moved) > limit:
         fail(f"{len(created)} cells added and {len(moved)} moved, more than the limit of {limit}")
+    if metal:
+        now = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
+               for inst in block.getInsts()}
+        changes = [f"added {name}" for name in sorted(set(now) - set(old_places))]
+        changes += [f"removed {name}" for name in sorted(set(old_places) - set(now))]
+        changes += [f"resized {name}" for name in sorted(set(now) & set(old_places))
+                    if now[name][0] != old_places[name][0]]
+        changes += [f"moved {name}" for name in sorted(set(now) & set(old_places))
+                    if now[name][1:] != old_places[name][1:]]
+        if changes:
+            fail(f"metal-only: {len(changes)} cells changed, such as {changes[0]}")
+        note(f"metal-only: every one of {len(now)} cells keeps its master, place and orientation")
 
     # CHANGED NETS
     changed = set()
@@ -1541,7 +1790,8 @@ def main():
         net = block.findNet(name)
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
-    tcl(f"filler_placement {{{setting('FILL_CELLS')}}}")
+    if not metal:
+        tcl(f"filler_placement {{{setting('FILL_CELLS')}}}")
     tcl("global_connect")
     tcl("check_placement")
     # Every net is routed globally, as in eco.tcl, since the incremental route stops
@@ -1577,6 +1827,9 @@ def main():
     if scan_links:
         lines.append(f"scan: {' -> '.join(scan_links)}")
     lines += [f"added {master}: {count}" for master, count in sorted(counts.items())]
+    if metal:
+        lines += ["", f"metal-only: {len(spares)} spares used, {len(plan.new_cells)} gates of the patch"]
+        lines += [f"spare: {line}" for line in spare_lines]
     lines += [f"removed: {name}" for name in removed]
     lines += [f"moved: {name}" for name in moved]
     text = "\n".join(lines) + "\n"
@@ -1585,7 +1838,10 @@ def main():
     peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024 / 1024
     note(f"wrote {placed}, peak memory {peak:.1f} GB")
     proof = "not proven by ABC within its time, left to sign-off's equiv check" if unproven else "proven equal by ABC"
-    print(f"ECO PATCH PASS: {len(created)} cells added, {len(moved)} moved, {len(removed)} removed, {proof}")
+    if metal and not unproven:
+        proof += f" at the {points} points whose cones hold a used spare"
+    used = f", {len(spares)} spares used" if metal else ""
+    print(f"ECO PATCH PASS: {len(created)} cells added, {len(moved)} moved, {len(removed)} removed{used}, {proof}")
 
 
 if __name__ == "__main__":

@@ -17,7 +17,7 @@ LAYOUT_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_BAD      = $(LAYOUT_OUT)/bad
 
 .PHONY: layout-checks check-clocks check-vt check-eco check-floorplan-final hold-census hold-census-bad
-.PHONY: check-clocks-bad check-vt-bad check-eco-bad check-floorplan-bad route-check-bad layout-checks-selftest
+.PHONY: check-clocks-bad check-vt-bad check-eco-bad check-eco-used-bad check-floorplan-bad route-check-bad layout-checks-selftest
 
 # Every check runs even when one before it fails.
 layout-checks:
@@ -87,10 +87,13 @@ check-vt:
 	$(LAYOUT_PYTHON) $(LAYOUT_SOURCE)/check_vt.py --odb $(LAYOUT_ODB) --report $(LAYOUT_OUT)/vt_report.txt
 
 # ECO SPARES
+# LAYOUT_SPARES lists the spares that the revision's metal-only ECO uses; every other
+# spare must still be free and tied.
+LAYOUT_SPARES ?=
 check-eco:
 	mkdir -p $(LAYOUT_OUT)
 	$(LAYOUT_PYTHON) $(LAYOUT_SOURCE)/check_eco.py --odb $(LAYOUT_ODB) --rtl $(LAYOUT_RTL) \
-	    --report $(LAYOUT_OUT)/eco_report.txt
+	    $(if $(LAYOUT_SPARES),--used $(LAYOUT_SPARES)) --report $(LAYOUT_OUT)/eco_report.txt
 
 # FLOORPLAN ON THE FINAL DATABASE
 check-floorplan-final:
@@ -118,6 +121,13 @@ check-eco-bad:
 	$(LAYOUT_FAULT) eco $(LAYOUT_ODB) $(LAYOUT_BAD)/eco.odb
 	$(LAYOUT_PYTHON) $(LAYOUT_SOURCE)/check_eco.py --odb $(LAYOUT_BAD)/eco.odb --rtl $(LAYOUT_RTL) \
 	    --report $(LAYOUT_BAD)/eco_report.txt
+
+# A spare that is free in the database, listed as used.
+check-eco-used-bad:
+	mkdir -p $(LAYOUT_BAD)
+	echo spare_u_arbiter_XOR2x1_0 >$(LAYOUT_BAD)/used_spares.txt
+	$(LAYOUT_PYTHON) $(LAYOUT_SOURCE)/check_eco.py --odb $(LAYOUT_ODB) --rtl $(LAYOUT_RTL) \
+	    --used $(LAYOUT_BAD)/used_spares.txt --report $(LAYOUT_BAD)/eco_used_report.txt
 
 # The outline fault narrows the core of the floorplan, the pin fault moves irq to the
 # south edge, and the order file has m_axi_awid[1] and m_axi_awid[2] swapped.
@@ -175,6 +185,7 @@ layout-checks-selftest:
 	}; \
 	expect check-vt-bad "VT FAIL: SLVT share"; \
 	expect check-eco-bad "is not dont_touch" "is not tied" "um from the centre" "spare .* wanted"; \
+	expect check-eco-used-bad "spare_u_arbiter_XOR2x1_0 is listed as used, but its output is open"; \
 	expect check-floorplan-bad "FLOORPLAN FAIL: utilization" "FLOORPLAN FAIL: aspect" \
 	    "FLOORPLAN FAIL: port irq is on neither" "FLOORPLAN FAIL: north pin 1 is m_axi_awid\[1\], the order file has m_axi_awid\[2\]"; \
 	expect check-clocks-bad "over the clock-path transition limit" "mean insertion delays of clk and clk_reg differ"; \

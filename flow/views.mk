@@ -5,9 +5,9 @@
 VIEWS_SOURCE   := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
 VIEWS_ROOT     := $(abspath $(VIEWS_SOURCE)/..)
 VIEWS_REVISION ?= a0
-# A0 is the layout of the timing ECO (flow variant eco), and B0 the variant that
-# ECO2 writes on ECO1's layout.
-VIEWS_VARIANT  ?= $(if $(filter b0,$(VIEWS_REVISION)),b0,eco)
+# A0 is the layout of the timing ECO (flow variant eco), B0 the variant that ECO2
+# writes on ECO1's layout, and B1 the metal-only ECO on B0's.
+VIEWS_VARIANT  ?= $(if $(filter b0 b1,$(VIEWS_REVISION)),$(VIEWS_REVISION),eco)
 VIEWS_RESULTS  ?= $(VIEWS_ROOT)/build/flow/results/asap7/hmb_engine/$(VIEWS_VARIANT)
 VIEWS_ODB      ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS      ?= $(VIEWS_RESULTS)/6_final.gds
