@@ -156,7 +156,7 @@ eco-layout-b1: ECO_FROM = b0
 eco-layout-b1: ECO_START_SYNTH = $(ECO_WORK)/results/asap7/hmb_engine/b0
 eco-layout-b1: ECO_VARIANT = b1
 
-.PHONY: eco-layout-b1 eco-masks
+.PHONY: eco-layout-b1 eco-masks eco-masks-selftest
 eco-layout-b1: eco-src-b1
 	@test -n '$(FLOW_DONT_USE)' || { echo "$@: FLOW_DONT_USE is empty, include flow/flow.mk"; exit 1; }
 	@for file in $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_START_SYNTH)/1_1_yosys_canonicalize.rtlil; do \
@@ -182,6 +182,18 @@ eco-masks:
 	mkdir -p $(ECO_REPORTS)
 	$(ECO_PYTHON) $(ECO_SOURCE)/eco_masks.py --before $(ECO_INPUT)/6_final.odb --after $(ECO_RESULTS)/6_final.odb \
 	    --report $(ECO_REPORTS)/6_eco_masks.rpt
+
+# The mask report on a copy of the final database with one fill cell moved must fail.
+eco-masks-selftest:
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-masks-selftest: no $(ECO_RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(ECO_RESULTS)/masks_selftest
+	$(ECO_PYTHON) $(ECO_SOURCE)/faulty_layout.py base $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/masks_selftest/moved.odb
+	if $(ECO_PYTHON) $(ECO_SOURCE)/eco_masks.py --before $(ECO_INPUT)/6_final.odb \
+	    --after $(ECO_RESULTS)/masks_selftest/moved.odb --report $(ECO_RESULTS)/masks_selftest/masks.rpt \
+	    >$(ECO_RESULTS)/masks_selftest/masks.log 2>&1; then echo "SELFTEST FAIL: the moved fill cell passed"; exit 1; fi
+	grep -q "ECO MASKS FAIL: 1 cells differ" $(ECO_RESULTS)/masks_selftest/masks.log \
+	    || { echo "SELFTEST FAIL: the moved fill cell lacks its message"; exit 1; }
+	@echo "SELFTEST PASS"
 
 # The edit alone, on a variant that is already synthesized.
 ECO_PREFIX  ?= $(ECO_VARIANT)

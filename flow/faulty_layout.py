@@ -61,6 +61,18 @@ def fault_eco(block):
           f"{moved.getName()} moved 60 um, {name} removed")
 
 
+# One fill cell shifted by one site: a change of the base layers.
+def fault_base(block):
+    fillers = sorted((inst for inst in block.getInsts() if inst.getMaster().isFiller()),
+                     key=lambda inst: inst.getName())
+    if not fillers:
+        sys.exit("faulty_layout: no fill cell to move")
+    filler = fillers[0]
+    x, y = filler.getLocation()
+    filler.setLocation(x + block.getRows()[0].getSite().getWidth(), y)
+    print(f"base: {filler.getName()} moved by one site")
+
+
 # Every buffer of the clk_reg tree becomes the weakest RVT buffer, so its insertion
 # delay rises well above that of clk. The nets stay as they were, so the good
 # database's parasitics still apply.
@@ -83,7 +95,7 @@ def fault_clock(block, database):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["outline", "pins", "vt", "eco", "clock"])
+    parser.add_argument("fault", choices=["outline", "pins", "vt", "eco", "clock", "base"])
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -101,6 +113,8 @@ def main():
         fault_vt(block, database)
     elif args.fault == "eco":
         fault_eco(block)
+    elif args.fault == "base":
+        fault_base(block)
     else:
         fault_clock(block, database)
     odb.write_db(database, args.target)
