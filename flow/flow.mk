@@ -40,6 +40,21 @@ place-report: place
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/congestion.tcl \
 	    RUN_LOG_NAME_STEM=3_congestion OR_ARGS=-gui
 
+# LAYOUT PICTURE
+# A PNG of a final GDS without the M8 and M9 straps, with the fill cells left out and
+# the macros drawn from the DEF, and the instances that LAYOUT_MARK names (glob
+# patterns such as spare_*) marked in yellow.
+LAYOUT_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+LAYOUT_DEF     ?= $(dir $(LAYOUT_GDS))6_final.def
+LAYOUT_MARK    ?=
+LAYOUT_PICTURE ?= $(FLOW_ROOT)/build/layout.png
+
+.PHONY: layout-picture
+
+layout-picture:
+	$(PYTHON_EXE) $(FLOW_SOURCE)/layout_picture.py --gds $(LAYOUT_GDS) --def $(LAYOUT_DEF) --output $(LAYOUT_PICTURE) \
+	    $(if $(strip $(LAYOUT_MARK)),--mark $(foreach pattern,$(LAYOUT_MARK),'$(pattern)'))
+
 # CI THROUGH GLOBAL PLACEMENT
 # report_metrics only writes reports that CI does not read, and the databases are
 # the same without it.

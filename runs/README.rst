@@ -130,6 +130,13 @@ The records are:
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416
 pixels with ImageMagick's ``convert -resize 639x416 -colors 256``).
+``layout_r23_b0_nostraps.png`` is the same layout drawn by ``make
+layout-picture`` (``flow/layout_picture.py``) from B0's final GDS and DEF in
+R23, without the M8 and M9 straps and their vias and without fill, decap and
+tap cells, so that the placed cells (SLVT lighter), the 14 macros and their
+channels show. The 64 spare gates (``LAYOUT_MARK='spare_*x*_[0-9]*'``) are
+marked in yellow: 32 by the register block at the west edge and 32 by the
+arbiter near the centre of the north half.
 ``layout.png`` is the final layout of R19 after the ECO stage and
 ``congestion_r19.png`` the routing density of R19's flow, both from the
 flow's final report.
