@@ -136,7 +136,7 @@ R23, without the M8 and M9 straps and their vias and without fill, decap and
 tap cells, so that the placed cells (SLVT lighter), the 14 macros and their
 channels show. The 64 spare gates (``LAYOUT_MARK='spare_*x*_[0-9]*'``) are
 marked in yellow: 32 by the register block at the west edge and 32 by the
-arbiter near the centre of the north half.
+arbiter, north-west of the integrity macros.
 ``layout.png`` is the final layout of R19 after the ECO stage and
 ``congestion_r19.png`` the routing density of R19's flow, both from the
 flow's final report.
