@@ -67,13 +67,29 @@ endef
 # its name in front and kept in build/signoff-logs/STEP.log.
 # Every ECO stage runs on ECO_LAYOUT_CORES threads whatever FLOW_CORES is, so that it
 # gives the same database as its repeat test (runs/15_eco_repeat.rst).
+# The ECO stages' syntheses read only their patched sources, so they run one after the
+# other beside the flow, whose steps up to detailed routing leave most cores idle.
 SIGNOFF_REVISIONS ?= a0 eco1 b0
 ECO_LAYOUT_CORES  ?= 7
 SIGNOFF_LOGS       = $(CURDIR)/build/signoff-logs
+SIGNOFF_SYNTH      = $(CURDIR)/build/eco/synth-logs
 signoff:
 	@for rev in $(SIGNOFF_REVISIONS); do case $$rev in a0|eco1|b0) ;; \
 	    *) echo "signoff: unknown revision $$rev"; exit 1;; esac; done
-	$(MAKE) final
+	want() { case " $(SIGNOFF_REVISIONS) " in *" $$1 "*) return 0;; esac; return 1; }; \
+	steps=""; \
+	if want eco1 || want b0; then steps="eco1"; fi; \
+	if want b0; then steps="$$steps eco2"; fi; \
+	mkdir -p $(SIGNOFF_SYNTH); rm -f $(SIGNOFF_SYNTH)/*.log $(SIGNOFF_SYNTH)/rc; \
+	{ status=0; for step in $$steps; do \
+	      $(MAKE) --no-print-directory eco-synth-$$step ECO_CORES=$(ECO_LAYOUT_CORES) \
+	          >$(SIGNOFF_SYNTH)/$$step.log 2>&1 || { status=1; tail -20 $(SIGNOFF_SYNTH)/$$step.log; break; }; \
+	  done; echo $$status >$(SIGNOFF_SYNTH)/rc; } & \
+	status=0; \
+	$(MAKE) final || status=1; \
+	wait; \
+	test "$$(cat $(SIGNOFF_SYNTH)/rc 2>/dev/null)" = 0 || { echo "signoff: ECO synthesis failed, see $(SIGNOFF_SYNTH)"; status=1; }; \
+	exit $$status
 	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco ECO_CORES=$(ECO_LAYOUT_CORES)
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	want() { case " $(SIGNOFF_REVISIONS) " in *" $$1 "*) return 0;; esac; return 1; }; \
@@ -84,9 +100,9 @@ signoff:
 	    test "$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null)" = 0; }; \
 	if want a0; then step signoff-a0 signoff-a0 & fi; \
 	if want eco1 || want b0; then \
-	    { step eco-layout-eco1 eco-layout-eco1 ECO_CORES=$(ECO_LAYOUT_CORES) && { \
+	    { step eco-layout-eco1 eco-layout-eco1 ECO_CORES=$(ECO_LAYOUT_CORES) ECO_SYNTHESIZED=1 && { \
 	        if want eco1; then step signoff-eco1 signoff-eco1 & fi; \
-	        if want b0; then step eco-layout-eco2 eco-layout-eco2 ECO_CORES=$(ECO_LAYOUT_CORES) && \
+	        if want b0; then step eco-layout-eco2 eco-layout-eco2 ECO_CORES=$(ECO_LAYOUT_CORES) ECO_SYNTHESIZED=1 && \
 	            step signoff-b0 signoff-b0; fi; \
 	        wait; }; } & \
 	fi; \

@@ -33,9 +33,8 @@ eco:
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_SDC=$(ECO_INPUT)/6_final.sdc ECO_SPEF=$(ECO_SPEF) \
 	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED)
-	$(eco_route)
-	$(ECO_ORFS) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(eco_route_only)
+	$(eco_finish)
 
 # ROUTING OF THE CHANGED NETS
 # eco.tcl leaves the changed nets unrouted in 6_eco_placed.odb and lists them in
@@ -49,7 +48,7 @@ ECO_ROUTED   = $(ECO_RESULTS)/6_eco_routed.odb
 ECO_REROUTED = $(ECO_RESULTS)/6_eco_rerouted.txt
 ECO_CHECK    = $(ECO_PYTHON) $(ECO_SOURCE)/eco_route_check.py --before $(ECO_INPUT)/6_final.odb --nets $(ECO_REROUTED)
 
-define eco_route
+define eco_route_only
 rm -rf $(ECO_ROUTED) $(ECO_REROUTED) $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_route
 mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 $(ECO_PYTHON) $(ECO_SOURCE)/eco_route.py --placed $(ECO_PLACED) --nets $(ECO_NETS) --output $(ECO_ROUTED) \
@@ -58,9 +57,35 @@ $(ECO_PYTHON) $(ECO_SOURCE)/eco_route.py --placed $(ECO_PLACED) --nets $(ECO_NET
     $(if $(DETAILED_ROUTE_END_ITERATION),--end-iteration $(DETAILED_ROUTE_END_ITERATION)) \
     >$(ECO_LOGS)/6_eco_route.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_route.log; exit 1; }
 grep "^eco_route:" $(ECO_LOGS)/6_eco_route.log
-$(ECO_CHECK) --after $(ECO_ROUTED) --drc $(ECO_REPORTS)/6_eco_drc.rpt \
-    --antennas $(ECO_REPORTS)/6_eco_antennas.log --report $(ECO_REPORTS)/6_eco_route_check.rpt
+endef
+
+ECO_CHECK_ROUTED = $(ECO_CHECK) --after $(ECO_ROUTED) --drc $(ECO_REPORTS)/6_eco_drc.rpt \
+                   --antennas $(ECO_REPORTS)/6_eco_antennas.log --report $(ECO_REPORTS)/6_eco_route_check.rpt
+
+define eco_route
+$(eco_route_only)
+$(ECO_CHECK_ROUTED)
 cp $(ECO_ROUTED) $(ECO_RESULTS)/6_1_fill.odb
+endef
+
+# REPORTS AND GDS
+# The route check only reads the routed database, so it runs beside the stock report
+# and GDS steps, which read a copy. When it fails, the stage fails after them and the
+# copy and every 6_final file are removed, so that no later stage starts from them.
+ECO_CHECK_RC = $(ECO_RESULTS)/6_eco_route_check.rc
+
+define eco_finish
+cp $(ECO_ROUTED) $(ECO_RESULTS)/6_1_fill.odb
+rm -f $(ECO_CHECK_RC); \
+{ $(ECO_CHECK_ROUTED) >$(ECO_LOGS)/6_eco_route_check.log 2>&1; echo $$? >$(ECO_CHECK_RC); } & \
+status=0; \
+$(ECO_ORFS) do-6_report do-gds || status=1; \
+wait; \
+cat $(ECO_LOGS)/6_eco_route_check.log; \
+test "$$(cat $(ECO_CHECK_RC) 2>/dev/null)" = 0 || { echo "route check failed"; \
+    rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*; status=1; }; \
+exit $$status
+cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 endef
 
 # The routing and its checks again, on the database that eco.tcl left.
@@ -110,28 +135,39 @@ ECO_LAYOUT_STEPS = eco1 eco2
 ECO_A0 ?= eco
 eco-layout-eco1: ECO_FROM = $(ECO_A0)
 eco-layout-eco1: ECO_START_SYNTH = $(ECO_WORK)/results/asap7/hmb_engine/base
-eco-layout-eco1: ECO_VARIANT = eco1
+eco-layout-eco1 eco-synth-eco1: ECO_VARIANT = eco1
 eco-layout-eco2: ECO_FROM = eco1
 eco-layout-eco2: ECO_START_SYNTH = $(ECO_WORK)/results/asap7/hmb_engine/eco1
-eco-layout-eco2: ECO_VARIANT = b0
+eco-layout-eco2 eco-synth-eco2: ECO_VARIANT = b0
 
 ECO_PATCH_LIMIT ?= 300
 ECO_START_SYNTH ?= $(ECO_INPUT)
 ECO_PATCH = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch.py ECO_START=$(ECO_START_SYNTH) ECO_NEW=$(ECO_RESULTS) \
             ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_CELL_LIMIT=$(ECO_PATCH_LIMIT)
 
-.PHONY: $(ECO_LAYOUT_STEPS:%=eco-layout-%) eco-patch eco-patch-selftest
+.PHONY: $(ECO_LAYOUT_STEPS:%=eco-layout-%) $(ECO_LAYOUT_STEPS:%=eco-synth-%) eco-patch eco-patch-selftest
 
-$(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
+# The synthesis reads only the patched sources, so make signoff runs it beside the
+# flow and then passes ECO_SYNTHESIZED=1, which keeps the layout step from cleaning
+# the variant and synthesizing it again.
+ECO_SYNTHESIZED ?= 0
+
+$(ECO_LAYOUT_STEPS:%=eco-synth-%): eco-synth-%: eco-src-%
 	@test -n '$(FLOW_DONT_USE)' || { echo "$@: FLOW_DONT_USE is empty, include flow/flow.mk"; exit 1; }
-	@for file in $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_INPUT)/6_final.spef \
-	    $(ECO_START_SYNTH)/1_1_yosys_canonicalize.rtlil; do \
-	    test -f $$file || { echo "$@: no $$file"; exit 1; }; \
-	done
 	rm -rf $(ECO_RESULTS)
 	files=$$(python3 -c "import json; print(' '.join('$(abspath $(ECO_SIM_BUILD))/$*/src/' + name \
 	    for name in json.load(open('$(ECO_SIM_BUILD)/$*/src/design.json'))['files']))") && \
 	    $(ECO_ORFS) synth VERILOG_FILES="$$files"
+
+$(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: $(if $(filter 1,$(ECO_SYNTHESIZED)),eco-src-%,eco-synth-%)
+	@test -n '$(FLOW_DONT_USE)' || { echo "$@: FLOW_DONT_USE is empty, include flow/flow.mk"; exit 1; }
+	@for file in $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_INPUT)/6_final.spef \
+	    $(ECO_START_SYNTH)/1_1_yosys_canonicalize.rtlil $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	    $(ECO_RESULTS)/1_2_yosys.v; do \
+	    test -f $$file || { echo "$@: no $$file"; exit 1; }; \
+	done
+	find $(ECO_RESULTS) -mindepth 1 -maxdepth 1 ! -name '1_*' ! -name clock_period.txt ! -name mem.json \
+	    -exec rm -rf {} +
 	$(MAKE) --no-print-directory eco-patch ECO_FROM=$(ECO_FROM) ECO_VARIANT=$(ECO_VARIANT) ECO_PREFIX=$* \
 	    ECO_START_SYNTH=$(ECO_START_SYNTH)
 	rm -f $(ECO_RESULTS)/6_1_fill.sdc $(ECO_PLACED) $(ECO_NETS)
@@ -141,9 +177,8 @@ $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: eco-src-%
 	    ECO_ODB=$(ECO_PATCHED) ECO_SDC=$(ECO_INPUT)/6_final.sdc ECO_SPEF=$(ECO_PATCHED_SPEF) \
 	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED) ECO_FUNCTIONAL=1 \
 	    ECO_ESTIMATE_NETS=$(ECO_RESULTS)/6_eco_patched_nets.txt
-	$(eco_route)
-	$(ECO_ORFS) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(eco_route_only)
+	$(eco_finish)
 
 # The edit alone, on a variant that is already synthesized.
 ECO_PREFIX  ?= $(ECO_VARIANT)
