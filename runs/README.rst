@@ -126,6 +126,10 @@ The records are:
 * Sign-off, run R23 (R23, the run of record of release 1.0.1, and its
   release runs), with report lines in ``16_signoff_excerpt.txt`` and the
   release runs' logs in ``16_release_excerpt.txt``.
+* Run time of make signoff (R23): where the 5 h 13 min went, and the cuts
+  toward four revisions in 5 h.
+* Hold buffers of B0 by cause (R23), with report lines in
+  ``17_hold_census_excerpt.txt``.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416
