@@ -166,7 +166,7 @@ and no ECO step reads that file. The dry runs show the new order:
    cp .../eco1/6_eco_routed.odb .../eco1/6_1_fill.odb
    rm -f .../eco1/6_eco_route_check.rc; { echo openroad ... eco_route_check.py ...
 
-The syntheses add one Yosys process beside the flow's first 15 min, and a
+The syntheses add one Yosys process beside the flow's first 6 min, and a
 route check adds one thread beside a final report at 1.6, so the machine
 stays within its 15 cores except where a sign-off run on 8 slots sits beside
 a layout on 7. The sign-off steps beside the layouts stay off the critical
