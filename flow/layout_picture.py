@@ -16,7 +16,7 @@ parser.add_argument("--output", required=True)
 parser.add_argument("--mark", nargs="*", default=[], help="instance names or glob patterns")
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--show", nargs="*", default=[], help="routing layers drawn over the cells, such as M4")
-parser.add_argument("--hide", nargs="*", default=["V7", "M8", "V8", "M9", "V9"])
+parser.add_argument("--hide", nargs="*", default=["V7", "M8", "V8", "M9", "V9"], help="layers never drawn")
 parser.add_argument("--drop", nargs="*", default=["FILLER*", "DECAP*", "TAPCELL*"], help="cells left out")
 parser.add_argument("--layers", default=str(platform / "KLayout/asap7.lyp"))
 args = parser.parse_args()
@@ -66,11 +66,15 @@ for lef in platform.glob("lef/*.lef"):
 macros = []
 marks = []
 units = 1000
+die = None
 inside = False
 with open(args.def_file) as definition:
     for line in definition:
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = int(line.split()[3])
+        elif line.startswith("DIEAREA"):
+            corners = [int(value) / units for value in re.findall(r"-?\d+", line)]
+            die = db.DBox(corners[0], corners[1], corners[2], corners[3])
         elif line.startswith("COMPONENTS"):
             inside = True
         elif line.startswith("END COMPONENTS"):
@@ -90,6 +94,8 @@ with open(args.def_file) as definition:
                 width, height = height, width
             box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
             (marks if wanted else macros).append(box)
+if die is None:
+    fail(f"no DIEAREA in {args.def_file}")
 if args.mark and not marks:
     fail(f"no instance of {args.def_file} matches {' '.join(args.mark)}")
 
@@ -151,7 +157,6 @@ add_layer(1000, 0xffff00, 0xffff00, 0, 2)
 view.max_hier()
 
 # PICTURE
-die = db.DBox(top.dbbox())
 height = round(args.width * die.height() / die.width())
 view.save_image_with_options(args.output, args.width, height, 0, 0, 0, die, False)
 print(f"layout_picture: {args.output}, {args.width} x {height} px, {len(macros)} macros, {dropped} fill cells "
