@@ -5,7 +5,8 @@ R23's ``make signoff FLOW_CORES=11`` took 5 h 12 min 35 s on the machine of
 15 cores, from 01:25:27 to 06:38:02. B1 will add a metal-only stage and its
 sign-off to the same make, and all four revisions should fit in 5 h. We read
 R23's logs to find where the time goes. Nothing was run again for this
-record except one synthesis of ECO1 and dry runs of the make.
+record except one synthesis of ECO1, the ``rtl`` check of B0 alone and dry
+runs of the make.
 
 Start and end times come from the file times of each step's log and
 results, the wall and CPU figures from the ``Elapsed time`` line that ORFS
@@ -104,6 +105,12 @@ Inside the steps:
   1,551 s (ECO1) and 1,652 s (B0), and ``rtl`` ends 400, 666 and 204 s
   later, so the run lasts as long as ``rtl`` does. B0's run alone took
   30:57 and A0's, beside a layout on 7 threads, 31:52.
+* ``rtl`` alone is much shorter. ``signoff run signoff/hmb_engine_eco2.toml
+  --only rtl -j 3`` on R23's B0 layout, with nothing else of ours running,
+  passed in 726 s on one thread (12:13 wall, 100% of one CPU), with the
+  same items, notes and ``points.txt`` as in R23. In R23's full run its
+  optimised read ran at 1,487 s, against 389 s alone, so ``rtl`` spent
+  about 18 min waiting behind the other checks.
 * A0's and ECO1's sign-off steps finished 9:40 and 7:24 before the layout
   beside them, so they are not on the critical path.
 
@@ -141,6 +148,8 @@ AIGs of gold and gate, and the two generic netlists,   about 0:30 a     proposed
 written side by side in ``eco_patch.py``               stage
 layout checks of the last revision beside its          about 1:00       proposed
 ``signoff run``, once the run's SPEF is written
+more job slots (``-j 12``) for the last revision's     up to 10:00,     proposed
+``signoff run``, which runs alone                      not measured
 =====================================================  ===============  ================
 
 The two cuts in the Makefile take about 16 min off a make with B1, since
@@ -209,9 +218,10 @@ Not measured
 
 * The CPU load of the ECO steps that ORFS runs with ``run`` (``eco.tcl``,
   ``eco_patch.py``) and of the route check, which print no CPU time.
-* How much of a sign-off run's ``rtl`` check is waiting for a job slot, and
-  whether ``-j 12`` would shorten the last sign-off run. ``rtl`` alone was
-  not run.
+* Whether ``-j 12`` shortens the last sign-off run. The run would end no
+  earlier than ``rtl`` alone (12 min) or the end of ``drc`` and
+  ``mutants`` (about 27 min at ``-j 8``), and more load slows ``rtl``'s last
+  ABC call, which once ran past its time-out (patience = 3 now covers it).
 * B1's layout and sign-off steps, which do not exist yet.
 * No ``make signoff`` was run with the new order. The gains are R23's
   figures.
