@@ -106,8 +106,8 @@ Inside the steps:
   later, so the run lasts as long as ``rtl`` does. B0's run alone took
   30:57 and A0's, beside a layout on 7 threads, 31:52.
 * ``rtl`` alone is much shorter. ``signoff run signoff/hmb_engine_eco2.toml
-  --only rtl -j 3`` on R23's B0 layout, with nothing else of ours running,
-  passed in 726 s on one thread (12:13 wall, 100% of one CPU), with the
+  --only rtl -j 3`` on R23's B0 layout, on this machine with other work at a
+  load of about 4, passed in 726 s on one thread (12:13 wall, 100% of one CPU), with the
   same items, notes and ``points.txt`` as in R23. In R23's full run its
   optimised read ran at 1,487 s, against 389 s alone, so ``rtl`` spent
   about 18 min waiting behind the other checks.
