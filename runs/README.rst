@@ -126,10 +126,21 @@ The records are:
 * Sign-off, run R23 (R23, the run of record of release 1.0.1, and its
   release runs), with report lines in ``16_signoff_excerpt.txt`` and the
   release runs' logs in ``16_release_excerpt.txt``.
+* Run time of make signoff (R23): where the 5 h 13 min went, and the cuts
+  toward four revisions in 5 h.
+* Hold buffers of B0 by cause (R23), with report lines in
+  ``17_hold_census_excerpt.txt``.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416
 pixels with ImageMagick's ``convert -resize 639x416 -colors 256``).
+``layout_r23_b0_nostraps.png`` is the same layout drawn by ``make
+layout-picture`` (``flow/layout_picture.py``) from B0's final GDS and DEF in
+R23, without the M8 and M9 straps and their vias and without fill, decap and
+tap cells, so that the placed cells (SLVT lighter), the 14 macros and their
+channels show. The 64 spare gates (``LAYOUT_MARK='spare_*x*_[0-9]*'``) are
+marked in yellow: 32 by the register block at the west edge and 32 by the
+arbiter, north-west of the integrity macros.
 ``layout.png`` is the final layout of R19 after the ECO stage and
 ``congestion_r19.png`` the routing density of R19's flow, both from the
 flow's final report.
