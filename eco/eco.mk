@@ -30,6 +30,25 @@ eco-src-eco1 eco-src-eco2 eco-src-b1: eco-src-%:
 eco-sim-eco1 eco-sim-eco2 eco-sim-b1: eco-sim-%: eco-src-%
 	$(MAKE) -C $(ECO_SIM_BUILD)/$*/src -f tb/tb.mk sim-all TB_EXTRA=$(ECO_MONITOR)
 
+# The B1 bench with the B0 counter, which restarts at zero and so waits for eight losses. The
+# target succeeds only when the arbiter monitor stops the run.
+B1_MONITOR_DIR = $(ECO_CHECK_BUILD)/b1-bad
+
+.PHONY: eco-monitor-b1-bad
+eco-monitor-b1-bad: eco-src-b1
+	rm -rf $(B1_MONITOR_DIR)
+	mkdir -p $(B1_MONITOR_DIR)
+	cp -r $(ECO_SIM_BUILD)/b1/src $(B1_MONITOR_DIR)/src
+	python3 eco/formal/replace_once.py $(B1_MONITOR_DIR)/src/rtl/hmb_arbiter.sv $(B1_MONITOR_DIR)/src/rtl/hmb_arbiter.sv \
+	    --replace "loss_count[p]  <= 3'd4;" "loss_count[p]  <= 3'd0;"
+	timeout 900 $(MAKE) -C $(B1_MONITOR_DIR)/src -f tb/tb.mk sim TEST=latency ARGS=+eco TB_EXTRA=tb/hmb_arbiter_monitor.sv \
+	    > $(B1_MONITOR_DIR)/sim.log 2>&1; \
+	    grep "BENCH" $(B1_MONITOR_DIR)/sim.log; \
+	    grep -q "^BENCH FAIL \(arbiter granted\|port [0-3] has seen\)" $(B1_MONITOR_DIR)/sim.log \
+	    && ! grep -q "^BENCH PASS" $(B1_MONITOR_DIR)/sim.log \
+	    && echo "MONITOR PASS: $@ fails as it must" \
+	    || (echo "MONITOR FAIL: the arbiter monitor did not stop the run, see $(B1_MONITOR_DIR)/sim.log"; exit 1)
+
 # B0 PROOF AND REGISTER TESTBENCH
 # Both read the patched copies that eco-src writes, never the A0 sources. The -bad targets make
 # the same check on a copy with one change and succeed only when it fails there. An error or a
@@ -38,7 +57,7 @@ ECO_CHECK_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ECO_CHECK_ROOT   := $(abspath $(ECO_CHECK_SOURCE)/..)
 ECO_CHECK_BUILD   = $(abspath $(ECO_SIM_BUILD))
 
-.PHONY: eco-proof-eco1 eco-proof-eco1-bad eco-regs-eco2 eco-regs-eco2-bad
+.PHONY: eco-proof-eco1 eco-proof-eco1-bad eco-proof-b1 eco-proof-b1-bad eco-regs-eco2 eco-regs-eco2-bad
 
 # The starvation cap against a reference count, A0 in lockstep up to the first pending win, and
 # the bound of ten client grants to other ports. The A0 arbiter is renamed from the A0 sources.
@@ -78,6 +97,49 @@ eco-proof-eco1 eco-proof-eco1-bad: eco-src-eco1
 	        test $$status -eq 2 && grep -q "DONE (FAIL, rc=2)" $(ECO1_PROOF_DIR)/cover.log \
 	        && grep -q "unreached cover statement" $(ECO1_PROOF_DIR)/cover.log \
 	        || (echo "PROOF FAIL: $@ did not end with an unreached cover, see $(ECO1_PROOF_DIR)/cover.log"; exit 1); \
+	    fi
+	@echo "PROOF PASS: $@"
+
+# B1: the cap at four losses against a reference count, B0 in lockstep up to the first pending
+# win, and the bound of six client grants to other ports. The B0 arbiter is renamed from B0's
+# patched copy. The bad copy sets the pending win at the third loss, which also leaves the cover
+# of three losses without a forced grant unreached.
+B1_PROOF_DIR     = $(ECO_CHECK_BUILD)/b1/proof/$@
+B1_ARBITER       = $(ECO_CHECK_BUILD)/b1/src/rtl/hmb_arbiter.sv
+B1_B0_ARBITER    = $(ECO_CHECK_BUILD)/eco2/src/rtl/hmb_arbiter.sv
+eco-proof-b1:     B1_CHANGE =
+eco-proof-b1-bad: B1_CHANGE = --replace "if (&loss_count[p])" "if (loss_count[p] == 3'd6)"
+
+eco-proof-b1 eco-proof-b1-bad: eco-src-b1 eco-src-eco2
+	test -f $(B1_ARBITER) || (echo "PROOF FAIL: no patched arbiter at $(B1_ARBITER)"; exit 1)
+	test -f $(B1_B0_ARBITER) || (echo "PROOF FAIL: no B0 arbiter at $(B1_B0_ARBITER)"; exit 1)
+	rm -rf $(B1_PROOF_DIR)
+	mkdir -p $(B1_PROOF_DIR)
+	cp $(ECO_CHECK_SOURCE)/formal/b1.sby $(B1_PROOF_DIR)/
+	python3 $(ECO_CHECK_SOURCE)/formal/replace_once.py $(B1_B0_ARBITER) $(B1_PROOF_DIR)/arbiter_b0.sv \
+	    --replace "module hmb_arbiter (" "module hmb_arbiter_b0 ("
+	python3 $(ECO_CHECK_ROOT)/verif/formal/insert_check.py $(B1_ARBITER) $(ECO_CHECK_SOURCE)/formal/b1_check.svh \
+	    $(B1_PROOF_DIR)/arbiter.sv $(B1_CHANGE)
+	cd $(B1_PROOF_DIR) && timeout 900 sby -f b1.sby prove > prove.log 2>&1; \
+	    status=$$?; grep "summary\|DONE" $(B1_PROOF_DIR)/prove.log; \
+	    if [ $@ = eco-proof-b1 ]; then \
+	        test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" $(B1_PROOF_DIR)/prove.log \
+	        || (echo "PROOF FAIL: $@ is not proven, see $(B1_PROOF_DIR)/prove.log"; exit 1); \
+	    else \
+	        test $$status -eq 2 && grep -q "DONE (FAIL, rc=2)" $(B1_PROOF_DIR)/prove.log \
+	        && grep -q "failed assertion" $(B1_PROOF_DIR)/prove.log \
+	        || (echo "PROOF FAIL: $@ found no counterexample, see $(B1_PROOF_DIR)/prove.log"; exit 1); \
+	    fi
+	cd $(B1_PROOF_DIR) && timeout 900 sby -f b1.sby cover > cover.log 2>&1; \
+	    status=$$?; grep "summary\|DONE" $(B1_PROOF_DIR)/cover.log; \
+	    reached=$$(grep -c "summary: *reached cover statement" $(B1_PROOF_DIR)/cover.log); \
+	    if [ $@ = eco-proof-b1 ]; then \
+	        test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" $(B1_PROOF_DIR)/cover.log && test $$reached -eq 3 \
+	        || (echo "PROOF FAIL: $@ reached $$reached of 3 covers, see $(B1_PROOF_DIR)/cover.log"; exit 1); \
+	    else \
+	        test $$status -eq 2 && grep -q "DONE (FAIL, rc=2)" $(B1_PROOF_DIR)/cover.log \
+	        && grep -q "unreached cover statement" $(B1_PROOF_DIR)/cover.log \
+	        || (echo "PROOF FAIL: $@ did not end with an unreached cover, see $(B1_PROOF_DIR)/cover.log"; exit 1); \
 	    fi
 	@echo "PROOF PASS: $@"
 
