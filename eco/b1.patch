@@ -141,7 +141,7 @@ diff -ruN eco2/rtl/hmb_arbiter.sv b1/rtl/hmb_arbiter.sv
          if (&loss_count[p])
 diff -ruN eco2/tb/hmb_arbiter_monitor.sv b1/tb/hmb_arbiter_monitor.sv
 --- eco2/tb/hmb_arbiter_monitor.sv	2026-12-27 08:55:11.959710387 +0000
-+++ b1/tb/hmb_arbiter_monitor.sv	2026-12-27 09:03:13.404982696 +0000
++++ b1/tb/hmb_arbiter_monitor.sv	2026-12-27 09:06:51.489037322 +0000
 @@ -1,4 +1,4 @@
 -// Reference of the B0 starvation cap at the arbiter's boundary, bound into hmb_arbiter.
 +// Reference of the B1 starvation cap at the arbiter's boundary, bound into hmb_arbiter.
@@ -214,7 +214,7 @@ diff -ruN eco2/tb/hmb_arbiter_monitor.sv b1/tb/hmb_arbiter_monitor.sv
          if (checks_on && waiting[winner]) begin
            forced_t item;
            item.at = cycle;
-@@ -70,28 +91,25 @@
+@@ -70,14 +91,9 @@
            item.replay_round = replays != 0;
            item.waiting = waiting;
            forced_grants.push_back(item);
@@ -232,12 +232,7 @@ diff -ruN eco2/tb/hmb_arbiter_monitor.sv b1/tb/hmb_arbiter_monitor.sv
          end
        end
  
-       // LOSS COUNTS
-       for (int port = 0; port < 4; port++) begin
-         if (!cand_valid[port] || grant[port]) begin
-+          if (checks_on && !cand_valid[port] && losses[port] == WIN_LOSSES - 1)
-+            note_arbiter_case("request dropped with three losses counted");
-           losses[port] = 0;
+@@ -88,10 +104,10 @@
            pending[port] = 0;
          end else if (client) begin
            losses[port]++;
@@ -250,7 +245,7 @@ diff -ruN eco2/tb/hmb_arbiter_monitor.sv b1/tb/hmb_arbiter_monitor.sv
            end
            if (losses[port] > longest_losses)
              longest_losses = losses[port];
-@@ -113,5 +131,6 @@
+@@ -113,5 +129,6 @@
    .cand_fill      (cand_fill),
    .grant          (grant),
    .complete_valid (complete_valid),
@@ -259,7 +254,7 @@ diff -ruN eco2/tb/hmb_arbiter_monitor.sv b1/tb/hmb_arbiter_monitor.sv
  );
 diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
 --- eco2/tb/hmb_eco_tests.sv	2026-12-27 08:55:11.958876045 +0000
-+++ b1/tb/hmb_eco_tests.sv	2026-12-27 09:03:11.098386758 +0000
++++ b1/tb/hmb_eco_tests.sv	2026-12-27 09:15:35.344887360 +0000
 @@ -1,11 +1,12 @@
 -// B0 directed tests of the hmb_engine testbench.
 +// B1 directed tests of the hmb_engine testbench.
@@ -304,7 +299,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
      // hit granted at edge g is taken at edge g + 5.
      localparam int HIT_EDGES = 5;
      longint unsigned response_log [PORTS][$];
-@@ -97,7 +98,10 @@
+@@ -97,7 +98,11 @@
      // replay, and every read of port 0, hits, so each client grant of the round shows at its port.
      localparam int ROUND_LINES = 4;
      localparam int ROUND_LATENCY = 20;
@@ -312,11 +307,12 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
 +    localparam int FAILURE_LATENCY = 100;                 // round fills while a failing line is read twice
 +    localparam int COMPLETION_DELAYS [2] = '{36, 46};      // around the one that meets port 0's pending win
 +    localparam int FAILURE_DELAYS [2] = '{30, 40};
-+    typedef enum int {ROUND_READ, ROUND_WRITE, ROUND_COMPLETION, ROUND_RESET, ROUND_RESTART, ROUND_FAILURE} round_kind_t;
++    typedef enum int {ROUND_READ, ROUND_WRITE, ROUND_COMPLETION, ROUND_RESET, ROUND_RESTART, ROUND_FAILURE,
++                      ROUND_ALL} round_kind_t;
      typedef struct { longint unsigned at; int port; string label; } grant_t;
      typedef struct { int port; bit replay; longint unsigned from; longint unsigned through; bit loose; int variant; } span_t;
  
-@@ -110,6 +114,7 @@
+@@ -110,6 +115,7 @@
      span_t round_spans [$];
      longint unsigned reading_completions [$];             // completion grant in each reading of the round, or 0
      bit completion_while_pending = 0;
@@ -324,7 +320,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
  
      function void add_grant(longint unsigned response, int port, string label);
        grant_t item;
-@@ -185,7 +190,7 @@
+@@ -185,7 +191,7 @@
              pending[port] = 0;
            end else begin
              losses[port]++;
@@ -333,17 +329,19 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
                pending[port] = 1;
            end
          end
-@@ -273,17 +278,32 @@
+@@ -273,17 +279,34 @@
        host_reorder = 0;
      endtask
  
 -    // One round, from a core reset so that the pointers and the cache start as after reset.
 -    task replay_round(round_kind_t kind, int round_start_port, bit home_early, int completion_delay, string what,
 +    // Lines that port p reads in the round. In the restart round port 3 reads only three, and port 0
-+    // reads the fourth as a replay of its own.
++    // reads the fourth as a replay of its own. In the round of all ports port 0 reads all four.
 +    function int round_reads(round_kind_t kind, int port);
 +      if (kind == ROUND_RESTART && port == 3)
 +        return ROUND_LINES - 1;
++      if (port == 0 && kind != ROUND_ALL)
++        return 0;
 +      return ROUND_LINES;
 +    endfunction
 +
@@ -368,7 +366,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
        longint unsigned round_start;
        bit [3:0] pointers;
        string text;
-@@ -299,32 +319,68 @@
+@@ -299,45 +322,81 @@
        send(0, 0, entry_address(home_line, 3));
        wait_clients({what, ", port 0's line"});
        move_round_start(round_start_port, what);
@@ -409,10 +407,11 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
 +        port_requests++;
 +      end
        for (int index = 0; index < ROUND_LINES; index++)
-         for (int port = 1; port < PORTS; port++)
+-        for (int port = 1; port < PORTS; port++)
 -          send(port, 0, entry_address(kind == ROUND_COMPLETION && port == 1 && index == ROUND_LINES - 1 ? completion_line : round_lines[index],
 -                                      4 * port + index));
 -      while (ar_count < reads_before + ROUND_LINES + (kind == ROUND_COMPLETION ? 1 : 0)) begin
++        for (int port = 0; port < PORTS; port++)
 +          if (index < round_reads(kind, port))
 +            send(port, 0, entry_address(late_completion && port == 1 && index == ROUND_LINES - 1 ? completion_line : round_lines[index],
 +                                        4 * port + index));
@@ -443,7 +442,13 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
  
        // release, with port 0's read presented so that it requests from the edge before the first replay grant
        @(negedge bus.clk);
-@@ -337,7 +393,7 @@
+       release_at = cycle;
+       host_r_valid_percent = 100;
+-      if (kind != ROUND_WRITE && release_to_grant != 0) begin
++      if (kind != ROUND_WRITE && kind != ROUND_ALL && release_to_grant != 0) begin
+         while (cycle < release_at + release_to_grant - 3 - (home_early ? 4 : 0))
+           @(negedge bus.clk);
+         send(0, 0, entry_address(home_line, 7));
          port_requests++;
        end
        if (kind == ROUND_RESET) begin
@@ -452,7 +457,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
          pulse_core_reset(4);
          wait_status(32'h7, 32'h1, {what, ", active after the core reset"});
        end
-@@ -355,15 +411,27 @@
+@@ -355,15 +414,27 @@
          wait_clients(what);
        end
  
@@ -469,10 +474,11 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
        round_grants.delete();
        round_spans.delete();
        reading_completions.delete();
-       for (int port = 1; port < PORTS; port++) begin
+-      for (int port = 1; port < PORTS; port++) begin
 -        if (response_log[port].size() != logged[port] + ROUND_LINES)
 -          fail($sformatf("%s: port %0d gave %0d responses, expected %0d", what, port, response_log[port].size() - logged[port], ROUND_LINES));
 -        for (int index = 0; index < ROUND_LINES; index++) begin
++      for (int port = kind == ROUND_ALL ? 0 : 1; port < PORTS; port++) begin
 +        if (response_log[port].size() != logged[port] + round_reads(kind, port))
 +          fail($sformatf("%s: port %0d gave %0d responses, expected %0d", what, port, response_log[port].size() - logged[port],
 +                         round_reads(kind, port)));
@@ -483,16 +489,27 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
            add_grant(response, port, kind == ROUND_COMPLETION && port == 1 && index == ROUND_LINES - 1 ? "replay after the completion" : "replay");
            if (kind == ROUND_COMPLETION && port == 1 && index == ROUND_LINES - 1)
              continue;
-@@ -379,7 +447,7 @@
+@@ -371,7 +442,7 @@
+             first_replay = response - HIT_EDGES;
+         end
+       end
+-      if (response_log[0].size() != logged[0] + port_requests)
++      if (kind != ROUND_ALL && response_log[0].size() != logged[0] + port_requests)
+         fail($sformatf("%s: port 0 gave %0d responses, expected %0d", what, response_log[0].size() - logged[0], port_requests));
+       if (calibrating) begin
+         release_to_grant = int'(first_replay - release_at);
+@@ -379,8 +450,8 @@
        end else if (kind == ROUND_READ && first_replay != release_at + release_to_grant) begin
          fail($sformatf("%s: first replay granted %0d edges after the release, %0d before", what, first_replay - release_at, release_to_grant));
        end
 -      round_start = kind == ROUND_COMPLETION ? first_replay : release_at + release_to_grant;
+-      for (int port = 1; port < PORTS; port++) begin
 +      round_start = late_completion ? first_replay : release_at + release_to_grant;
-       for (int port = 1; port < PORTS; port++) begin
++      for (int port = kind == ROUND_ALL ? 0 : 1; port < PORTS; port++) begin
          longint unsigned last = 0;
          foreach (round_grants[i])
-@@ -388,13 +456,26 @@
+           if (round_grants[i].port == port && round_grants[i].at > last && round_grants[i].label == "replay")
+@@ -388,13 +459,26 @@
          add_span(port, 1, round_start, last);
        end
        case (kind)
@@ -522,13 +539,13 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
          end
          ROUND_WRITE: begin
            longint unsigned written = response_log[0][logged[0]] - HIT_EDGES;
-@@ -448,11 +529,13 @@
+@@ -448,11 +532,13 @@
          fail($sformatf("%s: no start of the round explains its grants:%s", what, text));
        if ($countones(pointers) == 1)
          pointer = first_from(pointers, 0);
 -      if (kind == ROUND_READ && !calibrating) begin
 -        longint unsigned home_grant = response_log[0][logged[0]] - HIT_EDGES;
-+      if (kind != ROUND_WRITE && !calibrating) begin
++      if (kind != ROUND_WRITE && kind != ROUND_ALL && !calibrating) begin
 +        longint unsigned home_grant = response_log[0][logged[0] + home_index] - HIT_EDGES;
          early_start = home_accepted + 1 <= first_replay;
          home_number = grant_number(home_accepted + 1, home_grant);
@@ -538,7 +555,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
        if (kind == ROUND_WRITE)
          home_number = grant_number(round_start, response_log[0][logged[0]] - HIT_EDGES);
        if (trace)
-@@ -529,8 +612,13 @@
+@@ -529,8 +615,13 @@
        first_replay = response_log[1][logged] - HIT_EDGES - short_request;
      endtask
  
@@ -554,7 +571,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
        int pointer;
        int home_number;
        bit early_start;
-@@ -552,7 +640,7 @@
+@@ -552,7 +643,7 @@
        // the round alone, to find its first replay grant
        replay_round(ROUND_READ, 0, 0, 0, "replay round without port 0", pointer, home_number, early_start);
  
@@ -563,7 +580,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
        for (int start = 0; start < PORTS; start++) begin
          replay_round(ROUND_READ, start, 0, 0, $sformatf("port 0 read against a replay round from port %0d", start),
                       pointer, home_number, early_start);
-@@ -560,14 +648,16 @@
+@@ -560,14 +651,16 @@
            fail($sformatf("replay round from port %0d: port 0 did not request from the start of the round", start));
          if (pointer != start)
            fail($sformatf("replay round set to start at port %0d started at port %0d", start, pointer));
@@ -582,7 +599,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
  
        // a write replay of port 0 with a younger read of its line
        for (int start = 0; start < PORTS; start++) begin
-@@ -575,23 +665,52 @@
+@@ -575,23 +668,57 @@
                       pointer, home_number, early_start);
          if (pointer != start)
            fail($sformatf("replay round set to start at port %0d started at port %0d", start, pointer));
@@ -592,6 +609,11 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
          $display("replay round from port %0d: port 0's write was client grant %0d", start, home_number);
        end
  
++      // every port with four replays, port 0 among them
++      replay_round(ROUND_ALL, 0, 0, 0, "every port in the replay round", pointer, home_number, early_start);
++      if (pointer != 0)
++        fail($sformatf("replay round of every port, set to start at port 0, started at port %0d", pointer));
++
 +      // Port 0 wins its own replay with three losses, and its read behind it needs four new ones. The
 +      // round starts at port 3, which has three replays, so ports 1 and 2 are pending ahead of the read.
 +      replay_round(ROUND_RESTART, 3, 0, 0, "port 0 granted with three losses", pointer, home_number, early_start);
@@ -642,7 +664,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
  
        // ports 0 and 2 start in one cycle against parked replays
        foreach (storm_lines[i])
-@@ -618,11 +737,15 @@
+@@ -618,11 +745,15 @@
  
        // exact cases, where the arbiter is watched
        if (arbiter_monitored) begin
@@ -661,7 +683,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
          foreach (names[i])
            if (!arbiter_cases.exists(names[i]))
              fail($sformatf("starvation cap: the arbiter never reached the case \"%s\"", names[i]));
-@@ -1138,7 +1261,7 @@
+@@ -1138,7 +1269,7 @@
          capture_trial(random_below(PORTS), fresh_line(), random_below(2), NONE, FIRST_FAIL, NONE, 4'h0, what);
      endtask
  
