@@ -254,7 +254,7 @@ diff -ruN eco2/tb/hmb_arbiter_monitor.sv b1/tb/hmb_arbiter_monitor.sv
  );
 diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
 --- eco2/tb/hmb_eco_tests.sv	2026-12-27 08:55:11.958876045 +0000
-+++ b1/tb/hmb_eco_tests.sv	2026-12-27 09:15:35.344887360 +0000
++++ b1/tb/hmb_eco_tests.sv	2026-12-27 09:26:14.208246915 +0000
 @@ -1,11 +1,12 @@
 -// B0 directed tests of the hmb_engine testbench.
 +// B1 directed tests of the hmb_engine testbench.
@@ -386,8 +386,8 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
 -        read_latency_of_line[completion_line] = ROUND_LATENCY + completion_delay;
 +        read_latency_of_line[completion_line] = ROUND_LATENCY + delay;
 +
-+      // The failing line is read twice at once, and its third read is timed by the delay. The round's
-+      // own fills wait long enough for both failures to pass before the read data is held back.
++      // The failing line fails its first two reads straight away, and the delay times its third. The
++      // round's own fills wait long enough for both failures to pass before the read data is held back.
 +      if (kind == ROUND_FAILURE) begin
 +        foreach (round_lines[index])
 +          read_latency_of_line[round_lines[index]] = FAILURE_LATENCY;
@@ -509,7 +509,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
          longint unsigned last = 0;
          foreach (round_grants[i])
            if (round_grants[i].port == port && round_grants[i].at > last && round_grants[i].label == "replay")
-@@ -388,13 +459,26 @@
+@@ -388,13 +459,25 @@
          add_span(port, 1, round_start, last);
        end
        case (kind)
@@ -524,12 +524,11 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
 +            add_grant(replayed + HIT_EDGES, 0, "replay");
 +            add_span(0, 1, round_start, replayed);
 +            add_span(0, 0, replayed + 1, response - HIT_EDGES);
++            add_grant(response, 0, "read");
 +          end else if (!calibrating) begin
              add_grant(response, 0, "read");
              add_span(0, 0, home_accepted + 1, response - HIT_EDGES);
            end
-+          if (kind == ROUND_RESTART)
-+            add_grant(response, 0, "read");
 +          if (kind == ROUND_FAILURE) begin
 +            reading_completions.push_back(0);
 +            for (longint unsigned at = round_start; at < response - HIT_EDGES; at++)
@@ -539,7 +538,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
          end
          ROUND_WRITE: begin
            longint unsigned written = response_log[0][logged[0]] - HIT_EDGES;
-@@ -448,11 +532,13 @@
+@@ -448,11 +531,13 @@
          fail($sformatf("%s: no start of the round explains its grants:%s", what, text));
        if ($countones(pointers) == 1)
          pointer = first_from(pointers, 0);
@@ -555,7 +554,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
        if (kind == ROUND_WRITE)
          home_number = grant_number(round_start, response_log[0][logged[0]] - HIT_EDGES);
        if (trace)
-@@ -529,8 +615,13 @@
+@@ -529,8 +614,13 @@
        first_replay = response_log[1][logged] - HIT_EDGES - short_request;
      endtask
  
@@ -571,7 +570,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
        int pointer;
        int home_number;
        bit early_start;
-@@ -552,7 +643,7 @@
+@@ -552,7 +642,7 @@
        // the round alone, to find its first replay grant
        replay_round(ROUND_READ, 0, 0, 0, "replay round without port 0", pointer, home_number, early_start);
  
@@ -580,7 +579,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
        for (int start = 0; start < PORTS; start++) begin
          replay_round(ROUND_READ, start, 0, 0, $sformatf("port 0 read against a replay round from port %0d", start),
                       pointer, home_number, early_start);
-@@ -560,14 +651,16 @@
+@@ -560,14 +650,16 @@
            fail($sformatf("replay round from port %0d: port 0 did not request from the start of the round", start));
          if (pointer != start)
            fail($sformatf("replay round set to start at port %0d started at port %0d", start, pointer));
@@ -599,7 +598,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
  
        // a write replay of port 0 with a younger read of its line
        for (int start = 0; start < PORTS; start++) begin
-@@ -575,23 +668,57 @@
+@@ -575,23 +667,57 @@
                       pointer, home_number, early_start);
          if (pointer != start)
            fail($sformatf("replay round set to start at port %0d started at port %0d", start, pointer));
@@ -664,7 +663,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
  
        // ports 0 and 2 start in one cycle against parked replays
        foreach (storm_lines[i])
-@@ -618,11 +745,15 @@
+@@ -618,11 +744,15 @@
  
        // exact cases, where the arbiter is watched
        if (arbiter_monitored) begin
@@ -683,7 +682,7 @@ diff -ruN eco2/tb/hmb_eco_tests.sv b1/tb/hmb_eco_tests.sv
          foreach (names[i])
            if (!arbiter_cases.exists(names[i]))
              fail($sformatf("starvation cap: the arbiter never reached the case \"%s\"", names[i]));
-@@ -1138,7 +1269,7 @@
+@@ -1138,7 +1268,7 @@
          capture_trial(random_below(PORTS), fresh_line(), random_below(2), NONE, FIRST_FAIL, NONE, 4'h0, what);
      endtask
  
