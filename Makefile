@@ -43,12 +43,16 @@ SIGNOFF_RESULTS  = $(CURDIR)/build/flow/results/asap7/hmb_engine
 # build/verif/CONFIGURATION.log and printed when they end. The ECO proof and register
 # testbench write the patched sources afresh, and the layout checks read the sign-off
 # run's parasitics, so they come last.
+# B1's sign-off run is the last step of make signoff, and B0's, which runs beside it
+# at a lower priority, ends soon after it starts, so it takes more jobs.
+SIGNOFF_LAST_JOBS ?= 12
 define signoff_revision
 mkdir -p $(CURDIR)/build/verif; \
 { $(MAKE) $(6) VERIF_DIR=$(CURDIR)/build/verif/$(1) SCAN_ODB=$(4) SCAN_NETLIST=$(SIGNOFF_RESULTS)/$(3)/6_final.v \
     RESET_X_DESIGN=$(5) >$(CURDIR)/build/verif/$(1).log 2>&1; echo $$? >$(CURDIR)/build/verif/$(1).rc; } & \
 $(if $(7),$(MAKE) views VIEWS_REVISION=$(7) || status=1;) \
-signoff run signoff/$(1).toml $(2) -j 8 --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) || status=1; \
+signoff run signoff/$(1).toml $(2) -j $(if $(filter hmb_engine_b1,$(1)),$(SIGNOFF_LAST_JOBS),8) \
+    --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) || status=1; \
 wait; \
 cat $(CURDIR)/build/verif/$(1).log; \
 test "$$(cat $(CURDIR)/build/verif/$(1).rc 2>/dev/null)" = 0 || { echo "verification of $(1) failed"; status=1; }; \
