@@ -48,11 +48,12 @@ LAYOUT_GDS     ?= $(FLOW_RESULTS)/6_final.gds
 LAYOUT_DEF     ?= $(dir $(LAYOUT_GDS))6_final.def
 LAYOUT_MARK    ?=
 LAYOUT_PICTURE ?= $(FLOW_ROOT)/build/layout.png
+LAYOUT_WIDTH   ?= 1200
 
 .PHONY: layout-picture
 
 layout-picture:
-	$(PYTHON_EXE) $(FLOW_SOURCE)/layout_picture.py --gds $(LAYOUT_GDS) --def $(LAYOUT_DEF) --output $(LAYOUT_PICTURE) \
+	$(PYTHON_EXE) $(FLOW_SOURCE)/layout_picture.py --gds $(LAYOUT_GDS) --def $(LAYOUT_DEF) --output $(LAYOUT_PICTURE) --width $(LAYOUT_WIDTH) \
 	    $(if $(strip $(LAYOUT_MARK)),--mark $(foreach pattern,$(LAYOUT_MARK),'$(pattern)'))
 
 # CI THROUGH GLOBAL PLACEMENT

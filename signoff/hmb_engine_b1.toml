@@ -36,3 +36,20 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# B1's hand-off views, kept in views/b1 as generated files (make views VIEWS_REVISION=b1).
+[[rebuilt]]
+committed = "views/b1/hmb_engine.lef"
+built = "build/views/b1/hmb_engine.lef"
+
+[[rebuilt]]
+committed = "views/b1/hmb_engine_b1_ss.lib"
+built = "build/views/b1/hmb_engine_b1_ss.lib"
+
+[[rebuilt]]
+committed = "views/b1/hmb_engine_b1_tt.lib"
+built = "build/views/b1/hmb_engine_b1_tt.lib"
+
+[[rebuilt]]
+committed = "views/b1/hmb_engine_b1_ff.lib"
+built = "build/views/b1/hmb_engine_b1_ff.lib"
