@@ -169,3 +169,31 @@ eco-regs-eco2 eco-regs-eco2-bad: eco-src-eco2
 	        && echo "REGS TB PASS: $@ fails as it must" \
 	        || (echo "REGS TB FAIL: $@ did not fail its checks, see $(ECO2_REGS_DIR)/sim.log"; exit 1); \
 	    fi
+
+# CORE-RESET RULE OF THE AXI CHECKER
+# The B1 checker allows the one AR or AW that a slice still holds behind the one on the
+# port to show right after that one's handshake during a core reset. Three hand-made AR
+# sequences: that case must pass, and a second late AR in the same reset and a late AR
+# that does not follow a handshake must fail.
+ECO_CHECKER_DIR = $(ECO_CHECK_BUILD)/b1/checker
+ECO_CHECKER_TB  = $(ECO_CHECK_BUILD)/b1/src/tb
+
+.PHONY: eco-checker-b1
+eco-checker-b1: eco-src-b1
+	rm -rf $(ECO_CHECKER_DIR)
+	mkdir -p $(ECO_CHECKER_DIR)
+	timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	    --top-module axi_checker_tb --Mdir $(ECO_CHECKER_DIR)/obj -o axi_checker_tb -I$(ECO_CHECKER_TB) \
+	    $(ECO_CHECKER_TB)/hmb_tb_pkg.sv $(ECO_CHECKER_TB)/hmb_axi_checker.sv $(ECO_CHECK_SOURCE)/checker_tb/axi_checker_tb.sv \
+	    > $(ECO_CHECKER_DIR)/build.log 2>&1 \
+	    || (grep -m 20 "%Error" $(ECO_CHECKER_DIR)/build.log; echo "CHECKER TB FAIL: no build, see $(ECO_CHECKER_DIR)/build.log"; exit 1)
+	for sequence in 0 1 2; do \
+	    timeout 60 $(ECO_CHECKER_DIR)/obj/axi_checker_tb +scenario=$$sequence > $(ECO_CHECKER_DIR)/sequence_$$sequence.log 2>&1; \
+	done
+	grep -q "^CHECKER TB PASS: sequence 0" $(ECO_CHECKER_DIR)/sequence_0.log \
+	    || (cat $(ECO_CHECKER_DIR)/sequence_0.log; echo "CHECKER TB FAIL: the slice entry was not allowed"; exit 1)
+	for sequence in 1 2; do \
+	    grep -q "^BENCH FAIL AR at .* issued during a core reset" $(ECO_CHECKER_DIR)/sequence_$$sequence.log \
+	    || { cat $(ECO_CHECKER_DIR)/sequence_$$sequence.log; echo "CHECKER TB FAIL: sequence $$sequence passed"; exit 1; }; \
+	done
+	@echo "CHECKER TB PASS: the slice entry passes, a second late AR and a late AR without a handshake fail"
