@@ -263,7 +263,8 @@ Directed tests (B1). The text now carries every fix in the table.
      port 2, grants 2 to 4 to port 3, grant 5 to
      port 1 is port 2's fourth loss, so port 2 is
      pending while port 0 waits. Grant 6 goes to
-     port 2 and grant 7 to port 0. The bound holds.
+     port 2 and grant 7 to port 0. The bound
+     holds.
 4    When two or three ports reach their fourth     low       One paragraph states the reading: a pending     Test 1 with the round from port 1,
      loss at one grant, only one can take the next            port goes ahead of every port without a         and test 6
      client grant, so a port can lose two more.               pending win, pending ports go in round-robin

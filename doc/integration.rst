@@ -3,9 +3,11 @@ HMB access engine integration notes
 
 The HMB access engine (``hmb_engine``) is delivered as a flat hard block of
 336.96 x 211.41 um in ASAP7, with its own power grid up to M9 and 14 SRAM
-macros inside. It comes in two revisions. A0 is the frozen design. B0 is A0
-with two functional ECOs made on the routed A0 layout, so both revisions have
-the same outline, pins, clocks, resets, scan ports and supply pins. Behaviour
+macros inside. It comes in three revisions. A0 is the frozen design. B0 is A0
+with two functional ECOs made on the routed A0 layout. B1 is B0 with one more
+change made in the wiring layers alone, from spare gates that A0 already
+placed. All three have the same outline, pins, clocks, resets, scan ports and
+supply pins. Behaviour
 at the ports is given in the interface specification, and the reasons behind
 the numbers below are in the specification.
 
@@ -24,9 +26,10 @@ Views
 ``make views`` builds the views of one revision under
 ``build/views/<revision>``. The LEF abstract and the three Liberty models are
 small, and they are kept in the repository under ``views/a0`` and
-``views/b0``, built from the repeat-tested layouts of R22, for sign-off to
-compare with a fresh build (``rebuilt``). B0's LEF abstract equals A0's but for its first comment
-line, which names the revision.
+``views/b0``, built from the repeat-tested layouts of R22, and ``views/b1``,
+built from the B1 layout of R24, for sign-off to compare with a fresh build
+(``rebuilt``). B0's and B1's LEF abstracts equal A0's but for their first
+comment line, which names the revision.
 
 =================================  ==========================================
 File                               Content
@@ -339,14 +342,58 @@ cells counted by sign-off / placed      45,595 / 58,239             45,021 / 57,
 ECO1 alone (R23, not a shipped revision) signs off with setup +3.1 ps and
 8,108 scan flops.
 
+B1
+--
+
+B1 changes the starvation cap of B0 from eight losses to four (specification,
+B1 change). It was made on B0's routed layout in the wiring layers alone.
+
+* Only arbitration changes. A client port that loses four client grants in a
+  row to other ports wins the next client grant, or, when other wins are
+  pending too, is granted within two more, in round-robin order. The
+  ordering rules at the client ports and every throughput figure are those
+  of B0.
+* No port, register, pin, scan chain or flop is added, removed or moved.
+  B1's chains are B0's (8 chains, 8,123 flops), and B0's scan patterns apply.
+* Every cell of B0, fill included, keeps its master, place and orientation.
+  Four spare XOR2 gates beside the arbiter are now in use (one per port, on
+  bit 2 of the port's loss counter), and the 60 other spare gates remain
+  free and tied for a later change.
+* B1 costs nine masks: M1 to M5 and V1 to V4 (``make eco-masks``, record B1,
+  the metal-only ECO). M6 to M9 and the base layers are unchanged.
+* B1's LEF abstract equals B0's but for its first comment line. Its Liberty
+  models differ from B0's in the setup, hold and clock-to-output figures of
+  almost every pin, by at most 0.36 ps at SS, 0.25 ps at TT and 0.21 ps at
+  FF (2,132 to 2,139 lines a model). The clock tree is B0's, and the shift
+  was not traced to a net.
+
+B1's layout figures (R24, its sign-off run and ``make layout-checks``), with
+B0's of R23 beside them:
+
+======================================  ==========================  =================
+Figure                                  B1, R24                     B0, R23
+======================================  ==========================  =================
+cells added / removed / moved /         0 / 0 / 0 / 0; 4 spares     n/a
+resized against B0                      used, 13 nets rerouted
+setup at SS, func                       +3.9 ps                     +3.8 ps
+hold at SS / TT / FF                    +27.1 / +16.8 / +5.5 ps     the same
+port skew ``clk`` at SS                 35.1 ps                     35.2 ps
+scan flops                              8,123                       the same
+static IR drop                          1.59% (11.2 mV)             the same
+power at TT, ``test=workload``          79.1 mW                     79.1 mW
+cells counted by sign-off / placed      45,595 / 58,239             the same
+wire length                             688,250 um                  688,075 um
+======================================  ==========================  =================
+
 Rebuilding the views
 --------------------
 
-Both revisions are built from a clean checkout with ``make signoff``: the
+Every revision is built from a clean checkout with ``make signoff``: the
 flow to GDS and A0's timing ECO (flow variant ``eco``, the A0 layout), ECO1
-on it (variant ``eco1``) and ECO2 on ECO1 (variant ``b0``, the B0 layout),
-each followed by its sign-off; the views of A0 and B0 are built before their
-sign-off. ``SIGNOFF_REVISIONS=a0`` builds and signs off A0 alone. On its own,
+on it (variant ``eco1``), ECO2 on ECO1 (variant ``b0``, the B0 layout) and
+B1 on B0 (variant ``b1``), each followed by its sign-off; the views of A0, B0
+and B1 are built before their sign-off. ``make views VIEWS_REVISION=b1``
+builds B1's from variant ``b1``. ``SIGNOFF_REVISIONS=a0`` builds and signs off A0 alone. On its own,
 ``make views`` builds A0's views from the final database, GDS and SPEF of
 variant ``eco``, and ``make views VIEWS_REVISION=b0`` those of B0 from
 variant ``b0``. R23 took 5 h 13 min on 15 cores, with 11 threads for the flow and 7 for each ECO stage. ``VIEWS_ODB``, ``VIEWS_GDS`` and

@@ -1,5 +1,5 @@
-Hold buffers of B0 by cause (R23)
-=================================
+Hold buffers of B0 and B1 by cause (R23, R24)
+=============================================
 
 We counted the hold buffers of R23's B0 layout (variant ``b0``,
 ``6_final.odb``) with ``make hold-census`` at FF, SS and TT. Each run read
@@ -17,24 +17,32 @@ Counts by class
 ---------------
 
 R16's column is its global-route database at the placement estimate, at
-FF. The others are B0 of R23 with the sign-off SPEF.
+FF. The B0 columns are B0 of R23 with the sign-off SPEF, and the B1 column is
+R24's B1 layout at FF with the parasitics of its sign-off run
+(``signoff/hmb_engine_b1/parasitics/FF.spef``).
 
-============================  =======  =========  =========  =========
-Class                         R16, FF  R23 B0 FF  R23 B0 SS  R23 B0 TT
-============================  =======  =========  =========  =========
-from an input port            2,341    2,343      2,319      2,336
-to an output port             0        0          0          0
-into or from an SRAM          501      517        529        511
-between ``clk`` and           120      127        127        127
+============================  =======  =========  =========  =========  =========
+Class                         R16, FF  R23 B0 FF  R23 B0 SS  R23 B0 TT  R24 B1 FF
+============================  =======  =========  =========  =========  =========
+from an input port            2,341    2,343      2,319      2,336      2,343
+to an output port             0        0          0          0          0
+into or from an SRAM          501      517        529        511        517
+between ``clk`` and           120      127        127        127        127
 ``clk_reg``
-scan link (SI)                1,711    1,781      1,783      1,783
-between gated subtrees        37       42         18         38
-same gate or both ungated     35       32         66         47
-total                         4,745    4,842      4,842      4,842
-============================  =======  =========  =========  =========
+scan link (SI)                1,711    1,781      1,783      1,783      1,781
+between gated subtrees        37       42         18         38         42
+same gate or both ungated     35       32         66         47         32
+total                         4,745    4,842      4,842      4,842      4,842
+============================  =======  =========  =========  =========  =========
 
 The report lines are in ``17_hold_census_excerpt.txt``, cut from
-``build/checks/b0_census_CORNER/hold_census_CORNER.txt``.
+``build/checks/b0_census_CORNER/hold_census_CORNER.txt`` and, for B1,
+``build/checks/b1_census/hold_census_FF.txt``.
+
+B1 adds and removes no cell, so it has B0's 4,842 buffers, and at FF they
+fall into the same classes. The margin-only count is 846 against B0's 847
+(input ports 77 against 78). The path behind that one buffer was not
+traced.
 
 What the counts say
 -------------------

@@ -129,8 +129,9 @@ The whole make is its critical path: flow (2 h 12:21), A0's timing ECO
 * the end of every sign-off run, when only ``rtl`` is left.
 
 With B1 added, B0's sign-off step moves beside B1's layout and B1's sign-off
-step ends the make. B1 has no layout step yet. If it takes 35 to 45 min like
-ECO1 and B0, the make would take about 5 h 50 min to 6 h.
+step ends the make. Before B1's stage existed, we assumed that it would take
+35 to 45 min like ECO1 and B0, which would have made the make about 5 h 50
+min to 6 h (B1's stage below).
 
 Cuts that change no result
 --------------------------
@@ -213,6 +214,27 @@ A shorter ABC limit (``ECO_PROOF_SECONDS``)
 is not proposed, because a time-out in the attempt that finds a difference
 would keep a wrong patch.
 
+B1's stage (R25)
+----------------
+
+B1's stage was built later, and its repeat test R25 gives its times: two
+copies side by side on 7 threads each, beside a sign-off run on 6 slots.
+Each copy took 15 min 39 s: synthesis 2:37, the metal-only patch 2:29 (its
+ABC proof of the four changed points took 41 s, where a whole-design proof
+ran into the 300 s limit), one router session of 13 nets 1:41, the route
+check beside the final report 6:41, GDS merge and the mask report 1:53. In
+``make signoff`` its synthesis runs beside the flow, so about 13 min of it
+is on the critical path. B1's sign-off run on 12 slots, with little else
+running, took 31 min 51 s (R24, at 1578117), its ``rtl`` check ending last
+at 1,895 s, so the extra slots did not shorten it.
+
+With these figures, a make of four revisions would take about the flow
+(2 h 12 min), A0's ECO (49 min), ECO1's layout (42 min) and B0's (41 min)
+with the two cuts in the Makefile, B1's layout (13 min) and B1's sign-off
+step (views and sign-off, about 37 min): about 5 h 15 min, which misses the
+5 h aim by about 15 minutes unless the report overlap above is made. This
+is an estimate from R23 and R25, not a measured make.
+
 Not measured
 ------------
 
@@ -222,6 +244,6 @@ Not measured
   earlier than ``rtl`` alone (12 min) or the end of ``drc`` and
   ``mutants`` (about 27 min at ``-j 8``), and more load slows ``rtl``'s last
   ABC call, which once ran past its time-out (patience = 3 now covers it).
-* B1's layout and sign-off steps, which do not exist yet.
+* A make of all four revisions. Its time is the estimate above.
 * No ``make signoff`` was run with the new order. The gains are R23's
   figures.

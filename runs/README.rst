@@ -26,7 +26,11 @@ ECO scripts of 42a7801, and the sign-off runs of their results; the sign-off
 runs read a build folder that links R20's flow results and the tests'
 layouts, so R22 is not a run of record. R23 is one ``make signoff`` of
 2541461 in a fresh clone with an empty build folder and ``--record``, the run
-of record of release 1.0.1.
+of record of release 1.0.1. R24 is the first B1 stage (the metal-only ECO)
+on a copy of R23's B0 layout, and the sign-off runs of its layout, the last
+at 1578117 with ``--record``, which wrote B1's rows of ``signoff.csv``. R25
+is the repeat test of the B1 stage (``make eco-repeat REPEAT_STAGE=b1``) at
+3d9d482 from the same copy. R24 and R25 are not runs of record.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -98,6 +102,10 @@ R23   (same run, A0 ECO stage; SIGNOFF      ECO, sign-off    +6.1      0        
 R23   (same run, ECO1 on A0; SIGNOFF PASS)  ECO1, sign-off   +3.1      0         +5.5       n/a       0      8,171
 R23   (same run, ECO2 on ECO1, B0;          B0, sign-off     +3.8      0         +5.5       n/a       0      8,190
       SIGNOFF PASS)
+R24   B1 on a copy of R23's B0, metal-only  B1, sign-off     +3.9      0         +5.5       n/a       0      8,190
+      (4 spares, 13 nets; SIGNOFF PASS)
+R25   repeat test of the B1 stage (24       B1               equal to  equal to  equal to   n/a       0      8,190
+      files equal)                                           R24       R24       R24
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -128,8 +136,11 @@ The records are:
   release runs' logs in ``16_release_excerpt.txt``.
 * Run time of make signoff (R23): where the 5 h 13 min went, and the cuts
   toward four revisions in 5 h.
-* Hold buffers of B0 by cause (R23), with report lines in
+* Hold buffers of B0 and B1 by cause (R23, R24), with report lines in
   ``17_hold_census_excerpt.txt``.
+* B1, the metal-only ECO (R24, R25): the patch on spares, the masks, the
+  repeat test and B1's sign-off, with report lines in
+  ``18_b1_excerpt.txt``.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416
@@ -141,6 +152,14 @@ tap cells, so that the placed cells (SLVT lighter), the 14 macros and their
 channels show. The 64 spare gates (``LAYOUT_MARK='spare_*x*_[0-9]*'``) are
 marked in yellow: 32 by the register block at the west edge and 32 by the
 arbiter, north-west of the integrity macros.
+``layout_b1.png``, the README's picture, is B1's final layout in R24 drawn
+the same way at 720 pixels (``make layout-picture LAYOUT_WIDTH=720`` on
+``b1/6_final.gds``), with the cells that B1 rewired marked in yellow: the
+four spare XOR2 gates and the four loss-counter flops whose D pins they now
+drive, north-west of the integrity macros. ``congestion_b1.png`` is the
+routing congestion of B1 in R24, from the flow's final report of variant
+``b1`` (``final_congestion.webp.png``, scaled to 720 by 468 pixels with
+``convert -resize 720x468 -colors 256``).
 ``layout.png`` is the final layout of R19 after the ECO stage and
 ``congestion_r19.png`` the routing density of R19's flow, both from the
 flow's final report.

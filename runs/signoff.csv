@@ -17,6 +17,24 @@ hmb_engine,setup_slack_ns,0.006114
 hmb_engine,synth_cells,50166
 hmb_engine,timed_endpoints,36417
 hmb_engine,wire_length_um,681256
+hmb_engine_b1,bench_fill_lines_per_kcycle,125
+hmb_engine_b1,bench_read_hit_latency_cycles,6
+hmb_engine_b1,bench_read_hits_per_kcycle,1000
+hmb_engine_b1,bench_write_hits_per_kcycle,500
+hmb_engine_b1,bench_writeback_lines_per_kcycle,125
+hmb_engine_b1,cell_area_um2,8189.57
+hmb_engine_b1,core_area_um2,70056.9
+hmb_engine_b1,die_area_um2,71236.7
+hmb_engine_b1,excepted_endpoints,8
+hmb_engine_b1,exceptions,7
+hmb_engine_b1,hold_slack_ns,0.005461
+hmb_engine_b1,max_delays_ns,0.5
+hmb_engine_b1,period_ns,1
+hmb_engine_b1,power_mw,79.0733
+hmb_engine_b1,setup_slack_ns,0.003868
+hmb_engine_b1,synth_cells,58239
+hmb_engine_b1,timed_endpoints,36541
+hmb_engine_b1,wire_length_um,688250
 hmb_engine_eco1,bench_fill_lines_per_kcycle,125
 hmb_engine_eco1,bench_read_hit_latency_cycles,6
 hmb_engine_eco1,bench_read_hits_per_kcycle,1000
