@@ -33,6 +33,15 @@ module axi_checker_tb;
     araddr = engine_base + 64'(id) * 64'd128 * 64'd64;
   endtask
 
+  // The AR on the port waits the given edges, is taken, and leaves the port.
+  task automatic take(int wait_edges);
+    edges(wait_edges);
+    arready = 1;
+    edges(1);
+    arready = 0;
+    arvalid = 0;
+  endtask
+
   // SEQUENCES
   // 0: the held AR is taken during the reset, and the slice's second entry shows at the next edge.
   // 1: as 0, then a third AR in the same reset. 2: an AR that shows one edge after a handshake.
@@ -58,18 +67,10 @@ module axi_checker_tb;
       edges(1);
     end
     show(1);
-    edges(2);
-    arready = 1;
-    edges(1);
-    arready = 0;
-    arvalid = 0;
+    take(2);
     if (scenario == 1) begin
       show(2);
-      edges(1);
-      arready = 1;
-      edges(1);
-      arready = 0;
-      arvalid = 0;
+      take(1);
     end
     edges(4);
     core_in_reset = 0;
