@@ -130,6 +130,8 @@ full run at 1578117, ``-j 12``                  30 passed, ``record`` failed (no
                                                 ``runs/signoff.csv`` yet), 31 min 51 s
 full run at 1578117, ``-j 12``,                 SIGNOFF PASS, 30 checks, ``record`` not
 ``--record``                                    applicable; 33 min
+``--release``, ``-j 10``, after it              SIGNOFF PASS, 31 checks, ``record`` 20 of 20,
+                                                ``rebuilt`` 4 of 4; 35 min
 ==============================================  ==============================================
 
 The gate-level ``test=resets`` failure read ``BENCH FAIL AR at
@@ -179,7 +181,7 @@ Not run
 -------
 
 * ``make signoff`` of all four revisions from a fresh clone (release 1.1's
-  run of record), and ``signoff run --release`` on B1.
+  run of record), and the release runs on its layouts.
 * ``make layout-checks-selftest`` as a whole. Its new case,
   ``check-eco-used-bad``, ran alone on B0's layout and failed as it must
   (``ECO FAIL: spare_u_arbiter_XOR2x1_0 is listed as used, but its output is

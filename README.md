@@ -15,7 +15,15 @@ place of every A0 cell. Release 1.0.1 is release 1.0's design with ECO
 stages that repeat exactly; its figures below come from run R23, one `make
 signoff` of commit 2541461 from a fresh clone with an empty build folder.
 
-![final layout of B0 from run R23, from the flow's final report: SRAM macros along the south edge, M8 and M9 power straps over the routed core](runs/layout_r23_b0.png)
+B1, the next stepping, changes the starvation cap from eight losses to four,
+and it is made on B0's routed layout in the wiring layers alone: four spare
+XOR2 gates beside the arbiter are wired in, and no cell is added, removed,
+moved or resized. B1 signs off on runs R24 and R25, which built it on a copy
+of R23's B0 layout. Release 1.1, which adds B1, has no run of record yet:
+one `make signoff` of all four revisions from a fresh clone has not been
+made.
+
+![B1's final layout from run R24 without the M8 and M9 straps: placed cells in blue, the 14 SRAM macros in grey along the south edge and at the centre, and the four spare gates and four flops that B1 rewired marked in yellow](runs/layout_b1.png)
 
 ## Targets and results
 
@@ -29,42 +37,75 @@ is not applicable in a run that writes the figures), with `rebuilt` 4 of 4
 on A0 and B0 against the committed views, the project's checks pass on
 each, and the make ended with exit code 0 after 5 h 13 min. Its ECO1 and
 B0 netlists and DEF are equal byte for byte to those of the repeat tests
-(R22), and its flow netlist and DEF to R20's. The SRAMs have typical views
-only, so every slack, the power and the IR drop are estimates.
+(R22), and its flow netlist and DEF to R20's.
 
-| target | specification | A0, R23 (2541461) | B0, R23 (2541461) | state |
-|---|---|---|---|---|
-| read hit latency, uncontended | at most 6 cycles | 6 cycles | 6 cycles | met (bench, goals) |
-| read hits | 1000 per 1000 cycles | 1000 | 1000 | met |
-| write hits | 500 per 1000 cycles | 500 | 500 | met |
-| line fills, host latency 24 cycles | 125 per 1000 cycles | 125 | 125 | met |
-| write-backs, host latency 24 cycles | 125 per 1000 cycles | 125 | 125 | met |
-| forward progress | every request answered | `test=starve`: 36 trials, each wait under its bound | ECO1's directed runs: no port waits more than eight losses | met (bench) |
-| setup, `clk` 1.0 ns | SS, 30 ps uncertainty, 5% and 10% derates | +6.1 ps (flow alone -25.1 ps, fixed by the ECO stage) | +3.8 ps (ECO1 alone +3.1 ps) | met |
-| hold | SS, TT and FF | +27.0 / +16.1 / +5.5 ps | +27.1 / +16.8 / +5.5 ps | met |
-| slew | Liberty's 320 ps | no pin over | no pin over | met |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 39.5 ps; 35.2 ps at SS | 39.5 ps; 35.2 ps at SS | met |
-| cells | about 50,000 (sign-off's bar: 1.5 times the 100,000 planned) | 45,021 counted by sign-off; 57,972 placed | 45,595 counted by sign-off; 58,239 placed | met |
-| ECO size | at most 300 cells added or moved per ECO | | ECO1 130 added, 0 moved; ECO2 170 added (124 by the patch, 46 by the ECO session), 0 moved | met (`eco_cells` goals) |
-| frozen | clock tree, placement, pins, pin order, outline | | ECO1 and ECO2 pass `frozen` against the revision before | met |
-| outline | 336.96 x 211.41 um die | unchanged | unchanged; LEF abstract equal to A0's | met |
-| routing, DRC, LVS | M1 to M7, no marker | 0 router markers; drc (on the deck's window sample), lvs and routing pass | 0 router markers; drc (same sample), lvs and routing pass | met |
-| SLVT share | at most 25% of cells | 10.6% of 57,972 cells | 10.6% of 58,239 cells | met (`make layout-checks`) |
-| power | from the workload at TT | 79.0 mW | 79.1 mW | measured |
-| static IR drop | 2.5% per rail | 1.59% VDD, 1.59% VSS (11.2 mV) | 1.59% VDD, 1.59% VSS (11.2 mV) | met |
-| bench coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | 100% of lines, 99.8% of branches | met |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | met |
-| gate-level simulation | every run passes on both netlists | 24 of 24 | 24 of 24 | met |
-| RTL match | final netlist equals the RTL | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,291 points | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,384 points | met |
-| scan, reset | every chain shifts; no X after reset | 8 chains, 8,092 flops; reset-x passes | 8 chains, 8,123 flops; reset-x passes; FIRST_FAIL register testbench passes | met |
-| hand-off views | LEF, Liberty at SS/TT/FF equal a fresh build | `views/a0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | `views/b0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | met |
-| release | `signoff run --release` | SIGNOFF PASS, 30 checks, on R23's layout | SIGNOFF PASS, 31 checks, `rebuilt` 4 of 4, on R23's layout; ECO1 (not shipped) 30 checks | met |
-| CI time | 20 minutes | 656 s for the landing of 2541461 | | met |
-| run time | about four hours for `make signoff` of A0, ECO1 and B0 | 5 h 13 min for all three (R23) | | open |
+B1's column comes from R24: the B1 stage (`make eco-layout-b1`, run step by
+step) on a copy of R23's B0 layout, and `signoff run` of its layout at
+commit 1578117 with `--record`, which gives **SIGNOFF PASS** (30 checks;
+`record` not applicable), with the project's checks run beside it (record
+B1, the metal-only ECO). R25, the repeat test of the B1 stage at 3d9d482
+from the same start, gave the same 24 files twice and the same final
+database as R24. The SRAMs have typical views only, so every slack, the
+power and the IR drop are estimates.
+
+| target | specification | A0, R23 (2541461) | B0, R23 (2541461) | B1, R24 (1578117) | state |
+|---|---|---|---|---|---|
+| read hit latency, uncontended | at most 6 cycles | 6 cycles | 6 cycles | 6 cycles | met (bench, goals) |
+| read hits | 1000 per 1000 cycles | 1000 | 1000 | 1000 | met |
+| write hits | 500 per 1000 cycles | 500 | 500 | 500 | met |
+| line fills, host latency 24 cycles | 125 per 1000 cycles | 125 | 125 | 125 | met |
+| write-backs, host latency 24 cycles | 125 per 1000 cycles | 125 | 125 | 125 | met |
+| forward progress | every request answered | `test=starve`: 36 trials, each wait under its bound | ECO1's directed runs: no port waits more than eight losses | directed tests 1 to 9 of B1; monitor: no port sees more than six grants to others, and none to a port without a pending win after its fourth loss | met (bench) |
+| setup, `clk` 1.0 ns | SS, 30 ps uncertainty, 5% and 10% derates | +6.1 ps (flow alone -25.1 ps, fixed by the ECO stage) | +3.8 ps (ECO1 alone +3.1 ps) | +3.9 ps; the four rewired D pins +83 to +152 ps | met |
+| hold | SS, TT and FF | +27.0 / +16.1 / +5.5 ps | +27.1 / +16.8 / +5.5 ps | +27.1 / +16.8 / +5.5 ps | met |
+| slew | Liberty's 320 ps | no pin over | no pin over | no pin over | met |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 39.5 ps; 35.2 ps at SS | 39.5 ps; 35.2 ps at SS | 39.5 ps; 35.1 ps at SS | met |
+| cells | about 50,000 (sign-off's bar: 1.5 times the 100,000 planned) | 45,021 counted by sign-off; 57,972 placed | 45,595 counted by sign-off; 58,239 placed | 45,595; 58,239 placed | met |
+| ECO size | at most 300 cells added or moved per ECO | | ECO1 130 added, 0 moved; ECO2 170 added (124 by the patch, 46 by the ECO session), 0 moved | 0 added, removed, moved or resized; 4 spares used, 13 nets rerouted | met (goals) |
+| frozen | clock tree, placement, pins, pin order, outline; B1 also base layers | | ECO1 and ECO2 pass `frozen` against the revision before | `frozen` passes against B0 with base layers; masks M1 to M5 and V1 to V4 changed | met |
+| outline | 336.96 x 211.41 um die | unchanged | unchanged; LEF abstract equal to A0's | unchanged; LEF abstract equal to A0's | met |
+| routing, DRC, LVS | M1 to M7, no marker | 0 router markers; drc (on the deck's window sample), lvs and routing pass | 0 router markers; drc (same sample), lvs and routing pass | 0 router markers; drc (same sample), lvs and routing pass | met |
+| SLVT share | at most 25% of cells | 10.6% of 57,972 cells | 10.6% of 58,239 cells | 10.6% of 58,239 cells | met (`make layout-checks`) |
+| power | from the workload at TT | 79.0 mW | 79.1 mW | 79.1 mW | measured |
+| static IR drop | 2.5% per rail | 1.59% VDD, 1.59% VSS (11.2 mV) | 1.59% VDD, 1.59% VSS (11.2 mV) | 1.59% (11.2 mV) | met |
+| bench coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | 100% of lines, 99.8% of branches | 99.7% of lines, 99.3% of branches | met |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | met |
+| gate-level simulation | every run passes on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | met |
+| RTL match | final netlist equals the RTL | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,291 points | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,384 points | `rtl` and `equiv` pass; `rtl` rests on random cycles for 549 of 26,380 points | met |
+| scan, reset | every chain shifts; no X after reset | 8 chains, 8,092 flops; reset-x passes | 8 chains, 8,123 flops; reset-x passes; FIRST_FAIL register testbench passes | 8 chains, 8,123 flops; reset-x passes; cap proof at four losses passes | met |
+| hand-off views | LEF, Liberty at SS/TT/FF equal a fresh build | `views/a0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | `views/b0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | `views/b1`, `rebuilt` 4 of 4; all 1,162 model figures within the check | met |
+| release | `signoff run --release` | SIGNOFF PASS, 30 checks, on R23's layout | SIGNOFF PASS, 31 checks, `rebuilt` 4 of 4, on R23's layout; ECO1 (not shipped) 30 checks | SIGNOFF PASS, 31 checks, `rebuilt` 4 of 4, `record` 20 of 20, on R24's layout | met for each revision; release 1.1's run of record not made |
+| CI time | 20 minutes | 656 s for the landing of 2541461 | | | met |
+| run time | at most 5 h for `make signoff` of A0, ECO1, B0 and B1 | 5 h 13 min for A0, ECO1 and B0 (R23) | | not measured; about 5 h 15 min estimated from R23 and R25 | open |
 
 ## State
 
 Closed:
+
+* **B1 signs off** on R24's layout: `signoff run` at 1578117 gives SIGNOFF
+  PASS with 30 checks, `frozen` passes with base layers, clock tree,
+  placement, pins, pin order and outline kept against B0, and the goals hold
+  no cell added, removed, moved or resized (13 nets rerouted). Scan shift
+  through all 8 chains (8,123 flops), four-state reset simulation, the cap
+  proof at four losses and its must-fail copy, and the layout checks, with
+  the spare check knowing B1's four spares, pass on it. The B1 stage is the
+  metal-only mode of the ECO patch: the synthesized change, one XOR2 per
+  port on bit 2 of the loss counter, is mapped onto the nearest free spares
+  of that function, pins are rewired, and only the changed nets are routed
+  with every other wire held (record B1, the metal-only ECO).
+* **`signoff run --release` passes on B1** (R24's layout, 31 checks,
+  `record` comparing B1's figures of R24).
+* **The B1 stage repeats** (R25): built twice side by side from R23's B0,
+  all 24 files of the stage came out equal, and equal to R24's.
+* **The B1 change was reviewed by reading before its RTL was written**, and
+  its eight findings, with the test that covers each, are in the design
+  review. The B1 testbench has directed tests 1 to 9 of the specification's
+  B1 table, the arbiter monitor at four losses with its must-fail copy, and
+  the mutant draws on the patched design clear their bars (29 of 30, 19 of
+  20).
+* **Hold census** of B0 and B1 (R23, R24): 4,842 hold buffers, 48% at input
+  ports and 37% on scan links, 847 of them (846 on B1) on paths that meet
+  hold without them (record Hold buffers of B0 and B1 by cause).
 
 * **Release 1.0.1 has its run of record**, R23: one `make signoff` of
   2541461 from a fresh clone with an empty build folder and `--record`,
@@ -118,18 +159,43 @@ Closed:
   above their bars. Survivor 24 of the full draw and survivor 101 of the
   control draw each have a formal proof with a must-fail copy (`make proofs`,
   in CI).
-* Specification, interface, review table (with the B0 review and the
-  forward-progress row), reference model and both Murphi models.
-* Hand-off views of A0 and B0: LEF abstract and Liberty models at SS, TT and
-  FF, kept in `views/a0` and `views/b0` and compared with a fresh build by
-  sign-off (`rebuilt`). Integration notes (`doc/integration.rst`) with A0's
-  and B0's figures.
+* Specification, interface, review table (with the B0 and B1 reviews and
+  the forward-progress row), reference model and both Murphi models. The
+  Murphi models and the pipeline model were not run again for B1.
+* Hand-off views of A0, B0 and B1: LEF abstract and Liberty models at SS, TT
+  and FF, kept in `views/a0`, `views/b0` and `views/b1` and compared with a
+  fresh build by sign-off (`rebuilt`). Integration notes
+  (`doc/integration.rst`) with the figures of all three and the masks that
+  B1 costs.
 * B0 RTL and testbench as patches (`eco/`), with directed tests; the mutant
   draws on the patched designs clear their bars (ECO1 29 of 30 and 19 of 20,
   B0 29 of 30 and 19 of 20), after a new B0 test caught a survivor that
   counted every fill as a failure.
 
 Open:
+
+* **Release 1.1 has no run of record.** One `make signoff` of A0, ECO1, B0
+  and B1 from a fresh clone with an empty build folder, and `signoff run
+  --release` on its layouts, have not been run. The make was changed for B1
+  (B1's stage and sign-off after B0's, the ECO syntheses beside the flow,
+  the route check beside the final report) and was only dry-run with `make
+  -n`. B1's rows of `runs/signoff.csv` come from R24, not from a run of
+  record.
+* **Run time.** A make of four revisions is estimated at about 5 h 15 min
+  from R23's steps and R25's B1 stage, against the aim of 5 h. The two
+  scheduling cuts in the make save about 16 min; starting each ECO stage
+  once the previous stage's database and SPEF exist would save about 22 min
+  more and was not written (record Run time of make signoff).
+* **B1 costs nine masks** (M1 to M5, V1 to V4). The router was free to use
+  M4 and M5 for the 13 changed nets, and a route held to M3, which would
+  leave V3 to M5 alone, was not tried.
+* **The A0 and B0 benches' AXI checker** fails an AR or AW that the host
+  slice still held behind another when a core reset came, if it shows more
+  than three edges into the reset. The slices survive a core reset, so
+  such a transaction counts as issued before it (specification, Design
+  decisions). B1's gate-level `test=resets` hit it; the B1 bench allows one
+  such transaction a channel in each reset, shown by `make eco-checker-b1`.
+  The A0 and B0 benches keep the old rule, which their runs never hit.
 
 * **ECO1's `rtl` under load.** When the time-out above strikes, the check
   prints no time-out, only the 57 RTL registers without partner
@@ -151,9 +217,9 @@ Open:
 * Slew before detailed route: the flow's own final database still has 38
   slew pins (and setup -25.1 ps); the scripted ECO stage on the routed
   database removes them, not the stages before detailed route.
-* The ECO patch puts every new cell on free sites beside its unit; the 32
-  spare gates placed beside `u_arbiter` and `u_regs` are used by neither
-  ECO, and stay for a later metal-only change.
+* ECO1 and ECO2 put every new cell on free sites beside its unit. B1 uses
+  four of the 32 spare gates beside `u_arbiter`; the other 60 spares stay
+  free and tied.
 * Known weaknesses: the Liberty models' hold requirements are not compared
   with the block (the model's is 8.2 ps smaller at `client3_rsp_ready` at SS
   on R17e); each output's model has only the latest clock-to-output; `drc`
@@ -179,7 +245,7 @@ Open:
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree and routing scripts on OpenROAD-flow-scripts, and the layout checks |
 | `verif/` | scan shift simulation of the final netlist, four-state reset simulation, formal proofs on the client port and the data banks |
-| `eco/` | B0 patches (`eco1.patch`, `eco2.patch`), their proof and register testbench |
+| `eco/` | B0 and B1 patches (`eco1.patch`, `eco2.patch`, `b1.patch`), their proofs, register testbench and checker testbench, and the spares that B1 uses |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | run table, run records, layout picture and report excerpts |
@@ -202,14 +268,18 @@ Murphi models.
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/flow`, each stage restarting from the first whose inputs changed |
 | `make eco` | the ECO stage on the routed database: repairs timed as sign-off times them, a route of the changed nets with every other wire held, and a new final database in `build/flow` variant `eco` |
 | `make eco-layout-eco1`, `make eco-layout-eco2` | the B0 functional ECOs: the patch of each revision's changed cones into the routed database of the one before, the ECO session with every start cell locked, and a route of the changed nets |
-| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1 and B0 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 5 h 13 min in R23); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
-| `make eco-repeat REPEAT_STAGE=eco1` | one ECO stage (`eco`, `eco1` or `eco2`) built twice side by side from the start in `build/flow`, and every result file compared (`make eco-repeat-selftest` feeds the comparison two bad copies) |
+| `make eco-layout-b1` | B1, metal-only on B0's routed database: the changed logic on free spares, pins rewired, no cell added, removed, moved or resized, a route of the changed nets, and `make eco-masks`, the layers whose shapes changed |
+| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1, B0 and B1 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 5 h 13 min in R23 for A0, ECO1 and B0, not yet run with B1); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
+| `make eco-repeat REPEAT_STAGE=eco1` | one ECO stage (`eco`, `eco1`, `eco2` or `b1`) built twice side by side from the start in `build/flow`, and every result file compared (`make eco-repeat-selftest` feeds the comparison two bad copies) |
 | `make verif` | scan shift simulation of the final netlist, the four-state reset simulation and `make proofs` |
 | `make proofs` | the proofs behind mutant survivors 24 and 101 and the earlier survivor 29, the data-bank change proof, and their four must-fail variants (about 2 minutes) |
 | `make hold-census` | the hold buffers of a database by the cause of their worst path |
 | `make views` | GDS, netlist, SPEF, SDC, LEF abstract and Liberty models of one revision, each model checked against the block's own timing |
-| `make eco-sim-eco1`, `make eco-sim-eco2` | the bench on a copy of the sources with the B0 patches applied |
-| `make eco-proof-eco1`, `make eco-regs-eco2` | the proof of the starvation cap and the FIRST_FAIL register testbench on those copies, each with a `-bad` variant |
+| `make eco-sim-eco1`, `make eco-sim-eco2`, `make eco-sim-b1` | the bench on a copy of the sources with the B0 or B1 patches applied, with the arbiter monitor |
+| `make eco-proof-eco1`, `make eco-regs-eco2`, `make eco-proof-b1` | the proofs of the starvation cap at eight and at four losses and the FIRST_FAIL register testbench on those copies, each with a `-bad` variant; `make eco-monitor-b1-bad` runs the B1 bench on the B0 arbiter, which the monitor must stop |
+| `make eco-checker-b1` | the B1 AXI checker's core-reset rule on three hand-made AR sequences, two of which must fail |
+| `make eco-patch-metal-selftest`, `make eco-masks-selftest` | the metal-only patch on a spare reach of 1 um and on ECO1 (which needs flops), and the mask report on a moved fill cell, each of which must fail |
+| `make layout-picture` | a PNG of a final GDS without the M8 and M9 straps, with `LAYOUT_MARK` instances marked |
 | `make layout-checks` | clock insertion and skew per corner, SLVT share, ECO spares, and outline and pins on the final database |
 | `make layout-checks-selftest` | feeds each layout check a damaged input, which must fail |
 
