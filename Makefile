@@ -17,8 +17,12 @@ all: test
 # The steps write to separate folders, and .ci/run starts each as its own make.
 FUNCTION_CORES ?= 6
 
-.PHONY: test-function
-test: test-function model-check proofs ci-place
+# B1's proof, checker rule and monitor, each with its must-fail copy, in one make, since
+# they share the patched sources.
+.PHONY: test-function eco-checks-b1
+test: test-function model-check proofs ci-place eco-checks-b1
+
+eco-checks-b1: eco-proof-b1 eco-proof-b1-bad eco-checker-b1 eco-monitor-b1-bad
 
 test-function:
 	signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function
