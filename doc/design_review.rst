@@ -224,9 +224,12 @@ Review of the B1 change
 -----------------------
 
 The B1 change of the specification (the section B1 change and the B1
-paragraph of ECO provisions) was reviewed by reading, before the B1 RTL was
-written, against the B1 requirement and the B0 ``hmb_arbiter`` and
-``hmb_client_port`` RTL with the loss counter restarting at four. Each case
+paragraph of ECO provisions) was reviewed by reading against the B1
+requirement and the B0 ``hmb_arbiter`` and ``hmb_client_port`` RTL, with the
+loss counter restarting at four as the text describes it. The reader was
+given no B1 RTL. A one-line draft of the change served meanwhile to try the
+metal-only script, and the B1 RTL in the patch was written after the
+review. Each case
 was worked cycle by cycle, and a short Python model of the arbiter's grant
 order and counter rules gave the grant numbers of tests 1, 2 and 9 and
 searched 3,000 random runs of 400 cycles for the bound. The B0 netlist and

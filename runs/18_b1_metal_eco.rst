@@ -7,8 +7,9 @@ change). Both runs start from R23's B0 layout: its final database, SDC, SPEF
 and synthesis, copied into a build folder of their own.
 
 * R24 is the first B1 stage (``eco-layout-b1`` run step by step) on that
-  copy, with the B1 RTL as drafted before its review. The draft differs from
-  the committed RTL in comments only. R24's sign-off runs read its layout.
+  copy, with a one-line draft of the B1 RTL made while the specification
+  was under review. The draft differs from the committed RTL in comments
+  only. R24's sign-off runs read its layout.
 * R25 is ``make eco-repeat REPEAT_STAGE=b1`` at 3d9d482: the stage built
   twice side by side from the same copy, each on 7 threads.
 

@@ -97,7 +97,8 @@ Closed:
   `record` comparing B1's figures of R24).
 * **The B1 stage repeats** (R25): built twice side by side from R23's B0,
   all 24 files of the stage came out equal, and equal to R24's.
-* **The B1 change was reviewed by reading before its RTL was written**, and
+* **The B1 change was reviewed by reading before its RTL went into the
+  patch**, and
   its eight findings, with the test that covers each, are in the design
   review. The B1 testbench has directed tests 1 to 9 of the specification's
   B1 table, the arbiter monitor at four losses with its must-fail copy, and
