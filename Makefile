@@ -154,8 +154,10 @@ signoff-b0:
 	exit $$status
 
 # B1 adds no flop, so its chains are B0's, read from the database right after its patch.
-# The spare check knows which spares B1 uses (eco/b1_spares.txt).
+# The spare check knows which spares B1 uses (eco/b1_spares.txt). The cap proof writes its
+# patched copies of B0 and B1 in a folder of its own, because B0's sign-off, which reads
+# build/eco/eco2, may still run beside it.
 signoff-b1:
 	status=0; \
-	$(call signoff_revision,hmb_engine_b1,,b1,$(SIGNOFF_RESULTS)/b1/6_eco_patched.odb,build/eco/b1/design.json,verif-layout,b1,eco-proof-b1,$(CURDIR)/eco/b1_spares.txt); \
+	$(call signoff_revision,hmb_engine_b1,,b1,$(SIGNOFF_RESULTS)/b1/6_eco_patched.odb,build/eco/b1/design.json,verif-layout,b1,eco-proof-b1 ECO_SIM_BUILD=$(CURDIR)/build/eco-proof,$(CURDIR)/eco/b1_spares.txt); \
 	exit $$status
