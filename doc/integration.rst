@@ -18,7 +18,13 @@ from an empty build folder; its ECO1 and B0 netlists and DEF are equal byte
 for byte to those of the repeat tests R22 (run record Repeat tests of the
 ECO stages), and its flow netlist and DEF to those of R20 (run record
 Sign-off, run R20). A sentence that names R19 or R20 gives that run's figure,
-which was not read again in R23 unless R23 is named too.
+which was not read again in R23 unless R23 is named too. Release 1.1's run
+of record R26 (run record Sign-off, run R26) built A0, ECO1, B0 and B1 from
+an empty build folder, and the sign-off command passes on all four; its
+final databases, netlists, DEF and SDC are equal byte for byte to R23's for
+A0, ECO1 and B0 and to R24's for B1, and every figure it recorded equals
+the one recorded before, so the figures of R23 and R24 below are R26's
+too.
 
 Views
 -----
@@ -396,7 +402,7 @@ and B1 are built before their sign-off. ``make views VIEWS_REVISION=b1``
 builds B1's from variant ``b1``. ``SIGNOFF_REVISIONS=a0`` builds and signs off A0 alone. On its own,
 ``make views`` builds A0's views from the final database, GDS and SPEF of
 variant ``eco``, and ``make views VIEWS_REVISION=b0`` those of B0 from
-variant ``b0``. R23 took 5 h 13 min on 15 cores, with 11 threads for the flow and 7 for each ECO stage. ``VIEWS_ODB``, ``VIEWS_GDS`` and
+variant ``b0``. R26 took 4 h 05 min for all four revisions on 15 cores, with 11 threads for the flow and 7 for each ECO stage (R23, on a slower machine, 5 h 13 min for three). ``VIEWS_ODB``, ``VIEWS_GDS`` and
 ``VIEWS_SPEF`` name other inputs, such as sign-off's own extraction
 (``build/signoff/hmb_engine/parasitics/CORNER.spef``, where ``CORNER`` stands
 for SS, TT or FF).

@@ -30,7 +30,11 @@ of record of release 1.0.1. R24 is the first B1 stage (the metal-only ECO)
 on a copy of R23's B0 layout, and the sign-off runs of its layout, the last
 at 1578117 with ``--record``, which wrote B1's rows of ``signoff.csv``. R25
 is the repeat test of the B1 stage (``make eco-repeat REPEAT_STAGE=b1``) at
-3d9d482 from the same copy. R24 and R25 are not runs of record.
+3d9d482 from the same copy. R24 and R25 are not runs of record. R26 is one
+``make signoff`` of af60449 in a fresh clone with an empty build folder and
+``--record``, the run of record of release 1.1, which builds and signs off
+A0, ECO1, B0 and B1, and gives the files of R23 and R24 again byte for
+byte.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -106,6 +110,16 @@ R24   B1 on a copy of R23's B0, metal-only  B1, sign-off     +3.9      0        
       (4 spares, 13 nets; SIGNOFF PASS)
 R25   repeat test of the B1 stage (24       B1               equal to  equal to  equal to   n/a       0      8,190
       files equal)                                           R24       R24       R24
+R26   ``make signoff`` of af60449 in a      final            -25.1     -42.5     -3.9       0         0      8,140
+      fresh clone, empty build, all four
+      revisions
+R26   (same run, A0 ECO stage; SIGNOFF      ECO, sign-off    +6.1      0         +5.5       n/a       0      8,155
+      PASS)
+R26   (same run, ECO1 on A0; SIGNOFF PASS)  ECO1, sign-off   +3.1      0         +5.5       n/a       0      8,171
+R26   (same run, ECO2 on ECO1, B0;          B0, sign-off     +3.8      0         +5.5       n/a       0      8,190
+      SIGNOFF PASS)
+R26   (same run, B1 on B0, metal-only;      B1, sign-off     +3.9      0         +5.5       n/a       0      8,190
+      SIGNOFF PASS)
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -141,6 +155,9 @@ The records are:
 * B1, the metal-only ECO (R24, R25): the patch on spares, the masks, the
   repeat test and B1's sign-off, with report lines in
   ``18_b1_excerpt.txt``.
+* Sign-off, run R26 (R26, the run of record of release 1.1, and its
+  release runs), with report lines in ``19_signoff_excerpt.txt`` and the
+  release runs' logs in ``19_release_excerpt.txt``.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416

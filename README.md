@@ -7,48 +7,41 @@ over a 128-bit AXI4 master, and every line from the host is checked against an
 on-chip CRC-32 and sequence tag before a client sees it. The block is flat, in
 ASAP7 at 1.0 GHz, with 14 SRAM macros (2 tag, 8 data, 4 integrity).
 
-Release 1.0.1 has two revisions on one layout. A0 is the frozen design. B0
+Release 1.1 has three revisions on one outline. A0 is the frozen design. B0
 is A0 with two functional ECOs made as scripts on A0's routed database: ECO1,
 a starvation cap in the arbiter, and ECO2, a first-failure capture read
 through the register block. Both keep A0's outline, pins, clock tree and the
-place of every A0 cell. Release 1.0.1 is release 1.0's design with ECO
-stages that repeat exactly; its figures below come from run R23, one `make
-signoff` of commit 2541461 from a fresh clone with an empty build folder.
+place of every A0 cell. B1 changes the starvation cap from eight losses to
+four, and it is made on B0's routed layout in the wiring layers alone: four
+spare XOR2 gates beside the arbiter are wired in, and no cell is added,
+removed, moved or resized. Release 1.1's figures below come from run R26,
+its run of record: one `make signoff` of commit af60449 from a fresh clone
+with an empty build folder, which built and signed off A0, ECO1, B0 and B1
+in 4 h 05 min. The commits after af60449 change only these documents and
+the run records.
 
-B1, the next stepping, changes the starvation cap from eight losses to four,
-and it is made on B0's routed layout in the wiring layers alone: four spare
-XOR2 gates beside the arbiter are wired in, and no cell is added, removed,
-moved or resized. B1 signs off on runs R24 and R25, which built it on a copy
-of R23's B0 layout. Release 1.1, which adds B1, has no run of record yet:
-one `make signoff` of all four revisions from a fresh clone has not been
-made.
-
-![B1's final layout from run R24 without the M8 and M9 straps: placed cells in blue, the 14 SRAM macros in grey along the south edge and at the centre, and the four spare gates and four flops that B1 rewired marked in yellow](runs/layout_b1.png)
+![B1's final layout from run R24 (which R26 rebuilt byte for byte) without the M8 and M9 straps: placed cells in blue, the 14 SRAM macros in grey along the south edge and at the centre, and the four spare gates and four flops that B1 rewired marked in yellow](runs/layout_b1.png)
 
 ## Targets and results
 
-Run R23 is one `make signoff FLOW_CORES=11` of commit 2541461 in a fresh
-clone with an empty build folder, nothing else running, with `--record`: the
-flow to GDS, A0's timing ECO on its routed database, ECO1 on A0 and ECO2 on
-ECO1, and for each revision the hand-off views (A0 and B0), `signoff run`
-and the project's own checks (run record Sign-off, run R23). `signoff`
-gives A0, ECO1 and B0 each **SIGNOFF PASS** (29, 29 and 30 checks; `record`
-is not applicable in a run that writes the figures), with `rebuilt` 4 of 4
-on A0 and B0 against the committed views, the project's checks pass on
-each, and the make ended with exit code 0 after 5 h 13 min. Its ECO1 and
-B0 netlists and DEF are equal byte for byte to those of the repeat tests
-(R22), and its flow netlist and DEF to R20's.
+Run R26 is one `make signoff FLOW_CORES=11 SIGNOFF_ARGS=--record` of commit
+af60449 in a fresh clone with an empty build folder, nothing else running:
+the flow to GDS, A0's timing ECO on its routed database, ECO1 on A0, ECO2 on
+ECO1 (B0) and the metal-only B1 on B0, and for each revision the hand-off
+views (A0, B0 and B1), `signoff run` and the project's own checks (run
+record Sign-off, run R26). `signoff` gives A0, ECO1, B0 and B1 each
+**SIGNOFF PASS** (29, 29, 30 and 30 checks; `record` is not applicable in a
+run that writes the figures), with `rebuilt` 4 of 4 on A0, B0 and B1
+against the committed views, the project's checks pass on each, and the
+make ended with exit code 0 after 4 h 05 min 25 s. Every final database,
+netlist, DEF and SDC it built is equal byte for byte to those of R23
+(release 1.0.1's run of record) for A0, ECO1 and B0 and of R24 (B1's first
+stage) for B1, its views to the committed ones, and the figures it recorded
+to those already in `runs/signoff.csv`. `signoff run --release` on R26's layouts after the make gives SIGNOFF PASS on A0 (30 checks), B0 (31) and B1 (31), with `rebuilt` 4 of 4 and `record` passing on each. The SRAMs have
+typical views only, so every slack, the power and the IR drop are
+estimates.
 
-B1's column comes from R24: the B1 stage (`make eco-layout-b1`, run step by
-step) on a copy of R23's B0 layout, and `signoff run` of its layout at
-commit 1578117 with `--record`, which gives **SIGNOFF PASS** (30 checks;
-`record` not applicable), with the project's checks run beside it (record
-B1, the metal-only ECO). R25, the repeat test of the B1 stage at 3d9d482
-from the same start, gave the same 24 files twice and the same final
-database as R24. The SRAMs have typical views only, so every slack, the
-power and the IR drop are estimates.
-
-| target | specification | A0, R23 (2541461) | B0, R23 (2541461) | B1, R24 (1578117) | state |
+| target | specification | A0, R26 (af60449) | B0, R26 (af60449) | B1, R26 (af60449) | state |
 |---|---|---|---|---|---|
 | read hit latency, uncontended | at most 6 cycles | 6 cycles | 6 cycles | 6 cycles | met (bench, goals) |
 | read hits | 1000 per 1000 cycles | 1000 | 1000 | 1000 | met |
@@ -74,15 +67,30 @@ power and the IR drop are estimates.
 | RTL match | final netlist equals the RTL | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,291 points | `rtl` and `equiv` pass; `rtl` rests on random cycles for 548 of 26,384 points | `rtl` and `equiv` pass; `rtl` rests on random cycles for 549 of 26,380 points | met |
 | scan, reset | every chain shifts; no X after reset | 8 chains, 8,092 flops; reset-x passes | 8 chains, 8,123 flops; reset-x passes; FIRST_FAIL register testbench passes | 8 chains, 8,123 flops; reset-x passes; cap proof at four losses passes | met |
 | hand-off views | LEF, Liberty at SS/TT/FF equal a fresh build | `views/a0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | `views/b0`, `rebuilt` 4 of 4; all 1,162 model figures within the check | `views/b1`, `rebuilt` 4 of 4; all 1,162 model figures within the check | met |
-| release | `signoff run --release` | SIGNOFF PASS, 30 checks, on R23's layout | SIGNOFF PASS, 31 checks, `rebuilt` 4 of 4, on R23's layout; ECO1 (not shipped) 30 checks | SIGNOFF PASS, 31 checks, `rebuilt` 4 of 4, `record` 20 of 20, on R24's layout | met for each revision; release 1.1's run of record not made |
-| CI time | 20 minutes | 656 s for the landing of 2541461 | | | met |
-| run time | at most 5 h for `make signoff` of A0, ECO1, B0 and B1 | 5 h 13 min for A0, ECO1 and B0 (R23) | | not measured; about 5 h 15 min estimated from R23 and R25 | open |
+| release | `signoff run --release` | SIGNOFF PASS, 30 checks, `rebuilt` 4 of 4, on R26's layout | SIGNOFF PASS, 31 checks, `rebuilt` 4 of 4, on R26's layout; ECO1 (not shipped) not run in R26 (30 checks on R23's) | SIGNOFF PASS, 31 checks, `rebuilt` 4 of 4, `record` 20 of 20, on R26's layout | met |
+| CI time | 20 minutes | 646 s for the landing of af60449 | | | met |
+| run time | at most 5 h for `make signoff` of A0, ECO1, B0 and B1 | 4 h 05 min for all four (R26) | | | met (once, on one machine) |
 
 ## State
 
 Closed:
 
-* **B1 signs off** on R24's layout: `signoff run` at 1578117 gives SIGNOFF
+* **Release 1.1 has its run of record**, R26: one `make signoff` of
+  af60449 from a fresh clone with an empty build folder and `--record`,
+  nothing else running, builds A0, ECO1, B0 and B1 and gives SIGNOFF PASS
+  on each, the project's checks pass on each, and `rebuilt` compares the
+  views built in that run with `views/a0`, `views/b0` and `views/b1`, 4 of
+  4 on each (run record Sign-off, run R26). `signoff run --release` on R26's build folder after the make, at af60449, gives SIGNOFF PASS on A0 (30 checks), B0 (31) and B1 (31), with `rebuilt` 4 of 4 and `record` comparing the recorded figures on each (run record Sign-off, run R26, Release runs).
+* **Run time**: the make of four revisions took 4 h 05 min 25 s in R26,
+  against the aim of 5 h. The flow took 1 h 59 min, A0's timing ECO 33
+  min, ECO1 and B0 29 and 28 min, B1's stage 9 min and its sign-off step 27
+  min. The machine ran the same work faster than in R23 (detailed route
+  36,911 s of user time against 41,082 s), so the share of the gain that
+  comes from the make's new order (ECO syntheses beside the flow, route
+  checks beside the final reports) was not measured (run record Sign-off,
+  run R26, Run time).
+* **B1 signs off** in R26, and before it on R24's layout, which R26 rebuilt
+  byte for byte: `signoff run` gives SIGNOFF
   PASS with 30 checks, `frozen` passes with base layers, clock tree,
   placement, pins, pin order and outline kept against B0, and the goals hold
   no cell added, removed, moved or resized (13 nets rerouted). Scan shift
@@ -93,8 +101,8 @@ Closed:
   port on bit 2 of the loss counter, is mapped onto the nearest free spares
   of that function, pins are rewired, and only the changed nets are routed
   with every other wire held (record B1, the metal-only ECO).
-* **`signoff run --release` passes on B1** (R24's layout, 31 checks,
-  `record` comparing B1's figures of R24).
+* **`signoff run --release` passed on B1** before the run of record too
+  (R24's layout, 31 checks, `record` comparing B1's figures of R24).
 * **The B1 stage repeats** (R25): built twice side by side from R23's B0,
   all 24 files of the stage came out equal, and equal to R24's.
 * **The B1 change was reviewed by reading before its RTL went into the
@@ -175,18 +183,6 @@ Closed:
 
 Open:
 
-* **Release 1.1 has no run of record.** One `make signoff` of A0, ECO1, B0
-  and B1 from a fresh clone with an empty build folder, and `signoff run
-  --release` on its layouts, have not been run. The make was changed for B1
-  (B1's stage and sign-off after B0's, the ECO syntheses beside the flow,
-  the route check beside the final report) and was only dry-run with `make
-  -n`. B1's rows of `runs/signoff.csv` come from R24, not from a run of
-  record.
-* **Run time.** A make of four revisions is estimated at about 5 h 15 min
-  from R23's steps and R25's B1 stage, against the aim of 5 h. The two
-  scheduling cuts in the make save about 16 min; starting each ECO stage
-  once the previous stage's database and SPEF exist would save about 22 min
-  more and was not written (record Run time of make signoff).
 * **B1 costs nine masks** (M1 to M5, V1 to V4). The router was free to use
   M4 and M5 for the 13 changed nets, and a route held to M3, which would
   leave V3 to M5 alone, was not tried.
@@ -204,17 +200,18 @@ Open:
   registers that synthesis holds constant or merges), which the RTL still
   has; `patience = 3` leaves more room, and the registers were left in the
   RTL.
-* **Run time.** R23 took 5 h 13 min, against a target of about four hours.
-  The flow to its final database took 2 h 12 min and A0's timing ECO 51 min
-  on this machine, which ran the same work slower than in R20 (the
-  synthesis 136 s of user time against 87 s, the detailed route 41,082 s
-  against 33,101 s). The steps after A0's ECO, which are now overlapped,
-  took 2 h 10 min against 2 h 18 min in R20. A0's timing ECO runs on 7
-  threads so that it repeats at one thread count, where R20's ran on 11.
-  The flow itself was left as it is, so that its databases do not change.
+* **Run time on a slower machine.** The aim of 5 h was met once, in R26
+  (4 h 05 min), on a machine that ran the same work faster than in R23,
+  where three revisions took 5 h 13 min. At R23's speed the make of four
+  revisions was estimated at about 5 h 15 min (record Run time of make
+  signoff), so the margin depends on the machine. Starting each ECO stage
+  once the previous stage's database and SPEF exist would save about 22 min
+  more and was not written. The flow itself was left as it is, so that its
+  databases do not change.
 * The 448 bytes by which R23's final databases of the flow and of A0's ECO
   differ from R20's and R22's (lists of object ids; the netlists, DEF and
-  SPEF written from them are equal) were not traced to their cause.
+  SPEF written from them are equal) were not traced to their cause. R26's
+  databases are equal to R23's.
 * Slew before detailed route: the flow's own final database still has 38
   slew pins (and setup -25.1 ps); the scripted ECO stage on the routed
   database removes them, not the stages before detailed route.
@@ -270,7 +267,7 @@ Murphi models.
 | `make eco` | the ECO stage on the routed database: repairs timed as sign-off times them, a route of the changed nets with every other wire held, and a new final database in `build/flow` variant `eco` |
 | `make eco-layout-eco1`, `make eco-layout-eco2` | the B0 functional ECOs: the patch of each revision's changed cones into the routed database of the one before, the ECO session with every start cell locked, and a route of the changed nets |
 | `make eco-layout-b1` | B1, metal-only on B0's routed database: the changed logic on free spares, pins rewired, no cell added, removed, moved or resized, a route of the changed nets, and `make eco-masks`, the layers whose shapes changed |
-| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1, B0 and B1 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 5 h 13 min in R23 for A0, ECO1 and B0, not yet run with B1); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
+| `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1, B0 and B1 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 4 h 05 min in R26 for all four); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
 | `make eco-repeat REPEAT_STAGE=eco1` | one ECO stage (`eco`, `eco1`, `eco2` or `b1`) built twice side by side from the start in `build/flow`, and every result file compared (`make eco-repeat-selftest` feeds the comparison two bad copies) |
 | `make verif` | scan shift simulation of the final netlist, the four-state reset simulation and `make proofs` |
 | `make proofs` | the proofs behind mutant survivors 24 and 101 and the earlier survivor 29, the data-bank change proof, and their four must-fail variants (about 2 minutes) |
