@@ -48,6 +48,7 @@ Signal               Dir    Width  Function
 ``rsp_error``        out    1      the line failed its check three times (poison)
 ===================  =====  =====  =============================================
 
+* A request stays presented, unchanged, until it is transferred.
 * Every request, read or write, gets exactly one response, and responses of a
   port leave in request order.
 * ``rsp_valid``, ``rsp_rdata`` and ``rsp_error`` stay stable until
@@ -117,9 +118,12 @@ Signal                   Dir    Width  Value or use
 * Outside a reset, ``m_axi_rready`` falls only at an edge at which an R beat
   is transferred, because the boundary slice closes only when it holds two
   beats.
-* W bursts follow their AWs in AW order. ``AWVALID`` for a burst is raised
-  no later than ``WVALID`` of its first beat, but, as AXI4 allows, W beats
-  can be transferred before the host accepts the AW.
+* Each channel's register slice holds two transfers, so up to two ARs and
+  two AWs issued before a core reset can appear at the port after it.
+* W bursts follow their AWs in AW order. W beats of a burst are presented
+  once its AW has entered the AW slice, so ``WVALID`` can lead that burst's
+  ``AWVALID`` by one burst while an earlier AW waits for ``AWREADY``. As
+  AXI4 allows, W beats can be transferred before the host accepts their AW.
 
 AXI4-Lite register slave
 ------------------------
@@ -159,23 +163,31 @@ Offset  Register              Access  Reset     Fields
 * Address bits [1:0] are ignored. Writes honour ``s_axil_wstrb``. A write
   with any strobe set clears a counter, and a write with no strobe set
   changes nothing.
+* A write takes effect at the ``clk_reg`` edge at which ``BVALID`` rises,
+  and a read returns the registers as they were before the edge at which
+  ``RVALID`` rises.
 * ``BASE_LO`` and ``BASE_HI`` ignore writes while ``CTRL.ENABLE`` is set.
 * A ``CTRL`` write is judged on the new ``ENABLE`` value: a write that sets
   ``ENABLE`` and ``INIT`` together enables and ignores ``INIT``.
 * ``CTRL.INIT`` is taken only while ``CTRL.ENABLE`` is clear and the core is
   idle, otherwise ignored.
+* With the core idle and a slot free, ``req_ready`` rises after the second
+  ``clk`` edge after the ``clk_reg`` edge at which ``BVALID`` of the write
+  that sets ``ENABLE`` rises. It falls after the second ``clk`` edge after
+  the edge at which ``BVALID`` of the write that clears ``ENABLE`` rises.
 * A counter (RO/C) saturates at 0xFFFF. A write of any value to its address
   clears it. An event at the same edge as the clear is counted after it.
+* ``CHECK_FAIL_COUNT`` counts a failed check at the first ``clk_reg`` edge
+  that comes 9 or more ``clk`` edges after the handshake of the fill's last
+  R beat, and ``WB_ERROR_COUNT`` counts an error response at the first
+  ``clk_reg`` edge that comes 5 or more ``clk`` edges after its B handshake.
 * ``FIRST_FAIL`` is added in the B0 stepping and reads 0 in A0. It holds
   the first line poisoned since it was last cleared. ``LINE`` takes the line
   index (``req_addr[16:4]`` of the requests that wait on the line) and
   ``VALID`` is set. Every later poisoning, of the same line or another, sets
   ``OVERFLOW`` and leaves ``LINE`` as it is. Bits [29:13] read 0. A write
   with any strobe set clears all three fields. A line poisoned at the same
-  edge as the clear is captured after it.
-* A clear of ``FIRST_FAIL`` takes effect at the ``clk_reg`` edge at which
-  ``BVALID`` rises. A read returns the value from before any capture or
-  clear at the edge at which ``RVALID`` rises. A core reset alone leaves the
+  edge as the clear is captured after it. A core reset alone leaves the
   register as it is.
 * ``STATUS.INIT_DONE`` is set when an initialization ends and cleared when
   the next one starts or the core is reset. A register reset alone keeps it. ``STATUS`` fields follow the

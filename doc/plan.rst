@@ -114,7 +114,8 @@ take the freshly filled way as their victim. The first port whose parked
 replay parks again holds the replay priority: the replay round starts at
 that port until one of its parked replays passes T without parking, and the
 replay pointer then moves to the next port. With no holder the round starts
-at the replay pointer.
+at the replay pointer. The replay pointer moves only there, not at each
+replay grant.
 
 The cycle after a write grant or a tag update grant is left empty. A write
 hit reads its macro at edge 3 and writes the merged half at edge 4, so with
@@ -293,7 +294,9 @@ The core is in one of four states: idle, active, draining and initializing.
   is full), then every write response is awaited,
   then every valid bit is cleared and the core is idle. If ``CTRL.ENABLE``
   is set again meanwhile, the drain still completes and the core then goes
-  active with a fresh copy of the base.
+  active with a fresh copy of the base. The core is idle for a few cycles
+  between the end of the drain and the new session, and ``STATUS`` can show
+  it.
 * Window initialization is started by writing 1 to ``CTRL.INIT``. It is
   taken only while the core is idle and ``CTRL.ENABLE`` is clear; otherwise
   the command is ignored. It copies the base, writes every line of the window
@@ -385,6 +388,8 @@ Reset                      Effect
                            reset the core follows ``CTRL.ENABLE`` again.
 ``reg_rst_n`` alone        Registers return to their defaults. The core sees
                            ``CTRL.ENABLE`` clear and drains to its copied base.
+                           A window initialization that runs continues to its
+                           end and sets ``STATUS.INIT_DONE``.
                            Events that the core presents during the reset are
                            lost.
 both together              Chip reset. Everything above, and the AXI burst
@@ -466,6 +471,10 @@ any depth from 2 to 8 within the host latency bound below.
 
 Host latency bound
 ~~~~~~~~~~~~~~~~~~
+
+The host read latency ``L`` is counted from the AR handshake to the first R
+beat, and the host write latency ``W`` from the later of the AW handshake and
+the last W beat to the B handshake, both in ``clk`` cycles.
 
 With every access a miss and every victim dirty, the fill rate of 125 lines
 per 1000 cycles needs a new fill every 8 cycles. A fill-table entry is held
@@ -715,7 +724,7 @@ Design decisions
   Hit pipeline).
 * With that rule a request is answered within (4 x ``QUEUE_DEPTH`` + 1)(L +
   40) + W + 40 cycles when the host returns no errors, where L and W are the
-  longest host read and write latencies. A fill always serves the requests
+  longest host read and write latencies (see Host latency bound). A fill always serves the requests
   that joined it, every release of a fill entry, way or tracker entry raises
   a wake before a new request can see it, and a port gets the replay
   priority after at most three others, so a parked request passes T within
@@ -775,8 +784,9 @@ together hold the nine states from no loss to eight losses.
   fill, are parked, or are held back by the same-line rule does not request,
   so its count starts again when one of them becomes a replay.
 * The eighth loss in a row sets the pending win. The port then takes the
-  next client grant, whatever the replays, the fill-woken slots, the replay
-  priority and the round-robin pointers of A0 would pick.
+  next client grant, or, when other wins are pending, its turn among them in
+  the round-robin order given below, whatever the replays, the fill-woken
+  slots, the replay priority and the round-robin pointers of A0 would pick.
 * A core reset clears every count and pending win. A register reset leaves
   them alone.
 
