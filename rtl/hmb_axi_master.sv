@@ -163,7 +163,8 @@ module hmb_axi_master (
   );
 
   // WRITE DATA
-  // A W beat is taken only once its AW is in, so WVALID never leads AWVALID at the host.
+  // The beats of a burst are taken once its AW is in the two-entry AW slice, so they can
+  // reach the host while that AW still waits behind an earlier one, as AXI4 allows.
   // While held, the tracker itself pays the owed beats with zero data and strobes.
   assign w_open = owed_any | aw_take;
   assign w_in_valid = hold ? owed_any : (w_valid & w_open);

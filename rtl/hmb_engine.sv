@@ -112,9 +112,12 @@ module hmb_engine #(
 );
 
   // RESETS
-  logic core_rst_sync_n;
-  logic reg_rst_sync_n;
-  logic chip_rst_n;
+  logic       core_rst_sync_n;
+  logic       reg_rst_sync_n;
+  logic       core_rst_reg_sync_n;   // core_rst_n in the clk_reg domain
+  logic       resets_low;
+  logic [2:0] resets_low_before;     // the three clk_reg edges before
+  logic       chip_rst_n;
 
   hmb_reset_sync u_core_reset_sync (
     .clk        (clk),
@@ -130,8 +133,25 @@ module hmb_engine #(
     .rst_sync_n (reg_rst_sync_n)
   );
 
-  // Low only while both internal resets are low.
-  assign chip_rst_n = core_rst_sync_n | reg_rst_sync_n;
+  hmb_reset_sync u_chip_reset_sync (
+    .clk        (clk_reg),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_reg_sync_n)
+  );
+
+  // CHIP RESET
+  // Both pins are sampled on clk_reg through synchronizers of equal depth. The chip reset
+  // takes effect at the fourth edge in a row at which both are low and holds while they
+  // stay low. A shorter overlap acts at the AXI master as a core reset alone, because the
+  // interconnect keeps running through it.
+  assign resets_low = ~core_rst_reg_sync_n & ~reg_rst_sync_n;
+
+  always_ff @(posedge clk_reg)
+    resets_low_before <= {resets_low_before[1:0], resets_low};
+
+  always_ff @(posedge clk)
+    chip_rst_n <= ~(resets_low & (&resets_low_before));
 
   // Chains are stitched in the layout.
   assign scan_out = 8'b0;

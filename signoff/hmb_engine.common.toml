@@ -87,7 +87,7 @@ reason = "scan flops, chains and the scan enable tree are added in the layout, a
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset port enters a two-flop synchronizer in its own domain (u_core_reset_sync, u_reg_reset_sync), which times assertion and release"
+reason = "each reset port enters a two-flop synchronizer in its own domain (u_core_reset_sync, u_reg_reset_sync), and core_rst_n a second one on clk_reg for the chip reset count (u_chip_reset_sync), which time assertion and release"
 
 # FIXED PORTS
 [[allow]]

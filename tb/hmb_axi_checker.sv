@@ -108,9 +108,10 @@ module hmb_axi_checker (
     return 0;
   endfunction
 
-  // Both internal resets hold at this edge, so the master must be quiet.
+  // A chip reset has reached the master from the sixth clk_reg edge with both ports low, so the
+  // master must be quiet.
   function automatic bit chip_reset_holds();
-    return core_in_reset && reg_in_reset && cycle >= core_reset_edge + 3 && cycle >= reg_reset_edge + 6;
+    return core_in_reset && reg_in_reset && both_reset_edges >= 6;
   endfunction
 
   function automatic void check_transaction(string channel, bit [63:0] address, bit [7:0] length, bit [2:0] size,

@@ -393,6 +393,7 @@ module hmb_engine_tb;
   end
 
   always @(posedge bus.clk_reg) begin
+    both_reset_edges = (!bus.core_rst_n && !bus.reg_rst_n) ? both_reset_edges + 1 : 0;
     if (!bus.reg_rst_n && !reg_in_reset) begin
       reg_in_reset = 1;
       reg_reset_edge = cycle;

@@ -190,6 +190,7 @@ package hmb_tb_pkg;
   longint unsigned reg_reset_edge = 0;
   longint unsigned reg_release_edge = 0;
   bit reg_reset_seen = 0;
+  int unsigned both_reset_edges = 0;                    // clk_reg edges in a row with both reset ports low
 
   bit reset_bypass = 0;                                 // test_mode high: the ports drive the internal resets
 

@@ -381,7 +381,7 @@ package hmb_tests_pkg;
       bus.reg_rst_n = 1;
     endtask
 
-    // Both ports low over the same four clk_reg edges; core_rst_n may fall one clk edge ahead.
+    // Both ports low over the same six clk_reg edges; core_rst_n may fall one clk edge ahead.
     task pulse_chip_reset(bit core_first);
       do @(negedge bus.clk); while (bus.clk_reg != core_first);
       if (core_first) begin
@@ -390,7 +390,7 @@ package hmb_tests_pkg;
       end
       bus.core_rst_n = 0;
       bus.reg_rst_n = 0;
-      repeat (4) @(posedge bus.clk_reg);
+      repeat (6) @(posedge bus.clk_reg);
       @(negedge bus.clk);
       bus.core_rst_n = 1;
       bus.reg_rst_n = 1;
@@ -1773,10 +1773,10 @@ package hmb_tests_pkg;
       seed_random(seed);
       init_bench_state();
 
-      // power-up chip reset, both ports low over exactly four clk_reg edges
+      // power-up chip reset, both ports low over exactly six clk_reg edges
       bus.core_rst_n = 0;
       bus.reg_rst_n = 0;
-      repeat (4) @(posedge bus.clk_reg);
+      repeat (6) @(posedge bus.clk_reg);
       @(negedge bus.clk);
       bus.core_rst_n = 1;
       bus.reg_rst_n = 1;

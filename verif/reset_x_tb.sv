@@ -206,13 +206,13 @@ module reset_x_tb;
   endtask
 
   // RESET AND RUN
-  // Both resets are held over 4 clk_reg edges, the minimum chip reset. The plusarg
+  // Both resets are held over 6 clk_reg edges, the minimum chip reset. The plusarg
   // +skip_core_reset leaves core_rst_n high to show that the check fails on
   // flops that were never reset.
   initial begin
     if ($test$plusargs("skip_core_reset"))
       core_rst_n = 1'b1;
-    repeat (4) @(posedge clk_reg);
+    repeat (6) @(posedge clk_reg);
     @(negedge clk);
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
