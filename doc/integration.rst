@@ -141,8 +141,9 @@ Resets
 ------
 
 Both resets are active low and may be asserted and released at any time. Each
-is synchronized inside the block by two flops in its own domain, so the chip
-needs no synchronizer of its own. The wire from a reset pin to its first stage
+is synchronized inside the block by two flops in its own domain, and
+``core_rst_n`` also by two on ``clk_reg`` for the chip reset, so the chip needs
+no synchronizer of its own. The wire from a reset pin to its first stage
 is bounded to 0.5 ns inside the block. The models carry a setup arc on each
 reset pin, from the path to that first stage. It does not bind the chip, which
 may declare the reset pins false paths because they are asynchronous.
@@ -156,17 +157,36 @@ Reset                      Minimum length         Effect
                                                   and integrity entries stay
 ``reg_rst_n`` alone        4 rising edges of      registers return to their
                            ``clk_reg``            defaults and the core drains
-both together              both low over the      chip reset; also clears the
-                           same 4 edges of        AXI burst tracker
-                           ``clk_reg``
+chip reset                 both low together for  both of the above; also
+                           7 ``clk_reg`` periods  clears the AXI master and
+                           (14 ``clk`` cycles)    its burst tracker
 =========================  =====================  ============================
 
-The AXI interconnect toward the host may be reset only together with both
-resets. A core reset alone keeps the burst tracker, which finishes an open
-write burst with zero strobes and drops responses to transactions issued
-before the reset, so the interconnect must keep running through it. While the
-logic behind a port is in reset the port accepts nothing. The full rules are
-in the specification (Resets).
+The block takes a chip reset when it samples both pins low at 4 ``clk_reg``
+edges in a row, and it clears its AXI master 2 ``clk_reg`` edges later. A pin
+that changes within the setup and hold window of an edge can be taken at that
+edge or at the next, so the chip must keep to two lengths:
+
+* A chip reset holds both pins low together for at least 7 ``clk_reg``
+  periods. The master is then cleared before either pin rises.
+* Every other overlap of the two resets lasts at most 2 ``clk_reg`` periods
+  (4 ``clk`` cycles). The block never takes it as a chip reset, and each
+  reset acts as it does alone.
+
+An overlap between these lengths can be taken either way, or clear the master
+after the pins have risen, so the chip must not produce one.
+
+The AXI interconnect toward the host must be reset with every chip reset and
+with nothing else. Its reset must be asserted by the time both pins are low
+together and held at least until the overlap ends, so that it covers the edge
+at which the master's VALIDs fall without a handshake. Before that edge the
+master acts as in a core reset, and an interconnect in reset ignores it.
+Through a core reset alone, a register reset alone and every shorter overlap
+the interconnect must keep running, because the burst tracker survives them:
+it finishes an open write burst with zero strobes and drops responses to
+transactions issued before the reset. While the logic behind a port is in
+reset the port accepts nothing. The full rules are in the specification
+(Resets).
 
 Scan and test
 -------------

@@ -117,9 +117,9 @@ Signal                   Dir    Width  Value or use
 * Outside a reset, ``m_axi_rready`` falls only at an edge at which an R beat
   is transferred, because the boundary slice closes only when it holds two
   beats.
-* W bursts follow their AWs in AW order. ``AWVALID`` for a burst is raised
-  no later than ``WVALID`` of its first beat, but, as AXI4 allows, W beats
-  can be transferred before the host accepts the AW.
+* W bursts follow their AWs in AW order. As AXI4 allows, W beats of a burst
+  can be presented and transferred before the host accepts its AW, and before
+  its ``AWVALID`` rises while an earlier AW waits for ``AWREADY``.
 
 AXI4-Lite register slave
 ------------------------

@@ -363,9 +363,18 @@ Resets
 
 Each reset port is active low and is synchronized in its own domain by two
 flops, assertion as well as release, so every other flop sees the internal
-reset as synchronous data on one edge. All other flops have a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one. In ``test_mode``
-the synchronizers are bypassed and the ports drive the internal resets.
+reset as synchronous data on one edge. ``core_rst_n`` also passes a second
+synchronizer of the same depth on ``clk_reg``, where the two pins are compared
+for the chip reset. All other flops have a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. In ``test_mode`` the synchronizers are
+bypassed and the ports drive the internal resets.
+
+A chip reset is taken when both resets, as synchronized on ``clk_reg``, are low
+at 4 ``clk_reg`` edges in a row. A flop on ``clk`` asserts it from the 4th such
+edge and holds it while both stay low. It is the only reset of the AXI master's
+register slices and burst tracker. The interconnect toward the host is reset
+with a chip reset and runs on through every other reset, so any shorter overlap
+of the two resets acts at the master as a core reset alone.
 
 =========================  ======================================================
 Reset                      Effect
@@ -387,8 +396,11 @@ Reset                      Effect
                            ``CTRL.ENABLE`` clear and drains to its copied base.
                            Events that the core presents during the reset are
                            lost.
-both together              Chip reset. Everything above, and the AXI burst
-                           tracker is cleared.
+chip reset                 Both rows above, and the AXI master's slices and
+                           burst tracker are cleared. Every transaction open at
+                           the host is abandoned with the interconnect.
+shorter overlap            Each reset acts as it does alone, and the AXI master
+                           sees a core reset.
 =========================  ======================================================
 
 Minimum lengths, counted as rising edges with the port low:
@@ -396,15 +408,25 @@ Minimum lengths, counted as rising edges with the port low:
 * ``core_rst_n``: 4 edges of ``clk`` (two synchronizer stages and two edges
   of internal reset, so the pipeline and every handshake register see one).
 * ``reg_rst_n``: 4 edges of ``clk_reg``.
-* Both together: both low over the same 4 edges of ``clk_reg``, so that the
-  two internal resets overlap at one ``clk`` edge or more and clear the
-  tracker.
+* Chip reset: both low over the same 6 edges of ``clk_reg`` (two synchronizer
+  stages and four counted edges), so the AXI master is cleared at the 6th edge,
+  before either pin rises. Both low over the same 4 or 5 edges is also taken as
+  a chip reset, but the master is then cleared after the pins have risen.
+
+A pin that changes within the setup and hold window of a ``clk_reg`` edge can
+be taken at that edge or at the next. Both pins low together for 7 ``clk_reg``
+periods (14 ``clk`` cycles) or more is therefore always a chip reset that
+clears the master before the pins rise, and an overlap of 2 ``clk_reg``
+periods (4 ``clk`` cycles) or less is never a chip reset. The integration
+notes (Resets) rule out the lengths in between.
 
 No port accepts a transfer while the logic behind it is in reset: the client
 ports' ``req_ready`` and ``rsp_valid`` are low from the third ``clk`` edge
 with ``core_rst_n`` low through the second edge after its release, the AXI4-Lite ready and valid signals
 follow the same rule in ``clk_reg`` edges, and the AXI master issues and accepts
-nothing during a chip reset.
+nothing during a chip reset. In a core reset alone or a shorter overlap, the
+master holds every VALID until its handshake and goes on taking R and B beats,
+which the tracker drops.
 
 Scan
 ----
@@ -691,14 +713,19 @@ Design decisions
   one it needs. A replay that still cannot proceed parks again.
 * Error counters are 16 bits and saturate.
 * In test mode the reset ports drive the internal resets directly, so one
-  edge of a reset port low is enough to reset its domain.
-* In the first cycle of a reset every ready and valid at the ports is forced
-  low, before the reset has reached the rest of the logic.
+  edge of a reset port low is enough to reset its domain. A chip reset still
+  needs both ports low at 4 ``clk_reg`` edges in a row.
+* In the first cycle of a reset every ready and valid at the client ports and
+  the AXI4-Lite slave is forced low, before the reset has reached the rest of
+  the logic. The AXI master does this only in the first cycle of a chip reset,
+  when the interconnect is in reset too, because AXI4 lets a VALID fall before
+  its handshake only in reset.
 * One port streaming hits to one line gets at most one every two cycles,
   because a slot counts as finished only once it has passed T.
-* The AR and AW register slices survive a core reset. A transaction already
-  presented to them counts as issued before the reset, and the hold after the
-  reset covers re-reads too.
+* The AR and AW register slices survive a core reset and every shorter
+  overlap of the two resets. A transaction already presented to them counts
+  as issued before the reset, and the hold after the reset covers re-reads
+  too.
 * The integrity macros are reached by one access per cycle over all four.
   The priority is a rewrite after a write response, then a sequence-tag read
   for a write-back, then an expected-entry read for a fill, lowest entry
