@@ -855,7 +855,7 @@ diff -ruN a0/tb/hmb_engine_tb.sv eco1/tb/hmb_engine_tb.sv
  
    hmb_tb_if bus ();
  
-@@ -476,7 +477,7 @@
+@@ -477,7 +478,7 @@
  
    // MAIN
    initial begin

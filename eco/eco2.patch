@@ -1,7 +1,7 @@
 diff -ruN eco1/rtl/hmb_engine.sv eco2/rtl/hmb_engine.sv
 --- eco1/rtl/hmb_engine.sv
 +++ eco2/rtl/hmb_engine.sv
-@@ -724,6 +724,12 @@
+@@ -744,6 +744,12 @@
    );
  
    // REGISTER BLOCK
@@ -14,7 +14,7 @@ diff -ruN eco1/rtl/hmb_engine.sv eco2/rtl/hmb_engine.sv
    hmb_regs u_regs (
      .clk             (clk),
      .clk_reg         (clk_reg),
-@@ -756,7 +762,9 @@
+@@ -776,7 +782,9 @@
      .ev_init_done    (ev_init_done),
      .st_active       (st_active),
      .st_draining     (st_draining),
