@@ -65,9 +65,9 @@
       "+test=errors",
       "+test=regs",
       "+test=resets",
-      "+test=chip_reset",
+      "+test=chip_reset +overlap",
       "+test=crossing",
-      "+test=review",
+      "+test=review +fill_rate",
       "+test=starve +seed=1"
     ]
   },

@@ -1,6 +1,18 @@
-diff -ruN b1/rtl/hmb_engine.sv b2/rtl/hmb_engine.sv
---- b1/rtl/hmb_engine.sv	2026-12-25 11:47:54.214758889 +0000
-+++ b2/rtl/hmb_engine.sv	2026-12-25 11:47:54.219876004 +0000
+diff -ruN eco1/design.json eco2/design.json
+--- eco1/design.json
++++ eco2/design.json
+@@ -69,7 +69,7 @@
+       "+test=chip_reset +overlap",
+       "+test=crossing",
+       "+test=review +fill_rate",
+-      "+test=starve +seed=1"
++      "+test=starve +seed=1 +progress"
+     ]
+   },
+   "spec": "doc/plan.rst",
+diff -ruN eco1/rtl/hmb_engine.sv eco2/rtl/hmb_engine.sv
+--- eco1/rtl/hmb_engine.sv
++++ eco2/rtl/hmb_engine.sv
 @@ -724,6 +724,12 @@
    );
  
@@ -25,9 +37,9 @@ diff -ruN b1/rtl/hmb_engine.sv b2/rtl/hmb_engine.sv
    );
  
    // HOST AXI4 BOUNDARY
-diff -ruN b1/rtl/hmb_regs.sv b2/rtl/hmb_regs.sv
---- b1/rtl/hmb_regs.sv	2026-12-25 11:47:54.215150944 +0000
-+++ b2/rtl/hmb_regs.sv	2026-12-25 11:47:54.219943991 +0000
+diff -ruN eco1/rtl/hmb_regs.sv eco2/rtl/hmb_regs.sv
+--- eco1/rtl/hmb_regs.sv
++++ eco2/rtl/hmb_regs.sv
 @@ -41,7 +41,11 @@
    input  logic         ev_init_done,
    input  logic         st_active,
@@ -106,21 +118,24 @@ diff -ruN b1/rtl/hmb_regs.sv b2/rtl/hmb_regs.sv
    always_ff @(posedge clk) begin
      if (!core_rst_n) begin
 diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
---- eco1/tb/hmb_eco_tests.sv	2026-12-26 04:23:18.805829595 +0000
-+++ eco2/tb/hmb_eco_tests.sv	2026-12-26 04:23:22.334321096 +0000
-@@ -36,6 +36,11 @@
+--- eco1/tb/hmb_eco_tests.sv
++++ eco2/tb/hmb_eco_tests.sv
+@@ -36,7 +36,14 @@
              disable_engine("drain before the B0 tests");
            start_engine(64'h0000_0000_2200_0000);
            test_eco1();
 +          test_eco2();
-+        end
+         end
 +        "eco2": begin
 +          start_engine(64'h0000_0000_2200_0000);
 +          test_eco2();
-         end
++        end
++        "progress":
++          test_progress();
          default: super.run_more(test);
        endcase
-@@ -629,6 +634,695 @@
+     endtask
+@@ -629,6 +636,857 @@
        finish_run("starvation cap");
      endtask
  
@@ -810,9 +825,183 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +        register_reset_in_transfer(1, offset, $sformatf("register reset %0d edges into a FIRST_FAIL clear", offset));
 +      end
 +
++      // two final failures one cycle apart, their completions in the other order
++      first_fail_order();
++
 +      finish_run("first-failure capture");
++    endtask
++
++    // FIRST FAILURE ORDER
++    // Port 1 reads Y (fill-table entry 0), port 0 reads X (entry 1) and port 2 reads Z (entry 2),
++    // three cycles apart. Every read of X and Y has one bit flipped, and Z is intact. The last beats
++    // of Z's fill and of the third reads of X and Y are held until all three wait, then sent at edges
++    // R, R + 1 and R + 2, so X fails its final re-read one cycle before Y, and Y's poison completion,
++    // of the lower entry, meets X's.
++    localparam int ORDER_HOLD = 60;                       // third reads issued to the release
++
++    task first_fail_order();
++      int lines [3];
++      int unsigned reads [3];
++      longint unsigned errors;
++      longint unsigned start;
++      longint unsigned release_at;
++      longint unsigned never = '1;
++      wait_clients("idle before the first-failure order");
++      wait_host("idle before the first-failure order");
++      capture_clear();
++      for (int i = 0; i < 3; i++) begin
++        lines[i] = fresh_line();
++        reads[i] = ars_of(lines[i]);
++      end
++      host_fast();
++      host_interleave = 1;
++      host_reorder = 1;
++
++      // X and Y fail every read, Z's last beat held from its first
++      read_fault_plan[lines[0]] = 3;
++      read_fault_kind[lines[0]] = 1;
++      read_fault_plan[lines[1]] = 3;
++      read_fault_kind[lines[1]] = 1;
++      last_beat_held_to[lines[2]] = never;
++      errors = error_responses;
++      @(negedge bus.clk);
++      send(1, 0, entry_address(lines[1], 2));
++      repeat (3) @(negedge bus.clk);
++      send(0, 0, entry_address(lines[0], 5));
++      repeat (3) @(negedge bus.clk);
++      send(2, 0, entry_address(lines[2], 9));
++
++      // the third reads of X and Y are held as they are taken
++      start = cycle;
++      for (int i = 0; i < 2; i++) begin
++        while (ars_of(lines[i]) < reads[i] + 2) begin
++          @(posedge bus.clk);
++          if (cycle > start + 2000)
++            fail($sformatf("first-failure order: line 0x%04h was not read a second time", lines[i]));
++        end
++        last_beat_held_to[lines[i]] = never;
++      end
++      while (ars_of(lines[0]) < reads[0] + 3 || ars_of(lines[1]) < reads[1] + 3) begin
++        @(posedge bus.clk);
++        if (cycle > start + 2000)
++          fail("first-failure order: X and Y were not read a third time");
++      end
++      wait_cycles(ORDER_HOLD);
++      if (pending_accesses() != 3)
++        fail($sformatf("first-failure order: %0d requests wait, expected 3", pending_accesses()));
++
++      // Z's last beat at R, X's at R + 1, Y's at R + 2
++      release_at = cycle + 4;
++      last_beat_held_to[lines[2]] = release_at;
++      last_beat_held_to[lines[0]] = release_at + 1;
++      last_beat_held_to[lines[1]] = release_at + 2;
++      wait_clients("first-failure order");
++      last_beat_held_to.delete();
++      host_fast();
++      if (error_responses != errors + 2)
++        fail($sformatf("first-failure order: %0d error responses, expected 2", error_responses - errors));
++      for (int i = 0; i < 3; i++)
++        if (ars_of(lines[i]) != reads[i] + (i < 2 ? 3 : 1))
++          fail($sformatf("first-failure order: line 0x%04h was read %0d times", lines[i], ars_of(lines[i]) - reads[i]));
++      wait_cycles(8);
++      reg_expect(FIRST_FAIL, VALID | OVERFLOW | 32'(lines[0]),
++                 $sformatf("first-failure order: X (0x%04h) fails its final re-read one cycle before Y (0x%04h)", lines[0], lines[1]));
++      capture_known(VALID | OVERFLOW | 32'(lines[0]));
++      counter_expect(POISON_COUNT, expect_poison, "first-failure order, poison count");
++    endtask
++
++    // FORWARD PROGRESS
++    // Each of 5 to 12 lines of one set is read once, the reads spread over the ports and sent at once.
++    // Then every port presents requests back to back to random entries of the lines, a third of them
++    // writes with every strobe. The host answers within 1 to 3 cycles, newest first, with every
++    // ready high. After 500 to 2,500 cycles the ports stop, and every request must be answered within
++    // the response bound of the design decisions and the run must drain.
++    localparam int PROGRESS_TRIALS = 12;
++    localparam int PROGRESS_QUEUE_DEPTH = 4;
++    localparam int PROGRESS_MARGIN = 40;
++
++    task progress_contend(int port);
++      while (feeding) begin
++        if (request_queue[port].size() < 2) begin
++          int line = starve_lines[port][random_below(starve_lines[port].size())];
++          bit [16:0] address = entry_address(line, random_below(16));
++          bit write = random_below(3) == 0;
++          if (!in_flight.exists(int'(address)) || in_flight[int'(address)] < ENTRY_LIMIT)
++            send(port, write, address, random64(), 8'hFF);
++        end
++        @(posedge bus.clk);
++      end
++    endtask
++
++    task test_progress();
++      if (!ports_closed)
++        disable_engine("drain before the forward-progress trials");
++      start_engine(64'h0000_0000_3300_0000);
++      client_valid_percent = 100;
++      client_ready_percent = 100;
++      for (int trial = 0; trial < PROGRESS_TRIALS; trial++) begin
++        int count = random_range(5, 12);
++        int set = random_below(64);
++        int traffic_cycles = random_range(500, 2500);
++        string what = $sformatf("forward progress, trial %0d: %0d lines of set %0d for %0d cycles", trial, count, set, traffic_cycles);
++        host_fast();
++        host_read_latency_min = 1;
++        host_read_latency_max = 3;
++        host_write_latency_min = 1;
++        host_write_latency_max = 3;
++        host_reverse = 1;
++        starve_bound = (4 * PROGRESS_QUEUE_DEPTH + 1) * (host_read_latency_max + PROGRESS_MARGIN) + host_write_latency_max
++                       + PROGRESS_MARGIN;
++        for (int port = 0; port < PORTS; port++)
++          starve_lines[port].delete();
++        for (int index = 0; index < count; index++) begin
++          int line = line_in_set(set, random_below(128));
++          for (int port = 0; port < PORTS; port++)
++            starve_lines[port].push_back(line);
++        end
++        $display("%s, bound %0d cycles", what, starve_bound);
++
++        // one read of every line at once, spread over the ports, then random traffic
++        watching = 1;
++        fork
++          watch_waits();
++        join_none
++        for (int index = 0; index < count; index++)
++          send(index % PORTS, 0, entry_address(starve_lines[0][index], random_below(16)));
++        wait_clients({what, ", one read of every line"}, starve_bound + 1000);
++        feeding = 1;
++        fork
++          progress_contend(0);
++          progress_contend(1);
++          progress_contend(2);
++          progress_contend(3);
++          begin
++            wait_cycles(traffic_cycles);
++            feeding = 0;
++          end
++        join_none
++        wait (!feeding);
++        wait_clients(what, starve_bound + 1000);
++        wait_host(what);
++        watching = 0;
++        repeat (2) @(negedge bus.clk);
++      end
++      host_fast();
++      finish_run("forward progress");
 +    endtask
 +
    endclass
  
  endpackage
+diff -ruN eco1/tb/hmb_tests.sv eco2/tb/hmb_tests.sv
+--- eco1/tb/hmb_tests.sv
++++ eco2/tb/hmb_tests.sv
+@@ -2006,6 +2006,8 @@
+       // B0 tests after the A0 one (+eco)
+       if (!failed && $test$plusargs("eco"))
+         run_more("eco");
++      if (!failed && $test$plusargs("progress"))
++        run_more("progress");
+ 
+       if (!failed) begin
+         $display("accesses: %0d reads, %0d writes, %0d errors; host: %0d fills (%0d failed), %0d write bursts; %0d cycles",

@@ -78,6 +78,23 @@ module hmb_axi_checker (
   int ar_line_shown = -1;
   int unsigned ar_epoch_shown = 0;
 
+  // SLICE ENTRIES HELD THROUGH A CORE RESET
+  // A core reset leaves the AR and AW slices as they are, so a transaction taken just before or in
+  // the reset's first cycles can wait behind the one on the port. It shows right after that one's
+  // handshake, during the reset or after it while the old transactions drain, and it is one of the
+  // old ones. One such transaction a channel is allowed in each reset.
+  bit aw_taken = 0;                                     // handshake at the previous edge
+  bit ar_taken = 0;
+  int unsigned aw_taken_epoch = 0;
+  int unsigned ar_taken_epoch = 0;
+  longint unsigned aw_late_reset = 0;
+  longint unsigned ar_late_reset = 0;
+
+  function automatic bit slice_entry(bit taken, int unsigned taken_epoch, longint unsigned used_reset);
+    bit reset_acts = core_in_reset && cycle > core_reset_edge + 3;
+    return taken && (reset_acts || taken_epoch != core_epoch) && used_reset != core_reset_edge;
+  endfunction
+
   function automatic bit stale_open();
     foreach (reads_open[id])
       if (reads_open[id].epoch != core_epoch)
@@ -108,19 +125,22 @@ module hmb_axi_checker (
     return 0;
   endfunction
 
-  // Both internal resets hold at this edge, so the master must be quiet.
+  // Both internal resets of a chip reset hold at this edge, so the master must be quiet. Resets that
+  // only overlap are no chip reset, and the interconnect runs on through them.
   function automatic bit chip_reset_holds();
-    return core_in_reset && reg_in_reset && cycle >= core_reset_edge + 3 && cycle >= reg_reset_edge + 6;
+    return host_in_reset && core_in_reset && reg_in_reset && cycle >= core_reset_edge + 3 && cycle >= reg_reset_edge + 6;
   endfunction
 
   function automatic void check_transaction(string channel, bit [63:0] address, bit [7:0] length, bit [2:0] size,
-                                            bit [1:0] burst);
+                                            bit [1:0] burst, bit held_entry);
     if (length != 8'd7 || size != 3'd4 || burst != 2'd1)
       fail($sformatf("%s at 0x%016h: LEN %0d SIZE %0d BURST %0d, expected 7, 4 and INCR", channel, address, length, size, burst));
     if (address[6:0] != 0)
       fail($sformatf("%s at 0x%016h is not aligned to a 128-byte line", channel, address));
     if (line_of_address(address) < 0)
       fail($sformatf("%s at 0x%016h is outside the window at 0x%016h", channel, address, engine_base));
+    if (held_entry)
+      return;
     if (core_in_reset && cycle > core_reset_edge + 3)
       fail($sformatf("%s at 0x%016h issued during a core reset", channel, address));
     if (stale_open())
@@ -138,6 +158,8 @@ module hmb_axi_checker (
       held_aw = 0;
       held_w = 0;
       held_ar = 0;
+      aw_taken = 0;
+      ar_taken = 0;
       aw_shown = 0;
       ar_shown = 0;
       w_shown = 0;
@@ -171,7 +193,10 @@ module hmb_axi_checker (
       if (awvalid && !aw_shown) begin
         w_burst_t burst;
         automatic int line = line_of_address(awaddr);
-        check_transaction("AW", awaddr, awlen, awsize, awburst);
+        automatic bit held_entry = slice_entry(aw_taken, aw_taken_epoch, aw_late_reset);
+        check_transaction("AW", awaddr, awlen, awsize, awburst, held_entry);
+        if (held_entry)
+          aw_late_reset = core_reset_edge;
         if (writes_open.exists(int'(awid)))
           fail($sformatf("AWID %0d reused before its write response", awid));
         if (writes_open.size() >= 8)
@@ -181,7 +206,7 @@ module hmb_axi_checker (
         if (line >= 0 && fresh_read_open_to(line))
           fail($sformatf("write-back of line 0x%04h while a fill of it is outstanding", line));
         burst.line = line;
-        burst.epoch = core_epoch;
+        burst.epoch = held_entry ? aw_taken_epoch : core_epoch;
         burst.beats = 0;
         burst.late_beats = 0;
         burst.zeroed = 0;
@@ -189,13 +214,14 @@ module hmb_axi_checker (
         w_bursts.push_back(burst);
         aw_shown = 1;
         aw_line_shown = line;
-        aw_epoch_shown = core_epoch;
+        aw_epoch_shown = burst.epoch;
       end
       if (awvalid && awready) begin
         open_t item;
         item.line = aw_line_shown;
         item.epoch = aw_epoch_shown;
         writes_open[int'(awid)] = item;
+        aw_taken_epoch = aw_epoch_shown;
         aw_shown = 0;
       end
 
@@ -241,7 +267,10 @@ module hmb_axi_checker (
       // READ ADDRESS
       if (arvalid && !ar_shown) begin
         automatic int line = line_of_address(araddr);
-        check_transaction("AR", araddr, arlen, arsize, arburst);
+        automatic bit held_entry = slice_entry(ar_taken, ar_taken_epoch, ar_late_reset);
+        check_transaction("AR", araddr, arlen, arsize, arburst, held_entry);
+        if (held_entry)
+          ar_late_reset = core_reset_edge;
         if (reads_open.exists(int'(arid)))
           fail($sformatf("ARID %0d reused before its last read beat", arid));
         if (reads_open.size() >= 8)
@@ -252,13 +281,14 @@ module hmb_axi_checker (
           fail($sformatf("second fill of line 0x%04h while the first is outstanding", line));
         ar_shown = 1;
         ar_line_shown = line;
-        ar_epoch_shown = core_epoch;
+        ar_epoch_shown = held_entry ? ar_taken_epoch : core_epoch;
       end
       if (arvalid && arready) begin
         open_t item;
         item.line = ar_line_shown;
         item.epoch = ar_epoch_shown;
         reads_open[int'(arid)] = item;
+        ar_taken_epoch = ar_epoch_shown;
         ar_shown = 0;
       end
 
@@ -266,6 +296,8 @@ module hmb_axi_checker (
       if (rvalid && rready && rlast)
         reads_open.delete(int'(rid));
 
+      aw_taken = awvalid && awready;
+      ar_taken = arvalid && arready;
       held_aw = awvalid && !awready;
       held_w = wvalid && !wready;
       held_ar = arvalid && !arready;
@@ -283,6 +315,7 @@ module hmb_axi_checker (
       last_arsize = arsize;
       last_arburst = arburst;
     end
+    w_bursts_open = w_bursts.size();
   end
 
   // RREADY FALLS ONLY WITH A BEAT

@@ -359,6 +359,8 @@ module hmb_engine_tb;
     seen.awvalid = m_axi_awvalid;
     seen.awready = m_axi_awready;
     seen.wvalid = m_axi_wvalid;
+    seen.arvalid = m_axi_arvalid;
+    seen.arready = m_axi_arready;
     seen.wready = m_axi_wready;
     seen.bvalid = m_axi_bvalid;
     seen.bready = m_axi_bready;
@@ -380,7 +382,7 @@ module hmb_engine_tb;
 
   // RESET MONITORS
   always @(posedge bus.clk) begin
-    host_in_reset = !bus.core_rst_n && !bus.reg_rst_n;
+    host_in_reset = !bus.fabric_rst_n;
     if (!bus.core_rst_n && !core_in_reset) begin
       core_in_reset = 1;
       core_reset_edge = cycle;

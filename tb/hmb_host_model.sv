@@ -39,6 +39,7 @@ module hmb_host_model (
     bit fault_response;                                 // SLVERR rather than a flipped bit
     int fault_bit;
     bit response_error;
+    bit last_beat_held;                                 // its line was listed when the AR was taken
     bit [1023:0] sent;
   } read_burst_t;
 
@@ -68,6 +69,11 @@ module hmb_host_model (
   bit aw_presented = 0;
   int unsigned ar_epoch = 0;
   int unsigned aw_epoch = 0;
+  bit ar_taken = 0;                                     // AR handshake at the previous edge
+  bit aw_taken = 0;
+  int unsigned ar_taken_epoch = 0;
+  int unsigned aw_taken_epoch = 0;
+  longint unsigned w_beats_taken = 0;
 
   initial begin
     awready = 0;
@@ -90,16 +96,25 @@ module hmb_host_model (
     return -1;
   endfunction
 
+  function automatic bit beat_ready(int index);
+    int line = reads[index].line;
+    if (reads[index].ready_at > cycle + 1)
+      return 0;
+    if (reads[index].beat != 7 || !reads[index].last_beat_held || !last_beat_held_to.exists(line))
+      return 1;
+    return last_beat_held_to[line] <= cycle + 1;
+  endfunction
+
   // Next read burst to send a beat from, or -1.
   function automatic int pick_read();
     int ready [$];
     if (r_current >= 0 && !host_interleave) begin
       int index = find_read(3'(r_current));
       if (index >= 0)
-        return reads[index].ready_at <= cycle + 1 ? index : -1;
+        return beat_ready(index) ? index : -1;
     end
     foreach (reads[i])
-      if (reads[i].ready_at <= cycle + 1)
+      if (beat_ready(i))
         ready.push_back(i);
     if (ready.size() == 0)
       return -1;
@@ -158,6 +173,10 @@ module hmb_host_model (
       r_current = -1;
       ar_presented = 0;
       aw_presented = 0;
+      ar_taken = 0;
+      aw_taken = 0;
+      w_beats_taken = 0;
+      host_w_next_beat = 0;
       awready <= 0;
       wready <= 0;
       bvalid <= 0;
@@ -167,14 +186,22 @@ module hmb_host_model (
 
       // EPOCH OF EACH TRANSACTION
       // A transaction belongs to the core that presented it, even when a reset comes before its handshake.
+      // One that shows right after the handshake of one from before the last core reset waited behind it
+      // in the slice, so it is from before that reset too.
       if (arvalid && !ar_presented) begin
         ar_presented = 1;
-        ar_epoch = core_epoch;
+        ar_epoch = ar_taken && ar_taken_epoch != core_epoch ? ar_taken_epoch : core_epoch;
       end
       if (awvalid && !aw_presented) begin
         aw_presented = 1;
-        aw_epoch = core_epoch;
+        aw_epoch = aw_taken && aw_taken_epoch != core_epoch ? aw_taken_epoch : core_epoch;
       end
+      ar_taken = arvalid && arready;
+      aw_taken = awvalid && awready;
+      if (ar_taken)
+        ar_taken_epoch = ar_epoch;
+      if (aw_taken)
+        aw_taken_epoch = aw_epoch;
 
       // READ ADDRESS
       if (arvalid && arready) begin
@@ -191,6 +218,7 @@ module hmb_host_model (
         burst.fault_response = 0;
         burst.fault_bit = 0;
         burst.response_error = 0;
+        burst.last_beat_held = burst.line >= 0 && last_beat_held_to.exists(burst.line);
         burst.sent = '0;
         if (burst.line >= 0 && read_fault_plan.exists(burst.line) && read_fault_plan[burst.line] > 0) begin
           automatic int unsigned kind = read_fault_kind.exists(burst.line) ? read_fault_kind[burst.line] : 0;
@@ -215,6 +243,7 @@ module hmb_host_model (
       // READ DATA
       if (rvalid && rready) begin
         automatic int index = find_read(rid);
+        r_beat_count++;
         reads[index].beat++;
         r_current = rlast ? -1 : int'(rid);
         if (rlast) begin
@@ -290,12 +319,15 @@ module hmb_host_model (
         write_beat_t beat;
         if (host_w_budget > 0)
           host_w_budget--;
+        w_beats_taken++;
+        host_w_next_beat = int'(w_beats_taken % 8);
         beat.data = wdata;
         beat.strobe = wstrb;
         early_beats.push_back(beat);
       end
       store_beats();
-      wready <= host_w_budget != 0 && chance(host_w_ready_percent) && (host_w_before_aw || beats_wanted() != 0);
+      wready <= host_w_budget != 0 && chance(host_w_ready_percent) && (host_w_before_aw || beats_wanted() != 0)
+                && !(host_w_hold_beat >= 0 && w_beats_taken % 8 == longint'(host_w_hold_beat));
 
       // WRITE RESPONSE
       if (bvalid && bready) begin

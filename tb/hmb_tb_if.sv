@@ -6,6 +6,7 @@ interface hmb_tb_if;
   logic        clk_reg = 0;
   logic        core_rst_n = 0;
   logic        reg_rst_n = 0;
+  logic        fabric_rst_n = 0;                        // interconnect reset, low only in a chip reset
   logic        test_mode = 0;
 
   // AXI4-LITE MASTER

@@ -52,6 +52,8 @@ package hmb_tb_pkg;
     bit awready;
     bit wvalid;
     bit wready;
+    bit arvalid;
+    bit arready;
     bit bvalid;
     bit bready;
   } outputs_t;
@@ -106,11 +108,13 @@ package hmb_tb_pkg;
   bit host_interleave = 0;                              // read beats of different IDs mixed
   bit host_w_before_aw = 0;                             // WREADY may rise before the AW handshake
   int host_w_budget = -1;                               // W beats still to accept, -1 for no limit
+  int host_w_hold_beat = -1;                            // WREADY low while the next W beat is this beat of its burst
   int unsigned host_read_fault_percent = 0;             // transient fill faults drawn at random
   int unsigned host_write_error_percent = 0;            // BRESP SLVERR drawn at random, data stored
   bit host_in_reset = 1;                                // the fabric is reset with a chip reset
   int unsigned host_open = 0;                           // transactions the host has taken and not finished
   int unsigned read_latency_of_line [int];              // line: read latency that overrides the range
+  longint unsigned last_beat_held_to [int];             // line: edge of its last R beat, for ARs taken while listed
 
   function automatic int unsigned host_pending();
     return host_open;
@@ -127,6 +131,9 @@ package hmb_tb_pkg;
   longint unsigned aw_count = 0;
   longint unsigned fill_count = 0;                      // last beats of read bursts
   longint unsigned wlast_count = 0;                     // last beats of write bursts
+  longint unsigned r_beat_count = 0;
+  int unsigned w_bursts_open = 0;                       // AWs shown whose last W beat has not been taken
+  int unsigned host_w_next_beat = 0;                    // beat of its burst that the next W beat is
   longint unsigned aw_count_in_base = 0;
   longint unsigned aw_count_in_other = 0;
   int unsigned ar_count_of_line [int];

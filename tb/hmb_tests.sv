@@ -390,10 +390,28 @@ package hmb_tests_pkg;
       end
       bus.core_rst_n = 0;
       bus.reg_rst_n = 0;
+      bus.fabric_rst_n = 0;
       repeat (4) @(posedge bus.clk_reg);
       @(negedge bus.clk);
       bus.core_rst_n = 1;
       bus.reg_rst_n = 1;
+      bus.fabric_rst_n = 1;
+    endtask
+
+    // reg_rst_n low over four clk_reg edges from edge 0 (seven clk edges) and core_rst_n low over four
+    // clk edges from edge offset. The pins are low together at two clk_reg edges at most, so this is
+    // no chip reset and the interconnect is not reset.
+    task overlap_resets(int offset);
+      int first = offset < 0 ? offset : 0;
+      int last = offset + 3 > 6 ? offset + 3 : 6;
+      do @(negedge bus.clk); while (bus.clk_reg != 1'(first & 1));
+      for (int index = first; index <= last; index++) begin
+        bus.reg_rst_n = !(index >= 0 && index <= 6);
+        bus.core_rst_n = !(index >= offset && index <= offset + 3);
+        @(negedge bus.clk);
+      end
+      bus.reg_rst_n = 1;
+      bus.core_rst_n = 1;
     endtask
 
     // LATENCY
@@ -551,6 +569,84 @@ package hmb_tests_pkg;
       feeding = 0;
       wait_clients("workload, sweep");
       finish_run("workload");
+    endtask
+
+    // FILL RATE INSIDE THE HOST LATENCY BOUND
+    // Every way of every set is made dirty, then the ports present misses to new lines in turn, writes
+    // with every strobe for dirty victims and reads for clean ones. The host sends the first R beat
+    // exactly L cycles after the AR handshake and the beats back to back, and B exactly 24 cycles
+    // after the last W beat. The rate is counted in R beats, and a steady 125 lines per 1000 cycles
+    // fills the R channel at every edge. The window's two edges cut the pattern of fills at arbitrary
+    // points, which can cost at most the beats of one fill, so 8 beats short of a full window pass.
+    localparam int RATE_LATENCIES [5] = '{24, 32, 40, 45, 50};
+    localparam int RATE_SETTLE = 3000;
+    localparam int RATE_WINDOW = 10000;
+    localparam int RATE_SLACK_BEATS = 8;
+    int unsigned rate_line = 0;
+    bit rate_write = 1;
+
+    task rate_sweep(int port);
+      while (feeding) begin
+        if (request_queue[port].size() < 4) begin
+          int line = int'(rate_line % LINES);
+          send(port, rate_write, entry_address(line, (5 * line) % 16), random64(), 8'hFF);
+          rate_line++;
+        end
+        @(posedge bus.clk);
+      end
+    endtask
+
+    task test_fill_rate();
+      string misses = "";
+      if (!ports_closed)
+        disable_engine("drain before the fill rate");
+      host_fast();
+      host_write_latency_min = 24;
+      host_write_latency_max = 24;
+      program_base(engine_base);
+      enable_engine("enable before the fill rate");
+      client_valid_percent = 100;
+      client_ready_percent = 100;
+
+      // every way of every set dirty
+      for (int line = 0; line < 256; line++)
+        send(line % PORTS, 1, entry_address(line, 3), random64(), 8'hFF);
+      wait_clients("fill rate, dirty ways");
+      rate_line = 256;
+
+      feeding = 1;
+      fork
+        rate_sweep(0);
+        rate_sweep(1);
+        rate_sweep(2);
+        rate_sweep(3);
+      join_none
+      for (int variant = 0; variant < 2; variant++) begin
+        foreach (RATE_LATENCIES[i]) begin
+          longint unsigned beats;
+          longint unsigned bursts;
+          real rate;
+          string what = $sformatf("fill rate at L %0d with %s victims", RATE_LATENCIES[i], variant == 0 ? "dirty" : "clean");
+          rate_write = variant == 0;
+          host_read_latency_min = RATE_LATENCIES[i];
+          host_read_latency_max = RATE_LATENCIES[i];
+          wait_cycles(RATE_SETTLE);
+          beats = r_beat_count;
+          bursts = wlast_count;
+          wait_cycles(RATE_WINDOW);
+          beats = r_beat_count - beats;
+          bursts = wlast_count - bursts;
+          rate = beats * 1000.0 / (8.0 * RATE_WINDOW);
+          $display("%s: %.1f lines per 1000 cycles (%0d R beats), %0d write-backs", what, rate, beats, bursts);
+          if (beats + RATE_SLACK_BEATS < RATE_WINDOW)
+            misses = {misses, $sformatf("\n  %s: %.1f lines per 1000 cycles, expected 125", what, rate)};
+        end
+      end
+      feeding = 0;
+      wait_clients("fill rate, sweep");
+      if (misses != "")
+        fail($sformatf("fill rate below 125 lines per 1000 cycles inside the host latency bound:%s", misses));
+      finish_run("fill rate");
     endtask
 
     // RANDOM TRAFFIC
@@ -1348,6 +1444,102 @@ package hmb_tests_pkg;
       disable_engine("final drain");
     endtask
 
+    // OVERLAPPING RESETS
+    // Register and core resets of minimum length that overlap without making a chip reset, with the
+    // interconnect running. At each reset the host holds the W channel at one beat of an open burst,
+    // ARREADY low with an AR waiting, and in every other trial AWREADY low, so that what the master
+    // presents must stay on the port through both resets. Trial t takes the offset of core_rst_n
+    // from OVERLAP_OFFSETS[t % 10] and the held W beat from t % 8, so the last beat is held at every
+    // offset. +overlap_offset=N runs the trials of one offset.
+    localparam int OVERLAP_OFFSETS [10] = '{3, 5, -3, -2, -1, 0, 1, 2, 4, 6};
+    localparam int OVERLAP_TRIALS = 40;
+    localparam int OVERLAP_DRAIN_LIMIT = 5000;
+
+    task hold_host_at(int beat, bit hold_aw, string what);
+      longint unsigned start = cycle;
+      host_w_hold_beat = beat;
+      host_w_ready_percent = 100;
+      do begin
+        @(posedge bus.clk);
+        if (cycle > start + 4000)
+          fail($sformatf("%s: no write burst reached W beat %0d within 4000 cycles", what, beat));
+      end while (!(seen.wvalid && !seen.wready && host_w_next_beat == beat));
+      host_ar_ready_percent = 0;
+      if (hold_aw)
+        host_aw_ready_percent = 0;
+      do begin
+        @(posedge bus.clk);
+        if (cycle > start + 8000)
+          fail($sformatf("%s: no AR waited for ARREADY within 4000 cycles", what));
+      end while (!(seen.arvalid && !seen.arready));
+    endtask
+
+    task release_host();
+      host_w_hold_beat = -1;
+      host_ar_ready_percent = 30;
+      host_aw_ready_percent = 30;
+      host_w_ready_percent = 35;
+    endtask
+
+    task test_overlap();
+      int only_offset;
+      bit one_offset = $value$plusargs("overlap_offset=%d", only_offset);
+      longint unsigned base = engine_base;
+      if (!ports_closed)
+        disable_engine("drain before the overlapping resets");
+      host_fast();
+      program_base(base);
+      enable_engine("enable before the overlapping resets");
+
+      for (int trial = 0; trial < OVERLAP_TRIALS; trial++) begin
+        int offset = OVERLAP_OFFSETS[trial % 10];
+        int beat = trial % 8;
+        bit hold_aw = trial % 2;
+        string held_aw = hold_aw ? ", AWREADY low" : "";
+        string what = $sformatf("overlapping resets, core_rst_n %0d edges after reg_rst_n, W beat %0d held%s",
+                                offset, beat, held_aw);
+        if (one_offset && offset != only_offset)
+          continue;
+
+        // host that holds its readies low much of the time
+        host_random(trial);
+        host_ar_ready_percent = 30;
+        host_aw_ready_percent = 30;
+        host_w_ready_percent = 35;
+        host_w_before_aw = 0;
+        pick_hot_lines(3, 6);
+
+        feeding = 1;
+        fork
+          traffic(200);
+          begin
+            wait_cycles(random_range(150, 400));
+            hold_host_at(beat, hold_aw, what);
+            $display("%0d %s", cycle, what);
+            overlap_resets(offset);
+            reg_expect(CTRL, 32'h0, {what, ", CTRL read in the first cycle after the resets"});
+            wait_cycles(random_range(4, 40));
+            release_host();
+            wait_status(32'h7, 32'h0, {what, ", drain"}, 40000);
+            ports_closed = 1;
+            @(negedge bus.clk);
+            check_host_matches_model({what, ", drain"});
+            forget_model();
+            program_base(base);
+            enable_engine({what, ", enable"});
+          end
+        join
+        wait_clients(what);
+        wait_host(what, OVERLAP_DRAIN_LIMIT);
+        if (w_bursts_open != 0)
+          fail($sformatf("%s: %0d write bursts never delivered their last beat", what, w_bursts_open));
+        if (trace)
+          $display("%0d %s: done", cycle, what);
+      end
+      host_fast();
+      finish_run("overlapping resets");
+    endtask
+
     // CLOCK CROSSINGS
     // The host latency steps by one clk cycle per trial, so the events reach the registers at both phases of clk_reg.
     task test_crossing();
@@ -1776,10 +1968,12 @@ package hmb_tests_pkg;
       // power-up chip reset, both ports low over exactly four clk_reg edges
       bus.core_rst_n = 0;
       bus.reg_rst_n = 0;
+      bus.fabric_rst_n = 0;
       repeat (4) @(posedge bus.clk_reg);
       @(negedge bus.clk);
       bus.core_rst_n = 1;
       bus.reg_rst_n = 1;
+      bus.fabric_rst_n = 1;
       repeat (6) @(posedge bus.clk);
       checks_on = 1;
       $display("test %s, seed %0d", test, seed);
@@ -1797,6 +1991,12 @@ package hmb_tests_pkg;
         "starve": test_starve(seed);
         default: fail($sformatf("unknown test %s", test));
       endcase
+
+      // tests that follow the main one in its run
+      if (!failed && $test$plusargs("overlap"))
+        test_overlap();
+      if (!failed && $test$plusargs("fill_rate"))
+        test_fill_rate();
 
       if (!failed) begin
         $display("accesses: %0d reads, %0d writes, %0d errors; host: %0d fills (%0d failed), %0d write bursts; %0d cycles",
