@@ -855,7 +855,7 @@ diff -ruN a0/tb/hmb_engine_tb.sv eco1/tb/hmb_engine_tb.sv
  
    hmb_tb_if bus ();
  
-@@ -477,7 +478,7 @@
+@@ -479,7 +480,7 @@
  
    // MAIN
    initial begin
@@ -867,7 +867,7 @@ diff -ruN a0/tb/hmb_engine_tb.sv eco1/tb/hmb_engine_tb.sv
 diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
 --- a0/tb/hmb_host_model.sv
 +++ eco1/tb/hmb_host_model.sv
-@@ -64,6 +64,7 @@
+@@ -65,6 +65,7 @@
    write_burst_t answers [$];                            // waiting for their write response
    write_beat_t early_beats [$];                         // W beats ahead of their AW handshake
    int r_current = -1;                                   // ID whose burst the R channel is in
@@ -875,7 +875,7 @@ diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
    bit ar_presented = 0;
    bit aw_presented = 0;
    int unsigned ar_epoch = 0;
-@@ -103,6 +104,13 @@
+@@ -118,6 +119,13 @@
          ready.push_back(i);
      if (ready.size() == 0)
        return -1;
@@ -889,7 +889,7 @@ diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
      if (host_reverse)
        return ready[ready.size() - 1];
      if (!host_reorder)
-@@ -240,6 +248,7 @@
+@@ -269,6 +277,7 @@
            if (response != 2'b00)
              reads[index].response_error = 1;
            r_current = int'(burst.id);
@@ -900,18 +900,18 @@ diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
 diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
 --- a0/tb/hmb_tb_pkg.sv
 +++ eco1/tb/hmb_tb_pkg.sv
-@@ -104,6 +104,7 @@
+@@ -106,6 +106,7 @@
    bit host_reorder = 0;                                 // bursts of different IDs answered in any order
    bit host_reverse = 0;                                 // the newest ready burst answered first
    bit host_interleave = 0;                              // read beats of different IDs mixed
 +  bit host_rotate = 0;                                  // ready read bursts take turns beat by beat, by ID
    bit host_w_before_aw = 0;                             // WREADY may rise before the AW handshake
    int host_w_budget = -1;                               // W beats still to accept, -1 for no limit
-   int unsigned host_read_fault_percent = 0;             // transient fill faults drawn at random
+   int host_w_hold_beat = -1;                            // WREADY low while the next W beat is this beat of its burst
 diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
 --- a0/tb/hmb_tests.sv
 +++ eco1/tb/hmb_tests.sv
-@@ -1763,6 +1763,11 @@
+@@ -1955,6 +1955,11 @@
        disable_engine("final drain");
      endtask
  
@@ -923,13 +923,18 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
      // RUN
      task run();
        string test = "latency";
-@@ -1795,9 +1800,13 @@
+@@ -1989,7 +1994,7 @@
          "crossing": test_crossing();
          "review": test_review();
          "starve": test_starve(seed);
 -        default: fail($sformatf("unknown test %s", test));
 +        default: run_more(test);
        endcase
+ 
+       // tests that follow the main one in its run
+@@ -1998,6 +2003,10 @@
+       if (!failed && $test$plusargs("fill_rate"))
+         test_fill_rate();
  
 +      // B0 tests after the A0 one (+eco)
 +      if (!failed && $test$plusargs("eco"))
