@@ -1,7 +1,40 @@
-diff -ruN a0/rtl/hmb_arbiter.sv b1/rtl/hmb_arbiter.sv
---- a0/rtl/hmb_arbiter.sv	2026-12-25 11:47:54.210129189 +0000
-+++ b1/rtl/hmb_arbiter.sv	2026-12-25 11:47:54.214648673 +0000
-@@ -68,6 +68,11 @@
+diff -ruN a0/design.json eco1/design.json
+--- a0/design.json
++++ eco1/design.json
+@@ -51,6 +51,7 @@
+       "tb/hmb_host_model.sv",
+       "tb/hmb_axi_checker.sv",
+       "tb/hmb_client_driver.sv",
++      "tb/hmb_eco_tests.sv",
+       "tb/hmb_engine_tb.sv"
+     ],
+     "inc": [],
+@@ -58,7 +59,7 @@
+     "seconds": 20,
+     "plusargs": [
+       "+test=workload",
+-      "+test=latency",
++      "+test=latency +eco",
+       "+test=random +seed=1",
+       "+test=random +seed=2",
+       "+test=random +seed=3",
+diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
+--- a0/rtl/hmb_arbiter.sv
++++ eco1/rtl/hmb_arbiter.sv
+@@ -45,7 +45,11 @@
+   output logic [7:0]       op_wmask,
+   output logic [2:0]       op_entry,
+   output logic [1:0]       op_way,
+-  output logic             op_error
++  output logic             op_error,
++
++  // FRESHLY FILLED ENTRIES
++  output logic [7:0]       fresh,           // tag updated, slots it woke not all granted
++  output logic             fresh_wake
+ );
+ 
+   localparam logic [1:0] KIND_CLIENT   = 2'd0;
+@@ -68,6 +72,15 @@
    logic [1:0] holder_port;
    logic [1:0] parked_grant;                 // parked replay granted one and two cycles ago
    logic       fill_round;
@@ -10,10 +43,14 @@ diff -ruN a0/rtl/hmb_arbiter.sv b1/rtl/hmb_arbiter.sv
 +  logic [3:0] forced_request;
 +  logic       forced_round;
 +  logic [3:0] loss;
++  logic       fresh_clear;
++  logic       fresh_seen;                   // an entry was fresh in the cycle before
++  logic       fresh_parked;
++  logic       fresh_park;
  
    // REQUEST VECTOR
    // Slots woken by their own fill go first, because they hit. Every parked slot
-@@ -79,7 +84,12 @@
+@@ -79,7 +92,12 @@
    assign new_request    = cand_valid & ~cand_replay;
    assign replay_round   = |replay_request;
    assign fill_round     = |(cand_valid & cand_fill);
@@ -27,7 +64,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv b1/rtl/hmb_arbiter.sv
    assign pointer        = replay_round ? (holder_valid ? holder_port : replay_pointer) : new_pointer;
  
    // ROUND ROBIN FROM THE POINTER
-@@ -127,6 +137,26 @@
+@@ -127,6 +145,54 @@
      end
    end
  
@@ -51,10 +88,38 @@ diff -ruN a0/rtl/hmb_arbiter.sv b1/rtl/hmb_arbiter.sv
 +    end
 +  end
 +
++  // FRESH ENTRIES
++  // A forced grant can put a lookup ahead of the slots that a tag update has woken. The tag
++  // pipeline keeps the way of a fresh entry out of the victim choice, and the entry out of
++  // allocation, until no woken slot is presented. The cycle after the grant is skipped, because
++  // the woken slots show only from the cycle after it. A lookup that parks meanwhile may have
++  // been refused only for a fresh entry, so the release wakes the parked slots.
++  assign fresh_clear = !fill_round && !empty_slot;
++  assign fresh_park  = res_valid && res_kind[1] && fresh_seen;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      fresh        <= 8'b0;
++      fresh_seen   <= 1'b0;
++      fresh_parked <= 1'b0;
++      fresh_wake   <= 1'b0;
++    end else begin
++      for (int e = 0; e < 8; e++) begin
++        if (complete_grant && !complete_error && (complete_entry == 3'(e)))
++          fresh[e] <= 1'b1;
++        else if (fresh_clear)
++          fresh[e] <= 1'b0;
++      end
++      fresh_seen   <= |fresh;
++      fresh_parked <= !fresh_clear && (fresh_parked || fresh_park);
++      fresh_wake   <= fresh_clear && (fresh_parked || fresh_park);
++    end
++  end
++
    // POINTERS AND EMPTY SLOT STATE
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -139,7 +169,9 @@
+@@ -139,7 +205,9 @@
      end else begin
        if ((|grant) && !replay_round)
          new_pointer <= granted_port + 2'd1;
@@ -65,29 +130,110 @@ diff -ruN a0/rtl/hmb_arbiter.sv b1/rtl/hmb_arbiter.sv
        if (parked_grant[1] && res_valid) begin
          if (res_kind[1] && !holder_valid) begin
            holder_valid <= 1'b1;
-diff -ruN a0/design.json eco1/design.json
---- a0/design.json	2026-12-25 12:27:30.749888921 +0000
-+++ eco1/design.json	2026-12-25 12:27:30.759777923 +0000
-@@ -51,6 +51,7 @@
-       "tb/hmb_host_model.sv",
-       "tb/hmb_axi_checker.sv",
-       "tb/hmb_client_driver.sv",
-+      "tb/hmb_eco_tests.sv",
-       "tb/hmb_engine_tb.sv"
-     ],
-     "inc": [],
-@@ -58,7 +59,7 @@
-     "seconds": 20,
-     "plusargs": [
-       "+test=workload",
--      "+test=latency",
-+      "+test=latency +eco",
-       "+test=random +seed=1",
-       "+test=random +seed=2",
-       "+test=random +seed=3",
+diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
+--- a0/rtl/hmb_engine.sv
++++ eco1/rtl/hmb_engine.sv
+@@ -368,6 +368,9 @@
+   logic [2:0]        op_entry;
+   logic [1:0]        op_way;
+   logic              op_error;
++  logic [7:0]        fresh;
++  logic              fresh_wake;
++  logic              release_wake;
+ 
+   hmb_arbiter u_arbiter (
+     .clk            (clk),
+@@ -406,9 +409,14 @@
+     .op_wmask       (op_wmask),
+     .op_entry       (op_entry),
+     .op_way         (op_way),
+-    .op_error       (op_error)
++    .op_error       (op_error),
++    .fresh          (fresh),
++    .fresh_wake     (fresh_wake)
+   );
+ 
++  // A lookup refused for a fresh entry parks, and the end of the fresh state wakes it.
++  assign wake = release_wake || fresh_wake;
++
+   // TAG PIPELINE
+   logic [7:0]        fill_valid;
+   logic [7:0][12:0]  fill_line;
+@@ -455,6 +463,7 @@
+     .op_entry          (op_entry),
+     .op_way            (op_way),
+     .op_error          (op_error),
++    .fresh             (fresh),
+     .fill_valid        (fill_valid),
+     .fill_line         (fill_line),
+     .fill_way          (fill_way),
+@@ -574,7 +583,7 @@
+     .st_init_busy       (st_init_busy),
+     .port_idle          (port_idle),
+     .accept_en          (accept_en),
+-    .wake               (wake),
++    .wake               (release_wake),
+     .fill_valid         (fill_valid),
+     .fill_line          (fill_line),
+     .fill_way           (fill_way),
+diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
+--- a0/rtl/hmb_tag_pipe.sv
++++ eco1/rtl/hmb_tag_pipe.sv
+@@ -15,6 +15,7 @@
+   input  logic [2:0]      op_entry,
+   input  logic [1:0]      op_way,
+   input  logic            op_error,
++  input  logic [7:0]      fresh,            // filled entries whose woken slots still wait
+ 
+   // FILL TABLE AND WRITE-BACK TRACKER
+   input  logic [7:0]       fill_valid,
+@@ -178,6 +179,8 @@
+   assign hit = |hit_way;
+ 
+   // FILL TABLE AND TRACKER MATCH
++  // A fresh entry keeps its way and stays out of allocation, though its line is valid.
++  logic [7:0] fill_held;
+   logic [7:0] fill_match;
+   logic [2:0] fill_match_entry;
+   logic [3:0] reserved;
+@@ -187,6 +190,8 @@
+   logic       wb_full;
+   logic [2:0] wb_free;
+ 
++  assign fill_held = fill_valid | fresh;
++
+   always_comb begin
+     fill_match_entry = 3'd0;
+     reserved         = 4'b0;
+@@ -195,7 +200,7 @@
+       fill_match[e] = fill_valid[e] && (fill_line[e] == a_line);
+       if (fill_match[e])
+         fill_match_entry = 3'(e);
+-      if (fill_valid[e] && (fill_line[e][5:0] == a_set))
++      if (fill_held[e] && (fill_line[e][5:0] == a_set))
+         reserved[fill_way[e]] = 1'b1;
+       if (wb_valid[e] && (wb_line[e] == a_line))
+         wb_match = 1'b1;
+@@ -206,14 +211,14 @@
+     fill_free = 3'd0;
+     wb_free   = 3'd0;
+     for (int e = 7; e >= 0; e--) begin
+-      if (!fill_valid[e])
++      if (!fill_held[e])
+         fill_free = 3'(e);
+       if (!wb_valid[e])
+         wb_free = 3'(e);
+     end
+   end
+ 
+-  assign fill_full = &fill_valid;
++  assign fill_full = &fill_held;
+   assign wb_full   = &wb_valid;
+ 
+   // VICTIM CHOICE
 diff -ruN a0/tb/hmb_arbiter_monitor.sv eco1/tb/hmb_arbiter_monitor.sv
---- a0/tb/hmb_arbiter_monitor.sv	1970-01-01 00:00:00.000000000 +0000
-+++ eco1/tb/hmb_arbiter_monitor.sv	2026-12-25 12:27:30.758607549 +0000
+--- a0/tb/hmb_arbiter_monitor.sv
++++ eco1/tb/hmb_arbiter_monitor.sv
 @@ -0,0 +1,117 @@
 +// Reference of the B0 starvation cap at the arbiter's boundary, bound into hmb_arbiter.
 +module hmb_arbiter_monitor (
@@ -207,8 +353,8 @@ diff -ruN a0/tb/hmb_arbiter_monitor.sv eco1/tb/hmb_arbiter_monitor.sv
 +  .pointer        (pointer)
 +);
 diff -ruN a0/tb/hmb_eco_tests.sv eco1/tb/hmb_eco_tests.sv
---- a0/tb/hmb_eco_tests.sv	1970-01-01 00:00:00.000000000 +0000
-+++ eco1/tb/hmb_eco_tests.sv	2026-12-25 12:27:30.759030181 +0000
+--- a0/tb/hmb_eco_tests.sv
++++ eco1/tb/hmb_eco_tests.sv
 @@ -0,0 +1,634 @@
 +// B0 directed tests of the hmb_engine testbench.
 +package hmb_eco_tests_pkg;
@@ -845,8 +991,8 @@ diff -ruN a0/tb/hmb_eco_tests.sv eco1/tb/hmb_eco_tests.sv
 +
 +endpackage
 diff -ruN a0/tb/hmb_engine_tb.sv eco1/tb/hmb_engine_tb.sv
---- a0/tb/hmb_engine_tb.sv	2026-12-25 10:40:28.246512701 +0000
-+++ eco1/tb/hmb_engine_tb.sv	2026-12-25 12:27:30.755295549 +0000
+--- a0/tb/hmb_engine_tb.sv
++++ eco1/tb/hmb_engine_tb.sv
 @@ -2,6 +2,7 @@
  module hmb_engine_tb;
    import hmb_tb_pkg::*;
@@ -865,8 +1011,8 @@ diff -ruN a0/tb/hmb_engine_tb.sv eco1/tb/hmb_engine_tb.sv
      $finish;
    end
 diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
---- a0/tb/hmb_host_model.sv	2026-12-25 10:47:41.865095965 +0000
-+++ eco1/tb/hmb_host_model.sv	2026-12-25 12:27:30.757063023 +0000
+--- a0/tb/hmb_host_model.sv
++++ eco1/tb/hmb_host_model.sv
 @@ -64,6 +64,7 @@
    write_burst_t answers [$];                            // waiting for their write response
    write_beat_t early_beats [$];                         // W beats ahead of their AW handshake
@@ -898,8 +1044,8 @@ diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
            rid <= burst.id;
            rdata <= beat;
 diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
---- a0/tb/hmb_tb_pkg.sv	2026-12-25 10:47:41.864015539 +0000
-+++ eco1/tb/hmb_tb_pkg.sv	2026-12-25 12:27:30.755615208 +0000
+--- a0/tb/hmb_tb_pkg.sv
++++ eco1/tb/hmb_tb_pkg.sv
 @@ -104,6 +104,7 @@
    bit host_reorder = 0;                                 // bursts of different IDs answered in any order
    bit host_reverse = 0;                                 // the newest ready burst answered first
@@ -909,8 +1055,8 @@ diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
    int host_w_budget = -1;                               // W beats still to accept, -1 for no limit
    int unsigned host_read_fault_percent = 0;             // transient fill faults drawn at random
 diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
---- a0/tb/hmb_tests.sv	2026-12-25 11:20:07.061407371 +0000
-+++ eco1/tb/hmb_tests.sv	2026-12-25 12:27:30.754203311 +0000
+--- a0/tb/hmb_tests.sv
++++ eco1/tb/hmb_tests.sv
 @@ -1763,6 +1763,11 @@
        disable_engine("final drain");
      endtask
@@ -939,8 +1085,8 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
          $display("accesses: %0d reads, %0d writes, %0d errors; host: %0d fills (%0d failed), %0d write bursts; %0d cycles",
                   read_responses, write_responses, error_responses, fill_count, fills_failed, wlast_count, cycle);
 diff -ruN a0/tb/tb.mk eco1/tb/tb.mk
---- a0/tb/tb.mk	2026-12-25 10:40:28.248147296 +0000
-+++ eco1/tb/tb.mk	2026-12-25 12:27:30.758280626 +0000
+--- a0/tb/tb.mk
++++ eco1/tb/tb.mk
 @@ -5,18 +5,21 @@
  TB_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
  TB_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
