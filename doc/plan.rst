@@ -110,7 +110,9 @@ The arbiter grants one operation per cycle, in this order of priority:
 Replays and new requests have round-robin pointers of their own. The new
 request pointer moves to the port after the one granted. A slot woken by its
 own fill hits, so it goes ahead of the parked slots, which could otherwise
-take the freshly filled way as their victim. The first port whose parked
+take the freshly filled way as their victim. In B0 and B1 a pending win can go
+ahead of the woken slots, and the filled way is then kept out of its victim
+choice (see Fresh entries under B0 changes). The first port whose parked
 replay parks again holds the replay priority: the replay round starts at
 that port until one of its parked replays passes T without parking, and the
 replay pointer then moves to the next port. With no holder the round starts
@@ -725,6 +727,16 @@ Design decisions
   set from every port, with short, long and random host latency and in-order,
   reversed and random response order, and fails a request that waits longer
   than this bound.
+* In B0 and B1 a fill serves the requests that joined it unless two forced
+  lookups in one fill round miss in its set, because a forced lookup keeps off
+  the way of a fresh entry, and a lookup refused for it is woken when the
+  fresh state ends (see Fresh entries). The
+  wakes and the replay priority work as in A0. A forced grant can still take
+  a freed entry or way ahead of the port that holds the replay priority (see
+  Starvation cap (ECO1)), and the count of releases above does not bound how
+  often that happens. For B0 and B1 the bound rests on the argument for A0
+  and on the ``starve`` test, which runs on both with the arbiter monitor
+  bound in.
 
 ECO provisions
 --------------
@@ -740,8 +752,9 @@ scan chains.
 A0 already has what the two ECOs need at their boundaries:
 
 * Each client port chooses its own candidate slot (replays first, oldest
-  first, same-line rule), and the arbiter only chooses the port, so ECO1
-  stays inside ``hmb_arbiter``.
+  first, same-line rule), and the arbiter only chooses the port, so the
+  grant rules of ECO1 stay inside ``hmb_arbiter``. The fresh entries of ECO1
+  reach the tag pipeline through two small inputs beside the ones it has.
 * ``FIRST_FAIL`` (0x028) is decoded by ``hmb_regs`` and reads zero.
 * At the T edge of a poison completion the tag pipeline already drives the
   completion's error flag and line (its A-stage address) to the fill table.
@@ -823,8 +836,51 @@ client grant are not counted. A granted request can still park and replay,
 so ECO1 bounds the grants that a port waits for, not the time to its
 response, which the bound of the design decisions covers.
 
-ECO1 adds 16 flops and about 56 other cells next to the arbiter (trial
-synthesis of the arbiter alone).
+Fresh entries
+^^^^^^^^^^^^^
+
+A forced grant can put a lookup ahead of the slots that a tag update has just
+woken. If that lookup missed in the same set, it could take the filled way as
+its victim, because a fill does not move the pseudo-LRU tree, and the woken
+slots would then miss again. With every port forced in turn this livelocks
+B1 on lines of one set. ECO1 therefore keeps the filled way for the woken
+slots:
+
+* When the arbiter grants a tag update, the fill-table entry becomes fresh.
+* Every entry stops being fresh at the end of a cycle in which no port
+  presents a fill-woken slot, except the cycle right after a completion or
+  write grant, before the woken slots show.
+* The tag pipeline keeps the way of a fresh entry reserved in its set, as if
+  the entry were still valid, until the entry is allocated again. The entry
+  itself is free for allocation and takes no part in the fill-table match,
+  since its line is valid. Keeping fresh entries out of allocation as well
+  cost the B1 workload its fill rate (124.75 lines per 1000 cycles).
+* A lookup that parks while an entry is fresh may have been refused only
+  because of its way, so the end of the fresh state raises a wake in that
+  case.
+
+A forced lookup that allocates the fresh entry itself for a miss in another
+line is still kept off the way at its own T edge. A second forced lookup in
+the same fill round that misses in the same set is not, so two pending ports
+in one fill round can still evict the line once.
+
+Outside a forced grant, only fill-woken slots are granted while a woken slot
+is presented, and they hit. A lookup that a fresh entry can turn away is
+therefore always a forced one, and without a pending win B0 behaves exactly
+as A0. The
+grants and their order are those of the rules above in every case.
+
+We chose this over two other ways. Putting the fill-woken slots ahead of a
+pending win ends the failure but breaks the cap's rule that a pending win is
+granted ahead of every port without one. Holding completions back while a
+forced lookup is presented, or while a fill round runs, leaves a port that
+becomes pending in the middle of a fill round free to take the way, or
+changes the order in which each port's woken slots are granted. A fill that
+moves the tree is an A0 change, and the tag updates of other fills in the set
+can point the tree back at the fresh way.
+
+ECO1 adds 27 flops and about 110 other cells next to the arbiter, and about 20
+cells in the tag pipeline (trial synthesis of each module alone).
 
 First-failure capture (ECO2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

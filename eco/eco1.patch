@@ -191,7 +191,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
    assign hit = |hit_way;
  
    // FILL TABLE AND TRACKER MATCH
-+  // A fresh entry keeps its way and stays out of allocation, though its line is valid.
++  // A fresh entry keeps its way reserved, though its line is valid, until it is allocated again.
 +  logic [7:0] fill_held;
    logic [7:0] fill_match;
    logic [2:0] fill_match_entry;
@@ -214,23 +214,6 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
          reserved[fill_way[e]] = 1'b1;
        if (wb_valid[e] && (wb_line[e] == a_line))
          wb_match = 1'b1;
-@@ -206,14 +211,14 @@
-     fill_free = 3'd0;
-     wb_free   = 3'd0;
-     for (int e = 7; e >= 0; e--) begin
--      if (!fill_valid[e])
-+      if (!fill_held[e])
-         fill_free = 3'(e);
-       if (!wb_valid[e])
-         wb_free = 3'(e);
-     end
-   end
- 
--  assign fill_full = &fill_valid;
-+  assign fill_full = &fill_held;
-   assign wb_full   = &wb_valid;
- 
-   // VICTIM CHOICE
 diff -ruN a0/tb/hmb_arbiter_monitor.sv eco1/tb/hmb_arbiter_monitor.sv
 --- a0/tb/hmb_arbiter_monitor.sv
 +++ eco1/tb/hmb_arbiter_monitor.sv
