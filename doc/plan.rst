@@ -879,8 +879,9 @@ changes the order in which each port's woken slots are granted. A fill that
 moves the tree is an A0 change, and the tag updates of other fills in the set
 can point the tree back at the fresh way.
 
-ECO1 adds 27 flops and about 110 other cells next to the arbiter, and about 20
-cells in the tag pipeline (trial synthesis of each module alone).
+ECO1 adds 27 flops next to the arbiter. Trial synthesis of each module alone
+gives the arbiter 246 cells more than A0's, the flops among them, and the tag
+pipeline 34 more.
 
 First-failure capture (ECO2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
