@@ -89,11 +89,11 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +  end
 +
 +  // FRESH ENTRIES
-+  // A forced grant can put a lookup ahead of the slots that a tag update has woken. The tag
-+  // pipeline keeps the way of a fresh entry out of the victim choice, and the entry out of
-+  // allocation, until no woken slot is presented. The cycle after the grant is skipped, because
-+  // the woken slots show only from the cycle after it. A lookup that parks meanwhile may have
-+  // been refused only for a fresh entry, so the release wakes the parked slots.
++  // A forced grant can put a lookup ahead of the slots that a tag update has woken, so the tag
++  // pipeline keeps the way of a fresh entry reserved until no woken slot is presented. The cycle
++  // after a completion grant never clears, because the woken slots show only after it. A lookup
++  // that parked meanwhile may have been refused only for that way, so the clear wakes the
++  // parked slots.
 +  assign fresh_clear = !fill_round && !empty_slot;
 +  assign fresh_park  = res_valid && res_kind[1] && fresh_seen;
 +
