@@ -21,7 +21,20 @@ diff -ruN a0/design.json eco1/design.json
 diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 --- a0/rtl/hmb_arbiter.sv
 +++ eco1/rtl/hmb_arbiter.sv
-@@ -68,6 +68,11 @@
+@@ -45,7 +45,11 @@
+   output logic [7:0]       op_wmask,
+   output logic [2:0]       op_entry,
+   output logic [1:0]       op_way,
+-  output logic             op_error
++  output logic             op_error,
++
++  // FRESHLY FILLED ENTRIES
++  output logic [7:0]       fresh,           // tag updated, slots it woke not all granted
++  output logic             fresh_wake
+ );
+ 
+   localparam logic [1:0] KIND_CLIENT   = 2'd0;
+@@ -68,6 +72,15 @@
    logic [1:0] holder_port;
    logic [1:0] parked_grant;                 // parked replay granted one and two cycles ago
    logic       fill_round;
@@ -30,10 +43,14 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +  logic [3:0] forced_request;
 +  logic       forced_round;
 +  logic [3:0] loss;
++  logic       fresh_clear;
++  logic       fresh_seen;                   // an entry was fresh in the cycle before
++  logic       fresh_parked;
++  logic       fresh_park;
  
    // REQUEST VECTOR
    // Slots woken by their own fill go first, because they hit. Every parked slot
-@@ -79,7 +84,12 @@
+@@ -79,7 +92,12 @@
    assign new_request    = cand_valid & ~cand_replay;
    assign replay_round   = |replay_request;
    assign fill_round     = |(cand_valid & cand_fill);
@@ -47,7 +64,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
    assign pointer        = replay_round ? (holder_valid ? holder_port : replay_pointer) : new_pointer;
  
    // ROUND ROBIN FROM THE POINTER
-@@ -127,6 +137,26 @@
+@@ -127,6 +145,54 @@
      end
    end
  
@@ -71,10 +88,38 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +    end
 +  end
 +
++  // FRESH ENTRIES
++  // A forced grant can put a lookup ahead of the slots that a tag update has woken, so the tag
++  // pipeline keeps the way of a fresh entry reserved until no woken slot is presented. The cycle
++  // after a completion grant never clears, because the woken slots show only after it. A lookup
++  // that parked meanwhile may have been refused only for that way, so the clear wakes the
++  // parked slots.
++  assign fresh_clear = !fill_round && !empty_slot;
++  assign fresh_park  = res_valid && res_kind[1] && fresh_seen;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      fresh        <= 8'b0;
++      fresh_seen   <= 1'b0;
++      fresh_parked <= 1'b0;
++      fresh_wake   <= 1'b0;
++    end else begin
++      for (int e = 0; e < 8; e++) begin
++        if (complete_grant && !complete_error && (complete_entry == 3'(e)))
++          fresh[e] <= 1'b1;
++        else if (fresh_clear)
++          fresh[e] <= 1'b0;
++      end
++      fresh_seen   <= |fresh;
++      fresh_parked <= !fresh_clear && (fresh_parked || fresh_park);
++      fresh_wake   <= fresh_clear && (fresh_parked || fresh_park);
++    end
++  end
++
    // POINTERS AND EMPTY SLOT STATE
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -139,7 +169,9 @@
+@@ -139,7 +205,9 @@
      end else begin
        if ((|grant) && !replay_round)
          new_pointer <= granted_port + 2'd1;
@@ -85,6 +130,90 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
        if (parked_grant[1] && res_valid) begin
          if (res_kind[1] && !holder_valid) begin
            holder_valid <= 1'b1;
+diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
+--- a0/rtl/hmb_engine.sv
++++ eco1/rtl/hmb_engine.sv
+@@ -388,6 +388,9 @@
+   logic [2:0]        op_entry;
+   logic [1:0]        op_way;
+   logic              op_error;
++  logic [7:0]        fresh;
++  logic              fresh_wake;
++  logic              release_wake;
+ 
+   hmb_arbiter u_arbiter (
+     .clk            (clk),
+@@ -426,9 +429,14 @@
+     .op_wmask       (op_wmask),
+     .op_entry       (op_entry),
+     .op_way         (op_way),
+-    .op_error       (op_error)
++    .op_error       (op_error),
++    .fresh          (fresh),
++    .fresh_wake     (fresh_wake)
+   );
+ 
++  // A lookup refused for a fresh entry parks, and the end of the fresh state wakes it.
++  assign wake = release_wake || fresh_wake;
++
+   // TAG PIPELINE
+   logic [7:0]        fill_valid;
+   logic [7:0][12:0]  fill_line;
+@@ -475,6 +483,7 @@
+     .op_entry          (op_entry),
+     .op_way            (op_way),
+     .op_error          (op_error),
++    .fresh             (fresh),
+     .fill_valid        (fill_valid),
+     .fill_line         (fill_line),
+     .fill_way          (fill_way),
+@@ -594,7 +603,7 @@
+     .st_init_busy       (st_init_busy),
+     .port_idle          (port_idle),
+     .accept_en          (accept_en),
+-    .wake               (wake),
++    .wake               (release_wake),
+     .fill_valid         (fill_valid),
+     .fill_line          (fill_line),
+     .fill_way           (fill_way),
+diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
+--- a0/rtl/hmb_tag_pipe.sv
++++ eco1/rtl/hmb_tag_pipe.sv
+@@ -15,6 +15,7 @@
+   input  logic [2:0]      op_entry,
+   input  logic [1:0]      op_way,
+   input  logic            op_error,
++  input  logic [7:0]      fresh,            // filled entries whose woken slots still wait
+ 
+   // FILL TABLE AND WRITE-BACK TRACKER
+   input  logic [7:0]       fill_valid,
+@@ -178,6 +179,8 @@
+   assign hit = |hit_way;
+ 
+   // FILL TABLE AND TRACKER MATCH
++  // A fresh entry keeps its way reserved, though its line is valid, until it is allocated again.
++  logic [7:0] fill_held;
+   logic [7:0] fill_match;
+   logic [2:0] fill_match_entry;
+   logic [3:0] reserved;
+@@ -187,6 +190,8 @@
+   logic       wb_full;
+   logic [2:0] wb_free;
+ 
++  assign fill_held = fill_valid | fresh;
++
+   always_comb begin
+     fill_match_entry = 3'd0;
+     reserved         = 4'b0;
+@@ -195,7 +200,7 @@
+       fill_match[e] = fill_valid[e] && (fill_line[e] == a_line);
+       if (fill_match[e])
+         fill_match_entry = 3'(e);
+-      if (fill_valid[e] && (fill_line[e][5:0] == a_set))
++      if (fill_held[e] && (fill_line[e][5:0] == a_set))
+         reserved[fill_way[e]] = 1'b1;
+       if (wb_valid[e] && (wb_line[e] == a_line))
+         wb_match = 1'b1;
 diff -ruN a0/tb/hmb_arbiter_monitor.sv eco1/tb/hmb_arbiter_monitor.sv
 --- a0/tb/hmb_arbiter_monitor.sv
 +++ eco1/tb/hmb_arbiter_monitor.sv

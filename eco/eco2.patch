@@ -13,7 +13,7 @@ diff -ruN eco1/design.json eco2/design.json
 diff -ruN eco1/rtl/hmb_engine.sv eco2/rtl/hmb_engine.sv
 --- eco1/rtl/hmb_engine.sv
 +++ eco2/rtl/hmb_engine.sv
-@@ -744,6 +744,12 @@
+@@ -753,6 +753,12 @@
    );
  
    // REGISTER BLOCK
@@ -26,7 +26,7 @@ diff -ruN eco1/rtl/hmb_engine.sv eco2/rtl/hmb_engine.sv
    hmb_regs u_regs (
      .clk             (clk),
      .clk_reg         (clk_reg),
-@@ -776,7 +782,9 @@
+@@ -785,7 +791,9 @@
      .ev_init_done    (ev_init_done),
      .st_active       (st_active),
      .st_draining     (st_draining),
