@@ -52,6 +52,12 @@ module hmb_axi_checker (
   open_t writes_open [int];                             // by AWID, handshake to write response
   w_burst_t w_bursts [$];                               // AWs presented, in order, until their last W beat
 
+  // BURST AHEAD OF ITS AW
+  // The beats of a burst can reach the port once its AW is in the slice, behind one that waits for
+  // AWREADY. They are judged here with the epoch of the AW on the port and join their AW when it shows.
+  w_burst_t w_ahead;
+  bit w_ahead_open = 0;
+
   // previous edge
   bit held_aw = 0;
   bit held_w = 0;
@@ -105,6 +111,8 @@ module hmb_axi_checker (
     foreach (w_bursts[i])
       if (w_bursts[i].epoch != core_epoch)
         return 1;
+    if (w_ahead_open && w_ahead.epoch != core_epoch)
+      return 1;
     return 0;
   endfunction
 
@@ -123,6 +131,37 @@ module hmb_axi_checker (
       if (reads_open[id].line == line && reads_open[id].epoch == core_epoch)
         return 1;
     return 0;
+  endfunction
+
+  function automatic string burst_name(w_burst_t burst);
+    if (burst.line < 0)
+      return "the write-back ahead of its AW";
+    return $sformatf("the write-back of line 0x%04h", burst.line);
+  endfunction
+
+  // One W beat taken: its position, its strobes and the rules for a burst that a core reset cut.
+  function automatic w_burst_t take_beat(w_burst_t burst);
+    bit stale = burst.epoch != core_epoch || core_in_reset;
+    bit late = stale && w_shown_at > core_reset_edge + 3;
+    if (wlast != (burst.beats == 7))
+      fail($sformatf("WLAST %0d on beat %0d of %s", wlast, burst.beats, burst_name(burst)));
+    if (!stale && wstrb != '1)
+      fail($sformatf("beat %0d of %s has WSTRB 0x%04h, expected all ones", burst.beats, burst_name(burst), wstrb));
+    if (stale && wstrb != '1 && wstrb != '0)
+      fail($sformatf("beat %0d of a burst cut off by a core reset has WSTRB 0x%04h", burst.beats, wstrb));
+    if (late) begin
+      burst.late_beats++;
+      if (wstrb != '0 && (burst.late_beats > BOUNDARY_BEATS || burst.zeroed))
+        fail($sformatf("beat %0d of a burst cut off by a core reset has WSTRB 0x%04h, expected zero", burst.beats, wstrb));
+    end
+    if (stale && wstrb == '0)
+      burst.zeroed = 1;
+    if (wstrb != '0)
+      burst.data_beats++;
+    burst.beats++;
+    if (burst.beats == 8 && burst.zeroed)
+      cut_bursts.push_back(burst.data_beats);
+    return burst;
   endfunction
 
   // A chip reset has reached the master from the sixth clk_reg edge with both ports low, so the
@@ -156,6 +195,7 @@ module hmb_axi_checker (
       reads_open.delete();
       writes_open.delete();
       w_bursts.delete();
+      w_ahead_open = 0;
       held_aw = 0;
       held_w = 0;
       held_ar = 0;
@@ -212,7 +252,15 @@ module hmb_axi_checker (
         burst.late_beats = 0;
         burst.zeroed = 0;
         burst.data_beats = 0;
-        w_bursts.push_back(burst);
+        if (w_ahead_open) begin
+          burst.beats = w_ahead.beats;
+          burst.late_beats = w_ahead.late_beats;
+          burst.zeroed = w_ahead.zeroed;
+          burst.data_beats = w_ahead.data_beats;
+          w_ahead_open = 0;
+        end
+        if (burst.beats < 8)
+          w_bursts.push_back(burst);
         aw_shown = 1;
         aw_line_shown = line;
         aw_epoch_shown = burst.epoch;
@@ -227,37 +275,33 @@ module hmb_axi_checker (
       end
 
       // WRITE DATA
+      // A beat with no AW shown belongs to the burst after the AW that waits on the port.
       if (wvalid && !w_shown) begin
         w_shown = 1;
         w_shown_at = cycle;
-        if (w_bursts.size() == 0)
-          fail("W beat presented before its AW");
+        if (w_bursts.size() == 0) begin
+          if (!awvalid)
+            fail("W beat presented with no AW presented");
+          else if (w_ahead_open && w_ahead.beats == 8)
+            fail("W beat presented more than one burst ahead of its AW");
+          else if (!w_ahead_open) begin
+            w_ahead.line = -1;
+            w_ahead.epoch = aw_epoch_shown;
+            w_ahead.beats = 0;
+            w_ahead.late_beats = 0;
+            w_ahead.zeroed = 0;
+            w_ahead.data_beats = 0;
+            w_ahead_open = 1;
+          end
+        end
       end
       if (wvalid && wready && w_bursts.size() != 0) begin
-        automatic w_burst_t burst = w_bursts[0];
-        automatic bit stale = burst.epoch != core_epoch || core_in_reset;
-        automatic bit late = stale && w_shown_at > core_reset_edge + 3;
-        if (wlast != (burst.beats == 7))
-          fail($sformatf("WLAST %0d on beat %0d of the write-back of line 0x%04h", wlast, burst.beats, burst.line));
-        if (!stale && wstrb != '1)
-          fail($sformatf("beat %0d of the write-back of line 0x%04h has WSTRB 0x%04h, expected all ones", burst.beats, burst.line, wstrb));
-        if (stale && wstrb != '1 && wstrb != '0)
-          fail($sformatf("beat %0d of a burst cut off by a core reset has WSTRB 0x%04h", burst.beats, wstrb));
-        if (late) begin
-          w_bursts[0].late_beats++;
-          if (wstrb != '0 && (w_bursts[0].late_beats > BOUNDARY_BEATS || w_bursts[0].zeroed))
-            fail($sformatf("beat %0d of a burst cut off by a core reset has WSTRB 0x%04h, expected zero", burst.beats, wstrb));
-        end
-        if (stale && wstrb == '0)
-          w_bursts[0].zeroed = 1;
-        if (wstrb != '0)
-          w_bursts[0].data_beats++;
-        w_bursts[0].beats++;
-        if (w_bursts[0].beats == 8) begin
-          if (w_bursts[0].zeroed)
-            cut_bursts.push_back(w_bursts[0].data_beats);
+        w_bursts[0] = take_beat(w_bursts[0]);
+        if (w_bursts[0].beats == 8)
           void'(w_bursts.pop_front());
-        end
+        w_shown = 0;
+      end else if (wvalid && wready && w_ahead_open) begin
+        w_ahead = take_beat(w_ahead);
         w_shown = 0;
       end
 
@@ -316,7 +360,7 @@ module hmb_axi_checker (
       last_arsize = arsize;
       last_arburst = arburst;
     end
-    w_bursts_open = w_bursts.size();
+    w_bursts_open = w_bursts.size() + int'(w_ahead_open && w_ahead.beats < 8);
   end
 
   // RREADY FALLS ONLY WITH A BEAT
