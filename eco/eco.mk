@@ -170,11 +170,12 @@ eco-regs-eco2 eco-regs-eco2-bad: eco-src-eco2
 	        || (echo "REGS TB FAIL: $@ did not fail its checks, see $(ECO2_REGS_DIR)/sim.log"; exit 1); \
 	    fi
 
-# CORE-RESET RULE OF THE AXI CHECKER
-# The B1 checker allows the one AR or AW that a slice still holds behind the one on the
-# port to show right after that one's handshake during a core reset. Three hand-made AR
-# sequences: that case must pass, and a second late AR in the same reset and a late AR
-# that does not follow a handshake must fail.
+# RULES OF THE AXI CHECKER
+# Hand-made sequences on the checker alone. On AR, the one entry that a slice still holds behind
+# the one on the port may show right after that one's handshake during a core reset (sequence 0),
+# and a second late AR in the same reset (1) and a late AR that does not follow a handshake (2)
+# must fail. On W, beats may lead their AW by one burst while an earlier AW waits for AWREADY (3),
+# and a W beat with no AW presented (4) and one two bursts ahead (5) must fail.
 ECO_CHECKER_DIR = $(ECO_CHECK_BUILD)/b1/checker
 ECO_CHECKER_TB  = $(ECO_CHECK_BUILD)/b1/src/tb
 
@@ -187,7 +188,7 @@ eco-checker-b1: eco-src-b1
 	    $(ECO_CHECKER_TB)/hmb_tb_pkg.sv $(ECO_CHECKER_TB)/hmb_axi_checker.sv $(ECO_CHECK_SOURCE)/checker_tb/axi_checker_tb.sv \
 	    > $(ECO_CHECKER_DIR)/build.log 2>&1 \
 	    || (grep -m 20 "%Error" $(ECO_CHECKER_DIR)/build.log; echo "CHECKER TB FAIL: no build, see $(ECO_CHECKER_DIR)/build.log"; exit 1)
-	for sequence in 0 1 2; do \
+	for sequence in 0 1 2 3 4 5; do \
 	    timeout 60 $(ECO_CHECKER_DIR)/obj/axi_checker_tb +scenario=$$sequence > $(ECO_CHECKER_DIR)/sequence_$$sequence.log 2>&1; \
 	done
 	grep -q "^CHECKER TB PASS: sequence 0" $(ECO_CHECKER_DIR)/sequence_0.log \
@@ -196,4 +197,10 @@ eco-checker-b1: eco-src-b1
 	    grep -q "^BENCH FAIL AR at .* issued during a core reset" $(ECO_CHECKER_DIR)/sequence_$$sequence.log \
 	    || { cat $(ECO_CHECKER_DIR)/sequence_$$sequence.log; echo "CHECKER TB FAIL: sequence $$sequence passed"; exit 1; }; \
 	done
-	@echo "CHECKER TB PASS: the slice entry passes, a second late AR and a late AR without a handshake fail"
+	grep -q "^CHECKER TB PASS: sequence 3" $(ECO_CHECKER_DIR)/sequence_3.log \
+	    || (cat $(ECO_CHECKER_DIR)/sequence_3.log; echo "CHECKER TB FAIL: W leading by one burst was not allowed"; exit 1)
+	grep -q "^BENCH FAIL W beat presented with no AW presented" $(ECO_CHECKER_DIR)/sequence_4.log \
+	    || (cat $(ECO_CHECKER_DIR)/sequence_4.log; echo "CHECKER TB FAIL: sequence 4 passed"; exit 1)
+	grep -q "^BENCH FAIL W beat presented more than one burst ahead of its AW" $(ECO_CHECKER_DIR)/sequence_5.log \
+	    || (cat $(ECO_CHECKER_DIR)/sequence_5.log; echo "CHECKER TB FAIL: sequence 5 passed"; exit 1)
+	@echo "CHECKER TB PASS: the slice entry and W one burst ahead pass, a second late AR, a late AR without a handshake, W without an AW and W two bursts ahead fail"

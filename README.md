@@ -275,7 +275,7 @@ Murphi models.
 | `make views` | GDS, netlist, SPEF, SDC, LEF abstract and Liberty models of one revision, each model checked against the block's own timing |
 | `make eco-sim-eco1`, `make eco-sim-eco2`, `make eco-sim-b1` | the bench on a copy of the sources with the B0 or B1 patches applied, with the arbiter monitor |
 | `make eco-proof-eco1`, `make eco-regs-eco2`, `make eco-proof-b1` | the proofs of the starvation cap at eight and at four losses and the FIRST_FAIL register testbench on those copies, each with a `-bad` variant; `make eco-monitor-b1-bad` runs the B1 bench on the B0 arbiter, which the monitor must stop |
-| `make eco-checker-b1` | the B1 AXI checker's core-reset rule on three hand-made AR sequences, two of which must fail |
+| `make eco-checker-b1` | the B1 AXI checker on six hand-made sequences (a late AR in a core reset, W beats ahead of their AW), four of which must fail |
 | `make eco-patch-metal-selftest`, `make eco-masks-selftest` | the metal-only patch on a spare reach of 1 um and on ECO1 (which needs flops), and the mask report on a moved fill cell, each of which must fail |
 | `make layout-picture` | a PNG of a final GDS without the M8 and M9 straps, with `LAYOUT_MARK` instances marked |
 | `make layout-checks` | clock insertion and skew per corner, SLVT share, ECO spares, and outline and pins on the final database |
