@@ -133,8 +133,6 @@ module hmb_axi_checker (
     return 0;
   endfunction
 
-<<<<<<< ours
-=======
   function automatic string burst_name(w_burst_t burst);
     if (burst.line < 0)
       return "the write-back ahead of its AW";
@@ -166,7 +164,6 @@ module hmb_axi_checker (
     return burst;
   endfunction
 
->>>>>>> chk
   // A chip reset has reached the master from the sixth clk_reg edge with both ports low, so the
   // master must be quiet. Resets that only overlap are no chip reset, and the interconnect runs on
   // through them.
@@ -363,11 +360,7 @@ module hmb_axi_checker (
       last_arsize = arsize;
       last_arburst = arburst;
     end
-<<<<<<< ours
-    w_bursts_open = w_bursts.size();
-=======
     w_bursts_open = w_bursts.size() + int'(w_ahead_open && w_ahead.beats < 8);
->>>>>>> chk
   end
 
   // RREADY FALLS ONLY WITH A BEAT
