@@ -98,15 +98,15 @@ by cycle against the A0 arbiter, client ports, register block and fill
 completion, and the requirements' wording of both ECOs was compared with the
 text. The read spacing and the ``POISON_COUNT`` edges were also checked in a
 short simulation of the A0 register block. No B0 RTL exists yet, so nothing
-was simulated on B0, and the models were not run. Rows 1 to 4 and 8 are fixed
+was simulated on B0, and the models were not run. Rows 1 to 5 and 8 are fixed
 in the specification and the interface specification as they now stand.
-Rows 5 to 7 are recorded with the fix that we propose.
+Rows 6 and 7 are recorded with the fix that we propose.
 
 ===  =============================================  ========  ==============================================  =====================================
 #    Failing case                                   Severity  Fix                                             Covered by
 ===  =============================================  ========  ==============================================  =====================================
 1    At the T edge of a poison completion the       medium    The capture is enabled only while the           B0 directed test 16: core reset first
-     synchronized core reset is first asserted.               synchronized core reset is inactive. The reset  seen at T, in both phases
+     synchronized core reset is first asserted.               synchronized core reset is inactive. The reset  seen at F, in both phases
      The A-stage register still holds the                     table of the first-failure capture now says
      completion at that edge, so a capture enabled            so.
      by the completion's error flag alone records
@@ -139,15 +139,15 @@ Rows 5 to 7 are recorded with the fix that we propose.
      clk edges, as a short simulation of the A0
      register block with ``ARVALID`` held high
      showed.
-5    The capture follows the poison completions,    low       Not changed in the text. Proposed:              Proposed B0 directed test: the two
-     which go lowest fill-table entry first, not              ``FIRST_FAIL`` holds the first poison           failures of the case, expecting the
-     the failed checks. The third check of entry 5            completion, lowest entry first when several     line of entry 2 with ``OVERFLOW`` set
-     fails at cycle c and that of entry 2 at                  are ready, as ``POISON_COUNT``, the interrupt
-     c + 2. A passing completion of entry 0 is                and ``rsp_error`` do, and the text states this
-     granted at c + 1, and at c + 3 both poison               as its reading of the requirement. A capture
-     completions are ready, so the line of entry 2            at the failed check would instead keep lines
-     is captured and entry 5 sets ``OVERFLOW``.               that a core reset then stops from being
-     The requirement asks for the first line to               poisoned.
+5    The capture follows the poison completions,    low       ``FIRST_FAIL`` is captured at the edge at       B0 directed test 19, and case 19 of
+     which go lowest fill-table entry first, not              which the final check result takes effect.      ``make eco-regs-eco2`` (failures at
+     the failed checks. The third check of entry 5            The check takes one entry per cycle, so the     consecutive edges and around a clear)
+     fails at cycle c and that of entry 2 at                  capture follows the order of the final
+     c + 2. A passing completion of entry 0 is                failures. A line captured before a core reset
+     granted at c + 1, and at c + 3 both poison               that then stops its poison completion stays
+     completions are ready, so the line of entry 2            captured, uncounted, and the reset table of
+     is captured and entry 5 sets ``OVERFLOW``.               the first-failure capture says so.
+     The requirement asks for the first line to
      fail its final re-read.
 6    The requirement says that a port which loses   low       Not changed in the text. Proposed: one          B0 directed test 4
      eight times in a row wins the next grant. The            sentence in the starvation cap that reads the

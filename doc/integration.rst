@@ -310,13 +310,14 @@ specification (B0 changes).
 
 * No port is added, removed or moved, and the abstract is that of A0.
 * ``FIRST_FAIL`` (0x028) reads zero in A0. In B0 it holds ``VALID`` [31],
-  ``OVERFLOW`` [30] and ``LINE`` [12:0] of the first line poisoned since the
-  last clear (interface specification, AXI4-Lite register slave). No other
-  register changes, and the register map has no revision field.
+  ``OVERFLOW`` [30] and ``LINE`` [12:0] of the first line to fail its final
+  re-read since the last clear (interface specification, AXI4-Lite register
+  slave). No other register changes, and the register map has no revision
+  field.
 * ECO1 changes only which client port the arbiter grants. A port that loses
   eight grants in a row to other ports wins the next one. The ordering rules
   at the client ports are those of A0.
-* The new flops (16 for ECO1, 15 for ECO2) join the ``clk`` chains 0 to 6, so
+* The new flops (16 for ECO1, 28 for ECO2) join the ``clk`` chains 0 to 6, so
   B0's chains are longer than A0's, and each revision needs its own scan
   patterns.
 * Each revision has its own timing models and SPEF. The ``s_axil_rdata`` paths

@@ -167,16 +167,26 @@ Offset  Register              Access  Reset     Fields
 * A counter (RO/C) saturates at 0xFFFF. A write of any value to its address
   clears it. An event at the same edge as the clear is counted after it.
 * ``FIRST_FAIL`` is added in the B0 stepping and reads 0 in A0. It holds
-  the first line poisoned since it was last cleared. ``LINE`` takes the line
-  index (``req_addr[16:4]`` of the requests that wait on the line) and
-  ``VALID`` is set. Every later poisoning, of the same line or another, sets
-  ``OVERFLOW`` and leaves ``LINE`` as it is. Bits [29:13] read 0. A write
-  with any strobe set clears all three fields. A line poisoned at the same
-  edge as the clear is captured after it.
+  the first line to fail its final re-read since it was last cleared, that
+  is the first line whose fill fails its check on the first read and on both
+  re-reads. ``LINE`` takes the line index (``req_addr[16:4]`` of the
+  requests that wait on the line) and ``VALID`` is set. Every later final
+  failure, of the same line or another, sets ``OVERFLOW`` and leaves
+  ``LINE`` as it is. Bits [29:13] read 0. A write with any strobe set clears
+  all three fields. A failure at the same edge as the clear is captured
+  after it.
+* Final failures are captured in the order of their checks, one line per
+  cycle, at the edge at which the check result takes effect. The error
+  responses and ``POISON_COUNT`` follow later, and two lines that fail on
+  nearby edges can get them in the other order, so ``LINE`` is not always
+  the first line whose requests get ``rsp_error``.
 * A clear of ``FIRST_FAIL`` takes effect at the ``clk_reg`` edge at which
   ``BVALID`` rises. A read returns the value from before any capture or
   clear at the edge at which ``RVALID`` rises. A core reset alone leaves the
-  register as it is.
+  register as it is. A line captured before a core reset stays captured
+  even when the reset comes before its error responses, which then never
+  come, and before ``POISON_COUNT`` counts it, which it then never does.
+  The edges are given in the specification, First-failure capture (ECO2).
 * ``STATUS.INIT_DONE`` is set when an initialization ends and cleared when
   the next one starts or the core is reset. A register reset alone keeps it. ``STATUS`` fields follow the
   core with a delay of up to two ``clk_reg`` cycles.

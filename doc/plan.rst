@@ -743,8 +743,12 @@ A0 already has what the two ECOs need at their boundaries:
   first, same-line rule), and the arbiter only chooses the port, so ECO1
   stays inside ``hmb_arbiter``.
 * ``FIRST_FAIL`` (0x028) is decoded by ``hmb_regs`` and reads zero.
-* At the T edge of a poison completion the tag pipeline already drives the
-  completion's error flag and line (its A-stage address) to the fill table.
+* The fill check takes one fill-table entry per cycle. Its last stage
+  registers the entry and its result (``check_done``, ``check_done_entry``,
+  ``check_pass``), from which the fill table already decides, with the
+  entry's re-read count, whether the failure is final. The line index that
+  the check folds into the CRC (``fill_line[check_request_entry]``) is one
+  stage earlier, and ECO2 registers it beside the result.
 
 Both ECOs add only ``clk`` flops, which join the ``clk`` chains 0 to 6.
 
@@ -832,22 +836,28 @@ First-failure capture (ECO2)
 A final failure is the failed check of a fill's third read, its second
 re-read (see Fill and check), either a CRC or sequence-tag mismatch or a
 beat whose ``RRESP`` was not OKAY. A failed check that is read again is not
-a final failure. The entry then asks for its poison completion, and the
-failure is captured at the completion's T edge. This is a ``clk`` edge, and
-the same edge at which the entry is freed and the poison event for
-``POISON_COUNT`` and ``IRQ_STATUS.POISON`` is raised. For a request that
-waits on the line while its port has no other response outstanding,
-``rsp_valid`` and ``rsp_error`` rise at the next ``clk`` edge, which lets
-the testbench place the T edge in either phase of ``clk_reg``. A core reset
-between the failed check and the completion clears the entry, and nothing
-is captured.
+a final failure. The failure is captured at the ``clk`` edge at which its
+check result takes effect, called F below. At the same edge the fill table
+marks the entry for its poison completion. The check takes one entry per
+cycle, so two final failures never fall on one edge, and the capture follows
+the order of the final checks.
 
-The capture is the ``FIRST_FAIL`` register of the interface specification,
-held in 15 flops on ``clk`` in ``hmb_regs``. At a final failure with
-``VALID`` clear, ``LINE`` takes the line index in the window (``line[12:0]``)
-and ``VALID`` is set. With ``VALID`` already set, ``OVERFLOW`` is set and
-``LINE`` is kept. A poison completion is granted at most every other cycle,
-so two final failures never fall on one edge.
+The poison completion follows at its T edge, where the entry is freed and
+the poison event for ``POISON_COUNT`` and ``IRQ_STATUS.POISON`` is raised.
+T is F + 2 when nothing else is ready at the arbiter. A tag update, its
+empty slot or another completion can delay it, and ready completions are
+granted lowest entry first, so two lines that fail on nearby edges can get
+their poison completions and error responses in the opposite order to their
+final failures. For a request that waits on the line while its port has no
+other response outstanding, ``rsp_valid`` and ``rsp_error`` rise at T + 1,
+which lets the testbench place F in either phase of ``clk_reg``.
+
+The capture is the ``FIRST_FAIL`` register of the interface specification.
+It is held in 15 flops on ``clk`` in ``hmb_regs``, and the line comes from
+13 flops on ``clk`` beside the check result in ``hmb_integrity``. At a final
+failure with ``VALID`` clear, ``LINE`` takes the line index in the window
+(``line[12:0]``) and ``VALID`` is set. With ``VALID`` already set,
+``OVERFLOW`` is set and ``LINE`` is kept.
 
 The flops are written at the failure's own edge, so no failure is ever in
 flight between the clocks. ``clk_reg`` is divided from ``clk`` and every
@@ -860,56 +870,68 @@ rises. Holding the line in the core until a shared edge, as the counts are
 held, would cost another 13 flops and gain nothing.
 
 The clear, and what a read or clear at the capture's edge sees, are given
-with the register map of the interface specification. With T the failure's
-T edge, the phase of T then gives these edges:
+with the register map of the interface specification. The phase of F then
+gives these edges:
 
-=========================  ==================================  ======================
-T                          First read that returns it          ``POISON_COUNT`` and
-                                                               ``IRQ_STATUS.POISON``
-=========================  ==================================  ======================
-a ``clk_reg`` edge         ``RVALID`` at T + 2. A read with    T + 4
-                           ``RVALID`` at T returns the old
-                           value, and a clear with ``BVALID``
-                           at T leaves the capture in place.
-between ``clk_reg`` edges  ``RVALID`` at T + 1. A clear with   T + 5
-                           ``BVALID`` at T + 1 removes it.
-=========================  ==================================  ======================
+=========================  ==========================================
+F                          First read that returns the capture
+=========================  ==========================================
+a ``clk_reg`` edge         ``RVALID`` at F + 2. A read with ``RVALID``
+                           at F returns the old value, and a clear
+                           with ``BVALID`` at F leaves the capture in
+                           place.
+between ``clk_reg`` edges  ``RVALID`` at F + 1. A clear with
+                           ``BVALID`` at F + 1 removes it.
+=========================  ==========================================
 
-In both phases the capture can be read before the same failure raises the
-interrupt, so an interrupt handler always finds it.
+``POISON_COUNT`` counts the failure and ``IRQ_STATUS.POISON`` is set at
+T + 4 when T is a ``clk_reg`` edge and at T + 5 otherwise, which is F + 6
+or F + 7 when T is F + 2. The capture can therefore be read before the same
+failure raises the interrupt, so an interrupt handler always finds it.
 
 =================  ===========================================================
 Reset              ``FIRST_FAIL``
 =================  ===========================================================
 ``core_rst_n``     Kept. No failure is captured at an edge at which the
 alone              synchronized core reset is asserted. At the first such edge
-                   the completion is still in the A-stage register, so the
+                   the check result flops still hold their result, so the
                    capture is enabled only while the synchronized core reset
-                   is inactive. A clear or read in progress completes,
-                   since the shared edge comes from flops that no core reset
-                   touches. The core drops an event that it has not
-                   yet handed to the register block, so after a core reset
-                   first seen at T + 1, or at T + 2 when T is not a ``clk_reg``
-                   edge, ``FIRST_FAIL`` holds a failure that ``POISON_COUNT``
-                   never counts and that raises no interrupt.
+                   is inactive. A clear or read in progress completes, since
+                   the shared edge comes from flops that no core reset
+                   touches. A failure captured before the reset stays
+                   captured, even when the reset clears its fill-table entry
+                   before the poison completion. After a core reset first
+                   seen at an edge from F + 1 to T + 1 no request gets
+                   ``rsp_error`` for the line. The core drops an event that
+                   it has not yet handed to the register block, so after a
+                   core reset first seen from F + 1 to T + 1, or to T + 2
+                   when T is not a ``clk_reg`` edge, ``FIRST_FAIL`` holds a
+                   failure that ``POISON_COUNT`` never counts and that raises
+                   no interrupt. We keep such a capture because the line did
+                   fail its final re-read.
 ``reg_rst_n``      Cleared. The synchronized register reset acts as a clear at
 alone              every ``clk`` edge at which it is asserted, from the ``clk``
                    edge before the first ``clk_reg`` edge that resets the
-                   register block to the last one. A failure at the last edge
-                   is captured after that clear, as at a write clear, and
-                   stays. ``POISON_COUNT`` keeps the same failures. A read or
-                   clear in progress is abandoned with its AXI4-Lite transfer.
+                   register block to the last one. A failure with F at the
+                   last edge is captured after that clear, as at a write
+                   clear, and stays. ``POISON_COUNT`` counts the failures
+                   whose T is at or after the last edge, so it also counts a
+                   failure with F before that edge and T at or after it,
+                   which ``FIRST_FAIL`` does not hold. A read or clear in
+                   progress is abandoned with its AXI4-Lite transfer.
 both together      Cleared. No failure is captured while the core is in reset.
 =================  ===========================================================
 
-ECO2 adds 15 flops and an estimated 30 gates, including the read mux input,
-next to the register block.
+ECO2 adds 28 flops and an estimated 35 gates, including the read mux input
+and the final-failure select, next to the register block and the fill
+check.
 
 Directed tests
 ~~~~~~~~~~~~~~
 
 These tests run on the B0 RTL and netlist. Grants are client grants, edges
-are ``clk`` edges, and T is the T edge of a final failure.
+are ``clk`` edges, F is the edge of a final failure and T the T edge of its
+poison completion, which is F + 2 unless the case says otherwise.
 
 ==  ============================================  ============================================
 #   Case                                          Expected result
@@ -932,30 +954,35 @@ are ``clk`` edges, and T is the T edge of a final failure.
                                                   grants follow the round-robin of A0.
 6   Every B0 run (testbench assertion)            No requesting port sees more than 10 client
                                                   grants to other ports before its own.
-7   T at a ``clk_reg`` edge, no earlier capture,  The first read returns zero, the second
-    a read with ``RVALID`` at T, and in a second  ``VALID`` and ``LINE``. ``POISON_COUNT``
-    run one with ``RVALID`` at T + 2 (one read    counts the failure at T + 4.
+7   F at a ``clk_reg`` edge, no earlier capture,  The first read returns zero, the second
+    a read with ``RVALID`` at F, and in a second  ``VALID`` and ``LINE``. ``POISON_COUNT``
+    run one with ``RVALID`` at F + 2 (one read    counts the failure at T + 4.
     takes three ``clk_reg`` cycles, so
     ``RVALID`` rises at most every 6 edges)
-8   T between ``clk_reg`` edges, read with        The read returns ``VALID`` and ``LINE``.
-    ``RVALID`` at T + 1                           ``POISON_COUNT`` counts it at T + 5.
+8   F between ``clk_reg`` edges, read with        The read returns ``VALID`` and ``LINE``.
+    ``RVALID`` at F + 1                           ``POISON_COUNT`` counts it at T + 5.
 9   Two more lines fail later, the first of them  ``OVERFLOW`` is set after the first of them,
     the captured line again                       ``VALID`` and ``LINE`` are unchanged.
 10  After a capture with ``OVERFLOW`` set, a      The register holds ``VALID`` and the new
-    clear with ``BVALID`` at T, T at a            ``LINE`` with ``OVERFLOW`` clear. The read
-    ``clk_reg`` edge, read with ``RVALID`` at T   returns the value from before both.
-11  T between ``clk_reg`` edges, clear with       The register reads zero. ``POISON_COUNT``
-    ``BVALID`` at T + 1                           counts the failure.
+    clear with ``BVALID`` at F, F at a            ``LINE`` with ``OVERFLOW`` clear. The read
+    ``clk_reg`` edge, read with ``RVALID`` at F   returns the value from before both.
+11  F between ``clk_reg`` edges, clear with       The register reads zero. ``POISON_COUNT``
+    ``BVALID`` at F + 1                           counts the failure.
 12  Write to ``FIRST_FAIL`` with no strobe set    Nothing changes.
-13  Core reset after a capture, and a core reset  ``FIRST_FAIL`` keeps the line in both. In
-    first seen at T + 1                           the second ``POISON_COUNT`` does not count
-                                                  it.
+13  Core reset after a capture, and a core reset  ``FIRST_FAIL`` keeps the line every time.
+    first seen at each edge from F + 1 to T + 3,  ``POISON_COUNT`` counts it only for a reset
+    in both phases of ``clk_reg``                 first seen after T + 2, or at T + 2 when T
+                                                  is a ``clk_reg`` edge. No request gets
+                                                  ``rsp_error`` for a reset first seen up to
+                                                  T + 1.
 14  Register reset alone after a capture, with    ``FIRST_FAIL`` reads zero, or holds the line
-    failures during the reset and at its last     that failed at the last edge with ``VALID``
-    edge                                          set. ``POISON_COUNT`` counts the same
-                                                  failures.
+    failures from before the reset to after its   with ``VALID`` set when F is at the last
+    release                                       edge of the reset or later. ``POISON_COUNT``
+                                                  counts the failure when T is at that edge
+                                                  or later, which includes the failures with
+                                                  F at the two edges before it.
 15  Both resets after a capture                   ``FIRST_FAIL`` reads zero.
-16  Core reset first seen at T, in both phases    Nothing is captured. ``POISON_COUNT`` does
+16  Core reset first seen at F, in both phases    Nothing is captured. ``POISON_COUNT`` does
     of ``clk_reg``                                not count the failure, and no request gets
                                                   ``rsp_error``.
 17  Core reset of minimum length, first seen at   The clear takes effect at the ``BVALID``
@@ -966,4 +993,9 @@ are ``clk`` edges, and T is the T edge of a final failure.
 18  Register reset of minimum length, first seen  The transfer is abandoned. A read accepted
     at each ``clk_reg`` edge of the transfers of  at the first ``ARREADY`` after the reset
     case 17                                       returns zero.
+19  Lines X and Y fail their final re-reads at    ``FIRST_FAIL`` reads ``VALID``, ``OVERFLOW``
+    consecutive edges, X first, while a tag       and ``LINE`` = X. ``POISON_COUNT`` counts
+    update holds back both poison completions,    both.
+    so that Y's, of the lower fill-table entry,
+    is granted first
 ==  ============================================  ============================================

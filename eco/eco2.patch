@@ -1,33 +1,83 @@
-diff -ruN b1/rtl/hmb_engine.sv b2/rtl/hmb_engine.sv
---- b1/rtl/hmb_engine.sv	2026-12-25 11:47:54.214758889 +0000
-+++ b2/rtl/hmb_engine.sv	2026-12-25 11:47:54.219876004 +0000
-@@ -724,6 +724,12 @@
-   );
- 
-   // REGISTER BLOCK
-+  // A poison completion is in stage A in the cycle before its T edge, where the tag
-+  // pipeline also drives its line on the allocation bus.
+diff -ruN eco1/rtl/hmb_engine.sv eco2/rtl/hmb_engine.sv
+--- eco1/rtl/hmb_engine.sv
++++ eco2/rtl/hmb_engine.sv
+@@ -546,6 +546,8 @@
+   logic              check_done;
+   logic [2:0]        check_done_entry;
+   logic              check_pass;
++  logic [12:0]       check_done_line;
 +  logic              final_fail;
-+
-+  assign final_fail = fill_free_valid && fill_free_error;
-+
-   hmb_regs u_regs (
-     .clk             (clk),
-     .clk_reg         (clk_reg),
-@@ -756,7 +762,9 @@
+   logic              wb_request;
+   logic [2:0]        wb_request_entry;
+   logic              wb_request_init;
+@@ -641,6 +643,7 @@
+     .check_done         (check_done),
+     .check_done_entry   (check_done_entry),
+     .check_pass         (check_pass),
++    .final_fail         (final_fail),
+     .wb_request         (wb_request),
+     .wb_request_entry   (wb_request_entry),
+     .wb_request_init    (wb_request_init),
+@@ -708,6 +711,7 @@
+     .check_done         (check_done),
+     .check_done_entry   (check_done_entry),
+     .check_pass         (check_pass),
++    .check_done_line    (check_done_line),
+     .wb_request         (wb_request),
+     .wb_request_entry   (wb_request_entry),
+     .wb_request_init    (wb_request_init),
+@@ -756,7 +760,9 @@
      .ev_init_done    (ev_init_done),
      .st_active       (st_active),
      .st_draining     (st_draining),
 -    .st_init_busy    (st_init_busy)
 +    .st_init_busy    (st_init_busy),
 +    .final_fail      (final_fail),
-+    .final_fail_line (fill_alloc_line)
++    .final_fail_line (check_done_line)
    );
  
    // HOST AXI4 BOUNDARY
-diff -ruN b1/rtl/hmb_regs.sv b2/rtl/hmb_regs.sv
---- b1/rtl/hmb_regs.sv	2026-12-25 11:47:54.215150944 +0000
-+++ b2/rtl/hmb_regs.sv	2026-12-25 11:47:54.219943991 +0000
+diff -ruN eco1/rtl/hmb_integrity.sv eco2/rtl/hmb_integrity.sv
+--- eco1/rtl/hmb_integrity.sv
++++ eco2/rtl/hmb_integrity.sv
+@@ -20,6 +20,7 @@
+   output logic             check_done,
+   output logic [2:0]       check_done_entry,
+   output logic             check_pass,
++  output logic [12:0]      check_done_line,
+ 
+   // WRITE-BACK SIDE
+   input  logic             wb_request,
+@@ -287,6 +288,7 @@
+ 
+   always_ff @(posedge clk) begin
+     check_done_entry <= check_request_entry;
++    check_done_line  <= fill_line[check_request_entry];
+     check_pass       <= (check_crc == expected_crc[check_request_entry]);
+   end
+ 
+diff -ruN eco1/rtl/hmb_miss_ctrl.sv eco2/rtl/hmb_miss_ctrl.sv
+--- eco1/rtl/hmb_miss_ctrl.sv
++++ eco2/rtl/hmb_miss_ctrl.sv
+@@ -98,6 +98,7 @@
+   input  logic              check_done,
+   input  logic [2:0]        check_done_entry,
+   input  logic              check_pass,
++  output logic              final_fail,
+   output logic              wb_request,
+   output logic [2:0]        wb_request_entry,
+   output logic              wb_request_init,
+@@ -527,6 +528,7 @@
+   logic check_failed;
+ 
+   assign check_failed = check_done && !(check_pass && !fill_response_error[check_done_entry]);
++  assign final_fail   = check_failed && (fill_retry[check_done_entry] == 2'd2);
+ 
+   // FILL ENTRY STATE
+   always_ff @(posedge clk) begin
+diff -ruN eco1/rtl/hmb_regs.sv eco2/rtl/hmb_regs.sv
+--- eco1/rtl/hmb_regs.sv
++++ eco2/rtl/hmb_regs.sv
 @@ -41,7 +41,11 @@
    input  logic         ev_init_done,
    input  logic         st_active,
@@ -35,7 +85,7 @@ diff -ruN b1/rtl/hmb_regs.sv b2/rtl/hmb_regs.sv
 -  input  logic         st_init_busy
 +  input  logic         st_init_busy,
 +
-+  // FINAL FAILURE AT ITS T EDGE
++  // FINAL CHECK FAILURE
 +  input  logic         final_fail,
 +  input  logic [12:0]  final_fail_line
  );
@@ -82,8 +132,8 @@ diff -ruN b1/rtl/hmb_regs.sv b2/rtl/hmb_regs.sv
  
 +  // FIRST-FAILURE CAPTURE
 +  // A write clear is taken at the shared edge only, and a failure at the edge of a clear
-+  // or at the last edge of a register reset is captured after it. Stage A still holds a
-+  // completion at the first edge of a core reset, so the core reset gates the capture.
++  // or at the last edge of a register reset is captured after it. The check result still
++  // shows a failure at the first edge of a core reset, so the core reset gates the capture.
 +  logic first_fail_clear;
 +  logic first_fail_take;
 +  logic first_fail_held;
@@ -106,8 +156,8 @@ diff -ruN b1/rtl/hmb_regs.sv b2/rtl/hmb_regs.sv
    always_ff @(posedge clk) begin
      if (!core_rst_n) begin
 diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
---- eco1/tb/hmb_eco_tests.sv	2026-12-26 04:23:18.805829595 +0000
-+++ eco2/tb/hmb_eco_tests.sv	2026-12-26 04:23:22.334321096 +0000
+--- eco1/tb/hmb_eco_tests.sv
++++ eco2/tb/hmb_eco_tests.sv
 @@ -36,6 +36,11 @@
              disable_engine("drain before the B0 tests");
            start_engine(64'h0000_0000_2200_0000);
@@ -120,7 +170,7 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
          end
          default: super.run_more(test);
        endcase
-@@ -629,6 +634,695 @@
+@@ -629,6 +634,716 @@
        finish_run("starvation cap");
      endtask
  
@@ -326,9 +376,12 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +
 +    // FAILURES
 +    // A read of a line that fails all three checks, sent at a falling edge so that the driver
-+    // presents it at the next rising edge. Its T edge is two edges before its response handshake,
-+    // since rsp_ready is held high and the port has nothing else outstanding.
-+    int unsigned failure_edges = 0;                       // from presenting the read to T
++    // presents it at the next rising edge. Its final check takes effect at edge F. With nothing
++    // else ready the poison completion has its T edge two edges later, and T is two edges before
++    // the response handshake, since rsp_ready is held high and the port has nothing else
++    // outstanding. F and T are therefore in the same clk_reg phase.
++    localparam int CHECK_TO_T = 2;
++    int unsigned failure_edges = 0;                       // from presenting the read to F
 +    int next_failing_line = 0;
 +
 +    function int fresh_line();
@@ -347,33 +400,33 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +      presented = cycle;
 +    endtask
 +
-+    task failure_edge(int port, longint unsigned errors, longint unsigned presented, output longint unsigned t_edge);
++    task failure_edge(int port, longint unsigned errors, longint unsigned presented, output longint unsigned f_edge);
 +      longint unsigned start = cycle;
 +      while (error_responses == errors) begin
 +        @(posedge bus.clk);
 +        if (cycle > start + 2000)
 +          fail($sformatf("port %0d: no error response for a line that fails three times", port));
 +      end
-+      t_edge = last_response_cycle[port] - 2;
++      f_edge = last_response_cycle[port] - 2 - CHECK_TO_T;
 +      if (failure_edges == 0)
-+        failure_edges = int'(t_edge - presented);
-+      else if (t_edge != presented + failure_edges)
-+        fail($sformatf("a failing read presented at edge %0d reached T at edge %0d, %0d edges later, expected %0d",
-+                       presented, t_edge, t_edge - presented, failure_edges));
++        failure_edges = int'(f_edge - presented);
++      else if (f_edge != presented + failure_edges)
++        fail($sformatf("a failing read presented at edge %0d reached F at edge %0d, %0d edges later, expected %0d",
++                       presented, f_edge, f_edge - presented, failure_edges));
 +    endtask
 +
 +    // irq rises with POISON_COUNT, at T + 4 for T at a clk_reg edge and T + 5 otherwise.
-+    function int unsigned count_delay(longint unsigned t_edge);
-+      return register_edge(t_edge) ? 4 : 5;
++    function int unsigned count_delay(longint unsigned f_edge);
++      return CHECK_TO_T + (register_edge(f_edge) ? 4 : 5);
 +    endfunction
 +
-+    task expect_irq_rise(longint unsigned t_edge, string what);
-+      longint unsigned expected = t_edge + count_delay(t_edge);
++    task expect_irq_rise(longint unsigned f_edge, string what);
++      longint unsigned expected = f_edge + count_delay(f_edge);
 +      wait_cycles(8);
 +      if (!irq_rise_seen)
-+        fail($sformatf("%s: irq did not rise for a poisoning at edge %0d", what, t_edge));
++        fail($sformatf("%s: irq did not rise for a final failure at edge %0d", what, f_edge));
 +      else if (irq_rise_edge != expected)
-+        fail($sformatf("%s: irq rose at edge %0d for a poisoning at edge %0d, expected edge %0d", what, irq_rise_edge, t_edge, expected));
++        fail($sformatf("%s: irq rose at edge %0d for a final failure at edge %0d, expected edge %0d", what, irq_rise_edge, f_edge, expected));
 +    endtask
 +
 +    task quiet_irq();
@@ -405,115 +458,116 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +      counter_expect(POISON_COUNT, expect_poison, {what, ", poison count"});
 +    endtask
 +
-+    function string after_t(int offset);
++    function string after_f(int offset);
 +      if (offset == 0)
-+        return "T";
-+      return offset > 0 ? $sformatf("T + %0d", offset) : $sformatf("T - %0d", -offset);
++        return "F";
++      return offset > 0 ? $sformatf("F + %0d", offset) : $sformatf("F - %0d", -offset);
 +    endfunction
 +
 +    // ONE FAILURE WITH A READ AND A CLEAR AROUND IT
-+    // Offsets place RVALID and BVALID relative to the expected T edge. NONE leaves the transfer out.
++    // Offsets place RVALID and BVALID relative to the expected F edge. NONE leaves the transfer out.
 +    localparam int NONE = 1000;
 +
 +    task capture_trial(int port, int line, bit at_register_edge, int read_offset, bit [11:0] read_address,
 +                       int clear_offset, bit [3:0] strobe, string what);
 +      longint unsigned presented;
 +      longint unsigned errors = error_responses;
-+      longint unsigned t_edge;
-+      longint unsigned t_planned;
++      longint unsigned f_edge;
++      longint unsigned f_planned;
 +      longint unsigned read_edge = 0;
 +      longint unsigned write_edge = 0;
 +      int unsigned poison_before = expect_poison.low;
 +      bit [31:0] data;
 +      bit abandoned;
-+      string phase = at_register_edge ? "T at a clk_reg edge" : "T between clk_reg edges";
++      string phase = at_register_edge ? "F at a clk_reg edge" : "F between clk_reg edges";
 +      quiet_irq();
 +      present_failure(port, line, at_register_edge, presented);
-+      t_planned = presented + failure_edges;
++      f_planned = presented + failure_edges;
 +      fork
 +        if (read_offset != NONE)
-+          timed_read(read_address, plus(t_planned, read_offset - int'(read_edges)), data, read_edge, abandoned);
++          timed_read(read_address, plus(f_planned, read_offset - int'(read_edges)), data, read_edge, abandoned);
 +        if (clear_offset != NONE)
-+          timed_write(FIRST_FAIL, random32(), strobe, plus(t_planned, clear_offset - int'(write_edges)), write_edge, abandoned);
-+        failure_edge(port, errors, presented, t_edge);
++          timed_write(FIRST_FAIL, random32(), strobe, plus(f_planned, clear_offset - int'(write_edges)), write_edge, abandoned);
++        failure_edge(port, errors, presented, f_edge);
 +      join
-+      note_capture(t_edge, line);
++      note_capture(f_edge, line);
 +      if (clear_offset != NONE && strobe != 0) begin
 +        note_clear(write_edge);
-+        mark_case($sformatf("clear BVALID at %s, %s", after_t(int'(write_edge - t_edge)), phase));
++        mark_case($sformatf("clear BVALID at %s, %s", after_f(int'(write_edge - f_edge)), phase));
 +      end
 +      if (read_offset != NONE) begin
 +        bit [31:0] expected;
-+        int offset = int'(read_edge - t_edge);
++        int offset = int'(read_edge - f_edge);
 +        if (read_address == FIRST_FAIL) begin
 +          expected = capture_before(read_edge);
-+          mark_case($sformatf("read RVALID at %s, %s", after_t(offset), phase));
++          mark_case($sformatf("read RVALID at %s, %s", after_f(offset), phase));
 +        end else begin
-+          expected = poison_before + (read_edge > t_edge + count_delay(t_edge) ? 1 : 0);
-+          mark_case($sformatf("count read RVALID at %s, %s", after_t(offset), phase));
++          expected = poison_before + (read_edge > f_edge + count_delay(f_edge) ? 1 : 0);
++          mark_case($sformatf("count read RVALID at %s, %s", after_f(offset), phase));
 +        end
 +        if (data !== expected)
 +          fail($sformatf("%s: read of 0x%03h with RVALID at %s (%s) returned 0x%08h, expected 0x%08h",
-+                         what, read_address, after_t(offset), phase, data, expected));
++                         what, read_address, after_f(offset), phase, data, expected));
 +      end
-+      expect_irq_rise(t_edge, what);
++      expect_irq_rise(f_edge, what);
 +      capture_expect(what);
 +      counter_expect(POISON_COUNT, expect_poison, {what, ", poison count"});
 +    endtask
 +
 +    // CORE RESET AROUND A FAILURE
-+    // The synchronized core reset first acts at edge T + offset, two edges after the port is first
++    // The synchronized core reset first acts at edge F + offset, two edges after the port is first
 +    // seen low.
 +    task core_reset_trial(int port, int line, bit at_register_edge, int offset, string what);
 +      longint unsigned presented;
 +      longint unsigned errors = error_responses;
-+      longint unsigned t_planned;
++      longint unsigned f_planned;
 +      longint unsigned reset_edge;
 +      int unsigned poison_before;
 +      bit captured;
 +      bit counted;
 +      bit [31:0] data;
-+      string phase = at_register_edge ? "T at a clk_reg edge" : "T between clk_reg edges";
++      string phase = at_register_edge ? "F at a clk_reg edge" : "F between clk_reg edges";
 +      clear_poison_count();
 +      poison_before = 0;
 +      present_failure(port, line, at_register_edge, presented);
-+      t_planned = presented + failure_edges;
-+      reset_edge = plus(t_planned, offset);
++      f_planned = presented + failure_edges;
++      reset_edge = plus(f_planned, offset);
 +      to_edge(reset_edge - 3);
 +      pulse_core_reset(4);
 +      wait_status(32'h7, 32'h1, {what, ", active after the core reset"});
 +      wait_clients(what);
 +      read_fault_plan.delete(line);
 +
-+      // Captured once the reset acts after T, and counted when the event reached the register block
-+      // before the reset.
++      // Captured once the reset acts after F. Counted when the poison event reached the register block
++      // before the reset, that is for a reset first acting after T + 2, or at T + 2 with T at a clk_reg
++      // edge. Up to T + 1 no request gets its error response.
 +      captured = offset > 0;
-+      counted = offset > 2 || (offset == 2 && at_register_edge);
++      counted = offset > CHECK_TO_T + 2 || (offset == CHECK_TO_T + 2 && at_register_edge);
 +      if (captured)
-+        note_capture(t_planned, line);
-+      capture_expect($sformatf("%s, reset first acting at %s, %s", what, after_t(offset), phase));
++        note_capture(f_planned, line);
++      capture_expect($sformatf("%s, reset first acting at %s, %s", what, after_f(offset), phase));
 +      reg_read(POISON_COUNT, data);
 +      if (data != (counted ? 1 : 0))
 +        fail($sformatf("%s: POISON_COUNT %0d after a core reset first acting at %s (%s), expected %0d",
-+                       what, data, after_t(offset), phase, counted ? 1 : 0));
-+      if (offset <= 1 && error_responses != errors)
-+        fail($sformatf("%s: an error response came out although the core reset acted at %s", what, after_t(offset)));
++                       what, data, after_f(offset), phase, counted ? 1 : 0));
++      if (offset <= CHECK_TO_T + 1 && error_responses != errors)
++        fail($sformatf("%s: an error response came out although the core reset acted at %s", what, after_f(offset)));
 +      expect_poison = '{data, data};
-+      mark_case($sformatf("core reset at %s, %s", after_t(offset), phase));
++      mark_case($sformatf("core reset at %s, %s", after_f(offset), phase));
 +    endtask
 +
 +    // REGISTER RESET AROUND A FAILURE
-+    // The register reset port is low over four clk_reg edges from edge first, and T falls at
++    // The register reset port is low over four clk_reg edges from edge first, and F falls at
 +    // first + offset. The drain that follows completes the failing read.
-+    task register_reset_trial(int port, int line, int offset, output bit kept);
++    task register_reset_trial(int port, int line, int offset, output bit kept, output bit counted);
 +      longint unsigned presented;
-+      longint unsigned t_planned;
++      longint unsigned f_planned;
 +      longint unsigned first;
 +      bit [31:0] data;
 +      bit [31:0] count;
 +      present_failure(port, line, (offset % 2 == 0) == (register_edge_parity == 0) ? 1'b1 : 1'b0, presented);
-+      t_planned = presented + failure_edges;
-+      first = plus(t_planned, -offset);
++      f_planned = presented + failure_edges;
++      first = plus(f_planned, -offset);
 +      if (!register_edge(first))
 +        fail($sformatf("bench timing: register reset planned from edge %0d, not a clk_reg edge", first));
 +      to_edge(first - 1);
@@ -529,8 +583,9 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +      reg_read(FIRST_FAIL, data);
 +      reg_read(POISON_COUNT, count);
 +      kept = data != 0;
-+      if (!(data == 0 && count == 0) && !(data == (VALID | line) && count == 1))
-+        fail($sformatf("register reset first seen %0d edges before T: FIRST_FAIL 0x%08h with POISON_COUNT %0d, expected zero with 0 or the line 0x%04h with 1",
++      counted = count != 0;
++      if (!(data == 0 && count <= 1) && !(data == (VALID | line) && count == 1))
++        fail($sformatf("register reset first seen %0d edges before F: FIRST_FAIL 0x%08h with POISON_COUNT %0d, expected zero with 0 or 1, or the line 0x%04h with 1",
 +                       offset, data, count, line));
 +      expect_poison = '{count, count};
 +      capture_known(data);
@@ -646,18 +701,18 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +      clear_poison_count();
 +      passing_fills("fills that pass before any failure");
 +
-+      // first failure captured, and the delay to its T edge measured
++      // first failure captured, and the delay to its F edge measured
 +      begin
 +        longint unsigned presented;
-+        longint unsigned t_edge;
++        longint unsigned f_edge;
 +        longint unsigned errors = error_responses;
 +        line = fresh_line();
 +        quiet_irq();
 +        present_failure(1, line, 0, presented);
-+        failure_edge(1, errors, presented, t_edge);
-+        note_capture(t_edge, line);
-+        $display("first-failure capture: T %0d edges after the read is presented", failure_edges);
-+        expect_irq_rise(t_edge, "first failure");
++        failure_edge(1, errors, presented, f_edge);
++        note_capture(f_edge, line);
++        $display("first-failure capture: F %0d edges after the read is presented", failure_edges);
++        expect_irq_rise(f_edge, "first failure");
 +        capture_expect("first failure");
 +        reg_expect(FIRST_FAIL, VALID | line, "first failure, bits 29 to 13 read zero");
 +        counter_expect(POISON_COUNT, expect_poison, "first failure, poison count");
@@ -670,24 +725,24 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +        foreach (offsets[k]) begin
 +          capture_clear();
 +          capture_trial(k % PORTS, fresh_line(), phase, offsets[k], FIRST_FAIL, NONE, 4'h0,
-+                        $sformatf("read at %s", after_t(offsets[k])));
++                        $sformatf("read at %s", after_f(offsets[k])));
 +        end
 +      end
 +
 +      // POISON_COUNT read on either side of its counting edge
 +      for (int phase = 0; phase < 2; phase++) begin
-+        int offsets [2] = phase == 1 ? '{4, 6} : '{5, 7};
++        int offsets [2] = phase == 1 ? '{6, 8} : '{7, 9};
 +        foreach (offsets[k]) begin
 +          clear_poison_count();
 +          capture_trial(2, fresh_line(), phase, offsets[k], POISON_COUNT, NONE, 4'h0,
-+                        $sformatf("POISON_COUNT read at %s", after_t(offsets[k])));
++                        $sformatf("POISON_COUNT read at %s", after_f(offsets[k])));
 +        end
 +      end
 +
-+      // two failures at once, captured in the order of their poison completions
++      // two failures at once, captured in the order of their final checks
 +      for (int round = 0; round < 4; round++) begin
 +        longint unsigned presented;
-+        longint unsigned t_edges [2];
++        longint unsigned f_edges [2];
 +        int lines [2];
 +        int ports [2] = '{round % PORTS, (round + 1) % PORTS};
 +        longint unsigned errors = error_responses;
@@ -706,13 +761,13 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +        if (error_responses != errors + 2)
 +          fail("two failures at once: expected two error responses");
 +        for (int i = 0; i < 2; i++) begin
-+          t_edges[i] = last_response_cycle[ports[i]] - 2;
-+          note_capture(t_edges[i], lines[i]);
++          f_edges[i] = last_response_cycle[ports[i]] - 2 - CHECK_TO_T;
++          note_capture(f_edges[i], lines[i]);
 +        end
-+        if (t_edges[0] == t_edges[1])
-+          fail($sformatf("two failures at once: both poison completions at edge %0d", t_edges[0]));
++        if (f_edges[0] == f_edges[1])
++          fail($sformatf("two failures at once: both final checks at edge %0d", f_edges[0]));
 +        capture_expect("two failures at once");
-+        mark_case(t_edges[0] < t_edges[1] ? "first of two failures from the first port" : "first of two failures from the second port");
++        mark_case(f_edges[0] < f_edges[1] ? "first of two failures from the first port" : "first of two failures from the second port");
 +      end
 +      expect_covered('{"first of two failures from the first port", "first of two failures from the second port"},
 +                     "two failures at once");
@@ -734,27 +789,27 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +      // clear and capture at one edge, with a read at that edge
 +      for (int k = 0; k < 3; k++) begin
 +        int offsets [3] = '{-2, 0, 2};
-+        capture_trial(3, fresh_line(), 1, NONE, FIRST_FAIL, NONE, 4'h0, "overflow before a clear at T");
++        capture_trial(3, fresh_line(), 1, NONE, FIRST_FAIL, NONE, 4'h0, "overflow before a clear at F");
 +        capture_trial(k % PORTS, fresh_line(), 1, offsets[k], FIRST_FAIL, offsets[k], 4'hF,
-+                      $sformatf("clear and read at %s", after_t(offsets[k])));
++                      $sformatf("clear and read at %s", after_f(offsets[k])));
 +      end
 +
-+      // T between clk_reg edges, clear just after
++      // F between clk_reg edges, clear just after
 +      for (int k = 0; k < 3; k++) begin
 +        int offsets [3] = '{-1, 1, 3};
-+        capture_trial(1, fresh_line(), 0, NONE, FIRST_FAIL, NONE, 4'h0, "capture before a clear after T");
-+        capture_trial(2, fresh_line(), 0, NONE, FIRST_FAIL, offsets[k], 4'hF, $sformatf("clear at %s", after_t(offsets[k])));
++        capture_trial(1, fresh_line(), 0, NONE, FIRST_FAIL, NONE, 4'h0, "capture before a clear after F");
++        capture_trial(2, fresh_line(), 0, NONE, FIRST_FAIL, offsets[k], 4'hF, $sformatf("clear at %s", after_f(offsets[k])));
 +      end
-+      expect_covered('{"read RVALID at T, T at a clk_reg edge", "read RVALID at T + 2, T at a clk_reg edge",
-+                       "read RVALID at T + 1, T between clk_reg edges", "count read RVALID at T + 4, T at a clk_reg edge",
-+                       "count read RVALID at T + 6, T at a clk_reg edge", "count read RVALID at T + 5, T between clk_reg edges",
-+                       "count read RVALID at T + 7, T between clk_reg edges", "clear BVALID at T, T at a clk_reg edge",
-+                       "read RVALID at T, T at a clk_reg edge", "clear BVALID at T + 1, T between clk_reg edges"},
++      expect_covered('{"read RVALID at F, F at a clk_reg edge", "read RVALID at F + 2, F at a clk_reg edge",
++                       "read RVALID at F + 1, F between clk_reg edges", "count read RVALID at F + 6, F at a clk_reg edge",
++                       "count read RVALID at F + 8, F at a clk_reg edge", "count read RVALID at F + 7, F between clk_reg edges",
++                       "count read RVALID at F + 9, F between clk_reg edges", "clear BVALID at F, F at a clk_reg edge",
++                       "read RVALID at F, F at a clk_reg edge", "clear BVALID at F + 1, F between clk_reg edges"},
 +                     "first-failure capture against register transfers");
 +
-+      // core reset around T, in both phases
++      // core reset around F and T, in both phases
 +      for (int phase = 0; phase < 2; phase++)
-+        for (int offset = -1; offset <= 3; offset++) begin
++        for (int offset = -1; offset <= CHECK_TO_T + 3; offset++) begin
 +          capture_clear();
 +          core_reset_trial(offset & 3, fresh_line(), phase, offset, "core reset around a failure");
 +        end
@@ -767,18 +822,34 @@ diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
 +      capture_expect("core reset after a capture");
 +
 +      // register reset alone after a capture, failures from before it to after its release
++      // FIRST_FAIL keeps a failure whose F is at or after the last edge of the reset and POISON_COUNT
++      // one whose T is, so failures are counted from an offset CHECK_TO_T below the first one kept.
 +      begin
 +        bit kept;
-+        bit was_kept = 0;
++        bit counted;
++        int first_kept = NONE;
++        int first_counted = NONE;
 +        for (int offset = -6; offset <= 14; offset++) begin
 +          capture_line("capture before a register reset");
-+          register_reset_trial(offset & 3, fresh_line(), offset, kept);
-+          if (was_kept && !kept)
++          register_reset_trial(offset & 3, fresh_line(), offset, kept, counted);
++          if ((first_kept != NONE && !kept) || (first_counted != NONE && !counted))
 +            fail($sformatf("register reset: a failure %0d edges after the reset began was lost, an earlier one kept", offset));
-+          was_kept = kept;
-+          mark_case(kept ? "failure around a register reset kept" : "failure around a register reset cleared");
++          if (kept && first_kept == NONE)
++            first_kept = offset;
++          if (counted && first_counted == NONE)
++            first_counted = offset;
++          if (kept)
++            mark_case("failure around a register reset kept");
++          else if (counted)
++            mark_case("failure around a register reset cleared and counted");
++          else
++            mark_case("failure around a register reset cleared");
 +        end
-+        expect_covered('{"failure around a register reset kept", "failure around a register reset cleared"},
++        if (first_kept == NONE || first_counted == NONE || first_kept - first_counted != CHECK_TO_T)
++          fail($sformatf("register reset: failures kept from offset %0d and counted from offset %0d, expected %0d apart",
++                         first_kept, first_counted, CHECK_TO_T));
++        expect_covered('{"failure around a register reset kept", "failure around a register reset cleared and counted",
++                         "failure around a register reset cleared"},
 +                       "register reset around a failure");
 +      end
 +

@@ -23,6 +23,7 @@ module regs_tb;
   logic [63:20] core_base;
   logic        final_fail = 1'b0;
   logic [12:0] final_fail_line = '0;
+  logic [1:0]  completion = '0;      // poison completion on its way to T
   logic        ev_poison = 1'b0;
   int          edge_count = 0;
   int          errors = 0;
@@ -54,9 +55,13 @@ module regs_tb;
     return shared(n) ? n : n + 1;
   endfunction
 
-  // The core raises the poison event one edge after the T edge, as the miss control does.
-  always @(posedge clk)
-    ev_poison <= final_fail && core_rst_n;
+  // The poison completion of a final failure at edge F has its T edge at F + 2 when nothing else is
+  // ready, and the core raises the poison event one edge after T, as the miss control does. A core
+  // reset drops the completion.
+  always @(posedge clk) begin
+    completion <= {completion[0], final_fail} & {2{core_rst_n}};
+    ev_poison <= completion[1] && core_rst_n;
+  end
 
   // DESIGN
   hmb_regs dut (
@@ -161,20 +166,20 @@ module regs_tb;
     write_at(next_shared(edge_count + 4), FIRST_FAIL, 32'h0, 4'hF);
   endtask
 
-  // Final failure of the given line with its T edge at t. The line input changes after T, so a
-  // capture at any other edge shows.
-  task automatic fail_at(int t, logic [12:0] line);
-    after_edge(t - 1);
+  // Final failure of the given line at edge f. The line input changes after f, so a capture at any
+  // other edge shows.
+  task automatic fail_at(int f, logic [12:0] line);
+    after_edge(f - 1);
     final_fail      = 1'b1;
     final_fail_line = line;
-    after_edge(t);
+    after_edge(f);
     final_fail      = 1'b0;
     final_fail_line = 13'h1FFF ^ line;
   endtask
 
   // TESTS
   logic [31:0] value;
-  int          t;
+  int          f;
 
   initial begin
     #20000;
@@ -190,37 +195,37 @@ module regs_tb;
     read_soon(FIRST_FAIL, value);
     check(value, 32'h0, "reset value");
 
-    // T at a clk_reg edge
-    t = next_shared(edge_count + 6);
+    // F at a clk_reg edge
+    f = next_shared(edge_count + 6);
     fork
-      fail_at(t, 13'h0123);
-      read_at(t, FIRST_FAIL, value);
+      fail_at(f, 13'h0123);
+      read_at(f, FIRST_FAIL, value);
     join
-    check(value, 32'h0, "case 7, read with RVALID at T");
+    check(value, 32'h0, "case 7, read with RVALID at F");
     read_soon(FIRST_FAIL, value);
     check(value, 32'h8000_0123, "case 7, next read");
-    check_poison_edge(t + 4, "case 7");
+    check_poison_edge(f + 6, "case 7");
     clear_soon();
     read_soon(FIRST_FAIL, value);
     check(value, 32'h0, "case 7, after the clear");
 
-    t = next_shared(edge_count + 6);
+    f = next_shared(edge_count + 6);
     fork
-      fail_at(t, 13'h1ABC);
-      read_at(t + 2, FIRST_FAIL, value);
+      fail_at(f, 13'h1ABC);
+      read_at(f + 2, FIRST_FAIL, value);
     join
-    check(value, 32'h8000_1ABC, "case 7, read with RVALID at T + 2");
+    check(value, 32'h8000_1ABC, "case 7, read with RVALID at F + 2");
     clear_soon();
 
-    // T between clk_reg edges
-    t = next_shared(edge_count + 6) + 1;
+    // F between clk_reg edges
+    f = next_shared(edge_count + 6) + 1;
     fork
-      fail_at(t, 13'h0777);
-      read_at(t + 1, FIRST_FAIL, value);
+      fail_at(f, 13'h0777);
+      read_at(f + 1, FIRST_FAIL, value);
     join
-    check(value, 32'h8000_0777, "case 8, read with RVALID at T + 1");
-    after_edge(t + 7);
-    check_poison_edge(t + 5, "case 8");
+    check(value, 32'h8000_0777, "case 8, read with RVALID at F + 1");
+    after_edge(f + 9);
+    check_poison_edge(f + 7, "case 8");
 
     // overflow
     fail_at(edge_count + 3, 13'h0777);
@@ -230,92 +235,117 @@ module regs_tb;
     read_soon(FIRST_FAIL, value);
     check(value, 32'hC000_0777, "case 9, another line");
 
-    // clear and read at the T edge
-    t = next_shared(edge_count + 6);
+    // clear and read at the F edge
+    f = next_shared(edge_count + 6);
     fork
-      fail_at(t, 13'h0F0F);
-      write_at(t, FIRST_FAIL, 32'h0, 4'h1);
-      read_at(t, FIRST_FAIL, value);
+      fail_at(f, 13'h0F0F);
+      write_at(f, FIRST_FAIL, 32'h0, 4'h1);
+      read_at(f, FIRST_FAIL, value);
     join
-    check(value, 32'hC000_0777, "case 10, read with RVALID at T");
+    check(value, 32'hC000_0777, "case 10, read with RVALID at F");
     read_soon(FIRST_FAIL, value);
     check(value, 32'h8000_0F0F, "case 10, capture after the clear");
 
-    t = next_shared(edge_count + 6) + 1;
+    f = next_shared(edge_count + 6) + 1;
     fork
-      fail_at(t, 13'h0A0A);
-      write_at(t + 1, FIRST_FAIL, 32'h0, 4'h8);
+      fail_at(f, 13'h0A0A);
+      write_at(f + 1, FIRST_FAIL, 32'h0, 4'h8);
     join
     read_soon(FIRST_FAIL, value);
-    check(value, 32'h0, "case 11, clear with BVALID at T + 1");
+    check(value, 32'h0, "case 11, clear with BVALID at F + 1");
 
-    t = next_shared(edge_count + 6) + 1;
+    f = next_shared(edge_count + 6) + 1;
     fork
-      fail_at(t, 13'h0B0B);
-      write_at(t - 1, FIRST_FAIL, 32'h0, 4'h8);
+      fail_at(f, 13'h0B0B);
+      write_at(f - 1, FIRST_FAIL, 32'h0, 4'h8);
     join
     read_soon(FIRST_FAIL, value);
-    check(value, 32'h8000_0B0B, "clear with BVALID at T - 1");
+    check(value, 32'h8000_0B0B, "clear with BVALID at F - 1");
 
     // no strobe
     write_at(next_shared(edge_count + 4), FIRST_FAIL, 32'hFFFF_FFFF, 4'h0);
     read_soon(FIRST_FAIL, value);
     check(value, 32'h8000_0B0B, "case 12, write with no strobe");
 
-    // core reset first seen at T, in both phases
+    // failures at consecutive edges, and on either side of a clear
+    clear_soon();
+    f = next_shared(edge_count + 6);
+    fail_at(f, 13'h0201);
+    fail_at(f + 1, 13'h0202);
+    read_soon(FIRST_FAIL, value);
+    check(value, 32'hC000_0201, "case 19, failures at consecutive edges");
+
+    f = next_shared(edge_count + 6);
+    fork
+      begin
+        fail_at(f - 1, 13'h0203);
+        fail_at(f, 13'h0204);
+        fail_at(f + 1, 13'h0205);
+      end
+      write_at(f, FIRST_FAIL, 32'h0, 4'h2);
+    join
+    read_soon(FIRST_FAIL, value);
+    check(value, 32'hC000_0204, "case 19, failures on either side of a clear");
+
+    // core reset first seen at F, in both phases
     clear_soon();
     for (int phase = 0; phase < 2; phase++) begin
-      t = next_shared(edge_count + 4) + phase;
-      after_edge(t - 1);
+      f = next_shared(edge_count + 4) + phase;
+      after_edge(f - 1);
       core_rst_n = 1'b0;
-      fail_at(t, 13'h0030 + 13'(phase));
-      after_edge(t + 3);
+      fail_at(f, 13'h0030 + 13'(phase));
+      after_edge(f + 3);
       core_rst_n = 1'b1;
     end
     read_soon(FIRST_FAIL, value);
-    check(value, 32'h0, "case 16, core reset at T");
+    check(value, 32'h0, "case 16, core reset at F");
 
-    // core reset first seen at T + 1, with failures at its first two edges
-    t = edge_count + 3;
-    fail_at(t, 13'h0042);
+    // core reset first seen at F + 1, with failures at its first two edges
+    write_at(next_shared(edge_count + 4), POISON_COUNT, 32'h0, 4'hF);
+    f = edge_count + 3;
+    fail_at(f, 13'h0042);
     core_rst_n = 1'b0;
-    fail_at(t + 1, 13'h0043);
-    fail_at(t + 2, 13'h0044);
-    after_edge(t + 4);
+    fail_at(f + 1, 13'h0043);
+    fail_at(f + 2, 13'h0044);
+    after_edge(f + 4);
     core_rst_n = 1'b1;
     read_soon(FIRST_FAIL, value);
     check(value, 32'h8000_0042, "case 13, core reset after a capture");
+    read_soon(POISON_COUNT, value);
+    check(value, 32'h0, "case 13, POISON_COUNT");
 
     // register reset alone, with failures during it and at its last edge
+    // The failure at f + 4 is cleared from FIRST_FAIL, but its T edge is the last reset edge, so
+    // POISON_COUNT counts it.
     clear_soon();
     write_at(next_shared(edge_count + 4), POISON_COUNT, 32'h0, 4'hF);
-    t = next_shared(edge_count + 4);
-    after_edge(t);
+    f = next_shared(edge_count + 4);
+    after_edge(f);
     reg_rst_n = 1'b0;
-    fail_at(t + 1, 13'h0100);
-    fail_at(t + 4, 13'h0101);
-    fail_at(t + 6, 13'h0102);
+    fail_at(f + 1, 13'h0100);
+    fail_at(f + 4, 13'h0101);
+    fail_at(f + 6, 13'h0102);
     reg_rst_n = 1'b1;
     read_at(next_shared(edge_count + 6), FIRST_FAIL, value);
     check(value, 32'h8000_0102, "case 14, failure at the last reset edge");
     read_soon(POISON_COUNT, value);
-    check(value, 32'h1, "case 14, POISON_COUNT");
+    check(value, 32'h2, "case 14, POISON_COUNT");
 
-    t = next_shared(edge_count + 4);
-    after_edge(t);
+    f = next_shared(edge_count + 4);
+    after_edge(f);
     reg_rst_n = 1'b0;
-    after_edge(t + 6);
+    after_edge(f + 6);
     reg_rst_n = 1'b1;
     read_at(next_shared(edge_count + 6), FIRST_FAIL, value);
     check(value, 32'h0, "case 14, register reset after a capture");
 
     // both resets
     fail_at(edge_count + 3, 13'h0200);
-    t = next_shared(edge_count + 4);
-    after_edge(t);
+    f = next_shared(edge_count + 4);
+    after_edge(f);
     reg_rst_n  = 1'b0;
     core_rst_n = 1'b0;
-    after_edge(t + 6);
+    after_edge(f + 6);
     reg_rst_n  = 1'b1;
     core_rst_n = 1'b1;
     read_at(next_shared(edge_count + 6), FIRST_FAIL, value);
