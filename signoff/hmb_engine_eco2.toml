@@ -18,11 +18,12 @@ gds = "build/flow/results/asap7/hmb_engine/b0/6_final.gds"
 start = "build/flow/results/asap7/hmb_engine/eco1/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
 except = ["u_regs.first_fail_line*", "u_regs.first_fail_overflow*", "u_regs.first_fail_valid*",
+          "u_integrity.check_done_line*",
           "_74266_", "_74267_", "_74268_", "_74322_", "_74323_", "_74324_",
           "_74328_", "_74329_", "_74330_", "_74331_", "_74332_", "_74333_",
           "_74334_", "_74335_", "_74336_", "_74340_", "_74341_", "_74342_",
           "_84175_", "_84176_", "_84177_"]
-reason = "the 15 FIRST_FAIL capture flops hang on existing clk leaves (they are clk flops, read at the shared edge), and the 21 gates of the ECO1 register read select that the patch leaves without loads are removed"
+reason = "the 15 FIRST_FAIL capture flops (clk flops, read at the shared edge) and the 13 line flops beside the fill check result hang on existing clk leaves, and the 21 gates of the ECO1 register read select that the patch leaves without loads are removed"
 
 [[goal]]
 figure = "eco_cells"
