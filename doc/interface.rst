@@ -182,13 +182,24 @@ Offset  Register              Access  Reset     Fields
   R beat, and ``WB_ERROR_COUNT`` counts an error response at the first
   ``clk_reg`` edge that comes 5 or more ``clk`` edges after its B handshake.
 * ``FIRST_FAIL`` is added in the B0 stepping and reads 0 in A0. It holds
-  the first line poisoned since it was last cleared. ``LINE`` takes the line
-  index (``req_addr[16:4]`` of the requests that wait on the line) and
-  ``VALID`` is set. Every later poisoning, of the same line or another, sets
-  ``OVERFLOW`` and leaves ``LINE`` as it is. Bits [29:13] read 0. A write
-  with any strobe set clears all three fields. A line poisoned at the same
-  edge as the clear is captured after it. A core reset alone leaves the
-  register as it is.
+  the first line to fail its final re-read since it was last cleared, that
+  is the first line whose fill fails its check on the first read and on both
+  re-reads. ``LINE`` takes the line index (``req_addr[16:4]`` of the
+  requests that wait on the line) and ``VALID`` is set. Every later final
+  failure, of the same line or another, sets ``OVERFLOW`` and leaves
+  ``LINE`` as it is. Bits [29:13] read 0. A write with any strobe set clears
+  all three fields. A failure at the same edge as the clear is captured
+  after it.
+* Final failures are captured in the order of their checks, one line per
+  cycle, at the edge at which the check result takes effect. The error
+  responses and ``POISON_COUNT`` follow later, and two lines that fail on
+  nearby edges can get them in the other order, so ``LINE`` is not always
+  the first line whose requests get ``rsp_error``.
+* A core reset alone leaves ``FIRST_FAIL`` as it is. A line captured before
+  a core reset stays captured even when the reset comes before its error
+  responses, which then never come, and before ``POISON_COUNT`` counts it,
+  which it then never does. The edges are given in the specification,
+  First-failure capture (ECO2).
 * ``STATUS.INIT_DONE`` is set when an initialization ends and cleared when
   the next one starts or the core is reset. A register reset alone keeps it. ``STATUS`` fields follow the
   core with a delay of up to two ``clk_reg`` cycles.
