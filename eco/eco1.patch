@@ -867,7 +867,7 @@ diff -ruN a0/tb/hmb_engine_tb.sv eco1/tb/hmb_engine_tb.sv
 diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
 --- a0/tb/hmb_host_model.sv
 +++ eco1/tb/hmb_host_model.sv
-@@ -65,6 +65,7 @@
+@@ -67,6 +67,7 @@
    write_burst_t answers [$];                            // waiting for their write response
    write_beat_t early_beats [$];                         // W beats ahead of their AW handshake
    int r_current = -1;                                   // ID whose burst the R channel is in
@@ -875,7 +875,7 @@ diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
    bit ar_presented = 0;
    bit aw_presented = 0;
    int unsigned ar_epoch = 0;
-@@ -118,6 +119,13 @@
+@@ -133,6 +134,13 @@
          ready.push_back(i);
      if (ready.size() == 0)
        return -1;
@@ -887,9 +887,9 @@ diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
 +      return best;
 +    end
      if (host_reverse)
-       return ready[ready.size() - 1];
+       return newest_read(ready);
      if (!host_reorder)
-@@ -269,6 +277,7 @@
+@@ -290,6 +298,7 @@
            if (response != 2'b00)
              reads[index].response_error = 1;
            r_current = int'(burst.id);
@@ -900,9 +900,9 @@ diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
 diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
 --- a0/tb/hmb_tb_pkg.sv
 +++ eco1/tb/hmb_tb_pkg.sv
-@@ -106,6 +106,7 @@
-   bit host_reorder = 0;                                 // bursts of different IDs answered in any order
+@@ -107,6 +107,7 @@
    bit host_reverse = 0;                                 // the newest ready burst answered first
+   int unsigned host_reverse_wait = 0;                   // a burst ready for this long goes first, 0 for no limit
    bit host_interleave = 0;                              // read beats of different IDs mixed
 +  bit host_rotate = 0;                                  // ready read bursts take turns beat by beat, by ID
    bit host_w_before_aw = 0;                             // WREADY may rise before the AW handshake

@@ -40,6 +40,7 @@ module hmb_host_model (
     int fault_bit;
     bit response_error;
     bit last_beat_held;                                 // its line was listed when the AR was taken
+    longint unsigned taken_at;
     bit [1023:0] sent;
   } read_burst_t;
 
@@ -52,6 +53,7 @@ module hmb_host_model (
     bit drop;
     bit [1:0] response;
     longint unsigned ready_at;
+    longint unsigned last_beat_at;
     bit [1023:0] sent;
   } write_burst_t;
 
@@ -105,6 +107,19 @@ module hmb_host_model (
     return last_beat_held_to[line] <= cycle + 1;
   endfunction
 
+  // The newest of the ready bursts, or the oldest once it has waited host_reverse_wait cycles.
+  function automatic int newest_read(int ready [$]);
+    if (host_reverse_wait != 0 && reads[ready[0]].ready_at + host_reverse_wait <= cycle + 1)
+      return ready[0];
+    return ready[ready.size() - 1];
+  endfunction
+
+  function automatic int newest_answer(int ready [$]);
+    if (host_reverse_wait != 0 && answers[ready[0]].ready_at + host_reverse_wait <= cycle + 1)
+      return ready[0];
+    return ready[ready.size() - 1];
+  endfunction
+
   // Next read burst to send a beat from, or -1.
   function automatic int pick_read();
     int ready [$];
@@ -119,7 +134,7 @@ module hmb_host_model (
     if (ready.size() == 0)
       return -1;
     if (host_reverse)
-      return ready[ready.size() - 1];
+      return newest_read(ready);
     if (!host_reorder)
       return ready[0] == 0 ? 0 : -1;
     return ready[random_below(ready.size())];
@@ -133,7 +148,7 @@ module hmb_host_model (
     if (ready.size() == 0)
       return -1;
     if (host_reverse)
-      return ready[ready.size() - 1];
+      return newest_answer(ready);
     if (!host_reorder)
       return ready[0] == 0 ? 0 : -1;
     return ready[random_below(ready.size())];
@@ -158,6 +173,7 @@ module hmb_host_model (
       if (writes[0].beats == 8) begin
         write_burst_t done = writes.pop_front();
         done.ready_at = cycle + random_range(host_write_latency_min, host_write_latency_max);
+        done.last_beat_at = cycle;
         answers.push_back(done);
         wlast_count++;
       end
@@ -219,6 +235,7 @@ module hmb_host_model (
         burst.fault_bit = 0;
         burst.response_error = 0;
         burst.last_beat_held = burst.line >= 0 && last_beat_held_to.exists(burst.line);
+        burst.taken_at = cycle;
         burst.sent = '0;
         if (burst.line >= 0 && read_fault_plan.exists(burst.line) && read_fault_plan[burst.line] > 0) begin
           automatic int unsigned kind = read_fault_kind.exists(burst.line) ? read_fault_kind[burst.line] : 0;
@@ -247,6 +264,10 @@ module hmb_host_model (
         reads[index].beat++;
         r_current = rlast ? -1 : int'(rid);
         if (rlast) begin
+          if (cycle - reads[index].taken_at > longest_read_latency + 7)
+            longest_read_latency = cycle - reads[index].taken_at - 7;
+          if (reads[index].line >= 0)
+            last_beat_edge_of_line[reads[index].line] = cycle;
           fill_finished(reads[index].line, reads[index].sent, reads[index].response_error, reads[index].epoch);
           fill_count++;
           reads.delete(index);
@@ -292,6 +313,7 @@ module hmb_host_model (
         burst.drop = 0;
         burst.response = 2'b00;
         burst.ready_at = 0;
+        burst.last_beat_at = 0;
         burst.sent = '0;
         if (burst.line >= 0 && write_error_plan.exists(burst.line) && write_error_plan[burst.line] > 0) begin
           write_error_plan[burst.line]--;
@@ -334,6 +356,8 @@ module hmb_host_model (
         write_response_edge = cycle;
         foreach (answers[i]) begin
           if (answers[i].id == bid) begin
+            if (cycle - answers[i].last_beat_at > longest_write_latency)
+              longest_write_latency = cycle - answers[i].last_beat_at;
             writeback_finished(answers[i].line, answers[i].sent, answers[i].response, answers[i].epoch);
             answers.delete(i);
             break;

@@ -105,6 +105,7 @@ package hmb_tb_pkg;
   int unsigned host_b_valid_percent = 100;
   bit host_reorder = 0;                                 // bursts of different IDs answered in any order
   bit host_reverse = 0;                                 // the newest ready burst answered first
+  int unsigned host_reverse_wait = 0;                   // a burst ready for this long goes first, 0 for no limit
   bit host_interleave = 0;                              // read beats of different IDs mixed
   bit host_w_before_aw = 0;                             // WREADY may rise before the AW handshake
   int host_w_budget = -1;                               // W beats still to accept, -1 for no limit
@@ -140,6 +141,9 @@ package hmb_tb_pkg;
   int unsigned aw_count_of_line [int];
   longint unsigned write_response_edge = 0;             // clk edge of the latest B handshake
   int unsigned cut_bursts [$];                          // beats with data in each burst a core reset cut
+  longint unsigned longest_read_latency = 0;            // AR handshake to last R beat, less the 7 beats after the first
+  longint unsigned longest_write_latency = 0;           // last W beat to B handshake
+  longint unsigned last_beat_edge_of_line [int];        // line: edge of its latest last R beat
 
   // HOST MEMORY
   bit [127:0] host_memory [longint unsigned];           // 16-byte beats by address / 16
