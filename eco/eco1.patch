@@ -1,6 +1,26 @@
-diff -ruN a0/rtl/hmb_arbiter.sv b1/rtl/hmb_arbiter.sv
---- a0/rtl/hmb_arbiter.sv	2026-12-25 11:47:54.210129189 +0000
-+++ b1/rtl/hmb_arbiter.sv	2026-12-25 11:47:54.214648673 +0000
+diff -ruN a0/design.json eco1/design.json
+--- a0/design.json
++++ eco1/design.json
+@@ -51,6 +51,7 @@
+       "tb/hmb_host_model.sv",
+       "tb/hmb_axi_checker.sv",
+       "tb/hmb_client_driver.sv",
++      "tb/hmb_eco_tests.sv",
+       "tb/hmb_engine_tb.sv"
+     ],
+     "inc": [],
+@@ -58,7 +59,7 @@
+     "seconds": 20,
+     "plusargs": [
+       "+test=workload",
+-      "+test=latency",
++      "+test=latency +eco",
+       "+test=random +seed=1",
+       "+test=random +seed=2",
+       "+test=random +seed=3",
+diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
+--- a0/rtl/hmb_arbiter.sv
++++ eco1/rtl/hmb_arbiter.sv
 @@ -68,6 +68,11 @@
    logic [1:0] holder_port;
    logic [1:0] parked_grant;                 // parked replay granted one and two cycles ago
@@ -65,29 +85,9 @@ diff -ruN a0/rtl/hmb_arbiter.sv b1/rtl/hmb_arbiter.sv
        if (parked_grant[1] && res_valid) begin
          if (res_kind[1] && !holder_valid) begin
            holder_valid <= 1'b1;
-diff -ruN a0/design.json eco1/design.json
---- a0/design.json	2026-12-25 12:27:30.749888921 +0000
-+++ eco1/design.json	2026-12-25 12:27:30.759777923 +0000
-@@ -51,6 +51,7 @@
-       "tb/hmb_host_model.sv",
-       "tb/hmb_axi_checker.sv",
-       "tb/hmb_client_driver.sv",
-+      "tb/hmb_eco_tests.sv",
-       "tb/hmb_engine_tb.sv"
-     ],
-     "inc": [],
-@@ -58,7 +59,7 @@
-     "seconds": 20,
-     "plusargs": [
-       "+test=workload",
--      "+test=latency",
-+      "+test=latency +eco",
-       "+test=random +seed=1",
-       "+test=random +seed=2",
-       "+test=random +seed=3",
 diff -ruN a0/tb/hmb_arbiter_monitor.sv eco1/tb/hmb_arbiter_monitor.sv
---- a0/tb/hmb_arbiter_monitor.sv	1970-01-01 00:00:00.000000000 +0000
-+++ eco1/tb/hmb_arbiter_monitor.sv	2026-12-25 12:27:30.758607549 +0000
+--- a0/tb/hmb_arbiter_monitor.sv
++++ eco1/tb/hmb_arbiter_monitor.sv
 @@ -0,0 +1,117 @@
 +// Reference of the B0 starvation cap at the arbiter's boundary, bound into hmb_arbiter.
 +module hmb_arbiter_monitor (
@@ -207,8 +207,8 @@ diff -ruN a0/tb/hmb_arbiter_monitor.sv eco1/tb/hmb_arbiter_monitor.sv
 +  .pointer        (pointer)
 +);
 diff -ruN a0/tb/hmb_eco_tests.sv eco1/tb/hmb_eco_tests.sv
---- a0/tb/hmb_eco_tests.sv	1970-01-01 00:00:00.000000000 +0000
-+++ eco1/tb/hmb_eco_tests.sv	2026-12-25 12:27:30.759030181 +0000
+--- a0/tb/hmb_eco_tests.sv
++++ eco1/tb/hmb_eco_tests.sv
 @@ -0,0 +1,634 @@
 +// B0 directed tests of the hmb_engine testbench.
 +package hmb_eco_tests_pkg;
@@ -845,8 +845,8 @@ diff -ruN a0/tb/hmb_eco_tests.sv eco1/tb/hmb_eco_tests.sv
 +
 +endpackage
 diff -ruN a0/tb/hmb_engine_tb.sv eco1/tb/hmb_engine_tb.sv
---- a0/tb/hmb_engine_tb.sv	2026-12-25 10:40:28.246512701 +0000
-+++ eco1/tb/hmb_engine_tb.sv	2026-12-25 12:27:30.755295549 +0000
+--- a0/tb/hmb_engine_tb.sv
++++ eco1/tb/hmb_engine_tb.sv
 @@ -2,6 +2,7 @@
  module hmb_engine_tb;
    import hmb_tb_pkg::*;
@@ -865,8 +865,8 @@ diff -ruN a0/tb/hmb_engine_tb.sv eco1/tb/hmb_engine_tb.sv
      $finish;
    end
 diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
---- a0/tb/hmb_host_model.sv	2026-12-25 10:47:41.865095965 +0000
-+++ eco1/tb/hmb_host_model.sv	2026-12-25 12:27:30.757063023 +0000
+--- a0/tb/hmb_host_model.sv
++++ eco1/tb/hmb_host_model.sv
 @@ -64,6 +64,7 @@
    write_burst_t answers [$];                            // waiting for their write response
    write_beat_t early_beats [$];                         // W beats ahead of their AW handshake
@@ -898,8 +898,8 @@ diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
            rid <= burst.id;
            rdata <= beat;
 diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
---- a0/tb/hmb_tb_pkg.sv	2026-12-25 10:47:41.864015539 +0000
-+++ eco1/tb/hmb_tb_pkg.sv	2026-12-25 12:27:30.755615208 +0000
+--- a0/tb/hmb_tb_pkg.sv
++++ eco1/tb/hmb_tb_pkg.sv
 @@ -104,6 +104,7 @@
    bit host_reorder = 0;                                 // bursts of different IDs answered in any order
    bit host_reverse = 0;                                 // the newest ready burst answered first
@@ -909,8 +909,8 @@ diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
    int host_w_budget = -1;                               // W beats still to accept, -1 for no limit
    int unsigned host_read_fault_percent = 0;             // transient fill faults drawn at random
 diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
---- a0/tb/hmb_tests.sv	2026-12-25 11:20:07.061407371 +0000
-+++ eco1/tb/hmb_tests.sv	2026-12-25 12:27:30.754203311 +0000
+--- a0/tb/hmb_tests.sv
++++ eco1/tb/hmb_tests.sv
 @@ -1763,6 +1763,11 @@
        disable_engine("final drain");
      endtask
@@ -939,8 +939,8 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
          $display("accesses: %0d reads, %0d writes, %0d errors; host: %0d fills (%0d failed), %0d write bursts; %0d cycles",
                   read_responses, write_responses, error_responses, fill_count, fills_failed, wlast_count, cycle);
 diff -ruN a0/tb/tb.mk eco1/tb/tb.mk
---- a0/tb/tb.mk	2026-12-25 10:40:28.248147296 +0000
-+++ eco1/tb/tb.mk	2026-12-25 12:27:30.758280626 +0000
+--- a0/tb/tb.mk
++++ eco1/tb/tb.mk
 @@ -5,18 +5,21 @@
  TB_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
  TB_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")

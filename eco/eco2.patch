@@ -1,7 +1,7 @@
-diff -ruN b1/rtl/hmb_engine.sv b2/rtl/hmb_engine.sv
---- b1/rtl/hmb_engine.sv	2026-12-25 11:47:54.214758889 +0000
-+++ b2/rtl/hmb_engine.sv	2026-12-25 11:47:54.219876004 +0000
-@@ -724,6 +724,12 @@
+diff -ruN eco1/rtl/hmb_engine.sv eco2/rtl/hmb_engine.sv
+--- eco1/rtl/hmb_engine.sv
++++ eco2/rtl/hmb_engine.sv
+@@ -727,6 +727,12 @@
    );
  
    // REGISTER BLOCK
@@ -14,7 +14,7 @@ diff -ruN b1/rtl/hmb_engine.sv b2/rtl/hmb_engine.sv
    hmb_regs u_regs (
      .clk             (clk),
      .clk_reg         (clk_reg),
-@@ -756,7 +762,9 @@
+@@ -759,7 +765,9 @@
      .ev_init_done    (ev_init_done),
      .st_active       (st_active),
      .st_draining     (st_draining),
@@ -25,9 +25,9 @@ diff -ruN b1/rtl/hmb_engine.sv b2/rtl/hmb_engine.sv
    );
  
    // HOST AXI4 BOUNDARY
-diff -ruN b1/rtl/hmb_regs.sv b2/rtl/hmb_regs.sv
---- b1/rtl/hmb_regs.sv	2026-12-25 11:47:54.215150944 +0000
-+++ b2/rtl/hmb_regs.sv	2026-12-25 11:47:54.219943991 +0000
+diff -ruN eco1/rtl/hmb_regs.sv eco2/rtl/hmb_regs.sv
+--- eco1/rtl/hmb_regs.sv
++++ eco2/rtl/hmb_regs.sv
 @@ -41,7 +41,11 @@
    input  logic         ev_init_done,
    input  logic         st_active,
@@ -106,8 +106,8 @@ diff -ruN b1/rtl/hmb_regs.sv b2/rtl/hmb_regs.sv
    always_ff @(posedge clk) begin
      if (!core_rst_n) begin
 diff -ruN eco1/tb/hmb_eco_tests.sv eco2/tb/hmb_eco_tests.sv
---- eco1/tb/hmb_eco_tests.sv	2026-12-26 04:23:18.805829595 +0000
-+++ eco2/tb/hmb_eco_tests.sv	2026-12-26 04:23:22.334321096 +0000
+--- eco1/tb/hmb_eco_tests.sv
++++ eco2/tb/hmb_eco_tests.sv
 @@ -36,6 +36,11 @@
              disable_engine("drain before the B0 tests");
            start_engine(64'h0000_0000_2200_0000);

@@ -25,6 +25,7 @@ module hmb_data_banks (
   input  logic [7:0][2:0]   fill_beat,
   output logic              held_valid,
   output logic [2:0]        held_entry,
+  input  logic [7:0][7:0]   victim_copied,
 
   // VICTIM COPY
   input  logic [7:0]        copy_eligible,
@@ -101,16 +102,19 @@ module hmb_data_banks (
   // FILL BEAT AT THE HEAD OF THE SLICE
   // A head beat whose macro is busy moves into the holding register, so a
   // single busy edge does not cost a beat of the read channel. One fill
-  // beat is written per edge, the held one first.
+  // beat is written per edge, the held one first. A beat also waits until
+  // the victim's row in its macro has been copied out.
   logic [1:0]   head_way;
   logic [2:0]   head_beat;
   logic [2:0]   head_macro;
   logic [7:0]   head_addr;
+  logic         head_open;
   logic         head_direct;
   logic         head_park;
   logic [2:0]   held_macro;
   logic [7:0]   held_addr;
   logic [127:0] held_data;
+  logic         held_open;
   logic         held_write;
   logic         fill_any;
   logic [2:0]   fill_macro;
@@ -122,8 +126,10 @@ module hmb_data_banks (
   assign head_beat   = fill_beat[r_id];
   assign head_macro  = {head_way + head_beat[2:1], head_beat[0]};
   assign head_addr   = {fill_line[r_id][5:0], head_way};
-  assign held_write  = held_valid && !owned[held_macro];
-  assign head_direct = !held_write && !owned[head_macro] && !(held_valid && (held_macro == head_macro));
+  assign head_open   = victim_copied[r_id][head_macro];
+  assign held_open   = victim_copied[held_entry][held_macro];
+  assign held_write  = held_valid && held_open && !owned[held_macro];
+  assign head_direct = head_open && !held_write && !owned[head_macro] && !(held_valid && (held_macro == head_macro));
   assign head_park   = !held_valid || held_write;
   assign r_ready     = head_direct || head_park;
   assign beat_take   = r_valid && r_ready;
@@ -230,7 +236,9 @@ module hmb_data_banks (
   logic       fill_waiting;
   logic       copy_waiting;
 
-  assign fill_waiting = (held_valid && !held_write) || (r_valid && !r_ready);
+  // Only waits on the pipeline count here. A beat that waits for the victim
+  // copy is freed by the copy, which has a counter of its own.
+  assign fill_waiting = held_valid && held_open && owned[held_macro];
   assign copy_waiting = (|copy_eligible) && !(|copy_read);
 
   always_ff @(posedge clk) begin

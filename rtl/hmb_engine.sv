@@ -537,6 +537,7 @@ module hmb_engine #(
   logic [1:0]        copy_way;
   logic [7:0]        copy_read;
   logic [7:0][127:0] bank_rdata;
+  logic [7:0][7:0]   victim_copied;
   logic              expect_request;
   logic [2:0]        expect_entry;
   logic [7:0]        expect_valid;
@@ -632,6 +633,7 @@ module hmb_engine #(
     .copy_way           (copy_way),
     .copy_read          (copy_read),
     .bank_rdata         (bank_rdata),
+    .victim_copied      (victim_copied),
     .expect_request     (expect_request),
     .expect_entry       (expect_entry),
     .expect_valid       (expect_valid),
@@ -677,6 +679,7 @@ module hmb_engine #(
     .fill_beat     (fill_beat),
     .held_valid    (held_valid),
     .held_entry    (held_entry),
+    .victim_copied (victim_copied),
     .copy_eligible (copy_eligible),
     .copy_set      (copy_set),
     .copy_way      (copy_way),

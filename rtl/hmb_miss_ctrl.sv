@@ -87,6 +87,7 @@ module hmb_miss_ctrl (
   output logic [1:0]        copy_way,
   input  logic [7:0]        copy_read,
   input  logic [7:0][127:0] bank_rdata,
+  output logic [7:0][7:0]   victim_copied,
 
   // INTEGRITY UNIT
   output logic              expect_request,
@@ -116,13 +117,12 @@ module hmb_miss_ctrl (
   localparam logic [1:0] STATE_DRAINING = 2'd2;
   localparam logic [1:0] STATE_INIT     = 2'd3;
 
-  localparam logic [2:0] FILL_VICTIM  = 3'd0;
-  localparam logic [2:0] FILL_ADDRESS = 3'd1;
-  localparam logic [2:0] FILL_DATA    = 3'd2;
-  localparam logic [2:0] FILL_CHECK   = 3'd3;
-  localparam logic [2:0] FILL_RESULT  = 3'd4;
-  localparam logic [2:0] FILL_DONE    = 3'd5;
-  localparam logic [2:0] FILL_FREE    = 3'd6;
+  localparam logic [2:0] FILL_ADDRESS = 3'd0;
+  localparam logic [2:0] FILL_DATA    = 3'd1;
+  localparam logic [2:0] FILL_CHECK   = 3'd2;
+  localparam logic [2:0] FILL_RESULT  = 3'd3;
+  localparam logic [2:0] FILL_DONE    = 3'd4;
+  localparam logic [2:0] FILL_FREE    = 3'd5;
 
   // CORE STATE
   logic [1:0]   state;
@@ -494,14 +494,23 @@ module hmb_miss_ctrl (
   end
 
   // READ ADDRESS REGISTER
-  logic address_load;
+  // A new fill loads the register at its allocation edge, ahead of its victim
+  // copy. An entry that finds the register taken, or a re-read, waits in
+  // FILL_ADDRESS and goes first. The base copy only changes while idle, so it
+  // is not registered here.
+  logic        address_open;
+  logic        address_load;
+  logic        alloc_load;
+  logic [12:0] ar_line;
 
-  assign address_load = address_any && (!ar_valid || ar_ready);
+  assign address_open = !ar_valid || ar_ready;
+  assign address_load = address_any && address_open;
+  assign alloc_load   = fill_alloc_valid && !address_any && address_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       ar_valid <= 1'b0;
-    else if (address_load)
+    else if (address_load || alloc_load)
       ar_valid <= 1'b1;
     else if (ar_ready)
       ar_valid <= 1'b0;
@@ -510,23 +519,72 @@ module hmb_miss_ctrl (
   always_ff @(posedge clk) begin
     if (address_load) begin
       ar_id   <= address_pick;
-      ar_addr <= {base_copy, fill_line[address_pick], 7'b0};
+      ar_line <= fill_line[address_pick];
+    end else if (alloc_load) begin
+      ar_id   <= fill_alloc_entry;
+      ar_line <= fill_alloc_line;
+    end
+  end
+
+  assign ar_addr = {base_copy, ar_line, 7'b0};
+
+  // BEAT INTERLOCK WITH THE VICTIM COPY
+  // A fill beat may write a data macro only once the victim's row in that
+  // macro has been read into the write-back buffer. The copy never waits on
+  // the read channel, so a beat held here always moves on.
+  logic [7:0] victim_wait;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      if (!victim_wait[e])
+        victim_copied[e] = 8'hFF;
+      else if (copy_present && (copy_line_entry == fill_victim_entry[e]))
+        victim_copied[e] = ~copy_pending;
+      else
+        victim_copied[e] = 8'h00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_wait <= 8'b0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        if (fill_alloc_valid && (fill_alloc_entry == 3'(e)))
+          victim_wait[e] <= fill_alloc_victim;
+        else if (victim_ready && (fill_victim_entry[e] == copy_line_entry))
+          victim_wait[e] <= 1'b0;
+      end
     end
   end
 
   // CHECK AND COMPLETION REQUESTS
-  assign beat_first     = (fill_beat[r_id] == 3'd0);
-  assign check_valid    = check_any;
-  assign check_entry    = check_pick;
-  assign complete_valid = complete_any;
-  assign complete_entry = complete_pick;
-  assign complete_line  = fill_line[complete_pick];
-  assign complete_way   = fill_way[complete_pick];
-  assign complete_error = fill_error[complete_pick];
+  // The last beat starts its check as it leaves the slice, once the expected
+  // entry is in, and a final check result asks for its completion at once.
+  // Entries already waiting in FILL_CHECK or FILL_DONE go first.
+  logic       last_beat;
+  logic       beat_check;
+  logic       check_failed;
+  logic       check_final;
+  logic       result_complete;
+  logic [2:0] complete_select;
 
-  logic check_failed;
+  assign beat_first  = (fill_beat[r_id] == 3'd0);
+  assign last_beat   = beat_take && (fill_beat[r_id] == 3'd7);
+  assign beat_check  = last_beat && expect_valid[r_id] && !check_any;
+  assign check_valid = check_any || beat_check;
+  assign check_entry = check_any ? check_pick : r_id;
 
-  assign check_failed = check_done && !(check_pass && !fill_response_error[check_done_entry]);
+  assign check_failed    = check_done && !(check_pass && !fill_response_error[check_done_entry]);
+  assign check_final     = check_done && (!check_failed || (fill_retry[check_done_entry] == 2'd2));
+  assign result_complete = check_final && !complete_any && !(held_valid && (held_entry == check_done_entry));
+  assign complete_select = complete_any ? complete_pick : check_done_entry;
+
+  assign complete_valid = complete_any || result_complete;
+  assign complete_entry = complete_select;
+  assign complete_line  = fill_line[complete_select];
+  assign complete_way   = fill_way[complete_select];
+  assign complete_error = complete_any ? fill_error[complete_pick] : check_failed;
 
   // FILL ENTRY STATE
   always_ff @(posedge clk) begin
@@ -543,12 +601,12 @@ module hmb_miss_ctrl (
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
       if (fill_alloc_valid && (fill_alloc_entry == 3'(e))) begin
-        fill_status[e] <= fill_alloc_victim ? FILL_VICTIM : FILL_ADDRESS;
-        fill_retry[e]  <= 2'd0;
-        fill_error[e]  <= 1'b0;
+        fill_status[e]         <= alloc_load ? FILL_DATA : FILL_ADDRESS;
+        fill_retry[e]          <= 2'd0;
+        fill_error[e]          <= 1'b0;
+        fill_beat[e]           <= 3'd0;
+        fill_response_error[e] <= 1'b0;
       end else begin
-        if (victim_ready && fill_status[e] == FILL_VICTIM && fill_victim_entry[e] == copy_line_entry)
-          fill_status[e] <= FILL_ADDRESS;
         if (address_load && (address_pick == 3'(e))) begin
           fill_status[e]         <= FILL_DATA;
           fill_beat[e]           <= 3'd0;
@@ -559,7 +617,7 @@ module hmb_miss_ctrl (
           if (r_resp != 2'b00)
             fill_response_error[e] <= 1'b1;
           if (fill_beat[e] == 3'd7)
-            fill_status[e] <= FILL_CHECK;
+            fill_status[e] <= beat_check ? FILL_RESULT : FILL_CHECK;
         end
         if (check_any && (check_pick == 3'(e)))
           fill_status[e] <= FILL_RESULT;
@@ -574,7 +632,7 @@ module hmb_miss_ctrl (
             fill_error[e]  <= 1'b1;
           end
         end
-        if (complete_grant && (complete_pick == 3'(e)))
+        if (complete_grant && (complete_select == 3'(e)))
           fill_status[e] <= FILL_FREE;
       end
     end

@@ -124,8 +124,8 @@ proof-entry proof-entry-bad:
 	$(formal-run)
 
 # The data banks behave at every output as they did at the RTL freeze, with any macro
-# contents. The per-macro select registers replaced shared ones there. The bad copy
-# lets a write select a read word.
+# contents, while no fill beat waits for a victim copy. The per-macro select registers
+# replaced shared ones there. The bad copy lets a write select a read word.
 proof-banks proof-banks-bad: FORMAL_PROOF = banks
 proof-banks:                 BANKS_CHANGE =
 proof-banks-bad:             BANKS_CHANGE = --replace "read_low[m]   <= !d_write && !d_word" "read_low[m]   <= !d_word"

@@ -41,7 +41,9 @@ module banks_miter (
   `BANK_OUTPUTS(current_)
 
   banks_frozen  u_frozen  (`BANK_PINS(frozen_));
-  banks_current u_current (`BANK_PINS(current_));
+  // Every victim row copied, so no fill beat waits for the copy. That wait is
+  // checked in the pipeline model.
+  banks_current u_current (`BANK_PINS(current_), .victim_copied({64{1'b1}}));
 
   // RESET FIRST
   logic [1:0] cycles = 2'd0;
