@@ -48,12 +48,13 @@ type
     dirty: boolean;
   end;
 
-  fill_state_t: enum { FillFree, WaitCopy, ToIssue, Issued };
+  fill_state_t: enum { FillFree, ToIssue, Issued };
   fill_rec: record
     state: fill_state_t;
     line: line_t;
     way: way_t;
-    victim: track_t;       -- WaitCopy only
+    copying: boolean;      -- dirty victim not yet in the buffer, beats wait
+    victim: track_t;       -- while copying
     beats: read_beat_t;
     acc: content_t;
     failed: boolean;       -- a beat had an error response
@@ -260,7 +261,7 @@ begin
   wake_parked();
 end;
 
--- A fill is issued only once its victim is in the write-back buffer.
+-- The fill was issued at allocation. Its beats wait until the victim is in the buffer.
 procedure copy_victim(f: fill_t);
 var
   t: track_t;
@@ -275,11 +276,11 @@ begin
   buf_aw_sent := false;
   undefine ways[w];
   ways[w].state := Reserved;
+  fills[f].copying := false;
   undefine fills[f].victim;
   if drained() then
     issue_aw();
   end;
-  try_ar(f);
 end;
 
 procedure poison(f: fill_t);
@@ -524,13 +525,12 @@ ruleset p: port_t; s: slot_t do
       t := free_track;
       wbs[t].state := TrackWaitCopy;
       wbs[t].line := ways[victim].line;
-      fills[f].state := WaitCopy;
+      fills[f].copying := true;
       fills[f].victim := t;
       ways[victim].state := Reserved;
-      if !buf_busy then
-        copy_victim(f);
-      end;
+      try_ar(f);
     else
+      fills[f].copying := false;
       undefine ways[victim];
       ways[victim].state := Reserved;
       try_ar(f);
@@ -543,9 +543,10 @@ end;
 
 ruleset f: fill_t do
   rule "victim copy"
-    fills[f].state = WaitCopy & !buf_busy
+    fills[f].state != FillFree & fills[f].copying & !buf_busy
   ==>
   begin
+    cover "fill beats wait for the victim copy" host_rd[f].active & !stale_rd[f];
     copy_victim(f);
   end;
 
@@ -587,6 +588,7 @@ end;
 ruleset f: fill_t; r: resp_t do
   rule "R beat"
     host_rd[f].active & host_rd[f].sent < READ_BEATS & (r = Okay | errors_left > 0)
+    & (stale_rd[f] | !(fills[f].state = Issued & fills[f].copying))
   ==>
   var
     data: content_t;

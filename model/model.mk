@@ -49,6 +49,10 @@ mutant_pipe_eco1_order_model := pipeline
 mutant_pipe_eco1_order_edit := s/^  ECO1: false; /  ECO1: true;  /; s/^    requested\[i\] := port_requests(i);/    requested[i] := exists s: slot_t do slots[i][s].busy \& slots[i][s].state = New endexists;/; s/^    found := false;/    found := false; if forced then for s: slot_t do if !found \& slots[grant_port][s].busy \& slots[grant_port][s].state = New then grant_slot := s; found := true; end; end; end;/
 mutant_pipe_eco1_order_error := same-port access to one line out of order
 
+mutant_pipe_copy_interlock_model := pipeline
+mutant_pipe_copy_interlock_edit := s/^    beat_copy_wait := victim_uncopied(fills\[slice_fill\].way, beat_half);/    beat_copy_wait := false;/
+mutant_pipe_copy_interlock_error := victim copy misses a write
+
 mutant_pipe_tag_merge_model := pipeline
 mutant_pipe_tag_merge_edit := s/^  tag_word := word;/  undefine tag_word;/
 mutant_pipe_tag_merge_error := tag
@@ -73,7 +77,7 @@ mutant_host_reset_burst_model := host_protocol
 mutant_host_reset_burst_edit := s/^    if buf_busy \& buf_aw_sent then/    if false then/
 mutant_host_reset_burst_error := deadlock
 
-MUTANTS := pipe_write_slot pipe_copy_hold pipe_eco1_order pipe_tag_merge pipe_wakeup \
+MUTANTS := pipe_write_slot pipe_copy_hold pipe_copy_interlock pipe_eco1_order pipe_tag_merge pipe_wakeup \
            host_wb_park host_wb_error host_reset_hold host_reset_burst
 
 MUTANT_LOGS := $(foreach m,$(MUTANTS),$(MODEL_BUILD)/mutant_$(m).log)

@@ -57,7 +57,7 @@ type
     read: data_t;          -- value read at the D edge
   end;
 
-  fill_state_t: enum { FillFree, WaitCopy, Issued, TagGranted };
+  fill_state_t: enum { FillFree, Issued, TagGranted };
   fill_rec: record
     state: fill_state_t;
     line: line_t;
@@ -203,6 +203,14 @@ begin
   return valid[v] & dirty[v] & free_track_entry() = TRACKERS;
 end;
 
+-- A fill beat waits until the victim's half in its macro has been copied.
+function victim_uncopied(w: way_t; h: half_t): boolean;
+begin
+  return exists t: track_t do
+           tracks[t].state = Copying & tracks[t].way = w & !tracks[t].copied[h]
+         endexists;
+end;
+
 function fill_ready(f: fill_t): boolean;
 begin
   return fills[f].state = Issued & fills[f].arrived = HALVES
@@ -232,7 +240,7 @@ begin
   end;
 end;
 
--- A fill goes to the host only once its victim is in the write-back buffer.
+-- A fill goes to the host at its allocation edge, ahead of its victim copy.
 procedure issue_fill(f: fill_t);
 begin
   assert !under_write_back(fills[f].line) "fill issued while its line is under write-back";
@@ -347,11 +355,10 @@ begin
       tracks[t].copied[h] := false;
     end;
     tracks[t].b_arrived := false;
-    fills[f].state := WaitCopy;
   else
     undefine data[v];
-    issue_fill(f);
   end;
+  issue_fill(f);
   valid[v] := false;
   dirty[v] := false;
   undefine resident[v];
@@ -486,6 +493,7 @@ var
   r_macro: 0..HALVES;
   beat_macro: 0..HALVES;
   beat_half: half_t;
+  beat_copy_wait: boolean;
   beat_stored: boolean;
   copy_read: array [half_t] of boolean;
   copy_blocked: boolean;
@@ -574,11 +582,13 @@ begin
   end;
 
   beat_macro := HALVES;
+  beat_copy_wait := false;
   beat_stored := false;
   if slice_busy then
     beat_half := fills[slice_fill].arrived - 1;
     beat_macro := macro_of(fills[slice_fill].way, beat_half);
-    beat_stored := beat_macro != d_macro & beat_macro != r_macro;
+    beat_copy_wait := victim_uncopied(fills[slice_fill].way, beat_half);
+    beat_stored := !beat_copy_wait & beat_macro != d_macro & beat_macro != r_macro;
   end;
 
   copy_blocked := false;
@@ -668,13 +678,20 @@ begin
   end;
 
   -- FILL BEAT AND VICTIM COPY
+  -- A beat that waits for the victim copy is not held back by the pipeline, and the
+  -- copy never waits on the read channel.
   if slice_busy then
     if beat_stored then
       if observed(fills[slice_fill].line, beat_half) then
         data[fills[slice_fill].way][beat_half] := latest;
+      else
+        undefine data[fills[slice_fill].way][beat_half];
       end;
       slice_busy := false;
       undefine slice_fill;
+      beat_wait := 0;
+    elsif beat_copy_wait then
+      cover "fill beat waits for the victim copy" true;
       beat_wait := 0;
     elsif beat_wait < WAIT_BOUND then
       beat_wait := beat_wait + 1;
@@ -691,6 +708,7 @@ begin
           assert !isundefined(data[tracks[c].way][h]) & data[tracks[c].way][h] = latest
             "victim copy misses a write";
         end;
+        undefine data[tracks[c].way][h];
         tracks[c].copied[h] := true;
       end;
     end;
@@ -705,13 +723,7 @@ begin
       copy_wait := 0;
     end;
     if forall h: half_t do tracks[c].copied[h] endforall then
-      for f: fill_t do
-        if fills[f].state = WaitCopy & fills[f].way = tracks[c].way then
-          issue_fill(f);
-        end;
-      end;
       tracks[c].state := WaitB;
-      undefine data[tracks[c].way];
       undefine tracks[c].copied;
       undefine tracks[c].way;
       undefine copy_owner;

@@ -13,16 +13,22 @@ Results
 =====================  ==========  ===========  ========  ========  ===========
 Model                  States      Rules fired  Wall      Peak RSS  Result
 =====================  ==========  ===========  ========  ========  ===========
-host_protocol          11,274,644  42,521,263   178 s     454 MB    no error
-pipeline (A0)          2,566,891   5,727,823    142 s     134 MB    no error
-pipeline (B0, ECO1)    2,700,767   5,916,393    163 s     140 MB    no error
+host_protocol          12,075,708  44,338,391   230 s     487 MB    no error
+pipeline (A0)          3,149,035   7,241,839    143 s     221 MB    no error
+pipeline (B0, ECO1)    3,284,447   7,434,249    173 s     221 MB    no error
 =====================  ==========  ===========  ========  ========  ===========
+
+These are the runs of the models in which a fill goes to the host at its
+allocation and its beats wait for the victim copy, made with
+``MODEL_THREADS=3``.
 
 About 35 s of the pipeline runs is the state search. The rest is the
 liveness proof. Every cover was hit, among them ``reset after 3 of 8 W
 beats``, ``cut-off line poisoned``, ``stale host line poisoned``, ``error
 write response``, ``beats of two fills interleave``, ``victim copy held
-back``, ``fill beat held back`` and ``tag update beside a valid way``.
+back``, ``fill beat held back``, ``fill beat waits for the victim copy``
+(pipeline), ``fill beats wait for the victim copy`` (host) and ``tag update
+beside a valid way``.
 
 The longest wait of a fill beat and of a victim copy is 7 cycles each. With
 the bound at 6 the pipeline model fails (``fill beat starves``, and with the
@@ -83,17 +89,47 @@ completes. The model now wakes a slot that parks at the edge of a freed entry
 (the mutant ``pipe_wakeup`` restores the old behaviour). The specification
 needs the same sentence.
 
+Fill issued ahead of its victim copy
+------------------------------------
+
+A fill used to go to the host only once its dirty victim was in the
+write-back buffer. At the full fill rate the copy waits for the write-back
+ahead of it to free buffer beats, and the fill waited with it, so the
+specification's host latency bound was not met. A fill now goes to the host
+at its allocation, and each beat waits in the read-channel slice until the
+victim's row in its macro has been copied. Both models changed with it:
+
+* host model: the copy is a step of its own, taken any time after the
+  allocation, and an R beat of a fill whose victim is not yet copied is not
+  taken (stale beats still are). With one tracker entry the buffer was always
+  free at an allocation, so the copy used to happen inside the lookup and the
+  ``victim copy`` rule never fired;
+* pipeline model: a beat that targets a macro whose victim half is not yet
+  copied waits without counting toward ``WAIT_BOUND``, since the pipeline
+  does not hold it. A beat of a line that is not followed now clears the
+  followed data in its macro, and a copy clears each half it reads, so a beat
+  written ahead of the copy shows as ``victim copy misses a write``.
+
+=====================  ==========================  ==========================
+Model                  Before (4 threads)          After (3 threads)
+=====================  ==========================  ==========================
+host_protocol          11.3 M states, 178 s        12.1 M states, 230 s
+pipeline (A0)          2.57 M states, 142 s        3.15 M states, 143 s
+pipeline (B0, ECO1)    2.70 M states, 163 s        3.28 M states, 173 s
+=====================  ==========================  ==========================
+
 Mutants
 -------
 
-Each mutant takes out one rule of the specification. All nine fail with the
-expected message. The slowest, ``pipe_copy_hold``, took 12 s.
+Each mutant takes out one rule of the specification. All ten fail with the
+expected message. The slowest, ``pipe_copy_hold``, took 10 s.
 
 ===================  ==========================================================
 Mutant               Failure
 ===================  ==========================================================
 pipe_write_slot      two accesses to one data macro at one edge
 pipe_copy_hold       victim copy starves
+pipe_copy_interlock  victim copy misses a write
 pipe_eco1_order      same-port access to one line out of order
 pipe_tag_merge       invariant "tag word holds every valid way" failed
 pipe_wakeup          invariant "parked slot has a reason to wait" failed
