@@ -109,6 +109,7 @@ Signal                   Dir    Width  Value or use
 ``m_axi_rlast``          in     1      expected on beat 7
 ``m_axi_rvalid``         in     1
 ``m_axi_rready``         out    1      low while the beat's data macro is busy
+                                       or holds a victim row not yet copied
 =======================  =====  =====  =========================================
 
 * At most 8 reads and 8 writes are outstanding. IDs are not reused before

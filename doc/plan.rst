@@ -138,15 +138,21 @@ and victim row copies use only edges that the pipeline does not own.
   beat and the head beat are blocked. Without the holding register about 3%
   of read-channel cycles were lost to pipeline conflicts, which left the fill
   rate at 120 lines per 1000 cycles.
+* A fill beat is also blocked while its macro still holds a row of the
+  fill's dirty victim that has not been copied (see Ordering). It is written
+  from the edge after the copy has read that row.
 * A victim copy reads every macro whose half of the victim has not yet been
   copied and which is free of both the pipeline and the fill beat at that
   edge. Several macros can be read at one edge.
 * While a fill beat (held or at the head), or a victim copy, has waited 4
   consecutive cycles or more, the arbiter grants nothing but tag updates. A
-  copy waits in a cycle in which it has halves left to copy, with free buffer
-  beats, but reads none. A fill beat or a victim copy therefore waits at most
-  7 cycles. The pipeline then empties
-  within 3 cycles and the waiting access proceeds, so neither can starve.
+  beat waits in a cycle in which the held beat's macro is owned by the
+  pipeline. A beat that waits for the victim copy does not count, because
+  holding the pipeline back does not free it. A copy waits in a cycle in
+  which it has halves left to copy, with free buffer beats, but reads none.
+  A fill beat or a victim copy therefore waits at most 7 cycles for the
+  pipeline. The pipeline then empties within 3 cycles and the waiting access
+  proceeds, so neither can starve.
 
 Misses and parking
 ~~~~~~~~~~~~~~~~~~
@@ -192,8 +198,13 @@ Ordering
 * Accesses from different ports to one entry take effect in the order in
   which they pass T. While several wait on one fill, the order in which they
   replay is free.
-* A fill is issued only after its victim has been copied into the write-back
-  buffer. A miss to a line whose write-back has not yet been acknowledged and
+* A fill is issued at its allocation, while its dirty victim is still being
+  copied into the write-back buffer. Each beat of the fill is written into its
+  macro only after the victim's row in that macro has been copied, so a beat
+  can wait in the read-channel slice with ``RREADY`` low. The copy needs only
+  free macro edges and buffer beats, which the write channel frees, and never
+  waits on the read channel, so a beat held for it always moves on.
+* A miss to a line whose write-back has not yet been acknowledged and
   entered into the integrity macro parks, because AXI4 does not order a read
   after a write.
 
@@ -201,19 +212,27 @@ Fill and check
 --------------
 
 A fill is one 8-beat INCR burst of 16-byte beats (``ARLEN`` 7, ``ARSIZE`` 4)
-at ``base + line * 128``, with ``ARID`` equal to the fill-table index. Beats
-of different IDs may interleave. Beat ``k`` of a fill for way ``w`` is
-written into macro ``2 * ((w + k[2:1]) mod 4) + k[0]`` at address
-``{set, w}`` at the first edge at which that macro is free, and at that edge
-the beat also enters the fill CRC tree, whose state is kept per entry.
+at ``base + line * 128``, with ``ARID`` equal to the fill-table index. The
+read address register is loaded at the allocation edge, and the AR enters the
+boundary slice at the next edge. If the register still holds an AR that the
+slice has not taken, the new fill waits. Waiting fills and re-reads are
+loaded first, lowest entry first. Beats of different IDs may interleave.
+Beat ``k`` of a fill for way ``w`` is written into macro
+``2 * ((w + k[2:1]) mod 4) + k[0]`` at address ``{set, w}`` at the first
+edge at which that macro is free, and at that edge the beat also enters the
+fill CRC tree, whose state is kept per entry.
 Beats are counted and enter the CRC when they leave the slice, and the tag
 update waits until a held beat has been stored.
 
 When the entry is allocated, its expected integrity entry (CRC and sequence
-tag) is read from the integrity macro. After the last beat the computed CRC
-is folded with the line and tag and compared with the expected one, over two
-registered cycles. The check fails if they differ or if any
-beat had ``RRESP`` other than OKAY.
+tag) is read from the integrity macro. The check starts at the edge at which
+the last beat leaves the slice, or once the expected entry has arrived if it
+is later, and one check starts per edge. The computed CRC is folded with the
+line and tag and compared with the expected one, over two registered cycles.
+The check fails if they differ or if any beat had ``RRESP`` other than OKAY.
+An entry asks the arbiter for its completion in the cycle in which a final
+result is registered. Entries whose completion already waits go first, lowest
+entry first.
 
 * On a pass the entry asks the arbiter for its tag update. The tag update
   writes the tag, sets the valid bit, clears the dirty bit, frees the entry
@@ -260,7 +279,9 @@ half per data macro, and the buffer drains as one 8-beat INCR write burst
 (``AWLEN`` 7, ``AWSIZE`` 4, all strobes set) with ``AWID`` equal to its
 write-back tracker index. Beat ``k`` of the buffer is freed when it is sent,
 and the next victim's half ``k`` may be copied into it from then on, so a
-copy overlaps the drain of the line before it.
+copy overlaps the drain of the line before it. The victim's fill is already
+in flight while it is copied, and its beats wait for the rows they replace
+(see Ordering).
 
 Lines go through copy, address and data phases in allocation order. The
 copy runs at most one line ahead of the data phase, and a line's W beats are
