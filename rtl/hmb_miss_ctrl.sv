@@ -349,9 +349,16 @@ module hmb_miss_ctrl (
   assign aw_addr       = {base_copy, wb_line[address_entry], 7'b0};
 
   // DATA PHASE
+  // When a burst cannot follow the one before it back to back because its
+  // line is queued but not yet copied, it waits for the whole line. The
+  // write channel then runs that much behind the copy, so at the full rate a
+  // later copy that the pipeline or fill beats delay costs no write cycle.
   logic [2:0] data_entry;
   logic [2:0] data_beat;
   logic       data_zero;
+  logic       data_chained;              // last beat of the line ahead taken at the last edge
+  logic       data_whole;                // the burst waits for its whole line
+  logic       data_copied;
 
   logic       beat_ready;
   logic       beat_take_next;
@@ -359,8 +366,9 @@ module hmb_miss_ctrl (
 
   assign data_entry     = queue[data_position[2:0]];
   assign data_zero      = wb_init[data_entry];
+  assign data_copied    = data_whole ? (&slot_valid) : slot_valid[data_beat];
   assign beat_ready     = (data_position != tail) && (address_position != data_position) &&
-                          (data_zero || slot_valid[data_beat]);
+                          (data_zero || data_copied);
   assign beat_last      = (data_beat == 3'd7);
   assign beat_take_next = beat_ready && (!w_valid || w_ready);
   assign w_send         = w_valid && w_ready;
@@ -384,6 +392,19 @@ module hmb_miss_ctrl (
       w_valid <= 1'b1;
     else if (w_ready)
       w_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_chained <= 1'b0;
+      data_whole   <= 1'b0;
+    end else begin
+      data_chained <= beat_take_next && beat_last;
+      if (beat_take_next)
+        data_whole <= 1'b0;
+      else if (data_chained && (data_position != tail))
+        data_whole <= 1'b1;
+    end
   end
 
   always_ff @(posedge beat_clk) begin
