@@ -287,6 +287,12 @@ Lines go through copy, address and data phases in allocation order. The
 copy runs at most one line ahead of the data phase, and a line's W beats are
 sent only after its AW has entered the address slice.
 
+A burst that follows the one before it back to back sends each beat as soon
+as that beat is copied. A burst whose line is queued but not yet copied when
+the burst before it ends waits until the whole line is in the buffer. The
+write channel then runs that much behind the copy, so at the full rate a
+copy that the pipeline or fill beats hold up costs no write cycle.
+
 The write-back tracker has 8 entries. An entry holds its line from the
 allocation of the victim until the integrity macro has been rewritten after
 the write response; that line parks any miss to it. The sequence tag of the
