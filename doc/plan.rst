@@ -529,13 +529,17 @@ the last W beat to the B handshake, both in ``clk`` cycles.
 
 With every access a miss and every victim dirty, the fill rate of 125 lines
 per 1000 cycles needs a new fill every 8 cycles. A fill-table entry is held
-from allocation to its tag update, about ``L + 14`` cycles for a host read
-latency of ``L`` cycles (copy, address slice, 8 beats, check and tag
-update), so 8 entries hold the rate while ``L + 14 <= 64``, that is
-``L <= 50``. A client slot is held about 10 cycles longer (acceptance to
-allocation, replay and response), so ``4 * QUEUE_DEPTH`` slots hold the rate
-while ``L + 24 <= 32 * QUEUE_DEPTH``. At ``QUEUE_DEPTH`` 4 the fill table
-binds and the bound is 50 cycles; at 2 the slots bind at 40 cycles. The
+``L + 13`` cycles from its allocation to its free: the AR handshake 2 edges
+after the allocation, ``L``, 7 more beats, one edge in the slice, the check
+result one edge later, and the tag update's A and T edges. A freed entry is
+allocated again 4 edges later when the misses are writes (the tag update's
+empty slot, the fill-woken write hit and its empty slot, then the parked
+miss) and 3 edges later when they are reads. 8 entries therefore hold the
+rate while ``L + 17 <= 64``, that is ``L <= 47``. A client slot is held
+about ``L + 25`` cycles at that rate (acceptance to allocation, the fill,
+replay and response), so ``4 * QUEUE_DEPTH`` slots hold the rate while
+``L + 25 <= 32 * QUEUE_DEPTH``. At ``QUEUE_DEPTH`` 3 and more the fill table
+binds and the bound is 47 cycles; at 2 the slots bind at 39 cycles. The
 workload uses 24 cycles.
 
 Port timing

@@ -578,7 +578,8 @@ package hmb_tests_pkg;
     // after the last W beat. The rate is counted in R beats, and a steady 125 lines per 1000 cycles
     // fills the R channel at every edge. The window's two edges cut the pattern of fills at arbitrary
     // points, which can cost at most the beats of one fill, so 8 beats short of a full window pass.
-    localparam int RATE_LATENCIES [5] = '{24, 32, 40, 45, 50};
+    localparam int RATE_LATENCIES [6] = '{24, 32, 40, 45, 47, 50};
+    localparam int RATE_BOUND = 47;                     // host latency bound of the specification
     localparam int RATE_SETTLE = 3000;
     localparam int RATE_WINDOW = 10000;
     localparam int RATE_SLACK_BEATS = 8;
@@ -638,7 +639,8 @@ package hmb_tests_pkg;
           bursts = wlast_count - bursts;
           rate = beats * 1000.0 / (8.0 * RATE_WINDOW);
           $display("%s: %.1f lines per 1000 cycles (%0d R beats), %0d write-backs", what, rate, beats, bursts);
-          if (beats + RATE_SLACK_BEATS < RATE_WINDOW)
+          // beyond the bound the rate is printed only
+          if (beats + RATE_SLACK_BEATS < RATE_WINDOW && RATE_LATENCIES[i] <= RATE_BOUND)
             misses = {misses, $sformatf("\n  %s: %.1f lines per 1000 cycles, expected 125", what, rate)};
         end
       end
