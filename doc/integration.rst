@@ -140,10 +140,11 @@ write-back buffer, behind clock gates, while the port registers lie within
 Resets
 ------
 
-Both resets are active low and may be asserted and released at any time. Each
-is synchronized inside the block by two flops in its own domain, and
-``core_rst_n`` also by two on ``clk_reg`` for the chip reset, so the chip needs
-no synchronizer of its own. The wire from a reset pin to its first stage
+Both resets are active low and asynchronous, and each may be asserted and
+released at any time within the overlap rules below. Each is synchronized
+inside the block by two flops in its own domain, and ``core_rst_n`` also by
+two on ``clk_reg`` for the chip reset, so the chip needs no synchronizer of
+its own. The wire from a reset pin to its first stage
 is bounded to 0.5 ns inside the block. The models carry a setup arc on each
 reset pin, from the path to that first stage. It does not bind the chip, which
 may declare the reset pins false paths because they are asynchronous.
@@ -169,12 +170,18 @@ edge or at the next, so the chip must keep to two lengths:
 
 * A chip reset holds both pins low together for at least 7 ``clk_reg``
   periods. The master is then cleared before either pin rises.
-* Every other overlap of the two resets lasts at most 2 ``clk_reg`` periods
-  (4 ``clk`` cycles). The block never takes it as a chip reset, and each
-  reset acts as it does alone.
+* Every other overlap of the two resets lasts at most 5 ``clk`` cycles. It is
+  then sampled low together at 3 ``clk_reg`` edges at most, so the block never
+  takes it as a chip reset, and each reset acts as it does alone.
 
 An overlap between these lengths can be taken either way, or clear the master
-after the pins have risen, so the chip must not produce one.
+after the pins have risen, so the chip must not produce one. For the same
+reason a reset driven from a source that is not synchronous to its clock
+needs one period more than its minimum (5 ``clk`` cycles for ``core_rst_n``,
+5 ``clk_reg`` periods for ``reg_rst_n``), and a register reset that starts
+while ``core_rst_n`` is low overlaps it by its whole length, so it must be a
+chip reset. At power-up the chip must apply a chip reset, because only a chip
+reset clears the AXI master.
 
 The AXI interconnect toward the host must be reset with every chip reset and
 with nothing else. Its reset must be asserted by the time both pins are low
@@ -187,6 +194,13 @@ it finishes an open write burst with zero strobes and drops responses to
 transactions issued before the reset. While the logic behind a port is in
 reset the port accepts nothing. The full rules are in the specification
 (Resets).
+
+The host and the interconnect must accept AW and W without waiting for R
+beats to be taken. A fill beat waits for the copy of its dirty victim into
+the write-back buffer, and the copy waits for buffer beats that the W
+channel frees, so ``m_axi_rready`` can stay low until W beats of an earlier
+write-back have been transferred. A host that holds ``AWREADY`` or
+``WREADY`` low until a read burst ends can therefore stop the block.
 
 Scan and test
 -------------

@@ -119,6 +119,10 @@ Signal                   Dir    Width  Value or use
 * Outside a reset, ``m_axi_rready`` falls only at an edge at which an R beat
   is transferred, because the boundary slice closes only when it holds two
   beats.
+* ``m_axi_rready`` can stay low until W beats of an earlier write-back have
+  been transferred, because a fill beat waits for the copy of its victim and
+  the copy waits for buffer beats that the W channel frees. The host must
+  therefore accept AW and W without waiting for R beats to be taken.
 * Each channel's register slice holds two transfers, so up to two ARs and
   two AWs issued before a core reset can appear at the port after it.
 * W bursts follow their AWs in AW order. W beats of a burst are presented

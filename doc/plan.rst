@@ -205,8 +205,11 @@ Ordering
   copied into the write-back buffer. Each beat of the fill is written into its
   macro only after the victim's row in that macro has been copied, so a beat
   can wait in the read-channel slice with ``RREADY`` low. The copy needs only
-  free macro edges and buffer beats, which the write channel frees, and never
-  waits on the read channel, so a beat held for it always moves on.
+  free macro edges and buffer beats, and never waits on the read channel. The
+  buffer beats are freed as the W beats of the line before are transferred,
+  so ``RREADY`` can wait for W handshakes. A held beat therefore moves on as
+  long as the host accepts AW and W without waiting for R beats to be taken,
+  which the integration notes require.
 * A miss to a line whose write-back has not yet been acknowledged and
   entered into the integrity macro parks, because AXI4 does not order a read
   after a write.
@@ -222,9 +225,8 @@ slice has not taken, the new fill waits. Waiting fills and re-reads are
 loaded first, lowest entry first. Beats of different IDs may interleave.
 Beat ``k`` of a fill for way ``w`` is written into macro
 ``2 * ((w + k[2:1]) mod 4) + k[0]`` at address ``{set, w}`` at the first
-edge at which that macro is free, and at that edge the beat also enters the
-fill CRC tree, whose state is kept per entry.
-Beats are counted and enter the CRC when they leave the slice, and the tag
+edge at which that macro is free. Beats are counted and enter the fill CRC
+tree, whose state is kept per entry, when they leave the slice, and the tag
 update waits until a held beat has been stored.
 
 When the entry is allocated, its expected integrity entry (CRC and sequence
@@ -443,16 +445,18 @@ Minimum lengths, counted as rising edges with the port low:
   of internal reset, so the pipeline and every handshake register see one).
 * ``reg_rst_n``: 4 edges of ``clk_reg``.
 * Chip reset: both low over the same 6 edges of ``clk_reg`` (two synchronizer
-  stages and four counted edges), so the AXI master is cleared at the 6th edge,
-  before either pin rises. Both low over the same 4 or 5 edges is also taken as
-  a chip reset, but the master is then cleared after the pins have risen.
+  stages and four counted edges). The chip reset reaches the AXI master at the
+  6th edge, and its slices clear at the next ``clk`` edge. Both low over the
+  same 4 or 5 edges is also taken as a chip reset, but the master is then
+  cleared after the pins have risen.
 
 A pin that changes within the setup and hold window of a ``clk_reg`` edge can
 be taken at that edge or at the next. Both pins low together for 7 ``clk_reg``
 periods (14 ``clk`` cycles) or more is therefore always a chip reset that
-clears the master before the pins rise, and an overlap of 2 ``clk_reg``
-periods (4 ``clk`` cycles) or less is never a chip reset. The integration
-notes (Resets) rule out the lengths in between.
+clears the master before the pins rise, and an overlap of 5 ``clk`` cycles or
+less is sampled low together at 3 ``clk_reg`` edges at most and is never a
+chip reset. The integration notes (Resets) rule out the lengths in between
+and say what the chip must do at power-up.
 
 No port accepts a transfer while the logic behind it is in reset: the client
 ports' ``req_ready`` and ``rsp_valid`` are low from the third ``clk`` edge
