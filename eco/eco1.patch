@@ -996,7 +996,7 @@ diff -ruN a0/tb/hmb_engine_tb.sv eco1/tb/hmb_engine_tb.sv
 diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
 --- a0/tb/hmb_host_model.sv
 +++ eco1/tb/hmb_host_model.sv
-@@ -67,6 +67,7 @@
+@@ -68,6 +68,7 @@
    write_burst_t answers [$];                            // waiting for their write response
    write_beat_t early_beats [$];                         // W beats ahead of their AW handshake
    int r_current = -1;                                   // ID whose burst the R channel is in
@@ -1004,7 +1004,7 @@ diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
    bit ar_presented = 0;
    bit aw_presented = 0;
    int unsigned ar_epoch = 0;
-@@ -133,6 +134,13 @@
+@@ -142,6 +143,13 @@
          ready.push_back(i);
      if (ready.size() == 0)
        return -1;
@@ -1018,7 +1018,7 @@ diff -ruN a0/tb/hmb_host_model.sv eco1/tb/hmb_host_model.sv
      if (host_reverse)
        return newest_read(ready);
      if (!host_reorder)
-@@ -290,6 +298,7 @@
+@@ -302,6 +310,7 @@
            if (response != 2'b00)
              reads[index].response_error = 1;
            r_current = int'(burst.id);
@@ -1040,7 +1040,7 @@ diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
 diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
 --- a0/tb/hmb_tests.sv
 +++ eco1/tb/hmb_tests.sv
-@@ -1955,6 +1955,11 @@
+@@ -1961,6 +1961,11 @@
        disable_engine("final drain");
      endtask
  
@@ -1052,7 +1052,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
      // RUN
      task run();
        string test = "latency";
-@@ -1989,7 +1994,7 @@
+@@ -1995,7 +2000,7 @@
          "crossing": test_crossing();
          "review": test_review();
          "starve": test_starve(seed);
@@ -1061,7 +1061,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
        endcase
  
        // tests that follow the main one in its run
-@@ -1998,6 +2003,10 @@
+@@ -2004,6 +2009,10 @@
        if (!failed && $test$plusargs("fill_rate"))
          test_fill_rate();
  

@@ -41,6 +41,7 @@ module hmb_host_model (
     bit response_error;
     bit last_beat_held;                                 // its line was listed when the AR was taken
     longint unsigned taken_at;
+    longint unsigned held_at_taken;                     // r_held_edges at the AR handshake
     bit [1023:0] sent;
   } read_burst_t;
 
@@ -76,6 +77,7 @@ module hmb_host_model (
   int unsigned ar_taken_epoch = 0;
   int unsigned aw_taken_epoch = 0;
   longint unsigned w_beats_taken = 0;
+  longint unsigned r_held_edges = 0;                    // edges with a beat shown and RREADY low
 
   initial begin
     awready = 0;
@@ -90,6 +92,13 @@ module hmb_host_model (
     rlast = 0;
     rvalid = 0;
   end
+
+  // Host read latency of a burst so far: edges since its AR handshake, less those at which the master
+  // held a beat back, since every beat waits behind a held one, and less the 7 beats after the first.
+  function automatic longint unsigned read_wait(int index);
+    longint unsigned edges = cycle - reads[index].taken_at - (r_held_edges - reads[index].held_at_taken);
+    return edges > 7 ? edges - 7 : 0;
+  endfunction
 
   function automatic int find_read(bit [2:0] id);
     foreach (reads[i])
@@ -199,6 +208,8 @@ module hmb_host_model (
       arready <= 0;
       rvalid <= 0;
     end else begin
+      if (rvalid && !rready)
+        r_held_edges++;
 
       // EPOCH OF EACH TRANSACTION
       // A transaction belongs to the core that presented it, even when a reset comes before its handshake.
@@ -236,6 +247,7 @@ module hmb_host_model (
         burst.response_error = 0;
         burst.last_beat_held = burst.line >= 0 && last_beat_held_to.exists(burst.line);
         burst.taken_at = cycle;
+        burst.held_at_taken = r_held_edges;
         burst.sent = '0;
         if (burst.line >= 0 && read_fault_plan.exists(burst.line) && read_fault_plan[burst.line] > 0) begin
           automatic int unsigned kind = read_fault_kind.exists(burst.line) ? read_fault_kind[burst.line] : 0;
@@ -264,8 +276,8 @@ module hmb_host_model (
         reads[index].beat++;
         r_current = rlast ? -1 : int'(rid);
         if (rlast) begin
-          if (cycle - reads[index].taken_at > longest_read_latency + 7)
-            longest_read_latency = cycle - reads[index].taken_at - 7;
+          if (read_wait(index) > longest_read_latency)
+            longest_read_latency = read_wait(index);
           if (reads[index].line >= 0)
             last_beat_edge_of_line[reads[index].line] = cycle;
           fill_finished(reads[index].line, reads[index].sent, reads[index].response_error, reads[index].epoch);
@@ -376,6 +388,16 @@ module hmb_host_model (
       end
     end
     host_open = reads.size() + writes.size() + answers.size();
+
+    // LATENCIES STILL OPEN
+    read_latency_open = 0;
+    foreach (reads[i])
+      if (read_wait(i) > read_latency_open)
+        read_latency_open = read_wait(i);
+    write_latency_open = 0;
+    foreach (answers[i])
+      if (cycle - answers[i].last_beat_at > write_latency_open)
+        write_latency_open = cycle - answers[i].last_beat_at;
   end
 
   // Oldest transaction still waiting on the engine, for the watchdog.

@@ -141,9 +141,21 @@ package hmb_tb_pkg;
   int unsigned aw_count_of_line [int];
   longint unsigned write_response_edge = 0;             // clk edge of the latest B handshake
   int unsigned cut_bursts [$];                          // beats with data in each burst a core reset cut
-  longint unsigned longest_read_latency = 0;            // AR handshake to last R beat, less the 7 beats after the first
+  longint unsigned longest_read_latency = 0;            // AR handshake to last R beat less 7, without edges of RREADY low
   longint unsigned longest_write_latency = 0;           // last W beat to B handshake
+  longint unsigned read_latency_open = 0;               // the same so far, for read bursts still open
+  longint unsigned write_latency_open = 0;              // the same so far, for writes with no response yet
   longint unsigned last_beat_edge_of_line [int];        // line: edge of its latest last R beat
+
+  // Host read and write latency so far, as the host latency bound defines them. A transaction still
+  // waiting on the host counts with its wait so far.
+  function automatic longint unsigned host_read_latency();
+    return read_latency_open > longest_read_latency ? read_latency_open : longest_read_latency;
+  endfunction
+
+  function automatic longint unsigned host_write_latency();
+    return write_latency_open > longest_write_latency ? write_latency_open : longest_write_latency;
+  endfunction
 
   // HOST MEMORY
   bit [127:0] host_memory [longint unsigned];           // 16-byte beats by address / 16

@@ -1809,10 +1809,18 @@ package hmb_tests_pkg;
     localparam int STARVE_TRAFFIC_CYCLES = 5000;
     localparam int FILL_MARGIN = 40;                      // copy, slices, beats, check and three bursts ahead
     localparam int TURNS = 17;                            // four replay turns for each of four slots, and its own fill
-    int unsigned starve_bound = WAIT_LIMIT;
     int starve_lines [PORTS][$];
     longint unsigned oldest_age [PORTS];
     bit watching = 0;
+
+    // A fill-table entry is held for the read latency plus FILL_MARGIN, and every fill of the set frees
+    // a way. A request may wait for TURNS such fills and one write-back, and never longer than
+    // WAIT_LIMIT. L and W are the host's latencies so far in the trial, so a burst that a reordering
+    // host keeps back raises the bound while it waits.
+    function automatic longint unsigned starve_bound();
+      longint unsigned bound = TURNS * (host_read_latency() + FILL_MARGIN) + host_write_latency() + FILL_MARGIN;
+      return bound > WAIT_LIMIT ? WAIT_LIMIT : bound;
+    endfunction
 
     // The oldest outstanding access of each port is watched while it waits, not only at its response.
     task watch_waits();
@@ -1823,8 +1831,9 @@ package hmb_tests_pkg;
             longint unsigned age = cycle - outstanding[port][0].accepted;
             if (age > oldest_age[port])
               oldest_age[port] = age;
-            if (age >= starve_bound)
-              fail($sformatf("%s has waited %0d cycles, the bound is %0d", access_text(outstanding[port][0]), age, starve_bound));
+            if (age >= starve_bound())
+              fail($sformatf("%s has waited %0d cycles, the bound is %0d (L %0d, W %0d)", access_text(outstanding[port][0]),
+                             age, starve_bound(), host_read_latency(), host_write_latency()));
           end
         end
       end
@@ -1893,12 +1902,8 @@ package hmb_tests_pkg;
         host_reverse = order == 1;
         host_reorder = order == 2;
         host_interleave = order == 2;
-
-        // A fill-table entry is held for the read latency plus FILL_MARGIN, and every fill of the set frees
-        // a way. A request may wait for TURNS such fills and one write-back, and never longer than WAIT_LIMIT.
-        starve_bound = TURNS * (host_read_latency_max + FILL_MARGIN) + host_write_latency_max + FILL_MARGIN;
-        if (starve_bound > WAIT_LIMIT)
-          starve_bound = WAIT_LIMIT;
+        longest_read_latency = 0;
+        longest_write_latency = 0;
 
         // lines of the set, the first one private to the victim port
         for (int port = 0; port < PORTS; port++)
@@ -1937,8 +1942,9 @@ package hmb_tests_pkg;
         watching = 0;
         repeat (2) @(negedge bus.clk);
 
-        $display("starve trial %0d: %0d lines, %s latency, %s order, %s: longest wait %0d cycles (bound %0d), %0d responses, %0d fills; %s",
-                 trial, count, latency_names[latency], order_names[order], pattern, longest_wait, starve_bound,
+        $display("starve trial %0d: %0d lines, %s latency, %s order, %s: longest wait %0d cycles (bound %0d, L %0d, W %0d), %0d responses, %0d fills; %s",
+                 trial, count, latency_names[latency], order_names[order], pattern, longest_wait, starve_bound(),
+                 host_read_latency(), host_write_latency(),
                  read_responses + write_responses + error_responses - responses, fill_count - fills, longest_wait_text);
         if (private_line)
           $display("starve trial %0d: port %0d, alone on its line, waited at most %0d cycles", trial, victim, oldest_age[victim] + 1);
