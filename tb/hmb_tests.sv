@@ -1455,23 +1455,26 @@ package hmb_tests_pkg;
     localparam int OVERLAP_TRIALS = 40;
     localparam int OVERLAP_DRAIN_LIMIT = 5000;
 
+    // An AR is seen waiting for ARREADY before the W channel is held. Fill beats wait for the copies of
+    // their victims, which wait for the W channel, so once W is held the ports soon wait only on fills
+    // and no new miss issues an AR.
     task hold_host_at(int beat, bit hold_aw, string what);
       longint unsigned start = cycle;
+      host_ar_ready_percent = 0;
+      do begin
+        @(posedge bus.clk);
+        if (cycle > start + 4000)
+          fail($sformatf("%s: no AR waited for ARREADY within 4000 cycles", what));
+      end while (!(seen.arvalid && !seen.arready));
       host_w_hold_beat = beat;
       host_w_ready_percent = 100;
       do begin
         @(posedge bus.clk);
-        if (cycle > start + 4000)
-          fail($sformatf("%s: no write burst reached W beat %0d within 4000 cycles", what, beat));
+        if (cycle > start + 8000)
+          fail($sformatf("%s: no write burst reached W beat %0d within 8000 cycles", what, beat));
       end while (!(seen.wvalid && !seen.wready && host_w_next_beat == beat));
-      host_ar_ready_percent = 0;
       if (hold_aw)
         host_aw_ready_percent = 0;
-      do begin
-        @(posedge bus.clk);
-        if (cycle > start + 8000)
-          fail($sformatf("%s: no AR waited for ARREADY within 4000 cycles", what));
-      end while (!(seen.arvalid && !seen.arready));
     endtask
 
     task release_host();
