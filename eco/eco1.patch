@@ -1040,7 +1040,7 @@ diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
 diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
 --- a0/tb/hmb_tests.sv
 +++ eco1/tb/hmb_tests.sv
-@@ -1964,6 +1964,11 @@
+@@ -1977,6 +1977,11 @@
        disable_engine("final drain");
      endtask
  
@@ -1052,7 +1052,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
      // RUN
      task run();
        string test = "latency";
-@@ -1998,7 +2003,7 @@
+@@ -2011,7 +2016,7 @@
          "crossing": test_crossing();
          "review": test_review();
          "starve": test_starve(seed);
@@ -1061,7 +1061,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
        endcase
  
        // tests that follow the main one in its run
-@@ -2007,6 +2012,10 @@
+@@ -2020,6 +2025,10 @@
        if (!failed && $test$plusargs("fill_rate"))
          test_fill_rate();
  

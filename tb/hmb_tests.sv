@@ -1457,22 +1457,35 @@ package hmb_tests_pkg;
 
     // An AR is seen waiting for ARREADY before the W channel is held. Fill beats wait for the copies of
     // their victims, which wait for the W channel, so once W is held the ports soon wait only on fills
-    // and no new miss issues an AR.
+    // and no new miss issues an AR. With ARREADY low the write-backs can run out before one reaches the
+    // beat, so after HOLD_ATTEMPT cycles both are let go for a while and tried again.
+    localparam int HOLD_ATTEMPT = 300;
+
     task hold_host_at(int beat, bit hold_aw, string what);
       longint unsigned start = cycle;
-      host_ar_ready_percent = 0;
-      do begin
-        @(posedge bus.clk);
-        if (cycle > start + 4000)
-          fail($sformatf("%s: no AR waited for ARREADY within 4000 cycles", what));
-      end while (!(seen.arvalid && !seen.arready));
-      host_w_hold_beat = beat;
-      host_w_ready_percent = 100;
-      do begin
-        @(posedge bus.clk);
-        if (cycle > start + 8000)
-          fail($sformatf("%s: no write burst reached W beat %0d within 8000 cycles", what, beat));
-      end while (!(seen.wvalid && !seen.wready && host_w_next_beat == beat));
+      bit held = 0;
+      while (!held) begin
+        longint unsigned attempt;
+        host_ar_ready_percent = 0;
+        do begin
+          @(posedge bus.clk);
+          if (cycle > start + 8000)
+            fail($sformatf("%s: no AR waited for ARREADY within 8000 cycles", what));
+        end while (!(seen.arvalid && !seen.arready));
+        attempt = cycle;
+        host_w_hold_beat = beat;
+        host_w_ready_percent = 100;
+        do begin
+          @(posedge bus.clk);
+          held = seen.wvalid && !seen.wready && host_w_next_beat == beat;
+        end while (!held && cycle < attempt + HOLD_ATTEMPT);
+        if (!held) begin
+          if (cycle > start + 8000)
+            fail($sformatf("%s: no write burst reached W beat %0d with an AR waiting within 8000 cycles", what, beat));
+          release_host();
+          wait_cycles(random_range(20, 100));
+        end
+      end
       if (hold_aw)
         host_aw_ready_percent = 0;
     endtask
