@@ -1457,23 +1457,39 @@ package hmb_tests_pkg;
     localparam int OVERLAP_TRIALS = 40;
     localparam int OVERLAP_DRAIN_LIMIT = 5000;
 
+    // An AR is seen waiting for ARREADY before the W channel is held. Fill beats wait for the copies of
+    // their victims, which wait for the W channel, so once W is held the ports soon wait only on fills
+    // and no new miss issues an AR. With ARREADY low the write-backs can run out before one reaches the
+    // beat, so after HOLD_ATTEMPT cycles both are let go for a while and tried again.
+    localparam int HOLD_ATTEMPT = 300;
+
     task hold_host_at(int beat, bit hold_aw, string what);
       longint unsigned start = cycle;
-      host_w_hold_beat = beat;
-      host_w_ready_percent = 100;
-      do begin
-        @(posedge bus.clk);
-        if (cycle > start + 4000)
-          fail($sformatf("%s: no write burst reached W beat %0d within 4000 cycles", what, beat));
-      end while (!(seen.wvalid && !seen.wready && host_w_next_beat == beat));
-      host_ar_ready_percent = 0;
+      bit held = 0;
+      while (!held) begin
+        longint unsigned attempt;
+        host_ar_ready_percent = 0;
+        do begin
+          @(posedge bus.clk);
+          if (cycle > start + 8000)
+            fail($sformatf("%s: no AR waited for ARREADY within 8000 cycles", what));
+        end while (!(seen.arvalid && !seen.arready));
+        attempt = cycle;
+        host_w_hold_beat = beat;
+        host_w_ready_percent = 100;
+        do begin
+          @(posedge bus.clk);
+          held = seen.wvalid && !seen.wready && host_w_next_beat == beat;
+        end while (!held && cycle < attempt + HOLD_ATTEMPT);
+        if (!held) begin
+          if (cycle > start + 8000)
+            fail($sformatf("%s: no write burst reached W beat %0d with an AR waiting within 8000 cycles", what, beat));
+          release_host();
+          wait_cycles(random_range(20, 100));
+        end
+      end
       if (hold_aw)
         host_aw_ready_percent = 0;
-      do begin
-        @(posedge bus.clk);
-        if (cycle > start + 8000)
-          fail($sformatf("%s: no AR waited for ARREADY within 4000 cycles", what));
-      end while (!(seen.arvalid && !seen.arready));
     endtask
 
     task release_host();
@@ -1811,10 +1827,18 @@ package hmb_tests_pkg;
     localparam int STARVE_TRAFFIC_CYCLES = 5000;
     localparam int FILL_MARGIN = 40;                      // copy, slices, beats, check and three bursts ahead
     localparam int TURNS = 17;                            // four replay turns for each of four slots, and its own fill
-    int unsigned starve_bound = WAIT_LIMIT;
     int starve_lines [PORTS][$];
     longint unsigned oldest_age [PORTS];
     bit watching = 0;
+
+    // A fill-table entry is held for the read latency plus FILL_MARGIN, and every fill of the set frees
+    // a way. A request may wait for TURNS such fills and one write-back, and never longer than
+    // WAIT_LIMIT. L and W are the host's latencies so far in the trial, so a burst that a reordering
+    // host keeps back raises the bound while it waits.
+    function automatic longint unsigned starve_bound();
+      longint unsigned bound = TURNS * (host_read_latency() + FILL_MARGIN) + host_write_latency() + FILL_MARGIN;
+      return bound > WAIT_LIMIT ? WAIT_LIMIT : bound;
+    endfunction
 
     // The oldest outstanding access of each port is watched while it waits, not only at its response.
     task watch_waits();
@@ -1825,8 +1849,9 @@ package hmb_tests_pkg;
             longint unsigned age = cycle - outstanding[port][0].accepted;
             if (age > oldest_age[port])
               oldest_age[port] = age;
-            if (age >= starve_bound)
-              fail($sformatf("%s has waited %0d cycles, the bound is %0d", access_text(outstanding[port][0]), age, starve_bound));
+            if (age >= starve_bound())
+              fail($sformatf("%s has waited %0d cycles, the bound is %0d (L %0d, W %0d)", access_text(outstanding[port][0]),
+                             age, starve_bound(), host_read_latency(), host_write_latency()));
           end
         end
       end
@@ -1895,12 +1920,8 @@ package hmb_tests_pkg;
         host_reverse = order == 1;
         host_reorder = order == 2;
         host_interleave = order == 2;
-
-        // A fill-table entry is held for the read latency plus FILL_MARGIN, and every fill of the set frees
-        // a way. A request may wait for TURNS such fills and one write-back, and never longer than WAIT_LIMIT.
-        starve_bound = TURNS * (host_read_latency_max + FILL_MARGIN) + host_write_latency_max + FILL_MARGIN;
-        if (starve_bound > WAIT_LIMIT)
-          starve_bound = WAIT_LIMIT;
+        longest_read_latency = 0;
+        longest_write_latency = 0;
 
         // lines of the set, the first one private to the victim port
         for (int port = 0; port < PORTS; port++)
@@ -1939,8 +1960,9 @@ package hmb_tests_pkg;
         watching = 0;
         repeat (2) @(negedge bus.clk);
 
-        $display("starve trial %0d: %0d lines, %s latency, %s order, %s: longest wait %0d cycles (bound %0d), %0d responses, %0d fills; %s",
-                 trial, count, latency_names[latency], order_names[order], pattern, longest_wait, starve_bound,
+        $display("starve trial %0d: %0d lines, %s latency, %s order, %s: longest wait %0d cycles (bound %0d, L %0d, W %0d), %0d responses, %0d fills; %s",
+                 trial, count, latency_names[latency], order_names[order], pattern, longest_wait, starve_bound(),
+                 host_read_latency(), host_write_latency(),
                  read_responses + write_responses + error_responses - responses, fill_count - fills, longest_wait_text);
         if (private_line)
           $display("starve trial %0d: port %0d, alone on its line, waited at most %0d cycles", trial, victim, oldest_age[victim] + 1);
