@@ -798,10 +798,11 @@ Design decisions
   set from every port, with short, long and random host latency and in-order,
   reversed and random response order, and fails a request that waits longer
   than this bound.
-* In B0 and B1 a fill serves the requests that joined it unless two forced
-  lookups in one fill round miss in its set, because a forced lookup keeps off
-  the way of a fresh entry, and a lookup refused for it is woken when the
-  fresh state ends (see Fresh entries). The
+* In B0 and B1 a fill serves the requests that joined it unless a forced
+  lookup allocates its fresh entry and a later forced lookup in the same fill
+  round misses in its set, because a forced lookup keeps off the way of a
+  fresh entry, and a lookup refused for it is woken when the fresh state ends
+  (see Fresh entries). The
   wakes and the replay priority work as in A0. A forced grant can still take
   a freed entry or way ahead of the port that holds the replay priority (see
   Starvation cap (ECO1)), and the count of releases above does not bound how
@@ -935,10 +936,15 @@ slots:
   because of its way, so the end of the fresh state raises a wake in that
   case.
 
-A forced lookup that allocates the fresh entry itself for a miss in another
-line is still kept off the way at its own T edge. A second forced lookup in
-the same fill round that misses in the same set is not, so two pending ports
-in one fill round can still evict the line once.
+A forced lookup that allocates the fresh entry itself, for a miss in any
+set, is still kept off the way at its own T edge, but the way is no longer
+reserved after it. A later forced lookup in the same fill round that misses
+in the fresh way's set can then take the way, so the line can still be
+evicted once in such a round, and nothing keeps the case from coming back in
+a later round. Keeping fresh entries from forced lookups would close it. In a
+trial it cut write-backs in the workload of B0 and B1 to 124.75 lines per
+1000 cycles, and in B1's fill-rate run one write got no response for 20,000
+cycles, which was not traced, so it was not kept.
 
 Outside a forced grant, only fill-woken slots are granted while a woken slot
 is presented, and they hit. A lookup that a fresh entry can turn away is
