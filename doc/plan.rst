@@ -926,7 +926,8 @@ slots:
 * When the arbiter grants a tag update, the fill-table entry becomes fresh.
 * Every entry stops being fresh at the end of a cycle in which no port
   presents a fill-woken slot, except the cycle right after a completion or
-  write grant, before the woken slots show.
+  write grant, before the woken slots show. The entry whose tag update is
+  granted in such a cycle still becomes fresh.
 * The tag pipeline keeps the way of a fresh entry reserved in its set, as if
   the entry were still valid, until the entry is allocated again. The entry
   itself is free for allocation and takes no part in the fill-table match,
