@@ -23,7 +23,7 @@ module regs_tb;
   logic [63:20] core_base;
   logic        final_fail = 1'b0;
   logic [12:0] final_fail_line = '0;
-  logic [1:0]  completion = '0;      // poison completion on its way to T
+  logic        completion = 1'b0;    // poison completion between its A and T edges
   logic        ev_poison = 1'b0;
   int          edge_count = 0;
   int          errors = 0;
@@ -55,12 +55,12 @@ module regs_tb;
     return shared(n) ? n : n + 1;
   endfunction
 
-  // The poison completion of a final failure at edge F has its T edge at F + 2 when nothing else is
-  // ready, and the core raises the poison event one edge after T, as the miss control does. A core
-  // reset drops the completion.
+  // With nothing else ready, the poison completion of a final failure at edge F is granted in the
+  // cycle before F, so its A edge is F and its T edge F + 1. The miss control raises the poison
+  // event at T. A core reset drops the completion.
   always @(posedge clk) begin
-    completion <= {completion[0], final_fail} & {2{core_rst_n}};
-    ev_poison <= completion[1] && core_rst_n;
+    completion <= final_fail && core_rst_n;
+    ev_poison <= completion && core_rst_n;
   end
 
   // DESIGN
@@ -225,7 +225,7 @@ module regs_tb;
     join
     check(value, 32'h8000_0777, "case 8, read with RVALID at F + 1");
     after_edge(f + 9);
-    check_poison_edge(f + 7, "case 8");
+    check_poison_edge(f + 5, "case 8");
 
     // overflow
     fail_at(edge_count + 3, 13'h0777);
@@ -314,9 +314,9 @@ module regs_tb;
     read_soon(POISON_COUNT, value);
     check(value, 32'h0, "case 13, POISON_COUNT");
 
-    // register reset alone, with failures during it and at its last edge
-    // The failure at f + 4 is cleared from FIRST_FAIL, but its T edge is the last reset edge, so
-    // POISON_COUNT counts it.
+    // register reset alone, with failures during it and at its last two edges
+    // The failure at f + 5 is cleared from FIRST_FAIL, but its T edge is the last reset edge, so
+    // POISON_COUNT counts it. The one at f + 4 has its T edge before that and is not counted.
     clear_soon();
     write_at(next_shared(edge_count + 4), POISON_COUNT, 32'h0, 4'hF);
     f = next_shared(edge_count + 4);
@@ -324,6 +324,7 @@ module regs_tb;
     reg_rst_n = 1'b0;
     fail_at(f + 1, 13'h0100);
     fail_at(f + 4, 13'h0101);
+    fail_at(f + 5, 13'h0103);
     fail_at(f + 6, 13'h0102);
     reg_rst_n = 1'b1;
     read_at(next_shared(edge_count + 6), FIRST_FAIL, value);
