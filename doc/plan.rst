@@ -965,21 +965,26 @@ First-failure capture (ECO2)
 A final failure is the failed check of a fill's third read, its second
 re-read (see Fill and check), either a CRC or sequence-tag mismatch or a
 beat whose ``RRESP`` was not OKAY. A failed check that is read again is not
-a final failure. The failure is captured at the ``clk`` edge at which its
-check result takes effect, called F below. At the same edge the fill table
-marks the entry for its poison completion. The check takes one entry per
-cycle, so two final failures never fall on one edge, and the capture follows
-the order of the final checks.
+a final failure. The check result is registered one edge after the check
+starts, and the failure is captured at the next ``clk`` edge, at which the
+result takes effect, called F below. When the last beat leaves the R slice
+at the edge after its handshake and the expected entry is already in, F is
+3 edges after that handshake. The check takes one entry per cycle, so two
+final failures never fall on one edge, and the capture follows the order of
+the final checks.
 
-The poison completion follows at its T edge, where the entry is freed and
-the poison event for ``POISON_COUNT`` and ``IRQ_STATUS.POISON`` is raised.
-T is F + 2 when nothing else is ready at the arbiter. A tag update, its
-empty slot or another completion can delay it, and ready completions are
-granted lowest entry first, so two lines that fail on nearby edges can get
-their poison completions and error responses in the opposite order to their
-final failures. For a request that waits on the line while its port has no
-other response outstanding, ``rsp_valid`` and ``rsp_error`` rise at T + 1,
-which lets the testbench place F in either phase of ``clk_reg``.
+The entry asks for its poison completion in the cycle in which the result is
+registered. With nothing else ready at the arbiter the completion is granted
+in that cycle, so its A edge is F and its T edge, where the entry is freed
+and the poison event for ``POISON_COUNT`` and ``IRQ_STATUS.POISON`` is
+raised, is F + 1. The empty slot after a tag update or another completion,
+or a completion that already waits, delays it. Waiting completions are
+granted lowest entry first, so two lines that fail on nearby edges while
+completions are held back can get their poison completions and error
+responses in the opposite order to their final failures. For a request that
+waits on the line while its port has no other response outstanding,
+``rsp_valid`` and ``rsp_error`` rise at T + 1, which lets the testbench
+place F in either phase of ``clk_reg``.
 
 The capture is the ``FIRST_FAIL`` register of the interface specification.
 It is held in 15 flops on ``clk`` in ``hmb_regs``, and the line comes from
@@ -1014,9 +1019,10 @@ between ``clk_reg`` edges  ``RVALID`` at F + 1. A clear with
 =========================  ==========================================
 
 ``POISON_COUNT`` counts the failure and ``IRQ_STATUS.POISON`` is set at
-T + 4 when T is a ``clk_reg`` edge and at T + 5 otherwise, which is F + 6
-or F + 7 when T is F + 2. The capture can therefore be read before the same
-failure raises the interrupt, so an interrupt handler always finds it.
+T + 4 when T is a ``clk_reg`` edge and at T + 5 otherwise. With T at F + 1
+that is F + 5 when F is between ``clk_reg`` edges and F + 6 when F is a
+``clk_reg`` edge. The capture can therefore be read before the same failure
+raises the interrupt, so an interrupt handler always finds it.
 
 =================  ===========================================================
 Reset              ``FIRST_FAIL``
@@ -1029,15 +1035,19 @@ alone              synchronized core reset is asserted. At the first such edge
                    the shared edge comes from flops that no core reset
                    touches. A failure captured before the reset stays
                    captured, even when the reset clears its fill-table entry
-                   before the poison completion. After a core reset first
-                   seen at an edge from F + 1 to T + 1 no request gets
-                   ``rsp_error`` for the line. The core drops an event that
-                   it has not yet handed to the register block, so after a
-                   core reset first seen from F + 1 to T + 1, or to T + 2
-                   when T is not a ``clk_reg`` edge, ``FIRST_FAIL`` holds a
-                   failure that ``POISON_COUNT`` never counts and that raises
-                   no interrupt. We keep such a capture because the line did
-                   fail its final re-read.
+                   before the poison completion. After a core reset first seen
+                   at an edge from F + 1 to T + 2 no request gets
+                   ``rsp_error`` for the line, since ``rsp_valid`` is held low
+                   while the synchronized core reset is asserted. With the
+                   reset first seen at T + 3 or later, a request whose port
+                   has no other response outstanding and holds ``rsp_ready``
+                   high gets it at T + 2. The core drops an event that it has
+                   not yet handed to the register block, so after a core reset
+                   first seen from F + 1 to T + 1, or to T + 2 when T is not a
+                   ``clk_reg`` edge, ``FIRST_FAIL`` holds a failure that
+                   ``POISON_COUNT`` never counts and that raises no interrupt.
+                   We keep such a capture because the line did fail its final
+                   re-read.
 ``reg_rst_n``      Cleared. The synchronized register reset acts as a clear at
 alone              every ``clk`` edge at which it is asserted, from the ``clk``
                    edge before the first ``clk_reg`` edge that resets the
@@ -1046,8 +1056,10 @@ alone              every ``clk`` edge at which it is asserted, from the ``clk``
                    clear, and stays. ``POISON_COUNT`` counts the failures
                    whose T is at or after the last edge, so it also counts a
                    failure with F before that edge and T at or after it,
-                   which ``FIRST_FAIL`` does not hold. A read or clear in
-                   progress is abandoned with its AXI4-Lite transfer.
+                   which ``FIRST_FAIL`` does not hold. With nothing else
+                   ready at the arbiter that is the failure with F one edge
+                   before the last. A read or clear in progress is
+                   abandoned with its AXI4-Lite transfer.
 both together      Cleared. No failure is captured while the core is in reset.
 =================  ===========================================================
 
@@ -1060,7 +1072,7 @@ Directed tests
 
 These tests run on the B0 RTL and netlist. Grants are client grants, edges
 are ``clk`` edges, F is the edge of a final failure and T the T edge of its
-poison completion, which is F + 2 unless the case says otherwise.
+poison completion, which is F + 1 unless the case says otherwise.
 
 ==  ============================================  ============================================
 #   Case                                          Expected result
@@ -1085,11 +1097,11 @@ poison completion, which is F + 2 unless the case says otherwise.
                                                   grants to other ports before its own.
 7   F at a ``clk_reg`` edge, no earlier capture,  The first read returns zero, the second
     a read with ``RVALID`` at F, and in a second  ``VALID`` and ``LINE``. ``POISON_COUNT``
-    run one with ``RVALID`` at F + 2 (one read    counts the failure at T + 4.
+    run one with ``RVALID`` at F + 2 (one read    counts the failure at T + 5.
     takes three ``clk_reg`` cycles, so
     ``RVALID`` rises at most every 6 edges)
 8   F between ``clk_reg`` edges, read with        The read returns ``VALID`` and ``LINE``.
-    ``RVALID`` at F + 1                           ``POISON_COUNT`` counts it at T + 5.
+    ``RVALID`` at F + 1                           ``POISON_COUNT`` counts it at T + 4.
 9   Two more lines fail later, the first of them  ``OVERFLOW`` is set after the first of them,
     the captured line again                       ``VALID`` and ``LINE`` are unchanged.
 10  After a capture with ``OVERFLOW`` set, a      The register holds ``VALID`` and the new
@@ -1103,13 +1115,14 @@ poison completion, which is F + 2 unless the case says otherwise.
     in both phases of ``clk_reg``                 first seen after T + 2, or at T + 2 when T
                                                   is a ``clk_reg`` edge. No request gets
                                                   ``rsp_error`` for a reset first seen up to
-                                                  T + 1.
+                                                  T + 2, and the read gets it at T + 2 for
+                                                  a reset first seen at T + 3.
 14  Register reset alone after a capture, with    ``FIRST_FAIL`` reads zero, or holds the line
     failures from before the reset to after its   with ``VALID`` set when F is at the last
     release                                       edge of the reset or later. ``POISON_COUNT``
                                                   counts the failure when T is at that edge
-                                                  or later, which includes the failures with
-                                                  F at the two edges before it.
+                                                  or later, which includes the failure with
+                                                  F at the edge before it.
 15  Both resets after a capture                   ``FIRST_FAIL`` reads zero.
 16  Core reset first seen at F, in both phases    Nothing is captured. ``POISON_COUNT`` does
     of ``clk_reg``                                not count the failure, and no request gets
@@ -1123,8 +1136,9 @@ poison completion, which is F + 2 unless the case says otherwise.
     at each ``clk_reg`` edge of the transfers of  at the first ``ARREADY`` after the reset
     case 17                                       returns zero.
 19  Lines X and Y fail their final re-reads at    ``FIRST_FAIL`` reads ``VALID``, ``OVERFLOW``
-    consecutive edges, X first, while a tag       and ``LINE`` = X. ``POISON_COUNT`` counts
-    update holds back both poison completions,    both.
-    so that Y's, of the lower fill-table entry,
-    is granted first
+    consecutive edges, X first, while the tag     and ``LINE`` = X. Y's error response comes
+    updates of two passing fills and their empty  before X's. ``POISON_COUNT`` counts both.
+    slots hold back X's poison completion until
+    Y's is ready too, so that Y's, of the lower
+    fill-table entry, is granted first
 ==  ============================================  ============================================
