@@ -26,6 +26,14 @@ A0, ECO1 and B0 and to R24's for B1, and every figure it recorded equals
 the one recorded before, so the figures of R23 and R24 below are R26's
 too.
 
+The RTL, the ECO patches and the specification that go with these notes
+carry four mends that have not been laid out yet: the chip reset rule for
+overlapping resets, the fill path that issues the AR at allocation, ECO1's
+fresh entries and ECO2's capture at the final check. The rules below are
+those of the mended RTL. The layout figures, views, scan counts and cell
+counts are those of release 1.1, built from the RTL before the mends, and
+change with the next layout.
+
 Views
 -----
 
@@ -348,10 +356,13 @@ specification (B0 changes).
   re-read since the last clear (interface specification, AXI4-Lite register
   slave). No other register changes, and the register map has no revision
   field.
-* ECO1 changes only which client port the arbiter grants. A port that loses
-  eight grants in a row to other ports wins the next one. The ordering rules
-  at the client ports are those of A0.
-* The new flops (16 for ECO1, 28 for ECO2) join the ``clk`` chains 0 to 6, so
+* ECO1 changes which client port the arbiter grants. A port that loses
+  eight grants in a row to other ports wins the next one. It also keeps the
+  way of a line just filled out of victim choice until the slots that waited
+  on the fill have been looked up. The ordering rules at the client ports are
+  those of A0.
+* The new flops (27 for ECO1 and 28 for ECO2 in the mended RTL, 16 and 15 in
+  release 1.1's layouts) join the ``clk`` chains 0 to 6, so
   B0's chains are longer than A0's, and each revision needs its own scan
   patterns.
 * Each revision has its own timing models and SPEF. The ``s_axil_rdata`` paths
@@ -393,7 +404,8 @@ B1 change). It was made on B0's routed layout in the wiring layers alone.
   row to other ports wins the next client grant, or, when other wins are
   pending too, is granted within two more, in round-robin order. The
   ordering rules at the client ports and every throughput figure are those
-  of B0.
+  of B0, except the host latency bound: with every victim dirty B1 holds the
+  full fill rate up to a read latency of 45 cycles, B0 up to 47.
 * No port, register, pin, scan chain or flop is added, removed or moved.
   B1's chains are B0's (8 chains, 8,123 flops), and B0's scan patterns apply.
 * Every cell of B0, fill included, keeps its master, place and orientation.
