@@ -183,8 +183,8 @@ Offset  Register              Access  Reset     Fields
 * A counter (RO/C) saturates at 0xFFFF. A write of any value to its address
   clears it. An event at the same edge as the clear is counted after it.
 * ``CHECK_FAIL_COUNT`` counts a failed check at the first ``clk_reg`` edge
-  that comes 9 or more ``clk`` edges after the handshake of the fill's last
-  R beat, and ``WB_ERROR_COUNT`` counts an error response at the first
+  that comes 7 or more ``clk`` edges after the handshake of the fill's last
+  R beat (later if that beat waits in the read-channel slice), and ``WB_ERROR_COUNT`` counts an error response at the first
   ``clk_reg`` edge that comes 5 or more ``clk`` edges after its B handshake.
 * ``FIRST_FAIL`` is added in the B0 stepping and reads 0 in A0. It holds
   the first line to fail its final re-read since it was last cleared, that

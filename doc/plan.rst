@@ -421,17 +421,27 @@ Reset                      Effect
                            drops read data and write responses of transactions
                            issued before the reset, and holds new reads and
                            writes until every read and write issued before it
-                           has completed. Up to 3 beats already in the
-                           boundary slice keep their data; every later beat of
-                           the cut burst has zero strobes. A line whose burst was cut
-                           off fails its next check and is poisoned. After the
+                           has completed. Every W burst owed to an AW issued
+                           before the reset is finished. Up to 3 beats already
+                           in the boundary slice keep their data; every later
+                           beat has zero strobes. A line whose cut burst
+                           changed the host copy through a kept beat fails its
+                           next check and is poisoned; one whose kept beats
+                           match the host copy keeps its old data. After the
                            reset the core follows ``CTRL.ENABLE`` again.
 ``reg_rst_n`` alone        Registers return to their defaults. The core sees
                            ``CTRL.ENABLE`` clear and drains to its copied base.
                            A window initialization that runs continues to its
                            end and sets ``STATUS.INIT_DONE``.
-                           Events that the core presents during the reset are
-                           lost.
+                           With ``E`` the last ``clk`` edge at which the
+                           synchronized register reset is asserted,
+                           ``CHECK_FAIL_COUNT`` counts a failed check whose
+                           last R beat is transferred at ``E - 3`` or later,
+                           ``WB_ERROR_COUNT`` an error response whose B
+                           handshake is at ``E - 1`` or later and
+                           ``POISON_COUNT`` a poisoned line whose completion
+                           has its T edge at ``E`` or later. Earlier events
+                           are lost.
 chip reset                 Both rows above, and the AXI master's slices and
                            burst tracker are cleared. Every transaction open at
                            the host is abandoned with the interconnect.
@@ -545,6 +555,14 @@ replay and response), so ``4 * QUEUE_DEPTH`` slots hold the rate while
 ``L + 25 <= 32 * QUEUE_DEPTH``. At ``QUEUE_DEPTH`` 3 and more the fill table
 binds and the bound is 47 cycles; at 2 the slots bind at 39 cycles. The
 workload uses 24 cycles.
+
+The 8 write-back tracker entries bound ``W`` in the same way. An entry is
+held from the allocation of the dirty victim to the integrity rewrite after
+its write response, about ``W + 17`` cycles when the write channel keeps up
+with the copies and up to ``W + 23`` when it runs behind them, so with every
+victim dirty the rates hold while ``W <= 42``. In the fill-rate traffic of
+the testbench they hold up to ``W`` = 42 at ``L`` = 24 (121.2 lines per 1000
+cycles at 43) and up to 45 at ``L`` = 47.
 
 Port timing
 -----------
