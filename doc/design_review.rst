@@ -239,10 +239,10 @@ Directed tests (B1). The text now carries every fix in the table.
 ===  =============================================  ========  ==============================================  =====================================
 #    Failing case                                   Severity  Fix                                             Covered by
 ===  =============================================  ========  ==============================================  =====================================
-1    A pending win goes ahead of a fill round and   medium    The text states the case, keeps B0's grant      Test 8, and ``test=starve`` on the
-     can evict the line that the fill has just                order, and rests the response bound for B1 on   B1 RTL against the bound
-     brought in. Set S is full and its pseudo-LRU             the ``starve`` test on the B1 RTL and a
-     tree points at way 0. Port 1's read of L4                directed test of this case.
+1    A pending win goes ahead of a fill round and   medium    B0's grant order is kept. ECO1 now keeps the    Test 8, the starved read of
+     can evict the line that the fill has just                filled way out of victim choice until the       ``test=starve +progress``, and
+     brought in. Set S is full and its pseudo-LRU             woken slots have been looked up (Fresh          ``test=starve`` on the B1 RTL
+     tree points at way 0. Port 1's read of L4                entries); see the review of the four mends.
      waits on a fill into way 0. The tag update of
      L4 is granted in cycle c and c + 1 is empty.
      In c + 2 port 0, pending with a read of L5 in
@@ -322,4 +322,111 @@ States 0 to 3 of a counter                          Reached only from power-up o
                                                     first reset, grant or cycle without a request.
 Throughput figures and the 6-cycle read hit         Hold. A forced grant changes only the port, and four ports
                                                     streaming new requests lose three grants between their own.
+==================================================  ============================================================
+
+Review of the four mends
+------------------------
+
+The mends of four faults found at the ports of release 1.1 (the chip reset
+rule for overlapping resets, the fill issued at allocation, ECO1's fresh
+entries and ECO2's capture at the final check) were reviewed by reading the
+requirements and the specification, interface and integration notes as they
+stood with the mends, with no RTL or testbench given. Each case was worked
+by hand, cycle by cycle where the text gives cycles. Findings that needed a
+figure from the design were then measured in scratch simulations of the
+testbench on the mended RTL, and the fix column gives what was measured.
+
+===  =============================================  ========  ==============================================  =====================================
+#    Failing case                                   Severity  Fix                                             Covered by
+===  =============================================  ========  ==============================================  =====================================
+1    The fill's AR goes out at allocation and its   high      The interface and the integration notes         Not covered: the bench's hosts serve
+     beats wait for the victim copy, and the copy             require the host to accept AW and W without     the channels independently.
+     waits for buffer beats that the W channel                waiting for R beats to be taken, and the
+     frees, so RREADY can wait for W handshakes. A            Ordering bullet says when a held beat moves
+     host that holds AWREADY and WREADY low while             on. The AR is not held back for dirty victims,
+     a read burst is open (a single-port memory               since that would give up most of the fill-rate
+     serving reads first) then never finishes the             gain.
+     read, and the block stops.
+2    With asynchronous reset sources the overlap    medium    An overlap of up to 5 clk cycles is never a     ``test=chip_reset +overlap``
+     rule could not be kept: a core reset of 4                chip reset (sampled low together at 3 clk_reg   (overlaps of 1 and 2 clk_reg edges);
+     cycles that must be seen at 4 edges is longer            edges at most), an asynchronous source needs    the 5-cycle limit rests on the
+     than the 2-period overlap that was allowed,              one period more than the minimum, a register    sampling argument.
+     and a register reset inside a long core reset            reset inside a core reset must be a chip
+     overlaps it by its whole length.                         reset, and "at any time" is bounded by these
+                                                              rules.
+3    A core reset with an AW in the slice and no W  medium    Measured: every owed W burst is finished with   Scratch runs with one and two owed
+     beat of its burst sent: is the burst owed and            WLAST and every B comes; the table says so. A   AWs; ``test=chip_reset +overlap``
+     finished? And a cut line is said to fail its             cut line fails its next check only if a kept    checks every accepted burst, but
+     next check, which is false when the kept                 beat changed the host copy.                     whether it meets an AW with no beat
+     beats equal the host copy.                                                                               sent was not checked.
+4    The entry's life of L + 13 and ECO2's T = F +  medium    Measured: T = F + 1 with the new fill path,     ``test=latency +eco`` (directed tests
+     2 cannot both hold.                                      and L + 13 holds. The ECO2 section and its      7 to 19)
+                                                              directed tests give T = F + 1.
+5    Throughput is claimed within a bound on L      medium    The Host latency bound derives and states W <=  Measured in scratch runs of the fill-
+     alone, but the write-back tracker binds on W:            42 from the tracker entry's life, with the      rate traffic; no bench run asserts
+     at W = 60 the rate falls to about 107.                   measured figures.                               the W bound.
+6    A forced lookup that allocates a fresh entry,  medium    The text states the case as found. Keeping      Not covered by a test.
+     for a miss in any set, ends the reservation              fresh entries from forced lookups closes it,
+     of the fresh way, and a later forced lookup              but in a trial it cut the workload's write-
+     in the same fill round can take the way. The             back rate to 124.75 and one write in B1's
+     text stated the case too narrowly.                       fill-rate run got no response for 20,000
+                                                              cycles, which was not traced; the case stays
+                                                              open.
+7    A tag update granted in a cycle that ends the  medium    The arbiter sets the entry fresh in that case   Read in the RTL; no test isolates the
+     fresh state could be cleared at once, and the            (the set wins), read in the RTL, and the text   cycle.
+     filled way would not be kept.                            says so.
+8    The flop and cell counts of ECO1 and ECO2      medium    The integration notes say that their layout     Text only
+     disagree between the specification and the               figures are those of release 1.1 and give the
+     integration notes, and the layout figures                mended flop counts beside release 1.1's.
+     predate the mends.
+9    A core reset first seen at T + 2 also keeps    low       The ECO2 reset table and directed test 13 say   ``test=latency +eco`` (directed test
+     rsp_error from every request, not only one               up to T + 2.                                    13)
+     seen up to T + 1.
+10   A power-up that releases the two resets        low       The integration notes require a chip reset at   Text only; ``make reset-x`` starts
+     without a chip reset leaves the AXI master's             power-up.                                       with a chip reset.
+     valids unknown.
+11   The chip reset's clear was said to come        low       The minimum lengths say when the slices clear,  Text only
+     before the pins rise at the 6-edge minimum,              and the integration notes give 7 periods.
+     which holds only for 7 clk_reg periods.
+12   Fill and check gave two edges at which a beat  low       Only the edge at which the beat leaves the      Text only
+     enters the CRC.                                          slice remains.
+13   A stream of read hits to one data macro could  low       Measured: no half waited more than 7 cycles     Scratch runs; not a bench run.
+     hold a victim copy's half for about 8 cycles             and no write cycle was lost, up to 54% of that
+     and slip the next burst.                                 macro's edges taken by hits; the text stands.
+===  =============================================  ========  ==============================================  =====================================
+
+These cases were worked through as well and hold:
+
+
+==================================================  ============================================================
+Case                                                Outcome
+==================================================  ============================================================
+Overlaps of the two resets                          An overlap of 4 clk cycles is sampled low together at 3
+                                                    clk_reg edges at most, 7 clk_reg periods always clear the
+                                                    master before the pins rise, and the edge count gives the
+                                                    chip reset at the 6th edge with both low.
+IDs after a core reset                              A new fill of an entry is held until its old ARID completes,
+                                                    and an AR taken by the slice at the reset edge counts as
+                                                    issued.
+Either reset released first                         The master stays in reset about 2 clk_reg edges after the
+                                                    overlap, while the core is idle, and no valid or ready is
+                                                    high against an interconnect in reset.
+Internal deadlock of the fill path                  Beat k of a fill waits on its victim's half k, which waits
+                                                    on buffer beat k and the earlier line's W beat k; nothing on
+                                                    that chain waits on the read channel.
+Ordering of the fill path                           Each beat waits only for its own row, a write hit just
+                                                    before the eviction reaches the copy, a read after a write-
+                                                    back of the same line parks until the integrity rewrite, and
+                                                    a victim is never the line being filled.
+The host latency bound                              The reuse gap is 4 edges with write misses and 3 with reads,
+                                                    L + 17 <= 64 gives 47 and L + 25 <= 64 gives 39 at
+                                                    QUEUE_DEPTH 2; at full rate beats do not wait for copies.
+Fresh entries                                       A single forced lookup no longer evicts the filled way, a
+                                                    lookup that is not forced is never turned away, the reuse
+                                                    gap is unchanged, and a set whose ways are all reserved or
+                                                    fresh parks and is woken at the end of the fresh state.
+ECO2's capture                                      Failures on nearby edges are captured in check order, the
+                                                    read and clear tables hold in both clk_reg phases, the
+                                                    capture is readable before the interrupt, and the reset
+                                                    rules hold as written.
 ==================================================  ============================================================
