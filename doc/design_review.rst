@@ -100,7 +100,11 @@ text. The read spacing and the ``POISON_COUNT`` edges were also checked in a
 short simulation of the A0 register block. No B0 RTL exists yet, so nothing
 was simulated on B0, and the models were not run. Rows 1 to 5 and 8 are fixed
 in the specification and the interface specification as they now stand.
-Rows 6 and 7 are recorded with the fix that we propose.
+Rows 6 and 7 are recorded with the fix that we propose. This review read
+the capture at the poison completion's T edge. The capture now takes place
+at the final check (F, one edge before T), so the cases below that name T
+describe the design as it was read then; the review of the four mends
+covers the capture as it is now.
 
 ===  =============================================  ========  ==============================================  =====================================
 #    Failing case                                   Severity  Fix                                             Covered by
