@@ -1142,10 +1142,13 @@ poison completion, which is F + 1 unless the case says otherwise.
 18  Register reset of minimum length, first seen  The transfer is abandoned. A read accepted
     at each ``clk_reg`` edge of the transfers of  at the first ``ARREADY`` after the reset
     case 17                                       returns zero.
-19  Lines X and Y fail their final re-reads at    ``FIRST_FAIL`` reads ``VALID``, ``OVERFLOW``
-    consecutive edges, X first, while the tag     and ``LINE`` = X. Y's error response comes
-    updates of two passing fills and their empty  before X's. ``POISON_COUNT`` counts both.
-    slots hold back X's poison completion until
-    Y's is ready too, so that Y's, of the lower
-    fill-table entry, is granted first
+19  Lines X and Y fail their final re-reads at    In both runs ``FIRST_FAIL`` reads ``VALID``,
+    consecutive edges, X first, with Y in the     ``OVERFLOW`` and ``LINE`` = X, and
+    lower fill-table entry. In the first run the  ``POISON_COUNT`` counts both failures. In
+    last beats of a passing fill, X and Y arrive  the second run Y's error response comes
+    on consecutive edges. In the second the last  before X's.
+    beats of two passing fills come first, and
+    their tag updates and empty slots hold back
+    X's poison completion until Y's is ready
+    too, so that Y's is granted first
 ==  ============================================  ============================================
