@@ -812,7 +812,16 @@ Design decisions
   priority after at most three others, so a parked request passes T within
   4 x ``QUEUE_DEPTH`` releases that it can use. The 40 cycles allow for the
   pipeline and the write-back of a dirty victim. This is an argument, not a
-  proof. The ``starve`` test of the testbench runs five to twelve lines of one
+  proof, and one case breaks it. A replay that reaches T at the very edge at
+  which a write-back tracker entry is freed parks, its wake makes it a
+  candidate only in the cycle after next, and a new request granted in
+  between takes the entry. With every victim dirty and the write-backs at
+  the tracker's limit this repeats every 8 cycles: in the fill-rate traffic
+  of the testbench one write waited 26,130 cycles at ``L`` = 24 and ``W`` =
+  42, and release 1.1 shows the same lock at other values of ``W``. Holding
+  new requests back for the two cycles after a rewrite ends the lock but
+  lowered the fill rate at high ``W`` (122.6 lines per 1000 cycles at ``L``
+  = 24, ``W`` = 42) in a trial, and no mend has been made. The ``starve`` test of the testbench runs five to twelve lines of one
   set from every port, with short, long and random host latency and in-order,
   reversed and random response order, and fails a request that waits longer
   than this bound.
