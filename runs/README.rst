@@ -34,7 +34,10 @@ is the repeat test of the B1 stage (``make eco-repeat REPEAT_STAGE=b1``) at
 ``make signoff`` of af60449 in a fresh clone with an empty build folder and
 ``--record``, the run of record of release 1.1, which builds and signs off
 A0, ECO1, B0 and B1, and gives the files of R23 and R24 again byte for
-byte.
+byte. R27 is the work on four faults found at release 1.1's ports: the bench
+on release 1.1's RTL and on the mended RTL, the function checks of A0, and
+one ``make grt`` of the mended A0 at cc70454 beside other work, stopped in
+global-route repair, which is not a run of record.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -120,6 +123,10 @@ R26   (same run, ECO2 on ECO1, B0;          B0, sign-off     +3.8      0        
       SIGNOFF PASS)
 R26   (same run, B1 on B0, metal-only;      B1, sign-off     +3.9      0         +5.5       n/a       0      8,190
       SIGNOFF PASS)
+R27   ``make grt`` of cc70454 (mended RTL   placement        -62.75    -8,199    not read   not run   n/a    not read
+      of four port faults), 6 threads
+R27   (same run, global-route repair,       global route     -16.4     -6,429    not read   0         n/a    not read
+      stopped after 1,144 iterations)
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -158,6 +165,9 @@ The records are:
 * Sign-off, run R26 (R26, the run of record of release 1.1, and its
   release runs), with report lines in ``19_signoff_excerpt.txt`` and the
   release runs' logs in ``19_release_excerpt.txt``.
+* Mends of four port faults, run R27 (R27: the bench before and after the
+  mends, the fill rates, the function checks of A0 and the flow of the
+  mended A0 to global route).
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416

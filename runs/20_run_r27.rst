@@ -1,0 +1,171 @@
+Mends of four port faults, run R27
+==================================
+
+Four faults were found at the ports of release 1.1 (commit 8afff9d, whose
+layouts are R26's). Each was mended in the RTL or in an ECO patch, and the
+testbench gained one test per fault. The mends are not laid out. R27 holds
+the runs that decided them: the bench on the RTL of release 1.1 and on the
+mended RTL, the sign-off function checks of A0, and one flow of the mended
+A0 from synthesis to global route.
+
+=====  ===================================  ========  ================================================
+Fault  What the ports showed                Revision  Mend
+=====  ===================================  ========  ================================================
+1      A core reset and a register reset    A0, B0,   The AXI master and its burst tracker are cleared
+       that overlap by one or two           B1        only when both resets are sampled low at 4
+       ``clk_reg`` edges withdraw AXI                 ``clk_reg`` edges in a row (a chip reset);
+       VALIDs before their handshake, cut             shorter overlaps act at the master as a core
+       an accepted write burst and clear              reset alone
+       the tracker while the interconnect
+       runs
+2      A forced grant goes ahead of the     B0, B1    ECO1 keeps a freshly filled way out of victim
+       slots that a fill has woken, takes             choice until the woken slots have been looked
+       the way just filled, and one read              up (fresh entries); the grant order and the
+       starves past the response bound                caps are unchanged
+3      Line fills fall below 125 per 1000   A0, B0,   The AR is issued at allocation, each fill beat
+       cycles inside the stated host        B1        waits in the read-channel slice until its
+       latency bound                                  victim row has been copied, the check starts
+                                                      as the last beat leaves the slice, and a final
+                                                      result asks for its completion at once
+4      ``FIRST_FAIL`` names the second      B0, B1    ECO2 captures at the edge at which the final
+       line to fail when the two poison               check result takes effect, not at the poison
+       completions meet                               completion
+=====  ===================================  ========  ================================================
+
+Before and after
+----------------
+
+Each revision was built twice with the same bench (commit d634dc6's
+``tb/`` and ``design.json``, and b6c0440's for the first-failure order):
+with its ``rtl/`` from release 1.1 and with the mended ``rtl/``. Verilator
+ran with the bench's own switches on 3 threads, and the arbiter monitor was
+bound in on B0 and B1.
+
+===================  ==================================  ====  ==================================================  ======
+Test                 Run                                 Rev.  Release 1.1 RTL                                     Mended
+===================  ==================================  ====  ==================================================  ======
+overlapping resets   ``chip_reset +overlap``             A0    FAIL: AW at 0x000000000f009980 changed or dropped   PASS
+                                                               before AWREADY
+                                                         B0    FAIL: W beat changed or dropped before WREADY       PASS
+                                                         B1    FAIL: W beat changed or dropped before WREADY       PASS
+starved read         ``starve +seed=1 +progress``        B0    FAIL: port 1 read 0x012d3 ... has waited 3151       PASS
+                                                               cycles, the bound is 3151 (L 143, W 0), after 19
+                                                               rounds in which port 0's read took L4's way
+                                                         B1    FAIL: the same at 3049 cycles (L 137)               PASS
+fill rate            ``review +fill_rate``               A0    FAIL at L 40, 45 and 47                             PASS
+                                                         B0    FAIL at L 40, 45 and 47                             PASS
+                                                         B1    FAIL at L 40 and 45 (bound 45)                      PASS
+first-failure order  ``latency +eco +first_fail_order``  B0    FAIL: X (0x1900) fails its final re-read one cycle  PASS
+                                                               before Y (0x1901): register 0x028 reads
+                                                               0xc0001901, expected 0xc0001900
+                                                         B1    FAIL: the same line                                 PASS
+===================  ==================================  ====  ==================================================  ======
+
+Without ``+first_fail_order`` the ``latency +eco`` run stops earlier on the
+release-1.1 RTL (B0 on the ECO2 edge checks of the new fill path, B1 on
+directed test 8, which is fault 2). Every other run of the three benches
+passes on the mended RTL.
+
+Line fills per 1000 cycles in the fill-rate run (every way dirty, four
+ports presenting misses to new lines, first R beat exactly ``L`` cycles
+after the AR handshake, B 24 cycles after the last W beat, 10,000 cycles
+counted after 3,000), dirty victims / clean victims:
+
+====  ===============  ===============  ===============  ===============  ===============  ===============
+L     A0, release 1.1  A0, mended       B0, release 1.1  B0, mended       B1, release 1.1  B1, mended
+====  ===============  ===============  ===============  ===============  ===============  ===============
+24    125.0 / 125.0    125.0 / 125.0    125.0 / 125.0    125.0 / 125.0    125.0 / 125.0    125.0 / 125.0
+32    125.0 / 125.0    125.0 / 125.0    125.0 / 125.0    125.0 / 125.0    125.0 / 125.0    125.0 / 125.0
+40    121.4 / 125.0    125.0 / 125.0    121.6 / 125.0    125.0 / 125.0    121.5 / 125.0    125.0 / 125.0
+45    113.1 / 125.0    125.0 / 125.0    113.3 / 125.0    125.0 / 125.0    113.6 / 125.0    125.0 / 125.0
+47    110.0 / 121.2    125.0 / 125.0    110.4 / 121.2    125.0 / 125.0    110.8 / 121.2    123.3 / 125.0
+50    107.2 / 115.9    117.7 / 121.2    107.1 / 115.9    117.7 / 121.2    107.1 / 115.9    117.7 / 121.2
+====  ===============  ===============  ===============  ===============  ===============  ===============
+
+The fault report asked for 125 up to ``L`` = 50. The mended fill-table entry
+is held ``L + 13`` cycles, and a freed entry is taken again 4 edges later
+with write misses, so 8 entries hold the rate while ``L + 17 <= 64``. The
+specification's bound is therefore 47 cycles for A0 and B0 and 45 for B1
+(123.7 at 46). Reaching 50 would need the parked miss ahead of the
+fill-woken hit, the allocation written straight into the AR slice, or a
+shorter check, and none was made. At ``QUEUE_DEPTH`` 2 the mended design
+holds the rate up to 39 (scratch runs; 121.9 at ``L`` = 32 on release 1.1).
+
+Input A of fault 2 (four ports on five to twelve lines of one set, a host
+answering in 1 to 3 cycles, newest first) was not reproduced. The bench's
+contended-set and twelve-read parts pass on release 1.1's B1, and so did
+about 23,000 scratch trials with a strictly newest-first host and a drain
+check. Only input B fails there, so it is the fault's test.
+
+Function checks of A0
+---------------------
+
+``signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j 5``
+on commit cc70454 (the mended A0 RTL):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 62 s
+   PASS  coverage     3 of 3 items passed, 89 s
+   PASS  mutants      2 of 2 items passed, 351 s
+           note: survivor 26 (all): rtl/hmb_client_port.sv:311: bit 2 of 'older[s] & ~release_slot' stuck at 0 ...
+           note: survivor 104 (control): rtl/hmb_tag_pipe.sv:142: u_tag_pipe.tag_write stuck at 1 in 'op_valid || tag_write' ...
+   figures: bench_read_hits_per_kcycle=1000 bench_write_hits_per_kcycle=500 bench_fill_lines_per_kcycle=125 bench_writeback_lines_per_kcycle=125 bench_read_hit_latency_cycles=6
+
+Coverage is 99.5% of lines and 98.9% of branches (the uncovered points are
+in ``hmb_miss_ctrl.sv``), and the mutants 29 of 30 and 19 of 20. The two
+survivors are the changes of A0's survivors 24 and 101 of the earlier draws,
+which ``make proof-older`` and ``make proof-tag-enable`` cover. The ECO
+revisions' function checks were not run through ``signoff``.
+
+Flow of the mended A0
+---------------------
+
+``make grt FLOW_CORES=6`` of commit cc70454 in a separate worktree with an
+empty build folder, beside other work. Synthesis, floorplan and placement
+ran as in R26's flow.
+
+=====================================  ======================  ==========================
+Figure                                 R27                     R17 to R26 (release RTL)
+=====================================  ======================  ==========================
+setup at placement, WNS / TNS          -62.75 / -8,199 ps      +0.7 to +4.4 ps / 0
+cells after the clock tree             58,043                  about 58,000
+global route overflow                  0                       0
+global route wire length               797,227 um              not read
+setup in global-route repair           -16.4 ps / -6,429 ps,   +28.2 ps / 0 (R17)
+                                       3,008 endpoints
+=====================================  ======================  ==========================
+
+The worst path at placement starts at the read-channel slice's output (an
+ID bit with a fanout of 51 after buffering) and ends in the fill CRC state
+of one fill-table entry in ``hmb_integrity``:
+
+.. code-block:: text
+
+   Startpoint: u_axi_master.u_r_slice.out_data[132]$_DFFE_PP_
+   Endpoint: u_integrity.g_fill_entry[5].entry_state[2]$_DFF_P_
+        51   42.99  116.01   83.31  373.28 ^ place11361/Y (BUFx5_ASAP7_75t_L)
+                                    -62.75   slack (VIOLATED)
+
+The global-route repair worked on the data macros' write data
+(``u_data_banks.g_data_ram[7].u_data_ram.u_macro/wd_in``), the write-back
+buffer slots and ``u_tag_pipe.a_addr``, and after 1,144 iterations it still
+stood at -16.4 ps with 3,008 failing endpoints, so the run was stopped
+there. The new fill path put the beat's entry decode, its victim-copy
+permission and the CRC on the path from the slice, where release 1.1 took
+them from a register.
+
+What was not run
+----------------
+
+No layout of the mended design was finished, so there is no sign-off run,
+no gate-level simulation, no scan shift and no timing at any corner for it.
+``make model`` and ``make model-check`` passed on the fill path's models,
+and ``make proofs`` and the ECO proofs pass on the mended sources. The ECO1
+and ECO2 sizes are estimates from syntheses of the changed modules alone,
+not counts of a patch on a routed database: ECO1's arbiter and tag pipeline
+have about 173 generic cells more than A0's (release 1.1's patch added 130
+ASAP7 cells), and ECO2 is estimated at about 150 cells. Each must stay
+within 300.

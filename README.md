@@ -17,8 +17,21 @@ spare XOR2 gates beside the arbiter are wired in, and no cell is added,
 removed, moved or resized. Release 1.1's figures below come from run R26,
 its run of record: one `make signoff` of commit af60449 from a fresh clone
 with an empty build folder, which built and signed off A0, ECO1, B0 and B1
-in 4 h 05 min. The commits after af60449 change only these documents and
-the run records.
+in 4 h 05 min.
+
+Since release 1.1, four faults found at its ports have been mended in the
+RTL, the ECO patches and the testbench, and the specification, interface and
+integration notes describe the mended design. Overlapping core and register
+resets no longer clear the AXI master while the interconnect runs (A0, B0,
+B1). ECO1 keeps a freshly filled way from a forced grant, which livelocked
+B1 and starved a read far past the response bound (B0, B1). A fill is
+issued at its allocation, so the fill rate holds up to a host read latency
+of 47 cycles, 45 on B1 (A0, B0, B1). ECO2 captures the first line to fail
+its final re-read (B0, B1). **The mended design is not laid out and not
+signed off.** The layout, view and sign-off figures below are release 1.1's,
+from run R26 of commit af60449, whose RTL has the four faults. The mended
+RTL's figures come from run R27 (record Mends of four port faults, run R27)
+and are in the second table.
 
 ![B1's final layout from run R24 (which R26 rebuilt byte for byte) without the M8 and M9 straps: placed cells in blue, the 14 SRAM macros in grey along the south edge and at the centre, and the four spare gates and four flops that B1 rewired marked in yellow](runs/layout_b1.png)
 
@@ -48,7 +61,7 @@ estimates.
 | write hits | 500 per 1000 cycles | 500 | 500 | 500 | met |
 | line fills, host latency 24 cycles | 125 per 1000 cycles | 125 | 125 | 125 | met |
 | write-backs, host latency 24 cycles | 125 per 1000 cycles | 125 | 125 | 125 | met |
-| forward progress | every request answered | `test=starve`: 36 trials, each wait under its bound | ECO1's directed runs: no port waits more than eight losses | directed tests 1 to 9 of B1; monitor: no port sees more than six grants to others, and none to a port without a pending win after its fourth loss | met (bench) |
+| forward progress | every request answered | `test=starve`: 36 trials, each wait under its bound | ECO1's directed runs: no port waits more than eight losses; but a forced grant can evict a line just filled, and the starved read of R27's bench waits 3,151 cycles against a bound of 3,151 | directed tests 1 to 9 of B1; monitor: no port sees more than six grants to others; the starved read waits 3,049 cycles against a bound of 3,049 | not met in B0 and B1 (R27); mended in the RTL, not laid out |
 | setup, `clk` 1.0 ns | SS, 30 ps uncertainty, 5% and 10% derates | +6.1 ps (flow alone -25.1 ps, fixed by the ECO stage) | +3.8 ps (ECO1 alone +3.1 ps) | +3.9 ps; the four rewired D pins +83 to +152 ps | met |
 | hold | SS, TT and FF | +27.0 / +16.1 / +5.5 ps | +27.1 / +16.8 / +5.5 ps | +27.1 / +16.8 / +5.5 ps | met |
 | slew | Liberty's 320 ps | no pin over | no pin over | no pin over | met |
@@ -71,10 +84,43 @@ estimates.
 | CI time | 20 minutes | 646 s for the landing of af60449 | | | met |
 | run time | at most 5 h for `make signoff` of A0, ECO1, B0 and B1 | 4 h 05 min for all four (R26) | | | met (once, on one machine) |
 
+The mended RTL at this commit, from run R27 (bench on A0, B0 and B1 with the
+same testbench on release 1.1's RTL and on the mended RTL, the function
+checks of A0, and one flow of the mended A0 to global route):
+
+| target | specification | mended RTL (R27) | release 1.1 RTL (R27) | state |
+|---|---|---|---|---|
+| AXI4 through overlapping resets | the master clears only in a chip reset | `chip_reset +overlap` passes on A0, B0 and B1 | fails on all three (a VALID withdrawn) | met (bench) |
+| forward progress, forced eviction | every request answered within the bound of the design decisions | the starved read passes on B0 and B1 | fails on B0 and B1 | met (bench) |
+| forward progress, full write-back tracker | the same | one write waits 26,130 cycles at L 24, W 42 in the fill-rate traffic (A0, B0) | the same lock at other W | not met |
+| line fills inside the host latency bound | 125 per 1000 cycles up to L 47 (B1: 45) with every victim dirty | 125.0 up to L 47 on A0 and B0, 45 on B1; 117.7 at L 50 | 121.4 at L 40, 107.2 at L 50 | met to the new bound; L 50, which the fault report asked for, not met |
+| `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | reads 0xc0001901 for 0xc0001900 | met (bench) |
+| bench coverage, mutants (A0) | 90%; 85% of 30, 70% of 20 | 99.5% of lines, 98.9% of branches; 29 of 30, 19 of 20 | | met |
+| setup at placement (A0) | release 1.1: +0.7 to +4.4 ps | -62.75 ps, TNS -8,199 ps; global route repair stopped at -16.4 ps | | not met |
+| layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | not run | | open |
+
 ## State
 
 Closed:
 
+* **Four port faults of release 1.1 are mended in the RTL and the
+  testbench** (record Mends of four port faults, run R27). The bench has one
+  test per fault, each attached to an existing run: `chip_reset +overlap`,
+  the starved read of `starve +progress`, `review +fill_rate` and the order
+  case of `latency +eco` (alone with `+first_fail_order`). With the same
+  bench, each fails on release 1.1's RTL and passes on the mended RTL, and
+  every run of the A0, B0 and B1 benches passes. The function checks of A0
+  pass, the proofs, the ECO proofs and checker testbench, the register
+  testbench and both Murphi models pass on the mended sources. The changes
+  were reviewed by reading against the requirements and the specification
+  (design review, Review of the four mends), and the findings that needed a
+  figure were measured.
+* **One AXI checker for every revision.** The bench's checker now allows,
+  on A0, B0 and B1 alike, the one AR or AW a channel that the slice still
+  held behind another when a core reset came (it counts as issued before the
+  reset), and W beats one burst ahead of their AW while an earlier AW waits
+  for AWREADY, as the interface allows. `make eco-checker-b1` feeds it six
+  hand-made sequences, four of which must fail.
 * **Release 1.1 has its run of record**, R26: one `make signoff` of
   af60449 from a fresh clone with an empty build folder and `--record`,
   nothing else running, builds A0, ECO1, B0 and B1 and gives SIGNOFF PASS
@@ -183,17 +229,42 @@ Closed:
 
 Open:
 
+* **The mended design is not laid out.** A flow of the mended A0 (R27)
+  misses setup at placement by 62.75 ps (TNS -8,199 ps), where release 1.1
+  met it: the new fill path puts the beat's entry decode, its victim-copy
+  permission and the fill CRC on the path from the read-channel slice, and
+  global-route repair stopped at -16.4 ps with 3,008 failing endpoints. The
+  RTL needs restructuring on that path before a layout run, then `make
+  signoff` of A0, ECO1, B0 and B1, new views and the release run. The ECO
+  patches were sized from syntheses of the changed modules alone (ECO1's
+  modules about 173 generic cells over A0's, ECO2 about 150 cells), not from
+  a patch on a routed database.
+* **Host latency bound.** The fault report asked for 125 line fills per
+  1000 cycles up to L 50. The mended design holds it up to L 47 (B1: 45) and
+  gives 117.7 at L 50; the specification now states 47 and 45 with their
+  derivation, and reaching 50 would need changes that break other rules of
+  the specification (record R27). The write latency bound is W 42.
+* **Forward progress with a full write-back tracker.** A replay that reaches
+  T at the edge at which a tracker entry is freed parks, and a new request
+  takes the entry first. In the fill-rate traffic at L 24, W 42 one write
+  waited 26,130 cycles on A0 and B0; release 1.1 shows the same lock at
+  other values of W. Holding new requests back for two cycles after a
+  rewrite ended it in a trial but lowered the fill rate at high W, and no
+  mend was made (specification, Design decisions).
+* **ECO1's fresh entries leave one case open**: a forced lookup that
+  allocates the fresh entry ends the reservation of its way, and a later
+  forced lookup in the same fill round can still evict the line
+  (specification, Fresh entries). Closing it cost throughput in a trial.
+* **The host must accept AW and W without waiting for R beats**, because a
+  fill beat can wait for the W channel through its victim copy (interface
+  and integration notes); the bench's hosts do, and no test shows the stop
+  with a host that does not.
+* Input A of the fault report (the B1 livelock with a newest-first host)
+  was not reproduced by the bench or by about 23,000 scratch trials on
+  release 1.1; input B, which fails there, is the test of that fault.
 * **B1 costs nine masks** (M1 to M5, V1 to V4). The router was free to use
   M4 and M5 for the 13 changed nets, and a route held to M3, which would
   leave V3 to M5 alone, was not tried.
-* **The A0 and B0 benches' AXI checker** fails an AR or AW that the host
-  slice still held behind another when a core reset came, if it shows more
-  than three edges into the reset. The slices survive a core reset, so
-  such a transaction counts as issued before it (specification, Design
-  decisions). B1's gate-level `test=resets` hit it; the B1 bench allows one
-  such transaction a channel in each reset, shown by `make eco-checker-b1`.
-  The A0 and B0 benches keep the old rule, which their runs never hit.
-
 * **ECO1's `rtl` under load.** When the time-out above strikes, the check
   prints no time-out, only the 57 RTL registers without partner
   (`m_axi_araddr[6:0]`, the AR and AW skid data, slot index bit 2 and other
