@@ -82,7 +82,7 @@ L     A0, release 1.1  A0, mended       B0, release 1.1  B0, mended       B1, re
 50    107.2 / 115.9    117.7 / 121.2    107.1 / 115.9    117.7 / 121.2    107.1 / 115.9    117.7 / 121.2
 ====  ===============  ===============  ===============  ===============  ===============  ===============
 
-The fault report asked for 125 up to ``L`` = 50. The mended fill-table entry
+The specification stated 125 up to ``L`` = 50 before. The mended fill-table entry
 is held ``L + 13`` cycles, and a freed entry is taken again 4 edges later
 with write misses, so 8 entries hold the rate while ``L + 17 <= 64``. The
 specification's bound is therefore 47 cycles for A0 and B0 and 45 for B1
@@ -91,11 +91,12 @@ fill-woken hit, the allocation written straight into the AR slice, or a
 shorter check, and none was made. At ``QUEUE_DEPTH`` 2 the mended design
 holds the rate up to 39 (scratch runs; 121.9 at ``L`` = 32 on release 1.1).
 
-Input A of fault 2 (four ports on five to twelve lines of one set, a host
-answering in 1 to 3 cycles, newest first) was not reproduced. The bench's
-contended-set and twelve-read parts pass on release 1.1's B1, and so did
-about 23,000 scratch trials with a strictly newest-first host and a drain
-check. Only input B fails there, so it is the fault's test.
+The livelock of fault 2 on B1 (four ports on five to twelve lines of one
+set, a host answering in 1 to 3 cycles, newest first) was not reproduced.
+The bench's contended-set and twelve-read parts pass on release 1.1's B1,
+and so did about 23,000 scratch trials with a strictly newest-first host and
+a drain check. Only the starved read, a directed case of forced evictions
+in rounds, fails there, so it is the fault's test.
 
 Function checks of A0
 ---------------------

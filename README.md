@@ -93,7 +93,7 @@ checks of A0, and one flow of the mended A0 to global route):
 | AXI4 through overlapping resets | the master clears only in a chip reset | `chip_reset +overlap` passes on A0, B0 and B1 | fails on all three (a VALID withdrawn) | met (bench) |
 | forward progress, forced eviction | every request answered within the bound of the design decisions | the starved read passes on B0 and B1 | fails on B0 and B1 | met (bench) |
 | forward progress, full write-back tracker | the same | one write waits 26,130 cycles at L 24, W 42 in the fill-rate traffic (A0, B0) | the same lock at other W | not met |
-| line fills inside the host latency bound | 125 per 1000 cycles up to L 47 (B1: 45) with every victim dirty | 125.0 up to L 47 on A0 and B0, 45 on B1; 117.7 at L 50 | 121.4 at L 40, 107.2 at L 50 | met to the new bound; L 50, which the fault report asked for, not met |
+| line fills inside the host latency bound | 125 per 1000 cycles up to L 47 (B1: 45) with every victim dirty | 125.0 up to L 47 on A0 and B0, 45 on B1; 117.7 at L 50 | 121.4 at L 40, 107.2 at L 50 | met to the new bound; L 50, the bound that the specification stated before, not met |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | reads 0xc0001901 for 0xc0001900 | met (bench) |
 | bench coverage, mutants (A0) | 90%; 85% of 30, 70% of 20 | 99.5% of lines, 98.9% of branches; 29 of 30, 19 of 20 | | met |
 | setup at placement (A0) | release 1.1: +0.7 to +4.4 ps | -62.75 ps, TNS -8,199 ps; global route repair stopped at -16.4 ps | | not met |
@@ -239,7 +239,7 @@ Open:
   patches were sized from syntheses of the changed modules alone (ECO1's
   modules about 173 generic cells over A0's, ECO2 about 150 cells), not from
   a patch on a routed database.
-* **Host latency bound.** The fault report asked for 125 line fills per
+* **Host latency bound.** The specification stated 125 line fills per
   1000 cycles up to L 50. The mended design holds it up to L 47 (B1: 45) and
   gives 117.7 at L 50; the specification now states 47 and 45 with their
   derivation, and reaching 50 would need changes that break other rules of
@@ -259,9 +259,9 @@ Open:
   fill beat can wait for the W channel through its victim copy (interface
   and integration notes); the bench's hosts do, and no test shows the stop
   with a host that does not.
-* Input A of the fault report (the B1 livelock with a newest-first host)
-  was not reproduced by the bench or by about 23,000 scratch trials on
-  release 1.1; input B, which fails there, is the test of that fault.
+* The B1 livelock on five to twelve lines of one set with a newest-first
+  host was not reproduced by the bench or by about 23,000 scratch trials on
+  release 1.1; the starved read, which fails there, is the test of that fault.
 * **B1 costs nine masks** (M1 to M5, V1 to V4). The router was free to use
   M4 and M5 for the 13 changed nets, and a route held to M3, which would
   leave V3 to M5 alone, was not tried.
