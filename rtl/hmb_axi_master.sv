@@ -14,6 +14,7 @@ module hmb_axi_master (
   output logic         r_valid,
   input  logic         r_ready,
   output logic [2:0]   r_id,
+  output logic [7:0]   r_entry,     // r_id one-hot
   output logic [127:0] r_data,
   output logic [1:0]   r_resp,
   output logic         r_last,
@@ -135,15 +136,24 @@ module hmb_axi_master (
   assign r_out_ready = r_ready | hold;
   assign r_delivered = r_out_valid & r_out_ready & r_last;
 
-  hmb_axi_slice #(.WIDTH(134)) u_r_slice (
+  // The fill entry is decoded as the beat enters the slice, so the wide selects by
+  // entry behind the slice start from a flop of their own.
+  logic [7:0] rid_entry;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++)
+      rid_entry[e] = (m_axi_rid == 3'(e));
+  end
+
+  hmb_axi_slice #(.WIDTH(142)) u_r_slice (
     .clk       (clk),
     .rst_n     (chip_rst_n),
     .in_valid  (m_axi_rvalid),
     .in_ready  (m_axi_rready),
-    .in_data   ({m_axi_rid, m_axi_rdata, m_axi_rresp, m_axi_rlast}),
+    .in_data   ({rid_entry, m_axi_rid, m_axi_rdata, m_axi_rresp, m_axi_rlast}),
     .out_valid (r_out_valid),
     .out_ready (r_out_ready),
-    .out_data  ({r_id, r_data, r_resp, r_last})
+    .out_data  ({r_entry, r_id, r_data, r_resp, r_last})
   );
 
   // WRITE ADDRESS

@@ -17,6 +17,7 @@ module hmb_data_banks (
   // FILL BEATS FROM THE READ CHANNEL
   input  logic              r_valid,
   input  logic [2:0]        r_id,
+  input  logic [7:0]        r_entry,
   input  logic [127:0]      r_data,
   output logic              r_ready,
   output logic              beat_take,
@@ -104,11 +105,14 @@ module hmb_data_banks (
   // single busy edge does not cost a beat of the read channel. One fill
   // beat is written per edge, the held one first. A beat also waits until
   // the victim's row in its macro has been copied out.
-  logic [1:0]   head_way;
-  logic [2:0]   head_beat;
+  // Every fill entry works out its own next beat's macro and whether that
+  // beat could be written now, and the head beat's one-hot entry only picks
+  // the result, so the late entry select stays at the end of the path.
+  logic [7:0][2:0] entry_macro;
+  logic [7:0][7:0] entry_write;    // per entry, the macro its beat could write
   logic [2:0]   head_macro;
   logic [7:0]   head_addr;
-  logic         head_open;
+  logic [7:0]   head_write;
   logic         head_direct;
   logic         head_park;
   logic [2:0]   held_macro;
@@ -116,23 +120,39 @@ module hmb_data_banks (
   logic [127:0] held_data;
   logic         held_open;
   logic         held_write;
-  logic         fill_any;
-  logic [2:0]   fill_macro;
-  logic [7:0]   fill_addr;
-  logic [127:0] fill_data;
+  logic [7:0]   held_here;       // the held beat's macro
   logic [7:0]   fill_write;
 
-  assign head_way    = fill_way[r_id];
-  assign head_beat   = fill_beat[r_id];
-  assign head_macro  = {head_way + head_beat[2:1], head_beat[0]};
-  assign head_addr   = {fill_line[r_id][5:0], head_way};
-  assign head_open   = victim_copied[r_id][head_macro];
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      entry_macro[e] = {fill_way[e] + fill_beat[e][2:1], fill_beat[e][0]};
+      for (int m = 0; m < 8; m++)
+        entry_write[e][m] = (entry_macro[e] == 3'(m)) && victim_copied[e][m] && !owned[m] && !held_here[m];
+    end
+  end
+
+  always_comb begin
+    head_macro = 3'b0;
+    head_addr  = 8'b0;
+    head_write = 8'b0;
+    for (int e = 0; e < 8; e++) begin
+      head_macro |= {3{r_entry[e]}} & entry_macro[e];
+      head_addr  |= {8{r_entry[e]}} & {fill_line[e][5:0], fill_way[e]};
+      head_write |= {8{r_entry[e]}} & entry_write[e];
+    end
+  end
+
   assign held_open   = victim_copied[held_entry][held_macro];
   assign held_write  = held_valid && held_open && !owned[held_macro];
-  assign head_direct = head_open && !held_write && !owned[head_macro] && !(held_valid && (held_macro == head_macro));
+  assign head_direct = !held_write && (|head_write);
   assign head_park   = !held_valid || held_write;
   assign r_ready     = head_direct || head_park;
   assign beat_take   = r_valid && r_ready;
+
+  always_comb begin
+    for (int m = 0; m < 8; m++)
+      held_here[m] = held_valid && (held_macro == 3'(m));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -152,14 +172,12 @@ module hmb_data_banks (
     end
   end
 
-  assign fill_any   = held_write || (beat_take && head_direct);
-  assign fill_macro = held_write ? held_macro : head_macro;
-  assign fill_addr  = held_write ? held_addr : head_addr;
-  assign fill_data  = held_write ? held_data : r_data;
-
+  // A macro takes the held beat or the head beat, never both, so its write
+  // data and address are chosen by the held beat's macro alone, and the late
+  // write decision only reaches the enables.
   always_comb begin
     for (int m = 0; m < 8; m++)
-      fill_write[m] = fill_any && (fill_macro == 3'(m));
+      fill_write[m] = held_write ? held_here[m] : (r_valid && head_direct && head_write[m]);
   end
 
   // VICTIM COPY ON FREE MACROS
@@ -179,7 +197,7 @@ module hmb_data_banks (
       else if (pipe_write[m])
         addr = sel_addr;
       else if (fill_write[m])
-        addr = fill_addr;
+        addr = held_here[m] ? held_addr : head_addr;
       else
         addr = {copy_set, copy_way};
     end
@@ -200,7 +218,7 @@ module hmb_data_banks (
       .ce    (owned[m] || fill_write[m] || copy_read[m]),
       .we    (pipe_write[m] || fill_write[m]),
       .addr  (addr),
-      .wdata (pipe_write[m] ? merged[m] : fill_data),
+      .wdata (pipe_write[m] ? merged[m] : (held_here[m] ? held_data : r_data)),
       .rdata (bank_rdata[m])
     );
   end

@@ -532,6 +532,7 @@ module hmb_engine #(
   logic              r_valid;
   logic              r_ready;
   logic [2:0]        r_id;
+  logic [7:0]        r_entry;
   logic [127:0]      r_data;
   logic [1:0]        r_resp;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -632,6 +633,7 @@ module hmb_engine #(
     .ar_id              (ar_id),
     .ar_addr            (ar_addr),
     .r_id               (r_id),
+    .r_entry            (r_entry),
     .r_resp             (r_resp),
     .beat_take          (beat_take),
     .held_valid         (held_valid),
@@ -691,6 +693,7 @@ module hmb_engine #(
     .d_slot        (d_slot),
     .r_valid       (r_valid),
     .r_id          (r_id),
+    .r_entry       (r_entry),
     .r_data        (r_data),
     .r_ready       (r_ready),
     .beat_take     (beat_take),
@@ -723,7 +726,7 @@ module hmb_engine #(
     .expect_entry       (expect_entry),
     .expect_valid       (expect_valid),
     .beat_take          (beat_take),
-    .r_id               (r_id),
+    .r_entry            (r_entry),
     .beat_first         (beat_first),
     .r_data             (r_data),
     .check_valid        (check_valid),
@@ -794,6 +797,7 @@ module hmb_engine #(
     .r_valid       (r_valid),
     .r_ready       (r_ready),
     .r_id          (r_id),
+    .r_entry       (r_entry),
     .r_data        (r_data),
     .r_resp        (r_resp),
     .r_last        (r_last),

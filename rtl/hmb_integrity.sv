@@ -12,7 +12,7 @@ module hmb_integrity (
   input  logic [2:0]       expect_entry,
   output logic [7:0]       expect_valid,
   input  logic             beat_take,
-  input  logic [2:0]       r_id,
+  input  logic [7:0]       r_entry,
   input  logic             beat_first,
   input  logic [127:0]     r_data,
   input  logic             check_valid,
@@ -217,12 +217,19 @@ module hmb_integrity (
 
   // FILL CRC TREE
   logic [31:0] fill_state_in;
+  logic [31:0] fill_state_head;
   logic [31:0] fill_state_next;
   logic [7:0][31:0] fill_state;
   logic [7:0][6:0]  expected_seq;
   logic [7:0][31:0] expected_crc;
 
-  assign fill_state_in   = beat_first ? 32'hFFFFFFFF : fill_state[r_id];
+  always_comb begin
+    fill_state_head = 32'b0;
+    for (int e = 0; e < 8; e++)
+      fill_state_head |= {32{r_entry[e]}} & fill_state[e];
+  end
+
+  assign fill_state_in   = beat_first ? 32'hFFFFFFFF : fill_state_head;
   assign fill_state_next = crc_beat(fill_state_in, r_data);
 
   // Accumulator and expected entry of each fill-table entry are written from
@@ -239,7 +246,7 @@ module hmb_integrity (
 
     hmb_clock_gate u_state_gate (
       .clk     (clk),
-      .enable  (beat_take && (r_id == 3'(e))),
+      .enable  (beat_take && r_entry[e]),
       .scan_en (scan_en),
       .gclk    (state_clk)
     );

@@ -64,6 +64,7 @@ module hmb_miss_ctrl (
   output logic [2:0]        ar_id,
   output logic [63:0]       ar_addr,
   input  logic [2:0]        r_id,
+  input  logic [7:0]        r_entry,
   input  logic [1:0]        r_resp,
   input  logic              beat_take,
   input  logic              held_valid,
@@ -450,13 +451,13 @@ module hmb_miss_ctrl (
   end
 
   // FILL TABLE STORAGE
-  logic [7:0][2:0] fill_victim_entry;
+  logic [7:0][3:0] fill_victim_position;
 
   for (genvar e = 0; e < 8; e++) begin : g_fill_entry
     logic        entry_clk;
     logic [12:0] entry_line;
     logic [1:0]  entry_way;
-    logic [2:0]  entry_victim;
+    logic [3:0]  entry_position;   // the victim's, in the write-back queue
 
     hmb_clock_gate u_entry_gate (
       .clk     (clk),
@@ -466,14 +467,14 @@ module hmb_miss_ctrl (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_line   <= fill_alloc_line;
-      entry_way    <= fill_alloc_way;
-      entry_victim <= wb_alloc_entry;
+      entry_line     <= fill_alloc_line;
+      entry_way      <= fill_alloc_way;
+      entry_position <= tail;
     end
 
-    assign fill_line[e]         = entry_line;
-    assign fill_way[e]          = entry_way;
-    assign fill_victim_entry[e] = entry_victim;
+    assign fill_line[e]            = entry_line;
+    assign fill_way[e]             = entry_way;
+    assign fill_victim_position[e] = entry_position;
   end
 
   assign expect_request = fill_alloc_valid;
@@ -553,16 +554,16 @@ module hmb_miss_ctrl (
   // A fill beat may write a data macro only once the victim's row in that
   // macro has been read into the write-back buffer. The copy never waits on
   // the read channel, so a beat held here always moves on.
+  // The victim is found by its queue position, taken at allocation, which
+  // keeps the queue read out of the fill beat's path. While an entry waits,
+  // its victim is the only line of that tracker entry in the queue.
   logic [7:0] victim_wait;
+  logic [7:0] victim_copying;
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      if (!victim_wait[e])
-        victim_copied[e] = 8'hFF;
-      else if (copy_present && (copy_line_entry == fill_victim_entry[e]))
-        victim_copied[e] = ~copy_pending;
-      else
-        victim_copied[e] = 8'h00;
+      victim_copying[e] = copy_present && (copy_position == fill_victim_position[e]);
+      victim_copied[e]  = {8{!victim_wait[e]}} | ({8{victim_copying[e]}} & ~copy_pending);
     end
   end
 
@@ -573,7 +574,7 @@ module hmb_miss_ctrl (
       for (int e = 0; e < 8; e++) begin
         if (fill_alloc_valid && (fill_alloc_entry == 3'(e)))
           victim_wait[e] <= fill_alloc_victim;
-        else if (victim_ready && (fill_victim_entry[e] == copy_line_entry))
+        else if (victim_ready && victim_copying[e])
           victim_wait[e] <= 1'b0;
       end
     end
@@ -583,6 +584,8 @@ module hmb_miss_ctrl (
   // The last beat starts its check as it leaves the slice, once the expected
   // entry is in, and a final check result asks for its completion at once.
   // Entries already waiting in FILL_CHECK or FILL_DONE go first.
+  logic [7:0] entry_first;
+  logic [7:0] entry_last;
   logic       last_beat;
   logic       beat_check;
   logic       check_failed;
@@ -590,9 +593,16 @@ module hmb_miss_ctrl (
   logic       result_complete;
   logic [2:0] complete_select;
 
-  assign beat_first  = (fill_beat[r_id] == 3'd0);
-  assign last_beat   = beat_take && (fill_beat[r_id] == 3'd7);
-  assign beat_check  = last_beat && expect_valid[r_id] && !check_any;
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      entry_first[e] = (fill_beat[e] == 3'd0);
+      entry_last[e]  = (fill_beat[e] == 3'd7);
+    end
+  end
+
+  assign beat_first  = |(r_entry & entry_first);
+  assign last_beat   = beat_take && (|(r_entry & entry_last));
+  assign beat_check  = last_beat && (|(r_entry & expect_valid)) && !check_any;
   assign check_valid = check_any || beat_check;
   assign check_entry = check_any ? check_pick : r_id;
 
@@ -633,7 +643,7 @@ module hmb_miss_ctrl (
           fill_beat[e]           <= 3'd0;
           fill_response_error[e] <= 1'b0;
         end
-        if (beat_take && (r_id == 3'(e))) begin
+        if (beat_take && r_entry[e]) begin
           fill_beat[e] <= fill_beat[e] + 3'd1;
           if (r_resp != 2'b00)
             fill_response_error[e] <= 1'b1;
