@@ -121,6 +121,7 @@ module hmb_data_banks (
   logic         held_open;
   logic         held_write;
   logic [7:0]   held_here;       // the held beat's macro
+  logic [127:0] fill_data;
   logic [7:0]   fill_write;
 
   always_comb begin
@@ -173,8 +174,9 @@ module hmb_data_banks (
   end
 
   // A macro takes the held beat or the head beat, never both, so its write
-  // data and address are chosen by the held beat's macro alone, and the late
-  // write decision only reaches the enables.
+  // address is chosen by the held beat's macro alone.
+  assign fill_data = held_write ? held_data : r_data;
+
   always_comb begin
     for (int m = 0; m < 8; m++)
       fill_write[m] = held_write ? held_here[m] : (r_valid && head_direct && head_write[m]);
@@ -218,7 +220,7 @@ module hmb_data_banks (
       .ce    (owned[m] || fill_write[m] || copy_read[m]),
       .we    (pipe_write[m] || fill_write[m]),
       .addr  (addr),
-      .wdata (pipe_write[m] ? merged[m] : (held_here[m] ? held_data : r_data)),
+      .wdata (pipe_write[m] ? merged[m] : fill_data),
       .rdata (bank_rdata[m])
     );
   end

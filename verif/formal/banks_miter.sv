@@ -43,7 +43,14 @@ module banks_miter (
   banks_frozen  u_frozen  (`BANK_PINS(frozen_));
   // Every victim row copied, so no fill beat waits for the copy. That wait is
   // checked in the pipeline model.
-  banks_current u_current (`BANK_PINS(current_), .victim_copied({64{1'b1}}));
+  // The R slice carries the entry one-hot beside the RID.
+  logic [7:0] r_entry;
+
+  always_comb
+    for (int e = 0; e < 8; e++)
+      r_entry[e] = (r_id == 3'(e));
+
+  banks_current u_current (`BANK_PINS(current_), .r_entry, .victim_copied({64{1'b1}}));
 
   // RESET FIRST
   logic [1:0] cycles = 2'd0;
