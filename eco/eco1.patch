@@ -167,7 +167,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
      .fill_valid        (fill_valid),
      .fill_line         (fill_line),
      .fill_way          (fill_way),
-@@ -595,7 +604,7 @@
+@@ -596,7 +605,7 @@
      .st_init_busy       (st_init_busy),
      .port_idle          (port_idle),
      .accept_en          (accept_en),
