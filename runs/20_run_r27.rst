@@ -126,22 +126,26 @@ Flow of the mended A0
 
 ``make grt FLOW_CORES=6`` of commit cc70454 in a separate worktree with an
 empty build folder, beside other work. Synthesis, floorplan and placement
-ran as in R26's flow.
+ran as in R26's flow. Setup is read at SS from the flow's reports; "before
+repair" is ``3_detailed_place.rpt``, "after repair" ``3_repair_slack.rpt``
+(the figure that the run table has given for placement since R2).
 
-=====================================  ======================  ==========================
-Figure                                 R27                     R17 to R26 (release RTL)
-=====================================  ======================  ==========================
-setup at placement, WNS / TNS          -62.75 / -8,199 ps      +0.7 to +4.4 ps / 0
-cells after the clock tree             58,043                  about 58,000
-global route overflow                  0                       0
-global route wire length               797,227 um              not read
-setup in global-route repair           -16.4 ps / -6,429 ps,   +28.2 ps / 0 (R17)
+=====================================  ======================  ======================  ===================
+Figure                                 R27 (cc70454)           R28 (869c684's RTL)     release 1.1
+=====================================  ======================  ======================  ===================
+setup at placement, before repair      -62.75 / -8,199 ps      -42.84 / -4,014 ps      not read
+setup at placement, after repair       -0.2 / -0.2 ps          +0.8 / 0 ps             +0.7 to +4.4 ps
+hold at placement                      +0.3 ps                 -0.2 ps                 not read
+setup after the tree's repair          +0.26 ps                not run                 not read
+global route overflow                  0                       not run                 0
+global route wire length               797,227 um              not run                 not read
+setup in global-route repair           -16.4 / -6,429 ps,      not run                 +28.2 ps / 0 (R17)
                                        3,008 endpoints
-=====================================  ======================  ==========================
+=====================================  ======================  ======================  ===================
 
-The worst path at placement starts at the read-channel slice's output (an
-ID bit with a fanout of 51 after buffering) and ends in the fill CRC state
-of one fill-table entry in ``hmb_integrity``:
+The worst path of R27 before repair starts at the read-channel slice's
+output (an ID bit with a fanout of 51 after buffering) and ends in the fill
+CRC state of one fill-table entry in ``hmb_integrity``:
 
 .. code-block:: text
 
@@ -150,13 +154,22 @@ of one fill-table entry in ``hmb_integrity``:
         51   42.99  116.01   83.31  373.28 ^ place11361/Y (BUFx5_ASAP7_75t_L)
                                     -62.75   slack (VIOLATED)
 
-The global-route repair worked on the data macros' write data
+The fill path had given the read ID many new loads (the beat's
+victim-copy permission in the data banks, the beat counters and the check
+start in ``hmb_miss_ctrl``), and made the slice's ready read the write-back
+queue. The global-route repair of R27 worked on the data macros' write data
 (``u_data_banks.g_data_ram[7].u_data_ram.u_macro/wd_in``), the write-back
 buffer slots and ``u_tag_pipe.a_addr``, and after 1,144 iterations it still
-stood at -16.4 ps with 3,008 failing endpoints, so the run was stopped
-there. The new fill path put the beat's entry decode, its victim-copy
-permission and the CRC on the path from the slice, where release 1.1 took
-them from a register.
+stood at -16.4 ps with 3,008 failing endpoints, so the run was stopped.
+
+R28 restructures the fill beat path with every cycle kept: the R slice
+carries the ID one-hot (16 flops), each entry works out whether its next
+beat could be written, and a waiting fill finds its victim by the queue
+position stored at allocation. Every bench log, the fill rates, the proofs
+and the model check came out unchanged. Its worst path before repair runs
+from the tag compare into the load enable of the AR line register (the AR
+issued at allocation), which is not yet shortened; the write-back buffer
+slot path was not looked at. R28 ran only to placement.
 
 What was not run
 ----------------

@@ -37,7 +37,8 @@ A0, ECO1, B0 and B1, and gives the files of R23 and R24 again byte for
 byte. R27 is the work on four faults found at release 1.1's ports: the bench
 on release 1.1's RTL and on the mended RTL, the function checks of A0, and
 one ``make grt`` of the mended A0 at cc70454 beside other work, stopped in
-global-route repair, which is not a run of record.
+global-route repair, which is not a run of record. R28 is ``make place`` of
+the fill beat path restructured for timing, in its own worktree.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -123,10 +124,12 @@ R26   (same run, ECO2 on ECO1, B0;          B0, sign-off     +3.8      0        
       SIGNOFF PASS)
 R26   (same run, B1 on B0, metal-only;      B1, sign-off     +3.9      0         +5.5       n/a       0      8,190
       SIGNOFF PASS)
-R27   ``make grt`` of cc70454 (mended RTL   placement        -62.75    -8,199    not read   not run   n/a    not read
+R27   ``make grt`` of cc70454 (mended RTL   placement        -0.2      -0.2      +0.3       not run   n/a    not read
       of four port faults), 6 threads
 R27   (same run, global-route repair,       global route     -16.4     -6,429    not read   0         n/a    not read
       stopped after 1,144 iterations)
+R28   fill beat path restructured, every    placement        +0.8      0         -0.2       not run   n/a    not read
+      cycle kept (869c684's RTL)
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
