@@ -520,6 +520,9 @@ module hmb_miss_ctrl (
   // copy. An entry that finds the register taken, or a re-read, waits in
   // FILL_ADDRESS and goes first. The base copy only changes while idle, so it
   // is not registered here.
+  // The line and ID load at every open edge without a waiting entry, whether
+  // or not a fill is allocated, to keep the tag compare off their enables.
+  // The AR slice takes them only with ar_valid, which still needs alloc_load.
   logic        address_open;
   logic        address_load;
   logic        alloc_load;
@@ -542,7 +545,7 @@ module hmb_miss_ctrl (
     if (address_load) begin
       ar_id   <= address_pick;
       ar_line <= fill_line[address_pick];
-    end else if (alloc_load) begin
+    end else if (address_open) begin
       ar_id   <= fill_alloc_entry;
       ar_line <= fill_alloc_line;
     end
