@@ -286,7 +286,6 @@ module hmb_miss_ctrl (
   assign copy_active     = copy_present && !wb_init[copy_line_entry];
   assign copy_eligible   = copy_active ? (copy_pending & slot_free) : 8'b0;
   assign copy_set        = wb_line[copy_line_entry][5:0];
-  assign copy_way        = wb_way[copy_line_entry];
   assign copy_complete   = copy_present && (wb_init[copy_line_entry] || (copy_pending == 8'b0 && copy_capture == 8'b0));
   assign victim_ready    = copy_complete && !copy_notified;
   assign copy_advance    = copy_complete && (copy_position == data_position);
@@ -307,6 +306,23 @@ module hmb_miss_ctrl (
           copy_notified <= 1'b1;
       end
     end
+  end
+
+  // COPY WAY REGISTER
+  // The way is loaded with its value for the next edge's copy position, queue
+  // and tracker entries, so the buffer slot selects and the macro read address
+  // start from a flop rather than from two table reads.
+  logic [3:0] copy_next_position;
+  logic [2:0] copy_next_entry;
+
+  assign copy_next_position = copy_advance ? copy_position + 4'd1 : copy_position;
+  assign copy_next_entry    = (wb_take && (copy_next_position[2:0] == tail[2:0])) ? wb_take_entry : queue[copy_next_position[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (wb_take && (copy_next_entry == wb_take_entry))
+      copy_way <= wb_alloc_way;
+    else
+      copy_way <= wb_way[copy_next_entry];
   end
 
   // WRITE-BACK BUFFER
