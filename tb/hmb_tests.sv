@@ -1815,6 +1815,45 @@ package hmb_tests_pkg;
         feeding = 0;
         wait_clients("review, copy against hits");
       end
+
+      // a dirty victim copy while a fill waits for its last beat
+      // The fills go to ways 0 to 3 of an empty set in turn, so the held beat's row lies in each odd
+      // data macro once, and the write-back of a dirty victim in another set must not wait for it.
+      begin
+        int held_set = 62;
+        int dirty_set = 61;
+        host_interleave = 0;
+        for (int tag = 0; tag < 4; tag++)
+          fill_line(1, line_in_set(dirty_set, tag));
+        wait_clients("review, dirty set before the held fills");
+        wait_host("review, dirty set before the held fills");
+        for (int way = 0; way < 4; way++) begin
+          int held = line_in_set(held_set, way);
+          longint unsigned bursts;
+          longint unsigned beats = r_beat_count;
+          last_beat_held_to[held] = cycle + 100000;
+          send(0, 0, entry_address(held, 1));
+          start = cycle;
+          while (r_beat_count < beats + 7) begin
+            @(posedge bus.clk);
+            if (cycle > start + 400)
+              fail($sformatf("review: the fill of line 0x%04h sent %0d beats in 400 cycles", held, r_beat_count - beats));
+          end
+          wait_cycles(8);
+          bursts = wlast_count;
+          start = cycle;
+          send(1, 1, entry_address(line_in_set(dirty_set, 4 + way), 6), random64(), 8'hFF);
+          while (wlast_count == bursts) begin
+            @(posedge bus.clk);
+            if (cycle > start + 200)
+              fail($sformatf("review: a write-back waited 200 cycles while the fill of line 0x%04h (way %0d) held its last beat",
+                             held, way));
+          end
+          last_beat_held_to[held] = cycle;
+          wait_clients("review, copy while a fill holds its last beat");
+          last_beat_held_to.delete(held);
+        end
+      end
       finish_run("review");
       disable_engine("final drain");
     endtask
