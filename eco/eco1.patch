@@ -1040,7 +1040,7 @@ diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
 diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
 --- a0/tb/hmb_tests.sv
 +++ eco1/tb/hmb_tests.sv
-@@ -1979,6 +1979,11 @@
+@@ -2018,6 +2018,11 @@
        disable_engine("final drain");
      endtask
  
@@ -1052,7 +1052,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
      // RUN
      task run();
        string test = "latency";
-@@ -2013,7 +2018,7 @@
+@@ -2052,7 +2057,7 @@
          "crossing": test_crossing();
          "review": test_review();
          "starve": test_starve(seed);
@@ -1061,7 +1061,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
        endcase
  
        // tests that follow the main one in its run
-@@ -2022,6 +2027,10 @@
+@@ -2061,6 +2066,10 @@
        if (!failed && $test$plusargs("fill_rate"))
          test_fill_rate();
  
