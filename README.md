@@ -345,7 +345,7 @@ Murphi models.
 | `make signoff` | A0 (the flow to GDS and the ECO stage), then ECO1, B0 and B1 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 4 h 05 min in R26 for all four); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
 | `make eco-repeat REPEAT_STAGE=eco1` | one ECO stage (`eco`, `eco1`, `eco2` or `b1`) built twice side by side from the start in `build/flow`, and every result file compared (`make eco-repeat-selftest` feeds the comparison two bad copies) |
 | `make verif` | scan shift simulation of the final netlist, the four-state reset simulation and `make proofs` |
-| `make proofs` | the proofs behind mutant survivors 24 and 101 and the earlier survivor 29, the data-bank change proof, and their four must-fail variants (about 2 minutes) |
+| `make proofs` | the proofs behind mutant survivors 24 and 101, the earlier survivor 29 and survivor 109 of the control draw at ed789f3, the data-bank change proof, and their five must-fail variants (about 2 minutes) |
 | `make hold-census` | the hold buffers of a database by the cause of their worst path |
 | `make views` | GDS, netlist, SPEF, SDC, LEF abstract and Liberty models of one revision, each model checked against the block's own timing |
 | `make eco-sim-eco1`, `make eco-sim-eco2`, `make eco-sim-b1` | the bench on a copy of the sources with the B0 or B1 patches applied, with the arbiter monitor |
