@@ -234,3 +234,54 @@ patch). It passes on B0 and fails on the mutant, by hand on a copy with that
 change (``fills that pass before any failure: register 0x028 reads
 0xc0001900, expected 0x00000000``) and in the second draw, where
 ``test=latency`` with the B0 runs catches mutant 3.
+
+Draw at ed789f3
+---------------
+
+The draw on the RTL of ed789f3 (fill issued at allocation, fill beat path
+restructured for timing) left two new survivors in the control draw, 100 and
+109. Survivors 27 and 104 are the changes of 24 and 101 above, with their
+proofs.
+
+Mutant 100 (``hmb_data_banks.sv:182``, ``r_valid`` stuck at 1 in the fill
+write enable) writes the stale beat of the read-channel slice into its
+entry's next row whenever the slice is empty. The cell drawn is that of one
+data macro. For an even macro the next row is beat 0 of a completed line,
+once the beat count wraps, and every run catches the wrong read data. For an
+odd macro the next row is one that the entry's own next beat overwrites, so
+no data changes. The stale write still takes the macro ahead of a victim copy,
+which then waits on the read channel for as long as the host holds the
+burst, and the specification (Ordering) rules that out. ``test=review`` now
+fills ways 0 to 3 of an empty set in turn, holds each fill's last beat and
+issues a write miss with a dirty victim meanwhile. The write-back must end
+within 200 cycles. The held row lies in each odd macro once.
+
+Mutant 109 (``hmb_miss_ctrl.sv:370``, ``data_whole`` stuck at 0 in
+``data_copied``) lets a write burst that missed its back-to-back slot send
+each beat as soon as it is copied. On A0 this only moves write bursts by a
+cycle. In write-miss sweeps over L 10 to 47 with B 2, 24 and 40 cycles, with
+hits and with R latency jitter, in ``review +fill_rate`` and in periodic write
+misses with hits, the fill and write-back rates of the clean and the mutant
+RTL are equal and no write burst lowers ``WVALID`` once started.
+``make proof-whole-line`` proves the rule on ``hmb_miss_ctrl`` alone with
+free inputs: after the last beat of a burst, a queued line whose first beat is
+not taken at the next edge takes no beat before every buffer slot is valid
+(PASS in 2 s). ``proof-whole-line-bad`` applies the mutant's change and fails
+at step 12.
+
+``signoff run signoff/hmb_engine.toml --only lock,design,bench,mutants -j 6``
+with the new review case:
+
+=======  ===============================  ==========================================
+Draw     Result                           Survivors
+=======  ===============================  ==========================================
+all      29 of 30 (97%)                   27 (``proof-older``)
+control  18 of 20 (90%)                   104 (``proof-tag-enable``),
+                                          109 (``proof-whole-line``)
+=======  ===============================  ==========================================
+
+Mutant 100 is caught in ``test=review`` (``review: a write-back waited 200
+cycles while the fill of line 0x00fe (way 3) held its last beat``), so the
+drawn cell is that of macro 5. On a scratch copy the same case failed for
+macros 1, 3, 5 and 7 in turn, and the clean RTL passes. Lock, design and
+bench (16 items) pass in the same run, with the goal figures unchanged.
