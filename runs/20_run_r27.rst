@@ -118,30 +118,45 @@ on commit cc70454 (the mended A0 RTL):
 Coverage is 99.5% of lines and 98.9% of branches (the uncovered points are
 in ``hmb_miss_ctrl.sv``), and the mutants 29 of 30 and 19 of 20. The two
 survivors are the changes of A0's survivors 24 and 101 of the earlier draws,
-which ``make proof-older`` and ``make proof-tag-enable`` cover. The ECO
-revisions' function checks were not run through ``signoff``.
+which ``make proof-older`` and ``make proof-tag-enable`` cover.
+
+On the restructured RTL (ed789f3, in a local ``.ci/run``) the draw left two
+new control survivors: 100, ``r_valid`` stuck at 1 in a data macro's fill
+write enable, and 109, the write-back's whole-line wait stuck off. A review
+case now holds each fill's last beat while a write-back must finish, which
+catches 100 (on the odd macros the stale write lands only in a row that the
+fill's next beat overwrites, but it takes the macro ahead of the victim
+copy). 109 only moves write bursts by a cycle on A0, so ``make
+proof-whole-line`` proves the rule on ``hmb_miss_ctrl`` and its must-fail
+copy applies the mutant. The local ``.ci/run`` of e853b66 (10 cores, beside
+R29) passed every step; its draw caught 29 of 30 and 18 of 20, and its
+survivors 29, 103 and 108 are the changes that ``proof-older``,
+``proof-tag-enable`` and ``proof-whole-line`` cover. The ECO revisions'
+function checks were not run through ``signoff``.
 
 Flow of the mended A0
 ---------------------
 
-``make grt FLOW_CORES=6`` of commit cc70454 in a separate worktree with an
-empty build folder, beside other work. Synthesis, floorplan and placement
-ran as in R26's flow. Setup is read at SS from the flow's reports; "before
+``make grt FLOW_CORES=6`` of commit cc70454 (R27) and ``make grt
+FLOW_CORES=8`` of commit edf8bd0 (R29), each in a separate worktree with an
+empty build folder, beside other work, and ``make place FLOW_CORES=6`` of the
+fill beat path restructured for timing (R28, 869c684's RTL; edf8bd0's RTL
+was placed the same way first and gave R29's placement figures).
+Synthesis, floorplan and placement ran as in R26's flow. Setup is read at SS from the flow's reports; "before
 repair" is ``3_detailed_place.rpt``, "after repair" ``3_repair_slack.rpt``
 (the figure that the run table has given for placement since R2).
 
-=====================================  ======================  ======================  ===================
-Figure                                 R27 (cc70454)           R28 (869c684's RTL)     release 1.1
-=====================================  ======================  ======================  ===================
-setup at placement, before repair      -62.75 / -8,199 ps      -42.84 / -4,014 ps      not read
-setup at placement, after repair       -0.2 / -0.2 ps          +0.8 / 0 ps             +0.7 to +4.4 ps
-hold at placement                      +0.3 ps                 -0.2 ps                 not read
-setup after the tree's repair          +0.26 ps                not run                 not read
-global route overflow                  0                       not run                 0
-global route wire length               797,227 um              not run                 not read
-setup in global-route repair           -16.4 / -6,429 ps,      not run                 +28.2 ps / 0 (R17)
-                                       3,008 endpoints
-=====================================  ======================  ======================  ===================
+=================================  ==========================  ====================  ====================  ================
+Figure                             R27 (cc70454)               R28 (869c684's RTL)   R29 (edf8bd0's RTL)   release 1.1
+=================================  ==========================  ====================  ====================  ================
+setup at placement, before repair  -62.75 / -8,199 ps          -42.84 / -4,014 ps    +10.98 / 0 ps         not read
+setup at placement, after repair   -0.2 / -0.2 ps              +0.8 / 0 ps           +11.0 / 0 ps          +0.7 to +4.4 ps
+hold at placement                  +0.3 ps                     -0.2 ps               -1.7 ps               not read
+setup after the tree's repair      +0.26 ps                    not run               -1.3 / -3.4 ps        not read
+global route overflow              0                           not run               0                     0
+global route wire length           797,227 um                  not run               803,338 um            not read
+setup at global route              repair stopped at -16.4 ps  not run               +14.35 ps, TNS 0      +28.2 ps (R17)
+=================================  ==========================  ====================  ====================  ================
 
 The worst path of R27 before repair starts at the read-channel slice's
 output (an ID bit with a fanout of 51 after buffering) and ends in the fill
@@ -159,8 +174,9 @@ victim-copy permission in the data banks, the beat counters and the check
 start in ``hmb_miss_ctrl``), and made the slice's ready read the write-back
 queue. The global-route repair of R27 worked on the data macros' write data
 (``u_data_banks.g_data_ram[7].u_data_ram.u_macro/wd_in``), the write-back
-buffer slots and ``u_tag_pipe.a_addr``, and after 1,144 iterations it still
-stood at -16.4 ps with 3,008 failing endpoints, so the run was stopped.
+buffer slots and ``u_tag_pipe.a_addr``. It works to a 45 ps margin: it
+started with 3,008 endpoints under the margin, and after 1,144 iterations
+it still printed a WNS of -16.4 ps, so the run was stopped.
 
 R28 restructures the fill beat path with every cycle kept: the R slice
 carries the ID one-hot (16 flops), each entry works out whether its next
@@ -168,8 +184,22 @@ beat could be written, and a waiting fill finds its victim by the queue
 position stored at allocation. Every bench log, the fill rates, the proofs
 and the model check came out unchanged. Its worst path before repair runs
 from the tag compare into the load enable of the AR line register (the AR
-issued at allocation), which is not yet shortened; the write-back buffer
-slot path was not looked at. R28 ran only to placement.
+issued at allocation). Two more changes, again with every cycle and every
+bench log kept, shortened it and the write-back buffer slots: the AR line
+and ID registers load at every open edge, since the AR slice takes data
+only on a handshake, and the copy way is a register loaded with its
+next-edge value instead of two table reads. With them (edf8bd0) placement
+needs no setup repair, and R29 meets setup at global route with +14.35 ps:
+
+.. code-block:: text
+
+   global route report_tns
+   tns max 0.00
+   global route report_worst_slack
+   worst slack max 14.35
+
+R29 was not routed in detail, and no hold figure after global route was
+read.
 
 What was not run
 ----------------

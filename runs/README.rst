@@ -38,7 +38,9 @@ byte. R27 is the work on four faults found at release 1.1's ports: the bench
 on release 1.1's RTL and on the mended RTL, the function checks of A0, and
 one ``make grt`` of the mended A0 at cc70454 beside other work, stopped in
 global-route repair, which is not a run of record. R28 is ``make place`` of
-the fill beat path restructured for timing, in its own worktree.
+the fill beat path and then of two miss-control paths restructured for
+timing, each in its own worktree, and R29 one ``make grt`` of the RTL of
+edf8bd0 with an empty build folder.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -130,6 +132,9 @@ R27   (same run, global-route repair,       global route     -16.4     -6,429   
       stopped after 1,144 iterations)
 R28   fill beat path restructured, every    placement        +0.8      0         -0.2       not run   n/a    not read
       cycle kept (869c684's RTL)
+R28   (AR line load and copy way register,  placement        +11.0     0         -1.7       not run   n/a    not read
+      edf8bd0's RTL)
+R29   ``make grt`` of edf8bd0, 8 threads    global route     +14.35    0         not read   0         n/a    not read
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:

@@ -95,8 +95,8 @@ checks of A0, and one flow of the mended A0 to global route):
 | forward progress, full write-back tracker | the same | one write waits 26,130 cycles at L 24, W 42 in the fill-rate traffic (A0, B0) | the same lock at other W | not met |
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 47 (B1: 45) with every victim dirty | 125.0 up to L 47 on A0 and B0, 45 on B1; 117.7 at L 50 | 121.4 at L 40, 107.2 at L 50 | met to the new bound; L 50, the bound that the specification stated before, not met |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | reads 0xc0001901 for 0xc0001900 | met (bench) |
-| bench coverage, mutants (A0) | 90%; 85% of 30, 70% of 20 | 99.5% of lines, 98.9% of branches; 29 of 30, 19 of 20 | | met |
-| setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R27 (cc70454): -0.2 ps at placement after repair (-62.75 ps before), global-route repair stopped at -16.4 ps; R28 (this RTL): +0.8 ps at placement after repair (-42.84 ps before), global route not run | | open |
+| bench coverage, mutants (A0) | 90%; 85% of 30, 70% of 20 | 99.5% of lines, 98.9% of branches; 29 of 30, 18 of 20 (survivors covered by proofs) | | met |
+| setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R27 (cc70454): -0.2 ps at placement after repair (-62.75 ps before), global-route repair stopped at -16.4 ps; R29 (edf8bd0's RTL, the RTL here): +11.0 ps at placement, +14.35 ps and TNS 0 at global route, overflow 0 | | met at global route; detailed route not run |
 | layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | not run | | open |
 
 ## State
@@ -231,15 +231,17 @@ Open:
 
 * **The mended design is not laid out.** A flow of the mended A0 at
   cc70454 (R27) met setup at placement only after the flow's repair (-0.2
-  ps; -62.75 ps before it), and its global-route repair stopped at -16.4 ps
-  with 3,008 failing endpoints, where R17 ended global route at +28.2 ps. The
-  new fill path had put the beat's entry decode, its victim-copy permission
-  and the fill CRC on the path from the read-channel slice. That path has
-  since been restructured with every cycle kept (R28: placement +0.8 ps
-  after repair, -42.84 ps before it); the path from the tag compare into the
-  AR line register's load enable is now the worst before repair, and no
-  global route of this RTL was run. Then come `make signoff` of A0, ECO1, B0
-  and B1, new views and the release run. The ECO
+  ps; -62.75 ps before it), and its global-route repair, which works to a
+  45 ps margin, still printed -16.4 ps after 1,144 iterations, so it was
+  stopped. The new fill path had put the beat's entry decode, its
+  victim-copy permission and the fill CRC on the path from the read-channel
+  slice, and the AR line's load enable and the write-back copy way behind
+  the tag compare and two table reads. Those paths were restructured with
+  every cycle kept (R28), and the RTL of edf8bd0 gives +10.98 ps at
+  placement before repair and **+14.35 ps, TNS 0 and no overflow at global
+  route** (R29; release 1.1's R17: +28.2 ps). Detailed route, the ECO
+  stages, `make signoff` of A0, ECO1, B0 and B1, new views and the release
+  run are the next work. The ECO
   patches were sized from syntheses of the changed modules alone (ECO1's
   modules about 173 generic cells over A0's, ECO2 about 150 cells), not from
   a patch on a routed database.
