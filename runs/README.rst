@@ -173,9 +173,10 @@ The records are:
 * Sign-off, run R26 (R26, the run of record of release 1.1, and its
   release runs), with report lines in ``19_signoff_excerpt.txt`` and the
   release runs' logs in ``19_release_excerpt.txt``.
-* Mends of four port faults, run R27 (R27: the bench before and after the
-  mends, the fill rates, the function checks of A0 and the flow of the
-  mended A0 to global route).
+* Mends of four port faults, run R27 (R27 to R29: the bench before and after
+  the mends, the fill rates, the function checks of A0 and the flows of the
+  mended A0 to global route), with the flows' report lines in
+  ``20_flow_excerpt.txt``.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416
