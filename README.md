@@ -30,8 +30,8 @@ of 47 cycles, 45 on B1 (A0, B0, B1). ECO2 captures the first line to fail
 its final re-read (B0, B1). **The mended design is not laid out and not
 signed off.** The layout, view and sign-off figures below are release 1.1's,
 from run R26 of commit af60449, whose RTL has the four faults. The mended
-RTL's figures come from run R27 (record Mends of four port faults, run R27)
-and are in the second table.
+RTL's figures come from runs R27 to R29 (record Mends of four port faults,
+run R27) and are in the second table.
 
 ![B1's final layout from run R24 (which R26 rebuilt byte for byte) without the M8 and M9 straps: placed cells in blue, the 14 SRAM macros in grey along the south edge and at the centre, and the four spare gates and four flops that B1 rewired marked in yellow](runs/layout_b1.png)
 
@@ -84,9 +84,10 @@ estimates.
 | CI time | 20 minutes | 646 s for the landing of af60449 | | | met |
 | run time | at most 5 h for `make signoff` of A0, ECO1, B0 and B1 | 4 h 05 min for all four (R26) | | | met (once, on one machine) |
 
-The mended RTL at this commit, from run R27 (bench on A0, B0 and B1 with the
-same testbench on release 1.1's RTL and on the mended RTL, the function
-checks of A0, and one flow of the mended A0 to global route):
+The mended RTL at this commit, from runs R27 to R29 (bench on A0, B0 and B1
+with the same testbench on release 1.1's RTL and on the mended RTL, the
+function checks of A0, and flows of the mended A0 to placement and global
+route):
 
 | target | specification | mended RTL (R27) | release 1.1 RTL (R27) | state |
 |---|---|---|---|---|
