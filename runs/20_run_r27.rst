@@ -131,8 +131,14 @@ proof-whole-line`` proves the rule on ``hmb_miss_ctrl`` and its must-fail
 copy applies the mutant. The local ``.ci/run`` of e853b66 (10 cores, beside
 R29) passed every step; its draw caught 29 of 30 and 18 of 20, and its
 survivors 29, 103 and 108 are the changes that ``proof-older``,
-``proof-tag-enable`` and ``proof-whole-line`` cover. The ECO revisions'
-function checks were not run through ``signoff``.
+``proof-tag-enable`` and ``proof-whole-line`` cover.
+
+``signoff run`` of the B0 and B1 configurations with ``--only
+lock,design,bench,coverage,mutants -j 7`` at 2524f85 (the patched sources
+of ``make eco-src-eco2`` and ``eco-src-b1``) passes every item on both:
+bench 16 of 16, coverage 99.5% of lines and 98.9% of branches, mutants 29 of
+30 and 19 of 20, with survivors 29 and 105, the changes of ``proof-older``
+and ``proof-tag-enable``. ECO1 alone was not run.
 
 Flow of the mended A0
 ---------------------
