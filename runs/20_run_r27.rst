@@ -204,8 +204,10 @@ needs no setup repair, and R29 meets setup at global route with +14.35 ps:
    global route report_worst_slack
    worst slack max 14.35
 
-R29 was not routed in detail, and no hold figure after global route was
-read.
+After the flow's scan-link hold repair, the project's own summary at global
+route (``5_global_route_slack.rpt``) reads setup +14.3 ps with TNS 0 and
+hold +9.5 ps, and ``make grt`` ended with exit code 0 after 44 minutes of
+global route. R29 was not routed in detail.
 
 What was not run
 ----------------

@@ -134,7 +134,7 @@ R28   fill beat path restructured, every    placement        +0.8      0        
       cycle kept (869c684's RTL)
 R28   (AR line load and copy way register,  placement        +11.0     0         -1.7       not run   n/a    not read
       edf8bd0's RTL)
-R29   ``make grt`` of edf8bd0, 8 threads    global route     +14.35    0         not read   0         n/a    not read
+R29   ``make grt`` of edf8bd0, 8 threads    global route     +14.3     0         +9.5       0         n/a    not read
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:

@@ -97,7 +97,7 @@ route):
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 47 (B1: 45) with every victim dirty | 125.0 up to L 47 on A0 and B0, 45 on B1; 117.7 at L 50 | 121.4 at L 40, 107.2 at L 50 | met to the new bound; L 50, the bound that the specification stated before, not met |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | reads 0xc0001901 for 0xc0001900 | met (bench) |
 | bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0: 99.5% of lines, 98.9% of branches, 29 of 30, 18 of 20; B0 and B1: 99.5%, 98.9%, 29 of 30, 19 of 20; every survivor is the change of a proof | | met |
-| setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R27 (cc70454): -0.2 ps at placement after repair (-62.75 ps before), global-route repair stopped at -16.4 ps; R29 (edf8bd0's RTL, the RTL here): +11.0 ps at placement, +14.35 ps and TNS 0 at global route, overflow 0 | | met at global route; detailed route not run |
+| setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R27 (cc70454): -0.2 ps at placement after repair (-62.75 ps before), global-route repair stopped at -16.4 ps; R29 (edf8bd0's RTL, the RTL here): +11.0 ps at placement; at global route +14.3 ps, TNS 0, hold +9.5 ps, overflow 0 | | met at global route; detailed route not run |
 | layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | not run | | open |
 
 ## State
