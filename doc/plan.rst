@@ -946,9 +946,9 @@ Fresh entries
 A forced grant can put a lookup ahead of the slots that a tag update has just
 woken. If that lookup missed in the same set, it could take the filled way as
 its victim, because a fill does not move the pseudo-LRU tree, and the woken
-slots would then miss again. With every port forced in turn this livelocks
-B1 on lines of one set. ECO1 therefore keeps the filled way for the woken
-slots:
+slots would then miss again. Repeated in rounds, this kept one read waiting
+past the response bound in B0 and B1 (the starved read of the testbench).
+ECO1 therefore keeps the filled way for the woken slots:
 
 * When the arbiter grants a tag update, the fill-table entry becomes fresh.
 * Every entry stops being fresh at the end of a cycle in which no port

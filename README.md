@@ -23,8 +23,8 @@ Since release 1.1, four faults found at its ports have been mended in the
 RTL, the ECO patches and the testbench, and the specification, interface and
 integration notes describe the mended design. Overlapping core and register
 resets no longer clear the AXI master while the interconnect runs (A0, B0,
-B1). ECO1 keeps a freshly filled way from a forced grant, which livelocked
-B1 and starved a read far past the response bound (B0, B1). A fill is
+B1). ECO1 keeps a freshly filled way from a forced grant, which could
+starve a read far past the response bound (B0, B1). A fill is
 issued at its allocation, so the fill rate holds up to a host read latency
 of 47 cycles, 45 on B1 (A0, B0, B1). ECO2 captures the first line to fail
 its final re-read (B0, B1). **The mended design is not laid out and not
