@@ -40,7 +40,14 @@ one ``make grt`` of the mended A0 at cc70454 beside other work, stopped in
 global-route repair, which is not a run of record. R28 is ``make place`` of
 the fill beat path and then of two miss-control paths restructured for
 timing, each in its own worktree, and R29 one ``make grt`` of the RTL of
-edf8bd0 with an empty build folder.
+edf8bd0 with an empty build folder. R30 is one ``make signoff
+FLOW_CORES=8 SIGNOFF_ARGS=--record`` of 2fa813a in a fresh clone whose
+build folder held R29's results, which the flow kept (unchanged inputs); it
+stopped at the route check of A0's timing ECO (one marker). R31 is one
+``make grt FLOW_CORES=8`` of 2fa813a from an empty build folder beside R30,
+whose files up to the clock tree equal R29's byte for byte, and whose
+global route gives the same guides, SDC, DEF and netlist (its database
+differs in 58 bytes).
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -135,6 +142,12 @@ R28   fill beat path restructured, every    placement        +0.8      0        
 R28   (AR line load and copy way register,  placement        +11.0     0         -1.7       not run   n/a    not read
       edf8bd0's RTL)
 R29   ``make grt`` of edf8bd0, 8 threads    global route     +14.3     0         +9.5       0         n/a    not read
+R30   ``make signoff`` of 2fa813a, 8        final            +12.3     0         -3.1       n/a       0      not read
+      threads, from R29's global route
+R30   (same run, A0 ECO stage; route of     ECO session      +12.4     0         0.0        n/a       1      not read
+      changed nets left 1 marker, stopped)
+R31   ``make grt`` of 2fa813a, empty        global route     equal to  equal to  equal to   0         n/a    not read
+      build (R29's files up to CTS equal)                    R29       R29       R29
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:

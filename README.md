@@ -27,8 +27,8 @@ B1). ECO1 keeps a freshly filled way from a forced grant, which could
 starve a read far past the response bound (B0, B1). A fill is
 issued at its allocation, so the fill rate holds up to a host read latency
 of 47 cycles, 45 on B1 (A0, B0, B1). ECO2 captures the first line to fail
-its final re-read (B0, B1). **The mended design is not laid out and not
-signed off.** The layout, view and sign-off figures below are release 1.1's,
+its final re-read (B0, B1). **The mended design is routed (R30) but not
+signed off: A0's timing ECO left one router marker.** The layout, view and sign-off figures below are release 1.1's,
 from run R26 of commit af60449, whose RTL has the four faults. The mended
 RTL's figures come from runs R27 to R29 (record Mends of four port faults,
 run R27) and are in the second table.
@@ -98,7 +98,7 @@ route):
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | reads 0xc0001901 for 0xc0001900 | met (bench) |
 | bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0: 99.5% of lines, 98.9% of branches, 29 of 30, 18 of 20; B0 and B1: 99.5%, 98.9%, 29 of 30, 19 of 20; every survivor is the change of a proof | | met |
 | setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R27 (cc70454): -0.2 ps at placement after repair (-62.75 ps before), global-route repair stopped at -16.4 ps; R29 (edf8bd0's RTL, the RTL here): +11.0 ps at placement; at global route +14.3 ps, TNS 0, hold +9.5 ps, overflow 0 | | met at global route; detailed route not run |
-| layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | not run | | open |
+| layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | R30 (`make signoff FLOW_CORES=8` of 2fa813a): flow to GDS with 0 router markers, flow's own setup +12.3 ps, hold -3.1 ps, 41 slew pins; A0's timing ECO repaired them in its session (setup +12.4 ps, hold 0.0 ps, 0 slew pins) but its route of the changed nets left 1 marker, so the make stopped there; ECO1, B0, B1 and every sign-off run not reached | | open |
 
 ## State
 
@@ -230,7 +230,26 @@ Closed:
 
 Open:
 
-* **The mended design is not laid out.** A flow of the mended A0 at
+* **The mended design is routed but not signed off** (run R30, `make
+  signoff FLOW_CORES=8 SIGNOFF_ARGS=--record` of 2fa813a in a fresh clone,
+  started from R29's results up to global route, which the flow kept since
+  their inputs are unchanged). Detailed route took 3 h 08 min on 8 threads
+  and left 0 markers (wire 681,791 um). The flow's own final timing is setup
+  +12.3 ps, hold -3.1 ps, with 41 slew pins. A0's timing ECO added 184 cells
+  and changed or moved 11, and its session ended at setup +12.4 ps, hold 0.0
+  ps and no slew pin, but the route of its 429 changed nets left one M2
+  spacing marker between `u_miss_ctrl.g_buffer_slot[6].slot_clk_part1` and
+  VSS: the ECO had upsized that net's clock gate (ICGx1 to ICGx3), the
+  legalizer put it at the row's east end beside the edge tap, and the net
+  keeps the tree's double-spacing rule. The route check failed, so the make
+  stopped before ECO1, B0, B1, the views and every sign-off run. In one
+  25 s router session on the routed copy, the same net without its
+  non-default rule routed with 0 markers; that was not carried into a
+  database or checked further, and no fix is in the flow. R31, `make grt
+  FLOW_CORES=8` of 2fa813a from an empty build folder, gave every result up
+  to the clock tree byte for byte equal to R29's, and the global route's
+  route guides, SDC, DEF and netlist equal (its database differs in 58
+  bytes). Earlier: A flow of the mended A0 at
   cc70454 (R27) met setup at placement only after the flow's repair (-0.2
   ps; -62.75 ps before it), and its global-route repair, which works to a
   45 ps margin, still printed -16.4 ps after 1,144 iterations, so it was
