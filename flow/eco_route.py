@@ -276,7 +276,10 @@ current = work / "current.odb"
 # clear by itself. The first session of a group therefore stops after a few
 # iterations, and its wires are kept. Every signal net named in a marker, held or
 # not, is then routed again in a full session with all other wires held, and once
-# more if that session still leaves markers.
+# more if that session still leaves markers. Before that last session a net in a
+# marker loses its non-default rule: the doubled spacing of a clock net whose
+# resized driver abuts a row-end tap cell left one M2 spacing marker to VSS through
+# every iteration, and the net routed clean with the default rule.
 def run_session(name, placed, nets, end_iteration):
     folder = work / name
     folder.mkdir(exist_ok=True)
@@ -336,6 +339,12 @@ for number, group in enumerate(groups, 1):
         folder, markers, named = run_session(f"group{number}{attempt}", placed, nets, end_iteration)
         copy_wires(folder, nets)
         rerouted += [net for net in nets if net not in rerouted]
+        if markers and attempt == "b":
+            for name in named:
+                rule = full.findNet(name).getNonDefaultRule()
+                if rule is not None:
+                    full.findNet(name).setNonDefaultRule(None)
+                    note(f"net {name} keeps a marker with its non-default rule {rule.getName()}, routed again without it")
         if number < len(groups) or (markers and attempt != "c"):
             odb.write_db(full_db, str(current))
             placed = current
