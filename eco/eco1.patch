@@ -21,7 +21,7 @@ diff -ruN a0/design.json eco1/design.json
 diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 --- a0/rtl/hmb_arbiter.sv
 +++ eco1/rtl/hmb_arbiter.sv
-@@ -45,7 +45,11 @@
+@@ -45,7 +45,12 @@
    output logic [7:0]       op_wmask,
    output logic [2:0]       op_entry,
    output logic [1:0]       op_way,
@@ -30,11 +30,12 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +
 +  // FRESHLY FILLED ENTRIES
 +  output logic [7:0]       fresh,           // tag updated, slots it woke not all granted
++  output logic             fresh_clear,     // fresh state ends at this edge
 +  output logic             fresh_wake
  );
  
    localparam logic [1:0] KIND_CLIENT   = 2'd0;
-@@ -68,6 +72,15 @@
+@@ -68,6 +73,14 @@
    logic [1:0] holder_port;
    logic [1:0] parked_grant;                 // parked replay granted one and two cycles ago
    logic       fill_round;
@@ -43,7 +44,6 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +  logic [3:0] forced_request;
 +  logic       forced_round;
 +  logic [3:0] loss;
-+  logic       fresh_clear;
 +  logic       fresh_seen;                   // an entry was fresh in the cycle before
 +  logic       fresh_parked;
 +  logic       fresh_park;
@@ -133,23 +133,25 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
 --- a0/rtl/hmb_engine.sv
 +++ eco1/rtl/hmb_engine.sv
-@@ -388,6 +388,9 @@
+@@ -388,6 +388,10 @@
    logic [2:0]        op_entry;
    logic [1:0]        op_way;
    logic              op_error;
 +  logic [7:0]        fresh;
++  logic              fresh_clear;
 +  logic              fresh_wake;
 +  logic              release_wake;
  
    hmb_arbiter u_arbiter (
      .clk            (clk),
-@@ -426,9 +429,14 @@
+@@ -426,9 +430,15 @@
      .op_wmask       (op_wmask),
      .op_entry       (op_entry),
      .op_way         (op_way),
 -    .op_error       (op_error)
 +    .op_error       (op_error),
 +    .fresh          (fresh),
++    .fresh_clear    (fresh_clear),
 +    .fresh_wake     (fresh_wake)
    );
  
@@ -159,15 +161,16 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
    // TAG PIPELINE
    logic [7:0]        fill_valid;
    logic [7:0][12:0]  fill_line;
-@@ -475,6 +483,7 @@
+@@ -475,6 +485,8 @@
      .op_entry          (op_entry),
      .op_way            (op_way),
      .op_error          (op_error),
 +    .fresh             (fresh),
++    .fresh_clear       (fresh_clear),
      .fill_valid        (fill_valid),
      .fill_line         (fill_line),
      .fill_way          (fill_way),
-@@ -596,7 +605,7 @@
+@@ -596,7 +608,7 @@
      .st_init_busy       (st_init_busy),
      .port_idle          (port_idle),
      .accept_en          (accept_en),
@@ -179,24 +182,28 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
 diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
 --- a0/rtl/hmb_tag_pipe.sv
 +++ eco1/rtl/hmb_tag_pipe.sv
-@@ -15,6 +15,7 @@
+@@ -15,6 +15,8 @@
    input  logic [2:0]      op_entry,
    input  logic [1:0]      op_way,
    input  logic            op_error,
 +  input  logic [7:0]      fresh,            // filled entries whose woken slots still wait
++  input  logic            fresh_clear,
  
    // FILL TABLE AND WRITE-BACK TRACKER
    input  logic [7:0]       fill_valid,
-@@ -178,6 +179,8 @@
+@@ -178,6 +180,11 @@
    assign hit = |hit_way;
  
    // FILL TABLE AND TRACKER MATCH
-+  // A fresh entry keeps its way reserved, though its line is valid, until it is allocated again.
++  // A fresh entry keeps its way reserved, though its line is valid. A lookup that allocates the
++  // entry again overwrites its line and way, so kept_way then holds the way reserved, in every
++  // set, until the fresh state ends.
 +  logic [7:0] fill_held;
++  logic [3:0] kept_way;
    logic [7:0] fill_match;
    logic [2:0] fill_match_entry;
    logic [3:0] reserved;
-@@ -187,6 +190,8 @@
+@@ -187,15 +194,17 @@
    logic       wb_full;
    logic [2:0] wb_free;
  
@@ -204,8 +211,10 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
 +
    always_comb begin
      fill_match_entry = 3'd0;
-     reserved         = 4'b0;
-@@ -195,7 +200,7 @@
+-    reserved         = 4'b0;
++    reserved         = kept_way;
+     wb_match         = 1'b0;
+     for (int e = 0; e < 8; e++) begin
        fill_match[e] = fill_valid[e] && (fill_line[e] == a_line);
        if (fill_match[e])
          fill_match_entry = 3'(e);
@@ -214,6 +223,20 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
          reserved[fill_way[e]] = 1'b1;
        if (wb_valid[e] && (wb_line[e] == a_line))
          wb_match = 1'b1;
+@@ -338,6 +347,13 @@
+   end
+ 
+   always_ff @(posedge clk) begin
++    if (!rst_n || fresh_clear)
++      kept_way <= 4'b0;
++    else if (fill_alloc_valid && fresh[fill_free])
++      kept_way[fill_way[fill_free]] <= 1'b1;
++  end
++
++  always_ff @(posedge clk) begin
+     if (!rst_n)
+       plru_bits <= '0;
+     else if (client_op && hit)
 diff -ruN a0/tb/hmb_arbiter_monitor.sv eco1/tb/hmb_arbiter_monitor.sv
 --- a0/tb/hmb_arbiter_monitor.sv
 +++ eco1/tb/hmb_arbiter_monitor.sv
