@@ -369,13 +369,13 @@ testbench on the mended RTL, and the fix column gives what was measured.
 5    Throughput is claimed within a bound on L      medium    The Host latency bound derives and states W <=  Measured in scratch runs of the fill-
      alone, but the write-back tracker binds on W:            42 from the tracker entry's life, with the      rate traffic; no bench run asserts
      at W = 60 the rate falls to about 107.                   measured figures.                               the W bound.
-6    A forced lookup that allocates a fresh entry,  medium    The text states the case as found. Keeping      Not covered by a test.
-     for a miss in any set, ends the reservation              fresh entries from forced lookups closes it,
-     of the fresh way, and a later forced lookup              but in a trial it cut the workload's write-
-     in the same fill round can take the way. The             back rate to 124.75 and one write in B1's
-     text stated the case too narrowly.                       fill-rate run got no response for 20,000
-                                                              cycles, which was not traced; the case stays
-                                                              open.
+6    A forced lookup that allocates a fresh entry,  medium    ECO1 holds the old way of a fresh entry that    Scratch runs of the input on B0 and
+     for a miss in any set, ends the reservation              is allocated again in a 4-bit register, which   B1; not yet a bench test.
+     of the fresh way, and a later forced lookup              reserves it in every set until the fresh
+     in the same fill round can take the way. The             state ends (Fresh entries). Keeping fresh
+     text stated the case too narrowly.                       entries from forced lookups was not taken,
+                                                              since forced lookups would then park whenever
+                                                              every free entry is fresh.
 7    A tag update granted in a cycle that ends the  medium    The arbiter sets the entry fresh in that case   Read in the RTL; no test isolates the
      fresh state could be cleared at once, and the            (the set wins), read in the RTL, and the text   cycle.
      filled way would not be kept.                            says so.

@@ -361,7 +361,7 @@ specification (B0 changes).
   way of a line just filled out of victim choice until the slots that waited
   on the fill have been looked up. The ordering rules at the client ports are
   those of A0.
-* The new flops (27 for ECO1 and 28 for ECO2 in the mended RTL, 16 and 15 in
+* The new flops (31 for ECO1 and 28 for ECO2 in the mended RTL, 16 and 15 in
   release 1.1's layouts) join the ``clk`` chains 0 to 6, so
   B0's chains are longer than A0's, and each revision needs its own scan
   patterns.

@@ -825,11 +825,10 @@ Design decisions
   set from every port, with short, long and random host latency and in-order,
   reversed and random response order, and fails a request that waits longer
   than this bound.
-* In B0 and B1 a fill serves the requests that joined it unless a forced
-  lookup allocates its fresh entry and a later forced lookup in the same fill
-  round misses in its set, because a forced lookup keeps off the way of a
-  fresh entry, and a lookup refused for it is woken when the fresh state ends
-  (see Fresh entries). The
+* In B0 and B1 a fill also serves the requests that joined it, because a
+  forced lookup keeps off the way of a fresh entry, also after a forced
+  lookup has allocated that entry again, and a lookup refused for it is woken
+  when the fresh state ends (see Fresh entries). The
   wakes and the replay priority work as in A0. A forced grant can still take
   a freed entry or way ahead of the port that holds the replay priority (see
   Starvation cap (ECO1)), and the count of releases above does not bound how
@@ -956,29 +955,29 @@ ECO1 therefore keeps the filled way for the woken slots:
   write grant, before the woken slots show. The entry whose tag update is
   granted in such a cycle still becomes fresh.
 * The tag pipeline keeps the way of a fresh entry reserved in its set, as if
-  the entry were still valid, until the entry is allocated again. The entry
-  itself is free for allocation and takes no part in the fill-table match,
-  since its line is valid. Keeping fresh entries out of allocation as well
-  cost the B1 workload its fill rate (124.75 lines per 1000 cycles).
+  the entry were still valid. The entry itself is free for allocation and
+  takes no part in the fill-table match, since its line is valid.
+* A lookup that allocates a fresh entry, for a miss in any set, is kept off
+  the entry's way at its own T edge, and it writes its own line and way over
+  the entry's. The tag pipeline then holds the old way in a 4-bit register
+  (``kept_way``), which reserves that way in every set. The register is
+  cleared at the edge at which the fresh state ends.
 * A lookup that parks while an entry is fresh may have been refused only
   because of its way, so the end of the fresh state raises a wake in that
   case.
 
-A forced lookup that allocates the fresh entry itself, for a miss in any
-set, is still kept off the way at its own T edge, but the way is no longer
-reserved after it. A later forced lookup in the same fill round that misses
-in the fresh way's set can then take the way, so the line can still be
-evicted once in such a round, and nothing keeps the case from coming back in
-a later round. Keeping fresh entries from forced lookups would close it. In a
-trial it cut write-backs in the workload of B0 and B1 to 124.75 lines per
-1000 cycles, and in B1's fill-rate run one write got no response for 20,000
-cycles, which was not traced, so it was not kept.
-
 Outside a forced grant, only fill-woken slots are granted while a woken slot
-is presented, and they hit. A lookup that a fresh entry can turn away is
-therefore always a forced one, and without a pending win B0 behaves exactly
-as A0. The
+is presented, and they hit. A lookup that a fresh entry or a held way can
+turn away is therefore always a forced one, and without a pending win B0
+behaves exactly as A0. The
 grants and their order are those of the rules above in every case.
+
+A held way is reserved in every set, not only in its own, so until the fresh
+state ends a forced lookup in another set can take another victim, or park
+when no way is left, and it is then woken with the others. The register
+costs 4 flops and one more input to the reservation of each way in T. A copy
+of the set and way of every entry would cost 64 flops and eight more set
+compares in T.
 
 We chose this over two other ways. Putting the fill-woken slots ahead of a
 pending win ends the failure but breaks the cap's rule that a pending win is
@@ -987,11 +986,14 @@ forced lookup is presented, or while a fill round runs, leaves a port that
 becomes pending in the middle of a fill round free to take the way, or
 changes the order in which each port's woken slots are granted. A fill that
 moves the tree is an A0 change, and the tag updates of other fills in the set
-can point the tree back at the fresh way.
+can point the tree back at the fresh way. Keeping fresh entries out of
+allocation would also keep the filled way, but a forced lookup would then
+park whenever every free entry is fresh, which lowers the fill rate.
 
-ECO1 adds 27 flops next to the arbiter. Trial synthesis of each module alone
-gives the arbiter 246 cells more than A0's, the flops among them, and the tag
-pipeline 34 more.
+ECO1 adds 27 flops next to the arbiter and 4 in the tag pipeline. Trial
+synthesis of each module alone (Yosys, generic cells) gives the arbiter 128
+cells more than A0's, the flops among them, and the tag pipeline about 60
+more, of which the held ways take 39.
 
 First-failure capture (ECO2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
