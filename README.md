@@ -263,7 +263,7 @@ Open:
   stages, `make signoff` of A0, ECO1, B0 and B1, new views and the release
   run are the next work. The ECO
   patches were sized from syntheses of the changed modules alone (ECO1's
-  modules about 173 generic cells over A0's, ECO2 about 150 cells), not from
+  modules about 190 generic cells over A0's, ECO2 about 150 cells), not from
   a patch on a routed database.
 * **Host latency bound.** The specification stated 125 line fills per
   1000 cycles up to L 50. The mended design holds it up to L 47 (B1: 45) and
@@ -277,10 +277,6 @@ Open:
   other values of W. Holding new requests back for two cycles after a
   rewrite ended it in a trial but lowered the fill rate at high W, and no
   mend was made (specification, Design decisions).
-* **ECO1's fresh entries leave one case open**: a forced lookup that
-  allocates the fresh entry ends the reservation of its way, and a later
-  forced lookup in the same fill round can still evict the line
-  (specification, Fresh entries). Closing it cost throughput in a trial.
 * **The host must accept AW and W without waiting for R beats**, because a
   fill beat can wait for the W channel through its victim copy (interface
   and integration notes); the bench's hosts do, and no test shows the stop
