@@ -68,7 +68,7 @@
       "+test=chip_reset +overlap",
       "+test=crossing",
       "+test=review +fill_rate",
-      "+test=starve +seed=1"
+      "+test=starve +seed=1 +tracker"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1040,8 +1040,8 @@ diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
 diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
 --- a0/tb/hmb_tests.sv
 +++ eco1/tb/hmb_tests.sv
-@@ -2018,6 +2018,11 @@
-       disable_engine("final drain");
+@@ -2100,6 +2100,11 @@
+       finish_run("write-back tracker traffic");
      endtask
  
 +    // Tests of a later stepping, in a class that extends this one.
@@ -1052,18 +1052,18 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
      // RUN
      task run();
        string test = "latency";
-@@ -2052,7 +2057,7 @@
-         "crossing": test_crossing();
-         "review": test_review();
-         "starve": test_starve(seed);
+@@ -2142,7 +2147,7 @@
+           start_engine(64'h0000_0000_0010_0000);
+           test_tracker();
+         end
 -        default: fail($sformatf("unknown test %s", test));
 +        default: run_more(test);
        endcase
  
        // tests that follow the main one in its run
-@@ -2061,6 +2066,10 @@
-       if (!failed && $test$plusargs("fill_rate"))
-         test_fill_rate();
+@@ -2153,6 +2158,10 @@
+       if (!failed && $test$plusargs("tracker"))
+         test_tracker();
  
 +      // B0 tests after the A0 one (+eco)
 +      if (!failed && $test$plusargs("eco"))

@@ -578,8 +578,10 @@ package hmb_tests_pkg;
     // after the last W beat. The rate is counted in R beats, and a steady 125 lines per 1000 cycles
     // fills the R channel at every edge. The window's two edges cut the pattern of fills at arbitrary
     // points, which can cost at most the beats of one fill, so 8 beats short of a full window pass.
+    // With dirty victims the write-backs are held to the same rate, one burst short of a full window.
+    // Every latency listed is inside the host latency bound of 50 cycles. +rate_latency=N measures
+    // L = N alone.
     localparam int RATE_LATENCIES [6] = '{24, 32, 40, 45, 47, 50};
-    localparam int RATE_BOUND = 47;                     // host latency bound of the specification
     localparam int RATE_SETTLE = 3000;
     localparam int RATE_WINDOW = 10000;
     localparam int RATE_SLACK_BEATS = 8;
@@ -597,23 +599,29 @@ package hmb_tests_pkg;
       end
     endtask
 
-    task test_fill_rate();
-      string misses = "";
+    // A drained engine with the host's B latency W and every way of every set dirty.
+    task rate_start(int write_latency, string what);
       if (!ports_closed)
-        disable_engine("drain before the fill rate");
+        disable_engine({"drain before the ", what});
       host_fast();
-      host_write_latency_min = 24;
-      host_write_latency_max = 24;
+      host_write_latency_min = write_latency;
+      host_write_latency_max = write_latency;
       program_base(engine_base);
-      enable_engine("enable before the fill rate");
+      enable_engine({"enable before the ", what});
       client_valid_percent = 100;
       client_ready_percent = 100;
 
-      // every way of every set dirty
       for (int line = 0; line < 256; line++)
         send(line % PORTS, 1, entry_address(line, 3), random64(), 8'hFF);
-      wait_clients("fill rate, dirty ways");
+      wait_clients({what, ", dirty ways"});
       rate_line = 256;
+    endtask
+
+    task test_fill_rate();
+      string misses = "";
+      int only_latency = 0;
+      void'($value$plusargs("rate_latency=%d", only_latency));
+      rate_start(24, "fill rate");
 
       feeding = 1;
       fork
@@ -628,6 +636,8 @@ package hmb_tests_pkg;
           longint unsigned bursts;
           real rate;
           string what = $sformatf("fill rate at L %0d with %s victims", RATE_LATENCIES[i], variant == 0 ? "dirty" : "clean");
+          if (only_latency != 0 && RATE_LATENCIES[i] != only_latency)
+            continue;
           rate_write = variant == 0;
           host_read_latency_min = RATE_LATENCIES[i];
           host_read_latency_max = RATE_LATENCIES[i];
@@ -638,16 +648,18 @@ package hmb_tests_pkg;
           beats = r_beat_count - beats;
           bursts = wlast_count - bursts;
           rate = beats * 1000.0 / (8.0 * RATE_WINDOW);
-          $display("%s: %.1f lines per 1000 cycles (%0d R beats), %0d write-backs", what, rate, beats, bursts);
-          // beyond the bound the rate is printed only
-          if (beats + RATE_SLACK_BEATS < RATE_WINDOW && RATE_LATENCIES[i] <= RATE_BOUND)
-            misses = {misses, $sformatf("\n  %s: %.1f lines per 1000 cycles, expected 125", what, rate)};
+          $display("%s: %.2f lines per 1000 cycles (%0d R beats), %0d write-backs", what, rate, beats, bursts);
+          if (beats + RATE_SLACK_BEATS < RATE_WINDOW)
+            misses = {misses, $sformatf("\n  %s: %.2f lines per 1000 cycles, expected 125", what, rate)};
+          if (rate_write && bursts + 1 < RATE_WINDOW / 8)
+            misses = {misses, $sformatf("\n  %s: %.2f write-backs per 1000 cycles, expected 125", what,
+                                        bursts * 1000.0 / RATE_WINDOW)};
         end
       end
       feeding = 0;
       wait_clients("fill rate, sweep");
       if (misses != "")
-        fail($sformatf("fill rate below 125 lines per 1000 cycles inside the host latency bound:%s", misses));
+        fail($sformatf("fills or write-backs below 125 lines per 1000 cycles inside the host latency bound:%s", misses));
       finish_run("fill rate");
     endtask
 
@@ -2018,6 +2030,76 @@ package hmb_tests_pkg;
       disable_engine("final drain");
     endtask
 
+    // WRITE-BACK TRACKER AT ITS LIMIT
+    // The fill-rate traffic with dirty victims and B exactly 42 cycles after the later of the AW
+    // handshake and the last W beat, the highest W at which the rates hold, so write-backs keep the
+    // tracker full. A trial starts from a drained engine with every way dirty and runs the traffic
+    // for as long as a fill-rate measurement, then drains. Whether a replay meets a tracker free at
+    // its own T edge depends on the phase of the traffic, so each host read latency is tried with
+    // the ports starting 0 to 3 cycles apart.
+    // Every request must be answered within (4 x QUEUE_DEPTH + 1)(L + 40) + W + 40 cycles, the
+    // response bound of the design decisions. L and W are taken as the host is set, because a burst
+    // that waits for the R channel behind the fills before it shows a longer read latency to the
+    // host model (60 cycles and more at L 24) without any fault of the engine.
+    // +tracker_latency=N and +tracker_skew=K run one trial alone.
+    localparam int TRACKER_LATENCIES [2] = '{24, 40};
+    localparam int TRACKER_SKEWS = 4;
+    localparam int TRACKER_WRITE_LATENCY = 42;
+    localparam int BOUND_QUEUE_DEPTH = 4;               // QUEUE_DEPTH of the engine in the bench
+    localparam int BOUND_MARGIN = 40;
+
+    function automatic int response_limit(int read_latency, int write_latency);
+      return (4 * BOUND_QUEUE_DEPTH + 1) * (read_latency + BOUND_MARGIN) + write_latency + BOUND_MARGIN;
+    endfunction
+
+    task tracker_trial(int latency, int skew);
+      string what = $sformatf("write-back tracker traffic at L %0d, W %0d, ports %0d cycles apart", latency,
+                              TRACKER_WRITE_LATENCY, skew);
+      int bound = response_limit(latency, TRACKER_WRITE_LATENCY);
+      longint unsigned fills;
+      longint unsigned bursts;
+      longint unsigned started;
+      rate_start(TRACKER_WRITE_LATENCY, "write-back tracker traffic");
+      rate_write = 1;
+      host_read_latency_min = latency;
+      host_read_latency_max = latency;
+      longest_wait = 0;
+      longest_wait_text = "";
+      fills = fill_count;
+      bursts = wlast_count;
+      started = cycle;
+
+      feeding = 1;
+      for (int port = 0; port < PORTS; port++)
+        fork
+          automatic int index = port;
+          begin
+            wait_cycles(index * skew);
+            rate_sweep(index);
+          end
+        join_none
+      wait_cycles(RATE_SETTLE + RATE_WINDOW);
+      feeding = 0;
+      wait_clients(what);
+
+      $display("%s: %0d fills and %0d write-backs in %0d cycles, longest wait %0d cycles, bound %0d: %s",
+               what, fill_count - fills, wlast_count - bursts, cycle - started, longest_wait, bound, longest_wait_text);
+      if (longest_wait > bound)
+        fail($sformatf("%s: %s, waited %0d cycles, the bound is %0d", what, longest_wait_text, longest_wait, bound));
+    endtask
+
+    task test_tracker();
+      int only_latency = -1;
+      int only_skew = -1;
+      void'($value$plusargs("tracker_latency=%d", only_latency));
+      void'($value$plusargs("tracker_skew=%d", only_skew));
+      foreach (TRACKER_LATENCIES[i])
+        for (int skew = 0; skew < TRACKER_SKEWS; skew++)
+          if ((only_latency < 0 || only_latency == TRACKER_LATENCIES[i]) && (only_skew < 0 || only_skew == skew))
+            tracker_trial(TRACKER_LATENCIES[i], skew);
+      finish_run("write-back tracker traffic");
+    endtask
+
     // RUN
     task run();
       string test = "latency";
@@ -2052,6 +2134,14 @@ package hmb_tests_pkg;
         "crossing": test_crossing();
         "review": test_review();
         "starve": test_starve(seed);
+        "fill_rate": begin
+          start_engine(64'h0000_0000_0010_0000);
+          test_fill_rate();
+        end
+        "tracker": begin
+          start_engine(64'h0000_0000_0010_0000);
+          test_tracker();
+        end
         default: fail($sformatf("unknown test %s", test));
       endcase
 
@@ -2060,6 +2150,8 @@ package hmb_tests_pkg;
         test_overlap();
       if (!failed && $test$plusargs("fill_rate"))
         test_fill_rate();
+      if (!failed && $test$plusargs("tracker"))
+        test_tracker();
 
       if (!failed) begin
         $display("accesses: %0d reads, %0d writes, %0d errors; host: %0d fills (%0d failed), %0d write bursts; %0d cycles",
