@@ -620,7 +620,11 @@ package hmb_tests_pkg;
     task test_fill_rate();
       string misses = "";
       int only_latency = 0;
+      int latencies [$];
       void'($value$plusargs("rate_latency=%d", only_latency));
+      foreach (RATE_LATENCIES[i])
+        if (only_latency == 0 || RATE_LATENCIES[i] == only_latency)
+          latencies.push_back(RATE_LATENCIES[i]);
       rate_start(24, "fill rate");
 
       feeding = 1;
@@ -631,16 +635,14 @@ package hmb_tests_pkg;
         rate_sweep(3);
       join_none
       for (int variant = 0; variant < 2; variant++) begin
-        foreach (RATE_LATENCIES[i]) begin
+        foreach (latencies[i]) begin
           longint unsigned beats;
           longint unsigned bursts;
           real rate;
-          string what = $sformatf("fill rate at L %0d with %s victims", RATE_LATENCIES[i], variant == 0 ? "dirty" : "clean");
-          if (only_latency != 0 && RATE_LATENCIES[i] != only_latency)
-            continue;
+          string what = $sformatf("fill rate at L %0d with %s victims", latencies[i], variant == 0 ? "dirty" : "clean");
           rate_write = variant == 0;
-          host_read_latency_min = RATE_LATENCIES[i];
-          host_read_latency_max = RATE_LATENCIES[i];
+          host_read_latency_min = latencies[i];
+          host_read_latency_max = latencies[i];
           wait_cycles(RATE_SETTLE);
           beats = r_beat_count;
           bursts = wlast_count;
