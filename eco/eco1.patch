@@ -1040,7 +1040,7 @@ diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
 diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
 --- a0/tb/hmb_tests.sv
 +++ eco1/tb/hmb_tests.sv
-@@ -2102,6 +2102,11 @@
+@@ -2103,6 +2103,11 @@
        finish_run("write-back tracker traffic");
      endtask
  
@@ -1052,7 +1052,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
      // RUN
      task run();
        string test = "latency";
-@@ -2144,7 +2149,7 @@
+@@ -2145,7 +2150,7 @@
            start_engine(64'h0000_0000_0010_0000);
            test_tracker();
          end
@@ -1061,7 +1061,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
        endcase
  
        // tests that follow the main one in its run
-@@ -2155,6 +2160,10 @@
+@@ -2156,6 +2161,10 @@
        if (!failed && $test$plusargs("tracker"))
          test_tracker();
  

@@ -461,7 +461,7 @@ module hmb_engine_tb;
   end
 
   // WATCHDOG
-  localparam longint unsigned WATCHDOG_LIMIT = 400000;
+  localparam longint unsigned WATCHDOG_LIMIT = 500000;
 
   always @(posedge bus.clk) begin
     if (checks_on) begin

@@ -2036,9 +2036,9 @@ package hmb_tests_pkg;
     // The fill-rate traffic with dirty victims and B exactly 42 cycles after the later of the AW
     // handshake and the last W beat, the highest W at which the rates hold, so write-backs keep the
     // tracker full. A trial starts from a drained engine with every way dirty and runs the traffic
-    // for as long as a fill-rate measurement, then drains. Whether a replay meets a tracker free at
-    // its own T edge depends on the phase of the traffic, so each host read latency is tried with
-    // the ports starting 0 to 3 cycles apart.
+    // for 4,000 cycles, then drains, so a request held back for the whole trial waits well past the
+    // bound. Whether a replay meets a tracker free at its own T edge depends on the phase of the
+    // traffic, so each host read latency is tried with the ports starting 0 to 3 cycles apart.
     // Every request must be answered within (4 x QUEUE_DEPTH + 1)(L + 40) + W + 40 cycles, the
     // response bound of the design decisions. L and W are taken as the host is set, because a burst
     // that waits for the R channel behind the fills before it shows a longer read latency to the
@@ -2046,6 +2046,7 @@ package hmb_tests_pkg;
     // +tracker_latency=N and +tracker_skew=K run one trial alone.
     localparam int TRACKER_LATENCIES [2] = '{24, 40};
     localparam int TRACKER_SKEWS = 4;
+    localparam int TRACKER_TRAFFIC = 4000;
     localparam int TRACKER_WRITE_LATENCY = 42;
     localparam int BOUND_QUEUE_DEPTH = 4;               // QUEUE_DEPTH of the engine in the bench
     localparam int BOUND_MARGIN = 40;
@@ -2063,13 +2064,13 @@ package hmb_tests_pkg;
       longint unsigned started;
       rate_start(TRACKER_WRITE_LATENCY, "write-back tracker traffic");
       rate_write = 1;
+      fills = fill_count;
+      bursts = wlast_count;
+      started = cycle;
       host_read_latency_min = latency;
       host_read_latency_max = latency;
       longest_wait = 0;
       longest_wait_text = "";
-      fills = fill_count;
-      bursts = wlast_count;
-      started = cycle;
 
       feeding = 1;
       for (int port = 0; port < PORTS; port++)
@@ -2080,7 +2081,7 @@ package hmb_tests_pkg;
             rate_sweep(index);
           end
         join_none
-      wait_cycles(RATE_SETTLE + RATE_WINDOW);
+      wait_cycles(TRACKER_TRAFFIC);
       feeding = 0;
       wait_clients(what);
 
