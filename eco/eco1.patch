@@ -1062,7 +1062,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
  
        // tests that follow the main one in its run
 @@ -2156,6 +2161,10 @@
-       if (!failed && $test$plusargs("tracker"))
+       if (!failed && $test$plusargs("tracker") && test != "tracker")
          test_tracker();
  
 +      // B0 tests after the A0 one (+eco)

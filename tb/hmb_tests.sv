@@ -2153,7 +2153,7 @@ package hmb_tests_pkg;
         test_overlap();
       if (!failed && $test$plusargs("fill_rate"))
         test_fill_rate();
-      if (!failed && $test$plusargs("tracker"))
+      if (!failed && $test$plusargs("tracker") && test != "tracker")
         test_tracker();
 
       if (!failed) begin
