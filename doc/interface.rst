@@ -208,7 +208,7 @@ Offset  Register              Access  Reset     Fields
 * ``STATUS.INIT_DONE`` is set when an initialization ends and cleared when
   the next one starts or the core is reset. A register reset alone keeps it. ``STATUS`` fields follow the
   core with a delay of up to two ``clk_reg`` cycles.
-* ``IRQ_STATUS.INIT_DONE`` is set at the first ``clk_reg`` edge that comes 9
+* ``IRQ_STATUS.INIT_DONE`` is set at the first ``clk_reg`` edge that comes 8
   or more ``clk`` edges after the handshake of the last write response of the
   initialization, and ``irq`` rises at that edge when
   ``IRQ_ENABLE.INIT_DONE`` is set.

@@ -21,7 +21,7 @@ diff -ruN a0/design.json eco1/design.json
 diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 --- a0/rtl/hmb_arbiter.sv
 +++ eco1/rtl/hmb_arbiter.sv
-@@ -45,7 +45,11 @@
+@@ -46,7 +46,11 @@
    output logic [7:0]       op_wmask,
    output logic [2:0]       op_entry,
    output logic [1:0]       op_way,
@@ -34,7 +34,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
  );
  
    localparam logic [1:0] KIND_CLIENT   = 2'd0;
-@@ -68,6 +72,15 @@
+@@ -69,6 +73,15 @@
    logic [1:0] holder_port;
    logic [1:0] parked_grant;                 // parked replay granted one and two cycles ago
    logic       fill_round;
@@ -50,7 +50,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
  
    // REQUEST VECTOR
    // Slots woken by their own fill go first, because they hit. Every parked slot
-@@ -79,7 +92,12 @@
+@@ -80,7 +93,12 @@
    assign new_request    = cand_valid & ~cand_replay;
    assign replay_round   = |replay_request;
    assign fill_round     = |(cand_valid & cand_fill);
@@ -64,7 +64,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
    assign pointer        = replay_round ? (holder_valid ? holder_port : replay_pointer) : new_pointer;
  
    // ROUND ROBIN FROM THE POINTER
-@@ -127,6 +145,54 @@
+@@ -129,6 +147,54 @@
      end
    end
  
@@ -119,7 +119,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
    // POINTERS AND EMPTY SLOT STATE
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -139,7 +205,9 @@
+@@ -141,7 +207,9 @@
      end else begin
        if ((|grant) && !replay_round)
          new_pointer <= granted_port + 2'd1;
@@ -133,7 +133,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
 --- a0/rtl/hmb_engine.sv
 +++ eco1/rtl/hmb_engine.sv
-@@ -388,6 +388,9 @@
+@@ -389,6 +389,9 @@
    logic [2:0]        op_entry;
    logic [1:0]        op_way;
    logic              op_error;
@@ -143,7 +143,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
  
    hmb_arbiter u_arbiter (
      .clk            (clk),
-@@ -426,9 +429,14 @@
+@@ -428,9 +431,14 @@
      .op_wmask       (op_wmask),
      .op_entry       (op_entry),
      .op_way         (op_way),
@@ -159,7 +159,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
    // TAG PIPELINE
    logic [7:0]        fill_valid;
    logic [7:0][12:0]  fill_line;
-@@ -475,6 +483,7 @@
+@@ -479,6 +487,7 @@
      .op_entry          (op_entry),
      .op_way            (op_way),
      .op_error          (op_error),
@@ -167,7 +167,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
      .fill_valid        (fill_valid),
      .fill_line         (fill_line),
      .fill_way          (fill_way),
-@@ -596,7 +605,7 @@
+@@ -602,7 +611,7 @@
      .st_init_busy       (st_init_busy),
      .port_idle          (port_idle),
      .accept_en          (accept_en),
@@ -179,7 +179,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
 diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
 --- a0/rtl/hmb_tag_pipe.sv
 +++ eco1/rtl/hmb_tag_pipe.sv
-@@ -15,6 +15,7 @@
+@@ -16,6 +16,7 @@
    input  logic [2:0]      op_entry,
    input  logic [1:0]      op_way,
    input  logic            op_error,
@@ -187,7 +187,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
  
    // FILL TABLE AND WRITE-BACK TRACKER
    input  logic [7:0]       fill_valid,
-@@ -178,6 +179,8 @@
+@@ -182,6 +183,8 @@
    assign hit = |hit_way;
  
    // FILL TABLE AND TRACKER MATCH
@@ -196,7 +196,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
    logic [7:0] fill_match;
    logic [2:0] fill_match_entry;
    logic [3:0] reserved;
-@@ -187,6 +190,8 @@
+@@ -191,6 +194,8 @@
    logic       wb_full;
    logic [2:0] wb_free;
  
@@ -205,7 +205,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
    always_comb begin
      fill_match_entry = 3'd0;
      reserved         = 4'b0;
-@@ -195,7 +200,7 @@
+@@ -199,7 +204,7 @@
        fill_match[e] = fill_valid[e] && (fill_line[e] == a_line);
        if (fill_match[e])
          fill_match_entry = 3'(e);

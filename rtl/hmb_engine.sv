@@ -382,6 +382,7 @@ module hmb_engine #(
   logic [1:0]        op_port;
   logic [2:0]        op_slot;
   logic              op_write;
+  logic              op_replay;
   logic [16:0]       op_addr;
   logic [63:0]       op_wdata;
   logic [7:0]        op_wmask;
@@ -421,6 +422,7 @@ module hmb_engine #(
     .op_port        (op_port),
     .op_slot        (op_slot),
     .op_write       (op_write),
+    .op_replay      (op_replay),
     .op_addr        (op_addr),
     .op_wdata       (op_wdata),
     .op_wmask       (op_wmask),
@@ -436,6 +438,7 @@ module hmb_engine #(
   logic [7:0][2:0]   fill_beat;
   logic [7:0]        wb_valid;
   logic [7:0][12:0]  wb_line;
+  logic              wb_releasing;
   logic              clear_valid;
   logic              fill_alloc_valid;
   logic [2:0]        fill_alloc_entry;
@@ -469,6 +472,7 @@ module hmb_engine #(
     .op_port           (op_port),
     .op_slot           (op_slot),
     .op_write          (op_write),
+    .op_replay         (op_replay),
     .op_addr           (op_addr),
     .op_wdata          (op_wdata),
     .op_wmask          (op_wmask),
@@ -481,6 +485,7 @@ module hmb_engine #(
     .wb_valid          (wb_valid),
     .wb_line           (wb_line),
     .clear_valid       (clear_valid),
+    .wb_releasing      (wb_releasing),
     .fill_alloc_valid  (fill_alloc_valid),
     .fill_alloc_entry  (fill_alloc_entry),
     .fill_alloc_line   (fill_alloc_line),
@@ -576,6 +581,7 @@ module hmb_engine #(
   logic              w_first;
   logic              b_done;
   logic [2:0]        b_done_entry;
+  logic              rewrite_waiting;
   logic              rewrite_start;
   logic              rewrite_done;
   logic [2:0]        rewrite_done_entry;
@@ -603,6 +609,7 @@ module hmb_engine #(
     .fill_beat          (fill_beat),
     .wb_valid           (wb_valid),
     .wb_line            (wb_line),
+    .wb_releasing       (wb_releasing),
     .clear_valid        (clear_valid),
     .fill_alloc_valid   (fill_alloc_valid),
     .fill_alloc_entry   (fill_alloc_entry),
@@ -673,6 +680,7 @@ module hmb_engine #(
     .w_first            (w_first),
     .b_done             (b_done),
     .b_done_entry       (b_done_entry),
+    .rewrite_waiting    (rewrite_waiting),
     .rewrite_start      (rewrite_start),
     .rewrite_done       (rewrite_done),
     .rewrite_done_entry (rewrite_done_entry)
@@ -744,6 +752,7 @@ module hmb_engine #(
     .w_data             (w_data),
     .b_done             (b_done),
     .b_done_entry       (b_done_entry),
+    .rewrite_waiting    (rewrite_waiting),
     .rewrite_start      (rewrite_start),
     .rewrite_done       (rewrite_done),
     .rewrite_done_entry (rewrite_done_entry)

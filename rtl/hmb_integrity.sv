@@ -32,6 +32,7 @@ module hmb_integrity (
   input  logic [127:0]     w_data,
   input  logic             b_done,
   input  logic [2:0]       b_done_entry,
+  output logic             rewrite_waiting,    // a write response waits for its rewrite
   output logic             rewrite_start,
   output logic             rewrite_done,
   output logic [2:0]       rewrite_done_entry
@@ -109,6 +110,7 @@ module hmb_integrity (
   assign pick_seq     = !pick_rewrite && (|seq_pending);
   assign pick_expect  = !pick_rewrite && !(|seq_pending) && (|expect_pending);
   assign rewrite_start = pick_rewrite;
+  assign rewrite_waiting = |rewrite_pending;
 
   // ACCESS REGISTER
   logic        access_valid;
@@ -155,6 +157,10 @@ module hmb_integrity (
     );
   end
 
+  // A rewrite is done at the edge at which its macro captures it.
+  assign rewrite_done       = access_valid && access_write;
+  assign rewrite_done_entry = access_index;
+
   // READ RESPONSE
   logic        response_valid;
   logic        response_seq;
@@ -163,20 +169,16 @@ module hmb_integrity (
   logic [38:0] response_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       response_valid <= 1'b0;
-      rewrite_done   <= 1'b0;
-    end else begin
+    else
       response_valid <= access_valid && !access_write;
-      rewrite_done   <= access_valid && access_write;
-    end
   end
 
   always_ff @(posedge clk) begin
-    response_seq       <= access_seq;
-    response_index     <= access_index;
-    response_macro     <= access_line[12:11];
-    rewrite_done_entry <= access_index;
+    response_seq   <= access_seq;
+    response_index <= access_index;
+    response_macro <= access_line[12:11];
   end
 
   assign response_data = integrity_rdata[response_macro];

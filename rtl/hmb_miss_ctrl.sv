@@ -28,6 +28,7 @@ module hmb_miss_ctrl (
   output logic [7:0][2:0]   fill_beat,
   output logic [7:0]        wb_valid,
   output logic [7:0][12:0]  wb_line,
+  output logic              wb_releasing,
   output logic              clear_valid,
 
   // T EDGE UPDATES
@@ -108,6 +109,7 @@ module hmb_miss_ctrl (
   output logic              w_first,
   output logic              b_done,
   output logic [2:0]        b_done_entry,
+  input  logic              rewrite_waiting,
   input  logic              rewrite_start,
   input  logic              rewrite_done,
   input  logic [2:0]        rewrite_done_entry
@@ -692,8 +694,12 @@ module hmb_miss_ctrl (
   // Parked slots are woken early enough to reach the arbiter before any new
   // request can take the freed entry. A completion wakes them at its grant,
   // and the empty slot after it keeps new requests back. A tracker entry
-  // wakes them when its rewrite is picked and again when it is freed, for
-  // slots that parked in between.
+  // wakes them at its write response, two edges before it is freed at the
+  // rewrite, and every cycle until the free. Slots that park in between
+  // come back after the free, and the tag pipeline keeps the entry from new
+  // lookups until then.
+  assign wb_releasing = rewrite_waiting || rewrite_done;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_poison     <= 1'b0;
@@ -706,7 +712,7 @@ module hmb_miss_ctrl (
       ev_check_fail <= check_failed;
       ev_wb_error   <= b_valid && (b_resp != 2'b00);
       ev_init_done  <= (state == STATE_INIT) && init_finished;
-      wake          <= complete_grant || rewrite_start || rewrite_done;
+      wake          <= complete_grant || b_done || rewrite_start || rewrite_done;
     end
   end
 

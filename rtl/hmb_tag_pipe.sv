@@ -9,6 +9,7 @@ module hmb_tag_pipe (
   input  logic [1:0]      op_port,
   input  logic [2:0]      op_slot,
   input  logic            op_write,
+  input  logic            op_replay,
   input  logic [16:0]     op_addr,
   input  logic [63:0]     op_wdata,
   input  logic [7:0]      op_wmask,
@@ -23,6 +24,7 @@ module hmb_tag_pipe (
   input  logic [7:0]       wb_valid,
   input  logic [7:0][12:0] wb_line,
   input  logic             clear_valid,
+  input  logic             wb_releasing,      // a write response waits for its tracker entry to be freed
 
   // UPDATES AT THE T EDGE
   output logic            fill_alloc_valid,
@@ -76,6 +78,7 @@ module hmb_tag_pipe (
   logic [1:0]  a_port;
   logic [2:0]  a_slot;
   logic        a_write;
+  logic        a_replay;
   logic [16:0] a_addr;
   logic [63:0] a_wdata;
   logic [7:0]  a_wmask;
@@ -95,6 +98,7 @@ module hmb_tag_pipe (
     a_port  <= op_port;
     a_slot  <= op_slot;
     a_write <= op_write;
+    a_replay <= op_replay;
     a_addr  <= op_addr;
     a_wdata <= op_wdata;
     a_wmask <= op_wmask;
@@ -255,6 +259,28 @@ module hmb_tag_pipe (
   assign victim_dirty = set_valid[victim] && set_dirty[victim];
   assign victim_tag   = tag_field[victim][6:0];
 
+  // TRACKER ENTRY KEPT FOR LATE PARKS
+  // A slot that parks for a full tracker after the wake of a write response
+  // replays up to two cycles after the entry is freed. If one has, a new
+  // lookup finds the tracker full until then, so the entry stays for the
+  // replays.
+  logic       tracker_park;
+  logic       tracker_full;
+  logic [1:0] tracker_kept;
+
+  assign tracker_park = client_op && !hit && !(|fill_match) && !wb_match && !fill_full && victim_found
+                        && victim_dirty && wb_full;
+  assign tracker_full = wb_full || ((tracker_kept != 2'd0) && !a_replay);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tracker_kept <= 2'd0;
+    else if (tracker_park && wb_releasing)
+      tracker_kept <= 2'd2;
+    else if ((tracker_kept != 2'd0) && !wb_releasing)
+      tracker_kept <= tracker_kept - 2'd1;
+  end
+
   // CLIENT RESULT
   logic       allocate;
   logic [1:0] client_kind;
@@ -269,7 +295,7 @@ module hmb_tag_pipe (
     end else if (|fill_match) begin
       client_kind  = RESULT_WAIT;
       client_entry = fill_match_entry;
-    end else if (!wb_match && !fill_full && victim_found && !(victim_dirty && wb_full)) begin
+    end else if (!wb_match && !fill_full && victim_found && !(victim_dirty && tracker_full)) begin
       client_kind = RESULT_WAIT;
       allocate    = 1'b1;
     end

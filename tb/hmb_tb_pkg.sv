@@ -218,7 +218,7 @@ package hmb_tb_pkg;
   bit reset_bypass = 0;                                 // test_mode high: the ports drive the internal resets
 
   // INTERRUPT EDGES
-  localparam int INIT_DONE_EDGES = 9;                   // last write response of an initialization to irq
+  localparam int INIT_DONE_EDGES = 8;                   // last write response of an initialization to irq
   longint unsigned irq_rise_edge = 0;                   // clk edge at which irq last rose
   bit irq_rise_seen = 0;
   int register_edge_parity = -1;                        // clk edges with cycle % 2 equal to this are clk_reg edges
