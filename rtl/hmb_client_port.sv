@@ -225,8 +225,9 @@ module hmb_client_port #(
                   state_next[s] = SLOT_WAIT;
                 end
               end
+              // a retry result goes back to replay as if woken
               default: begin
-                if (wake) begin
+                if (wake || res_kind[0]) begin
                   state_next[s] = SLOT_REPLAY;
                 end else begin
                   state_next[s] = SLOT_PARK;
@@ -284,7 +285,7 @@ module hmb_client_port #(
       end
       becomes_replay[s] = ((state[s] == SLOT_REPLAY) & ~granted[s])
                         | ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind == KIND_WAIT) & result_fill_match[s] & ~fill_done_error)
-                        | ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind[1] == 1'b1) & wake)
+                        | ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind[1] == 1'b1) & (wake | res_kind[0]))
                         | (fill_match[s] & ~fill_done_error)
                         | ((state[s] == SLOT_PARK) & wake);
       fill_to_replay[s] = ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind == KIND_WAIT) & result_fill_match[s] & ~fill_done_error)

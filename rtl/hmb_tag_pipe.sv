@@ -71,6 +71,7 @@ module hmb_tag_pipe (
   localparam logic [1:0] RESULT_HIT  = 2'd0;
   localparam logic [1:0] RESULT_WAIT = 2'd1;
   localparam logic [1:0] RESULT_PARK = 2'd2;
+  localparam logic [1:0] RESULT_RETRY = 2'd3;   // parked, and back to replay at once
 
   // STAGE A REGISTER
   logic        a_valid;
@@ -262,15 +263,15 @@ module hmb_tag_pipe (
   // TRACKER ENTRY KEPT FOR LATE PARKS
   // A slot that parks for a full tracker after the wake of a write response
   // replays up to two cycles after the entry is freed. If one has, a new
-  // lookup finds the tracker full until then, so the entry stays for the
-  // replays.
+  // lookup that needs a tracker entry is turned back to replay until then,
+  // so the entry stays for the replays.
   logic       tracker_park;
-  logic       tracker_full;
+  logic       tracker_kept_new;
   logic [1:0] tracker_kept;
 
-  assign tracker_park = client_op && !hit && !(|fill_match) && !wb_match && !fill_full && victim_found
-                        && victim_dirty && wb_full;
-  assign tracker_full = wb_full || ((tracker_kept != 2'd0) && !a_replay);
+  assign tracker_park     = client_op && !hit && !(|fill_match) && !wb_match && !fill_full && victim_found
+                            && victim_dirty && wb_full;
+  assign tracker_kept_new = (tracker_kept != 2'd0) && !a_replay;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -295,7 +296,9 @@ module hmb_tag_pipe (
     end else if (|fill_match) begin
       client_kind  = RESULT_WAIT;
       client_entry = fill_match_entry;
-    end else if (!wb_match && !fill_full && victim_found && !(victim_dirty && tracker_full)) begin
+    end else if (!wb_match && !fill_full && victim_found && victim_dirty && !wb_full && tracker_kept_new) begin
+      client_kind = RESULT_RETRY;
+    end else if (!wb_match && !fill_full && victim_found && !(victim_dirty && wb_full)) begin
       client_kind = RESULT_WAIT;
       allocate    = 1'b1;
     end
