@@ -40,7 +40,7 @@ module hmb_arbiter (
   output logic [1:0]       op_port,
   output logic [2:0]       op_slot,
   output logic             op_write,
-  output logic             op_replay,
+  output logic             op_priority,     // replay of the port with the replay priority, or any replay without one
   output logic [16:0]      op_addr,
   output logic [63:0]      op_wdata,
   output logic [7:0]       op_wmask,
@@ -110,7 +110,7 @@ module hmb_arbiter (
     op_port  = granted_port;
     op_slot  = cand_slot[granted_port];
     op_write = cand_write[granted_port];
-    op_replay = cand_replay[granted_port];
+    op_priority = cand_replay[granted_port] && (!holder_valid || (granted_port == holder_port));
     op_addr  = cand_addr[granted_port];
     op_wdata = cand_wdata[granted_port];
     op_wmask = cand_wmask[granted_port];

@@ -382,7 +382,7 @@ module hmb_engine #(
   logic [1:0]        op_port;
   logic [2:0]        op_slot;
   logic              op_write;
-  logic              op_replay;
+  logic              op_priority;
   logic [16:0]       op_addr;
   logic [63:0]       op_wdata;
   logic [7:0]        op_wmask;
@@ -422,7 +422,7 @@ module hmb_engine #(
     .op_port        (op_port),
     .op_slot        (op_slot),
     .op_write       (op_write),
-    .op_replay      (op_replay),
+    .op_priority    (op_priority),
     .op_addr        (op_addr),
     .op_wdata       (op_wdata),
     .op_wmask       (op_wmask),
@@ -472,7 +472,7 @@ module hmb_engine #(
     .op_port           (op_port),
     .op_slot           (op_slot),
     .op_write          (op_write),
-    .op_replay         (op_replay),
+    .op_priority       (op_priority),
     .op_addr           (op_addr),
     .op_wdata          (op_wdata),
     .op_wmask          (op_wmask),

@@ -9,7 +9,7 @@ module hmb_tag_pipe (
   input  logic [1:0]      op_port,
   input  logic [2:0]      op_slot,
   input  logic            op_write,
-  input  logic            op_replay,
+  input  logic            op_priority,
   input  logic [16:0]     op_addr,
   input  logic [63:0]     op_wdata,
   input  logic [7:0]      op_wmask,
@@ -79,7 +79,7 @@ module hmb_tag_pipe (
   logic [1:0]  a_port;
   logic [2:0]  a_slot;
   logic        a_write;
-  logic        a_replay;
+  logic        a_priority;
   logic [16:0] a_addr;
   logic [63:0] a_wdata;
   logic [7:0]  a_wmask;
@@ -99,7 +99,7 @@ module hmb_tag_pipe (
     a_port  <= op_port;
     a_slot  <= op_slot;
     a_write <= op_write;
-    a_replay <= op_replay;
+    a_priority <= op_priority;
     a_addr  <= op_addr;
     a_wdata <= op_wdata;
     a_wmask <= op_wmask;
@@ -261,22 +261,22 @@ module hmb_tag_pipe (
   assign victim_tag   = tag_field[victim][6:0];
 
   // TRACKER ENTRY KEPT FOR LATE PARKS
-  // A slot that parks for a full tracker after the wake of a write response
-  // replays up to two cycles after the entry is freed. If one has, a new
-  // lookup that needs a tracker entry is turned back to replay until then,
-  // so the entry stays for the replays.
+  // A replay with the replay priority that parks for a full tracker after the
+  // wake of a write response comes back up to two cycles after the entry is
+  // freed. Until then a lookup without the priority that needs a tracker
+  // entry is turned back to replay, so the entry stays for that slot.
   logic       tracker_park;
-  logic       tracker_kept_new;
+  logic       tracker_turned;
   logic [1:0] tracker_kept;
 
-  assign tracker_park     = client_op && !hit && !(|fill_match) && !wb_match && !fill_full && victim_found
-                            && victim_dirty && wb_full;
-  assign tracker_kept_new = (tracker_kept != 2'd0) && !a_replay;
+  assign tracker_park   = client_op && !hit && !(|fill_match) && !wb_match && !fill_full && victim_found
+                          && victim_dirty && wb_full;
+  assign tracker_turned = (tracker_kept != 2'd0) && !a_priority;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       tracker_kept <= 2'd0;
-    else if (tracker_park && wb_releasing)
+    else if (tracker_park && a_priority && wb_releasing)
       tracker_kept <= 2'd2;
     else if ((tracker_kept != 2'd0) && !wb_releasing)
       tracker_kept <= tracker_kept - 2'd1;
@@ -296,7 +296,7 @@ module hmb_tag_pipe (
     end else if (|fill_match) begin
       client_kind  = RESULT_WAIT;
       client_entry = fill_match_entry;
-    end else if (!wb_match && !fill_full && victim_found && victim_dirty && !wb_full && tracker_kept_new) begin
+    end else if (!wb_match && !fill_full && victim_found && victim_dirty && !wb_full && tracker_turned) begin
       client_kind = RESULT_RETRY;
     end else if (!wb_match && !fill_full && victim_found && !(victim_dirty && wb_full)) begin
       client_kind = RESULT_WAIT;
