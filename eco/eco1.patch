@@ -34,7 +34,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
  );
  
    localparam logic [1:0] KIND_CLIENT   = 2'd0;
-@@ -69,6 +73,15 @@
+@@ -69,6 +73,17 @@
    logic [1:0] holder_port;
    logic [1:0] parked_grant;                 // parked replay granted one and two cycles ago
    logic       fill_round;
@@ -47,10 +47,12 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +  logic       fresh_seen;                   // an entry was fresh in the cycle before
 +  logic       fresh_parked;
 +  logic       fresh_park;
++  logic       fresh_end;                    // the fresh state ends with a lookup parked
++  logic       fresh_hold;
  
    // REQUEST VECTOR
    // Slots woken by their own fill go first, because they hit. Every parked slot
-@@ -80,7 +93,12 @@
+@@ -80,7 +95,12 @@
    assign new_request    = cand_valid & ~cand_replay;
    assign replay_round   = |replay_request;
    assign fill_round     = |(cand_valid & cand_fill);
@@ -64,7 +66,16 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
    assign pointer        = replay_round ? (holder_valid ? holder_port : replay_pointer) : new_pointer;
  
    // ROUND ROBIN FROM THE POINTER
-@@ -129,6 +147,54 @@
+@@ -100,7 +120,7 @@
+ 
+   // PRIORITY AND EMPTY SLOT
+   assign complete_grant = complete_valid && !empty_slot;
+-  assign grant          = (complete_valid || empty_slot || hold) ? 4'b0 : port_grant;
++  assign grant          = (complete_valid || empty_slot || hold || fresh_hold) ? 4'b0 : port_grant;
+   assign walk_grant     = walk_valid && !complete_valid && !empty_slot && !hold && !port_granted;
+ 
+   // OPERATION MUX
+@@ -129,6 +149,57 @@
      end
    end
  
@@ -93,9 +104,12 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +  // pipeline keeps the way of a fresh entry reserved until no woken slot is presented. The cycle
 +  // after a completion grant never clears, because the woken slots show only after it. A lookup
 +  // that parked meanwhile may have been refused only for that way, so the clear wakes the
-+  // parked slots.
++  // parked slots. They reach the arbiter two cycles later, and no new request is granted until
++  // then, so none can take the way first.
 +  assign fresh_clear = !fill_round && !empty_slot;
 +  assign fresh_park  = res_valid && res_kind[1] && fresh_seen;
++  assign fresh_end   = fresh_clear && (fresh_parked || fresh_park);
++  assign fresh_hold  = (fresh_end || fresh_wake) && !forced_round && !fill_round && !replay_round;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -112,14 +126,14 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +      end
 +      fresh_seen   <= |fresh;
 +      fresh_parked <= !fresh_clear && (fresh_parked || fresh_park);
-+      fresh_wake   <= fresh_clear && (fresh_parked || fresh_park);
++      fresh_wake   <= fresh_end;
 +    end
 +  end
 +
    // POINTERS AND EMPTY SLOT STATE
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -141,7 +207,9 @@
+@@ -141,7 +212,9 @@
      end else begin
        if ((|grant) && !replay_round)
          new_pointer <= granted_port + 2'd1;
@@ -187,7 +201,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
  
    // FILL TABLE AND WRITE-BACK TRACKER
    input  logic [7:0]       fill_valid,
-@@ -182,6 +183,8 @@
+@@ -183,6 +184,8 @@
    assign hit = |hit_way;
  
    // FILL TABLE AND TRACKER MATCH
@@ -196,7 +210,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
    logic [7:0] fill_match;
    logic [2:0] fill_match_entry;
    logic [3:0] reserved;
-@@ -191,6 +194,8 @@
+@@ -192,6 +195,8 @@
    logic       wb_full;
    logic [2:0] wb_free;
  
@@ -205,7 +219,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
    always_comb begin
      fill_match_entry = 3'd0;
      reserved         = 4'b0;
-@@ -199,7 +204,7 @@
+@@ -200,7 +205,7 @@
        fill_match[e] = fill_valid[e] && (fill_line[e] == a_line);
        if (fill_match[e])
          fill_match_entry = 3'(e);

@@ -47,7 +47,7 @@
     end
   end
 
-  assign blocked = complete_valid || empty_slot || hold;
+  assign blocked = complete_valid || empty_slot || hold || fresh_hold;
 
   // The counter reads four plus the losses in a row, and the fourth loss sets the pending win.
   always_comb begin

@@ -47,7 +47,7 @@
     end
   end
 
-  assign blocked = complete_valid || empty_slot || hold;
+  assign blocked = complete_valid || empty_slot || hold || fresh_hold;
 
   // counts, bound and choice
   always_comb begin
@@ -70,7 +70,8 @@
   end
 
   // A0 IN LOCKSTEP
-  // Every output and every pointer of A0 is matched from a reset up to the first pending win.
+  // Every output and every pointer of A0 is matched from a reset up to the first pending win, or
+  // up to the first end of a fresh state after a lookup parked, which can hold back new requests.
   logic [3:0]  a0_grant_out;
   logic        a0_complete_grant;
   logic        a0_walk_grant;
@@ -85,7 +86,7 @@
   logic [2:0]  a0_op_entry;
   logic [1:0]  a0_op_way;
   logic        a0_op_error;
-  logic        pending_seen = 1'b0;
+  logic        apart = 1'b0;              // a pending win or a fresh end seen
 
   hmb_arbiter_a0 u_a0 (
     .clk(clk), .rst_n(rst_n), .cand_valid(cand_valid), .cand_replay(cand_replay), .cand_fill(cand_fill),
@@ -100,13 +101,13 @@
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      pending_seen <= 1'b0;
-    else if (|win_pending)
-      pending_seen <= 1'b1;
+      apart <= 1'b0;
+    else if ((|win_pending) || fresh_end)
+      apart <= 1'b1;
   end
 
   always_comb begin
-    if (formal_started && !pending_seen && !(|win_pending)) begin
+    if (formal_started && !apart && !(|win_pending) && !fresh_end) begin
       assert (grant == a0_grant_out);
       assert (complete_grant == a0_complete_grant);
       assert (walk_grant == a0_walk_grant);
