@@ -173,17 +173,42 @@ set does one of these, and the next operation in T sees the result:
   fill.
 
 A waiting slot asks for replay when its fill completes. A miss uses no data
-macro edge. A parked slot asks for replay on a wake, which is raised when a tag update or poison completion
-is granted, when an integrity rewrite after a write response is started, and
-when a tracker entry is freed. Waking parked slots at the grant, together with
-the slots that wait on the fill, gives them the same chance at the freed
-entry as new requests. Waking them only at the free let new requests of other
-ports take every freed entry, and one parked request waited 6,894 cycles in
-the workload. A request that parks at the very edge at which an entry is
-freed has looked at the tables before that edge, so a park result in the
-same cycle as a wake counts as woken. Without this rule the pipeline model
-finds a read that parks on a line under write-back as its write response is
-taken, and then waits for ever.
+macro edge. A parked slot asks for replay on a wake. The wake is registered,
+and a woken slot is presented to the arbiter two edges after the wake's
+cause, so every release raises its wake early enough for the woken slots to
+reach the arbiter before any lookup sees the resource free:
+
+* A tag update or poison completion wakes the parked slots at its grant. Its
+  fill-table entry and way are freed at its T edge, and the empty slot after
+  the grant keeps every lookup back until the woken slots are presented.
+* A write response wakes them as it is taken, and again when its rewrite is
+  picked and when its tracker entry is freed. The entry is freed at the edge
+  at which the integrity macro captures the rewrite, two edges after the
+  response unless another rewrite goes first, so the woken slots are
+  presented in the cycle in which the first lookup that could see the entry
+  free is granted.
+
+Waking parked slots only at the free let new requests of other ports take
+every freed entry, and one parked request waited 6,894 cycles in the
+workload. A request that parks at the very edge at which an entry is freed
+has looked at the tables before that edge, so a park result in the same
+cycle as a wake counts as woken. Without this rule the pipeline model finds
+a read that parks on a line under write-back as its write response is taken,
+and then waits for ever.
+
+A lookup that parks for a full tracker between a write response and the free
+of its entry is presented again only two cycles after the free, so a new
+lookup could take the entry first, and with every victim dirty this can
+repeat at every free. The tag pipeline therefore keeps the entry for it when
+the lookup has the replay priority, that is, when it is a replay of the port
+that holds the replay priority, or any replay while no port holds it. For
+the two T edges after the free, a lookup without the priority whose victim
+is dirty gets a retry result instead of the free entry. The port takes a
+retry as a park with a wake, so the slot is presented again as a replay two
+cycles later. Keeping the entry from new requests alone is not enough,
+because the port with the priority can be woken by fill completions in the
+cycle that puts its replay in T at the free, and another port's replay would
+then take the entry at every free.
 
 Ordering
 --------
@@ -558,11 +583,11 @@ workload uses 24 cycles.
 
 The 8 write-back tracker entries bound ``W`` in the same way. An entry is
 held from the allocation of the dirty victim to the integrity rewrite after
-its write response, about ``W + 17`` cycles when the write channel keeps up
-with the copies and up to ``W + 23`` when it runs behind them, so with every
+its write response, about ``W + 16`` cycles when the write channel keeps up
+with the copies and up to ``W + 22`` when it runs behind them, so with every
 victim dirty the rates hold while ``W <= 42``. In the fill-rate traffic of
 the testbench they hold up to ``W`` = 42 at ``L`` = 24 (121.2 lines per 1000
-cycles at 43) and up to 45 at ``L`` = 47.
+cycles at 43) and up to 46 at ``L`` = 47.
 
 Port timing
 -----------
@@ -806,25 +831,21 @@ Design decisions
   Hit pipeline).
 * With that rule a request is answered within (4 x ``QUEUE_DEPTH`` + 1)(L +
   40) + W + 40 cycles when the host returns no errors, where L and W are the
-  longest host read and write latencies (see Host latency bound). A fill always serves the requests
-  that joined it, every release of a fill entry, way or tracker entry raises
-  a wake before a new request can see it, and a port gets the replay
-  priority after at most three others, so a parked request passes T within
-  4 x ``QUEUE_DEPTH`` releases that it can use. The 40 cycles allow for the
-  pipeline and the write-back of a dirty victim. This is an argument, not a
-  proof, and one case breaks it. A replay that reaches T at the very edge at
-  which a write-back tracker entry is freed parks, its wake makes it a
-  candidate only in the cycle after next, and a new request granted in
-  between takes the entry. With every victim dirty and the write-backs at
-  the tracker's limit this repeats every 8 cycles: in the fill-rate traffic
-  of the testbench one write waited 26,130 cycles at ``L`` = 24 and ``W`` =
-  42, and release 1.1 shows the same lock at other values of ``W``. Holding
-  new requests back for the two cycles after a rewrite ends the lock but
-  lowered the fill rate at high ``W`` (122.6 lines per 1000 cycles at ``L``
-  = 24, ``W`` = 42) in a trial, and no mend has been made. The ``starve`` test of the testbench runs five to twelve lines of one
-  set from every port, with short, long and random host latency and in-order,
-  reversed and random response order, and fails a request that waits longer
-  than this bound.
+  longest host read and write latencies (see Host latency bound). A fill
+  always serves the requests that joined it. Every release of a fill entry,
+  way or tracker entry presents the slots parked for it to the arbiter before
+  a new request can see it: a completion through its wake at the grant and
+  the empty slot after it, a tracker entry through the wake at its write
+  response, two edges ahead of the free. A replay with the replay priority
+  that parks between the wake and the free finds the entry kept for it (see
+  Misses and parking). Replays go ahead of new requests, and a port gets the
+  replay priority after at most three others, so a parked request passes T
+  within 4 x ``QUEUE_DEPTH`` releases that it can use. The 40 cycles allow
+  for the pipeline and the write-back of a dirty victim. This is an
+  argument, not a proof. The ``starve`` test of the testbench runs five to
+  twelve lines of one set from every port, with short, long and random host
+  latency and in-order, reversed and random response order, and fails a
+  request that waits longer than this bound.
 * In B0 and B1 a fill serves the requests that joined it unless a forced
   lookup allocates its fresh entry and a later forced lookup in the same fill
   round misses in its set, because a forced lookup keeps off the way of a
@@ -832,10 +853,13 @@ Design decisions
   (see Fresh entries). The
   wakes and the replay priority work as in A0. A forced grant can still take
   a freed entry or way ahead of the port that holds the replay priority (see
-  Starvation cap (ECO1)), and the count of releases above does not bound how
-  often that happens. For B0 and B1 the bound rests on the argument for A0
-  and on the ``starve`` test, which runs on both with the arbiter monitor
-  bound in.
+  Starvation cap (ECO1)), though not a tracker entry kept for that port, and
+  the count of releases above does not bound how often that happens. In the
+  fill-rate traffic with clean victims (reads, whose first victims are still
+  the dirty lines) at ``L`` = 16 and ``W`` = 40, B1's forced grants took the
+  freed tracker entries ahead of one read for 1,090 cycles against a bound of
+  1,032. For B0 and B1 the bound rests on the argument for A0 and on the
+  ``starve`` test, which runs on both with the arbiter monitor bound in.
 
 ECO provisions
 --------------
@@ -962,7 +986,10 @@ ECO1 therefore keeps the filled way for the woken slots:
   cost the B1 workload its fill rate (124.75 lines per 1000 cycles).
 * A lookup that parks while an entry is fresh may have been refused only
   because of its way, so the end of the fresh state raises a wake in that
-  case.
+  case. The woken slots are presented two cycles later, and no new request
+  is granted in the cycle in which the fresh state ends or in the next, so
+  none can take the way before them. Forced grants and replays are granted
+  as usual in those cycles.
 
 A forced lookup that allocates the fresh entry itself, for a miss in any
 set, is still kept off the way at its own T edge, but the way is no longer
