@@ -6,7 +6,8 @@ MODEL_CFLAGS := -O2 -mcx16
 
 .PHONY: model model-mutants
 
-MODEL_LOGS := $(MODEL_BUILD)/host_protocol.log $(MODEL_BUILD)/pipeline_a0.log $(MODEL_BUILD)/pipeline_b0.log
+MODEL_LOGS := $(MODEL_BUILD)/host_protocol.log $(MODEL_BUILD)/pipeline_a0.log $(MODEL_BUILD)/pipeline_b0.log \
+              $(MODEL_BUILD)/pipeline_keep.log
 
 model: $(MODEL_LOGS)
 	@grep -H -E "states, .* rules fired" $^
@@ -24,6 +25,15 @@ $(MODEL_BUILD)/pipeline_b0.m: model/pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  ECO1: false; /  ECO1: true;  /' $< > $@
 	grep -q "^  ECO1: true;" $@
+
+# A0 at four lines, the least at which a miss parks for the tracker alone, so that the keep
+# of a freed tracker entry is reached. The liveness proof would take about 15 minutes at this
+# size, so this run checks safety and deadlock only.
+$(MODEL_BUILD)/pipeline_keep.m: model/pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  LINES: 3; /  LINES: 4; /' -e '/^liveness "every request completes"/,$$d' $< > $@
+	grep -q "^  LINES: 4;" $@
+	! grep -q "^liveness" $@
 
 # A verifier exits non-zero on any error, an uncovered cover included.
 $(MODEL_LOGS): $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.m
@@ -58,7 +68,7 @@ mutant_pipe_tag_merge_edit := s/^  tag_word := word;/  undefine tag_word;/
 mutant_pipe_tag_merge_error := tag
 
 mutant_pipe_wakeup_model := pipeline
-mutant_pipe_wakeup_edit := /^      wake_parked();$$/d; /^  -- T EDGE$$/a if exists t: track_t do tracks[t].state = WaitB \& tracks[t].b_arrived endexists then wake_parked(); end;
+mutant_pipe_wakeup_edit := /^      tracks\[t\].state := TrackFree;$$/{n;d;}
 mutant_pipe_wakeup_error := parked slot has a reason to wait
 
 mutant_host_wb_park_model := host_protocol

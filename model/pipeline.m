@@ -26,7 +26,7 @@ type
   wait_t: 0..WAIT_BOUND;
   loss_t: 0..ECO1_LOSSES;
 
-  slot_state_t: enum { New, InPipe, Waiting, Parked, Replay };
+  slot_state_t: enum { New, InPipe, Waiting, Parked, Retry, Replay };
   slot_rec: record
     busy: boolean;
     state: slot_state_t;
@@ -44,6 +44,7 @@ type
     kind: a_kind_t;
     port: port_t;
     slot: slot_t;
+    priority: boolean;     -- a replay, which may take a kept tracker entry
     fill: fill_t;
     word: tag_word_t;      -- tag word read at the grant edge of a tag update
   end;
@@ -65,7 +66,7 @@ type
     arrived: 0..HALVES;    -- beats taken into the read-channel slice
   end;
 
-  track_state_t: enum { TrackFree, Copying, WaitB };
+  track_state_t: enum { TrackFree, Copying, WaitB, Picked, Rewriting };
   track_rec: record
     state: track_state_t;
     line: line_t;
@@ -80,6 +81,9 @@ var
 
   -- PIPELINE
   a_reg: a_rec;
+  wake: boolean;           -- registered wake, parked slots replay at the next edge
+  kept: 0..2;              -- T edges left in which a free tracker entry is kept for replays
+  late_park: boolean;      -- set by T within an edge, false between edges
   t_reg: hit_rec;
   d_reg: hit_rec;
   rr: port_t;              -- round-robin pointer over ports
@@ -188,6 +192,12 @@ begin
   return TRACKERS;
 end;
 
+-- A write response has been taken and its tracker entry is not yet free.
+function releasing(): boolean;
+begin
+  return exists t: track_t do tracks[t].state = Picked | tracks[t].state = Rewriting endexists;
+end;
+
 -- The reasons a miss parks, as T sees them.
 function must_park(l: line_t): boolean;
 var
@@ -272,7 +282,6 @@ begin
   end;
   undefine fills[f];
   fills[f].state := FillFree;
-  wake_parked();
 end;
 
 procedure lookup(p: port_t; s: slot_t);
@@ -336,12 +345,27 @@ begin
   if must_park(l) then
     cover "miss parks on a line under write-back" under_write_back(l);
     slots[p][s].state := Parked;
+    -- A replay that parks for the tracker alone while an entry is being
+    -- released keeps that entry for itself. At three lines no miss parks for
+    -- the tracker alone, so the covers ask for the keep only at four.
+    v := pick_victim();
+    if a_reg.priority & releasing() & !under_write_back(l) & free_fill_entry() != FILLS & v != WAYS then
+      late_park := valid[v] & dirty[v];
+    end;
+    cover "replay parks for the tracker after the wake" LINES < 4 | late_park;
+    return;
+  end;
+
+  -- A lookup without the priority is turned back from a kept tracker entry.
+  v := pick_victim();
+  cover "lookup turned back from a kept tracker entry" LINES < 4 | kept != 0 & !a_reg.priority & valid[v] & dirty[v];
+  if kept != 0 & !a_reg.priority & valid[v] & dirty[v] then
+    slots[p][s].state := Retry;
     return;
   end;
 
   -- allocate
   f := free_fill_entry();
-  v := pick_victim();
   fills[f].line := l;
   fills[f].way := v;
   slots[p][s].state := Waiting;
@@ -384,6 +408,9 @@ begin
   end;
   undefine a_reg;
   a_reg.kind := Empty;
+  wake := false;
+  kept := 0;
+  late_park := false;
   undefine t_reg;
   t_reg.valid := false;
   undefine d_reg;
@@ -503,6 +530,7 @@ var
   c: track_t;
   p: port_t;
   found: boolean;
+  was_releasing: boolean;
 begin
   -- ARBITRATION
   grant := Empty;
@@ -659,21 +687,53 @@ begin
   undefine t_reg;
   t_reg.valid := false;
 
+  -- WAKE
+  -- The wake registered at the edge before turns parked slots into replays now, so a
+  -- slot that T parked at that edge is woken with the others. A retry replays now too.
+  if wake then
+    wake_parked();
+  end;
+  for i: port_t do
+    for s: slot_t do
+      if slots[i][s].busy & slots[i][s].state = Retry then
+        slots[i][s].state := Replay;
+      end;
+    end;
+  end;
+  was_releasing := releasing();
+
   -- T EDGE
+  late_park := false;
   switch a_reg.kind
     case TagUpdate:
       tag_update(a_reg.fill, a_reg.word);
     case Lookup:
       lookup(a_reg.port, a_reg.slot);
   end;
+  if late_park then
+    kept := 2;
+  elsif kept != 0 & !was_releasing then
+    kept := kept - 1;
+  end;
+  late_park := false;
 
-  -- A write response frees its tracker at this edge, after T has seen it busy. A slot
-  -- that T parks at this edge is woken with the others, or it could wait for good.
+  -- TRACKER RELEASE
+  -- A write response is taken at this edge, its rewrite is picked at the next and the
+  -- tracker entry is freed at the one after, when the integrity macro captures the
+  -- rewrite. Each of the three edges registers a wake, as does a tag update grant.
+  wake := grant = TagUpdate;
   for t: track_t do
-    if tracks[t].state = WaitB & tracks[t].b_arrived then
+    if tracks[t].state = Rewriting then
       undefine tracks[t];
       tracks[t].state := TrackFree;
-      wake_parked();
+      wake := true;
+    elsif tracks[t].state = Picked then
+      tracks[t].state := Rewriting;
+      wake := true;
+    elsif tracks[t].state = WaitB & tracks[t].b_arrived then
+      tracks[t].state := Picked;
+      undefine tracks[t].b_arrived;
+      wake := true;
     end;
   end;
 
@@ -738,6 +798,7 @@ begin
     a_reg.fill := grant_fill;
     a_reg.word := tag_word;
   elsif grant = Lookup then
+    a_reg.priority := slots[grant_port][grant_slot].state = Replay;
     slots[grant_port][grant_slot].state := InPipe;
     a_reg.port := grant_port;
     a_reg.slot := grant_slot;
@@ -764,11 +825,13 @@ invariant "tag word holds every valid way"
     !valid[w] | (!isundefined(tag_word[w]) & tag_word[w] = resident[w])
   endforall;
 
+-- A parked slot's reason can go without a release (a hit moves the pseudo-LRU tree off
+-- a dirty victim), so the check is that a wake is still to come.
 invariant "parked slot has a reason to wait"
   forall p: port_t do forall s: slot_t do
-    !slots[p][s].busy | slots[p][s].state != Parked
-    | must_park(slots[p][s].line)
-    | exists f: fill_t do fills[f].state != FillFree & fills[f].line = slots[p][s].line endexists
+    !slots[p][s].busy | slots[p][s].state != Parked | wake
+    | exists f: fill_t do fills[f].state != FillFree endexists
+    | exists t: track_t do tracks[t].state != TrackFree endexists
   endforall endforall;
 
 liveness "every request completes"

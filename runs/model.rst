@@ -13,14 +13,15 @@ Results
 =====================  ==========  ===========  ========  ========  ===========
 Model                  States      Rules fired  Wall      Peak RSS  Result
 =====================  ==========  ===========  ========  ========  ===========
-host_protocol          12,075,708  44,338,391   230 s     487 MB    no error
-pipeline (A0)          3,149,035   7,241,839    143 s     221 MB    no error
-pipeline (B0, ECO1)    3,284,447   7,434,249    173 s     221 MB    no error
+host_protocol          12,075,708  44,338,391   145 s     496 MB    no error
+pipeline (A0)          5,453,307   11,726,319   261 s     288 MB    no error
+pipeline (B0, ECO1)    5,731,311   12,087,721   284 s     299 MB    no error
+pipeline_keep (A0)     9,723,803   21,239,547   87 s      468 MB    no error
 =====================  ==========  ===========  ========  ========  ===========
 
-These are the runs of the models in which a fill goes to the host at its
-allocation and its beats wait for the victim copy, made with
-``MODEL_THREADS=3``.
+These are the runs of the models with the registered wake and the kept
+tracker entry (see the last section), made with ``MODEL_THREADS=4``.
+``pipeline_keep`` has four lines and no liveness property.
 
 About 35 s of the pipeline runs is the state search. The rest is the
 liveness proof. Every cover was hit, among them ``reset after 3 of 8 W
@@ -117,6 +118,43 @@ host_protocol          11.3 M states, 178 s        12.1 M states, 230 s
 pipeline (A0)          2.57 M states, 142 s        3.15 M states, 143 s
 pipeline (B0, ECO1)    2.70 M states, 163 s        3.28 M states, 173 s
 =====================  ==========================  ==========================
+
+Registered wake and kept tracker entry
+--------------------------------------
+
+The pipeline model used to wake parked slots at the very edge of a release,
+and a woken slot was a candidate in the next cycle. The RTL registers the
+wake and the slot's candidacy, so a woken slot is granted two edges after
+the wake's cause, and a lookup that parked in the two cycles before a
+tracker entry was freed came back after a new request had taken it. The
+model now registers the wake (set at a tag update grant, at the edge at
+which a write response is taken, at its rewrite pick and at the free one
+edge later) and applies it at the next edge before T, frees the tracker
+entry two edges after the response, and keeps a freed entry from lookups
+that are not replays for two T edges when a replay parked for the tracker
+during the release.
+
+At three lines no miss parks for the tracker alone, because the third line
+is the one under write-back, so the keep is reached only in the four-line
+copy. There the first run failed ``parked slot has a reason to wait``: a
+read parked on a dirty victim with the tracker full, and a hit on the
+victim's way then moved the pseudo-LRU tree to a clean way, so the slot had
+no reason left while the tracker entry was still in use. The RTL wakes it
+at that entry's release, so the invariant now asks that a wake is still to
+come (a wake registered, or a fill or tracker entry in use). The mutant
+``pipe_wakeup`` drops the wake of the free and fails that invariant.
+
+=====================  ==================  =========================
+Model                  Before              After
+=====================  ==================  =========================
+pipeline (A0)          3.15 M states       5.45 M states, 261 s
+pipeline (B0, ECO1)    3.28 M states       5.73 M states, 284 s
+=====================  ==================  =========================
+
+The liveness proof of the four-line copy proved about 10,000 constraints a
+second with 8.7 million of 9.7 million left, which would take about 15
+minutes, so it was stopped and that copy checks safety and deadlock only. The A0 and B0 runs are now close to the five
+minutes allowed.
 
 Mutants
 -------

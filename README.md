@@ -93,7 +93,7 @@ route):
 |---|---|---|---|---|
 | AXI4 through overlapping resets | the master clears only in a chip reset | `chip_reset +overlap` passes on A0, B0 and B1 | fails on all three (a VALID withdrawn) | met (bench) |
 | forward progress, forced eviction | every request answered within the bound of the design decisions | the starved read passes on B0 and B1 | fails on B0 and B1 | met (bench) |
-| forward progress, full write-back tracker | the same | one write waits 26,130 cycles at L 24, W 42 in the fill-rate traffic (A0, B0) | the same lock at other W | not met |
+| forward progress, full write-back tracker | the same | fill-rate traffic with B exactly W after the write burst, L 16 to 47 and W 36 to 60: longest wait 222 cycles on A0 and 252 on B0 with dirty victims (bound 1,028 to 1,579); B1 344 with dirty victims, but 1,090 against 1,032 with clean victims at L 16, W 40 (forced grants); rates at W 42 unchanged | one write waits 26,130 cycles at L 24, W 42 (A0, B0), and the same lock at other W | met in A0 and B0 (harness, no bench test yet); B1 one case over the bound; not laid out |
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 47 (B1: 45) with every victim dirty | 125.0 up to L 47 on A0 and B0, 45 on B1; 117.7 at L 50 | 121.4 at L 40, 107.2 at L 50 | met to the new bound; L 50, the bound that the specification stated before, not met |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | reads 0xc0001901 for 0xc0001900 | met (bench) |
 | bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0: 99.5% of lines, 98.9% of branches, 29 of 30, 18 of 20; B0 and B1: 99.5%, 98.9%, 29 of 30, 19 of 20; every survivor is the change of a proof | | met |
@@ -270,13 +270,13 @@ Open:
   gives 117.7 at L 50; the specification now states 47 and 45 with their
   derivation, and reaching 50 would need changes that break other rules of
   the specification (record R27). The write latency bound is W 42.
-* **Forward progress with a full write-back tracker.** A replay that reaches
-  T at the edge at which a tracker entry is freed parks, and a new request
-  takes the entry first. In the fill-rate traffic at L 24, W 42 one write
-  waited 26,130 cycles on A0 and B0; release 1.1 shows the same lock at
-  other values of W. Holding new requests back for two cycles after a
-  rewrite ended it in a trial but lowered the fill rate at high W, and no
-  mend was made (specification, Design decisions).
+* **Forward progress in B1 with clean victims.** A parked replay gets a
+  freed entry before any new request, and a freed tracker entry is kept for
+  the port with the replay priority when its replay parked just before the
+  free (specification, Misses and parking). A forced grant can still take a
+  freed entry that is not kept, and in the fill-rate traffic with clean
+  victims at L 16, W 40 B1's forced grants kept one read waiting 1,090 cycles
+  against a bound of 1,032 (specification, Design decisions).
 * **ECO1's fresh entries leave one case open**: a forced lookup that
   allocates the fresh entry ends the reservation of its way, and a later
   forced lookup in the same fill round can still evict the line
