@@ -21,7 +21,7 @@ diff -ruN a0/design.json eco1/design.json
 diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 --- a0/rtl/hmb_arbiter.sv
 +++ eco1/rtl/hmb_arbiter.sv
-@@ -45,7 +45,12 @@
+@@ -46,7 +46,12 @@
    output logic [7:0]       op_wmask,
    output logic [2:0]       op_entry,
    output logic [1:0]       op_way,
@@ -35,7 +35,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
  );
  
    localparam logic [1:0] KIND_CLIENT   = 2'd0;
-@@ -68,6 +73,14 @@
+@@ -69,6 +74,16 @@
    logic [1:0] holder_port;
    logic [1:0] parked_grant;                 // parked replay granted one and two cycles ago
    logic       fill_round;
@@ -47,10 +47,12 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +  logic       fresh_seen;                   // an entry was fresh in the cycle before
 +  logic       fresh_parked;
 +  logic       fresh_park;
++  logic       fresh_end;                    // the fresh state ends with a lookup parked
++  logic       fresh_hold;
  
    // REQUEST VECTOR
    // Slots woken by their own fill go first, because they hit. Every parked slot
-@@ -79,7 +92,12 @@
+@@ -80,7 +95,12 @@
    assign new_request    = cand_valid & ~cand_replay;
    assign replay_round   = |replay_request;
    assign fill_round     = |(cand_valid & cand_fill);
@@ -64,7 +66,16 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
    assign pointer        = replay_round ? (holder_valid ? holder_port : replay_pointer) : new_pointer;
  
    // ROUND ROBIN FROM THE POINTER
-@@ -127,6 +145,54 @@
+@@ -100,7 +120,7 @@
+ 
+   // PRIORITY AND EMPTY SLOT
+   assign complete_grant = complete_valid && !empty_slot;
+-  assign grant          = (complete_valid || empty_slot || hold) ? 4'b0 : port_grant;
++  assign grant          = (complete_valid || empty_slot || hold || fresh_hold) ? 4'b0 : port_grant;
+   assign walk_grant     = walk_valid && !complete_valid && !empty_slot && !hold && !port_granted;
+ 
+   // OPERATION MUX
+@@ -129,6 +149,57 @@
      end
    end
  
@@ -93,9 +104,12 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +  // pipeline keeps the way of a fresh entry reserved until no woken slot is presented. The cycle
 +  // after a completion grant never clears, because the woken slots show only after it. A lookup
 +  // that parked meanwhile may have been refused only for that way, so the clear wakes the
-+  // parked slots.
++  // parked slots. They reach the arbiter two cycles later, and no new request is granted until
++  // then, so none can take the way first.
 +  assign fresh_clear = !fill_round && !empty_slot;
 +  assign fresh_park  = res_valid && res_kind[1] && fresh_seen;
++  assign fresh_end   = fresh_clear && (fresh_parked || fresh_park);
++  assign fresh_hold  = (fresh_end || fresh_wake) && !forced_round && !fill_round && !replay_round;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -112,14 +126,14 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +      end
 +      fresh_seen   <= |fresh;
 +      fresh_parked <= !fresh_clear && (fresh_parked || fresh_park);
-+      fresh_wake   <= fresh_clear && (fresh_parked || fresh_park);
++      fresh_wake   <= fresh_end;
 +    end
 +  end
 +
    // POINTERS AND EMPTY SLOT STATE
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -139,7 +205,9 @@
+@@ -141,7 +212,9 @@
      end else begin
        if ((|grant) && !replay_round)
          new_pointer <= granted_port + 2'd1;
@@ -133,7 +147,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
 --- a0/rtl/hmb_engine.sv
 +++ eco1/rtl/hmb_engine.sv
-@@ -388,6 +388,10 @@
+@@ -389,6 +389,10 @@
    logic [2:0]        op_entry;
    logic [1:0]        op_way;
    logic              op_error;
@@ -144,7 +158,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
  
    hmb_arbiter u_arbiter (
      .clk            (clk),
-@@ -426,9 +430,15 @@
+@@ -428,9 +432,15 @@
      .op_wmask       (op_wmask),
      .op_entry       (op_entry),
      .op_way         (op_way),
@@ -161,7 +175,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
    // TAG PIPELINE
    logic [7:0]        fill_valid;
    logic [7:0][12:0]  fill_line;
-@@ -475,6 +485,8 @@
+@@ -479,6 +489,8 @@
      .op_entry          (op_entry),
      .op_way            (op_way),
      .op_error          (op_error),
@@ -170,7 +184,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
      .fill_valid        (fill_valid),
      .fill_line         (fill_line),
      .fill_way          (fill_way),
-@@ -596,7 +608,7 @@
+@@ -602,7 +614,7 @@
      .st_init_busy       (st_init_busy),
      .port_idle          (port_idle),
      .accept_en          (accept_en),
@@ -182,7 +196,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
 diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
 --- a0/rtl/hmb_tag_pipe.sv
 +++ eco1/rtl/hmb_tag_pipe.sv
-@@ -15,6 +15,8 @@
+@@ -16,6 +16,8 @@
    input  logic [2:0]      op_entry,
    input  logic [1:0]      op_way,
    input  logic            op_error,
@@ -191,7 +205,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
  
    // FILL TABLE AND WRITE-BACK TRACKER
    input  logic [7:0]       fill_valid,
-@@ -178,6 +180,11 @@
+@@ -183,6 +185,11 @@
    assign hit = |hit_way;
  
    // FILL TABLE AND TRACKER MATCH
@@ -203,7 +217,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
    logic [7:0] fill_match;
    logic [2:0] fill_match_entry;
    logic [3:0] reserved;
-@@ -187,15 +194,17 @@
+@@ -192,15 +199,17 @@
    logic       wb_full;
    logic [2:0] wb_free;
  
@@ -223,7 +237,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
          reserved[fill_way[e]] = 1'b1;
        if (wb_valid[e] && (wb_line[e] == a_line))
          wb_match = 1'b1;
-@@ -338,6 +347,13 @@
+@@ -367,6 +376,13 @@
    end
  
    always_ff @(posedge clk) begin
