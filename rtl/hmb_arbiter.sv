@@ -45,7 +45,8 @@ module hmb_arbiter (
   output logic [7:0]       op_wmask,
   output logic [2:0]       op_entry,
   output logic [1:0]       op_way,
-  output logic             op_error
+  output logic             op_error,
+  output logic             op_probe         // granted in the slot after a fill-woken write
 );
 
   localparam logic [1:0] KIND_CLIENT   = 2'd0;
@@ -53,6 +54,10 @@ module hmb_arbiter (
   localparam logic [1:0] KIND_WALK     = 2'd2;
 
   logic       empty_slot;                   // slot after a write or tag update
+  logic       tag_slot;                     // slot after a tag update or poison completion
+  logic       write_slot;                   // slot after a write
+  logic       probe_slot;                   // slot after a fill-woken write
+  logic       probe_open;
   logic [1:0] new_pointer;
   logic [1:0] replay_pointer;
   logic [1:0] pointer;
@@ -98,8 +103,16 @@ module hmb_arbiter (
   end
 
   // PRIORITY AND EMPTY SLOT
-  assign complete_grant = complete_valid && !empty_slot;
-  assign grant          = (complete_valid || empty_slot || hold) ? 4'b0 : port_grant;
+  // The slot after a write keeps reads off the write's merge edge. A completion
+  // uses no data macro, so it may take that slot. The slot after a fill-woken
+  // write may also go to a parked replay, which usually misses, and T sends it
+  // back to replay if it hits. A write miss then takes the freed entry one
+  // cycle earlier.
+  assign empty_slot     = tag_slot || write_slot;
+  assign probe_open     = probe_slot && !fill_round && replay_round;
+  assign complete_grant = complete_valid && !tag_slot;
+  assign grant          = (complete_valid || tag_slot || (write_slot && !probe_open) || hold) ? 4'b0 : port_grant;
+  assign op_probe       = write_slot;
   assign walk_grant     = walk_valid && !complete_valid && !empty_slot && !hold && !port_granted;
 
   // OPERATION MUX
@@ -135,13 +148,15 @@ module hmb_arbiter (
       holder_valid   <= 1'b0;
       holder_port    <= 2'd0;
       parked_grant   <= 2'b0;
-      empty_slot     <= 1'b0;
+      tag_slot       <= 1'b0;
+      write_slot     <= 1'b0;
+      probe_slot     <= 1'b0;
     end else begin
       if ((|grant) && !replay_round)
         new_pointer <= granted_port + 2'd1;
       parked_grant <= {parked_grant[0], (|grant) && replay_round && !fill_round};
       if (parked_grant[1] && res_valid) begin
-        if (res_kind[1] && !holder_valid) begin
+        if (res_kind == 2'd2 && !holder_valid) begin
           holder_valid <= 1'b1;
           holder_port  <= res_port;
         end else if (!res_kind[1] && holder_valid && (holder_port == res_port)) begin
@@ -149,7 +164,9 @@ module hmb_arbiter (
           replay_pointer <= holder_port + 2'd1;
         end
       end
-      empty_slot <= complete_grant || (|grant && op_write);
+      tag_slot   <= complete_grant;
+      write_slot <= (|grant) && op_write;
+      probe_slot <= (|grant) && op_write && fill_round;
     end
   end
 

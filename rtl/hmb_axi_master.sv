@@ -120,7 +120,7 @@ module hmb_axi_master (
   assign ar_ready = ar_in_ready & ~hold;
   assign ar_take = ar_in_valid & ar_in_ready;
 
-  hmb_axi_slice #(.WIDTH(67)) u_ar_slice (
+  hmb_axi_slice #(.WIDTH(67), .BYPASS(1'b1)) u_ar_slice (
     .clk       (clk),
     .rst_n     (chip_rst_n),
     .in_valid  (ar_in_valid),

@@ -62,6 +62,7 @@ module hmb_client_port #(
   localparam logic [1:0] PORT_ID = 2'(PORT_INDEX);
   localparam logic [1:0] KIND_HIT = 2'd0;
   localparam logic [1:0] KIND_WAIT = 2'd1;
+  localparam logic [1:0] KIND_RETRY = 2'd3;
 
   // The slot number on the arbiter interface has 3 bits
   if ((QUEUE_DEPTH < 2) || (QUEUE_DEPTH > 8)) begin : g_depth_check
@@ -225,6 +226,9 @@ module hmb_client_port #(
                   state_next[s] = SLOT_WAIT;
                 end
               end
+              KIND_RETRY: begin
+                state_next[s] = SLOT_REPLAY;
+              end
               default: begin
                 if (wake) begin
                   state_next[s] = SLOT_REPLAY;
@@ -285,6 +289,7 @@ module hmb_client_port #(
       becomes_replay[s] = ((state[s] == SLOT_REPLAY) & ~granted[s])
                         | ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind == KIND_WAIT) & result_fill_match[s] & ~fill_done_error)
                         | ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind[1] == 1'b1) & wake)
+                        | ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind == KIND_RETRY))
                         | (fill_match[s] & ~fill_done_error)
                         | ((state[s] == SLOT_PARK) & wake);
       fill_to_replay[s] = ((state[s] == SLOT_FLIGHT) & result[s] & (res_kind == KIND_WAIT) & result_fill_match[s] & ~fill_done_error)

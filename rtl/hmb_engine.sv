@@ -372,6 +372,9 @@ module hmb_engine #(
   logic [1:0]        complete_way;
   logic              complete_error;
   logic              complete_grant;
+  logic              result_early;
+  logic              result_pass;
+  logic              result_take;
   logic              walk_valid;
   logic [5:0]        walk_set;
   logic [1:0]        walk_way;
@@ -388,6 +391,7 @@ module hmb_engine #(
   logic [2:0]        op_entry;
   logic [1:0]        op_way;
   logic              op_error;
+  logic              op_probe;
 
   hmb_arbiter u_arbiter (
     .clk            (clk),
@@ -426,7 +430,8 @@ module hmb_engine #(
     .op_wmask       (op_wmask),
     .op_entry       (op_entry),
     .op_way         (op_way),
-    .op_error       (op_error)
+    .op_error       (op_error),
+    .op_probe       (op_probe)
   );
 
   // TAG PIPELINE
@@ -475,6 +480,10 @@ module hmb_engine #(
     .op_entry          (op_entry),
     .op_way            (op_way),
     .op_error          (op_error),
+    .op_probe          (op_probe),
+    .result_early      (result_early),
+    .result_pass       (result_pass),
+    .result_take       (result_take),
     .fill_valid        (fill_valid),
     .fill_line         (fill_line),
     .fill_way          (fill_way),
@@ -624,6 +633,9 @@ module hmb_engine #(
     .complete_way       (complete_way),
     .complete_error     (complete_error),
     .complete_grant     (complete_grant),
+    .result_early       (result_early),
+    .result_pass        (result_pass),
+    .result_take        (result_take),
     .walk_valid         (walk_valid),
     .walk_set           (walk_set),
     .walk_way           (walk_way),

@@ -53,6 +53,9 @@ module hmb_miss_ctrl (
   output logic [1:0]        complete_way,
   output logic              complete_error,
   input  logic              complete_grant,
+  output logic              result_early,       // completion in T was granted before its check result
+  output logic              result_pass,
+  output logic              result_take,        // and may complete now
   output logic              walk_valid,
   output logic [5:0]        walk_set,
   output logic [1:0]        walk_way,
@@ -601,8 +604,7 @@ module hmb_miss_ctrl (
 
   // CHECK AND COMPLETION REQUESTS
   // The last beat starts its check as it leaves the slice, once the expected
-  // entry is in, and a final check result asks for its completion at once.
-  // Entries already waiting in FILL_CHECK or FILL_DONE go first.
+  // entry is in. Entries already waiting in FILL_CHECK or FILL_DONE go first.
   logic [7:0] entry_first;
   logic [7:0] entry_last;
   logic       last_beat;
@@ -610,6 +612,12 @@ module hmb_miss_ctrl (
   logic       check_failed;
   logic       check_final;
   logic       result_complete;
+  logic       early_valid;               // a check result is due at the next edge
+  logic [2:0] early_entry;
+  logic       early_complete;
+  logic       early_blocked;
+  logic       done_response_error;       // of the entry whose result is registered
+  logic       done_last_read;
   logic [2:0] complete_select;
 
   always_comb begin
@@ -625,16 +633,43 @@ module hmb_miss_ctrl (
   assign check_valid = check_any || beat_check;
   assign check_entry = check_any ? check_pick : r_id;
 
-  assign check_failed    = check_done && !(check_pass && !fill_response_error[check_done_entry]);
-  assign check_final     = check_done && (!check_failed || (fill_retry[check_done_entry] == 2'd2));
-  assign result_complete = check_final && !complete_any && !(held_valid && (held_entry == check_done_entry));
-  assign complete_select = complete_any ? complete_pick : check_done_entry;
+  // EARLY COMPLETION
+  // The completion is asked for while the check result is registered, and T
+  // takes the tag update, the poison or nothing from the registered result.
+  // This saves the edge between the result and the grant on every fill. A
+  // result whose early request was not granted asks in its own cycle. A last
+  // beat that is still held at the grant's edge also makes T do nothing, and
+  // the entry then asks again like any finished check.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid  <= 1'b0;
+      result_early <= 1'b0;
+    end else begin
+      early_valid  <= check_valid;
+      result_early <= complete_grant && early_complete;
+    end
+  end
 
-  assign complete_valid = complete_any || result_complete;
+  always_ff @(posedge clk) begin
+    early_entry         <= check_entry;
+    done_response_error <= fill_response_error[early_entry];
+    done_last_read      <= (fill_retry[early_entry] == 2'd2);
+  end
+
+  assign check_failed    = check_done && !(check_pass && !done_response_error);
+  assign check_final     = check_done && (!check_failed || done_last_read);
+  assign early_complete  = early_valid && !complete_any;
+  assign early_blocked   = held_valid && (held_entry == check_done_entry);
+  assign result_complete = check_final && !result_early && !complete_any && !early_valid && !early_blocked;
+  assign complete_select = complete_any ? complete_pick : early_valid ? early_entry : check_done_entry;
+  assign result_pass     = !check_failed;
+  assign result_take     = check_final && !early_blocked;
+
+  assign complete_valid = complete_any || early_complete || result_complete;
   assign complete_entry = complete_select;
   assign complete_line  = fill_line[complete_select];
   assign complete_way   = fill_way[complete_select];
-  assign complete_error = complete_any ? fill_error[complete_pick] : check_failed;
+  assign complete_error = complete_any ? fill_error[complete_pick] : !early_valid && check_failed;
 
   // FILL ENTRY STATE
   always_ff @(posedge clk) begin
@@ -672,7 +707,9 @@ module hmb_miss_ctrl (
         if (check_any && (check_pick == 3'(e)))
           fill_status[e] <= FILL_RESULT;
         if (check_done && (check_done_entry == 3'(e))) begin
-          if (!check_failed) begin
+          if (result_early && result_take) begin
+            fill_status[e] <= FILL_FREE;
+          end else if (!check_failed) begin
             fill_status[e] <= FILL_DONE;
           end else if (fill_retry[e] != 2'd2) begin
             fill_status[e] <= FILL_ADDRESS;

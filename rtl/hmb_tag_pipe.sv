@@ -15,6 +15,12 @@ module hmb_tag_pipe (
   input  logic [2:0]      op_entry,
   input  logic [1:0]      op_way,
   input  logic            op_error,
+  input  logic            op_probe,
+
+  // CHECK RESULT OF A COMPLETION GRANTED EARLY
+  input  logic            result_early,
+  input  logic            result_pass,
+  input  logic            result_take,
 
   // FILL TABLE AND WRITE-BACK TRACKER
   input  logic [7:0]       fill_valid,
@@ -69,6 +75,7 @@ module hmb_tag_pipe (
   localparam logic [1:0] RESULT_HIT  = 2'd0;
   localparam logic [1:0] RESULT_WAIT = 2'd1;
   localparam logic [1:0] RESULT_PARK = 2'd2;
+  localparam logic [1:0] RESULT_RETRY = 2'd3;
 
   // STAGE A REGISTER
   logic        a_valid;
@@ -82,6 +89,7 @@ module hmb_tag_pipe (
   logic [2:0]  a_entry;
   logic [1:0]  a_way;
   logic        a_error;
+  logic        a_probe;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -101,6 +109,7 @@ module hmb_tag_pipe (
     a_entry <= op_entry;
     a_way   <= op_way;
     a_error <= op_error;
+    a_probe <= op_probe;
   end
 
   logic [12:0] a_line;
@@ -109,6 +118,8 @@ module hmb_tag_pipe (
   logic        client_op;
   logic        complete_op;
   logic        walk_op;
+  logic        complete_error;
+  logic        complete_free;
 
   assign a_line      = a_addr[16:4];
   assign a_tag       = a_addr[16:10];
@@ -116,6 +127,11 @@ module hmb_tag_pipe (
   assign client_op   = a_valid && (a_kind == KIND_CLIENT);
   assign complete_op = a_valid && (a_kind == KIND_COMPLETE);
   assign walk_op     = a_valid && (a_kind == KIND_WALK);
+
+  // A completion granted ahead of its check result writes the tag on a pass,
+  // poisons on a final fail and does nothing before a re-read.
+  assign complete_error = result_early ? !result_pass : a_error;
+  assign complete_free  = !result_early || result_take;
 
   // TAG MACROS
   // A tag update writes at its T edge. The arbiter leaves the next slot
@@ -125,7 +141,7 @@ module hmb_tag_pipe (
   logic [20:0]      tag_wdata;
   logic [7:0]       tag_field_new;
 
-  assign tag_write     = complete_op && !a_error;
+  assign tag_write     = complete_op && complete_free && !complete_error;
   assign tag_field_new = {^a_tag, a_tag};
 
   always_comb begin
@@ -256,16 +272,21 @@ module hmb_tag_pipe (
   assign victim_tag   = tag_field[victim][6:0];
 
   // CLIENT RESULT
+  // A lookup in the slot after a write hit must not read a data macro at the
+  // write's merge edge, so if it hits it changes nothing and replays.
   logic       allocate;
+  logic       hit_taken;
   logic [1:0] client_kind;
   logic [2:0] client_entry;
+
+  assign hit_taken = hit && !a_probe;
 
   always_comb begin
     allocate     = 1'b0;
     client_kind  = RESULT_PARK;
     client_entry = fill_free;
     if (hit) begin
-      client_kind = RESULT_HIT;
+      client_kind = a_probe ? RESULT_RETRY : RESULT_HIT;
     end else if (|fill_match) begin
       client_kind  = RESULT_WAIT;
       client_entry = fill_match_entry;
@@ -301,9 +322,9 @@ module hmb_tag_pipe (
   end
 
   assign wb_alloc_entry  = wb_free;
-  assign fill_free_valid = complete_op;
+  assign fill_free_valid = complete_op && complete_free;
   assign fill_free_entry = a_entry;
-  assign fill_free_error = a_error;
+  assign fill_free_error = complete_error;
 
   // STATE FLOP UPDATES
   logic [2:0] plru_next;
@@ -322,7 +343,7 @@ module hmb_tag_pipe (
       valid_bits <= '0;
       dirty_bits <= '0;
     end else begin
-      if (client_op && hit && a_write)
+      if (client_op && hit_taken && a_write)
         dirty_bits[a_set][hit_index] <= 1'b1;
       if (fill_alloc_valid) begin
         valid_bits[a_set][victim] <= 1'b0;
@@ -340,7 +361,7 @@ module hmb_tag_pipe (
   always_ff @(posedge clk) begin
     if (!rst_n)
       plru_bits <= '0;
-    else if (client_op && hit)
+    else if (client_op && hit_taken)
       plru_bits[a_set] <= plru_next;
   end
 
@@ -348,18 +369,25 @@ module hmb_tag_pipe (
   // The broadcast is registered at the grant of the tag update, one edge
   // ahead of its T edge, so the waiting slots reach the arbiter together
   // with the slots that the same completion wakes. The empty slot after the
-  // grant means no lookup can join the entry after the broadcast.
+  // grant means no lookup can join the entry after the broadcast. It is
+  // shown in the T cycle, where an early grant's result qualifies it.
+  logic broadcast_valid;
+  logic broadcast_error;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      fill_done_valid <= 1'b0;
+      broadcast_valid <= 1'b0;
     else
-      fill_done_valid <= op_valid && (op_kind == KIND_COMPLETE);
+      broadcast_valid <= op_valid && (op_kind == KIND_COMPLETE);
   end
 
   always_ff @(posedge clk) begin
     fill_done_entry <= op_entry;
-    fill_done_error <= op_error;
+    broadcast_error <= op_error;
   end
+
+  assign fill_done_valid = broadcast_valid && (!result_early || result_take);
+  assign fill_done_error = result_early ? !result_pass : broadcast_error;
 
   // T RESULT REGISTERS
   always_ff @(posedge clk) begin
@@ -368,7 +396,7 @@ module hmb_tag_pipe (
       d_valid   <= 1'b0;
     end else begin
       res_valid <= client_op;
-      d_valid   <= client_op && hit;
+      d_valid   <= client_op && hit_taken;
     end
   end
 
