@@ -21,12 +21,12 @@ diff -ruN a0/design.json eco1/design.json
 diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 --- a0/rtl/hmb_arbiter.sv
 +++ eco1/rtl/hmb_arbiter.sv
-@@ -45,7 +45,11 @@
-   output logic [7:0]       op_wmask,
+@@ -46,7 +46,11 @@
    output logic [2:0]       op_entry,
    output logic [1:0]       op_way,
--  output logic             op_error
-+  output logic             op_error,
+   output logic             op_error,
+-  output logic             op_probe         // granted in the slot after a fill-woken write
++  output logic             op_probe,        // granted in the slot after a fill-woken write
 +
 +  // FRESHLY FILLED ENTRIES
 +  output logic [7:0]       fresh,           // tag updated, slots it woke not all granted
@@ -34,7 +34,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
  );
  
    localparam logic [1:0] KIND_CLIENT   = 2'd0;
-@@ -68,6 +72,15 @@
+@@ -73,6 +77,15 @@
    logic [1:0] holder_port;
    logic [1:0] parked_grant;                 // parked replay granted one and two cycles ago
    logic       fill_round;
@@ -50,7 +50,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
  
    // REQUEST VECTOR
    // Slots woken by their own fill go first, because they hit. Every parked slot
-@@ -79,7 +92,12 @@
+@@ -84,7 +97,12 @@
    assign new_request    = cand_valid & ~cand_replay;
    assign replay_round   = |replay_request;
    assign fill_round     = |(cand_valid & cand_fill);
@@ -64,7 +64,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
    assign pointer        = replay_round ? (holder_valid ? holder_port : replay_pointer) : new_pointer;
  
    // ROUND ROBIN FROM THE POINTER
-@@ -127,6 +145,54 @@
+@@ -140,6 +158,54 @@
      end
    end
  
@@ -119,7 +119,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
    // POINTERS AND EMPTY SLOT STATE
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -139,7 +205,9 @@
+@@ -154,7 +220,9 @@
      end else begin
        if ((|grant) && !replay_round)
          new_pointer <= granted_port + 2'd1;
@@ -128,27 +128,27 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +      // granted port's own candidate decides.
 +      parked_grant <= {parked_grant[0], |(grant & cand_replay & ~cand_fill)};
        if (parked_grant[1] && res_valid) begin
-         if (res_kind[1] && !holder_valid) begin
+         if (res_kind == 2'd2 && !holder_valid) begin
            holder_valid <= 1'b1;
 diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
 --- a0/rtl/hmb_engine.sv
 +++ eco1/rtl/hmb_engine.sv
-@@ -388,6 +388,9 @@
-   logic [2:0]        op_entry;
+@@ -392,6 +392,9 @@
    logic [1:0]        op_way;
    logic              op_error;
+   logic              op_probe;
 +  logic [7:0]        fresh;
 +  logic              fresh_wake;
 +  logic              release_wake;
  
    hmb_arbiter u_arbiter (
      .clk            (clk),
-@@ -426,9 +429,14 @@
-     .op_wmask       (op_wmask),
+@@ -431,9 +434,14 @@
      .op_entry       (op_entry),
      .op_way         (op_way),
--    .op_error       (op_error)
-+    .op_error       (op_error),
+     .op_error       (op_error),
+-    .op_probe       (op_probe)
++    .op_probe       (op_probe),
 +    .fresh          (fresh),
 +    .fresh_wake     (fresh_wake)
    );
@@ -159,15 +159,30 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
    // TAG PIPELINE
    logic [7:0]        fill_valid;
    logic [7:0][12:0]  fill_line;
-@@ -475,6 +483,7 @@
+@@ -472,6 +480,10 @@
+     .op_valid          (op_valid),
+     .op_kind           (op_kind),
+     .op_port           (op_port),
++    .op_probe          (op_probe),
++    .result_early      (result_early),
++    .result_pass       (result_pass),
++    .result_take       (result_take),
+     .op_slot           (op_slot),
+     .op_write          (op_write),
+     .op_addr           (op_addr),
+@@ -480,10 +492,7 @@
      .op_entry          (op_entry),
      .op_way            (op_way),
      .op_error          (op_error),
+-    .op_probe          (op_probe),
+-    .result_early      (result_early),
+-    .result_pass       (result_pass),
+-    .result_take       (result_take),
 +    .fresh             (fresh),
      .fill_valid        (fill_valid),
      .fill_line         (fill_line),
      .fill_way          (fill_way),
-@@ -596,7 +605,7 @@
+@@ -605,7 +614,7 @@
      .st_init_busy       (st_init_busy),
      .port_idle          (port_idle),
      .accept_en          (accept_en),
@@ -179,15 +194,15 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
 diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
 --- a0/rtl/hmb_tag_pipe.sv
 +++ eco1/rtl/hmb_tag_pipe.sv
-@@ -15,6 +15,7 @@
-   input  logic [2:0]      op_entry,
-   input  logic [1:0]      op_way,
-   input  logic            op_error,
+@@ -21,6 +21,7 @@
+   input  logic            result_early,
+   input  logic            result_pass,
+   input  logic            result_take,
 +  input  logic [7:0]      fresh,            // filled entries whose woken slots still wait
  
    // FILL TABLE AND WRITE-BACK TRACKER
    input  logic [7:0]       fill_valid,
-@@ -178,6 +179,8 @@
+@@ -194,6 +195,8 @@
    assign hit = |hit_way;
  
    // FILL TABLE AND TRACKER MATCH
@@ -196,7 +211,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
    logic [7:0] fill_match;
    logic [2:0] fill_match_entry;
    logic [3:0] reserved;
-@@ -187,6 +190,8 @@
+@@ -203,6 +206,8 @@
    logic       wb_full;
    logic [2:0] wb_free;
  
@@ -205,7 +220,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
    always_comb begin
      fill_match_entry = 3'd0;
      reserved         = 4'b0;
-@@ -195,7 +200,7 @@
+@@ -211,7 +216,7 @@
        fill_match[e] = fill_valid[e] && (fill_line[e] == a_line);
        if (fill_match[e])
          fill_match_entry = 3'(e);

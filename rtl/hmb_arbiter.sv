@@ -104,12 +104,12 @@ module hmb_arbiter (
 
   // PRIORITY AND EMPTY SLOT
   // The slot after a write keeps reads off the write's merge edge. A completion
-  // uses no data macro, so it may take that slot. The slot after a fill-woken
-  // write may also go to a parked replay, which usually misses, and T sends it
-  // back to replay if it hits. A write miss then takes the freed entry one
-  // cycle earlier.
+  // uses no data macro, so it may take that slot. Once the slots that a fill
+  // woke are granted, the slot after a fill-woken write also goes to the next
+  // lookup, which T sends back to replay if it hits. A parked write miss then
+  // takes the freed entry one cycle earlier.
   assign empty_slot     = tag_slot || write_slot;
-  assign probe_open     = probe_slot && !fill_round && replay_round;
+  assign probe_open     = probe_slot && !fill_round;
   assign complete_grant = complete_valid && !tag_slot;
   assign grant          = (complete_valid || tag_slot || (write_slot && !probe_open) || hold) ? 4'b0 : port_grant;
   assign op_probe       = write_slot;
@@ -166,7 +166,7 @@ module hmb_arbiter (
       end
       tag_slot   <= complete_grant;
       write_slot <= (|grant) && op_write;
-      probe_slot <= (|grant) && op_write && fill_round;
+      probe_slot <= (|(grant & cand_fill)) && op_write;
     end
   end
 

@@ -47,7 +47,7 @@
     end
   end
 
-  assign blocked = complete_valid || empty_slot || hold;
+  assign blocked = complete_valid || tag_slot || (write_slot && !probe_open) || hold;
 
   // The counter reads four plus the losses in a row, and the fourth loss sets the pending win.
   always_comb begin
@@ -60,7 +60,7 @@
         assert (reference_losses[p] <= 4'd6);
       end
       assert ((|grant) == ((|cand_valid) && !blocked));
-      assert (complete_grant == (complete_valid && !empty_slot));
+      assert (complete_grant == (complete_valid && !tag_slot));
       assert (walk_grant == (walk_valid && !complete_valid && !empty_slot && !hold && !(|cand_valid)));
       if (!(|reference_pending))
         assert (grant == (blocked ? 4'b0 : rotation_grant));
@@ -114,7 +114,8 @@
               {b0_op_valid, b0_op_kind, b0_op_port, b0_op_slot, b0_op_write, b0_op_addr, b0_op_wdata, b0_op_wmask,
                b0_op_entry, b0_op_way, b0_op_error});
       assert (holder_valid == u_b0.holder_valid && holder_port == u_b0.holder_port && replay_pointer == u_b0.replay_pointer);
-      assert (new_pointer == u_b0.new_pointer && parked_grant == u_b0.parked_grant && empty_slot == u_b0.empty_slot);
+      assert (new_pointer == u_b0.new_pointer && parked_grant == u_b0.parked_grant && tag_slot == u_b0.tag_slot &&
+              write_slot == u_b0.write_slot && probe_slot == u_b0.probe_slot);
       assert (u_b0.win_pending == 4'b0);
     end
   end

@@ -47,7 +47,7 @@
     end
   end
 
-  assign blocked = complete_valid || empty_slot || hold;
+  assign blocked = complete_valid || tag_slot || (write_slot && !probe_open) || hold;
 
   // counts, bound and choice
   always_comb begin
@@ -60,7 +60,7 @@
         assert (reference_losses[p] <= 4'd10);
       end
       assert ((|grant) == ((|cand_valid) && !blocked));
-      assert (complete_grant == (complete_valid && !empty_slot));
+      assert (complete_grant == (complete_valid && !tag_slot));
       assert (walk_grant == (walk_valid && !complete_valid && !empty_slot && !hold && !(|cand_valid)));
       if (!(|reference_pending))
         assert (grant == (blocked ? 4'b0 : a0_grant));
@@ -114,7 +114,8 @@
               {a0_op_valid, a0_op_kind, a0_op_port, a0_op_slot, a0_op_write, a0_op_addr, a0_op_wdata, a0_op_wmask,
                a0_op_entry, a0_op_way, a0_op_error});
       assert (holder_valid == u_a0.holder_valid && holder_port == u_a0.holder_port && replay_pointer == u_a0.replay_pointer);
-      assert (new_pointer == u_a0.new_pointer && parked_grant == u_a0.parked_grant && empty_slot == u_a0.empty_slot);
+      assert (new_pointer == u_a0.new_pointer && parked_grant == u_a0.parked_grant && tag_slot == u_a0.tag_slot &&
+              write_slot == u_a0.write_slot && probe_slot == u_a0.probe_slot);
     end
   end
 
