@@ -403,9 +403,8 @@ B1 change). It was made on B0's routed layout in the wiring layers alone.
 * Only arbitration changes. A client port that loses four client grants in a
   row to other ports wins the next client grant, or, when other wins are
   pending too, is granted within two more, in round-robin order. The
-  ordering rules at the client ports and every throughput figure are those
-  of B0, except the host latency bound: with every victim dirty B1 holds the
-  full fill rate up to a read latency of 45 cycles, B0 up to 47.
+  ordering rules at the client ports and every throughput figure, the host
+  latency bound of 50 cycles among them, are those of B0.
 * No port, register, pin, scan chain or flop is added, removed or moved.
   B1's chains are B0's (8 chains, 8,123 flops), and B0's scan patterns apply.
 * Every cell of B0, fill included, keeps its master, place and orientation.

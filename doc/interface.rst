@@ -125,6 +125,9 @@ Signal                   Dir    Width  Value or use
   therefore accept AW and W without waiting for R beats to be taken.
 * Each channel's register slice holds two transfers, so up to two ARs and
   two AWs issued before a core reset can appear at the port after it.
+* While the AR slice is empty it shows the engine's AR register at the port,
+  so an AR can be presented in the cycle after its fill is allocated. Every
+  AR output still comes from a flop, through a 2:1 select.
 * W bursts follow their AWs in AW order. W beats of a burst are presented
   once its AW has entered the AW slice, so ``WVALID`` can lead that burst's
   ``AWVALID`` by one burst while an earlier AW waits for ``AWREADY``. As

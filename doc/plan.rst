@@ -119,14 +119,25 @@ replay pointer then moves to the next port. With no holder the round starts
 at the replay pointer. The replay pointer moves only there, not at each
 replay grant.
 
-The cycle after a write grant or a tag update grant is left empty. A write
-hit reads its macro at edge 3 and writes the merged half at edge 4, so with
-the empty slot no later read of that macro is captured at edge 4, and no
-bypass is needed. This gives one write hit every two cycles and one read hit
-every cycle.
+The cycle after a tag update or poison completion grant is left empty. A tag
+update reads the tag word in A and writes the merged word at its T edge, so
+the empty slot keeps the next tag read off that edge.
 
-A tag update reads the tag word in A and writes the merged word at its T
-edge, so the empty slot also keeps the next tag read off that edge.
+The cycle after a write grant grants no lookup, with one exception given
+below. A write hit reads its macro at edge 3 and writes the merged half at
+edge 4, so no later read of that macro is captured at edge 4, and no bypass
+is needed. This gives one write hit every two cycles and one read hit every
+cycle. A completion uses no data macro, so it may take the cycle after a
+write.
+
+The cycle after the grant of a fill-woken write goes to the lookup that the
+rules above pick, once no fill-woken slot is presented. Such a lookup is
+usually a parked miss, which uses no data macro. If it hits, T changes
+nothing (no data access, pseudo-LRU or dirty update) and returns it to replay
+at once, so no read lands on the write's edge 4. A retried slot is not a
+parked slot, so it neither takes nor releases the replay priority. This lets
+a parked write miss take the entry that a fill has freed one cycle earlier
+(see Host latency bound).
 
 Data macro ownership
 ~~~~~~~~~~~~~~~~~~~~
@@ -172,8 +183,9 @@ set does one of these, and the next operation in T sees the result:
   write-back tracker entry for the victim's line. The request waits for the
   fill.
 
-A waiting slot asks for replay when its fill completes. A miss uses no data
-macro edge. A parked slot asks for replay on a wake, which is raised when a tag update or poison completion
+A waiting slot asks for replay when its fill completes, and a slot that T
+returns from the cycle after a fill-woken write asks for replay at once. A
+miss uses no data macro edge. A parked slot asks for replay on a wake, which is raised when a tag update or poison completion
 is granted, when an integrity rewrite after a write response is started, and
 when a tracker entry is freed. Waking parked slots at the grant, together with
 the slots that wait on the fill, gives them the same chance at the freed
@@ -235,9 +247,15 @@ the last beat leaves the slice, or once the expected entry has arrived if it
 is later, and one check starts per edge. The computed CRC is folded with the
 line and tag and compared with the expected one, over two registered cycles.
 The check fails if they differ or if any beat had ``RRESP`` other than OKAY.
-An entry asks the arbiter for its completion in the cycle in which a final
-result is registered. Entries whose completion already waits go first, lowest
-entry first.
+
+An entry asks the arbiter for its completion in the cycle in which its check
+result is being registered, before the result is known. T then takes the
+registered result: a pass writes the tag, a final fail poisons, and a fail
+that is read again does nothing. T also does nothing while the fill's last
+beat is still in the holding register, and the entry then asks again once
+its result is in. Entries whose completion already waits go first, lowest
+entry first, then the entry whose check is being registered, then a result
+whose early request was not granted.
 
 * On a pass the entry asks the arbiter for its tag update. The tag update
   writes the tag, sets the valid bit, clears the dirty bit, frees the entry
@@ -543,26 +561,31 @@ the last W beat to the B handshake, both in ``clk`` cycles.
 
 With every access a miss and every victim dirty, the fill rate of 125 lines
 per 1000 cycles needs a new fill every 8 cycles. A fill-table entry is held
-``L + 13`` cycles from its allocation to its free: the AR handshake 2 edges
-after the allocation, ``L``, 7 more beats, one edge in the slice, the check
-result one edge later, and the tag update's A and T edges. A freed entry is
-allocated again 4 edges later when the misses are writes (the tag update's
-empty slot, the fill-woken write hit and its empty slot, then the parked
-miss) and 3 edges later when they are reads. 8 entries therefore hold the
-rate while ``L + 17 <= 64``, that is ``L <= 47``. A client slot is held
-about ``L + 25`` cycles at that rate (acceptance to allocation, the fill,
-replay and response), so ``4 * QUEUE_DEPTH`` slots hold the rate while
-``L + 25 <= 32 * QUEUE_DEPTH``. At ``QUEUE_DEPTH`` 3 and more the fill table
-binds and the bound is 47 cycles; at 2 the slots bind at 39 cycles. The
+``L + 11`` cycles from its allocation to its free: the AR handshake 1 edge
+after the allocation (the AR slice passes the AR register through while it
+is empty), ``L``, 7 more beats, one edge in the slice, and the tag update's A
+and T edges, the A edge being the edge at which the check result is
+registered. A freed entry is allocated again 3 edges later, with read and
+with write misses: the tag update's empty slot, the fill-woken hit, then the
+parked miss, which for writes takes the cycle after the write hit. 8 entries
+therefore hold the rate while ``L + 14 <= 64``, that is ``L <= 50``. The
+fill-rate run of the testbench gives 125.0 lines per 1000 cycles up to
+``L`` = 50 with dirty and clean victims, and 123.1 at 51 and 121.2 at 52.
+
+A client slot is held about ``L + 22`` cycles at that rate (acceptance to
+allocation, the fill, replay and response), so ``4 * QUEUE_DEPTH`` slots
+hold the rate while ``L + 22 <= 32 * QUEUE_DEPTH``. At ``QUEUE_DEPTH`` 3 and
+more the fill table binds and the bound is 50 cycles. At 2 the slots bind at
+about 42 cycles, a figure derived from the slot's hold and not measured. The
 workload uses 24 cycles.
 
 The 8 write-back tracker entries bound ``W`` in the same way. An entry is
 held from the allocation of the dirty victim to the integrity rewrite after
 its write response, about ``W + 17`` cycles when the write channel keeps up
 with the copies and up to ``W + 23`` when it runs behind them, so with every
-victim dirty the rates hold while ``W <= 42``. In the fill-rate traffic of
-the testbench they hold up to ``W`` = 42 at ``L`` = 24 (121.2 lines per 1000
-cycles at 43) and up to 45 at ``L`` = 47.
+victim dirty the rates hold while ``W <= 42``. With every victim dirty and
+``L`` well inside its bound the tracker, not the fill table, is the resource
+that paces new fills.
 
 Port timing
 -----------
@@ -913,8 +936,10 @@ can find its freed entry taken by the forced request. It then parks again
 and is woken at the next free, like any parked slot.
 
 The pending win never takes a cycle in which a tag update or poison
-completion is ready, the empty slot after a write or tag update, or a
-hold-back. The tag word merge, the spacing between a write and the next read
+completion is ready, the empty slot after a tag update, a cycle after a write
+that grants no lookup, or a hold-back. In the cycle after a fill-woken write
+it is granted as any lookup would be there, and T returns it to replay if it
+hits. The tag word merge, the spacing between a write and the next read
 of its data macro, and the 7-cycle bound on a waiting fill beat or victim
 copy therefore hold as in A0, and no fill-table entry waits longer for its
 completion. Completions cannot hold a port back for long either. Only a
@@ -976,7 +1001,9 @@ cycles, which was not traced, so it was not kept.
 
 Outside a forced grant, only fill-woken slots are granted while a woken slot
 is presented, and they hit. A lookup that a fresh entry can turn away is
-therefore always a forced one, and without a pending win B0 behaves exactly
+therefore a forced one, or the lookup in the cycle after a fill-woken write,
+which is granted only once no woken slot is presented and parks on the fresh
+way like any other refused lookup. Without a pending win B0 behaves exactly
 as A0. The
 grants and their order are those of the rules above in every case.
 
@@ -1007,12 +1034,13 @@ at the edge after its handshake and the expected entry is already in, F is
 final failures never fall on one edge, and the capture follows the order of
 the final checks.
 
-The entry asks for its poison completion in the cycle in which the result is
-registered. With nothing else ready at the arbiter the completion is granted
-in that cycle, so its A edge is F and its T edge, where the entry is freed
-and the poison event for ``POISON_COUNT`` and ``IRQ_STATUS.POISON`` is
-raised, is F + 1. The empty slot after a tag update or another completion,
-or a completion that already waits, delays it. Waiting completions are
+The entry asks for its completion in the cycle in which the result is being
+registered (see Fill and check). With nothing else ready at the arbiter the
+completion is granted in that cycle, so its A edge is F - 1 and its T edge,
+where the entry is freed and the poison event for ``POISON_COUNT`` and
+``IRQ_STATUS.POISON`` is raised, is F. The empty slot after a tag update or
+another completion, or a completion that already waits, delays it to a later
+T edge. Waiting completions are
 granted lowest entry first, so two lines that fail on nearby edges while
 completions are held back can get their poison completions and error
 responses in the opposite order to their final failures. For a request that
@@ -1053,9 +1081,8 @@ between ``clk_reg`` edges  ``RVALID`` at F + 1. A clear with
 =========================  ==========================================
 
 ``POISON_COUNT`` counts the failure and ``IRQ_STATUS.POISON`` is set at
-T + 4 when T is a ``clk_reg`` edge and at T + 5 otherwise. With T at F + 1
-that is F + 5 when F is between ``clk_reg`` edges and F + 6 when F is a
-``clk_reg`` edge. The capture can therefore be read before the same failure
+T + 4 when T is a ``clk_reg`` edge and at T + 5 otherwise. With T at F
+that is F + 4 when F is a ``clk_reg`` edge and F + 5 otherwise. The capture can therefore be read before the same failure
 raises the interrupt, so an interrupt handler always finds it.
 
 =================  ===========================================================
@@ -1088,12 +1115,12 @@ alone              every ``clk`` edge at which it is asserted, from the ``clk``
                    register block to the last one. A failure with F at the
                    last edge is captured after that clear, as at a write
                    clear, and stays. ``POISON_COUNT`` counts the failures
-                   whose T is at or after the last edge, so it also counts a
-                   failure with F before that edge and T at or after it,
-                   which ``FIRST_FAIL`` does not hold. With nothing else
-                   ready at the arbiter that is the failure with F one edge
-                   before the last. A read or clear in progress is
-                   abandoned with its AXI4-Lite transfer.
+                   whose T is at or after the last edge. With nothing else
+                   ready at the arbiter T is F, so these are the failures
+                   that ``FIRST_FAIL`` holds. A failure whose completion is
+                   delayed past the last edge is counted and not held. A
+                   read or clear in progress is abandoned with its
+                   AXI4-Lite transfer.
 both together      Cleared. No failure is captured while the core is in reset.
 =================  ===========================================================
 
@@ -1106,7 +1133,7 @@ Directed tests
 
 These tests run on the B0 RTL and netlist. Grants are client grants, edges
 are ``clk`` edges, F is the edge of a final failure and T the T edge of its
-poison completion, which is F + 1 unless the case says otherwise.
+poison completion, which is F unless the case says otherwise.
 
 ==  ============================================  ============================================
 #   Case                                          Expected result
@@ -1155,8 +1182,7 @@ poison completion, which is F + 1 unless the case says otherwise.
     failures from before the reset to after its   with ``VALID`` set when F is at the last
     release                                       edge of the reset or later. ``POISON_COUNT``
                                                   counts the failure when T is at that edge
-                                                  or later, which includes the failure with
-                                                  F at the edge before it.
+                                                  or later, which is the same failures.
 15  Both resets after a capture                   ``FIRST_FAIL`` reads zero.
 16  Core reset first seen at F, in both phases    Nothing is captured. ``POISON_COUNT`` does
     of ``clk_reg``                                not count the failure, and no request gets
@@ -1174,8 +1200,10 @@ poison completion, which is F + 1 unless the case says otherwise.
     lower fill-table entry. In the first run the  ``POISON_COUNT`` counts both failures. In
     last beats of a passing fill, X and Y arrive  the second run Y's error response comes
     on consecutive edges. In the second the last  before X's.
-    beats of two passing fills come first, and
-    their tag updates and empty slots hold back
-    X's poison completion until Y's is ready
-    too, so that Y's is granted first
+    beats of passing fills Z and V and of X and
+    Y arrive at R, R + 2, R + 3 and R + 4. The
+    empty slot after V's tag update holds back
+    X's early request, and Y's early request
+    goes ahead of X's result, so that Y's is
+    granted first
 ==  ============================================  ============================================

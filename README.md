@@ -25,8 +25,10 @@ integration notes describe the mended design. Overlapping core and register
 resets no longer clear the AXI master while the interconnect runs (A0, B0,
 B1). ECO1 keeps a freshly filled way from a forced grant, which could
 starve a read far past the response bound (B0, B1). A fill is
-issued at its allocation, so the fill rate holds up to a host read latency
-of 47 cycles, 45 on B1 (A0, B0, B1). ECO2 captures the first line to fail
+issued at its allocation, its AR reaches the port one edge later, its
+completion is asked for while its check result is registered, and a parked
+write miss may follow a fill-woken write hit at once, so the fill rate holds
+up to a host read latency of 50 cycles (A0, B0, B1). ECO2 captures the first line to fail
 its final re-read (B0, B1). **The mended design is routed (R30) but not
 signed off: A0's timing ECO left one router marker.** The layout, view and sign-off figures below are release 1.1's,
 from run R26 of commit af60449, whose RTL has the four faults. The mended
@@ -94,7 +96,7 @@ route):
 | AXI4 through overlapping resets | the master clears only in a chip reset | `chip_reset +overlap` passes on A0, B0 and B1 | fails on all three (a VALID withdrawn) | met (bench) |
 | forward progress, forced eviction | every request answered within the bound of the design decisions | the starved read passes on B0 and B1 | fails on B0 and B1 | met (bench) |
 | forward progress, full write-back tracker | the same | one write waits 26,130 cycles at L 24, W 42 in the fill-rate traffic (A0, B0) | the same lock at other W | not met |
-| line fills inside the host latency bound | 125 per 1000 cycles up to L 47 (B1: 45) with every victim dirty | 125.0 up to L 47 on A0 and B0, 45 on B1; 117.7 at L 50 | 121.4 at L 40, 107.2 at L 50 | met to the new bound; L 50, the bound that the specification stated before, not met |
+| line fills inside the host latency bound | 125 per 1000 cycles up to L 50 with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean (fill turn L + 14; 123.1 at L 51) | 121.4 at L 40, 107.2 at L 50 | met (bench, RTL not laid out) |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | reads 0xc0001901 for 0xc0001900 | met (bench) |
 | bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0: 99.5% of lines, 98.9% of branches, 29 of 30, 18 of 20; B0 and B1: 99.5%, 98.9%, 29 of 30, 19 of 20; every survivor is the change of a proof | | met |
 | setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R27 (cc70454): -0.2 ps at placement after repair (-62.75 ps before), global-route repair stopped at -16.4 ps; R29 (edf8bd0's RTL, the RTL here): +11.0 ps at placement; at global route +14.3 ps, TNS 0, hold +9.5 ps, overflow 0 | | met at global route; detailed route not run |
@@ -265,16 +267,18 @@ Open:
   patches were sized from syntheses of the changed modules alone (ECO1's
   modules about 173 generic cells over A0's, ECO2 about 150 cells), not from
   a patch on a routed database.
-* **Host latency bound.** The specification stated 125 line fills per
-  1000 cycles up to L 50. The mended design holds it up to L 47 (B1: 45) and
-  gives 117.7 at L 50; the specification now states 47 and 45 with their
-  derivation, and reaching 50 would need changes that break other rules of
-  the specification (record R27). The write latency bound is W 42.
+* **Host latency bound.** The RTL holds 125 line fills per 1000 cycles up
+  to L 50 on A0, B0 and B1 in the fill-rate run. The change (AR slice
+  bypass, early completion request, lookups in the cycle after a fill-woken
+  write) is not laid out, and its paths are not timed. The write latency
+  bound is W 42.
 * **Forward progress with a full write-back tracker.** A replay that reaches
   T at the edge at which a tracker entry is freed parks, and a new request
   takes the entry first. In the fill-rate traffic at L 24, W 42 one write
   waited 26,130 cycles on A0 and B0; release 1.1 shows the same lock at
-  other values of W. Holding new requests back for two cycles after a
+  other values of W. With the fill turn at L + 14 the tracker paces the
+  fills, and in the fill-rate run at W 24 one write on A0 waits 13,131
+  cycles at L 45, so `review +fill_rate` fails on A0 until this is mended. Holding new requests back for two cycles after a
   rewrite ended it in a trial but lowered the fill rate at high W, and no
   mend was made (specification, Design decisions).
 * **ECO1's fresh entries leave one case open**: a forced lookup that
