@@ -907,8 +907,8 @@ together hold the nine states from no loss to eight losses.
   the round-robin picks ahead of it.
 * A cycle without a client grant leaves the count as it is. Such a cycle
   grants a tag update or poison completion, or nothing (the empty slot after
-  a write or tag update, or a hold-back for a waiting fill beat or victim
-  copy). A walk operation is granted only when no port requests.
+  a tag update, a cycle after a write that grants no lookup, or a hold-back
+  for a waiting fill beat or victim copy). A walk operation is granted only when no port requests.
 * The count restarts at zero in a cycle in which the port is granted, and in
   every cycle in which it does not request. A port whose slots all wait on a
   fill, are parked, or are held back by the same-line rule does not request,
