@@ -21,12 +21,12 @@ diff -ruN a0/design.json eco1/design.json
 diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 --- a0/rtl/hmb_arbiter.sv
 +++ eco1/rtl/hmb_arbiter.sv
-@@ -46,7 +46,12 @@
-   output logic [7:0]       op_wmask,
+@@ -47,7 +47,12 @@
    output logic [2:0]       op_entry,
    output logic [1:0]       op_way,
--  output logic             op_error
-+  output logic             op_error,
+   output logic             op_error,
+-  output logic             op_probe         // granted in the slot after a fill-woken write
++  output logic             op_probe,        // granted in the slot after a fill-woken write
 +
 +  // FRESHLY FILLED ENTRIES
 +  output logic [7:0]       fresh,           // tag updated, slots it woke not all granted
@@ -35,7 +35,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
  );
  
    localparam logic [1:0] KIND_CLIENT   = 2'd0;
-@@ -69,6 +74,16 @@
+@@ -74,6 +79,16 @@
    logic [1:0] holder_port;
    logic [1:0] parked_grant;                 // parked replay granted one and two cycles ago
    logic       fill_round;
@@ -52,7 +52,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
  
    // REQUEST VECTOR
    // Slots woken by their own fill go first, because they hit. Every parked slot
-@@ -80,7 +95,12 @@
+@@ -85,7 +100,12 @@
    assign new_request    = cand_valid & ~cand_replay;
    assign replay_round   = |replay_request;
    assign fill_round     = |(cand_valid & cand_fill);
@@ -66,16 +66,16 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
    assign pointer        = replay_round ? (holder_valid ? holder_port : replay_pointer) : new_pointer;
  
    // ROUND ROBIN FROM THE POINTER
-@@ -100,7 +120,7 @@
- 
-   // PRIORITY AND EMPTY SLOT
-   assign complete_grant = complete_valid && !empty_slot;
--  assign grant          = (complete_valid || empty_slot || hold) ? 4'b0 : port_grant;
-+  assign grant          = (complete_valid || empty_slot || hold || fresh_hold) ? 4'b0 : port_grant;
+@@ -112,7 +132,7 @@
+   assign empty_slot     = tag_slot || write_slot;
+   assign probe_open     = probe_slot && !fill_round;
+   assign complete_grant = complete_valid && !tag_slot;
+-  assign grant          = (complete_valid || tag_slot || (write_slot && !probe_open) || hold) ? 4'b0 : port_grant;
++  assign grant          = (complete_valid || tag_slot || (write_slot && !probe_open) || hold || fresh_hold) ? 4'b0 : port_grant;
+   assign op_probe       = write_slot;
    assign walk_grant     = walk_valid && !complete_valid && !empty_slot && !hold && !port_granted;
  
-   // OPERATION MUX
-@@ -129,6 +149,57 @@
+@@ -142,6 +162,57 @@
      end
    end
  
@@ -133,7 +133,7 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
    // POINTERS AND EMPTY SLOT STATE
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -141,7 +212,9 @@
+@@ -156,7 +227,9 @@
      end else begin
        if ((|grant) && !replay_round)
          new_pointer <= granted_port + 2'd1;
@@ -142,15 +142,15 @@ diff -ruN a0/rtl/hmb_arbiter.sv eco1/rtl/hmb_arbiter.sv
 +      // granted port's own candidate decides.
 +      parked_grant <= {parked_grant[0], |(grant & cand_replay & ~cand_fill)};
        if (parked_grant[1] && res_valid) begin
-         if (res_kind[1] && !holder_valid) begin
+         if (res_kind == 2'd2 && !holder_valid) begin
            holder_valid <= 1'b1;
 diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
 --- a0/rtl/hmb_engine.sv
 +++ eco1/rtl/hmb_engine.sv
-@@ -389,6 +389,10 @@
-   logic [2:0]        op_entry;
+@@ -393,6 +393,10 @@
    logic [1:0]        op_way;
    logic              op_error;
+   logic              op_probe;
 +  logic [7:0]        fresh;
 +  logic              fresh_clear;
 +  logic              fresh_wake;
@@ -158,12 +158,12 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
  
    hmb_arbiter u_arbiter (
      .clk            (clk),
-@@ -428,9 +432,15 @@
-     .op_wmask       (op_wmask),
+@@ -433,9 +437,15 @@
      .op_entry       (op_entry),
      .op_way         (op_way),
--    .op_error       (op_error)
-+    .op_error       (op_error),
+     .op_error       (op_error),
+-    .op_probe       (op_probe)
++    .op_probe       (op_probe),
 +    .fresh          (fresh),
 +    .fresh_clear    (fresh_clear),
 +    .fresh_wake     (fresh_wake)
@@ -175,16 +175,31 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
    // TAG PIPELINE
    logic [7:0]        fill_valid;
    logic [7:0][12:0]  fill_line;
-@@ -479,6 +489,8 @@
+@@ -475,6 +485,10 @@
+     .op_valid          (op_valid),
+     .op_kind           (op_kind),
+     .op_port           (op_port),
++    .op_probe          (op_probe),
++    .result_early      (result_early),
++    .result_pass       (result_pass),
++    .result_take       (result_take),
+     .op_slot           (op_slot),
+     .op_write          (op_write),
+     .op_priority       (op_priority),
+@@ -484,10 +498,8 @@
      .op_entry          (op_entry),
      .op_way            (op_way),
      .op_error          (op_error),
+-    .op_probe          (op_probe),
+-    .result_early      (result_early),
+-    .result_pass       (result_pass),
+-    .result_take       (result_take),
 +    .fresh             (fresh),
 +    .fresh_clear       (fresh_clear),
      .fill_valid        (fill_valid),
      .fill_line         (fill_line),
      .fill_way          (fill_way),
-@@ -602,7 +614,7 @@
+@@ -611,7 +623,7 @@
      .st_init_busy       (st_init_busy),
      .port_idle          (port_idle),
      .accept_en          (accept_en),
@@ -196,16 +211,16 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
 diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
 --- a0/rtl/hmb_tag_pipe.sv
 +++ eco1/rtl/hmb_tag_pipe.sv
-@@ -16,6 +16,8 @@
-   input  logic [2:0]      op_entry,
-   input  logic [1:0]      op_way,
-   input  logic            op_error,
+@@ -22,6 +22,8 @@
+   input  logic            result_early,
+   input  logic            result_pass,
+   input  logic            result_take,
 +  input  logic [7:0]      fresh,            // filled entries whose woken slots still wait
 +  input  logic            fresh_clear,
  
    // FILL TABLE AND WRITE-BACK TRACKER
    input  logic [7:0]       fill_valid,
-@@ -183,6 +185,11 @@
+@@ -198,6 +200,11 @@
    assign hit = |hit_way;
  
    // FILL TABLE AND TRACKER MATCH
@@ -217,7 +232,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
    logic [7:0] fill_match;
    logic [2:0] fill_match_entry;
    logic [3:0] reserved;
-@@ -192,15 +199,17 @@
+@@ -207,15 +214,17 @@
    logic       wb_full;
    logic [2:0] wb_free;
  
@@ -237,7 +252,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
          reserved[fill_way[e]] = 1'b1;
        if (wb_valid[e] && (wb_line[e] == a_line))
          wb_match = 1'b1;
-@@ -367,6 +376,13 @@
+@@ -387,6 +396,13 @@
    end
  
    always_ff @(posedge clk) begin
@@ -250,7 +265,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
 +  always_ff @(posedge clk) begin
      if (!rst_n)
        plru_bits <= '0;
-     else if (client_op && hit)
+     else if (client_op && hit_taken)
 diff -ruN a0/tb/hmb_arbiter_monitor.sv eco1/tb/hmb_arbiter_monitor.sv
 --- a0/tb/hmb_arbiter_monitor.sv
 +++ eco1/tb/hmb_arbiter_monitor.sv
