@@ -434,3 +434,149 @@ ECO2's capture                                      Failures on nearby edges are
                                                     capture is readable before the interrupt, and the reset
                                                     rules hold as written.
 ==================================================  ============================================================
+
+Review of the three mends
+-------------------------
+
+The mends of three faults were reviewed: the fill turn of L + 14 for a host
+latency bound of 50 cycles, the release of write-back tracker entries with
+the entry kept for a late-parked replay, and ECO1's held way for a fresh
+entry that is allocated again. We read the changed RTL of A0 and of the B0
+and B1 sources against Hit pipeline, Data macro ownership, Misses and
+parking, Fill and check, Host latency bound, Design decisions, the B0
+changes and the B1 change, with the interface and integration notes. The
+suspected faults were then run on the testbench. For that the tracker trial
+took the B latency, the traffic length and read misses as options, the
+fill-rate run took the B latency, and A0 was built at ``QUEUE_DEPTH`` 2
+and 3. These runs are scratch and not in the bench. Every run of the A0 and
+B0 benches passes, and the B1 bench fails its workload run (row 2). No
+finding is fixed here. The fix column gives what we propose.
+
+===  =============================================  ========  ==============================================  =====================================
+#    Failing case                                   Severity  Fix                                             Covered by
+===  =============================================  ========  ==============================================  =====================================
+1    B1 starves a write at a full tracker. Every    high      Proposed for B0 and B1: once a replay with the  Scratch tracker trials (W 56 and 60,
+     victim is dirty, L is 24 and W is 56 or 60,              priority has parked for the tracker alone,      ports 0 to 2 cycles apart). In the
+     and the ports present write misses back to               keep each freed tracker entry for it until a    same runs A0 and B0 stay within 256
+     back for 12,000 cycles (the tracker trial).              replay of that port passes T, and turn back     cycles. No bench run has W above 42.
+     Port 2's write of line 0x0217 holds the                  every lookup without the priority that needs
+     replay priority and parks 979 times for the              the entry, forced ones included. The retry is
+     full tracker. It never parks between a write             the forced grant, so the cap's rule still
+     response and the free, so no entry is kept               holds. Design decisions says that a forced
+     for it. Each time it is woken, forced new                grant cannot take a kept tracker entry. That
+     requests of the other three ports go ahead of            is false even for a late park, because a
+     it, and one of them takes the freed entry, in            forced grant at two edges after the free
+     two cases of three in the cycle after a fill-            reaches T after the keep has ended. The
+     woken write. The write passes T only after               summary of targets and results gives 344
+     the traffic stops, and a younger write of                cycles as B1's longest wait with dirty
+     port 2 waits 9,562 cycles (bound 1,188). At W            victims.
+     56 a write waits 7,823 cycles (bound 1,184).
+2    The B1 bench fails its workload run. It gives  medium    Proposed: list the run as a miss with its       The B1 bench (workload run)
+     124.75 write-backs per 1000 cycles, 499                  figure until it passes. A window that opens at
+     bursts against 500 fills in the 4,000-cycle              a burst boundary would measure the rate, but
+     window. In a 3,000-cycle window it gives 375             it must still fail on a rate one line lower.
+     fills and 374 write-backs, so the write-backs
+     trail by one burst at the fill rate. The
+     summary of results says that every run of the
+     three benches passes, the integration notes
+     give B1 the throughput figures of B0, and the
+     miss is not listed.
+3    The pipeline Murphi model has none of the      medium    Proposed: add the three rules to the pipeline   Reading; every bench run
+     fill-turn rules. There the slot after every              model, or list them as left out with the bench
+     write is empty, a completion is asked for                runs that cover them. By reading, they hold
+     only after its result, and no lookup follows             (cases below).
+     a fill-woken write. Its checks of one access
+     per data and tag macro and at every edge
+     therefore do not cover these rules, and the
+     notes on the models do not list them as left
+     out.
+4    Misses and parking says that a lookup without  low       Proposed: the text and the comment say what     Reading
+     the priority gets a retry for the two T edges            the RTL does.
+     after the free. The RTL counts the two edges
+     from the end of every release, so the keep
+     lasts as long as another entry is being
+     released. The comment at the wake in the miss
+     control says that a tracker entry wakes
+     parked slots in every cycle until the free.
+     The wake is raised only at the response, at
+     the rewrite pick and at the free.
+5    ECO1 makes an entry fresh at the grant of an   low       Proposed: Fresh entries says that an early      Reading
+     early completion whatever its check gives,               completion makes its entry fresh, and that a
+     because such a request carries no error. A               retry counts as a park. Only extra
+     completion that then does nothing (a re-read,            reservations and wakes follow, and no order
+     or the last beat still held) or poisons                  changes.
+     leaves a fresh entry with no filled way for a
+     cycle or two. A lookup that allocates it sets
+     a held way, and a park then raises the fresh-
+     state wake and the hold of new requests. A
+     retry result also counts as a park for that
+     wake.
+6    A forced win that falls in the cycle after a   low       Proposed: one sentence in Starvation cap.       Reading; the grant bound of the cap
+     fill-woken write and hits is returned to                                                                 counts grants, as the arbiter monitor
+     replay. Its grant restarts the port's count,                                                             does
+     so the win is spent without the access, and
+     the port must lose again (four times in B1)
+     to be forced. Starvation cap says that T
+     returns it, but not that the count restarts.
+7    Row 6 of the review of the four mends still    low       Proposed: change the covered column of that     ``starve +progress`` on B0 and B1
+     says that the held way has no bench test.                row.
+     ``starve +progress`` now runs it
+     (``+progress_part=fresh``) on B0 and B1.
+===  =============================================  ========  ==============================================  =====================================
+
+These cases were worked through as well.
+
+==================================================  ============================================================
+Case                                                Outcome
+==================================================  ============================================================
+Data macro ownership in the cycle after a fill-     Holds. A hit there gets a retry with no D request and no
+woken write                                         pseudo-LRU or dirty update. A miss uses no macro edge. A
+                                                    victim copy that such a miss starts is kept off the write's
+                                                    merge edge, because the write owns its macro at that edge.
+Tag macro with a completion in the cycle after a    Holds. The completion reads the word at its grant edge and
+write                                               writes it at its T edge. The cycle after its grant is still
+                                                    empty, and no walk is granted in an empty cycle.
+Integrity order with the tracker entry freed at     Holds. A lookup in T at that edge still sees the entry and
+the capture edge                                    parks on the line. The first lookup that can allocate the
+                                                    line queues its expected-entry read after the rewrite.
+AR slice passing the AR register through while      Holds. The slice takes the AR at its first edge whether or
+empty                                               not ARREADY is high, so ARVALID stays up with a stable
+                                                    payload until the handshake. The output is cut in reset, and
+                                                    an AR shown in the first cycle of a core reset is counted as
+                                                    issued. The AXI checker passes in every run, the reset runs
+                                                    among them.
+Early completion                                    Holds. T writes the tag on a pass, poisons on a final fail
+                                                    and does nothing on a re-read or while the last beat is
+                                                    held. The broadcast and the free follow T, and the entry
+                                                    asks again after a held beat. The error and last-read flags
+                                                    are taken one edge before the result, and they change only
+                                                    at that entry's own result or allocation. ECO2 captures at F
+                                                    whatever the completion does, and T is F when the early
+                                                    request is granted.
+Retry results                                       Holds for order and counters. A retried slot is not
+                                                    finished, so a younger slot of its port and line stays held
+                                                    back. No counter moves. The drain walk is granted only when
+                                                    no port requests, so it meets a kept entry only during a
+                                                    drain.
+Fill rate at the bound                              Holds. 125.0 lines per 1000 cycles at L 50 with W 42 on A0,
+                                                    B0 and B1, with dirty and clean victims. At ``QUEUE_DEPTH``
+                                                    3 it is 125.0 at L 50. At ``QUEUE_DEPTH`` 2 it is 125.0 at L
+                                                    40 and 119.4 at L 45, which agrees with the derived slot
+                                                    bound of about 42.
+Tracker trials on A0 and B0                         Hold. Dirty victims at L 24 to 50 and W 42 to 100, read
+                                                    misses at L 16 and 24, and 12,000 cycles of traffic at W 42
+                                                    to 70. The longest wait is 308 cycles on A0 and 354 on B0.
+Tracker trials on B1 below W 56                     Hold. W 42 at L 16, 24, 30 and 45, and W 44 to 54 at L 24,
+                                                    with the longest wait 387 cycles. The 1,090 cycles that
+                                                    Design decisions gives for read misses at L 16 and W 40 did
+                                                    not show in four trials of 4,000 cycles (longest 280).
+``starve`` with seeds 2 to 5                        Holds on A0, and with ``+progress`` on B0 and B1. The
+                                                    longest wait is 1,899 cycles against the bound of each
+                                                    trial.
+``random`` with seeds 4 to 11                       Holds on A0, B0 and B1, with read faults, write errors and
+                                                    poisoned lines from seed 2 up.
+ECO1's held way                                     Holds for the rounds it was made for. A held way is cleared
+                                                    only in a cycle with no woken slot and no empty slot, so
+                                                    after the T edge of the last woken slot, and a lookup
+                                                    refused for it is woken.
+==================================================  ============================================================
