@@ -456,21 +456,30 @@ finding is fixed here. The fix column gives what we propose.
 #    Failing case                                   Severity  Fix                                             Covered by
 ===  =============================================  ========  ==============================================  =====================================
 1    B1 starves a write at a full tracker. Every    high      Proposed for B0 and B1: once a replay with the  Scratch tracker trials (W 56 and 60,
-     victim is dirty, L is 24 and W is 56 or 60,              priority has parked for the tracker alone,      ports 0 to 2 cycles apart). In the
-     and the ports present write misses back to               keep each freed tracker entry for it until a    same runs A0 and B0 stay within 256
-     back for 12,000 cycles (the tracker trial).              replay of that port passes T, and turn back     cycles. No bench run has W above 42.
-     Port 2's write of line 0x0217 holds the                  every lookup without the priority that needs
-     replay priority and parks 979 times for the              the entry, forced ones included. The retry is
-     full tracker. It never parks between a write             the forced grant, so the cap's rule still
-     response and the free, so no entry is kept               holds. Design decisions says that a forced
-     for it. Each time it is woken, forced new                grant cannot take a kept tracker entry. That
-     requests of the other three ports go ahead of            is false even for a late park, because a
-     it, and one of them takes the freed entry, in            forced grant at two edges after the free
-     two cases of three in the cycle after a fill-            reaches T after the keep has ended. The
-     woken write. The write passes T only after               summary of targets and results gives 344
-     the traffic stops, and a younger write of                cycles as B1's longest wait with dirty
-     port 2 waits 9,562 cycles (bound 1,188). At W            victims.
-     56 a write waits 7,823 cycles (bound 1,184).
+     victim is dirty, L is 24 and W is 56 or 60,              priority has parked for the tracker alone,      ports 0 to 2 cycles apart) and a
+     and the ports present write misses back to               keep each freed tracker entry for it until a    trace of the trial with ports 1 cycle
+     back for 12,000 cycles (the tracker trial).              replay of that port passes T, and turn back     apart. In the same runs A0 and B0
+     Port 2's write of line 0x0217 holds the                  every lookup without the priority that needs    stay within 256 cycles. No bench run
+     replay priority and parks 979 times for the              the entry, forced ones included. The retry is   has W above 42.
+     full tracker, never between a write response             the forced grant, so the cap's rule still
+     and the free, so nothing is kept for it. Each            holds. Design decisions says that a forced
+     time it is woken, forced new requests of the             grant cannot take a kept tracker entry, and
+     other three ports go ahead of it, and one of             the summary of targets and results gives 344
+     them takes the freed entry, in two cases of              cycles as B1's longest wait with dirty
+     three in the cycle after a fill-woken write.             victims. Both are false. In A0 the shorter
+     A parked slot does not request, so it counts             keep does no harm, because no new request is
+     no losses and the cap never helps it. The                granted while the woken replay is presented,
+     write passes T only after the traffic stops,             and the holder's replay goes first among
+     and a younger write of port 2 waits 9,562                replays.
+     cycles (bound 1,188). At W 56 a write waits
+     7,823 cycles (bound 1,184). The keep fails as
+     well: at cycle 71,292 of that trial port 3
+     parks with the priority during the release of
+     entry 2, a completion and its empty slot use
+     up the two cycles of the keep, and at 71,296
+     a forced new request of port 1 takes the
+     entry while port 3's replay parks again at
+     71,299.
 2    The B1 bench fails its workload run. It gives  medium    Proposed: list the run as a miss with its       The B1 bench (workload run)
      124.75 write-backs per 1000 cycles, 499                  figure until it passes. A window that opens at
      bursts against 500 fills in the 4,000-cycle              a burst boundary would measure the rate, but
@@ -492,10 +501,12 @@ finding is fixed here. The fix column gives what we propose.
      out.
 4    Misses and parking says that a lookup without  low       Proposed: the text and the comment say what     Reading
      the priority gets a retry for the two T edges            the RTL does.
-     after the free. The RTL counts the two edges
-     from the end of every release, so the keep
-     lasts as long as another entry is being
-     released. The comment at the wake in the miss
+     after the free. The RTL counts two cycles,
+     lookups or not, from the end of every
+     release, so the keep lasts longer while
+     another entry is being released, and a
+     completion with its empty slot can use it up
+     (row 1). The comment at the wake in the miss
      control says that a tracker entry wakes
      parked slots in every cycle until the free.
      The wake is raised only at the response, at
