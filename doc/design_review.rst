@@ -463,15 +463,15 @@ finding is fixed here. The fix column gives what we propose.
      replay priority and parks 979 times for the              the entry, forced ones included. The retry is   has W above 42.
      full tracker, never between a write response             the forced grant, so the cap's rule still
      and the free, so nothing is kept for it. Each            holds. Design decisions says that a forced
-     time it is woken, forced new requests of the             grant cannot take a kept tracker entry, and
-     other three ports go ahead of it, and one of             the summary of targets and results gives 344
-     them takes the freed entry, in two cases of              cycles as B1's longest wait with dirty
-     three in the cycle after a fill-woken write.             victims. Both are false. In A0 the shorter
-     A parked slot does not request, so it counts             keep does no harm, because no new request is
-     no losses and the cap never helps it. The                granted while the woken replay is presented,
-     write passes T only after the traffic stops,             and the holder's replay goes first among
-     and a younger write of port 2 waits 9,562                replays.
-     cycles (bound 1,188). At W 56 a write waits
+     time it is woken, forced new requests of the             grant cannot take a kept tracker entry, the B1
+     other three ports go ahead of it, and one of             change that the response bound holds for B1 as
+     them takes the freed entry, in two cases of              for B0, and the summary of targets and results
+     three in the cycle after a fill-woken write.             gives 344 cycles as B1's longest wait with
+     A parked slot does not request, so it counts             dirty victims. None of these holds. In A0 the
+     no losses and the cap never helps it. The                shorter keep does no harm, because no new
+     write passes T only after the traffic stops,             request is granted while the woken replay is
+     and a younger write of port 2 waits 9,562                presented, and the holder's replay goes first
+     cycles (bound 1,188). At W 56 a write waits              among replays.
      7,823 cycles (bound 1,184). The keep fails as
      well: at cycle 71,292 of that trial port 3
      parks with the priority during the release of
@@ -487,9 +487,9 @@ finding is fixed here. The fix column gives what we propose.
      fills and 374 write-backs, so the write-backs
      trail by one burst at the fill rate. The
      summary of results says that every run of the
-     three benches passes, the integration notes
-     give B1 the throughput figures of B0, and the
-     miss is not listed.
+     three benches passes, the B1 change and the
+     integration notes give B1 every throughput
+     figure of B0, and the miss is not listed.
 3    The pipeline Murphi model has none of the      medium    Proposed: add the three rules to the pipeline   Reading; every bench run
      fill-turn rules. There the slot after every              model, or list them as left out with the bench
      write is empty, a completion is asked for                runs that cover them. By reading, they hold
