@@ -533,6 +533,16 @@ finding is fixed here. The fix column gives what we propose.
      says that the held way has no bench test.                row.
      ``starve +progress`` now runs it
      (``+progress_part=fresh``) on B0 and B1.
+8    Fresh entries says that without a pending win  low       Proposed: the sentence names this case. It      Reading
+     B0 behaves exactly as A0. The cycle after a              costs a replay and no order.
+     fill-woken write is an empty slot for the
+     fresh state, so the state does not end there,
+     and the lookup granted in it still sees the
+     fresh way reserved. Where the other three
+     ways of the set are reserved it parks, and
+     raises the fresh wake and the hold of new
+     requests, where A0 takes the way. This needs
+     no pending win.
 ===  =============================================  ========  ==============================================  =====================================
 
 These cases were worked through as well.
@@ -569,6 +579,13 @@ Retry results                                       Holds for order and counters
                                                     back. No counter moves. The drain walk is granted only when
                                                     no port requests, so it meets a kept entry only during a
                                                     drain.
+Retry loops and kept resources that are never used  Hold. A slot retried in the cycle after a fill-woken write
+                                                    is presented again three cycles later, and the next such
+                                                    cycle needs another completion first. In A0's workload,
+                                                    review, latency, random seed 2 and starve seeds 1 and 3, no
+                                                    slot was retried more than three times in a row. The tracker
+                                                    keep runs out two cycles after the last release, and a held
+                                                    way ends with the fresh state, whether or not they are used.
 Fill rate at the bound                              Holds. 125.0 lines per 1000 cycles at L 50 with W 42 on A0,
                                                     B0 and B1, with dirty and clean victims. At ``QUEUE_DEPTH``
                                                     3 it is 125.0 at L 50. At ``QUEUE_DEPTH`` 2 it is 125.0 at L
