@@ -448,8 +448,9 @@ changes and the B1 change, with the interface and integration notes. The
 suspected faults were then run on the testbench. For that the tracker trial
 took the B latency, the traffic length and read misses as options, the
 fill-rate run took the B latency, and A0 was built at ``QUEUE_DEPTH`` 2
-and 3. These runs are scratch and not in the bench. Every run of the A0 and
-B0 benches passes, and the B1 bench fails its workload run (row 2). No
+and 3. These runs are scratch and not in the bench. Every run of the A0 bench
+and of the B0 bench with the arbiter monitor passes, and the B1 bench fails
+its workload run (row 2). No
 finding is fixed here. The fix column gives what we propose.
 
 ===  =============================================  ========  ==============================================  =====================================
@@ -492,13 +493,14 @@ finding is fixed here. The fix column gives what we propose.
      figure of B0, and the miss is not listed.
 3    The pipeline Murphi model has none of the      medium    Proposed: add the three rules to the pipeline   Reading; every bench run
      fill-turn rules. There the slot after every              model, or list them as left out with the bench
-     write is empty, a completion is asked for                runs that cover them. By reading, they hold
-     only after its result, and no lookup follows             (cases below).
-     a fill-woken write. Its checks of one access
-     per data and tag macro and at every edge
-     therefore do not cover these rules, and the
-     notes on the models do not list them as left
-     out.
+     write is empty, even for a completion, a                 runs that cover them. By reading, they hold
+     completion is asked for only once every beat             (cases below).
+     is stored (the model has no check), and no
+     lookup follows a fill-woken write. Its checks
+     of one access per data and tag macro and at
+     every edge therefore do not cover these
+     rules, and the notes on the models do not
+     list them as left out.
 4    Misses and parking says that a lookup without  low       Proposed: the text and the comment say what     Reading
      the priority gets a retry for the two T edges            the RTL does.
      after the free. The RTL counts two cycles,
