@@ -447,11 +447,11 @@ parking, Fill and check, Host latency bound, Design decisions, the B0
 changes and the B1 change, with the interface and integration notes. The
 suspected faults were then run on the testbench. For that the tracker trial
 took the B latency, the traffic length and read misses as options, the
-fill-rate run took the B latency, and A0 was built at ``QUEUE_DEPTH`` 2
-and 3. These runs are scratch and not in the bench. Every run of the A0 bench
+fill-rate run took the B latency, and A0 was built at ``QUEUE_DEPTH`` 2 and
+3. These runs are scratch and not in the bench. Every run of the A0 bench
 and of the B0 bench with the arbiter monitor passes, and the B1 bench fails
-its workload run (row 2). No
-finding is fixed here. The fix column gives what we propose.
+its workload run (row 2). No finding is fixed here. The fix column gives
+what we propose.
 
 ===  =============================================  ========  ==============================================  =====================================
 #    Failing case                                   Severity  Fix                                             Covered by
@@ -520,10 +520,10 @@ finding is fixed here. The fix column gives what we propose.
      or the last beat still held) or poisons                  changes.
      leaves a fresh entry with no filled way for a
      cycle or two. A lookup that allocates it sets
-     a held way, and a park then raises the fresh-
-     state wake and the hold of new requests. A
-     retry result also counts as a park for that
-     wake.
+     a held way, and a park then raises the
+     fresh-state wake and the hold of new
+     requests. A retry result also counts as a
+     park for that wake.
 6    A forced win that falls in the cycle after a   low       Proposed: one sentence in Starvation cap.       Reading; the grant bound of the cap
      fill-woken write and hits is returned to                                                                 counts grants, as the arbiter monitor
      replay. Its grant restarts the port's count,                                                             does
@@ -552,8 +552,8 @@ These cases were worked through as well.
 ==================================================  ============================================================
 Case                                                Outcome
 ==================================================  ============================================================
-Data macro ownership in the cycle after a fill-     Holds. A hit there gets a retry with no D request and no
-woken write                                         pseudo-LRU or dirty update. A miss uses no macro edge. A
+Data macro ownership in the cycle after a           Holds. A hit there gets a retry with no D request and no
+fill-woken write                                    pseudo-LRU or dirty update. A miss uses no macro edge. A
                                                     victim copy that such a miss starts is kept off the write's
                                                     merge edge, because the write owns its macro at that edge.
 Tag macro with a completion in the cycle after a    Holds. The completion reads the word at its grant edge and
