@@ -370,7 +370,7 @@ testbench on the mended RTL, and the fix column gives what was measured.
      alone, but the write-back tracker binds on W:            42 from the tracker entry's life, with the      rate traffic; no bench run asserts
      at W = 60 the rate falls to about 107.                   measured figures.                               the W bound.
 6    A forced lookup that allocates a fresh entry,  medium    ECO1 holds the old way of a fresh entry that    Scratch runs of the input on B0 and
-     for a miss in any set, ends the reservation              is allocated again in a 4-bit register, which   B1; not yet a bench test.
+     for a miss in any set, ends the reservation              is allocated again in a 4-bit register, which   B1; ``+progress_part=fresh``.     
      of the fresh way, and a later forced lookup              reserves it in every set until the fresh
      in the same fill round can take the way. The             state ends (Fresh entries). Keeping fresh
      text stated the case too narrowly.                       entries from forced lookups was not taken,

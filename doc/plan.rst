@@ -1025,8 +1025,9 @@ is presented, and they hit. A lookup that a fresh entry or a held way can
 turn away is therefore a forced one, or the lookup in the cycle after a
 fill-woken write, which is granted only once no woken slot is presented
 and parks on the fresh way like any other refused lookup. Without a
-pending win B0 behaves exactly as A0. The
-grants and their order are those of the rules above in every case.
+pending win B0 behaves as A0 except for that lookup, which in A0 could take
+the way that B0 keeps. The grants and their order are those of the rules
+above in every case.
 
 A held way is reserved in every set, not only in its own, so until the fresh
 state ends a forced lookup in another set can take another victim, or park
