@@ -337,9 +337,20 @@ sent only after its AW has entered the address slice.
 
 A burst that follows the one before it back to back sends each beat as soon
 as that beat is copied. A burst whose line is queued but not yet copied when
-the burst before it ends waits until the whole line is in the buffer. The
-write channel then runs that much behind the copy, so at the full rate a
-copy that the pipeline or fill beats hold up costs no write cycle.
+the burst before it ends waits until the whole line is in the buffer. A burst
+that does not follow back to back also keeps its first beat out of the W
+register until the sixth edge after the T edge at which its line was queued,
+unless a later line is already queued behind it.
+
+This margin covers the copy of the first row. The copy can read it from the
+edge after the allocation, and that edge can belong to the merge of the
+fill-woken write granted just before the allocating lookup (see Hit
+pipeline). The next two edges can belong to fill beats for the same macro,
+the beat that the merge displaced and, where two fills meet, the first beat
+of the next fill. The row is then read at the fourth edge, its buffer beat
+is loaded at the fifth and the W register takes it at the sixth. Once the
+channel runs back to back at the full rate it keeps this distance from the
+allocations, so such a copy costs no write cycle.
 
 The write-back tracker has 8 entries. An entry holds its line from the
 allocation of the victim until the integrity macro has been rewritten after
@@ -606,12 +617,12 @@ workload uses 24 cycles.
 
 The 8 write-back tracker entries bound ``W`` in the same way. An entry is
 held from the allocation of the dirty victim to the integrity rewrite after
-its write response, about ``W + 16`` cycles when the write channel keeps up
-with the copies and up to ``W + 22`` when it runs behind them, so with every
-victim dirty the rates hold while ``W <= 42``. In the fill-rate traffic of
-the testbench they hold up to ``W`` = 42 at ``L`` = 24 (121.2 lines per 1000
-cycles at 43) and up to 46 at ``L`` = 47.
-With every victim dirty and ``L`` well inside its bound the tracker, not
+its write response, about ``W + 18`` cycles with the write channel at its
+margin behind the allocations and up to ``W + 22`` when held-up copies put
+it further behind, so with every victim dirty the rates hold while
+``W <= 42``. In the fill-rate traffic of the testbench they hold up to
+``W`` = 46 at ``L`` = 24 (120.4 lines per 1000 cycles at 47) and up to 45
+at ``L`` = 47. With every victim dirty and ``L`` well inside its bound the tracker, not
 the fill table, is the resource that paces new fills.
 
 Port timing

@@ -372,15 +372,19 @@ module hmb_miss_ctrl (
 
   // DATA PHASE
   // When a burst cannot follow the one before it back to back because its
-  // line is queued but not yet copied, it waits for the whole line. The
-  // write channel then runs that much behind the copy, so at the full rate a
-  // later copy that the pipeline or fill beats delay costs no write cycle.
+  // line is queued but not yet copied, it waits for the whole line. A burst
+  // that does not follow back to back also starts no earlier than five cycles
+  // after its line was queued, unless a later line is queued behind it. The
+  // channel keeps that distance at the full rate, so the copy of a first row
+  // can lose three edges to the fill-woken write's merge and fill beats.
   logic [2:0] data_entry;
   logic [2:0] data_beat;
   logic       data_zero;
   logic       data_chained;              // last beat of the line ahead taken at the last edge
   logic       data_whole;                // the burst waits for its whole line
   logic       data_copied;
+  logic [2:0] queued_age;                // cycles since the last line was queued, up to five
+  logic       data_settled;
 
   logic       beat_ready;
   logic       beat_take_next;
@@ -389,8 +393,9 @@ module hmb_miss_ctrl (
   assign data_entry     = queue[data_position[2:0]];
   assign data_zero      = wb_init[data_entry];
   assign data_copied    = data_whole ? (&slot_valid) : slot_valid[data_beat];
+  assign data_settled   = (tail != data_position + 4'd1) || (queued_age == 3'd5);
   assign beat_ready     = (data_position != tail) && (address_position != data_position) &&
-                          (data_zero || data_copied);
+                          (data_zero || (data_copied && (data_chained || (data_beat != 3'd0) || data_settled)));
   assign beat_last      = (data_beat == 3'd7);
   assign beat_take_next = beat_ready && (!w_valid || w_ready);
   assign w_send         = w_valid && w_ready;
@@ -414,6 +419,15 @@ module hmb_miss_ctrl (
       w_valid <= 1'b1;
     else if (w_ready)
       w_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      queued_age <= 3'd0;
+    else if (wb_take)
+      queued_age <= 3'd0;
+    else if (queued_age != 3'd5)
+      queued_age <= queued_age + 3'd1;
   end
 
   always_ff @(posedge clk) begin
