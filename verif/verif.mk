@@ -96,10 +96,11 @@ cd $(FORMAL_DIR)/$@ && timeout 900 sby -f $(FORMAL_PROOF).sby $(FORMAL_TASK) > s
 endef
 
 .PHONY: proofs proof-older proof-older-bad proof-entry proof-entry-bad proof-banks proof-banks-bad \
-        proof-tag-enable proof-tag-enable-bad proof-whole-line proof-whole-line-bad
+        proof-tag-enable proof-tag-enable-bad proof-whole-line proof-whole-line-bad proof-whole-line-age-bad
 
 proofs: proof-older proof-entry proof-banks proof-tag-enable proof-whole-line \
-        proof-older-bad proof-entry-bad proof-banks-bad proof-tag-enable-bad proof-whole-line-bad
+        proof-older-bad proof-entry-bad proof-banks-bad proof-tag-enable-bad proof-whole-line-bad \
+        proof-whole-line-age-bad
 
 # No slot of a port counts itself as older (mutant 24 of the all-modules draw). The bad
 # copy of the port accepts while every slot is in use.
@@ -151,13 +152,15 @@ proof-tag-enable proof-tag-enable-bad:
 	$(formal-run)
 
 # A write burst that misses its back-to-back slot takes no beat before its whole line is in
-# the buffer (mutant 109 of the control draw). The bad copy sends each beat as soon as it is
-# copied, as the mutant does.
-proof-whole-line proof-whole-line-bad: FORMAL_PROOF = whole_line
+# the buffer (mutant 109 of the control draw), and a burst that does not follow back to back
+# starts five cycles after its line was queued. The bad copies send each beat as soon as it
+# is copied, as the mutant does, and start a cycle early.
+proof-whole-line proof-whole-line-bad proof-whole-line-age-bad: FORMAL_PROOF = whole_line
 proof-whole-line:                      MISS_COPY = miss_ctrl.sv
 proof-whole-line-bad:                  MISS_COPY = miss_ctrl_bad.sv --replace "data_whole ? (&slot_valid) : slot_valid[data_beat]" "slot_valid[data_beat]"
+proof-whole-line-age-bad:              MISS_COPY = miss_ctrl_bad.sv --replace "(queued_age == 3'd5)" "(queued_age == 3'd4)"
 
-proof-whole-line proof-whole-line-bad:
+proof-whole-line proof-whole-line-bad proof-whole-line-age-bad:
 	mkdir -p $(FORMAL_DIR)/$@
 	cp $(FORMAL_SOURCE)/whole_line.sby $(FORMAL_GATE) $(FORMAL_DIR)/$@/
 	python3 $(FORMAL_SOURCE)/insert_check.py $(VERIF_ROOT)/rtl/hmb_miss_ctrl.sv $(FORMAL_SOURCE)/whole_line_check.svh $(FORMAL_DIR)/$@/$(MISS_COPY)

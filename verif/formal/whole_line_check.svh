@@ -24,3 +24,21 @@
     if (formal_reset_seen && formal_waiting && beat_take_next && !data_zero)
       assert (&slot_valid);
   end
+
+  // FORMAL: DISTANCE OF A BURST FROM ITS ALLOCATION
+  // A first beat that does not follow the burst before it back to back, of the line queued
+  // last, waits until five cycles after that line was queued.
+  logic [2:0] formal_age = 3'd0;  // cycles since the last line was queued, up to five
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || wb_take)
+      formal_age <= 3'd0;
+    else if (formal_age != 3'd5)
+      formal_age <= formal_age + 3'd1;
+  end
+
+  always_comb begin
+    if (formal_reset_seen && beat_take_next && !data_zero && (data_beat == 3'd0) && !formal_ended
+        && (tail == data_position + 4'd1))
+      assert (formal_age == 3'd5);
+  end
