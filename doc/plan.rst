@@ -340,7 +340,8 @@ as that beat is copied. A burst whose line is queued but not yet copied when
 the burst before it ends waits until the whole line is in the buffer. A burst
 that does not follow back to back also keeps its first beat out of the W
 register until the sixth edge after the T edge at which its line was queued,
-unless a later line is already queued behind it.
+unless a later line is already queued behind it. Lines of window
+initialization are not copied and are not held.
 
 This margin covers the copy of the first row. The copy can read it from the
 edge after the allocation, and that edge can belong to the merge of the
