@@ -19,21 +19,23 @@ its run of record: one `make signoff` of commit af60449 from a fresh clone
 with an empty build folder, which built and signed off A0, ECO1, B0 and B1
 in 4 h 05 min.
 
-Since release 1.1, four faults found at its ports have been mended in the
-RTL, the ECO patches and the testbench, and the specification, interface and
-integration notes describe the mended design. Overlapping core and register
-resets no longer clear the AXI master while the interconnect runs (A0, B0,
-B1). ECO1 keeps a freshly filled way from a forced grant, which could
-starve a read far past the response bound (B0, B1). A fill is
-issued at its allocation, its AR reaches the port one edge later, its
-completion is asked for while its check result is registered, and a parked
-write miss may follow a fill-woken write hit at once, so the fill rate holds
-up to a host read latency of 50 cycles (A0, B0, B1). ECO2 captures the first line to fail
-its final re-read (B0, B1). **The mended design is routed (R30) but not
-signed off: A0's timing ECO left one router marker.** The layout, view and sign-off figures below are release 1.1's,
-from run R26 of commit af60449, whose RTL has the four faults. The mended
-RTL's figures come from runs R27 to R29 (record Mends of four port faults,
-run R27) and are in the second table.
+Since release 1.1, seven faults found at its ports have been mended in the
+RTL, the ECO patches and the testbench, and the specification, interface
+and integration notes describe the mended design. Overlapping core and
+register resets no longer clear the AXI master while the interconnect runs
+(A0, B0, B1). ECO1 keeps a freshly filled way from forced grants, also when
+a forced lookup allocates the fresh entry again (B0, B1). A fill-table
+entry's turn is L + 14 cycles, so line fills hold 125 per 1000 cycles up to
+the host read latency bound of 50 cycles (A0, B0, B1). Parked slots are
+woken at a write response, ahead of the free of its tracker entry, and
+freed entries are kept for the port with the replay priority, so a full
+write-back tracker no longer starves a request (A0, B0, B1). ECO2 captures
+the first line to fail its final re-read (B0, B1). **The mended design is
+not laid out or signed off.** The layout, view and sign-off figures below
+are release 1.1's, from run R26 of commit af60449, whose RTL has these
+faults. The mended RTL's figures are in the second table (run records
+Mends of four port faults, run R27, and Three more port faults and the ECO
+route, runs R32 to R34).
 
 ![B1's final layout from run R24 (which R26 rebuilt byte for byte) without the M8 and M9 straps: placed cells in blue, the 14 SRAM macros in grey along the south edge and at the centre, and the four spare gates and four flops that B1 rewired marked in yellow](runs/layout_b1.png)
 
@@ -86,21 +88,21 @@ estimates.
 | CI time | 20 minutes | 646 s for the landing of af60449 | | | met |
 | run time | at most 5 h for `make signoff` of A0, ECO1, B0 and B1 | 4 h 05 min for all four (R26) | | | met (once, on one machine) |
 
-The mended RTL at this commit, from runs R27 to R29 (bench on A0, B0 and B1
-with the same testbench on release 1.1's RTL and on the mended RTL, the
-function checks of A0, and flows of the mended A0 to placement and global
-route):
+The mended RTL at this commit: the bench on A0, B0 and B1, with each
+fault's test run on the RTL before its mend and after it, and flows of the
+mended A0 to placement and global route:
 
-| target | specification | mended RTL (R27) | release 1.1 RTL (R27) | state |
+| target | specification | mended RTL | RTL before the mend | state |
 |---|---|---|---|---|
-| AXI4 through overlapping resets | the master clears only in a chip reset | `chip_reset +overlap` passes on A0, B0 and B1 | fails on all three (a VALID withdrawn) | met (bench) |
-| forward progress, forced eviction | every request answered within the bound of the design decisions | the starved read passes on B0 and B1 | fails on B0 and B1 | met (bench) |
-| forward progress, full write-back tracker | the same | fill-rate traffic with B exactly W after the write burst, L 16 to 47 and W 36 to 60: longest wait 222 cycles on A0 and 252 on B0 with dirty victims (bound 1,028 to 1,579); B1 344 with dirty victims, but 1,090 against 1,032 with clean victims at L 16, W 40 (forced grants); rates at W 42 unchanged | one write waits 26,130 cycles at L 24, W 42 (A0, B0), and the same lock at other W | met in A0 and B0 (harness, no bench test yet); B1 one case over the bound; not laid out |
-| line fills inside the host latency bound | 125 per 1000 cycles up to L 50 with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean (fill turn L + 14; 123.1 at L 51) | 121.4 at L 40, 107.2 at L 50 | met (bench, RTL not laid out) |
-| `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | reads 0xc0001901 for 0xc0001900 | met (bench) |
-| bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0: 99.5% of lines, 98.9% of branches, 29 of 30, 18 of 20; B0 and B1: 99.5%, 98.9%, 29 of 30, 19 of 20; every survivor is the change of a proof | | met |
-| setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R27 (cc70454): -0.2 ps at placement after repair (-62.75 ps before), global-route repair stopped at -16.4 ps; R29 (edf8bd0's RTL, the RTL here): +11.0 ps at placement; at global route +14.3 ps, TNS 0, hold +9.5 ps, overflow 0 | | met at global route; detailed route not run |
-| layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | R30 (`make signoff FLOW_CORES=8` of 2fa813a): flow to GDS with 0 router markers, flow's own setup +12.3 ps, hold -3.1 ps, 41 slew pins; A0's timing ECO repaired them in its session (setup +12.4 ps, hold 0.0 ps, 0 slew pins) but its route of the changed nets left 1 marker, so the make stopped there; ECO1, B0, B1 and every sign-off run not reached | | open |
+| AXI4 through overlapping resets | the master clears only in a chip reset | `chip_reset +overlap` passes on A0, B0 and B1 | release 1.1 fails on all three (a VALID withdrawn) | met (bench) |
+| forward progress, forced eviction | every request answered within the bound of the design decisions | the starved read of `starve +progress` and the fresh-entry rounds of `+progress_part=fresh` pass on B0 and B1 | release 1.1 fails the first on B0 and B1; 2fa813a fails the second on B1 (3,151 cycles against 3,151 after 27 rounds), and the bench does not reach that case on B0 | met (bench) |
+| forward progress, full write-back tracker | the same | `starve +tracker` (every victim dirty, L 24 and 40 at W 42, and L 24 at W 60) passes on A0, B0 and B1 | 2fa813a: a write waits 4,188 cycles against 1,170 (A0, L 24, W 42), 3,985 on B0; 38e3542: a B1 write waits 9,562 cycles against 1,188 at W 60 | TRACKER_STATE |
+| line fills inside the host latency bound | 125 per 1000 cycles up to L 50, with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean (fill turn L + 14; 123.1 at L 51) | 2fa813a: 117.65 at L 50 dirty, 121.2 clean; B1 123.35 at L 47 | met (bench) |
+| write-backs in the workload | 125 per 1000 cycles | 125 on A0, B0 and B1 | 38e3542: 124.75 on B1 (a two-cycle slip of the write channel inside the window) | met (bench) |
+| `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | release 1.1 reads 0xc0001901 for 0xc0001900 | met (bench) |
+| bench coverage, mutants | 90%; 85% of 30, 70% of 20 | FUNCTION_ROW | | FUNCTION_STATE |
+| setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R34 (38e3542, before the write-back start hold and the tracker keep's final form): +3.57 ps at placement before repair, +3.5 ps after; GRT_ROW; R33 (9c75b09): -27.88 ps before repair, +0.2 ps after | R29 (edf8bd0's RTL): +11.0 ps at placement, +14.3 ps at global route | GRT_STATE |
+| layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | not run on this RTL. R30 (2fa813a) stopped at the route check of A0's timing ECO with one marker on a clock net that keeps its non-default rule; the ECO route now routes such a net once more without the rule, and on R30's database that net then routed with 0 markers and the route check passed (R32) | | open |
 
 ## State
 
@@ -232,53 +234,32 @@ Closed:
 
 Open:
 
-* **The mended design is routed but not signed off** (run R30, `make
-  signoff FLOW_CORES=8 SIGNOFF_ARGS=--record` of 2fa813a in a fresh clone,
-  started from R29's results up to global route, which the flow kept since
-  their inputs are unchanged). Detailed route took 3 h 08 min on 8 threads
-  and left 0 markers (wire 681,791 um). The flow's own final timing is setup
-  +12.3 ps, hold -3.1 ps, with 41 slew pins. A0's timing ECO added 184 cells
-  and changed or moved 11, and its session ended at setup +12.4 ps, hold 0.0
-  ps and no slew pin, but the route of its 429 changed nets left one M2
-  spacing marker between `u_miss_ctrl.g_buffer_slot[6].slot_clk_part1` and
-  VSS: the ECO had upsized that net's clock gate (ICGx1 to ICGx3), the
-  legalizer put it at the row's east end beside the edge tap, and the net
-  keeps the tree's double-spacing rule. The route check failed, so the make
-  stopped before ECO1, B0, B1, the views and every sign-off run. In one
-  25 s router session on the routed copy, the same net without its
-  non-default rule routed with 0 markers; that was not carried into a
-  database or checked further, and no fix is in the flow. R31, `make grt
-  FLOW_CORES=8` of 2fa813a from an empty build folder, gave every result up
-  to the clock tree byte for byte equal to R29's, and the global route's
-  route guides, SDC, DEF and netlist equal (its database differs in 58
-  bytes). Earlier: A flow of the mended A0 at
-  cc70454 (R27) met setup at placement only after the flow's repair (-0.2
-  ps; -62.75 ps before it), and its global-route repair, which works to a
-  45 ps margin, still printed -16.4 ps after 1,144 iterations, so it was
-  stopped. The new fill path had put the beat's entry decode, its
-  victim-copy permission and the fill CRC on the path from the read-channel
-  slice, and the AR line's load enable and the write-back copy way behind
-  the tag compare and two table reads. Those paths were restructured with
-  every cycle kept (R28), and the RTL of edf8bd0 gives +10.98 ps at
-  placement before repair and **+14.35 ps, TNS 0 and no overflow at global
-  route** (R29; release 1.1's R17: +28.2 ps). Detailed route, the ECO
-  stages, `make signoff` of A0, ECO1, B0 and B1, new views and the release
-  run are the next work. The ECO
-  patches were sized from syntheses of the changed modules alone (ECO1's
-  modules about 190 generic cells over A0's, ECO2 about 150 cells), not from
-  a patch on a routed database.
-* **Host latency bound.** The RTL holds 125 line fills per 1000 cycles up
-  to L 50 on A0, B0 and B1 in the fill-rate run. The change (AR slice
-  bypass, early completion request, lookups in the cycle after a fill-woken
-  write) is not laid out, and its paths are not timed. The write latency
-  bound is W 42.
-* **Forward progress in B1 with clean victims.** A parked replay gets a
-  freed entry before any new request, and a freed tracker entry is kept for
-  the port with the replay priority when its replay parked just before the
-  free (specification, Misses and parking). A forced grant can still take a
-  freed entry that is not kept, and in the fill-rate traffic with clean
-  victims at L 16, W 40 B1's forced grants kept one read waiting 1,090 cycles
-  against a bound of 1,032 (specification, Design decisions).
+* **The mended design is not laid out or signed off.** Its last layout
+  attempt, R30 (`make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record` of
+  2fa813a), routed the flow with 0 markers but stopped at the route check
+  of A0's timing ECO: one M2 spacing marker between the clock net
+  `u_miss_ctrl.g_buffer_slot[6].slot_clk_part1`, whose gate the ECO had
+  upsized and the legalizer had put against the row-end tap, and VSS. The
+  ECO route now clears the non-default rule of a net still in a marker
+  before its last session; on R30's database that net then routed with 0
+  markers and the route check passed (R32), but no full ECO stage has run
+  with it. Since R30 the RTL has changed (the three faults above and the
+  write-back start hold), so the flow, A0's timing ECO, ECO1, B0, B1, their
+  views and every sign-off run are the next work, followed by the release
+  runs. The [frozen] except lists of ECO1 and ECO2 name cells of release
+  1.1's netlist and must be written again from the new patch reports. The
+  ECO patches were sized from syntheses of the changed modules alone (ECO1
+  about 190 generic cells over A0's, ECO2 about 150), not from a patch on a
+  routed database.
+* **Setup margin of the mended RTL.** R34 placed 38e3542 at +3.57 ps before
+  repair, against R29's +10.98 ps; R33, nearly the same netlist, placed at
+  -27.88 ps. The worst path is the write-back copy position into a data
+  macro's write data, which none of the mends touches, and it swings by
+  30 ps between placements. GRT_OPEN
+* **The host latency bound at QUEUE_DEPTH 2** is about 42 cycles, as the
+  specification derives; the fill-rate traffic at that depth gives 125.0 at
+  L 40 and 119.4 at L 45 (a scratch build, not a bench run).
+TRACKER_OPEN
 * **The host must accept AW and W without waiting for R beats**, because a
   fill beat can wait for the W channel through its victim copy (interface
   and integration notes); the bench's hosts do, and no test shows the stop
