@@ -2033,21 +2033,24 @@ package hmb_tests_pkg;
     endtask
 
     // WRITE-BACK TRACKER AT ITS LIMIT
-    // The fill-rate traffic with dirty victims and B exactly 42 cycles after the later of the AW
-    // handshake and the last W beat, the highest W at which the rates hold, so write-backs keep the
-    // tracker full. A trial starts from a drained engine with every way dirty and runs the traffic
-    // for 4,000 cycles, then drains, so a request held back for the whole trial waits well past the
-    // bound. Whether a replay meets a tracker free at its own T edge depends on the phase of the
-    // traffic, so each host read latency is tried with the ports starting 0 to 3 cycles apart.
-    // Every request must be answered within (4 x QUEUE_DEPTH + 1)(L + 40) + W + 40 cycles, the
-    // response bound of the design decisions. L and W are taken as the host is set, because a burst
-    // that waits for the R channel behind the fills before it shows a longer read latency to the
-    // host model (60 cycles and more at L 24) without any fault of the engine.
-    // +tracker_latency=N and +tracker_skew=K run one trial alone.
-    localparam int TRACKER_LATENCIES [2] = '{24, 40};
+    // The fill-rate traffic with dirty victims and B exactly W cycles after the later of the AW
+    // handshake and the last W beat, so write-backs keep the tracker full. W 42 is the highest W at
+    // which the rates hold, and W 60 holds the tracker full for longer, which lets the forced grants
+    // of a starvation cap find a freed entry ahead of a parked replay at every free. A trial starts
+    // from a drained engine with every way dirty and runs the traffic for the given number of cycles,
+    // then drains, so a request held back for the whole trial waits well past the bound. Whether a
+    // replay meets a tracker free at its own T edge depends on the phase of the traffic, so each case
+    // is tried with the ports starting 0 to 3 cycles apart. Every request must be answered within
+    // (4 x QUEUE_DEPTH + 1)(L + 40) + W + 40 cycles, the response bound of the design decisions. L
+    // and W are taken as the host is set, because a burst that waits for the R channel behind the
+    // fills before it shows a longer read latency to the host model (60 cycles and more at L 24)
+    // without any fault of the engine.
+    // +tracker_latency=L, +tracker_write=W and +tracker_traffic=N run one case instead of the list
+    // (L 24, W 42 and 4,000 cycles unless given), and +tracker_skew=K one skew alone.
+    localparam int TRACKER_LATENCIES [3] = '{24, 40, 24};
+    localparam int TRACKER_WRITE_LATENCIES [3] = '{42, 42, 60};
+    localparam int TRACKER_TRAFFIC [3] = '{4000, 4000, 12000};
     localparam int TRACKER_SKEWS = 4;
-    localparam int TRACKER_TRAFFIC = 4000;
-    localparam int TRACKER_WRITE_LATENCY = 42;
     localparam int BOUND_QUEUE_DEPTH = 4;               // QUEUE_DEPTH of the engine in the bench
     localparam int BOUND_MARGIN = 40;
 
@@ -2055,14 +2058,14 @@ package hmb_tests_pkg;
       return (4 * BOUND_QUEUE_DEPTH + 1) * (read_latency + BOUND_MARGIN) + write_latency + BOUND_MARGIN;
     endfunction
 
-    task tracker_trial(int latency, int skew);
+    task tracker_trial(int latency, int write_latency, int traffic, int skew);
       string what = $sformatf("write-back tracker traffic at L %0d, W %0d, ports %0d cycles apart", latency,
-                              TRACKER_WRITE_LATENCY, skew);
-      int bound = response_limit(latency, TRACKER_WRITE_LATENCY);
+                              write_latency, skew);
+      int bound = response_limit(latency, write_latency);
       longint unsigned fills;
       longint unsigned bursts;
       longint unsigned started;
-      rate_start(TRACKER_WRITE_LATENCY, "write-back tracker traffic");
+      rate_start(write_latency, "write-back tracker traffic");
       rate_write = 1;
       fills = fill_count;
       bursts = wlast_count;
@@ -2081,7 +2084,7 @@ package hmb_tests_pkg;
             rate_sweep(index);
           end
         join_none
-      wait_cycles(TRACKER_TRAFFIC);
+      wait_cycles(traffic);
       feeding = 0;
       wait_clients(what);
 
@@ -2092,14 +2095,24 @@ package hmb_tests_pkg;
     endtask
 
     task test_tracker();
-      int only_latency = -1;
+      int latency = 24;
+      int write_latency = 42;
+      int traffic = 4000;
       int only_skew = -1;
-      void'($value$plusargs("tracker_latency=%d", only_latency));
+      bit chosen = 0;
+      chosen |= $value$plusargs("tracker_latency=%d", latency);
+      chosen |= $value$plusargs("tracker_write=%d", write_latency);
+      chosen |= $value$plusargs("tracker_traffic=%d", traffic);
       void'($value$plusargs("tracker_skew=%d", only_skew));
-      foreach (TRACKER_LATENCIES[i])
+
+      for (int i = 0; i < (chosen ? 1 : $size(TRACKER_LATENCIES)); i++)
         for (int skew = 0; skew < TRACKER_SKEWS; skew++)
-          if ((only_latency < 0 || only_latency == TRACKER_LATENCIES[i]) && (only_skew < 0 || only_skew == skew))
-            tracker_trial(TRACKER_LATENCIES[i], skew);
+          if (only_skew < 0 || only_skew == skew) begin
+            if (chosen)
+              tracker_trial(latency, write_latency, traffic, skew);
+            else
+              tracker_trial(TRACKER_LATENCIES[i], TRACKER_WRITE_LATENCIES[i], TRACKER_TRAFFIC[i], skew);
+          end
       finish_run("write-back tracker traffic");
     endtask
 
