@@ -1092,7 +1092,7 @@ diff -ruN a0/tb/hmb_tb_pkg.sv eco1/tb/hmb_tb_pkg.sv
 diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
 --- a0/tb/hmb_tests.sv
 +++ eco1/tb/hmb_tests.sv
-@@ -2116,6 +2116,11 @@
+@@ -2118,6 +2118,11 @@
        finish_run("write-back tracker traffic");
      endtask
  
@@ -1104,7 +1104,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
      // RUN
      task run();
        string test = "latency";
-@@ -2158,7 +2163,7 @@
+@@ -2160,7 +2165,7 @@
            start_engine(64'h0000_0000_0010_0000);
            test_tracker();
          end
@@ -1113,7 +1113,7 @@ diff -ruN a0/tb/hmb_tests.sv eco1/tb/hmb_tests.sv
        endcase
  
        // tests that follow the main one in its run
-@@ -2169,6 +2174,10 @@
+@@ -2171,6 +2176,10 @@
        if (!failed && $test$plusargs("tracker") && test != "tracker")
          test_tracker();
  

@@ -580,7 +580,7 @@ package hmb_tests_pkg;
     // points, which can cost at most the beats of one fill, so 8 beats short of a full window pass.
     // With dirty victims the write-backs are held to the same rate, one burst short of a full window.
     // Every latency listed is inside the host latency bound of 50 cycles. +rate_latency=N measures
-    // L = N alone.
+    // L = N alone, and +rate_write=W sets the B latency.
     localparam int RATE_LATENCIES [6] = '{24, 32, 40, 45, 47, 50};
     localparam int RATE_SETTLE = 3000;
     localparam int RATE_WINDOW = 10000;
@@ -620,12 +620,14 @@ package hmb_tests_pkg;
     task test_fill_rate();
       string misses = "";
       int only_latency = 0;
+      int write_latency = 24;
       int latencies [$];
       void'($value$plusargs("rate_latency=%d", only_latency));
+      void'($value$plusargs("rate_write=%d", write_latency));
       foreach (RATE_LATENCIES[i])
         if (only_latency == 0 || RATE_LATENCIES[i] == only_latency)
           latencies.push_back(RATE_LATENCIES[i]);
-      rate_start(24, "fill rate");
+      rate_start(write_latency, "fill rate");
 
       feeding = 1;
       fork
