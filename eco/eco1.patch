@@ -175,7 +175,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
    // TAG PIPELINE
    logic [7:0]        fill_valid;
    logic [7:0][12:0]  fill_line;
-@@ -475,6 +485,10 @@
+@@ -474,6 +484,10 @@
      .op_valid          (op_valid),
      .op_kind           (op_kind),
      .op_port           (op_port),
@@ -186,7 +186,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
      .op_slot           (op_slot),
      .op_write          (op_write),
      .op_priority       (op_priority),
-@@ -484,10 +498,8 @@
+@@ -483,10 +497,8 @@
      .op_entry          (op_entry),
      .op_way            (op_way),
      .op_error          (op_error),
@@ -199,7 +199,7 @@ diff -ruN a0/rtl/hmb_engine.sv eco1/rtl/hmb_engine.sv
      .fill_valid        (fill_valid),
      .fill_line         (fill_line),
      .fill_way          (fill_way),
-@@ -611,7 +623,7 @@
+@@ -608,7 +620,7 @@
      .st_init_busy       (st_init_busy),
      .port_idle          (port_idle),
      .accept_en          (accept_en),
@@ -220,7 +220,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
  
    // FILL TABLE AND WRITE-BACK TRACKER
    input  logic [7:0]       fill_valid,
-@@ -198,6 +200,11 @@
+@@ -197,6 +199,11 @@
    assign hit = |hit_way;
  
    // FILL TABLE AND TRACKER MATCH
@@ -232,7 +232,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
    logic [7:0] fill_match;
    logic [2:0] fill_match_entry;
    logic [3:0] reserved;
-@@ -207,15 +214,17 @@
+@@ -206,15 +213,17 @@
    logic       wb_full;
    logic [2:0] wb_free;
  
@@ -252,7 +252,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
          reserved[fill_way[e]] = 1'b1;
        if (wb_valid[e] && (wb_line[e] == a_line))
          wb_match = 1'b1;
-@@ -387,6 +396,13 @@
+@@ -405,6 +414,13 @@
    end
  
    always_ff @(posedge clk) begin

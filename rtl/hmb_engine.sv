@@ -443,7 +443,6 @@ module hmb_engine #(
   logic [7:0][2:0]   fill_beat;
   logic [7:0]        wb_valid;
   logic [7:0][12:0]  wb_line;
-  logic              wb_releasing;
   logic              clear_valid;
   logic              fill_alloc_valid;
   logic [2:0]        fill_alloc_entry;
@@ -494,7 +493,6 @@ module hmb_engine #(
     .wb_valid          (wb_valid),
     .wb_line           (wb_line),
     .clear_valid       (clear_valid),
-    .wb_releasing      (wb_releasing),
     .fill_alloc_valid  (fill_alloc_valid),
     .fill_alloc_entry  (fill_alloc_entry),
     .fill_alloc_line   (fill_alloc_line),
@@ -590,7 +588,6 @@ module hmb_engine #(
   logic              w_first;
   logic              b_done;
   logic [2:0]        b_done_entry;
-  logic              rewrite_waiting;
   logic              rewrite_start;
   logic              rewrite_done;
   logic [2:0]        rewrite_done_entry;
@@ -618,7 +615,6 @@ module hmb_engine #(
     .fill_beat          (fill_beat),
     .wb_valid           (wb_valid),
     .wb_line            (wb_line),
-    .wb_releasing       (wb_releasing),
     .clear_valid        (clear_valid),
     .fill_alloc_valid   (fill_alloc_valid),
     .fill_alloc_entry   (fill_alloc_entry),
@@ -692,7 +688,6 @@ module hmb_engine #(
     .w_first            (w_first),
     .b_done             (b_done),
     .b_done_entry       (b_done_entry),
-    .rewrite_waiting    (rewrite_waiting),
     .rewrite_start      (rewrite_start),
     .rewrite_done       (rewrite_done),
     .rewrite_done_entry (rewrite_done_entry)
@@ -764,7 +759,6 @@ module hmb_engine #(
     .w_data             (w_data),
     .b_done             (b_done),
     .b_done_entry       (b_done_entry),
-    .rewrite_waiting    (rewrite_waiting),
     .rewrite_start      (rewrite_start),
     .rewrite_done       (rewrite_done),
     .rewrite_done_entry (rewrite_done_entry)

@@ -32,7 +32,6 @@ module hmb_integrity (
   input  logic [127:0]     w_data,
   input  logic             b_done,
   input  logic [2:0]       b_done_entry,
-  output logic             rewrite_waiting,    // a write response waits for its rewrite
   output logic             rewrite_start,
   output logic             rewrite_done,
   output logic [2:0]       rewrite_done_entry
@@ -110,7 +109,6 @@ module hmb_integrity (
   assign pick_seq     = !pick_rewrite && (|seq_pending);
   assign pick_expect  = !pick_rewrite && !(|seq_pending) && (|expect_pending);
   assign rewrite_start = pick_rewrite;
-  assign rewrite_waiting = |rewrite_pending;
 
   // ACCESS REGISTER
   logic        access_valid;

@@ -28,7 +28,6 @@ module hmb_miss_ctrl (
   output logic [7:0][2:0]   fill_beat,
   output logic [7:0]        wb_valid,
   output logic [7:0][12:0]  wb_line,
-  output logic              wb_releasing,
   output logic              clear_valid,
 
   // T EDGE UPDATES
@@ -112,7 +111,6 @@ module hmb_miss_ctrl (
   output logic              w_first,
   output logic              b_done,
   output logic [2:0]        b_done_entry,
-  input  logic              rewrite_waiting,
   input  logic              rewrite_start,
   input  logic              rewrite_done,
   input  logic [2:0]        rewrite_done_entry
@@ -732,10 +730,7 @@ module hmb_miss_ctrl (
   // request can take the freed entry. A completion wakes them at its grant,
   // and the empty slot after it keeps new requests back. A tracker entry
   // wakes them at its write response, two edges before it is freed at the
-  // rewrite, and every cycle until the free. Slots that park in between
-  // come back after the free, and the tag pipeline keeps the entry from new
-  // lookups until then.
-  assign wb_releasing = rewrite_waiting || rewrite_done;
+  // rewrite, again when the rewrite is picked, and at the free.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

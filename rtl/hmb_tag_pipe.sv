@@ -30,7 +30,6 @@ module hmb_tag_pipe (
   input  logic [7:0]       wb_valid,
   input  logic [7:0][12:0] wb_line,
   input  logic             clear_valid,
-  input  logic             wb_releasing,      // a write response waits for its tracker entry to be freed
 
   // UPDATES AT THE T EDGE
   output logic            fill_alloc_valid,
@@ -275,27 +274,24 @@ module hmb_tag_pipe (
   assign victim_dirty = set_valid[victim] && set_dirty[victim];
   assign victim_tag   = tag_field[victim][6:0];
 
-  // TRACKER ENTRY KEPT FOR LATE PARKS
-  // A replay with the replay priority that parks for a full tracker after the
-  // wake of a write response comes back up to two cycles after the entry is
-  // freed. Until then a lookup without the priority that needs a tracker
-  // entry is turned back to replay, so the entry stays for that slot.
+  // TRACKER ENTRIES KEPT FOR THE REPLAY PRIORITY
+  // Forced and late-woken lookups can reach T ahead of a woken replay at every
+  // tracker free. From the third park of a replay with the replay priority for
+  // a full tracker alone, with no lookup of its port passing T in between,
+  // freed entries are kept for that port, and a lookup of another port that
+  // needs one gets a retry, a forced one too. Keeping from the first park would
+  // idle an entry at almost every free when the tracker is at its rate.
+  localparam logic [1:0] TRACKER_PARKS = 2'd3;
+
   logic       tracker_park;
   logic       tracker_turned;
-  logic [1:0] tracker_kept;
+  logic       tracker_kept;
+  logic [1:0] tracker_port;
+  logic [1:0] tracker_parks;
 
   assign tracker_park   = client_op && !hit && !(|fill_match) && !wb_match && !fill_full && victim_found
                           && victim_dirty && wb_full;
-  assign tracker_turned = (tracker_kept != 2'd0) && !a_priority;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      tracker_kept <= 2'd0;
-    else if (tracker_park && a_priority && wb_releasing)
-      tracker_kept <= 2'd2;
-    else if ((tracker_kept != 2'd0) && !wb_releasing)
-      tracker_kept <= tracker_kept - 2'd1;
-  end
+  assign tracker_turned = tracker_kept && (a_port != tracker_port);
 
   // CLIENT RESULT
   // A lookup in the slot after a write hit must not read a data macro at the
@@ -321,6 +317,28 @@ module hmb_tag_pipe (
     end else if (!wb_match && !fill_full && victim_found && !(victim_dirty && wb_full)) begin
       client_kind = RESULT_WAIT;
       allocate    = 1'b1;
+    end
+  end
+
+  // KEEP STATE
+  // The count and the keep end when a lookup of their port passes T, that is,
+  // hits or waits for a fill.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracker_kept  <= 1'b0;
+      tracker_port  <= 2'd0;
+      tracker_parks <= 2'd0;
+    end else if (client_op && (a_port == tracker_port) && !client_kind[1]) begin
+      tracker_kept  <= 1'b0;
+      tracker_parks <= 2'd0;
+    end else if (tracker_park && a_priority && (a_port != tracker_port) && !tracker_kept) begin
+      tracker_port  <= a_port;
+      tracker_parks <= 2'd1;
+    end else if (tracker_park && a_priority && (a_port == tracker_port) && !tracker_kept) begin
+      if (tracker_parks == TRACKER_PARKS - 2'd1)
+        tracker_kept <= 1'b1;
+      else
+        tracker_parks <= tracker_parks + 2'd1;
     end
   end
 
