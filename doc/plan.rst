@@ -208,19 +208,33 @@ cycle as a wake counts as woken. Without this rule the pipeline model finds
 a read that parks on a line under write-back as its write response is taken,
 and then waits for ever.
 
-A lookup that parks for a full tracker between a write response and the free
-of its entry is presented again only two cycles after the free, so a new
-lookup could take the entry first, and with every victim dirty this can
-repeat at every free. The tag pipeline therefore keeps the entry for it when
-the lookup has the replay priority, that is, when it is a replay of the port
-that holds the replay priority, or any replay while no port holds it. For
-the two T edges after the free, a lookup without the priority whose victim
-is dirty gets a retry result instead of the free entry. The port takes a
-retry as a park with a wake, so the slot is presented again as a replay two
-cycles later. Keeping the entry from new requests alone is not enough,
-because the port with the priority can be woken by fill completions in the
-cycle that puts its replay in T at the free, and another port's replay would
-then take the entry at every free.
+A woken replay is not always the first lookup in T after a tracker entry is
+freed. It can park just before the free and come back two cycles after it,
+and in B0 and B1 forced grants go ahead of it. With every victim dirty
+another lookup then takes the entry, and this can repeat at every free. The
+tag pipeline therefore keeps freed tracker entries for the port with the
+replay priority once that port has parked three times in a row for them:
+
+* A lookup has the replay priority when it is a replay of the port that holds
+  the replay priority, or any replay while no port holds it.
+* The tag pipeline counts the lookups with the replay priority that park for
+  a full tracker alone (line not under write-back, a free fill-table entry, a
+  way that can be reserved, a dirty victim), as long as they come from one
+  port. A lookup of that port that hits or waits for a fill clears the count,
+  and a park of another port starts it again at one.
+* From the third such park, every freed tracker entry is kept for that port
+  until one of its lookups hits or waits for a fill. A lookup of another port
+  that would take a tracker entry gets a retry result instead, forced lookups
+  included. The port takes a retry as a park with a wake, so the slot is
+  presented again as a replay two cycles later.
+
+Any lookup of the kept port may take a kept entry, so the keep always ends.
+The parked slot is woken at every release, and with the entry kept it passes
+T unless the fill table is full or no way can be reserved. Keeping entries
+from the first park would leave a freed entry idle at almost every free
+while the forced writes ahead of the woken replay are retried, each with the
+empty slot after it, and with the tracker at its rate (W 42) that lowers the
+write-back rate.
 
 Ordering
 --------
@@ -861,8 +875,9 @@ Design decisions
   way or tracker entry presents the slots parked for it to the arbiter before
   a new request can see it: a completion through its wake at the grant and
   the empty slot after it, a tracker entry through the wake at its write
-  response, two edges ahead of the free. A replay with the replay priority
-  that parks between the wake and the free finds the entry kept for it (see
+  response, two edges ahead of the free. Other lookups can still reach T
+  first, but from the third park in a row of the port with the replay
+  priority for a full tracker, every freed tracker entry is kept for it (see
   Misses and parking). Replays go ahead of new requests, and a port gets the
   replay priority after at most three others, so a parked request passes T
   within 4 x ``QUEUE_DEPTH`` releases that it can use. The 40 cycles allow
@@ -875,15 +890,15 @@ Design decisions
   forced lookup keeps off the way of a fresh entry, also after a forced
   lookup has allocated that entry again, and a lookup refused for it is woken
   when the fresh state ends (see Fresh entries). The
-  wakes and the replay priority work as in A0. A forced grant can still take
-  a freed entry or way ahead of the port that holds the replay priority (see
-  Starvation cap (ECO1)), though not a tracker entry kept for that port, and
-  the count of releases above does not bound how often that happens. In the
-  fill-rate traffic with clean victims (reads, whose first victims are still
-  the dirty lines) at ``L`` = 16 and ``W`` = 40, B1's forced grants took the
-  freed tracker entries ahead of one read for 1,090 cycles against a bound of
-  1,032. For B0 and B1 the bound rests on the argument for A0 and on the
-  ``starve`` test, which runs on both with the arbiter monitor bound in.
+  wakes, the replay priority and the kept tracker entries work as in A0. A
+  forced lookup that needs a kept tracker entry gets a retry, so forced
+  grants can take freed tracker entries from the port with the replay
+  priority only until its third park. A forced grant can still take a freed
+  fill-table entry or way ahead of that port (see Starvation cap (ECO1)), and
+  the count of releases above does not bound how often that happens. For B0 and B1 the
+  bound rests on the argument for A0 and on the ``starve`` test, which runs
+  on both with the arbiter monitor bound in, and whose tracker trials hold
+  the tracker full at ``W`` = 42 and ``W`` = 60.
 
 ECO provisions
 --------------
@@ -959,6 +974,14 @@ accesses of different ports to one entry take effect in the order in which
 they pass T, and the order of replays is free. A replay that was passed over
 can find its freed entry taken by the forced request. It then parks again
 and is woken at the next free, like any parked slot.
+
+A forced lookup can get a retry result in T, when it hits in the cycle after
+a fill-woken write or when it needs a tracker entry that is kept for another
+port (see Misses and parking). The retry uses up the win like any grant. The
+count restarts, the slot is presented again as a replay two cycles later,
+and the port needs eight new losses before its win is pending again. The rule
+that a pending win takes the next client grant therefore holds, and a kept
+tracker entry stays with the port that it is kept for.
 
 The pending win never takes a cycle in which a tag update or poison
 completion is ready, the empty slot after a tag update, a cycle after a write
