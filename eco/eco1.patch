@@ -252,7 +252,7 @@ diff -ruN a0/rtl/hmb_tag_pipe.sv eco1/rtl/hmb_tag_pipe.sv
          reserved[fill_way[e]] = 1'b1;
        if (wb_valid[e] && (wb_line[e] == a_line))
          wb_match = 1'b1;
-@@ -405,6 +414,13 @@
+@@ -406,6 +415,13 @@
    end
  
    always_ff @(posedge clk) begin

@@ -276,18 +276,19 @@ module hmb_tag_pipe (
 
   // TRACKER ENTRIES KEPT FOR THE REPLAY PRIORITY
   // Forced and late-woken lookups can reach T ahead of a woken replay at every
-  // tracker free. From the third park of a replay with the replay priority for
-  // a full tracker alone, with no lookup of its port passing T in between,
-  // freed entries are kept for that port, and a lookup of another port that
-  // needs one gets a retry, a forced one too. Keeping from the first park would
-  // idle an entry at almost every free when the tracker is at its rate.
+  // tracker free. Each port counts the parks of its replays with the replay
+  // priority for a full tracker alone, and a lookup of the port that passes T
+  // clears its count. At the third park, freed entries are kept for that port
+  // until it passes T, and a lookup of another port that needs one gets a
+  // retry, a forced one too. Keeping from the first park would idle an entry at
+  // almost every free when the tracker is at its rate.
   localparam logic [1:0] TRACKER_PARKS = 2'd3;
 
-  logic       tracker_park;
-  logic       tracker_turned;
-  logic       tracker_kept;
-  logic [1:0] tracker_port;
-  logic [1:0] tracker_parks;
+  logic            tracker_park;
+  logic            tracker_turned;
+  logic            tracker_kept;
+  logic [1:0]      tracker_port;
+  logic [3:0][1:0] tracker_parks;
 
   assign tracker_park   = client_op && !hit && !(|fill_match) && !wb_match && !fill_full && victim_found
                           && victim_dirty && wb_full;
@@ -321,24 +322,24 @@ module hmb_tag_pipe (
   end
 
   // KEEP STATE
-  // The count and the keep end when a lookup of their port passes T, that is,
-  // hits or waits for a fill.
+  // A lookup passes T when it hits or waits for a fill. A port whose count is
+  // full while another port holds the keep takes it at its next park.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tracker_kept  <= 1'b0;
       tracker_port  <= 2'd0;
-      tracker_parks <= 2'd0;
-    end else if (client_op && (a_port == tracker_port) && !client_kind[1]) begin
-      tracker_kept  <= 1'b0;
-      tracker_parks <= 2'd0;
-    end else if (tracker_park && a_priority && (a_port != tracker_port) && !tracker_kept) begin
-      tracker_port  <= a_port;
-      tracker_parks <= 2'd1;
-    end else if (tracker_park && a_priority && (a_port == tracker_port) && !tracker_kept) begin
-      if (tracker_parks == TRACKER_PARKS - 2'd1)
-        tracker_kept <= 1'b1;
-      else
-        tracker_parks <= tracker_parks + 2'd1;
+      tracker_parks <= '0;
+    end else if (client_op && !client_kind[1]) begin
+      tracker_parks[a_port] <= 2'd0;
+      if (a_port == tracker_port)
+        tracker_kept <= 1'b0;
+    end else if (tracker_park && a_priority) begin
+      if (tracker_parks[a_port] != TRACKER_PARKS - 2'd1) begin
+        tracker_parks[a_port] <= tracker_parks[a_port] + 2'd1;
+      end else if (!tracker_kept) begin
+        tracker_kept  <= 1'b1;
+        tracker_port  <= a_port;
+      end
     end
   end
 
