@@ -212,21 +212,23 @@ A woken replay is not always the first lookup in T after a tracker entry is
 freed. It can park just before the free and come back two cycles after it,
 and in B0 and B1 forced grants go ahead of it. With every victim dirty
 another lookup then takes the entry, and this can repeat at every free. The
-tag pipeline therefore keeps freed tracker entries for the port with the
-replay priority once that port has parked three times in a row for them:
+tag pipeline therefore keeps freed tracker entries for a port whose replays
+with the replay priority have parked three times for them:
 
 * A lookup has the replay priority when it is a replay of the port that holds
   the replay priority, or any replay while no port holds it.
-* The tag pipeline counts the lookups with the replay priority that park for
-  a full tracker alone (line not under write-back, a free fill-table entry, a
-  way that can be reserved, a dirty victim), as long as they come from one
-  port. A lookup of that port that hits or waits for a fill clears the count,
-  and a park of another port starts it again at one.
-* From the third such park, every freed tracker entry is kept for that port
-  until one of its lookups hits or waits for a fill. A lookup of another port
-  that would take a tracker entry gets a retry result instead, forced lookups
-  included. The port takes a retry as a park with a wake, so the slot is
-  presented again as a replay two cycles later.
+* Each port counts its lookups with the replay priority that park for a full
+  tracker alone (line not under write-back, a free fill-table entry, a way
+  that can be reserved, a dirty victim). A lookup of the port that hits or
+  waits for a fill clears its count.
+* At the third such park of a port, every freed tracker entry is kept for
+  that port until one of its lookups hits or waits for a fill. A lookup of
+  another port that would take a tracker entry gets a retry result instead,
+  forced lookups included. The port takes a retry as a park with a wake, so
+  the slot is presented again as a replay two cycles later.
+* One port holds the keep at a time. A port that reaches its third park
+  while another port holds the keep takes it at its next such park after
+  that keep ends.
 
 Any lookup of the kept port may take a kept entry, so the keep always ends.
 The parked slot is woken at every release, and with the entry kept it passes
@@ -876,9 +878,9 @@ Design decisions
   a new request can see it: a completion through its wake at the grant and
   the empty slot after it, a tracker entry through the wake at its write
   response, two edges ahead of the free. Other lookups can still reach T
-  first, but from the third park in a row of the port with the replay
-  priority for a full tracker, every freed tracker entry is kept for it (see
-  Misses and parking). Replays go ahead of new requests, and a port gets the
+  first, but from the third park of a port's replays with the replay
+  priority for a full tracker, with no lookup of that port passing T in
+  between, freed tracker entries are kept for it (see Misses and parking). Replays go ahead of new requests, and a port gets the
   replay priority after at most three others, so a parked request passes T
   within 4 x ``QUEUE_DEPTH`` releases that it can use. The 40 cycles allow
   for the pipeline and the write-back of a dirty victim. This is an
@@ -892,8 +894,8 @@ Design decisions
   when the fresh state ends (see Fresh entries). The
   wakes, the replay priority and the kept tracker entries work as in A0. A
   forced lookup that needs a kept tracker entry gets a retry, so forced
-  grants can take freed tracker entries from the port with the replay
-  priority only until its third park. A forced grant can still take a freed
+  grants can take freed tracker entries from a port with the replay priority
+  only until its third park. A forced grant can still take a freed
   fill-table entry or way ahead of that port (see Starvation cap (ECO1)), and
   the count of releases above does not bound how often that happens. For B0 and B1 the
   bound rests on the argument for A0 and on the ``starve`` test, which runs

@@ -95,7 +95,7 @@ route):
 |---|---|---|---|---|
 | AXI4 through overlapping resets | the master clears only in a chip reset | `chip_reset +overlap` passes on A0, B0 and B1 | fails on all three (a VALID withdrawn) | met (bench) |
 | forward progress, forced eviction | every request answered within the bound of the design decisions | the starved read passes on B0 and B1 | fails on B0 and B1 | met (bench) |
-| forward progress, full write-back tracker | the same | tracker trials of `starve +tracker` (L 24 and 40 at W 42, L 24 at W 60 over 12,000 cycles) pass on A0, B0 and B1; tracker traffic at L 24 and 40, W 42 to 100, 12,000 cycles, four skews: longest wait 356 cycles on A0, 500 on B0 and 568 on B1 (bound 1,170 to 1,500); fill and write-back rates 125.0 up to L 50 at W 24 and W 42 | one write waits 26,130 cycles at L 24, W 42 (A0, B0), and the same lock at other W | met (bench); not laid out |
+| forward progress, full write-back tracker | the same | tracker trials of `starve +tracker` (L 24 and 40 at W 42, L 24 at W 60 over 12,000 cycles) pass on A0, B0 and B1; tracker traffic at L 24 and 40, W 42 to 100, 12,000 cycles, four skews: longest wait 400 cycles on A0, 461 on B0 and 587 on B1 (bound 1,170 to 1,500); fill and write-back rates 125.0 up to L 50 at W 24 and W 42 | one write waits 26,130 cycles at L 24, W 42 (A0, B0), and the same lock at other W | met (bench); not laid out |
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 50 with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean (fill turn L + 14; 123.1 at L 51) | 121.4 at L 40, 107.2 at L 50 | met (bench, RTL not laid out) |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | reads 0xc0001901 for 0xc0001900 | met (bench) |
 | bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0: 99.5% of lines, 98.9% of branches, 29 of 30, 18 of 20; B0 and B1: 99.5%, 98.9%, 29 of 30, 19 of 20; every survivor is the change of a proof | | met |
@@ -272,9 +272,9 @@ Open:
   bypass, early completion request, lookups in the cycle after a fill-woken
   write) is not laid out, and its paths are not timed. The write latency
   bound is W 42.
-* **Forward progress against forced grants.** A freed tracker entry is kept
-  for the port with the replay priority from its third park in a row for a
-  full tracker (specification, Misses and parking), so forced grants cannot
+* **Forward progress against forced grants.** Freed tracker entries are kept
+  for a port from the third park of its replays with the replay priority for
+  a full tracker (specification, Misses and parking), so forced grants cannot
   take every freed tracker entry. They can still take freed fill-table
   entries and ways ahead of that port, and for B0 and B1 the response bound
   rests on the argument for A0 and on the bench (specification, Design
