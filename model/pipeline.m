@@ -13,6 +13,7 @@ const
   WAIT_BOUND: 7;           -- HOLD, then three cycles for the pipeline to empty
   ECO1: false;             -- starvation cap
   ECO1_LOSSES: 1;          -- eight in the design
+  KEEP_PARKS: 1;           -- three in the design
 
 type
   port_t: 0..PORTS-1;
@@ -44,7 +45,7 @@ type
     kind: a_kind_t;
     port: port_t;
     slot: slot_t;
-    priority: boolean;     -- a replay, which may take a kept tracker entry
+    priority: boolean;     -- a replay, whose tracker parks are counted
     fill: fill_t;
     word: tag_word_t;      -- tag word read at the grant edge of a tag update
   end;
@@ -82,8 +83,9 @@ var
   -- PIPELINE
   a_reg: a_rec;
   wake: boolean;           -- registered wake, parked slots replay at the next edge
-  kept: 0..2;              -- T edges left in which a free tracker entry is kept for replays
-  late_park: boolean;      -- set by T within an edge, false between edges
+  kept: boolean;           -- free tracker entries are kept for keep_port
+  keep_port: port_t;       -- defined while kept
+  parks: array [port_t] of 0..KEEP_PARKS-1;  -- tracker parks of each port's replays
   t_reg: hit_rec;
   d_reg: hit_rec;
   rr: port_t;              -- round-robin pointer over ports
@@ -192,12 +194,6 @@ begin
   return TRACKERS;
 end;
 
--- A write response has been taken and its tracker entry is not yet free.
-function releasing(): boolean;
-begin
-  return exists t: track_t do tracks[t].state = Picked | tracks[t].state = Rewriting endexists;
-end;
-
 -- The reasons a miss parks, as T sees them.
 function must_park(l: line_t): boolean;
 var
@@ -225,6 +221,16 @@ function fill_ready(f: fill_t): boolean;
 begin
   return fills[f].state = Issued & fills[f].arrived = HALVES
        & !(slice_busy & slice_fill = f);
+end;
+
+-- A lookup of port p passes T.
+procedure end_keep(p: port_t);
+begin
+  parks[p] := 0;
+  if kept & keep_port = p then
+    kept := false;
+    undefine keep_port;
+  end;
 end;
 
 procedure free_slot(p: port_t; s: slot_t);
@@ -325,6 +331,7 @@ begin
     if slots[p][s].write then
       dirty[hit] := true;
     end;
+    end_keep(p);
     free_slot(p, s);
     return;
   end;
@@ -339,30 +346,40 @@ begin
   if join != FILLS then
     slots[p][s].state := Waiting;
     slots[p][s].fill := join;
+    end_keep(p);
     return;
   end;
 
   if must_park(l) then
     cover "miss parks on a line under write-back" under_write_back(l);
     slots[p][s].state := Parked;
-    -- A replay that parks for the tracker alone while an entry is being
-    -- released keeps that entry for itself. At three lines no miss parks for
-    -- the tracker alone, so the covers ask for the keep only at four.
+    -- Each port counts its replays that park for the tracker alone, and at
+    -- KEEP_PARKS every freed tracker entry is kept for that port. At three
+    -- lines no miss parks for the tracker alone, so the covers ask for the
+    -- keep only at four.
     v := pick_victim();
-    if a_reg.priority & releasing() & !under_write_back(l) & free_fill_entry() != FILLS & v != WAYS then
-      late_park := valid[v] & dirty[v];
+    if a_reg.priority & !under_write_back(l) & free_fill_entry() != FILLS & v != WAYS then
+      if valid[v] & dirty[v] then
+        if parks[p] != KEEP_PARKS - 1 then
+          parks[p] := parks[p] + 1;
+        elsif !kept then
+          kept := true;
+          keep_port := p;
+        end;
+      end;
     end;
-    cover "replay parks for the tracker after the wake" LINES < 4 | late_park;
+    cover "replay parks for the tracker alone and keeps the tracker" LINES < 4 | kept;
     return;
   end;
 
-  -- A lookup without the priority is turned back from a kept tracker entry.
+  -- A lookup of another port is turned back from a kept tracker entry.
   v := pick_victim();
-  cover "lookup turned back from a kept tracker entry" LINES < 4 | kept != 0 & !a_reg.priority & valid[v] & dirty[v];
-  if kept != 0 & !a_reg.priority & valid[v] & dirty[v] then
+  cover "lookup turned back from a kept tracker entry" LINES < 4 | kept & keep_port != p & valid[v] & dirty[v];
+  if kept & keep_port != p & valid[v] & dirty[v] then
     slots[p][s].state := Retry;
     return;
   end;
+  end_keep(p);
 
   -- allocate
   f := free_fill_entry();
@@ -409,8 +426,11 @@ begin
   undefine a_reg;
   a_reg.kind := Empty;
   wake := false;
-  kept := 0;
-  late_park := false;
+  kept := false;
+  undefine keep_port;
+  for p: port_t do
+    parks[p] := 0;
+  end;
   undefine t_reg;
   t_reg.valid := false;
   undefine d_reg;
@@ -530,7 +550,6 @@ var
   c: track_t;
   p: port_t;
   found: boolean;
-  was_releasing: boolean;
 begin
   -- ARBITRATION
   grant := Empty;
@@ -700,22 +719,14 @@ begin
       end;
     end;
   end;
-  was_releasing := releasing();
 
   -- T EDGE
-  late_park := false;
   switch a_reg.kind
     case TagUpdate:
       tag_update(a_reg.fill, a_reg.word);
     case Lookup:
       lookup(a_reg.port, a_reg.slot);
   end;
-  if late_park then
-    kept := 2;
-  elsif kept != 0 & !was_releasing then
-    kept := kept - 1;
-  end;
-  late_park := false;
 
   -- TRACKER RELEASE
   -- A write response is taken at this edge, its rewrite is picked at the next and the

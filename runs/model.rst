@@ -13,14 +13,14 @@ Results
 =====================  ==========  ===========  ========  ========  ===========
 Model                  States      Rules fired  Wall      Peak RSS  Result
 =====================  ==========  ===========  ========  ========  ===========
-host_protocol          12,075,708  44,338,391   145 s     496 MB    no error
-pipeline (A0)          5,453,307   11,726,319   261 s     288 MB    no error
-pipeline (B0, ECO1)    5,731,311   12,087,721   284 s     299 MB    no error
-pipeline_keep (A0)     9,723,803   21,239,547   87 s      468 MB    no error
+host_protocol          12,075,708  44,338,391   153 s     496 MB    no error
+pipeline (A0)          5,453,307   11,726,319   274 s     288 MB    no error
+pipeline (B0, ECO1)    5,731,311   12,087,721   290 s     299 MB    no error
+pipeline_keep (A0)     10,011,995  21,770,715   91 s      477 MB    no error
 =====================  ==========  ===========  ========  ========  ===========
 
-These are the runs of the models with the registered wake and the kept
-tracker entry (see the last section), made with ``MODEL_THREADS=4``.
+These are the runs of the models with the registered wake and the tracker
+keep of one port (see the last two sections), made with ``MODEL_THREADS=4``.
 ``pipeline_keep`` has four lines and no liveness property.
 
 About 35 s of the pipeline runs is the state search. The rest is the
@@ -155,6 +155,19 @@ The liveness proof of the four-line copy proved about 10,000 constraints a
 second with 8.7 million of 9.7 million left, which would take about 15
 minutes, so it was stopped and that copy checks safety and deadlock only. The A0 and B0 runs are now close to the five
 minutes allowed.
+
+Tracker keep of one port
+------------------------
+
+The keep of a freed tracker entry for two T edges after a late park gave way
+in the RTL to a keep for one port, which lasts until a lookup of that port
+hits, joins a fill or allocates, and which a port takes at its third park
+for the tracker alone. The model follows it with ``KEEP_PARKS`` at one, so
+the keep is taken at the first park, and a lookup of any other port that
+needs the tracker gets the retry. At three lines the keep is not reached,
+and the A0 and B0 runs have the same states as before. The four-line copy
+grew from 9.72 M to 10.01 M states and found no error. The ten mutants fail
+as before.
 
 Mutants
 -------
