@@ -30,7 +30,6 @@ module hmb_tag_pipe (
   input  logic [7:0]       wb_valid,
   input  logic [7:0][12:0] wb_line,
   input  logic             clear_valid,
-  input  logic             wb_releasing,      // a write response waits for its tracker entry to be freed
 
   // UPDATES AT THE T EDGE
   output logic            fill_alloc_valid,
@@ -275,27 +274,25 @@ module hmb_tag_pipe (
   assign victim_dirty = set_valid[victim] && set_dirty[victim];
   assign victim_tag   = tag_field[victim][6:0];
 
-  // TRACKER ENTRY KEPT FOR LATE PARKS
-  // A replay with the replay priority that parks for a full tracker after the
-  // wake of a write response comes back up to two cycles after the entry is
-  // freed. Until then a lookup without the priority that needs a tracker
-  // entry is turned back to replay, so the entry stays for that slot.
-  logic       tracker_park;
-  logic       tracker_turned;
-  logic [1:0] tracker_kept;
+  // TRACKER ENTRIES KEPT FOR THE REPLAY PRIORITY
+  // Forced and late-woken lookups can reach T ahead of a woken replay at every
+  // tracker free. Each port counts the parks of its replays with the replay
+  // priority for a full tracker alone, and a lookup of the port that passes T
+  // clears its count. At the third park, freed entries are kept for that port
+  // until it passes T, and a lookup of another port that needs one gets a
+  // retry, a forced one too. Keeping from the first park would idle an entry at
+  // almost every free when the tracker is at its rate.
+  localparam logic [1:0] TRACKER_PARKS = 2'd3;
+
+  logic            tracker_park;
+  logic            tracker_turned;
+  logic            tracker_kept;
+  logic [1:0]      tracker_port;
+  logic [3:0][1:0] tracker_parks;
 
   assign tracker_park   = client_op && !hit && !(|fill_match) && !wb_match && !fill_full && victim_found
                           && victim_dirty && wb_full;
-  assign tracker_turned = (tracker_kept != 2'd0) && !a_priority;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      tracker_kept <= 2'd0;
-    else if (tracker_park && a_priority && wb_releasing)
-      tracker_kept <= 2'd2;
-    else if ((tracker_kept != 2'd0) && !wb_releasing)
-      tracker_kept <= tracker_kept - 2'd1;
-  end
+  assign tracker_turned = tracker_kept && (a_port != tracker_port);
 
   // CLIENT RESULT
   // A lookup in the slot after a write hit must not read a data macro at the
@@ -321,6 +318,28 @@ module hmb_tag_pipe (
     end else if (!wb_match && !fill_full && victim_found && !(victim_dirty && wb_full)) begin
       client_kind = RESULT_WAIT;
       allocate    = 1'b1;
+    end
+  end
+
+  // KEEP STATE
+  // A lookup passes T when it hits or waits for a fill. A port whose count is
+  // full while another port holds the keep takes it at its next park.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracker_kept  <= 1'b0;
+      tracker_port  <= 2'd0;
+      tracker_parks <= '0;
+    end else if (client_op && !client_kind[1]) begin
+      tracker_parks[a_port] <= 2'd0;
+      if (a_port == tracker_port)
+        tracker_kept <= 1'b0;
+    end else if (tracker_park && a_priority) begin
+      if (tracker_parks[a_port] != TRACKER_PARKS - 2'd1) begin
+        tracker_parks[a_port] <= tracker_parks[a_port] + 2'd1;
+      end else if (!tracker_kept) begin
+        tracker_kept  <= 1'b1;
+        tracker_port  <= a_port;
+      end
     end
   end
 
