@@ -81,7 +81,35 @@ full tracker with long write latencies (every victim dirty, L 24: 9,562
 cycles at W 60 against a bound of 1,188, 7,823 at W 56), because forced
 new requests took every freed entry while the port with the replay priority
 was parked, and a parked slot counts no losses. A0 and B0 stayed within
-216 and 256 cycles up to W 100. RESULT_F2B
+216 and 256 cycles up to W 100. The mend keeps freed tracker entries for
+the port with the replay priority from its third park for a full tracker
+until one of its lookups passes T, and gives other ports' lookups that
+need an entry a retry, forced ones included; a retry uses up a forced win.
+Keeping from the first park lowered B1's fill rate to 123.71 at L 32, W 42,
+and from the second to 124.75; from the third every rate is 125.00. The
+tracker case of the bench gained a W 60 trial at L 24 with 12,000 cycles of
+traffic, which failed on B1 before the mend (1,655 cycles against 1,188)
+and passes after it.
+
+Longest waits in cycles over four port skews, 12,000 cycles of traffic,
+every victim dirty, before and after that mend (B0 and B1 at 38e3542 and
+with the keep):
+
+===  ==  =====  ===========  ===========  ============
+W    L   Bound  A0           B0           B1
+===  ==  =====  ===========  ===========  ============
+42   24  1,170  160 / 160    188 / 176    240 / 214
+42   40  1,442  176 / 176    200 / 192    264 / 256
+56   24  1,184  180 / 186    232 / 227    10,685 / 298
+60   24  1,188  216 / 214    256 / 234    9,562 / 344
+80   24  1,208  268 / 295    336 / 336    564 / 396
+100  24  1,228  332 / 400    342 / 450    845 / 473
+===  ==  =====  ===========  ===========  ============
+
+The review also found that B1's workload run gave 124.75 write-backs per
+1000 cycles, which led to the write-back start hold above, that the
+pipeline model had none of the new slot rules, and five low findings whose
+text fixes are in the specification.
 
 Flows of the mended RTL
 -----------------------
@@ -98,7 +126,11 @@ Figure                             R29 (edf8bd0's RTL)   R33 (9c75b09)         R
 setup at placement, before repair  +10.98 / 0 ps         -27.88 / -637.86 ps   +3.57 / 0 ps
 setup at placement, after repair   +11.0 / 0 ps          +0.2 / 0 ps           +3.5 / 0 ps
 hold at placement                  -1.7 ps               +2.7 ps               +4.5 ps
-setup at global route              +14.35 ps, TNS 0      not run               RESULT_GRT
+setup after the tree's repair      -1.3 / -3.4 ps        not run               -0.4 / -0.6 ps
+setup at global route              +14.35 ps, TNS 0      not run               +25.6 ps, TNS 0
+hold at global route               +9.5 ps               not run               +10.0 ps
+global route overflow              0                     not run               0
+global route wire length           803,338 um            not run               768,190 um
 =================================  ====================  ====================  ====================
 
 In both placements the worst path before repair is the one that R29 left
@@ -106,6 +138,15 @@ worst: from the write-back copy position through the victim-copied mask
 and the held-beat write select into a data macro's ``wd_in``. None of the
 new logic is on it. The swing from -27.88 to +3.57 ps on that path between
 two placements of nearly the same netlist shows how little margin it has.
+R34's global route took 1,633 s and ``make grt`` ended with exit code 0;
+the project's summary at global route (``5_global_route_slack.rpt``) reads:
+
+.. code-block:: text
+
+   worst slack max 25.6
+   tns max 0.0
+   worst slack min 10.0
+   tns min 0.0
 
 ECO route of a clock net with a non-default rule (R32)
 ------------------------------------------------------

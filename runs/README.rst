@@ -47,7 +47,12 @@ stopped at the route check of A0's timing ECO (one marker). R31 is one
 ``make grt FLOW_CORES=8`` of 2fa813a from an empty build folder beside R30,
 whose files up to the clock tree equal R29's byte for byte, and whose
 global route gives the same guides, SDC, DEF and netlist (its database
-differs in 58 bytes).
+differs in 58 bytes). R32 is the ECO route of one clock net on R30's
+ECO-routed database with its wire removed, which tests the release of the
+net's non-default rule before the last router session. R33 is ``make
+place FLOW_CORES=8`` of 9c75b09 and R34 ``make place`` and ``make grt
+FLOW_CORES=8`` of 38e3542, each in a worktree with an empty build folder;
+neither is a run of record.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -148,6 +153,11 @@ R30   (same run, A0 ECO stage; route of     ECO session      +12.4     0        
       changed nets left 1 marker, stopped)
 R31   ``make grt`` of 2fa813a, empty        global route     equal to  equal to  equal to   0         n/a    not read
       build (R29's files up to CTS equal)                    R29       R29       R29
+R32   ECO route of one clock net on R30's   ECO route        n/a       n/a       n/a        n/a       0      not read
+      database, rule released (4 threads)
+R33   fill turn L + 14 (9c75b09)            placement        +0.2      0         +2.7       not run   n/a    not read
+R34   three mends (38e3542), 8 threads      placement        +3.5      0         +4.5       not run   n/a    not read
+R34   (same RTL, ``make grt``)              global route     +25.6     0         +10.0      0         n/a    not read
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -190,6 +200,10 @@ The records are:
   the mends, the fill rates, the function checks of A0 and the flows of the
   mended A0 to global route), with the flows' report lines in
   ``20_flow_excerpt.txt``.
+* Three more port faults and the ECO route, runs R32 to R34: the bench
+  before and after the three mends, the review's tracker trials, the ECO
+  route of a clock net without its non-default rule (R32) and the
+  placements and global route of the mended RTL (R33, R34).
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416

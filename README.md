@@ -96,17 +96,34 @@ mended A0 to placement and global route:
 |---|---|---|---|---|
 | AXI4 through overlapping resets | the master clears only in a chip reset | `chip_reset +overlap` passes on A0, B0 and B1 | release 1.1 fails on all three (a VALID withdrawn) | met (bench) |
 | forward progress, forced eviction | every request answered within the bound of the design decisions | the starved read of `starve +progress` and the fresh-entry rounds of `+progress_part=fresh` pass on B0 and B1 | release 1.1 fails the first on B0 and B1; 2fa813a fails the second on B1 (3,151 cycles against 3,151 after 27 rounds), and the bench does not reach that case on B0 | met (bench) |
-| forward progress, full write-back tracker | the same | `starve +tracker` (every victim dirty, L 24 and 40 at W 42, and L 24 at W 60) passes on A0, B0 and B1 | 2fa813a: a write waits 4,188 cycles against 1,170 (A0, L 24, W 42), 3,985 on B0; 38e3542: a B1 write waits 9,562 cycles against 1,188 at W 60 | TRACKER_STATE |
+| forward progress, full write-back tracker | the same | `starve +tracker` (every victim dirty, L 24 and 40 at W 42, and L 24 at W 60 with 12,000 cycles of traffic) passes on A0, B0 and B1; in scratch trials up to W 100 the longest wait is 473 cycles on B1 (bound 1,228) | 2fa813a: a write waits 4,188 cycles against 1,170 (A0, L 24, W 42), 3,985 on B0; 38e3542: a B1 write waits 9,562 cycles against 1,188 at W 60 | met (bench) |
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 50, with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean (fill turn L + 14; 123.1 at L 51) | 2fa813a: 117.65 at L 50 dirty, 121.2 clean; B1 123.35 at L 47 | met (bench) |
 | write-backs in the workload | 125 per 1000 cycles | 125 on A0, B0 and B1 | 38e3542: 124.75 on B1 (a two-cycle slip of the write channel inside the window) | met (bench) |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | release 1.1 reads 0xc0001901 for 0xc0001900 | met (bench) |
 | bench coverage, mutants | 90%; 85% of 30, 70% of 20 | FUNCTION_ROW | | FUNCTION_STATE |
-| setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R34 (38e3542, before the write-back start hold and the tracker keep's final form): +3.57 ps at placement before repair, +3.5 ps after; GRT_ROW; R33 (9c75b09): -27.88 ps before repair, +0.2 ps after | R29 (edf8bd0's RTL): +11.0 ps at placement, +14.3 ps at global route | GRT_STATE |
+| setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R34 (38e3542, before the write-back start hold and the tracker keep's final form): +3.57 ps at placement before repair, +3.5 ps after; at global route +25.6 ps, TNS 0, hold +10.0 ps, overflow 0 (after the tree's repair -0.4 ps); R33 (9c75b09): -27.88 ps before repair, +0.2 ps after | R29 (edf8bd0's RTL): +11.0 ps at placement, +14.3 ps at global route | met at global route; detailed route not run |
 | layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | not run on this RTL. R30 (2fa813a) stopped at the route check of A0's timing ECO with one marker on a clock net that keeps its non-default rule; the ECO route now routes such a net once more without the rule, and on R30's database that net then routed with 0 markers and the route check passed (R32) | | open |
 
 ## State
 
 Closed:
+
+* **Three more port faults are mended in the RTL and the testbench** (run
+  record Three more port faults and the ECO route, runs R32 to R34): line
+  fills at 125 per 1000 cycles up to L 50 (`review +fill_rate`, now
+  asserted up to 50 on every revision), a write starved at a full
+  write-back tracker (`starve +tracker`, with trials at W 42 and 60), and a
+  filled line evicted by a second forced lookup (`starve +progress
+  +progress_part=fresh`, B0 and B1). Each test fails on the RTL before its
+  mend (the fresh-entry case fails on B1 and is not reached on B0) and
+  passes after it, and every run of the A0, B0 and B1 benches passes at
+  this commit. The mends were reviewed by reading against the
+  specification, with runs at the ports (design review, Review of the
+  three mends); its high finding, B1's starved write at W 56 and 60, led to
+  the tracker keep for the port with the replay priority, and its medium
+  ones to the write-back start hold and the pipeline model's new slot
+  rules. The proofs, the ECO proofs and the Murphi models pass on these
+  sources MODEL_NOTE.
 
 * **Four port faults of release 1.1 are mended in the RTL and the
   testbench** (record Mends of four port faults, run R27). The bench has one
@@ -255,11 +272,20 @@ Open:
   repair, against R29's +10.98 ps; R33, nearly the same netlist, placed at
   -27.88 ps. The worst path is the write-back copy position into a data
   macro's write data, which none of the mends touches, and it swings by
-  30 ps between placements. GRT_OPEN
+  30 ps between placements. At global route R34 reads +25.6 ps with TNS 0
+  and hold +10.0 ps; detailed routing and the final RTL's flow were not
+  run.
 * **The host latency bound at QUEUE_DEPTH 2** is about 42 cycles, as the
   specification derives; the fill-rate traffic at that depth gives 125.0 at
   L 40 and 119.4 at L 45 (a scratch build, not a bench run).
-TRACKER_OPEN
+* **Forward progress in B0 and B1 rests on an argument and the bench.**
+  A forced grant can still take a freed fill-table entry or way ahead of
+  the port with the replay priority; only tracker entries are kept for that
+  port, from its third park for a full tracker (fewer parks cost B1 its
+  write-back rate at W 42 in trials). The `starve` runs and the tracker
+  trials bound the waits seen, not all inputs (specification, Design
+  decisions). The pipeline model takes the tracker keep at the first park,
+  not the third.
 * **The host must accept AW and W without waiting for R beats**, because a
   fill beat can wait for the W channel through its victim copy (interface
   and integration notes); the bench's hosts do, and no test shows the stop
