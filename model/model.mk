@@ -7,7 +7,7 @@ MODEL_CFLAGS := -O2 -mcx16
 .PHONY: model model-mutants
 
 MODEL_LOGS := $(MODEL_BUILD)/host_protocol.log $(MODEL_BUILD)/pipeline_a0.log $(MODEL_BUILD)/pipeline_b0.log \
-              $(MODEL_BUILD)/pipeline_keep.log
+              $(MODEL_BUILD)/pipeline_keep.log $(MODEL_BUILD)/pipeline_reread.log $(MODEL_BUILD)/pipeline_poison.log
 
 model: $(MODEL_LOGS)
 	@grep -H -E "states, .* rules fired" $^
@@ -35,6 +35,23 @@ $(MODEL_BUILD)/pipeline_keep.m: model/pipeline.m
 	grep -q "^  LINES: 4;" $@
 	! grep -q "^liveness" $@
 
+# A0 with one failing read per run, read again in the first copy and poisoned in the second.
+# One failing read triples the state count, so these copies check safety and deadlock only.
+$(MODEL_BUILD)/pipeline_reread.m: model/pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  FAILS: 0; /  FAILS: 1; /' -e '/^liveness "every request completes"/,$$d' $< > $@
+	grep -q "^  FAILS: 1;" $@
+	grep -q "^  REREADS: 1;" $@
+	! grep -q "^liveness" $@
+
+$(MODEL_BUILD)/pipeline_poison.m: model/pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  FAILS: 0; /  FAILS: 1; /' -e 's/^  REREADS: 1; /  REREADS: 0; /' \
+	    -e '/^liveness "every request completes"/,$$d' $< > $@
+	grep -q "^  FAILS: 1;" $@
+	grep -q "^  REREADS: 0;" $@
+	! grep -q "^liveness" $@
+
 # A verifier exits non-zero on any error, an uncovered cover included.
 $(MODEL_LOGS): $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) $< --output $(MODEL_BUILD)/$*.c
@@ -48,7 +65,7 @@ $(MODEL_LOGS): $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.m
 # counterexamples that the bench replays.
 
 mutant_pipe_write_slot_model := pipeline
-mutant_pipe_write_slot_edit := s/^  if a_reg.kind = TagUpdate | (a_reg.kind = Lookup \& slots\[a_reg.port\]\[a_reg.slot\].write) then$$/  if a_reg.kind = TagUpdate then/
+mutant_pipe_write_slot_edit := s/^    if grant = Empty \& !hold \& (!after_write | probe_open) then$$/    if grant = Empty \& !hold then/
 mutant_pipe_write_slot_error := two accesses to one data macro
 
 mutant_pipe_copy_hold_model := pipeline
@@ -71,6 +88,18 @@ mutant_pipe_wakeup_model := pipeline
 mutant_pipe_wakeup_edit := /^      tracks\[t\].state := TrackFree;$$/{n;d;}
 mutant_pipe_wakeup_error := parked slot has a reason to wait
 
+mutant_pipe_probe_hit_model := pipeline
+mutant_pipe_probe_hit_edit := s/^  if hit != WAYS \& a_reg.probe then/  if false then/
+mutant_pipe_probe_hit_error := two accesses to one data macro
+
+mutant_pipe_early_held_model := pipeline
+mutant_pipe_early_held_edit := s/^  elsif early \& last_beat_held(f) then/  elsif false then/
+mutant_pipe_early_held_error := line goes valid before its last beat is stored
+
+mutant_pipe_early_fail_model := pipeline
+mutant_pipe_early_fail_edit := s/^  FAILS: 0; /  FAILS: 1; /; s/^  if !final_result(f) then/  if false then/
+mutant_pipe_early_fail_error := line poisoned before its last read
+
 mutant_host_wb_park_model := host_protocol
 mutant_host_wb_park_edit := s/^    if exists i: track_t do wbs\[i\].state != TrackFree \& wbs\[i\].line = l endexists then/    if false then/
 mutant_host_wb_park_error := one owner per line
@@ -88,7 +117,7 @@ mutant_host_reset_burst_edit := s/^    if buf_busy \& buf_aw_sent then/    if fa
 mutant_host_reset_burst_error := deadlock
 
 MUTANTS := pipe_write_slot pipe_copy_hold pipe_copy_interlock pipe_eco1_order pipe_tag_merge pipe_wakeup \
-           host_wb_park host_wb_error host_reset_hold host_reset_burst
+           pipe_probe_hit pipe_early_held pipe_early_fail host_wb_park host_wb_error host_reset_hold host_reset_burst
 
 MUTANT_LOGS := $(foreach m,$(MUTANTS),$(MODEL_BUILD)/mutant_$(m).log)
 

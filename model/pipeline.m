@@ -9,13 +9,15 @@ const
   HALVES: 2;               -- data macros, also the beats of a line
   FILLS: 2;
   TRACKERS: 1;
+  REREADS: 1;              -- two in the design
+  FAILS: 0;                -- failing reads per run
   HOLD: 4;                 -- waits before the arbiter holds back client grants
   WAIT_BOUND: 7;           -- HOLD, then three cycles for the pipeline to empty
   ECO1: false;             -- starvation cap
   ECO1_LOSSES: 1;          -- eight in the design
 
 type
-  port_t: 0..PORTS-1;
+  port_t: scalarset(PORTS);
   slot_t: 0..SLOTS-1;
   line_t: scalarset(LINES);
   way_t: 0..WAYS-1;
@@ -26,7 +28,7 @@ type
   wait_t: 0..WAIT_BOUND;
   loss_t: 0..ECO1_LOSSES;
 
-  slot_state_t: enum { New, InPipe, Waiting, Parked, Retry, Replay };
+  slot_state_t: enum { New, InPipe, Waiting, Parked, Retry, Replay, FillWoken };
   slot_rec: record
     busy: boolean;
     state: slot_state_t;
@@ -45,7 +47,10 @@ type
     port: port_t;
     slot: slot_t;
     priority: boolean;     -- a replay, which may take a kept tracker entry
+    woken: boolean;        -- a write woken by its own fill
+    probe: boolean;        -- granted in the slot after a write
     fill: fill_t;
+    early: boolean;        -- completion granted while its check result is registered
     word: tag_word_t;      -- tag word read at the grant edge of a tag update
   end;
 
@@ -58,12 +63,16 @@ type
     read: data_t;          -- value read at the D edge
   end;
 
-  fill_state_t: enum { FillFree, Issued, TagGranted };
+  -- Checking is the cycle after the last beat leaves the read channel, Result the
+  -- cycle in which the check result is known.
+  fill_state_t: enum { FillFree, Issued, Checking, Result, Done, Granted };
   fill_rec: record
     state: fill_state_t;
     line: line_t;
     way: way_t;
     arrived: 0..HALVES;    -- beats taken into the read-channel slice
+    failed: boolean;       -- this read fails its check
+    rereads: 0..REREADS;
   end;
 
   track_state_t: enum { TrackFree, Copying, WaitB, Picked, Rewriting };
@@ -86,7 +95,7 @@ var
   late_park: boolean;      -- set by T within an edge, false between edges
   t_reg: hit_rec;
   d_reg: hit_rec;
-  rr: port_t;              -- round-robin pointer over ports
+  rr: port_t;              -- port that goes first, the other one after it
   losses: array [port_t] of loss_t;
 
   -- TAGS AND DATA
@@ -102,8 +111,10 @@ var
   copy_owner: track_t;     -- victim being copied
   slice_busy: boolean;     -- head beat waits in the read-channel slice
   slice_fill: fill_t;
+  slice_half: half_t;
   beat_wait: wait_t;
   copy_wait: wait_t;
+  failures: 0..FAILS;
 
   -- REFERENCE
   obs_line: line_t;        -- entry 0 of this line is the one whose data is followed
@@ -151,7 +162,9 @@ end;
 
 function port_requests(p: port_t): boolean;
 begin
-  return exists s: slot_t do wants_grant(p, s, Replay) | wants_grant(p, s, New) endexists;
+  return exists s: slot_t do
+           wants_grant(p, s, FillWoken) | wants_grant(p, s, Replay) | wants_grant(p, s, New)
+         endexists;
 end;
 
 function reserved(w: way_t): boolean;
@@ -221,10 +234,30 @@ begin
          endexists;
 end;
 
-function fill_ready(f: fill_t): boolean;
+function last_beat_held(f: fill_t): boolean;
 begin
-  return fills[f].state = Issued & fills[f].arrived = HALVES
-       & !(slice_busy & slice_fill = f);
+  return slice_busy & slice_fill = f;
+end;
+
+function final_result(f: fill_t): boolean;
+begin
+  return !fills[f].failed | fills[f].rereads = REREADS;
+end;
+
+-- Completions that already wait go first, then the early request of the check
+-- being registered, then a result whose early request was not granted.
+function completion_pick(): 0..FILLS;
+begin
+  for f: fill_t do
+    if fills[f].state = Done & !last_beat_held(f) then return f; end;
+  end;
+  for f: fill_t do
+    if fills[f].state = Checking then return f; end;
+  end;
+  for f: fill_t do
+    if fills[f].state = Result & final_result(f) & !last_beat_held(f) then return f; end;
+  end;
+  return FILLS;
 end;
 
 procedure free_slot(p: port_t; s: slot_t);
@@ -237,6 +270,11 @@ begin
   end;
   undefine slots[p][s];
   slots[p][s].busy := false;
+end;
+
+function fill_woken_presented(): boolean;
+begin
+  return exists p: port_t do exists s: slot_t do wants_grant(p, s, FillWoken) endexists endexists;
 end;
 
 procedure wake_parked();
@@ -256,6 +294,7 @@ begin
   assert !under_write_back(fills[f].line) "fill issued while its line is under write-back";
   fills[f].state := Issued;
   fills[f].arrived := 0;
+  fills[f].failed := false;
 end;
 
 
@@ -266,6 +305,8 @@ var
   w: way_t;
 begin
   w := fills[f].way;
+  assert !last_beat_held(f) "line goes valid before its last beat is stored";
+  assert !fills[f].failed "line goes valid after a failed check";
   cover "tag update beside a valid way" valid[WAYS - 1 - w];
   tag_word := word;
   tag_word[w] := fills[f].line;
@@ -275,13 +316,48 @@ begin
   for p: port_t do
     for s: slot_t do
       if slots[p][s].busy & slots[p][s].state = Waiting & slots[p][s].fill = f then
-        slots[p][s].state := Replay;
+        slots[p][s].state := FillWoken;
         undefine slots[p][s].fill;
       end;
     end;
   end;
   undefine fills[f];
   fills[f].state := FillFree;
+end;
+
+-- The waiting slots complete with an error, and a write among them is dropped.
+procedure poison(f: fill_t);
+begin
+  assert fills[f].rereads = REREADS "line poisoned before its last read";
+  for p: port_t do
+    for s: slot_t do
+      if slots[p][s].busy & slots[p][s].state = Waiting & slots[p][s].fill = f then
+        free_slot(p, s);
+      end;
+    end;
+  end;
+  undefine data[fills[f].way];
+  undefine fills[f];
+  fills[f].state := FillFree;
+end;
+
+-- A completion granted early takes the result that is registered at its T edge.
+procedure complete(f: fill_t; early: boolean; word: tag_word_t);
+begin
+  -- A re-read needs a failing read and a read left, a poison one failing read more.
+  cover "early completion before a re-read" FAILS = 0 | REREADS = 0 | early & !final_result(f);
+  cover "line poisoned" FAILS <= REREADS | final_result(f) & fills[f].failed & !last_beat_held(f);
+  if !final_result(f) then
+    fills[f].rereads := fills[f].rereads + 1;
+    issue_fill(f);
+  elsif early & last_beat_held(f) then
+    cover "early completion with the last beat held" true;
+    fills[f].state := Done;
+  elsif fills[f].failed then
+    poison(f);
+  else
+    tag_update(f, word);
+  end;
 end;
 
 procedure lookup(p: port_t; s: slot_t);
@@ -306,6 +382,14 @@ begin
         hit := w;
       end;
     end;
+  end;
+
+  -- A hit in the slot after a write would read its macro at the write's merge edge,
+  -- so it changes nothing and replays.
+  if hit != WAYS & a_reg.probe then
+    cover "retried lookup after a fill-woken write" true;
+    slots[p][s].state := Retry;
+    return;
   end;
 
   -- hit. A write stores the complement of the value it reads at D, so a stale
@@ -344,6 +428,7 @@ begin
 
   if must_park(l) then
     cover "miss parks on a line under write-back" under_write_back(l);
+    cover "lookup after a fill-woken write parks" a_reg.probe;
     slots[p][s].state := Parked;
     -- A replay that parks for the tracker alone while an entry is being
     -- released keeps that entry for itself. At three lines no miss parks for
@@ -368,6 +453,8 @@ begin
   f := free_fill_entry();
   fills[f].line := l;
   fills[f].way := v;
+  fills[f].rereads := 0;
+  cover "lookup after a fill-woken write takes a fill entry" a_reg.probe;
   slots[p][s].state := Waiting;
   slots[p][s].fill := f;
   if valid[v] & dirty[v] then
@@ -394,7 +481,7 @@ end;
 
 -- Entries hold no data except the observed one. Lines are symmetric, so one start
 -- state covers every line.
-ruleset l: line_t do
+ruleset l: line_t; first: port_t do
 startstate "empty cache"
 begin
   obs_line := l;
@@ -415,7 +502,7 @@ begin
   t_reg.valid := false;
   undefine d_reg;
   d_reg.valid := false;
-  rr := 0;
+  rr := first;
   undefine tag_word;
   for w: way_t do
     valid[w] := false;
@@ -433,8 +520,10 @@ begin
   undefine copy_owner;
   slice_busy := false;
   undefine slice_fill;
+  undefine slice_half;
   beat_wait := 0;
   copy_wait := 0;
+  failures := 0;
   undefine data;
   undefine resident;
 end;
@@ -473,14 +562,21 @@ end;
 
 -- HOST
 
-ruleset f: fill_t do
+-- A bad beat (error response or corrupt data) makes the read fail its check.
+ruleset f: fill_t; bad: boolean do
   rule "R beat into the slice"
     !slice_busy & fills[f].state = Issued & fills[f].arrived < HALVES
+    & (!bad | !fills[f].failed & failures < FAILS)
   ==>
   begin
     slice_busy := true;
     slice_fill := f;
+    slice_half := fills[f].arrived;
     fills[f].arrived := fills[f].arrived + 1;
+    if bad then
+      fills[f].failed := true;
+      failures := failures + 1;
+    end;
   end;
 end;
 
@@ -513,7 +609,9 @@ var
   grant: a_kind_t;
   grant_port: port_t;
   grant_slot: slot_t;
-  grant_fill: fill_t;
+  grant_fill: 0..FILLS;
+  after_write: boolean;
+  probe_open: boolean;
   forced: boolean;
   hold: boolean;
   d_macro: 0..HALVES;      -- HALVES when unused
@@ -527,6 +625,7 @@ var
   accesses: array [half_t] of 0..4;
   tag_accesses: 0..2;
   requested: array [port_t] of boolean;
+  order: array [0..PORTS-1] of port_t;
   c: track_t;
   p: port_t;
   found: boolean;
@@ -534,25 +633,35 @@ var
 begin
   -- ARBITRATION
   grant := Empty;
+  grant_fill := FILLS;
   hold := beat_wait >= HOLD | copy_wait >= HOLD;
   forced := false;
+  -- Two ports, so the round-robin order is the pointer's port, then the other one.
+  -- Ports are a scalarset, which halves the state count.
+  order[0] := rr;
+  for q: port_t do
+    if q != rr then order[1] := q; end;
+  end;
+
   -- An ECO1 loss needs a slot that the same-line rule lets through.
   for i: port_t do
     requested[i] := port_requests(i);
   end;
-  if a_reg.kind = TagUpdate | (a_reg.kind = Lookup & slots[a_reg.port][a_reg.slot].write) then
-    -- empty slot after a write or a tag update
-  else
-    for f: fill_t do
-      if grant = Empty & fill_ready(f) then
-        grant := TagUpdate;
-        grant_fill := f;
-      end;
+
+  -- The slot after a completion is left empty. The slot after a write takes a completion,
+  -- and a lookup only if the write was woken by its fill and no such slot is presented.
+  after_write := a_reg.kind = Lookup & slots[a_reg.port][a_reg.slot].write;
+  probe_open := after_write & a_reg.woken & !fill_woken_presented();
+  if a_reg.kind != TagUpdate then
+    grant_fill := completion_pick();
+    if grant_fill != FILLS then
+      grant := TagUpdate;
+      cover "completion in the slot after a write" after_write;
     end;
-    if grant = Empty & !hold then
+    if grant = Empty & !hold & (!after_write | probe_open) then
       if ECO1 then
         for k: 0..PORTS-1 do
-          p := (rr + k) % PORTS;
+          p := order[k];
           if grant = Empty & requested[p] & losses[p] = ECO1_LOSSES then
             grant := Lookup;
             grant_port := p;
@@ -561,14 +670,21 @@ begin
         end;
       end;
       for k: 0..PORTS-1 do
-        p := (rr + k) % PORTS;
+        p := order[k];
+        if grant = Empty & exists s: slot_t do wants_grant(p, s, FillWoken) endexists then
+          grant := Lookup;
+          grant_port := p;
+        end;
+      end;
+      for k: 0..PORTS-1 do
+        p := order[k];
         if grant = Empty & exists s: slot_t do wants_grant(p, s, Replay) endexists then
           grant := Lookup;
           grant_port := p;
         end;
       end;
       for k: 0..PORTS-1 do
-        p := (rr + k) % PORTS;
+        p := order[k];
         if grant = Empty & exists s: slot_t do wants_grant(p, s, New) endexists then
           grant := Lookup;
           grant_port := p;
@@ -577,9 +693,17 @@ begin
     end;
   end;
 
-  -- oldest slot of the port, replays first
+  -- oldest slot of the port, fill-woken slots first, then replays
   if grant = Lookup then
     found := false;
+    for r: slot_t do
+      for s: slot_t do
+        if !found & wants_grant(grant_port, s, FillWoken) & slots[grant_port][s].rank = r then
+          grant_slot := s;
+          found := true;
+        end;
+      end;
+    end;
     for r: slot_t do
       for s: slot_t do
         if !found & wants_grant(grant_port, s, Replay) & slots[grant_port][s].rank = r then
@@ -613,7 +737,7 @@ begin
   beat_copy_wait := false;
   beat_stored := false;
   if slice_busy then
-    beat_half := fills[slice_fill].arrived - 1;
+    beat_half := slice_half;
     beat_macro := macro_of(fills[slice_fill].way, beat_half);
     beat_copy_wait := victim_uncopied(fills[slice_fill].way, beat_half);
     beat_stored := !beat_copy_wait & beat_macro != d_macro & beat_macro != r_macro;
@@ -706,7 +830,7 @@ begin
   late_park := false;
   switch a_reg.kind
     case TagUpdate:
-      tag_update(a_reg.fill, a_reg.word);
+      complete(a_reg.fill, a_reg.early, a_reg.word);
     case Lookup:
       lookup(a_reg.port, a_reg.slot);
   end;
@@ -737,18 +861,44 @@ begin
     end;
   end;
 
+  -- CHECK RESULT
+  -- The check result is registered one edge after the early request, and a result that
+  -- is read again goes back to the host at once.
+  for f: fill_t do
+    if grant = TagUpdate & grant_fill = f then
+      -- taken by the completion grant
+    elsif fills[f].state = Checking then
+      fills[f].state := Result;
+    elsif fills[f].state = Result then
+      if final_result(f) then
+        fills[f].state := Done;
+      else
+        fills[f].rereads := fills[f].rereads + 1;
+        issue_fill(f);
+      end;
+    end;
+  end;
+
   -- FILL BEAT AND VICTIM COPY
   -- A beat that waits for the victim copy is not held back by the pipeline, and the
-  -- copy never waits on the read channel.
+  -- copy never waits on the read channel. The check starts as the last beat leaves the
+  -- read channel, whether it is stored or held.
   if slice_busy then
+    if fills[slice_fill].state = Issued & fills[slice_fill].arrived = HALVES
+       & beat_half = HALVES - 1 then
+      fills[slice_fill].state := Checking;
+    end;
     if beat_stored then
-      if observed(fills[slice_fill].line, beat_half) then
+      if observed(fills[slice_fill].line, beat_half) & fills[slice_fill].failed then
+        data[fills[slice_fill].way][beat_half] := 1 - latest;
+      elsif observed(fills[slice_fill].line, beat_half) then
         data[fills[slice_fill].way][beat_half] := latest;
       else
         undefine data[fills[slice_fill].way][beat_half];
       end;
       slice_busy := false;
       undefine slice_fill;
+      undefine slice_half;
       beat_wait := 0;
     elsif beat_copy_wait then
       cover "fill beat waits for the victim copy" true;
@@ -794,15 +944,21 @@ begin
   undefine a_reg;
   a_reg.kind := grant;
   if grant = TagUpdate then
-    fills[grant_fill].state := TagGranted;
+    a_reg.early := fills[grant_fill].state = Checking;
+    fills[grant_fill].state := Granted;
     a_reg.fill := grant_fill;
     a_reg.word := tag_word;
   elsif grant = Lookup then
-    a_reg.priority := slots[grant_port][grant_slot].state = Replay;
+    a_reg.priority := slots[grant_port][grant_slot].state = Replay
+                    | slots[grant_port][grant_slot].state = FillWoken;
+    a_reg.woken := slots[grant_port][grant_slot].write & slots[grant_port][grant_slot].state = FillWoken;
+    a_reg.probe := after_write;
     slots[grant_port][grant_slot].state := InPipe;
     a_reg.port := grant_port;
     a_reg.slot := grant_slot;
-    rr := (grant_port + 1) % PORTS;
+    for q: port_t do
+      if q != grant_port then rr := q; end;
+    end;
   end;
 
   -- ECO1 loss counters
