@@ -48,7 +48,7 @@ type
     slot: slot_t;
     priority: boolean;     -- a replay, which may take a kept tracker entry
     woken: boolean;        -- a write woken by its own fill
-    probe: boolean;        -- granted in the slot after a write
+    probe: boolean;        -- granted in the slot after a fill-woken write
     fill: fill_t;
     early: boolean;        -- completion granted while its check result is registered
     word: tag_word_t;      -- tag word read at the grant edge of a tag update
@@ -862,8 +862,8 @@ begin
   end;
 
   -- CHECK RESULT
-  -- The check result is registered one edge after the early request, and a result that
-  -- is read again goes back to the host at once.
+  -- An early request that is not granted leaves its result registered at this edge. A
+  -- result with a read left goes back to the host at once.
   for f: fill_t do
     if grant = TagUpdate & grant_fill = f then
       -- taken by the completion grant
@@ -952,7 +952,7 @@ begin
     a_reg.priority := slots[grant_port][grant_slot].state = Replay
                     | slots[grant_port][grant_slot].state = FillWoken;
     a_reg.woken := slots[grant_port][grant_slot].write & slots[grant_port][grant_slot].state = FillWoken;
-    a_reg.probe := after_write;
+    a_reg.probe := probe_open;
     slots[grant_port][grant_slot].state := InPipe;
     a_reg.port := grant_port;
     a_reg.slot := grant_slot;
