@@ -13,28 +13,39 @@ Results
 =====================  ==========  ===========  ========  ========  ===========
 Model                  States      Rules fired  Wall      Peak RSS  Result
 =====================  ==========  ===========  ========  ========  ===========
-host_protocol          12,075,708  44,338,391   145 s     496 MB    no error
-pipeline (A0)          5,453,307   11,726,319   261 s     288 MB    no error
-pipeline (B0, ECO1)    5,731,311   12,087,721   284 s     299 MB    no error
-pipeline_keep (A0)     9,723,803   21,239,547   87 s      468 MB    no error
+host_protocol          12,075,708  44,338,391   155 s     494 MB    no error
+pipeline (A0)          3,042,636   6,461,604    180 s     181 MB    no error
+pipeline (B0, ECO1)    3,331,838   6,824,994    203 s     252 MB    no error
+pipeline_keep (A0)     5,372,784   11,619,368   51 s      264 MB    no error
+pipeline_reread (A0)   9,803,017   21,057,686   85 s      480 MB    no error
+pipeline_poison (A0)   9,039,507   19,405,262   81 s      446 MB    no error
 =====================  ==========  ===========  ========  ========  ===========
 
-These are the runs of the models with the registered wake and the kept
-tracker entry (see the last section), made with ``MODEL_THREADS=4``.
-``pipeline_keep`` has four lines and no liveness property.
+These are the runs of the models with the fill turn of L + 14 (see below),
+made with ``MODEL_THREADS=4``. ``pipeline_keep`` has four lines, and
+``pipeline_reread`` and ``pipeline_poison`` have one failing read per run.
+None of the three has the liveness property. ``make model`` took 823 s for
+the six runs one after the other.
 
-About 35 s of the pipeline runs is the state search. The rest is the
+About 30 s of the A0 and B0 runs is the state search. The rest is the
 liveness proof. Every cover was hit, among them ``reset after 3 of 8 W
 beats``, ``cut-off line poisoned``, ``stale host line poisoned``, ``error
 write response``, ``beats of two fills interleave``, ``victim copy held
 back``, ``fill beat held back``, ``fill beat waits for the victim copy``
-(pipeline), ``fill beats wait for the victim copy`` (host) and ``tag update
-beside a valid way``.
+(pipeline), ``fill beats wait for the victim copy`` (host), ``tag update
+beside a valid way`` and the covers of the fill turn listed in the last
+section.
 
-The longest wait of a fill beat and of a victim copy is 7 cycles each. With
-the bound at 6 the pipeline model fails (``fill beat starves``, and with the
-beat's bound left at 7, ``victim copy starves``), and at 7 it passes. That is
-the hold-back threshold of 4 plus the 3 cycles the pipeline needs to empty.
+The longest wait of a victim copy is 7 cycles, the hold-back threshold of 4
+plus the 3 cycles the pipeline needs to empty. With the copy's bound at 6 the
+A0 model fails (``victim copy starves``), and at 7 it passes. A fill beat now
+waits at most 4 cycles in the model, which fails with the beat's bound at 3
+(``fill beat starves``) and passes at 4. With two beats per line only the
+last beat of a fill shares a macro with hits, and a held last beat asks for
+its completion early, which takes the arbiter's slot and the empty one after
+it and so breaks the write stream that held the beat for 7 cycles before.
+Earlier beats of an 8-beat fill have no such request, so their bound of 7
+rests on the bench.
 In the B0 run the cover ``forced win`` was hit, so ECO1's forced grant was
 exercised, and same-port order held.
 
@@ -156,11 +167,81 @@ second with 8.7 million of 9.7 million left, which would take about 15
 minutes, so it was stopped and that copy checks safety and deadlock only. The A0 and B0 runs are now close to the five
 minutes allowed.
 
+Fill turn of L + 14
+-------------------
+
+The RTL shortened a fill entry's turn in three places, and the pipeline
+model now follows the two that it can see. A fill entry asks for its
+completion in the cycle in which its check result is registered, and T takes
+the tag update, the poison or nothing from that result. T does nothing on a
+fail with a read left or while the last beat is still held, and the entry
+then asks again. The slot after a write can take a completion. The slot
+after a write that its own fill woke goes to the next lookup once no
+fill-woken slot is presented, and a hit there changes nothing and gets a
+retry. For that the model needed a slot state of its own for fill-woken
+replays, which go ahead of the other replays as in the RTL. The AR slice
+bypass changes neither model, because neither times the AR channel.
+
+Check failures were not in the pipeline model before. A bad R beat now makes
+its read fail, and the followed entry of that read carries the complement of
+the latest value. Two new copies of A0 allow one failing read per run:
+``pipeline_reread`` reads the line once more, and in ``pipeline_poison`` the
+failing read is the last one. Two failing reads in one run, with one re-read,
+gave 38.6 million states and 336 s without the liveness property, so each
+copy has one. Two new checks go with them: a line goes valid only after every
+beat is stored and its read passed, and a line is poisoned only after its
+last read.
+
+With ports as a range the A0 run grew from 5.45 to 5.99 million states and
+took 322 s, over the five minutes. With two ports the round-robin order is
+the pointer's port and then the other one, so ports became a scalarset. That
+halved the state count and left out no behaviour.
+
+=====================  ===========================  ===========================
+Model                  Before (range ports)         After (scalarset ports)
+=====================  ===========================  ===========================
+pipeline (A0)          5.99 M states, 322 s         3.04 M states, 180 s
+pipeline (B0, ECO1)    not run                      3.33 M states, 203 s
+pipeline_keep (A0)     not run                      5.37 M states, 51 s
+pipeline_reread (A0)   19.4 M states, 166 s         9.80 M states, 85 s
+pipeline_poison (A0)   17.9 M states, 152 s         9.04 M states, 81 s
+=====================  ===========================  ===========================
+
+The "before" runs of the two new copies had no liveness property either.
+The new covers were hit in A0 (counts from that run):
+
+=======================================================  =======
+Cover                                                    Hits
+=======================================================  =======
+``early completion with the last beat held``             133,248
+``completion in the slot after a write``                 28,768
+``retried lookup after a fill-woken write``              28,186
+``lookup after a fill-woken write parks``                17,472
+``lookup after a fill-woken write takes a fill entry``   9,100
+``early completion before a re-read`` (reread copy)      370,634
+``line poisoned`` (poison copy)                          294,026
+=======================================================  =======
+
+``lookup after a fill-woken write takes a fill entry`` is the case that the
+rule is for: a parked miss takes the entry that a fill freed one cycle
+earlier.
+
+The model does not tell the probe rule from looser ones. With ports as a
+range, A0 also passed, liveness included, when every slot after a write took
+a lookup (6.10 M states, 324 s) and when the slot after a fill-woken write
+took one while fill-woken slots were presented (6.06 M states, 324 s). Both
+limits of the rule therefore rest on the bench.
+
 Mutants
 -------
 
-Each mutant takes out one rule of the specification. All ten fail with the
-expected message. The slowest, ``pipe_copy_hold``, took 10 s.
+Each mutant takes out one rule of the specification. All thirteen fail with
+the expected message, and ``make model-mutants`` took 192 s, most of it in
+the C compiler. The slowest verifier, ``pipe_copy_hold``, took 11 s.
+``pipe_write_slot`` now grants a lookup in the slot after any write, and it
+fails because a lookup after a write that its fill did not wake reads the
+write's macro at its merge edge. ``pipe_early_fail`` runs with one failing
+read and one re-read, as in ``pipeline_reread``.
 
 ===================  ==========================================================
 Mutant               Failure
@@ -171,11 +252,21 @@ pipe_copy_interlock  victim copy misses a write
 pipe_eco1_order      same-port access to one line out of order
 pipe_tag_merge       invariant "tag word holds every valid way" failed
 pipe_wakeup          invariant "parked slot has a reason to wait" failed
+pipe_probe_hit       two accesses to one data macro at one edge
+pipe_early_held      line goes valid before its last beat is stored
+pipe_early_fail      line poisoned before its last read
 host_wb_park         invariant "one owner per line" failed
 host_wb_error        invariant "cached line holds the latest data" failed
 host_reset_hold      ARID reused before its last beat
 host_reset_burst     deadlock
 ===================  ==========================================================
+
+In the ``pipe_probe_hit`` trace port 0 writes line A and misses, the fill
+completes early and the woken write is granted. A new read of A from port 1
+takes the next slot and hits, so its D edge meets the write's merge edge in
+the same macro. In the ``pipe_early_fail`` trace the second beat of a read
+for port 0 is bad, and its early completion poisons the waiting read at once
+instead of reading the line again.
 
 What was not checked
 --------------------
@@ -186,3 +277,12 @@ What was not checked
 * A liveness search in the host model. It rests on the deadlock check and the
   invariants above.
 * Register reset, enable, drain and window initialization.
+* The liveness property at four lines since ports became a scalarset.
+* The liveness property with failing reads, and a line that is read again
+  and then poisoned in one run. The host model has both re-reads and the
+  poison.
+* The limits of the lookup in the slot after a fill-woken write (only after
+  a fill-woken write, only once no fill-woken slot is presented). The model
+  passes without them.
+* The timing of the AR channel and of a late integrity entry. The check
+  starts in the model as the last beat leaves the slice.
