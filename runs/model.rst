@@ -236,7 +236,7 @@ Mutants
 -------
 
 Each mutant takes out one rule of the specification. All thirteen fail with
-the expected message, and ``make model-mutants`` took 192 s, most of it in
+the expected message, and ``make model-mutants`` took 180 s, most of it in
 the C compiler. The slowest verifier, ``pipe_copy_hold``, took 11 s.
 ``pipe_write_slot`` now grants a lookup in the slot after any write, and it
 fails because a lookup after a write that its fill did not wake reads the
