@@ -228,7 +228,7 @@ earlier.
 
 The model does not tell the probe rule from looser ones. With ports as a
 range, A0 also passed, liveness included, when every slot after a write took
-a lookup (6.10 M states, 324 s) and when the slot after a fill-woken write
+a lookup with its hits retried (6.10 M states, 324 s) and when the slot after a fill-woken write
 took one while fill-woken slots were presented (6.06 M states, 324 s). Both
 limits of the rule therefore rest on the bench.
 
