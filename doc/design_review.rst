@@ -547,6 +547,22 @@ what we propose.
      no pending win.
 ===  =============================================  ========  ==============================================  =====================================
 
+After the review the findings were handled as follows. Row 1: freed
+tracker entries are kept for the port with the replay priority from its
+third park for a full tracker until one of its lookups passes T, and other
+ports' lookups that need one get a retry, forced ones included (Misses and
+parking); the bench's tracker case gained a trial at W 60 with 12,000
+cycles of traffic, which fails on B1 before the change and passes after it.
+Row 2: a write burst that does not follow the one before it back to back
+starts five cycles after its line is queued (Write-back), and B1's workload
+run passes. Row 3: the pipeline model follows the early completion and the
+slot rules (model notes). Row 4: the two-cycle keep is gone with the new
+rule, and the wake comment names the three wakes. Rows 6 to 8: Starvation
+cap says that a retry uses up a forced win, row 6 of the earlier review
+names its bench case, and Fresh entries names the lookup after a fill-woken
+write. Row 5 is left as it stands: it adds reservations and wakes, and
+changes no order.
+
 These cases were worked through as well.
 
 ==================================================  ============================================================
