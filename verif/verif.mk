@@ -96,11 +96,12 @@ cd $(FORMAL_DIR)/$@ && timeout 900 sby -f $(FORMAL_PROOF).sby $(FORMAL_TASK) > s
 endef
 
 .PHONY: proofs proof-older proof-older-bad proof-entry proof-entry-bad proof-banks proof-banks-bad \
-        proof-tag-enable proof-tag-enable-bad proof-whole-line proof-whole-line-bad proof-whole-line-age-bad
+        proof-tag-enable proof-tag-enable-bad proof-whole-line proof-whole-line-bad proof-whole-line-age-bad \
+        proof-tracker-keep proof-tracker-keep-bad
 
-proofs: proof-older proof-entry proof-banks proof-tag-enable proof-whole-line \
+proofs: proof-older proof-entry proof-banks proof-tag-enable proof-whole-line proof-tracker-keep \
         proof-older-bad proof-entry-bad proof-banks-bad proof-tag-enable-bad proof-whole-line-bad \
-        proof-whole-line-age-bad
+        proof-whole-line-age-bad proof-tracker-keep-bad
 
 # No slot of a port counts itself as older (mutant 24 of the all-modules draw). The bad
 # copy of the port accepts while every slot is in use.
@@ -164,4 +165,18 @@ proof-whole-line proof-whole-line-bad proof-whole-line-age-bad:
 	mkdir -p $(FORMAL_DIR)/$@
 	cp $(FORMAL_SOURCE)/whole_line.sby $(FORMAL_GATE) $(FORMAL_DIR)/$@/
 	python3 $(FORMAL_SOURCE)/insert_check.py $(VERIF_ROOT)/rtl/hmb_miss_ctrl.sv $(FORMAL_SOURCE)/whole_line_check.svh $(FORMAL_DIR)/$@/$(MISS_COPY)
+	$(formal-run)
+
+# After the third park of a port's replays for a full tracker alone, and until a lookup of that
+# port hits or waits, a lookup of another port takes no tracker entry and gets a retry where it
+# would have taken one (mutant 94 of B0's control draw). The bad copy never counts a park, as
+# the mutant does.
+proof-tracker-keep proof-tracker-keep-bad: FORMAL_PROOF = tracker_keep
+proof-tracker-keep:                        KEEP_COPY = tag_pipe.sv
+proof-tracker-keep-bad:                    KEEP_COPY = tag_pipe_bad.sv --replace "client_op && !hit && !(|fill_match)" "client_op && !hit && 1'b0"
+
+proof-tracker-keep proof-tracker-keep-bad:
+	mkdir -p $(FORMAL_DIR)/$@
+	cp $(FORMAL_SOURCE)/tracker_keep.sby $(VERIF_ROOT)/rtl/hmb_tag_ram.sv $(VERIF_ROOT)/tb/models/fakeram7_64x21.v $(FORMAL_DIR)/$@/
+	python3 $(FORMAL_SOURCE)/insert_check.py $(VERIF_ROOT)/rtl/hmb_tag_pipe.sv $(FORMAL_SOURCE)/tracker_keep_check.svh $(FORMAL_DIR)/$@/$(KEEP_COPY)
 	$(formal-run)
