@@ -223,6 +223,8 @@ Survivor 24 is A0's, with its proof. Survivor 103 holds the enable of tag
 macro 1 on, the change of A0's survivor 101, in ``hmb_tag_pipe.sv``, which
 the patches leave unchanged; ``proof-tag-enable`` fails on that change.
 
+Survivor 94 of the sign-off control draw on B0 (``hmb_tag_pipe.sv:302``, ``!(|fill_match)`` stuck at 0 in ``tracker_park``, so the tracker keep is never taken) is covered by ``proof-tracker-keep``, and ``proof-tracker-keep-bad`` fails on its change at step 7.
+
 Survivor 3 of the first B0 draw was new: ``hmb_engine.sv:731``,
 ``fill_free_error`` stuck at 1 in ``final_fail``, so that every fill that
 completes counts as a final failure. The B0 tests presented only failing
