@@ -223,8 +223,6 @@ Survivor 24 is A0's, with its proof. Survivor 103 holds the enable of tag
 macro 1 on, the change of A0's survivor 101, in ``hmb_tag_pipe.sv``, which
 the patches leave unchanged; ``proof-tag-enable`` fails on that change.
 
-Survivor 94 of the sign-off control draw on B0 (``hmb_tag_pipe.sv:302``, ``!(|fill_match)`` stuck at 0 in ``tracker_park``, so the tracker keep is never taken) is covered by ``proof-tracker-keep``, and ``proof-tracker-keep-bad`` fails on its change at step 7.
-
 Survivor 3 of the first B0 draw was new: ``hmb_engine.sv:731``,
 ``fill_free_error`` stuck at 1 in ``final_fail``, so that every fill that
 completes counts as a final failure. The B0 tests presented only failing
@@ -287,3 +285,37 @@ cycles while the fill of line 0x00fe (way 3) held its last beat``), so the
 drawn cell is that of macro 5. On a scratch copy the same case failed for
 macros 1, 3, 5 and 7 in turn, and the clean RTL passes. Lock, design and
 bench (16 items) pass in the same run, with the goal figures unchanged.
+
+Three more mends
+----------------
+
+The function checks on the RTL with the fill turn of L + 14, the tracker
+keep and ECO1's held way (commit 8879ff2's sources), ``signoff run ...
+--only lock,design,bench,coverage,mutants`` of ``hmb_engine.toml`` (``-j
+6``), ``hmb_engine_eco2.toml`` and ``hmb_engine_b1.toml`` (``-j 3``), beside
+a flow run:
+
+========  ================  ===============  ============================================
+Revision  Coverage          Draws            Survivors
+========  ================  ===============  ============================================
+A0        99.5% of lines,   30 of 30,        105 (``proof-tag-enable``), 109
+          98.9% of          18 of 20         (``proof-whole-line``)
+          branches
+B0        99.5%, 99.0%      30 of 30,        94 (``proof-tracker-keep``), 107
+                            18 of 20         (``proof-tag-enable``)
+B1        99.5%, 99.0%      30 of 30,        94 (``proof-tracker-keep``), 107
+                            18 of 20         (``proof-tag-enable``)
+========  ================  ===============  ============================================
+
+Survivor 94 (``hmb_tag_pipe.sv:302`` in the patched sources,
+``!(|fill_match)`` stuck at 0 in ``tracker_park``) never takes the tracker
+keep. No run of the B0 or B1 bench fails on it, including B1's tracker trial
+at W 60, so the trial shows that the starvation found with the earlier
+two-cycle keep is gone, not that the keep of one port is needed.
+``make proof-tracker-keep`` proves the keep rule on ``hmb_tag_pipe`` alone
+with free inputs (k-induction at depth 4, about 14 s): while a port holds
+the keep, no lookup of another port takes a tracker entry, a lookup of
+another port that would take one gets a retry, and a retry other than the
+probe's comes only while another port holds the keep.
+``proof-tracker-keep-bad`` applies the mutant's change and fails at step 7
+(three parks of port 0, then a miss of port 2 that takes a tracker entry).

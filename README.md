@@ -100,7 +100,7 @@ mended A0 to placement and global route:
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 50, with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean (fill turn L + 14; 123.1 at L 51) | 2fa813a: 117.65 at L 50 dirty, 121.2 clean; B1 123.35 at L 47 | met (bench) |
 | write-backs in the workload | 125 per 1000 cycles | 125 on A0, B0 and B1 | 38e3542: 124.75 on B1 (a two-cycle slip of the write channel inside the window) | met (bench) |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | release 1.1 reads 0xc0001901 for 0xc0001900 | met (bench) |
-| bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0 (`make test-function` at this commit): 99.5% of lines, 98.9% of branches, 30 of 30 and 18 of 20; survivors 105 and 109 of the control draw are the changes of `proof-tag-enable` and `proof-whole-line`. B0 and B1 (the same function checks of `hmb_engine_eco2.toml` and `hmb_engine_b1.toml`): 99.5% of lines, 99.0% and B1_COV of branches, 30 of 30 and 18 of 20 on each; survivor 107 is the tag-enable change again, and survivor 94 (the tracker keep never taken) gets `proof-tracker-keep` | | met |
+| bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0 (`make test-function` at this commit): 99.5% of lines, 98.9% of branches, 30 of 30 and 18 of 20; survivors 105 and 109 of the control draw are the changes of `proof-tag-enable` and `proof-whole-line`. B0 and B1 (the same function checks of `hmb_engine_eco2.toml` and `hmb_engine_b1.toml`): 99.5% of lines, 99.0% of branches, 30 of 30 and 18 of 20 on each; survivor 107 is the tag-enable change again, and survivor 94 (the tracker keep never taken) gets `proof-tracker-keep` | | met |
 | setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R34 (38e3542, before the write-back start hold and the tracker keep's final form): +3.57 ps at placement before repair, +3.5 ps after; at global route +25.6 ps, TNS 0, hold +10.0 ps, overflow 0 (after the tree's repair -0.4 ps); R33 (9c75b09): -27.88 ps before repair, +0.2 ps after | R29 (edf8bd0's RTL): +11.0 ps at placement, +14.3 ps at global route | met at global route; detailed route not run |
 | layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | not run on this RTL. R30 (2fa813a) stopped at the route check of A0's timing ECO with one marker on a clock net that keeps its non-default rule; the ECO route now routes such a net once more without the rule, and on R30's database that net then routed with 0 markers and the route check passed (R32) | | open |
 
@@ -285,7 +285,11 @@ Open:
   write-back rate at W 42 in trials). The `starve` runs and the tracker
   trials bound the waits seen, not all inputs (specification, Design
   decisions). The pipeline model takes the tracker keep at the first park,
-  not the third.
+  not the third. No bench run shows that the keep is needed: with the keep
+  never taken (mutant 94 of the B0 and B1 control draws) every run passes,
+  B1's W 60 trial included, so the trial shows only that the starvation
+  found with the earlier two-cycle keep is gone, and the keep's rule rests
+  on `proof-tracker-keep`.
 * **Bench time.** The twelve runs of the A0 bench took 41 s in the
   sign-off function check at this commit, with a flow and the model checks
   running beside it, against the 40 s that the plan allows (`make sim-all`
