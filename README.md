@@ -28,8 +28,9 @@ a forced lookup allocates the fresh entry again (B0, B1). A fill-table
 entry's turn is L + 14 cycles, so line fills hold 125 per 1000 cycles up to
 the host read latency bound of 50 cycles (A0, B0, B1). Parked slots are
 woken at a write response, ahead of the free of its tracker entry, and
-freed entries are kept for the port with the replay priority, so a full
-write-back tracker no longer starves a request (A0, B0, B1). ECO2 captures
+freed entries are kept for the port with the replay priority, and in the
+bench's trials at a full write-back tracker no request waits past the
+response bound (A0, B0, B1). ECO2 captures
 the first line to fail its final re-read (B0, B1). **The mended design is
 not laid out or signed off.** The layout, view and sign-off figures below
 are release 1.1's, from run R26 of commit af60449, whose RTL has these
@@ -88,19 +89,20 @@ estimates.
 | CI time | 20 minutes | 646 s for the landing of af60449 | | | met |
 | run time | at most 5 h for `make signoff` of A0, ECO1, B0 and B1 | 4 h 05 min for all four (R26) | | | met (once, on one machine) |
 
-The mended RTL at this commit: the bench on A0, B0 and B1, with each
-fault's test run on the RTL before its mend and after it, and flows of the
-mended A0 to placement and global route:
+The mended RTL of this commit, whose RTL, testbench and patches are those of
+d86a173: the bench on A0, B0 and B1 and the function checks there, each
+fault's test run on the RTL before its mend and after it, and flows of
+earlier forms of the mended A0 to placement and global route:
 
 | target | specification | mended RTL | RTL before the mend | state |
 |---|---|---|---|---|
 | AXI4 through overlapping resets | the master clears only in a chip reset | `chip_reset +overlap` passes on A0, B0 and B1 | release 1.1 fails on all three (a VALID withdrawn) | met (bench) |
 | forward progress, forced eviction | every request answered within the bound of the design decisions | the starved read of `starve +progress` and the fresh-entry rounds of `+progress_part=fresh` pass on B0 and B1 | release 1.1 fails the first on B0 and B1; 2fa813a fails the second on B1 (3,151 cycles against 3,151 after 27 rounds), and the bench does not reach that case on B0 | met (bench) |
-| forward progress, full write-back tracker | the same | `starve +tracker` (every victim dirty, L 24 and 40 at W 42, and L 24 at W 60 with 12,000 cycles of traffic) passes on A0, B0 and B1; in scratch trials up to W 100 the longest wait is 473 cycles on B1 (bound 1,228) | 2fa813a: a write waits 4,188 cycles against 1,170 (A0, L 24, W 42), 3,985 on B0; 38e3542: a B1 write waits 9,562 cycles against 1,188 at W 60 | met (bench) |
+| forward progress, full write-back tracker | the same | `starve +tracker` (every victim dirty, L 24 and 40 at W 42, and L 24 at W 60 with 12,000 cycles of traffic) passes on A0, B0 and B1; in scratch trials up to W 100, before the write-back start hold, the longest wait is 473 cycles on B1 (bound 1,228) | 2fa813a: a write waits 4,188 cycles against 1,170 (A0, L 24, W 42), 3,985 on B0; 38e3542: a B1 write waits 9,562 cycles against 1,188 at W 60 | met (bench) |
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 50, with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean (fill turn L + 14; 123.1 at L 51) | 2fa813a: 117.65 at L 50 dirty, 121.2 clean; B1 123.35 at L 47 | met (bench) |
 | write-backs in the workload | 125 per 1000 cycles | 125 on A0, B0 and B1 | 38e3542: 124.75 on B1 (a two-cycle slip of the write channel inside the window) | met (bench) |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | release 1.1 reads 0xc0001901 for 0xc0001900 | met (bench) |
-| bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0 (`make test-function` at this commit): 99.5% of lines, 98.9% of branches, 30 of 30 and 18 of 20; survivors 105 and 109 of the control draw are the changes of `proof-tag-enable` and `proof-whole-line`. B0 and B1 (the same function checks of `hmb_engine_eco2.toml` and `hmb_engine_b1.toml`): 99.5% of lines, 99.0% of branches, 30 of 30 and 18 of 20 on each; survivor 107 is the tag-enable change again, and survivor 94 (the tracker keep never taken) gets `proof-tracker-keep` | | met |
+| bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0 (`make test-function`): 99.5% of lines, 98.9% of branches, 30 of 30 and 18 of 20; survivors 105 and 109 of the control draw are the changes of `proof-tag-enable` and `proof-whole-line`. B0 and B1 (the same function checks of `hmb_engine_eco2.toml` and `hmb_engine_b1.toml`): 99.5% of lines, 99.0% of branches, 30 of 30 and 18 of 20 on each; survivor 107 is the tag-enable change again, and survivor 94 (the tracker keep never taken) gets `proof-tracker-keep` | | met |
 | setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R34 (38e3542, before the write-back start hold and the tracker keep's final form): +3.57 ps at placement before repair, +3.5 ps after; at global route +25.6 ps, TNS 0, hold +10.0 ps, overflow 0 (after the tree's repair -0.4 ps); R33 (9c75b09): -27.88 ps before repair, +0.2 ps after | R29 (edf8bd0's RTL): +11.0 ps at placement, +14.3 ps at global route | met at global route; detailed route not run |
 | layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | not run on this RTL. R30 (2fa813a) stopped at the route check of A0's timing ECO with one marker on a clock net that keeps its non-default rule; the ECO route now routes such a net once more without the rule, and on R30's database that net then routed with 0 markers and the route check passed (R32) | | open |
 
