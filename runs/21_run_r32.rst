@@ -177,7 +177,11 @@ What was not run
 
 No layout of the mended RTL was finished, so there is no sign-off run, no
 gate-level simulation, no scan shift and no timing after detailed routing
-for it. The sign-off function checks (coverage and mutants) RESULT_FUNCTION.
+for it. The sign-off function checks (lock, design, bench, coverage and
+mutants) of A0, B0 and B1 pass on the final sources (record Mutants, Three
+more mends). A fresh clone of 3cd8029 passed ``.ci/run`` with an empty HOME
+on 7 cores (sim-all 69 s, test-function 835 s, proofs 159 s, ci-place
+1,089 s, eco-checks-b1 145 s), beside a flow run.
 The ECO1 and ECO2 sizes are still estimates from syntheses of the changed
 modules alone. The [frozen] except lists of ECO1 and ECO2 name cells of
 release 1.1's netlist and must be written again from the patch reports of
