@@ -904,16 +904,19 @@ Design decisions
 * In B0 and B1 a fill also serves the requests that joined it, because a
   forced lookup keeps off the way of a fresh entry, also after a forced
   lookup has allocated that entry again, and a lookup refused for it is woken
-  when the fresh state ends (see Fresh entries). The
-  wakes, the replay priority and the kept tracker entries work as in A0. A
-  forced lookup that needs a kept tracker entry gets a retry, so forced
-  grants can take freed tracker entries from a port with the replay priority
-  only until its third park. A forced grant can still take a freed
-  fill-table entry or way ahead of that port (see Starvation cap (ECO1)), and
-  the count of releases above does not bound how often that happens. For B0 and B1 the
-  bound rests on the argument for A0 and on the ``starve`` test, which runs
-  on both with the arbiter monitor bound in, and whose tracker trials hold
-  the tracker full at ``W`` = 42 and ``W`` = 60.
+  when the fresh state ends (see Fresh entries). The wakes and the replay
+  priority work as in A0. The keep covers every resource that a lookup
+  allocates: from the third park of a port's replays with the replay priority
+  for a full fill table, for no way that can be reserved or for a full
+  tracker, freed fill-table entries, ways and tracker entries are kept for
+  that port, and any lookup of another port that would allocate, forced ones
+  included, gets a retry (see Kept entries). Forced grants can therefore take
+  freed resources from a port with the replay priority only until its third
+  park, and the count of releases above holds in B0 and B1 as in A0. The
+  ``starve`` test runs on both with the arbiter monitor bound in, its tracker
+  trials hold the tracker full at ``W`` = 42 and ``W`` = 60, and the
+  ``lone_port`` case of the ``latency`` test holds the fill table full (see
+  Directed tests).
 
 ECO provisions
 --------------
@@ -991,12 +994,12 @@ can find its freed entry taken by the forced request. It then parks again
 and is woken at the next free, like any parked slot.
 
 A forced lookup can get a retry result in T, when it hits in the cycle after
-a fill-woken write or when it needs a tracker entry that is kept for another
-port (see Misses and parking). The retry uses up the win like any grant. The
+a fill-woken write or when it would allocate while another port holds the
+keep (see Kept entries). The retry uses up the win like any grant. The
 count restarts, the slot is presented again as a replay two cycles later,
 and the port needs eight new losses before its win is pending again. The rule
 that a pending win takes the next client grant therefore holds, and a kept
-tracker entry stays with the port that it is kept for.
+resource stays with the port that it is kept for.
 
 The pending win never takes a cycle in which a tag update or poison
 completion is ready, the empty slot after a tag update, a cycle after a write
@@ -1085,10 +1088,41 @@ can point the tree back at the fresh way. Keeping fresh entries out of
 allocation would also keep the filled way, but a forced lookup would then
 park whenever every free entry is fresh, which lowers the fill rate.
 
+Kept entries
+^^^^^^^^^^^^
+
+A pending win goes ahead of the slots that a release wakes, the one with the
+replay priority included. With three ports streaming misses that hold the
+fill table full, one of them is pending at almost every tag update in B1, so
+its new request took every freed fill-table entry, and a fourth port's parked
+write waited until the streams ended. ECO1 therefore widens the keep of
+tracker entries (see Misses and parking) to every resource that a lookup
+allocates:
+
+* A park of a lookup with the replay priority is counted when its line is
+  neither under write-back nor in a fill, and the lookup finds the fill
+  table full, no way that can be reserved, or a dirty victim with the
+  tracker full. A0 counts only the last case.
+* From the third counted park of a port until one of its lookups hits or
+  waits for a fill, a lookup of another port that would allocate gets a
+  retry and allocates nothing, whatever its victim, forced lookups included.
+* The count, the single holder and the end of the keep are as in A0, on the
+  same flops.
+
+The kept port is woken at every release and is the only port that can
+allocate, so it takes the next fill-table entry, way or tracker entry that
+frees. The keep holds back other ports' misses in every set, also while the
+kept port waits for a way in a set whose ways are all reserved and a
+fill-table entry is free. Where ports contend for one set this lowers the fill
+rate, which we accept because the keep is taken only after three parks. The
+``review +fill_rate`` runs, whose misses spread over the sets, keep 125 line
+fills per 1000 cycles up to L = 50 on B0 and B1.
+
 ECO1 adds 27 flops next to the arbiter and 4 in the tag pipeline. Trial
-synthesis of each module alone (Yosys, generic cells) gives the arbiter 128
-cells more than A0's, the flops among them, and the tag pipeline about 60
-more, of which the held ways take 39.
+synthesis of each module alone (Yosys ``synth``, generic cells, run R36)
+gives the arbiter 670 cells against A0's 529, the flops among them, and the
+tag pipeline 6,493 against 6,418. The wider keep adds no cells there, because
+its retry term replaces the one of A0's keep (6,522 cells with A0's keep).
 
 First-failure capture (ECO2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
