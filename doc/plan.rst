@@ -1119,7 +1119,7 @@ rate, which we accept because the keep is taken only after three parks. The
 fills per 1000 cycles up to L = 50 on B0 and B1.
 
 ECO1 adds 27 flops next to the arbiter and 4 in the tag pipeline. Trial
-synthesis of each module alone (Yosys ``synth``, generic cells, run R36)
+synthesis of each module alone (Yosys ``synth``, generic cells, run R35)
 gives the arbiter 670 cells against A0's 529, the flops among them, and the
 tag pipeline 6,493 against 6,418. The wider keep adds no cells there, because
 its retry term replaces the one of A0's keep (6,522 cells with A0's keep).
