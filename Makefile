@@ -18,11 +18,12 @@ all: test
 FUNCTION_CORES ?= 6
 
 # B1's proof, checker rule and monitor, each with its must-fail copy, in one make, since
-# they share the patched sources.
-.PHONY: test-function eco-checks-b1
-test: test-function model-check proofs ci-place eco-checks-b1
+# they share the patched sources, and ECO1's keep proof with its must-fail copy likewise.
+.PHONY: test-function eco-checks-b1 eco-checks-eco1
+test: test-function model-check proofs ci-place eco-checks-b1 eco-checks-eco1
 
 eco-checks-b1: eco-proof-b1 eco-proof-b1-bad eco-checker-b1 eco-monitor-b1-bad
+eco-checks-eco1: eco-proof-keep eco-proof-keep-bad
 
 test-function:
 	signoff run signoff/hmb_engine.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function
@@ -140,14 +141,16 @@ signoff-a0:
 	$(call signoff_revision,hmb_engine,-D variant=eco,eco,$(SIGNOFF_RESULTS)/base/3_place.odb,design.json,verif,a0); \
 	exit $$status
 
+# The cap proof and the keep proofs run with -k, so that a failure of one still runs the others.
 signoff-eco1:
 	status=0; \
-	$(call signoff_revision,hmb_engine_eco1,,eco1,$(SIGNOFF_RESULTS)/eco1/6_eco_patched.odb,build/eco/eco1/design.json,verif-layout,,eco-proof-eco1); \
+	$(call signoff_revision,hmb_engine_eco1,,eco1,$(SIGNOFF_RESULTS)/eco1/6_eco_patched.odb,build/eco/eco1/design.json,verif-layout,,-k eco-proof-eco1 eco-checks-eco1); \
 	exit $$status
 
-# The ECO1 proof reads only the arbiter RTL, which ECO2 leaves as it is, so it runs
-# with ECO1 alone; run again here, it would rewrite ECO1's sources while make signoff
-# may still be signing ECO1 off beside it.
+# The ECO1 proofs read only the arbiter and tag pipe RTL, and ECO2 leaves both as they
+# are, so they run with ECO1 alone; run again here, they would rewrite ECO1's sources
+# while make signoff may still be signing ECO1 off beside it. B1 leaves the tag pipe as
+# it is too, so the keep proof holds for B1's.
 signoff-b0:
 	status=0; \
 	$(call signoff_revision,hmb_engine_eco2,,b0,$(SIGNOFF_RESULTS)/b0/6_eco_patched.odb,build/eco/eco2/design.json,verif-layout,b0,eco-regs-eco2); \

@@ -57,7 +57,8 @@ ECO_CHECK_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ECO_CHECK_ROOT   := $(abspath $(ECO_CHECK_SOURCE)/..)
 ECO_CHECK_BUILD   = $(abspath $(ECO_SIM_BUILD))
 
-.PHONY: eco-proof-eco1 eco-proof-eco1-bad eco-proof-b1 eco-proof-b1-bad eco-regs-eco2 eco-regs-eco2-bad
+.PHONY: eco-proof-eco1 eco-proof-eco1-bad eco-proof-keep eco-proof-keep-bad eco-proof-b1 eco-proof-b1-bad \
+        eco-regs-eco2 eco-regs-eco2-bad
 
 # The starvation cap against a reference count, A0 in lockstep up to the first pending win, and
 # the bound of ten client grants to other ports. The A0 arbiter is renamed from the A0 sources.
@@ -99,6 +100,51 @@ eco-proof-eco1 eco-proof-eco1-bad: eco-src-eco1
 	        || (echo "PROOF FAIL: $@ did not end with an unreached cover, see $(ECO1_PROOF_DIR)/cover.log"; exit 1); \
 	    fi
 	@echo "PROOF PASS: $@"
+
+# ECO1: freed fill-table entries, ways and tracker entries kept for the port with the replay
+# priority, on ECO1's tag pipe against a shadow count from the results at the ports. After the
+# third park of a port's replays for a full fill table, no open way or a full tracker, and until
+# a lookup of that port hits or waits, a lookup of another port allocates no fill-table entry and
+# gets a retry where it would have allocated. The covers take the keep at a park for each of the
+# three reasons and retry another port's lookup while it holds. The bad copy counts parks for a
+# full tracker alone, as A0 does, and must fail at step 5 (three parks of one port, then another
+# port's allocation).
+KEEP_PROOF_DIR   = $(ECO_CHECK_BUILD)/eco1/proof/$@
+KEEP_SOURCES     = $(ECO_CHECK_BUILD)/eco1/src
+KEEP_TAG_PIPE    = $(KEEP_SOURCES)/rtl/hmb_tag_pipe.sv
+eco-proof-keep:     KEEP_TASK = prove
+eco-proof-keep:     KEEP_COPY = tag_pipe.sv
+eco-proof-keep-bad: KEEP_TASK = bad
+eco-proof-keep-bad: KEEP_COPY = tag_pipe_bad.sv \
+    --replace "&& (fill_full || !victim_found || (victim_dirty && wb_full));" "&& !fill_full && victim_found && victim_dirty && wb_full;"
+
+eco-proof-keep eco-proof-keep-bad: eco-src-eco1
+	test -f $(KEEP_TAG_PIPE) || (echo "PROOF FAIL: no patched tag pipe at $(KEEP_TAG_PIPE)"; exit 1)
+	rm -rf $(KEEP_PROOF_DIR) && mkdir -p $(KEEP_PROOF_DIR) \
+	    && cp $(ECO_CHECK_SOURCE)/formal/keep.sby $(KEEP_SOURCES)/rtl/hmb_tag_ram.sv \
+	        $(KEEP_SOURCES)/tb/models/fakeram7_64x21.v $(KEEP_PROOF_DIR)/ \
+	    || (echo "PROOF FAIL: $@ cannot copy its sources to $(KEEP_PROOF_DIR)"; exit 1)
+	python3 $(ECO_CHECK_ROOT)/verif/formal/insert_check.py $(KEEP_TAG_PIPE) $(ECO_CHECK_SOURCE)/formal/keep_check.svh \
+	    $(KEEP_PROOF_DIR)/$(KEEP_COPY) || (echo "PROOF FAIL: $@ cannot insert its check into $(KEEP_TAG_PIPE)"; exit 1)
+	cd $(KEEP_PROOF_DIR) && timeout 900 sby -f keep.sby $(KEEP_TASK) > $(KEEP_TASK).log 2>&1; \
+	    status=$$?; grep "summary\|DONE" $(KEEP_PROOF_DIR)/$(KEEP_TASK).log; \
+	    if [ $@ = eco-proof-keep ]; then \
+	        test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" $(KEEP_PROOF_DIR)/prove.log \
+	        && grep -q "successful proof by k-induction" $(KEEP_PROOF_DIR)/prove.log \
+	        || (echo "PROOF FAIL: $@ is not proven, see $(KEEP_PROOF_DIR)/prove.log"; exit 1); \
+	    else \
+	        test $$status -eq 2 && grep -q "DONE (FAIL, rc=2)" $(KEEP_PROOF_DIR)/bad.log \
+	        && grep -q "failed assertion" $(KEEP_PROOF_DIR)/bad.log \
+	        || (echo "PROOF FAIL: $@ found no counterexample, see $(KEEP_PROOF_DIR)/bad.log"; exit 1); \
+	    fi
+	if [ $@ = eco-proof-keep ]; then \
+	    cd $(KEEP_PROOF_DIR) && timeout 900 sby -f keep.sby cover > cover.log 2>&1; \
+	    status=$$?; grep "summary\|DONE" $(KEEP_PROOF_DIR)/cover.log; \
+	    reached=$$(grep -c "summary: *reached cover statement" $(KEEP_PROOF_DIR)/cover.log); \
+	    test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" $(KEEP_PROOF_DIR)/cover.log && test $$reached -eq 4 \
+	    || (echo "PROOF FAIL: $@ reached $$reached of 4 covers, see $(KEEP_PROOF_DIR)/cover.log"; exit 1); \
+	fi
+	@echo "PROOF PASS: $@$(if $(filter %-bad,$@), found the counterexample)"
 
 # B1: the cap at four losses against a reference count, B0 in lockstep up to the first pending
 # win, and the bound of six client grants to other ports. The B0 arbiter is renamed from B0's

@@ -377,7 +377,7 @@ Murphi models.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: all bench runs, signoff's lock, design, bench, coverage and mutant checks, the reference model's cases, the formal proofs and their must-fail variants, B1's cap proof, checker rule and monitor with their must-fail copies, synthesis through global placement with its checks, and `signoff run --early` on the placed database; `.ci/run` starts these steps side by side (725 s in CI at a911e6e) |
+| `make test` | the CI test: all bench runs, signoff's lock, design, bench, coverage and mutant checks, the reference model's cases, the formal proofs and their must-fail variants, B1's cap proof, checker rule and monitor with their must-fail copies, ECO1's keep proof and its must-fail copy, synthesis through global placement with its checks, and `signoff run --early` on the placed database; `.ci/run` starts these steps side by side (725 s in CI at a911e6e) |
 | `make sim TEST=workload` | one testbench run |
 | `make model` | both Murphi models (outside CI) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/flow`, each stage restarting from the first whose inputs changed |
@@ -392,6 +392,7 @@ Murphi models.
 | `make views` | GDS, netlist, SPEF, SDC, LEF abstract and Liberty models of one revision, each model checked against the block's own timing |
 | `make eco-sim-eco1`, `make eco-sim-eco2`, `make eco-sim-b1` | the bench on a copy of the sources with the B0 or B1 patches applied, with the arbiter monitor |
 | `make eco-proof-eco1`, `make eco-regs-eco2`, `make eco-proof-b1` | the proofs of the starvation cap at eight and at four losses and the FIRST_FAIL register testbench on those copies, each with a `-bad` variant; `make eco-monitor-b1-bad` runs the B1 bench on the B0 arbiter, which the monitor must stop |
+| `make eco-proof-keep`, `make eco-proof-keep-bad` | the keep of ECO1's tag pipe (B0 and B1 leave the tag pipe as it is): after the third park of a port with the replay priority for a full fill table, no open way or a full tracker, no lookup of another port allocates a fill-table entry, and one that would gets a retry (k-induction, 4 s); the `-bad` copy counts full-tracker parks alone, as A0 does, and must fail. `make eco-checks-eco1` runs both, in `make test` and ECO1's sign-off |
 | `make eco-checker-b1` | the B1 AXI checker on six hand-made sequences (a late AR in a core reset, W beats ahead of their AW), four of which must fail |
 | `make eco-patch-metal-selftest`, `make eco-masks-selftest` | the metal-only patch on a spare reach of 1 um and on ECO1 (which needs flops), and the mask report on a moved fill cell, each of which must fail |
 | `make layout-picture` | a PNG of a final GDS without the M8 and M9 straps, with `LAYOUT_MARK` instances marked |
