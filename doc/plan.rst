@@ -1276,4 +1276,13 @@ poison completion, which is F unless the case says otherwise.
     X's early request, and Y's early request
     goes ahead of X's result, so that Y's is
     granted first
+20  Every way of every set is dirty. Ports 0, 2   Every request of port 1 is answered within
+    and 3 present write misses to new lines       the response bound of the design decisions
+    with a request always waiting, so the fill    while the other ports go on streaming.
+    table stays full. Port 1 presents one
+    request at a time to new lines and waits a
+    random time after each response. Port 1
+    writes at L 24, W 24, reads at L 24, W 24
+    and writes at L 44, W 40, for 12,000 cycles
+    each, with host latencies of exactly L and W
 ==  ============================================  ============================================
