@@ -7,7 +7,8 @@ MODEL_CFLAGS := -O2 -mcx16
 .PHONY: model model-mutants
 
 MODEL_LOGS := $(MODEL_BUILD)/host_protocol.log $(MODEL_BUILD)/pipeline_a0.log $(MODEL_BUILD)/pipeline_b0.log \
-              $(MODEL_BUILD)/pipeline_keep.log $(MODEL_BUILD)/pipeline_reread.log $(MODEL_BUILD)/pipeline_poison.log
+              $(MODEL_BUILD)/pipeline_keep.log $(MODEL_BUILD)/pipeline_b0_keep.log $(MODEL_BUILD)/pipeline_b0_fill.log \
+              $(MODEL_BUILD)/pipeline_reread.log $(MODEL_BUILD)/pipeline_poison.log
 
 model: $(MODEL_LOGS)
 	@grep -H -E "states, .* rules fired" $^
@@ -34,6 +35,26 @@ $(MODEL_BUILD)/pipeline_keep.m: model/pipeline.m
 	sed -e 's/^  LINES: 3; /  LINES: 4; /' -e '/^liveness "every request completes"/,$$d' $< > $@
 	grep -q "^  LINES: 4;" $@
 	! grep -q "^liveness" $@
+
+# B0 at four lines, where the keep is taken at a park for the tracker alone and ECO1 turns
+# back an allocating lookup of another port on a clean victim as well. Safety and deadlock only,
+# as in pipeline_keep.
+$(MODEL_BUILD)/pipeline_b0_keep.m: model/pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  ECO1: false; /  ECO1: true;  /' -e 's/^  LINES: 3; /  LINES: 4; /' \
+	    -e '/^liveness "every request completes"/,$$d' $< > $@
+	grep -q "^  ECO1: true;" $@
+	grep -q "^  LINES: 4;" $@
+	! grep -q "^liveness" $@
+
+# B0 with one fill-table entry, so that a replay can park on a full fill table and take the
+# keep for it. With two entries a full table holds both outstanding requests.
+$(MODEL_BUILD)/pipeline_b0_fill.m: model/pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  ECO1: false; /  ECO1: true;  /' -e 's/^  FILLS: 2;$$/  FILLS: 1;/' $< > $@
+	grep -q "^  ECO1: true;" $@
+	grep -q "^  FILLS: 1;" $@
+	grep -q "^liveness" $@
 
 # A0 with one failing read per run, read again in the first copy and poisoned in the second.
 # One failing read triples the state count, so these copies check safety and deadlock only.
@@ -100,6 +121,11 @@ mutant_pipe_early_fail_model := pipeline
 mutant_pipe_early_fail_edit := s/^  FAILS: 0; /  FAILS: 1; /; s/^  if !final_result(f) then/  if false then/
 mutant_pipe_early_fail_error := line poisoned before its last read
 
+# Covers are dropped here, because an uncovered cover stops the verifier before the liveness proof.
+mutant_pipe_keep_end_model := pipeline
+mutant_pipe_keep_end_edit := s/^  ECO1: false; /  ECO1: true;  /; s/^  FILLS: 2;$$/  FILLS: 1;/; s/^  if kept \& keep_port != p \& (ECO1 | valid\[v\] \& dirty\[v\]) then$$/  if kept \& (ECO1 | valid[v] \& dirty[v]) then/; /^ *cover "/d
+mutant_pipe_keep_end_error := liveness property .every request completes. violated
+
 mutant_host_wb_park_model := host_protocol
 mutant_host_wb_park_edit := s/^    if exists i: track_t do wbs\[i\].state != TrackFree \& wbs\[i\].line = l endexists then/    if false then/
 mutant_host_wb_park_error := one owner per line
@@ -117,7 +143,7 @@ mutant_host_reset_burst_edit := s/^    if buf_busy \& buf_aw_sent then/    if fa
 mutant_host_reset_burst_error := deadlock
 
 MUTANTS := pipe_write_slot pipe_copy_hold pipe_copy_interlock pipe_eco1_order pipe_tag_merge pipe_wakeup \
-           pipe_probe_hit pipe_early_held pipe_early_fail host_wb_park host_wb_error host_reset_hold host_reset_burst
+           pipe_probe_hit pipe_early_held pipe_early_fail pipe_keep_end host_wb_park host_wb_error host_reset_hold host_reset_burst
 
 MUTANT_LOGS := $(foreach m,$(MUTANTS),$(MODEL_BUILD)/mutant_$(m).log)
 
@@ -133,4 +159,4 @@ $(MUTANT_LOGS): $(MODEL_BUILD)/mutant_%.log: model/host_protocol.m model/pipelin
 	! $(MODEL_BUILD)/mutant_$* > $@.tmp
 	grep -q "$(mutant_$*_error)" $@.tmp
 	mv $@.tmp $@
-	@echo "mutant $* fails: $$(grep -m1 -A2 'error trace for the error' $@ | tail -1 | sed 's/^[[:space:]]*//')"
+	@echo "mutant $* fails: $$(grep -m1 -A2 'error trace for the error' $@ | tail -1 | sed 's/^[[:space:]]*//')$$(grep -m1 -o 'liveness property .* violated' $@)"

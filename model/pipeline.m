@@ -92,9 +92,10 @@ var
   -- PIPELINE
   a_reg: a_rec;
   wake: boolean;           -- registered wake, parked slots replay at the next edge
-  kept: boolean;           -- free tracker entries are kept for keep_port
+  kept: boolean;           -- freed entries are kept for keep_port
   keep_port: port_t;       -- defined while kept
-  parks: array [port_t] of 0..KEEP_PARKS-1;  -- tracker parks of each port's replays
+  keep_fill: boolean;      -- keep taken at a full fill table, defined while kept
+  parks: array [port_t] of 0..KEEP_PARKS-1;  -- counted parks of each port's replays
   t_reg: hit_rec;
   d_reg: hit_rec;
   rr: port_t;              -- port that goes first, the other one after it
@@ -256,6 +257,22 @@ begin
   return FILLS;
 end;
 
+-- Parks that count toward the keep. A0 counts a park for a full tracker alone, and
+-- ECO1 also a park for a full fill table or for no way that can be reserved.
+function keep_park(l: line_t): boolean;
+var
+  v: 0..WAYS;
+begin
+  if under_write_back(l) then
+    return false;
+  end;
+  v := pick_victim();
+  if free_fill_entry() = FILLS | v = WAYS then
+    return ECO1;
+  end;
+  return valid[v] & dirty[v] & free_track_entry() = TRACKERS;
+end;
+
 -- A lookup of port p passes T.
 procedure end_keep(p: port_t);
 begin
@@ -263,6 +280,7 @@ begin
   if kept & keep_port = p then
     kept := false;
     undefine keep_port;
+    undefine keep_fill;
   end;
 end;
 
@@ -375,6 +393,7 @@ var
   f: 0..FILLS;
   t: 0..TRACKERS;
   v: 0..WAYS;
+  taken: boolean;
 begin
   l := slots[p][s].line;
   e := slots[p][s].entry;
@@ -438,32 +457,37 @@ begin
     cover "miss parks on a line under write-back" under_write_back(l);
     cover "lookup after a fill-woken write parks" a_reg.probe;
     slots[p][s].state := Parked;
-    -- Each port counts its replays that park for the tracker alone, and at
-    -- KEEP_PARKS every freed tracker entry is kept for that port. At three
-    -- lines no miss parks for the tracker alone, so the covers ask for the
-    -- keep only at four.
-    v := pick_victim();
-    if a_reg.priority & !under_write_back(l) & free_fill_entry() != FILLS & v != WAYS then
-      if valid[v] & dirty[v] then
-        if parks[p] != KEEP_PARKS - 1 then
-          parks[p] := parks[p] + 1;
-        elsif !kept then
-          kept := true;
-          keep_port := p;
-        end;
+    -- Each port counts its replays that park for a kept resource, and at
+    -- KEEP_PARKS the freed resources are kept for that port. At three lines no
+    -- miss parks for the tracker alone, and with as many fill entries as
+    -- requests none parks for a full fill table or for no way, so the covers
+    -- ask for each keep only where it can be reached.
+    taken := false;
+    if a_reg.priority & keep_park(l) then
+      if parks[p] != KEEP_PARKS - 1 then
+        parks[p] := parks[p] + 1;
+      elsif !kept then
+        kept := true;
+        keep_port := p;
+        keep_fill := free_fill_entry() = FILLS;
+        taken := true;
       end;
     end;
     cover "replay parks for the tracker alone and keeps the tracker" LINES < 4 | kept;
+    cover "replay parks on a full fill table and takes the keep" !ECO1 | FILLS >= REQUESTS | taken & keep_fill;
     return;
   end;
 
-  -- A lookup of another port is turned back from a kept tracker entry.
+  -- While another port holds the keep, A0 turns back a lookup that needs the
+  -- tracker and ECO1 every lookup that would allocate.
   v := pick_victim();
   cover "lookup turned back from a kept tracker entry" LINES < 4 | kept & keep_port != p & valid[v] & dirty[v];
-  if kept & keep_port != p & valid[v] & dirty[v] then
+  cover "lookup turned back on a clean victim" !ECO1 | LINES < 4 | kept & keep_port != p & !(valid[v] & dirty[v]);
+  if kept & keep_port != p & (ECO1 | valid[v] & dirty[v]) then
     slots[p][s].state := Retry;
     return;
   end;
+  cover "kept port takes a freed fill entry" !ECO1 | FILLS >= REQUESTS | kept & keep_port = p & keep_fill;
   end_keep(p);
 
   -- allocate
@@ -515,6 +539,7 @@ begin
   wake := false;
   kept := false;
   undefine keep_port;
+  undefine keep_fill;
   for p: port_t do
     parks[p] := 0;
   end;

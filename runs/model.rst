@@ -10,24 +10,27 @@ a time.
 Results
 -------
 
-=====================  ==========  ===========  ========  ========  ===========
-Model                  States      Rules fired  Wall      Peak RSS  Result
-=====================  ==========  ===========  ========  ========  ===========
-host_protocol          12,075,708  44,338,391   150 s     494 MB    no error
-pipeline (A0)          3,042,636   6,461,604    166 s     181 MB    no error
-pipeline (B0, ECO1)    3,331,838   6,824,994    192 s     252 MB    no error
-pipeline_keep (A0)     5,605,744   12,066,040   55 s      278 MB    no error
-pipeline_reread (A0)   9,803,017   21,057,686   84 s      480 MB    no error
-pipeline_poison (A0)   9,039,507   19,405,262   78 s      452 MB    no error
-=====================  ==========  ===========  ========  ========  ===========
+======================  ==========  ===========  ========  ========  ===========
+Model                   States      Rules fired  Wall      Peak RSS  Result
+======================  ==========  ===========  ========  ========  ===========
+host_protocol           12,075,708  44,338,391   122 s     496 MB    no error
+pipeline (A0)           3,042,636   6,461,604    129 s     181 MB    no error
+pipeline (B0, ECO1)     3,331,838   6,824,994    148 s     252 MB    no error
+pipeline_keep (A0)      5,605,744   12,066,040   45 s      277 MB    no error
+pipeline_b0_keep (B0)   6,046,162   12,566,754   49 s      294 MB    no error
+pipeline_b0_fill (B0)   2,124,338   4,364,940    92 s      137 MB    no error
+pipeline_reread (A0)    9,803,017   21,057,686   65 s      480 MB    no error
+pipeline_poison (A0)    9,039,507   19,405,262   67 s      454 MB    no error
+======================  ==========  ===========  ========  ========  ===========
 
-These are the runs of the models with the fill turn of L + 14 and the
-tracker keep of one port (see the last three sections), made with
-``MODEL_THREADS=4`` one after the other, beside a flow run. ``pipeline_keep``
-has four lines, and ``pipeline_reread`` and ``pipeline_poison`` have one
-failing read per run. None of the three has the liveness property.
+These are the runs of the models with the wider keep of ECO1 (see the last
+section), made with ``MODEL_THREADS=4`` one after the other, beside a flow
+run. ``pipeline_keep`` and ``pipeline_b0_keep`` have four lines,
+``pipeline_b0_fill`` has one fill entry, and ``pipeline_reread`` and
+``pipeline_poison`` have one failing read per run. ``pipeline_b0_fill`` has
+the liveness property, the other four do not.
 
-About 30 s of the A0 and B0 runs is the state search. The rest is the
+About 20 s of the A0 and B0 runs is the state search. The rest is the
 liveness proof. Every cover was hit, among them ``reset after 3 of 8 W
 beats``, ``cut-off line poisoned``, ``stale host line poisoned``, ``error
 write response``, ``beats of two fills interleave``, ``victim copy held
@@ -248,9 +251,9 @@ limits of the rule therefore rest on the bench.
 Mutants
 -------
 
-Each mutant takes out one rule of the specification. All thirteen fail with
-the expected message, and ``make model-mutants`` took 180 s, most of it in
-the C compiler. The slowest verifier, ``pipe_copy_hold``, took 11 s.
+Each mutant takes out one rule of the specification. All fourteen fail with
+the expected message, and ``make model-mutants`` took 200 s, most of it in
+the C compiler and in the liveness proof of ``pipe_keep_end`` (95 s).
 ``pipe_write_slot`` now grants a lookup in the slot after any write, and it
 fails because a lookup after a write that its fill did not wake reads the
 write's macro at its merge edge. ``pipe_early_fail`` runs with one failing
@@ -268,6 +271,7 @@ pipe_wakeup          invariant "parked slot has a reason to wait" failed
 pipe_probe_hit       two accesses to one data macro at one edge
 pipe_early_held      line goes valid before its last beat is stored
 pipe_early_fail      line poisoned before its last read
+pipe_keep_end        liveness property "every request completes" violated
 host_wb_park         invariant "one owner per line" failed
 host_wb_error        invariant "cached line holds the latest data" failed
 host_reset_hold      ARID reused before its last beat
@@ -299,3 +303,59 @@ What was not checked
   passes without them.
 * The timing of the AR channel and of a late integrity entry. The check
   starts in the model as the last beat leaves the slice.
+* That the wider keep of ECO1 is needed, the park for no way that can be
+  reserved, a forced lookup turned back by the keep, and ECO1's fresh
+  entries and held ways, which the model does not have.
+
+Wider keep of ECO1
+------------------
+
+ECO1's tag pipeline now counts a park of a replay with the replay priority
+for a full fill table, for no way that can be reserved or for a full
+tracker, and while the keep is held it turns back every lookup of another
+port that would allocate. The model follows it when ``ECO1`` is true, and A0
+keeps the narrower rule. The runs of the five earlier pipeline copies have
+the same states as before, since at three lines no replay parks for a kept
+resource in B0.
+
+Two fill entries never fill up with a request left over, because two
+requests are outstanding at most, so the park for a full fill table was not
+reached in any copy. We added ``pipeline_b0_fill`` with one fill entry,
+where the park is reached, and ``pipeline_b0_keep`` at four lines, where a
+clean victim is turned back. The first run of ``make model`` failed on A0
+with ``cover "replay parks on a full fill table and takes the keep" not
+hit``, because the cover was placed inside the branch that takes the keep,
+which A0 never enters. It now follows that branch. The keep's covers were
+hit in the B0 copies (counts from the runs above):
+
+==========================================================  ================  =====
+Cover                                                       Copy              Hits
+==========================================================  ================  =====
+``replay parks on a full fill table and takes the keep``    pipeline_b0_fill  5,952
+``kept port takes a freed fill entry``                      pipeline_b0_fill  2,496
+``lookup turned back on a clean victim``                    pipeline_b0_keep  2,048
+``lookup turned back from a kept tracker entry``            pipeline_b0_keep  1,280
+==========================================================  ================  =====
+
+Two traces of the first cover, found with a scratch assertion, show two
+ways in. In one, a forced lookup takes the only entry and the way that the
+other port's fill-woken slot was to hit, which the design's fresh entries
+prevent. In the other, a hit in the slot after a fill-woken write is
+retried, a new request of the other port takes the entry and evicts the
+line, and the replay then misses.
+
+Scratch copies, run once and not kept, showed what the model cannot tell:
+
+======================================================  ==========  ====  =========
+Copy, covers left out                                   States      Wall  Result
+======================================================  ==========  ====  =========
+pipeline_b0_fill, keep never taken                      2,117,906   92 s  no error
+pipeline_b0_keep, keep never taken                      5,851,122   48 s  no error
+pipeline_b0_keep, ECO1 turns back tracker lookups only  6,146,418   49 s  no error
+pipeline_b0_fill, kept port turned back as well         2,150,546   94 s  liveness
+======================================================  ==========  ====  =========
+
+The liveness property holds when some path completes every request, and two
+requests cannot stream, so the model does not show that the keep is needed.
+With a cover for a forced lookup that is turned back, that cover was not hit
+in either B0 copy. The last row is now the mutant ``pipe_keep_end``.
