@@ -626,3 +626,169 @@ ECO1's held way                                     Holds for the rounds it was 
                                                     after the T edge of the last woken slot, and a lookup
                                                     refused for it is woken.
 ==================================================  ============================================================
+
+Review of the kept entries
+--------------------------
+
+The mend of the write starved at a full fill table in B1 was reviewed: ECO1's
+tag pipeline, which widens the keep of freed tracker entries to fill-table
+entries and ways, and the text that goes with it (Kept entries under
+Starvation cap (ECO1), the B0 and B1 bullet of Design decisions, the retry
+paragraph of the cap, the A0 keep in Misses and parking, and the B1 change).
+We read the ECO1 tag pipeline against A0's, and the B0 and B1 arbiter and
+client port, which the mend leaves as they were, against the requirements and
+the specification, and worked the cases below through the RTL cycle by cycle.
+We then built the bench with Verilator on two threads, in scratch copies of
+A0, B0, B1 and of B1 with ECO1's tag pipeline from before the mend, and added
+a scratch test with the input that starved the write (ports 0, 2 and 3
+streaming write misses to new lines over a window of dirty ways, port 1 one
+access at a time with random gaps, the host answering after fixed L and W) and
+variants of it (port 1 reading or writing, L 24 and 44, W 24 and 40, misses
+confined to 1 to 8 sets, one to three lone ports, three younger reads behind
+each lone access), with a count of keep episodes, retries and cycles in which
+the keep and the replay priority sit with different ports. On these builds we
+ran the B0 and B1 bench lists (twelve runs each) with the arbiter monitor
+bound in, the fill-rate run at ``QUEUE_DEPTH`` 2 and 3 and with W 42, the
+tracker trials, ``random`` seeds 4 to 11 and ``starve +progress +tracker``
+seeds 2 to 5. The trial synthesis of the arbiter and the tag pipeline was
+repeated with Yosys. ``make eco-sim-b1`` itself, the netlists, the Murphi
+models, the proofs and the layout were not run, and no scratch code is kept.
+Rows 1 to 4 and 6 are fixed in the specification as it now stands. The bench
+case of row 1, the model work of row 4 and the README text of row 5 are open.
+The mend's RTL holds in every case that we worked or ran, and no RTL finding
+is recorded.
+
+===  =============================================  ========  ==============================================  =====================================
+#    Failing case                                   Severity  Fix                                             Covered by
+===  =============================================  ========  ==============================================  =====================================
+1    Design decisions said that the ``lone_port``   medium    Design decisions now says that no bench run     Scratch runs of that input; no bench
+     case of the ``latency`` test holds the fill              holds the fill table full for a lone port and   run
+     table full. Neither the bench nor either                 that the input ran only in scratch trials. A
+     Directed tests table has that case, and the              bench case with that input, which must fail on
+     twelve runs of the B1 bench list all pass on             the RTL from before the mend, is open.
+     B1 with ECO1's tag pipeline from before the
+     mend, so no bench run fails without the wider
+     keep. That input in the scratch test does
+     fail there: port 1 waits 9,179 to 11,531
+     cycles in 12 of 16 runs (reads at L 24, reads
+     and writes at L 44, W 24 and 40, two seeds,
+     bounds 1,152 to 1,508).
+2    Design decisions said that forced grants can   medium    Design decisions and Kept entries now give      Reading of the RTL; a trace of
+     take freed resources from a port with the                both cases, say that the kept port's own        ``starve +seed=1 +tracker`` on B1
+     replay priority only until its third park, so            forced win ends such a split, and that the
+     the count of releases holds in B0 and B1 as              bound of B0 and B1 rests on the argument for
+     in A0. Any lookup of the kept port that hits             A0 and on the bench.
+     or waits for a fill ends the keep and clears
+     the count, not only the parked one, and a
+     keep can start while another port holds the
+     replay priority. In
+     ``starve +seed=1 +tracker`` on B1, port 3's
+     third counted park was granted in the last
+     cycle without a holder, port 2's park made
+     port 2 the holder before that park's T edge,
+     and port 3 took the keep with port 2 holding
+     the priority. Fourteen cycles later a
+     fill-woken slot of port 3 hit, which ended
+     the keep and restarted the count while port
+     3's parked replay still waited. Such a split
+     lasted up to 50 cycles in the B1 runs and
+     ended each time.
+3    The B0 and B1 bullet of Design decisions       low       The bullet refers to Kept entries.              Text only
+     repeated the rule of Kept entries (three
+     counted parks, their three causes, a retry
+     for forced lookups), so the rule stood in two
+     places.
+4    The B0 run of the pipeline model keeps freed   medium    Kept entries now says that the wider keep is    Reading of the model and its notes
+     tracker entries only and retries only a                  not model-checked. Adding it to the B0 model,
+     lookup that needs one, as in A0. The wider               or its row to the notes, is open.
+     count and the retry of every allocating
+     lookup are not modelled, the notes on the
+     models do not list them as left out, and
+     Starvation cap cites the model for B0.
+5    The README's open item on forward progress in  low       Proposed, not changed here: the item states     Text only
+     B0 and B1 still says that only tracker                   the wider keep, the two limits of row 2 and
+     entries are kept and that a forced grant can             that no bench run covers it, and a row gives
+     take a freed fill-table entry or way ahead of            the scratch figures of row 1.
+     the port with the replay priority, and the
+     forward-progress rows have none for a full
+     fill table.
+6    Kept entries cited run R36 for the trial       low       The run number is removed. The figures          Yosys synthesis repeated in this
+     synthesis, and the run records and their                 reproduce (cases below).                        review
+     table end at R34.
+===  =============================================  ========  ==============================================  =====================================
+
+These cases were worked through or run as well, and hold:
+
+==================================================  ============================================================
+Case                                                Outcome
+==================================================  ============================================================
+The input that starved the write, on the mended     Holds. Over the 16 runs of row 1 port 1's longest wait is 99
+RTL                                                 to 134 cycles on B1, 77 to 101 on B0 and 91 to 105 on A0. On
+                                                    B1 the keep is taken 45 to 225 times a run and lasts at most
+                                                    14 cycles.
+The kept port waiting for a way while every other   Holds. With every miss in 1, 2, 4 or 8 sets the longest wait
+port is retried                                     on B1 is 158 cycles (bound 1,152), where B1 before the mend
+                                                    waits up to 1,595, 4,284 and 8,381 cycles with 1, 4 and 8
+                                                    sets. The keep lasts up to 34 cycles. Fills fall where the
+                                                    ports meet in one or two sets, as Kept entries says: 1,411
+                                                    against 1,435 before the mend in one set, and 1,577 against
+                                                    1,642 in two sets with two lone ports at L 44.
+The keep ended by younger requests of the kept      Holds. With three reads of lines just streamed behind each
+port                                                lone access, which join fills or hit and end the keep, the
+                                                    longest wait is 229 cycles on B1 and 197 on B0 (bounds 1,152
+                                                    and 1,492). Before the mend it is up to 11,972.
+Two and three lone ports                            Holds. The longest wait is 146 cycles on B1 and 128 on B0.
+Fill and write-back rates                           Hold. 125.0 line fills per 1000 cycles at L 24 to 50 with
+                                                    dirty and clean victims on B0 and B1, at L 50 with W 42 on
+                                                    A0, B0 and B1, and at L 50 with ``QUEUE_DEPTH`` 3 and L 40
+                                                    with ``QUEUE_DEPTH`` 2 on all three, with 1,250 write-backs
+                                                    in each window with dirty victims. The tracker trials stay
+                                                    within two fills of their figures before the mend, with the
+                                                    longest wait 272 cycles (bound 1,188).
+Starvation cap rules with the retry                 Hold. A retried forced lookup has taken its client grant, so
+                                                    a pending win still takes the next client grant and the
+                                                    count restarts as Starvation cap says. The arbiter monitor
+                                                    was bound into every B0 and B1 run and stopped none, so no
+                                                    port saw more than ten (B0) or six (B1) client grants to
+                                                    others.
+Probe hit, forced lookup and same-line rule of the  Hold. A hit of the kept port in the slot after a fill-woken
+kept port                                           write is retried, and the keep stays. A forced lookup of the
+                                                    kept port may allocate and ends the keep. The counted slot
+                                                    is the oldest unfinished slot of its line, so the same-line
+                                                    rule never holds it back, and younger slots of its line wait
+                                                    behind it as in A0.
+Fresh entries and held ways with the keep           Hold. While the keep holds only the kept port allocates, so
+                                                    only it can set a held way, and the end of the fresh state
+                                                    clears it. A retry during the fresh state counts as a park
+                                                    for the fresh wake, which costs wakes and a held slot for
+                                                    new requests, not order.
+Deadlock, or a keep that never ends                 Hold. Each cause of a counted park (full fill table, no way,
+                                                    full tracker) and a line under write-back is released with a
+                                                    wake, and fills and write-backs finish without new
+                                                    allocations, so the kept port allocates once they drain. The
+                                                    longest keep seen was 142 cycles, in the long-latency
+                                                    ``starve`` trials.
+Core reset while kept, and the drain                Hold. The keep, the counts, the held ways, the fresh entries
+                                                    and the replay priority clear at the same edge, and
+                                                    ``resets`` passes on B0 and B1. A walk is granted only when
+                                                    every port is idle, so it never meets a keep.
+Other runs                                          Hold. The twelve runs of the B0 and B1 bench lists,
+                                                    ``random`` seeds 4 to 11 and ``starve +progress +tracker``
+                                                    seeds 2 to 5 pass on B0 and B1.
+A0                                                  Unchanged. The mend changes only the ECO1 patch and the B0
+                                                    text, so A0's RTL and bench, Misses and parking and the A0
+                                                    bullet of Design decisions are as they were.
+Trial synthesis and flop count                      Holds. Yosys ``synth`` of each module alone gives 529 and
+                                                    670 cells for the arbiter of A0 and ECO1, and 6,418, 6,493
+                                                    and 6,522 for the tag pipeline of A0, ECO1 and ECO1 before
+                                                    the mend. ECO1 adds 27 flops to the arbiter and the 4 of the
+                                                    held way.
+==================================================  ============================================================
+
+We could not decide whether A0, which has no cap, can be held for good when
+its tracker keep sits with one port while another port holds the replay
+priority and presents a retried miss in every open slot. The split occurs in
+A0 as well (up to 6 cycles in scratch traffic at W 100 and 120, which the
+response bound allows) and ended each time. The mend does not change A0. The
+response bound of B0 and B1 remains an argument that the runs test, not a
+proof.

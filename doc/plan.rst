@@ -905,18 +905,20 @@ Design decisions
   forced lookup keeps off the way of a fresh entry, also after a forced
   lookup has allocated that entry again, and a lookup refused for it is woken
   when the fresh state ends (see Fresh entries). The wakes and the replay
-  priority work as in A0. The keep covers every resource that a lookup
-  allocates: from the third park of a port's replays with the replay priority
-  for a full fill table, for no way that can be reserved or for a full
-  tracker, freed fill-table entries, ways and tracker entries are kept for
-  that port, and any lookup of another port that would allocate, forced ones
-  included, gets a retry (see Kept entries). Forced grants can therefore take
-  freed resources from a port with the replay priority only until its third
-  park, and the count of releases above holds in B0 and B1 as in A0. The
-  ``starve`` test runs on both with the arbiter monitor bound in, its tracker
-  trials hold the tracker full at ``W`` = 42 and ``W`` = 60, and the
-  ``lone_port`` case of the ``latency`` test holds the fill table full (see
-  Directed tests).
+  priority work as in A0, and freed fill-table entries, ways and tracker
+  entries are kept as Kept entries describes. The count of releases above does
+  not carry over as it stands. Forced grants can take a release ahead of a
+  parked replay at each of the first three counted parks of its port, and
+  again after any lookup of that port hits or waits for a fill, because that
+  ends the keep and restarts the count while the parked replay still waits.
+  A port can also take the keep while another port holds the replay
+  priority, and its replay can then wait for its own forced win. For B0 and
+  B1 the bound therefore rests on the argument for A0 and on the bench. The
+  ``starve`` test runs on both with the arbiter monitor bound in, and its
+  tracker trials hold the tracker full at ``W`` = 42 and ``W`` = 60. No bench
+  run holds the fill table full while one port waits alone, and every run of
+  the bench passes on B1 without the wider keep. That case was run only in
+  scratch trials (Design review, Review of the kept entries).
 
 ECO provisions
 --------------
@@ -1106,20 +1108,31 @@ allocates:
 * From the third counted park of a port until one of its lookups hits or
   waits for a fill, a lookup of another port that would allocate gets a
   retry and allocates nothing, whatever its victim, forced lookups included.
-* The count, the single holder and the end of the keep are as in A0, on the
-  same flops.
+* One port holds the keep at a time, and the count and the end of the keep
+  are as in A0, on the same flops.
 
 The kept port is woken at every release and is the only port that can
-allocate, so it takes the next fill-table entry, way or tracker entry that
-frees. The keep holds back other ports' misses in every set, also while the
-kept port waits for a way in a set whose ways are all reserved and a
-fill-table entry is free. Where ports contend for one set this lowers the fill
-rate, which we accept because the keep is taken only after three parks. The
+allocate, so its parked replay allocates once its lookup finds a fill-table
+entry, a way and, for a dirty victim, a tracker entry free. Any lookup of the
+kept port that hits or waits for a fill ends the keep, a fill-woken slot or a
+younger request of the port included, and its count then starts again while
+the parked replay may still wait. The keep goes to the port whose third
+counted park it is, so it can start while another port holds the replay
+priority, when that park was granted before the other port took the priority.
+The kept port's replay then goes after that port's replays in the replay
+round, and it is granted at the latest by its own forced win.
+
+The keep holds back other ports' misses in every set, also while the kept port
+waits for a way in a set whose ways are all reserved and a fill-table entry is
+free. Where ports contend for one set this lowers the fill rate, which we
+accept because the keep is taken only after three parks. The
 ``review +fill_rate`` runs, whose misses spread over the sets, keep 125 line
-fills per 1000 cycles up to L = 50 on B0 and B1.
+fills per 1000 cycles up to L = 50 on B0 and B1. The pipeline model keeps
+tracker entries only, as A0 does, also in its B0 run, so the wider keep is not
+model-checked.
 
 ECO1 adds 27 flops next to the arbiter and 4 in the tag pipeline. Trial
-synthesis of each module alone (Yosys ``synth``, generic cells, run R36)
+synthesis of each module alone (Yosys ``synth``, generic cells)
 gives the arbiter 670 cells against A0's 529, the flops among them, and the
 tag pipeline 6,493 against 6,418. The wider keep adds no cells there, because
 its retry term replaces the one of A0's keep (6,522 cells with A0's keep).
