@@ -52,7 +52,9 @@ ECO-routed database with its wire removed, which tests the release of the
 net's non-default rule before the last router session. R33 is ``make
 place FLOW_CORES=8`` of 9c75b09 and R34 ``make place`` and ``make grt
 FLOW_CORES=8`` of 38e3542, each in a worktree with an empty build folder;
-neither is a run of record.
+neither is a run of record. R35 is the checks of ECO1's wider keep at 3288083 (bench,
+function checks, proofs, model and trial synthesis), with no flow. R36 is the
+layout of those sources (record Layout of the mended RTL).
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -204,6 +206,9 @@ The records are:
   before and after the three mends, the review's tracker trials, the ECO
   route of a clock net without its non-default rule (R32) and the
   placements and global route of the mended RTL (R33, R34).
+* Kept fill-table entries and ways, run R35: test 20 before and after
+  ECO1's wider keep, the function checks of A0, B0 and B1, the keep proof,
+  the model and the trial sizes.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416

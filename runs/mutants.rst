@@ -319,3 +319,32 @@ another port that would take one gets a retry, and a retry other than the
 probe's comes only while another port holds the keep.
 ``proof-tracker-keep-bad`` applies the mutant's change and fails at step 7
 (three parks of port 0, then a miss of port 2 that takes a tracker entry).
+
+Kept entries of ECO1
+--------------------
+
+The function checks with ECO1's wider keep (run R35, commit 3288083),
+``signoff run ... --only lock,design,bench,coverage,mutants`` of
+``hmb_engine.toml``, ``hmb_engine_eco2.toml`` and ``hmb_engine_b1.toml``
+(``-j 4``):
+
+========  ================  ===============  ============================================
+Revision  Coverage          Draws            Survivors
+========  ================  ===============  ============================================
+A0        99.5% of lines,   30 of 30,        105 (``proof-tag-enable``), 109
+          98.9% of          18 of 20         (``proof-whole-line``)
+          branches
+B0        99.5%, 99.0%      30 of 30,        94 (``eco-proof-keep``), 107
+                            18 of 20         (``proof-tag-enable``)
+B1        99.5%, 98.8%      30 of 30,        107 (``proof-tag-enable``)
+                            19 of 20
+========  ================  ===============  ============================================
+
+Survivor 94 (``hmb_tag_pipe.sv:303`` in the patched sources,
+``!(|fill_match)`` stuck at 0 in ``tracker_park``) never takes the keep. B1's
+test 20 now kills it. B0's bench passes on it, because without the keep B0
+does not starve in test 20 either (run R35). ``eco-proof-keep`` covers it on
+ECO1's tag pipeline, which B0 and B1 share: with the mutant's change the rule
+of the proof fails at step 5 (three parks of port 0, then port 2 allocates a
+fill-table entry), in a scratch run of the proof's ``bad`` task.
+
