@@ -19,7 +19,7 @@ its run of record: one `make signoff` of commit af60449 from a fresh clone
 with an empty build folder, which built and signed off A0, ECO1, B0 and B1
 in 4 h 05 min.
 
-Since release 1.1, seven faults found at its ports have been mended in the
+Since release 1.1, eight faults found at its ports have been mended in the
 RTL, the ECO patches and the testbench, and the specification, interface
 and integration notes describe the mended design. Overlapping core and
 register resets no longer clear the AXI master while the interconnect runs
@@ -30,13 +30,15 @@ the host read latency bound of 50 cycles (A0, B0, B1). Parked slots are
 woken at a write response, ahead of the free of its tracker entry, and
 freed entries are kept for the port with the replay priority, and in the
 bench's trials at a full write-back tracker no request waits past the
-response bound (A0, B0, B1). ECO2 captures
+response bound (A0, B0, B1). In ECO1 that keep also holds freed fill-table
+entries and ways, so forced grants no longer starve a port parked on a full
+fill table (B0, B1). ECO2 captures
 the first line to fail its final re-read (B0, B1). **The mended design is
 not laid out or signed off.** The layout, view and sign-off figures below
 are release 1.1's, from run R26 of commit af60449, whose RTL has these
 faults. The mended RTL's figures are in the second table (run records
-Mends of four port faults, run R27, and Three more port faults and the ECO
-route, runs R32 to R34).
+Mends of four port faults, run R27, Three more port faults and the ECO
+route, runs R32 to R34, and Kept fill-table entries and ways, run R35).
 
 ![B1's final layout from run R24 (which R26 rebuilt byte for byte) without the M8 and M9 straps: placed cells in blue, the 14 SRAM macros in grey along the south edge and at the centre, and the four spare gates and four flops that B1 rewired marked in yellow](runs/layout_b1.png)
 
@@ -89,8 +91,9 @@ estimates.
 | CI time | 20 minutes | 646 s for the landing of af60449 | | | met |
 | run time | at most 5 h for `make signoff` of A0, ECO1, B0 and B1 | 4 h 05 min for all four (R26) | | | met (once, on one machine) |
 
-The mended RTL of this commit, whose RTL, testbench and patches are those of
-d86a173: the bench on A0, B0 and B1 and the function checks there, each
+The mended RTL of this commit, whose A0 sources are those of d86a173 and whose
+patches are those of 9f9c771: the bench on A0, B0 and B1 and the function
+checks there (run R35), each
 fault's test run on the RTL before its mend and after it, and flows of
 earlier forms of the mended A0 to placement and global route:
 
@@ -99,10 +102,11 @@ earlier forms of the mended A0 to placement and global route:
 | AXI4 through overlapping resets | the master clears only in a chip reset | `chip_reset +overlap` passes on A0, B0 and B1 | release 1.1 fails on all three (a VALID withdrawn) | met (bench) |
 | forward progress, forced eviction | every request answered within the bound of the design decisions | the starved read of `starve +progress` and the fresh-entry rounds of `+progress_part=fresh` pass on B0 and B1 | release 1.1 fails the first on B0 and B1; 2fa813a fails the second on B1 (3,151 cycles against 3,151 after 27 rounds), and the bench does not reach that case on B0 | met (bench) |
 | forward progress, full write-back tracker | the same | `starve +tracker` (every victim dirty, L 24 and 40 at W 42, and L 24 at W 60 with 12,000 cycles of traffic) passes on A0, B0 and B1; in scratch trials up to W 100, before the write-back start hold, the longest wait is 473 cycles on B1 (bound 1,228) | 2fa813a: a write waits 4,188 cycles against 1,170 (A0, L 24, W 42), 3,985 on B0; 38e3542: a B1 write waits 9,562 cycles against 1,188 at W 60 | met (bench) |
+| forward progress, full fill table with forced grants | the same | test 20 (`latency +eco +lone_port`: every way dirty, three ports streaming write misses, port 1 one request at a time) passes on B0 and B1; port 1's longest wait 92, 100 and 100 cycles on B0 and 117, 117 and 116 on B1 (writes at L 24, W 24, reads at L 24, W 24, writes at L 44, W 40; bounds 1,152, 1,152 and 1,508) | c414e6b's B1 fails: a read waits 9,690 cycles; the write at L 44 waits 11,987 (scratch copy); the write at L 24 passes there (119), and c414e6b's B0 passes | met (bench) |
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 50, with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean (fill turn L + 14; 123.1 at L 51) | 2fa813a: 117.65 at L 50 dirty, 121.2 clean; B1 123.35 at L 47 | met (bench) |
 | write-backs in the workload | 125 per 1000 cycles | 125 on A0, B0 and B1 | 38e3542: 124.75 on B1 (a two-cycle slip of the write channel inside the window) | met (bench) |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | release 1.1 reads 0xc0001901 for 0xc0001900 | met (bench) |
-| bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0 (`make test-function`): 99.5% of lines, 98.9% of branches, 30 of 30 and 18 of 20; survivors 105 and 109 of the control draw are the changes of `proof-tag-enable` and `proof-whole-line`. B0 and B1 (the same function checks of `hmb_engine_eco2.toml` and `hmb_engine_b1.toml`): 99.5% of lines, 99.0% of branches, 30 of 30 and 18 of 20 on each; survivor 107 is the tag-enable change again, and survivor 94 (the tracker keep never taken) gets `proof-tracker-keep` | | met |
+| bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0 (`make test-function`): 99.5% of lines, 98.9% of branches, 30 of 30 and 18 of 20; survivors 105 and 109 of the control draw are the changes of `proof-tag-enable` and `proof-whole-line`. B0 (the same function checks of `hmb_engine_eco2.toml`): 99.5% of lines, 99.0% of branches, 30 of 30 and 18 of 20; survivor 107 is the tag-enable change again, and survivor 94 (the keep never taken) fails the rule of `eco-proof-keep`. B1 (`hmb_engine_b1.toml`): 99.5%, 98.8%, 30 of 30 and 19 of 20 (survivor 107); test 20 kills 94 there | | met |
 | setup of the mended A0's flow | release 1.1: +0.7 to +4.4 ps at placement, +28.2 ps at global route (R17) | R34 (38e3542, before the write-back start hold and the tracker keep's final form): +3.57 ps at placement before repair, +3.5 ps after; at global route +25.6 ps, TNS 0, hold +10.0 ps, overflow 0 (after the tree's repair -0.4 ps); R33 (9c75b09): -27.88 ps before repair, +0.2 ps after | R29 (edf8bd0's RTL): +11.0 ps at placement, +14.3 ps at global route | met at global route; detailed route not run |
 | layout and sign-off of A0, ECO1, B0 and B1 | SIGNOFF PASS | not run on this RTL. R30 (2fa813a) stopped at the route check of A0's timing ECO with one marker on a clock net that keeps its non-default rule; the ECO route now routes such a net once more without the rule, and on R30's database that net then routed with 0 markers and the route check passed (R32) | | open |
 
@@ -110,6 +114,19 @@ earlier forms of the mended A0 to placement and global route:
 
 Closed:
 
+* **A port parked on a full fill table is no longer starved by forced
+  grants** (run record Kept fill-table entries and ways, run R35). In ECO1
+  the keep of freed tracker entries now also counts parks for a full fill
+  table or no way, and while a port holds it every allocating lookup of
+  another port is retried, forced ones included, so B0 and B1 keep freed
+  fill-table entries and ways for the parked port. Test 20 (`latency +eco
+  +lone_port`) fails on c414e6b's B1 (9,690 cycles against 1,152) and passes
+  on B0 and B1, every run of the A0, B0 and B1 benches passes, the function
+  checks pass on all three (bench RTL time 16.6, 23.8 and 19.7 s against
+  40 s), `eco-proof-keep` proves the keep rule on ECO1's tag pipeline with a
+  must-fail copy, `make model` passes with the wider keep in its B0 copies,
+  and the change was reviewed by reading and scratch runs (design review,
+  Review of the kept entries). A0 is unchanged.
 * **Three more port faults are mended in the RTL and the testbench** (run
   record Three more port faults and the ECO route, runs R32 to R34): line
   fills at 125 per 1000 cycles up to L 50 (`review +fill_rate`, now
@@ -281,22 +298,25 @@ Open:
   specification derives; the fill-rate traffic at that depth gives 125.0 at
   L 40 and 119.4 at L 45 (a scratch build, not a bench run).
 * **Forward progress in B0 and B1 rests on an argument and the bench.**
-  A forced grant can still take a freed fill-table entry or way ahead of
-  the port with the replay priority; only tracker entries are kept for that
-  port, from its third park for a full tracker (fewer parks cost B1 its
-  write-back rate at W 42 in trials). The `starve` runs and the tracker
-  trials bound the waits seen, not all inputs (specification, Design
-  decisions). The pipeline model takes the tracker keep at the first park,
-  not the third. No bench run shows that the keep is needed: with the keep
-  never taken (mutant 94 of the B0 and B1 control draws) every run passes,
-  B1's W 60 trial included, so the trial shows only that the starvation
-  found with the earlier two-cycle keep is gone, and the keep's rule rests
-  on `proof-tracker-keep`.
-* **Bench time.** The twelve runs of the A0 bench took 41 s in the
-  sign-off function check at this commit, with a flow and the model checks
-  running beside it, against the 40 s that the plan allows (`make sim-all`
-  gives 33.2 s of processor time, the tracker trial at W 60 being the
-  longest addition).
+  ECO1 keeps freed fill-table entries, ways and tracker entries for a port
+  from its third park with the replay priority, but any lookup of that port
+  that hits or waits for a fill ends the keep while its parked replay may
+  still wait, and the keep can sit with one port while another holds the
+  replay priority (design review, Review of the kept entries). The `starve`
+  runs, the tracker trials and test 20 bound the waits seen, not all inputs.
+  The pipeline model takes the keep at the first counted park, not the
+  third, and has no fresh entries or held ways; it shows that the keep is
+  safe and ends, not that it is needed. Test 20's write at L 24, W 24 does
+  not fail on c414e6b's B1 in this bench (one of 18 scratch trials did), so
+  only its read and its write at L 44 show the fault. Whether A0, which has
+  no cap, can be held for good by such a split of its tracker keep was not
+  decided; it ended in every run.
+* **The keep costs fill rate where ports contend for one set.** While a
+  port holds it, other ports' misses are retried in every set, also while a
+  fill-table entry is free and the kept port waits for a way. In the
+  review's scratch trials with every miss in one set, B1 made 1,411 fills
+  against 1,435 before the mend; `review +fill_rate`, whose misses spread
+  over the sets, keeps 125.0 up to L 50 on B0 and B1.
 * **The rule for the cycle after a fill-woken write rests on the bench.**
   The pipeline model also passes with looser rules (a lookup after every
   write, or while fill-woken slots are presented), so neither limit of the
