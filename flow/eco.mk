@@ -142,9 +142,13 @@ eco-layout-eco2: ECO_START_SYNTH = $(ECO_WORK)/results/asap7/hmb_engine/eco1
 eco-layout-eco2 eco-synth-eco2: ECO_VARIANT = b0
 
 ECO_PATCH_LIMIT ?= 300
+# Synthesis merges the miss control's early_valid with the fill check's check_request,
+# which hold the same bit. A0's synthesis keeps check_request, ECO1's early_valid.
+ECO_MERGED_REGISTERS ?= u_integrity.check_request=u_miss_ctrl.early_valid
 ECO_START_SYNTH ?= $(ECO_INPUT)
 ECO_PATCH = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch.py ECO_START=$(ECO_START_SYNTH) ECO_NEW=$(ECO_RESULTS) \
-            ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_CELL_LIMIT=$(ECO_PATCH_LIMIT) ECO_METAL=$(ECO_METAL)
+            ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_CELL_LIMIT=$(ECO_PATCH_LIMIT) ECO_METAL=$(ECO_METAL) \
+            ECO_MERGED_REGISTERS='$(ECO_MERGED_REGISTERS)'
 
 .PHONY: $(ECO_LAYOUT_STEPS:%=eco-layout-%) $(ECO_SYNTH_STEPS:%=eco-synth-%) eco-patch eco-patch-selftest \
         eco-patch-metal-selftest

@@ -305,6 +305,32 @@ def read_netlist(path, library):
     return graph
 
 
+# MERGED REGISTERS
+# Synthesis merges equal registers and keeps one name of the pair, and which one can
+# differ between the start and the new revision. ECO_MERGED_REGISTERS lists pairs as
+# KEPT=OTHER: a synthesized graph with register OTHER and no register KEPT calls it KEPT,
+# as the database does. A wrong pair shows as a database that differs from its start, or
+# as a patch of the whole cone.
+def rename_merged(graph, label):
+    pairs = [entry.split("=") for entry in setting("ECO_MERGED_REGISTERS", "").split()]
+    if any(len(pair) != 2 for pair in pairs):
+        fail(f"ECO_MERGED_REGISTERS must list KEPT=OTHER pairs, not {setting('ECO_MERGED_REGISTERS', '')}")
+    for kept, other in pairs:
+        flops = {register_name(cell): cell for cell in graph.cells if graph.kind(cell) == "flop"}
+        if kept in flops or other not in flops:
+            continue
+        cell = flops[other]
+        suffix = re.search(r"\$_\w+_$", plain(cell))
+        name = kept + (suffix.group(0) if suffix else "")
+        graph.cells[name] = graph.cells.pop(cell)
+        for net, source in list(graph.driver.items()):
+            if source[0] == cell:
+                graph.driver[net] = (name, source[1])
+        for net, loads in graph.loads.items():
+            graph.loads[net] = [(name if load == cell else load, pin) for load, pin in loads]
+        note(f"register {other} of the {label} netlist is the merged {kept} of the database")
+
+
 def read_database(block, library):
     graph = Graph(library)
     for port in block.getBTerms():
@@ -1517,6 +1543,8 @@ def main():
     start = read_generic(generic["start"], library)
     new = read_generic(generic["new"], library)
     netlist = read_netlist(new_folder / "1_2_yosys.v", library)
+    for graph, label in ((start, "start"), (new, "new"), (netlist, "new mapped")):
+        rename_merged(graph, label)
     note(f"read {len(database.cells)} cells of the database and {len(netlist.cells)} of the new netlist")
     # PATCH AND ITS PROOF
     # A plan that ABC does not prove equal to the new netlist is made again with the
