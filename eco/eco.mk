@@ -116,7 +116,7 @@ eco-proof-keep:     KEEP_TASK = prove
 eco-proof-keep:     KEEP_COPY = tag_pipe.sv
 eco-proof-keep-bad: KEEP_TASK = bad
 eco-proof-keep-bad: KEEP_COPY = tag_pipe_bad.sv \
-    --replace "&& (fill_full || !victim_found || (victim_dirty && wb_full));" "&& !fill_full && victim_found && victim_dirty && wb_full;"
+    --replace "(client_kind == RESULT_PARK) && !wb_match;" "(client_kind == RESULT_PARK) && !wb_match && !fill_full && victim_found;"
 
 eco-proof-keep eco-proof-keep-bad: eco-src-eco1
 	test -f $(KEEP_TAG_PIPE) || (echo "PROOF FAIL: no patched tag pipe at $(KEEP_TAG_PIPE)"; exit 1)
