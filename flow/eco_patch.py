@@ -1280,6 +1280,7 @@ def make_patch(plan, database, new, netlist, prefix):
         plan.flop_nets[plan.new_values[new.cells[cell][1]["QN"]]] = output
     moves = []
     for name, net, targets, number, inverse in plan.substitutions:
+        before = len(plan.new_cells)
         built = plan.build(new, net, number)
         plan.built[("sub", net, False)] = built
         if inverse:
@@ -1287,6 +1288,8 @@ def make_patch(plan, database, new, netlist, prefix):
             plan.built[("sub", net, True)] = built
         for target in targets:
             moves.append((target, built, name + (" inverted" if inverse else "")))
+        note(f"signal {name}: {len(plan.new_cells) - before} new gates")
+    note(f"{len(plan.new_cells)} gates built for the moved signals")
     rewires = []
     database_sinks = sinks(database)
     netlist_sinks = sinks(netlist)
@@ -1295,11 +1298,18 @@ def make_patch(plan, database, new, netlist, prefix):
         if cell == "port":
             fail(f"output port {point[1]} differs, which the patch does not handle")
         netlist_sink = netlist_sinks.get(point)
+        before = len(plan.new_cells)
         built, cost, shape = plan.patch_sink(sink_net(database, (cell, pin)), sink_net(new, new_sinks[point]),
                                              sink_net(netlist, netlist_sink) if netlist_sink else None)
-        note(f"{' '.join(map(str, point))}: {shape}, about {cost} cells")
+        note(f"{' '.join(map(str, point))}: {shape}, about {cost} cells, {len(plan.new_cells) - before} new")
         rewires.append((cell, pin, built))
-    flop_inputs = {cell: plan.build(new, new.cells[cell][1]["D"], INFINITE) for cell in flops}
+    start = len(plan.new_cells)
+    flop_inputs = {}
+    for cell in flops:
+        before = len(plan.new_cells)
+        flop_inputs[cell] = plan.build(new, new.cells[cell][1]["D"], INFINITE)
+        note(f"new register {flops[cell][0]}: {len(plan.new_cells) - before} new gates")
+    note(f"{len(plan.new_cells) - start} gates built for the data inputs of the new registers")
     return flops, moves, rewires, flop_inputs
 
 
