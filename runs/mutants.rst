@@ -348,3 +348,30 @@ ECO1's tag pipeline, which B0 and B1 share: with the mutant's change the rule
 of the proof fails at step 5 (three parks of port 0, then port 2 allocates a
 fill-table entry), in a scratch run of the proof's ``bad`` task.
 
+
+Counted park taken from the result
+----------------------------------
+
+The function checks of B0 and B1 after ECO1's counted park was written from
+the tag pipeline's result (commit c05a92a, the same function), in run R37,
+``signoff run ... --only lock,design,bench,coverage,mutants`` of
+``hmb_engine_eco2.toml`` and ``hmb_engine_b1.toml`` (``-j 4``). A0's sources
+did not change, so its figures are those of run R35 above.
+
+========  ================  ===============  ============================================
+Revision  Coverage          Draws            Survivors
+========  ================  ===============  ============================================
+B0        99.5% of lines,   30 of 30,        106 (``proof-tag-enable``)
+          99.0% of          19 of 20
+          branches
+B1        99.5%, 98.8%      30 of 30,        106 (``proof-tag-enable``)
+                            19 of 20
+========  ================  ===============  ============================================
+
+The draws come from the patched source text, which the change moved, so the
+mutants are not those of run R35. Survivor 106 (``hmb_tag_pipe.sv:163``,
+``tag_write`` stuck at 1 in the enable of tag macro 1) is the change of
+mutant 101 under a new number. The bench does not see it, and
+``proof-tag-enable-bad``, which makes that change, fails the enable rule that
+``proof-tag-enable`` proves. No mutant of this draw falls on
+``tracker_park``.
