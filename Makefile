@@ -67,6 +67,16 @@ $(MAKE) layout-checks LAYOUT_OUT=$(CURDIR)/build/checks/$(1) LAYOUT_ODB=$(SIGNOF
     CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/$(1)/parasitics/CORNER.spef || status=1
 endef
 
+# A0's timing ECO in two passes. The first repairs the flow's routed database (variant
+# eco_first). It estimates the nets that it routes again from their placement, and on
+# R37 the route of those nets left hold at FF 2.5 ps short on the scan links of a slot
+# clock gate that the pass had upsized. The second pass times the first one's routed
+# database with that pass's own extraction and writes variant eco, the A0 layout.
+.PHONY: eco-a0
+eco-a0:
+	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco_first ECO_CORES=$(ECO_LAYOUT_CORES)
+	$(MAKE) eco ECO_FROM=eco_first ECO_VARIANT=eco ECO_CORES=$(ECO_LAYOUT_CORES)
+
 .PHONY: signoff signoff-a0 signoff-eco1 signoff-b0 signoff-b1
 # SIGNOFF_REVISIONS chooses the revisions that make signoff builds and signs off; a
 # later revision needs the earlier ones (b1 is built on b0, b0 on eco1, eco1 on a0).
@@ -101,7 +111,7 @@ signoff:
 	wait; \
 	test "$$(cat $(SIGNOFF_SYNTH)/rc 2>/dev/null)" = 0 || { echo "signoff: ECO synthesis failed, see $(SIGNOFF_SYNTH)"; status=1; }; \
 	exit $$status
-	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco ECO_CORES=$(ECO_LAYOUT_CORES)
+	$(MAKE) eco-a0
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	want() { case " $(SIGNOFF_REVISIONS) " in *" $$1 "*) return 0;; esac; return 1; }; \
 	step() { name=$$1; shift; echo "$$name" >> $(SIGNOFF_LOGS)/started; \

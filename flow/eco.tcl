@@ -154,6 +154,14 @@ proc split_loads {loads cell name fraction} {
     set y [expr {round($driver_y + $fraction * ($sum_y / $count - $driver_y))}]
 
     set block [ord::get_db_block]
+    # A second pass on an ECO database finds the first pass's names taken.
+    set unique $name
+    set suffix 0
+    while {[$block findInst $unique] ne "NULL"} {
+        incr suffix
+        set unique ${name}_$suffix
+    }
+    set name $unique
     set old_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     $buffer setLocation $x $y
