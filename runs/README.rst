@@ -54,7 +54,12 @@ place FLOW_CORES=8`` of 9c75b09 and R34 ``make place`` and ``make grt
 FLOW_CORES=8`` of 38e3542, each in a worktree with an empty build folder;
 neither is a run of record. R35 is the checks of ECO1's wider keep at 3288083 (bench,
 function checks, proofs, model and trial synthesis), with no flow. R36 is the
-layout of those sources (record Layout of the mended RTL).
+layout of those sources on a machine that was replaced before the run ended,
+whose build folder is lost: the flow and A0's timing ECO, after which
+ECO1's patch stopped at 380 cells. R37 is the layout of c05a92a in a clone
+with an empty build folder: the flow, A0's timing ECO in two passes and A0's
+sign-off, with ECO1's patch tried on its placed database (record Layout of
+the mended RTL, runs R36 and R37).
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -160,6 +165,13 @@ R32   ECO route of one clock net on R30's   ECO route        n/a       n/a      
 R33   fill turn L + 14 (9c75b09)            placement        +0.2      0         +2.7       not run   n/a    not read
 R34   three mends (38e3542), 8 threads      placement        +3.5      0         +4.5       not run   n/a    not read
 R34   (same RTL, ``make grt``)              global route     +25.6     0         +10.0      0         n/a    not read
+R36   ``make final`` of c05a92a's A0, 11    final            +12.7     0         -10.0      n/a       0      not read
+      threads (build folder lost)
+R36   (same run, A0 ECO stage)              ECO route        not read  not read  not read   n/a       0      not read
+R37   ``make final`` of c05a92a, empty      final            +12.7     0         -10.0      n/a       0      not read
+      build folder (equal to R36)
+R37   (same run, A0 ECO, first pass)        ECO, first pass  +12.7     0         -2.5       n/a       0      not read
+R37   (second pass, c4f0bd2; SIGNOFF PASS)  A0, sign-off     +12.7     0         +8.6       n/a       0      8,230
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -209,6 +221,9 @@ The records are:
 * Kept fill-table entries and ways, run R35: test 20 before and after
   ECO1's wider keep, the function checks of A0, B0 and B1, the keep proof,
   the model and the trial sizes.
+* Layout of the mended RTL, runs R36 and R37: the flow, A0's timing ECO in
+  two passes and A0's sign-off, the trials of ECO1's patch, and the function
+  checks of B0 and B1, with report lines in ``23_signoff_excerpt.txt``.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416
@@ -220,7 +235,11 @@ tap cells, so that the placed cells (SLVT lighter), the 14 macros and their
 channels show. The 64 spare gates (``LAYOUT_MARK='spare_*x*_[0-9]*'``) are
 marked in yellow: 32 by the register block at the west edge and 32 by the
 arbiter, north-west of the integrity macros.
-``layout_b1.png``, the README's picture, is B1's final layout in R24 drawn
+``layout_a0_r37.png``, the README's picture, is A0's final layout in R37
+(variant ``eco``, after both passes of the timing ECO) drawn by ``make
+layout-picture FLOW_VARIANT=eco LAYOUT_WIDTH=800``, without the M8 and M9
+straps.
+``layout_b1.png`` is B1's final layout in R24 drawn
 the same way at 720 pixels (``make layout-picture LAYOUT_WIDTH=720`` on
 ``b1/6_final.gds``), with the cells that B1 rewired marked in yellow: the
 four spare XOR2 gates and the four loss-counter flops whose D pins they now
