@@ -27,12 +27,13 @@ the one recorded before, so the figures of R23 and R24 below are R26's
 too.
 
 The RTL, the ECO patches and the specification that go with these notes
-carry four mends that have not been laid out yet: the chip reset rule for
-overlapping resets, the fill path that issues the AR at allocation, ECO1's
-fresh entries and ECO2's capture at the final check. The rules below are
-those of the mended RTL. The layout figures, views, scan counts and cell
-counts are those of release 1.1, built from the RTL before the mends, and
-change with the next layout.
+carry the mends of seven faults found at release 1.1's ports. The rules
+below are those of the mended RTL. A0 of this RTL is laid out and signed off
+in run R37 (run record Layout of the mended RTL, runs R36 and R37), and the
+A0 views in ``views/a0`` are R37's; B0 and B1 of this RTL are not laid out,
+and ``views/b0`` and ``views/b1`` are release 1.1's. The layout figures,
+scan counts and cell counts below are release 1.1's unless a sentence names
+R37.
 
 Views
 -----

@@ -1132,10 +1132,13 @@ has no fresh entries or held ways, so it shows that the keep is safe and ends,
 not that it is needed.
 
 ECO1 adds 27 flops next to the arbiter and 4 in the tag pipeline. Trial
-synthesis of each module alone (Yosys ``synth``, generic cells, run R35)
+synthesis of each module alone (Yosys ``synth``, generic cells, run R37)
 gives the arbiter 670 cells against A0's 529, the flops among them, and the
-tag pipeline 6,493 against 6,418. The wider keep adds no cells there, because
-its retry term replaces the one of A0's keep (6,522 cells with A0's keep).
+tag pipeline 6,505 against 6,418. The patch of these sources into A0's
+placed database of run R37 adds 449 cells, the 31 flops and 418 gates, of
+which 196 rebuild the reservation of ways for the fresh entries and 61 the
+tracker keep's counts, so ECO1 as it stands does not fit the limit of 300
+cells (record Layout of the mended RTL).
 
 First-failure capture (ECO2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
