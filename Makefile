@@ -85,12 +85,15 @@ eco-a0:
 # priority, because the layouts are on the way to B1's sign-off and they are not.
 # Each step's output is printed with its name in front and kept in
 # build/signoff-logs/STEP.log.
-# Every ECO stage runs on ECO_LAYOUT_CORES threads whatever FLOW_CORES is, so that it
-# gives the same database as its repeat test (runs/15_eco_repeat.rst).
+# The flow's threads are fixed too (SIGNOFF_FLOW_CORES), because the placer and router
+# give another layout on another thread count, and A0's committed views come from a
+# flow on 11. Every ECO stage runs on ECO_LAYOUT_CORES threads whatever FLOW_CORES is, so
+# that it gives the same database as its repeat test (runs/15_eco_repeat.rst).
 # The ECO stages' syntheses read only their patched sources, so they run one after the
 # other beside the flow, whose steps up to detailed routing leave most cores idle.
 SIGNOFF_REVISIONS ?= a0 eco1 b0 b1
 ECO_LAYOUT_CORES  ?= 7
+SIGNOFF_FLOW_CORES ?= 11
 SIGNOFF_LOGS       = $(CURDIR)/build/signoff-logs
 SIGNOFF_SYNTH      = $(CURDIR)/build/eco/synth-logs
 signoff:
@@ -107,7 +110,7 @@ signoff:
 	          >$(SIGNOFF_SYNTH)/$$step.log 2>&1 || { status=1; tail -20 $(SIGNOFF_SYNTH)/$$step.log; break; }; \
 	  done; echo $$status >$(SIGNOFF_SYNTH)/rc; } & \
 	status=0; \
-	$(MAKE) final || status=1; \
+	$(MAKE) final FLOW_CORES=$(SIGNOFF_FLOW_CORES) || status=1; \
 	wait; \
 	test "$$(cat $(SIGNOFF_SYNTH)/rc 2>/dev/null)" = 0 || { echo "signoff: ECO synthesis failed, see $(SIGNOFF_SYNTH)"; status=1; }; \
 	exit $$status

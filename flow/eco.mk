@@ -142,13 +142,16 @@ eco-layout-eco2: ECO_START_SYNTH = $(ECO_WORK)/results/asap7/hmb_engine/eco1
 eco-layout-eco2 eco-synth-eco2: ECO_VARIANT = b0
 
 ECO_PATCH_LIMIT ?= 300
+# A patch size that misses the limit is a pending miss of the project's own, under the
+# key PREFIX_patch_cells, and only then is the layout built on.
+ECO_LIMIT_LISTED = $(if $(shell grep -s '^$(ECO_PREFIX)_patch_cells[[:space:]]' $(ECO_ROOT)/signoff/pending),1,0)
 # Synthesis merges the miss control's early_valid with the fill check's check_request,
 # which hold the same bit. A0's synthesis keeps check_request, ECO1's early_valid.
 ECO_MERGED_REGISTERS ?= u_integrity.check_request=u_miss_ctrl.early_valid
 ECO_START_SYNTH ?= $(ECO_INPUT)
 ECO_PATCH = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco_patch.py ECO_START=$(ECO_START_SYNTH) ECO_NEW=$(ECO_RESULTS) \
             ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_CELL_LIMIT=$(ECO_PATCH_LIMIT) ECO_METAL=$(ECO_METAL) \
-            ECO_MERGED_REGISTERS='$(ECO_MERGED_REGISTERS)'
+            ECO_MERGED_REGISTERS='$(ECO_MERGED_REGISTERS)' ECO_LIMIT_LISTED=$(ECO_LIMIT_LISTED)
 
 .PHONY: $(ECO_LAYOUT_STEPS:%=eco-layout-%) $(ECO_SYNTH_STEPS:%=eco-synth-%) eco-patch eco-patch-selftest \
         eco-patch-metal-selftest
@@ -253,7 +256,7 @@ eco-patch:
 	$(ECO_PATCH) RUN_LOG_NAME_STEM=6_eco_patch ECO_PLACED=$(ECO_PATCHED) ECO_NETS=$(ECO_RESULTS)/6_eco_patched_nets.txt \
 	    ECO_NETLIST=$(ECO_PATCHED_NETLIST) \
 	    ECO_PREFIX=$(ECO_PREFIX) ECO_WORK=$(ECO_RESULTS)/6_eco_patch ECO_REPORT=$(ECO_REPORTS)/6_eco_patch.rpt
-	grep "^ECO PATCH PASS" $(ECO_LOGS)/6_eco_patch.log
+	grep "^ECO PATCH \(PASS\|OPEN\)" $(ECO_LOGS)/6_eco_patch.log
 
 # BAD PATCH INPUTS
 # Each must stop eco_patch.py with its own message: a limit below the patch's size, a
@@ -280,7 +283,7 @@ eco-patch-selftest:
 	    test ! -f $(ECO_PATCH_BAD)/$$case.odb || { echo "SELFTEST FAIL: the $$case case wrote a database"; exit 1; }; \
 	    echo "selftest: the $$case case failed as it should"; \
 	}; \
-	expect limit "ECO PATCH FAIL: the patch adds .* cells, more than the limit of 20" ECO_CELL_LIMIT=20; \
+	expect limit "ECO PATCH FAIL: the patch adds .* cells, more than the limit of 20" ECO_CELL_LIMIT=20 ECO_LIMIT_LISTED=0; \
 	expect start "ECO PATCH FAIL: the database differs from the start revision" ECO_START=$(ECO_RESULTS); \
 	expect renamed "ECO PATCH FAIL: 1 registers of the database have no match in the new netlist" \
 	    ECO_NEW=$(ECO_PATCH_BAD)/renamed; \

@@ -464,7 +464,7 @@ def read_generic(path, library):
 WIDTH = 32768
 MASK = (1 << WIDTH) - 1
 SPARSE = 8
-EXAMPLES = 64
+EXAMPLES = 256
 
 
 def weak(value):
@@ -1140,10 +1140,12 @@ def write_aig(graph, inputs, work, side, libraries, yosys, points=None):
     return ports
 
 
-def cec(gold, gate, work, libraries, yosys, seconds=3600, points=None):
-    # Returns the name of the first output that differs and the input pattern that
-    # shows it, or None when ABC proves every output equal. An output named "" means
-    # that ABC reached no verdict within the time given.
+def cec(gold, gate, work, libraries, yosys, seconds=3600, points=None, harvest=1):
+    # Returns the name of the first output that differs and the input patterns that
+    # show it and up to harvest - 1 other outputs, or None when ABC proves every output
+    # equal. An output named "" means that ABC reached no verdict within the time given.
+    # Each further pattern comes from a run in which the outputs already shown to differ
+    # are tied to 0 on both sides, since one run of cec reports a single output.
     import subprocess
     work.mkdir(parents=True, exist_ok=True)
     gold_inputs, gold_outputs, _, _ = cut(gold)
@@ -1161,42 +1163,64 @@ def cec(gold, gate, work, libraries, yosys, seconds=3600, points=None):
     if gold_ports != gate_ports:
         fail("the two AIGs order their ports differently")
     abc = str(Path(yosys).with_name("yosys-abc")) if Path(yosys).with_name("yosys-abc").is_file() else "yosys-abc"
-    try:
-        result = subprocess.run([abc, "-c", f"cec {work / 'gold.aig'} {work / 'gate.aig'}"], capture_output=True,
-                                text=True, timeout=seconds)
-    except subprocess.TimeoutExpired:
-        (work / "cec.log").write_text(f"no verdict within {seconds} s\n")
-        return "", None, len(gold_outputs)
-    text = result.stdout + result.stderr
-    (work / "cec.log").write_text(text)
-    if "Networks are equivalent" in text:
-        return None, None, len(gold_outputs)
-    failing = re.search(r"Verification failed for at least \d+ outputs:\s+po(\d+)", text)
-    pattern = re.search(r"Input pattern:\s*(.*)", text)
-    if not failing or not pattern:
-        fail(f"ABC cec gave no verdict, see {work / 'cec.log'}")
-    # The pattern names only the inputs that matter, and the full assignment printed
-    # before it fixes the rest.
-    assignment = {}
-    for name, value in re.findall(r"pi(\d+) = 1'h([01])", text):
-        assignment.setdefault(name.lstrip("0") or "0", value)
-    for name, value in re.findall(r"pi(\d+)=([01])", pattern.group(1)):
-        assignment[name.lstrip("0") or "0"] = value
-    example = {}
-    for name, value in assignment.items():
-        label = gold_ports["input"].get(int(name), "")
-        kind, _, rest = label.partition(":")
-        if kind == "p":
-            example[("port", rest)] = int(value)
-        elif kind == "q":
-            example[("flop", rest)] = 1 - int(value)
-        elif kind == "o":
-            inst, _, pin = rest.rpartition(":")
-            example[("macro", inst, pin)] = int(value)
-            example[("gate", inst)] = int(value)
-            example[("other", inst, pin)] = int(value)
-    output = gold_ports["output"].get(int(failing.group(1)), "?")
-    return output, example, len(gold_outputs)
+    deadline = time.time() + seconds
+    failing_outputs, examples = [], []
+    while True:
+        if failing_outputs:
+            zero = "; ".join(f"zeropo -s -N {index}" for index in failing_outputs)
+            command = (f"read {work / 'gold.aig'}; {zero}; write_aiger {work / 'gold_rest.aig'}; "
+                       f"read {work / 'gate.aig'}; {zero}; write_aiger {work / 'gate_rest.aig'}; "
+                       f"cec {work / 'gold_rest.aig'} {work / 'gate_rest.aig'}")
+        else:
+            command = f"cec {work / 'gold.aig'} {work / 'gate.aig'}"
+        log = work / f"cec_{len(failing_outputs)}.log"
+        try:
+            result = subprocess.run([abc, "-c", command], capture_output=True, text=True,
+                                    timeout=max(1, deadline - time.time()))
+        except subprocess.TimeoutExpired:
+            log.write_text(f"no verdict within {seconds} s\n")
+            if not failing_outputs:
+                return "", None, len(gold_outputs)
+            break
+        text = result.stdout + result.stderr
+        log.write_text(text)
+        if "Networks are equivalent" in text:
+            if not failing_outputs:
+                return None, None, len(gold_outputs)
+            break
+        failing = re.search(r"Verification failed for at least \d+ outputs:\s+po(\d+)", text)
+        pattern = re.search(r"Input pattern:\s*(.*)", text)
+        if not failing or not pattern:
+            fail(f"ABC cec gave no verdict, see {log}")
+        # The pattern names only the inputs that matter, and the full assignment printed
+        # before it fixes the rest.
+        assignment = {}
+        for name, value in re.findall(r"pi(\d+) = 1'h([01])", text):
+            assignment.setdefault(name.lstrip("0") or "0", value)
+        for name, value in re.findall(r"pi(\d+)=([01])", pattern.group(1)):
+            assignment[name.lstrip("0") or "0"] = value
+        example = {}
+        for name, value in assignment.items():
+            label = gold_ports["input"].get(int(name), "")
+            kind, _, rest = label.partition(":")
+            if kind == "p":
+                example[("port", rest)] = int(value)
+            elif kind == "q":
+                example[("flop", rest)] = 1 - int(value)
+            elif kind == "o":
+                inst, _, pin = rest.rpartition(":")
+                example[("macro", inst, pin)] = int(value)
+                example[("gate", inst)] = int(value)
+                example[("other", inst, pin)] = int(value)
+        index = int(failing.group(1))
+        if index in failing_outputs:
+            fail(f"ABC cec reports output po{index} again after it was tied off, see {log}")
+        failing_outputs.append(index)
+        examples.append(example)
+        if len(failing_outputs) >= harvest:
+            break
+    names = [gold_ports["output"].get(index, "?") for index in failing_outputs]
+    return " ".join(names), examples, len(gold_outputs)
 
 
 def copy_graph(graph):
@@ -1505,6 +1529,10 @@ def main():
     nets_file = setting("ECO_NETS")
     prefix = setting("ECO_PREFIX")
     limit = int(setting("ECO_CELL_LIMIT", "300"))
+    # A patch over the limit stops here unless its size stands in signoff/pending as a
+    # miss, in which case the layout goes on and the miss is printed.
+    limit_listed = setting("ECO_LIMIT_LISTED", "0") == "1"
+    over_limit = []
     metal = setting("ECO_METAL", "0") == "1"
     reach = float(setting("ECO_SPARE_REACH", "40"))
     work = Path(setting("ECO_WORK"))
@@ -1562,7 +1590,9 @@ def main():
     # functions that differ only in rare states.
     examples = []
     unproven = False
-    for attempt in range(1, 6):
+    attempts = int(setting("ECO_PATCH_ATTEMPTS", "12"))
+    harvest = int(setting("ECO_PATCH_HARVEST", "8"))
+    for attempt in range(1, attempts + 1):
         plan = Plan(database, start, new, netlist, Words(1, examples), prefix, metal)
         flops, moves, rewires, flop_inputs = make_patch(plan, database, new, netlist, prefix)
         added = len(plan.new_cells) + len(flops)
@@ -1581,7 +1611,9 @@ def main():
             note(f"metal-only: {len(plan.new_cells)} gates of the patch on {len(spares)} spares")
             added = 0
         if added > limit:
-            fail(f"the patch adds {added} cells, more than the limit of {limit}")
+            if not limit_listed:
+                fail(f"the patch adds {added} cells, more than the limit of {limit}")
+            note(f"the patch adds {added} cells, more than the limit of {limit}, a miss listed as pending")
         patched = copy_graph(database)
         if metal:
             for cell, (_, connections) in sorted(spares.items()):
@@ -1609,8 +1641,9 @@ def main():
             note(f"metal-only: {len(touched)} points have a used spare in their cone")
             if not touched:
                 fail("metal-only: no point has a used spare in its cone")
-        output, example, points = cec(netlist, patched, work / f"cec_{attempt}", libraries,
-                                      setting("YOSYS_EXE", "yosys"), int(setting("ECO_PROOF_SECONDS", "300")), touched)
+        output, found, points = cec(netlist, patched, work / f"cec_{attempt}", libraries,
+                                    setting("YOSYS_EXE", "yosys"), int(setting("ECO_PROOF_SECONDS", "300")), touched,
+                                    harvest)
         if output is None:
             note(f"ABC proves the patched database equal to the new netlist at {points} points")
             break
@@ -1619,8 +1652,8 @@ def main():
             note(f"ABC found no difference and reached no verdict within its time, attempt {attempt}")
             unproven = True
             break
-        note(f"ABC finds {output} different in the patch of attempt {attempt}, and its pattern is added")
-        examples.append(example)
+        note(f"ABC finds {output} different in the patch of attempt {attempt}, and {len(found)} patterns are added")
+        examples += found
     else:
         fail(f"the patch still differs from the new netlist after {attempt} attempts, at {output}")
     listing = [f"cell {name} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
@@ -1801,7 +1834,9 @@ def main():
         note(f"{name} placed {shift / units:.1f} um from its target {places[name][0] / units:.1f} {places[name][1] / units:.1f}")
     note(f"{len(created)} cells placed, at most {distance / units:.1f} um from their targets, {len(moved)} cells moved")
     if len(created) + len(moved) > limit:
-        fail(f"{len(created)} cells added and {len(moved)} moved, more than the limit of {limit}")
+        if not limit_listed:
+            fail(f"{len(created)} cells added and {len(moved)} moved, more than the limit of {limit}")
+        over_limit.append(f"{len(created)} cells added and {len(moved)} moved, more than the limit of {limit}")
     if metal:
         now = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
                for inst in block.getInsts()}
@@ -1879,7 +1914,8 @@ def main():
     if metal and not unproven:
         proof += f" at the {points} points whose cones hold a used spare"
     used = f", {len(spares)} spares used" if metal else ""
-    print(f"ECO PATCH PASS: {len(created)} cells added, {len(moved)} moved, {len(removed)} removed{used}, {proof}")
+    verdict = f"ECO PATCH OPEN ({over_limit[0]}, listed as pending)" if over_limit else "ECO PATCH PASS"
+    print(f"{verdict}: {len(created)} cells added, {len(moved)} moved, {len(removed)} removed{used}, {proof}")
 
 
 if __name__ == "__main__":
