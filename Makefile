@@ -68,10 +68,9 @@ $(MAKE) layout-checks LAYOUT_OUT=$(CURDIR)/build/checks/$(1) LAYOUT_ODB=$(SIGNOF
 endef
 
 # A0's timing ECO in two passes. The first repairs the flow's routed database (variant
-# eco_first). It estimates the nets that it routes again from their placement, and on
-# R37 the route of those nets left hold at FF 2.5 ps short on the scan links of a slot
-# clock gate that the pass had upsized. The second pass times the first one's routed
-# database with that pass's own extraction and writes variant eco, the A0 layout.
+# eco_first), timing the nets that it routes again from their placement. The second
+# times the first one's routed database with that pass's own extraction and writes
+# variant eco, the A0 layout.
 .PHONY: eco-a0
 eco-a0:
 	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco_first ECO_CORES=$(ECO_LAYOUT_CORES)
@@ -85,9 +84,8 @@ eco-a0:
 # priority, because the layouts are on the way to B1's sign-off and they are not.
 # Each step's output is printed with its name in front and kept in
 # build/signoff-logs/STEP.log.
-# The flow's threads are fixed too (SIGNOFF_FLOW_CORES), because the placer and router
-# give another layout on another thread count, and A0's committed views come from a
-# flow on 11. Every ECO stage runs on ECO_LAYOUT_CORES threads whatever FLOW_CORES is, so
+# The flow runs on SIGNOFF_FLOW_CORES threads whatever FLOW_CORES is, the count that A0's
+# committed views were built with. Every ECO stage runs on ECO_LAYOUT_CORES threads, so
 # that it gives the same database as its repeat test (runs/15_eco_repeat.rst).
 # The ECO stages' syntheses read only their patched sources, so they run one after the
 # other beside the flow, whose steps up to detailed routing leave most cores idle.
@@ -142,6 +140,8 @@ signoff:
 	    for name in $$steps; do \
 	        rc=$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null || echo "not run"); \
 	        echo "signoff: $$name: $$rc"; test "$$rc" = 0 || status=1; \
+	        test ! -f $(SIGNOFF_LOGS)/$$name.log || grep -E '^(SIGNOFF [A-Z]+|ECO PATCH (OPEN|FAIL)|[A-Z][A-Z0-9 ]* FAIL:)' \
+	            $(SIGNOFF_LOGS)/$$name.log | sed 's/^/signoff:     /'; \
 	    done; \
 	done; \
 	exit $$status

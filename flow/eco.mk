@@ -269,8 +269,8 @@ eco-patch-selftest:
 	@test -f $(ECO_RESULTS)/1_2_yosys.v || { echo "eco-patch-selftest: no $(ECO_RESULTS)/1_2_yosys.v, synthesize the variant first"; exit 1; }
 	rm -rf $(ECO_PATCH_BAD)
 	mkdir -p $(ECO_PATCH_BAD)/renamed
-	sed 's/\\empty_slot\b/\\empty_spot/g' $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil > $(ECO_PATCH_BAD)/renamed/1_1_yosys_canonicalize.rtlil
-	sed 's/u_arbiter\.empty_slot\b/u_arbiter.empty_spot/g' $(ECO_RESULTS)/1_2_yosys.v > $(ECO_PATCH_BAD)/renamed/1_2_yosys.v
+	sed 's/\\holder_valid\b/\\holder_flag/g' $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil > $(ECO_PATCH_BAD)/renamed/1_1_yosys_canonicalize.rtlil
+	sed 's/u_arbiter\.holder_valid\b/u_arbiter.holder_flag/g' $(ECO_RESULTS)/1_2_yosys.v > $(ECO_PATCH_BAD)/renamed/1_2_yosys.v
 	! cmp -s $(ECO_RESULTS)/1_2_yosys.v $(ECO_PATCH_BAD)/renamed/1_2_yosys.v
 	set -e; \
 	expect() { \
