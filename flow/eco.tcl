@@ -206,8 +206,8 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 
 # FROZEN PLACEMENT
 # In a functional ECO no start cell may move. A start cell that was upsized and now
-# overlaps another start cell or leaves the core goes back to its old master, is kept
-# from resizing, and setup is repaired again, up to three rounds.
+# overlaps another start cell or leaves the core goes back to its old master, and setup
+# is repaired again, up to three rounds.
 proc leaves_its_site {block inst old_places} {
     set box [$inst getBBox]
     set core [$block getCoreArea]
@@ -225,28 +225,39 @@ proc leaves_its_site {block inst old_places} {
     return 0
 }
 
+proc revert_round {} {
+    global block old_places
+    set reverted {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $old_places $name]} continue
+        set old_master [[ord::get_db] findMaster [lindex [dict get $old_places $name] 0]]
+        if {[[$inst getMaster] getWidth] <= [$old_master getWidth]} continue
+        if {[leaves_its_site $block $inst $old_places]} {
+            $inst swapMaster $old_master
+            lappend reverted $name
+        }
+    }
+    return $reverted
+}
+
+# The reverted cells are not made dont_touch, because repair_timing then stopped on
+# one of them (ODB-0370, a buffer on its input pin). The repair may upsize a cell
+# again, so the last round reverts without a repair after it.
 proc revert_upsized {} {
-    global block old_places setup_margin keep_cells
+    global setup_margin keep_cells
     set count 0
     for {set round 0} {$round < 3} {incr round} {
-        set reverted {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![dict exists $old_places $name]} continue
-            set old_master [[ord::get_db] findMaster [lindex [dict get $old_places $name] 0]]
-            if {[[$inst getMaster] getWidth] <= [$old_master getWidth]} continue
-            if {[leaves_its_site $block $inst $old_places]} {
-                $inst swapMaster $old_master
-                lappend reverted $name
-            }
+        set reverted [revert_round]
+        if {![llength $reverted]} {
+            return $count
         }
-        if {![llength $reverted]} break
         incr count [llength $reverted]
-        set_dont_touch [get_cells $reverted]
         set_case_analysis 0 [get_ports scan_en]
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 {*}$keep_cells -verbose
         unset_case_analysis [get_ports scan_en]
     }
+    incr count [llength [revert_round]]
     return $count
 }
 
