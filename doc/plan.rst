@@ -1134,11 +1134,15 @@ not that it is needed.
 ECO1 adds 27 flops next to the arbiter and 4 in the tag pipeline. Trial
 synthesis of each module alone (Yosys ``synth``, generic cells, run R37)
 gives the arbiter 670 cells against A0's 529, the flops among them, and the
-tag pipeline 6,505 against 6,418. The patch of these sources into A0's
-placed database of run R37 adds 449 cells, the 31 flops and 418 gates, of
-which 196 rebuild the reservation of ways for the fresh entries and 61 the
-tracker keep's counts, so ECO1 as it stands does not fit the limit of 300
-cells (record Layout of the mended RTL).
+tag pipeline 6,505 against 6,418. The patch of these sources into the
+routed A0 of run R38 adds 558 cells, the 31 flops and 527 gates, once the
+patch's proof has fed back the states in which its first form, of 449 cells,
+differed. Of its gates, 199 rebuild the reservation of ways for the fresh
+entries, 141 the tracker keep's counts and flag, and 110 the inputs of the
+new flops. So ECO1 as it stands
+does not fit the limit of 300 cells, and the patched layout misses setup on
+the one-cycle miss check (records Layout of the mended RTL and Sign-off from
+a clean checkout).
 
 First-failure capture (ECO2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -59,7 +59,10 @@ whose build folder is lost: the flow and A0's timing ECO, after which
 ECO1's patch stopped at 380 cells. R37 is the layout of c05a92a in a clone
 with an empty build folder: the flow, A0's timing ECO in two passes and A0's
 sign-off, with ECO1's patch tried on its placed database (record Layout of
-the mended RTL, runs R36 and R37).
+the mended RTL, runs R36 and R37). R38 is one ``make signoff
+SIGNOFF_ARGS=--record`` of 7293f34 in a clone with an empty build folder,
+which repeated R37's A0 and stopped in ECO1's ECO session (record Sign-off
+from a clean checkout, run R38).
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -172,6 +175,10 @@ R37   ``make final`` of c05a92a, empty      final            +12.7     0        
       build folder (equal to R36)
 R37   (same run, A0 ECO, first pass)        ECO, first pass  +12.7     0         -2.5       n/a       0      not read
 R37   (second pass, c4f0bd2; SIGNOFF PASS)  A0, sign-off     +12.7     0         +8.6       n/a       0      8,230
+R38   ``make signoff`` of 7293f34, empty    A0, sign-off     +12.7     0         +8.6       n/a       0      8,230
+      build folder (A0 equal to R37)
+R38   (same run, ECO1 patch, 558 cells)     ECO1 session     -368.1    not read  not read   n/a       n/a    not read
+      stopped on ODB-0370
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -224,6 +231,10 @@ The records are:
 * Layout of the mended RTL, runs R36 and R37: the flow, A0's timing ECO in
   two passes and A0's sign-off, the trials of ECO1's patch, and the function
   checks of B0 and B1, with report lines in ``23_signoff_excerpt.txt``.
+* Sign-off from a clean checkout, run R38: why ``make signoff`` of 5dead7b
+  stopped in ECO1's patch, the changes that let ECO1's layout go on with its
+  size as a listed miss, A0 repeated from an empty build folder, and ECO1's
+  patch and ECO session, which stopped on ODB-0370 at -368.1 ps of setup.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416

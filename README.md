@@ -14,13 +14,17 @@ outline, pins, clock tree and the place of every A0 cell. B1 changes the
 starvation cap from eight losses to four, on B0's routed layout in the wiring
 layers alone.
 
-**What is laid out.** The figures below come from commit c4f0bd2. Its A0
-is laid out and signed off in run R37: `signoff` gives SIGNOFF PASS (29 checks) and the project's checks pass. The B0 and B1 of this
-commit are **not** laid out. Their patches carry the mends of four more
-faults, but ECO1's patch of these sources adds 449 cells in a trial on
-R37's placed database, against the limit of 300 cells per ECO, so ECO1,
-ECO2 and B1 were not built (run record Layout of the mended RTL). The B0
-and B1 layouts, figures and views in this repository are therefore those of
+**What is laid out.** The figures below come from commit c4f0bd2 (run
+R37), whose A0 sources and flow are this commit's. Its A0 is laid out and
+signed off: `signoff` gives SIGNOFF PASS (29 checks) and the project's
+checks pass. Run R38, one `make signoff` of 7293f34 from an empty build
+folder, gave the same A0 with the same figures and views. The design is
+**not signed off**: B0 and B1 of this commit are not laid out. ECO1's
+patch of the routed A0 adds 558 cells against the limit of 300 per ECO, a
+miss that stands in `signoff/pending`, and R38's ECO1 session found setup
+842.8 ps short after the patch and stopped on a tool error at -368.1 ps
+(run record Sign-off from a clean checkout, run R38). The B0 and B1
+layouts, figures and views in this repository are therefore those of
 release 1.1, run R26 of commit af60449, made on release 1.1's A0, and they
 still have the faults that the table marks.
 
@@ -45,7 +49,8 @@ table below).
 A0's column is run R37 (run record Layout of the mended RTL): the flow to
 GDS (`make final FLOW_CORES=11`), A0's timing ECO in two passes on the
 routed database (`make eco-a0`) and `make signoff-a0 SIGNOFF_ARGS=--record`,
-which builds the views, runs `signoff run` and the project's checks. The
+which builds the views, runs `signoff run` and the project's checks. R38's
+`make signoff` gave every figure of that column again. The
 B0 and B1 columns are release 1.1's run of record R26 (one `make signoff
 FLOW_CORES=11 SIGNOFF_ARGS=--record` of af60449 from an empty build folder,
 run record Sign-off, run R26), which gave SIGNOFF PASS on ECO1 (29 checks),
@@ -66,7 +71,7 @@ power and the IR drop are estimates.
 | slew | Liberty's 320 ps | no pin over | no pin over | no pin over | met |
 | clock-pin slew, port skew | 60 ps at TT, 50 ps | 36.1 ps; 26.4 ps at SS | 39.5 ps; 35.2 ps at SS | 39.5 ps; 35.1 ps at SS | met |
 | cells | about 50,000 (sign-off's bar: 1.5 times the 100,000 planned) | 45,995 counted by sign-off; 59,259 placed | 45,595 counted by sign-off; 58,239 placed | 45,595; 58,239 placed | met |
-| ECO size | at most 300 cells added or moved per ECO | | release 1.1: ECO1 130 added, ECO2 170 added, 0 moved. This commit's ECO1: 449 cells in the patch trial, not built | release 1.1: 0 added, removed, moved or resized | not met at this commit (ECO1) |
+| ECO size | at most 300 cells added or moved per ECO | | release 1.1: ECO1 130 added, ECO2 170 added, 0 moved. This commit's ECO1: 558 cells added, 0 moved (R38), listed as pending | release 1.1: 0 added, removed, moved or resized | not met at this commit (ECO1) |
 | frozen | clock tree, placement, pins, pin order, outline; B1 also base layers | | release 1.1: ECO1 and ECO2 pass `frozen` | release 1.1: passes with base layers | met in release 1.1 |
 | outline | 336.96 x 211.41 um die | unchanged | unchanged | unchanged | met |
 | routing, DRC, LVS | M1 to M7, no marker | 0 router markers; drc (on the deck's window sample), lvs and routing pass | 0 router markers; drc (on the deck's window sample), lvs and routing pass | the same | met |
@@ -95,13 +100,18 @@ the RTL before its mend and after it (runs R27, R32 to R35 and R37):
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 50, with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean | 2fa813a: 117.65 at L 50 dirty, 121.2 clean | met (bench) |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | release 1.1 reads 0xc0001901 for 0xc0001900 | met (bench) |
 | bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0 (R35, same sources): 99.5%, 98.9%, 30 of 30, 18 of 20; B0 (R37): 99.5%, 99.0%, 30 of 30, 19 of 20; B1 (R37): 99.5%, 98.8%, 30 of 30, 19 of 20; every survivor is the change of a proof's must-fail copy | | met |
-| layout and sign-off of ECO1, B0 and B1 | SIGNOFF PASS, at most 300 cells per ECO | not built: ECO1's patch adds 449 cells in the trial | | open |
+| layout and sign-off of ECO1, B0 and B1 | SIGNOFF PASS, at most 300 cells per ECO | not built: ECO1's patch adds 558 cells (R38), and its ECO session misses setup by 368.1 ps after repair | | open |
 
 ## State
 
 Closed:
 
 * **A0 of this commit**: the flow to GDS with no router marker, A0's timing ECO in two passes on the routed database (`make eco-a0`) and `make signoff-a0` in run R37 give SIGNOFF PASS with 29 checks and `rebuilt` 4 of 4 against `views/a0`, and scan shift (8 chains, 8,110 flops), four-state reset simulation, the proofs with their must-fail copies and the layout checks pass. Faults 3, 4 and 6 are mended in this layout. The first ECO pass left hold at FF 2.5 ps short on the scan links behind a clock gate that it had upsized, which the second pass repairs with the first pass's own extraction (run record Layout of the mended RTL, runs R36 and R37).
+* **A0 from a clean checkout**: R38's `make signoff` of 7293f34 built A0
+  from an empty build folder, with the flow on 11 threads and `make eco-a0`,
+  and `signoff-a0` gave SIGNOFF PASS with every figure and view of R37 and
+  the project's checks passing (run record Sign-off from a clean checkout,
+  run R38).
 * **Release 1.1** (run R26 of af60449, its run of record): one `make
   signoff` from an empty build folder built and signed off A0, ECO1, B0 and
   B1 in 4 h 05 min, with `rebuilt` 4 of 4 on each revision, and `signoff run
@@ -122,22 +132,28 @@ Closed:
 
 Open:
 
-* **ECO1 with the mends does not fit the ECO budget.** Its patch of this
-  commit's sources into R37's placed database adds 31 registers and 418
-  gates, 449 cells against 300: the patch rebuilds the set compare of every
-  fill-table entry for the ways that fresh entries reserve (196 gates) and
-  the counts of the tracker keep (61). With the limit raised in a trial, ABC
-  also found the patch different from the new netlist in each of its five
-  attempts. Same-function rewrites and three changes of the fresh-state rule
-  were tried in scratch copies: the smallest patch (233 cells) held ways in
-  every set and cost B1's workload a write-back (124.0 per 1000 cycles), and
-  the form that kept the bench's rates gave 343 to 523 cells (run record
-  Layout of the mended RTL). So ECO1, ECO2 and B1 of this commit are not
-  built or signed off, faults 1, 2, 5 and 7 are mended only in the patches,
-  and the delivered B0 and B1 are release 1.1's. The `[frozen]` except lists
-  of ECO1 and ECO2 still name release 1.1's cells.
+* **ECO1 with the mends does not fit the ECO budget or the clock.** Its
+  patch of the routed A0 adds 31 registers and 527 gates, 558 cells against
+  300 (R38): 199 gates rebuild the set compare of every fill-table entry for
+  the ways that fresh entries reserve, 141 the tracker keep's counts and
+  flag, and 110 the inputs of the new flops.
+  Same-function rewrites and three changes of the fresh-state rule were
+  tried in scratch copies (run record Layout of the mended RTL): the
+  smallest patch (233 cells) cost B1's workload a write-back, and the form
+  that kept the bench's rates gave 343 to 523 cells. The size is a miss in
+  `signoff/pending`, so `make signoff` builds the ECO1 layout from this
+  patch. ABC neither proved the patch equal to ECO1's netlist nor found a
+  difference (300 s in the patch stage, up to 1,082 s by hand). In R38 the
+  patched layout was 842.8 ps short of setup on the tracker and the
+  fill-table allocation, which the patch's logic now feeds, and repair
+  reached -368.1 ps before the session stopped on ODB-0370; the session now
+  avoids that stop. So ECO1, ECO2 and B1 of this commit are not signed off,
+  faults 1, 2, 5 and 7 are mended only in the patches, and the delivered B0
+  and B1 are release 1.1's. The `[frozen]` except list of ECO2 still names
+  release 1.1's cells.
 * **A0 has no release run at this commit** (`signoff run --release`), and
-  `make signoff` of all four revisions was not run from one commit.
+  no `make signoff` of one commit has built all four revisions since
+  release 1.1.
 * **Forward progress in B0 and B1 rests on an argument and the bench.**
   ECO1 keeps freed fill-table entries, ways and tracker entries for a port
   from its third park with the replay priority, but any lookup of that port
@@ -185,8 +201,10 @@ Open:
   about 550 points of the integrity write data, and on release 1.1's ECO1
   and B0 it notes 361 points always X in the RTL's random cycles, which
   four-state simulations did not reproduce; the patch's own ABC proof stops
-  after 300 s and leaves the proof to sign-off; the ECO session times the
-  held nets that its global route releases with their old wires.
+  after 300 s and leaves the proof to sign-off; the patch builds logic from
+  the fewest cells that match by signature, with no regard to depth; the ECO
+  session times the held nets that its global route releases with their old
+  wires.
 
 ## Layout of the repository
 
@@ -224,7 +242,7 @@ Murphi models.
 | `make eco-a0` | A0's timing ECO: `make eco` on the flow's database (variant `eco_first`), then again on that pass's routed database with its own extraction (variant `eco`, the A0 layout) |
 | `make eco-layout-eco1`, `make eco-layout-eco2` | the B0 functional ECOs: the patch of each revision's changed cones into the routed database of the one before, the ECO session with every start cell locked, and a route of the changed nets |
 | `make eco-layout-b1` | B1, metal-only on B0's routed database: the changed logic on free spares, pins rewired, no cell added, removed, moved or resized, a route of the changed nets, and `make eco-masks`, the layers whose shapes changed |
-| `make signoff` | A0 (the flow to GDS and `make eco-a0`), then ECO1, B0 and B1 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks` (outside CI; 4 h 05 min in R26 for all four; at this commit ECO1's patch stops at the limit of 300 cells); `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
+| `make signoff` | A0 (the flow to GDS on 11 threads and `make eco-a0`), then ECO1, B0 and B1 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks`, and at the end each step's exit code and verdict lines (outside CI; 4 h 05 min in R26 for all four). An ECO patch over the limit of 300 cells goes on only where its size stands in `signoff/pending` (ECO1 at this commit). `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
 | `make eco-repeat REPEAT_STAGE=eco1` | one ECO stage (`eco`, `eco1`, `eco2` or `b1`) built twice side by side from the start in `build/flow`, and every result file compared (`make eco-repeat-selftest` feeds the comparison two bad copies) |
 | `make verif` | scan shift simulation of the final netlist, the four-state reset simulation and `make proofs` |
 | `make proofs` | the proofs behind mutant survivors 24 and 101, the earlier survivor 29 and survivor 109 of the control draw at ed789f3, the data-bank change proof, and their five must-fail variants (about 2 minutes) |
