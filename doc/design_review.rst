@@ -792,3 +792,68 @@ A0 as well (up to 6 cycles in scratch traffic at W 100 and 120, which the
 response bound allows) and ended each time. The mend does not change A0. The
 response bound of B0 and B1 remains an argument that the runs test, not a
 proof.
+
+Review of the held ways
+-----------------------
+
+ECO1's fresh state was made smaller for the patch of the A0 layout: the tag
+pipeline holds the filled ways by set (Fresh ways under Starvation cap
+(ECO1)) in place of a fresh flag per fill-table entry and the ``kept_way``
+register. The review read the patched tag pipeline and arbiter against the
+specification and worked the cases below through them cycle by cycle. It
+then ran the B0 and B1 bench lists, ``starve +progress +tracker`` seeds 1 to
+5, ``starve +progress +progress_part=fresh``, ``latency +eco +lone_port``
+seeds 1 to 3, ``review +fill_rate``, ``workload``, ``random`` seeds 1 and 4,
+``errors``, ``resets`` and ``chip_reset +overlap`` on B0 and B1, in scratch
+copies with a scratch checker that counts lookups refused for a held way and
+new requests granted as the held ways clear. The checker is not kept. The
+layout patch, the netlists, the Murphi models and the ECO1 arbiter and B1
+proofs were not run in the review.
+
+===  =============================================  ========  ==============================================  =====================================
+#    Failing case                                   Severity  Fix                                             Covered by
+===  =============================================  ========  ==============================================  =====================================
+1    The lookup granted in the slot after a fill-   low       The fresh state also ends in the slot after a   The bench lists of B0 and B1 with the
+     woken write reaches T with the ways still                fill-woken write once no woken slot is          fix (scratch checker: no refusal of
+     held, parks on one, and the held ways clear              presented, since every woken slot has been      that lookup left); no directed test
+     in that cycle. Its park result comes one                 granted by then. That lookup then gets A0's     isolates the cycle.
+     cycle late, so a new request granted in the              victim choice, and only a forced lookup can be
+     clearing cycle takes the way first (``starve             turned away by a held way.
+     +seed=1``: 237 such grants on B0, 105 of them
+     taking the held way, and 65 and 31 on B1). No
+     response bound was missed.
+2    Fresh entries in the specification still gave  medium    Rewritten as Fresh ways, with the flop count    Document change
+     the per-entry fresh flags, ``kept_way`` and              and the reservation in T as they now stand.
+     their costs.
+3    ECO1's sign-off configuration named            medium    The ``[frozen]`` exceptions are written again   ECO1's sign-off
+     ``kept_way`` and the gates that the old patch            from the patch report of the new form.
+     removed.
+===  =============================================  ========  ==============================================  =====================================
+
+These cases were worked through or run as well, and hold:
+
+==================================================  ============================================================
+Case                                                Outcome
+==================================================  ============================================================
+Forced lookup in the fresh window, same set         Holds. The filled way is reserved from the T edge at which
+                                                    its fill-table entry is freed, and no allocation into a held
+                                                    way was seen in any run.
+Forced lookup in another set                        Holds. The hold is exact while one set is held, and once two
+                                                    sets overlap the held ways are reserved in every set.
+Two and three overlapping tag updates               Hold. The flag stays set whatever the order of the sets, and
+                                                    overwriting the recorded set at each tag write is harmless.
+A tag write and the end of the fresh state          Never meet. A tag write falls in the slot after its grant,
+                                                    which never ends the fresh state.
+Early grant whose check fails, poison completion    Hold. Neither writes the tag or holds a way, and the entry
+                                                    stays reserved while it is valid.
+Forced lookup that allocates the completed entry    Holds. The hold is by set and way, so reusing the entry does
+                                                    not release the way.
+Core reset in the fresh window, drain walk          Hold. Every held and fresh flop clears at a core reset, and
+                                                    the recorded set is masked while no way is held. No reset
+                                                    was placed inside a fresh window on purpose. A walk is
+                                                    granted only when no port requests.
+Fill rate and forward progress                      Hold. 125.00 line fills per 1000 cycles at L 24 to 50 with
+                                                    dirty and clean victims on B0 and B1. The longest fresh
+                                                    state seen was 34 cycles, and the worst ``starve`` wait was
+                                                    0.45 of the response bound.
+==================================================  ============================================================

@@ -112,7 +112,7 @@ request pointer moves to the port after the one granted. A slot woken by its
 own fill hits, so it goes ahead of the parked slots, which could otherwise
 take the freshly filled way as their victim. In B0 and B1 a pending win can go
 ahead of the woken slots, and the filled way is then kept out of its victim
-choice (see Fresh entries under B0 changes). The first port whose parked
+choice (see Fresh ways under B0 changes). The first port whose parked
 replay parks again holds the replay priority: the replay round starts at
 that port until one of its parked replays passes T without parking, and the
 replay pointer then moves to the next port. With no holder the round starts
@@ -902,9 +902,9 @@ Design decisions
   latency and in-order, reversed and random response order, and fails a
   request that waits longer than this bound.
 * In B0 and B1 a fill also serves the requests that joined it, because a
-  forced lookup keeps off the way of a fresh entry, also after a forced
-  lookup has allocated that entry again, and a lookup refused for it is woken
-  when the fresh state ends (see Fresh entries). The wakes and the replay
+  forced lookup keeps off a held way, also after a forced lookup has
+  allocated the completed entry again, and a lookup refused for it is woken
+  when the fresh state ends (see Fresh ways). The wakes and the replay
   priority work as in A0, and freed fill-table entries, ways and tracker
   entries are kept as Kept entries describes. The count of releases above does
   not carry over as it stands. Forced grants can take a release ahead of a
@@ -934,8 +934,9 @@ A0 already has what the two ECOs need at their boundaries:
 
 * Each client port chooses its own candidate slot (replays first, oldest
   first, same-line rule), and the arbiter only chooses the port, so the
-  grant rules of ECO1 stay inside ``hmb_arbiter``. The fresh entries of ECO1
-  reach the tag pipeline through two small inputs beside the ones it has.
+  grant rules of ECO1 stay inside ``hmb_arbiter``. The held ways of ECO1
+  sit in the tag pipeline, which takes the end of the fresh state from the
+  arbiter and gives back whether a way is held.
 * ``FIRST_FAIL`` (0x028) is decoded by ``hmb_regs`` and reads zero.
 * The fill check takes one fill-table entry per cycle. Its last stage
   registers the entry and its result (``check_done``, ``check_done_entry``,
@@ -1032,62 +1033,66 @@ client grant are not counted. A granted request can still park and replay,
 so ECO1 bounds the grants that a port waits for, not the time to its
 response, which the bound of the design decisions covers.
 
-Fresh entries
-^^^^^^^^^^^^^
+Fresh ways
+^^^^^^^^^^
 
 A forced grant can put a lookup ahead of the slots that a tag update has just
 woken. If that lookup missed in the same set, it could take the filled way as
 its victim, because a fill does not move the pseudo-LRU tree, and the woken
 slots would then miss again. Repeated in rounds, this kept one read waiting
 past the response bound in B0 and B1 (the starved read of the testbench).
-ECO1 therefore keeps the filled way for the woken slots:
+ECO1 therefore holds the filled way for the woken slots:
 
-* When the arbiter grants a tag update, the fill-table entry becomes fresh.
-* Every entry stops being fresh at the end of a cycle in which no port
-  presents a fill-woken slot, except the cycle right after a completion or
-  write grant, before the woken slots show. The entry whose tag update is
-  granted in such a cycle still becomes fresh.
-* The tag pipeline keeps the way of a fresh entry reserved in its set, as if
-  the entry were still valid. The entry itself is free for allocation and
-  takes no part in the fill-table match, since its line is valid.
-* A lookup that allocates a fresh entry, for a miss in any set, is kept off
-  the entry's way at its own T edge, and it writes its own line and way over
-  the entry's. The tag pipeline then holds the old way in a 4-bit register
-  (``kept_way``), which reserves that way in every set. The register is
-  cleared at the edge at which the fresh state ends.
-* A lookup that parks while an entry is fresh may have been refused only
-  because of its way, so the end of the fresh state raises a wake in that
-  case. The woken slots are presented two cycles later, and no new request
-  is granted in the cycle in which the fresh state ends or in the next, so
-  none can take the way before them. Forced grants and replays are granted
-  as usual in those cycles.
+* At the T edge of a tag update that writes its tag, the tag pipeline holds
+  the way (``held_way``) and records the set (``held_set``). The fill-table
+  entry is freed as in A0 and can be allocated again at once.
+* The fresh state lasts while a way is held. It ends at the end of a cycle
+  in which no port presents a fill-woken slot, except the cycle right after
+  a completion grant or after the grant of a write that no fill woke, before
+  the woken slots show. Every held way is then released.
+* A held way is reserved in the recorded set, as if its fill were still in
+  flight. When a tag update of another set comes while a way is held, a
+  flag (``held_sets``) is set, and from then on the held ways are reserved in
+  every set until the fresh state ends.
+* A lookup that parks while a way is held may have been refused only because
+  of that way, so the end of the fresh state raises a wake in that case. The
+  woken slots are presented two cycles later, and no new request is granted
+  in the cycle in which the fresh state ends or in the next, so none can take
+  the way before them. Forced grants and replays are granted as usual in
+  those cycles.
 
 Outside a forced grant, only fill-woken slots are granted while a woken slot
-is presented, and they hit. A lookup that a fresh entry or a held way can
-turn away is therefore a forced one, or the lookup in the cycle after a
-fill-woken write, which is granted only once no woken slot is presented
-and parks on the fresh way like any other refused lookup. Without a
-pending win B0 behaves as A0 except for that lookup, which in A0 could take
-the way that B0 keeps. The grants and their order are those of the rules
-above in every case.
+is presented, and they hit. The lookup in the cycle after a fill-woken write
+is granted only once no woken slot is presented, and the fresh state ends
+in that cycle, so it reaches T with no way held. A lookup that a held way can
+turn away is therefore a forced one, and without a pending win B0 behaves as
+A0. The grants and their order are those of the rules above in every case.
 
-A held way is reserved in every set, not only in its own, so until the fresh
-state ends a forced lookup in another set can take another victim, or park
-when no way is left, and it is then woken with the others. The register
-costs 4 flops and one more input to the reservation of each way in T. A copy
-of the set and way of every entry would cost 64 flops and eight more set
-compares in T.
+The hold belongs to the set and way, not to the fill-table entry, so a forced
+lookup that allocates the freed entry again for another line leaves the way
+held. One set is held exactly. The ways of two sets are held together only
+when a second tag update is granted before the slots that the first one woke
+have all been granted. A forced lookup in a third set can then take another
+victim, or park when no way is left, and it is woken with the others. The
+hold costs 11 flops in the tag pipeline (four held ways, the set and the
+flag) and one more term in the reservation of each way in T, beside A0's
+reservation by the fill-table entries in flight. A copy of the set and way of
+every entry would cost 64 flops and eight more set compares in T.
 
-We chose this over two other ways. Putting the fill-woken slots ahead of a
+We chose this over other ways. Putting the fill-woken slots ahead of a
 pending win ends the failure but breaks the cap's rule that a pending win is
 granted ahead of every port without one. Holding completions back while a
 forced lookup is presented, or while a fill round runs, leaves a port that
 becomes pending in the middle of a fill round free to take the way, or
 changes the order in which each port's woken slots are granted. A fill that
 moves the tree is an A0 change, and the tag updates of other fills in the set
-can point the tree back at the fresh way. Keeping fresh entries out of
-allocation would also keep the filled way, but a forced lookup would then
-park whenever every free entry is fresh, which lowers the fill rate.
+can point the tree back at the filled way. Keeping the completed entry out of
+allocation until the fresh state ends would also keep the filled way, but a
+forced lookup would then park whenever every free entry is one of them, which
+lowers the fill rate. Holding the ways in every set from the first tag update
+turns away so many forced lookups that B1's workload fell below 125
+write-backs per 1000 cycles (record Layout of the mended RTL, runs R36 and
+R37).
 
 Kept entries
 ^^^^^^^^^^^^
@@ -1128,21 +1133,16 @@ accept because the keep is taken only after three parks. The
 ``review +fill_rate`` runs, whose misses spread over the sets, keep 125 line
 fills per 1000 cycles up to L = 50 on B0 and B1. The pipeline model has the
 wider keep in its B0 runs, but it takes the keep at the first counted park and
-has no fresh entries or held ways, so it shows that the keep is safe and ends,
+has no held ways, so it shows that the keep is safe and ends,
 not that it is needed.
 
-ECO1 adds 27 flops next to the arbiter and 4 in the tag pipeline. Trial
-synthesis of each module alone (Yosys ``synth``, generic cells, run R37)
-gives the arbiter 670 cells against A0's 529, the flops among them, and the
-tag pipeline 6,505 against 6,418. The patch of these sources into the
-routed A0 of run R38 adds 558 cells, the 31 flops and 527 gates, once the
-patch's proof has fed back the states in which its first form, of 449 cells,
-differed. Of its gates, 199 rebuild the reservation of ways for the fresh
-entries, 141 the tracker keep's counts and flag, and 110 the inputs of the
-new flops. So ECO1 as it stands
-does not fit the limit of 300 cells, and the patched layout misses setup on
-the one-cycle miss check (records Layout of the mended RTL and Sign-off from
-a clean checkout).
+ECO1 adds 19 flops next to the arbiter (the loss counts, the pending wins and
+the fresh wake) and 11 in the tag pipeline (the held ways). Its RTL keeps
+A0's reservation of ways, A0's client result and A0's allocation as nets of
+their own (``reserved_fill``, ``client_kind_open``, ``allocate_open``,
+``fill_alloc_open``), and the held ways and the wider keep each add one term
+to them. The patch of the routed A0 layout then reuses A0's logic for these
+and adds 246 cells, the 30 flops and 216 gates, with none moved (run R39).
 
 First-failure capture (ECO2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -94,7 +94,7 @@
     .complete_valid(complete_valid), .complete_entry(complete_entry), .complete_line(complete_line),
     .complete_way(complete_way), .complete_error(complete_error), .complete_grant(b0_complete_grant),
     .walk_valid(walk_valid), .walk_set(walk_set), .walk_way(walk_way), .walk_grant(b0_walk_grant),
-    .hold(hold), .wake(wake), .op_valid(b0_op_valid), .op_kind(b0_op_kind), .op_port(b0_op_port),
+    .hold(hold), .wake(wake), .fresh(fresh), .op_valid(b0_op_valid), .op_kind(b0_op_kind), .op_port(b0_op_port),
     .op_slot(b0_op_slot), .op_write(b0_op_write), .op_addr(b0_op_addr), .op_wdata(b0_op_wdata),
     .op_wmask(b0_op_wmask), .op_entry(b0_op_entry), .op_way(b0_op_way), .op_error(b0_op_error));
 

@@ -1,7 +1,7 @@
   // FORMAL: KEPT RESOURCES
   // The shadow counts parks and holds the keep from the results at the ports, as the A0 tracker
   // keep check does. A lookup is in T in the cycle after its grant, where the fill table, the
-  // fresh entries and the tracker are sampled, and its result is shown in the next cycle. The
+  // held ways and the tracker are sampled, and its result is shown in the next cycle. The
   // keep state after every result shown so far is the next state of the shadow flops, so a
   // lookup in T sees the keep that its own T edge uses.
   logic        formal_reset_seen = 1'b0;
@@ -10,6 +10,9 @@
   logic        formal_t_priority;
   logic        formal_t_probe;
   logic [16:0] formal_t_addr;
+  logic        formal_t_complete;
+  logic [1:0]  formal_t_way;
+  logic        formal_t_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -19,24 +22,43 @@
     formal_t_priority <= op_priority;
     formal_t_probe    <= op_probe;
     formal_t_addr     <= op_addr;
+    formal_t_complete <= rst_n && op_valid && (op_kind == KIND_COMPLETE);
+    formal_t_way      <= op_way;
+    formal_t_error    <= op_error;
   end
 
-  // KEPT WAYS
-  // An allocation that takes a fresh entry keeps the entry's old way reserved in every set
-  // until the fresh state ends.
-  logic [3:0] formal_kept_way;
+  // HELD WAYS
+  // A tag update holds its way from its T edge until the fresh state ends, unless its line failed
+  // or waits for a re-read. The ways are reserved in the held set alone until a tag update of a
+  // second set comes, and in every set from then on.
+  logic       formal_tag_write;
+  logic [3:0] formal_held_way;
+  logic [5:0] formal_held_set;
+  logic       formal_held_sets;
+
+  assign formal_tag_write = formal_t_complete
+                            && (result_early ? (result_take && result_pass) : !formal_t_error);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || fresh_clear)
-      formal_kept_way <= 4'b0;
-    else if (fill_alloc_valid && fresh[fill_alloc_entry])
-      formal_kept_way[fill_way[fill_alloc_entry]] <= 1'b1;
+    if (!rst_n || fresh_clear) begin
+      formal_held_way  <= 4'b0;
+      formal_held_sets <= 1'b0;
+    end else if (formal_tag_write) begin
+      formal_held_way[formal_t_way] <= 1'b1;
+      if ((|formal_held_way) && (formal_held_set != formal_t_addr[9:4]))
+        formal_held_sets <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (formal_tag_write)
+      formal_held_set <= formal_t_addr[9:4];
   end
 
   // TABLES SEEN IN T
   logic       formal_line_written_back;
   logic       formal_line_filling;
-  logic [3:0] formal_way_reserved;   // by a held entry of the set or a kept way
+  logic [3:0] formal_way_reserved;   // by a fill entry of the set or a held way
   logic       formal_way_open;
   logic       formal_fill_table_full;
   logic       formal_tracker_full;
@@ -44,13 +66,13 @@
   always_comb begin
     formal_line_written_back = 1'b0;
     formal_line_filling      = 1'b0;
-    formal_way_reserved      = formal_kept_way;
+    formal_way_reserved      = formal_held_way & {4{formal_held_sets || (formal_held_set == formal_t_addr[9:4])}};
     for (int e = 0; e < 8; e++) begin
       if (wb_valid[e] && (wb_line[e] == formal_t_addr[16:4]))
         formal_line_written_back = 1'b1;
       if (fill_valid[e] && (fill_line[e] == formal_t_addr[16:4]))
         formal_line_filling = 1'b1;
-      if ((fill_valid[e] || fresh[e]) && (fill_line[e][5:0] == formal_t_addr[9:4]))
+      if (fill_valid[e] && (fill_line[e][5:0] == formal_t_addr[9:4]))
         formal_way_reserved[fill_way[e]] = 1'b1;
     end
   end
@@ -175,8 +197,9 @@
 
   // LEMMAS FOR THE INDUCTION
   // The keep registers of the RTL hold the shadow state after every result shown, with the count
-  // saturating one lower, and the kept ways are the shadow's. The bad copy runs without them, so
-  // that it fails on the rule itself.
+  // saturating one lower. The held ways and the flag of two sets are the shadow's, and so is the
+  // held set while one set is held. The bad copy runs without them, so that it fails on the rule
+  // itself.
 `ifdef KEEP_LEMMAS
   always_comb begin
     if (formal_reset_seen) begin
@@ -184,7 +207,10 @@
         assert (tracker_parks[p] == ((formal_parks_next[p] == 2'd3) ? 2'd2 : formal_parks_next[p]));
       assert (tracker_kept == formal_kept_next);
       assert (!tracker_kept || (tracker_port == formal_kept_port_next));
-      assert (kept_way == formal_kept_way);
+      assert (held_way == formal_held_way);
+      assert (held_sets == formal_held_sets);
+      if ((|held_way) && !held_sets)
+        assert (held_set == formal_held_set);
     end
   end
 `endif
