@@ -185,7 +185,7 @@ $(ECO_LAYOUT_STEPS:%=eco-layout-%): eco-layout-%: $(if $(filter 1,$(ECO_SYNTHESI
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_ODB=$(ECO_PATCHED) ECO_SDC=$(ECO_INPUT)/6_final.sdc ECO_SPEF=$(ECO_PATCHED_SPEF) \
 	    ECO_NETS=$(ECO_NETS) ECO_PLACED=$(ECO_PLACED) ECO_FUNCTIONAL=1 \
-	    ECO_ESTIMATE_NETS=$(ECO_RESULTS)/6_eco_patched_nets.txt
+	    ECO_ESTIMATE_NETS=$(ECO_RESULTS)/6_eco_patched_nets.txt ECO_PATCH_CELLS='$*_cell_*'
 	$(eco_route_only)
 	$(eco_finish)
 

@@ -25,6 +25,16 @@ set old_places {}
 foreach inst [$block getInsts] {
     dict set old_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# The patch's gates are new to the start layout, so they may be sized and placed
+# like the session's own cells. Its flops stay where the patch put them, on the
+# scan order that it stitched.
+if {[info exists ::env(ECO_PATCH_CELLS)]} {
+    foreach inst [$block getInsts] {
+        if {[string match $::env(ECO_PATCH_CELLS) [$inst getName]]} {
+            dict unset old_places [$inst getName]
+        }
+    }
+}
 proc net_pins {net} {
     set names {}
     foreach term [$net getITerms] {
@@ -443,6 +453,46 @@ proc estimate_changed_nets {} {
     return $count
 }
 
+# NEW CELLS ON FAILING PATHS
+# repair_timing estimates again every net at a cell that it resizes, the start's
+# nets too, and on ECO1 of R39 it found the placed result met where the start's
+# parasitics gave -65.2 ps through new gates of x1 drive. So each new cell on a
+# path that still fails with those parasitics takes the next drive of its family.
+proc upsize_new_cells {} {
+    global block old_places
+    set upsized 0
+    set seen {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL"} continue
+            set name [get_full_name $inst]
+            if {[dict exists $old_places $name] || [dict exists $seen $name]} continue
+            dict set seen $name 1
+            set db_inst [$block findInst $name]
+            if {$db_inst eq "NULL"} continue
+            set master [$db_inst getMaster]
+            if {![regexp {^(.*)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} [$master getName] -> function drive flavor]} continue
+            set larger ""
+            foreach library [[ord::get_db] getLibs] {
+                foreach other [$library getMasters] {
+                    if {![regexp "^${function}x(\[0-9\]+)f?_ASAP7_75t_${flavor}\$" [$other getName] -> other_drive]} continue
+                    if {$other_drive <= $drive} continue
+                    if {$larger eq "" || [$other getWidth] < [$larger getWidth]} {
+                        set larger $other
+                    }
+                }
+            }
+            if {$larger ne ""} {
+                $db_inst swapMaster $larger
+                incr upsized
+            }
+        }
+    }
+    sta::delays_invalid
+    return $upsized
+}
+
 if {$functional} {
     for {set round 1} {$round <= 3} {incr round} {
         foreach corner {slow fast} {
@@ -461,6 +511,8 @@ if {$functional} {
             break
         }
         set_case_analysis 0 [get_ports scan_en]
+        set upsized [upsize_new_cells]
+        utl::info FLW 946 "Round $round: $upsized new cells on failing paths upsized."
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 {*}$keep_cells -verbose
         unset_case_analysis [get_ports scan_en]
         repair_timing -hold -hold_margin $hold_margin -verbose

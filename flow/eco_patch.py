@@ -907,6 +907,10 @@ class Plan:
             return 1
         if not weak(value) and self.available(value, limit) is not None:
             return 0
+        # A net whose inverse is still there costs one inverter. A moved signal's old
+        # inverse is often the only copy of its old function left.
+        if not weak(value) and self.available(value ^ MASK, limit) is not None:
+            return 1
         key = (value, limit) if not weak(value) else (id(graph), net, limit)
         if key in self.costs:
             return self.costs[key]
@@ -1034,6 +1038,9 @@ class Plan:
                 return found
             if (value, "built") in self.built and self.built[(value, "built")][1] <= limit:
                 return self.built[(value, "built")][0]
+            inverse = self.available(value ^ MASK, limit)
+            if inverse is not None:
+                return self.invert(inverse, value, limit)
         best, choice = INFINITE, None
         for other, candidate in self.alternatives(graph, net):
             source = other.driver[candidate]

@@ -17,28 +17,22 @@ gds = "build/flow/results/asap7/hmb_engine/eco1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/hmb_engine/eco/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
-except = ["u_arbiter.fresh*", "u_arbiter.loss_count*", "u_arbiter.win_pending*",
-          "u_tag_pipe.kept_way*", "_61015_", "_61029_", "_61040_", "_61042_",
-          "_61067_", "_61068_", "_61079_", "_61090_", "_61092_", "_61104_", "_61105_",
-          "_61305_", "_61307_", "_61308_", "_61310_", "_61311_", "_61312_", "_61313_",
-          "_61314_", "_61315_", "_61316_", "_61317_", "_61433_", "_61434_", "_61435_",
-          "_61436_", "_61438_", "_61440_", "_61441_", "_61442_", "_61444_", "_61445_",
-          "_61446_", "_61447_", "_61448_", "_61449_", "_61451_", "_61452_", "_61454_",
-          "_61456_", "_61457_", "_61458_", "_61459_", "_61460_", "_61463_", "_61465_",
-          "_61466_", "_61467_", "_61827_", "_61831_", "_61832_", "_61833_", "_61834_",
-          "_61835_", "_61950_", "_63183_", "_63209_", "_63543_", "_63544_", "_63546_",
-          "_63548_", "_63549_", "_63551_", "_63570_", "_63584_", "_69630_", "_69631_",
-          "_69632_", "_69649_", "_69651_", "_69652_", "_69653_", "_69654_", "_69655_",
-          "_69656_", "_69657_", "_69658_", "_69659_", "_69660_", "_69661_", "_69662_",
-          "_69663_", "_69664_", "_69665_", "_69666_", "_69667_", "_69668_", "_69669_",
-          "_69670_", "_69671_", "_69672_", "_69673_", "_69680_", "_70503_", "_70504_",
-          "_70508_", "_74405_", "_74406_", "_74407_", "_74408_", "_75766_", "_75767_",
-          "_75768_", "_75769_", "_79639_", "_79640_", "_79641_", "_79642_", "_80139_",
-          "_86905_", "_87477_", "_87478_", "_87519_", "_87529_", "_87530_", "_87531_",
-          "_87533_", "_87534_", "_87535_", "_87536_", "_87537_", "_87538_", "_87541_",
-          "_87542_", "_87543_", "_87545_", "_87546_", "_87547_", "_91754_",
-          "place7714", "place8947"]
-reason = "the 31 flops of the starvation cap, the fresh fill-table entries and the kept ways hang on existing clk leaves, and the 131 gates of A0 that the patch leaves without loads are removed (the patch report, 6_eco_patch.rpt, lists them)"
+except = ["u_arbiter.fresh_parked*", "u_arbiter.fresh_seen*", "u_arbiter.fresh_wake*",
+          "u_arbiter.loss_count*", "u_arbiter.win_pending*", "u_tag_pipe.held_set*",
+          "u_tag_pipe.held_way*", "_61827_", "_61831_", "_61832_", "_61833_",
+          "_61834_", "_61835_", "_61950_", "_63209_", "_63543_", "_63544_", "_63546_",
+          "_63548_", "_63549_", "_63551_", "_63584_", "_69632_", "_69634_", "_69649_",
+          "_69651_", "_69653_", "_69654_", "_69655_", "_69656_", "_69658_", "_69659_",
+          "_69660_", "_69661_", "_69662_", "_69664_", "_69665_", "_69666_", "_69668_",
+          "_69670_", "_69671_", "_69672_", "_69673_", "_69676_", "_69677_", "_69678_",
+          "_69680_", "_70496_", "_70497_", "_70498_", "_70499_", "_70503_", "_70504_",
+          "_70508_", "_74405_", "_74406_", "_74407_", "_74408_", "_75769_", "_79639_",
+          "_79640_", "_79641_", "_79642_", "_80139_", "_86902_", "_86903_", "_86904_",
+          "_86905_", "_87477_", "_87478_", "_87518_", "_87519_", "_87529_", "_87530_",
+          "_87531_", "_87532_", "_87533_", "_87534_", "_87535_", "_87537_", "_87538_",
+          "_87540_", "_87542_", "_87543_", "_87546_", "_87547_", "place7714",
+          "place8947"]
+reason = "the 30 flops of the starvation cap, the fresh wake and the held ways hang on existing clk leaves, and the 81 gates of A0 that the patch leaves without loads are removed (the patch report, 6_eco_patch.rpt, lists them; flow/eco_except.py writes this list from it)"
 
 [[goal]]
 figure = "eco_cells"
