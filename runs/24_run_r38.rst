@@ -125,11 +125,27 @@ buffer on an input of one of them. The session now reverts such cells
 without dont_touch, repairs again, and reverts once more after the last
 repair.
 
+The ECO1 layout was then run again in the same build folder at 49ecb64
+(``make eco-layout-eco1 ECO_CORES=7 ECO_SYNTHESIZED=1``). The patch came out
+the same (558 cells added, 131 removed), and the session ran to its end
+without ODB-0370:
+
+.. code-block:: text
+
+   [INFO FLW-0940] 173 upsized start cells went back to their old size to keep their place.
+   [INFO FLW-0930] 6_eco_repaired.rpt: setup -374.5 ps, hold 10.0 ps, slew violations 0.
+   [INFO FLW-0944] Placed, round 3: 1185 new or changed nets estimated from their placement, setup -458.0 ps, hold 8.6 ps.
+   [INFO FLW-0936] 180 new and 799 changed or moved cells, 1914 nets to route again.
+   [INFO FLW-0937] ECO stage took 5951 s after loading.
+
+Its route of 2,558 nets had not finished when the machine's session ended,
+and no routed ECO1 of these sources exists. With setup 458 ps short after
+placement, that layout could not have signed off.
+
 Not run
 -------
 
-* The ECO1 layout after that change, ECO1's sign-off, ECO2 (B0), B1 and
-  their sign-offs, in this run. The layout of ECO1 was started again at
-  49ecb64 (see the end of this record).
+* The ECO1 layout to its end, ECO1's sign-off, ECO2 (B0), B1 and their
+  sign-offs, in this run.
 * A whole ``make signoff`` of one commit after these changes.
 * ``signoff run --release`` on A0.
