@@ -62,7 +62,10 @@ sign-off, with ECO1's patch tried on its placed database (record Layout of
 the mended RTL, runs R36 and R37). R38 is one ``make signoff
 SIGNOFF_ARGS=--record`` of 7293f34 in a clone with an empty build folder,
 which repeated R37's A0 and stopped in ECO1's ECO session (record Sign-off
-from a clean checkout, run R38).
+from a clean checkout, run R38). R39 is ECO1 of the held ways, ECO2 and B1, stage by stage
+in a worktree of d273a10 on a copy of R38's A0, with ECO1's sign-off, which
+fails on setup, routing rules and a pending row (record ECO1 within its cell
+limit, run R39); it is not a run of record.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -179,6 +182,10 @@ R38   ``make signoff`` of 7293f34, empty    A0, sign-off     +12.7     0        
       build folder (A0 equal to R37)
 R38   (same run, ECO1 patch, 558 cells)     ECO1 session     -368.1    not read  not read   n/a       n/a    not read
       stopped on ODB-0370
+R39   ECO1 of d273a10 on R38's A0, patch    ECO1, sign-off   -17.4     not read  not read   n/a       0      not read
+      246 cells (SIGNOFF FAIL)
+R39   (same worktree, ECO2, 184 cells)      ECO2 route       +3.0      not read  +8.7       n/a       0      not read
+      session, placed
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -235,6 +242,10 @@ The records are:
   stopped in ECO1's patch, the changes that let ECO1's layout go on with its
   size as a listed miss, A0 repeated from an empty build folder, and ECO1's
   patch and ECO session, which stopped on ODB-0370 at -368.1 ps of setup.
+* ECO1 within its cell limit, run R39: ECO1's held ways, the patch's reuse
+  of inverted functions and the session's sizing of patch gates, ECO1's
+  layout of 246 cells and its sign-off (setup -17.4 ps, 14 M2 markers, a
+  broken scan chain), and the ECO2 and B1 layouts on it.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416

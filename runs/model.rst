@@ -339,7 +339,7 @@ Cover                                                       Copy              Hi
 
 Two traces of the first cover, found with a scratch assertion, show two
 ways in. In one, a forced lookup takes the only entry and the way that the
-other port's fill-woken slot was to hit, which the design's fresh entries
+other port's fill-woken slot was to hit, which the design's held ways
 prevent. In the other, a hit in the slot after a fill-woken write is
 retried, a new request of the other port takes the entry and evicts the
 line, and the replay then misses.

@@ -19,24 +19,26 @@ R37), whose A0 sources and flow are this commit's. Its A0 is laid out and
 signed off: `signoff` gives SIGNOFF PASS (29 checks) and the project's
 checks pass. Run R38, one `make signoff` of 7293f34 from an empty build
 folder, gave the same A0 with the same figures and views. The design is
-**not signed off**: B0 and B1 of this commit are not laid out. ECO1's
-patch of the routed A0 adds 558 cells against the limit of 300 per ECO, a
-miss that stands in `signoff/pending`, and R38's ECO1 session found setup
-842.8 ps short after the patch and stopped on a tool error at -368.1 ps
-(run record Sign-off from a clean checkout, run R38). The B0 and B1
-layouts, figures and views in this repository are therefore those of
-release 1.1, run R26 of commit af60449, made on release 1.1's A0, and they
-still have the faults that the table marks.
+**not signed off**: ECO1 of these sources was laid out in run R39 on R38's
+A0, stage by stage in a worktree of d273a10. Its patch adds 246 cells
+against the limit of 300 per ECO, and its sign-off fails on setup
+(-17.4 ps on 8 endpoints), 14 M2 rule markers beside new flops and a scan
+chain that the patch broke, each a miss in `signoff/pending` (run record ECO1
+within its cell limit, run R39). B0 and B1 were laid out on that ECO1 in
+R39 and not signed off. The B0 and B1 layouts, figures and views in this
+repository are therefore those of release 1.1, run R26 of commit af60449,
+made on release 1.1's A0, and they still have the faults that the table
+marks.
 
 | fault found at release 1.1's ports | revisions of release 1.1 | mended in | laid out and signed off |
 |---|---|---|---|
-| 1. B1's forced grants take every freed fill-table entry, so a request parked on a full fill table waits while other ports stream | B1 | ECO1 patch | no |
-| 2. B1 livelocks once input stops: fills of one set's lines go on and no request is answered | B1 | ECO1 patch | no |
+| 1. B1's forced grants take every freed fill-table entry, so a request parked on a full fill table waits while other ports stream | B1 | ECO1 patch | n no (laid out in R39, not signed off) |
+| 2. B1 livelocks once input stops: fills of one set's lines go on and no request is answered | B1 | ECO1 patch | n no (laid out in R39, not signed off) |
 | 3. a core and a register reset that overlap by an edge clear the AXI slices while the interconnect runs | A0, B0, B1 | A0 RTL | A0 (R37); not B0, B1 |
 | 4. with every victim dirty and W 42, one write gets no fill for about 13,000 cycles | A0, B0, B1 | A0 RTL | A0 (R37); not B0, B1 |
-| 5. a forced grant evicts a freshly filled line before its fill-woken slot replays | B0, B1 | ECO1 patch | no |
+| 5. a forced grant evicts a freshly filled line before its fill-woken slot replays | B0, B1 | ECO1 patch | n no (laid out in R39, not signed off) |
 | 6. line fills fall below 125 per 1000 cycles inside the host latency bound of 50 cycles | A0, B0, B1 | A0 RTL | A0 (R37); not B0, B1 |
-| 7. `FIRST_FAIL` names the second line to fail when two final failures meet | B0, B1 | ECO2 patch | no |
+| 7. `FIRST_FAIL` names the second line to fail when two final failures meet | B0, B1 | ECO2 patch | n no (laid out in R39, not signed off) |
 
 Each fault has its test in the testbench, which fails on the RTL before its
 mend and passes at this commit on the revisions that it concerns (second
@@ -71,7 +73,7 @@ power and the IR drop are estimates.
 | slew | Liberty's 320 ps | no pin over | no pin over | no pin over | met |
 | clock-pin slew, port skew | 60 ps at TT, 50 ps | 36.1 ps; 26.4 ps at SS | 39.5 ps; 35.2 ps at SS | 39.5 ps; 35.1 ps at SS | met |
 | cells | about 50,000 (sign-off's bar: 1.5 times the 100,000 planned) | 45,995 counted by sign-off; 59,259 placed | 45,595 counted by sign-off; 58,239 placed | 45,595; 58,239 placed | met |
-| ECO size | at most 300 cells added or moved per ECO | | release 1.1: ECO1 130 added, ECO2 170 added, 0 moved. This commit's ECO1: 558 cells added, 0 moved (R38), listed as pending | release 1.1: 0 added, removed, moved or resized | not met at this commit (ECO1) |
+| ECO size | at most 300 cells added or moved per ECO | | release 1.1: ECO1 130 added, ECO2 170 added, 0 moved. This commit's ECO1: 246 cells added by the patch, 0 moved, and `eco_cells` met at sign-off (R39); ECO2 184 added (R39, not signed off) | release 1.1: 0 added, removed, moved or resized | met by ECO1 (R39) |
 | frozen | clock tree, placement, pins, pin order, outline; B1 also base layers | | release 1.1: ECO1 and ECO2 pass `frozen` | release 1.1: passes with base layers | met in release 1.1 |
 | outline | 336.96 x 211.41 um die | unchanged | unchanged | unchanged | met |
 | routing, DRC, LVS | M1 to M7, no marker | 0 router markers; drc (on the deck's window sample), lvs and routing pass | 0 router markers; drc (on the deck's window sample), lvs and routing pass | the same | met |
@@ -100,7 +102,7 @@ the RTL before its mend and after it (runs R27, R32 to R35 and R37):
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 50, with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean | 2fa813a: 117.65 at L 50 dirty, 121.2 clean | met (bench) |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | release 1.1 reads 0xc0001901 for 0xc0001900 | met (bench) |
 | bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0 (R35, same sources): 99.5%, 98.9%, 30 of 30, 18 of 20; B0 (R37): 99.5%, 99.0%, 30 of 30, 19 of 20; B1 (R37): 99.5%, 98.8%, 30 of 30, 19 of 20; every survivor is the change of a proof's must-fail copy | | met |
-| layout and sign-off of ECO1, B0 and B1 | SIGNOFF PASS, at most 300 cells per ECO | not built: ECO1's patch adds 558 cells (R38), and its ECO session misses setup by 368.1 ps after repair | | open |
+| layout and sign-off of ECO1, B0 and B1 | SIGNOFF PASS, at most 300 cells per ECO | ECO1 laid out (R39): 246 cells, SIGNOFF FAIL with 26 checks passed (setup -17.4 ps, 14 M2 markers, the pending row of `eco_cells`), scan chain 3 broken; ECO2 and B1 laid out on it, not signed off | | open |
 
 ## State
 
@@ -132,25 +134,25 @@ Closed:
 
 Open:
 
-* **ECO1 with the mends does not fit the ECO budget or the clock.** Its
-  patch of the routed A0 adds 31 registers and 527 gates, 558 cells against
-  300 (R38): 199 gates rebuild the set compare of every fill-table entry for
-  the ways that fresh entries reserve, 141 the tracker keep's counts and
-  flag, and 110 the inputs of the new flops.
-  Same-function rewrites and three changes of the fresh-state rule were
-  tried in scratch copies (run record Layout of the mended RTL): the
-  smallest patch (233 cells) cost B1's workload a write-back, and the form
-  that kept the bench's rates gave 343 to 523 cells. The size is a miss in
-  `signoff/pending`, so `make signoff` builds the ECO1 layout from this
-  patch. ABC neither proved the patch equal to ECO1's netlist nor found a
-  difference (300 s in the patch stage, up to 1,082 s by hand). In R38 the
-  patched layout was 842.8 ps short of setup on the tracker and the
-  fill-table allocation, which the patch's logic now feeds, and repair
-  reached -368.1 ps before the session stopped on ODB-0370; the session now
-  avoids that stop. So ECO1, ECO2 and B1 of this commit are not signed off,
-  faults 1, 2, 5 and 7 are mended only in the patches, and the delivered B0
-  and B1 are release 1.1's. The `[frozen]` except list of ECO2 still names
-  release 1.1's cells.
+* **ECO1 fits its ECO budget but not yet the clock or the router.** ECO1
+  now holds the filled ways by set (Fresh ways in the specification), keeps
+  A0's reservation, result and allocation as nets that its terms join, and
+  the patch adds 246 cells, 30 flops and 216 gates, with 81 gates of A0
+  removed (R39). The ECO session sizes the patch's gates, and its last
+  placement left -14.4 ps; ECO1's sign-off then found setup -17.4 ps on 8
+  endpoints into the clock-gate enables of the fill table, 14 M2 rule
+  markers beside the new `held_set` and `held_way` flops, which the ECO
+  router reported clean, and its pending row of `eco_cells`, which no longer
+  fails. The scan shift simulation finds no chain list in ECO1's patched
+  database, and the layout checks find chain 3 broken (875 flops on no
+  chain) and three arbiter spares 21.5 to 23.0 um from the arbiter's centre.
+  ABC neither proved the patch equal to ECO1's netlist nor found a
+  difference in 300 s; sign-off's `equiv` and `rtl` pass. B0 (ECO2, 184
+  cells) and B1 (four spare XOR2 gates, wiring layers only) were laid out on
+  this ECO1 and not signed off. So faults 1, 2, 5 and 7 are mended only in
+  the patches and in R39's unsigned layouts, and the delivered B0 and B1 are
+  release 1.1's. The `[frozen]` except list of ECO2 still names release
+  1.1's cells.
 * **A0 has no release run at this commit** (`signoff run --release`), and
   no `make signoff` of one commit has built all four revisions since
   release 1.1.
@@ -162,7 +164,7 @@ Open:
   replay priority (design review, Review of the kept entries). The `starve`
   runs, the tracker trials and test 20 bound the waits seen, not all inputs.
   The pipeline model takes the keep at the first counted park, not the
-  third, and has no fresh entries or held ways; it shows that the keep is
+  third, and has no held ways; it shows that the keep is
   safe and ends, not that it is needed. Test 20's write at L 24, W 24 does
   not fail on c414e6b's B1 in this bench (one of 18 scratch trials did), so
   only its read and its write at L 44 show the fault. Whether A0, which has
@@ -202,7 +204,8 @@ Open:
   and B0 it notes 361 points always X in the RTL's random cycles, which
   four-state simulations did not reproduce; the patch's own ABC proof stops
   after 300 s and leaves the proof to sign-off; the patch builds logic from
-  the fewest cells that match by signature, with no regard to depth; the ECO
+  the fewest cells that match by signature, with no regard to depth, and
+  the functional ECO session's last placement has no repair after it; the ECO
   session times the held nets that its global route releases with their old
   wires.
 
@@ -242,7 +245,7 @@ Murphi models.
 | `make eco-a0` | A0's timing ECO: `make eco` on the flow's database (variant `eco_first`), then again on that pass's routed database with its own extraction (variant `eco`, the A0 layout) |
 | `make eco-layout-eco1`, `make eco-layout-eco2` | the B0 functional ECOs: the patch of each revision's changed cones into the routed database of the one before, the ECO session with every start cell locked, and a route of the changed nets |
 | `make eco-layout-b1` | B1, metal-only on B0's routed database: the changed logic on free spares, pins rewired, no cell added, removed, moved or resized, a route of the changed nets, and `make eco-masks`, the layers whose shapes changed |
-| `make signoff` | A0 (the flow to GDS on 11 threads and `make eco-a0`), then ECO1, B0 and B1 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks`, and at the end each step's exit code and verdict lines (outside CI; 4 h 05 min in R26 for all four). An ECO patch over the limit of 300 cells goes on only where its size stands in `signoff/pending` (ECO1 at this commit). `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
+| `make signoff` | A0 (the flow to GDS on 11 threads and `make eco-a0`), then ECO1, B0 and B1 on it, every ECO stage on 7 threads; for each revision the hand-off views where kept, the full `signoff run`, the scan, reset and proof checks and `make layout-checks`, and at the end each step's exit code and verdict lines (outside CI; 4 h 05 min in R26 for all four). An ECO patch over the limit of 300 cells goes on only where its size stands in `signoff/pending`. `SIGNOFF_REVISIONS=a0` builds and signs off A0 alone |
 | `make eco-repeat REPEAT_STAGE=eco1` | one ECO stage (`eco`, `eco1`, `eco2` or `b1`) built twice side by side from the start in `build/flow`, and every result file compared (`make eco-repeat-selftest` feeds the comparison two bad copies) |
 | `make verif` | scan shift simulation of the final netlist, the four-state reset simulation and `make proofs` |
 | `make proofs` | the proofs behind mutant survivors 24 and 101, the earlier survivor 29 and survivor 109 of the control draw at ed789f3, the data-bank change proof, and their five must-fail variants (about 2 minutes) |
@@ -250,7 +253,7 @@ Murphi models.
 | `make views` | GDS, netlist, SPEF, SDC, LEF abstract and Liberty models of one revision, each model checked against the block's own timing |
 | `make eco-sim-eco1`, `make eco-sim-eco2`, `make eco-sim-b1` | the bench on a copy of the sources with the B0 or B1 patches applied, with the arbiter monitor |
 | `make eco-proof-eco1`, `make eco-regs-eco2`, `make eco-proof-b1` | the proofs of the starvation cap at eight and at four losses and the FIRST_FAIL register testbench on those copies, each with a `-bad` variant; `make eco-monitor-b1-bad` runs the B1 bench on the B0 arbiter, which the monitor must stop |
-| `make eco-proof-keep`, `make eco-proof-keep-bad` | the keep of ECO1's tag pipe (B0 and B1 leave the tag pipe as it is): after the third park of a port with the replay priority for a full fill table, no open way or a full tracker, no lookup of another port allocates a fill-table entry, and one that would gets a retry (k-induction, 4 s); the `-bad` copy counts full-tracker parks alone, as A0 does, and must fail. `make eco-checks-eco1` runs both, in `make test` and ECO1's sign-off |
+| `make eco-proof-keep`, `make eco-proof-keep-bad` | the keep of ECO1's tag pipe (B0 and B1 leave the tag pipe as it is): after the third park of a port with the replay priority for a full fill table, no open way or a full tracker, no lookup of another port allocates a fill-table entry, and one that would gets a retry (k-induction, about 20 s); the `-bad` copy counts full-tracker parks alone, as A0 does, and must fail. `make eco-checks-eco1` runs both, in `make test` and ECO1's sign-off |
 | `make eco-checker-b1` | the B1 AXI checker on six hand-made sequences (a late AR in a core reset, W beats ahead of their AW), four of which must fail |
 | `make eco-patch-metal-selftest`, `make eco-masks-selftest` | the metal-only patch on a spare reach of 1 um and on ECO1 (which needs flops), and the mask report on a moved fill cell, each of which must fail |
 | `make layout-picture` | a PNG of a final GDS without the M8 and M9 straps, with `LAYOUT_MARK` instances marked |
