@@ -1249,6 +1249,33 @@ def reconnect(graph, cell, pin, net):
 
 
 # DATABASE EDITS
+# The scan pins of flops (SI, SE), the test enable of clock gates (SE), the gates of
+# the scan outputs, and buffers and inverters that lead only to these (the hold
+# buffers of the shift paths) carry the scan chains and the scan enable, not the
+# function: a net whose loads move to new logic keeps them, so that every chain runs
+# as it was stitched.
+def scan_load(graph, cell, pin):
+    kind = graph.kind(cell)
+    if kind == "flop":
+        return pin in ("SI", "SE")
+    if kind == "gate":
+        return pin == "SE"
+    if plain(cell).startswith("scan_out_gate_"):
+        return True
+    if kind != "comb":
+        return False
+    outputs = graph.library.model(graph.cells[cell][0])[2]
+    if len(outputs) != 1 or graph.function(cell, outputs[0])[1] not in ("buffer", "inverter"):
+        return False
+    net = graph.cells[cell][1].get(outputs[0])
+    loads = graph.loads.get(net, []) if net is not None else []
+    return bool(loads) and net not in graph.outputs.values() and all(scan_load(graph, *load) for load in loads)
+
+
+def functional_loads(graph, net):
+    return [(cell, pin) for cell, pin in graph.loads.get(net, []) if not scan_load(graph, cell, pin)]
+
+
 def database_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
@@ -1637,7 +1664,7 @@ def main():
         for cell, (name, master, output) in flops.items():
             patched.add_cell(name, master, {"D": flop_inputs[cell], "QN": output})
         for target, built, _ in moves:
-            for cell, pin in list(database.loads.get(target, [])):
+            for cell, pin in functional_loads(database, target):
                 reconnect(patched, cell, pin, built)
         for cell, pin, built in rewires:
             reconnect(patched, cell, pin, built)
@@ -1715,7 +1742,7 @@ def main():
         net = block.findNet(target)
         if net.getBTerms():
             fail(f"net {target} drives a port, which the patch does not move")
-        for cell, pin in database.loads.get(target, []):
+        for cell, pin in functional_loads(database, target):
             connect(block, block.findInst(cell), pin, built)
         lost.add(target)
     for cell, pin, built in rewires:
@@ -1748,17 +1775,27 @@ def main():
     flop_cells = {register_name(cell): cell for cell in database.cells if database.kind(cell) == "flop"}
     unit_names = {register_name(cell).rsplit(".", 1)[0] for cell in flops} or \
         {register_name(database_sinks[point][0]).rsplit(".", 1)[0] for point in plan.failing if point[0] == "flop"}
-    unit_flops = [block.findInst(cell) for name, cell in flop_cells.items() if name.rsplit(".", 1)[0] in unit_names]
-    if not unit_flops:
-        fail("no flops of the changed unit in the database")
-    unit_x = sum(centre(inst)[0] for inst in unit_flops) // len(unit_flops)
-    unit_y = sum(centre(inst)[1] for inst in unit_flops) // len(unit_flops)
+
+    def unit_centre(names):
+        unit_flops = [block.findInst(cell) for name, cell in flop_cells.items() if name.rsplit(".", 1)[0] in names]
+        if not unit_flops:
+            fail(f"no flops of the changed unit {' '.join(sorted(names))} in the database")
+        return (sum(centre(inst)[0] for inst in unit_flops) // len(unit_flops),
+                sum(centre(inst)[1] for inst in unit_flops) // len(unit_flops))
+
+    # A new gate starts at the centre of the changed units' flops, and a new flop at
+    # that of its own unit, to which it is also drawn: the units' spares must stay
+    # within reach of that centre, which the unit's new flops move.
+    unit_x, unit_y = unit_centre(unit_names)
+    flop_units = {name: unit_centre({register_name(cell).rsplit(".", 1)[0]}) for cell, (name, _, _) in flops.items()}
     created = [inst for inst in created if block.findInst(inst.getName()) is not None]
-    places = {inst.getName(): (unit_x, unit_y) for inst in created}
+    anchors = {inst.getName(): flop_units.get(inst.getName(), (unit_x, unit_y)) for inst in created}
+    places = dict(anchors)
     new_names = set(places)
     for _ in range(20):
         for inst in created:
-            xs, ys = [unit_x] * 3, [unit_y] * 3
+            anchor_x, anchor_y = anchors[inst.getName()]
+            xs, ys = [anchor_x] * 3, [anchor_y] * 3
             for term in inst.getITerms():
                 net = term.getNet()
                 if net is None or net.isSpecial():
