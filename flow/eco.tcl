@@ -430,12 +430,13 @@ place_new_cells
 
 # TIMING OF THE PLACED FUNCTIONAL ECO
 # The repairs estimate again every net at a cell that they resize, also the start's
-# nets whose wires stay as they are: on ECO1 of R19 the session timed +6.0 ps after
-# its last repair, and the same database, placed, with the start's SPEF read again
-# and every new or changed net and every net of the patch estimated from its
-# placement, -50.1 ps (routed: -41.1 ps). So the placed result is timed that way
-# here, and repaired and placed again while setup or hold is negative, up to three
-# rounds.
+# nets whose wires stay as they are, and the placer then moves the new and resized
+# cells. So the placed result is timed with the start's SPEF read again and every
+# new or changed net and every net of the patch estimated from its placement, the
+# view that the routed result follows. While that view leaves setup below
+# placed_margin or misses hold, the session repairs and places again, up to
+# placed_rounds rounds, so that it ends on a placement that this timing has passed:
+# it stops with an error where setup or hold is still negative after the last round.
 proc estimate_changed_nets {} {
     global block old_nets patch_nets
     set count 0
@@ -493,30 +494,55 @@ proc upsize_new_cells {} {
     return $upsized
 }
 
+# Each round starts from this timing. After its repair, repair_timing's own view
+# stood 14 to 38 ps above this one after the placement that follows (ECO1, R40),
+# most of it from the placement, which moves the resized and new cells: unplaced,
+# the two views differed by 2.8 ps. So the sizing pass of each round has its margin
+# widened by the difference that the last round showed. Buffering keeps the plain
+# margin, since every new buffer counts toward the ECO's cell limit.
+set placed_margin 5
+set placed_rounds 6
+proc repaired_setup {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    unset_case_analysis [get_ports scan_en]
+    return $setup
+}
+
 if {$functional} {
-    for {set round 1} {$round <= 3} {incr round} {
+    set hopeful [repaired_setup]
+    for {set round 1} {1} {incr round} {
         foreach corner {slow fast} {
             read_spef -corner $corner $::env(ECO_SPEF)
         }
         set estimated [estimate_changed_nets]
-        set_case_analysis 0 [get_ports scan_en]
-        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-        unset_case_analysis [get_ports scan_en]
+        set setup [repaired_setup]
         set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
         utl::info FLW 944 "Placed, round $round: $estimated new or changed nets estimated from their placement,\
             setup [format %.1f $setup] ps, hold [format %.1f $hold] ps."
-        if {$setup >= 0 && $hold >= 0} break
-        if {$round == 3} {
-            utl::warn FLW 945 "Setup or hold still negative after three rounds; left for sign-off to judge."
+        if {$setup >= $placed_margin && $hold >= 0} break
+        if {$round == $placed_rounds} {
+            if {$setup < 0 || $hold < 0} {
+                report_state $reports/6_eco_placed.rpt
+                utl::error FLW 945 "Placed, round $round: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps;\
+                    the session ends without a placement that meets them."
+            }
+            utl::warn FLW 947 "Placed, round $round: setup [format %.1f $setup] ps, met but short of the margin of\
+                $placed_margin ps that the rounds aim for."
             break
         }
+        set margin [expr {$setup_margin + max(0.0, $hopeful - $setup)}]
         set_case_analysis 0 [get_ports scan_en]
         set upsized [upsize_new_cells]
-        utl::info FLW 946 "Round $round: $upsized new cells on failing paths upsized."
+        utl::info FLW 946 "Round $round: $upsized new cells on failing paths upsized, setup repaired with a margin\
+            of [format %.1f $margin] ps."
+        repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+            -repair_tns 100 {*}$keep_cells -verbose
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 {*}$keep_cells -verbose
         unset_case_analysis [get_ports scan_en]
         repair_timing -hold -hold_margin $hold_margin -verbose
         incr reverted_cells [revert_upsized]
+        set hopeful [repaired_setup]
         place_new_cells
     }
     report_state $reports/6_eco_placed.rpt
