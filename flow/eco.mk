@@ -52,6 +52,7 @@ define eco_route_only
 rm -rf $(ECO_ROUTED) $(ECO_REROUTED) $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_route
 mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 $(ECO_PYTHON) $(ECO_SOURCE)/eco_route.py --placed $(ECO_PLACED) --nets $(ECO_NETS) --output $(ECO_ROUTED) \
+    --before $(ECO_INPUT)/6_final.odb \
     --rerouted $(ECO_REROUTED) --work $(ECO_RESULTS)/6_eco_route --drc $(ECO_REPORTS)/6_eco_drc.rpt \
     --antennas $(ECO_REPORTS)/6_eco_route_antennas.log --openroad $(ECO_OPENROAD) --threads $(ECO_CORES) \
     $(if $(DETAILED_ROUTE_END_ITERATION),--end-iteration $(DETAILED_ROUTE_END_ITERATION)) \
@@ -95,7 +96,9 @@ eco-route:
 
 # DAMAGED INPUTS
 # Each must stop the check with its own message: a router report with one marker,
-# a changed net whose via to M1 is removed, and a held net that lost a segment.
+# a changed net whose via to M1 is removed, a held net that lost a segment, and a
+# start database in which a cell of a changed net stood one site away, so that a
+# held wire lies beside a moved cell.
 ECO_BAD   = $(ECO_RESULTS)/selftest
 ECO_FAULT = $(ECO_PYTHON) $(ECO_SOURCE)/eco_route_faults.py --odb $(ECO_ROUTED) --nets $(ECO_REROUTED)
 
@@ -106,10 +109,11 @@ eco-route-selftest:
 	: >$(ECO_BAD)/clean.rpt
 	$(ECO_FAULT) open --output $(ECO_BAD)/open.odb
 	$(ECO_FAULT) held --output $(ECO_BAD)/held.odb
+	$(ECO_FAULT) beside --before $(ECO_INPUT)/6_final.odb --output $(ECO_BAD)/beside_before.odb
 	set -e; \
 	expect() { \
-	    case=$$1; after=$$2; drc=$$3; message=$$4; \
-	    if $(ECO_CHECK) --after $$after --drc $$drc --antennas $(ECO_BAD)/$$case.antennas \
+	    case=$$1; after=$$2; drc=$$3; message=$$4; before=$${5:-$(ECO_INPUT)/6_final.odb}; \
+	    if $(ECO_CHECK) --before $$before --after $$after --drc $$drc --antennas $(ECO_BAD)/$$case.antennas \
 	        --report $(ECO_BAD)/$$case.rpt >$(ECO_BAD)/$$case.log 2>&1; then \
 	        echo "SELFTEST FAIL: the $$case case passed"; exit 1; fi; \
 	    grep -q -- "$$message" $(ECO_BAD)/$$case.log || { echo "SELFTEST FAIL: the $$case case lacks '$$message'"; exit 1; }; \
@@ -118,6 +122,8 @@ eco-route-selftest:
 	expect marker $(ECO_ROUTED) $(ECO_BAD)/marker.rpt "detailed routing left 1 markers"; \
 	expect open $(ECO_BAD)/open.odb $(ECO_BAD)/clean.rpt "ECO ROUTE FAIL: changed net .* is not connected"; \
 	expect held $(ECO_BAD)/held.odb $(ECO_BAD)/clean.rpt "ECO ROUTE FAIL: held net .*: wiring differs"; \
+	expect beside $(ECO_ROUTED) $(ECO_BAD)/clean.rpt "ECO ROUTE FAIL: held net .* lies within .* um of a pin or obstruction" \
+	    $(ECO_BAD)/beside_before.odb; \
 	echo "SELFTEST PASS"
 
 # FUNCTIONAL ECOS

@@ -8,11 +8,13 @@ from pathlib import Path
 
 import odb
 
-from eco_route_wires import WireError, encode_wire, raw_wire, wire_shapes, wire_signature, wires_over_cells
+from eco_route_wires import (UPPER_REACH_UM, WireError, encode_wire, placed_anew, raw_wire, wire_shapes, wire_signature,
+                              wires_over_cells)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--placed", required=True)      # database after the edits, changed nets unrouted
 parser.add_argument("--nets", required=True)        # nets that the edits changed
+parser.add_argument("--before", default="")         # routed database the ECO started from
 parser.add_argument("--output", required=True)
 parser.add_argument("--rerouted", required=True)    # written: every net that was routed again
 parser.add_argument("--work", required=True)        # folder of the router sessions
@@ -229,17 +231,28 @@ for name in changed:
 signals = {net.getName() for net in full.getNets() if not net.isSpecial()}
 
 # WIRES OVER CHANGED CELLS
-# A resized cell can bring pin shapes above M1 under a held wire (the CLK pin of
-# ICGx2 has M2), and the router never checks a held shape against a pin. Held nets
-# that overlap or touch such a shape are routed again with the changed nets. A
-# wider margin, two M2 spacings, released 1,865 nets on R15, most of them beside
-# the M1 pins of neighbouring cells, so a held net only near a pin stays.
+# A new or resized cell can bring pin and obstruction shapes above M1 (the scan
+# flops' D, SE and inner wiring are on M2, as is the CLK pin of ICGx2) under or
+# beside a held wire, and the router never checks a held shape against a pin. Held
+# nets that overlap or touch a pin of a cell on a changed net are routed again with
+# the changed nets, and so are those within UPPER_REACH_UM of a shape above M1 of a
+# cell that is new, moved or resized. A margin of two M2 spacings at every cell of
+# the changed nets, M1 pins of neighbouring cells included, released 1,865 nets on
+# R15, so M1 keeps the margin of touching.
 cells = {term.getInst().getName(): term.getInst() for name in changed for term in full.findNet(name).getITerms()}
 crossing = wires_over_cells(full, cells.values(), set(changed), margin=1)
+if args.before:
+    before_db = odb.dbDatabase.create()
+    odb.read_db(before_db, args.before)
+    anew = [inst for inst in placed_anew(full, before_db.getChip().getBlock()) if inst.getName() in cells]
+    odb.dbDatabase.destroy(before_db)
+    near = wires_over_cells(full, anew, set(changed), margin=1, upper_margin=int(UPPER_REACH_UM * units))
+    note(f"{len(anew)} new, moved or resized cells on changed nets, {len(near)} held nets beside their shapes")
+    crossing.update({name: hit for name, hit in near.items() if name not in crossing})
 for name, (cell, layer) in sorted(crossing.items()):
     odb.dbWire_destroy(full.findNet(name).getWire())
     changed.append(name)
-    note(f"held net {name} crosses a pin or obstruction of {cell} on {layer}, routed again")
+    note(f"held net {name} crosses or lies beside a pin or obstruction of {cell} on {layer}, routed again")
 
 region = 4 * units
 band = 40 * units

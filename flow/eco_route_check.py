@@ -7,7 +7,7 @@ from pathlib import Path
 import odb
 from openroad import Design, Tech
 
-from eco_route_wires import layer_boxes, wire_shapes, wire_signature, wires_over_cells
+from eco_route_wires import UPPER_REACH_UM, layer_boxes, placed_anew, wire_shapes, wire_signature, wires_over_cells
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True)      # routed database the ECO started from
@@ -175,6 +175,9 @@ note(f"changed nets checked for opens: {checked}, open: {opens}")
 # WIRES OVER THE CELLS OF CHANGED NETS
 # The router reports no short between a held wire and a pin, so every wire near
 # these cells is compared with their pin and obstruction shapes. Touching counts.
+# Nor does it report a rule between a held wire and a pin or obstruction above M1,
+# so no held wire may come within UPPER_REACH_UM of such a shape of a cell that is
+# new, moved or resized.
 cells = {term.getInst().getName(): term.getInst() for name in changed if after.findNet(name) is not None
          for term in after.findNet(name).getITerms()}
 crossing = wires_over_cells(after, cells.values(), margin=1)
@@ -183,6 +186,14 @@ for name, (cell, layer) in sorted(crossing.items())[:20]:
 if len(crossing) > 20:
     fail(f"{len(crossing) - 20} more nets overlap pins or obstructions")
 note(f"cells of changed nets checked for overlapping wires: {len(cells)}, nets over them: {len(crossing)}")
+anew = [inst for inst in placed_anew(after, before) if inst.getName() in cells]
+near = wires_over_cells(after, anew, changed, margin=1,
+                        upper_margin=int(UPPER_REACH_UM * after.getDbUnitsPerMicron()))
+for name, (cell, layer) in sorted(near.items())[:20]:
+    fail(f"held net {name} lies within {UPPER_REACH_UM} um of a pin or obstruction of {cell} on {layer}")
+if len(near) > 20:
+    fail(f"{len(near) - 20} more held nets lie beside new, moved or resized cells")
+note(f"new, moved or resized cells checked for held wires beside them: {len(anew)}, held nets beside them: {len(near)}")
 
 # UNROUTED NETS
 unrouted = [net.getName() for net in after.getNets()

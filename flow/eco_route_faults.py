@@ -3,13 +3,15 @@ import sys
 
 import odb
 
-from eco_route_wires import OPCODE_MASK, PATH, TECH_VIA, X, Y, encode_wire, raw_wire
+from eco_route_wires import (OPCODE_MASK, PATH, TECH_VIA, UPPER_REACH_UM, X, Y, encode_wire, placed_anew, raw_wire,
+                              wires_over_cells)
 
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["open", "held"])
+parser.add_argument("fault", choices=["open", "held", "beside"])
 parser.add_argument("--odb", required=True)
 parser.add_argument("--nets", required=True)
 parser.add_argument("--output", required=True)
+parser.add_argument("--before", default="")         # the start database, for the beside fault
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -60,6 +62,35 @@ def move_held():
     sys.exit("eco_route_faults: no held net with a segment")
 
 
+# CELL MOVED UNDER A HELD WIRE
+# A copy of the start database in which one cell of a changed net, which the ECO left
+# in place and beside which a held wire runs above M1, stands one site to the east.
+# Read as the start, it makes that cell one that the ECO moved, with the held wire
+# beside it.
+def beside():
+    if not args.before:
+        sys.exit("eco_route_faults: the beside fault needs --before")
+    before_db = odb.dbDatabase.create()
+    odb.read_db(before_db, args.before)
+    before = before_db.getChip().getBlock()
+    cells = {term.getInst().getName(): term.getInst() for name in changed if block.findNet(name) is not None
+             for term in block.findNet(name).getITerms()}
+    moved = {inst.getName() for inst in placed_anew(block, before)}
+    kept = [cells[name] for name in sorted(cells) if name not in moved]
+    near = wires_over_cells(block, kept, changed, margin=1, upper_margin=int(UPPER_REACH_UM * block.getDbUnitsPerMicron()))
+    if not near:
+        sys.exit("eco_route_faults: no held wire beside a kept cell of a changed net")
+    net, (cell, layer) = sorted(near.items())[0]
+    inst = before.findInst(cell)
+    x, y = inst.getLocation()
+    inst.setLocation(x + block.getRows()[0].getSite().getWidth(), y)
+    odb.write_db(before_db, args.output)
+    return f"{net} beside {cell} on {layer}"
+
+
+if args.fault == "beside":
+    print(f"eco_route_faults: beside fault: {beside()}")
+    sys.exit(0)
 name = open_net() if args.fault == "open" else move_held()
 print(f"eco_route_faults: {args.fault} fault on net {name}")
 odb.write_db(db, args.output)

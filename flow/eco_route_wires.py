@@ -298,17 +298,18 @@ def cell_boxes(inst):
     return boxes
 
 
-def wires_over_cells(block, cells, skip=(), margin=0):
+def wires_over_cells(block, cells, skip=(), margin=0, upper_margin=None):
     """Signal nets, other than those in skip, whose wires overlap a pin box of another
-    net or an obstruction of one of the standard cells, grown by margin, as
-    {net: (cell, layer)}."""
+    net or an obstruction of one of the standard cells, grown by margin (by
+    upper_margin on the layers above M1, where that is given), as {net: (cell, layer)}."""
     tile = block.getDbUnitsPerMicron()
     grid = {}
     for inst in cells:
         if inst.getMaster().isBlock():
             continue
         for layer, rect, owner in cell_boxes(inst):
-            rect = odb.Rect(rect.xMin() - margin, rect.yMin() - margin, rect.xMax() + margin, rect.yMax() + margin)
+            grow = margin if upper_margin is None or layer == "M1" else upper_margin
+            rect = odb.Rect(rect.xMin() - grow, rect.yMin() - grow, rect.xMax() + grow, rect.yMax() + grow)
             for i in range(rect.xMin() // tile, rect.xMax() // tile + 1):
                 for j in range(rect.yMin() // tile, rect.yMax() // tile + 1):
                     grid.setdefault((layer, i, j), []).append((rect, owner, inst.getName()))
@@ -327,3 +328,21 @@ def wires_over_cells(block, cells, skip=(), margin=0):
                             and rect.yMin() < cell_rect.yMax() and cell_rect.yMin() < rect.yMax():
                         hits[name] = (cell, layer)
     return hits
+
+
+# The wiring rules above M1 reach 0.031 um from a shape (M2's end-of-line keep-out
+# and end-to-end spacing), so a held wire this close to a pin or obstruction of a
+# cell that was not there before may break one. The router checks no held wire
+# against a pin, since it holds both.
+UPPER_REACH_UM = 0.05
+
+
+def placed_anew(block, before):
+    """Cells of block that before lacks, or has with another master, place or orientation."""
+    cells = []
+    for inst in block.getInsts():
+        old = before.findInst(inst.getName())
+        if old is None or old.getMaster().getName() != inst.getMaster().getName() \
+                or old.getLocation() != inst.getLocation() or old.getOrient() != inst.getOrient():
+            cells.append(inst)
+    return cells
