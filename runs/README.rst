@@ -65,7 +65,11 @@ which repeated R37's A0 and stopped in ECO1's ECO session (record Sign-off
 from a clean checkout, run R38). R39 is ECO1 of the held ways, ECO2 and B1, stage by stage
 in a worktree of d273a10 on a copy of R38's A0, with ECO1's sign-off, which
 fails on setup, routing rules and a pending row (record ECO1 within its cell
-limit, run R39); it is not a run of record.
+limit, run R39); it is not a run of record. R40 is the flow of e835c1e's
+sources in an empty build folder on a new machine and trials of ECO1's
+patch and session on the flow's routed database, which traced R39's misses
+to their causes (record ECO1's scan chains, spares, session and held wires,
+run R40); it is not a run of record.
 
 Cell area counts standard cells and taps, not macros or fill. Overflow is
 that of a global route, of the placed database up to R7. DRC is the count of
@@ -186,6 +190,10 @@ R39   ECO1 of d273a10 on R38's A0, patch    ECO1, sign-off   -17.4     not read 
       246 cells (SIGNOFF FAIL)
 R39   (same worktree, ECO2, 184 cells)      ECO2 route       +3.0      not read  +8.7       n/a       0      not read
       session, placed
+R40   ``make final`` of e835c1e, empty      final            +12.7     0         -10.0      n/a       0      not read
+      build folder (equal to R37)
+R40   (ECO1 trial on the flow's database,   ECO1 session     +4.9      not read  +7.7       n/a       n/a    not read
+      not A0's; six rounds, stopped)
 ====  ====================================  ===============  ========  ========  =========  ========  =====  ==========
 
 The records are:
@@ -246,6 +254,9 @@ The records are:
   of inverted functions and the session's sizing of patch gates, ECO1's
   layout of 246 cells and its sign-off (setup -17.4 ps, 14 M2 markers, a
   broken scan chain), and the ECO2 and B1 layouts on it.
+* ECO1's scan chains, spares, session and held wires, run R40: the causes
+  of R39's broken chain, far spares, setup miss and M2 markers, and the
+  patch and session trials on the flow's routed database.
 
 ``layout_r23_b0.png`` is the final layout of B0 in R23, from the flow's
 final report of variant ``b0`` (``final_all.webp.png``, scaled to 639 by 416

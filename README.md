@@ -15,30 +15,34 @@ starvation cap from eight losses to four, on B0's routed layout in the wiring
 layers alone.
 
 **What is laid out.** The figures below come from commit c4f0bd2 (run
-R37), whose A0 sources and flow are this commit's. Its A0 is laid out and
-signed off: `signoff` gives SIGNOFF PASS (29 checks) and the project's
-checks pass. Run R38, one `make signoff` of 7293f34 from an empty build
-folder, gave the same A0 with the same figures and views. The design is
-**not signed off**: ECO1 of these sources was laid out in run R39 on R38's
-A0, stage by stage in a worktree of d273a10. Its patch adds 246 cells
-against the limit of 300 per ECO, and its sign-off fails on setup
-(-17.4 ps on 8 endpoints), 14 M2 rule markers beside new flops and a scan
-chain that the patch broke, each a miss in `signoff/pending` (run record ECO1
-within its cell limit, run R39). B0 and B1 were laid out on that ECO1 in
-R39 and not signed off. The B0 and B1 layouts, figures and views in this
+R37), whose A0 sources are this commit's. Its A0 is laid out and signed
+off: `signoff` gives SIGNOFF PASS (29 checks) and the project's checks
+pass. Run R38, one `make signoff` of 7293f34 from an empty build folder,
+gave the same A0 with the same figures and views. The design is **not
+signed off**. ECO1 of these sources was laid out in run R39 on R38's A0:
+its patch adds 246 cells against the limit of 300 per ECO, and its sign-off
+failed on setup (-17.4 ps on 8 endpoints) and 14 M2 rule markers beside new
+flops, while the project's checks found a broken scan chain and three
+spares too far from the arbiter (run record ECO1 within its cell limit, run
+R39). Run R40 found the cause of each in the patch, the ECO session and the
+ECO route, and this commit mends them, as shown on trials of ECO1 on the
+flow's routed database (run record ECO1's scan chains, spares, session and
+held wires, run R40). ECO1 has not been laid out again on A0 with these
+mends, and the ECO route's change can alter A0's timing ECO, so A0 too must
+be signed off again. The B0 and B1 layouts, figures and views in this
 repository are therefore those of release 1.1, run R26 of commit af60449,
 made on release 1.1's A0, and they still have the faults that the table
 marks.
 
 | fault found at release 1.1's ports | revisions of release 1.1 | mended in | laid out and signed off |
 |---|---|---|---|
-| 1. B1's forced grants take every freed fill-table entry, so a request parked on a full fill table waits while other ports stream | B1 | ECO1 patch | n no (laid out in R39, not signed off) |
-| 2. B1 livelocks once input stops: fills of one set's lines go on and no request is answered | B1 | ECO1 patch | n no (laid out in R39, not signed off) |
+| 1. B1's forced grants take every freed fill-table entry, so a request parked on a full fill table waits while other ports stream | B1 | ECO1 patch | no (laid out in R39, not signed off) |
+| 2. B1 livelocks once input stops: fills of one set's lines go on and no request is answered | B1 | ECO1 patch | no (laid out in R39, not signed off) |
 | 3. a core and a register reset that overlap by an edge clear the AXI slices while the interconnect runs | A0, B0, B1 | A0 RTL | A0 (R37); not B0, B1 |
 | 4. with every victim dirty and W 42, one write gets no fill for about 13,000 cycles | A0, B0, B1 | A0 RTL | A0 (R37); not B0, B1 |
-| 5. a forced grant evicts a freshly filled line before its fill-woken slot replays | B0, B1 | ECO1 patch | n no (laid out in R39, not signed off) |
+| 5. a forced grant evicts a freshly filled line before its fill-woken slot replays | B0, B1 | ECO1 patch | no (laid out in R39, not signed off) |
 | 6. line fills fall below 125 per 1000 cycles inside the host latency bound of 50 cycles | A0, B0, B1 | A0 RTL | A0 (R37); not B0, B1 |
-| 7. `FIRST_FAIL` names the second line to fail when two final failures meet | B0, B1 | ECO2 patch | n no (laid out in R39, not signed off) |
+| 7. `FIRST_FAIL` names the second line to fail when two final failures meet | B0, B1 | ECO2 patch | no (laid out in R39, not signed off) |
 
 Each fault has its test in the testbench, which fails on the RTL before its
 mend and passes at this commit on the revisions that it concerns (second
@@ -102,13 +106,13 @@ the RTL before its mend and after it (runs R27, R32 to R35 and R37):
 | line fills inside the host latency bound | 125 per 1000 cycles up to L 50, with every victim dirty and with every victim clean | 125.0 up to L 50 on A0, B0 and B1, dirty and clean | 2fa813a: 117.65 at L 50 dirty, 121.2 clean | met (bench) |
 | `FIRST_FAIL` order | first line to fail its final re-read | order case passes on B0 and B1 | release 1.1 reads 0xc0001901 for 0xc0001900 | met (bench) |
 | bench coverage, mutants | 90%; 85% of 30, 70% of 20 | A0 (R35, same sources): 99.5%, 98.9%, 30 of 30, 18 of 20; B0 (R37): 99.5%, 99.0%, 30 of 30, 19 of 20; B1 (R37): 99.5%, 98.8%, 30 of 30, 19 of 20; every survivor is the change of a proof's must-fail copy | | met |
-| layout and sign-off of ECO1, B0 and B1 | SIGNOFF PASS, at most 300 cells per ECO | ECO1 laid out (R39): 246 cells, SIGNOFF FAIL with 26 checks passed (setup -17.4 ps, 14 M2 markers, the pending row of `eco_cells`), scan chain 3 broken; ECO2 and B1 laid out on it, not signed off | | open |
+| layout and sign-off of ECO1, B0 and B1 | SIGNOFF PASS, at most 300 cells per ECO | ECO1 laid out (R39): 246 cells, SIGNOFF FAIL with 26 checks passed (setup -17.4 ps, 14 M2 markers, the pending row of `eco_cells`), scan chain 3 broken; ECO2 and B1 laid out on it, not signed off. ECO1's patch at this commit on the flow's routed database (R40, not A0's layout): 246 cells, 8 whole chains, spares within 15.2 um | | open |
 
 ## State
 
 Closed:
 
-* **A0 of this commit**: the flow to GDS with no router marker, A0's timing ECO in two passes on the routed database (`make eco-a0`) and `make signoff-a0` in run R37 give SIGNOFF PASS with 29 checks and `rebuilt` 4 of 4 against `views/a0`, and scan shift (8 chains, 8,110 flops), four-state reset simulation, the proofs with their must-fail copies and the layout checks pass. Faults 3, 4 and 6 are mended in this layout. The first ECO pass left hold at FF 2.5 ps short on the scan links behind a clock gate that it had upsized, which the second pass repairs with the first pass's own extraction (run record Layout of the mended RTL, runs R36 and R37).
+* **A0 of c4f0bd2** (whose RTL is this commit's): the flow to GDS with no router marker, A0's timing ECO in two passes on the routed database (`make eco-a0`) and `make signoff-a0` in run R37 give SIGNOFF PASS with 29 checks and `rebuilt` 4 of 4 against `views/a0`, and scan shift (8 chains, 8,110 flops), four-state reset simulation, the proofs with their must-fail copies and the layout checks pass. Faults 3, 4 and 6 are mended in this layout. The first ECO pass left hold at FF 2.5 ps short on the scan links behind a clock gate that it had upsized, which the second pass repairs with the first pass's own extraction (run record Layout of the mended RTL, runs R36 and R37).
 * **A0 from a clean checkout**: R38's `make signoff` of 7293f34 built A0
   from an empty build folder, with the flow on 11 threads and `make eco-a0`,
   and `signoff-a0` gave SIGNOFF PASS with every figure and view of R37 and
@@ -134,25 +138,38 @@ Closed:
 
 Open:
 
-* **ECO1 fits its ECO budget but not yet the clock or the router.** ECO1
-  now holds the filled ways by set (Fresh ways in the specification), keeps
-  A0's reservation, result and allocation as nets that its terms join, and
-  the patch adds 246 cells, 30 flops and 216 gates, with 81 gates of A0
-  removed (R39). The ECO session sizes the patch's gates, and its last
-  placement left -14.4 ps; ECO1's sign-off then found setup -17.4 ps on 8
-  endpoints into the clock-gate enables of the fill table, 14 M2 rule
-  markers beside the new `held_set` and `held_way` flops, which the ECO
-  router reported clean, and its pending row of `eco_cells`, which no longer
-  fails. The scan shift simulation finds no chain list in ECO1's patched
-  database, and the layout checks find chain 3 broken (875 flops on no
-  chain) and three arbiter spares 21.5 to 23.0 um from the arbiter's centre.
-  ABC neither proved the patch equal to ECO1's netlist nor found a
-  difference in 300 s; sign-off's `equiv` and `rtl` pass. B0 (ECO2, 184
-  cells) and B1 (four spare XOR2 gates, wiring layers only) were laid out on
-  this ECO1 and not signed off. So faults 1, 2, 5 and 7 are mended only in
-  the patches and in R39's unsigned layouts, and the delivered B0 and B1 are
-  release 1.1's. The `[frozen]` except list of ECO2 still names release
-  1.1's cells.
+* **ECO1 fits its ECO budget; its layout on A0 is not yet rebuilt with
+  the mends of its sign-off misses.** ECO1 holds the filled ways by set
+  (Fresh ways in the specification), keeps A0's reservation, result and
+  allocation as nets that its terms join, and the patch adds 246 cells, 30
+  flops and 216 gates, with 81 gates of A0 removed. R39's layout of it on
+  R38's A0 failed sign-off on setup (-17.4 ps on 8 endpoints into the
+  clock-gate enables of the fill table) and 14 M2 rule markers beside the
+  new `held_set` and `held_way` flops, and the project's checks found scan
+  chain 3 broken and three arbiter spares 21.5 to 23.0 um from the arbiter's
+  centre. At this commit:
+  * the patch leaves a moved net its scan loads and places each new flop by
+    its own unit; on the flow's routed database (R40) all 8 chains run
+    whole and the farthest arbiter spare stands 15.2 um from the centre;
+  * the ECO session repairs and places again until its placed timing
+    reaches 5 ps, up to six rounds, and stops where setup or hold is still
+    negative; on the flow's routed database it reached +4.9 ps after five
+    rounds and no more in the sixth, so a layout of ECO1 may still end
+    short of the 5 ps aimed for;
+  * the ECO route releases held nets beside the upper-layer pins and
+    obstructions of new, moved or resized cells, which the router never
+    judges, and its route check fails where one is left that close.
+  None of this has been laid out on A0 and signed off yet: ECO1, B0 and B1
+  are not signed off, so faults 1, 2, 5 and 7 are mended only in the patches
+  and in R39's unsigned layouts, and the delivered B0 and B1 are release
+  1.1's. ABC neither proved the patch equal to ECO1's netlist nor found a
+  difference in 300 s; sign-off's `equiv` and `rtl` passed on R39's layout.
+  The `[frozen]` except list of ECO2 still names release 1.1's cells, since
+  ECO2's patch on the new ECO1 has not run.
+* **A0 must be signed off again.** The ECO route now also releases held
+  nets beside resized cells, and in the first pass of A0's timing ECO of
+  R40 it released 10 nets beside resized clock gates, so A0's layout can
+  differ from R37's, whose figures and views this repository holds.
 * **A0 has no release run at this commit** (`signoff run --release`), and
   no `make signoff` of one commit has built all four revisions since
   release 1.1.
@@ -205,9 +222,10 @@ Open:
   four-state simulations did not reproduce; the patch's own ABC proof stops
   after 300 s and leaves the proof to sign-off; the patch builds logic from
   the fewest cells that match by signature, with no regard to depth, and
-  the functional ECO session's last placement has no repair after it; the ECO
-  session times the held nets that its global route releases with their old
-  wires.
+  the functional ECO session's repair sees its own estimate, 14 to 38 ps
+  more hopeful than the placed timing on ECO1 (R40), and closes the rest by
+  rounds; the ECO session times the held nets that its global route releases
+  with their old wires.
 
 ## Layout of the repository
 
