@@ -110,7 +110,49 @@ therefore differ from R37's, and it is signed off again.
 Results
 -------
 
-RESULTS_PLACEHOLDER
+The session again with the final rule, on the same patched database:
+
+.. code-block:: text
+
+   [INFO FLW-0930] 6_eco_repaired.rpt: setup 5.1 ps, hold 2.4 ps, slew violations 0.
+   rounds 1 to 6 as above, to +4.9 ps
+   [WARNING FLW-0947] Placed, round 6: setup 4.9 ps, met but short of the margin of 5 ps that the rounds aim for.
+   [INFO FLW-0930] 6_eco_placed.rpt: setup 4.9 ps, hold 7.7 ps, slew violations 0.
+   [INFO FLW-0936] 450 new and 188 changed or moved cells, 1276 nets to route again.
+
+The flow's database, unlike A0's layout, still misses hold (-10.0 ps on 192
+endpoints), and the session's hold repair added about 200 buffers there, so
+its count of new cells is not ECO1's on A0 (R39: 235 new, the patch's 216
+gates among them). The 188 changed cells are start cells that the repairs resized;
+244 of the session's 365 resizings (RSZ-0051) were a change of threshold
+voltage alone. Its route of the changed nets (``make eco-route``) was still
+running when this record was written, so the trial gives no routed result,
+and whether the release clears R39's markers is not yet shown.
+
+A0's timing ECO, first pass, with this commit's route: 533 nets routed
+again, 18 of them released held nets, in 5,510 s (one group of 12 nets took
+1,900 s to clear 2 markers), and its route check passed, also the new part:
+
+.. code-block:: text
+
+   eco_route: 254 new, moved or resized cells on changed nets, 10 held nets beside their shapes (98 s)
+   eco_route_check: new, moved or resized cells checked for held wires beside them: 254, held nets beside them: 0 (150 s)
+
+That pass left hold at -3.5 ps (R37's first pass: -2.5 ps), and the
+second pass's session repaired it to +10.0 ps with 74 new cells; its route
+was running when this record was written.
+
+``make eco-route-selftest`` on a copy of that pass's routed database:
+all four cases fail as they should. In the beside case the start copy has
+``u_integrity.access_wdata[11]`` one site away, and the check fails with
+
+.. code-block:: text
+
+   ECO ROUTE FAIL: held net _14029_ lies within 0.05 um of a pin or obstruction of u_integrity.access_wdata\[11\]$_DFF_P_ on M2
+
+In the trial's route of ECO1, the release took 66 held nets beside new,
+moved or resized cells, 26 of them beside the new ``held_set`` and
+``held_way`` flops, where R39's markers stood.
 
 Not done
 --------
