@@ -224,7 +224,8 @@ Open:
   the fewest cells that match by signature, with no regard to depth, and
   the functional ECO session's repair sees its own estimate, 14 to 38 ps
   more hopeful than the placed timing on ECO1 (R40), and closes the rest by
-  rounds; the ECO session times the held nets that its global route releases
+  rounds whose widened sizing margins resized 188 start cells in that trial,
+  each of whose nets is then routed again; the ECO session times the held nets that its global route releases
   with their old wires.
 
 ## Layout of the repository
